@@ -1,0 +1,162 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. Each fault that could be
+shown is listed with its failing case, its severity, the fix now in the
+specification, and the bench run (``+test=NAME``) or flow run that covers it.
+A second reading of the plan added the cases S1 to S6, and the changes made
+while the RTL was written (A1, A2) were read the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Both ports at line rate with 1,514-byte frames: a merge that takes a
+       whole segment at a time holds the core for about 118 cycles a frame,
+       the other port's 8-entry FIFO fills in about 20, and the MACs
+       overflow.
+     - serious
+     - The merge takes beats, each tagged with its source; the frame path
+       keeps one context per source; a forwarded segment of a connection that
+       is open in another source waits for it.
+     - ``workload`` (tready never low past the FIFO's slack)
+   * - R2
+     - Replay served first: a replayed run of 200 full-size segments holds
+       port B's FIFO full for about 9.4 us.
+     - serious
+     - The ports go before replay on the frame path.
+     - ``reorder`` (replay with both ports at line rate)
+   * - R3
+     - A MAC error on the last beat after the state was already written: the
+       retransmission is dropped as a duplicate and only the corrupt copy is
+       delivered.
+     - serious
+     - State and hole words are committed once, after the segment's last beat
+       passed the merge clean and its frame fields came back; a segment in
+       error commits nothing and its reserved handle stays free.
+     - ``errors``
+   * - R4
+     - Back-to-back segments of one connection read frame fields that the CRC
+       stage has not written yet, and the header check fails.
+     - serious
+     - In-flight table of whole state words from state read to frame return,
+       with forwarding; the frame path keeps its own newer context per source.
+     - ``workload`` (replay drill), ``backpressure``, pipeline model
+   * - R5
+     - Hole records with start and length only lose the run end, so a later
+       segment cannot be appended and a false hole opens during a replay.
+     - serious
+     - Records hold hole end, run end, first and reserved-next handle; a
+       closed record stays until the expected sequence passes its run end.
+     - ``reorder``, message model
+   * - R6
+     - Latency counted from a segment's first word exceeds 20 cycles for a
+       minimal segment.
+     - serious
+     - Latency is counted per byte from the FIFO read of its word; the data
+       queue is bypassed when the decision is known.
+     - ``latency`` (FIGURE latency_cycles)
+   * - R7
+     - With the links quiet a closed root gate also stops the FIFO pointer
+       synchronizer, so tready never rises again.
+     - serious
+     - Synchronizers, port input registers and enable logic stay on the
+       ungated branch; root enables include wake-up, ``core_hold`` and the
+       sweep.
+     - ``quiet``, four-state reset simulation
+   * - R8
+     - A ring reset after an odd number of requests turns a toggle handshake
+       into a false request.
+     - serious
+     - Four-phase level handshake, idle on both sides after reset.
+     - ``quiet`` (ring reset after an odd number of requests)
+   * - R9
+     - Core reset in mid-traffic lets beats into a FIFO whose read side is
+       already in reset.
+     - moderate
+     - Readies drop first, and the logic enters reset 8 core cycles later.
+     - ``resets``
+   * - R10
+     - Two gates in series on LVT give about 398 ps of insertion delay against
+       350.
+     - serious
+     - SLVT clock cells, leaf gates without buffers below them, clock wire
+       RC on M5, a written insertion budget.
+     - the project's skew and insertion check on each routed run
+   * - R11
+     - An SRAM on the leaf gate of its input registers sees no edge after
+       those registers load.
+     - serious
+     - Each SRAM has its own gate, enabled by the registered request.
+     - ``isolated``, gate-level runs of the same bench
+   * - R12
+     - The cell ceiling of the limits is twice the estimate, and skew and
+       insertion have no figure in the sign-off command.
+     - moderate
+     - No change to the limits; the design is sized by RESYNC_CHECKS, and
+       skew and insertion are measured by the project's own check.
+     - the project's skew and insertion check; cell count in the README
+   * - S1
+     - A segment in error after some of its frames already left: rolling back
+       all of it sends those frames again, and the tail of a frame that began
+       earlier later leaves as a frame of its own.
+     - serious
+     - See the commit rule of the connection engine.
+     - ``errors``
+   * - S2
+     - Two early segments of one connection read two cycles apart: the second
+       reads the hole word before the first has written it and erases its
+       record.
+     - serious
+     - The newest hole word is forwarded like the state word.
+     - ``reorder``, pipeline model
+   * - S3
+     - A live segment waiting for a replayed segment of its connection stops
+       its MAC for over 50 cycles.
+     - serious
+     - A live segment of a connection under replay is early and is parked at
+       once; only forwarded segments wait for each other.
+     - ``reorder`` (replay with both ports at line rate)
+   * - S4
+     - At full load, parked beats use the merge twice and replay drains more
+       slowly than live traffic is parked, until the handles run out.
+     - serious
+     - The park path is separate from the frame path, so a port's park beat
+       and a replay frame beat pass in the same cycle.
+     - ``reorder``
+   * - S5
+     - Two-beat replayed segments whose frame lanes differ from their stream
+       lanes need three egress beats each.
+     - serious
+     - The frame path keeps a segment's last partial word and completes it
+       from the next segment of the connection.
+     - ``backpressure`` (two-beat segments with shifted lanes)
+   * - S6
+     - Hunting at a single byte phase, or at a fixed set of word offsets, may
+       never find a header.
+     - serious
+     - The hunt steps through every byte phase and offset set, holding each
+       for one maximum frame plus a header.
+     - ``resync``
+   * - A1
+     - Rotating payload after the merge, as first planned, needs one aligner
+       context per source and delays trimming until after classification.
+     - minor
+     - The payload is rotated to stream lanes in the ingress, before
+       classification; trimming and parking then only mask keep bits, and
+       replayed segments need no rotation.
+     - ``latency``, ``duplicates``
+   * - A2
+     - Ingress crossing adds latency that the budget did not name.
+     - minor
+     - The latency figure adds the smallest crossing latency, as the
+       specification states it.
+     - ``latency``

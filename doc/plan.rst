@@ -1,0 +1,358 @@
+=====================================
+Cartagena-RSM block specification
+=====================================
+
+Cartagena-RSM reassembles the FCIP tunnels carried over one 100GbE link, both
+directions at once. Each direction enters from its MAC as 128-bit AXI4-Stream
+on its own recovered clock, crosses into ``core_clk`` and is parsed and hashed
+to a connection. One core pipeline classifies every TCP segment against the
+state of its connection, forwards in-order payload through the frame
+resynchronizer, and parks early segments in an external buffer manager until
+the hole in front of them closes. FC frames leave on one 256-bit stream. The
+ASIC carries four instances. The block is implemented flat, as one level named
+``cartagena_rsm``, in ASAP7.
+
+The ports and registers are specified in :doc:`interface`, and the rules that
+the surrounding chip must keep are in :doc:`integration`.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Clocks
+   * - ``core_clk``
+     - 1.024 ns
+     - analyzer PLL
+     - everything after the ingress FIFO write side, the six SRAMs,
+       configuration and counters
+   * - ``rx_a_clk``, ``rx_b_clk``
+     - 1.28 ns
+     - recovered line clocks
+     - MAC capture, 128-to-256 widening, FIFO write side
+   * - ``ring_clk``
+     - 10 ns
+     - ring master
+     - register ring node
+   * - ``test_clk``
+     - 10 ns
+     - tester, shift mode only
+     - every flop
+
+The four functional clocks are asynchronous to each other. In mode ``func``
+the four clocks run. In mode ``shift`` the chip's clock controller applies
+``test_clk`` in phase to all four clock ports, ``scan_en`` is 1 and the resets
+are held inactive, so the block contains no clock multiplexer.
+
+Every crossing goes through a two-flop synchronizer (``rsm_sync``,
+``rsm_reset_sync``) or a Gray-coded FIFO pointer, or carries data that is held
+stable while a synchronized handshake qualifies it. In the constraints each
+crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one core
+period together with ``set_false_path -hold``.
+
+Resets
+======
+
+Each domain has its own asynchronous active-low reset port: ``core_rst_n``,
+``rx_a_rst_n``, ``rx_b_rst_n`` and ``ring_rst_n``. Each is synchronized in the
+domain that uses it and then acts as a synchronous reset, because the kit's
+scan flops have no asynchronous reset. In every domain the synchronized reset
+first drops the readies of that side, and the logic behind them enters reset a
+fixed number of cycles later, so that no transfer is accepted by logic in
+reset. The readies rise only after all the logic behind them is out of reset.
+
+Core reset
+   ``core_rst_n`` passes a two-flop synchronizer and becomes ``core_hold``.
+   ``core_hold`` drops ``replay_tready`` and the core side of both ingress
+   units at once, and reaches the rx side of each port through a synchronizer
+   of its own, where it drops ``rx_x_tready`` and holds the FIFO write side in
+   reset. ``core_reset``, which resets the core logic, follows ``core_hold`` by
+   8 core cycles, enough for the rx-side synchronizer and the tready register
+   (3 rx cycles, 3.84 ns, against 8.19 ns). After ``core_reset`` ends, the
+   connection engine clears every word of the six SRAMs in a 256-cycle sweep.
+   ``core_hold`` stays asserted until the sweep ends, so the three readies,
+   ``egress_tvalid``, ``park_tvalid`` and ``replay_req_valid`` stay 0 until
+   then. Configuration returns to its reset values and the counters to zero.
+
+rx reset (port A or B alone)
+   The MAC side and FIFO write side of that port reset. The core side sees
+   the reset through a synchronizer, flushes the FIFO read side and ends a
+   segment of that port that is in flight with its error flag, so that the
+   segment commits nothing and an FC frame already started on egress ends with
+   the abort flag. ``rx_x_tready`` stays 0 until both FIFO sides are empty and
+   out of reset.
+
+Ring reset
+   The ring node resets and drives ``ring_out_valid`` 0. Configuration and
+   counters live in the core domain and keep their values. The ring-to-core
+   link is a four-phase level handshake whose reset value is idle on both
+   sides, so a reset of either side never creates or repeats a request.
+
+The count from each reset assertion to the fall of each ready is given with
+the unit that owns the ready, in :ref:`ingress-resets` and
+:ref:`registers-resets`.
+
+Data flow
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Contents
+   * - ingress (two copies)
+     - rx_x, core
+     - MAC capture, widening, 8-entry asynchronous FIFO, Ethernet, IPv4 and
+       TCP parse, FCIP port match, connection hash, byte rotation of the
+       payload to stream lanes
+   * - merge
+     - core
+     - segment arbitration to the engine, one data queue per source, routing
+       of each beat to the frame path, the park output or nowhere
+   * - connection engine
+     - core
+     - state banks, in-flight table, classification, hole banks, descriptor
+       banks, free-handle bitmaps, replay walker, SRAM sweep
+   * - frame path
+     - core
+     - one context per source; FCIP header check and hunt, frame rotation,
+       FC CRC-32, egress register
+   * - park output and replay port
+     - core
+     - park stream formatting, replay requests and replay stream input
+   * - registers
+     - ring, core
+     - ring node, configuration and 32-bit counters
+
+Every payload beat inside the core is stream-aligned: byte lane *i* of a beat
+holds the stream byte whose TCP sequence number is *i* modulo 32. The ingress
+rotates each segment's payload once, by (sequence number minus the payload's
+offset in the packet) modulo 32, before the segment is classified. Parked
+payload keeps this alignment through the buffer manager, so a replayed segment
+needs no rotation, and the trimming of duplicate bytes is a mask on the keep
+bits.
+
+A segment's header goes to the connection engine as soon as the TCP header
+has been parsed. Its payload beats wait in the data queue of their source
+until the engine's decision for the segment arrives, and pass straight on when
+it is already there. The decision names what to keep (a byte range of the
+stream) and where it goes: forward, park or drop. Forwarded beats go to the
+frame path, parked beats to the park output, and a port's park beat and the
+replay source's frame beat can pass in the same cycle. The frame path keeps
+one context per source and switches per beat, because each port delivers only
+0.4 beat per core cycle and a segment-granular merge would starve the other
+port. Forwarded segments of one connection leave in the order of their
+decisions and never overlap across sources.
+
+The units are specified in the following sections.
+
+.. include:: spec/ingress.rst
+
+.. include:: spec/merge.rst
+
+.. include:: spec/engine.rst
+
+.. include:: spec/frame.rst
+
+.. include:: spec/model_check.rst
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Macro
+     - Count
+     - Size (um)
+     - Contents
+   * - state A, B
+     - fakeram_256x128
+     - 2
+     - 16.72 x 84.0
+     - one state word per connection index of the port
+   * - holes A, B
+     - fakeram7_256x256
+     - 2
+     - 33.25 x 84.0
+     - four hole records per connection index of the port
+   * - descriptors A, B
+     - fakeram_256x64
+     - 2
+     - 16.72 x 42.0
+     - one descriptor per park handle of the port
+
+The macro area is 9,799 um². The connection index is {port, hash}, so each
+port owns one bank of each pair. Every SRAM sits behind a wrapper
+(``rsm_sram_256x128``, ``rsm_sram_256x256``, ``rsm_sram_256x64``) whose input
+registers are placed beside the macro and whose own clock gate, enabled by
+the registered request, gives the macro exactly the edge after its inputs
+load. Read data is used only in the cycle after that edge. The project keeps
+its own behavioural model of each macro, because the kit's model returns
+unknown data when ``ce_in`` is low and ORs each write into the old word; in
+the project's model a write replaces the word, a read during a write returns
+the old word, and read data holds until the next access.
+
+The macros have a typical Liberty view only, so they are derated by 10% at
+every corner. Read data arrives 218 ps after the macro's clock edge, 240 ps
+with the derate, which leaves about 700 ps of the classify cycle for the
+compare and select that follow.
+
+Latency
+=======
+
+In-order latency is counted for each byte, from the ingress FIFO read of the
+256-bit word that carries it to the egress beat that carries it. The figure is
+the largest over a run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of a payload word
+     - Cycles
+   * - FIFO read
+     - 1
+   * - alignment to stream lanes
+     - 1
+   * - data queue, when the decision is known
+     - 0
+   * - merge and routing
+     - 1
+   * - header check in parallel with the frame rotator
+     - 2
+   * - CRC
+     - 2
+   * - egress register
+     - 1
+   * - total
+     - 8
+
+The header path runs alongside: FIFO read of the word that completes the TCP
+header 1, parse 1, parse and hash 1, state read 2, classify 1, decision 1. The
+first payload word is read about 2.5 cycles after the last header word at line
+rate, so it waits at most about 4 cycles in the data queue, and the worst byte
+sees about 12 cycles against the 20 that the specification allows. Partial
+words pass with their keep bits instead of waiting for the next word. The
+figure that the testbench reports adds the ingress crossing latency at its
+smallest value, 2 core cycles from the MAC beat that completes a word to the
+FIFO read of that word.
+
+Throughput
+==========
+
+One beat per cycle on the frame path and one segment every two cycles in the
+connection engine, also for back-to-back segments of one connection. Both
+100 Gb/s directions need 0.4 beat per cycle each, so the replay source gets
+the remaining 0.2 of the frame path at full load, and its park traffic does
+not compete with it because the park path is separate.
+
+Floorplan
+=========
+
+The core is sized at the first synthesis for 52% utilization, standard cells
+plus macros over the core area, with a width to height ratio of 1.2 to 1. With
+about 15,000 flops and 35,000 other cells, near 8,500 um² of standard cells
+after repair, the core area is (9,799 + 8,500) / 0.52 = 35,190 um², which
+gives a core near 205 x 171 um. The figure from the frozen netlist is recorded
+in the README.
+
+The macros stand in one band along the north edge, flush with it, in R0
+orientation, so that every pin faces west into a channel of logic. From west
+to east: state A, state B, holes A, holes B, and the two descriptor banks
+stacked in one column. Each macro has a channel of 12 to 15 um on its pin
+side for its wrapper flops. The band is 84 um high and about 117 um of macros
+plus 65 um of channels wide, so the north-east corner stays free for the ring
+node and the counters. Logic takes the band of about 87 um below the macros:
+ingress A and B on the west edge (A above B), the merge and the connection
+engine west of centre under the state banks, the hole logic and the park
+output at the centre under the hole and descriptor banks and above the park
+and replay pins, and the frame path and egress toward the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+   * - ``rx_a_*``, ``rx_b_*``, ``rx_a_clk``, ``rx_b_clk`` and their resets
+     - west, A above B
+   * - ``egress_*``
+     - east
+   * - ``park_*``, ``replay_*``, ``core_clk``, ``core_rst_n``
+     - south, the clock at the centre
+   * - ``ring_*``, ``ring_clk``, ``ring_rst_n``, ``scan_*``
+     - north, on the free stretches beside the macros
+
+Signals use M1 to M7. The macros block M1 to M4, so signals may cross them on
+M5 to M7.
+
+Clock tree
+==========
+
+``core_clk`` enters at the centre of the south edge. One root clock gate for
+each unit sits near the root, so that with the links quiet the gated subtrees
+stop. The synchronizers, the input registers of the replay and tready ports,
+the reset control and the logic that computes the gate enables stay on the
+ungated branch. A unit's root enable is its own activity, or its wake-up
+condition (an input valid, or the FIFO's synchronized write pointer ahead of
+its read pointer), or ``core_hold``, so that a quiet unit always wakes for
+traffic, a ring access, a reset or the sweep.
+
+Leaf clock gates come from register enables in synthesis and drive their group
+without a buffer below them (ICGx4 for up to about 20 flops). Each SRAM's own
+gate sits beside its wrapper on the same root-gated branch as the registers
+that drive the macro's inputs. The macro clock pins are taken off the tree
+builder's macro tree and attached to the register tree after it is built, so
+that the macro and its input registers see nearly the same latency, and hold
+at the fast corner is repaired with margin.
+
+Clock buffers and gates are SLVT. Clock wires are estimated on M5 in every
+stage, and the trunks get double spacing.
+
+.. list-table:: Insertion delay budget at the slow corner
+   :header-rows: 1
+
+   * - Stage
+     - ps
+   * - tree from the port to the root gates
+     - 100
+   * - root gate
+     - 25
+   * - tree from the root gates to the leaf gates
+     - 160
+   * - leaf gate
+     - 30
+   * - sum
+     - 315
+   * - with the 5% late derate
+     - 331
+
+The specification allows 350 ps of insertion delay and 80 ps of skew in each
+domain. Skew is trimmed after the tree by buffers on the early branches.
+``rx_a_clk`` and ``rx_b_clk`` enter on the west edge beside their ports, and
+``ring_clk`` on the north edge.
+
+Power
+=====
+
+The grid has M1 and M2 rails, M5 and M6 straps across the core and over the
+macros (joined to their M4 straps), and M7 straps that carry the block's
+supply pins. Static IR drop is judged with the macros at 4, 2.5 and 1.5 mW
+for the 256x256, 256x128 and 256x64 banks, against 3% of the supply for each
+rail. Idle standard-cell power with the links quiet must stay at or below 15%
+of full load, which the root clock gates provide.
+
+Scan
+====
+
+The block is full scan. Synthesis maps every flop to a plain flop, and a
+script swaps them to SDFH after the floorplan and stitches them by location
+after global placement into 24 chains of at most about 700 flops. Each chain
+stays inside one clock domain, so no chain hops between domains and no lockup
+latch is needed. No chain ends on the first stage of a synchronizer. Every
+clock gate takes ``scan_en`` on its test enable.
