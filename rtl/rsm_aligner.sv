@@ -1,0 +1,226 @@
+module rsm_aligner
+  import rsm_pkg::*;
+(
+  input  logic         clk,
+  input  logic         core_reset,
+  input  logic         core_hold,
+  input  logic         cut,
+  input  logic         word_consume,
+  input  logic [255:0] word_data,
+  input  logic [5:0]   word_count,
+  input  logic         word_last,
+  input  logic         word_bad,
+  input  logic [9:0]   word_index,
+  input  logic         word_tcp,
+  input  logic         word_accept,
+  input  logic [7:0]   payload_offset,
+  input  logic [16:0]  ip_last,
+  input  logic [4:0]   sequence_low,
+  input  logic [4:0]   rotation,
+  input  logic         header_valid_next,
+  output logic         word_ready,
+  output logic         payload_valid,
+  input  logic         payload_ready,
+  output beat_t        payload,
+  output logic         busy,
+  output logic         error_event
+);
+
+  // segment state
+  logic        segment_active;
+  logic        segment_first;
+  logic        flush;
+  logic        end_error;
+  logic [9:0]  position;
+  logic        hold_header;
+  logic        hold_end;
+
+  // stepping
+  // after the last word of a packet the aligner steps on its own through
+  // empty words until the segment's stated beat count is reached.
+  logic payload_transfer;
+  logic output_free;
+  logic flush_step;
+  logic step;
+  logic load;
+
+  assign payload_transfer = payload_valid & payload_ready & ~core_hold;
+  assign output_free = ~hold_header & ~hold_end & (~payload_valid | payload_transfer);
+  assign word_ready = ~flush & (output_free | hold_end);
+  assign flush_step = flush & output_free & ~core_hold;
+  assign step = word_consume | flush_step;
+  assign load = step & ~hold_end;
+
+  // beat range of the segment, in packet words
+  // the beat formed with word n covers packet bytes 32n - R to 32n + 31 - R,
+  // so the first beat is formed with word (P + R) / 32 and the last with
+  // word (end + R) / 32. The parser's packet fields hold until the segment
+  // is done, flush included, because word 0 of the next packet cannot pass
+  // before then.
+  logic [2:0]  first_word;
+  logic [16:0] last_sum;
+  logic [9:0]  last_word;
+  logic [9:0]  index_used;
+  logic        segment_now;
+  logic        first_beat;
+  logic        emit;
+  logic        final_beat;
+
+  assign first_word = payload_offset[7:5] + {2'b00, sequence_low < payload_offset[4:0]};
+  assign last_sum = ip_last + {12'b0, rotation};
+  assign last_word = last_sum[14:5];
+  assign index_used = flush ? position : word_index;
+  assign segment_now = segment_active | (~flush & word_tcp & word_accept);
+  assign first_beat = segment_first | (~flush & word_tcp & word_accept);
+  assign emit = segment_now & (index_used >= {7'b0, first_word});
+  assign final_beat = emit & (index_used == last_word);
+
+  // payload bytes of the word
+  logic [31:0] current_mask;
+  logic        after_start;
+  logic        at_start;
+  logic        before_end;
+  logic        at_end;
+
+  assign after_start = word_index > {7'b0, payload_offset[7:5]};
+  assign at_start = word_index == {7'b0, payload_offset[7:5]};
+  assign before_end = {2'b00, word_index} < ip_last[16:5];
+  assign at_end = {2'b00, word_index} == ip_last[16:5];
+
+  always_comb begin
+    for (int l = 0; l < 32; l++) begin
+      current_mask[l] = ~flush & (segment_active | word_tcp)
+                      & (after_start | (at_start & (5'(l) >= payload_offset[4:0])))
+                      & (before_end | (at_end & (5'(l) <= ip_last[4:0])))
+                      & (~word_last | (6'(l) < word_count));
+    end
+  end
+
+  // rotation to stream lanes
+  // lane j takes byte j + 32 - R of the previous and current word placed
+  // side by side, a plain 32-to-1 byte multiplexer on R.
+  logic [255:0] previous_data;
+  logic [31:0]  previous_mask;
+  logic [7:0]   window_data [64];
+  logic         window_mask [64];
+  logic [7:0]   candidate_data [32][32];
+  logic [31:0]  candidate_mask [32];
+  logic [255:0] beat_data;
+  logic [31:0]  beat_keep;
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      window_data[i] = previous_data[8*i +: 8];
+      window_data[32+i] = word_data[8*i +: 8];
+      window_mask[i] = previous_mask[i];
+      window_mask[32+i] = current_mask[i];
+    end
+    for (int j = 0; j < 32; j++) begin
+      for (int s = 0; s < 32; s++) begin
+        candidate_data[j][s] = window_data[j+32-s];
+        candidate_mask[j][s] = window_mask[j+32-s];
+      end
+      beat_data[8*j +: 8] = candidate_data[j][rotation];
+      beat_keep[j] = candidate_mask[j][rotation];
+    end
+  end
+
+  // packet end and error
+  logic ends_here;
+  logic end_known;
+  logic final_error;
+  logic release_end;
+  logic release_error;
+
+  assign ends_here = word_consume & word_last;
+  assign end_known = flush | ends_here;
+  assign final_error = flush ? end_error : word_bad;
+  assign release_end = hold_end & (ends_here | cut);
+  assign release_error = cut | word_bad;
+
+  // segment progress
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      segment_active <= 1'b0;
+      segment_first <= 1'b0;
+      flush <= 1'b0;
+    end else if (step) begin
+      if (final_beat) begin
+        segment_active <= 1'b0;
+        flush <= 1'b0;
+      end else if (segment_now && ends_here) begin
+        segment_active <= 1'b1;
+        flush <= 1'b1;
+      end else begin
+        segment_active <= segment_now;
+      end
+      segment_first <= segment_now & first_beat & ~emit;
+    end else if (cut && segment_active) begin
+      flush <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step && segment_now && ends_here) begin
+      end_error <= word_bad;
+    end else if (cut && segment_active && !flush) begin
+      end_error <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step) begin
+      position <= index_used + 10'd1;
+      previous_data <= word_data;
+      previous_mask <= current_mask;
+    end
+  end
+
+  // payload register
+  // the first beat of a segment waits for its header to be taken, and a
+  // last beat formed before the packet's last word waits for that word,
+  // which carries the MAC error.
+  logic set_hold_header;
+  logic set_hold_end;
+
+  assign set_hold_header = load & emit & first_beat & header_valid_next;
+  assign set_hold_end = load & final_beat & ~end_known;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      hold_header <= 1'b0;
+      hold_end <= 1'b0;
+      payload_valid <= 1'b0;
+    end else begin
+      if (load) begin
+        hold_header <= set_hold_header;
+        hold_end <= set_hold_end;
+      end else begin
+        hold_header <= hold_header & header_valid_next;
+        hold_end <= hold_end & ~release_end;
+      end
+      if (load && emit) begin
+        payload_valid <= ~set_hold_header & ~set_hold_end;
+      end else if (hold_header || hold_end) begin
+        payload_valid <= ~(hold_header & header_valid_next) & ~(hold_end & ~release_end);
+      end else if (payload_transfer) begin
+        payload_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      payload.data <= beat_data;
+      payload.keep <= beat_keep;
+      payload.last <= final_beat;
+      payload.error <= final_beat & end_known & final_error;
+    end else if (release_end) begin
+      payload.error <= release_error;
+    end
+  end
+
+  assign error_event = (load & final_beat & end_known & final_error) | (release_end & release_error);
+  assign busy = segment_active | flush | hold_header | hold_end | payload_valid;
+
+endmodule
