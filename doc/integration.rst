@@ -30,6 +30,10 @@ clears every connection, hole record and handle: nothing parked survives it.
 After a core reset the block needs 8 + 256 core cycles and the synchronizer
 delays before ``rx_a_tready``, ``rx_b_tready`` and ``replay_tready`` rise.
 
+Each MAC must be reset together with its ``rx_x_rst_n``, so that its first
+beat after an rx reset starts a new Ethernet frame. After a core reset alone
+the block discards the rest of a frame that was cut, up to its tlast.
+
 Buffer manager
 ==============
 
