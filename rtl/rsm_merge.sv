@@ -39,20 +39,346 @@ module rsm_merge
   output logic clock_enable
 );
 
-  assign a_header_ready = '0;
-  assign a_payload_ready = '0;
-  assign b_header_ready = '0;
-  assign b_payload_ready = '0;
-  assign r_header_ready = '0;
-  assign r_payload_ready = '0;
-  assign segment_valid = '0;
-  assign segment = '0;
-  assign end_valid = '0;
-  assign segment_end = '0;
-  assign frame_valid = '0;
-  assign frame_beat = '0;
-  assign park_valid = '0;
-  assign park_beat = '0;
-  assign clock_enable = '0;
+  // the replay source runs at one beat per cycle, so its queues cover the
+  // engine's decision latency (cycles from segment taken to decision)
+  localparam int DECISION_LATENCY = 5;
+  localparam int PORT_DECISIONS = 3;
+  localparam int PORT_BEATS = 4;
+  localparam int REPLAY_DECISIONS = (DECISION_LATENCY + 4) / 2;
+  localparam int REPLAY_BEATS = DECISION_LATENCY + 2;
+  localparam int WAITS = REPLAY_DECISIONS;
+  localparam int A = 0;
+  localparam int B = 1;
+  localparam int R = 2;
+
+  // sources
+  logic [2:0][WAITS-1:0] forward_match;
+  logic [2:0]        retire;
+  logic [2:0]        end_error;
+  logic [2:0]        end_free;
+  logic [2:0]        source_busy;
+  logic [2:0]        frame_request;
+  logic [2:0]        frame_grant;
+  frame_beat_t [2:0] frame_candidate;
+  logic [2:0]        park_request;
+  logic [2:0]        park_grant;
+  park_beat_t [2:0]  park_candidate;
+
+  rsm_merge_source #(
+    .SOURCE(SOURCE_A),
+    .BEATS(PORT_BEATS),
+    .DECISIONS(PORT_DECISIONS),
+    .WAITS(WAITS),
+    .PARKS(1'b1)
+  ) source_a (
+    .clk(clk),
+    .core_hold(core_hold),
+    .core_reset(core_reset),
+    .payload_valid(a_payload_valid),
+    .payload_ready(a_payload_ready),
+    .payload(a_payload),
+    .decision_valid(decision_valid),
+    .decision(decision),
+    .forward_match(forward_match[A]),
+    .match_in(forward_match),
+    .retire_in(retire),
+    .frame_request(frame_request[A]),
+    .frame_grant(frame_grant[A]),
+    .frame_beat(frame_candidate[A]),
+    .park_request(park_request[A]),
+    .park_grant(park_grant[A]),
+    .park_beat(park_candidate[A]),
+    .end_free(end_free[A]),
+    .retire(retire[A]),
+    .end_error(end_error[A]),
+    .busy(source_busy[A])
+  );
+
+  rsm_merge_source #(
+    .SOURCE(SOURCE_B),
+    .BEATS(PORT_BEATS),
+    .DECISIONS(PORT_DECISIONS),
+    .WAITS(WAITS),
+    .PARKS(1'b1)
+  ) source_b (
+    .clk(clk),
+    .core_hold(core_hold),
+    .core_reset(core_reset),
+    .payload_valid(b_payload_valid),
+    .payload_ready(b_payload_ready),
+    .payload(b_payload),
+    .decision_valid(decision_valid),
+    .decision(decision),
+    .forward_match(forward_match[B]),
+    .match_in(forward_match),
+    .retire_in(retire),
+    .frame_request(frame_request[B]),
+    .frame_grant(frame_grant[B]),
+    .frame_beat(frame_candidate[B]),
+    .park_request(park_request[B]),
+    .park_grant(park_grant[B]),
+    .park_beat(park_candidate[B]),
+    .end_free(end_free[B]),
+    .retire(retire[B]),
+    .end_error(end_error[B]),
+    .busy(source_busy[B])
+  );
+
+  // the engine never parks a replayed segment
+  rsm_merge_source #(
+    .SOURCE(SOURCE_REPLAY),
+    .BEATS(REPLAY_BEATS),
+    .DECISIONS(REPLAY_DECISIONS),
+    .WAITS(WAITS),
+    .PARKS(1'b0)
+  ) source_r (
+    .clk(clk),
+    .core_hold(core_hold),
+    .core_reset(core_reset),
+    .payload_valid(r_payload_valid),
+    .payload_ready(r_payload_ready),
+    .payload(r_payload),
+    .decision_valid(decision_valid),
+    .decision(decision),
+    .forward_match(forward_match[R]),
+    .match_in(forward_match),
+    .retire_in(retire),
+    .frame_request(frame_request[R]),
+    .frame_grant(frame_grant[R]),
+    .frame_beat(frame_candidate[R]),
+    .park_request(park_request[R]),
+    .park_grant(park_grant[R]),
+    .park_beat(park_candidate[R]),
+    .end_free(end_free[R]),
+    .retire(retire[R]),
+    .end_error(end_error[R]),
+    .busy(source_busy[R])
+  );
+
+  // segment arbitration: ports first, round robin between them; a header
+  // is offered only while its source has room for one more decision
+  localparam int OUTSTANDING = $clog2(REPLAY_DECISIONS + 1);
+
+  logic [2:0]                  header_valid;
+  logic [2:0]                  offer;
+  logic [2:0][OUTSTANDING-1:0] outstanding;
+  logic [2:0]                  choice;
+  logic [2:0]                  locked;
+  logic                        segment_turn;
+  logic                        handshake;
+
+  assign header_valid = {r_header_valid, b_header_valid, a_header_valid};
+
+  for (genvar s = 0; s < 3; s++) begin : offers
+    localparam int LIMIT = s == R ? REPLAY_DECISIONS : PORT_DECISIONS;
+
+    assign offer[s] = header_valid[s] && outstanding[s] != OUTSTANDING'(LIMIT) && !core_hold;
+  end
+
+  // a header not taken stays selected until it is
+  always_comb begin
+    choice = '0;
+    if (|locked) begin
+      choice = locked;
+    end else if (offer[A] && offer[B]) begin
+      choice[A] = !segment_turn;
+      choice[B] = segment_turn;
+    end else if (offer[A]) begin
+      choice[A] = 1'b1;
+    end else if (offer[B]) begin
+      choice[B] = 1'b1;
+    end else begin
+      choice[R] = offer[R];
+    end
+  end
+
+  assign segment_valid = |(choice & offer);
+  assign handshake = segment_valid && segment_ready;
+  assign a_header_ready = handshake && choice[A];
+  assign b_header_ready = handshake && choice[B];
+  assign r_header_ready = handshake && choice[R];
+
+  always_comb begin
+    segment = r_header;
+    if (choice[A]) begin
+      segment = a_header;
+    end else if (choice[B]) begin
+      segment = b_header;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      locked <= '0;
+      segment_turn <= 1'b0;
+    end else begin
+      locked <= segment_valid && !segment_ready ? choice : '0;
+      if (handshake && choice[A]) begin
+        segment_turn <= 1'b1;
+      end else if (handshake && choice[B]) begin
+        segment_turn <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 3; s++) begin
+      if (core_reset) begin
+        outstanding[s] <= '0;
+      end else begin
+        outstanding[s] <= outstanding[s] + OUTSTANDING'(handshake && choice[s]) - OUTSTANDING'(retire[s]);
+      end
+    end
+  end
+
+  // frame path: ports first, round robin between them, replay takes the
+  // cycles that the ports leave
+  logic        frame_valid_q;
+  logic        frame_load;
+  logic        frame_turn;
+  logic [2:0]  frame_choice;
+
+  assign frame_load = !frame_valid_q || frame_ready;
+
+  always_comb begin
+    frame_choice = '0;
+    if (frame_request[A] && frame_request[B]) begin
+      frame_choice[A] = !frame_turn;
+      frame_choice[B] = frame_turn;
+    end else if (frame_request[A]) begin
+      frame_choice[A] = 1'b1;
+    end else if (frame_request[B]) begin
+      frame_choice[B] = 1'b1;
+    end else begin
+      frame_choice[R] = frame_request[R];
+    end
+  end
+
+  assign frame_grant = frame_load && !core_hold ? frame_choice : '0;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      frame_valid_q <= 1'b0;
+      frame_turn <= 1'b0;
+    end else begin
+      if (frame_load && !core_hold) begin
+        frame_valid_q <= |frame_choice;
+      end
+      if (frame_grant[A]) begin
+        frame_turn <= 1'b1;
+      end else if (frame_grant[B]) begin
+        frame_turn <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_grant[A]) begin
+      frame_beat <= frame_candidate[A];
+    end else if (frame_grant[B]) begin
+      frame_beat <= frame_candidate[B];
+    end else if (frame_grant[R]) begin
+      frame_beat <= frame_candidate[R];
+    end
+  end
+
+  assign frame_valid = frame_valid_q && !core_hold;
+
+  // park path: round robin between the ports
+  logic        park_valid_q;
+  logic        park_load;
+  logic        park_turn;
+  logic [2:0]  park_choice;
+
+  assign park_load = !park_valid_q || park_ready;
+
+  always_comb begin
+    park_choice = '0;
+    if (park_request[A] && park_request[B]) begin
+      park_choice[A] = !park_turn;
+      park_choice[B] = park_turn;
+    end else begin
+      park_choice[A] = park_request[A];
+      park_choice[B] = park_request[B];
+    end
+  end
+
+  assign park_grant = park_load && !core_hold ? park_choice : '0;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      park_valid_q <= 1'b0;
+      park_turn <= 1'b0;
+    end else begin
+      if (park_load && !core_hold) begin
+        park_valid_q <= |park_choice;
+      end
+      if (park_grant[A]) begin
+        park_turn <= 1'b1;
+      end else if (park_grant[B]) begin
+        park_turn <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (park_grant[A]) begin
+      park_beat <= park_candidate[A];
+    end else if (park_grant[B]) begin
+      park_beat <= park_candidate[B];
+    end
+  end
+
+  assign park_valid = park_valid_q && !core_hold;
+
+  // segment ends: one pending end per source, sent in source order
+  logic [2:0] end_pending;
+  logic [2:0] end_pending_error;
+  logic [2:0] end_take;
+
+  always_comb begin
+    end_take = '0;
+    if (!core_hold) begin
+      if (end_pending[A]) begin
+        end_take[A] = 1'b1;
+      end else if (end_pending[B]) begin
+        end_take[B] = 1'b1;
+      end else begin
+        end_take[R] = end_pending[R];
+      end
+    end
+  end
+
+  assign end_free = ~end_pending | end_take;
+  assign end_valid = |end_take;
+  assign segment_end.source = end_take[B] ? SOURCE_B : end_take[R] ? SOURCE_REPLAY : SOURCE_A;
+  assign segment_end.error = |(end_take & end_pending_error);
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      end_pending <= '0;
+    end else begin
+      end_pending <= (end_pending & ~end_take) | retire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 3; s++) begin
+      if (retire[s]) begin
+        end_pending_error[s] <= end_error[s];
+      end
+    end
+  end
+
+  // clock enable
+  assign clock_enable = |header_valid
+    || a_payload_valid
+    || b_payload_valid
+    || r_payload_valid
+    || decision_valid
+    || |source_busy
+    || |end_pending
+    || frame_valid_q
+    || park_valid_q;
 
 endmodule

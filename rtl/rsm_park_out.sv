@@ -18,12 +18,45 @@ module rsm_park_out
   output logic clock_enable
 );
 
-  assign park_ready = '0;
-  assign park_tdata = '0;
-  assign park_tkeep = '0;
-  assign park_tlast = '0;
-  assign park_tuser = '0;
-  assign park_tvalid = '0;
-  assign clock_enable = '0;
+  localparam int WIDTH = 256 + 32 + 1 + 65;
+
+  logic [WIDTH-1:0] beat;
+  logic [WIDTH-1:0] port_beat;
+  logic             busy;
+
+  // tuser: error, handle, connection, sequence, length
+  assign beat = {
+    park_beat.data,
+    park_beat.keep,
+    park_beat.last,
+    park_beat.error,
+    park_beat.handle,
+    park_beat.connection,
+    park_beat.sequence_number,
+    park_beat.length
+  };
+
+  rsm_skid #(
+    .WIDTH(WIDTH)
+  ) output_skid (
+    .clk(clk),
+    .clk_free(clk_free),
+    .reset(core_reset),
+    .hold(core_hold),
+    .in_valid(park_valid),
+    .in_ready(park_ready),
+    .in_data(beat),
+    .out_valid(park_tvalid),
+    .out_ready(park_tready),
+    .out_data(port_beat),
+    .busy(busy)
+  );
+
+  assign park_tdata = port_beat[WIDTH-1 -: 256];
+  assign park_tkeep = port_beat[WIDTH-257 -: 32];
+  assign park_tlast = port_beat[65];
+  assign park_tuser = port_beat[64:0];
+
+  assign clock_enable = park_valid || busy;
 
 endmodule

@@ -1,0 +1,396 @@
+Merge, replay port and park output
+==================================
+
+The merge (``rsm_merge``) takes segments from three sources: port A, port B
+and the replay port. It passes each segment's header to the connection
+engine, holds the segment's payload beats in the data queue of its source
+until the engine's decision for the segment arrives, and then routes every
+beat by that decision to the frame path, to the park output or nowhere. The
+replay port (``rsm_replay_port``) sends replay requests to the buffer manager
+and turns the replay stream into a third source. The park output
+(``rsm_park_out``) drives the park stream. All three run on ``core_clk``: the
+merge and the park output behind their root clock gates, the replay port on
+the ungated clock.
+
+.. list-table:: Modules
+   :header-rows: 1
+
+   * - Module
+     - Contents
+   * - ``rsm_merge``
+     - segment arbitration, frame and park arbitration with their output
+       registers, segment ends, clock enable
+   * - ``rsm_merge_source``
+     - one per source: decision queue, the source's data queue, routing of
+       the head beat
+   * - ``rsm_data_queue``
+     - head register and a ring of slots behind it
+   * - ``rsm_skid``
+     - output register and skid register with a registered ready
+   * - ``rsm_replay_port``
+     - request register, replay stream input register, two-entry skid,
+       header register
+   * - ``rsm_park_out``
+     - park stream output register and skid
+
+Ports
+-----
+
+The ports of the three modules are those of ``rtl/cartagena_rsm.sv``. Their
+types are in ``rsm_pkg``. Every valid/ready pair follows the rule of the
+interfaces: a transfer happens in a cycle in which both are high, a valid
+never depends on the ready in the same cycle, and the data holds while valid
+is high and ready is low.
+
+.. list-table:: ``rsm_merge``
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Type
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - ``core_clk`` behind the merge's root clock gate
+   * - ``core_hold``, ``core_reset``
+     - in
+     - 1
+     - core reset phases
+   * - ``x_header_*`` (x = a, b, r)
+     - in
+     - ``segment_t``
+     - header of each source, valid/ready
+   * - ``x_payload_*`` (x = a, b, r)
+     - in
+     - ``beat_t``
+     - payload beats of each source, valid/ready
+   * - ``segment_*``
+     - out
+     - ``segment_t``
+     - header to the engine, valid/ready
+   * - ``decision_valid``, ``decision``
+     - in
+     - ``decision_t``
+     - the engine's decision, one per taken segment, no ready
+   * - ``end_valid``, ``segment_end``
+     - out
+     - ``segment_end_t``
+     - end of a decided segment, no ready
+   * - ``frame_*``
+     - out
+     - ``frame_beat_t``
+     - forwarded beats to the frame path, valid/ready
+   * - ``park_valid``, ``park_ready``, ``park_beat``
+     - out
+     - ``park_beat_t``
+     - parked beats to the park output, valid/ready
+   * - ``clock_enable``
+     - out
+     - 1
+     - enable of the merge's root clock gate
+
+.. list-table:: ``rsm_replay_port``
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``request_*``
+     - in
+     - 9
+     - replay request from the engine, valid/ready
+   * - ``replay_req_*``
+     - out
+     - 9
+     - replay request to the buffer manager
+   * - ``replay_t*``
+     - in
+     - 256, 32, 1, 64
+     - replay stream from the buffer manager, with ``replay_tready`` out
+   * - ``header_*``, ``payload_*``
+     - out
+     - ``segment_t``, ``beat_t``
+     - the replay source, toward the merge
+
+.. list-table:: ``rsm_park_out``
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``clk_free``
+     - in
+     - 1
+     - ``core_clk`` behind the park root gate, and ungated
+   * - ``park_valid``, ``park_ready``, ``park_beat``
+     - in
+     - ``park_beat_t``
+     - parked beats from the merge
+   * - ``park_t*``
+     - out
+     - 256, 32, 1, 65
+     - park stream, with ``park_tready`` in
+   * - ``clock_enable``
+     - out
+     - 1
+     - enable of the park root clock gate
+
+Segment arbitration
+-------------------
+
+Each source has a count of its headers that the engine has taken and whose
+segments have not yet ended. A header is offered on ``segment_*`` only while
+that count is below the depth of the source's decision queue, so every
+decision finds room. The ports go before the replay source, and when both
+ports offer a header, they take turns: the port that was taken last goes
+second. A header that was offered and not taken stays selected until it is
+taken, whatever the other sources offer meanwhile. The path from a source's
+header register to ``segment`` is combinational, so a header can be taken in
+the cycle after the source loaded it.
+
+Decision queues
+---------------
+
+A decision goes into the queue of ``decision.source`` in the cycle in which
+``decision_valid`` is high. The engine sends the decisions of one source in
+the order of its segments, and at most one decision per cycle. On the way in,
+the kept byte range [``keep_from``, ``keep_to``) is turned into beat
+positions within the segment, counted from 0 for the beat that carries stream
+word ``sequence_number[31:5]``:
+
+* the first kept beat is ``keep_from[14:5] − sequence_number[14:5]`` modulo
+  1024, and keeps the lanes from ``keep_from[4:0]`` up,
+* the closing beat is ``(keep_to − 1)[14:5] − sequence_number[14:5]`` modulo
+  1024, and keeps the lanes up to ``(keep_to − 1)[4:0]``.
+
+Ten bits suffice because a segment has at most 513 beats. A parked segment
+also keeps its handle, ``keep_from`` and the length ``keep_to − keep_from``,
+and a forwarded one its frame fields, ``fresh`` and ``resync``.
+
+A forwarded decision also records which forwarded decisions of the other two
+sources on the same connection are still in their queues. Those were decided
+earlier, so the new segment must not send its first beat before they have
+sent their last. The record shrinks as those queues retire segments, and the
+segment is held while it is not empty (see `Order of a connection`_).
+
+Data queues
+-----------
+
+Each source's payload beats enter its data queue when ``x_payload_ready`` is
+high, which it is while the queue has a free entry and ``core_hold`` is low.
+The beat at the head of the queue is a register of its own. A beat that
+enters an empty queue is at the head in the next cycle, and from there it can
+be in the frame or park output register one cycle later. The queues are
+sized from the engine's decision latency *L*, the number of cycles from a
+segment taken on ``segment_*`` to its ``decision_valid``, which is 5.
+
+.. list-table:: Queue depths
+   :header-rows: 1
+
+   * - Source
+     - Beats
+     - Decisions
+     - Reason
+   * - port A, port B
+     - 4
+     - 3
+     - a port delivers 0.4 beat per cycle, and its beats wait for a decision
+       at most about *L* + 4 cycles (the header's turn, the engine's
+       two-cycle slot and *L*), so at most 4 beats wait
+   * - replay
+     - *L* + 2 = 7
+     - (*L* + 4) / 2 = 4
+     - at one beat per cycle a beat waits *L* cycles at the head and two
+       more on the way in, and a segment holds its decision entry for
+       *L* + 3 cycles, so two-beat segments need 4 entries to pass one every
+       two cycles
+
+With a longer *L* the replay source falls below one beat per cycle. The
+ports keep up at line rate up to *L* = 8.
+
+Routing
+-------
+
+The head beat of a source is routed when the head of its decision queue is
+present and not held by the order rule. The kept lanes of the beat are its ``keep`` bits that lie in
+[``keep_from``, ``keep_to``): all lanes from the first kept beat on, the
+lanes from ``keep_from[4:0]`` up in the first kept beat, and the lanes up to
+``(keep_to − 1)[4:0]`` in the closing beat. Lanes outside the range have keep
+0, and ``data`` passes unchanged.
+
+The closing beat is the beat at the closing position, or the source's beat
+with ``last`` = 1 if that comes first (a cut segment). For a forwarded or
+parked segment:
+
+* A beat before the closing beat is sent when it has at least one kept lane,
+  and is discarded otherwise.
+* The closing beat is always sent, with ``last`` = 1 and ``error`` equal to
+  the ``error`` bit of the source's last beat of the segment. It carries no
+  kept lane only when the segment ends in error (truncation or a cut).
+* Beats after the closing beat are discarded.
+* ``first`` = 1 on the first beat sent.
+
+When the closing beat is not the source's last beat (a range that ends before
+the segment does), it waits at the head while the beats behind it are
+discarded, one per cycle, until the source's last beat has been taken, and
+is then sent with that beat's ``error``. Dropped segments, and parked
+decisions for the replay source, which the engine never makes, send nothing.
+
+The segment retires when its last beat has been taken from the source and
+its closing beat has been sent. Its end goes out in the next cycle, with
+``end_valid`` high, ``segment_end.source`` and ``segment_end.error`` (the
+error bit of the source's last beat). When two or more sources retire together, the
+ends go out one per cycle, A before B before the replay source, and a source
+does not retire while its previous end is still waiting.
+
+.. list-table:: Fields of a routed beat
+   :header-rows: 1
+
+   * - Field
+     - Frame beat
+     - Park beat
+   * - ``data``, ``keep``
+     - the beat's data, the kept lanes
+     - the same
+   * - ``first``, ``last``, ``error``
+     - as above
+     - ``last`` and ``error`` as above
+   * - ``source``, ``connection``
+     - the source, ``decision.connection``
+     - ``decision.connection``
+   * - ``replayed``
+     - 1 for the replay source
+     -
+   * - ``fresh``, ``resync``, ``frame``
+     - the decision's, on every beat of the segment
+     -
+   * - ``handle``, ``sequence_number``, ``length``
+     -
+     - ``decision.handle``, ``keep_from``, ``keep_to − keep_from``
+
+Frame and park arbitration
+--------------------------
+
+``frame_beat`` and ``park_beat`` come from registers. The frame register
+takes a new beat when it is empty or ``frame_ready`` is high. Among the
+sources that have a frame beat to send, the ports go first and take turns
+when both have one, and the replay source takes the cycles that the ports
+leave. The park register serves ports A and B in turn in the same way. A
+source sends at most one beat per cycle, and a port's park beat and a replay
+frame beat can pass in the same cycle.
+
+Order of a connection
+~~~~~~~~~~~~~~~~~~~~~
+
+Forwarded segments of one connection leave in the order of their decisions
+and do not overlap. The first beat of a forwarded segment waits until every
+forwarded segment of the same connection that was decided earlier in
+another source has retired, which is after its last beat has entered the
+frame register. Beats of one source leave in order, so segments of one
+connection in one source need no check. Parked and dropped segments do not
+take part.
+
+Latency and throughput
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Cycles
+   * - payload beat taken in cycle *c*, decision already queued, no other
+       beat competing: ``frame_valid`` or ``park_valid``
+     - *c* + 2
+   * - ``decision_valid`` in cycle *d*, beat waiting at the head:
+       ``frame_valid``
+     - *d* + 2
+   * - segment retires in cycle *r*: ``end_valid``
+     - *r* + 1
+   * - replay beat taken on ``replay_t*`` in cycle *c*, queues empty:
+       ``r_payload_valid``, and ``r_header_valid`` for a first beat
+     - *c* + 1
+
+With the ports idle and an engine that takes a segment every two cycles with
+*L* = 5, replayed two-beat segments pass at one segment every two cycles and
+longer segments at one beat per cycle, without ``replay_tready`` falling. Both
+ports at 0.4 beat per cycle with full-size segments, half of them parked, do
+not drop ``x_payload_ready`` while a replay uses the rest of the frame path.
+
+Replay port
+-----------
+
+Requests
+~~~~~~~~
+
+``replay_req_handle`` and ``replay_req_valid`` come from an output register
+with a skid register behind it. ``request_ready`` is high while the skid
+register is empty, so it is a registered value. ``replay_req_ready`` loads
+the output register from the skid register or from the request input. The
+handles leave in the order in which the engine gave them.
+
+Replay stream
+~~~~~~~~~~~~~
+
+``replay_tdata``, ``replay_tkeep`` and ``replay_tlast`` go into the input
+register at each transfer. ``replay_tready`` is a register, so a beat can
+still arrive in the cycle after it falls. Behind the input register a
+two-entry skid takes the beat when the merge does not take it directly.
+``replay_tready`` is high in cycle *c* + 1 only when the skid's occupancy at
+the end of cycle *c*, plus one for a transfer in cycle *c*, is at most 1, and,
+if the next beat is the first of a segment, the header register is free at
+the end of cycle *c*.
+
+The header register is loaded from ``replay_tuser`` at the transfer of each
+segment's first beat (the first beat after reset or after a beat with
+``replay_tlast`` = 1). The header is: ``source`` = replay,
+``port`` = ``replay_tuser[54]``, ``index`` = ``replay_tuser[53:46]``,
+``signature`` = 0, ``sequence_number`` = ``replay_tuser[45:14]``,
+``length`` = ``replay_tuser[13:0]``, ``handle`` = ``replay_tuser[63:55]``.
+The payload beats carry ``last`` = ``replay_tlast`` and ``error`` = 0.
+``replay_tuser`` of the other beats is not used. The buffer manager returns
+the segments in request order, and the replay port keeps that order.
+
+Park output
+-----------
+
+The park stream comes from an output register with a skid register behind
+it. ``park_ready`` is high while the skid register is empty. ``park_tready``
+loads the output register in the cycle of the transfer, from the skid
+register if it is full and otherwise from ``park_beat``. The two valid flags
+run on ``clk_free`` because they sample ``park_tready`` in every cycle. The
+wide registers load only under their enables and run on ``clk``.
+``park_tuser`` is {``error``, ``handle``, ``connection``,
+``sequence_number``, ``length``}, bits 64, 63:55, 54:46, 45:14 and 13:0,
+the same on every beat of a segment except ``error``, which is 1 only on a
+last beat.
+
+Clock enables
+-------------
+
+The merge's ``clock_enable`` is high when any header, payload or decision
+input is valid, when a data queue or decision queue holds an entry, when an
+end is waiting, or when the frame or park register is full. The park
+output's is high when ``park_valid`` is high or its output or skid register
+is full. Nothing in either unit changes state in a cycle in which its enable
+is low and ``core_hold`` is low.
+
+.. _merge-resets:
+
+Resets
+------
+
+``core_hold`` forces every ready toward a source (``x_header_ready``,
+``x_payload_ready``, ``request_ready``, ``park_ready``) and every valid
+toward another unit (``segment_valid``, ``end_valid``, ``frame_valid``,
+``park_valid``, ``header_valid``, ``payload_valid``) low in the same cycle,
+and stops all routing. Decisions that arrive meanwhile are still queued. The
+port outputs ``replay_tready``, ``replay_req_valid`` and ``park_tvalid`` are
+registers and fall at the first ``core_clk`` edge after ``core_hold`` rises,
+so the last replay beat can be taken in the cycle in which ``core_hold``
+rises, 8 cycles before ``core_reset``. ``core_reset`` clears the valid
+flags, counters and pointers of the three units, and the data registers
+keep their contents. After ``core_hold`` falls, ``replay_tready`` rises at the
+next edge.
