@@ -1,0 +1,459 @@
+Frame path
+==========
+
+The frame path (``rsm_frame_path``) takes the forwarded beats from the merge,
+follows the FCIP framing of every connection, checks each encapsulation
+header and each FC CRC, and sends every FC frame from its SOF word to its EOF
+word on egress. It also finds the framing again after a loss, and hands the
+frame fields of each forwarded segment back to the connection engine. All of
+it runs on ``core_clk``.
+
+.. list-table:: Modules
+   :header-rows: 1
+
+   * - Module
+     - Contents
+   * - ``rsm_frame_slots``
+     - slot lookup and slot table, lanes of the kept bytes, the bytes carried
+       between beats, checks of the eight FCIP words of a beat, conversion of
+       the beat's frame fields
+   * - ``rsm_frame_track``
+     - frame positions, header check, hunt, lock state, lanes of the CRC and
+       of the egress bytes
+   * - ``rsm_crc_check``
+     - 256-bit CRC update, running CRC register of each slot, residue check
+   * - ``rsm_frame_rotate``
+     - rotation of the beat to egress lanes
+   * - ``rsm_frame_assemble``
+     - partial egress word of each source, egress words, frame end and abort
+   * - ``rsm_egress``
+     - four-word output queue whose head is the output register
+   * - ``rsm_frame_path``
+     - stage registers, frame fields returned to the engine, events, clock
+       enable
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - ``core_clk`` behind the unit's root clock gate
+   * - ``clk_free``
+     - in
+     - 1
+     - ``core_clk`` without the gate, for the queue count, ``egress_tvalid``
+       and the stall
+   * - ``test_enable``
+     - in
+     - 1
+     - scan enable, not used inside the unit
+   * - ``core_hold``, ``core_reset``
+     - in
+     - 1
+     - see `Reset and clock enable`_
+   * - ``frame_valid``, ``frame_ready``, ``frame_beat``
+     - in, out, in
+     - 1, 1, ``frame_beat_t``
+     - beats from the merge
+   * - ``return_valid``, ``frame_return``
+     - out
+     - 1, ``frame_return_t``
+     - frame fields after each forwarded segment
+   * - ``egress_*``
+     - out, ``egress_tready`` in
+     - as the block's ports
+     - FC frames
+   * - ``clock_enable``
+     - out
+     - 1
+     - enable of the unit's root clock gate
+   * - ``events``
+     - out
+     - 5
+     - one-cycle pulses, see `Events`_
+
+``frame_ready`` is the inverse of a registered stall and is low under
+``core_hold``. It does not depend on ``frame_valid`` or on ``egress_tready``
+in the same cycle.
+
+Pipeline
+--------
+
+A beat passes five stages. Every stage register holds while the stall is
+set, so the stages always move together and each per-slot table is read and
+written by one stage only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 1 lookup
+     - slot of the beat, first and last kept lane
+   * - 2 word checks
+     - the three bytes before the beat, checks of the eight FCIP words that
+       end in the beat, conversion of the beat's frame fields
+   * - 3 tracking
+     - frame boundary, header check, hunt, lock state, lanes of the CRC and
+       of the egress bytes
+   * - 4 CRC and rotation
+     - 256-bit CRC update into the slot's running register, rotation to
+       egress lanes
+   * - 5 residue and assembly
+     - residue check, egress words into the output queue, frame fields for
+       the engine
+
+The first egress beat that a beat completes leaves on ``egress_tvalid`` 5
+cycles after the cycle in which the beat was accepted, when the queue is empty.
+A frame byte that does not complete its egress word waits in the partial word
+of its source for the next beat of its connection (see `Egress words`_).
+``return_valid`` rises 5 cycles after the segment's last beat was accepted.
+
+Slots
+-----
+
+The state of a connection while its segments pass is kept in one of six
+slots. A slot is bound to a source from the first beat of a segment to its
+last beat, so three slots can be bound at a time and at least three hold
+connections that were returned recently. The first beat of a segment picks
+its slot as follows.
+
+* A slot that holds the same connection is taken with its state, whichever
+  source used it last. Its state is at least as new as the frame fields in
+  the beat, which the engine may have read before the previous segment of the
+  connection came back.
+* Otherwise the slot that was used least recently among the slots that are
+  not bound takes the connection, and its state is loaded from the beat's
+  frame fields.
+* With ``fresh`` = 1 the state is always loaded from the beat's frame fields,
+  into the slot that holds the connection if there is one.
+
+A slot counts as used at the first and at the last beat of a segment. Beats
+that are not the first of a segment use the slot of their source.
+
+Positions
+---------
+
+Every FCIP frame of a connection starts at a sequence number whose value
+modulo 4 is the connection's byte phase. The tracker keeps, for the open
+frame, the lane of its first byte and the lane of its last byte, both counted
+from lane 0 of the stream word that the connection's next beat will carry.
+They are 13-bit signed values, so a frame that started several words earlier
+has a negative start. Once the frame's header word 3 has been seen, the last
+byte is known and the frame ends in the beat that carries it. The next frame
+starts at the following byte.
+
+A beat whose first kept lane is above 0 continues the stream word of the
+connection's previous beat, because forwarded segments of a connection are
+contiguous. The first byte of each FCIP word, the first byte of a header and
+every frame boundary therefore fall on lanes that are equal to the byte phase
+modulo 4. In each beat the eight FCIP words whose last byte lies in the beat
+are checked, word *j* being the word whose last byte is at lane
+4\ *j* + ((phase + 3) mod 4), *j* = 0 to 7. A word counts only when all four of
+its bytes are valid bytes of the connection. Its bytes before the beat's
+first kept lane come from the three bytes that the slot keeps from the
+connection's previous beat, or from the CRC field of the beat's frame fields
+when the slot is loaded.
+
+.. list-table:: Checks of an FCIP word (bytes b0 to b3 in stream order)
+   :header-rows: 1
+
+   * - Check
+     - Condition
+   * - protocol
+     - b0 = 0x01, b1 = 0x01, b2 = 0xFE, b3 = 0xFE
+   * - complement
+     - b2 = ~b0 and b3 = ~b1
+   * - frame length
+     - complement, and the length {b0[1:0], b1} is 16 to 544
+   * - delimiter
+     - complement, and b0 = b1
+
+Header check
+------------
+
+While the connection is locked, the header of each frame is checked word by
+word as its words arrive: words 0 and 1 must pass the protocol check, word 2
+the complement check, word 3 the frame length check. When word 3 has
+arrived, the frame length is taken from it. If any of the four words failed,
+the header check fails: the frame is not sent, a header-check event is
+counted, and the connection starts hunting at its byte phase. A frame whose
+header passes is sent from its SOF word (byte 28 of the frame) to its EOF word
+(its last four bytes). The SOF and EOF words are checked with the delimiter
+check. A failure there does not change the lock state and only sets the
+header error bit of the frame.
+
+FC CRC
+------
+
+The CRC covers the FC header, the payload and the CRC word, that is frame
+bytes 32 to 4\ *L* − 5 for a frame of *L* words. The running register of a slot
+is the reflected CRC-32 register (polynomial 0xEDB88320) started at zero, with
+the first four CRC bytes complemented in place of the all-ones initial
+value. It is updated once per beat over all 32 lanes of the stream word, with
+every lane outside the CRC bytes taken as zero. A beat that starts at lane 0
+advances the register over a new word. A beat that continues a stream word
+adds the contribution of its own lanes to the register without advancing it,
+which gives the same result because the update is linear.
+
+The frame's CRC is good when, after the beat that carries its last CRC byte,
+the register equals the residue 0xDEBB20E3 (the complement of 0x2144DF1C)
+advanced over the zero lanes behind that byte. The comparison value is one of
+32 constants chosen by the lane after the last CRC byte, of which 8 occur at
+any one byte phase.
+
+Egress words
+------------
+
+Frame byte *k*, counted from the SOF word, leaves at lane *k* mod 32. Each
+beat is rotated by (4 − start lane) mod 32, where the start lane is that of
+the frame whose bytes the beat sends. Every source keeps one partial egress
+word. A beat first fills the partial word of its connection, and each word
+that reaches lane 31 or holds the frame's EOF word leaves. A beat can
+therefore send up to two words: the word that it completes, and, when its
+bytes run past lane 31 of that word, the next word if it holds the EOF word.
+When a frame's last byte is at lane 0, 1 or 2 of a beat, the next frame's
+header can pass in the same beat, and its first SOF bytes, in lanes 29 to 31,
+start the source's new partial word.
+
+The partial word at the end of a segment stays in place when the next beat on
+the frame path is the first beat of the same connection's next segment, which
+then completes it, from whichever source it comes. Otherwise the partial word
+leaves as a word of its own at once, without ``egress_tlast``, and the frame
+continues in a later beat from the lane where it stopped.
+
+The output queue holds four words, the first of which drives the egress
+ports. A cycle can add two words. The stall is registered, and it is set for
+the next cycle when the queue will hold three or more words after the current
+one. ``egress_tready`` moves the queue and sets the count, but it reaches the
+pipeline only through the registered stall. With the stall set, nothing
+moves in stages 1 to 5.
+
+.. list-table:: ``egress_tuser`` on the last beat of a frame
+   :header-rows: 1
+
+   * - Bit
+     - Set when
+   * - 0
+     - the CRC was not good, and on every aborted frame
+   * - 1
+     - the SOF word or the EOF word failed the delimiter check (for an aborted
+       frame, the SOF word only)
+   * - 2
+     - the frame was aborted
+   * - 3
+     - some byte from the SOF word to the EOF word came in a beat with
+       ``replayed`` = 1
+
+Aborts
+------
+
+A frame is aborted when it has sent at least one byte on egress and then one
+of the following happens.
+
+* The segment's last beat has ``error`` = 1 and the frame is still open after
+  that beat. Frames that end in that beat end normally. The open frame is cut
+  whether or not it has sent a byte: nothing more of it is sent, and the
+  connection goes on with the frame after it.
+* The first beat of a segment of the connection has ``resync`` = 1. The
+  connection then hunts at its byte phase from that beat on.
+* The first beat of a segment has ``fresh`` = 1 while a slot holds the
+  connection index with an open frame.
+
+The aborted frame ends with its partial word, or with a beat of no bytes
+(``egress_tkeep`` = 0) when it has none, with ``egress_tlast`` = 1 and the abort
+bit. For a resync the open frame is the one in the slot, or, when no slot
+holds the connection, the one described by the beat's frame fields (lock
+state locked, offset 29 or more and the cut flag clear).
+
+Hunting and relock
+------------------
+
+``RESYNC_CHECKS`` (4 to 8, default 8) sets how many of the eight FCIP words
+of a beat are checked as header word 3 while hunting. The words are taken in
+sets: set *s* holds the words (*s* · ``RESYNC_CHECKS`` + *i*) mod 8,
+*i* = 0 to ``RESYNC_CHECKS`` − 1. There are two sets for 4 to 7 checks and
+one for 8. A word of the current set is a candidate when it ends in the beat,
+passes the frame length check, and the three words before it pass the
+complement check and the protocol check twice. Those words may lie in the
+connection's previous beat when that beat ended at lane 31, or in the three
+bytes before the beat. The candidate with the lowest *j* is taken.
+
+Hunting starts at the connection's byte phase with set 0, and holds each
+combination of phase and set for 2,204 bytes (one frame of 544 words and a
+header), counted in the kept bytes of the connection's beats. It then takes
+the next set and, after the last set, the next phase modulo 4, and goes round
+all combinations again until a candidate is found. No candidate is taken in
+up to two beats of the connection that follow a change of phase, because
+their words were checked at the old phase. The byte count restarts when the
+combination changes and when hunting restarts.
+
+With ``RESYNC_CHECKS`` = 8 every word is checked, so at the right phase the
+first header whose words all arrive is found. A new connection, which starts
+at phase 0, reaches its own phase after at most 3 × 2,204 bytes and finds
+there the first header that does not lie in the two beats after the step.
+With fewer checks a header falls outside the current set with a probability
+of 1 − ``RESYNC_CHECKS`` / 8, and the hunt can take several rounds.
+
+A candidate is followed to its end, 4\ *L* bytes after its word 0, with its
+CRC checked and nothing sent. If the CRC is good, the connection is locked at
+the current phase, a relock event is counted, and the next frame is checked
+and sent as a locked frame. The tracker learns the CRC result three cycles
+after it has processed the beat that carries the candidate's last CRC byte,
+and the bytes of the next frame that it processes in the meantime are sent
+only if the result is good. If the CRC is not good, the connection hunts
+again at the same combination from a byte count of 0, and nothing of the
+next frame is sent. A hunt that finds a false header loses the bytes up to
+that header's end.
+
+Frame fields returned
+---------------------
+
+After the last beat of every forwarded segment has passed stage 5,
+``frame_return`` carries the segment's source, connection and error bit and
+the connection's frame fields after the segment. For a segment in error they
+are the fields after its last kept byte, with the open frame marked as cut,
+so that the engine can choose its commit point from the offset and length of
+that frame. For a candidate whose CRC failed, the fields are those of a
+connection that hunts from the next segment on: lock state hunting, the byte
+phase kept, and every other field 0. The CRC field serves three purposes, by
+lock state and offset.
+
+.. list-table:: ``frame_t`` after a segment
+   :header-rows: 1
+
+   * - Field
+     - Hunting
+     - Candidate or locked
+   * - ``offset``
+     - bytes counted at the current combination
+     - bytes of the open frame before the next byte, 0 to 4\ *L* − 1
+   * - ``length``
+     - 0
+     - *L* once the offset is 16 or more, else 0
+   * - ``lock``
+     - hunting
+     - candidate (verify) or locked
+   * - ``phase``
+     - phase of the current combination
+     - byte phase
+   * - ``hunt``
+     - bit 0: current set
+     - bit 0: the SOF word failed its check, bit 1: a byte of the frame came
+       from replay, bit 2: the frame was cut by a segment in error
+   * - ``crc``, offset 33 to 4\ *L* − 5
+     -
+     - running CRC register
+   * - ``crc``, other offsets
+     - bits 23:0 the three bytes before the next byte (oldest in bits 7:0),
+       bits 25:24 how many of them are valid, bits 30:27 the checks of the
+       last three FCIP words when the segment ended at lane 31 (protocol of
+       words −3, −2 and −1, complement of word −1)
+     - bits 23:0 and 25:24 as when hunting, and bit 26 set when a header
+       word failed (offset 32 or less) or the CRC failed (offset
+       4\ *L* − 4 or more)
+
+A beat whose fields are loaded is read the same way, except that the bits of
+``hunt`` are ignored at offset 0 in the candidate or locked state, where no
+frame is open yet. Frame fields of all zeros, as the engine gives a new
+connection, mean hunting at phase 0 with set 0. Fields in the candidate or locked state whose offset is 16 or more
+with a length outside 16 to 544, or an offset of 4\ *L* or more, are taken as
+hunting with a byte count of 0.
+
+Events
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Pulse when
+   * - 0
+     - a frame leaves with bits 0 to 2 of ``egress_tuser`` clear
+   * - 1
+     - a frame that was not aborted leaves with a CRC error
+   * - 2
+     - the header check fails while the connection is locked (not counted
+       for the frame that follows a candidate whose CRC failed)
+   * - 3
+     - a frame ends with abort
+   * - 4
+     - the connection locks after a candidate with a good CRC
+
+Reset and clock enable
+----------------------
+
+``core_reset`` resets the stage valid bits, the slot table, the partial word
+flags, the queue count, the stall and the event and return pulses. Slot
+contents and data registers are not reset, because a slot is loaded before
+it is used. ``core_hold`` forces ``frame_ready`` low and empties the
+output queue, so ``egress_tvalid`` is low from the cycle after
+``core_hold`` rises.
+
+``clock_enable`` is 1 while ``frame_valid`` is 1, while any stage holds a
+beat, while the output queue holds a word, and for the cycle after a CRC
+verdict, a change of byte phase, a frame field return or an event.
+
+Throughput
+----------
+
+The frame path takes one beat every cycle while the output queue has room.
+Because the 28-byte encapsulation header of every frame is not sent, a
+connection never needs more egress words than beats over a frame, and the
+queue absorbs the cycles with two words. Replayed segments of one
+connection that follow each other on the frame path, two beats each, pass at
+one segment every two cycles whatever the lanes of their frames, because the
+partial word of each segment is completed by the next. Segments of
+different connections that interleave add one word for each partial word
+that they leave behind.
+
+Size
+----
+
+.. list-table:: Cells by ``RESYNC_CHECKS`` (Yosys ``synth -flatten``, generic cells)
+   :header-rows: 1
+
+   * - ``RESYNC_CHECKS``
+     - Cells
+   * - 4
+     - 28,552
+   * - 6
+     - 28,827
+   * - 8
+     - 27,818
+
+About 5,080 of the cells are flops, mostly the four copies of a beat in the
+pipeline, the three partial words and the output queue. The eight word
+checks of each beat are needed in the locked state at every word position,
+because a frame boundary can fall on any of them, and the hunt only combines
+their results. ``RESYNC_CHECKS`` therefore changes the size by less than the
+spread between synthesis runs, and it changes only the time a hunt takes.
+
+Limits
+------
+
+* The fields returned for a segment in error count only the bytes that
+  arrived. For a truncated segment the offset is therefore smaller than the
+  offset at ``keep_to``. A segment that continues the stream after a segment
+  in error without ``fresh`` = 1 continues from the slot at the position
+  where the bytes stopped, and when bytes were missing its next header check
+  fails and the connection hunts.
+* A slot that is no longer bound keeps the newest state of its connection
+  until another connection takes it. Because a slot counts as used at the last
+  beat of a segment, the state survives the next three segments of other
+  connections that load their fields, and may be lost at the fourth. A
+  segment whose frame fields the engine read before the previous segment of
+  its connection returned, and that reaches the frame path after its slot was
+  taken, starts from those older fields. Its frames then fail their header or
+  CRC check until the hunt finds the framing again.
+* While hunting, a header is not seen when one of its words 0 to 2 ended in
+  the first part of a stream word that is split between two segments, and
+  the hunt finds a later header.

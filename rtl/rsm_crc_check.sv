@@ -1,0 +1,246 @@
+module rsm_crc_check #(
+  parameter int SLOTS = 5
+) (
+  input  logic                     clk,
+  input  logic                     reset,
+  input  logic                     advance,
+
+  // beat with its CRC lanes
+  input  logic                     in_valid,
+  input  logic [$clog2(SLOTS)-1:0] in_slot,
+  input  logic [8:0]               in_connection,
+  input  logic [255:0]             in_data,
+  input  logic [31:0]              in_keep,
+  input  logic [31:0]              crc_mask,
+  input  logic [31:0]              init_mask,
+  input  logic                     crc_new_word,
+  input  logic                     crc_clear,
+  input  logic                     crc_end,
+  input  logic [5:0]               crc_end_lane,
+  input  logic                     crc_verify,
+  input  logic                     crc_candidate,
+  input  logic [7:0]               crc_candidate_word,
+  input  logic [1:0]               in_phase,
+  input  logic                     frame_end,
+  input  logic                     in_load,
+  input  logic [31:0]              load_crc,
+  input  logic                     load_crc_bad,
+
+  // results in the cycle after
+  output logic [31:0]              state_after,
+  output logic                     frame_crc_bad,
+  output logic                     verify_failed,
+  output logic                     verify_failed_now,
+  output logic                     relock,
+
+  // verdict on a candidate frame, for the tracker
+  output logic                     verify_valid,
+  output logic [$clog2(SLOTS)-1:0] verify_slot,
+  output logic [8:0]               verify_connection,
+  output logic                     verify_good
+);
+
+  localparam int SLOT_BITS = $clog2(SLOTS);
+  localparam logic [31:0] POLYNOMIAL = 32'hEDB88320;
+
+  // one zero byte through the reflected CRC-32 register
+  function automatic logic [31:0] zero_byte(logic [31:0] state);
+    logic [31:0] value;
+    value = state;
+    for (int b = 0; b < 8; b++) begin
+      value = (value >> 1) ^ (POLYNOMIAL & {32{value[0]}});
+    end
+    return value;
+  endfunction
+
+  // row i of the map from a 32-byte word to the register started at zero, in
+  // which bit b of lane p acts as bit b of the last lane followed by 31 - p
+  // zero bytes
+  function automatic logic [31:0][255:0] word_rows();
+    logic [31:0][255:0] rows;
+    logic [31:0]        column;
+    for (int b = 0; b < 8; b++) begin
+      column = zero_byte(32'd1 << b);
+      for (int p = 31; p >= 0; p--) begin
+        for (int i = 0; i < 32; i++) begin
+          rows[i][8*p + b] = column[i];
+        end
+        column = zero_byte(column);
+      end
+    end
+    return rows;
+  endfunction
+
+  localparam logic [31:0][255:0] ROW = word_rows();
+
+  // one balanced XOR per register bit
+  function automatic logic [31:0] crc_word(logic [255:0] data);
+    logic [31:0] value;
+    for (int i = 0; i < 32; i++) begin
+      value[i] = ^(data & ROW[i]);
+    end
+    return value;
+  endfunction
+
+  // the register over header, payload and CRC field is ~0x2144DF1C, advanced
+  // further by the zero lanes after the frame's last CRC byte
+  function automatic logic [32:1][31:0] residues();
+    logic [32:1][31:0] values;
+    values[32] = 32'hDEBB20E3;
+    for (int e = 31; e >= 1; e--) begin
+      values[e] = zero_byte(values[e+1]);
+    end
+    return values;
+  endfunction
+
+  localparam logic [32:1][31:0] RESIDUE = residues();
+
+  // first stage: lanes of the CRC, with the first four bytes complemented in
+  // place of the all-ones initial value. A candidate found by the hunt, whose
+  // word 3 ends at lane 4j + phase + 3 modulo 4, starts its CRC 17 lanes later.
+  function automatic logic [31:0] candidate_lanes(int word, logic [1:0] phase, int count);
+    logic [31:0] result;
+    int          from;
+    from = 4 * word + int'(2'(phase + 2'd3)) + 17;
+    for (int i = 0; i < 32; i++) begin
+      result[i] = i >= from && i < from + count;
+    end
+    return result;
+  endfunction
+
+  logic [31:0]  lanes_mask;
+  logic [31:0]  first_mask;
+  logic [255:0] masked;
+  logic [31:0]  contribution;
+
+  always_comb begin
+    lanes_mask = crc_mask;
+    first_mask = init_mask;
+    if (crc_candidate) begin
+      lanes_mask = '0;
+      first_mask = '0;
+      for (int j = 0; j < 4; j++) begin
+        if (crc_candidate_word[j]) begin
+          lanes_mask = in_keep & candidate_lanes(j, in_phase, 32);
+          first_mask = in_keep & candidate_lanes(j, in_phase, 4);
+        end
+      end
+    end
+    for (int i = 0; i < 32; i++) begin
+      masked[8*i +: 8] = in_data[8*i +: 8] & {8{lanes_mask[i]}};
+      if (first_mask[i]) begin
+        masked[8*i +: 8] = ~masked[8*i +: 8];
+      end
+    end
+  end
+
+  assign contribution = crc_word(masked);
+
+  // running register of each slot, which enters a new word as its first four
+  // lanes
+  logic [SLOTS-1:0][31:0] running;
+  logic [31:0]            state_before;
+  logic [31:0]            state_in;
+  logic [31:0]            state_next;
+  logic [31:0]            expected;
+
+  assign state_before = in_load ? load_crc : running[in_slot];
+  assign state_in = crc_clear ? 32'd0 : state_before;
+  assign state_next = (crc_new_word ? crc_word({224'd0, state_in}) : state_in) ^ contribution;
+
+  always_comb begin
+    expected = RESIDUE[32];
+    for (int e = 1; e < 32; e++) begin
+      if (crc_end_lane == 6'(e)) expected = RESIDUE[e];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && in_valid) begin
+      running[in_slot] <= frame_end ? 32'd0 : state_next;
+    end
+  end
+
+  logic                 stage_valid;
+  logic [SLOT_BITS-1:0] stage_slot;
+  logic [8:0]           stage_connection;
+  logic [31:0]          stage_expected;
+  logic                 stage_end;
+  logic                 stage_verify;
+  logic                 stage_candidate;
+  logic                 stage_frame_end;
+  logic                 stage_load;
+  logic                 stage_load_crc_bad;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_valid <= 1'b0;
+    end else if (advance) begin
+      stage_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && in_valid) begin
+      stage_slot <= in_slot;
+      stage_connection <= in_connection;
+      state_after <= state_next;
+      stage_expected <= expected;
+      stage_end <= crc_end;
+      stage_verify <= crc_verify;
+      stage_candidate <= crc_candidate;
+      stage_frame_end <= frame_end;
+      stage_load <= in_load;
+      stage_load_crc_bad <= load_crc_bad;
+    end
+  end
+
+  // second stage: residue check at the end of a frame's CRC bytes
+  logic [SLOTS-1:0] failed;
+  logic [SLOTS-1:0] candidate_failed;
+  logic             failed_before;
+  logic             good;
+
+  assign good = state_after == stage_expected;
+  assign failed_before = stage_load ? stage_load_crc_bad : failed[stage_slot];
+  assign frame_crc_bad = stage_end ? !good : failed_before;
+  assign verify_failed = !stage_load && !stage_candidate && candidate_failed[stage_slot];
+  assign verify_failed_now = (stage_end && stage_verify) ? !good : verify_failed;
+  assign relock = stage_valid && stage_end && stage_verify && good;
+
+  always_ff @(posedge clk) begin
+    if (advance && stage_valid) begin
+      failed[stage_slot] <= !stage_frame_end && frame_crc_bad;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      candidate_failed <= '0;
+    end else if (advance && stage_valid) begin
+      if (stage_load || stage_candidate) begin
+        candidate_failed[stage_slot] <= 1'b0;
+      end
+      if (stage_end && stage_verify) begin
+        candidate_failed[stage_slot] <= !good;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      verify_valid <= 1'b0;
+    end else if (advance) begin
+      verify_valid <= stage_valid && stage_end && stage_verify;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && stage_valid && stage_end && stage_verify) begin
+      verify_slot <= stage_slot;
+      verify_connection <= stage_connection;
+      verify_good <= good;
+    end
+  end
+
+endmodule

@@ -1,0 +1,431 @@
+module rsm_frame_slots
+  import rsm_pkg::*;
+#(
+  parameter int SLOTS = 5
+) (
+  input  logic                     clk,
+  input  logic                     reset,
+  input  logic                     advance,
+  input  logic                     beat_valid,
+  input  frame_beat_t              beat,
+
+  // byte phase stepped by the hunt
+  input  logic                     phase_valid,
+  input  logic [$clog2(SLOTS)-1:0] phase_slot,
+  input  logic [1:0]               phase_value,
+  output logic                     busy,
+
+  output logic                     out_valid,
+  output logic [1:0]               out_source,
+  output logic [8:0]               out_connection,
+  output logic [$clog2(SLOTS)-1:0] out_slot,
+  output logic [255:0]             out_data,
+  output logic [31:0]              out_keep,
+  output logic [4:0]               out_first_lane,
+  output logic [4:0]               out_last_lane,
+  output logic                     out_first,
+  output logic                     out_last,
+  output logic                     out_error,
+  output logic                     out_replayed,
+  output logic                     out_resync,
+  output logic                     out_fresh,
+  output logic                     out_load,
+  output logic                     out_matched,
+
+  // checks of the eight FCIP words that end in the beat, at the phase used
+  output logic [1:0]               word_phase,
+  output logic [7:0]               word_fresh,
+  output logic [7:0]               word_protocol,
+  output logic [7:0]               word_complement,
+  output logic [7:0]               word_length_ok,
+  output logic [7:0]               word_delimiter,
+  output logic [7:0][9:0]          word_length,
+  output logic [7:0][12:0]         word_last,
+  output logic [3:0]               word_previous,
+  output logic [23:0]              tail_after,
+  output logic [1:0]               tail_count_after,
+  output logic [3:0]               previous_after,
+
+  // beat fields in the form the tracker keeps
+  output logic [1:0]               load_lock,
+  output logic                     load_set,
+  output logic [11:0]              load_count,
+  output logic [12:0]              load_start,
+  output logic [12:0]              load_last,
+  output logic [9:0]               load_length,
+  output logic                     load_length_valid,
+  output logic                     load_header_ok,
+  output logic                     load_emitting,
+  output logic                     load_verified,
+  output logic                     load_sof_bad,
+  output logic                     load_replayed,
+  output logic                     load_cut,
+  output logic                     load_open,
+  output logic [31:0]              load_crc,
+  output logic                     load_crc_bad
+);
+
+  localparam int SLOT_BITS = $clog2(SLOTS);
+
+  // slot table, updated as beats are accepted
+  logic [SLOTS-1:0]          slot_valid;
+  logic [SLOTS-1:0]          slot_bound;
+  logic [SLOTS-1:0][8:0]     slot_connection;
+  logic [2:0][SLOT_BITS-1:0] source_slot;
+
+  // older[i][j]: slot i was used less recently than slot j
+  logic [SLOTS-1:0][SLOTS-1:0] older;
+
+  // bytes before the next beat of each slot, kept by the check stage
+  logic [SLOTS-1:0][23:0] slot_tail;
+  logic [SLOTS-1:0][1:0]  slot_tail_count;
+  logic [SLOTS-1:0][3:0]  slot_previous;
+  logic [SLOTS-1:0][1:0]  slot_phase;
+
+  // first and last lane of the kept run, encoded from the run's two edges
+  logic [31:0] first_edge;
+  logic [31:0] last_edge;
+  logic [4:0]  first_lane;
+  logic [4:0]  last_lane;
+
+  assign first_edge = beat.keep & ~{beat.keep[30:0], 1'b0};
+  assign last_edge = beat.keep & ~{1'b0, beat.keep[31:1]};
+
+  always_comb begin
+    for (int b = 0; b < 5; b++) begin
+      first_lane[b] = 1'b0;
+      last_lane[b] = 1'b0;
+      for (int i = 0; i < 32; i++) begin
+        if ((i >> b) % 2 == 1) begin
+          first_lane[b] |= first_edge[i];
+          last_lane[b] |= last_edge[i];
+        end
+      end
+    end
+  end
+
+  // lookup and victim
+  logic [SLOTS-1:0]     match;
+  logic [SLOTS-1:0]     candidate;
+  logic                 matched;
+  logic [SLOT_BITS-1:0] match_slot;
+  logic [SLOT_BITS-1:0] victim_slot;
+  logic [SLOT_BITS-1:0] slot;
+  logic                 load;
+  logic                 accept;
+  logic                 look_valid;
+
+  assign accept = advance && beat_valid;
+  assign busy = look_valid;
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      match[i] = slot_valid[i] && slot_connection[i] == beat.connection;
+      candidate[i] = !slot_bound[i];
+      for (int j = 0; j < SLOTS; j++) begin
+        if (j != i && !slot_bound[j] && !older[i][j]) candidate[i] = 1'b0;
+      end
+    end
+    match_slot = '0;
+    victim_slot = '0;
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      if (match[i]) match_slot = SLOT_BITS'(i);
+      if (candidate[i]) victim_slot = SLOT_BITS'(i);
+    end
+  end
+
+  assign matched = |match;
+  assign slot = !beat.first ? source_slot[beat.source] : (matched ? match_slot : victim_slot);
+  assign load = beat.first && (!matched || beat.fresh);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_valid <= '0;
+      slot_bound <= '0;
+      for (int i = 0; i < SLOTS; i++) begin
+        for (int j = 0; j < SLOTS; j++) begin
+          older[i][j] <= i > j;
+        end
+      end
+    end else if (accept) begin
+      if (beat.first) begin
+        slot_valid[slot] <= 1'b1;
+        slot_connection[slot] <= beat.connection;
+        source_slot[beat.source] <= slot;
+      end
+      slot_bound[slot] <= !beat.last;
+
+      // a slot counts as used when its segment starts and when it ends
+      if (beat.first || beat.last) begin
+        for (int j = 0; j < SLOTS; j++) begin
+          if (SLOT_BITS'(j) != slot) begin
+            older[slot][j] <= 1'b0;
+            older[j][slot] <= 1'b1;
+          end
+        end
+      end
+
+    end
+  end
+
+  // fields of a loaded beat: whether the CRC field holds the bytes before it
+  frame_t fields;
+  logic   fields_locked;
+  logic   fields_in_crc;
+
+  assign fields = beat.frame;
+  assign fields_locked = fields.lock != LOCK_HUNT
+                      && (fields.offset < 12'd16
+                          || (fields.length >= 10'd16 && fields.length <= 10'd544
+                              && fields.offset < {fields.length, 2'b00}));
+  assign fields_in_crc = fields.offset >= 12'd33 && {1'b0, fields.offset} <= {1'b0, fields.length, 2'b00} - 13'd5;
+
+  // lookup stage register
+  logic [SLOT_BITS-1:0] look_slot;
+  logic                 look_load;
+  logic                 look_resync;
+  logic [1:0]           look_source;
+  logic [8:0]           look_connection;
+  logic [255:0]         look_data;
+  logic [31:0]          look_keep;
+  logic [4:0]           look_first_lane;
+  logic [4:0]           look_last_lane;
+  logic                 look_first;
+  logic                 look_last;
+  logic                 look_error;
+  logic                 look_replayed;
+  logic                 look_fresh;
+  logic                 look_matched;
+  logic [1:0]           look_tail_count;
+  logic [3:0]           look_previous;
+  frame_t               look_frame;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      look_valid <= 1'b0;
+    end else if (advance) begin
+      look_valid <= beat_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      look_slot <= slot;
+      look_load <= load;
+      look_resync <= beat.first && beat.resync;
+      look_source <= beat.source;
+      look_connection <= beat.connection;
+      look_data <= beat.data;
+      look_keep <= beat.keep;
+      look_first_lane <= first_lane;
+      look_last_lane <= last_lane;
+      look_first <= beat.first;
+      look_last <= beat.last;
+      look_error <= beat.error;
+      look_replayed <= beat.replayed;
+      look_fresh <= beat.fresh;
+      look_matched <= beat.first && matched;
+      look_tail_count <= (fields.lock == LOCK_HUNT || (fields_locked && !fields_in_crc)) ? fields.crc[25:24] : 2'd0;
+      look_previous <= (fields.lock == LOCK_HUNT && first_lane == 5'd0) ? fields.crc[30:27] : 4'd0;
+      look_frame <= fields;
+    end
+  end
+
+  // beat fields converted to positions relative to the beat's lane 0
+  logic        locked_form;
+  logic        hunt_form;
+  logic        sane;
+  logic [12:0] frame_bytes;
+  logic [12:0] offset;
+  logic        header_done;
+  logic        in_crc;
+  logic        in_eof;
+
+  assign offset = {1'b0, look_frame.offset};
+  assign frame_bytes = {1'b0, look_frame.length, 2'b00};
+  assign header_done = look_frame.offset >= 12'd16;
+  assign sane = !header_done
+             || (look_frame.length >= 10'd16 && look_frame.length <= 10'd544 && offset < frame_bytes);
+  assign locked_form = look_frame.lock != LOCK_HUNT && sane;
+  assign hunt_form = look_frame.lock == LOCK_HUNT;
+  assign in_crc = look_frame.offset >= 12'd33 && offset <= frame_bytes - 13'd5;
+  assign in_eof = offset >= frame_bytes - 13'd4;
+
+  // flags of the open frame, none at offset 0 where no frame is open yet
+  logic [2:0] frame_flags;
+
+  assign frame_flags = look_frame.offset == 12'd0 ? 3'd0 : look_frame.hunt[2:0];
+
+  // check stage: the three bytes before the beat and the phase come from the
+  // beat's fields on a load, or else from the slot
+  logic [23:0] tail;
+  logic [1:0]  tail_count;
+  logic [3:0]  previous;
+  logic [1:0]  phase;
+  logic [23:0] tail_next;
+  logic [1:0]  tail_count_next;
+  logic [3:0]  previous_next;
+  logic [1:0]  phase_next;
+
+  always_comb begin
+    tail = look_frame.crc[23:0];
+    tail_count = look_tail_count;
+    previous = look_previous;
+    phase = look_frame.phase;
+    if (!look_load) begin
+      tail = slot_tail[look_slot];
+      tail_count = slot_tail_count[look_slot];
+      previous = slot_previous[look_slot];
+      phase = slot_phase[look_slot];
+    end
+    if (look_resync) begin
+      tail_count = '0;
+      previous = '0;
+    end
+  end
+
+  // window of 35 bytes: the three bytes before the beat's first lane, then lanes 0 to 31
+  logic [34:0][7:0] window;
+  logic [34:0]      window_valid;
+
+  always_comb begin
+    for (int k = 0; k < 35; k++) begin
+      window[k] = '0;
+      window_valid[k] = 1'b0;
+      for (int t = 0; t < 3; t++) begin
+        if (k == int'(look_first_lane) + t) begin
+          window[k] = tail[8*t +: 8];
+          window_valid[k] = t >= 3 - int'(tail_count);
+        end
+      end
+      if (k >= 3 && 5'(k - 3) >= look_first_lane) begin
+        window[k] = look_data[8*(k-3) +: 8];
+        window_valid[k] = 5'(k - 3) <= look_last_lane;
+      end
+    end
+  end
+
+  // FCIP word j ends at lane 4j + rho
+  logic [1:0]       rho;
+  logic [7:0][4:0]  grid_lane;
+  logic [7:0][31:0] grid;
+  logic [7:0]       grid_valid;
+  logic [7:0]       fresh;
+  logic [7:0]       protocol;
+  logic [7:0]       complement;
+  logic [7:0]       length_ok;
+  logic [7:0]       delimiter;
+  logic [7:0][9:0]  length;
+  logic [7:0][12:0] last_byte;
+
+  assign rho = phase + 2'd3;
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      grid_lane[j] = 5'(4 * j) + {3'b0, rho};
+      grid[j] = {window[int'(grid_lane[j]) + 3], window[int'(grid_lane[j]) + 2],
+                 window[int'(grid_lane[j]) + 1], window[int'(grid_lane[j])]};
+      grid_valid[j] = window_valid[int'(grid_lane[j])] && window_valid[int'(grid_lane[j]) + 1]
+                   && window_valid[int'(grid_lane[j]) + 2] && window_valid[int'(grid_lane[j]) + 3];
+      fresh[j] = grid_lane[j] >= look_first_lane && grid_lane[j] <= look_last_lane;
+
+      // protocol 1 and version 1, complement, frame length 16 to 544
+      length[j] = {grid[j][1:0], grid[j][15:8]};
+      protocol[j] = grid_valid[j] && grid[j] == 32'hFEFE0101;
+      complement[j] = grid_valid[j] && grid[j][23:16] == ~grid[j][7:0] && grid[j][31:24] == ~grid[j][15:8];
+      length_ok[j] = complement[j] && length[j] >= 10'd16 && length[j] <= 10'd544;
+      delimiter[j] = complement[j] && grid[j][7:0] == grid[j][15:8];
+
+      // last byte of a frame whose word 3 is this word, in the next beat's lanes
+      last_byte[j] = {8'b0, grid_lane[j]} - (look_keep[31] ? 13'd48 : 13'd16) + {1'b0, length[j], 2'b00};
+    end
+  end
+
+  always_comb begin
+    for (int t = 0; t < 3; t++) begin
+      tail_next[8*t +: 8] = window[int'(look_last_lane) + 1 + t];
+    end
+    if (look_last_lane - look_first_lane >= 5'd2) begin
+      tail_count_next = 2'd3;
+    end else if (3'(tail_count) + 3'(look_last_lane - look_first_lane) >= 3'd2) begin
+      tail_count_next = 2'd3;
+    end else begin
+      tail_count_next = tail_count + 2'(look_last_lane - look_first_lane) + 2'd1;
+    end
+    previous_next = look_keep[31] ? {complement[7], protocol[7], protocol[6], protocol[5]} : 4'd0;
+    phase_next = phase;
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && look_valid) begin
+      slot_tail[look_slot] <= tail_next;
+      slot_tail_count[look_slot] <= tail_count_next;
+      slot_previous[look_slot] <= previous_next;
+      slot_phase[look_slot] <= phase_next;
+    end
+    if (advance && phase_valid) begin
+      slot_phase[phase_slot] <= phase_value;
+      slot_previous[phase_slot] <= '0;
+    end
+  end
+
+  // check stage register
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_valid <= 1'b0;
+    end else if (advance) begin
+      out_valid <= look_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && look_valid) begin
+      out_source <= look_source;
+      out_connection <= look_connection;
+      out_slot <= look_slot;
+      out_data <= look_data;
+      out_keep <= look_keep;
+      out_first_lane <= look_first_lane;
+      out_last_lane <= look_last_lane;
+      out_first <= look_first;
+      out_last <= look_last;
+      out_error <= look_error;
+      out_replayed <= look_replayed;
+      out_resync <= look_resync;
+      out_fresh <= look_fresh;
+      out_load <= look_load;
+      out_matched <= look_matched;
+
+      word_phase <= phase;
+      word_fresh <= fresh;
+      word_protocol <= protocol;
+      word_complement <= complement;
+      word_length_ok <= length_ok;
+      word_delimiter <= delimiter;
+      word_length <= length;
+      word_last <= last_byte;
+      word_previous <= previous;
+      tail_after <= tail_next;
+      tail_count_after <= tail_count_next;
+      previous_after <= previous_next;
+
+      load_lock <= locked_form ? (look_frame.lock == LOCK_VERIFY ? LOCK_VERIFY : LOCK_LOCKED) : LOCK_HUNT;
+      load_set <= look_frame.hunt[0];
+      load_count <= hunt_form ? look_frame.offset : 12'd0;
+      load_start <= {8'b0, look_first_lane} - offset;
+      load_last <= {8'b0, look_first_lane} + (frame_bytes - 13'd1 - offset);
+      load_length <= look_frame.length;
+      load_length_valid <= header_done;
+      load_header_ok <= header_done || !look_frame.crc[26];
+      load_emitting <= locked_form && look_frame.lock[1] && header_done && !frame_flags[2];
+      load_verified <= look_frame.lock == LOCK_VERIFY && in_eof;
+      load_sof_bad <= frame_flags[0];
+      load_replayed <= frame_flags[1];
+      load_cut <= locked_form && frame_flags[2];
+      load_open <= locked_form && look_frame.lock[1] && look_frame.offset >= 12'd29 && !frame_flags[2];
+      load_crc <= (locked_form && in_crc) ? look_frame.crc : 32'd0;
+      load_crc_bad <= locked_form && in_eof && look_frame.crc[26];
+    end
+  end
+
+endmodule
