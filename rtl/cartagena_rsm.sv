@@ -85,7 +85,10 @@ module cartagena_rsm
     .reset(core_reset)
   );
 
-  assign core_hold = core_hold_reset | sweep_active;
+  // registered once here, because it fans out to every ready and valid
+  always_ff @(posedge core_clk) begin
+    core_hold <= core_hold_reset | sweep_active;
+  end
 
   // root clock gates
   logic ingress_a_enable;

@@ -21,13 +21,1570 @@ module rsm_conn_engine
   output logic [7:0] events
 );
 
-  assign sweep_active = '0;
-  assign segment_ready = '0;
-  assign decision_valid = '0;
-  assign decision = '0;
-  assign request_valid = '0;
-  assign request_handle = '0;
-  assign clock_enable = '0;
-  assign events = '0;
+  localparam int ENTRIES = 4;
+  localparam int REPLAY_ENDS = 8;
+
+  localparam logic [1:0] OP_LIVE = 2'd0;
+  localparam logic [1:0] OP_REPLAY = 2'd1;
+  localparam logic [1:0] OP_UNDO = 2'd2;
+  localparam logic [1:0] OP_COMMIT = 2'd3;
+
+  // two-cycle slots and the sweep
+  logic       slot_start;
+  logic [7:0] sweep_address;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      slot_start <= 1'b0;
+    end else begin
+      slot_start <= !slot_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      sweep_active <= 1'b1;
+      sweep_address <= '0;
+    end else if (sweep_active) begin
+      sweep_address <= sweep_address + 8'd1;
+      if (sweep_address == 8'd255) begin
+        sweep_active <= 1'b0;
+      end
+    end
+  end
+
+  // in-flight entries: the newest words of a connection while it has work
+  logic [ENTRIES-1:0]       flight_valid;
+  logic [ENTRIES-1:0][8:0]  flight_connection;
+  logic [ENTRIES-1:0][4:0]  flight_pending;
+  logic [ENTRIES-1:0][3:0]  flight_returns;
+  logic [ENTRIES-1:0][3:0]  flight_old_returns;
+  logic [ENTRIES-1:0]       flight_dirty;
+  logic [ENTRIES-1:0][1:0]  flight_settle;
+  logic [ENTRIES-1:0]       flight_state_valid;
+  logic [ENTRIES-1:0][23:0] flight_signature;
+  logic [ENTRIES-1:0][31:0] flight_expected;
+  frame_t [ENTRIES-1:0]     flight_frame;
+  logic [ENTRIES-1:0]       flight_resync;
+  logic [ENTRIES-1:0]       flight_reload;
+  logic [ENTRIES-1:0][2:0]  flight_writer;
+  hole_t [ENTRIES-1:0][3:0] flight_records;
+
+  logic [ENTRIES-1:0] flight_free;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      flight_free[i] = !flight_valid[i] || ((flight_pending[i] == '0) && !flight_dirty[i] && flight_settle[i][1]);
+    end
+  end
+
+  // pipeline registers
+  logic        p1_valid;
+  logic [1:0]  p1_op;
+  logic [1:0]  p1_source;
+  logic        p1_port;
+  logic [7:0]  p1_index;
+  logic [23:0] p1_signature;
+  logic [31:0] p1_start;
+  logic [13:0] p1_length;
+  logic [8:0]  p1_handle;
+  logic        p1_stale;
+
+  logic        p2_valid;
+  logic [1:0]  p2_op;
+  logic [1:0]  p2_source;
+  logic        p2_port;
+  logic [7:0]  p2_index;
+  logic [23:0] p2_signature;
+  logic [31:0] p2_start;
+  logic [31:0] p2_end;
+  logic [8:0]  p2_handle;
+  logic        p2_stale;
+
+  logic        q2_valid;
+  logic [1:0]  q2_op;
+  logic [1:0]  q2_source;
+  logic        q2_port;
+  logic [7:0]  q2_index;
+  logic [31:0] q2_start;
+  logic [31:0] q2_end;
+  logic [8:0]  q2_handle;
+  logic [1:0]  q2_entry;
+  logic        q2_hit;
+  logic        q2_same;
+  logic        q2_fresh;
+  logic        q2_drop;
+  logic        q2_drop_loss;
+  logic [31:0] q2_expected;
+  logic        q2_entry_valid;
+  logic [23:0] q2_entry_signature;
+  logic [23:0] q2_segment_signature;
+  frame_t      q2_bank_frame;
+  logic [1:0]  q2_bank_flags;
+  hole_t [3:0] q2_bank_records;
+
+  logic        q3_valid;
+  logic [1:0]  q3_op;
+  logic [1:0]  q3_source;
+  logic        q3_port;
+  logic [7:0]  q3_index;
+  logic [31:0] q3_start;
+  logic [31:0] q3_end;
+  logic [8:0]  q3_handle;
+  logic [1:0]  q3_entry;
+  logic        q3_fresh;
+  logic        q3_drop;
+  logic        q3_drop_loss;
+  logic        q3_entry_valid;
+  logic [23:0] q3_signature;
+  logic [31:0] q3_expected;
+  logic [31:0] q3_expected_new;
+  logic [31:0] q3_forward_from;
+  logic        q3_duplicate;
+  logic        q3_in_order;
+  logic        q3_overlap;
+  logic        q3_early;
+  logic        q3_distant;
+  logic        q3_applicable;
+  frame_t      q3_frame;
+  logic        q3_resync;
+  logic        q3_reload;
+  hole_t [3:0] q3_records;
+  logic [3:0]  q3_start_before_hole;
+  logic [3:0]  q3_start_before_run;
+  logic [3:0]  q3_start_at_run;
+  logic [3:0]  q3_end_before_hole;
+  logic [3:0]  q3_end_before_run;
+  logic [3:0]  q3_end_at_run;
+  logic        q3_closed;
+  logic [3:0]  q3_occupied;
+  logic [2:0]  q3_count;
+  logic [3:0]  q3_run_wraps;
+  logic [3:0]  q3_hole_wraps;
+  logic [7:0]  q3_start_top_next;
+  logic [7:0]  q3_end_top_previous;
+
+  logic [31:0] alternate_expected;
+
+  // live segment of each port between its acceptance and its end
+  logic [1:0]       open_valid;
+  logic [1:0]       open_decided;
+  logic [1:0]       open_ended;
+  logic [1:0]       open_error;
+  action_t [1:0]    open_action;
+  logic [1:0][1:0]  open_kind;
+  logic [1:0][7:0]  open_handle;
+  logic [1:0][7:0]  open_reserved;
+  logic [1:0][7:0]  open_first;
+  logic [1:0][31:0] open_from;
+  logic [1:0][31:0] open_to;
+  logic [1:0]       open_changed;
+  logic [1:0][1:0]  open_entry;
+  logic [1:0][7:0]  open_index;
+  logic [1:0]       open_toggle;
+  logic [1:0][3:0]  clean_returns;
+
+  // error repairs waiting for a slot
+  logic [1:0]       repair_pending;
+  logic [1:0]       repair_commit;
+  logic [1:0][1:0]  repair_step;
+  logic [1:0]       repair_began;
+  logic [1:0]       repair_beyond;
+  logic [1:0][11:0] repair_offset;
+  logic [1:0][31:0] repair_expected;
+  frame_t [1:0]     repair_frame;
+  frame_t [1:0]     repair_fallback;
+
+  // replay ends, in decision order
+  logic [REPLAY_ENDS-1:0][1:0] replay_end_entry;
+  logic [REPLAY_ENDS-1:0][8:0] replay_end_handle;
+  logic [REPLAY_ENDS-1:0]      replay_end_forward;
+  logic [3:0]                  replay_end_count;
+  logic                        replay_end;
+
+  // walker and handle pool connections
+  logic            walker_job_push;
+  logic            walker_job_port;
+  logic [7:0]      walker_job_index;
+  logic [7:0]      walker_job_start;
+  logic [7:0]      walker_job_tail;
+  logic            walker_stale_push;
+  logic            walker_stale_port;
+  logic [7:0]      walker_stale_index;
+  logic [3:0]      walker_stale_walk;
+  logic [3:0][7:0] walker_stale_first;
+  logic [3:0][7:0] walker_stale_tail;
+  logic            walker_extend;
+  logic            walker_extend_port;
+  logic [7:0]      walker_extend_handle;
+  logic [7:0]      walker_extend_tail;
+  logic            walker_revert;
+  logic            walker_revert_port;
+  logic [7:0]      walker_revert_handle;
+  logic [7:0]      walker_revert_tail;
+  logic            walker_revert_freeze;
+  logic            walker_freeze;
+  logic            walker_freeze_port;
+  logic [7:0]      walker_freeze_tail;
+  logic            mark_valid;
+  logic [8:0]      mark_connection;
+  logic            lookup_match;
+  logic [1:0]      blocked_valid;
+  logic [1:0][7:0] blocked_handle;
+  logic [1:0]      walker_read;
+  logic [7:0]      walker_address;
+  logic [1:0][7:0] walker_next;
+  logic            request_issued;
+  logic            return_accept;
+  logic            return_known;
+  logic [8:0]      return_handle;
+  logic            return_stale;
+  logic            walker_free;
+  logic            walker_free_port;
+  logic [7:0]      walker_free_handle;
+  logic            job_space;
+  logic [1:0]      stale_space;
+  logic            walker_busy;
+
+  logic [2:0]      free_valid;
+  logic [2:0]      free_port;
+  logic [2:0][7:0] free_handle;
+  logic            take_valid;
+  logic [1:0]      take_count;
+  logic [1:0][7:0] first_free;
+  logic [1:0][7:0] second_free;
+  logic [1:0][1:0] handles_available;
+  logic            handles_room;
+  logic            handles_busy;
+
+  // banks
+  logic [1:0]        state_request;
+  logic [1:0]        state_write;
+  logic [1:0][7:0]   state_address;
+  state_t            state_write_data;
+  logic [1:0][127:0] state_read;
+  logic [1:0]        hole_request;
+  logic [1:0]        hole_write;
+  logic [1:0][7:0]   hole_address;
+  logic [255:0]      hole_write_data;
+  logic [1:0][255:0] hole_read;
+  logic [1:0]        descriptor_request;
+  logic [1:0]        descriptor_write;
+  logic [1:0][7:0]   descriptor_address;
+  descriptor_t       descriptor_write_data;
+  logic [1:0][63:0]  descriptor_read;
+
+  for (genvar p = 0; p < 2; p++) begin : bank
+
+    rsm_sram_256x128 state_bank (
+      .clk(clk),
+      .reset(core_reset),
+      .test_enable(test_enable),
+      .request(state_request[p]),
+      .write(state_write[p]),
+      .address(state_address[p]),
+      .write_data(state_write_data),
+      .read_data(state_read[p])
+    );
+
+    rsm_sram_256x256 hole_bank (
+      .clk(clk),
+      .reset(core_reset),
+      .test_enable(test_enable),
+      .request(hole_request[p]),
+      .write(hole_write[p]),
+      .address(hole_address[p]),
+      .write_data(hole_write_data),
+      .read_data(hole_read[p])
+    );
+
+    rsm_sram_256x64 descriptor_bank (
+      .clk(clk),
+      .reset(core_reset),
+      .test_enable(test_enable),
+      .request(descriptor_request[p]),
+      .write(descriptor_write[p]),
+      .address(descriptor_address[p]),
+      .write_data(descriptor_write_data),
+      .read_data(descriptor_read[p])
+    );
+
+    descriptor_t walked;
+
+    assign walked = descriptor_t'(descriptor_read[p]);
+    assign walker_next[p] = walked.next;
+
+  end
+
+  // acceptance
+  logic       segment_live;
+  logic       segment_port;
+  logic [8:0] segment_connection;
+  logic       accept_hit;
+  logic       accept_behind;
+  logic [2:0] free_count;
+  logic       flight_room;
+  logic       replay_room;
+  logic [1:0] replay_in_flight;
+  logic       live_room;
+  logic       accept;
+  logic       inject;
+  logic       inject_port;
+
+  assign segment_live = segment.source != SOURCE_REPLAY;
+  assign segment_port = segment.port;
+  assign segment_connection = {segment.port, segment.index};
+
+  // an entry that is free now may still be taken, by a hit or a miss, by the
+  // op in the select stage, so a new op needs a busy entry of its own or a
+  // second free one
+  always_comb begin
+    accept_hit = 1'b0;
+    free_count = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (flight_valid[i] && !flight_free[i] && (flight_connection[i] == segment_connection)) begin
+        accept_hit = 1'b1;
+      end
+      free_count = free_count + {2'd0, flight_free[i]};
+    end
+  end
+
+  assign accept_behind = p2_valid && ({p2_port, p2_index} == segment_connection);
+  assign flight_room = accept_hit || accept_behind || (free_count > {2'd0, p2_valid});
+  assign replay_in_flight = 2'(p2_valid && (p2_op == OP_REPLAY)) + 2'(q3_valid && (q3_op == OP_REPLAY));
+  assign replay_room = (replay_end_count + {2'd0, replay_in_flight}) < 4'(REPLAY_ENDS);
+  assign live_room = !open_valid[segment_port];
+
+  assign inject = slot_start && !sweep_active && (|repair_pending);
+  assign inject_port = !repair_pending[0];
+  assign segment_ready = slot_start && !sweep_active && !(|repair_pending) && flight_room && handles_room
+                         && (segment_live ? live_room : replay_room);
+  assign accept = segment_valid && segment_ready;
+  assign return_accept = accept && !segment_live;
+
+  // a replayed segment takes the oldest outstanding request
+  logic accept_stale;
+
+  assign accept_stale = !return_known || return_stale || (return_handle != segment.handle);
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      p1_valid <= 1'b0;
+    end else begin
+      p1_valid <= accept || inject;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (inject) begin
+      p1_op <= repair_commit[inject_port] ? OP_COMMIT : OP_UNDO;
+      p1_source <= {1'b0, inject_port};
+      p1_port <= inject_port;
+      p1_index <= open_index[inject_port];
+      p1_signature <= '0;
+      p1_stale <= 1'b0;
+      if (repair_commit[inject_port]) begin
+        p1_start <= repair_expected[inject_port];
+        p1_length <= '0;
+      end else begin
+        p1_start <= open_from[inject_port];
+        p1_length <= 14'(open_to[inject_port] - open_from[inject_port]);
+      end
+    end else if (accept) begin
+      p1_op <= segment_live ? OP_LIVE : OP_REPLAY;
+      p1_source <= segment.source;
+      p1_port <= segment.port;
+      p1_index <= segment.index;
+      p1_signature <= segment.signature;
+      p1_start <= segment.sequence_number;
+      p1_length <= segment.length;
+      p1_handle <= segment.handle;
+      p1_stale <= !segment_live && accept_stale;
+    end
+  end
+
+  // bank reads are issued in the accept cycle
+  logic       read_valid;
+  logic       read_port;
+  logic [7:0] read_index;
+
+  assign read_valid = accept || inject;
+  assign read_port = inject ? inject_port : segment.port;
+  assign read_index = inject ? open_index[inject_port] : segment.index;
+
+  // second cycle: the end of the segment, and replays of a replaced entry
+  logic p1_marked;
+
+  assign p1_marked = mark_valid && (p1_op == OP_REPLAY) && (mark_connection == {p1_port, p1_index});
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      p2_valid <= 1'b0;
+    end else begin
+      p2_valid <= p1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (p1_valid) begin
+      p2_op <= p1_op;
+      p2_source <= p1_source;
+      p2_port <= p1_port;
+      p2_index <= p1_index;
+      p2_signature <= p1_signature;
+      p2_start <= p1_start;
+      p2_end <= p1_start + {18'd0, p1_length};
+      p2_handle <= p1_handle;
+      p2_stale <= p1_stale || p1_marked;
+    end
+  end
+
+  // select: the newest word from the op ahead, an in-flight entry or the bank
+  logic [8:0]  p2_connection;
+  logic        p2_same;
+  logic        p2_hit;
+  logic [1:0]  p2_hit_entry;
+  logic [1:0]  p2_free_entry;
+  logic [1:0]  p2_entry;
+  state_t      p2_bank_state;
+  hole_t [3:0] p2_bank_records;
+  logic        p2_entry_valid;
+  logic [23:0] p2_entry_signature;
+  logic [31:0] p2_entry_expected;
+  logic [3:0]  p2_record_valid;
+  logic        p2_match;
+  logic        p2_fresh;
+  logic        p2_takeover;
+  logic        p2_needs_stale;
+  logic        p2_stale_room;
+  logic        p2_refused;
+  logic        p2_drop;
+
+  assign p2_connection = {p2_port, p2_index};
+  assign p2_same = q3_valid && ({q3_port, q3_index} == p2_connection);
+  assign p2_bank_state = state_t'(state_read[p2_port]);
+  assign p2_bank_records = hole_read[p2_port];
+
+  always_comb begin
+    p2_hit = 1'b0;
+    p2_hit_entry = '0;
+    p2_free_entry = '0;
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (flight_valid[i] && (flight_connection[i] == p2_connection)) begin
+        p2_hit = 1'b1;
+        p2_hit_entry = 2'(i);
+      end
+      if (flight_free[i]) begin
+        p2_free_entry = 2'(i);
+      end
+    end
+  end
+
+  assign p2_entry = p2_hit ? p2_hit_entry : p2_free_entry;
+
+  always_comb begin
+    if (p2_same) begin
+      p2_entry_valid = q3_entry_valid;
+      p2_entry_signature = q3_signature;
+      p2_entry_expected = q3_expected_new;
+    end else if (p2_hit) begin
+      p2_entry_valid = flight_state_valid[p2_hit_entry];
+      p2_entry_signature = flight_signature[p2_hit_entry];
+      p2_entry_expected = flight_expected[p2_hit_entry];
+    end else begin
+      p2_entry_valid = p2_bank_state.valid;
+      p2_entry_signature = p2_bank_state.signature;
+      p2_entry_expected = p2_bank_state.expected;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      if (p2_hit) begin
+        p2_record_valid[i] = flight_records[p2_hit_entry][i].hole_end != flight_records[p2_hit_entry][i].run_end;
+      end else begin
+        p2_record_valid[i] = p2_bank_records[i].hole_end != p2_bank_records[i].run_end;
+      end
+    end
+  end
+
+  // a live segment with another signature takes the entry over, and the
+  // runs of the old entry need a stale buffer entry, which the op in the
+  // hole stage may take as well
+  assign p2_match = p2_entry_valid && ((p2_op == OP_REPLAY) || (p2_entry_signature == p2_signature));
+  assign p2_fresh = (p2_op == OP_LIVE) && !p2_match;
+  assign p2_takeover = p2_fresh && p2_entry_valid;
+  assign p2_needs_stale = p2_takeover && (p2_same || (|p2_record_valid));
+  assign p2_stale_room = stale_space > {1'b0, q3_valid};
+  assign p2_refused = p2_needs_stale && !p2_stale_room;
+  assign p2_drop = ((p2_op == OP_REPLAY) && (p2_stale || !p2_match)) || p2_refused;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      q2_valid <= 1'b0;
+    end else begin
+      q2_valid <= p2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (p2_valid) begin
+      q2_op <= p2_op;
+      q2_source <= p2_source;
+      q2_port <= p2_port;
+      q2_index <= p2_index;
+      q2_start <= p2_start;
+      q2_end <= p2_end;
+      q2_handle <= p2_handle;
+      q2_entry <= p2_entry;
+      q2_hit <= p2_hit;
+      q2_same <= p2_same;
+      q2_fresh <= p2_fresh && !p2_refused;
+      q2_drop <= p2_drop;
+      q2_drop_loss <= p2_refused;
+      q2_expected <= p2_entry_expected;
+      q2_entry_valid <= p2_entry_valid;
+      q2_entry_signature <= p2_entry_signature;
+      q2_segment_signature <= p2_signature;
+      q2_bank_frame <= p2_bank_state.frame;
+      q2_bank_flags <= p2_bank_state.spare[1:0];
+      q2_bank_records <= p2_bank_records;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      mark_valid <= 1'b0;
+    end else begin
+      mark_valid <= p2_valid && p2_takeover && !p2_refused;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mark_connection <= p2_connection;
+  end
+
+  // classify: the only compare against the selected expected sequence
+  logic [1:0]  flight_read;
+  logic        q2_flight_hit;
+  frame_t      p3_frame;
+  logic        p3_resync;
+  logic        p3_reload;
+  logic [2:0]  p3_writer;
+  hole_t [3:0] p3_records;
+  logic [31:0] p3_expected;
+  logic        sel_duplicate;
+  logic        sel_in_order;
+  logic        sel_overlap;
+  logic        sel_early;
+  logic        sel_distant;
+  logic        alt_duplicate;
+  logic        alt_in_order;
+  logic        alt_overlap;
+  logic        alt_early;
+  logic        alt_distant;
+  logic        p3_duplicate;
+  logic        p3_in_order;
+  logic        p3_overlap;
+  logic        p3_early;
+  logic        p3_distant;
+  logic        p3_forward;
+  logic        p3_applicable;
+  logic [3:0]  p3_start_before_hole;
+  logic [3:0]  p3_start_before_run;
+  logic [3:0]  p3_start_at_run;
+  logic [3:0]  p3_end_before_hole;
+  logic [3:0]  p3_end_before_run;
+  logic [3:0]  p3_end_at_run;
+  logic [1:0]  writeback_entry;
+  logic        writeback_wanted;
+
+  assign q2_flight_hit = q2_hit || q2_same;
+  // the entry read in the classify cycle, or the one written back when no op
+  // is classified, is chosen a cycle ahead
+  logic writeback;
+
+  always_ff @(posedge clk) begin
+    if (slot_start) begin
+      flight_read <= p2_valid ? p2_entry : writeback_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      writeback <= 1'b0;
+    end else begin
+      writeback <= slot_start && !p2_valid && writeback_wanted && !sweep_active;
+    end
+  end
+
+  always_comb begin
+    if (q2_flight_hit) begin
+      p3_frame = flight_frame[flight_read];
+      p3_resync = flight_resync[flight_read];
+      p3_reload = flight_reload[flight_read];
+      p3_writer = flight_writer[flight_read];
+      p3_records = flight_records[flight_read];
+    end else begin
+      p3_frame = q2_bank_frame;
+      p3_resync = q2_bank_flags[0];
+      p3_reload = q2_bank_flags[1];
+      p3_writer = '0;
+      p3_records = q2_bank_records;
+    end
+  end
+
+  rsm_engine_classify classify_selected (
+    .sequence_start(q2_start),
+    .sequence_end(q2_end),
+    .expected(q2_expected),
+    .duplicate(sel_duplicate),
+    .in_order(sel_in_order),
+    .overlap(sel_overlap),
+    .early(sel_early),
+    .distant(sel_distant)
+  );
+
+  rsm_engine_classify classify_alternate (
+    .sequence_start(q2_start),
+    .sequence_end(q2_end),
+    .expected(alternate_expected),
+    .duplicate(alt_duplicate),
+    .in_order(alt_in_order),
+    .overlap(alt_overlap),
+    .early(alt_early),
+    .distant(alt_distant)
+  );
+
+  // record 0 is closed when its hole end is not ahead of the expected
+  // sequence, compared with both candidates as in the classification
+  logic [23:0] sel_hole_distance;
+  logic [23:0] alt_hole_distance;
+  logic        p3_closed;
+  logic [3:0]  p3_occupied;
+  logic [2:0]  p3_count;
+  logic [3:0]  p3_run_wraps;
+  logic [3:0]  p3_hole_wraps;
+
+  assign sel_hole_distance = q2_expected[23:0] - p3_records[0].hole_end;
+  assign alt_hole_distance = alternate_expected[23:0] - p3_records[0].hole_end;
+  assign p3_closed = p3_occupied[0] && !(q2_same ? alt_hole_distance[23] : sel_hole_distance[23]);
+
+  // a record holds a run of at least one byte, and an unused record is zero
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      p3_occupied[i] = p3_records[i].hole_end != p3_records[i].run_end;
+    end
+    p3_count = 3'd4;
+    for (int i = 3; i >= 0; i--) begin
+      if (!p3_occupied[i]) begin
+        p3_count = 3'(i);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      p3_run_wraps[i] = p3_records[i].run_end < q2_start[23:0];
+      p3_hole_wraps[i] = p3_records[i].hole_end > q2_end[23:0];
+    end
+  end
+
+  // the op ahead may have moved the expected sequence in its hole stage
+  assign p3_expected = q2_same ? alternate_expected : q2_expected;
+  assign p3_duplicate = q2_same ? alt_duplicate : sel_duplicate;
+  assign p3_in_order = q2_same ? alt_in_order : sel_in_order;
+  assign p3_overlap = q2_same ? alt_overlap : sel_overlap;
+  assign p3_early = q2_same ? alt_early : sel_early;
+  assign p3_distant = q2_same ? alt_distant : sel_distant;
+  assign p3_forward = p3_in_order || p3_overlap || ((q2_op == OP_REPLAY) && p3_early) || (q2_op == OP_COMMIT);
+  assign p3_applicable = (p3_writer == {1'b1, q2_port, open_toggle[q2_port]}) && !open_changed[q2_port];
+
+  rsm_hole_compare compare (
+    .sequence_start(q2_start[23:0]),
+    .sequence_end(q2_end[23:0]),
+    .records(p3_records),
+    .start_before_hole(p3_start_before_hole),
+    .start_before_run(p3_start_before_run),
+    .start_at_run(p3_start_at_run),
+    .end_before_hole(p3_end_before_hole),
+    .end_before_run(p3_end_before_run),
+    .end_at_run(p3_end_at_run)
+  );
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      q3_valid <= 1'b0;
+    end else begin
+      q3_valid <= q2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (q2_valid) begin
+      q3_op <= q2_op;
+      q3_source <= q2_source;
+      q3_port <= q2_port;
+      q3_index <= q2_index;
+      q3_start <= q2_start;
+      q3_end <= q2_end;
+      q3_handle <= q2_handle;
+      q3_entry <= q2_entry;
+      q3_fresh <= q2_fresh;
+      q3_drop <= q2_drop;
+      q3_drop_loss <= q2_drop_loss;
+      q3_entry_valid <= q2_entry_valid || q2_fresh;
+      q3_signature <= q2_fresh ? q2_segment_signature : q2_entry_signature;
+      q3_expected <= p3_expected;
+      q3_expected_new <= (p3_forward || q2_fresh) ? q2_end : p3_expected;
+      q3_forward_from <= (p3_overlap && !q2_fresh) ? p3_expected : q2_start;
+      q3_duplicate <= p3_duplicate && !q2_fresh;
+      q3_in_order <= p3_in_order || q2_fresh;
+      q3_overlap <= p3_overlap && !q2_fresh;
+      q3_early <= p3_early && !q2_fresh;
+      q3_distant <= p3_distant && !q2_fresh;
+      q3_applicable <= p3_applicable;
+      q3_frame <= q2_fresh ? '0 : p3_frame;
+      q3_resync <= p3_resync && !q2_fresh;
+      q3_reload <= p3_reload && !q2_fresh;
+      q3_records <= p3_records;
+      q3_start_before_hole <= p3_start_before_hole;
+      q3_start_before_run <= p3_start_before_run;
+      q3_start_at_run <= p3_start_at_run;
+      q3_end_before_hole <= p3_end_before_hole;
+      q3_end_before_run <= p3_end_before_run;
+      q3_end_at_run <= p3_end_at_run;
+      q3_closed <= p3_closed;
+      q3_occupied <= p3_occupied;
+      q3_count <= p3_count;
+      q3_run_wraps <= p3_run_wraps;
+      q3_hole_wraps <= p3_hole_wraps;
+      q3_start_top_next <= q2_start[31:24] + 8'd1;
+      q3_end_top_previous <= q2_end[31:24] - 8'd1;
+    end
+  end
+
+  // hole stage
+  hole_t [3:0]     h_records;
+  logic [31:0]     h_expected;
+  action_t         h_action;
+  logic [31:0]     h_keep_from;
+  logic [31:0]     h_keep_to;
+  logic [7:0]      h_park_handle;
+  logic            h_decision_resync;
+  logic            h_resync_set;
+  logic            h_commit_done;
+  logic            h_descriptor_write;
+  logic [7:0]      h_descriptor_next;
+  logic [1:0]      h_free_valid;
+  logic [1:0][7:0] h_free_handle;
+  logic [1:0]      h_take_count;
+  logic            h_job_push;
+  logic [7:0]      h_job_start;
+  logic [7:0]      h_job_tail;
+  logic            h_stale_push;
+  logic [3:0]      h_stale_walk;
+  logic [3:0][7:0] h_stale_first;
+  logic [3:0][7:0] h_stale_tail;
+  logic            h_extend;
+  logic [7:0]      h_extend_handle;
+  logic [7:0]      h_extend_tail;
+  logic            h_revert;
+  logic [7:0]      h_revert_handle;
+  logic [7:0]      h_revert_tail;
+  logic            h_revert_freeze;
+  logic            h_freeze;
+  logic [7:0]      h_freeze_tail;
+  logic            h_records_changed;
+  logic [1:0]      h_park_kind;
+  logic [7:0]      h_park_reserved;
+  logic [7:0]      h_park_first;
+  logic [5:0]      h_events;
+  logic            h_live;
+  logic            h_replay;
+  logic            h_undo;
+  logic            h_commit;
+
+  // the hole stage works on the op's kind alone, and its results are taken
+  // only when the stage holds an op, which keeps the valid bit off its paths
+  assign h_live = q3_valid && (q3_op == OP_LIVE);
+  assign h_replay = q3_valid && (q3_op == OP_REPLAY);
+  assign h_undo = q3_valid && (q3_op == OP_UNDO);
+  assign h_commit = q3_valid && (q3_op == OP_COMMIT);
+
+  rsm_hole_update hole_update (
+    .live(q3_op == OP_LIVE),
+    .replay(q3_op == OP_REPLAY),
+    .undo(q3_op == OP_UNDO),
+    .commit(q3_op == OP_COMMIT),
+    .drop_only(q3_drop),
+    .drop_loss(q3_drop_loss),
+    .fresh(q3_fresh),
+    .duplicate(q3_duplicate),
+    .in_order(q3_in_order),
+    .overlap(q3_overlap),
+    .early(q3_early),
+    .distant(q3_distant),
+    .commit_applicable(q3_applicable),
+    .expected(q3_expected),
+    .sequence_start(q3_start),
+    .sequence_end(q3_end),
+    .forward_from(q3_forward_from),
+    .records(q3_records),
+    .occupied(q3_occupied),
+    .count(q3_count),
+    .closed(q3_closed),
+    .run_wraps(q3_run_wraps),
+    .hole_wraps(q3_hole_wraps),
+    .start_top_next(q3_start_top_next),
+    .end_top_previous(q3_end_top_previous),
+    .start_before_hole(q3_start_before_hole),
+    .start_before_run(q3_start_before_run),
+    .start_at_run(q3_start_at_run),
+    .end_before_hole(q3_end_before_hole),
+    .end_before_run(q3_end_before_run),
+    .end_at_run(q3_end_at_run),
+    .resync_pending(q3_resync),
+    .handles_available(handles_available[q3_port]),
+    .first_free(first_free[q3_port]),
+    .second_free(second_free[q3_port]),
+    .job_space(job_space),
+    .stale_space(stale_space != 2'd0),
+    .tail_match(lookup_match),
+    .undo_kind(open_kind[q3_port]),
+    .undo_handle(open_handle[q3_port]),
+    .undo_reserved(open_reserved[q3_port]),
+    .undo_first(open_first[q3_port]),
+    .records_out(h_records),
+    .expected_out(h_expected),
+    .action(h_action),
+    .keep_from(h_keep_from),
+    .keep_to(h_keep_to),
+    .park_handle(h_park_handle),
+    .decision_resync(h_decision_resync),
+    .resync_set(h_resync_set),
+    .commit_done(h_commit_done),
+    .descriptor_write(h_descriptor_write),
+    .descriptor_next(h_descriptor_next),
+    .free_valid(h_free_valid),
+    .free_handle(h_free_handle),
+    .take_count(h_take_count),
+    .job_push(h_job_push),
+    .job_start(h_job_start),
+    .job_tail(h_job_tail),
+    .stale_push(h_stale_push),
+    .stale_walk(h_stale_walk),
+    .stale_first(h_stale_first),
+    .stale_tail(h_stale_tail),
+    .extend_valid(h_extend),
+    .extend_handle(h_extend_handle),
+    .extend_tail(h_extend_tail),
+    .revert_valid(h_revert),
+    .revert_handle(h_revert_handle),
+    .revert_tail(h_revert_tail),
+    .revert_freeze(h_revert_freeze),
+    .freeze_valid(h_freeze),
+    .freeze_tail(h_freeze_tail),
+    .records_changed(h_records_changed),
+    .park_kind(h_park_kind),
+    .park_reserved(h_park_reserved),
+    .park_first(h_park_first),
+    .events(h_events)
+  );
+
+  logic h_segment;
+  logic h_forwarded;
+  logic h_changed;
+  logic h_repair;
+
+  assign h_segment = h_live || h_replay;
+  assign h_forwarded = h_segment && (h_action == ACTION_FORWARD);
+  assign h_repair = h_undo || h_commit;
+  assign h_changed = q3_fresh || (h_action != ACTION_DROP) || h_resync_set || h_repair;
+
+  always_ff @(posedge clk) begin
+    if (q3_valid) begin
+      alternate_expected <= h_expected;
+    end
+  end
+
+  // decision
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      decision_valid <= 1'b0;
+    end else begin
+      decision_valid <= h_segment;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (h_segment) begin
+      decision.source <= q3_source;
+      decision.action <= h_action;
+      decision.connection <= {q3_port, q3_index};
+      decision.sequence_number <= q3_start;
+      decision.keep_from <= h_keep_from;
+      decision.keep_to <= h_keep_to;
+      decision.handle <= {q3_port, h_park_handle};
+      decision.fresh <= q3_fresh || q3_reload;
+      decision.resync <= h_decision_resync;
+      decision.frame <= q3_frame;
+    end
+  end
+
+  // descriptor writes take the cycle after the hole stage, walker reads the
+  // cycle after that
+  logic        park_write;
+  logic        park_port;
+  logic [7:0]  park_handle;
+  logic [31:0] park_from;
+  logic [13:0] park_end;
+  logic [7:0]  park_next;
+  logic [7:0]  park_index;
+  descriptor_t park_word;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      park_write <= 1'b0;
+    end else begin
+      park_write <= h_segment && h_descriptor_write && (h_action == ACTION_PARK);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (q3_valid) begin
+      park_port <= q3_port;
+      park_handle <= h_park_handle;
+      park_from <= h_keep_from;
+      park_end <= h_keep_to[13:0];
+      park_next <= h_descriptor_next;
+      park_index <= q3_index;
+    end
+  end
+
+  // walker work is applied in the cycle after the hole stage
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      walker_job_push <= 1'b0;
+      walker_stale_push <= 1'b0;
+      walker_extend <= 1'b0;
+      walker_revert <= 1'b0;
+      walker_freeze <= 1'b0;
+    end else begin
+      walker_job_push <= q3_valid && h_job_push;
+      walker_stale_push <= q3_valid && h_stale_push;
+      walker_extend <= q3_valid && h_extend;
+      walker_revert <= q3_valid && h_revert;
+      walker_freeze <= q3_valid && h_freeze;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (q3_valid) begin
+      walker_job_port <= q3_port;
+      walker_job_index <= q3_index;
+      walker_job_start <= h_job_start;
+      walker_job_tail <= h_job_tail;
+      walker_stale_port <= q3_port;
+      walker_stale_index <= q3_index;
+      walker_stale_walk <= h_stale_walk;
+      walker_stale_first <= h_stale_first;
+      walker_stale_tail <= h_stale_tail;
+      walker_extend_port <= q3_port;
+      walker_extend_handle <= h_extend_handle;
+      walker_extend_tail <= h_extend_tail;
+      walker_revert_port <= q3_port;
+      walker_revert_handle <= h_revert_handle;
+      walker_revert_tail <= h_revert_tail;
+      walker_revert_freeze <= h_revert_freeze;
+      walker_freeze_port <= q3_port;
+      walker_freeze_tail <= h_freeze_tail;
+    end
+  end
+
+  // handles freed by the hole stage
+  logic            stage_free_port;
+  logic [1:0]      stage_free_valid;
+  logic [1:0][7:0] stage_free_handle;
+  logic            late_free_port;
+  logic [1:0]      late_free_valid;
+  logic [1:0][7:0] late_free_handle;
+  logic            return_free;
+  logic [8:0]      return_free_handle;
+  logic            walked_free;
+  logic            walked_free_port;
+  logic [7:0]      walked_free_handle;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      stage_free_valid <= 2'b00;
+    end else begin
+      stage_free_valid <= q3_valid ? h_free_valid : 2'b00;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (q3_valid) begin
+      stage_free_port <= q3_port;
+      stage_free_handle <= h_free_handle;
+    end
+  end
+
+  // every free comes from a register: the hole stage's two cycles later in
+  // the slot's first cycle, the walker's in its second, and a replayed
+  // handle's at the end of its segment, because the buffer manager may still
+  // send that segment's beats after its header
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      late_free_valid <= 2'b00;
+      return_free <= 1'b0;
+      walked_free <= 1'b0;
+    end else begin
+      late_free_valid <= stage_free_valid;
+      return_free <= replay_end && (replay_end_count != '0);
+      walked_free <= walker_free;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    late_free_port <= stage_free_port;
+    late_free_handle <= stage_free_handle;
+    return_free_handle <= replay_end_handle[0];
+    walked_free_port <= walker_free_port;
+    walked_free_handle <= walker_free_handle;
+  end
+
+  always_comb begin
+    free_valid[2] = return_free;
+    free_port[2] = return_free_handle[8];
+    free_handle[2] = return_free_handle[7:0];
+    if (slot_start) begin
+      free_valid[1:0] = late_free_valid;
+      free_port[1:0] = {late_free_port, late_free_port};
+      free_handle[1:0] = late_free_handle;
+    end else begin
+      free_valid[1:0] = {walked_free, 1'b0};
+      free_port[1:0] = {walked_free_port, 1'b0};
+      free_handle[1:0] = {walked_free_handle, 8'd0};
+    end
+  end
+
+  logic take_port;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      take_valid <= 1'b0;
+    end else begin
+      take_valid <= h_segment && (h_action == ACTION_PARK);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    take_port <= q3_port;
+    take_count <= h_take_count;
+  end
+
+  rsm_hole_handles handles (
+    .clk(clk),
+    .reset(core_reset),
+    .free_valid(free_valid),
+    .free_port(free_port),
+    .free_handle(free_handle),
+    .take_valid(take_valid),
+    .take_port(take_port),
+    .take_count(take_count),
+    .first_handle(first_free),
+    .second_handle(second_free),
+    .available(handles_available),
+    .room(handles_room),
+    .busy(handles_busy)
+  );
+
+  // replay walker
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      blocked_valid[p] = open_valid[p] && open_decided[p] && (open_action[p] == ACTION_PARK);
+      blocked_handle[p] = open_handle[p];
+    end
+  end
+
+  rsm_hole_walker walker (
+    .clk(clk),
+    .reset(core_reset),
+    .step(slot_start),
+    .job_push(walker_job_push),
+    .job_port(walker_job_port),
+    .job_index(walker_job_index),
+    .job_start(walker_job_start),
+    .job_tail(walker_job_tail),
+    .stale_push(walker_stale_push),
+    .stale_port(walker_stale_port),
+    .stale_index(walker_stale_index),
+    .stale_walk(walker_stale_walk),
+    .stale_first(walker_stale_first),
+    .stale_tail(walker_stale_tail),
+    .extend_valid(walker_extend),
+    .extend_port(walker_extend_port),
+    .extend_handle(walker_extend_handle),
+    .extend_tail(walker_extend_tail),
+    .revert_valid(walker_revert),
+    .revert_port(walker_revert_port),
+    .revert_handle(walker_revert_handle),
+    .revert_tail(walker_revert_tail),
+    .revert_freeze(walker_revert_freeze),
+    .freeze_valid(walker_freeze),
+    .freeze_port(walker_freeze_port),
+    .freeze_tail(walker_freeze_tail),
+    .mark_valid(mark_valid),
+    .mark_connection(mark_connection),
+    .lookup_port(q3_port),
+    .lookup_tail(q3_records[0].next),
+    .lookup_match(lookup_match),
+    .blocked_valid(blocked_valid),
+    .blocked_handle(blocked_handle),
+    .read_valid(walker_read),
+    .read_address(walker_address),
+    .read_next(walker_next),
+    .request_valid(request_valid),
+    .request_ready(request_ready),
+    .request_handle(request_handle),
+    .request_issued(request_issued),
+    .return_accept(return_accept),
+    .return_known(return_known),
+    .return_handle(return_handle),
+    .return_stale(return_stale),
+    .free_valid(walker_free),
+    .free_port(walker_free_port),
+    .free_handle(walker_free_handle),
+    .job_space(job_space),
+    .stale_space(stale_space),
+    .busy(walker_busy)
+  );
+
+  // replay ends
+  logic       replay_push;
+  logic [1:0] replay_done_entry;
+  logic       replay_done;
+
+  assign replay_end = end_valid && (segment_end.source == SOURCE_REPLAY);
+  assign replay_push = h_replay;
+  assign replay_done = replay_end && !replay_end_forward[0];
+  assign replay_done_entry = replay_end_entry[0];
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      replay_end_count <= '0;
+    end else begin
+      replay_end_count <= replay_end_count + {3'd0, replay_push} - {3'd0, replay_end};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < REPLAY_ENDS; i++) begin
+      if (replay_push && ((replay_end_count - {3'd0, replay_end}) == 4'(i))) begin
+        replay_end_entry[i] <= q3_entry;
+        replay_end_handle[i] <= q3_handle;
+        replay_end_forward[i] <= h_action == ACTION_FORWARD;
+      end else if (replay_end) begin
+        if (i < REPLAY_ENDS - 1) begin
+          replay_end_entry[i] <= replay_end_entry[i+1];
+          replay_end_handle[i] <= replay_end_handle[i+1];
+          replay_end_forward[i] <= replay_end_forward[i+1];
+        end
+      end
+    end
+  end
+
+  // live ends and error repairs
+  logic [1:0] port_end;
+  logic [1:0] port_return;
+  logic [1:0] port_repair_return;
+  logic [1:0] port_end_done;
+  logic [1:0] repair_done;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      port_end[p] = end_valid && (segment_end.source == 2'(p));
+      port_return[p] = return_valid && (frame_return.source == 2'(p));
+      port_repair_return[p] = port_return[p] && (clean_returns[p] == '0) && open_valid[p] && open_ended[p] && open_error[p]
+                              && (open_action[p] == ACTION_FORWARD);
+      port_end_done[p] = port_end[p] && (!segment_end.error || (open_action[p] == ACTION_DROP)) && (open_action[p] != ACTION_FORWARD);
+      repair_done[p] = h_repair && (q3_port == 1'(p));
+    end
+  end
+
+  // commit point of a forwarded segment in error, the start of the frame
+  // that the error cut or the end of that frame when it began earlier,
+  // worked out over two cycles after the frame return since a repair waits
+  // for a slot anyway
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      repair_frame[p] = '0;
+      repair_frame[p].lock = LOCK_LOCKED;
+      repair_frame[p].phase = repair_fallback[p].phase;
+      repair_frame[p].hunt = repair_fallback[p].hunt;
+      if (!repair_began[p] && !repair_beyond[p]) begin
+        repair_frame[p] = repair_fallback[p];
+      end
+    end
+  end
+
+  logic [1:0][13:0] span;
+  logic [1:0][11:0] frame_bytes;
+  logic [1:0]       locked;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      span[p] = 14'(open_to[p] - open_from[p]);
+      frame_bytes[p] = {repair_fallback[p].length, 2'b00};
+      locked[p] = repair_fallback[p].lock == LOCK_LOCKED;
+    end
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : port
+
+    logic accepted;
+    logic decided;
+
+    assign accepted = accept && segment_live && (segment.port == 1'(p));
+    assign decided = h_live && (q3_port == 1'(p));
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        open_valid[p] <= 1'b0;
+        open_decided[p] <= 1'b0;
+        open_ended[p] <= 1'b0;
+        open_error[p] <= 1'b0;
+        open_toggle[p] <= 1'b0;
+        repair_pending[p] <= 1'b0;
+        repair_step[p] <= 2'd0;
+        clean_returns[p] <= '0;
+      end else begin
+        if (accepted) begin
+          open_valid[p] <= 1'b1;
+          open_decided[p] <= 1'b0;
+          open_ended[p] <= 1'b0;
+          open_error[p] <= 1'b0;
+          open_toggle[p] <= !open_toggle[p];
+        end
+        if (decided) begin
+          open_decided[p] <= 1'b1;
+        end
+        if (port_end[p]) begin
+          open_ended[p] <= 1'b1;
+          open_error[p] <= segment_end.error;
+          if (!segment_end.error || (open_action[p] == ACTION_DROP)) begin
+            open_valid[p] <= 1'b0;
+          end
+          if (segment_end.error && (open_action[p] == ACTION_PARK)) begin
+            repair_pending[p] <= 1'b1;
+          end
+        end
+        if (repair_step[p] == 2'd2) begin
+          repair_pending[p] <= 1'b1;
+        end
+        if (inject && (inject_port == 1'(p))) begin
+          repair_pending[p] <= 1'b0;
+        end
+        if (repair_done[p]) begin
+          open_valid[p] <= 1'b0;
+        end
+        if (port_repair_return[p]) begin
+          repair_step[p] <= 2'd1;
+        end else if (repair_step[p] != 2'd0) begin
+          repair_step[p] <= repair_step[p] + 2'd1;
+        end
+        clean_returns[p] <= clean_returns[p]
+                            + {3'd0, port_end[p] && !segment_end.error && (open_action[p] == ACTION_FORWARD)}
+                            - {3'd0, port_return[p] && (clean_returns[p] != '0)};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (decided) begin
+        open_action[p] <= h_action;
+        open_kind[p] <= h_park_kind;
+        open_handle[p] <= h_park_handle;
+        open_reserved[p] <= h_park_reserved;
+        open_first[p] <= h_park_first;
+        open_from[p] <= h_keep_from;
+        open_to[p] <= h_keep_to;
+        open_changed[p] <= h_records_changed;
+        open_entry[p] <= q3_entry;
+        open_index[p] <= q3_index;
+      end
+      if (port_end[p] && segment_end.error && (open_action[p] == ACTION_PARK)) begin
+        repair_commit[p] <= 1'b0;
+      end
+      if (port_repair_return[p]) begin
+        repair_commit[p] <= 1'b1;
+        repair_fallback[p] <= frame_return.frame;
+      end
+      if (repair_step[p] == 2'd1) begin
+        repair_began[p] <= locked[p] && ({2'b00, repair_fallback[p].offset} <= span[p]);
+        repair_beyond[p] <= locked[p] && ({2'b00, repair_fallback[p].offset} > span[p])
+                            && (frame_bytes[p] > repair_fallback[p].offset);
+        repair_offset[p] <= ({2'b00, repair_fallback[p].offset} <= span[p]) ? repair_fallback[p].offset
+                                                                            : frame_bytes[p] - repair_fallback[p].offset;
+      end
+      if (repair_step[p] == 2'd2) begin
+        if (repair_began[p]) begin
+          repair_expected[p] <= open_to[p] - {20'd0, repair_offset[p]};
+        end else if (repair_beyond[p]) begin
+          repair_expected[p] <= open_to[p] + {20'd0, repair_offset[p]};
+        end else begin
+          repair_expected[p] <= open_to[p];
+        end
+      end
+    end
+
+  end
+
+  // in-flight entry bookkeeping
+  logic [1:0] return_entry;
+  logic       return_hit;
+  logic       return_any;
+  logic       return_normal;
+
+  always_comb begin
+    return_hit = 1'b0;
+    return_entry = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (flight_valid[i] && (flight_connection[i] == frame_return.connection)) begin
+        return_hit = 1'b1;
+        return_entry = 2'(i);
+      end
+    end
+  end
+
+  assign return_any = return_valid && return_hit;
+  assign return_normal = return_any && !(|port_repair_return);
+
+  always_comb begin
+    writeback_wanted = 1'b0;
+    writeback_entry = '0;
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (flight_valid[i] && flight_dirty[i] && (flight_pending[i] == '0)) begin
+        writeback_wanted = 1'b1;
+        writeback_entry = 2'(i);
+      end
+    end
+  end
+
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : flight
+
+    logic allocate;
+    logic selected;
+    logic written;
+    logic returned;
+    logic counted;
+    logic increment;
+    logic [1:0] decrement;
+
+    assign allocate = p2_valid && !p2_hit && (p2_free_entry == 2'(i));
+    assign selected = p2_valid && (p2_entry == 2'(i)) && ((p2_op == OP_LIVE) || (p2_op == OP_REPLAY));
+    assign written = q3_valid && (q3_entry == 2'(i));
+    assign returned = return_normal && (return_entry == 2'(i));
+    assign counted = return_any && (return_entry == 2'(i));
+    assign increment = selected;
+
+    always_comb begin
+      decrement = 2'd0;
+      if (returned) begin
+        decrement = decrement + 2'd1;
+      end
+      if (replay_done && (replay_done_entry == 2'(i))) begin
+        decrement = decrement + 2'd1;
+      end
+      for (int p = 0; p < 2; p++) begin
+        if ((port_end_done[p] || repair_done[p]) && (open_entry[p] == 2'(i))) begin
+          decrement = decrement + 2'd1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        flight_valid[i] <= 1'b0;
+        flight_pending[i] <= '0;
+        flight_returns[i] <= '0;
+        flight_old_returns[i] <= '0;
+        flight_dirty[i] <= 1'b0;
+        flight_settle[i] <= 2'b11;
+      end else begin
+        if (allocate) begin
+          flight_valid[i] <= 1'b1;
+          flight_dirty[i] <= 1'b0;
+          flight_settle[i] <= 2'b11;
+        end
+        flight_pending[i] <= flight_pending[i] + {4'd0, increment} - {3'd0, decrement};
+        flight_returns[i] <= flight_returns[i] + {3'd0, written && h_forwarded} - {3'd0, counted};
+        if (written && q3_fresh) begin
+          flight_old_returns[i] <= flight_returns[i] - {3'd0, counted};
+        end else if (counted && (flight_old_returns[i] != '0)) begin
+          flight_old_returns[i] <= flight_old_returns[i] - 4'd1;
+        end
+        if (writeback && (flight_read == 2'(i))) begin
+          flight_dirty[i] <= 1'b0;
+          flight_settle[i] <= 2'b00;
+        end else if (flight_settle[i] != 2'b11) begin
+          flight_settle[i] <= flight_settle[i] + 2'd1;
+        end
+        if ((written && h_changed) || (returned && (flight_old_returns[i] == '0) && !frame_return.error)) begin
+          flight_dirty[i] <= 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (allocate) begin
+        flight_connection[i] <= p2_connection;
+      end
+      if (written) begin
+        flight_state_valid[i] <= q3_entry_valid;
+        flight_signature[i] <= q3_signature;
+        flight_expected[i] <= h_expected;
+        flight_records[i] <= h_records;
+        if (q3_fresh) begin
+          flight_resync[i] <= 1'b0;
+        end else if (h_resync_set) begin
+          flight_resync[i] <= 1'b1;
+        end else if (h_forwarded) begin
+          flight_resync[i] <= 1'b0;
+        end else begin
+          flight_resync[i] <= q3_resync;
+        end
+        if (h_commit && h_commit_done) begin
+          flight_reload[i] <= 1'b1;
+        end else if (h_forwarded) begin
+          flight_reload[i] <= 1'b0;
+        end else begin
+          flight_reload[i] <= q3_reload;
+        end
+        if (h_live) begin
+          flight_writer[i] <= {1'b1, q3_port, open_toggle[q3_port]};
+        end else if (h_replay) begin
+          flight_writer[i] <= 3'd0;
+        end
+      end
+      if (written && (q3_fresh || h_commit)) begin
+        if (q3_fresh) begin
+          flight_frame[i] <= '0;
+        end else if (h_commit_done) begin
+          flight_frame[i] <= repair_frame[q3_port];
+        end else begin
+          flight_frame[i] <= repair_fallback[q3_port];
+        end
+      end else if (returned && (flight_old_returns[i] == '0) && !frame_return.error) begin
+        flight_frame[i] <= frame_return.frame;
+      end
+    end
+
+  end
+
+  // bank ports
+  state_t       writeback_state;
+  logic [255:0] writeback_records;
+
+  always_comb begin
+    writeback_state.valid = flight_state_valid[flight_read];
+    writeback_state.signature = flight_signature[flight_read];
+    writeback_state.expected = flight_expected[flight_read];
+    writeback_state.frame = flight_frame[flight_read];
+    writeback_state.open = 1'b0;
+    writeback_state.spare = {4'd0, flight_reload[flight_read], flight_resync[flight_read]};
+    writeback_records = flight_records[flight_read];
+  end
+
+  assign state_write_data = sweep_active ? '0 : writeback_state;
+  assign hole_write_data = sweep_active ? '0 : writeback_records;
+  // the length is taken in the write cycle, off the hole stage's path
+  always_comb begin
+    park_word.sequence_number = park_from;
+    park_word.length = park_end - park_from[13:0];
+    park_word.next = park_next;
+    park_word.connection = park_index;
+    park_word.valid = 1'b1;
+    park_word.spare = 1'b0;
+  end
+
+  assign descriptor_write_data = sweep_active ? '0 : park_word;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      logic reading;
+      logic storing;
+      logic parking;
+      reading = read_valid && (read_port == 1'(p));
+      storing = writeback && (flight_connection[flight_read][8] == 1'(p));
+      parking = park_write && (park_port == 1'(p));
+      state_request[p] = sweep_active || reading || storing;
+      state_write[p] = sweep_active || storing;
+      hole_request[p] = state_request[p];
+      hole_write[p] = state_write[p];
+      if (sweep_active) begin
+        state_address[p] = sweep_address;
+      end else if (reading) begin
+        state_address[p] = read_index;
+      end else begin
+        state_address[p] = flight_connection[flight_read][7:0];
+      end
+      hole_address[p] = state_address[p];
+      descriptor_request[p] = sweep_active || parking || walker_read[p];
+      descriptor_write[p] = sweep_active || parking;
+      if (sweep_active) begin
+        descriptor_address[p] = sweep_address;
+      end else if (parking) begin
+        descriptor_address[p] = park_handle;
+      end else begin
+        descriptor_address[p] = walker_address;
+      end
+    end
+  end
+
+  // events
+  logic [7:0] event_bits;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      event_bits <= '0;
+    end else begin
+      event_bits[5:0] <= h_segment ? h_events : 6'd0;
+      event_bits[6] <= h_segment && q3_fresh;
+      event_bits[7] <= request_issued;
+    end
+  end
+
+  assign events = event_bits;
+
+  // clock enable
+  logic bank_access;
+  logic settling;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      bank_access <= 1'b0;
+    end else begin
+      bank_access <= (|state_request) || (|descriptor_request);
+    end
+  end
+
+  always_comb begin
+    settling = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (flight_valid[i] && (flight_settle[i] != 2'b11)) begin
+        settling = 1'b1;
+      end
+    end
+  end
+
+  assign clock_enable = segment_valid || end_valid || return_valid || sweep_active
+                        || p1_valid || p2_valid || q2_valid || q3_valid || decision_valid
+                        || bank_access || walker_busy || handles_busy || (|repair_pending)
+                        || walker_job_push || walker_stale_push || walker_extend || walker_revert || walker_freeze
+                        || mark_valid || park_write || (|stage_free_valid) || (|late_free_valid) || return_free
+                        || walked_free || take_valid || (|event_bits)
+                        || writeback_wanted || settling;
 
 endmodule

@@ -1,0 +1,685 @@
+Connection engine and hole tracker
+==================================
+
+The connection engine (``rsm_conn_engine``) decides for every segment header
+from the merge what to keep of the segment and where it goes: forward, park or
+drop. It keeps the state of each connection, tracks up to four holes of each
+connection, allocates park handles, requests parked segments back when their
+hole closes, and clears all six SRAMs after a core reset. It runs on the
+engine's root-gated ``core_clk``.
+
+.. list-table:: Modules
+   :header-rows: 1
+
+   * - Module
+     - Contents
+   * - ``rsm_conn_engine``
+     - the six banks, the sweep, acceptance, select and classify stages,
+       in-flight table, live-segment and repair registers, decisions, events,
+       clock enable
+   * - ``rsm_engine_classify``
+     - serial comparison of a segment with an expected sequence,
+       combinational
+   * - ``rsm_hole_compare``
+     - comparison of a segment's start and end with the boundaries of the four
+       hole records, combinational
+   * - ``rsm_hole_update``
+     - the hole stage: placement, closing, loss, record edits and the work
+       for the walker and the free lists, combinational
+   * - ``rsm_hole_walker``
+     - walk queue, stale runs, replay walker, request register, outstanding
+       requests
+   * - ``rsm_hole_handles``
+     - free-handle bitmap, two-handle prefetch and free queue of each port
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - ``core_clk`` behind the engine's root clock gate
+   * - ``test_enable``
+     - in
+     - 1
+     - ``scan_en``, to the clock gates of the SRAM wrappers
+   * - ``core_reset``
+     - in
+     - 1
+     - synchronous reset
+   * - ``sweep_active``
+     - out
+     - 1
+     - 1 from ``core_reset`` until every word of the six banks is zero
+   * - ``segment_valid``, ``segment_ready``, ``segment``
+     - in, out, in
+     - 1, 1, ``segment_t``
+     - segment headers from the merge
+   * - ``decision_valid``, ``decision``
+     - out
+     - 1, ``decision_t``
+     - one decision per segment, a one-cycle pulse
+   * - ``end_valid``, ``segment_end``
+     - in
+     - 1, ``segment_end_t``
+     - end of a decided segment, in each source's order
+   * - ``return_valid``, ``frame_return``
+     - in
+     - 1, ``frame_return_t``
+     - frame fields after a forwarded segment
+   * - ``request_valid``, ``request_ready``, ``request_handle``
+     - out, in, out
+     - 1, 1, 9
+     - replay requests {port, handle}, from a register
+   * - ``clock_enable``
+     - out
+     - 1
+     - enable of the engine's root clock gate
+   * - ``events``
+     - out
+     - 8
+     - one-cycle pulses, from a register
+
+Memories
+--------
+
+Each port has a state bank (``rsm_sram_256x128``) and a hole bank
+(``rsm_sram_256x256``), both addressed by the hash index, and a descriptor
+bank (``rsm_sram_256x64``) addressed by the park handle. A request in cycle
+*t* gives read data in cycle *t* + 2, which is used in that cycle only.
+
+.. list-table:: State word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 127
+     - ``valid``
+     - the entry belongs to a connection
+   * - 126:103
+     - ``signature``
+     - hash bits 31 to 8 of the connection
+   * - 102:71
+     - ``expected``
+     - expected sequence number *E*, the next byte to deliver
+   * - 70:7
+     - ``frame``
+     - frame fields, as the frame path last returned them
+   * - 6
+     - ``open``
+     - written as 0
+   * - 5:2
+     - ``spare``
+     - written as 0
+   * - 1
+     - ``spare[1]``, reload
+     - the next forwarded decision carries ``fresh`` = 1
+   * - 0
+     - ``spare[0]``, resync
+     - the next forwarded decision carries ``resync`` = 1
+
+The hole word holds four records of 64 bits, record 0 in bits 63:0. Record *i*
+describes hole *i* and the parked run behind it.
+
+.. list-table:: Hole record
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:40
+     - ``hole_end``
+     - low 24 bits of the first sequence number of the run
+   * - 39:16
+     - ``run_end``
+     - low 24 bits of the sequence number after the run
+   * - 15:8
+     - ``first``
+     - handle of the run's first parked segment
+   * - 7:0
+     - ``next``
+     - reserved handle, written by the next segment appended to the run
+
+A record is in use when its ``hole_end`` differs from its ``run_end``. An
+unused record is all zero, and the records in use come first. Hole 0 starts
+at *E* and hole *i* at ``run_end`` of record *i* − 1. Record 0 is closed when
+its ``hole_end`` is not ahead of *E*. Its run is then being replayed, and its
+``hole_end`` follows *E*. Only record 0 can be closed. Every boundary lies
+within 2\ :sup:`23` bytes of *E*, so a 24-bit boundary is ordered against a
+sequence number by the sign of their 24-bit difference, and its full value is
+the one nearest the segment or *E*.
+
+.. list-table:: Descriptor
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:32
+     - ``sequence_number``
+     - first parked byte
+   * - 31:18
+     - ``length``
+     - parked bytes
+   * - 17:10
+     - ``next``
+     - next handle of the run, or the run's reserved handle
+   * - 9:2
+     - ``connection``
+     - hash index
+   * - 1
+     - ``valid``
+     - 1
+   * - 0
+     - ``spare``
+     - 0
+
+Pipeline
+--------
+
+The engine works in two-cycle slots. A header is accepted only in the first
+cycle of a slot, so one op enters every two cycles. An op is a segment from
+the merge or a repair that the engine makes for a segment in error. Every op
+passes the same five stages and reads and writes the same words, so the
+forwarding below also serves the repairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+   * - *A*
+     - accept
+     - read of the port's state and hole words at the hash index, and for a
+       replayed header the oldest outstanding request
+   * - *A* + 1
+     - end
+     - segment end sequence number *s* + length
+   * - *A* + 2
+     - select
+     - bank words arrive, the newest state word of the connection is chosen,
+       the entry is matched or taken, the in-flight entry is found or
+       allocated
+   * - *A* + 3
+     - classify
+     - *s* and the end *e* compared with *E*, the newest hole word read and
+       its boundaries compared with *s* and *e*
+   * - *A* + 4
+     - hole
+     - placement, closing, loss, record edits, handles and walker work, with
+       the new words written into the in-flight entry
+   * - *A* + 5
+     - decision
+     - ``decision_valid`` = 1 and the descriptor of a park is written
+
+.. list-table:: Bank accesses
+   :header-rows: 1
+
+   * - Bank
+     - First cycle of a slot
+     - Second cycle of a slot
+   * - state, hole
+     - read of the accepted op
+     - write-back of an in-flight entry, when no op is in the classify stage
+   * - descriptor
+     - walker read
+     - park write
+
+The sweep uses every cycle of all six banks while it runs.
+
+Acceptance
+----------
+
+``segment_ready`` is 1 in the first cycle of a slot when all of the following
+hold. It may depend on ``segment``.
+
+* The sweep has ended and no repair is waiting. A waiting repair takes the
+  slot instead.
+* The segment's connection has an in-flight entry in use, or is the one in the
+  select stage, or two entries are free (one may go to the op in the select
+  stage).
+* Each port's free queue holds fewer than three handles.
+* A live segment: the previous live segment of its port has reached its
+  ``segment_end`` and, if it ended in error, its repair has passed the hole
+  stage. A port that offers its next header earlier holds the segment channel
+  until then.
+* A replayed segment: fewer than eight replayed segments are decided or in the
+  pipeline without their ``segment_end``. A replayed segment of two beats
+  reaches its end about nine cycles after its acceptance, so at one segment
+  every two cycles five are under way, and eight leave room for a longer
+  segment.
+
+The live-segment rule makes the outcome of every live segment known before
+the next segment of its port is classified. The two-cycle recurrence on one
+connection is therefore reached by replayed segments, and by a live segment
+between the replays of its own connection.
+
+Forwarding
+----------
+
+In the select stage the state word comes from the op in the hole stage when it
+has the same connection, else from the connection's in-flight entry, else from
+the bank. That op may still move *E* in its hole stage (loss, clipped or
+failed forward, repair). The classify stage therefore compares the segment
+with both the selected *E* and the *E* that the hole stage has just produced,
+and takes the second result when the two ops share a connection. It does no
+more than compare and select. The hole word and the flags are read from the
+in-flight entry in the classify stage, after the op ahead has written it, or
+from the registered bank word when the connection had no entry.
+
+Two early live segments of one connection are never read two cycles apart,
+because of the live-segment rule of `Acceptance`_. The hole word is forwarded
+all the same, because a live segment parked between the replays of its
+connection, and a repair, are followed two cycles later by another op of that
+connection, which must see the changed records. Without it that op would write
+back a word without the record and leak its handles.
+
+The in-flight table has four entries. An in-flight entry holds the newest
+state and hole word of a connection while any of its segments is between its
+select stage and its completion. A segment completes at its ``segment_end``,
+a forwarded one at its frame return, and a segment in error when its repair
+passes the hole stage. When an in-flight entry has no segment left and has
+changed, its words are written back to the banks as whole words in a free
+second cycle of a slot, and the entry stays valid as a clean copy. A clean
+entry is reused for another connection two cycles after its write-back at the
+earliest, so that no read issued before the write sees the bank without the
+entry.
+
+One entry serves every segment of its connection, so the table is sized by
+connections with work rather than by segments. At line rate a port has at
+most two connections in flight, a forwarded segment waiting for its frame
+return and the next segment, and a replay drains one connection at a time,
+so four entries leave one to spare. When none is free, the merge is held
+until a connection completes.
+
+A frame return writes its frame fields into the in-flight entry of its
+connection. After a takeover the returns of the replaced connection's
+segments are counted off and ignored. Each decision carries the frame fields
+that the in-flight entry held when the segment was classified.
+
+Entry match
+-----------
+
+A live segment matches the entry when the entry is valid and its signature
+equals the segment's. A replayed segment matches a valid entry by index alone.
+A live segment that does not match takes the entry: *E* becomes *s*, the hole
+word becomes zero, the frame fields become zero, and the segment is forwarded
+whole with ``fresh`` = 1 (events *new connection entry* and *in order*). A
+replayed segment that does not match is dropped.
+
+When a valid entry is taken over, its parked runs are still requested exactly
+once and their returns are dropped:
+
+* every open record's run goes to the stale-run buffer, whose runs the walker
+  requests as stale, freeing each reserved handle at the end of its run,
+* a closed record 0 keeps its walk, which is marked stale, and its reserved
+  handle is freed at once,
+* queued walks, the walk under way, outstanding requests and replayed ops in
+  the pipeline of that connection are marked stale in the cycle after the
+  takeover's select stage.
+
+A takeover that needs the stale-run buffer when it has no room is refused: the
+segment is dropped and counted as a loss, and the entry stays.
+
+Classification
+--------------
+
+Sequence numbers compare modulo 2\ :sup:`32`. For a segment [*s*, *e*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Condition
+     - Live segment
+     - Replayed segment
+   * - duplicate
+     - *e* ≤ *E*
+     - drop
+     - drop
+   * - in order
+     - *s* = *E*
+     - forward [*s*, *e*), *E* := *e*
+     - forward [*s*, *e*), *E* := *e*
+   * - overlapping
+     - *s* < *E* < *e*
+     - forward [*E*, *e*), *E* := *e*
+     - forward [*E*, *e*), *E* := *e*
+   * - early
+     - *s* > *E*
+     - placed in the hole records (below)
+     - protocol error: forward [*s*, *e*) with ``resync`` = 1, *E* := *e*
+       (events *protocol error* and *loss*)
+
+A replayed segment whose outstanding request was marked stale, or whose
+handle differs from the oldest outstanding request, is dropped as a
+duplicate.
+
+Placement of an early segment
+-----------------------------
+
+An early live segment is placed in the first hole that it meets:
+
+* When *e* − *E* ≥ 2\ :sup:`23`, the segment is distant, which is a loss.
+* When it starts inside a run and ends inside the same run, it is a
+  duplicate.
+* When it starts inside a run and goes on, the first hole it meets is the
+  hole after that run, and the parked range starts at the run's end.
+* When it starts inside a hole, the parked range starts at *s*.
+* The parked range ends at *e*, or at the hole's end when the segment reaches
+  it. Bytes beyond that hole are not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Parked range
+     - Handles taken
+     - Descriptor written at
+     - Record change
+   * - append
+     - starts at the end of the run before the hole
+     - 1
+     - that run's ``next``
+     - ``run_end``, ``next`` of the run before
+   * - prepend
+     - ends at the start of the run after the hole
+     - 1
+     - the new handle
+     - ``hole_end``, ``first`` of the run after
+   * - join
+     - fills the hole
+     - 0
+     - ``next`` of the run before
+     - the two records become one
+   * - new record
+     - neither
+     - 2
+     - the first new handle
+     - a record is inserted in the hole's place, with the second handle as
+       its ``next``
+
+The descriptor's ``next`` is the new reserved handle (append, new record) or
+the ``first`` of the run after the hole (prepend, join). The decision is
+``ACTION_PARK`` with the parked range and the handle of the descriptor. The
+range after the last run counts as a hole without end: a segment there appends
+when it starts at the last run's end and makes a new record otherwise.
+
+An append to a closed record 0, or a join onto it, extends the walk that is
+requesting that run, when the walk has not yet reached the run's reserved
+handle. Otherwise it queues a walk from the handle it wrote to the new
+reserved handle. The walker does not request a handle while the live segment
+that parked it has not ended (below).
+
+Closing and retiring records
+----------------------------
+
+When a forwarded segment moves *E* to or past a record's ``hole_end``, the
+record closes: its run is queued for replay as a walk from ``first`` to
+``next``, and the record stays, with ``hole_end`` following *E*, so that
+segments arriving meanwhile are appended to its run instead of opening a false
+hole. When *E* reaches or passes the ``run_end`` of record 0, the record
+retires: its reserved handle is freed and its walk stops at that handle.
+
+A forward that passes a whole open run in one step (a segment covering a hole
+and the run behind it) retires the record and sends its run to the stale-run
+buffer, whose returns are dropped as duplicates. A forward that would pass
+two or more runs, or one open run while the stale-run buffer is full, keeps
+only the bytes up to the ``hole_end`` of the first open record. That record
+closes, and the rest of the segment is not delivered (event *loss*). When even
+the walk queue is full, the forward is dropped (event *loss*).
+
+Loss
+----
+
+An early live segment is a loss when it is distant, when it needs a fifth
+record, when its port has fewer free handles than it needs, or when it
+extends the run under replay while the walk queue is full. The segment is
+then not parked (event *loss*), and:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Connection
+     - Action
+   * - record 0 open
+     - *E* moves to record 0's ``hole_end``, its run is queued for replay, and
+       the next forwarded decision carries ``resync`` = 1, or without room
+       in the walk queue nothing changes
+   * - record 0 closed
+     - nothing changes, since its run is under replay
+   * - no record
+     - *E* moves to *s* and the segment is forwarded whole with ``resync`` = 1
+       and *E* := *e*
+
+A replayed segment that is early is the protocol-error case in the
+classification table. A loss stands even when the segment that caused it ends
+in error.
+
+Replay walker
+-------------
+
+The walker serves the stale-run buffer first and the walk queue second, one
+walk at a time. A walk is a current handle and a stop handle. In the first
+cycle of a slot the walker compares the current handle with the stop handle.
+When they differ, it reads the current handle's descriptor, loads the request
+register with {port, handle}, and two cycles later takes the descriptor's
+``next`` as the current handle. When they are equal, the walk ends and the
+stop handle is not requested. A walk from the stale-run buffer frees its stop
+handle at its end.
+
+.. list-table:: Walker limits
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - When full
+   * - walk queue
+     - 4 walks
+     - a closing or extension that needs a walk is a loss
+   * - stale-run buffer
+     - 2 entries of up to 4 runs
+     - takeover refused, passing forward clipped
+   * - outstanding requests
+     - 8, counting the request register
+     - the walker waits
+
+The walker waits, without requesting, at a handle that a live segment of its
+port parked and that has not ended, and while eight requests are outstanding.
+It issues at most one request every two cycles, which is enough to replay
+back-to-back segments at one segment every two cycles. A walk's stop handle
+follows appends to its run, and is fixed when its record retires, so that a
+handle freed and reserved again elsewhere is never followed. Requests leave
+in walk order, so the requests of one connection leave in stream order.
+
+A replayed handle is freed when its segment's ``segment_end`` reaches the
+engine, because the buffer manager may still be sending the segment's beats
+after its header.
+
+Segments in error
+-----------------
+
+A live segment whose ``segment_end`` has ``error`` = 1 is handled by what was
+decided for it, as follows. Replayed segments carry no error, and an error bit
+on a replayed segment's end is ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Outcome
+   * - dropped
+     - nothing to undo
+   * - parked
+     - a repair undoes its record change (`Repair of a park`_), and the
+       handle it parked is never requested
+   * - forwarded
+     - a repair sets the commit point, below, after the segment's frame
+       return
+   * - loss or takeover
+     - stands
+
+Repair of a park
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Repair
+   * - new record
+     - the record is removed and both handles are freed
+   * - append
+     - the run gets its old ``run_end`` back and the written handle as its
+       ``next`` again, the new reserved handle is freed, and a walk that was
+       extended to that handle stops at the written handle
+   * - prepend
+     - the run gets its old ``hole_end`` and ``first`` back and the handle is
+       freed
+   * - join
+     - the record is split into the two runs again, and an extended walk stops
+       at the written handle
+
+The record is found by the parked range that it holds. Replayed segments
+classified between the park and its repair only retire records in front of
+it, and the walker cannot pass the errored handle, so the record is still
+there. When the repair of an append or a join finds that *E* has reached the
+parked range, the run before it is complete and retires, and the written
+handle is freed with it.
+
+The engine does not need the merge to hold replayed headers of a connection
+while a live segment of that connection is in flight. A parked segment in
+error is repaired as above. A forwarded one whose effect replayed segments
+have already built on keeps that effect, as described next.
+
+Commit point of a forward
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For a forwarded segment the commit point depends on the frame fields that
+come back with ``error`` = 1. With lock state locked and an offset *o* into
+the frame open at the segment's end:
+
+* If *o* ≤ ``keep_to`` − ``keep_from``, the open frame began in this segment,
+  and *E* := ``keep_to`` − *o*, so that the retransmission sends that frame
+  from its first byte and no earlier frame again.
+* Otherwise the open frame began earlier and its head has already left, and
+  *E* := the end of that frame (``keep_to`` − *o* + 4 × ``length``), so that
+  its tail is never sent.
+
+In both cases the frame fields become offset 0, lock state locked, byte phase
+and hunt position kept, and the next forwarded decision carries ``fresh`` = 1
+so that the frame path takes them. When the returned lock state is not locked
+(the frame path returns a hunting connection for a segment in error),
+nothing of the segment's tail has left as a frame, *E* stays at ``keep_to``
+and the connection hunts. A repair applies only when the segment is still the
+newest op of its connection and closed or retired no record. Otherwise the
+segment's effect on *E* stands, the frame cut by the error is lost, and the
+frame path discards the rest of it. A repair that would close a record without
+room in the walk queue leaves *E* unchanged.
+
+Handles
+-------
+
+Each port has a bitmap of 256 free handles, all free after reset. The two
+lowest free handles wait in a prefetch queue, which is refilled by one handle
+a cycle. A park takes its handles from the prefetch queue in its hole stage,
+and they leave the queue in the next cycle. Live segments of one port are at
+least six cycles apart, so the queue is full again for the next park of the
+port. Freed handles enter a queue of eight per port and return to the bitmap
+one a cycle. Handles are freed by replayed segment ends, retired records,
+takeovers, repairs and the walker's stale walks.
+
+Sweep and reset
+---------------
+
+``core_reset`` resets the control state: pipeline valid bits, in-flight
+entries, live segment and repair registers, walker, free lists (all free) and
+events. Data registers are not reset. When ``core_reset`` falls, the sweep
+writes zero to address 0 to 255 of all six banks, one address a cycle, and
+``sweep_active`` falls in the cycle after address 255 is written.
+``sweep_active`` is 1 during ``core_reset`` and for 256 cycles after it.
+``segment_ready`` is 0 while ``sweep_active`` is 1, and no walk, request or
+write-back takes place.
+
+Decision
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Value
+   * - ``source``, ``connection``, ``sequence_number``
+     - those of the segment, with ``connection`` = {port, index}
+   * - ``action``
+     - forward, park or drop
+   * - ``keep_from``, ``keep_to``
+     - the kept range, with ``keep_from`` = ``keep_to`` =
+       ``sequence_number`` for a drop
+   * - ``handle``
+     - {port, handle} of the park
+   * - ``fresh``
+     - the segment created the entry, or the first forward after a repair
+   * - ``resync``
+     - the first forward after a loss, a forward that restarts a connection
+       without records, or a replayed protocol error
+   * - ``frame``
+     - the in-flight entry's frame fields, or zero for a new entry
+
+Events
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Pulse for
+   * - 0
+     - a segment forwarded in order, also the segment that creates an entry
+   * - 1
+     - a duplicate, also a segment inside a parked run and a stale replay
+   * - 2
+     - an overlapping segment forwarded
+   * - 3
+     - an early segment parked
+   * - 4
+     - a loss: distant segment, fifth record, no free handle, full walk queue,
+       clipped or dropped forward, refused takeover, replayed protocol error
+   * - 5
+     - a replayed segment that came back early
+   * - 6
+     - a new connection entry
+   * - 7
+     - a replay request accepted by the replay port
+
+Each decided segment pulses one of bits 0 to 4 in the cycle of its decision,
+except that a clipped forward pulses bit 4 with bit 0 or 2.
+
+Clock enable
+------------
+
+``clock_enable`` is 1 while ``segment_valid``, ``end_valid`` or
+``return_valid`` is 1, while the sweep runs, while any stage, the decision or
+an event holds a pulse, in the cycle after any bank access (the macro takes
+its edge then), while the walker has work or a request, while a free list
+refills or drains, while a repair waits, and while an in-flight entry needs
+its write-back or has just been written back. With the links quiet and nothing
+in flight it is 0, and the in-flight entries and free lists keep their state.
+
+Latency and throughput
+----------------------
+
+A decision leaves 5 cycles after its header was accepted. The engine takes
+one op every two cycles, also for back-to-back segments of one connection. A
+parked run is requested at one handle every two cycles, and its segments
+return at one every two cycles when the buffer manager answers a request
+within 16 cycles (eight requests outstanding).

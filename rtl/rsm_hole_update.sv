@@ -1,0 +1,563 @@
+module rsm_hole_update
+  import rsm_pkg::*;
+(
+  input  logic            live,
+  input  logic            replay,
+  input  logic            undo,
+  input  logic            commit,
+  input  logic            drop_only,
+  input  logic            drop_loss,
+  input  logic            fresh,
+  input  logic            duplicate,
+  input  logic            in_order,
+  input  logic            overlap,
+  input  logic            early,
+  input  logic            distant,
+  input  logic            commit_applicable,
+  input  logic [31:0]     expected,
+  input  logic [31:0]     sequence_start,
+  input  logic [31:0]     sequence_end,
+  input  logic [31:0]     forward_from,
+  input  hole_t [3:0]     records,
+  input  logic [3:0]      occupied,
+  input  logic [2:0]      count,
+  input  logic            closed,
+  input  logic [3:0]      run_wraps,
+  input  logic [3:0]      hole_wraps,
+  input  logic [7:0]      start_top_next,
+  input  logic [7:0]      end_top_previous,
+  input  logic [3:0]      start_before_hole,
+  input  logic [3:0]      start_before_run,
+  input  logic [3:0]      start_at_run,
+  input  logic [3:0]      end_before_hole,
+  input  logic [3:0]      end_before_run,
+  input  logic [3:0]      end_at_run,
+  input  logic            resync_pending,
+  input  logic [1:0]      handles_available,
+  input  logic [7:0]      first_free,
+  input  logic [7:0]      second_free,
+  input  logic            job_space,
+  input  logic            stale_space,
+  input  logic            tail_match,
+  input  logic [1:0]      undo_kind,
+  input  logic [7:0]      undo_handle,
+  input  logic [7:0]      undo_reserved,
+  input  logic [7:0]      undo_first,
+  output hole_t [3:0]     records_out,
+  output logic [31:0]     expected_out,
+  output action_t         action,
+  output logic [31:0]     keep_from,
+  output logic [31:0]     keep_to,
+  output logic [7:0]      park_handle,
+  output logic            decision_resync,
+  output logic            resync_set,
+  output logic            commit_done,
+  output logic            descriptor_write,
+  output logic [7:0]      descriptor_next,
+  output logic [1:0]      free_valid,
+  output logic [1:0][7:0] free_handle,
+  output logic [1:0]      take_count,
+  output logic            job_push,
+  output logic [7:0]      job_start,
+  output logic [7:0]      job_tail,
+  output logic            stale_push,
+  output logic [3:0]      stale_walk,
+  output logic [3:0][7:0] stale_first,
+  output logic [3:0][7:0] stale_tail,
+  output logic            extend_valid,
+  output logic [7:0]      extend_handle,
+  output logic [7:0]      extend_tail,
+  output logic            revert_valid,
+  output logic [7:0]      revert_handle,
+  output logic [7:0]      revert_tail,
+  output logic            revert_freeze,
+  output logic            freeze_valid,
+  output logic [7:0]      freeze_tail,
+  output logic            records_changed,
+  output logic [1:0]      park_kind,
+  output logic [7:0]      park_reserved,
+  output logic [7:0]      park_first,
+  output logic [5:0]      events
+);
+
+  localparam logic [1:0] KIND_NEW = 2'd0;
+  localparam logic [1:0] KIND_APPEND = 2'd1;
+  localparam logic [1:0] KIND_PREPEND = 2'd2;
+  localparam logic [1:0] KIND_JOIN = 2'd3;
+
+  localparam int EVENT_IN_ORDER = 0;
+  localparam int EVENT_DUPLICATE = 1;
+  localparam int EVENT_OVERLAP = 2;
+  localparam int EVENT_PARKED = 3;
+  localparam int EVENT_LOSS = 4;
+  localparam int EVENT_PROTOCOL = 5;
+
+  // positions are one-hot throughout, since runs are disjoint and ordered
+
+  // forwarding: runs and holes that the new expected sequence passes
+  logic [3:0]  run_passed;
+  logic [3:0]  hole_passed;
+  logic [3:0]  open_passed;
+  logic        passed_one;
+  logic        closing;
+  logic [3:0]  closing_at;
+  logic        closed_after;
+  logic        walk_fail;
+  logic        forward_fail;
+  logic        clip;
+  logic [1:0]  clip_at;
+  logic [31:0] clip_end;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      run_passed[i] = occupied[i] && !end_before_run[i];
+      hole_passed[i] = occupied[i] && !end_before_hole[i];
+    end
+    open_passed = run_passed;
+    open_passed[0] = run_passed[0] && !closed;
+  end
+
+  assign passed_one = run_passed[0] && !run_passed[1];
+  assign closing_at[0] = !run_passed[0] && hole_passed[0] && !closed;
+  assign closing_at[1] = passed_one && hole_passed[1];
+  assign closing_at[3:2] = 2'b00;
+  assign closing = |closing_at;
+  assign closed_after = run_passed[0] ? (passed_one && hole_passed[1]) : (occupied[0] && (hole_passed[0] || closed));
+
+  // a forward that passes more than one run, or an open run without room
+  // for its stale walk, keeps only the bytes up to the end of the first open
+  // hole, which needs a closure job and no stale walk
+  assign walk_fail = (|open_passed) && (run_passed[1] || !stale_space);
+  assign forward_fail = walk_fail || (closing && !job_space);
+  assign clip_at = {closed, !closed};
+  assign clip = walk_fail && (closed ? occupied[1] : occupied[0]) && job_space;
+  assign clip_end = {(closed ? hole_wraps[1] : hole_wraps[0]) ? end_top_previous : sequence_end[31:24],
+                     closed ? records[1].hole_end : records[0].hole_end};
+
+  // early segment: the first hole that the segment meets
+  logic [3:0] before_hole;
+  logic [3:0] in_hole;
+  logic [3:0] in_run;
+  logic [3:0] ends_in_run;
+  logic       inside_run;
+  logic       beyond;
+  logic       start_in_run;
+  logic [4:0] met;
+  logic [4:0] append_at;
+  logic [4:0] prepend_at;
+  logic [3:0] preceding;
+  logic [3:0] following;
+  logic       append;
+  logic       prepend;
+  logic [1:0] kind;
+  logic [1:0] needed;
+  logic       extends_closed;
+  logic       loss;
+
+  always_comb begin
+    before_hole = start_before_hole;
+    before_hole[0] = start_before_hole[0] && !closed;
+    for (int i = 0; i < 4; i++) begin
+      in_hole[i] = occupied[i] && before_hole[i] && ((i == 0) || !start_before_run[(i + 3) % 4]);
+      in_run[i] = occupied[i] && !before_hole[i] && start_before_run[i];
+      ends_in_run[i] = end_before_run[i] || end_at_run[i];
+    end
+  end
+
+  assign inside_run = |(in_run & ends_in_run);
+  assign beyond = !(|(occupied & start_before_run));
+  assign start_in_run = |in_run;
+
+  always_comb begin
+    for (int j = 0; j < 5; j++) begin
+      met[j] = (beyond && (count == 3'(j)))
+               || ((j < 4) && in_hole[j % 4])
+               || ((j > 0) && in_run[(j + 3) % 4] && !ends_in_run[(j + 3) % 4]);
+      append_at[j] = (j > 0) && (in_run[(j + 3) % 4] || start_at_run[(j + 3) % 4]);
+      prepend_at[j] = (j < 4) && occupied[j % 4] && !end_before_hole[j % 4];
+    end
+  end
+
+  assign preceding = met[4:1];
+  assign following = met[3:0];
+  assign append = |(met & append_at);
+  assign prepend = |(met & prepend_at);
+  assign kind = {prepend, append};
+
+  always_comb begin
+    case (kind)
+      KIND_NEW: needed = 2'd2;
+      KIND_JOIN: needed = 2'd0;
+      default: needed = 2'd1;
+    endcase
+  end
+
+  assign extends_closed = append && met[1] && closed;
+  assign loss = distant || ((kind == KIND_NEW) && count[2]) || (needed > handles_available) || (extends_closed && !job_space);
+
+  // fields of the records around the hole
+  hole_t       previous_run;
+  hole_t       next_run;
+  logic [23:0] start_run_end;
+  logic        start_wrap;
+  logic        next_wrap;
+
+  always_comb begin
+    previous_run = '0;
+    next_run = '0;
+    start_run_end = '0;
+    start_wrap = 1'b0;
+    next_wrap = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      if (preceding[i]) begin
+        previous_run = previous_run | records[i];
+      end
+      if (following[i]) begin
+        next_run = next_run | records[i];
+        next_wrap = next_wrap | hole_wraps[i];
+      end
+      if (in_run[i]) begin
+        start_run_end = start_run_end | records[i].run_end;
+        start_wrap = start_wrap | run_wraps[i];
+      end
+    end
+  end
+
+  // clipped boundaries take their upper byte from the segment's own sequence
+  logic [31:0] park_from;
+  logic [31:0] park_to;
+  logic [7:0]  written;
+  logic [7:0]  reserved;
+  logic [7:0]  chained;
+  logic [7:0]  new_tail;
+
+  assign park_from = start_in_run ? {start_wrap ? start_top_next : sequence_start[31:24], start_run_end} : sequence_start;
+  assign park_to = prepend ? {next_wrap ? end_top_previous : sequence_end[31:24], next_run.hole_end} : sequence_end;
+  assign written = append ? previous_run.next : first_free;
+  assign reserved = (kind == KIND_NEW) ? second_free : ((kind == KIND_JOIN) ? next_run.next : first_free);
+  assign chained = prepend ? next_run.first : reserved;
+  assign new_tail = (kind == KIND_JOIN) ? next_run.next : first_free;
+
+  // error undo of a park: the record whose run holds the parked range
+  logic [3:0]  held;
+  hole_t       holder;
+  logic        found;
+  logic        reached;
+  logic [23:0] reach_distance;
+
+  always_comb begin
+    holder = '0;
+    for (int i = 0; i < 4; i++) begin
+      held[i] = occupied[i] && !start_before_hole[i] && (end_before_run[i] || end_at_run[i]);
+      if (held[i]) begin
+        holder = holder | records[i];
+      end
+    end
+  end
+
+  assign found = |held;
+  assign reach_distance = expected[23:0] - sequence_start[23:0];
+  assign reached = held[0] && closed && !reach_distance[23];
+
+  // outcome
+  logic       forwarding;
+  logic [7:0] skip_top;
+
+  assign forwarding = !drop_only && !fresh && (((live || replay) && (in_order || overlap)) || (replay && early) || (commit && commit_applicable));
+  assign skip_top = expected[31:24] + 8'(records[0].hole_end < expected[23:0]);
+
+  // record edits: one removal or one insertion, then new fields in one record
+  logic        clear;
+  logic [3:0]  insert_at;
+  hole_t       inserted;
+  logic [3:0]  remove_at;
+  logic [3:0]  edit_at;
+  logic        edit_hole_end;
+  logic        edit_run_end;
+  logic        edit_first;
+  logic        edit_next;
+  logic [23:0] new_hole_end;
+  logic [23:0] new_run_end;
+  logic [7:0]  new_first;
+  logic [7:0]  new_next;
+
+  always_comb begin
+    expected_out = expected;
+    action = ACTION_DROP;
+    keep_from = sequence_start;
+    keep_to = sequence_start;
+    park_handle = written;
+    decision_resync = 1'b0;
+    resync_set = 1'b0;
+    commit_done = 1'b0;
+    descriptor_write = 1'b0;
+    descriptor_next = chained;
+    free_valid = 2'b00;
+    free_handle[0] = records[0].next;
+    free_handle[1] = undo_reserved;
+    take_count = 2'd0;
+    job_push = 1'b0;
+    job_start = closing_at[1] ? records[1].first : records[0].first;
+    job_tail = closing_at[1] ? records[1].next : records[0].next;
+    stale_push = 1'b0;
+    stale_walk = 4'b0000;
+    for (int i = 0; i < 4; i++) begin
+      stale_first[i] = records[i].first;
+      stale_tail[i] = records[i].next;
+    end
+    extend_valid = 1'b0;
+    extend_handle = written;
+    extend_tail = new_tail;
+    revert_valid = 1'b0;
+    revert_handle = undo_reserved;
+    revert_tail = undo_handle;
+    revert_freeze = reached;
+    freeze_valid = 1'b0;
+    freeze_tail = records[0].next;
+    records_changed = 1'b0;
+    park_kind = kind;
+    park_reserved = reserved;
+    park_first = chained;
+    events = '0;
+
+    clear = 1'b0;
+    insert_at = 4'b0000;
+    inserted.hole_end = park_from[23:0];
+    inserted.run_end = park_to[23:0];
+    inserted.first = written;
+    inserted.next = reserved;
+    remove_at = 4'b0000;
+    edit_at = held;
+    edit_hole_end = 1'b0;
+    edit_run_end = 1'b0;
+    edit_first = 1'b0;
+    edit_next = 1'b0;
+    new_hole_end = sequence_end[23:0];
+    new_run_end = sequence_start[23:0];
+    new_first = undo_first;
+    new_next = undo_handle;
+
+    if (drop_only) begin
+      if (drop_loss) begin
+        events[EVENT_LOSS] = 1'b1;
+      end else begin
+        events[EVENT_DUPLICATE] = 1'b1;
+      end
+    end else if (fresh) begin
+      // takeover: parked runs of the old entry are requested and dropped
+      clear = 1'b1;
+      expected_out = sequence_end;
+      action = ACTION_FORWARD;
+      keep_to = sequence_end;
+      events[EVENT_IN_ORDER] = 1'b1;
+      stale_walk = occupied;
+      if (closed) begin
+        stale_walk[0] = 1'b0;
+        free_valid[0] = 1'b1;
+        freeze_valid = 1'b1;
+      end
+      stale_push = |stale_walk;
+    end else if (forwarding) begin
+      if (forward_fail && clip && !commit) begin
+        remove_at = {3'b000, closed};
+        expected_out = clip_end;
+        action = ACTION_FORWARD;
+        keep_from = forward_from;
+        keep_to = clip_end;
+        decision_resync = resync_pending || (replay && early);
+        records_changed = 1'b1;
+        job_push = 1'b1;
+        job_start = closed ? records[1].first : records[0].first;
+        job_tail = closed ? records[1].next : records[0].next;
+        free_valid[0] = closed;
+        freeze_valid = closed;
+        events[EVENT_IN_ORDER] = in_order;
+        events[EVENT_OVERLAP] = overlap;
+        events[EVENT_PROTOCOL] = replay && early;
+        events[EVENT_LOSS] = 1'b1;
+      end else if (forward_fail) begin
+        if (!commit) begin
+          events[EVENT_LOSS] = 1'b1;
+        end
+      end else begin
+        remove_at = {3'b000, run_passed[0]};
+        edit_at = 4'b0001;
+        edit_hole_end = closed_after;
+        expected_out = sequence_end;
+        action = ACTION_FORWARD;
+        keep_from = forward_from;
+        keep_to = sequence_end;
+        commit_done = commit;
+        decision_resync = resync_pending || (replay && early);
+        records_changed = run_passed[0] || closing;
+        job_push = closing;
+        stale_walk = open_passed;
+        stale_push = |open_passed;
+        if (run_passed[0] && closed) begin
+          free_valid[0] = 1'b1;
+          freeze_valid = 1'b1;
+        end
+        events[EVENT_IN_ORDER] = in_order && !commit;
+        events[EVENT_OVERLAP] = overlap && !commit;
+        events[EVENT_PROTOCOL] = replay && early;
+        events[EVENT_LOSS] = replay && early;
+      end
+    end else if ((live || replay) && duplicate) begin
+      events[EVENT_DUPLICATE] = 1'b1;
+    end else if (live && early && !distant && inside_run) begin
+      events[EVENT_DUPLICATE] = 1'b1;
+    end else if (live && early && loss) begin
+      events[EVENT_LOSS] = 1'b1;
+      if (count == 3'd0) begin
+        // nothing parked: restart the stream at this segment
+        expected_out = sequence_end;
+        action = ACTION_FORWARD;
+        keep_to = sequence_end;
+        decision_resync = 1'b1;
+      end else if (!closed && job_space) begin
+        // skip the oldest hole and replay the run behind it
+        expected_out = {skip_top, records[0].hole_end};
+        job_push = 1'b1;
+        job_start = records[0].first;
+        job_tail = records[0].next;
+        resync_set = 1'b1;
+        records_changed = 1'b1;
+      end
+    end else if (live && early) begin
+      action = ACTION_PARK;
+      keep_from = park_from;
+      keep_to = park_to;
+      descriptor_write = 1'b1;
+      take_count = needed;
+      events[EVENT_PARKED] = 1'b1;
+      case (kind)
+        KIND_NEW: begin
+          insert_at = following;
+        end
+        KIND_APPEND: begin
+          edit_at = preceding;
+          edit_run_end = 1'b1;
+          edit_next = 1'b1;
+          new_run_end = park_to[23:0];
+          new_next = reserved;
+        end
+        KIND_PREPEND: begin
+          edit_at = following;
+          edit_hole_end = 1'b1;
+          edit_first = 1'b1;
+          new_hole_end = park_from[23:0];
+          new_first = written;
+        end
+        default: begin
+          remove_at = following;
+          edit_at = preceding;
+          edit_run_end = 1'b1;
+          edit_next = 1'b1;
+          new_run_end = next_run.run_end;
+          new_next = next_run.next;
+        end
+      endcase
+      if (extends_closed) begin
+        extend_valid = tail_match;
+        job_push = !tail_match;
+        job_start = written;
+        job_tail = new_tail;
+      end
+    end else if (undo && found) begin
+      free_handle[0] = undo_handle;
+      free_handle[1] = undo_reserved;
+      case (undo_kind)
+        KIND_NEW: begin
+          free_valid = 2'b11;
+          remove_at = held;
+        end
+        KIND_APPEND: begin
+          free_valid = {1'b1, reached};
+          revert_valid = 1'b1;
+          remove_at = {3'b000, reached};
+          edit_run_end = !reached;
+          edit_next = !reached;
+        end
+        KIND_PREPEND: begin
+          free_valid = 2'b01;
+          edit_hole_end = 1'b1;
+          edit_first = 1'b1;
+        end
+        default: begin
+          free_valid = {1'b0, reached};
+          revert_valid = 1'b1;
+          revert_handle = holder.next;
+          if (reached) begin
+            edit_hole_end = 1'b1;
+            edit_first = 1'b1;
+          end else begin
+            edit_run_end = 1'b1;
+            edit_next = 1'b1;
+            insert_at = {held[2:0], 1'b0};
+            inserted.hole_end = sequence_end[23:0];
+            inserted.run_end = holder.run_end;
+            inserted.first = undo_first;
+            inserted.next = holder.next;
+          end
+        end
+      endcase
+    end else if (undo) begin
+      free_handle[0] = undo_handle;
+      free_handle[1] = undo_reserved;
+      case (undo_kind)
+        KIND_NEW: free_valid = 2'b11;
+        KIND_APPEND: free_valid = 2'b10;
+        KIND_PREPEND: free_valid = 2'b01;
+        default: free_valid = 2'b00;
+      endcase
+    end
+  end
+
+  // shared record datapath
+  logic [3:0] shift_up;
+  logic [3:0] shift_down;
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      shift_up[n] = 1'b0;
+      shift_down[n] = 1'b0;
+      for (int m = 0; m < 4; m++) begin
+        if (m < n) begin
+          shift_up[n] = shift_up[n] | insert_at[m];
+        end
+        if (m <= n) begin
+          shift_down[n] = shift_down[n] | remove_at[m];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      if (clear) begin
+        records_out[n] = '0;
+      end else if (insert_at[n]) begin
+        records_out[n] = inserted;
+      end else if (shift_up[n]) begin
+        records_out[n] = records[(n + 3) % 4];
+      end else if (shift_down[n]) begin
+        records_out[n] = (n < 3) ? records[(n + 1) % 4] : '0;
+      end else begin
+        records_out[n] = records[n];
+      end
+      if (edit_at[n] && edit_hole_end) begin
+        records_out[n].hole_end = new_hole_end;
+      end
+      if (edit_at[n] && edit_run_end) begin
+        records_out[n].run_end = new_run_end;
+      end
+      if (edit_at[n] && edit_first) begin
+        records_out[n].first = new_first;
+      end
+      if (edit_at[n] && edit_next) begin
+        records_out[n].next = new_next;
+      end
+    end
+  end
+
+endmodule
