@@ -412,8 +412,17 @@ module rsm_conn_engine
   assign read_port = inject ? inject_port : segment.port;
   assign read_index = inject ? open_index[inject_port] : segment.index;
 
-  // second cycle: the end of the segment, and replays of a replaced entry
-  logic p1_marked;
+  // second cycle: the end of the segment, and replays of a replaced entry;
+  // the length is 14 bits, so the upper bits only take the carry, chosen
+  // between two values worked out beside the short add
+  logic        p1_marked;
+  logic [14:0] p1_end_low;
+  logic [17:0] p1_start_high_next;
+  logic [31:0] p1_end;
+
+  assign p1_end_low = {1'b0, p1_start[13:0]} + {1'b0, p1_length};
+  assign p1_start_high_next = p1_start[31:14] + 18'd1;
+  assign p1_end = {p1_end_low[14] ? p1_start_high_next : p1_start[31:14], p1_end_low[13:0]};
 
   assign p1_marked = mark_valid && (p1_op == OP_REPLAY) && (mark_connection == {p1_port, p1_index});
 
@@ -433,7 +442,7 @@ module rsm_conn_engine
       p2_index <= p1_index;
       p2_signature <= p1_signature;
       p2_start <= p1_start;
-      p2_end <= p1_start + {18'd0, p1_length};
+      p2_end <= p1_end;
       p2_handle <= p1_handle;
       p2_stale <= p1_stale || p1_marked;
     end
@@ -1232,12 +1241,24 @@ module rsm_conn_engine
   logic [1:0][13:0] span;
   logic [1:0][11:0] frame_bytes;
   logic [1:0]       locked;
+  logic [1:0][12:0] repair_low;
+  logic [1:0][19:0] repair_high_next;
+  logic [1:0][19:0] repair_high_previous;
 
+  // the offset is 12 bits, so the upper 20 bits of the commit point only
+  // take a carry or a borrow
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       span[p] = 14'(open_to[p] - open_from[p]);
       frame_bytes[p] = {repair_fallback[p].length, 2'b00};
       locked[p] = repair_fallback[p].lock == LOCK_LOCKED;
+      if (repair_began[p]) begin
+        repair_low[p] = {1'b0, open_to[p][11:0]} - {1'b0, repair_offset[p]};
+      end else begin
+        repair_low[p] = {1'b0, open_to[p][11:0]} + {1'b0, repair_offset[p]};
+      end
+      repair_high_next[p] = open_to[p][31:12] + 20'd1;
+      repair_high_previous[p] = open_to[p][31:12] - 20'd1;
     end
   end
 
@@ -1329,9 +1350,9 @@ module rsm_conn_engine
       end
       if (repair_step[p] == 2'd2) begin
         if (repair_began[p]) begin
-          repair_expected[p] <= open_to[p] - {20'd0, repair_offset[p]};
+          repair_expected[p] <= {repair_low[p][12] ? repair_high_previous[p] : open_to[p][31:12], repair_low[p][11:0]};
         end else if (repair_beyond[p]) begin
-          repair_expected[p] <= open_to[p] + {20'd0, repair_offset[p]};
+          repair_expected[p] <= {repair_low[p][12] ? repair_high_next[p] : open_to[p][31:12], repair_low[p][11:0]};
         end else begin
           repair_expected[p] <= open_to[p];
         end
