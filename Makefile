@@ -1,0 +1,166 @@
+DESIGN := cartagena_rsm
+BUILD ?= build/$(DESIGN)
+THREADS ?= 8
+SHELL := /bin/bash
+
+export DESIGN THREADS
+export RESULTS := $(BUILD)
+export REPORTS := $(BUILD)/reports
+export LOGS := $(BUILD)/logs
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+# sources, as design.json lists them
+RTL_DIR ?= rtl
+export RTL_FILES := $(RTL_DIR)/rsm_pkg.sv $(filter-out $(RTL_DIR)/rsm_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+export RESYNC_CHECKS ?= 8
+export FUNC_SDC := constraints/func.sdc
+export SHIFT_SDC := constraints/shift.sdc
+
+# kit views, unpacked under build at run time
+LIB_DIR := $(BUILD)/lib
+VTS := L R SL
+CORNERS := SS TT FF
+lib_name = asap7sc7p5t_$(1)_$(2)VT_$(3)_nldm_$(4).lib
+define corner_libs
+$(foreach vt,$(VTS),\
+  $(LIB_DIR)/$(call lib_name,AO,$(vt),$(1),211120) \
+  $(LIB_DIR)/$(call lib_name,INVBUF,$(vt),$(1),220122) \
+  $(LIB_DIR)/$(call lib_name,OA,$(vt),$(1),211120) \
+  $(LIB_DIR)/$(call lib_name,SIMPLE,$(vt),$(1),211120) \
+  $(LIB_DIR)/$(call lib_name,SEQ,$(vt),$(1),220123))
+endef
+export LIBS_SS := $(call corner_libs,SS)
+export LIBS_TT := $(call corner_libs,TT)
+export LIBS_FF := $(call corner_libs,FF)
+export MACRO_LIBS := $(foreach ram,fakeram_256x128 fakeram7_256x256 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
+export MACRO_LEFS := $(foreach ram,fakeram_256x128 fakeram7_256x256 fakeram_256x64,$(PLATFORM_DIR)/lef/$(ram).lef)
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export CELL_GDS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# synthesis: flops, ties and hold buffers in LVT; ABC may pick any flavour
+export CORE_PERIOD_PS := 1024
+export SYNTH_LIBS := $(LIBS_SS)
+export DFF_LIB := $(LIB_DIR)/$(call lib_name,SEQ,L,SS,220123)
+export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+export ICG_CELL := ICGx4_ASAP7_75t_SL
+export ICG_MIN_FLOPS := 4
+export SYNTH_KEEP := rsm_ingress rsm_merge rsm_conn_engine rsm_frame_path rsm_park_out rsm_replay_port rsm_registers rsm_ring_node
+export TIEHI := TIEHIx1_ASAP7_75t_L H
+export TIELO := TIELOx1_ASAP7_75t_L L
+export MIN_BUF := BUFx2_ASAP7_75t_L A Y
+export ABC_CONSTR := $(BUILD)/abc.constr
+
+# floorplan
+export UTILIZATION := 0.52
+export ASPECT := 1.2
+export CELL_GROWTH := 1.15
+export CHANNEL_UM := 13.0
+export CORE_MARGIN_UM := 1.08
+
+# placement and repair
+export PLACE_DENSITY := 0.62
+export SCAN_CHAINS := 24
+export SCAN_CHAIN_MAX := 700
+export SETUP_MARGIN_PS := 10
+# setup repair is off while the RTL misses by nanoseconds: on 12,700
+# failing endpoints one pass had not finished after 15 minutes
+export SETUP_REPAIR := 0
+export HOLD_MARGIN_PS := 15
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+YOSYS := yosys
+
+.PHONY: all synth floorplan place cts route final views signoff early check clocks clean FORCE
+all: final
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_3_scan_swap.odb
+place: $(BUILD)/3_4_placed.odb
+cts: $(BUILD)/4_2_shift_hold.odb
+route: $(BUILD)/5_2_route.odb
+final: $(BUILD)/6_final.gds
+views: $(BUILD)/views/$(DESIGN).lef
+
+# a stage is redone when the content of its inputs changes: each stamp holds
+# a hash of the inputs and settings, and is rewritten only when that changes
+define stamp
+$(BUILD)/stamps/$(1).sha: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ $(if $(2),sha256sum $(2);) echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stamp,lib,,$(LIBS_SS) $(LIBS_TT) $(LIBS_FF)))
+$(BUILD)/lib/.done: $(BUILD)/stamps/lib.sha
+	@mkdir -p $(LIB_DIR)
+	for lib in $(notdir $(LIBS_SS) $(LIBS_TT) $(LIBS_FF)); do \
+	  if [ -f $(PLATFORM_DIR)/lib/NLDM/$$lib.gz ]; then zcat $(PLATFORM_DIR)/lib/NLDM/$$lib.gz > $(LIB_DIR)/$$lib; \
+	  else cp $(PLATFORM_DIR)/lib/NLDM/$$lib $(LIB_DIR)/$$lib; fi; done
+	touch $@
+
+$(eval $(call stamp,1_synth,flow/synth.tcl $(RTL_FILES) $(MACRO_LIBS),$(RESYNC_CHECKS) $(SYNTH_LIBS) $(DONT_USE) $(ICG_CELL) $(ICG_MIN_FLOPS) $(SYNTH_KEEP)))
+$(BUILD)/1_synth.v: $(BUILD)/stamps/1_synth.sha | $(BUILD)/lib/.done
+	@mkdir -p $(REPORTS) $(LOGS)
+	printf 'set_driving_cell BUFx4_ASAP7_75t_R\nset_load 5.0\n' > $(ABC_CONSTR)
+	TMPDIR=/tmp $(YOSYS) -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+
+# openroad stages: name, script, checkpoint read, checkpoint written, other
+# inputs, and the settings that the stage reads
+define stage
+$(eval $(call stamp,$(1),flow/$(2) flow/setup.tcl flow/settings.tcl $(3) $(5),$(4) $(6)))
+$(4): $(BUILD)/stamps/$(1).sha | $(BUILD)/lib/.done
+	@mkdir -p $(REPORTS) $(LOGS)
+	INPUT=$(3) OUTPUT=$(4) $(OPENROAD) flow/$(2) > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
+	@! grep -E '^\[WARNING STA-[0-9]+\] .* not found\.$$$$' $(LOGS)/$(1).log || { echo "$(1): a constraint matches nothing"; exit 1; }
+endef
+
+$(eval $(call stage,2_1_floorplan,floorplan.tcl,$(BUILD)/1_synth.v,$(BUILD)/2_1_floorplan.odb,$(FUNC_SDC),$(UTILIZATION) $(ASPECT) $(CELL_GROWTH) $(CHANNEL_UM) $(CORE_MARGIN_UM)))
+$(eval $(call stage,2_2_grid,grid.tcl,$(BUILD)/2_1_floorplan.odb,$(BUILD)/2_2_grid.odb,,))
+$(eval $(call stage,2_3_scan_swap,scan_swap.tcl,$(BUILD)/2_2_grid.odb,$(BUILD)/2_3_scan_swap.odb,,))
+$(eval $(call stage,3_1_place_global,place_global.tcl,$(BUILD)/2_3_scan_swap.odb,$(BUILD)/3_1_place_global.odb,$(FUNC_SDC),$(PLACE_DENSITY)))
+$(eval $(call stage,3_2_scan_chains,scan_chains.tcl,$(BUILD)/3_1_place_global.odb,$(BUILD)/3_2_scan_chains.odb,,$(SCAN_CHAINS) $(SCAN_CHAIN_MAX)))
+$(eval $(call stage,3_3_repair,repair.tcl,$(BUILD)/3_2_scan_chains.odb,$(BUILD)/3_3_repair.odb,$(FUNC_SDC),))
+$(eval $(call stage,3_4_placed,place_detail.tcl,$(BUILD)/3_3_repair.odb,$(BUILD)/3_4_placed.odb,$(FUNC_SDC),))
+$(eval $(call stage,4_1_cts,cts.tcl,$(BUILD)/3_4_placed.odb,$(BUILD)/4_1_cts.odb,$(FUNC_SDC),$(SETUP_MARGIN_PS) $(SETUP_REPAIR) $(HOLD_MARGIN_PS)))
+$(eval $(call stage,4_2_shift_hold,shift_hold.tcl,$(BUILD)/4_1_cts.odb,$(BUILD)/4_2_shift_hold.odb,$(SHIFT_SDC),$(HOLD_MARGIN_PS)))
+$(eval $(call stage,5_1_global_route,global_route.tcl,$(BUILD)/4_2_shift_hold.odb,$(BUILD)/5_1_global_route.odb,$(FUNC_SDC),$(SETUP_MARGIN_PS) $(SETUP_REPAIR) $(HOLD_MARGIN_PS)))
+$(eval $(call stage,5_2_route,route.tcl,$(BUILD)/5_1_global_route.odb,$(BUILD)/5_2_route.odb,,))
+$(eval $(call stage,6_final,final.tcl,$(BUILD)/5_2_route.odb,$(BUILD)/6_final.odb,$(FUNC_SDC),))
+
+$(eval $(call stamp,6_gds,flow/gds.py $(BUILD)/6_final.odb,$(CELL_GDS)))
+$(BUILD)/6_final.gds: $(BUILD)/stamps/6_gds.sha
+	klayout -zz -r flow/gds.py -rd design=$(DESIGN) -rd def=$(BUILD)/6_final.def -rd out=$@ \
+	  -rd tech_lef="$(TECH_LEF)" -rd lefs="$(CELL_LEFS) $(MACRO_LEFS)" -rd gds="$(CELL_GDS)" \
+	  -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyt > $(LOGS)/6_gds.log 2>&1
+
+$(eval $(call stamp,views,flow/views.tcl $(BUILD)/6_final.odb $(FUNC_SDC) $(SHIFT_SDC),))
+$(BUILD)/views/$(DESIGN).lef: $(BUILD)/stamps/views.sha $(BUILD)/6_final.gds
+	@mkdir -p $(@D)
+	for corner in SS TT FF; do \
+	  VIEW_CORNER=$$corner INPUT=$(BUILD)/6_final.odb OUTPUT=$(@D) $(OPENROAD) flow/views.tcl \
+	    > $(LOGS)/views_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD)/6_final.gds $(@D)/$(DESIGN).gds
+
+# checks of the placed database and the sign-off command
+check: $(BUILD)/3_4_placed.odb
+	openroad -python -no_splash -exit scripts/check_floorplan.py $(BUILD)/3_4_placed.odb
+
+early: $(BUILD)/3_4_placed.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_4_placed.odb
+
+clocks: $(BUILD)/6_final.odb
+	DATABASE=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef LIBS="$(LIBS_SS)" \
+	  openroad -no_init -no_splash -exit scripts/check_clocks.tcl
+
+signoff: views
+	signoff run signoff/$(DESIGN).toml; status=$$?; \
+	$(MAKE) check || status=1; \
+	$(MAKE) clocks || status=1; \
+	exit $$status
+
+clean:
+	rm -rf $(BUILD)
+
+.DELETE_ON_ERROR:
+FORCE:
