@@ -1,0 +1,2242 @@
+`timescale 1ns/1ps
+
+module cartagena_rsm_tb;
+
+  import rsm_packet_pkg::*;
+  import rsm_scoreboard_pkg::*;
+
+  // clocks
+  real core_period = 1.024;
+  real rx_a_period = 1.28;
+  real rx_b_period = 1.2801;
+  real ring_period = 10.0;
+
+  logic core_clk = 1'b0;
+  logic rx_a_clk = 1'b0;
+  logic rx_b_clk = 1'b0;
+  logic ring_clk = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.024;
+    #0.2;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #0.37;
+    forever #(rx_a_period / 2.0) rx_a_clk = ~rx_a_clk;
+  end
+
+  initial begin
+    #0.91;
+    forever #(rx_b_period / 2.0) rx_b_clk = ~rx_b_clk;
+  end
+
+  initial begin
+    #1.3;
+    forever #(ring_period / 2.0) ring_clk = ~ring_clk;
+  end
+
+  // resets
+  logic core_rst_n = 1'b0;
+  logic rx_a_rst_n = 1'b0;
+  logic rx_b_rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  // MAC ports
+  logic [127:0] rx_a_tdata = '0;
+  logic [15:0]  rx_a_tkeep = '0;
+  logic         rx_a_tlast = 1'b0;
+  logic         rx_a_tuser = 1'b0;
+  logic         rx_a_tvalid = 1'b0;
+  logic         rx_a_tready;
+  logic [127:0] rx_b_tdata = '0;
+  logic [15:0]  rx_b_tkeep = '0;
+  logic         rx_b_tlast = 1'b0;
+  logic         rx_b_tuser = 1'b0;
+  logic         rx_b_tvalid = 1'b0;
+  logic         rx_b_tready;
+
+  // egress
+  logic [255:0] egress_tdata;
+  logic [31:0]  egress_tkeep;
+  logic         egress_tlast;
+  logic [8:0]   egress_tid;
+  logic [3:0]   egress_tuser;
+  logic         egress_tvalid;
+  logic         egress_tready = 1'b0;
+
+  // park and replay
+  logic [255:0] park_tdata;
+  logic [31:0]  park_tkeep;
+  logic         park_tlast;
+  logic [64:0]  park_tuser;
+  logic         park_tvalid;
+  logic         park_tready = 1'b0;
+  logic [8:0]   replay_req_handle;
+  logic         replay_req_valid;
+  logic         replay_req_ready = 1'b0;
+  logic [255:0] replay_tdata = '0;
+  logic [31:0]  replay_tkeep = '0;
+  logic         replay_tlast = 1'b0;
+  logic [63:0]  replay_tuser = '0;
+  logic         replay_tvalid = 1'b0;
+  logic         replay_tready;
+
+  // ring and scan
+  logic [15:0]  ring_in_data = '0;
+  logic         ring_in_valid = 1'b0;
+  logic [15:0]  ring_out_data;
+  logic         ring_out_valid;
+  logic         scan_en = 1'b0;
+  logic [23:0]  scan_in = '0;
+  logic [23:0]  scan_out;
+
+  cartagena_rsm dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .rx_a_clk(rx_a_clk),
+    .rx_a_rst_n(rx_a_rst_n),
+    .rx_b_clk(rx_b_clk),
+    .rx_b_rst_n(rx_b_rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .rx_a_tdata(rx_a_tdata),
+    .rx_a_tkeep(rx_a_tkeep),
+    .rx_a_tlast(rx_a_tlast),
+    .rx_a_tuser(rx_a_tuser),
+    .rx_a_tvalid(rx_a_tvalid),
+    .rx_a_tready(rx_a_tready),
+    .rx_b_tdata(rx_b_tdata),
+    .rx_b_tkeep(rx_b_tkeep),
+    .rx_b_tlast(rx_b_tlast),
+    .rx_b_tuser(rx_b_tuser),
+    .rx_b_tvalid(rx_b_tvalid),
+    .rx_b_tready(rx_b_tready),
+    .egress_tdata(egress_tdata),
+    .egress_tkeep(egress_tkeep),
+    .egress_tlast(egress_tlast),
+    .egress_tid(egress_tid),
+    .egress_tuser(egress_tuser),
+    .egress_tvalid(egress_tvalid),
+    .egress_tready(egress_tready),
+    .park_tdata(park_tdata),
+    .park_tkeep(park_tkeep),
+    .park_tlast(park_tlast),
+    .park_tuser(park_tuser),
+    .park_tvalid(park_tvalid),
+    .park_tready(park_tready),
+    .replay_req_handle(replay_req_handle),
+    .replay_req_valid(replay_req_valid),
+    .replay_req_ready(replay_req_ready),
+    .replay_tdata(replay_tdata),
+    .replay_tkeep(replay_tkeep),
+    .replay_tlast(replay_tlast),
+    .replay_tuser(replay_tuser),
+    .replay_tvalid(replay_tvalid),
+    .replay_tready(replay_tready),
+    .ring_in_data(ring_in_data),
+    .ring_in_valid(ring_in_valid),
+    .ring_out_data(ring_out_data),
+    .ring_out_valid(ring_out_valid),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  string test_name = "workload";
+  int unsigned seed = 1;
+  bit checking = 1'b0;
+  int egress_ready_percent = 100;
+  int park_ready_percent = 100;
+  int request_ready_percent = 100;
+  int replay_gap_percent = 0;
+  int replay_latency = 6;
+  bit line_rate_check = 1'b0;
+  int tready_slack = 16;
+  int line_rate_worst[2] = '{0, 0};
+  bit latency_tracking = 1'b0;
+  bit ingress_exact = 1'b1;
+  bit verbose = 1'b0;
+  longint replay_stall_cycles = 0;
+  longint measure_egress_beats = 0;
+  longint replay_idle_cycles = 0;
+  longint egress_block_until = 0;
+  longint park_block_until = 0;
+  bit ring_response_timing = 1'b0;
+  int ring_response_cycles = 0;
+  longint last_activity = 0;
+
+  // windows in which a port must not accept or offer a transfer
+  bit rx_closed[2] = '{1'b0, 1'b0};
+  bit core_closed = 1'b0;
+  bit ring_closed = 1'b0;
+  int core_close_edge = 3;
+
+  // connections by tid
+  connection_stream owner[512];
+  tid_scoreboard boards[512];
+
+  initial begin
+    for (int i = 0; i < 512; i++) begin
+      owner[i] = null;
+      boards[i] = new(i);
+    end
+  end
+
+  always @(posedge core_clk) core_cycle <= core_cycle + 1;
+
+  //
+  // MAC drivers
+  //
+
+  typedef struct {
+    logic [127:0] data;
+    logic [15:0]  keep;
+    logic         last;
+    logic         user;
+    int           idle_before;
+    int           stream_from;
+    int           stream_to;
+    int           tag;
+  } mac_beat_t;
+
+  mac_beat_t mac_queue[2][$];
+  real mac_credit[2] = '{0.0, 0.0};
+  int mac_idle[2] = '{0, 0};
+  bit mac_muted[2] = '{1'b0, 1'b0};
+  bit mac_flush[2] = '{1'b0, 1'b0};
+  bit mac_trim[2] = '{1'b0, 1'b0};
+  bit mac_in_packet[2] = '{1'b0, 1'b0};
+  int mac_stall[2] = '{0, 0};
+  int mac_stall_worst[2] = '{0, 0};
+  longint mac_beats[2] = '{0, 0};
+  connection_stream latency_connection = null;
+  real word_time[];
+
+  // expected ingress events per port: segment, dropped, error
+  longint sent_segments[2] = '{0, 0};
+  longint sent_dropped[2] = '{0, 0};
+  longint sent_errors[2] = '{0, 0};
+
+  // packets by tag, with the time their last beat was taken
+  connection_stream packet_connection[$];
+  int packet_offset[$];
+  int packet_length[$];
+  real packet_done[$];
+
+  function automatic void mac_accept(int port, mac_beat_t beat);
+    mac_beats[port]++;
+    mac_in_packet[port] = !beat.last;
+    if (beat.last && beat.tag >= 0) packet_done[beat.tag] = $realtime;
+    if (rx_closed[port]) fail($sformatf("port %0d accepted a beat while its logic is in reset", port));
+    if (latency_tracking) begin
+      for (int i = beat.stream_from; i < beat.stream_to; i++) word_time[i] = $realtime;
+    end
+  endfunction
+
+  task automatic mac_step(int port, logic ready, logic valid,
+                          output logic next_valid, output mac_beat_t next_beat, output bit change);
+    change = 1'b0;
+    next_valid = valid;
+    next_beat = '{default: '0};
+    if (valid && ready && mac_queue[port].size() > 0) begin
+      mac_accept(port, mac_queue[port].pop_front());
+    end
+    if (mac_flush[port]) begin
+      mac_queue[port].delete();
+      mac_idle[port] = 0;
+      mac_flush[port] = 1'b0;
+    end
+    if (mac_trim[port]) begin
+      int keep;
+      keep = 0;
+      if (mac_in_packet[port]) begin
+        while (keep < mac_queue[port].size() && !mac_queue[port][keep].last) keep++;
+        keep++;
+      end
+      while (mac_queue[port].size() > keep) void'(mac_queue[port].pop_back());
+      mac_trim[port] = 1'b0;
+    end
+    if (mac_muted[port]) begin
+      mac_stall[port] = 0;
+      change = 1'b1;
+      next_valid = 1'b0;
+      return;
+    end
+    if (valid && !ready) begin
+      mac_stall[port]++;
+      if (mac_stall[port] > mac_stall_worst[port]) mac_stall_worst[port] = mac_stall[port];
+      if (line_rate_check && mac_stall[port] > line_rate_worst[port]) line_rate_worst[port] = mac_stall[port];
+      if (line_rate_check && mac_stall[port] == tready_slack + 1) begin
+        fail($sformatf("rx_%s_tready low for more than %0d cycles at line rate", port ? "b" : "a", tready_slack));
+      end
+      return;
+    end
+    mac_stall[port] = 0;
+    change = 1'b1;
+    if (mac_idle[port] > 0) begin
+      mac_idle[port]--;
+      next_valid = 1'b0;
+      return;
+    end
+    if (mac_queue[port].size() == 0) begin
+      next_valid = 1'b0;
+      return;
+    end
+    if (mac_queue[port][0].idle_before > 0) begin
+      mac_idle[port] = mac_queue[port][0].idle_before - 1;
+      mac_queue[port][0].idle_before = 0;
+      next_valid = 1'b0;
+      return;
+    end
+    next_valid = 1'b1;
+    next_beat = mac_queue[port][0];
+  endtask
+
+  always @(posedge rx_a_clk) begin
+    logic next_valid;
+    mac_beat_t next_beat;
+    bit change;
+    mac_step(0, rx_a_tready, rx_a_tvalid, next_valid, next_beat, change);
+    if (change) begin
+      rx_a_tvalid <= next_valid;
+      if (next_valid) begin
+        rx_a_tdata <= next_beat.data;
+        rx_a_tkeep <= next_beat.keep;
+        rx_a_tlast <= next_beat.last;
+        rx_a_tuser <= next_beat.user;
+      end
+    end
+  end
+
+  always @(posedge rx_b_clk) begin
+    logic next_valid;
+    mac_beat_t next_beat;
+    bit change;
+    mac_step(1, rx_b_tready, rx_b_tvalid, next_valid, next_beat, change);
+    if (change) begin
+      rx_b_tvalid <= next_valid;
+      if (next_valid) begin
+        rx_b_tdata <= next_beat.data;
+        rx_b_tkeep <= next_beat.keep;
+        rx_b_tlast <= next_beat.last;
+        rx_b_tuser <= next_beat.user;
+      end
+    end
+  end
+
+  // queues an Ethernet frame; gap < 0 paces it at line rate
+  function automatic void mac_send(int port, const ref byte_queue_t packet, input bit mac_error, input int gap,
+                                   input int payload_from = -1, input int payload_offset = 0, input int payload_length = 0,
+                                   input int tag = -1);
+    mac_beat_t beat;
+    int beats;
+    int idle;
+    real wire_beats;
+    beats = (packet.size() + 15) / 16;
+    if (gap < 0) begin
+      wire_beats = real'(packet.size() + 24) / 16.0;
+      mac_credit[port] += wire_beats - real'(beats);
+      idle = int'($floor(mac_credit[port]));
+      mac_credit[port] -= real'(idle);
+    end else begin
+      idle = gap;
+    end
+    for (int b = 0; b < beats; b++) begin
+      beat.data = '0;
+      beat.keep = '0;
+      for (int i = 0; i < 16; i++) begin
+        if (16 * b + i < packet.size()) begin
+          beat.data[8*i+:8] = packet[16*b+i];
+          beat.keep[i] = 1'b1;
+        end
+      end
+      beat.last = (b == beats - 1);
+      beat.user = beat.last && mac_error;
+      beat.idle_before = (b == 0) ? idle : 0;
+      beat.stream_from = 0;
+      beat.stream_to = 0;
+      beat.tag = tag;
+      if (payload_from >= 0) begin
+        // payload bytes whose 256-bit word this beat completes
+        for (int i = 0; i < payload_length; i++) begin
+          int word_beat;
+          word_beat = 2 * ((payload_from + i) / 32) + 1;
+          if (word_beat > beats - 1) word_beat = beats - 1;
+          if (word_beat == b) begin
+            if (beat.stream_to == 0) beat.stream_from = payload_offset + i;
+            beat.stream_to = payload_offset + i + 1;
+          end
+        end
+      end
+      mac_queue[port].push_back(beat);
+    end
+  endfunction
+
+  // sends stream bytes [offset, offset + length) of a connection as one TCP segment
+  function automatic void send_segment(connection_stream connection, int offset, int length,
+                                       input packet_options_t options = default_options(),
+                                       input bit mac_error = 1'b0, input int gap = -1);
+    byte_queue_t packet;
+    bit bad;
+    int tag;
+    packet = build_packet(connection, offset, length, options);
+    bad = mac_error || options.truncate_bytes > 0;
+    connection.sent_live(offset, length);
+    sent_segments[connection.port]++;
+    if (bad) sent_errors[connection.port]++;
+    tag = packet_connection.size();
+    packet_connection.push_back(connection);
+    packet_offset.push_back(offset);
+    packet_length.push_back(length);
+    packet_done.push_back(-1.0);
+    if (latency_tracking && connection == latency_connection) begin
+      mac_send(connection.port, packet, mac_error, gap, header_bytes(options), offset, length, tag);
+    end else begin
+      mac_send(connection.port, packet, mac_error, gap, -1, 0, 0, tag);
+    end
+  endfunction
+
+  // first stream offset of a connection that may have been lost since the time given
+  function automatic int rewind_point(connection_stream connection, real since);
+    int point;
+    point = connection.size();
+    foreach (packet_connection[i]) begin
+      if (packet_connection[i] == connection && (packet_done[i] < 0.0 || packet_done[i] > since)) begin
+        if (packet_offset[i] < point) point = packet_offset[i];
+      end
+    end
+    return point;
+  endfunction
+
+  // sends a packet that the ingress must drop
+  function automatic void send_other(connection_stream connection, int offset, int length,
+                                     packet_options_t options, input int gap = -1);
+    byte_queue_t packet;
+    packet = build_packet(connection, offset, length, options);
+    sent_dropped[connection.port]++;
+    mac_send(connection.port, packet, 1'b0, gap);
+  endfunction
+
+  //
+  // egress sink
+  //
+
+  byte_queue_t assembly[512];
+  logic [255:0] egress_last_data = '0;
+  logic [31:0] egress_last_keep = '0;
+  logic egress_last_tlast = 1'b0;
+  logic [8:0] egress_last_tid = '0;
+  logic [3:0] egress_last_user = '0;
+  logic egress_held = 1'b0;
+  longint egress_beats = 0;
+  longint egress_frames = 0;
+  longint frames_good = 0;
+  longint frames_crc = 0;
+  longint frames_header = 0;
+  longint frames_abort = 0;
+  int latency_worst = 0;
+
+  // stream offset of the first bytes of an egress frame, for the verbose log
+  function automatic int locate(connection_stream connection, byte_queue_t data);
+    int size;
+    if (connection == null || data.size() == 0) return -1;
+    size = (data.size() < 12) ? data.size() : 12;
+    for (int offset = 0; offset + size <= connection.size(); offset++) begin
+      bit same;
+      same = 1'b1;
+      for (int i = 0; i < size && same; i++) same = (connection.bytes[offset + i] == data[i]);
+      if (same) return offset;
+    end
+    return -2;
+  endfunction
+
+  function automatic void egress_beat();
+    int tid;
+    int start;
+    int count;
+    int lane;
+    logic [31:0] keep;
+    tid = int'(egress_tid);
+    keep = egress_tkeep;
+    start = assembly[tid].size() % 32;
+    egress_beats++;
+
+    // frame byte k sits at lane k mod 32
+    count = $countones(keep);
+    if (count == 0) begin
+      if (!(egress_tlast && egress_tuser[2])) fail($sformatf("tid %0d: egress beat with no byte", tid));
+    end else begin
+      for (lane = 0; lane < 32; lane++) begin
+        if (keep[lane] != (lane >= start && lane < start + count)) begin
+          fail($sformatf("tid %0d: egress keep %h after %0d frame bytes", tid, keep, assembly[tid].size()));
+          break;
+        end
+      end
+    end
+    if (!egress_tlast && egress_tuser != 4'b0000) fail($sformatf("tid %0d: tuser %b before tlast", tid, egress_tuser));
+
+    // latency of each byte from the MAC beat that completed its word
+    if (latency_tracking && latency_connection != null && tid == int'(latency_connection.tid)
+        && boards[tid].expected.size() > 0) begin
+      frame_record_t record;
+      record = latency_connection.frames[boards[tid].expected[0].index];
+      for (int i = 0; i < count; i++) begin
+        int offset;
+        int cycles;
+        offset = record.start + FCIP_HEADER_BYTES + assembly[tid].size() + i;
+        if (offset < word_time.size() && word_time[offset] > 0.0) begin
+          cycles = int'($ceil(($realtime - word_time[offset]) / core_period - 0.001)) - 2;
+          if (cycles > latency_worst) latency_worst = cycles;
+        end
+      end
+    end
+
+    for (int i = 0; i < count; i++) assembly[tid].push_back(egress_tdata[8*(start+i)+:8]);
+    if (egress_tlast) begin
+      if (verbose) $display("egress cycle %0d tid %0d frame of %0d bytes tuser %b, due %0d, stream offset %0d", core_cycle,
+                            tid, assembly[tid].size(), egress_tuser,
+                            boards[tid].expected.size() > 0 ? boards[tid].expected[0].index : -1,
+                            locate(owner[tid], assembly[tid]));
+      egress_frames++;
+      if (egress_tuser[2:0] == 3'b000) frames_good++;
+      if (egress_tuser[0] && !egress_tuser[2]) frames_crc++;
+      if (egress_tuser[1]) frames_header++;
+      if (egress_tuser[2]) frames_abort++;
+      boards[tid].observe(assembly[tid], egress_tuser);
+      assembly[tid].delete();
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (checking) begin
+      if (egress_held && (egress_tvalid !== 1'b1 || egress_tdata !== egress_last_data || egress_tkeep !== egress_last_keep
+                          || egress_tlast !== egress_last_tlast || egress_tid !== egress_last_tid
+                          || egress_tuser !== egress_last_user)) begin
+        fail("egress beat changed while egress_tready was low");
+      end
+      if (core_closed && egress_tvalid) fail("egress_tvalid high during core reset");
+      if (egress_tvalid && egress_tready) begin
+        last_activity = core_cycle;
+        if (replay_measure) measure_egress_beats++;
+        egress_beat();
+      end
+    end
+    egress_held = checking && egress_tvalid && !egress_tready;
+    egress_last_data = egress_tdata;
+    egress_last_keep = egress_tkeep;
+    egress_last_tlast = egress_tlast;
+    egress_last_tid = egress_tid;
+    egress_last_user = egress_tuser;
+    egress_tready <= ($urandom_range(99, 0) < egress_ready_percent) && core_cycle >= egress_block_until;
+  end
+
+  //
+  // buffer manager
+  //
+
+  parked_segment store[512];
+  int request_queue[$];
+  longint request_cycle[$];
+  int replay_handle = -1;
+  int replay_beat = 0;
+  longint parked_segments = 0;
+  longint parked_errors = 0;
+  longint replay_requests = 0;
+  longint replayed_segments = 0;
+  longint replay_first_beat = -1;
+  longint replay_last_beat = -1;
+  longint replay_first_segment = -1;
+  longint replay_last_segment = -1;
+  longint replay_beat_count = 0;
+  longint replay_segment_count = 0;
+  bit replay_measure = 1'b0;
+  logic [255:0] park_last_data = '0;
+  logic [31:0] park_last_keep = '0;
+  logic park_last_tlast = 1'b0;
+  logic [64:0] park_last_user = '0;
+  logic park_held = 1'b0;
+  logic [8:0] request_last_handle = '0;
+  logic request_held = 1'b0;
+
+  function automatic void buffer_clear();
+    for (int i = 0; i < 512; i++) store[i] = null;
+    request_queue.delete();
+    request_cycle.delete();
+    replay_handle = -1;
+    replay_beat = 0;
+  endfunction
+
+  function automatic void park_finish(int handle);
+    parked_segment segment;
+    connection_stream connection;
+    logic [31:0] sequence_number;
+    logic [31:0] word;
+    int length;
+    int offset;
+    int beats;
+    segment = store[handle];
+    sequence_number = segment.user[45:14];
+    length = int'(segment.user[13:0]);
+    connection = owner[int'(segment.user[54:46])];
+    if (park_tuser[64]) begin
+      parked_errors++;
+      if (segment.requested) fail($sformatf("handle %0d requested for a park that ended in error", handle));
+      store[handle] = null;
+      return;
+    end
+    segment.complete = 1'b1;
+    parked_segments++;
+    beats = (int'(sequence_number[4:0]) + length + 31) / 32;
+    if (length == 0) fail($sformatf("handle %0d parked with length 0", handle));
+    if (segment.data.size() != beats) begin
+      fail($sformatf("handle %0d: %0d park beats for sequence %h length %0d", handle, segment.data.size(),
+                     sequence_number, length));
+      return;
+    end
+    if (connection == null) begin
+      fail($sformatf("handle %0d parked for connection %0d, which has no traffic", handle, segment.user[54:46]));
+      return;
+    end
+    offset = int'(sequence_number - connection.initial_sequence);
+    if (offset < 0 || offset + length > connection.size()) begin
+      fail($sformatf("handle %0d: parked sequence %h is outside %s", handle, sequence_number, connection.name));
+      return;
+    end
+    word = {sequence_number[31:5], 5'd0};
+    for (int b = 0; b < beats; b++) begin
+      for (int lane = 0; lane < 32; lane++) begin
+        int position;
+        bit covered;
+        position = int'(word + 32'(32 * b + lane) - sequence_number);
+        covered = position >= 0 && position < length;
+        if (segment.keep[b][lane] != covered) begin
+          fail($sformatf("handle %0d beat %0d: keep %h for sequence %h length %0d", handle, b, segment.keep[b],
+                         sequence_number, length));
+          return;
+        end
+        if (covered && segment.data[b][8*lane+:8] != connection.bytes[offset + position]) begin
+          fail($sformatf("handle %0d beat %0d lane %0d: parked byte differs from %s", handle, b, lane, connection.name));
+          return;
+        end
+      end
+    end
+    connection.was_parked(offset, length);
+  endfunction
+
+  function automatic void park_beat();
+    int handle;
+    parked_segment segment;
+    handle = int'(park_tuser[63:55]);
+    segment = store[handle];
+    if (segment != null && segment.complete) begin
+      fail($sformatf("handle %0d parked again while it is held", handle));
+      segment = null;
+    end
+    if (segment == null) begin
+      segment = new;
+      segment.complete = 1'b0;
+      segment.requested = 1'b0;
+      store[handle] = segment;
+    end
+    if (segment.data.size() == 0) begin
+      segment.user = park_tuser;
+    end else if (segment.user[63:0] != park_tuser[63:0]) begin
+      fail($sformatf("handle %0d: park_tuser changed inside the segment", handle));
+    end
+    segment.data.push_back(park_tdata);
+    segment.keep.push_back(park_tkeep);
+    segment.last.push_back(park_tlast);
+    if (park_tlast) park_finish(handle);
+  endfunction
+
+  function automatic void request_accept(int handle);
+    replay_requests++;
+    if (request_queue.size() >= 8) fail("more than eight replay requests outstanding");
+    if (store[handle] == null) begin
+      // the request can overtake its park, which the buffer manager then waits for
+      store[handle] = new;
+      store[handle].complete = 1'b0;
+      store[handle].requested = 1'b0;
+    end
+    if (store[handle].requested) fail($sformatf("handle %0d requested twice", handle));
+    store[handle].requested = 1'b1;
+    request_queue.push_back(handle);
+    request_cycle.push_back(core_cycle);
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (checking) begin
+      // park stream
+      if (park_held && (park_tvalid !== 1'b1 || park_tdata !== park_last_data || park_tkeep !== park_last_keep
+                        || park_tlast !== park_last_tlast || park_tuser !== park_last_user)) begin
+        fail("park beat changed while park_tready was low");
+      end
+      if (core_closed && park_tvalid) fail("park_tvalid high during core reset");
+      if (park_tvalid && park_tready) begin
+        last_activity = core_cycle;
+        park_beat();
+      end
+
+      // replay requests
+      if (request_held && (replay_req_valid !== 1'b1 || replay_req_handle !== request_last_handle)) begin
+        fail("replay request changed while replay_req_ready was low");
+      end
+      if (core_closed && replay_req_valid) fail("replay_req_valid high during core reset");
+      if (replay_req_valid && replay_req_ready) begin
+        last_activity = core_cycle;
+        request_accept(int'(replay_req_handle));
+      end
+
+      // replay stream
+      if (replay_measure && replay_first_beat >= 0) begin
+        if (replay_tvalid && !replay_tready) begin
+          replay_stall_cycles++;
+          if (verbose && (replay_stall_cycles < 30 || replay_stall_cycles % 20 == 0)) $display("replay stall at cycle %0d, %0d segments after the first",
+                                                           core_cycle, replay_segment_count);
+        end
+        if (!replay_tvalid && (replay_handle >= 0 || request_queue.size() > 0)) replay_idle_cycles++;
+      end
+      if (replay_tvalid && replay_tready) begin
+        last_activity = core_cycle;
+        if (core_closed) fail("replay_tready high during core reset");
+        if (replay_measure) begin
+          if (replay_first_beat < 0) replay_first_beat = core_cycle;
+          replay_last_beat = core_cycle;
+          replay_beat_count++;
+        end
+        replay_beat++;
+        if (replay_tlast) begin
+          if (replay_measure) begin
+            if (replay_first_segment < 0) replay_first_segment = core_cycle;
+            replay_last_segment = core_cycle;
+            replay_segment_count++;
+          end
+          replayed_segments++;
+          store[replay_handle] = null;
+          replay_handle = -1;
+          replay_beat = 0;
+        end
+      end
+    end
+    park_held = checking && park_tvalid && !park_tready;
+    park_last_data = park_tdata;
+    park_last_keep = park_tkeep;
+    park_last_tlast = park_tlast;
+    park_last_user = park_tuser;
+    request_held = checking && replay_req_valid && !replay_req_ready;
+    request_last_handle = replay_req_handle;
+    park_tready <= ($urandom_range(99, 0) < park_ready_percent) && core_cycle >= park_block_until;
+    replay_req_ready <= ($urandom_range(99, 0) < request_ready_percent);
+
+    // next replay beat
+    if (!replay_tvalid || replay_tready) begin
+      if (replay_handle < 0 && request_queue.size() > 0 && core_cycle >= request_cycle[0] + replay_latency - 1
+          && store[request_queue[0]] != null && store[request_queue[0]].complete) begin
+        replay_handle = request_queue.pop_front();
+        void'(request_cycle.pop_front());
+        replay_beat = 0;
+      end
+      if (replay_handle >= 0 && ($urandom_range(99, 0) >= replay_gap_percent || replay_beat > 0)) begin
+        replay_tvalid <= 1'b1;
+        replay_tdata <= store[replay_handle].data[replay_beat];
+        replay_tkeep <= store[replay_handle].keep[replay_beat];
+        replay_tlast <= (replay_beat == store[replay_handle].data.size() - 1);
+        replay_tuser <= store[replay_handle].user[63:0];
+      end else begin
+        replay_tvalid <= 1'b0;
+      end
+    end
+  end
+
+  //
+  // ring master
+  //
+
+  typedef struct {
+    logic [15:0] data;
+    logic valid;
+  } ring_word_t;
+
+  ring_word_t ring_queue[$];
+  logic [15:0] ring_words[$];
+  logic [15:0] ring_frame_header[$];
+  logic [15:0] ring_frame_data[$];
+  int ring_frame_length[$];
+  longint ring_frames_seen = 0;
+  longint ring_cycle = 0;
+  longint ring_data_cycle = 0;
+
+  always @(posedge ring_clk) begin
+    ring_word_t word;
+
+    ring_cycle++;
+
+    // frames leaving the node
+    if (ring_out_valid === 1'b1 && ring_words.size() == 0 && ring_response_timing) begin
+      ring_response_cycles = int'(ring_cycle - ring_data_cycle);
+    end
+    if (checking && !ring_out_valid && ring_out_data !== 16'h0000) begin
+      fail($sformatf("ring_out_data %h while ring_out_valid is low", ring_out_data));
+    end
+    if (ring_out_valid === 1'b1) begin
+      ring_words.push_back(ring_out_data);
+    end else if (ring_words.size() > 0) begin
+      ring_frame_header.push_back(ring_words[0]);
+      ring_frame_data.push_back(ring_words.size() > 1 ? ring_words[1] : 16'h0000);
+      ring_frame_length.push_back(ring_words.size());
+      ring_frames_seen++;
+      ring_words.delete();
+    end
+
+    // frames entering the node
+    if (ring_queue.size() > 0) begin
+      word = ring_queue.pop_front();
+      if (word.valid && ring_in_valid) ring_data_cycle = ring_cycle + 1;
+      ring_in_valid <= word.valid;
+      ring_in_data <= word.data;
+    end else begin
+      ring_in_valid <= 1'b0;
+      ring_in_data <= 16'h0000;
+    end
+  end
+
+  function automatic void ring_send(logic [15:0] header, logic [15:0] data);
+    ring_queue.push_back('{data: header, valid: 1'b1});
+    ring_queue.push_back('{data: data, valid: 1'b1});
+    ring_queue.push_back('{data: 16'h0000, valid: 1'b0});
+  endfunction
+
+  // one request to this node, waiting for its response
+  task automatic ring_access(bit read, logic [7:0] address, logic [15:0] data, output logic [15:0] result);
+    logic [15:0] header;
+    int waited;
+    ring_send({4'd0, 1'b0, read, 2'b00, address}, data);
+    waited = 0;
+    while (ring_frame_header.size() == 0 && waited < 40) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    result = 16'h0000;
+    if (ring_frame_header.size() == 0) begin
+      fail($sformatf("no ring response to the %s of address %h", read ? "read" : "write", address));
+      return;
+    end
+    header = ring_frame_header.pop_front();
+    result = ring_frame_data.pop_front();
+    if (ring_frame_length.pop_front() != 2) fail("ring response is not two words long");
+    if (header !== {4'd0, 1'b1, read, 2'b00, address}) begin
+      fail($sformatf("ring response header %h to request %h", header, {4'd0, 1'b0, read, 2'b00, address}));
+    end
+  endtask
+
+  task automatic ring_write(logic [7:0] address, logic [15:0] data);
+    logic [15:0] result;
+    ring_access(1'b0, address, data, result);
+  endtask
+
+  task automatic ring_read(logic [7:0] address, output logic [15:0] result);
+    ring_access(1'b1, address, 16'h0000, result);
+  endtask
+
+  task automatic read_counter(int n, output logic [31:0] value);
+    logic [15:0] low;
+    logic [15:0] high;
+    ring_read(8'(8'h40 + 2 * n), low);
+    ring_read(8'(8'h41 + 2 * n), high);
+    value = {high, low};
+  endtask
+
+  task automatic ring_quiet_check(string where);
+    if (ring_frame_header.size() > 0) begin
+      fail($sformatf("%0d spurious ring frames %s, the first %h %h", ring_frame_header.size(), where,
+                     ring_frame_header[0], ring_frame_data[0]));
+      ring_frame_header.delete();
+      ring_frame_data.delete();
+      ring_frame_length.delete();
+    end
+  endtask
+
+  //
+  // run control
+  //
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  function automatic bit macs_idle();
+    return mac_queue[0].size() == 0 && mac_queue[1].size() == 0 && !rx_a_tvalid && !rx_b_tvalid;
+  endfunction
+
+  function automatic bit buffer_idle();
+    return request_queue.size() == 0 && replay_handle < 0 && !replay_tvalid;
+  endfunction
+
+  // waits until the MACs are done and no port has moved for quiet cycles
+  task automatic drain(int quiet = 200, int limit = 200000);
+    longint start;
+    start = core_cycle;
+    while (!(macs_idle() && buffer_idle() && core_cycle - last_activity > quiet)) begin
+      @(posedge core_clk);
+      if (!macs_idle()) last_activity = core_cycle;
+      if (core_cycle - start > limit) begin
+        fail("traffic did not drain");
+        return;
+      end
+    end
+  endtask
+
+  task automatic check_delivered();
+    for (int i = 0; i < 512; i++) begin
+      if (boards[i].required_left() > 0) begin
+        fail($sformatf("tid %0d: %0d frames never left, next is frame %0d of %s", i, boards[i].required_left(),
+                       boards[i].expected[0].index, boards[i].expected[0].connection.name));
+      end
+      if (assembly[i].size() > 0) fail($sformatf("tid %0d: frame left open with %0d bytes", i, assembly[i].size()));
+    end
+    for (int i = 0; i < 512; i++) begin
+      if (store[i] != null && store[i].complete && !store[i].requested) begin
+        fail($sformatf("handle %0d parked and never requested", i));
+      end
+      if (store[i] != null && !store[i].complete && store[i].requested) begin
+        fail($sformatf("handle %0d requested and never parked", i));
+      end
+    end
+  endtask
+
+  // expects frames first to last of a connection, in order; a new entry hunts and takes its first
+  // frame as the candidate that it does not send, so the default starts at frame 1
+  function automatic void expect_frames(connection_stream connection, int first = 1, int last = -1);
+    expected_frame frame;
+    if (last < 0) last = connection.frames.size() - 1;
+    if (verbose) begin
+      foreach (connection.frames[i]) $display("%s tid %0d frame %0d at %0d, %0d bytes", connection.name, connection.tid, i,
+                                              connection.frames[i].start, connection.frames[i].length);
+    end
+    for (int i = first; i <= last; i++) begin
+      frame = new;
+      frame.connection = connection;
+      frame.index = i;
+      frame.optional = 1'b0;
+      boards[connection.tid].expected.push_back(frame);
+    end
+  endfunction
+
+  // a forwarded segment of a locked connection ends in error after byte received - 1. When the engine
+  // repairs it, the frame open there is sent again whole if it began in the segment and is skipped
+  // otherwise. When it is not repaired (it closed or retired a record), that frame is lost and the
+  // connection hunts with the frame fields returned for the error, so the next frame that starts is lost
+  // too as the candidate.
+  function automatic void error_frame(connection_stream connection, int from, int received, bit repaired = 1'b1);
+    int k;
+    boards[connection.tid].abort_allowance++;
+    foreach (connection.frames[i]) begin
+      frame_record_t record;
+      record = connection.frames[i];
+      if (record.start < received && record.start + record.length > received) begin
+        if (!repaired || record.start < from) frames_optional(connection, record.start, record.start + 1);
+      end
+    end
+    if (!repaired) begin
+      k = connection.frame_at_or_after(received);
+      if (k < connection.frames.size()) frames_optional(connection, connection.frames[k].start, connection.frames[k].start + 1);
+    end
+  endfunction
+
+  // a cut whose position is only known to lie in [from, upto): every frame up to the first one that
+  // starts past upto may be lost
+  function automatic void cut_window(connection_stream connection, int from, int upto);
+    int k;
+    int to;
+    k = connection.frame_at_or_after(upto);
+    to = (k < connection.frames.size()) ? connection.frames[k].start + connection.frames[k].length : connection.size();
+    frames_optional(connection, from, to);
+    boards[connection.tid].abort_allowance++;
+  endfunction
+
+  // frames touching stream bytes [from, to) may be lost
+  function automatic void frames_optional(connection_stream connection, int from, int to);
+    tid_scoreboard board;
+    board = boards[connection.tid];
+    foreach (board.expected[i]) begin
+      frame_record_t record;
+      if (board.expected[i].connection != connection) continue;
+      record = connection.frames[board.expected[i].index];
+      if (record.start < to && record.start + record.length > from) board.expected[i].optional = 1'b1;
+    end
+  endfunction
+
+  int connection_count = 0;
+  longint relocks_due = 0;
+  longint entries_due = 0;
+
+  // a run with no loss, error or takeover
+  function automatic void expect_clean();
+    expect_count[10] = 0;
+    expect_count[11] = 0;
+    expect_count[12] = entries_due;
+    expect_count[16] = 0;
+    expect_count[18] = relocks_due;
+  endfunction
+
+  // a new connection on a free index of its port
+  function automatic connection_stream new_connection(int port, string name = "", bit reverse = 1'b0,
+                                                      logic [15:0] fcip = FCIP_PORT);
+    connection_stream connection;
+    logic [31:0] source_ip;
+    logic [31:0] destination_ip;
+    logic [15:0] client_port;
+    forever begin
+      source_ip = {8'd10, 8'(port), 16'($urandom())};
+      destination_ip = {8'd10, 8'd200, 16'($urandom())};
+      client_port = 16'(1024 + $urandom_range(60000, 0));
+      if (reverse) begin
+        connection = new(name, port, destination_ip, source_ip, fcip, client_port, $urandom());
+      end else begin
+        connection = new(name, port, source_ip, destination_ip, client_port, fcip, $urandom());
+      end
+      if (owner[connection.tid] == null) break;
+    end
+    connection.initial_sequence[1:0] = 2'b00;
+    relocks_due++;
+    entries_due++;
+    if (name == "") connection.name = $sformatf("connection %0d", connection_count);
+    connection_count++;
+    owner[connection.tid] = connection;
+    return connection;
+  endfunction
+
+  // builds a stream of frames with payloads between min and max bytes
+  function automatic void add_frames(connection_stream connection, int count, int minimum, int maximum);
+    for (int i = 0; i < count; i++) begin
+      connection.add_frame(4 * $urandom_range(maximum / 4, minimum / 4));
+    end
+  endfunction
+
+  // sends bytes [from, to) in segments of at most size bytes
+  function automatic void send_range(connection_stream connection, int from, int to, int size,
+                                     input packet_options_t options = default_options(), input int gap = -1);
+    for (int offset = from; offset < to; offset += size) begin
+      send_segment(connection, offset, (to - offset < size) ? to - offset : size, options, 1'b0, gap);
+    end
+  endfunction
+
+  //
+  // resets
+  //
+
+  task automatic reset_all();
+    core_closed = 1'b1;
+    core_rst_n = 1'b0;
+    rx_a_rst_n = 1'b0;
+    rx_b_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    buffer_clear();
+    wait_cycles(20);
+    core_rst_n = 1'b1;
+    rx_a_rst_n = 1'b1;
+    rx_b_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    wait_cycles(8 + 256 + 40);
+    core_closed = 1'b0;
+    checking = 1'b1;
+  endtask
+
+  //
+  // counters
+  //
+
+  // expected engine and frame path counts; -1 leaves a counter unchecked
+  longint expect_count[19];
+  logic [31:0] counter_value[19];
+  string counter_name[19] = '{"A segments", "A dropped", "A errors", "B segments", "B dropped", "B errors",
+                              "in order", "duplicate", "overlapping", "parked", "loss", "protocol error",
+                              "new entry", "replay request", "good frame", "CRC error", "header failed",
+                              "abort", "relock"};
+
+  function automatic void counts_clear();
+    for (int n = 0; n < 19; n++) expect_count[n] = -1;
+    for (int port = 0; port < 2; port++) begin
+      sent_segments[port] = 0;
+      sent_dropped[port] = 0;
+      sent_errors[port] = 0;
+    end
+    parked_segments = 0;
+    parked_errors = 0;
+    replay_requests = 0;
+    replayed_segments = 0;
+    frames_good = 0;
+    frames_crc = 0;
+    frames_header = 0;
+    frames_abort = 0;
+    relocks_due = 0;
+    entries_due = 0;
+  endfunction
+
+  task automatic read_counters();
+    for (int n = 0; n < 19; n++) read_counter(n, counter_value[n]);
+  endtask
+
+  function automatic void compare_count(int n, longint value);
+    if (longint'(counter_value[n]) != value) begin
+      fail($sformatf("counter %0d (%s) reads %0d, expected %0d", n, counter_name[n], counter_value[n], value));
+    end
+  endfunction
+
+  task automatic check_counters();
+    string line;
+    longint decided;
+    read_counters();
+    line = "counters:";
+    for (int n = 0; n < 19; n++) line = {line, $sformatf(" %0d", counter_value[n])};
+    $display("%s", line);
+    if (ingress_exact) begin
+      compare_count(0, sent_segments[0]);
+      compare_count(1, sent_dropped[0]);
+      compare_count(2, sent_errors[0]);
+      compare_count(3, sent_segments[1]);
+      compare_count(4, sent_dropped[1]);
+      compare_count(5, sent_errors[1]);
+    end
+    compare_count(9, parked_segments + parked_errors);
+    compare_count(13, replay_requests);
+    compare_count(14, frames_good);
+    compare_count(15, frames_crc);
+    compare_count(17, frames_abort);
+    for (int n = 6; n < 19; n++) begin
+      if (expect_count[n] >= 0) compare_count(n, expect_count[n]);
+    end
+
+    // every segment from a port or the replay port pulses one class, and a clipped forward adds a loss
+    decided = longint'(counter_value[0]) + longint'(counter_value[3]) + replayed_segments;
+    if (longint'(counter_value[6]) + longint'(counter_value[7]) + longint'(counter_value[8]) + longint'(counter_value[9]) > decided
+        || longint'(counter_value[6]) + longint'(counter_value[7]) + longint'(counter_value[8]) + longint'(counter_value[9])
+           + longint'(counter_value[10]) < decided) begin
+      fail($sformatf("class counters %0d %0d %0d %0d and %0d losses for %0d segments from the ports and %0d replayed",
+                     counter_value[6], counter_value[7], counter_value[8], counter_value[9], counter_value[10],
+                     longint'(counter_value[0]) + longint'(counter_value[3]), replayed_segments));
+    end
+  endtask
+
+  //
+  // reset windows
+  //
+
+  // counts rising edges of a clock after an event
+  task automatic edges_rx(int port, int count);
+    repeat (count) begin
+      if (port == 0) @(posedge rx_a_clk);
+      else @(posedge rx_b_clk);
+    end
+  endtask
+
+  // asserts rx_x_rst_n for a few rx cycles in mid-traffic and checks the ready window
+  task automatic rx_reset(int port, output real ready_delay_ns);
+    real release_time;
+    ready_delay_ns = 0.0;
+    #(0.137);
+    if (port == 0) rx_a_rst_n = 1'b0;
+    else rx_b_rst_n = 1'b0;
+    mac_flush[port] = 1'b1;
+    mac_muted[port] = 1'b1;
+
+    // ready must be low after edge 3
+    edges_rx(port, 3);
+    rx_closed[port] = 1'b1;
+    #(0.05);
+    if ((port == 0 ? rx_a_tready : rx_b_tready) !== 1'b0) fail($sformatf("rx_%s_tready high after rx edge 3 of its reset", port ? "b" : "a"));
+    mac_muted[port] = 1'b0;
+    edges_rx(port, 3);
+    #(0.21);
+    if (port == 0) rx_a_rst_n = 1'b1;
+    else rx_b_rst_n = 1'b1;
+    release_time = $realtime;
+    edges_rx(port, 3);
+    rx_closed[port] = 1'b0;
+    while ((port == 0 ? rx_a_tready : rx_b_tready) !== 1'b1) begin
+      edges_rx(port, 1);
+      if ($realtime - release_time > 200.0) begin
+        fail($sformatf("rx_%s_tready did not rise after its reset", port ? "b" : "a"));
+        break;
+      end
+    end
+    ready_delay_ns = $realtime - release_time;
+  endtask
+
+  // asserts core_rst_n and checks that every port closes and stays closed through the sweep
+  int close_edges[6];
+
+  task automatic core_reset_pulse(int low_cycles, output int ready_cycles);
+    longint start;
+    bit opened;
+    for (int i = 0; i < 6; i++) close_edges[i] = -1;
+    #(0.173);
+    core_rst_n = 1'b0;
+    buffer_clear();
+    replay_tvalid <= 1'b0;
+
+    // outputs close within the stated counts; the edge after which each one is low is printed
+    fork
+      begin
+        int edge_count;
+        for (edge_count = 0; edge_count < 8 && rx_a_tready !== 1'b0; edge_count++) begin
+          @(posedge rx_a_clk);
+          #(0.05);
+        end
+        rx_closed[0] = 1'b1;
+        close_edges[0] = edge_count;
+      end
+      begin
+        int edge_count;
+        for (edge_count = 0; edge_count < 8 && rx_b_tready !== 1'b0; edge_count++) begin
+          @(posedge rx_b_clk);
+          #(0.05);
+        end
+        rx_closed[1] = 1'b1;
+        close_edges[1] = edge_count;
+      end
+      begin
+        int edge_count;
+        for (edge_count = 0; edge_count < 12; edge_count++) begin
+          if (replay_tready !== 1'b1 && close_edges[2] < 0) close_edges[2] = edge_count;
+          if (egress_tvalid !== 1'b1 && close_edges[3] < 0) close_edges[3] = edge_count;
+          if (park_tvalid !== 1'b1 && close_edges[4] < 0) close_edges[4] = edge_count;
+          if (replay_req_valid !== 1'b1 && close_edges[5] < 0) close_edges[5] = edge_count;
+          @(posedge core_clk);
+          #(0.05);
+        end
+        core_closed = 1'b1;
+      end
+    join
+    $display("core reset: low after edge rx_a_tready %0d, rx_b_tready %0d, replay_tready %0d, egress_tvalid %0d, park_tvalid %0d, replay_req_valid %0d",
+             close_edges[0], close_edges[1], close_edges[2], close_edges[3], close_edges[4], close_edges[5]);
+    if (close_edges[0] > 3 || close_edges[1] > 3) fail("an rx ready fell later than rx edge 3 of a core reset");
+    if (close_edges[2] > core_close_edge) fail($sformatf("replay_tready fell after core edge %0d of a core reset", close_edges[2]));
+    if (close_edges[3] > core_close_edge) fail($sformatf("egress_tvalid fell after core edge %0d of a core reset", close_edges[3]));
+    if (close_edges[4] > core_close_edge) fail($sformatf("park_tvalid fell after core edge %0d of a core reset", close_edges[4]));
+    if (close_edges[5] > core_close_edge) fail($sformatf("replay_req_valid fell after core edge %0d of a core reset", close_edges[5]));
+    wait_cycles(low_cycles);
+    #(0.31);
+    core_rst_n = 1'b1;
+
+    // nothing opens before the sweep ends
+    start = core_cycle;
+    opened = 1'b0;
+    ready_cycles = -1;
+    while (core_cycle - start < 2000) begin
+      @(posedge core_clk);
+      if (!opened && (replay_tready === 1'b1 || rx_a_tready === 1'b1 || rx_b_tready === 1'b1)) begin
+        opened = 1'b1;
+        ready_cycles = int'(core_cycle - start);
+        if (ready_cycles < 8 + 256) fail($sformatf("a ready rose %0d core cycles after a core reset", ready_cycles));
+      end
+      if (replay_tready === 1'b1 && rx_a_tready === 1'b1 && rx_b_tready === 1'b1) break;
+    end
+    if (!(replay_tready === 1'b1 && rx_a_tready === 1'b1 && rx_b_tready === 1'b1)) fail("readies did not all rise after a core reset");
+    core_closed = 1'b0;
+    rx_closed[0] = 1'b0;
+    rx_closed[1] = 1'b0;
+  endtask
+
+  // ring reset: the node drops out of the ring and comes back from edge 5
+  task automatic ring_reset_pulse(int low_cycles);
+    #(0.41);
+    ring_rst_n = 1'b0;
+    repeat (3) @(posedge ring_clk);
+    #(0.05);
+    if (ring_out_valid !== 1'b0 || ring_out_data !== 16'h0000) fail("ring output not idle after ring edge 3 of its reset");
+    ring_closed = 1'b1;
+    repeat (low_cycles) @(posedge ring_clk);
+    #(0.61);
+    ring_rst_n = 1'b1;
+    ring_closed = 1'b0;
+  endtask
+
+  //
+  // tests
+  //
+
+  // segment i of a connection cut in pieces of size bytes
+  function automatic void send_piece(connection_stream connection, int index, int size,
+                                     input packet_options_t options = default_options(), input bit mac_error = 1'b0,
+                                     input int gap = -1);
+    int from;
+    int to;
+    from = index * size;
+    to = from + size;
+    if (to > connection.size()) to = connection.size();
+    if (from < to) send_segment(connection, from, to - from, options, mac_error, gap);
+  endfunction
+
+  function automatic int pieces(connection_stream connection, int size);
+    return (connection.size() + size - 1) / size;
+  endfunction
+
+  task automatic wait_macs();
+    while (!macs_idle()) @(posedge core_clk);
+  endtask
+
+  // both ports at line rate with full-size frames
+  task automatic line_rate_phase(int segments_per_port, int connections_per_port);
+    connection_stream streams[$];
+    int next_offset[$];
+    int sent;
+    line_rate_check = 1'b1;
+    for (int port = 0; port < 2; port++) begin
+      for (int i = 0; i < connections_per_port; i++) begin
+        connection_stream connection;
+        connection = new_connection(port, $sformatf("line %0d.%0d", port, i));
+        add_frames(connection, (segments_per_port / connections_per_port + 1) * 1460 / 1100 + 2, 64, MAX_FC_PAYLOAD);
+        expect_frames(connection);
+        streams.push_back(connection);
+        next_offset.push_back(0);
+      end
+    end
+    sent = 0;
+    for (int round = 0; sent < 2 * segments_per_port; round++) begin
+      foreach (streams[i]) begin
+        if (next_offset[i] < streams[i].size()) begin
+          int length;
+          length = streams[i].size() - next_offset[i];
+          if (length > 1460) length = 1460;
+          send_segment(streams[i], next_offset[i], length);
+          next_offset[i] += length;
+          sent++;
+        end
+      end
+    end
+    foreach (streams[i]) begin
+      if (next_offset[i] < streams[i].size()) send_range(streams[i], next_offset[i], streams[i].size(), 1460);
+    end
+    wait_macs();
+    line_rate_check = 1'b0;
+    $display("line rate: rx_a_tready low for at most %0d cycles in a row, rx_b_tready for %0d", line_rate_worst[0],
+             line_rate_worst[1]);
+    drain();
+  endtask
+
+  // a parked run of count segments, replayed with the MAC ports idle; a short segment closes the hole
+  // in front of the run, so that no long live segment shares the frame path with the first replays
+  task automatic replay_drill(int port, int count, int size, output real per_segment, output real per_beat);
+    connection_stream connection;
+    int run;
+    connection = new_connection(port, $sformatf("drill %0d", size));
+    connection.initial_sequence = {connection.initial_sequence[31:5], 5'd0};
+    run = size + 64;
+    while (connection.size() < run + (count + 1) * size) add_frames(connection, 1, 32, (size > 512) ? MAX_FC_PAYLOAD : 256);
+    expect_frames(connection);
+    send_segment(connection, 0, size);
+    for (int i = 0; i < count; i++) send_segment(connection, run + i * size, size, default_options(), 1'b0, 0);
+    wait_macs();
+    drain();
+    replay_first_beat = -1;
+    replay_first_segment = -1;
+    replay_beat_count = 0;
+    replay_segment_count = 0;
+    replay_stall_cycles = 0;
+    replay_idle_cycles = 0;
+    replay_measure = 1'b1;
+    send_segment(connection, size, 64);
+    drain();
+    replay_measure = 1'b0;
+    send_range(connection, run + count * size, connection.size(), size);
+    drain();
+    per_segment = 0.0;
+    per_beat = 0.0;
+    if (replay_segment_count != count) begin
+      fail($sformatf("replay drill: %0d segments replayed, %0d parked", replay_segment_count, count));
+    end
+    if (replay_segment_count > 1) per_segment = real'(replay_last_segment - replay_first_segment) / real'(replay_segment_count - 1);
+    if (replay_beat_count > 1) per_beat = real'(replay_last_beat - replay_first_beat) / real'(replay_beat_count - 1);
+    $display("replay drill: %0d segments of %0d bytes, %0d beats, %0.3f cycles per segment, %0.3f per beat",
+             replay_segment_count, size, replay_beat_count, per_segment, per_beat);
+    $display("replay drill: %0d cycles with replay_tready low, %0d with a request pending and no beat offered",
+             replay_stall_cycles, replay_idle_cycles);
+  endtask
+
+  task automatic test_workload();
+    real per_segment;
+    real per_beat;
+    real unused;
+    line_rate_phase(40, 3);
+    replay_drill(0, 200, 64, per_segment, unused);
+    replay_drill(0, 200, 1460, unused, per_beat);
+    $display("FIGURE segment_cycles %0.3f", per_segment);
+    $display("FIGURE beat_cycles %0.3f", per_beat);
+    expect_clean();
+  endtask
+
+  // one port, one connection, in order, no contention
+  task automatic test_latency();
+    connection_stream connection;
+    packet_options_t options;
+    int offset;
+    int sizes[] = '{1460, 64, 700, 1, 90, 1460, 333, 1200, 31, 1460};
+    latency_tracking = 1'b1;
+    connection = new_connection(0, "latency");
+    latency_connection = connection;
+    add_frames(connection, 30, 0, 1024);
+    word_time = new[connection.size()];
+    expect_frames(connection);
+    offset = 0;
+    for (int pass = 0; pass < 4 && offset < connection.size(); pass++) begin
+      options = default_options();
+      if (pass % 2 == 1) begin
+        options.vlan = 1'b1;
+        options.ip_option_words = 10;
+        options.tcp_option_words = 10;
+      end
+      foreach (sizes[i]) begin
+        int length;
+        length = sizes[i];
+        if (pass % 2 == 1 && length > 1460 - 80) length = 1460 - 80;
+        if (offset + length > connection.size()) length = connection.size() - offset;
+        if (length <= 0) break;
+        send_segment(connection, offset, length, options, 1'b0, (pass < 2) ? -1 : 40);
+        offset += length;
+      end
+    end
+    if (offset < connection.size()) send_range(connection, offset, connection.size(), 1460);
+    drain();
+    latency_tracking = 1'b0;
+    $display("FIGURE latency_cycles %0d", latency_worst);
+    expect_clean();
+  endtask
+
+  // early segments, parked runs and replays
+  task automatic test_reorder();
+    connection_stream r1;
+    connection_stream r2;
+    connection_stream r3;
+    connection_stream r4;
+    connection_stream others[$];
+    int size;
+
+    // one early run
+    size = 512;
+    r1 = new_connection(0, "r1");
+    add_frames(r1, 8, 100, 1000);
+    expect_frames(r1);
+    send_piece(r1, 0, size);
+    send_piece(r1, 2, size);
+    send_piece(r1, 3, size);
+    wait_macs();
+    wait_cycles(100);
+    send_piece(r1, 1, size);
+    for (int i = 4; i < pieces(r1, size); i++) send_piece(r1, i, size);
+    drain();
+
+    // four holes, closed out of order; the second hole stays behind a replayed run
+    r2 = new_connection(1, "r2");
+    add_frames(r2, 12, 100, 1000);
+    expect_frames(r2);
+    size = 400;
+    send_piece(r2, 0, size);
+    send_piece(r2, 2, size);
+    send_piece(r2, 4, size);
+    send_piece(r2, 6, size);
+    send_piece(r2, 8, size);
+    wait_macs();
+    wait_cycles(100);
+    send_piece(r2, 5, size);
+    wait_macs();
+    wait_cycles(100);
+    send_piece(r2, 1, size);
+    wait_macs();
+    wait_cycles(200);
+    send_piece(r2, 3, size);
+    wait_macs();
+    wait_cycles(200);
+    send_piece(r2, 7, size);
+    for (int i = 9; i < pieces(r2, size); i++) send_piece(r2, i, size);
+    drain();
+
+    // new traffic of the connection while its run is replayed
+    r3 = new_connection(0, "r3");
+    add_frames(r3, 20, 100, 1500);
+    expect_frames(r3);
+    size = 600;
+    send_piece(r3, 0, size);
+    for (int i = 2; i < 12; i++) send_piece(r3, i, size, default_options(), 1'b0, 0);
+    wait_macs();
+    wait_cycles(100);
+    send_piece(r3, 1, size);
+    send_piece(r3, 12, size, default_options(), 1'b0, 0);
+    send_piece(r3, 13, size, default_options(), 1'b0, 0);
+    send_piece(r3, 15, size, default_options(), 1'b0, 0);
+    send_piece(r3, 14, size, default_options(), 1'b0, 0);
+    for (int i = 16; i < pieces(r3, size); i++) send_piece(r3, i, size);
+    drain();
+
+    // a long replay while both ports run at line rate
+    r4 = new_connection(0, "r4");
+    add_frames(r4, 60, 1000, MAX_FC_PAYLOAD);
+    expect_frames(r4);
+    size = 1460;
+    send_piece(r4, 0, size);
+    for (int i = 2; i < 32; i++) send_piece(r4, i, size);
+    wait_macs();
+    wait_cycles(100);
+    for (int port = 0; port < 2; port++) begin
+      for (int i = 0; i < 2; i++) begin
+        connection_stream connection;
+        connection = new_connection(port, $sformatf("busy %0d.%0d", port, i));
+        add_frames(connection, 12, 500, MAX_FC_PAYLOAD);
+        expect_frames(connection);
+        others.push_back(connection);
+      end
+    end
+    line_rate_check = 1'b1;
+    send_piece(r4, 1, size);
+    for (int i = 0; i < 20; i++) begin
+      foreach (others[k]) send_piece(others[k], i, size);
+      send_piece(r4, 32 + i, size);
+    end
+    wait_macs();
+    line_rate_check = 1'b0;
+    $display("line rate during a replay: rx_a_tready low for at most %0d cycles in a row, rx_b_tready for %0d",
+             line_rate_worst[0], line_rate_worst[1]);
+    for (int i = 52; i < pieces(r4, size); i++) send_piece(r4, i, size);
+    foreach (others[k]) for (int i = 20; i < pieces(others[k], size); i++) send_piece(others[k], i, size);
+    drain();
+    // the directed cases of the protocol model check
+    test_cases();
+  endtask
+
+  // duplicates, overlaps and two connections on one index
+  task automatic test_duplicates();
+    connection_stream d1;
+    connection_stream d2;
+    connection_stream x;
+    connection_stream y;
+    int size;
+
+    // in-order duplicates and overlaps
+    size = 500;
+    d1 = new_connection(0, "d1");
+    add_frames(d1, 16, 40, 900);
+    expect_frames(d1);
+    send_piece(d1, 0, size);
+    send_piece(d1, 0, size);
+    send_piece(d1, 1, size);
+    send_piece(d1, 1, size, default_options(), 1'b0, 0);
+    send_segment(d1, 1 * size + 100, 2 * size);
+    send_piece(d1, 2, size);
+    send_segment(d1, 3 * size - 1, 2);
+    send_segment(d1, 3 * size, 1);
+    send_segment(d1, 3 * size, 3);
+    send_segment(d1, 0, 4 * size);
+    for (int i = 4; i < pieces(d1, size); i++) begin
+      send_piece(d1, i, size);
+      if (i % 3 == 0) send_piece(d1, i - 1, size);
+    end
+    drain();
+
+    // duplicates and overlaps of parked segments
+    d2 = new_connection(1, "d2");
+    add_frames(d2, 16, 40, 900);
+    expect_frames(d2);
+    send_piece(d2, 0, size);
+    send_piece(d2, 2, size);
+    send_piece(d2, 2, size);
+    send_segment(d2, 2 * size + 200, size);
+    send_segment(d2, 4 * size, size);
+    send_segment(d2, 4 * size - 50, 100);
+    wait_macs();
+    wait_cycles(200);
+    send_segment(d2, size - 20, size + 40);
+    send_piece(d2, 1, size);
+    wait_macs();
+    wait_cycles(200);
+    for (int i = 3; i < pieces(d2, size); i++) send_piece(d2, i, size);
+    drain();
+
+    // two connections on one index; each takeover makes a new entry that hunts again
+    x = new_connection(0, "x");
+    forever begin
+      y = new("y", 0, x.source_ip, x.destination_ip, 16'(1024 + $urandom_range(60000, 0)), x.destination_port,
+              {$urandom()} & 32'hfffffffc);
+      if (y.tid == x.tid && y.hash != x.hash) break;
+    end
+    relocks_due += 2;
+    entries_due += 2;
+    add_frames(x, 6, 40, 900);
+    add_frames(y, 6, 40, 900);
+    expect_frames(x, 1, 2);
+    send_range(x, 0, x.frames[3].start, 700);
+    drain();
+    owner[y.tid] = y;
+    expect_frames(y);
+    send_range(y, 0, y.size(), 700);
+    drain();
+    owner[x.tid] = x;
+    expect_frames(x, 4, 5);
+    send_range(x, x.frames[3].start, x.size(), 700);
+    drain();
+    expect_clean();
+  endtask
+
+  // MAC errors and truncation, each followed by its retransmission
+  task automatic test_errors();
+    connection_stream e1;
+    connection_stream e2;
+    connection_stream e3;
+    packet_options_t truncated;
+    int size;
+    truncated = default_options();
+    truncated.truncate_bytes = 100;
+
+    // in-order segments
+    size = 1000;
+    e1 = new_connection(0, "e1");
+    add_frames(e1, 20, 40, 1500);
+    expect_frames(e1);
+    send_piece(e1, 0, size);
+    error_frame(e1, 1 * size, 2 * size);
+    send_piece(e1, 1, size, default_options(), 1'b1);
+    send_piece(e1, 1, size);
+    error_frame(e1, 2 * size, 3 * size - truncated.truncate_bytes);
+    send_piece(e1, 2, size, truncated);
+    send_piece(e1, 2, size);
+    send_piece(e1, 3, size);
+    error_frame(e1, 4 * size, 5 * size);
+    send_piece(e1, 4, size, default_options(), 1'b1);
+    error_frame(e1, 4 * size, 5 * size - truncated.truncate_bytes);
+    send_piece(e1, 4, size, truncated);
+    send_piece(e1, 4, size);
+    for (int i = 5; i < pieces(e1, size); i++) send_piece(e1, i, size);
+    drain();
+
+    // early segments
+    e2 = new_connection(1, "e2");
+    add_frames(e2, 20, 40, 1500);
+    expect_frames(e2);
+    send_piece(e2, 0, size);
+    send_piece(e2, 2, size, default_options(), 1'b1);
+    send_piece(e2, 3, size, truncated);
+    wait_macs();
+    wait_cycles(200);
+    send_piece(e2, 2, size);
+    send_piece(e2, 3, size);
+    send_piece(e2, 5, size, default_options(), 1'b1);
+    send_piece(e2, 5, size);
+    wait_macs();
+    wait_cycles(200);
+    send_piece(e2, 1, size);
+    wait_macs();
+    wait_cycles(200);
+    for (int i = 4; i < pieces(e2, size); i++) begin
+      if (i != 5) send_piece(e2, i, size);
+    end
+    drain();
+
+    // an error after some frames of the segment have left
+    size = 1460;
+    e3 = new_connection(0, "e3");
+    add_frames(e3, 60, 16, 120);
+    expect_frames(e3);
+    send_piece(e3, 0, size);
+    for (int i = 1; i < pieces(e3, size); i++) begin
+      if (i % 2 == 1) begin
+        error_frame(e3, i * size, (i + 1) * size);
+        send_piece(e3, i, size, default_options(), 1'b1);
+      end
+      send_piece(e3, i, size);
+    end
+    drain();
+    expect_clean();
+  endtask
+
+  // back-pressure on egress and park
+  task automatic test_backpressure();
+    connection_stream b1;
+    connection_stream b2;
+    connection_stream b3;
+    int size;
+    real per_segment;
+    real per_beat;
+
+    egress_ready_percent = 40;
+    park_ready_percent = 50;
+    request_ready_percent = 60;
+    replay_gap_percent = 20;
+    size = 700;
+    b1 = new_connection(0, "b1");
+    b2 = new_connection(1, "b2");
+    add_frames(b1, 30, 16, 1200);
+    add_frames(b2, 30, 16, 1200);
+    expect_frames(b1);
+    expect_frames(b2);
+    send_piece(b1, 0, size);
+    send_piece(b2, 0, size);
+    for (int i = 2; i < 12; i++) begin
+      send_piece(b1, i, size);
+      send_piece(b2, i + 1, size);
+    end
+    send_piece(b1, 1, size);
+    send_piece(b2, 2, size);
+    send_piece(b2, 1, size);
+    for (int i = 12; i < pieces(b1, size) || i < pieces(b2, size); i++) begin
+      send_piece(b1, i, size);
+      send_piece(b2, i + 1, size);
+    end
+    drain();
+    egress_ready_percent = 100;
+    park_ready_percent = 100;
+    request_ready_percent = 100;
+    replay_gap_percent = 0;
+
+    // two-beat replayed segments whose frame lanes differ from their stream lanes
+    b3 = new_connection(0, "b3");
+    b3.initial_sequence = {b3.initial_sequence[31:5], 5'd8};
+    add_frames(b3, 1, 44, 44);
+    add_frames(b3, 60, 0, 60);
+    expect_frames(b3);
+    send_piece(b3, 0, 32);
+    for (int i = 2; i < pieces(b3, 32) - 1; i++) send_piece(b3, i, 32, default_options(), 1'b0, 0);
+    wait_macs();
+    drain();
+    replay_first_beat = -1;
+    replay_first_segment = -1;
+    replay_beat_count = 0;
+    replay_segment_count = 0;
+    replay_stall_cycles = 0;
+    measure_egress_beats = 0;
+    replay_measure = 1'b1;
+    send_piece(b3, 1, 32);
+    drain();
+    replay_measure = 1'b0;
+    send_piece(b3, pieces(b3, 32) - 1, 32);
+    drain();
+    if (replay_segment_count > 1) begin
+      per_segment = real'(replay_last_segment - replay_first_segment) / real'(replay_segment_count - 1);
+      $display("two-beat replay: %0d segments, %0.3f cycles per segment, %0d cycles with replay_tready low, %0d egress beats",
+               replay_segment_count, per_segment, replay_stall_cycles, measure_egress_beats);
+      if (per_segment > 2.05) fail($sformatf("two-beat replayed segments at %0.3f cycles each", per_segment));
+    end
+    expect_clean();
+  endtask
+
+  // single accesses on an idle block
+  task automatic test_isolated();
+    logic [15:0] value;
+    for (int port = 0; port < 2; port++) begin
+      connection_stream connection;
+      connection = new_connection(port, $sformatf("isolated %0d", port));
+      add_frames(connection, 3, 100, 300);
+      expect_frames(connection);
+      send_segment(connection, 0, 100);
+      drain(400);
+      send_segment(connection, 300, connection.size() - 300);
+      drain(400);
+      send_segment(connection, 100, 200);
+      drain(400);
+    end
+    ring_read(8'h01, value);
+    if (value !== 16'h0c99) fail($sformatf("FCIP_PORT reads %h", value));
+    expect_clean();
+  endtask
+
+  // keeps both ports busy with two connections until their streams are sent
+  connection_stream busy[2];
+  int busy_next[2];
+  bit busy_stop = 1'b0;
+
+  task automatic busy_sender();
+    while (!busy_stop && (busy_next[0] < busy[0].size() || busy_next[1] < busy[1].size())) begin
+      for (int port = 0; port < 2; port++) begin
+        if (mac_queue[port].size() < 100 && busy_next[port] < busy[port].size()) begin
+          int length;
+          length = busy[port].size() - busy_next[port];
+          if (length > 1460) length = 1460;
+          send_segment(busy[port], busy_next[port], length);
+          busy_next[port] += length;
+        end
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  function automatic void busy_start(int frames, logic [15:0] fcip = FCIP_PORT);
+    for (int port = 0; port < 2; port++) begin
+      busy[port] = new_connection(port, $sformatf("busy %0d", port), 1'b0, fcip);
+      add_frames(busy[port], frames, 200, MAX_FC_PAYLOAD);
+      expect_frames(busy[port]);
+      busy_next[port] = 0;
+    end
+    busy_stop = 1'b0;
+  endfunction
+
+  // every frame still due may be lost, and cut frames are allowed
+  function automatic void abandon_all();
+    for (int i = 0; i < 512; i++) begin
+      foreach (boards[i].expected[k]) boards[i].expected[k].optional = 1'b1;
+      boards[i].junk_allowed = 1'b1;
+      assembly[i].delete();
+    end
+  endfunction
+
+  // each reset alone in mid-traffic
+  task automatic test_resets();
+    real delay;
+    real fall;
+    int ready_cycles;
+    logic [15:0] value;
+    connection_stream parked;
+    ingress_exact = 1'b0;
+
+    // rx resets
+    for (int port = 0; port < 2; port++) begin
+      busy_start(40);
+      fork
+        busy_sender();
+        begin
+          while (busy_next[port] < busy[port].size() / 3) @(posedge core_clk);
+          wait_cycles($urandom_range(60, 1));
+          fall = $realtime;
+          fork
+            rx_reset(port, delay);
+            begin
+              int upto;
+              upto = busy_next[port];
+              while (!rx_closed[port]) @(posedge core_clk);
+              busy_next[port] = rewind_point(busy[port], fall - 150.0);
+              cut_window(busy[port], busy_next[port], upto);
+            end
+          join
+          $display("rx_%s reset: ready rose %0.2f ns after the release", port ? "b" : "a", delay);
+        end
+      join
+      drain();
+    end
+
+    // core reset with a parked run waiting and both ports busy
+    ring_write(8'h01, 16'h1f00);
+    busy_start(40, 16'h1f00);
+    parked = new_connection(0, "parked", 1'b0, 16'h1f00);
+    add_frames(parked, 10, 100, 900);
+    expect_frames(parked);
+    send_piece(parked, 0, 600);
+    for (int i = 2; i < 8; i++) send_piece(parked, i, 600);
+    fork
+      busy_sender();
+      begin
+        while (busy_next[1] < busy[1].size() / 3) @(posedge core_clk);
+        wait_cycles($urandom_range(60, 1));
+        busy_stop = 1'b1;
+        mac_trim[0] = 1'b1;
+        mac_trim[1] = 1'b1;
+        core_reset_pulse(5, ready_cycles);
+      end
+    join
+    abandon_all();
+    counts_clear();
+    $display("core reset: readies rose %0d core cycles after the release", ready_cycles);
+    drain();
+    ring_read(8'h41, value);
+    if (value !== 16'h0000) fail($sformatf("counter hold register reads %h after a core reset", value));
+    ring_read(8'h01, value);
+    if (value !== 16'h0c99) fail($sformatf("FCIP_PORT reads %h after a core reset", value));
+    read_counters();
+    for (int n = 0; n < 19; n++) begin
+      if (counter_value[n] != 0) fail($sformatf("counter %0d reads %0d after a core reset", n, counter_value[n]));
+    end
+    for (int i = 0; i < 512; i++) boards[i].junk_allowed = 1'b0;
+
+    // traffic after the core reset, a park and replay included
+    busy_start(10);
+    parked = new_connection(1, "parked after");
+    add_frames(parked, 10, 100, 900);
+    expect_frames(parked);
+    send_piece(parked, 0, 600);
+    for (int i = 2; i < pieces(parked, 600); i++) send_piece(parked, i, 600);
+    busy_sender();
+    send_piece(parked, 1, 600);
+    drain();
+    check_counters();
+
+    // ring reset in the middle of ring accesses, with packets flowing
+    ring_write(8'h01, 16'h0c99);
+    busy_start(10);
+    read_counters();
+    fork
+      busy_sender();
+      begin
+        ring_send({4'd0, 1'b0, 1'b1, 2'b00, 8'h00}, 16'h0000);
+        ring_send({4'd1, 1'b0, 1'b1, 2'b00, 8'h01}, 16'h0000);
+        repeat (4) @(posedge ring_clk);
+        ring_reset_pulse(4);
+        ring_frame_header.delete();
+        ring_frame_data.delete();
+        ring_frame_length.delete();
+        repeat (2) @(posedge ring_clk);
+        #(0.3);
+        ring_read(8'h00, value);
+        if (value !== 16'h5253) fail($sformatf("IDENTIFICATION reads %h after a ring reset", value));
+      end
+    join
+    drain();
+    ring_read(8'h01, value);
+    if (value !== 16'h0c99) fail($sformatf("FCIP_PORT reads %h after a ring reset", value));
+    ring_quiet_check("after the ring reset");
+  endtask
+
+  // quiet until the root clock gates close, then single accesses in their first cycle
+  task automatic test_quiet();
+    connection_stream first;
+    connection_stream second;
+    logic [15:0] value;
+    int ready_cycles;
+    longint sent_cycle;
+    int latency;
+
+    // a packet after a quiet period
+    wait_cycles(1000);
+    first = new_connection(0, "first");
+    add_frames(first, 2, 64, 300);
+    expect_frames(first);
+    send_segment(first, 0, first.size(), default_options(), 1'b0, 0);
+    drain();
+
+    // a ring read after a quiet period, answered in the stated time
+    wait_cycles(1000);
+    ring_response_timing = 1'b1;
+    ring_read(8'h00, value);
+    ring_response_timing = 1'b0;
+    if (value !== 16'h5253) fail($sformatf("IDENTIFICATION reads %h", value));
+    $display("ring response %0d ring cycles after the request data word", ring_response_cycles);
+    if (ring_response_cycles != 6) fail($sformatf("ring response came %0d ring cycles after the data word, not 6", ring_response_cycles));
+
+    // a forwarded frame passes with its count decremented
+    ring_send({4'd2, 1'b0, 1'b1, 2'b11, 8'h40}, 16'hbeef);
+    repeat (20) @(posedge ring_clk);
+    if (ring_frame_header.size() != 1 || ring_frame_header[0] !== {4'd1, 1'b0, 1'b1, 2'b11, 8'h40}
+        || ring_frame_data[0] !== 16'hbeef) begin
+      fail("a frame for another node was not forwarded unchanged with its count decremented");
+    end
+    ring_frame_header.delete();
+    ring_frame_data.delete();
+    ring_frame_length.delete();
+
+    // ring reset after an odd number of requests
+    ring_write(8'h01, 16'h0c99);
+    ring_read(8'h01, value);
+    ring_read(8'h00, value);
+    wait_cycles(200);
+    ring_reset_pulse(3);
+    repeat (40) @(posedge ring_clk);
+    ring_quiet_check("after a ring reset");
+    ring_read(8'h01, value);
+    if (value !== 16'h0c99) fail($sformatf("FCIP_PORT reads %h after a ring reset", value));
+
+    // core reset with the ring idle, after an odd number of requests ending with a write
+    ring_write(8'h01, 16'h3333);
+    wait_cycles(1000);
+    core_reset_pulse(3, ready_cycles);
+    counts_clear();
+    repeat (40) @(posedge ring_clk);
+    ring_quiet_check("after a core reset");
+    ring_read(8'h01, value);
+    if (value !== 16'h0c99) fail($sformatf("FCIP_PORT reads %h after a core reset, not its reset value", value));
+
+    // a packet offered in the first cycle after the core reset ends
+    second = new_connection(1, "second");
+    add_frames(second, 2, 64, 300);
+    expect_frames(second);
+    wait_cycles(1000);
+    core_reset_pulse(3, ready_cycles);
+    counts_clear();
+    send_segment(second, 0, second.size(), default_options(), 1'b0, 0);
+    drain();
+
+    // a replay that returns after the gates have closed
+    replay_latency = 600;
+    first = new_connection(0, "late replay");
+    add_frames(first, 4, 64, 300);
+    expect_frames(first);
+    send_piece(first, 0, 200);
+    for (int i = 2; i < pieces(first, 200); i++) send_piece(first, i, 200);
+    wait_macs();
+    wait_cycles(1000);
+    send_piece(first, 1, 200);
+    drain(800);
+    replay_latency = 6;
+  endtask
+
+  // four records of early runs, then an early segment that needs a fifth: the oldest hole is skipped
+  task automatic fifth_record_loss(connection_stream connection, int hole, int size, int resume);
+    for (int i = 1; i <= 4; i++) send_segment(connection, hole + (2 * i - 1) * size, size, default_options(), 1'b0, 0);
+    send_segment(connection, hole + 9 * size, size, default_options(), 1'b0, 0);
+    wait_macs();
+    wait_cycles(300);
+    for (int i = 1; i <= 4; i++) send_segment(connection, hole + 2 * i * size, size);
+    send_segment(connection, hole + 9 * size, size);
+    send_range(connection, hole + 10 * size, resume, 400);
+    wait_macs();
+    drain();
+  endtask
+
+  // losses, a false header, CRC and header errors, and hunting at every byte phase
+  task automatic test_resync();
+    connection_stream s1;
+    connection_stream s2;
+    connection_stream s3;
+    connection_stream s5;
+    connection_stream s6;
+    connection_stream shifted;
+    int shift[4] = '{1, 2, 3, 2};
+    int steps[4] = '{1, 2, 3, 2};
+    int hole[4];
+    int size;
+    int false_at;
+    int jump;
+    longint losses;
+
+    // a loss at each byte phase: filler in the lost hole moves the phase of the frames behind it
+    size = 256;
+    s1 = new_connection(0, "s1");
+    add_frames(s1, 4, 100, 800);
+    for (int k = 0; k < 4; k++) begin
+      add_frames(s1, 3, 100, 800);
+      hole[k] = s1.size() - size / 2;
+      s1.add_filler(shift[k]);
+      add_frames(s1, 24, 100, 1200);
+    end
+    expect_frames(s1);
+    send_range(s1, 0, hole[0], 400);
+    for (int k = 0; k < 4; k++) begin
+      frames_optional(s1, hole[k], hole[k] + size + steps[k] * 2204 + 2 * 2200 + 256);
+      boards[s1.tid].abort_allowance++;
+      relocks_due++;
+      fifth_record_loss(s1, hole[k], size, (k < 3) ? hole[k + 1] : s1.size());
+    end
+
+    // a false header right behind a lost hole
+    s2 = new_connection(1, "s2");
+    add_frames(s2, 6, 100, 800);
+    false_at = s2.size();
+    s2.add_false_header(120, 4 * 120 - 16);
+    add_frames(s2, 12, 100, 800);
+    expect_frames(s2);
+    send_range(s2, 0, false_at - 8 - size, 400);
+    frames_optional(s2, false_at - 8 - size, false_at + 4 * 120 + 2 * 2200);
+    boards[s2.tid].abort_allowance++;
+    relocks_due++;
+    fifth_record_loss(s2, false_at - 8 - size, size, s2.size());
+
+    // CRC, delimiter and encapsulation header errors while locked
+    s3 = new_connection(0, "s3");
+    add_frames(s3, 3, 100, 800);
+    s3.add_frame(400, CORRUPT_CRC);
+    add_frames(s3, 1, 100, 800);
+    s3.add_frame(200, CORRUPT_SOF);
+    add_frames(s3, 1, 100, 800);
+    s3.add_frame(300, CORRUPT_EOF);
+    add_frames(s3, 2, 100, 800);
+    s3.add_frame(500, CORRUPT_FCIP);
+    add_frames(s3, 6, 100, 800);
+    expect_frames(s3);
+    frames_optional(s3, s3.frames[10].start, s3.frames[12].start);
+    relocks_due++;
+    send_range(s3, 0, s3.size(), 700);
+    drain();
+
+    // a loss when the free list runs out during a long run of short segments
+    s5 = new_connection(1, "s5");
+    add_frames(s5, 4, 100, 800);
+    hole[0] = s5.size() + 40;
+    while (s5.size() < hole[0] + 64 + 300 * 32 + 2000) add_frames(s5, 1, 200, 600);
+    expect_frames(s5);
+    send_range(s5, 0, hole[0], 400);
+    frames_optional(s5, hole[0], hole[0] + 64 + 2204 + 2 * 700);
+    boards[s5.tid].abort_allowance++;
+    relocks_due++;
+    for (int i = 0; i < 300; i++) send_segment(s5, hole[0] + 64 + 32 * i, 32, default_options(), 1'b0, 0);
+    wait_macs();
+    drain();
+    send_range(s5, hole[0] + 64, s5.size(), 512);
+    drain();
+
+    // a jump of 2^24 in the sequence numbers
+    s6 = new_connection(0, "s6");
+    add_frames(s6, 12, 100, 800);
+    jump = s6.frames[5].start + 10;
+    shifted = new("s6 shifted", 0, s6.source_ip, s6.destination_ip, s6.source_port, s6.destination_port,
+                  s6.initial_sequence + 32'h01000000);
+    shifted.bytes = s6.bytes;
+    shifted.frames = s6.frames;
+    expect_frames(s6);
+    frames_optional(s6, jump - 1, jump + 2 * 2200 + 64);
+    boards[s6.tid].abort_allowance++;
+    relocks_due++;
+    send_range(s6, 0, jump, 400);
+    drain();
+    owner[s6.tid] = shifted;
+    send_range(shifted, jump, s6.size(), 400);
+    drain();
+
+    expect_count[11] = 0;
+    expect_count[12] = entries_due;
+    expect_count[16] = 1;
+    expect_count[18] = relocks_due;
+    read_counter(10, losses);
+    if (losses < 6) fail($sformatf("%0d losses counted, at least 6 taken", losses));
+  endtask
+
+  // directed cases from the protocol model check, one connection per case
+  string case_names[12] = '{"model_append_during_replay", "model_duplicate_before_frame_return",
+                            "model_early_segments_back_to_back", "model_error_on_hole_closing",
+                            "model_error_then_next_segment", "model_forward_before_frame_return",
+                            "model_handle_reuse_during_replay", "model_loss_after_forward",
+                            "model_loss_during_replay", "model_replay_before_park",
+                            "model_replay_beside_failed_retransmission", "model_walker_read_order"};
+  logic [31:0] case_words[7 * 64];
+  task automatic run_case(string name, output int losses);
+    connection_stream connections[int];
+    int base[int];
+    int sent_to[int];
+    int events;
+    losses = 0;
+    for (int i = 0; i < 7 * 64; i++) case_words[i] = 32'hffffffff;
+    $readmemh({"tests/cases/", name, ".txt"}, case_words);
+    events = 0;
+    while (events < 64 && case_words[7 * events + 1] != 32'hffffffff) events++;
+    if (events == 0) begin
+      fail($sformatf("case %s has no events", name));
+      return;
+    end
+
+    // a connection for each one named, locked by a prefix of two frames
+    for (int e = 0; e < events; e++) begin
+      int id;
+      int port;
+      id = int'(case_words[7 * e + 3]);
+      port = int'(case_words[7 * e + 2]);
+      if (case_words[7 * e + 1] == 1 && !connections.exists(id)) begin
+        connection_stream connection;
+        connection = new_connection(port, $sformatf("%s %0d", name, id));
+        add_frames(connection, 2, 16, 60);
+        while (connection.size() < 4096) add_frames(connection, 1, 0, 120);
+        base[id] = connection.frames[2].start;
+        sent_to[id] = base[id];
+        connections[id] = connection;
+        expect_frames(connection);
+        send_segment(connection, 0, base[id]);
+      end
+    end
+    drain();
+
+    // a loss skips bytes 64 to 127, and the hunt then takes the next whole frame as its candidate
+    if (name == "model_loss_after_forward") begin
+      frames_optional(connections[0], base[0] + 64, base[0] + 128 + 400);
+      boards[connections[0].tid].abort_allowance++;
+    end
+
+    // the events
+    for (int e = 0; e < events; e++) begin
+      int delay;
+      int kind;
+      int id;
+      int offset;
+      int length;
+      delay = int'(case_words[7 * e]);
+      kind = int'(case_words[7 * e + 1]);
+      id = int'(case_words[7 * e + 3]);
+      offset = int'(case_words[7 * e + 4]);
+      length = int'(case_words[7 * e + 5]);
+      if (delay > 0) begin
+        wait_macs();
+        wait_cycles(delay);
+      end
+      case (kind)
+        1: begin
+          if (case_words[7 * e + 6][0]) error_frame(connections[id], base[id] + offset, base[id] + offset + length,
+                                                    name == "model_error_then_next_segment");
+          send_segment(connections[id], base[id] + offset, length, default_options(), case_words[7 * e + 6][0], 0);
+          if (!case_words[7 * e + 6][0] && base[id] + offset + length > sent_to[id]) sent_to[id] = base[id] + offset + length;
+        end
+        2: egress_block_until = core_cycle + length;
+        3: park_block_until = core_cycle + length;
+        4: replay_latency = length;
+        default: fail($sformatf("case %s: event kind %0d", name, kind));
+      endcase
+    end
+    wait_macs();
+    drain();
+
+    // the rest of each stream, every byte once more in order
+    foreach (connections[id]) begin
+      send_range(connections[id], base[id], connections[id].size(), 256, default_options(), 0);
+    end
+    drain();
+    replay_latency = 6;
+  endtask
+
+  task automatic test_cases();
+    int losses;
+    for (int i = 0; i < 12; i++) begin
+      $display("case %s", case_names[i]);
+      run_case(case_names[i], losses);
+    end
+    expect_clean();
+    expect_count[10] = 2;
+    expect_count[18] = relocks_due + 1;
+  endtask
+
+  //
+  // main
+  //
+
+  initial begin
+    real watchdog_us;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    verbose = $test$plusargs("verbose");
+    void'($urandom(seed));
+    crc_table_build();
+    $display("test %s seed %0d core period %0.4f ns", test_name, seed, core_period);
+    reset_all();
+    counts_clear();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "reorder": test_reorder();
+      "duplicates": test_duplicates();
+      "errors": test_errors();
+      "backpressure": test_backpressure();
+      "isolated": test_isolated();
+      "resets": test_resets();
+      "quiet": test_quiet();
+      "cases": test_cases();
+      "resync": test_resync();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    drain();
+    check_delivered();
+    check_counters();
+    ring_quiet_check("at the end of the run");
+    $display("%0d egress frames (%0d good, %0d CRC error, %0d header error, %0d aborted), %0d parked, %0d replayed",
+             egress_frames, frames_good, frames_crc, frames_header, frames_abort, parked_segments, replayed_segments);
+    $display("FIGURE cycles %0d", core_cycle);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+  initial begin
+    real limit_us;
+    if (!$value$plusargs("watchdog_us=%f", limit_us)) limit_us = 200.0;
+    #(limit_us * 1000.0);
+    fail("watchdog expired");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
