@@ -19,7 +19,6 @@ export SHIFT_SDC := constraints/shift.sdc
 # kit views, unpacked under build at run time
 LIB_DIR := $(BUILD)/lib
 VTS := L R SL
-CORNERS := SS TT FF
 lib_name = asap7sc7p5t_$(1)_$(2)VT_$(3)_nldm_$(4).lib
 define corner_libs
 $(foreach vt,$(VTS),\
@@ -54,9 +53,9 @@ export ABC_CONSTR := $(BUILD)/abc.constr
 # floorplan
 export UTILIZATION := 0.52
 export ASPECT := 1.2
-export CELL_GROWTH := 1.15
+export CELL_GROWTH := 1.28
 export CHANNEL_UM := 13.0
-export CORE_MARGIN_UM := 1.08
+export CORE_MARGIN_UM := 2.16
 
 # placement and repair
 export PLACE_DENSITY := 0.62
@@ -71,7 +70,7 @@ export HOLD_MARGIN_PS := 15
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 YOSYS := yosys
 
-.PHONY: all synth floorplan place cts route final views signoff early check clocks clean FORCE
+.PHONY: all synth floorplan place cts route final views signoff early check scripts clean FORCE
 all: final
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_3_scan_swap.odb
@@ -149,14 +148,23 @@ check: $(BUILD)/3_4_placed.odb
 early: $(BUILD)/3_4_placed.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_4_placed.odb
 
-clocks: $(BUILD)/6_final.odb
-	DATABASE=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef LIBS="$(LIBS_SS)" \
-	  openroad -no_init -no_splash -exit scripts/check_clocks.tcl
+# the project's own checks of the finished block
+scripts: $(BUILD)/6_final.odb
+	status=0; \
+	for script in check_vt_share check_hold_buffers; do \
+	  openroad -python -no_splash -exit scripts/$$script.py $(BUILD)/6_final.odb || status=1; \
+	done; \
+	openroad -python -no_splash -exit scripts/check_utilization.py $(BUILD)/2_1_floorplan.odb $(BUILD)/6_final.odb || status=1; \
+	DATABASE=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef openroad -no_init -no_splash -exit scripts/check_clock_tree.tcl || status=1; \
+	DATABASE=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef openroad -no_init -no_splash -exit scripts/check_idle_power.tcl || status=1; \
+	python3 scripts/scan_shift_sim.py $(BUILD)/6_final.odb $(REPORTS)/scan_chains.txt $(BUILD)/scan_shift || status=1; \
+	python3 scripts/reset_xcheck.py $(BUILD)/6_final.odb $(BUILD)/reset_xcheck || status=1; \
+	exit $$status
 
 signoff: views
 	signoff run signoff/$(DESIGN).toml; status=$$?; \
 	$(MAKE) check || status=1; \
-	$(MAKE) clocks || status=1; \
+	$(MAKE) scripts || status=1; \
 	exit $$status
 
 clean:

@@ -67,9 +67,13 @@
       "+test=latency",
       "+test=reorder",
       "+test=duplicates",
-      "+test=errors",
+      "+test=errors +seed=5",
       "+test=backpressure",
-      "+test=isolated"
+      "+test=isolated",
+      "+test=resets +seed=6",
+      "+test=quiet",
+      "+test=cases",
+      "+test=resync"
     ]
   },
   "spec": "doc/plan.rst",

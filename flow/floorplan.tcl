@@ -106,8 +106,8 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 # edge outside the macro band
 set middle_y [expr {$die_y / 2}]
 set middle_x [expr {$die_x / 2}]
-place_pin -pin_name core_clk -layer M5 -location [list $middle_x 0] -pin_size {0.024 0.24}
-place_pin -pin_name core_rst_n -layer M5 -location [list [expr {$middle_x + 2.016}] 0] -pin_size {0.024 0.24}
+place_pin -pin_name core_clk -layer M5 -location [list $middle_x 0] -pin_size {0.024 0.24} -force_to_die_boundary
+place_pin -pin_name core_rst_n -layer M5 -location [list [expr {$middle_x + 2.016}] 0] -pin_size {0.024 0.24} -force_to_die_boundary
 
 set_io_pin_constraint -region left:$middle_y-$die_y -pin_names [get_ports {rx_a_*}]
 set_io_pin_constraint -region left:0-$middle_y -pin_names [get_ports {rx_b_*}]

@@ -1,15 +1,10 @@
 """Reference model of Cartagena-RSM at segment level.
 
-The model takes the Ethernet frames of both MAC ports in arrival order and
-gives the FC frames that leave on egress for each connection, with their tuser
-bits, the park and replay traffic and the event counters. It follows the rules
-of the specification, not the pipeline: every segment is handled whole, a
-buffer manager returns each replay as soon as it is requested, before the next
-live segment, and the frame path sees each connection's bytes without the
-interleaving of other connections. Where the block's order of events depends
-on timing (a live segment that arrives while its connection is being
-replayed, a header whose words straddle segments that did not follow each
-other on the frame path), the block may differ from the model."""
+Every segment is handled whole, a replay returns as soon as it is requested
+and before the next live segment, and the frame path sees each connection's
+bytes without other connections between them. Where the block's order of
+events depends on timing, such as a live segment that arrives while its
+connection is replayed, the block may differ from the model."""
 
 import argparse
 import random
@@ -18,8 +13,7 @@ import sys
 import zlib
 from dataclasses import dataclass, field
 
-from rsm_packets import (CORRUPT_CRC, CORRUPT_EOF, CORRUPT_SOF, FCIP_HEADER_BYTES, FCIP_PORT,
-                         PacketOptions, build_packet, new_stream)
+from rsm_packets import FCIP_HEADER_BYTES, FCIP_PORT, PacketOptions, build_packet, new_stream
 
 MODULUS = 1 << 32
 DISTANT = 1 << 23
@@ -670,7 +664,21 @@ def self_test():
     got = delivered(block, stream)
     assert got == sorted(got) and len(set(got)) == len(got) and got[-1] == 39, got
 
-    # the cases of the protocol model check run without a frame leaving twice
+    # a MAC error and a truncation on in-order segments: the frame open at the cut is sent again whole
+    block = Block()
+    stream = new_stream(0, rng, used)
+    stream.initial_sequence &= ~3
+    for _ in range(30):
+        stream.add_frame(4 * rng.randrange(4, 60), rng=rng)
+    pieces = [(o, min(1000, len(stream.data) - o)) for o in range(0, len(stream.data), 1000)]
+    block.receive(0, build_packet(stream, *pieces[0]))
+    block.receive(0, build_packet(stream, *pieces[1]), mac_error=True)
+    block.receive(0, build_packet(stream, *pieces[1], PacketOptions(truncate_bytes=100)))
+    for piece in pieces[1:]:
+        block.receive(0, build_packet(stream, *piece))
+    got = delivered(block, stream)
+    assert got == list(range(1, 30)), got
+    assert block.counters[HEADER_FAILED] == 0 and block.counters[ERROR] == 2
     return "self test passed"
 
 

@@ -86,6 +86,7 @@ module rsm_conn_engine
   logic [7:0]  p1_index;
   logic [23:0] p1_signature;
   logic [31:0] p1_start;
+  logic [17:0] p1_start_high_next;
   logic [13:0] p1_length;
   logic [8:0]  p1_handle;
   logic        p1_stale;
@@ -178,6 +179,8 @@ module rsm_conn_engine
   logic [1:0][7:0]  open_first;
   logic [1:0][31:0] open_from;
   logic [1:0][31:0] open_to;
+  logic [1:0][13:0] open_span;
+  logic [1:0][17:0] open_from_high_next;
   logic [1:0]       open_changed;
   logic [1:0][1:0]  open_entry;
   logic [1:0][7:0]  open_index;
@@ -192,6 +195,7 @@ module rsm_conn_engine
   logic [1:0]       repair_beyond;
   logic [1:0][11:0] repair_offset;
   logic [1:0][31:0] repair_expected;
+  logic [1:0][31:0] repair_end;
   frame_t [1:0]     repair_frame;
   frame_t [1:0]     repair_fallback;
 
@@ -385,10 +389,12 @@ module rsm_conn_engine
       p1_stale <= 1'b0;
       if (repair_commit[inject_port]) begin
         p1_start <= repair_expected[inject_port];
+        p1_start_high_next <= repair_expected[inject_port][31:14] + 18'd1;
         p1_length <= '0;
       end else begin
         p1_start <= open_from[inject_port];
-        p1_length <= 14'(open_to[inject_port] - open_from[inject_port]);
+        p1_start_high_next <= open_from[inject_port][31:14] + 18'd1;
+        p1_length <= open_span[inject_port];
       end
     end else if (accept) begin
       p1_op <= segment_live ? OP_LIVE : OP_REPLAY;
@@ -397,6 +403,7 @@ module rsm_conn_engine
       p1_index <= segment.index;
       p1_signature <= segment.signature;
       p1_start <= segment.sequence_number;
+      p1_start_high_next <= segment.sequence_number[31:14] + 18'd1;
       p1_length <= segment.length;
       p1_handle <= segment.handle;
       p1_stale <= !segment_live && accept_stale;
@@ -414,14 +421,13 @@ module rsm_conn_engine
 
   // second cycle: the end of the segment, and replays of a replaced entry;
   // the length is 14 bits, so the upper bits only take the carry, chosen
-  // between two values worked out beside the short add
+  // between two values of which the incremented one is registered with the
+  // op
   logic        p1_marked;
   logic [14:0] p1_end_low;
-  logic [17:0] p1_start_high_next;
   logic [31:0] p1_end;
 
   assign p1_end_low = {1'b0, p1_start[13:0]} + {1'b0, p1_length};
-  assign p1_start_high_next = p1_start[31:14] + 18'd1;
   assign p1_end = {p1_end_low[14] ? p1_start_high_next : p1_start[31:14], p1_end_low[13:0]};
 
   assign p1_marked = mark_valid && (p1_op == OP_REPLAY) && (mark_connection == {p1_port, p1_index});
@@ -462,6 +468,8 @@ module rsm_conn_engine
   logic [31:0] p2_entry_expected;
   logic [3:0]  p2_record_valid;
   logic        p2_match;
+  logic        p2_signature_match;
+  logic [ENTRIES-1:0] p2_flight_match;
   logic        p2_fresh;
   logic        p2_takeover;
   logic        p2_needs_stale;
@@ -520,7 +528,25 @@ module rsm_conn_engine
   // a live segment with another signature takes the entry over, and the
   // runs of the old entry need a stale buffer entry, which the op in the
   // hole stage may take as well
-  assign p2_match = p2_entry_valid && ((p2_op == OP_REPLAY) || (p2_entry_signature == p2_signature));
+  // the signature is compared with each candidate word, and the results
+  // are selected, so that the compare starts on the bank's read data
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      p2_flight_match[i] = flight_signature[i] == p2_signature;
+    end
+  end
+
+  always_comb begin
+    if (p2_same) begin
+      p2_signature_match = q3_signature == p2_signature;
+    end else if (p2_hit) begin
+      p2_signature_match = p2_flight_match[p2_hit_entry];
+    end else begin
+      p2_signature_match = p2_bank_state.signature == p2_signature;
+    end
+  end
+
+  assign p2_match = p2_entry_valid && ((p2_op == OP_REPLAY) || p2_signature_match);
   assign p2_fresh = (p2_op == OP_LIVE) && !p2_match;
   assign p2_takeover = p2_fresh && p2_entry_valid;
   assign p2_needs_stale = p2_takeover && (p2_same || (|p2_record_valid));
@@ -667,17 +693,35 @@ module rsm_conn_engine
 
   // record 0 is closed when its hole end is not ahead of the expected
   // sequence, compared with both candidates as in the classification
-  logic [23:0] sel_hole_distance;
-  logic [23:0] alt_hole_distance;
+  logic        sel_hole_behind;
+  logic        sel_hole_equal;
+  logic        alt_hole_behind;
+  logic        alt_hole_equal;
   logic        p3_closed;
   logic [3:0]  p3_occupied;
   logic [2:0]  p3_count;
   logic [3:0]  p3_run_wraps;
   logic [3:0]  p3_hole_wraps;
 
-  assign sel_hole_distance = q2_expected[23:0] - p3_records[0].hole_end;
-  assign alt_hole_distance = alternate_expected[23:0] - p3_records[0].hole_end;
-  assign p3_closed = p3_occupied[0] && !(q2_same ? alt_hole_distance[23] : sel_hole_distance[23]);
+  rsm_sequence_behind #(
+    .WIDTH(24)
+  ) hole_selected (
+    .a(q2_expected[23:0]),
+    .b(p3_records[0].hole_end),
+    .behind(sel_hole_behind),
+    .equal(sel_hole_equal)
+  );
+
+  rsm_sequence_behind #(
+    .WIDTH(24)
+  ) hole_alternate (
+    .a(alternate_expected[23:0]),
+    .b(p3_records[0].hole_end),
+    .behind(alt_hole_behind),
+    .equal(alt_hole_equal)
+  );
+
+  assign p3_closed = p3_occupied[0] && !(q2_same ? alt_hole_behind : sel_hole_behind);
 
   // a record holds a run of at least one byte, and an unused record is zero
   always_comb begin
@@ -1224,7 +1268,7 @@ module rsm_conn_engine
 
   // commit point of a forwarded segment in error, the start of the frame
   // that the error cut or the end of that frame when it began earlier,
-  // worked out over two cycles after the frame return since a repair waits
+  // worked out over three cycles after the frame return since a repair waits
   // for a slot anyway
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -1238,27 +1282,29 @@ module rsm_conn_engine
     end
   end
 
-  logic [1:0][13:0] span;
   logic [1:0][11:0] frame_bytes;
   logic [1:0]       locked;
   logic [1:0][12:0] repair_low;
+  logic [1:0][14:0] repair_end_low;
   logic [1:0][19:0] repair_high_next;
   logic [1:0][19:0] repair_high_previous;
+  logic [1:0][12:0] repair_low_q;
+  logic [1:0][19:0] repair_high_q;
 
   // the offset is 12 bits, so the upper 20 bits of the commit point only
   // take a carry or a borrow
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      span[p] = 14'(open_to[p] - open_from[p]);
       frame_bytes[p] = {repair_fallback[p].length, 2'b00};
       locked[p] = repair_fallback[p].lock == LOCK_LOCKED;
       if (repair_began[p]) begin
-        repair_low[p] = {1'b0, open_to[p][11:0]} - {1'b0, repair_offset[p]};
+        repair_low[p] = {1'b0, repair_end[p][11:0]} - {1'b0, repair_offset[p]};
       end else begin
-        repair_low[p] = {1'b0, open_to[p][11:0]} + {1'b0, repair_offset[p]};
+        repair_low[p] = {1'b0, repair_end[p][11:0]} + {1'b0, repair_offset[p]};
       end
-      repair_high_next[p] = open_to[p][31:12] + 20'd1;
-      repair_high_previous[p] = open_to[p][31:12] - 20'd1;
+      repair_high_next[p] = repair_end[p][31:12] + 20'd1;
+      repair_end_low[p] = {1'b0, open_from[p][13:0]} + {1'b0, repair_fallback[p].crc[13:0]};
+      repair_high_previous[p] = repair_end[p][31:12] - 20'd1;
     end
   end
 
@@ -1301,7 +1347,7 @@ module rsm_conn_engine
             repair_pending[p] <= 1'b1;
           end
         end
-        if (repair_step[p] == 2'd2) begin
+        if (repair_step[p] == 2'd3) begin
           repair_pending[p] <= 1'b1;
         end
         if (inject && (inject_port == 1'(p))) begin
@@ -1334,6 +1380,8 @@ module rsm_conn_engine
         open_entry[p] <= q3_entry;
         open_index[p] <= q3_index;
       end
+      open_span[p] <= 14'(open_to[p] - open_from[p]);
+      open_from_high_next[p] <= open_from[p][31:14] + 18'd1;
       if (port_end[p] && segment_end.error && (open_action[p] == ACTION_PARK)) begin
         repair_commit[p] <= 1'b0;
       end
@@ -1341,18 +1389,23 @@ module rsm_conn_engine
         repair_commit[p] <= 1'b1;
         repair_fallback[p] <= frame_return.frame;
       end
+      // a locked return in error carries the bytes that reached the frame
+      // path, which end short of keep_to when the segment was truncated
       if (repair_step[p] == 2'd1) begin
-        repair_began[p] <= locked[p] && ({2'b00, repair_fallback[p].offset} <= span[p]);
-        repair_beyond[p] <= locked[p] && ({2'b00, repair_fallback[p].offset} > span[p])
+        repair_began[p] <= locked[p] && ({2'b00, repair_fallback[p].offset} <= repair_fallback[p].crc[13:0]);
+        repair_beyond[p] <= locked[p] && ({2'b00, repair_fallback[p].offset} > repair_fallback[p].crc[13:0])
                             && (frame_bytes[p] > repair_fallback[p].offset);
-        repair_offset[p] <= ({2'b00, repair_fallback[p].offset} <= span[p]) ? repair_fallback[p].offset
-                                                                            : frame_bytes[p] - repair_fallback[p].offset;
+        repair_offset[p] <= ({2'b00, repair_fallback[p].offset} <= repair_fallback[p].crc[13:0]) ? repair_fallback[p].offset
+                                                                                                 : frame_bytes[p] - repair_fallback[p].offset;
+        repair_end[p] <= {repair_end_low[p][14] ? open_from_high_next[p] : open_from[p][31:14], repair_end_low[p][13:0]};
       end
       if (repair_step[p] == 2'd2) begin
-        if (repair_began[p]) begin
-          repair_expected[p] <= {repair_low[p][12] ? repair_high_previous[p] : open_to[p][31:12], repair_low[p][11:0]};
-        end else if (repair_beyond[p]) begin
-          repair_expected[p] <= {repair_low[p][12] ? repair_high_next[p] : open_to[p][31:12], repair_low[p][11:0]};
+        repair_low_q[p] <= repair_low[p];
+        repair_high_q[p] <= repair_began[p] ? repair_high_previous[p] : repair_high_next[p];
+      end
+      if (repair_step[p] == 2'd3) begin
+        if (repair_began[p] || repair_beyond[p]) begin
+          repair_expected[p] <= {repair_low_q[p][12] ? repair_high_q[p] : repair_end[p][31:12], repair_low_q[p][11:0]};
         end else begin
           repair_expected[p] <= open_to[p];
         end
@@ -1402,6 +1455,11 @@ module rsm_conn_engine
     logic counted;
     logic increment;
     logic [1:0] decrement;
+    logic       ended;
+    logic [4:0] pending_kept;
+    logic [4:0] pending_ended;
+    logic [3:0] returns_kept;
+    logic [3:0] returns_added;
 
     assign allocate = p2_valid && !p2_hit && (p2_free_entry == 2'(i));
     assign selected = p2_valid && (p2_entry == 2'(i)) && ((p2_op == OP_LIVE) || (p2_op == OP_REPLAY));
@@ -1409,21 +1467,31 @@ module rsm_conn_engine
     assign returned = return_normal && (return_entry == 2'(i));
     assign counted = return_any && (return_entry == 2'(i));
     assign increment = selected;
+    assign returns_kept = flight_returns[i] - {3'd0, counted};
+    assign returns_added = flight_returns[i] + 4'd1 - {3'd0, counted};
 
+    // at most one segment end arrives in a cycle, and it comes late, so it
+    // selects between two counts worked out from the other terms
     always_comb begin
       decrement = 2'd0;
       if (returned) begin
         decrement = decrement + 2'd1;
       end
-      if (replay_done && (replay_done_entry == 2'(i))) begin
-        decrement = decrement + 2'd1;
-      end
       for (int p = 0; p < 2; p++) begin
-        if ((port_end_done[p] || repair_done[p]) && (open_entry[p] == 2'(i))) begin
+        if (repair_done[p] && (open_entry[p] == 2'(i))) begin
           decrement = decrement + 2'd1;
         end
       end
+      ended = replay_done && (replay_done_entry == 2'(i));
+      for (int p = 0; p < 2; p++) begin
+        if (port_end_done[p] && (open_entry[p] == 2'(i))) begin
+          ended = 1'b1;
+        end
+      end
     end
+
+    assign pending_kept = flight_pending[i] + {4'd0, increment} - {3'd0, decrement};
+    assign pending_ended = pending_kept - 5'd1;
 
     always_ff @(posedge clk) begin
       if (core_reset) begin
@@ -1439,8 +1507,8 @@ module rsm_conn_engine
           flight_dirty[i] <= 1'b0;
           flight_settle[i] <= 2'b11;
         end
-        flight_pending[i] <= flight_pending[i] + {4'd0, increment} - {3'd0, decrement};
-        flight_returns[i] <= flight_returns[i] + {3'd0, written && h_forwarded} - {3'd0, counted};
+        flight_pending[i] <= ended ? pending_ended : pending_kept;
+        flight_returns[i] <= (written && h_forwarded) ? returns_added : returns_kept;
         if (written && q3_fresh) begin
           flight_old_returns[i] <= flight_returns[i] - {3'd0, counted};
         end else if (counted && (flight_old_returns[i] != '0)) begin

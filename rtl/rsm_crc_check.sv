@@ -19,8 +19,6 @@ module rsm_crc_check #(
   input  logic [5:0]               crc_end_lane,
   input  logic                     crc_verify,
   input  logic                     crc_candidate,
-  input  logic [7:0]               crc_candidate_word,
-  input  logic [1:0]               in_phase,
   input  logic                     frame_end,
   input  logic                     in_load,
   input  logic [31:0]              load_crc,
@@ -96,41 +94,13 @@ module rsm_crc_check #(
   localparam logic [32:1][31:0] RESIDUE = residues();
 
   // first stage: lanes of the CRC, with the first four bytes complemented in
-  // place of the all-ones initial value. A candidate found by the hunt, whose
-  // word 3 ends at lane 4j + phase + 3 modulo 4, starts its CRC 17 lanes later.
-  function automatic logic [31:0] candidate_lanes(int word, logic [1:0] phase, int count);
-    logic [31:0] result;
-    int          from;
-    from = 4 * word + int'(2'(phase + 2'd3)) + 17;
-    for (int i = 0; i < 32; i++) begin
-      result[i] = i >= from && i < from + count;
-    end
-    return result;
-  endfunction
-
-  logic [31:0]  lanes_mask;
-  logic [31:0]  first_mask;
+  // place of the all-ones initial value
   logic [255:0] masked;
   logic [31:0]  contribution;
 
   always_comb begin
-    lanes_mask = crc_mask;
-    first_mask = init_mask;
-    if (crc_candidate) begin
-      lanes_mask = '0;
-      first_mask = '0;
-      for (int j = 0; j < 4; j++) begin
-        if (crc_candidate_word[j]) begin
-          lanes_mask = in_keep & candidate_lanes(j, in_phase, 32);
-          first_mask = in_keep & candidate_lanes(j, in_phase, 4);
-        end
-      end
-    end
     for (int i = 0; i < 32; i++) begin
-      masked[8*i +: 8] = in_data[8*i +: 8] & {8{lanes_mask[i]}};
-      if (first_mask[i]) begin
-        masked[8*i +: 8] = ~masked[8*i +: 8];
-      end
+      masked[8*i +: 8] = (in_data[8*i +: 8] & {8{crc_mask[i]}}) ^ {8{init_mask[i]}};
     end
   end
 
@@ -198,13 +168,15 @@ module rsm_crc_check #(
   // second stage: residue check at the end of a frame's CRC bytes
   logic [SLOTS-1:0] failed;
   logic [SLOTS-1:0] candidate_failed;
+  logic             candidate_next;
+  logic             failed_ahead;
   logic             failed_before;
   logic             good;
 
   assign good = state_after == stage_expected;
   assign failed_before = stage_load ? stage_load_crc_bad : failed[stage_slot];
   assign frame_crc_bad = stage_end ? !good : failed_before;
-  assign verify_failed = !stage_load && !stage_candidate && candidate_failed[stage_slot];
+  assign verify_failed = !stage_load && !stage_candidate && failed_ahead;
   assign verify_failed_now = (stage_end && stage_verify) ? !good : verify_failed;
   assign relock = stage_valid && stage_end && stage_verify && good;
 
@@ -214,16 +186,30 @@ module rsm_crc_check #(
     end
   end
 
+  always_comb begin
+    candidate_next = candidate_failed[stage_slot];
+    if (stage_load || stage_candidate) begin
+      candidate_next = 1'b0;
+    end
+    if (stage_end && stage_verify) begin
+      candidate_next = !good;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       candidate_failed <= '0;
     end else if (advance && stage_valid) begin
-      if (stage_load || stage_candidate) begin
-        candidate_failed[stage_slot] <= 1'b0;
-      end
-      if (stage_end && stage_verify) begin
-        candidate_failed[stage_slot] <= !good;
-      end
+      candidate_failed[stage_slot] <= candidate_next;
+    end
+  end
+
+  // the verdict on the slot's candidate is read as the beat enters this
+  // stage, with this cycle's verdict passed on for the same slot, because
+  // it gates the egress words and their write enables
+  always_ff @(posedge clk) begin
+    if (advance && in_valid) begin
+      failed_ahead <= (stage_valid && stage_slot == in_slot) ? candidate_next : candidate_failed[in_slot];
     end
   end
 

@@ -21,56 +21,89 @@ module rsm_egress (
   input  logic         egress_tready
 );
 
-  localparam int DEPTH = 4;
+  localparam int SLOTS = 3;
 
-  // entry 0 is the output register
-  logic [DEPTH-1:0][301:0] entry;
-  logic [2:0]              count;
-  logic [2:0]              count_next;
-  logic                    transfer;
-  logic [2:0]              append;
+  // every word is written into the ring at the write pointer, also when it
+  // goes straight on to the output register, so that the ring's write
+  // enables never depend on egress_tready; the read pointer then steps over
+  // such a copy
+  logic [SLOTS-1:0][301:0] ring;
+  logic [1:0]              write_pointer;
+  logic [1:0]              read_pointer;
+  logic [1:0]              waiting;
+  logic [1:0]              arriving;
+  logic [1:0]              second_pointer;
+  logic                    output_free;
+  logic                    output_load;
+  logic                    available;
+  logic [1:0]              waiting_next;
+  logic [301:0]            output_word;
 
-  // egress_tready moves only the queue and its count, and the pipeline sees
-  // the registered stall. A second word without a first takes the first free
-  // entry.
-  logic [2:0] second_at;
+  function automatic logic [1:0] step(logic [1:0] pointer);
+    return pointer == 2'(SLOTS - 1) ? 2'd0 : pointer + 2'd1;
+  endfunction
 
-  assign transfer = egress_tvalid && egress_tready;
-  assign append = count - {2'b0, transfer};
-  assign count_next = append + {2'b0, first_valid} + {2'b0, second_valid};
-  assign second_at = append + {2'b0, first_valid};
+  assign arriving = {1'b0, first_valid} + {1'b0, second_valid};
+  assign second_pointer = first_valid ? step(write_pointer) : write_pointer;
 
-  always_ff @(posedge clk_free) begin
-    if (reset || hold) begin
-      count <= '0;
-      egress_tvalid <= 1'b0;
-      stall <= 1'b0;
-    end else begin
-      count <= count_next;
-      egress_tvalid <= append != 3'd0 || first_valid || second_valid;
-      stall <= append >= 3'(DEPTH - 1)
-            || (append == 3'(DEPTH - 2) && (first_valid || second_valid))
-            || (append == 3'(DEPTH - 3) && first_valid && second_valid);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (first_valid && append == 3'(i)) begin
-        entry[i] <= first_word;
-      end else if (second_valid && second_at == 3'(i)) begin
-        entry[i] <= second_word;
-      end else if (transfer && i < DEPTH - 1) begin
-        entry[i] <= entry[i+1];
+  for (genvar k = 0; k < SLOTS; k++) begin : slot
+    always_ff @(posedge clk) begin
+      if (first_valid && write_pointer == 2'(k)) begin
+        ring[k] <= first_word;
+      end else if (second_valid && second_pointer == 2'(k)) begin
+        ring[k] <= second_word;
       end
     end
   end
 
-  assign busy = count != 3'd0;
-  assign egress_tdata = entry[0][301:46];
-  assign egress_tkeep = entry[0][45:14];
-  assign egress_tlast = entry[0][13];
-  assign egress_tid = entry[0][12:4];
-  assign egress_tuser = entry[0][3:0];
+  // egress_tready reaches only the output register's enable, the pointers
+  // and the flags, and the pipeline sees the registered stall
+  assign available = waiting != 2'd0 || first_valid || second_valid;
+  assign output_free = !egress_tvalid || egress_tready;
+  assign output_load = output_free && available;
+  assign waiting_next = waiting + arriving - {1'b0, output_load};
+
+  always_comb begin
+    output_word = first_valid ? first_word : second_word;
+    if (waiting != 2'd0) begin
+      output_word = ring[read_pointer];
+    end
+  end
+
+  always_ff @(posedge clk_free) begin
+    if (reset || hold) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      waiting <= '0;
+      egress_tvalid <= 1'b0;
+      stall <= 1'b0;
+    end else begin
+      if (first_valid && second_valid) begin
+        write_pointer <= step(step(write_pointer));
+      end else if (first_valid || second_valid) begin
+        write_pointer <= step(write_pointer);
+      end
+      if (output_load) begin
+        read_pointer <= step(read_pointer);
+      end
+      waiting <= waiting_next;
+      egress_tvalid <= output_load || (egress_tvalid && !egress_tready);
+      stall <= waiting_next >= 2'd2;
+    end
+  end
+
+  // the output register loads whenever it is free, and egress_tvalid tells
+  // whether the word counts
+  always_ff @(posedge clk) begin
+    if (output_free) begin
+      egress_tdata <= output_word[301:46];
+      egress_tkeep <= output_word[45:14];
+      egress_tlast <= output_word[13];
+      egress_tid <= output_word[12:4];
+      egress_tuser <= output_word[3:0];
+    end
+  end
+
+  assign busy = egress_tvalid || waiting != 2'd0;
 
 endmodule

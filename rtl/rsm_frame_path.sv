@@ -41,10 +41,13 @@ module rsm_frame_path
   logic [1:0]           slot_source;
   logic [8:0]           slot_connection;
   logic [SLOT_BITS-1:0] slot_index;
+  logic [SLOT_BITS-1:0] slot_next;
   logic [255:0]         slot_data;
   logic [31:0]          slot_keep;
   logic [4:0]           slot_first_lane;
   logic [4:0]           slot_last_lane;
+  logic [5:0]           slot_bytes;
+  logic [11:0]          slot_hold_left;
   logic                 slot_first;
   logic                 slot_last;
   logic                 slot_error;
@@ -101,10 +104,13 @@ module rsm_frame_path
     .out_source(slot_source),
     .out_connection(slot_connection),
     .out_slot(slot_index),
+    .next_slot(slot_next),
     .out_data(slot_data),
     .out_keep(slot_keep),
     .out_first_lane(slot_first_lane),
     .out_last_lane(slot_last_lane),
+    .out_bytes(slot_bytes),
+    .out_hold_left(slot_hold_left),
     .out_first(slot_first),
     .out_last(slot_last),
     .out_error(slot_error),
@@ -156,6 +162,7 @@ module rsm_frame_path
   logic [255:0]         track_data;
   logic [31:0]          track_keep;
   logic [4:0]           track_last_lane;
+  logic [5:0]           track_bytes;
   logic                 track_first;
   logic                 track_last;
   logic                 track_error;
@@ -171,8 +178,6 @@ module rsm_frame_path
   logic [5:0]           crc_end_lane;
   logic                 crc_verify;
   logic                 crc_candidate;
-  logic [7:0]           crc_candidate_word;
-  logic [1:0]           track_phase;
   logic                 frame_end;
   logic                 emit_valid;
   logic [4:0]           emit_low;
@@ -221,10 +226,13 @@ module rsm_frame_path
     .in_source(slot_source),
     .in_connection(slot_connection),
     .in_slot(slot_index),
+    .next_slot(slot_next),
     .in_data(slot_data),
     .in_keep(slot_keep),
     .in_first_lane(slot_first_lane),
     .in_last_lane(slot_last_lane),
+    .in_bytes(slot_bytes),
+    .in_hold_left(slot_hold_left),
     .in_first(slot_first),
     .in_last(slot_last),
     .in_error(slot_error),
@@ -275,6 +283,7 @@ module rsm_frame_path
     .out_data(track_data),
     .out_keep(track_keep),
     .out_last_lane(track_last_lane),
+    .out_bytes(track_bytes),
     .out_first(track_first),
     .out_last(track_last),
     .out_error(track_error),
@@ -290,8 +299,6 @@ module rsm_frame_path
     .crc_end_lane(crc_end_lane),
     .crc_verify(crc_verify),
     .crc_candidate(crc_candidate),
-    .crc_candidate_word(crc_candidate_word),
-    .out_phase(track_phase),
     .frame_end(frame_end),
     .emit_valid(emit_valid),
     .emit_low(emit_low),
@@ -357,8 +364,6 @@ module rsm_frame_path
     .crc_end_lane(crc_end_lane),
     .crc_verify(crc_verify),
     .crc_candidate(crc_candidate),
-    .crc_candidate_word(crc_candidate_word),
-    .in_phase(track_phase),
     .frame_end(frame_end),
     .in_load(track_load),
     .load_crc(track_load_crc),
@@ -449,6 +454,19 @@ module rsm_frame_path
   logic                 stage_in_crc;
   logic                 stage_in_eof;
   logic                 stage_provisional;
+  logic [13:0]          stage_received;
+
+  // kept bytes of each source's segment so far
+  logic [2:0][13:0] received;
+  logic [13:0]      received_next;
+
+  assign received_next = (track_first ? 14'd0 : received[track_source]) + {8'b0, track_bytes};
+
+  always_ff @(posedge clk) begin
+    if (advance && track_valid) begin
+      received[track_source] <= received_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -488,6 +506,7 @@ module rsm_frame_path
       stage_in_crc <= read_lock != LOCK_HUNT && return_in_crc;
       stage_in_eof <= read_lock != LOCK_HUNT && return_in_eof;
       stage_provisional <= read_provisional;
+      stage_received <= received_next;
     end
   end
 
@@ -583,6 +602,12 @@ module rsm_frame_path
     end
     if (stage_in_eof) begin
       fields.crc[26] = crc_bad;
+    end
+
+    // a segment in error cut the open frame, whose CRC is no longer needed,
+    // and the engine needs the segment's received bytes for its commit point
+    if (stage_error && stage_lock == LOCK_LOCKED) begin
+      fields.crc = {18'b0, stage_received};
     end
     if (restart) begin
       fields.offset = '0;

@@ -19,10 +19,13 @@ module rsm_frame_slots
   output logic [1:0]               out_source,
   output logic [8:0]               out_connection,
   output logic [$clog2(SLOTS)-1:0] out_slot,
+  output logic [$clog2(SLOTS)-1:0] next_slot,
   output logic [255:0]             out_data,
   output logic [31:0]              out_keep,
   output logic [4:0]               out_first_lane,
   output logic [4:0]               out_last_lane,
+  output logic [5:0]               out_bytes,
+  output logic [11:0]              out_hold_left,
   output logic                     out_first,
   output logic                     out_last,
   output logic                     out_error,
@@ -66,6 +69,7 @@ module rsm_frame_slots
 );
 
   localparam int SLOT_BITS = $clog2(SLOTS);
+  localparam logic [11:0] HOLD_BYTES = 12'd2204;
 
   // slot table, updated as beats are accepted
   logic [SLOTS-1:0]          slot_valid;
@@ -200,6 +204,8 @@ module rsm_frame_slots
   logic [3:0]           look_previous;
   frame_t               look_frame;
 
+  assign next_slot = look_slot;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       look_valid <= 1'b0;
@@ -273,10 +279,10 @@ module rsm_frame_slots
     previous = look_previous;
     phase = look_frame.phase;
     if (!look_load) begin
-      tail = slot_tail[look_slot];
-      tail_count = slot_tail_count[look_slot];
-      previous = slot_previous[look_slot];
-      phase = slot_phase[look_slot];
+      tail = carry_tail;
+      tail_count = carry_tail_count;
+      previous = carry_previous;
+      phase = carry_phase;
     end
     if (look_resync) begin
       tail_count = '0;
@@ -354,6 +360,13 @@ module rsm_frame_slots
     end
     previous_next = look_keep[31] ? {complement[7], protocol[7], protocol[6], protocol[5]} : 4'd0;
     phase_next = phase;
+
+    // the closing beat of a segment in error may carry no byte
+    if (look_keep == '0) begin
+      tail_next = tail;
+      tail_count_next = tail_count;
+      previous_next = previous;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -366,6 +379,36 @@ module rsm_frame_slots
     if (advance && phase_valid) begin
       slot_phase[phase_slot] <= phase_value;
       slot_previous[phase_slot] <= '0;
+    end
+  end
+
+  // the carried bytes and the phase of a beat's slot are read as the beat
+  // enters the lookup register, so that the check stage starts from
+  // registers; the updates of that cycle are passed on for the same slot
+  logic [23:0] carry_tail;
+  logic [1:0]  carry_tail_count;
+  logic [3:0]  carry_previous;
+  logic [1:0]  carry_phase;
+  logic        carry_checked;
+  logic        carry_stepped;
+
+  assign carry_checked = look_valid && look_slot == slot;
+  assign carry_stepped = phase_valid && phase_slot == slot;
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      carry_tail <= carry_checked ? tail_next : slot_tail[slot];
+      carry_tail_count <= carry_checked ? tail_count_next : slot_tail_count[slot];
+      if (carry_stepped) begin
+        carry_previous <= '0;
+        carry_phase <= phase_value;
+      end else if (carry_checked) begin
+        carry_previous <= previous_next;
+        carry_phase <= phase_next;
+      end else begin
+        carry_previous <= slot_previous[slot];
+        carry_phase <= slot_phase[slot];
+      end
     end
   end
 
@@ -387,6 +430,8 @@ module rsm_frame_slots
       out_keep <= look_keep;
       out_first_lane <= look_first_lane;
       out_last_lane <= look_last_lane;
+      out_bytes <= look_keep == '0 ? 6'd0 : 6'(look_last_lane - look_first_lane) + 6'd1;
+      out_hold_left <= HOLD_BYTES - (look_keep == '0 ? 12'd0 : 12'(look_last_lane - look_first_lane) + 12'd1);
       out_first <= look_first;
       out_last <= look_last;
       out_error <= look_error;

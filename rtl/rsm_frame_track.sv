@@ -13,10 +13,13 @@ module rsm_frame_track
   input  logic [1:0]               in_source,
   input  logic [8:0]               in_connection,
   input  logic [$clog2(SLOTS)-1:0] in_slot,
+  input  logic [$clog2(SLOTS)-1:0] next_slot,
   input  logic [255:0]             in_data,
   input  logic [31:0]              in_keep,
   input  logic [4:0]               in_first_lane,
   input  logic [4:0]               in_last_lane,
+  input  logic [5:0]               in_bytes,
+  input  logic [11:0]              in_hold_left,
   input  logic                     in_first,
   input  logic                     in_last,
   input  logic                     in_error,
@@ -74,6 +77,7 @@ module rsm_frame_track
   output logic [255:0]             out_data,
   output logic [31:0]              out_keep,
   output logic [4:0]               out_last_lane,
+  output logic [5:0]               out_bytes,
   output logic                     out_first,
   output logic                     out_last,
   output logic                     out_error,
@@ -91,8 +95,6 @@ module rsm_frame_track
   output logic [5:0]               crc_end_lane,
   output logic                     crc_verify,
   output logic                     crc_candidate,
-  output logic [7:0]               crc_candidate_word,
-  output logic [1:0]               out_phase,
   output logic                     frame_end,
 
   // egress lanes
@@ -138,7 +140,6 @@ module rsm_frame_track
 
   localparam int SLOT_BITS = $clog2(SLOTS);
   localparam int SETS = (8 + RESYNC_CHECKS - 1) / RESYNC_CHECKS;
-  localparam logic [11:0] HOLD_BYTES = 12'd2204;
 
   typedef struct packed {
     logic [1:0]  lock;
@@ -157,6 +158,7 @@ module rsm_frame_track
     logic        verified;
     logic        sof_bad;
     logic        replayed;
+    logic [4:0]  lane;
     logic [8:0]  connection;
   } track_t;
 
@@ -203,9 +205,9 @@ module rsm_frame_track
   assign loaded.verified = load_verified;
   assign loaded.sof_bad = load_sof_bad;
   assign loaded.replayed = load_replayed;
+  assign loaded.lane = in_first_lane - 5'd1;
   assign loaded.connection = in_connection;
 
-  assign stored = slots[in_slot];
 
   track_t read;
 
@@ -247,10 +249,14 @@ module rsm_frame_track
   end
 
   // word checks from the slot stage count only at the slot's own phase,
-  // which differs for the beats that follow a step of the hunt
+  // which differs for the beats that follow a step of the hunt. The closing
+  // beat of a segment in error may have no kept lane, and its lane fields
+  // then describe nothing.
   logic [1:0]      rho;
   logic [7:0][4:0] grid_lane;
   logic            agree;
+  logic            empty;
+  logic            checked;
   logic [7:0]      fresh_word;
   logic [7:0]      is_protocol;
   logic [7:0]      is_complement;
@@ -259,16 +265,18 @@ module rsm_frame_track
 
   assign rho = state.phase + 2'd3;
   assign agree = word_phase == state.phase;
+  assign empty = in_keep == '0;
+  assign checked = agree && !empty;
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       grid_lane[j] = 5'(4 * j) + {3'b0, rho};
     end
-    fresh_word = agree ? word_fresh : 8'd0;
-    is_protocol = agree ? word_protocol : 8'd0;
-    is_complement = agree ? word_complement : 8'd0;
-    is_length = agree ? word_length_ok : 8'd0;
-    is_delimiter = agree ? word_delimiter : 8'd0;
+    fresh_word = checked ? word_fresh : 8'd0;
+    is_protocol = checked ? word_protocol : 8'd0;
+    is_complement = checked ? word_complement : 8'd0;
+    is_length = checked ? word_length_ok : 8'd0;
+    is_delimiter = checked ? word_delimiter : 8'd0;
   end
 
   // header words of a frame that starts at a given lane. Every frame starts at
@@ -374,24 +382,64 @@ module rsm_frame_track
   end
 
   assign found = state.lock == LOCK_HUNT && |candidate;
-  assign count_sum = {1'b0, state.count} + {8'b0, in_last_lane} - {8'b0, in_first_lane} + 13'd1;
-  assign step = state.lock == LOCK_HUNT && !found && !less_than(count_sum, {1'b0, HOLD_BYTES});
+  // the beat's byte count and the bytes left before the hold ends come
+  // from the stage before, so that the count needs one adder and the step
+  // only a compare
+  assign count_sum = {1'b0, state.count} + {7'b0, in_bytes};
+  assign step = state.lock == LOCK_HUNT && !found && state.count >= in_hold_left;
 
   // lanes of the open frame's CRC bytes in this beat
-  logic [12:0] crc_from;
   logic [12:0] crc_to;
 
-  assign crc_from = state.start + 13'd32;
   assign crc_to = last_known - 13'd4;
 
-  // lanes i with from <= i <= to, for positions that may lie outside the beat
-  function automatic logic [31:0] lanes(logic [12:0] from, logic [12:0] to);
+  // lanes i with start + offset <= i, and with i + offset <= last, written
+  // as compares of the stored position against constants so that no adder
+  // comes before them
+  function automatic logic [31:0] lanes_from(logic [12:0] start, int offset);
     logic [31:0] result;
     for (int i = 0; i < 32; i++) begin
-      result[i] = !less_than(13'(i), from) && !less_than(to, 13'(i));
+      result[i] = !less_than(13'(i - offset), start);
     end
     return result;
   endfunction
+
+  function automatic logic [31:0] lanes_to(logic [12:0] last, int offset);
+    logic [31:0] result;
+    for (int i = 0; i < 32; i++) begin
+      result[i] = !less_than(last, 13'(i + offset));
+    end
+    return result;
+  endfunction
+
+  // CRC lanes of the beat: the open frame's CRC bytes, or those of a
+  // candidate frame found by the hunt, whose word 3 ends at lane 4j + rho
+  // and whose CRC starts 17 lanes later; only the lowest candidate counts
+  logic [31:0] frame_crc_lanes;
+  logic [31:0] frame_init_lanes;
+  logic [7:0]  lowest;
+  logic [31:0] found_crc_lanes;
+  logic [31:0] found_init_lanes;
+
+  assign frame_crc_lanes = lanes_from(state.start, 32) & (state.length_valid ? lanes_to(state.last, 4) : '1);
+  assign frame_init_lanes = lanes_from(state.start, 32) & ~lanes_from(state.start, 36);
+  assign lowest = candidate & ~(candidate << 1) & ~(candidate << 2) & ~(candidate << 3)
+                & ~(candidate << 4) & ~(candidate << 5) & ~(candidate << 6) & ~(candidate << 7);
+
+  always_comb begin
+    found_crc_lanes = '0;
+    found_init_lanes = '0;
+    for (int j = 0; j < 4; j++) begin
+      for (int i = 0; i < 32; i++) begin
+        if (lowest[j] && i >= int'(grid_lane[j]) + 17) begin
+          found_crc_lanes[i] = 1'b1;
+          if (i < int'(grid_lane[j]) + 21) begin
+            found_init_lanes[i] = 1'b1;
+          end
+        end
+      end
+    end
+  end
 
   // lanes emitted for the frame open before the beat
   logic [12:0] emit_from;
@@ -401,7 +449,7 @@ module rsm_frame_track
 
   assign emit_from = state.start + 13'd28;
   assign emit_to = last_known;
-  assign emit_any = old_emitting && !less_than(lane(in_last_lane), emit_from)
+  assign emit_any = old_emitting && !empty && !less_than(lane(in_last_lane), emit_from)
                  && !less_than(emit_to, lane(in_first_lane));
   assign head_any = ends_here && state.last[4:2] == 3'd0 && new_header.done && new_header.good
                  && !less_than(lane(in_last_lane), state.last + 13'd29);
@@ -412,6 +460,7 @@ module rsm_frame_track
   always_comb begin
     updated = state;
     updated.connection = in_connection;
+    updated.lane = empty ? state.lane : in_last_lane;
 
     if (state.lock == LOCK_HUNT) begin
       if (found) begin
@@ -499,20 +548,43 @@ module rsm_frame_track
     return result;
   endfunction
 
+  track_t written;
+  track_t upcoming;
+  logic   written_verdict;
+  logic   upcoming_verdict;
+
+  assign written_verdict = verify_valid && verify_slot == in_slot && verify_connection == in_connection
+                        && (updated.lock == LOCK_VERIFY || updated.provisional);
+  assign written = written_verdict ? verdict(updated, verify_good) : updated;
+  assign upcoming = slots[next_slot];
+  assign upcoming_verdict = verify_valid && verify_slot == next_slot && verify_connection == upcoming.connection
+                         && (upcoming.lock == LOCK_VERIFY || upcoming.provisional);
+
   always_ff @(posedge clk) begin
     if (advance) begin
       for (int i = 0; i < SLOTS; i++) begin
         if (in_valid && in_slot == SLOT_BITS'(i)) begin
-          slots[i] <= updated;
-          if (verify_valid && verify_slot == SLOT_BITS'(i) && verify_connection == in_connection
-              && (updated.lock == LOCK_VERIFY || updated.provisional)) begin
-            slots[i] <= verdict(updated, verify_good);
-          end
+          slots[i] <= written;
         end else if (verify_valid && verify_slot == SLOT_BITS'(i)
                      && verify_connection == slots[i].connection
                      && (slots[i].lock == LOCK_VERIFY || slots[i].provisional)) begin
           slots[i] <= verdict(slots[i], verify_good);
         end
+      end
+    end
+  end
+
+  // the slot of the next beat is read a cycle ahead, so that the tracking
+  // loop starts from a register; this cycle's update is passed on when both
+  // beats use the same slot
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      if (in_valid && in_slot == next_slot) begin
+        stored <= written;
+      end else if (upcoming_verdict) begin
+        stored <= verdict(upcoming, verify_good);
+      end else begin
+        stored <= upcoming;
       end
     end
   end
@@ -538,7 +610,8 @@ module rsm_frame_track
       out_slot <= in_slot;
       out_data <= in_data;
       out_keep <= in_keep;
-      out_last_lane <= in_last_lane;
+      out_last_lane <= empty ? state.lane : in_last_lane;
+      out_bytes <= in_bytes;
       out_first <= in_first;
       out_last <= in_last;
       out_error <= in_error;
@@ -547,18 +620,15 @@ module rsm_frame_track
       out_load_crc <= load_crc;
       out_load_crc_bad <= load_crc_bad;
 
-      crc_mask <= locked_form ? in_keep & lanes(crc_from, crc_to) : 32'd0;
-      init_mask <= locked_form ? in_keep & lanes(crc_from, crc_from + 13'd3) : 32'd0;
-      crc_new_word <= in_first_lane == 5'd0;
+      crc_mask <= in_keep & (locked_form ? frame_crc_lanes : found ? found_crc_lanes : 32'd0);
+      init_mask <= in_keep & (locked_form ? frame_init_lanes : found ? found_init_lanes : 32'd0);
+      crc_new_word <= in_first_lane == 5'd0 && !empty;
       crc_clear <= !locked_form;
-      crc_end <= locked_form && state.length_valid && !less_than(crc_to, lane(in_first_lane))
+      crc_end <= locked_form && state.length_valid && !empty && !less_than(crc_to, lane(in_first_lane))
               && !less_than(lane(in_last_lane), crc_to);
       crc_end_lane <= 6'(crc_to[5:0] + 6'd1);
       crc_verify <= state.lock == LOCK_VERIFY;
       crc_candidate <= found;
-      crc_candidate_word <= candidate & ~(candidate << 1) & ~(candidate << 2) & ~(candidate << 3)
-                          & ~(candidate << 4) & ~(candidate << 5) & ~(candidate << 6) & ~(candidate << 7);
-      out_phase <= state.phase;
       frame_end <= ends_here;
 
       emit_valid <= emit_any;

@@ -14,24 +14,47 @@ module rsm_hole_compare
 
   // boundaries lie within 2^23 bytes of the segment, so the sign of a
   // 24-bit difference orders them
-  logic [3:0][23:0] start_hole;
-  logic [3:0][23:0] start_run;
-  logic [3:0][23:0] end_hole;
-  logic [3:0][23:0] end_run;
+  logic [3:0] start_at_hole;
+  logic [3:0] end_at_hole;
 
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      start_hole[i] = sequence_start - records[i].hole_end;
-      start_run[i] = sequence_start - records[i].run_end;
-      end_hole[i] = sequence_end - records[i].hole_end;
-      end_run[i] = sequence_end - records[i].run_end;
-      start_before_hole[i] = start_hole[i][23];
-      start_before_run[i] = start_run[i][23];
-      start_at_run[i] = sequence_start == records[i].run_end;
-      end_before_hole[i] = end_hole[i][23];
-      end_before_run[i] = end_run[i][23];
-      end_at_run[i] = sequence_end == records[i].run_end;
-    end
+  for (genvar i = 0; i < 4; i++) begin : record
+
+    rsm_sequence_behind #(
+      .WIDTH(24)
+    ) start_hole (
+      .a(sequence_start),
+      .b(records[i].hole_end),
+      .behind(start_before_hole[i]),
+      .equal(start_at_hole[i])
+    );
+
+    rsm_sequence_behind #(
+      .WIDTH(24)
+    ) start_run (
+      .a(sequence_start),
+      .b(records[i].run_end),
+      .behind(start_before_run[i]),
+      .equal(start_at_run[i])
+    );
+
+    rsm_sequence_behind #(
+      .WIDTH(24)
+    ) end_hole (
+      .a(sequence_end),
+      .b(records[i].hole_end),
+      .behind(end_before_hole[i]),
+      .equal(end_at_hole[i])
+    );
+
+    rsm_sequence_behind #(
+      .WIDTH(24)
+    ) end_run (
+      .a(sequence_end),
+      .b(records[i].run_end),
+      .behind(end_before_run[i]),
+      .equal(end_at_run[i])
+    );
+
   end
 
 endmodule

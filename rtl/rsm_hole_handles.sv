@@ -69,10 +69,15 @@ module rsm_hole_handles (
 
     assign port_room[p] = queue_count < 4'd3;
 
-    // lowest free handle, found in groups of 16
+    // lowest free handle, found in two steps: the lowest group of 16 with a
+    // free handle is registered, and the next cycle takes the lowest free
+    // handle of that group from the bitmap as it is then; a group that has
+    // just run out gives one empty cycle
     logic [15:0] group_any;
-    logic [15:0] group_first;
     logic [3:0]  group;
+    logic        search_valid;
+    logic [3:0]  search_group;
+    logic [15:0] search_select;
     logic [15:0] group_bits;
     logic [15:0] member_first;
     logic [3:0]  member;
@@ -91,10 +96,27 @@ module rsm_hole_handles (
           group = 4'(g);
         end
       end
-      group_first = 16'b1 << group;
     end
 
-    assign group_bits = bitmap[16*group +: 16];
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        search_valid <= 1'b0;
+      end else begin
+        search_valid <= |group_any;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      search_group <= group;
+      search_select <= 16'b1 << group;
+    end
+
+    always_comb begin
+      group_bits = '0;
+      for (int g = 0; g < 16; g++) begin
+        group_bits = group_bits | (bitmap[16*g +: 16] & {16{search_select[g]}});
+      end
+    end
 
     always_comb begin
       member = '0;
@@ -106,7 +128,7 @@ module rsm_hole_handles (
       member_first = 16'b1 << member;
     end
 
-    assign found = |group_any;
+    assign found = search_valid && |group_bits;
 
     // prefetch queue of two handles
     logic       taking;
@@ -135,7 +157,7 @@ module rsm_hole_handles (
     end
 
     assign refill = found && !kept_valid[1];
-    assign port_busy[p] = draining || (found && !(&prefetch_valid));
+    assign port_busy[p] = draining || ((search_valid || |group_any) && !(&prefetch_valid));
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -152,9 +174,9 @@ module rsm_hole_handles (
     always_ff @(posedge clk) begin
       if (kept_valid == 2'b01) begin
         prefetch[0] <= kept_handle;
-        prefetch[1] <= {group, member};
+        prefetch[1] <= {search_group, member};
       end else if (kept_valid == 2'b00) begin
-        prefetch[0] <= {group, member};
+        prefetch[0] <= {search_group, member};
       end
     end
 
@@ -166,7 +188,7 @@ module rsm_hole_handles (
             bitmap[16*g+b] <= 1'b1;
           end else if (draining && (queue[0] == 8'(16*g+b))) begin
             bitmap[16*g+b] <= 1'b1;
-          end else if (refill && group_first[g] && member_first[b]) begin
+          end else if (refill && search_select[g] && member_first[b]) begin
             bitmap[16*g+b] <= 1'b0;
           end
         end

@@ -40,8 +40,9 @@ module rsm_merge
 );
 
   // the replay source runs at one beat per cycle, so its queues cover the
-  // engine's decision latency (cycles from segment taken to decision)
-  localparam int DECISION_LATENCY = 5;
+  // decision latency: cycles from a header taken into the segment register
+  // to its decision, one for the register and five in the engine
+  localparam int DECISION_LATENCY = 6;
   localparam int PORT_DECISIONS = 3;
   localparam int PORT_BEATS = 4;
   localparam int REPLAY_DECISIONS = (DECISION_LATENCY + 4) / 2;
@@ -156,31 +157,33 @@ module rsm_merge
   );
 
   // segment arbitration: ports first, round robin between them; a header
-  // is offered only while its source has room for one more decision
+  // is offered only while its source has room for one more decision, and
+  // the chosen one moves into the segment register
   localparam int OUTSTANDING = $clog2(REPLAY_DECISIONS + 1);
+  localparam int SEGMENT_BITS = $bits(segment_t);
 
   logic [2:0]                  header_valid;
   logic [2:0]                  offer;
   logic [2:0][OUTSTANDING-1:0] outstanding;
   logic [2:0]                  choice;
-  logic [2:0]                  locked;
   logic                        segment_turn;
-  logic                        handshake;
+  logic                        slice_ready;
+  logic                        slice_valid;
+  logic                        slice_busy;
+  logic [2:0]                  take;
+  segment_t                    chosen;
 
   assign header_valid = {r_header_valid, b_header_valid, a_header_valid};
 
   for (genvar s = 0; s < 3; s++) begin : offers
     localparam int LIMIT = s == R ? REPLAY_DECISIONS : PORT_DECISIONS;
 
-    assign offer[s] = header_valid[s] && outstanding[s] != OUTSTANDING'(LIMIT) && !core_hold;
+    assign offer[s] = header_valid[s] && outstanding[s] != OUTSTANDING'(LIMIT);
   end
 
-  // a header not taken stays selected until it is
   always_comb begin
     choice = '0;
-    if (|locked) begin
-      choice = locked;
-    end else if (offer[A] && offer[B]) begin
+    if (offer[A] && offer[B]) begin
       choice[A] = !segment_turn;
       choice[B] = segment_turn;
     end else if (offer[A]) begin
@@ -192,32 +195,47 @@ module rsm_merge
     end
   end
 
-  assign segment_valid = |(choice & offer);
-  assign handshake = segment_valid && segment_ready;
-  assign a_header_ready = handshake && choice[A];
-  assign b_header_ready = handshake && choice[B];
-  assign r_header_ready = handshake && choice[R];
-
   always_comb begin
-    segment = r_header;
+    chosen = r_header;
     if (choice[A]) begin
-      segment = a_header;
+      chosen = a_header;
     end else if (choice[B]) begin
-      segment = b_header;
+      chosen = b_header;
     end
   end
 
+  // the segment register's ready is a flop, so the engine's segment_ready
+  // reaches only this register and never the sources
+  assign take = slice_ready ? choice : '0;
+  assign a_header_ready = take[A];
+  assign b_header_ready = take[B];
+  assign r_header_ready = take[R];
+
+  rsm_skid #(
+    .WIDTH(SEGMENT_BITS)
+  ) segment_slice (
+    .clk(clk),
+    .clk_free(clk),
+    .reset(core_reset),
+    .hold(core_hold),
+    .in_valid(|choice),
+    .in_ready(slice_ready),
+    .in_data(chosen),
+    .out_valid(slice_valid),
+    .out_ready(segment_ready),
+    .out_data(segment),
+    .busy(slice_busy)
+  );
+
+  assign segment_valid = slice_valid && !core_hold;
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      locked <= '0;
       segment_turn <= 1'b0;
-    end else begin
-      locked <= segment_valid && !segment_ready ? choice : '0;
-      if (handshake && choice[A]) begin
-        segment_turn <= 1'b1;
-      end else if (handshake && choice[B]) begin
-        segment_turn <= 1'b0;
-      end
+    end else if (take[A]) begin
+      segment_turn <= 1'b1;
+    end else if (take[B]) begin
+      segment_turn <= 1'b0;
     end
   end
 
@@ -226,7 +244,7 @@ module rsm_merge
       if (core_reset) begin
         outstanding[s] <= '0;
       end else begin
-        outstanding[s] <= outstanding[s] + OUTSTANDING'(handshake && choice[s]) - OUTSTANDING'(retire[s]);
+        outstanding[s] <= outstanding[s] + OUTSTANDING'(take[s]) - OUTSTANDING'(retire[s]);
       end
     end
   end
@@ -334,25 +352,27 @@ module rsm_merge
   // segment ends: one pending end per source, sent in source order
   logic [2:0] end_pending;
   logic [2:0] end_pending_error;
+  logic [2:0] end_next;
   logic [2:0] end_take;
 
+  // core_hold gates only the valid and the take, so that the end's fields
+  // come from flops
   always_comb begin
-    end_take = '0;
-    if (!core_hold) begin
-      if (end_pending[A]) begin
-        end_take[A] = 1'b1;
-      end else if (end_pending[B]) begin
-        end_take[B] = 1'b1;
-      end else begin
-        end_take[R] = end_pending[R];
-      end
+    end_next = '0;
+    if (end_pending[A]) begin
+      end_next[A] = 1'b1;
+    end else if (end_pending[B]) begin
+      end_next[B] = 1'b1;
+    end else begin
+      end_next[R] = end_pending[R];
     end
   end
 
+  assign end_take = core_hold ? 3'b000 : end_next;
   assign end_free = ~end_pending | end_take;
-  assign end_valid = |end_take;
-  assign segment_end.source = end_take[B] ? SOURCE_B : end_take[R] ? SOURCE_REPLAY : SOURCE_A;
-  assign segment_end.error = |(end_take & end_pending_error);
+  assign end_valid = |end_pending && !core_hold;
+  assign segment_end.source = end_next[B] ? SOURCE_B : end_next[R] ? SOURCE_REPLAY : SOURCE_A;
+  assign segment_end.error = |(end_next & end_pending_error);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -372,6 +392,7 @@ module rsm_merge
 
   // clock enable
   assign clock_enable = |header_valid
+    || slice_busy
     || a_payload_valid
     || b_payload_valid
     || r_payload_valid

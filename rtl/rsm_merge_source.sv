@@ -64,20 +64,24 @@ module rsm_merge_source
     logic [31:0] lanes;
   } position_t;
 
-  function automatic position_t locate(entry_t entry, logic [9:0] index, logic reached);
+  function automatic position_t lanes_at(logic at_from, logic at_last, logic reached,
+                                         logic [4:0] from_lane, logic [4:0] last_lane);
     position_t   result;
-    logic        at_from;
     logic [31:0] from_lanes;
     logic [31:0] last_lanes;
-    at_from = index == entry.from_index;
     result.in_range = reached || at_from;
-    result.at_last = index == entry.last_index;
+    result.at_last = at_last;
     for (int i = 0; i < 32; i++) begin
-      from_lanes[i] = !at_from || 5'(i) >= entry.from_lane;
-      last_lanes[i] = !result.at_last || 5'(i) <= entry.last_lane;
+      from_lanes[i] = !at_from || 5'(i) >= from_lane;
+      last_lanes[i] = !at_last || 5'(i) <= last_lane;
     end
     result.lanes = {32{result.in_range}} & from_lanes & last_lanes;
     return result;
+  endfunction
+
+  function automatic position_t locate(entry_t entry, logic [9:0] index, logic reached);
+    return lanes_at(index == entry.from_index, index == entry.last_index, reached,
+                    entry.from_lane, entry.last_lane);
   endfunction
 
   // decision queue, head at entry 0; each entry holds the entries of the
@@ -218,10 +222,17 @@ module rsm_merge_source
   position_t  position;
   position_t  first_position;
   position_t  next_position;
-  entry_t     first_entry;
 
-  assign first_entry = retire && valid[1] ? entries[1] : incoming;
-  assign first_position = locate(first_entry, 10'd0, 1'b0);
+  // a decision that arrives at an empty queue finds its first beat by
+  // comparing the stream words directly, off the subtractions of its entry
+  logic incoming_at_from;
+  logic incoming_at_last;
+
+  assign incoming_at_from = decision.keep_from[14:5] == decision.sequence_number[14:5];
+  assign incoming_at_last = decision.keep_to[4:0] != 5'd0 ? decision.keep_to[14:5] == decision.sequence_number[14:5]
+                                                          : decision.keep_to[14:5] == decision.sequence_number[14:5] + 10'd1;
+  assign first_position = retire && valid[1] ? locate(entries[1], 10'd0, 1'b0)
+                        : lanes_at(incoming_at_from, incoming_at_last, 1'b0, incoming.from_lane, incoming.last_lane);
   assign next_position = locate(entries[0], index + 10'd1, position.in_range);
 
   always_ff @(posedge clk) begin
@@ -252,7 +263,9 @@ module rsm_merge_source
 
   assign decided = entries[0];
   assign decided_park = decided.info;
-  assign active = valid[0] && head_valid && !(|waits[0]) && !core_hold;
+  // core_hold stops routing at the last gate of each step, because it
+  // arrives late through its fan-out tree
+  assign active = valid[0] && head_valid && !(|waits[0]);
   assign to_park = PARKS && decided.action == ACTION_PARK;
   assign keeps = decided.action == ACTION_FORWARD || to_park;
   assign closing = position.at_last || head.last;
@@ -261,17 +274,17 @@ module rsm_merge_source
   // a closing beat that is not the source's last waits at the head, while
   // the beats behind it are passed over, to learn the segment's error
   assign emit = keeps && ((position.in_range && |kept) || closing);
-  assign pin = active && !pinned && emit && closing && !head.last;
+  assign pin = active && !pinned && emit && closing && !head.last && !core_hold;
   assign send = active && (pinned ? tail_done : emit && !(closing && !head.last));
   assign discard = active && !pinned && !emit;
-  assign skip = active && pinned && !tail_done && next_valid;
+  assign skip = active && pinned && !tail_done && next_valid && !core_hold;
   assign ends = pinned || head.last;
 
   assign request = send && (!ends || end_free);
   assign frame_request = request && !to_park;
   assign park_request = request && to_park;
   assign grant = to_park ? park_grant : frame_grant;
-  assign pop = (request && grant) || (discard && (!head.last || end_free));
+  assign pop = (request && grant) || (discard && (!head.last || end_free) && !core_hold);
   assign retire = pop && ends;
   assign end_error = pinned ? tail_error : head.error;
 

@@ -67,9 +67,12 @@ module rsm_parser
   logic       word_decide;
   logic       word_error;
 
+  // a TCP word waits while the header register is full at the start of
+  // the cycle, so that header_ready reaches only the header flag and never
+  // the wide word and payload enables
   assign header_transfer = header_valid & header_ready & ~core_hold;
   assign header_busy = header_valid & ~header_transfer;
-  assign word_consume = word_valid & word_ready & ~core_hold & ~cut & ~(word_tcp & header_busy);
+  assign word_consume = word_valid & word_ready & ~core_hold & ~cut & ~(word_tcp & header_valid);
   assign read_enable = ~read_empty & ~core_hold & ~cut & (~word_valid | word_consume);
 
   // TCP header position, from word 0 as it is read

@@ -59,8 +59,10 @@ module rsm_replay_port
     end
   end
 
+  // the input register loads in every cycle with replay_tready high, so that
+  // replay_tvalid reaches only the valid flag
   always_ff @(posedge clk) begin
-    if (transfer) begin
+    if (replay_tready) begin
       input_beat.data <= replay_tdata;
       input_beat.keep <= replay_tkeep;
       input_beat.last <= replay_tlast;
@@ -135,8 +137,11 @@ module rsm_replay_port
     end
   end
 
+  // likewise the header register loads while a first beat may arrive, which
+  // replay_tready allows only with the register free, and holds from the
+  // first beat's transfer on
   always_ff @(posedge clk) begin
-    if (first_transfer) begin
+    if (replay_tready && expect_first) begin
       header_user <= replay_tuser;
     end
   end

@@ -39,11 +39,11 @@ module rsm_skid #(
     end
   end
 
+  // the output register loads whenever it may change, and its valid flag
+  // tells whether the word counts, so out_ready meets only an OR gate
   always_ff @(posedge clk) begin
-    if (advance && skid_valid) begin
-      out_data <= skid_data;
-    end else if (advance && accept) begin
-      out_data <= in_data;
+    if (advance) begin
+      out_data <= skid_valid ? skid_data : in_data;
     end
   end
 

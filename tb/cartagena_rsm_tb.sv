@@ -210,8 +210,6 @@ module cartagena_rsm_tb;
   bit mac_trim[2] = '{1'b0, 1'b0};
   bit mac_in_packet[2] = '{1'b0, 1'b0};
   int mac_stall[2] = '{0, 0};
-  int mac_stall_worst[2] = '{0, 0};
-  longint mac_beats[2] = '{0, 0};
   connection_stream latency_connection = null;
   real word_time[];
 
@@ -227,7 +225,6 @@ module cartagena_rsm_tb;
   real packet_done[$];
 
   function automatic void mac_accept(int port, mac_beat_t beat);
-    mac_beats[port]++;
     mac_in_packet[port] = !beat.last;
     if (beat.last && beat.tag >= 0) packet_done[beat.tag] = $realtime;
     if (rx_closed[port]) fail($sformatf("port %0d accepted a beat while its logic is in reset", port));
@@ -267,7 +264,6 @@ module cartagena_rsm_tb;
     end
     if (valid && !ready) begin
       mac_stall[port]++;
-      if (mac_stall[port] > mac_stall_worst[port]) mac_stall_worst[port] = mac_stall[port];
       if (line_rate_check && mac_stall[port] > line_rate_worst[port]) line_rate_worst[port] = mac_stall[port];
       if (line_rate_check && mac_stall[port] == tready_slack + 1) begin
         fail($sformatf("rx_%s_tready low for more than %0d cycles at line rate", port ? "b" : "a", tready_slack));
@@ -411,6 +407,15 @@ module cartagena_rsm_tb;
     return point;
   endfunction
 
+  // sends a packet cut to length bytes, which the ingress takes as a packet in error without a segment
+  function automatic void send_broken(connection_stream connection, int length, input int gap = -1);
+    byte_queue_t packet;
+    packet = build_packet(connection, 0, 100, default_options());
+    while (packet.size() > length) void'(packet.pop_back());
+    sent_errors[connection.port]++;
+    mac_send(connection.port, packet, 1'b0, gap);
+  endfunction
+
   // sends a packet that the ingress must drop
   function automatic void send_other(connection_stream connection, int offset, int length,
                                      packet_options_t options, input int gap = -1);
@@ -431,7 +436,6 @@ module cartagena_rsm_tb;
   logic [8:0] egress_last_tid = '0;
   logic [3:0] egress_last_user = '0;
   logic egress_held = 1'b0;
-  longint egress_beats = 0;
   longint egress_frames = 0;
   longint frames_good = 0;
   longint frames_crc = 0;
@@ -462,7 +466,6 @@ module cartagena_rsm_tb;
     tid = int'(egress_tid);
     keep = egress_tkeep;
     start = assembly[tid].size() % 32;
-    egress_beats++;
 
     // frame byte k sits at lane k mod 32
     count = $countones(keep);
@@ -765,7 +768,6 @@ module cartagena_rsm_tb;
   logic [15:0] ring_frame_header[$];
   logic [15:0] ring_frame_data[$];
   int ring_frame_length[$];
-  longint ring_frames_seen = 0;
   longint ring_cycle = 0;
   longint ring_data_cycle = 0;
 
@@ -778,6 +780,7 @@ module cartagena_rsm_tb;
     if (ring_out_valid === 1'b1 && ring_words.size() == 0 && ring_response_timing) begin
       ring_response_cycles = int'(ring_cycle - ring_data_cycle);
     end
+    if (ring_closed && ring_out_valid !== 1'b0) fail("ring frame from a node in reset");
     if (checking && !ring_out_valid && ring_out_data !== 16'h0000) begin
       fail($sformatf("ring_out_data %h while ring_out_valid is low", ring_out_data));
     end
@@ -787,7 +790,6 @@ module cartagena_rsm_tb;
       ring_frame_header.push_back(ring_words[0]);
       ring_frame_data.push_back(ring_words.size() > 1 ? ring_words[1] : 16'h0000);
       ring_frame_length.push_back(ring_words.size());
-      ring_frames_seen++;
       ring_words.delete();
     end
 
@@ -1288,7 +1290,7 @@ module cartagena_rsm_tb;
     for (int port = 0; port < 2; port++) begin
       for (int i = 0; i < connections_per_port; i++) begin
         connection_stream connection;
-        connection = new_connection(port, $sformatf("line %0d.%0d", port, i));
+        connection = new_connection(port, $sformatf("line %0d.%0d", port, i), port == 1);
         add_frames(connection, (segments_per_port / connections_per_port + 1) * 1460 / 1100 + 2, 64, MAX_FC_PAYLOAD);
         expect_frames(connection);
         streams.push_back(connection);
@@ -1554,6 +1556,32 @@ module cartagena_rsm_tb;
     for (int i = 3; i < pieces(d2, size); i++) send_piece(d2, i, size);
     drain();
 
+    // packets that the ingress drops whole
+    begin
+      connection_stream other;
+      packet_options_t options;
+      other = new("other", 1, 32'h0a010203, 32'h0a020304, 16'd1234, 16'd5678, 32'h100);
+      other.add_filler(400);
+      send_other(other, 0, 200, default_options());
+      other = new("other", 1, 32'h0a010203, 32'h0a020304, 16'd1234, FCIP_PORT, 32'h100);
+      other.add_filler(400);
+      send_other(other, 0, 0, default_options());
+      options = default_options();
+      options.ethertype = 16'h86dd;
+      send_other(other, 0, 200, options);
+      options = default_options();
+      options.fragment = 1'b1;
+      send_other(other, 0, 200, options);
+      options = default_options();
+      options.protocol = 8'd17;
+      send_other(other, 0, 200, options);
+      options = default_options();
+      options.vlan = 1'b1;
+      options.protocol = 8'd1;
+      send_other(other, 0, 200, options);
+      drain();
+    end
+
     // two connections on one index; each takeover makes a new entry that hunts again
     x = new_connection(0, "x");
     forever begin
@@ -1631,6 +1659,12 @@ module cartagena_rsm_tb;
     for (int i = 4; i < pieces(e2, size); i++) begin
       if (i != 5) send_piece(e2, i, size);
     end
+    drain();
+
+    // packets that end inside their headers
+    send_broken(e2, 20);
+    send_broken(e2, 40);
+    send_broken(e1, 45);
     drain();
 
     // an error after some frames of the segment have left

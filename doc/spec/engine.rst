@@ -591,7 +591,10 @@ Handles
 
 Each port has a bitmap of 256 free handles, all free after reset. The two
 lowest free handles wait in a prefetch queue, which is refilled by one handle
-a cycle. A park takes its handles from the prefetch queue in its hole stage,
+a cycle. The search takes two steps: the lowest group of 16 handles with a
+free one is registered, and in the next cycle the lowest free handle of that
+group, as the bitmap then holds it, is taken. A group that has just run out
+leaves one cycle without a refill. A park takes its handles from the prefetch queue in its hole stage,
 and they leave the queue in the next cycle. Live segments of one port are at
 least six cycles apart, so the queue is full again for the next park of the
 port. Freed handles enter a queue of eight per port and return to the bitmap

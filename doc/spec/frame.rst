@@ -27,7 +27,7 @@ it runs on ``core_clk``.
    * - ``rsm_frame_assemble``
      - partial egress word of each source, egress words, frame end and abort
    * - ``rsm_egress``
-     - four-word output queue whose head is the output register
+     - egress output register with a ring of three words behind it
    * - ``rsm_frame_path``
      - stage registers, frame fields returned to the engine, events, clock
        enable
@@ -88,8 +88,11 @@ Pipeline
 --------
 
 A beat passes five stages. Every stage register holds while the stall is
-set, so the stages always move together and each per-slot table is read and
-written by one stage only.
+set, so the stages always move together and each per-slot table is written
+by one stage only. The tracking state of a beat's slot is read one cycle
+ahead, while the beat is in stage 2, and the update that stage 3 makes in
+that cycle is passed on when both beats use the same slot, so stage 3 starts
+from a register.
 
 .. list-table::
    :header-rows: 1
@@ -230,12 +233,16 @@ then completes it, from whichever source it comes. Otherwise the partial word
 leaves as a word of its own at once, without ``egress_tlast``, and the frame
 continues in a later beat from the lane where it stopped.
 
-The output queue holds four words, the first of which drives the egress
-ports. A cycle can add two words. The stall is registered, and it is set for
-the next cycle when the queue will hold three or more words after the current
-one. ``egress_tready`` moves the queue and sets the count, but it reaches the
-pipeline only through the registered stall. With the stall set, nothing
-moves in stages 1 to 5.
+The output queue holds four words: the output register, which drives the
+egress ports, and a ring of three words behind it. A cycle can add two words.
+Every word is written into the ring at its write pointer, and the output
+register loads the oldest word that it has not yet sent, which is the
+arriving word itself when no older one waits. The ring's write enables
+therefore do not depend on ``egress_tready``, which reaches only the output
+register's enable, the read pointer and the flags. The stall is registered,
+and it is set for the next cycle when two or more words will wait behind the
+output register after the current one. With the stall set, nothing moves in
+stages 1 to 5.
 
 .. list-table:: ``egress_tuser`` on the last beat of a frame
    :header-rows: 1

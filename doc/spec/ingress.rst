@@ -340,6 +340,12 @@ A first beat formed with the TCP word therefore appears in cycle *r* + 3
 when the header is taken in cycle *r* + 2, and a beat behind it is delayed
 by the same cycle.
 
+A TCP word stays in the word register while the header register is full at
+the start of the cycle, even when that header is taken in the same cycle, so
+``header_ready`` reaches only the header's valid flag. A header taken in
+cycle *t* lets the next TCP word pass in cycle *t* + 1 at the earliest, and
+its header is valid from cycle *t* + 2.
+
 Across the FIFO, the core cycle in which a word is read begins at the
 earliest one ``rx_clk`` period plus one ``core_clk`` period (2.30 ns) after
 the rising edge of ``rx_clk`` that took the beat completing the word. When

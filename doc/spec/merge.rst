@@ -18,8 +18,8 @@ the ungated clock.
    * - Module
      - Contents
    * - ``rsm_merge``
-     - segment arbitration, frame and park arbitration with their output
-       registers, segment ends, clock enable
+     - segment arbitration and segment register, frame and park arbitration
+       with their output registers, segment ends, clock enable
    * - ``rsm_merge_source``
      - one per source: decision queue, the source's data queue, routing of
        the head beat
@@ -141,15 +141,18 @@ is high and ready is low.
 Segment arbitration
 -------------------
 
-Each source has a count of its headers that the engine has taken and whose
-segments have not yet ended. A header is offered on ``segment_*`` only while
-that count is below the depth of the source's decision queue, so every
-decision finds room. The ports go before the replay source, and when both
-ports offer a header, they take turns: the port that was taken last goes
-second. A header that was offered and not taken stays selected until it is
-taken, whatever the other sources offer meanwhile. The path from a source's
-header register to ``segment`` is combinational, so a header can be taken in
-the cycle after the source loaded it.
+``segment_valid`` and ``segment`` come from a segment register (an
+``rsm_skid``), so the engine sees only flops and ``segment_ready`` reaches
+only that register. Each source has a count of its headers that have entered
+the segment register and whose segments have not yet ended. A header is
+taken from a source only while that count is below the depth of the source's
+decision queue, so every decision finds room. The ports go before the replay
+source, and when both ports have a header, they take turns: the port that
+was taken last goes second. ``x_header_ready`` is high for the chosen source
+while the skid register of the segment register is empty, which is a
+registered value, so a source's ready never depends on ``segment_ready``. A
+header can be taken in the cycle after the source loaded it, and it is
+offered on ``segment_*`` from the next cycle on.
 
 Decision queues
 ---------------
@@ -184,8 +187,9 @@ high, which it is while the queue has a free entry and ``core_hold`` is low.
 The beat at the head of the queue is a register of its own. A beat that
 enters an empty queue is at the head in the next cycle, and from there it can
 be in the frame or park output register one cycle later. The queues are
-sized from the engine's decision latency *L*, the number of cycles from a
-segment taken on ``segment_*`` to its ``decision_valid``, which is 5.
+sized from the decision latency *L*, the number of cycles from a header
+taken into the segment register to its ``decision_valid``, which is 6: one
+in the segment register and five in the engine.
 
 .. list-table:: Queue depths
    :header-rows: 1
@@ -201,11 +205,11 @@ segment taken on ``segment_*`` to its ``decision_valid``, which is 5.
        at most about *L* + 4 cycles (the header's turn, the engine's
        two-cycle slot and *L*), so at most 4 beats wait
    * - replay
-     - *L* + 2 = 7
-     - (*L* + 4) / 2 = 4
+     - *L* + 2 = 8
+     - (*L* + 4) / 2 = 5
      - at one beat per cycle a beat waits *L* cycles at the head and two
        more on the way in, and a segment holds its decision entry for
-       *L* + 3 cycles, so two-beat segments need 4 entries to pass one every
+       *L* + 3 cycles, so two-beat segments need 5 entries to pass one every
        two cycles
 
 With a longer *L* the replay source falls below one beat per cycle. The
@@ -301,6 +305,8 @@ Latency and throughput
 
    * - Case
      - Cycles
+   * - header taken from a source in cycle *c*: ``segment_valid``
+     - *c* + 1
    * - payload beat taken in cycle *c*, decision already queued, no other
        beat competing: ``frame_valid`` or ``park_valid``
      - *c* + 2
@@ -314,7 +320,7 @@ Latency and throughput
      - *c* + 1
 
 With the ports idle and an engine that takes a segment every two cycles with
-*L* = 5, replayed two-beat segments pass at one segment every two cycles and
+*L* = 6, replayed two-beat segments pass at one segment every two cycles and
 longer segments at one beat per cycle, without ``replay_tready`` falling. Both
 ports at 0.4 beat per cycle with full-size segments, half of them parked, do
 not drop ``x_payload_ready`` while a replay uses the rest of the frame path.
@@ -335,7 +341,9 @@ Replay stream
 ~~~~~~~~~~~~~
 
 ``replay_tdata``, ``replay_tkeep`` and ``replay_tlast`` go into the input
-register at each transfer. ``replay_tready`` is a register, so a beat can
+register in every cycle in which ``replay_tready`` is high, and its valid flag
+records whether a transfer took place, so ``replay_tvalid`` reaches no wide
+enable. ``replay_tready`` is a register, so a beat can
 still arrive in the cycle after it falls. Behind the input register a
 two-entry skid takes the beat when the merge does not take it directly.
 ``replay_tready`` is high in cycle *c* + 1 only when the skid's occupancy at
@@ -371,8 +379,9 @@ Clock enables
 -------------
 
 The merge's ``clock_enable`` is high when any header, payload or decision
-input is valid, when a data queue or decision queue holds an entry, when an
-end is waiting, or when the frame or park register is full. The park
+input is valid, when the segment register, a data queue or a decision queue
+holds an entry, when an end is waiting, or when the frame or park register is
+full. The park
 output's is high when ``park_valid`` is high or its output or skid register
 is full. Nothing in either unit changes state in a cycle in which its enable
 is low and ``core_hold`` is low.
@@ -386,7 +395,8 @@ Resets
 ``x_payload_ready``, ``request_ready``, ``park_ready``) and every valid
 toward another unit (``segment_valid``, ``end_valid``, ``frame_valid``,
 ``park_valid``, ``header_valid``, ``payload_valid``) low in the same cycle,
-and stops all routing. Decisions that arrive meanwhile are still queued. The
+and stops all routing. The segment register is emptied at the first edge.
+Decisions that arrive meanwhile are still queued. The
 port outputs ``replay_tready``, ``replay_req_valid`` and ``park_tvalid`` are
 registers and fall at the first ``core_clk`` edge after ``core_hold`` rises,
 so the last replay beat can be taken in the cycle in which ``core_hold``
