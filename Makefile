@@ -167,8 +167,13 @@ signoff: views
 	$(MAKE) scripts || status=1; \
 	exit $$status
 
+# protocol model check, outside CI
+model:
+	$(MAKE) -C formal model
+
 clean:
 	rm -rf $(BUILD)
 
+.PHONY: model
 .DELETE_ON_ERROR:
 FORCE:
