@@ -66,17 +66,42 @@ fixed number of cycles later, so that no transfer is accepted by logic in
 reset. The readies rise only after all the logic behind them is out of reset.
 
 Core reset
-   ``core_rst_n`` passes a two-flop synchronizer and becomes ``core_hold``.
-   ``core_hold`` drops ``replay_tready`` and the core side of both ingress
-   units at once, and reaches the rx side of each port through a synchronizer
-   of its own, where it drops ``rx_x_tready`` and holds the FIFO write side in
-   reset. ``core_reset``, which resets the core logic, follows ``core_hold`` by
-   8 core cycles, enough for the rx-side synchronizer and the tready register
-   (3 rx cycles, 3.84 ns, against 8.19 ns). After ``core_reset`` ends, the
-   connection engine clears every word of the six SRAMs in a 256-cycle sweep.
-   ``core_hold`` stays asserted until the sweep ends, so the three readies,
+   ``core_rst_n`` passes a two-flop synchronizer, and one register behind it
+   drives ``core_hold`` to every unit, because the net fans out to every
+   ready and valid. ``core_hold`` drops the readies toward the sources and
+   the valids toward other units in the same cycle, and the registered port
+   outputs one cycle later. The rx side of each port sees ``core_rst_n``
+   through a synchronizer of its own, where it drops ``rx_x_tready`` and
+   holds the FIFO write side in reset. ``core_reset``, which resets the core
+   logic, follows the synchronized reset by 8 core cycles, enough for the
+   rx-side synchronizer and the tready register (3 rx cycles, 3.84 ns,
+   against 8.19 ns). After ``core_reset`` ends, the connection engine clears
+   every word of the six SRAMs in a 256-cycle sweep. ``core_hold`` stays
+   asserted until the cycle after the sweep ends, so the three readies,
    ``egress_tvalid``, ``park_tvalid`` and ``replay_req_valid`` stay 0 until
    then. Configuration returns to its reset values and the counters to zero.
+
+   In the counts below, edge 1 is the first rising edge of ``core_clk`` at
+   which the synchronizer samples the low level of ``core_rst_n``. When the
+   fall lies inside the setup window of that edge, every count is one edge
+   later.
+
+   .. list-table:: Core side, from the fall of ``core_rst_n``
+      :header-rows: 1
+
+      * - Edge of ``core_clk``
+        - Event
+      * - 2
+        - synchronized reset high
+      * - 3
+        - ``core_hold`` high, so the last header, payload beat and frame
+          beat between units move at this edge
+      * - 4
+        - ``replay_tready``, ``replay_req_valid``, ``park_tvalid`` and
+          ``egress_tvalid`` low, the last replay beat being taken at this
+          edge
+      * - 10
+        - ``core_reset`` high
 
 rx reset (port A or B alone)
    The MAC side and FIFO write side of that port reset. The core side sees

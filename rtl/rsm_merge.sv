@@ -46,7 +46,9 @@ module rsm_merge
   localparam int PORT_DECISIONS = 3;
   localparam int PORT_BEATS = 4;
   localparam int REPLAY_DECISIONS = (DECISION_LATENCY + 4) / 2;
-  localparam int REPLAY_BEATS = DECISION_LATENCY + 2;
+  // a replayed header may also wait one cycle for the start of an engine
+  // slot, which the beat queue covers with one more entry
+  localparam int REPLAY_BEATS = DECISION_LATENCY + 3;
   localparam int WAITS = REPLAY_DECISIONS;
   localparam int A = 0;
   localparam int B = 1;

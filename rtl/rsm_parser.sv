@@ -169,6 +169,11 @@ module rsm_parser
     end
   end
 
+  // the next index is worked out beside read_enable, which only selects it
+  logic [9:0] read_index_next;
+
+  assign read_index_next = read_last ? 10'd0 : (read_index != 10'h3FF) ? read_index + 10'd1 : read_index;
+
   always_ff @(posedge clk) begin
     if (core_reset || cut) begin
       word_valid <= 1'b0;
@@ -179,10 +184,8 @@ module rsm_parser
       end else if (word_consume) begin
         word_valid <= 1'b0;
       end
-      if (read_enable && read_last) begin
-        read_index <= '0;
-      end else if (read_enable && read_index != 10'h3FF) begin
-        read_index <= read_index + 10'd1;
+      if (read_enable) begin
+        read_index <= read_index_next;
       end
     end
   end

@@ -565,25 +565,31 @@ Commit point of a forward
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 For a forwarded segment the commit point depends on the frame fields that
-come back with ``error`` = 1. With lock state locked and an offset *o* into
-the frame open at the segment's end:
+come back with ``error`` = 1. With lock state locked they give the offset *o*
+and length *L* of the frame open after the last byte that reached the frame
+path, and bits 13:0 of their CRC field give the number *n* of the segment's
+kept bytes that reached it. Those bytes end at *r* = ``keep_from`` + *n*,
+which is ``keep_to`` unless the segment was truncated or cut by an rx reset.
 
-* If *o* ≤ ``keep_to`` − ``keep_from``, the open frame began in this segment,
-  and *E* := ``keep_to`` − *o*, so that the retransmission sends that frame
-  from its first byte and no earlier frame again.
+* If *o* ≤ *n*, the open frame began in this segment, and *E* := *r* − *o*, so
+  that the retransmission sends that frame from its first byte and no earlier
+  frame again.
 * Otherwise the open frame began earlier and its head has already left, and
-  *E* := the end of that frame (``keep_to`` − *o* + 4 × ``length``), so that
-  its tail is never sent.
+  *E* := the end of that frame (*r* − *o* + 4\ *L*), so that its tail is never
+  sent. This needs *L*, which the fields give once the frame's header has
+  arrived (*o* of 16 or more).
 
 In both cases the frame fields become offset 0, lock state locked, byte phase
 and hunt position kept, and the next forwarded decision carries ``fresh`` = 1
 so that the frame path takes them. When the returned lock state is not locked
-(the frame path returns a hunting connection for a segment in error),
-nothing of the segment's tail has left as a frame, *E* stays at ``keep_to``
-and the connection hunts. A repair applies only when the segment is still the
-newest op of its connection and closed or retired no record. Otherwise the
-segment's effect on *E* stands, the frame cut by the error is lost, and the
-frame path discards the rest of it. A repair that would close a record without
+(the connection was hunting or checking a candidate, or a header check failed
+in the segment), or the open frame began earlier and its length is not yet
+known, *E* stays at ``keep_to`` with the returned fields. The bytes after *r*
+of a truncated segment are then lost, and the connection hunts when the
+stream no longer matches its fields. A repair applies only when the segment
+is still the newest op of its connection and closed or retired no record.
+Otherwise the segment's effect on *E* stands, the frame cut by the error is
+lost, and the frame path discards the rest of it. A repair that would close a record without
 room in the walk queue leaves *E* unchanged.
 
 Handles

@@ -89,10 +89,11 @@ Pipeline
 
 A beat passes five stages. Every stage register holds while the stall is
 set, so the stages always move together and each per-slot table is written
-by one stage only. The tracking state of a beat's slot is read one cycle
-ahead, while the beat is in stage 2, and the update that stage 3 makes in
-that cycle is passed on when both beats use the same slot, so stage 3 starts
-from a register.
+by one stage only. Each per-slot table is read one cycle ahead of the stage
+that uses it, the carried bytes and phase as the beat enters stage 2 and the
+tracking state while the beat is in stage 2, and the update that the using
+stage makes in that cycle is passed on when both beats have the same slot, so
+every stage starts from registers.
 
 .. list-table::
    :header-rows: 1
@@ -277,9 +278,14 @@ of the following happens.
 
 The aborted frame ends with its partial word, or with a beat of no bytes
 (``egress_tkeep`` = 0) when it has none, with ``egress_tlast`` = 1 and the abort
-bit. For a resync the open frame is the one in the slot, or, when no slot
-holds the connection, the one described by the beat's frame fields (lock
-state locked, offset 29 or more and the cut flag clear).
+bit. The last beat of a segment in error carries no kept lane when the bytes
+of its stream word never arrived (a truncation or an rx reset). Such a beat
+adds no byte: nothing of it is checked, counted for the hunt, added to the
+CRC or sent, and the slot keeps the lanes and carried bytes of the
+connection's previous beat, so it only cuts the open frame. For a resync
+the open frame is the one in the slot, or, when no slot holds the
+connection, the one described by the beat's frame fields (lock state locked,
+offset 29 or more and the cut flag clear).
 
 Hunting and relock
 ------------------
@@ -327,12 +333,17 @@ Frame fields returned
 After the last beat of every forwarded segment has passed stage 5,
 ``frame_return`` carries the segment's source, connection and error bit and
 the connection's frame fields after the segment. For a segment in error they
-are the fields after its last kept byte, with the open frame marked as cut,
-so that the engine can choose its commit point from the offset and length of
-that frame. For a candidate whose CRC failed, the fields are those of a
-connection that hunts from the next segment on: lock state hunting, the byte
-phase kept, and every other field 0. The CRC field serves three purposes, by
-lock state and offset.
+are the fields after its last kept byte, with the open frame marked as cut.
+When the connection is locked after that byte, the CRC field holds instead,
+in bits 13:0, the number of the segment's kept bytes that reached the frame
+path, with its other bits 0, because the cut frame's CRC and carried bytes
+are no longer needed. The engine takes its commit point from that count and
+the offset and length of the cut frame, since a truncated segment ends short
+of ``keep_to`` by bytes that the frame path never sees. For a candidate
+whose CRC failed, the fields are those of a connection that hunts from the
+next segment on: lock state hunting, the byte phase kept, and every other
+field 0. The CRC field serves four purposes, by lock state, offset and
+error.
 
 .. list-table:: ``frame_t`` after a segment
    :header-rows: 1
@@ -359,6 +370,9 @@ lock state and offset.
    * - ``crc``, offset 33 to 4\ *L* − 5
      -
      - running CRC register
+   * - ``crc``, locked, segment in error
+     -
+     - bits 13:0 the segment's kept bytes that reached the frame path
    * - ``crc``, other offsets
      - bits 23:0 the three bytes before the next byte (oldest in bits 7:0),
        bits 25:24 how many of them are valid, bits 30:27 the checks of the
@@ -403,7 +417,8 @@ flags, the queue count, the stall and the event and return pulses. Slot
 contents and data registers are not reset, because a slot is loaded before
 it is used. ``core_hold`` forces ``frame_ready`` low and empties the
 output queue, so ``egress_tvalid`` is low from the cycle after
-``core_hold`` rises.
+``core_hold`` rises, that is from the fourth ``core_clk`` edge after
+``core_rst_n`` falls.
 
 ``clock_enable`` is 1 while ``frame_valid`` is 1, while any stage holds a
 beat, while the output queue holds a word, and for the cycle after a CRC
@@ -449,10 +464,18 @@ Limits
 
 * The fields returned for a segment in error count only the bytes that
   arrived. For a truncated segment the offset is therefore smaller than the
-  offset at ``keep_to``. A segment that continues the stream after a segment
-  in error without ``fresh`` = 1 continues from the slot at the position
-  where the bytes stopped, and when bytes were missing its next header check
-  fails and the connection hunts.
+  offset at ``keep_to``, and the received count in the CRC field tells the
+  engine where the bytes stopped. A segment that continues the stream after
+  a segment in error without ``fresh`` = 1 continues from the slot at the
+  position where the bytes stopped, and when bytes were missing its next
+  header check fails and the connection hunts. When the slot was lost
+  meanwhile and the returned fields are loaded, the cut frame has no carried
+  bytes, so a header word of it that began in the segment in error fails
+  its check and the connection hunts.
+* A header check that fails inside a segment in error, as corrupt data can
+  make it, sends the connection to hunting as in any other segment, and the
+  fields returned are those of a hunting connection. The engine then keeps
+  ``keep_to`` as the commit point, and the frames up to the relock are lost.
 * A slot that is no longer bound keeps the newest state of its connection
   until another connection takes it. Because a slot counts as used at the last
   beat of a segment, the state survives the next three segments of other

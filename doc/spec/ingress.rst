@@ -451,11 +451,11 @@ Core reset
    follows the fall of ``core_hold`` at the end of the SRAM sweep, reaches
    the rx side.
 
-``core_reset`` follows ``core_hold`` by 8 core cycles, which covers the rx
-side with margin. The last FIFO word is written at rx edge 3, or 4 with a
-late synchronizer, at most 5.12 ns after ``core_rst_n`` falls. The reset
-control's synchronizer raises ``core_hold`` at core edge 2 and
-``core_reset`` at core edge 10, so the read side first takes its reset at
-core edge 11, at least 10.24 ns after the fall. The core side reads nothing
-while ``core_hold`` is high, so the write pointer's return to 0 is never
-mistaken for new words.
+``core_reset`` follows the synchronized core reset by 8 core cycles, which
+covers the rx side with margin. The last FIFO word is written at rx edge 3,
+or 4 with a late synchronizer, at most 5.12 ns after ``core_rst_n`` falls.
+The reset control raises ``core_hold`` at core edge 3, one register after
+its synchronizer, and ``core_reset`` at core edge 10, so the read side first
+takes its reset at core edge 11, at least 10.24 ns after the fall. The core
+side reads nothing while ``core_hold`` is high, so the write pointer's
+return to 0 is never mistaken for new words.

@@ -205,12 +205,13 @@ in the segment register and five in the engine.
        at most about *L* + 4 cycles (the header's turn, the engine's
        two-cycle slot and *L*), so at most 4 beats wait
    * - replay
-     - *L* + 2 = 8
+     - *L* + 3 = 9
      - (*L* + 4) / 2 = 5
-     - at one beat per cycle a beat waits *L* cycles at the head and two
-       more on the way in, and a segment holds its decision entry for
-       *L* + 3 cycles, so two-beat segments need 5 entries to pass one every
-       two cycles
+     - at one beat per cycle the first beat of a segment waits *L* cycles at
+       the head, one more when its header reaches the engine in the second
+       cycle of a slot, and two more on the way in, and a segment holds its
+       decision entry for *L* + 3 cycles, so two-beat segments need 5
+       entries to pass one every two cycles
 
 With a longer *L* the replay source falls below one beat per cycle. The
 ports keep up at line rate up to *L* = 8.
@@ -400,7 +401,9 @@ Decisions that arrive meanwhile are still queued. The
 port outputs ``replay_tready``, ``replay_req_valid`` and ``park_tvalid`` are
 registers and fall at the first ``core_clk`` edge after ``core_hold`` rises,
 so the last replay beat can be taken in the cycle in which ``core_hold``
-rises, 8 cycles before ``core_reset``. ``core_reset`` clears the valid
-flags, counters and pointers of the three units, and the data registers
-keep their contents. After ``core_hold`` falls, ``replay_tready`` rises at the
+rises, 7 cycles before ``core_reset``. Because ``core_hold`` is itself a
+register, set at the third edge after ``core_rst_n`` falls, these outputs
+are 0 from the fourth edge on (see the counts in :doc:`plan`, Resets).
+``core_reset`` clears the valid flags, counters and pointers of the three
+units, and the data registers keep their contents. After ``core_hold`` falls, ``replay_tready`` rises at the
 next edge.
