@@ -172,7 +172,7 @@ module cartagena_rsm_tb;
   bit rx_closed[2] = '{1'b0, 1'b0};
   bit core_closed = 1'b0;
   bit ring_closed = 1'b0;
-  int core_close_edge = 3;
+  int core_close_edge = 4;
 
   // connections by tid
   connection_stream owner[512];
@@ -442,6 +442,7 @@ module cartagena_rsm_tb;
   longint frames_header = 0;
   longint frames_abort = 0;
   int latency_worst = 0;
+  int latency_worst_offset = 0;
 
   // stream offset of the first bytes of an egress frame, for the verbose log
   function automatic int locate(connection_stream connection, byte_queue_t data);
@@ -492,7 +493,10 @@ module cartagena_rsm_tb;
         offset = record.start + FCIP_HEADER_BYTES + assembly[tid].size() + i;
         if (offset < word_time.size() && word_time[offset] > 0.0) begin
           cycles = int'($ceil(($realtime - word_time[offset]) / core_period - 0.001)) - 2;
-          if (cycles > latency_worst) latency_worst = cycles;
+          if (cycles > latency_worst) begin
+            latency_worst = cycles;
+            latency_worst_offset = offset;
+          end
         end
       end
     end
@@ -834,9 +838,12 @@ module cartagena_rsm_tb;
     end
   endtask
 
+  // the response to a write carries the register's value after the write
   task automatic ring_write(logic [7:0] address, logic [15:0] data);
     logic [15:0] result;
     ring_access(1'b0, address, data, result);
+    if (address == 8'h01 && result !== data) fail($sformatf("write of %h to FCIP_PORT answered with %h", data, result));
+    if (address == 8'h00 && result !== 16'h5253) fail($sformatf("write to IDENTIFICATION answered with %h", result));
   endtask
 
   task automatic ring_read(logic [7:0] address, output logic [15:0] result);
@@ -898,6 +905,9 @@ module cartagena_rsm_tb;
                        boards[i].expected[0].index, boards[i].expected[0].connection.name));
       end
       if (assembly[i].size() > 0) fail($sformatf("tid %0d: frame left open with %0d bytes", i, assembly[i].size()));
+      if (boards[i].aborts_exact && boards[i].abort_frames != boards[i].aborts_due) begin
+        fail($sformatf("tid %0d: %0d frames ended with abort, %0d expected", i, boards[i].abort_frames, boards[i].aborts_due));
+      end
     end
     for (int i = 0; i < 512; i++) begin
       if (store[i] != null && store[i].complete && !store[i].requested) begin
@@ -932,31 +942,47 @@ module cartagena_rsm_tb;
   // otherwise. When it is not repaired (it closed or retired a record), that frame is lost and the
   // connection hunts with the frame fields returned for the error, so the next frame that starts is lost
   // too as the candidate.
-  function automatic void error_frame(connection_stream connection, int from, int received, bit repaired = 1'b1);
+  function automatic int error_frame(connection_stream connection, int from, int received, bit repaired = 1'b1);
     int k;
+    int resume;
+    resume = received;
+    if (received <= from) return from;
     boards[connection.tid].abort_allowance++;
     foreach (connection.frames[i]) begin
       frame_record_t record;
       record = connection.frames[i];
       if (record.start < received && record.start + record.length > received) begin
         if (!repaired || record.start < from) frames_optional(connection, record.start, record.start + 1);
+        if (received > record.start + FCIP_HEADER_BYTES) boards[connection.tid].aborts_due++;
+        resume = (record.start < from) ? record.start + record.length : record.start;
       end
     end
     if (!repaired) begin
       k = connection.frame_at_or_after(received);
       if (k < connection.frames.size()) frames_optional(connection, connection.frames[k].start, connection.frames[k].start + 1);
     end
+    return resume;
   endfunction
 
-  // a cut whose position is only known to lie in [from, upto): every frame up to the first one that
-  // starts past upto may be lost
-  function automatic void cut_window(connection_stream connection, int from, int upto);
+  // bytes from the point from on are lost or cut, and delivery resumes with a hunt at or before upto:
+  // every frame up to the first one that starts at or after upto may be lost. With exact set, the cut
+  // is known to lie at from, and the frame open there is aborted when it had sent a byte.
+  function automatic void cut_window(connection_stream connection, int from, int upto, bit exact = 1'b0);
     int k;
     int to;
     k = connection.frame_at_or_after(upto);
     to = (k < connection.frames.size()) ? connection.frames[k].start + connection.frames[k].length : connection.size();
     frames_optional(connection, from, to);
     boards[connection.tid].abort_allowance++;
+    if (!exact) begin
+      boards[connection.tid].aborts_exact = 1'b0;
+      return;
+    end
+    foreach (connection.frames[i]) begin
+      if (connection.frames[i].start + FCIP_HEADER_BYTES < from && connection.frames[i].start + connection.frames[i].length > from) begin
+        boards[connection.tid].aborts_due++;
+      end
+    end
   endfunction
 
   // frames touching stream bytes [from, to) may be lost
@@ -1203,6 +1229,7 @@ module cartagena_rsm_tb;
       begin
         int edge_count;
         for (edge_count = 0; edge_count < 12; edge_count++) begin
+          if (edge_count == core_close_edge) core_closed = 1'b1;
           if (replay_tready !== 1'b1 && close_edges[2] < 0) close_edges[2] = edge_count;
           if (egress_tvalid !== 1'b1 && close_edges[3] < 0) close_edges[3] = edge_count;
           if (park_tvalid !== 1'b1 && close_edges[4] < 0) close_edges[4] = edge_count;
@@ -1404,6 +1431,12 @@ module cartagena_rsm_tb;
     if (offset < connection.size()) send_range(connection, offset, connection.size(), 1460);
     drain();
     latency_tracking = 1'b0;
+    $display("latency: the largest is at stream offset %0d", latency_worst_offset);
+    foreach (packet_offset[i]) begin
+      if (packet_offset[i] <= latency_worst_offset && latency_worst_offset < packet_offset[i] + packet_length[i]) begin
+        $display("latency: in the segment at offset %0d of %0d bytes", packet_offset[i], packet_length[i]);
+      end
+    end
     $display("FIGURE latency_cycles %0d", latency_worst);
     expect_clean();
   endtask
@@ -1582,7 +1615,8 @@ module cartagena_rsm_tb;
       drain();
     end
 
-    // two connections on one index; each takeover makes a new entry that hunts again
+    // two connections on one index; each takeover makes a new entry that hunts again, and the parked run
+    // of the connection taken over is requested once and dropped when it returns
     x = new_connection(0, "x");
     forever begin
       y = new("y", 0, x.source_ip, x.destination_ip, 16'(1024 + $urandom_range(60000, 0)), x.destination_port,
@@ -1591,17 +1625,18 @@ module cartagena_rsm_tb;
     end
     relocks_due += 2;
     entries_due += 2;
-    add_frames(x, 6, 40, 900);
+    add_frames(x, 8, 40, 900);
     add_frames(y, 6, 40, 900);
     expect_frames(x, 1, 2);
     send_range(x, 0, x.frames[3].start, 700);
+    send_segment(x, x.frames[4].start + 40, 300);
     drain();
     owner[y.tid] = y;
     expect_frames(y);
     send_range(y, 0, y.size(), 700);
     drain();
     owner[x.tid] = x;
-    expect_frames(x, 4, 5);
+    expect_frames(x, 4, 7);
     send_range(x, x.frames[3].start, x.size(), 700);
     drain();
     expect_clean();
@@ -1609,6 +1644,8 @@ module cartagena_rsm_tb;
 
   // MAC errors and truncation, each followed by its retransmission
   task automatic test_errors();
+    int resume;
+    connection_stream e4;
     connection_stream e1;
     connection_stream e2;
     connection_stream e3;
@@ -1623,16 +1660,16 @@ module cartagena_rsm_tb;
     add_frames(e1, 20, 40, 1500);
     expect_frames(e1);
     send_piece(e1, 0, size);
-    error_frame(e1, 1 * size, 2 * size);
+    void'(error_frame(e1, 1 * size, 2 * size));
     send_piece(e1, 1, size, default_options(), 1'b1);
     send_piece(e1, 1, size);
-    error_frame(e1, 2 * size, 3 * size - truncated.truncate_bytes);
+    void'(error_frame(e1, 2 * size, 3 * size - truncated.truncate_bytes));
     send_piece(e1, 2, size, truncated);
     send_piece(e1, 2, size);
     send_piece(e1, 3, size);
-    error_frame(e1, 4 * size, 5 * size);
+    resume = error_frame(e1, 4 * size, 5 * size);
     send_piece(e1, 4, size, default_options(), 1'b1);
-    error_frame(e1, 4 * size, 5 * size - truncated.truncate_bytes);
+    void'(error_frame(e1, resume, 5 * size - truncated.truncate_bytes));
     send_piece(e1, 4, size, truncated);
     send_piece(e1, 4, size);
     for (int i = 5; i < pieces(e1, size); i++) send_piece(e1, i, size);
@@ -1661,6 +1698,23 @@ module cartagena_rsm_tb;
     end
     drain();
 
+    // a segment appended to a run under replay ends in error: its handle is never requested
+    e4 = new_connection(1, "e4");
+    add_frames(e4, 12, 40, 600);
+    expect_frames(e4);
+    send_piece(e4, 0, 256);
+    for (int i = 2; i < 22; i++) send_piece(e4, i, 256, default_options(), 1'b0, 0);
+    wait_macs();
+    drain();
+    replay_latency = 40;
+    send_piece(e4, 1, 256);
+    wait_cycles(60);
+    send_piece(e4, 22, 256, default_options(), 1'b1, 0);
+    send_piece(e4, 22, 256, default_options(), 1'b0, 0);
+    for (int i = 23; i < pieces(e4, 256); i++) send_piece(e4, i, 256);
+    drain();
+    replay_latency = 6;
+
     // packets that end inside their headers
     send_broken(e2, 20);
     send_broken(e2, 40);
@@ -1675,7 +1729,7 @@ module cartagena_rsm_tb;
     send_piece(e3, 0, size);
     for (int i = 1; i < pieces(e3, size); i++) begin
       if (i % 2 == 1) begin
-        error_frame(e3, i * size, (i + 1) * size);
+        void'(error_frame(e3, i * size, (i + 1) * size));
         send_piece(e3, i, size, default_options(), 1'b1);
       end
       send_piece(e3, i, size);
@@ -2041,6 +2095,7 @@ module cartagena_rsm_tb;
     end
     expect_frames(s1);
     send_range(s1, 0, hole[0], 400);
+    boards[s1.tid].aborts_exact = 1'b0;
     for (int k = 0; k < 4; k++) begin
       frames_optional(s1, hole[k], hole[k] + size + steps[k] * 2204 + 2 * 2200 + 256);
       boards[s1.tid].abort_allowance++;
@@ -2058,6 +2113,7 @@ module cartagena_rsm_tb;
     send_range(s2, 0, false_at - 8 - size, 400);
     frames_optional(s2, false_at - 8 - size, false_at + 4 * 120 + 2 * 2200);
     boards[s2.tid].abort_allowance++;
+    boards[s2.tid].aborts_exact = 1'b0;
     relocks_due++;
     fifth_record_loss(s2, false_at - 8 - size, size, s2.size());
 
@@ -2085,8 +2141,7 @@ module cartagena_rsm_tb;
     while (s5.size() < hole[0] + 64 + 300 * 32 + 2000) add_frames(s5, 1, 200, 600);
     expect_frames(s5);
     send_range(s5, 0, hole[0], 400);
-    frames_optional(s5, hole[0], hole[0] + 64 + 2204 + 2 * 700);
-    boards[s5.tid].abort_allowance++;
+    cut_window(s5, hole[0], hole[0] + 64, 1'b1);
     relocks_due++;
     for (int i = 0; i < 300; i++) send_segment(s5, hole[0] + 64 + 32 * i, 32, default_options(), 1'b0, 0);
     wait_macs();
@@ -2103,8 +2158,7 @@ module cartagena_rsm_tb;
     shifted.bytes = s6.bytes;
     shifted.frames = s6.frames;
     expect_frames(s6);
-    frames_optional(s6, jump - 1, jump + 2 * 2200 + 64);
-    boards[s6.tid].abort_allowance++;
+    cut_window(s6, jump, jump, 1'b1);
     relocks_due++;
     send_range(s6, 0, jump, 400);
     drain();
@@ -2167,6 +2221,7 @@ module cartagena_rsm_tb;
     if (name == "model_loss_after_forward") begin
       frames_optional(connections[0], base[0] + 64, base[0] + 128 + 400);
       boards[connections[0].tid].abort_allowance++;
+      boards[connections[0].tid].aborts_exact = 1'b0;
     end
 
     // the events
@@ -2187,8 +2242,8 @@ module cartagena_rsm_tb;
       end
       case (kind)
         1: begin
-          if (case_words[7 * e + 6][0]) error_frame(connections[id], base[id] + offset, base[id] + offset + length,
-                                                    name == "model_error_then_next_segment");
+          if (case_words[7 * e + 6][0]) void'(error_frame(connections[id], base[id] + offset, base[id] + offset + length,
+                                                          name == "model_error_then_next_segment"));
           send_segment(connections[id], base[id] + offset, length, default_options(), case_words[7 * e + 6][0], 0);
           if (!case_words[7 * e + 6][0] && base[id] + offset + length > sent_to[id]) sent_to[id] = base[id] + offset + length;
         end
