@@ -7,7 +7,7 @@ requirements and working concrete cases through it. Each fault that could be
 shown is listed with its failing case, its severity, the fix now in the
 specification, and the bench run (``+test=NAME``) or flow run that covers it.
 A second reading of the plan added the cases S1 to S6, and the changes made
-while the RTL was written (A1, A2) were read the same way.
+while the RTL was written (A1 to A5) were read the same way.
 
 .. list-table::
    :header-rows: 1
@@ -160,3 +160,26 @@ while the RTL was written (A1, A2) were read the same way.
      - The latency figure adds the smallest crossing latency, as the
        specification states it.
      - ``latency``
+   * - A3
+     - A port's next segment classified while the previous one may still end
+       in error is decided against state that the error later removes.
+     - serious
+     - The engine takes a port's next live header only after that port's
+       previous segment has ended; replayed segments are not held. At line
+       rate a port's headers are far enough apart that no throughput is lost.
+     - pipeline model (rule of the model-check section), ``errors``,
+       ``workload``
+   * - A4
+     - A replayed handle freed when its header is accepted can be given to a
+       new park while the buffer manager is still sending the old segment.
+     - serious
+     - The handle is freed at the replayed segment's end.
+     - message model, ``reorder``
+   * - A5
+     - The merge's segment register, added to cut the combinational handshake
+       from the ingress through the merge to the engine, adds one cycle to
+       the header path.
+     - minor
+     - Accepted: the in-order latency is 20 cycles, at the specification's
+       limit; nothing more may be added to that path.
+     - ``latency`` (FIGURE latency_cycles)

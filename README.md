@@ -23,7 +23,7 @@ is not declared. Every open item is listed in `tb/pending` and below.
 
 Figures come from the runs named; bench figures from
 `signoff run signoff/cartagena_rsm.toml --only design,bench` at commit
-@BENCH_COMMIT@, layout figures from run 07 (placed database, slow corner,
+f0749f0, layout figures from run 07 (placed database, slow corner,
 estimated wires, ideal clocks) at commit d3f2f39, and tree figures from
 run 06 on the first placed database.
 
@@ -32,9 +32,9 @@ run 06 on the first placed database.
 | core clock, setup at SS with 5% OCV | 1.024 ns, slack >= 0 | -1,241 ps after placement, before timing repair (TNS -3,855 ns) | 07 | open |
 | rx clocks, setup at SS | 1.28 ns | rx_a +157 ps, rx_b -90 ps | 07 | open (rx_b) |
 | hold at SS, TT, FF, both modes | clean | not yet measured on a routed database | | open |
-| segments per two cycles (replay drill) | bench_segment_cycles <= 2.0 | @SEG@ | bench | @SEGSTATE@ |
-| beats per cycle (replay drill) | bench_beat_cycles <= 1.0 | @BEAT@ | bench | @BEATSTATE@ |
-| in-order latency | <= 20 core cycles | @LAT@ | bench | @LATSTATE@ |
+| segments per two cycles (replay drill) | bench_segment_cycles <= 2.0 | 2 | bench | met |
+| beats per cycle (replay drill) | bench_beat_cycles <= 1.0 | 1 | bench | met |
+| in-order latency | <= 20 core cycles | 20 | bench | met, with no margin |
 | skew per domain, SS | 80 ps | core_clk 181.6 ps; rx 5.4 and 13.8; ring 2.3 | 06 | open |
 | insertion delay, SS | 350 ps | core_clk 499.6 ps; rx 168.7 and 202.8; ring 177.8 | 06 | open |
 | hold buffers | under 10% of cell area | 5.64% (hold not fully repaired) | 06 | open |
@@ -63,7 +63,8 @@ so it is left at 8. Nothing was padded or cut.
   port's flops run with the links quiet.
 - The four-state reset simulation shows unknown scan_out bits, because chains
   end on datapath flops without a reset.
-- Bench runs listed in `tb/pending` fail; the bench's beat figure is above 1.0.
+- Every listed bench run passes; seed sweeps of the resync and resets runs
+  show the weaknesses listed in `tb/pending`.
 - Coverage and mutants are not yet in CI.
 
 ## Using the repository
