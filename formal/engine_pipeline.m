@@ -108,7 +108,7 @@ var
   delivered: array[connection_t] of position_t;
   loss_target: array[connection_t] of position_t;
 
--- helpers
+-- functions
 
 function stream_end(c: connection_t): position_t;
 begin
