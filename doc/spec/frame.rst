@@ -78,7 +78,7 @@ Ports
    * - ``events``
      - out
      - 5
-     - one-cycle pulses, see `Events`_
+     - one-cycle pulses, listed under the heading Events below
 
 ``frame_ready`` is the inverse of a registered stall and is low under
 ``core_hold``. It does not depend on ``frame_valid`` or on ``egress_tready``
