@@ -20,7 +20,7 @@ between synthesis and placement (1.15); the measured growth was 1.23 (scan
 flops, 7,800 taps and end caps, 1,400 port buffers and 9,100 buffers of
 repair_design), and the setting is now 1.28.
 
-A second clean copy, with the complete RTL of commit 9ff7f00's day and the
+A second clean copy, with the RTL while the unit boundaries were being registered and the
 fixed floorplan (core margin 2.16 um, so that the macros' M4 pins sit on
 track, and the pins inside the die), six threads::
 
