@@ -38,3 +38,10 @@ it. Since then the bench's stale row is gone (every listed run passes at
 f0749f0) and the chain length is an open item under the key that the
 floorplan check reads, so a CI run at the last commit is expected to pass;
 it has not been run again.
+
+A third clean copy at commit 14cdcbd, with HOME unset and then a fresh
+temporary folder: the bench passed every run (``PASS bench 17 of 17``,
+SIGNOFF PARTIAL) and the flow reached the placed database in about
+26 minutes; ``signoff run --early`` had passed its placement items and was
+still running its timing items when the session ended, and the floorplan
+check had not started. That run is therefore incomplete.
