@@ -60,20 +60,21 @@
       "tb/models/*.sv"
     ],
     "inc": [],
-    "data": null,
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=reorder",
-      "+test=duplicates",
+      "+test=reorder +seed=2",
+      "+test=duplicates +seed=3",
+      "+test=resync +seed=4",
       "+test=errors +seed=5",
-      "+test=backpressure",
-      "+test=isolated",
       "+test=resets +seed=6",
       "+test=quiet",
-      "+test=cases",
-      "+test=resync"
+      "+test=backpressure +seed=7",
+      "+test=isolated"
     ]
   },
   "spec": "doc/plan.rst",

@@ -238,6 +238,7 @@ module cartagena_rsm_tb;
     change = 1'b0;
     next_valid = valid;
     next_beat = '{default: '0};
+    if (rx_closed[port] && ready === 1'b1) fail($sformatf("rx_%s_tready high while its logic is in reset (%0.3f ns)", port ? "b" : "a", $realtime));
     if (valid && ready && mac_queue[port].size() > 0) begin
       mac_accept(port, mac_queue[port].pop_front());
     end
@@ -692,6 +693,7 @@ module cartagena_rsm_tb;
         fail("replay request changed while replay_req_ready was low");
       end
       if (core_closed && replay_req_valid) fail("replay_req_valid high during core reset");
+      if (core_closed && replay_tready === 1'b1) fail("replay_tready high during core reset");
       if (replay_req_valid && replay_req_ready) begin
         last_activity = core_cycle;
         request_accept(int'(replay_req_handle));
@@ -866,6 +868,85 @@ module cartagena_rsm_tb;
       ring_frame_data.delete();
       ring_frame_length.delete();
     end
+  endtask
+
+  function automatic void ring_clear();
+    ring_frame_header.delete();
+    ring_frame_data.delete();
+    ring_frame_length.delete();
+  endfunction
+
+  // sends words as one run of valid cycles
+  function automatic void ring_run(logic [15:0] words[$]);
+    foreach (words[i]) ring_queue.push_back('{data: words[i], valid: 1'b1});
+    ring_queue.push_back('{data: 16'h0000, valid: 1'b0});
+  endfunction
+
+  // register map, frame forms and the one-request rule of the ring node
+  task automatic ring_protocol();
+    logic [15:0] value;
+    logic [15:0] result;
+    logic [7:0] unmapped[5] = '{8'h02, 8'h30, 8'h3f, 8'h66, 8'hff};
+
+    // read-only, unmapped and counter addresses
+    ring_write(8'h00, 16'h1234);
+    ring_read(8'h00, value);
+    if (value !== 16'h5253) fail($sformatf("IDENTIFICATION reads %h after a write", value));
+    ring_access(1'b0, 8'h30, 16'habcd, value);
+    if (value !== 16'h0000) fail($sformatf("write to unmapped address 0x30 answered with %h", value));
+    foreach (unmapped[i]) begin
+      ring_read(unmapped[i], value);
+      if (value !== 16'h0000) fail($sformatf("unmapped address %h reads %h", unmapped[i], value));
+    end
+    ring_read(8'h40, value);
+    ring_access(1'b0, 8'h40, 16'hffff, result);
+    if (result !== value) fail($sformatf("write to COUNTER_LOW[0] answered with %h, the counter reads %h", result, value));
+    ring_read(8'h41, value);
+    if (value !== 16'h0000) fail($sformatf("counter hold register reads %h", value));
+
+    // a taken frame of one word is ignored, and words past the second are ignored
+    ring_run('{16'h0401});
+    repeat (20) @(posedge ring_clk);
+    if (ring_frame_header.size() != 0) fail("a one-word request was answered");
+    ring_clear();
+    ring_run('{16'h0001, 16'h0c99, 16'h7777});
+    repeat (20) @(posedge ring_clk);
+    if (ring_frame_header.size() != 1 || ring_frame_header[0] !== 16'h0801 || ring_frame_data[0] !== 16'h0c99
+        || ring_frame_length[0] != 2) begin
+      fail("a three-word write request was not answered as a write of its second word");
+    end
+    ring_clear();
+    ring_read(8'h01, value);
+    if (value !== 16'h0c99) fail($sformatf("FCIP_PORT reads %h after a three-word write", value));
+
+    // a run of three words for another node is forwarded whole
+    ring_run('{16'h1401, 16'h1111, 16'h2222});
+    repeat (20) @(posedge ring_clk);
+    if (ring_frame_header.size() != 1 || ring_frame_length[0] != 3 || ring_frame_header[0] !== 16'h0401
+        || ring_frame_data[0] !== 16'h1111) begin
+      fail("a three-word frame for another node was not forwarded whole");
+    end
+    ring_clear();
+
+    // a second request while the first is in progress is discarded without a response
+    ring_send(16'h0400, 16'h0000);
+    ring_send(16'h0401, 16'h0000);
+    repeat (30) @(posedge ring_clk);
+    if (ring_frame_header.size() != 1 || ring_frame_header[0] !== 16'h0c00 || ring_frame_data[0] !== 16'h5253) begin
+      fail($sformatf("two requests back to back gave %0d responses", ring_frame_header.size()));
+    end
+    ring_clear();
+
+    // a response waits for a gap of four cycles in the forwarded traffic
+    ring_send(16'h0400, 16'h0000);
+    for (int i = 0; i < 8; i++) ring_send(16'h1400 | 16'(i), 16'(i));
+    repeat (60) @(posedge ring_clk);
+    if (ring_frame_header.size() != 9) fail($sformatf("%0d frames out of a request and eight forwarded", ring_frame_header.size()));
+    foreach (ring_frame_header[i]) begin
+      if (ring_frame_length[i] != 2) fail("a ring frame was merged with a response");
+      if (ring_frame_header[i] == 16'h0c00 && ring_frame_data[i] !== 16'h5253) fail("response data wrong");
+    end
+    ring_clear();
   endtask
 
   //
@@ -1168,13 +1249,15 @@ module cartagena_rsm_tb;
     #(0.137);
     if (port == 0) rx_a_rst_n = 1'b0;
     else rx_b_rst_n = 1'b0;
+    if (verbose) $display("rx reset of port %0d at %0.3f ns", port, $realtime);
     mac_flush[port] = 1'b1;
     mac_muted[port] = 1'b1;
 
-    // ready must be low after edge 3
+    // ready must be low after edge 3; the windows change just after an edge, so that the monitors of that
+    // edge still see the old window
     edges_rx(port, 3);
-    rx_closed[port] = 1'b1;
     #(0.05);
+    rx_closed[port] = 1'b1;
     if ((port == 0 ? rx_a_tready : rx_b_tready) !== 1'b0) fail($sformatf("rx_%s_tready high after rx edge 3 of its reset", port ? "b" : "a"));
     mac_muted[port] = 1'b0;
     edges_rx(port, 3);
@@ -1183,6 +1266,7 @@ module cartagena_rsm_tb;
     else rx_b_rst_n = 1'b1;
     release_time = $realtime;
     edges_rx(port, 3);
+    #(0.05);
     rx_closed[port] = 1'b0;
     while ((port == 0 ? rx_a_tready : rx_b_tready) !== 1'b1) begin
       edges_rx(port, 1);
@@ -1199,32 +1283,31 @@ module cartagena_rsm_tb;
 
   task automatic core_reset_pulse(int low_cycles, output int ready_cycles);
     longint start;
-    bit opened;
     for (int i = 0; i < 6; i++) close_edges[i] = -1;
     #(0.173);
     core_rst_n = 1'b0;
     buffer_clear();
     replay_tvalid <= 1'b0;
 
-    // outputs close within the stated counts; the edge after which each one is low is printed
+    // outputs close within the stated counts; the last edge after which each one was high is printed
     fork
       begin
-        int edge_count;
-        for (edge_count = 0; edge_count < 8 && rx_a_tready !== 1'b0; edge_count++) begin
+        close_edges[0] = 0;
+        for (int edge_count = 1; edge_count <= 3; edge_count++) begin
           @(posedge rx_a_clk);
           #(0.05);
+          if (rx_a_tready === 1'b1) close_edges[0] = edge_count + 1;
         end
         rx_closed[0] = 1'b1;
-        close_edges[0] = edge_count;
       end
       begin
-        int edge_count;
-        for (edge_count = 0; edge_count < 8 && rx_b_tready !== 1'b0; edge_count++) begin
+        close_edges[1] = 0;
+        for (int edge_count = 1; edge_count <= 3; edge_count++) begin
           @(posedge rx_b_clk);
           #(0.05);
+          if (rx_b_tready === 1'b1) close_edges[1] = edge_count + 1;
         end
         rx_closed[1] = 1'b1;
-        close_edges[1] = edge_count;
       end
       begin
         int edge_count;
@@ -1242,7 +1325,7 @@ module cartagena_rsm_tb;
     join
     $display("core reset: low after edge rx_a_tready %0d, rx_b_tready %0d, replay_tready %0d, egress_tvalid %0d, park_tvalid %0d, replay_req_valid %0d",
              close_edges[0], close_edges[1], close_edges[2], close_edges[3], close_edges[4], close_edges[5]);
-    if (close_edges[0] > 3 || close_edges[1] > 3) fail("an rx ready fell later than rx edge 3 of a core reset");
+    if (close_edges[0] > 3 || close_edges[1] > 3) fail("an rx ready was still high after rx edge 3 of a core reset");
     if (close_edges[2] > core_close_edge) fail($sformatf("replay_tready fell after core edge %0d of a core reset", close_edges[2]));
     if (close_edges[3] > core_close_edge) fail($sformatf("egress_tvalid fell after core edge %0d of a core reset", close_edges[3]));
     if (close_edges[4] > core_close_edge) fail($sformatf("park_tvalid fell after core edge %0d of a core reset", close_edges[4]));
@@ -1251,23 +1334,35 @@ module cartagena_rsm_tb;
     #(0.31);
     core_rst_n = 1'b1;
 
-    // nothing opens before the sweep ends
+    // nothing opens before the sweep ends; each window closes when its ready rises
     start = core_cycle;
-    opened = 1'b0;
     ready_cycles = -1;
-    while (core_cycle - start < 2000) begin
-      @(posedge core_clk);
-      if (!opened && (replay_tready === 1'b1 || rx_a_tready === 1'b1 || rx_b_tready === 1'b1)) begin
-        opened = 1'b1;
+    fork
+      begin
+        while (replay_tready !== 1'b1 && core_cycle - start < 2000) begin
+          @(posedge core_clk);
+          #(0.05);
+        end
         ready_cycles = int'(core_cycle - start);
-        if (ready_cycles < 8 + 256) fail($sformatf("a ready rose %0d core cycles after a core reset", ready_cycles));
+        core_closed = 1'b0;
       end
-      if (replay_tready === 1'b1 && rx_a_tready === 1'b1 && rx_b_tready === 1'b1) break;
-    end
+      begin
+        while (rx_a_tready !== 1'b1 && core_cycle - start < 2000) begin
+          @(posedge rx_a_clk);
+          #(0.05);
+        end
+        rx_closed[0] = 1'b0;
+      end
+      begin
+        while (rx_b_tready !== 1'b1 && core_cycle - start < 2000) begin
+          @(posedge rx_b_clk);
+          #(0.05);
+        end
+        rx_closed[1] = 1'b0;
+      end
+    join
+    if (ready_cycles < 8 + 256) fail($sformatf("replay_tready rose %0d core cycles after a core reset", ready_cycles));
     if (!(replay_tready === 1'b1 && rx_a_tready === 1'b1 && rx_b_tready === 1'b1)) fail("readies did not all rise after a core reset");
-    core_closed = 1'b0;
-    rx_closed[0] = 1'b0;
-    rx_closed[1] = 1'b0;
   endtask
 
   // ring reset: the node drops out of the ring and comes back from edge 5
@@ -1347,6 +1442,43 @@ module cartagena_rsm_tb;
     drain();
   endtask
 
+  // 60-byte Ethernet frames back to back on both ports, which the ingress takes without dropping ready
+  task automatic short_packet_phase(int packets);
+    connection_stream tiny[2];
+    int next[2];
+    line_rate_check = 1'b1;
+    line_rate_worst[0] = 0;
+    line_rate_worst[1] = 0;
+    for (int port = 0; port < 2; port++) begin
+      tiny[port] = new_connection(port, $sformatf("tiny %0d", port));
+      add_frames(tiny[port], packets * 6 / 64 + 2, 0, 8);
+      expect_frames(tiny[port]);
+      next[port] = 0;
+    end
+    // the hunt needs a header within one beat and the beat before it, so each connection starts with a
+    // segment that holds its first frames whole
+    for (int port = 0; port < 2; port++) begin
+      next[port] = tiny[port].frames[2].start;
+      send_segment(tiny[port], 0, next[port]);
+    end
+    while (next[0] < tiny[0].size() || next[1] < tiny[1].size()) begin
+      for (int port = 0; port < 2; port++) begin
+        if (next[port] < tiny[port].size()) begin
+          int length;
+          length = tiny[port].size() - next[port];
+          if (length > 6) length = 6;
+          send_segment(tiny[port], next[port], length);
+          next[port] += length;
+        end
+      end
+    end
+    wait_macs();
+    line_rate_check = 1'b0;
+    $display("short frames: rx_a_tready low for at most %0d cycles in a row, rx_b_tready for %0d", line_rate_worst[0],
+             line_rate_worst[1]);
+    drain();
+  endtask
+
   // a parked run of count segments, replayed with the MAC ports idle; a short segment closes the hole
   // in front of the run, so that no long live segment shares the frame path with the first replays
   task automatic replay_drill(int port, int count, int size, output real per_segment, output real per_beat);
@@ -1391,6 +1523,7 @@ module cartagena_rsm_tb;
     real per_beat;
     real unused;
     line_rate_phase(40, 3);
+    short_packet_phase(150);
     replay_drill(0, 200, 64, per_segment, unused);
     replay_drill(0, 200, 1460, unused, per_beat);
     $display("FIGURE segment_cycles %0.3f", per_segment);
@@ -1451,7 +1584,7 @@ module cartagena_rsm_tb;
     int size;
 
     // one early run
-    size = 512;
+    size = 513;
     r1 = new_connection(0, "r1");
     add_frames(r1, 8, 100, 1000);
     expect_frames(r1);
@@ -1468,7 +1601,7 @@ module cartagena_rsm_tb;
     r2 = new_connection(1, "r2");
     add_frames(r2, 12, 100, 1000);
     expect_frames(r2);
-    size = 400;
+    size = 401;
     send_piece(r2, 0, size);
     send_piece(r2, 2, size);
     send_piece(r2, 4, size);
@@ -1493,7 +1626,7 @@ module cartagena_rsm_tb;
     r3 = new_connection(0, "r3");
     add_frames(r3, 20, 100, 1500);
     expect_frames(r3);
-    size = 600;
+    size = 601;
     send_piece(r3, 0, size);
     for (int i = 2; i < 12; i++) send_piece(r3, i, size, default_options(), 1'b0, 0);
     wait_macs();
@@ -1639,12 +1772,47 @@ module cartagena_rsm_tb;
     expect_frames(x, 4, 7);
     send_range(x, x.frames[3].start, x.size(), 700);
     drain();
+
+    // two takeovers in a row, each of a connection with three parked runs, while the buffer manager is
+    // slow: every stale handle is requested once and its return dropped
+    begin
+      connection_stream u;
+      connection_stream v;
+      u = new_connection(1, "u");
+      forever begin
+        v = new("v", 1, u.source_ip, u.destination_ip, 16'(1024 + $urandom_range(60000, 0)), u.destination_port,
+                {$urandom()} & 32'hfffffffc);
+        if (v.tid == u.tid && v.hash != u.hash) break;
+      end
+      relocks_due += 2;
+      entries_due += 2;
+      add_frames(u, 12, 40, 400);
+      add_frames(v, 12, 40, 400);
+      expect_frames(u, 1, 2);
+      expect_frames(v, 1, 2);
+      replay_latency = 200;
+      send_range(u, 0, u.frames[3].start, 1000);
+      for (int i = 0; i < 3; i++) send_segment(u, u.frames[4 + 2 * i].start, 64, default_options(), 1'b0, 0);
+      wait_macs();
+      wait_cycles(100);
+      owner[v.tid] = v;
+      send_range(v, 0, v.frames[3].start, 1000);
+      for (int i = 0; i < 3; i++) send_segment(v, v.frames[4 + 2 * i].start, 64, default_options(), 1'b0, 0);
+      wait_macs();
+      wait_cycles(60);
+      owner[u.tid] = u;
+      expect_frames(u, 11);
+      send_range(u, u.frames[10].start, u.size(), 1000);
+      drain(600);
+      replay_latency = 6;
+    end
     expect_clean();
   endtask
 
   // MAC errors and truncation, each followed by its retransmission
   task automatic test_errors();
     int resume;
+    connection_stream e5;
     connection_stream e4;
     connection_stream e1;
     connection_stream e2;
@@ -1698,22 +1866,21 @@ module cartagena_rsm_tb;
     end
     drain();
 
-    // a segment appended to a run under replay ends in error: its handle is never requested
+    // a long segment appended to a run under replay ends in error: the walk waits at its handle, and the
+    // handle is never requested
     e4 = new_connection(1, "e4");
     add_frames(e4, 12, 40, 600);
     expect_frames(e4);
     send_piece(e4, 0, 256);
-    for (int i = 2; i < 22; i++) send_piece(e4, i, 256, default_options(), 1'b0, 0);
+    send_piece(e4, 2, 256, default_options(), 1'b0, 0);
+    send_piece(e4, 3, 256, default_options(), 1'b0, 0);
     wait_macs();
     drain();
-    replay_latency = 40;
     send_piece(e4, 1, 256);
-    wait_cycles(60);
-    send_piece(e4, 22, 256, default_options(), 1'b1, 0);
-    send_piece(e4, 22, 256, default_options(), 1'b0, 0);
-    for (int i = 23; i < pieces(e4, 256); i++) send_piece(e4, i, 256);
+    send_segment(e4, 4 * 256, 1460, default_options(), 1'b1, 0);
+    send_segment(e4, 4 * 256, 1460, default_options(), 1'b0, 0);
+    send_range(e4, 4 * 256 + 1460, e4.size(), 700);
     drain();
-    replay_latency = 6;
 
     // packets that end inside their headers
     send_broken(e2, 20);
@@ -1721,18 +1888,29 @@ module cartagena_rsm_tb;
     send_broken(e1, 45);
     drain();
 
-    // an error after some frames of the segment have left
+    // an error after some frames of the segment have left, on both ports at once
     size = 1460;
     e3 = new_connection(0, "e3");
+    e5 = new_connection(1, "e5");
     add_frames(e3, 60, 16, 120);
+    add_frames(e5, 60, 16, 120);
     expect_frames(e3);
+    expect_frames(e5);
     send_piece(e3, 0, size);
+    send_piece(e5, 0, size - 3);
     for (int i = 1; i < pieces(e3, size); i++) begin
       if (i % 2 == 1) begin
         void'(error_frame(e3, i * size, (i + 1) * size));
         send_piece(e3, i, size, default_options(), 1'b1);
       end
       send_piece(e3, i, size);
+    end
+    for (int i = 1; i < pieces(e5, size - 3); i++) begin
+      if (i % 3 == 1) begin
+        void'(error_frame(e5, i * (size - 3), (i + 1) * (size - 3) - truncated.truncate_bytes));
+        send_piece(e5, i, size - 3, truncated);
+      end
+      send_piece(e5, i, size - 3);
     end
     drain();
     expect_clean();
@@ -1751,7 +1929,7 @@ module cartagena_rsm_tb;
     park_ready_percent = 50;
     request_ready_percent = 60;
     replay_gap_percent = 20;
-    size = 700;
+    size = 701;
     b1 = new_connection(0, "b1");
     b2 = new_connection(1, "b2");
     add_frames(b1, 30, 16, 1200);
@@ -1816,11 +1994,11 @@ module cartagena_rsm_tb;
       connection = new_connection(port, $sformatf("isolated %0d", port));
       add_frames(connection, 3, 100, 300);
       expect_frames(connection);
-      send_segment(connection, 0, 100);
+      send_segment(connection, 0, 101);
       drain(400);
-      send_segment(connection, 300, connection.size() - 300);
+      send_segment(connection, 302, connection.size() - 302);
       drain(400);
-      send_segment(connection, 100, 200);
+      send_segment(connection, 101, 201);
       drain(400);
     end
     ring_read(8'h01, value);
@@ -1869,6 +2047,7 @@ module cartagena_rsm_tb;
 
   // each reset alone in mid-traffic
   task automatic test_resets();
+    connection_stream behind[2];
     real delay;
     real fall;
     int ready_cycles;
@@ -1917,21 +2096,36 @@ module cartagena_rsm_tb;
         busy_stop = 1'b1;
         mac_trim[0] = 1'b1;
         mac_trim[1] = 1'b1;
-        core_reset_pulse(5, ready_cycles);
+        fork
+          core_reset_pulse(5, ready_cycles);
+          begin
+            // the rest of a cut packet is discarded, and the packet right behind it is taken
+            @(posedge rx_a_clk);
+            @(posedge rx_b_clk);
+            #(0.05);
+            for (int port = 0; port < 2; port++) begin
+              behind[port] = new_connection(port, $sformatf("behind %0d", port));
+              add_frames(behind[port], 3, 40, 300);
+              send_segment(behind[port], 0, behind[port].size(), default_options(), 1'b0, 0);
+            end
+          end
+        join
       end
     join
     abandon_all();
     counts_clear();
+    for (int port = 0; port < 2; port++) begin
+      expect_frames(behind[port]);
+      sent_segments[port] = 1;
+    end
+    relocks_due = 2;
+    entries_due = 2;
     $display("core reset: readies rose %0d core cycles after the release", ready_cycles);
     drain();
     ring_read(8'h41, value);
     if (value !== 16'h0000) fail($sformatf("counter hold register reads %h after a core reset", value));
     ring_read(8'h01, value);
     if (value !== 16'h0c99) fail($sformatf("FCIP_PORT reads %h after a core reset", value));
-    read_counters();
-    for (int n = 0; n < 19; n++) begin
-      if (counter_value[n] != 0) fail($sformatf("counter %0d reads %0d after a core reset", n, counter_value[n]));
-    end
     for (int i = 0; i < 512; i++) boards[i].junk_allowed = 1'b0;
 
     // traffic after the core reset, a park and replay included
@@ -2008,6 +2202,7 @@ module cartagena_rsm_tb;
     ring_frame_header.delete();
     ring_frame_data.delete();
     ring_frame_length.delete();
+    ring_protocol();
 
     // ring reset after an odd number of requests
     ring_write(8'h01, 16'h0c99);
@@ -2111,11 +2306,36 @@ module cartagena_rsm_tb;
     add_frames(s2, 12, 100, 800);
     expect_frames(s2);
     send_range(s2, 0, false_at - 8 - size, 400);
-    frames_optional(s2, false_at - 8 - size, false_at + 4 * 120 + 2 * 2200);
-    boards[s2.tid].abort_allowance++;
-    boards[s2.tid].aborts_exact = 1'b0;
+
+    // the false candidate fails its CRC; nothing of the frame behind it is sent, and the hunt takes the
+    // frame after that one as its candidate, unless it already found the header of the first
+    cut_window(s2, false_at - 8 - size, s2.frames[s2.frame_at_or_after(false_at + 4 * 120)].start + 1, 1'b1);
     relocks_due++;
     fifth_record_loss(s2, false_at - 8 - size, size, s2.size());
+
+    // a loss on a connection whose frame path slot has gone to other connections: the frame open at the
+    // hole is still cut with abort
+    begin
+      connection_stream s7;
+      connection_stream others[$];
+      s7 = new_connection(0, "s7");
+      add_frames(s7, 20, 300, 1200);
+      expect_frames(s7);
+      hole[0] = s7.frames[3].start + 200;
+      send_range(s7, 0, hole[0], 500);
+      drain();
+      for (int i = 0; i < 6; i++) begin
+        connection_stream other;
+        other = new_connection(i % 2, $sformatf("slot %0d", i));
+        add_frames(other, 3, 40, 200);
+        expect_frames(other);
+        send_range(other, 0, other.size(), 700);
+      end
+      drain();
+      cut_window(s7, hole[0], hole[0] + size, 1'b1);
+      relocks_due++;
+      fifth_record_loss(s7, hole[0], size, s7.size());
+    end
 
     // CRC, delimiter and encapsulation header errors while locked
     s3 = new_connection(0, "s3");

@@ -63,8 +63,14 @@ so it is left at 8. Nothing was padded or cut.
   port's flops run with the links quiet.
 - The four-state reset simulation shows unknown scan_out bits, because chains
   end on datapath flops without a reset.
-- Every listed bench run passes; seed sweeps of the resync and resets runs
-  show the weaknesses listed in `tb/pending`.
+- The resync run fails and is listed in `tb/pending`: a loss on a connection
+  whose frame-path slot other connections have taken does not cut its open
+  frame, so the replayed bytes continue it and it leaves looking good; after a
+  loss for want of a free handle the hunt can miss frames. The other nine
+  runs pass.
+- The latency figure counts from the MAC beat minus the smallest crossing
+  latency (2 cycles), as the bench reads the definition; read as adding that
+  latency, the figure would be 24 against 20. The definition must be settled.
 - Coverage and mutants are not yet in CI.
 
 ## Using the repository
