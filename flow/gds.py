@@ -8,7 +8,7 @@ options = technology.load_layout_options
 options.lefdef_config.lef_files = [tech_lef] + lefs.split()
 
 layout = pya.Layout()
-layout.read(def, options)
+layout.read(def_file, options)
 top = layout.cell(design)
 
 # cell outlines from the LEF give way to the kit's layouts

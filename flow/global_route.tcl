@@ -7,7 +7,9 @@ unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
 set_global_routing_layer_adjustment M2-M7 0.25
-global_route -congestion_iterations 50 -congestion_report_file $::env(REPORTS)/congestion.rpt -verbose
+set congestion [expr {$::env(ROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
+global_route {*}$congestion -congestion_iterations $::env(ROUTE_ITERATIONS) \
+  -congestion_report_file $::env(REPORTS)/congestion.rpt -verbose
 
 # repair against the routed estimate, rerouting what changes
 estimate_parasitics -global_routing
@@ -21,7 +23,7 @@ if {$::env(SETUP_REPAIR)} {
 unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 40
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_repaired.rpt
+global_route -end_incremental {*}$congestion -congestion_report_file $::env(REPORTS)/congestion_repaired.rpt
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1

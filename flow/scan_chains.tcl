@@ -150,6 +150,20 @@ proc serpentine {members band} {
   return $order
 }
 
+# the registers that may end a chain: none fed from another domain, which
+# would give a synchronizer's first stage a second load, and preferably one
+# with a synchronous reset (Yosys names them $_SDFF*), so that scan_out is
+# known once the reset has acted
+proc tails {order domain} {
+  set found {}
+  foreach inst $order {
+    if {[string match {*$_SDFF*} [$inst getName]] && ![crosses $inst $domain]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
 # each domain's flops cut into strips of equal count from west to east
 set band [expr {[ord::microns_to_dbu 5.0]}]
 set chains {}
@@ -161,23 +175,47 @@ dict for {domain members} $flops {
   }
   set keyed [lsort -integer -index 1 $keyed]
   set size [expr {int(ceil([llength $keyed] / double($count)))}]
+  set strips {}
   for {set start 0} {$start < [llength $keyed]} {incr start $size} {
-    set strip {}
+    lappend strips [lmap entry [lrange $keyed $start [expr {$start + $size - 1}]] {lindex $entry 0}]
+  }
+
+  # a strip with no reset register to end on borrows one from a strip
+  # that has two or more
+  set candidates [lmap strip $strips {tails $strip $domain}]
+  for {set index 0} {$index < [llength $strips]} {incr index} {
+    if {[llength [lindex $candidates $index]]} {
+      continue
+    }
+    for {set other 0} {$other < [llength $strips]} {incr other} {
+      set spare [lindex $candidates $other]
+      if {[llength $spare] > 1} {
+        set inst [lindex $spare 0]
+        lset candidates $other [lrange $spare 1 end]
+        lset candidates $index [list $inst]
+        set from [lindex $strips $other]
+        lset strips $other [lsearch -all -inline -not -exact $from $inst]
+        lset strips $index [concat [lindex $strips $index] [list $inst]]
+        break
+      }
+    }
+  }
+
+  foreach strip $strips tail $candidates {
     set x 0
-    foreach entry [lrange $keyed $start [expr {$start + $size - 1}]] {
-      lappend strip [lindex $entry 0]
-      incr x [lindex $entry 1]
+    foreach inst $strip {
+      incr x [lindex [centre $inst] 0]
     }
     set order [serpentine $strip $band]
-
-    # no chain ends on a register fed from another domain, which would
-    # give a synchronizer's first stage a second load
-    set last [expr {[llength $order] - 1}]
-    for {set end $last} {$end >= 0 && [crosses [lindex $order $end] $domain]} {incr end -1} {}
-    if {$end < 0} {
+    if {[llength $tail]} {
+      set last [lindex [lsort -integer -decreasing [lmap inst $tail {lsearch -exact $order $inst}]] 0]
+    } else {
+      for {set last [expr {[llength $order] - 1}]} {$last >= 0 && [crosses [lindex $order $last] $domain]} {incr last -1} {}
+    }
+    if {$last < 0} {
       error "scan: every flop of a chain in $domain is fed from another domain"
     }
-    set order [concat [lrange $order 0 [expr {$end - 1}]] [lrange $order [expr {$end + 1}] end] [list [lindex $order $end]]]
+    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
     lappend chains [list [expr {$x / [llength $strip]}] $domain $order]
   }
 }
