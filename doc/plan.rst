@@ -67,8 +67,10 @@ reset. The readies rise only after all the logic behind them is out of reset.
 
 Core reset
    ``core_rst_n`` passes a two-flop synchronizer, and one register behind it
-   drives ``core_hold`` to every unit, because the net fans out to every
-   ready and valid. ``core_hold`` drops the readies toward the sources and
+   gives ``core_hold``. Every unit that drives a ready or valid registers its
+   own copy of ``core_hold`` on the ungated clock from the same input, so the
+   copies change at the same edge and no ready waits for a net across the
+   block. ``core_hold`` drops the readies toward the sources and
    the valids toward other units in the same cycle, and the registered port
    outputs one cycle later. The rx side of each port sees ``core_rst_n``
    through a synchronizer of its own, where it drops ``rx_x_tready`` and
@@ -321,9 +323,13 @@ Clock tree
 
 ``core_clk`` enters at the centre of the south edge. One root clock gate for
 each unit sits near the root, so that with the links quiet the gated subtrees
-stop. The synchronizers, the input registers of the replay and tready ports,
-the reset control and the logic that computes the gate enables stay on the
-ungated branch. A unit's root enable is its own activity, or its wake-up
+stop. The synchronizers, the valid and ready flags of the replay and tready
+ports, the reset control and the logic that computes the gate enables stay
+on the ungated branch. The wide registers of the rx side (input registers,
+skid buffer, widener and FIFO entries) sit behind one gate on ``rx_x_clk``
+in each port, opened by the rx valid and the write activity, and the replay
+port's wide registers behind its own root gate, opened by ``replay_tvalid``
+and its activity. A unit's root enable is its own activity, or its wake-up
 condition (an input valid, or the FIFO's synchronized write pointer ahead of
 its read pointer), or ``core_hold``, so that a quiet unit always wakes for
 traffic, a ring access, a reset or the sweep.

@@ -76,6 +76,7 @@ module cartagena_rsm
   logic core_hold_reset;
   logic core_reset;
   logic sweep_active;
+  logic core_hold_next;
   logic core_hold;
 
   rsm_reset_control core_reset_control (
@@ -85,9 +86,13 @@ module cartagena_rsm
     .reset(core_reset)
   );
 
-  // registered once here, because it fans out to every ready and valid
+  // each unit registers its own copy of core_hold from core_hold_next, so
+  // that no ready waits for a net across the block. This copy opens the
+  // root clock gates.
+  assign core_hold_next = core_hold_reset | sweep_active;
+
   always_ff @(posedge core_clk) begin
-    core_hold <= core_hold_reset | sweep_active;
+    core_hold <= core_hold_next;
   end
 
   // root clock gates
@@ -97,6 +102,7 @@ module cartagena_rsm
   logic engine_enable;
   logic frame_enable;
   logic park_enable;
+  logic replay_enable;
   logic registers_enable;
   logic ingress_a_clk;
   logic ingress_b_clk;
@@ -104,6 +110,7 @@ module cartagena_rsm
   logic engine_clk;
   logic frame_clk;
   logic park_clk;
+  logic replay_clk;
   logic registers_clk;
 
   rsm_clock_gate ingress_a_gate (
@@ -148,6 +155,13 @@ module cartagena_rsm
     .gated_clk(park_clk)
   );
 
+  rsm_clock_gate replay_gate (
+    .clk(core_clk),
+    .enable(replay_enable | core_hold),
+    .test_enable(scan_en),
+    .gated_clk(replay_clk)
+  );
+
   rsm_clock_gate registers_gate (
     .clk(core_clk),
     .enable(registers_enable | core_hold),
@@ -183,7 +197,7 @@ module cartagena_rsm
     .core_clk_free(core_clk),
     .core_clk(ingress_a_clk),
     .test_enable(scan_en),
-    .core_hold(core_hold),
+    .core_hold_next(core_hold_next),
     .core_reset(core_reset),
     .fcip_port(fcip_port),
     .rx_tdata(rx_a_tdata),
@@ -211,7 +225,7 @@ module cartagena_rsm
     .core_clk_free(core_clk),
     .core_clk(ingress_b_clk),
     .test_enable(scan_en),
-    .core_hold(core_hold),
+    .core_hold_next(core_hold_next),
     .core_reset(core_reset),
     .fcip_port(fcip_port),
     .rx_tdata(rx_b_tdata),
@@ -242,9 +256,10 @@ module cartagena_rsm
   beat_t      r_payload;
 
   rsm_replay_port replay_port (
-    .clk(core_clk),
+    .clk(replay_clk),
+    .clk_free(core_clk),
     .test_enable(scan_en),
-    .core_hold(core_hold),
+    .core_hold_next(core_hold_next),
     .core_reset(core_reset),
     .request_valid(request_valid),
     .request_ready(request_ready),
@@ -263,7 +278,8 @@ module cartagena_rsm
     .header(r_header),
     .payload_valid(r_payload_valid),
     .payload_ready(r_payload_ready),
-    .payload(r_payload)
+    .payload(r_payload),
+    .clock_enable(replay_enable)
   );
 
   // merge and data queues
@@ -283,8 +299,9 @@ module cartagena_rsm
 
   rsm_merge merge (
     .clk(merge_clk),
+    .clk_free(core_clk),
     .test_enable(scan_en),
-    .core_hold(core_hold),
+    .core_hold_next(core_hold_next),
     .core_reset(core_reset),
     .a_header_valid(a_header_valid),
     .a_header_ready(a_header_ready),
@@ -355,7 +372,7 @@ module cartagena_rsm
     .clk(frame_clk),
     .clk_free(core_clk),
     .test_enable(scan_en),
-    .core_hold(core_hold),
+    .core_hold_next(core_hold_next),
     .core_reset(core_reset),
     .frame_valid(frame_valid),
     .frame_ready(frame_ready),
@@ -378,7 +395,7 @@ module cartagena_rsm
     .clk(park_clk),
     .clk_free(core_clk),
     .test_enable(scan_en),
-    .core_hold(core_hold),
+    .core_hold_next(core_hold_next),
     .core_reset(core_reset),
     .park_valid(park_valid),
     .park_ready(park_ready),

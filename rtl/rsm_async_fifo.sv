@@ -2,6 +2,7 @@ module rsm_async_fifo #(
   parameter int WIDTH = 264
 ) (
   input  logic             write_clk,
+  input  logic             write_clk_free,
   input  logic             write_reset,
   input  logic             write_enable,
   input  logic [WIDTH-1:0] write_data,
@@ -20,6 +21,7 @@ module rsm_async_fifo #(
   logic [3:0]       write_next;
   logic [3:0]       write_gray;
   logic [3:0]       write_gray_sync;
+  logic [7:0]       write_select;
   logic [3:0]       read_pointer;
   logic [3:0]       read_next;
   logic [3:0]       read_gray;
@@ -27,22 +29,26 @@ module rsm_async_fifo #(
   logic [7:0]       read_select;
 
   // write side
+  // the entries sit on the gated write clock, the pointers on the free one
   assign write_next = write_pointer + 4'd1;
 
-  always_ff @(posedge write_clk) begin
+  always_ff @(posedge write_clk_free) begin
     if (write_reset) begin
       write_pointer <= '0;
       write_gray <= '0;
+      write_select <= 8'd1;
     end else if (write_enable) begin
       write_pointer <= write_next;
       write_gray <= write_next ^ (write_next >> 1);
+      write_select <= {write_select[6:0], write_select[7]};
     end
   end
 
-  // one enable for each entry, so that each entry gets its own clock gate
+  // the entry enables come from a one-hot copy of the pointer, so the
+  // write enable meets one gate per entry; write_enable is low in reset
   for (genvar e = 0; e < 8; e++) begin : entry
     always_ff @(posedge write_clk) begin
-      if (write_enable && !write_reset && write_pointer[2:0] == 3'(e)) begin
+      if (write_enable && write_select[e]) begin
         storage[e] <= write_data;
       end
     end
@@ -51,7 +57,7 @@ module rsm_async_fifo #(
   rsm_sync #(
     .WIDTH(4)
   ) read_pointer_sync (
-    .clk(write_clk),
+    .clk(write_clk_free),
     .in(read_gray),
     .out(read_gray_sync)
   );

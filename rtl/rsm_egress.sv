@@ -4,7 +4,8 @@ module rsm_egress (
   input  logic         reset,
   input  logic         hold,
 
-  // up to two words a cycle, the first before the second
+  // up to two words a cycle, the first before the second, and a second only
+  // with a first
   input  logic         first_valid,
   input  logic [301:0] first_word,
   input  logic         second_valid,
@@ -33,6 +34,8 @@ module rsm_egress (
   logic [1:0]              waiting;
   logic [1:0]              arriving;
   logic [1:0]              second_pointer;
+  logic [SLOTS-1:0]        first_here;
+  logic [SLOTS-1:0]        second_here;
   logic                    output_free;
   logic                    output_load;
   logic                    available;
@@ -44,31 +47,29 @@ module rsm_egress (
   endfunction
 
   assign arriving = {1'b0, first_valid} + {1'b0, second_valid};
-  assign second_pointer = first_valid ? step(write_pointer) : write_pointer;
+  assign second_pointer = step(write_pointer);
 
+  // the word of each ring entry is chosen by the write pointer alone, and the
+  // valids reach only the write enables
   for (genvar k = 0; k < SLOTS; k++) begin : slot
+    assign first_here[k] = write_pointer == 2'(k);
+    assign second_here[k] = second_pointer == 2'(k);
+
     always_ff @(posedge clk) begin
-      if (first_valid && write_pointer == 2'(k)) begin
-        ring[k] <= first_word;
-      end else if (second_valid && second_pointer == 2'(k)) begin
-        ring[k] <= second_word;
+      if ((first_valid && first_here[k]) || (second_valid && second_here[k])) begin
+        ring[k] <= first_here[k] ? first_word : second_word;
       end
     end
   end
 
   // egress_tready reaches only the output register's enable, the pointers
   // and the flags, and the pipeline sees the registered stall
-  assign available = waiting != 2'd0 || first_valid || second_valid;
+  assign available = waiting != 2'd0 || first_valid;
   assign output_free = !egress_tvalid || egress_tready;
   assign output_load = output_free && available;
   assign waiting_next = waiting + arriving - {1'b0, output_load};
 
-  always_comb begin
-    output_word = first_valid ? first_word : second_word;
-    if (waiting != 2'd0) begin
-      output_word = ring[read_pointer];
-    end
-  end
+  assign output_word = waiting != 2'd0 ? ring[read_pointer] : first_word;
 
   always_ff @(posedge clk_free) begin
     if (reset || hold) begin
@@ -78,10 +79,10 @@ module rsm_egress (
       egress_tvalid <= 1'b0;
       stall <= 1'b0;
     end else begin
-      if (first_valid && second_valid) begin
-        write_pointer <= step(step(write_pointer));
-      end else if (first_valid || second_valid) begin
-        write_pointer <= step(write_pointer);
+      if (second_valid) begin
+        write_pointer <= step(second_pointer);
+      end else if (first_valid) begin
+        write_pointer <= second_pointer;
       end
       if (output_load) begin
         read_pointer <= step(read_pointer);

@@ -13,11 +13,16 @@ module rsm_frame_assemble #(
   input  logic                     in_last,
   input  logic                     next_follows,
   input  logic [255:0]             in_data,
-  input  logic [4:0]               in_low,
-  input  logic [4:0]               in_high,
+  input  logic [31:0]              in_upper,
+  input  logic [31:0]              in_lower,
+  input  logic                     in_full,
   input  logic                     in_wrap,
   input  logic [23:0]              in_head,
   input  logic [2:0]               in_head_keep,
+
+  // beat in the stage before, for the owner of its partial word
+  input  logic                     next_valid,
+  input  logic [$clog2(SLOTS)-1:0] next_slot,
 
   // frame decisions of the beat
   input  logic                     emit_valid,
@@ -67,7 +72,6 @@ module rsm_frame_assemble #(
     partial_data = '0;
     partial_keep = '0;
     for (int s = 0; s < 3; s++) begin
-      owner[s] = held_valid[s] && held_slot[s] == in_slot;
       if (owner[s]) begin
         partial_data = held_data[s];
         partial_keep = held_keep[s];
@@ -88,17 +92,6 @@ module rsm_frame_assemble #(
   assign cut_old = abort_old && !(abort_provisional && verify_failed);
   assign cut_end = abort_end && !(abort_provisional && verify_failed);
 
-  // lanes written by the beat
-  logic [31:0] upper;
-  logic [31:0] lower;
-
-  always_comb begin
-    for (int i = 0; i < 32; i++) begin
-      upper[i] = 5'(i) >= in_low && (in_wrap || 5'(i) <= in_high);
-      lower[i] = in_wrap && 5'(i) <= in_high;
-    end
-  end
-
   logic [255:0] merged_data;
   logic [31:0]  merged_keep;
   logic [3:0]   frame_user;
@@ -106,11 +99,11 @@ module rsm_frame_assemble #(
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      merged_data[8*i +: 8] = upper[i] ? in_data[8*i +: 8] : partial_data[8*i +: 8];
+      merged_data[8*i +: 8] = in_upper[i] ? in_data[8*i +: 8] : partial_data[8*i +: 8];
     end
   end
 
-  assign merged_keep = (cut_old ? 32'd0 : partial_keep) | upper;
+  assign merged_keep = (cut_old ? 32'd0 : partial_keep) | in_upper;
   assign frame_user = {emit_replayed, 1'b0, emit_header_error, crc_bad};
   assign cut_user = {abort_replayed, 1'b1, abort_header_error, 1'b1};
 
@@ -134,7 +127,7 @@ module rsm_frame_assemble #(
     word[1] = pack(merged_data, merged_keep, eof && !in_wrap, in_connection,
                    (eof && !in_wrap) ? frame_user : 4'd0);
     word_valid[2] = 1'b0;
-    word[2] = pack(in_data, lower, 1'b1, in_connection, frame_user);
+    word[2] = pack(in_data, in_lower, 1'b1, in_connection, frame_user);
 
     remain_data = partial_data;
     remain_keep = cut_old ? 32'd0 : partial_keep;
@@ -144,9 +137,9 @@ module rsm_frame_assemble #(
         word_valid[1] = 1'b1;
         word_valid[2] = eof;
         remain_data = in_data;
-        remain_keep = eof ? 32'd0 : lower;
+        remain_keep = eof ? 32'd0 : in_lower;
         remain_any = !eof;
-      end else if (eof || in_high == 5'd31) begin
+      end else if (eof || in_full) begin
         word_valid[1] = 1'b1;
         remain_keep = '0;
         remain_any = 1'b0;
@@ -170,25 +163,63 @@ module rsm_frame_assemble #(
   end
 
   // the cut of an old frame and a completed word never come together, nor
-  // the word with EOF after a wrap and a remainder
-  assign first_valid = in_valid && (word_valid[0] || word_valid[1]);
-  assign first_word = word_valid[0] ? word[0] : word[1];
-  assign second_valid = in_valid && (word_valid[2] || word_valid[3]);
-  assign second_word = word_valid[2] ? word[2] : word[3];
+  // the word with EOF after a wrap and a remainder. A single word always
+  // leaves as the first, so that the output queue places words by its write
+  // pointer alone.
+  logic          early_any;
+  logic          late_any;
+  logic [301:0]  early_word;
+  logic [301:0]  late_word;
+
+  assign early_any = word_valid[0] || word_valid[1];
+  assign late_any = word_valid[2] || word_valid[3];
+  assign early_word = word_valid[0] ? word[0] : word[1];
+  assign late_word = word_valid[2] ? word[2] : word[3];
+
+  assign first_valid = in_valid && (early_any || late_any);
+  assign first_word = early_any ? early_word : late_word;
+  assign second_valid = in_valid && early_any && late_any;
+  assign second_word = late_word;
 
   assign good_frame = in_valid && eof && !crc_bad && !emit_header_error;
   assign crc_frame = in_valid && eof && crc_bad;
   assign aborted = in_valid && (cut_old || cut_end);
 
   // held words move with their connection to the source of its next segment
+  logic [2:0] held_valid_next;
+  logic       keep_partial;
+
+  assign keep_partial = !word_valid[3] && remain_any;
+
+  always_comb begin
+    held_valid_next = held_valid;
+    if (in_valid) begin
+      for (int s = 0; s < 3; s++) begin
+        if (owner[s]) held_valid_next[s] = 1'b0;
+      end
+      held_valid_next[in_source] = keep_partial;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       held_valid <= '0;
-    end else if (advance && in_valid) begin
+    end else if (advance) begin
+      held_valid <= held_valid_next;
+    end
+  end
+
+  // the owner of the next beat's partial word is found a stage early, with
+  // this cycle's update passed on, because it selects 288 lanes
+  always_ff @(posedge clk) begin
+    if (advance && next_valid) begin
       for (int s = 0; s < 3; s++) begin
-        if (owner[s]) held_valid[s] <= 1'b0;
+        if (in_valid && in_source == 2'(s)) begin
+          owner[s] <= keep_partial && in_slot == next_slot;
+        end else begin
+          owner[s] <= held_valid_next[s] && held_slot[s] == next_slot;
+        end
       end
-      held_valid[in_source] <= !word_valid[3] && remain_any;
     end
   end
 

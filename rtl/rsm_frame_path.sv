@@ -6,7 +6,7 @@ module rsm_frame_path
   input  logic clk,
   input  logic clk_free,
   input  logic test_enable,
-  input  logic core_hold,
+  input  logic core_hold_next,
   input  logic core_reset,
   input  logic frame_valid,
   output logic frame_ready,
@@ -27,6 +27,13 @@ module rsm_frame_path
   // three sources bound at a time, three recently returned connections
   localparam int SLOTS = 6;
   localparam int SLOT_BITS = $clog2(SLOTS);
+
+  // own copy of the hold, placed beside its loads
+  logic core_hold;
+
+  always_ff @(posedge clk_free) begin
+    core_hold <= core_hold_next;
+  end
 
   logic stall;
   logic advance;
@@ -71,6 +78,10 @@ module rsm_frame_path
   logic                 phase_valid;
   logic [SLOT_BITS-1:0] phase_slot;
   logic [1:0]           phase_value;
+  logic                 load_valid;
+  logic [1:0]           load_phase;
+  logic [4:0]           load_lane;
+  logic [8:0]           load_connection;
   logic [1:0]           load_lock;
   logic                 load_set;
   logic [11:0]          load_count;
@@ -131,6 +142,10 @@ module rsm_frame_path
     .tail_after(tail_after),
     .tail_count_after(tail_count_after),
     .previous_after(previous_after),
+    .load_valid(load_valid),
+    .load_phase(load_phase),
+    .load_lane(load_lane),
+    .load_connection(load_connection),
     .load_lock(load_lock),
     .load_set(load_set),
     .load_count(load_count),
@@ -253,6 +268,10 @@ module rsm_frame_path
     .tail_after(tail_after),
     .tail_count_after(tail_count_after),
     .previous_after(previous_after),
+    .load_valid(load_valid),
+    .load_phase(load_phase),
+    .load_lane(load_lane),
+    .load_connection(load_connection),
     .load_lock(load_lock),
     .load_set(load_set),
     .load_count(load_count),
@@ -381,8 +400,9 @@ module rsm_frame_path
 
   // rotation to egress lanes
   logic [255:0] rotate_data;
-  logic [4:0]   rotate_low;
-  logic [4:0]   rotate_high;
+  logic [31:0]  rotate_upper;
+  logic [31:0]  rotate_lower;
+  logic         rotate_full;
   logic         rotate_wrap;
   logic [23:0]  rotate_head;
   logic [2:0]   rotate_head_keep;
@@ -398,8 +418,9 @@ module rsm_frame_path
     .head_lane(head_lane),
     .last_lane(track_last_lane),
     .out_data(rotate_data),
-    .out_low(rotate_low),
-    .out_high(rotate_high),
+    .out_upper(rotate_upper),
+    .out_lower(rotate_lower),
+    .out_full(rotate_full),
     .out_wrap(rotate_wrap),
     .out_head(rotate_head),
     .out_head_keep(rotate_head_keep)
@@ -534,9 +555,12 @@ module rsm_frame_path
     .in_connection(stage_connection),
     .in_last(stage_last),
     .next_follows(next_follows),
+    .next_valid(track_valid),
+    .next_slot(track_slot),
     .in_data(rotate_data),
-    .in_low(rotate_low),
-    .in_high(rotate_high),
+    .in_upper(rotate_upper),
+    .in_lower(rotate_lower),
+    .in_full(rotate_full),
     .in_wrap(rotate_wrap),
     .in_head(rotate_head),
     .in_head_keep(rotate_head_keep),

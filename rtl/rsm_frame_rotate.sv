@@ -10,8 +10,9 @@ module rsm_frame_rotate (
   input  logic [4:0]   last_lane,
 
   output logic [255:0] out_data,
-  output logic [4:0]   out_low,
-  output logic [4:0]   out_high,
+  output logic [31:0]  out_upper,
+  output logic [31:0]  out_lower,
+  output logic         out_full,
   output logic         out_wrap,
   output logic [23:0]  out_head,
   output logic [2:0]   out_head_keep
@@ -48,12 +49,28 @@ module rsm_frame_rotate (
   assign low = emit_low + emit_rotate;
   assign high = emit_high + emit_rotate;
 
+  // egress lanes of the beat: from low up to lane 31, and from lane 0 up to
+  // high in the next word when the bytes wrap
+  logic        wrap;
+  logic [31:0] upper;
+  logic [31:0] lower;
+
+  assign wrap = low > high;
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      upper[i] = 5'(i) >= low && (wrap || 5'(i) <= high);
+      lower[i] = wrap && 5'(i) <= high;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (advance && in_valid) begin
       out_data <= step[5];
-      out_low <= low;
-      out_high <= high;
-      out_wrap <= low > high;
+      out_upper <= upper;
+      out_lower <= lower;
+      out_full <= high == 5'd31;
+      out_wrap <= wrap;
       out_head <= head;
       out_head_keep <= head_keep;
     end

@@ -49,7 +49,12 @@ module rsm_frame_slots
   output logic [1:0]               tail_count_after,
   output logic [3:0]               previous_after,
 
-  // beat fields in the form the tracker keeps
+  // beat fields in the form the tracker keeps, for its state register, while
+  // the beat is in the check stage
+  output logic                     load_valid,
+  output logic [1:0]               load_phase,
+  output logic [4:0]               load_lane,
+  output logic [8:0]               load_connection,
   output logic [1:0]               load_lock,
   output logic                     load_set,
   output logic [11:0]              load_count,
@@ -64,6 +69,8 @@ module rsm_frame_slots
   output logic                     load_replayed,
   output logic                     load_cut,
   output logic                     load_open,
+
+  // CRC fields of a loaded beat, with the beat
   output logic [31:0]              load_crc,
   output logic                     load_crc_bad
 );
@@ -85,6 +92,11 @@ module rsm_frame_slots
   logic [SLOTS-1:0][1:0]  slot_tail_count;
   logic [SLOTS-1:0][3:0]  slot_previous;
   logic [SLOTS-1:0][1:0]  slot_phase;
+
+  // checks of the words of a stream word that earlier beats of the slot
+  // passed, while the next beat continues that stream word
+  logic [SLOTS-1:0][7:0]  slot_protocol;
+  logic [SLOTS-1:0][7:0]  slot_complement;
 
   // first and last lane of the kept run, encoded from the run's two edges
   logic [31:0] first_edge;
@@ -200,8 +212,6 @@ module rsm_frame_slots
   logic                 look_replayed;
   logic                 look_fresh;
   logic                 look_matched;
-  logic [1:0]           look_tail_count;
-  logic [3:0]           look_previous;
   frame_t               look_frame;
 
   assign next_slot = look_slot;
@@ -231,8 +241,6 @@ module rsm_frame_slots
       look_replayed <= beat.replayed;
       look_fresh <= beat.fresh;
       look_matched <= beat.first && matched;
-      look_tail_count <= (fields.lock == LOCK_HUNT || (fields_locked && !fields_in_crc)) ? fields.crc[25:24] : 2'd0;
-      look_previous <= (fields.lock == LOCK_HUNT && first_lane == 5'd0) ? fields.crc[30:27] : 4'd0;
       look_frame <= fields;
     end
   end
@@ -262,8 +270,8 @@ module rsm_frame_slots
 
   assign frame_flags = look_frame.offset == 12'd0 ? 3'd0 : look_frame.hunt[2:0];
 
-  // check stage: the three bytes before the beat and the phase come from the
-  // beat's fields on a load, or else from the slot
+  // check stage: the three bytes before the beat, the phase and the word
+  // checks come from the carry registers
   logic [23:0] tail;
   logic [1:0]  tail_count;
   logic [3:0]  previous;
@@ -272,23 +280,17 @@ module rsm_frame_slots
   logic [1:0]  tail_count_next;
   logic [3:0]  previous_next;
   logic [1:0]  phase_next;
+  logic [7:0]  protocol_before;
+  logic [7:0]  complement_before;
+  logic [7:0]  protocol_next;
+  logic [7:0]  complement_next;
 
-  always_comb begin
-    tail = look_frame.crc[23:0];
-    tail_count = look_tail_count;
-    previous = look_previous;
-    phase = look_frame.phase;
-    if (!look_load) begin
-      tail = carry_tail;
-      tail_count = carry_tail_count;
-      previous = carry_previous;
-      phase = carry_phase;
-    end
-    if (look_resync) begin
-      tail_count = '0;
-      previous = '0;
-    end
-  end
+  assign tail = carry_tail;
+  assign tail_count = carry_tail_count;
+  assign previous = carry_previous;
+  assign phase = carry_phase;
+  assign protocol_before = carry_protocol;
+  assign complement_before = carry_complement;
 
   // window of 35 bytes: the three bytes before the beat's first lane, then lanes 0 to 31
   logic [34:0][7:0] window;
@@ -318,6 +320,7 @@ module rsm_frame_slots
   logic [7:0]       grid_valid;
   logic [7:0]       fresh;
   logic [7:0]       protocol;
+  logic [7:0]       beat_complement;
   logic [7:0]       complement;
   logic [7:0]       length_ok;
   logic [7:0]       delimiter;
@@ -337,10 +340,11 @@ module rsm_frame_slots
 
       // protocol 1 and version 1, complement, frame length 16 to 544
       length[j] = {grid[j][1:0], grid[j][15:8]};
-      protocol[j] = grid_valid[j] && grid[j] == 32'hFEFE0101;
-      complement[j] = grid_valid[j] && grid[j][23:16] == ~grid[j][7:0] && grid[j][31:24] == ~grid[j][15:8];
-      length_ok[j] = complement[j] && length[j] >= 10'd16 && length[j] <= 10'd544;
-      delimiter[j] = complement[j] && grid[j][7:0] == grid[j][15:8];
+      beat_complement[j] = grid_valid[j] && grid[j][23:16] == ~grid[j][7:0] && grid[j][31:24] == ~grid[j][15:8];
+      protocol[j] = (grid_valid[j] && grid[j] == 32'hFEFE0101) || protocol_before[j];
+      complement[j] = beat_complement[j] || complement_before[j];
+      length_ok[j] = beat_complement[j] && length[j] >= 10'd16 && length[j] <= 10'd544;
+      delimiter[j] = beat_complement[j] && grid[j][7:0] == grid[j][15:8];
 
       // last byte of a frame whose word 3 is this word, in the next beat's lanes
       last_byte[j] = {8'b0, grid_lane[j]} - (look_keep[31] ? 13'd48 : 13'd16) + {1'b0, length[j], 2'b00};
@@ -359,6 +363,8 @@ module rsm_frame_slots
       tail_count_next = tail_count + 2'(look_last_lane - look_first_lane) + 2'd1;
     end
     previous_next = look_keep[31] ? {complement[7], protocol[7], protocol[6], protocol[5]} : 4'd0;
+    protocol_next = look_keep[31] ? 8'd0 : protocol;
+    complement_next = look_keep[31] ? 8'd0 : complement;
     phase_next = phase;
 
     // the closing beat of a segment in error may carry no byte
@@ -366,6 +372,8 @@ module rsm_frame_slots
       tail_next = tail;
       tail_count_next = tail_count;
       previous_next = previous;
+      protocol_next = protocol_before;
+      complement_next = complement_before;
     end
   end
 
@@ -375,42 +383,105 @@ module rsm_frame_slots
       slot_tail_count[look_slot] <= tail_count_next;
       slot_previous[look_slot] <= previous_next;
       slot_phase[look_slot] <= phase_next;
+      slot_protocol[look_slot] <= protocol_next;
+      slot_complement[look_slot] <= complement_next;
     end
     if (advance && phase_valid) begin
       slot_phase[phase_slot] <= phase_value;
       slot_previous[phase_slot] <= '0;
+      slot_protocol[phase_slot] <= '0;
+      slot_complement[phase_slot] <= '0;
     end
   end
 
-  // the carried bytes and the phase of a beat's slot are read as the beat
-  // enters the lookup register, so that the check stage starts from
-  // registers; the updates of that cycle are passed on for the same slot
+  // the carried bytes, the phase and the word checks of a beat's slot are
+  // read as the beat enters the lookup register, so that the check stage
+  // starts from registers; the updates of that cycle are passed on for the
+  // same slot, and a beat that loads its slot takes them from its fields
   logic [23:0] carry_tail;
   logic [1:0]  carry_tail_count;
   logic [3:0]  carry_previous;
   logic [1:0]  carry_phase;
+  logic [7:0]  carry_protocol;
+  logic [7:0]  carry_complement;
   logic        carry_checked;
   logic        carry_stepped;
+  logic        restart;
+  logic        continued;
 
   assign carry_checked = look_valid && look_slot == slot;
   assign carry_stepped = phase_valid && phase_slot == slot;
+  assign restart = beat.first && beat.resync;
+
+  // a beat that starts above lane 0 continues the stream word of the slot's
+  // previous beat, whose word checks then count as well
+  assign continued = first_lane != 5'd0 && !restart;
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      carry_tail <= carry_checked ? tail_next : slot_tail[slot];
-      carry_tail_count <= carry_checked ? tail_count_next : slot_tail_count[slot];
-      if (carry_stepped) begin
+      if (load) begin
+        carry_tail <= fields.crc[23:0];
+        carry_tail_count <= (fields.lock == LOCK_HUNT || (fields_locked && !fields_in_crc)) ? fields.crc[25:24] : 2'd0;
+      end else if (carry_checked) begin
+        carry_tail <= tail_next;
+        carry_tail_count <= tail_count_next;
+      end else begin
+        carry_tail <= slot_tail[slot];
+        carry_tail_count <= slot_tail_count[slot];
+      end
+
+      if (load) begin
+        carry_previous <= (fields.lock == LOCK_HUNT && first_lane == 5'd0) ? fields.crc[30:27] : 4'd0;
+        carry_phase <= fields.phase;
+        carry_protocol <= '0;
+        carry_complement <= '0;
+      end else if (carry_stepped) begin
         carry_previous <= '0;
         carry_phase <= phase_value;
+        carry_protocol <= '0;
+        carry_complement <= '0;
       end else if (carry_checked) begin
         carry_previous <= previous_next;
         carry_phase <= phase_next;
+        carry_protocol <= protocol_next;
+        carry_complement <= complement_next;
       end else begin
         carry_previous <= slot_previous[slot];
         carry_phase <= slot_phase[slot];
+        carry_protocol <= slot_protocol[slot];
+        carry_complement <= slot_complement[slot];
+      end
+
+      if (!continued) begin
+        carry_protocol <= '0;
+        carry_complement <= '0;
+      end
+      if (restart) begin
+        carry_tail_count <= '0;
+        carry_previous <= '0;
       end
     end
   end
+
+  // beat fields for the tracker's state register
+  assign load_valid = look_valid && look_load;
+  assign load_phase = phase;
+  assign load_lane = look_first_lane - 5'd1;
+  assign load_connection = look_connection;
+  assign load_lock = locked_form ? (look_frame.lock == LOCK_VERIFY ? LOCK_VERIFY : LOCK_LOCKED) : LOCK_HUNT;
+  assign load_set = look_frame.hunt[0];
+  assign load_count = hunt_form ? look_frame.offset : 12'd0;
+  assign load_start = {8'b0, look_first_lane} - offset;
+  assign load_last = {8'b0, look_first_lane} + (frame_bytes - 13'd1 - offset);
+  assign load_length = look_frame.length;
+  assign load_length_valid = header_done;
+  assign load_header_ok = header_done || !look_frame.crc[26];
+  assign load_emitting = locked_form && look_frame.lock[1] && header_done && !frame_flags[2];
+  assign load_verified = look_frame.lock == LOCK_VERIFY && in_eof;
+  assign load_sof_bad = frame_flags[0];
+  assign load_replayed = frame_flags[1];
+  assign load_cut = locked_form && frame_flags[2];
+  assign load_open = locked_form && look_frame.lock[1] && look_frame.offset >= 12'd29 && !frame_flags[2];
 
   // check stage register
   always_ff @(posedge clk) begin
@@ -454,20 +525,6 @@ module rsm_frame_slots
       tail_count_after <= tail_count_next;
       previous_after <= previous_next;
 
-      load_lock <= locked_form ? (look_frame.lock == LOCK_VERIFY ? LOCK_VERIFY : LOCK_LOCKED) : LOCK_HUNT;
-      load_set <= look_frame.hunt[0];
-      load_count <= hunt_form ? look_frame.offset : 12'd0;
-      load_start <= {8'b0, look_first_lane} - offset;
-      load_last <= {8'b0, look_first_lane} + (frame_bytes - 13'd1 - offset);
-      load_length <= look_frame.length;
-      load_length_valid <= header_done;
-      load_header_ok <= header_done || !look_frame.crc[26];
-      load_emitting <= locked_form && look_frame.lock[1] && header_done && !frame_flags[2];
-      load_verified <= look_frame.lock == LOCK_VERIFY && in_eof;
-      load_sof_bad <= frame_flags[0];
-      load_replayed <= frame_flags[1];
-      load_cut <= locked_form && frame_flags[2];
-      load_open <= locked_form && look_frame.lock[1] && look_frame.offset >= 12'd29 && !frame_flags[2];
       load_crc <= (locked_form && in_crc) ? look_frame.crc : 32'd0;
       load_crc_bad <= locked_form && in_eof && look_frame.crc[26];
     end

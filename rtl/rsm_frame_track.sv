@@ -40,6 +40,12 @@ module rsm_frame_track
   input  logic [23:0]              tail_after,
   input  logic [1:0]               tail_count_after,
   input  logic [3:0]               previous_after,
+
+  // fields of the next beat when it loads its slot, for the state register
+  input  logic                     load_valid,
+  input  logic [1:0]               load_phase,
+  input  logic [4:0]               load_lane,
+  input  logic [8:0]               load_connection,
   input  logic [1:0]               load_lock,
   input  logic                     load_set,
   input  logic [11:0]              load_count,
@@ -54,6 +60,8 @@ module rsm_frame_track
   input  logic                     load_replayed,
   input  logic                     load_cut,
   input  logic                     load_open,
+
+  // CRC fields of a loaded beat
   input  logic [31:0]              load_crc,
   input  logic                     load_crc_bad,
 
@@ -190,7 +198,7 @@ module rsm_frame_track
   track_t             updated;
 
   assign loaded.lock = load_lock;
-  assign loaded.phase = word_phase;
+  assign loaded.phase = load_phase;
   assign loaded.set = load_set;
   assign loaded.count = load_count;
   assign loaded.start = load_start;
@@ -205,8 +213,8 @@ module rsm_frame_track
   assign loaded.verified = load_verified;
   assign loaded.sof_bad = load_sof_bad;
   assign loaded.replayed = load_replayed;
-  assign loaded.lane = in_first_lane - 5'd1;
-  assign loaded.connection = in_connection;
+  assign loaded.lane = load_lane;
+  assign loaded.connection = load_connection;
 
 
   track_t read;
@@ -226,21 +234,24 @@ module rsm_frame_track
   assign read_replayed = read.replayed;
   assign read_cut = read.cut;
 
-  // frame open on egress before a resync or a takeover
-  logic stored_open;
+  // frame open on egress before a resync or a takeover, from the slot's own
+  // state when the beat loaded its fields into a slot of the same connection
+  logic kept_open;
+  logic kept_provisional;
+  logic kept_sof_bad;
+  logic kept_replayed;
   logic old_open;
   logic old_provisional;
   logic old_header_error;
   logic old_replayed;
 
-  assign stored_open = stored.lock[1] && stored.opened;
-  assign old_open = in_matched ? stored_open : (load_open && !in_fresh);
-  assign old_provisional = in_matched && stored.provisional;
-  assign old_header_error = in_matched ? stored.sof_bad : load_sof_bad;
-  assign old_replayed = in_matched ? stored.replayed : load_replayed;
+  assign old_open = in_matched ? kept_open : (stored.lock[1] && stored.opened && !in_fresh);
+  assign old_provisional = in_matched && kept_provisional;
+  assign old_header_error = in_matched ? kept_sof_bad : stored.sof_bad;
+  assign old_replayed = in_matched ? kept_replayed : stored.replayed;
 
   always_comb begin
-    state = in_load ? loaded : stored;
+    state = stored;
     if (in_first && in_resync) begin
       state.lock = LOCK_HUNT;
       state.set = 1'b0;
@@ -550,6 +561,7 @@ module rsm_frame_track
 
   track_t written;
   track_t upcoming;
+  track_t kept;
   logic   written_verdict;
   logic   upcoming_verdict;
 
@@ -576,16 +588,24 @@ module rsm_frame_track
 
   // the slot of the next beat is read a cycle ahead, so that the tracking
   // loop starts from a register; this cycle's update is passed on when both
-  // beats use the same slot
+  // beats use the same slot, and a beat that loads its fields takes them here
+  always_comb begin
+    if (in_valid && in_slot == next_slot) begin
+      kept = written;
+    end else if (upcoming_verdict) begin
+      kept = verdict(upcoming, verify_good);
+    end else begin
+      kept = upcoming;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (advance) begin
-      if (in_valid && in_slot == next_slot) begin
-        stored <= written;
-      end else if (upcoming_verdict) begin
-        stored <= verdict(upcoming, verify_good);
-      end else begin
-        stored <= upcoming;
-      end
+      stored <= load_valid ? loaded : kept;
+      kept_open <= kept.lock[1] && kept.opened;
+      kept_provisional <= kept.provisional;
+      kept_sof_bad <= kept.sof_bad;
+      kept_replayed <= kept.replayed;
     end
   end
 

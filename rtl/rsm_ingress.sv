@@ -9,7 +9,7 @@ module rsm_ingress
   input  logic core_clk_free,
   input  logic core_clk,
   input  logic test_enable,
-  input  logic core_hold,
+  input  logic core_hold_next,
   input  logic core_reset,
   input  logic [15:0] fcip_port,
   input  logic [127:0] rx_tdata,
@@ -27,6 +27,13 @@ module rsm_ingress
   output logic clock_enable,
   output logic [2:0] events
 );
+
+  // own copy of the hold, placed beside its loads
+  logic core_hold;
+
+  always_ff @(posedge core_clk_free) begin
+    core_hold <= core_hold_next;
+  end
 
   // rx reset on the core side, and the read side's state for the rx side
   // the flush lasts 8 cycles past the synchronized rx reset, so that even a
@@ -57,6 +64,7 @@ module rsm_ingress
   end
 
   // MAC side, widening and FIFO write side
+  logic         write_clk;
   logic         write_reset;
   logic         write_enable;
   logic [263:0] write_data;
@@ -67,6 +75,7 @@ module rsm_ingress
     .rx_clk(rx_clk),
     .rx_rst_n(rx_rst_n),
     .core_rst_n(core_rst_n),
+    .test_enable(test_enable),
     .read_active(read_active),
     .rx_tdata(rx_tdata),
     .rx_tkeep(rx_tkeep),
@@ -74,6 +83,7 @@ module rsm_ingress
     .rx_tuser(rx_tuser),
     .rx_tvalid(rx_tvalid),
     .rx_tready(rx_tready),
+    .write_clk(write_clk),
     .write_reset(write_reset),
     .write_enable(write_enable),
     .write_data(write_data),
@@ -89,7 +99,8 @@ module rsm_ingress
   rsm_async_fifo #(
     .WIDTH(264)
   ) fifo (
-    .write_clk(rx_clk),
+    .write_clk(write_clk),
+    .write_clk_free(rx_clk),
     .write_reset(write_reset),
     .write_enable(write_enable),
     .write_data(write_data),

@@ -2,6 +2,7 @@ module rsm_ingress_rx (
   input  logic         rx_clk,
   input  logic         rx_rst_n,
   input  logic         core_rst_n,
+  input  logic         test_enable,
   input  logic         read_active,
   input  logic [127:0] rx_tdata,
   input  logic [15:0]  rx_tkeep,
@@ -9,6 +10,7 @@ module rsm_ingress_rx (
   input  logic         rx_tuser,
   input  logic         rx_tvalid,
   output logic         rx_tready,
+  output logic         write_clk,
   output logic         write_reset,
   output logic         write_enable,
   output logic [263:0] write_data,
@@ -53,15 +55,31 @@ module rsm_ingress_rx (
 
   assign write_reset = logic_reset;
 
+  // gated clock of the wide registers
+  // the data registers, the skid buffer, the widener and the FIFO entries
+  // load only while a beat is offered or held, and the flags and pointers
+  // that open the gate stay on rx_clk
+  logic in_valid;
+  logic tready;
+  logic skid_filled;
+  logic capture_enable;
+
+  assign capture_enable = (rx_tvalid & tready) | in_valid | skid_filled;
+
+  rsm_clock_gate capture_gate (
+    .clk(rx_clk),
+    .enable(capture_enable),
+    .test_enable(test_enable),
+    .gated_clk(write_clk)
+  );
+
   // input registers
   logic [127:0] in_data;
   logic [15:0]  in_keep;
   logic         in_last;
   logic         in_user;
-  logic         in_valid;
-  logic         tready;
 
-  always_ff @(posedge rx_clk) begin
+  always_ff @(posedge write_clk) begin
     in_data <= rx_tdata;
     in_keep <= rx_tkeep;
     in_last <= rx_tlast;
@@ -121,6 +139,7 @@ module rsm_ingress_rx (
   logic [134:0]      in_beat;
   logic [1:0][134:0] skid;
   logic [1:0]        skid_count;
+  logic [1:0]        skid_count_next;
   logic [134:0]      head;
   logic              head_valid;
   logic              head_last;
@@ -133,18 +152,21 @@ module rsm_ingress_rx (
   logic [1:0]        push_slot;
 
   assign in_beat = {in_user, in_last, in_count, in_data};
-  assign head = (skid_count != 2'd0) ? skid[0] : in_beat;
-  assign head_valid = (skid_count != 2'd0) | in_hold;
+  // skid_filled is a flop beside the count, because it selects the
+  // head for every bit of the FIFO's write data
+  assign head = skid_filled ? skid[0] : in_beat;
+  assign head_valid = skid_filled | in_hold;
   assign head_user = head[134];
   assign head_last = head[133];
   assign head_count = head[132:128];
   assign head_data = head[127:0];
 
-  assign skid_pop = pop & (skid_count != 2'd0);
-  assign in_push = in_hold & ~(pop & (skid_count == 2'd0));
+  assign skid_pop = pop & skid_filled;
+  assign in_push = in_hold & ~(pop & ~skid_filled);
   assign push_slot = skid_count - {1'b0, skid_pop};
+  assign skid_count_next = push_slot + {1'b0, in_push};
 
-  always_ff @(posedge rx_clk) begin
+  always_ff @(posedge write_clk) begin
     if (skid_pop) begin
       skid[0] <= skid[1];
     end
@@ -159,8 +181,10 @@ module rsm_ingress_rx (
   always_ff @(posedge rx_clk) begin
     if (logic_reset) begin
       skid_count <= '0;
+      skid_filled <= 1'b0;
     end else begin
-      skid_count <= push_slot + {1'b0, in_push};
+      skid_count <= skid_count_next;
+      skid_filled <= skid_count_next != 2'd0;
     end
   end
 
@@ -186,7 +210,7 @@ module rsm_ingress_rx (
     end
   end
 
-  always_ff @(posedge rx_clk) begin
+  always_ff @(posedge write_clk) begin
     if (pop && !low_valid && !head_last) begin
       low_data <= head_data;
     end

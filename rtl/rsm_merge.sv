@@ -2,8 +2,9 @@ module rsm_merge
   import rsm_pkg::*;
 (
   input  logic clk,
+  input  logic clk_free,
   input  logic test_enable,
-  input  logic core_hold,
+  input  logic core_hold_next,
   input  logic core_reset,
   input  logic a_header_valid,
   output logic a_header_ready,
@@ -53,6 +54,13 @@ module rsm_merge
   localparam int A = 0;
   localparam int B = 1;
   localparam int R = 2;
+
+  // own copy of the hold, placed beside its loads
+  logic core_hold;
+
+  always_ff @(posedge clk_free) begin
+    core_hold <= core_hold_next;
+  end
 
   // sources
   logic [2:0][WAITS-1:0] forward_match;

@@ -4,7 +4,7 @@ module rsm_park_out
   input  logic clk,
   input  logic clk_free,
   input  logic test_enable,
-  input  logic core_hold,
+  input  logic core_hold_next,
   input  logic core_reset,
   input  logic park_valid,
   output logic park_ready,
@@ -23,6 +23,12 @@ module rsm_park_out
   logic [WIDTH-1:0] beat;
   logic [WIDTH-1:0] port_beat;
   logic             busy;
+  logic             core_hold;
+
+  // own copy of the hold, placed beside its loads
+  always_ff @(posedge clk_free) begin
+    core_hold <= core_hold_next;
+  end
 
   // tuser: error, handle, connection, sequence, length
   assign beat = {
@@ -36,8 +42,11 @@ module rsm_park_out
     park_beat.length
   };
 
+  // park_tready spreads over the whole output register, so the register is
+  // split into groups that each take it through a gate of their own
   rsm_skid #(
-    .WIDTH(WIDTH)
+    .WIDTH(WIDTH),
+    .GROUPS(24)
   ) output_skid (
     .clk(clk),
     .clk_free(clk_free),

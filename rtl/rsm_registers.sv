@@ -78,13 +78,24 @@ module rsm_registers
   end
 
   // counters
-  logic [31:0] counter_value [COUNTERS];
+  // the event pulses come from every corner of the block, so they are
+  // registered here first and each counter's increment stays local
+  logic [COUNTERS-1:0] event_pulses;
+  logic [31:0]         counter_value [COUNTERS];
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      event_pulses <= '0;
+    end else begin
+      event_pulses <= events;
+    end
+  end
 
   for (genvar n = 0; n < COUNTERS; n++) begin : counter_bank
     rsm_counter counter (
       .clk(clk),
       .reset(core_reset),
-      .increment(events[n]),
+      .increment(event_pulses[n]),
       .value(counter_value[n])
     );
   end
@@ -141,6 +152,6 @@ module rsm_registers
   end
 
   // root clock gate enable
-  assign clock_enable = (|events) | request_sync | stale | (|access) | acknowledge | core_reset;
+  assign clock_enable = (|events) | (|event_pulses) | request_sync | stale | (|access) | acknowledge | core_reset;
 
 endmodule

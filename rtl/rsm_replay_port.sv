@@ -2,8 +2,9 @@ module rsm_replay_port
   import rsm_pkg::*;
 (
   input  logic clk,
+  input  logic clk_free,
   input  logic test_enable,
-  input  logic core_hold,
+  input  logic core_hold_next,
   input  logic core_reset,
   input  logic request_valid,
   output logic request_ready,
@@ -22,8 +23,16 @@ module rsm_replay_port
   output segment_t header,
   output logic payload_valid,
   input  logic payload_ready,
-  output beat_t payload
+  output beat_t payload,
+  output logic clock_enable
 );
+
+  // own copy of the hold, placed beside its loads
+  logic core_hold;
+
+  always_ff @(posedge clk_free) begin
+    core_hold <= core_hold_next;
+  end
 
   // replay requests
   logic request_busy;
@@ -32,7 +41,7 @@ module rsm_replay_port
     .WIDTH(9)
   ) request_skid (
     .clk(clk),
-    .clk_free(clk),
+    .clk_free(clk_free),
     .reset(core_reset),
     .hold(core_hold),
     .in_valid(request_valid),
@@ -47,11 +56,12 @@ module rsm_replay_port
   // input register
   logic  input_valid;
   beat_t input_beat;
+  logic  input_load;
   logic  transfer;
 
   assign transfer = replay_tvalid && replay_tready;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_free) begin
     if (core_reset) begin
       input_valid <= 1'b0;
     end else begin
@@ -62,7 +72,7 @@ module rsm_replay_port
   // the input register loads in every cycle with replay_tready high, so that
   // replay_tvalid reaches only the valid flag
   always_ff @(posedge clk) begin
-    if (replay_tready) begin
+    if (input_load) begin
       input_beat.data <= replay_tdata;
       input_beat.keep <= replay_tkeep;
       input_beat.last <= replay_tlast;
@@ -71,11 +81,16 @@ module rsm_replay_port
   end
 
   // two-entry skid behind the input register
+  localparam int BEAT_BITS = $bits(beat_t);
+  localparam int GROUPS = 12;
+  localparam int GROUP_WIDTH = (BEAT_BITS + GROUPS - 1) / GROUPS;
+
   beat_t [1:0] skid;
   logic [1:0]  skid_count;
   logic [1:0]  skid_count_next;
   logic        skid_read;
-  logic        skid_write;
+  logic        skid_read_next;
+  logic [1:0]  slot_held_next;
   logic        skid_empty;
   logic        push;
   logic        skid_pop;
@@ -90,27 +105,44 @@ module rsm_replay_port
   assign push = input_valid && !(skid_empty && pop);
   assign skid_pop = pop && !skid_empty;
   assign skid_count_next = skid_count + {1'b0, push} - {1'b0, skid_pop};
+  assign skid_read_next = skid_pop ? !skid_read : skid_read;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_free) begin
     if (core_reset) begin
       skid_count <= 2'd0;
       skid_read <= 1'b0;
-      skid_write <= 1'b0;
     end else begin
       skid_count <= skid_count_next;
-      if (skid_pop) begin
-        skid_read <= !skid_read;
-      end
-      if (push) begin
-        skid_write <= !skid_write;
-      end
+      skid_read <= skid_read_next;
     end
   end
 
+  // a slot that holds no beat follows the input register, so payload_ready
+  // never reaches the slot enables; a push always lands in a free slot, the
+  // one after the held beat. Each group of bits has its own registered copy
+  // of the slot flags, kept apart in synthesis, so no enable spans a slot.
   for (genvar k = 0; k < 2; k++) begin : slot
-    always_ff @(posedge clk) begin
-      if (push && skid_write == 1'(k)) begin
-        skid[k] <= input_beat;
+    assign slot_held_next[k] = skid_count_next[1] || (skid_count_next[0] && skid_read_next == 1'(k));
+
+    for (genvar g = 0; g < GROUPS; g++) begin : group
+      localparam int LOW = g * GROUP_WIDTH;
+      localparam int HIGH = (LOW + GROUP_WIDTH > BEAT_BITS ? BEAT_BITS : LOW + GROUP_WIDTH) - 1;
+
+      logic held;
+
+      (* keep *)
+      always_ff @(posedge clk_free) begin
+        if (core_reset) begin
+          held <= 1'b0;
+        end else begin
+          held <= slot_held_next[k];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (!held) begin
+          skid[k][HIGH:LOW] <= input_beat[HIGH:LOW];
+        end
       end
     end
   end
@@ -125,7 +157,7 @@ module rsm_replay_port
   assign first_transfer = transfer && expect_first;
   assign header_free_next = !first_transfer && !(header_busy && !(header_valid && header_ready));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_free) begin
     if (core_reset) begin
       expect_first <= 1'b1;
       header_busy <= 1'b0;
@@ -141,7 +173,7 @@ module rsm_replay_port
   // replay_tready allows only with the register free, and holds from the
   // first beat's transfer on
   always_ff @(posedge clk) begin
-    if (replay_tready && expect_first) begin
+    if (input_load && expect_first) begin
       header_user <= replay_tuser;
     end
   end
@@ -155,11 +187,26 @@ module rsm_replay_port
   assign skid_claim = skid_count_next + {1'b0, transfer};
   assign next_first = transfer ? replay_tlast : expect_first;
 
-  always_ff @(posedge clk) begin
+  logic ready_next;
+
+  assign ready_next = (skid_claim <= 2'd1) && (!next_first || header_free_next);
+
+  always_ff @(posedge clk_free) begin
     if (core_reset || core_hold) begin
       replay_tready <= 1'b0;
     end else begin
-      replay_tready <= (skid_claim <= 2'd1) && (!next_first || header_free_next);
+      replay_tready <= ready_next;
+    end
+  end
+
+  // input_load is a copy of replay_tready for the wide enables, so the
+  // port is driven from a flop without load; keep holds the two apart
+  (* keep *)
+  always_ff @(posedge clk_free) begin
+    if (core_reset || core_hold) begin
+      input_load <= 1'b0;
+    end else begin
+      input_load <= ready_next;
     end
   end
 
@@ -173,5 +220,10 @@ module rsm_replay_port
   assign header.sequence_number = header_user[45:14];
   assign header.length = header_user[13:0];
   assign header.handle = header_user[63:55];
+
+  // clock enable
+  // the wide registers load only at a transfer, so replay_tvalid itself
+  // opens the gate for the edge that takes the beat
+  assign clock_enable = replay_tvalid || input_valid || !skid_empty || request_valid || request_busy;
 
 endmodule

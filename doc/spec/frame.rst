@@ -23,7 +23,8 @@ it runs on ``core_clk``.
    * - ``rsm_crc_check``
      - 256-bit CRC update, running CRC register of each slot, residue check
    * - ``rsm_frame_rotate``
-     - rotation of the beat to egress lanes
+     - rotation of the beat to egress lanes, lanes that the beat writes in
+       the egress words
    * - ``rsm_frame_assemble``
      - partial egress word of each source, egress words, frame end and abort
    * - ``rsm_egress``
@@ -87,13 +88,17 @@ in the same cycle.
 Pipeline
 --------
 
-A beat passes five stages. Every stage register holds while the stall is
-set, so the stages always move together and each per-slot table is written
-by one stage only. Each per-slot table is read one cycle ahead of the stage
-that uses it, the carried bytes and phase as the beat enters stage 2 and the
-tracking state while the beat is in stage 2, and the update that the using
+A beat passes five stages. Every stage register holds while the stall is set,
+so the stages always move together and each per-slot table is written by one
+stage only. Each per-slot table is read one cycle ahead of the stage that uses
+it, the carried bytes, phase and word checks as the beat enters stage 2 and
+the tracking state while the beat is in stage 2, and the update that the using
 stage makes in that cycle is passed on when both beats have the same slot, so
-every stage starts from registers.
+every stage starts from registers. A beat that loads its slot from its frame
+fields takes them at the same points instead, so neither the word checks nor
+the tracking loop select between the slot and the fields. The partial egress
+word that a beat continues is found in the same way, while the beat is in
+stage 4.
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +115,8 @@ every stage starts from registers.
        of the egress bytes
    * - 4 CRC and rotation
      - 256-bit CRC update into the slot's running register, rotation to
-       egress lanes
+       egress lanes, egress lanes written, owner of the partial word that the
+       beat continues
    * - 5 residue and assembly
      - residue check, egress words into the output queue, frame fields for
        the engine
@@ -165,7 +171,11 @@ are checked, word *j* being the word whose last byte is at lane
 its bytes are valid bytes of the connection. Its bytes before the beat's
 first kept lane come from the three bytes that the slot keeps from the
 connection's previous beat, or from the CRC field of the beat's frame fields
-when the slot is loaded.
+when the slot is loaded. The slot also keeps the protocol and complement
+results of the words that earlier beats checked in the stream word that the
+next beat continues, and a beat that starts above lane 0 counts those
+results as its own. They are cleared when the beat starts at lane 0, when the
+slot is loaded, at a resync and when the hunt changes the phase.
 
 .. list-table:: Checks of an FCIP word (bytes b0 to b3 in stream order)
    :header-rows: 1
@@ -297,8 +307,10 @@ sets: set *s* holds the words (*s* · ``RESYNC_CHECKS`` + *i*) mod 8,
 one for 8. A word of the current set is a candidate when it ends in the beat,
 passes the frame length check, and the three words before it pass the
 complement check and the protocol check twice. Those words may lie in the
-connection's previous beat when that beat ended at lane 31, or in the three
-bytes before the beat. The candidate with the lowest *j* is taken.
+connection's previous beat when that beat ended at lane 31, or in earlier
+beats of the same stream word, so a header whose words are spread over
+several segments is found wherever the segment boundaries fall. The
+candidate with the lowest *j* is taken.
 
 Hunting starts at the connection's byte phase with set 0, and holds each
 combination of phase and set for 2,204 bytes (one frame of 544 words and a
@@ -446,13 +458,13 @@ Size
    * - ``RESYNC_CHECKS``
      - Cells
    * - 4
-     - 28,552
+     - 30,491
    * - 6
-     - 28,827
+     - 30,422
    * - 8
-     - 27,818
+     - 30,327
 
-About 5,080 of the cells are flops, mostly the four copies of a beat in the
+About 5,380 of the cells are flops, mostly the four copies of a beat in the
 pipeline, the three partial words and the output queue. The eight word
 checks of each beat are needed in the locked state at every word position,
 because a frame boundary can fall on any of them, and the hunt only combines
@@ -485,5 +497,7 @@ Limits
   taken, starts from those older fields. Its frames then fail their header or
   CRC check until the hunt finds the framing again.
 * While hunting, a header is not seen when one of its words 0 to 2 ended in
-  the first part of a stream word that is split between two segments, and
-  the hunt finds a later header.
+  the first part of a stream word that is split between two segments and the
+  slot was loaded from the frame fields between them, because the fields keep
+  only the checks of words that ended at lane 31. The hunt then finds a later
+  header.

@@ -17,8 +17,8 @@ every FCIP segment. Every other packet is dropped whole and counted.
      - Contents
    * - ``rsm_ingress_rx``
      - ``rx_clk``
-     - reset synchronizers, input registers, ready, skid buffer, widening,
-       FIFO write control
+     - reset synchronizers, capture clock gate, input registers, ready, skid
+       buffer, widening, FIFO write control
    * - ``rsm_async_fifo``
      - both
      - 8 entries of 264 bits in flops, Gray-coded pointers through
@@ -72,12 +72,13 @@ Ports
      - in
      - 1
      -
-     - scan enable, unused inside the unit
-   * - ``core_hold``, ``core_reset``
+     - scan enable, the test enable of the capture clock gate
+   * - ``core_hold_next``, ``core_reset``
      - in
      - 1
      - core_clk
-     - core reset phases from the reset control
+     - core reset phases from the reset control, ``core_hold`` before its
+       register
    * - ``fcip_port``
      - in
      - 16
@@ -119,9 +120,11 @@ A last beat with ``rx_tkeep`` 0 is allowed and adds no byte. ``rx_tuser`` is
 read on the last beat only.
 
 ``rx_tready`` is driven from a flop. A two-entry skid buffer sits behind the
-input register. Ready is high in a cycle only if, after that cycle, at most
-one beat can be waiting in the input register and the skid buffer, so the
-two beats that can still arrive after ready falls always fit.
+input register. The skid buffer keeps its occupancy in a 2-bit count and,
+beside it, in a flag that selects the head for the widener. Ready is high in a
+cycle only if, after that cycle, at most one beat can be waiting in the input
+register and the skid buffer, so the two beats that can still arrive after
+ready falls always fit.
 
 The widener pairs beats into 256-bit words, the first beat of a packet in
 the lower half. A packet that ends in a lower half gives a word whose upper
@@ -149,10 +152,22 @@ buffer then fills and ready falls.
      - error
      - ``rx_tuser`` of the packet's last beat, meaningful on the last word
 
-The FIFO keeps its entries in flops. The write pointer and the read pointer
-are 4-bit Gray codes, each passed through a two-flop ``rsm_sync`` into the
-other clock domain. The write pointer is synchronized on ``core_clk_free``,
-so the core side sees new words while its clock is stopped.
+The FIFO keeps its entries in flops. Each entry is loaded under its own
+enable, the write enable and one bit of a one-hot copy of the write pointer.
+The write pointer and the read pointer are 4-bit Gray codes, each passed
+through a two-flop ``rsm_sync`` into the other clock domain. The write pointer
+is synchronized on ``core_clk_free``, so the core side sees new words while
+its clock is stopped.
+
+The wide rx-side registers (the input data, keep, last and user registers,
+the skid buffer, the lower half of the widener and the FIFO entries) run on
+``rx_clk`` behind one clock gate (``rsm_clock_gate``), which is enabled
+while ``rx_tvalid`` and ``rx_tready`` are both high, while the input
+register holds a beat or while the skid buffer is not empty. Every load of
+those registers falls in such a cycle. The valid and ready flags, the skid
+count, the widener's state, the write pointers and the synchronizers run on
+the ungated ``rx_clk``, so a quiet link leaves 39 flops of each port
+clocked.
 
 At line rate, with ``rx_tvalid`` high in every cycle and the core side taking
 every header and beat at once, ``rx_tready`` never falls, also with 60-byte

@@ -8,9 +8,9 @@ until the engine's decision for the segment arrives, and then routes every
 beat by that decision to the frame path, to the park output or nowhere. The
 replay port (``rsm_replay_port``) sends replay requests to the buffer manager
 and turns the replay stream into a third source. The park output
-(``rsm_park_out``) drives the park stream. All three run on ``core_clk``: the
-merge and the park output behind their root clock gates, the replay port on
-the ungated clock.
+(``rsm_park_out``) drives the park stream. All three run on ``core_clk``
+behind their own root clock gates, and each keeps its valid flags and its
+copy of ``core_hold`` on the ungated clock.
 
 .. list-table:: Modules
    :header-rows: 1
@@ -26,7 +26,7 @@ the ungated clock.
    * - ``rsm_data_queue``
      - head register and a ring of slots behind it
    * - ``rsm_skid``
-     - output register and skid register with a registered ready
+     - output register in groups and skid register with a registered ready
    * - ``rsm_replay_port``
      - request register, replay stream input register, two-entry skid,
        header register
@@ -49,14 +49,14 @@ is high and ready is low.
      - Dir
      - Type
      - Meaning
-   * - ``clk``
+   * - ``clk``, ``clk_free``
      - in
      - 1
-     - ``core_clk`` behind the merge's root clock gate
-   * - ``core_hold``, ``core_reset``
+     - ``core_clk`` behind the merge's root clock gate, and ungated
+   * - ``core_hold_next``, ``core_reset``
      - in
      - 1
-     - core reset phases
+     - core reset phases, ``core_hold`` before its register
    * - ``x_header_*`` (x = a, b, r)
      - in
      - ``segment_t``
@@ -97,6 +97,14 @@ is high and ready is low.
      - Dir
      - Width
      - Meaning
+   * - ``clk``, ``clk_free``
+     - in
+     - 1
+     - ``core_clk`` behind the replay root gate, and ungated
+   * - ``core_hold_next``, ``core_reset``
+     - in
+     - 1
+     - core reset phases, ``core_hold`` before its register
    * - ``request_*``
      - in
      - 9
@@ -113,6 +121,10 @@ is high and ready is low.
      - out
      - ``segment_t``, ``beat_t``
      - the replay source, toward the merge
+   * - ``clock_enable``
+     - out
+     - 1
+     - enable of the replay root clock gate
 
 .. list-table:: ``rsm_park_out``
    :header-rows: 1
@@ -125,6 +137,10 @@ is high and ready is low.
      - in
      - 1
      - ``core_clk`` behind the park root gate, and ungated
+   * - ``core_hold_next``, ``core_reset``
+     - in
+     - 1
+     - core reset phases, ``core_hold`` before its register
    * - ``park_valid``, ``park_ready``, ``park_beat``
      - in
      - ``park_beat_t``
@@ -336,6 +352,8 @@ Requests
 with a skid register behind it. ``request_ready`` is high while the skid
 register is empty, so it is a registered value. ``replay_req_ready`` loads
 the output register from the skid register or from the request input. The
+skid register loads in every cycle in which it is empty, so its enable
+comes from its own valid flag and ``replay_req_ready`` does not reach it. The
 handles leave in the order in which the engine gave them.
 
 Replay stream
@@ -344,13 +362,17 @@ Replay stream
 ``replay_tdata``, ``replay_tkeep`` and ``replay_tlast`` go into the input
 register in every cycle in which ``replay_tready`` is high, and its valid flag
 records whether a transfer took place, so ``replay_tvalid`` reaches no wide
-enable. ``replay_tready`` is a register, so a beat can
-still arrive in the cycle after it falls. Behind the input register a
-two-entry skid takes the beat when the merge does not take it directly.
-``replay_tready`` is high in cycle *c* + 1 only when the skid's occupancy at
-the end of cycle *c*, plus one for a transfer in cycle *c*, is at most 1, and,
-if the next beat is the first of a segment, the header register is free at
-the end of cycle *c*.
+enable. The enables come from a copy of the ``replay_tready`` register, so the
+port is driven from a flop of its own. ``replay_tready`` is a register, so a
+beat can still arrive in the cycle after it falls. Behind the input register a
+two-entry skid takes the beat when the merge does not take it directly. A skid
+entry that holds no beat loads the input register in every cycle, so its
+enable comes from flops and ``r_payload_ready`` does not reach it. The flag
+that marks an entry as holding a beat is registered once for each of 12 groups
+of at most 25 bits, and synthesis keeps the copies apart. ``replay_tready`` is
+high in cycle *c* + 1 only when the skid's occupancy at the end of cycle *c*,
+plus one for a transfer in cycle *c*, is at most 1, and, if the next beat is
+the first of a segment, the header register is free at the end of cycle *c*.
 
 The header register is loaded from ``replay_tuser`` at the transfer of each
 segment's first beat (the first beat after reset or after a beat with
@@ -368,9 +390,15 @@ Park output
 The park stream comes from an output register with a skid register behind
 it. ``park_ready`` is high while the skid register is empty. ``park_tready``
 loads the output register in the cycle of the transfer, from the skid
-register if it is full and otherwise from ``park_beat``. The two valid flags
-run on ``clk_free`` because they sample ``park_tready`` in every cycle. The
-wide registers load only under their enables and run on ``clk``.
+register if it is full and otherwise from ``park_beat``. The skid register
+follows ``park_beat`` while it is empty, so ``park_tready`` reaches only the
+output register. The output register is split into 24 groups of at most 15
+bits, and each group has its own copy of the output valid flag and its own
+load enable, so ``park_tready`` drives 24 gates and each enable stays inside
+its group. The copies always hold the same value, and synthesis keeps them
+apart. The valid flags run on ``clk_free`` because they sample
+``park_tready`` in every cycle. The wide registers load only under their
+enables and run on ``clk``.
 ``park_tuser`` is {``error``, ``handle``, ``connection``,
 ``sequence_number``, ``length``}, bits 64, 63:55, 54:46, 45:14 and 13:0,
 the same on every beat of a segment except ``error``, which is 1 only on a
@@ -384,8 +412,14 @@ input is valid, when the segment register, a data queue or a decision queue
 holds an entry, when an end is waiting, or when the frame or park register is
 full. The park
 output's is high when ``park_valid`` is high or its output or skid register
-is full. Nothing in either unit changes state in a cycle in which its enable
-is low and ``core_hold`` is low.
+is full. The replay port's is high when ``replay_tvalid`` or
+``request_valid`` is high, when a replay beat waits in the input register or
+the skid, or when a request waits in the request registers. The replay
+input register, skid and header register load only at a transfer, and
+``replay_tvalid`` itself opens the gate for that edge. The valid flags,
+counts, ``replay_tready`` and the header flags run on ``clk_free``. Nothing
+in the three units changes state in a cycle in which its enable is low and
+``core_hold`` is low.
 
 .. _merge-resets:
 
@@ -393,17 +427,18 @@ Resets
 ------
 
 ``core_hold`` forces every ready toward a source (``x_header_ready``,
-``x_payload_ready``, ``request_ready``, ``park_ready``) and every valid
-toward another unit (``segment_valid``, ``end_valid``, ``frame_valid``,
+``x_payload_ready``, ``request_ready``, ``park_ready``) and every valid toward
+another unit (``segment_valid``, ``end_valid``, ``frame_valid``,
 ``park_valid``, ``header_valid``, ``payload_valid``) low in the same cycle,
 and stops all routing. The segment register is emptied at the first edge.
-Decisions that arrive meanwhile are still queued. The
-port outputs ``replay_tready``, ``replay_req_valid`` and ``park_tvalid`` are
-registers and fall at the first ``core_clk`` edge after ``core_hold`` rises,
-so the last replay beat can be taken in the cycle in which ``core_hold``
-rises, 7 cycles before ``core_reset``. Because ``core_hold`` is itself a
-register, set at the third edge after ``core_rst_n`` falls, these outputs
-are 0 from the fourth edge on (see the counts in :doc:`plan`, Resets).
+Decisions that arrive meanwhile are still queued. The port outputs
+``replay_tready``, ``replay_req_valid`` and ``park_tvalid`` are registers and
+fall at the first ``core_clk`` edge after ``core_hold`` rises, so the last
+replay beat can be taken in the cycle in which ``core_hold`` rises, 7 cycles
+before ``core_reset``. Each unit registers its own copy of ``core_hold`` from
+``core_hold_next`` on the ungated clock, and every copy equals the top level's
+register, which is set at the third edge after ``core_rst_n`` falls, so these
+outputs are 0 from the fourth edge on (see the counts in :doc:`plan`, Resets).
 ``core_reset`` clears the valid flags, counters and pointers of the three
-units, and the data registers keep their contents. After ``core_hold`` falls, ``replay_tready`` rises at the
-next edge.
+units, and the data registers keep their contents. After ``core_hold`` falls,
+``replay_tready`` rises at the next edge.

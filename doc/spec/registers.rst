@@ -282,12 +282,15 @@ register, so the master must not read another low half in between. The
 hold register is 0 after a core reset. A write to a counter address is
 ignored and does not load the hold register.
 
-An event asserted in the core cycle in which a counter is read is counted
-after that read, so the read returns the value before that cycle's event.
+The event inputs are registered before the counters, so an event is
+counted at the second core edge after the cycle in which it is asserted. An
+event asserted in the core cycle in which a counter is read, or in the cycle
+before, is counted after that read, and the read returns the value without
+those events. Both halves of a count come from the same cycle, as above.
 
-The root clock gate of the registers is enabled while any event is asserted,
-while the synchronized request is high or the handshake is not idle, and
-during ``core_reset``. The request synchronizer runs on the ungated
+The root clock gate of the registers is enabled while any event is asserted or
+registered, while the synchronized request is high or the handshake is not
+idle, and during ``core_reset``. The request synchronizer runs on the ungated
 ``core_clk``, so a ring access wakes the registers.
 
 .. _registers-resets:
