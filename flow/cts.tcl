@@ -17,6 +17,84 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# leaf gates split by location into copies that each drive a group of up
+# to 20 flops unbuffered; a gate from Yosys' clockgate serves every register
+# with its enable, up to 870 of them, and needed two buffer levels below it
+proc split_group {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set groups [expr {([llength $sinks] + $limit - 1) / $limit}]
+  set half [expr {($groups / 2) * $limit}]
+  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_group [lrange $sorted $half end] $limit]]
+}
+
+set block [ord::get_db_block]
+set gate_limit 20
+set gate_nets {}
+set copies 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
+  if {$gated eq "NULL" || $driver eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {[llength $sinks] > 1} {
+    lappend gate_nets $gated
+  }
+  if {[llength $sinks] <= $gate_limit} {
+    continue
+  }
+  set index 0
+  foreach group [split_group $sinks $gate_limit] {
+    set xs [lmap sink $group {lindex $sink 1}]
+    set ys [lmap sink $group {lindex $sink 2}]
+    set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+    set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+    if {$index == 0} {
+      $gate setLocation $x $y
+      incr index
+      continue
+    }
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split$index"]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$gated getName]_split$index"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    lappend gate_nets $net
+    incr index
+    incr copies
+  }
+}
+puts "clock gates: $copies copies of leaf gates"
+global_connect
+detailed_placement
+
 # SLVT buffers, wires estimated on M5
 set buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 clock_tree_synthesis -buf_list $buffers -root_buf BUFx16f_ASAP7_75t_SL \
@@ -27,8 +105,216 @@ foreach entry $macro_clocks {
   $iterm connect $net
 }
 
-# port budgets count from the registers' mean clock arrival from here on
+# the tree builder's balancing buffers are taken out again: it padded every
+# branch to the average of its slowest leaf tree, with chains of up to 15
+# buffers, and skew is trimmed below instead
+set balancing [lsearch -all -inline [lmap inst [$block getInsts] {$inst getName}] delaybuf_*]
+foreach name $balancing {
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+puts "clock tree: [llength $balancing] balancing buffers removed"
+
+# leaf gates drive their group directly, as they were sized to; the tree
+# builder had put two buffer levels below each
+proc tree_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      set output [[$inst getFirstOutput] getNet]
+      if {$output ne "NULL"} {
+        lappend loads {*}[tree_loads $output]
+        odb::dbNet_destroy $output
+      }
+      odb::dbInst_destroy $inst
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+foreach net $gate_nets {
+  foreach iterm [tree_loads $net] {
+    if {[$iterm getNet] ne $net} {
+      $iterm connect $net
+    }
+  }
+}
+
+# the wires from the root gates at the south centre to their units are
+# repeated on M5
+repair_clock_nets -max_wire_length 60
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^(BUFx\w+)_ASAP7_75t_[LR]$} [$master getName] -> cell]} {
+    set output [[$inst getFirstOutput] getNet]
+    if {$output ne "NULL" && ([$output getSigType] eq "CLOCK" || [sta::is_clock [get_pins [$inst getName]/A]])} {
+      $inst swapMaster [[ord::get_db] findMaster ${cell}_ASAP7_75t_SL]
+    }
+  }
+}
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# late arrival of the rising edge at the slow corner, by register or SRAM
+# clock pin
+proc sink_arrivals {} {
+  sta::worst_slack_cmd max
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {![get_property [get_cells -of_objects $pin] is_clock_gate]} {
+      lappend pins $pin
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend pins [get_pins [$inst getName]/clk]
+    }
+  }
+  set arrivals {}
+  foreach pin $pins {
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ slow \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock]} {
+        set time [expr {[$path arrival] * 1e12}]
+        set name [get_full_name $pin]
+        if {![dict exists $arrivals $name] || $time > [lindex [dict get $arrivals $name] 1]} {
+          dict set arrivals $name [list $clock $time]
+        }
+      }
+    }
+    $paths finish
+  }
+  return $arrivals
+}
+
+# earliest and latest sink below each clock net
+proc span {net} {
+  global arrivals spans branches
+  set low 1e9
+  set high -1e9
+  set nets {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {[dict exists $arrivals $name]} {
+      set time [lindex [dict get $arrivals $name] 1]
+      set low [expr {min($low, $time)}]
+      set high [expr {max($high, $time)}]
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if {![regexp {^(BUF|ICG)} [[$inst getMaster] getName]] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set child [$output getNet]
+    lassign [span $child] child_low child_high
+    set low [expr {min($low, $child_low)}]
+    set high [expr {max($high, $child_high)}]
+    lappend nets $child
+  }
+  dict set spans $net [list $low $high]
+  dict set branches $net $nets
+  return [list $low $high]
+}
+
+# delay buffers on the highest branch whose sinks all arrive early, as
+# many as keep its latest sink inside the domain's latest arrival; the
+# first buffer takes over the branch's load, the others drive one buffer
+# each, and both delays are taken on the high side
+proc delay_branch {net added floor ceiling} {
+  global spans branches delays
+  lassign [dict get $spans $net] low high
+  if {$low > 1e8} {
+    return
+  }
+  set first 30.0
+  set step 18.0
+  set count [expr {int(min(ceil(($floor - $low - $added - $first) / $step) + 1, \
+    floor(($ceiling - $high - $added - $first) / $step) + 1))}]
+  for {set i 0} {$i < $count} {incr i} {
+    incr delays
+    insert_buffer -net [$net getName] -buffer_cell [expr {$i == 0 ? "BUFx12f_ASAP7_75t_SL" : "BUFx4_ASAP7_75t_SL"}] \
+      -buffer_name clock_delay$delays -net_name clock_delay$delays
+  }
+  if {$count > 0} {
+    set added [expr {$added + $first + ($count - 1) * $step}]
+  }
+  foreach child [dict get $branches $net] {
+    delay_branch $child $added $floor $ceiling
+  }
+}
+
+# skew is trimmed on the early branches of each domain, in rounds because
+# a buffer's delay depends on the load it is given
+set delays 0
+foreach round {1 2 3} {
+  set arrivals [sink_arrivals]
+  foreach clock {core_clk rx_a_clk rx_b_clk ring_clk} {
+    set times {}
+    dict for {name entry} $arrivals {
+      if {[lindex $entry 0] eq $clock} {
+        lappend times [lindex $entry 1]
+      }
+    }
+    set latest [tcl::mathfunc::max {*}$times]
+    set earliest [tcl::mathfunc::min {*}$times]
+    puts [format "round %d %s: arrivals %.1f to %.1f ps" $round $clock $earliest $latest]
+    set spans {}
+    set branches {}
+    set root [[$block findBTerm $clock] getNet]
+    span $root
+    delay_branch $root 0.0 [expr {$latest - 55.0}] [expr {$latest - 5.0}]
+  }
+  estimate_parasitics -placement
+}
+puts "clock tree: $delays delay buffers on early branches"
+
+# the line and ring clocks are delayed at their ports to core_clk's mean
+# arrival; in shift every domain runs on one test clock, so a difference
+# between two trees' insertion is a hold requirement on every path between
+# them
+set core_arrival [mean_clock_arrival core_clk slow]
+foreach clock {rx_a_clk rx_b_clk ring_clk} {
+  set port [$block findBTerm $clock]
+  set location [lmap coordinate [[$port getBBox] ll] {expr {$coordinate / 1000.0}}]
+  set count 0
+  set step 30.0
+  set arrival [mean_clock_arrival $clock slow]
+  while {$core_arrival - $arrival > $step / 2 && $count < 40} {
+    set batch [expr {max(1, int(($core_arrival - $arrival) / $step))}]
+    for {set i 0} {$i < $batch} {incr i} {
+      incr count
+      insert_buffer -net [[$port getNet] getName] -buffer_cell BUFx4_ASAP7_75t_SL \
+        -location $location -buffer_name ${clock}_delay$count -net_name ${clock}_delay$count
+    }
+    estimate_parasitics -placement
+    set previous $arrival
+    set arrival [mean_clock_arrival $clock slow]
+    set step [expr {max(5.0, ($arrival - $previous) / $batch)}]
+  }
+  puts [format "%s: %d delay buffers, mean arrival %.1f ps against core_clk's %.1f ps" \
+    $clock $count [mean_clock_arrival $clock slow] $core_arrival]
+}
+
+# port budgets count from the registers' mean clock arrival from here on
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 unset_case_analysis [get_ports scan_en]

@@ -12,4 +12,6 @@ check_placement -verbose
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
   -output_drc $::env(REPORTS)/route_drc.rpt -droute_end_iter 64 -verbose 1
 
+check_antennas -report_file $::env(REPORTS)/antenna.rpt
+
 write_db $::env(OUTPUT)

@@ -138,6 +138,7 @@ if {[llength $unmeasured]} {
 }
 
 set judged SS
+set means {}
 foreach corner $corners {
   foreach clock $domains {
     set times {}
@@ -167,7 +168,10 @@ foreach corner $corners {
       puts [format "%s %s: SRAM clock pins %.1f to %.1f ps" $corner $clock \
         [tcl::mathfunc::min {*}$macro_times] [tcl::mathfunc::max {*}$macro_times]]
     }
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $times {lindex $entry 0}]] / [llength $times]}]
+    dict set means $corner $clock $mean
     puts [format "FIGURE clock_insertion_%s_ps %.1f" $label $latest]
+    puts [format "FIGURE clock_mean_%s_ps %.1f" $label $mean]
     puts [format "FIGURE clock_skew_%s_ps %.1f" $label $skew]
     if {$corner eq $judged} {
       set insertion_verdict [expr {$latest <= $insertion_limit ? "PASS" : "FAIL"}]
@@ -177,6 +181,17 @@ foreach corner $corners {
       }
       puts [format "%s %s insertion at %s %.1f ps, limit %.0f ps" $insertion_verdict $clock $corner $latest $insertion_limit]
       puts [format "%s %s skew at %s %.1f ps, limit %.0f ps" $skew_verdict $clock $corner $skew $skew_limit]
+    }
+  }
+}
+
+# in shift every domain runs on one test clock, so the difference between
+# two domains' mean arrivals lands on every path between them
+foreach corner $corners {
+  foreach clock [lrange $domains 1 end] {
+    if {[dict exists $means $corner $clock] && [dict exists $means $corner core_clk]} {
+      puts [format "%s %s: mean arrival %.1f ps from core_clk's" $corner $clock \
+        [expr {[dict get $means $corner $clock] - [dict get $means $corner core_clk]}]]
     }
   }
 }

@@ -46,7 +46,7 @@ def main():
         net = clock.getNet().getName()
         if net not in buffered:
             drivers = [iterm.getInst().getMaster().getName() for iterm in clock.getNet().getITerms() if iterm.isOutputSignal()]
-            buffered[net] = any(name.startswith(("BUF", "CKINV", "INV")) for name in drivers)
+            buffered[net] = any(name.startswith(("BUF", "CKINV", "INV", "ICG")) for name in drivers)
         flops += 1
         treed += buffered[net]
     if flops == 0 or treed < flops / 2:
