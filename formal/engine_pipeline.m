@@ -510,7 +510,8 @@ begin
   remove_entry(s);
 end;
 
--- walker: read a descriptor in one slot, request it in the next
+-- walker: read a descriptor in one slot, request it in the next; a walk
+-- whose read returns its stop handle ends in the slot after
 procedure walk_step();
 begin
   if walker_reading then
@@ -518,15 +519,13 @@ begin
     requests[request_count] := walks[0].head;
     request_count := request_count + 1;
     outstanding := outstanding + 1;
-    if walker_next = walks[0].stop then
-      pop_walk();
-    else
-      walks[0].head := walker_next;
-    endif;
+    walks[0].head := walker_next;
     walker_reading := false;
     undefine walker_next;
+  elsif walk_count > 0 & walks[0].head = walks[0].stop then
+    pop_walk();
   endif;
-  if walk_count > 0 & outstanding < OUTSTANDING then
+  if walk_count > 0 & walks[0].head != walks[0].stop & outstanding < OUTSTANDING then
     assert owner[walks[0].head] = PARKED "walker reads a handle that is not parked";
     walker_next := descriptors[walks[0].head].next;
     walker_reading := true;

@@ -101,6 +101,8 @@ module rsm_conn_engine
   logic [31:0] p2_end;
   logic [8:0]  p2_handle;
   logic        p2_stale;
+  logic        p2_hit;
+  logic [1:0]  p2_hit_entry;
 
   logic        q2_valid;
   logic [1:0]  q2_op;
@@ -113,6 +115,9 @@ module rsm_conn_engine
   logic [1:0]  q2_entry;
   logic        q2_hit;
   logic        q2_same;
+  logic        q2_from_bank;
+  logic        q2_from_stage;
+  logic [3:0]  q2_from_entry;
   logic        q2_fresh;
   logic        q2_drop;
   logic        q2_drop_loss;
@@ -148,24 +153,32 @@ module rsm_conn_engine
   logic        q3_distant;
   logic        q3_applicable;
   frame_t      q3_frame;
+  logic        q3_flight_hit;
   logic        q3_resync;
   logic        q3_reload;
   hole_t [3:0] q3_records;
-  logic [3:0]  q3_start_before_hole;
-  logic [3:0]  q3_start_before_run;
-  logic [3:0]  q3_start_at_run;
-  logic [3:0]  q3_end_before_hole;
-  logic [3:0]  q3_end_before_run;
-  logic [3:0]  q3_end_at_run;
   logic        q3_closed;
   logic [3:0]  q3_occupied;
   logic [2:0]  q3_count;
+  logic [3:0]  q3_run_passed;
+  logic [1:0]  q3_hole_passed;
   logic [3:0]  q3_run_wraps;
   logic [3:0]  q3_hole_wraps;
   logic [7:0]  q3_start_top_next;
   logic [7:0]  q3_end_top_previous;
+  logic [4:0]  q3_met;
+  logic [4:0]  q3_append_at;
+  logic [4:0]  q3_prepend_at;
+  logic [3:0]  q3_in_run;
+  logic        q3_inside_run;
+  logic [3:0]  q3_held;
+  logic        q3_reached;
+  logic [31:0] q3_skip_expected;
 
   logic [31:0] alternate_expected;
+  hole_t [3:0] stage_records;
+  logic        stage_records_write;
+  logic [1:0]  stage_records_entry;
 
   // live segment of each port between its acceptance and its end
   logic [1:0]       open_valid;
@@ -237,7 +250,7 @@ module rsm_conn_engine
   logic [1:0][7:0] blocked_handle;
   logic [1:0]      walker_read;
   logic [7:0]      walker_address;
-  logic [1:0][7:0] walker_next;
+  logic [1:0][7:0] descriptor_next;
   logic            request_issued;
   logic            return_accept;
   logic            return_known;
@@ -316,7 +329,7 @@ module rsm_conn_engine
     descriptor_t walked;
 
     assign walked = descriptor_t'(descriptor_read[p]);
-    assign walker_next[p] = walked.next;
+    assign descriptor_next[p] = walked.next;
 
   end
 
@@ -432,6 +445,23 @@ module rsm_conn_engine
 
   assign p1_marked = mark_valid && (p1_op == OP_REPLAY) && (mark_connection == {p1_port, p1_index});
 
+  // the in-flight entry of the connection is looked up a cycle ahead of the
+  // select stage, which is exact because entries are allocated only in the
+  // select stage, and the op there is two cycles ahead
+  logic       p1_hit;
+  logic [1:0] p1_hit_entry;
+
+  always_comb begin
+    p1_hit = 1'b0;
+    p1_hit_entry = '0;
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (flight_valid[i] && (flight_connection[i] == {p1_port, p1_index})) begin
+        p1_hit = 1'b1;
+        p1_hit_entry = 2'(i);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       p2_valid <= 1'b0;
@@ -451,14 +481,14 @@ module rsm_conn_engine
       p2_end <= p1_end;
       p2_handle <= p1_handle;
       p2_stale <= p1_stale || p1_marked;
+      p2_hit <= p1_hit;
+      p2_hit_entry <= p1_hit_entry;
     end
   end
 
   // select: the newest word from the op ahead, an in-flight entry or the bank
   logic [8:0]  p2_connection;
   logic        p2_same;
-  logic        p2_hit;
-  logic [1:0]  p2_hit_entry;
   logic [1:0]  p2_free_entry;
   logic [1:0]  p2_entry;
   state_t      p2_bank_state;
@@ -479,18 +509,15 @@ module rsm_conn_engine
 
   assign p2_connection = {p2_port, p2_index};
   assign p2_same = q3_valid && ({q3_port, q3_index} == p2_connection);
-  assign p2_bank_state = state_t'(state_read[p2_port]);
-  assign p2_bank_records = hole_read[p2_port];
+
+  // a bank's read data is zero unless it was read, so the port's word is the
+  // OR of both, which keeps the port register off the 384-bit select
+  assign p2_bank_state = state_t'(state_read[0] | state_read[1]);
+  assign p2_bank_records = hole_read[0] | hole_read[1];
 
   always_comb begin
-    p2_hit = 1'b0;
-    p2_hit_entry = '0;
     p2_free_entry = '0;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (flight_valid[i] && (flight_connection[i] == p2_connection)) begin
-        p2_hit = 1'b1;
-        p2_hit_entry = 2'(i);
-      end
       if (flight_free[i]) begin
         p2_free_entry = 2'(i);
       end
@@ -574,6 +601,11 @@ module rsm_conn_engine
       q2_entry <= p2_entry;
       q2_hit <= p2_hit;
       q2_same <= p2_same;
+      q2_from_bank <= !p2_same && !p2_hit;
+      q2_from_stage <= p2_same;
+      for (int i = 0; i < ENTRIES; i++) begin
+        q2_from_entry[i] <= !p2_same && p2_hit && (p2_hit_entry == 2'(i));
+      end
       q2_fresh <= p2_fresh && !p2_refused;
       q2_drop <= p2_drop;
       q2_drop_loss <= p2_refused;
@@ -625,12 +657,20 @@ module rsm_conn_engine
   logic        p3_distant;
   logic        p3_forward;
   logic        p3_applicable;
-  logic [3:0]  p3_start_before_hole;
-  logic [3:0]  p3_start_before_run;
-  logic [3:0]  p3_start_at_run;
-  logic [3:0]  p3_end_before_hole;
-  logic [3:0]  p3_end_before_run;
-  logic [3:0]  p3_end_at_run;
+  logic [3:0]  p3_run_passed;
+  logic [1:0]  p3_hole_passed;
+  logic [3:0]  p3_run_wraps;
+  logic [3:0]  p3_hole_wraps;
+  logic [7:0]  p3_start_top_next;
+  logic [7:0]  p3_end_top_previous;
+  logic [4:0]  p3_met;
+  logic [4:0]  p3_append_at;
+  logic [4:0]  p3_prepend_at;
+  logic [3:0]  p3_in_run;
+  logic        p3_inside_run;
+  logic [3:0]  p3_held;
+  logic        p3_reached;
+  logic [31:0] p3_skip_expected;
   logic [1:0]  writeback_entry;
   logic        writeback_wanted;
 
@@ -659,13 +699,11 @@ module rsm_conn_engine
       p3_resync = flight_resync[flight_read];
       p3_reload = flight_reload[flight_read];
       p3_writer = flight_writer[flight_read];
-      p3_records = flight_records[flight_read];
     end else begin
       p3_frame = q2_bank_frame;
       p3_resync = q2_bank_flags[0];
       p3_reload = q2_bank_flags[1];
       p3_writer = '0;
-      p3_records = q2_bank_records;
     end
   end
 
@@ -700,8 +738,6 @@ module rsm_conn_engine
   logic        p3_closed;
   logic [3:0]  p3_occupied;
   logic [2:0]  p3_count;
-  logic [3:0]  p3_run_wraps;
-  logic [3:0]  p3_hole_wraps;
 
   rsm_sequence_behind #(
     .WIDTH(24)
@@ -736,10 +772,12 @@ module rsm_conn_engine
     end
   end
 
+  // the hole word is selected by one-hot registers, which keeps the decode of
+  // the entry number off the 256-bit select and its fanout
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      p3_run_wraps[i] = p3_records[i].run_end < q2_start[23:0];
-      p3_hole_wraps[i] = p3_records[i].hole_end > q2_end[23:0];
+    p3_records = ({256{q2_from_bank}} & q2_bank_records) | ({256{q2_from_stage}} & stage_records);
+    for (int i = 0; i < ENTRIES; i++) begin
+      p3_records = p3_records | ({256{q2_from_entry[i]}} & flight_records[i]);
     end
   end
 
@@ -754,15 +792,27 @@ module rsm_conn_engine
   assign p3_applicable = (p3_writer == {1'b1, q2_port, open_toggle[q2_port]}) && !open_changed[q2_port];
 
   rsm_hole_compare compare (
-    .sequence_start(q2_start[23:0]),
-    .sequence_end(q2_end[23:0]),
+    .sequence_start(q2_start),
+    .sequence_end(q2_end),
+    .expected(p3_expected),
     .records(p3_records),
-    .start_before_hole(p3_start_before_hole),
-    .start_before_run(p3_start_before_run),
-    .start_at_run(p3_start_at_run),
-    .end_before_hole(p3_end_before_hole),
-    .end_before_run(p3_end_before_run),
-    .end_at_run(p3_end_at_run)
+    .occupied(p3_occupied),
+    .count(p3_count),
+    .closed(p3_closed),
+    .run_passed(p3_run_passed),
+    .hole_passed(p3_hole_passed),
+    .run_wraps(p3_run_wraps),
+    .hole_wraps(p3_hole_wraps),
+    .start_top_next(p3_start_top_next),
+    .end_top_previous(p3_end_top_previous),
+    .met(p3_met),
+    .append_at(p3_append_at),
+    .prepend_at(p3_prepend_at),
+    .in_run(p3_in_run),
+    .inside_run(p3_inside_run),
+    .held(p3_held),
+    .reached(p3_reached),
+    .skip_expected(p3_skip_expected)
   );
 
   always_ff @(posedge clk) begin
@@ -798,22 +848,27 @@ module rsm_conn_engine
       q3_distant <= p3_distant && !q2_fresh;
       q3_applicable <= p3_applicable;
       q3_frame <= q2_fresh ? '0 : p3_frame;
+      q3_flight_hit <= q2_flight_hit;
       q3_resync <= p3_resync && !q2_fresh;
       q3_reload <= p3_reload && !q2_fresh;
       q3_records <= p3_records;
-      q3_start_before_hole <= p3_start_before_hole;
-      q3_start_before_run <= p3_start_before_run;
-      q3_start_at_run <= p3_start_at_run;
-      q3_end_before_hole <= p3_end_before_hole;
-      q3_end_before_run <= p3_end_before_run;
-      q3_end_at_run <= p3_end_at_run;
       q3_closed <= p3_closed;
       q3_occupied <= p3_occupied;
       q3_count <= p3_count;
+      q3_run_passed <= p3_run_passed;
+      q3_hole_passed <= p3_hole_passed;
       q3_run_wraps <= p3_run_wraps;
       q3_hole_wraps <= p3_hole_wraps;
-      q3_start_top_next <= q2_start[31:24] + 8'd1;
-      q3_end_top_previous <= q2_end[31:24] - 8'd1;
+      q3_start_top_next <= p3_start_top_next;
+      q3_end_top_previous <= p3_end_top_previous;
+      q3_met <= p3_met;
+      q3_append_at <= p3_append_at;
+      q3_prepend_at <= p3_prepend_at;
+      q3_in_run <= p3_in_run;
+      q3_inside_run <= p3_inside_run;
+      q3_held <= p3_held;
+      q3_reached <= p3_reached;
+      q3_skip_expected <= p3_skip_expected;
     end
   end
 
@@ -887,16 +942,20 @@ module rsm_conn_engine
     .occupied(q3_occupied),
     .count(q3_count),
     .closed(q3_closed),
+    .run_passed(q3_run_passed),
+    .hole_passed(q3_hole_passed),
     .run_wraps(q3_run_wraps),
     .hole_wraps(q3_hole_wraps),
     .start_top_next(q3_start_top_next),
     .end_top_previous(q3_end_top_previous),
-    .start_before_hole(q3_start_before_hole),
-    .start_before_run(q3_start_before_run),
-    .start_at_run(q3_start_at_run),
-    .end_before_hole(q3_end_before_hole),
-    .end_before_run(q3_end_before_run),
-    .end_at_run(q3_end_at_run),
+    .met(q3_met),
+    .append_at(q3_append_at),
+    .prepend_at(q3_prepend_at),
+    .in_run(q3_in_run),
+    .inside_run(q3_inside_run),
+    .held(q3_held),
+    .reached(q3_reached),
+    .skip_expected(q3_skip_expected),
     .resync_pending(q3_resync),
     .handles_available(handles_available[q3_port]),
     .first_free(first_free[q3_port]),
@@ -958,6 +1017,26 @@ module rsm_conn_engine
   always_ff @(posedge clk) begin
     if (q3_valid) begin
       alternate_expected <= h_expected;
+    end
+  end
+
+  // the new hole word is registered beside the hole stage and written into
+  // the in-flight entry a cycle later, off the stage's path; the classify
+  // stage takes it from this register when the op ahead shares its
+  // connection, and no other reader of the entry can see the old word,
+  // because the entry has a segment pending until that write
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      stage_records_write <= 1'b0;
+    end else begin
+      stage_records_write <= q3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (q3_valid) begin
+      stage_records <= h_records;
+      stage_records_entry <= q3_entry;
     end
   end
 
@@ -1197,7 +1276,7 @@ module rsm_conn_engine
     .blocked_handle(blocked_handle),
     .read_valid(walker_read),
     .read_address(walker_address),
-    .read_next(walker_next),
+    .read_next(descriptor_next[0] | descriptor_next[1]),
     .request_valid(request_valid),
     .request_ready(request_ready),
     .request_handle(request_handle),
@@ -1534,7 +1613,6 @@ module rsm_conn_engine
         flight_state_valid[i] <= q3_entry_valid;
         flight_signature[i] <= q3_signature;
         flight_expected[i] <= h_expected;
-        flight_records[i] <= h_records;
         if (q3_fresh) begin
           flight_resync[i] <= 1'b0;
         end else if (h_resync_set) begin
@@ -1567,6 +1645,14 @@ module rsm_conn_engine
         end
       end else if (returned && (flight_old_returns[i] == '0) && !frame_return.error) begin
         flight_frame[i] <= frame_return.frame;
+      end else if (written && !q3_flight_hit) begin
+        flight_frame[i] <= q3_frame;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (stage_records_write && (stage_records_entry == 2'(i))) begin
+        flight_records[i] <= stage_records;
       end
     end
 

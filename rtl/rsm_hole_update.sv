@@ -22,16 +22,20 @@ module rsm_hole_update
   input  logic [3:0]      occupied,
   input  logic [2:0]      count,
   input  logic            closed,
+  input  logic [3:0]      run_passed,
+  input  logic [1:0]      hole_passed,
   input  logic [3:0]      run_wraps,
   input  logic [3:0]      hole_wraps,
   input  logic [7:0]      start_top_next,
   input  logic [7:0]      end_top_previous,
-  input  logic [3:0]      start_before_hole,
-  input  logic [3:0]      start_before_run,
-  input  logic [3:0]      start_at_run,
-  input  logic [3:0]      end_before_hole,
-  input  logic [3:0]      end_before_run,
-  input  logic [3:0]      end_at_run,
+  input  logic [4:0]      met,
+  input  logic [4:0]      append_at,
+  input  logic [4:0]      prepend_at,
+  input  logic [3:0]      in_run,
+  input  logic            inside_run,
+  input  logic [3:0]      held,
+  input  logic            reached,
+  input  logic [31:0]     skip_expected,
   input  logic            resync_pending,
   input  logic [1:0]      handles_available,
   input  logic [7:0]      first_free,
@@ -92,59 +96,37 @@ module rsm_hole_update
   localparam int EVENT_LOSS = 4;
   localparam int EVENT_PROTOCOL = 5;
 
-  // positions are one-hot throughout, since runs are disjoint and ordered
-
   // forwarding: runs and holes that the new expected sequence passes
-  logic [3:0]  run_passed;
-  logic [3:0]  hole_passed;
-  logic [3:0]  open_passed;
-  logic        passed_one;
-  logic        closing;
-  logic [3:0]  closing_at;
-  logic        closed_after;
-  logic        walk_fail;
-  logic        forward_fail;
-  logic        clip;
-  logic [1:0]  clip_at;
-  logic [31:0] clip_end;
+  logic [3:0] open_passed;
+  logic [1:0] closing_at;
+  logic       closing;
+  logic       closed_after;
 
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      run_passed[i] = occupied[i] && !end_before_run[i];
-      hole_passed[i] = occupied[i] && !end_before_hole[i];
-    end
     open_passed = run_passed;
     open_passed[0] = run_passed[0] && !closed;
   end
 
-  assign passed_one = run_passed[0] && !run_passed[1];
   assign closing_at[0] = !run_passed[0] && hole_passed[0] && !closed;
-  assign closing_at[1] = passed_one && hole_passed[1];
-  assign closing_at[3:2] = 2'b00;
+  assign closing_at[1] = run_passed[0] && !run_passed[1] && hole_passed[1];
   assign closing = |closing_at;
-  assign closed_after = run_passed[0] ? (passed_one && hole_passed[1]) : (occupied[0] && (hole_passed[0] || closed));
+  assign closed_after = run_passed[0] ? (!run_passed[1] && hole_passed[1]) : (occupied[0] && (hole_passed[0] || closed));
+
+  logic        walk_fail;
+  logic        forward_fail;
+  logic        clip;
+  logic [31:0] clip_end;
 
   // a forward that passes more than one run, or an open run without room
   // for its stale walk, keeps only the bytes up to the end of the first open
   // hole, which needs a closure job and no stale walk
   assign walk_fail = (|open_passed) && (run_passed[1] || !stale_space);
   assign forward_fail = walk_fail || (closing && !job_space);
-  assign clip_at = {closed, !closed};
   assign clip = walk_fail && (closed ? occupied[1] : occupied[0]) && job_space;
   assign clip_end = {(closed ? hole_wraps[1] : hole_wraps[0]) ? end_top_previous : sequence_end[31:24],
                      closed ? records[1].hole_end : records[0].hole_end};
 
-  // early segment: the first hole that the segment meets
-  logic [3:0] before_hole;
-  logic [3:0] in_hole;
-  logic [3:0] in_run;
-  logic [3:0] ends_in_run;
-  logic       inside_run;
-  logic       beyond;
-  logic       start_in_run;
-  logic [4:0] met;
-  logic [4:0] append_at;
-  logic [4:0] prepend_at;
+  // early segment: the kind of park at the hole that it meets
   logic [3:0] preceding;
   logic [3:0] following;
   logic       append;
@@ -153,30 +135,6 @@ module rsm_hole_update
   logic [1:0] needed;
   logic       extends_closed;
   logic       loss;
-
-  always_comb begin
-    before_hole = start_before_hole;
-    before_hole[0] = start_before_hole[0] && !closed;
-    for (int i = 0; i < 4; i++) begin
-      in_hole[i] = occupied[i] && before_hole[i] && ((i == 0) || !start_before_run[(i + 3) % 4]);
-      in_run[i] = occupied[i] && !before_hole[i] && start_before_run[i];
-      ends_in_run[i] = end_before_run[i] || end_at_run[i];
-    end
-  end
-
-  assign inside_run = |(in_run & ends_in_run);
-  assign beyond = !(|(occupied & start_before_run));
-  assign start_in_run = |in_run;
-
-  always_comb begin
-    for (int j = 0; j < 5; j++) begin
-      met[j] = (beyond && (count == 3'(j)))
-               || ((j < 4) && in_hole[j % 4])
-               || ((j > 0) && in_run[(j + 3) % 4] && !ends_in_run[(j + 3) % 4]);
-      append_at[j] = (j > 0) && (in_run[(j + 3) % 4] || start_at_run[(j + 3) % 4]);
-      prepend_at[j] = (j < 4) && occupied[j % 4] && !end_before_hole[j % 4];
-    end
-  end
 
   assign preceding = met[4:1];
   assign following = met[3:0];
@@ -198,17 +156,23 @@ module rsm_hole_update
   // fields of the records around the hole
   hole_t       previous_run;
   hole_t       next_run;
+  logic        next_wrap;
   logic [23:0] start_run_end;
   logic        start_wrap;
-  logic        next_wrap;
+  logic [31:0] park_from;
+  logic [31:0] park_to;
 
   always_comb begin
     previous_run = '0;
     next_run = '0;
+    next_wrap = 1'b0;
     start_run_end = '0;
     start_wrap = 1'b0;
-    next_wrap = 1'b0;
     for (int i = 0; i < 4; i++) begin
+      if (in_run[i]) begin
+        start_run_end = start_run_end | records[i].run_end;
+        start_wrap = start_wrap | run_wraps[i];
+      end
       if (preceding[i]) begin
         previous_run = previous_run | records[i];
       end
@@ -216,39 +180,30 @@ module rsm_hole_update
         next_run = next_run | records[i];
         next_wrap = next_wrap | hole_wraps[i];
       end
-      if (in_run[i]) begin
-        start_run_end = start_run_end | records[i].run_end;
-        start_wrap = start_wrap | run_wraps[i];
-      end
     end
   end
 
-  // clipped boundaries take their upper byte from the segment's own sequence
-  logic [31:0] park_from;
-  logic [31:0] park_to;
-  logic [7:0]  written;
-  logic [7:0]  reserved;
-  logic [7:0]  chained;
-  logic [7:0]  new_tail;
-
-  assign park_from = start_in_run ? {start_wrap ? start_top_next : sequence_start[31:24], start_run_end} : sequence_start;
+  assign park_from = (|in_run) ? {start_wrap ? start_top_next : sequence_start[31:24], start_run_end} : sequence_start;
   assign park_to = prepend ? {next_wrap ? end_top_previous : sequence_end[31:24], next_run.hole_end} : sequence_end;
+
+  // handles of a park
+  logic [7:0] written;
+  logic [7:0] reserved;
+  logic [7:0] chained;
+  logic [7:0] new_tail;
+
   assign written = append ? previous_run.next : first_free;
   assign reserved = (kind == KIND_NEW) ? second_free : ((kind == KIND_JOIN) ? next_run.next : first_free);
   assign chained = prepend ? next_run.first : reserved;
   assign new_tail = (kind == KIND_JOIN) ? next_run.next : first_free;
 
   // error undo of a park: the record whose run holds the parked range
-  logic [3:0]  held;
-  hole_t       holder;
-  logic        found;
-  logic        reached;
-  logic [23:0] reach_distance;
+  hole_t holder;
+  logic  found;
 
   always_comb begin
     holder = '0;
     for (int i = 0; i < 4; i++) begin
-      held[i] = occupied[i] && !start_before_hole[i] && (end_before_run[i] || end_at_run[i]);
       if (held[i]) begin
         holder = holder | records[i];
       end
@@ -256,15 +211,11 @@ module rsm_hole_update
   end
 
   assign found = |held;
-  assign reach_distance = expected[23:0] - sequence_start[23:0];
-  assign reached = held[0] && closed && !reach_distance[23];
 
   // outcome
-  logic       forwarding;
-  logic [7:0] skip_top;
+  logic forwarding;
 
   assign forwarding = !drop_only && !fresh && (((live || replay) && (in_order || overlap)) || (replay && early) || (commit && commit_applicable));
-  assign skip_top = expected[31:24] + 8'(records[0].hole_end < expected[23:0]);
 
   // record edits: one removal or one insertion, then new fields in one record
   logic        clear;
@@ -416,7 +367,7 @@ module rsm_hole_update
         decision_resync = 1'b1;
       end else if (!closed && job_space) begin
         // skip the oldest hole and replay the run behind it
-        expected_out = {skip_top, records[0].hole_end};
+        expected_out = skip_expected;
         job_push = 1'b1;
         job_start = records[0].first;
         job_tail = records[0].next;

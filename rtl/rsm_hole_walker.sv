@@ -34,7 +34,7 @@ module rsm_hole_walker (
   input  logic [1:0][7:0] blocked_handle,
   output logic [1:0]      read_valid,
   output logic [7:0]      read_address,
-  input  logic [1:0][7:0] read_next,
+  input  logic [7:0]      read_next,
   output logic            request_valid,
   input  logic            request_ready,
   output logic [8:0]      request_handle,
@@ -102,12 +102,15 @@ module rsm_hole_walker (
   logic       issue;
   logic       request_taken;
 
-  assign position = reading ? read_next[active_port] : current;
+  assign position = reading ? read_next : current;
   assign at_tail = position == tail;
   assign held = blocked_valid[active_port] && (blocked_handle[active_port] == position);
   assign request_taken = request_valid && request_ready;
   assign room = (!request_valid || request_ready) && ((pending_count + {3'd0, request_valid}) < 4'(OUTSTANDING));
-  assign done = step && active && at_tail;
+  // a walk ends on its own registers only: a read that returns the stop
+  // handle waits a slot, which keeps the descriptor's read data off the
+  // choice of the next walk, and an append in that slot extends the walk
+  assign done = step && active && !reading && (current == tail);
   assign issue = step && active && !at_tail && !held && room;
 
   // choice of the next walk

@@ -1,53 +1,47 @@
 module rsm_sram_256x256 (
-  input  logic           clk,
-  input  logic           reset,
-  input  logic           test_enable,
-  input  logic           request,
-  input  logic           write,
-  input  logic [7:0]     address,
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         test_enable,
+  input  logic         request,
+  input  logic         write,
+  input  logic [7:0]   address,
   input  logic [255:0] write_data,
   output logic [255:0] read_data
 );
 
-  // input registers beside the macro
-  logic           request_q;
-  logic           write_q;
-  logic [7:0]     address_q;
-  logic [255:0] write_data_q;
+  logic         macro_clk;
+  logic         macro_enable;
+  logic         macro_write;
+  logic [7:0]   macro_address;
+  logic [255:0] macro_write_data;
+  logic [255:0] macro_read_data;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      request_q <= 1'b0;
-    end else begin
-      request_q <= request;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (request) begin
-      write_q <= write;
-      address_q <= address;
-      write_data_q <= write_data;
-    end
-  end
-
-  // the macro is clocked only in the cycle after its inputs load
-  logic macro_clk;
-
-  rsm_clock_gate macro_gate (
+  rsm_sram_port #(
+    .WIDTH(256)
+  ) port (
     .clk(clk),
-    .enable(request_q),
+    .reset(reset),
     .test_enable(test_enable),
-    .gated_clk(macro_clk)
+    .request(request),
+    .write(write),
+    .address(address),
+    .write_data(write_data),
+    .read_data(read_data),
+    .macro_clk(macro_clk),
+    .macro_enable(macro_enable),
+    .macro_write(macro_write),
+    .macro_address(macro_address),
+    .macro_write_data(macro_write_data),
+    .macro_read_data(macro_read_data)
   );
 
   fakeram7_256x256 macro (
     .clk(macro_clk),
-    .ce_in(request_q),
-    .we_in(write_q),
-    .addr_in(address_q),
-    .wd_in(write_data_q),
-    .rd_out(read_data)
+    .ce_in(macro_enable),
+    .we_in(macro_write),
+    .addr_in(macro_address),
+    .wd_in(macro_write_data),
+    .rd_out(macro_read_data)
   );
 
 endmodule

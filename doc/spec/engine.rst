@@ -22,7 +22,7 @@ engine's root-gated ``core_clk``.
        combinational
    * - ``rsm_hole_compare``
      - comparison of a segment's start and end with the boundaries of the four
-       hole records, combinational
+       hole records, and the positions decoded from it, combinational
    * - ``rsm_hole_update``
      - the hole stage: placement, closing, loss, record edits and the work
        for the walker and the free lists, combinational
@@ -31,6 +31,8 @@ engine's root-gated ``core_clk``.
        requests
    * - ``rsm_hole_handles``
      - free-handle bitmap, two-handle prefetch and free queue of each port
+   * - ``rsm_sram_port``
+     - input registers, clock gate and read-data gate of each SRAM wrapper
 
 Ports
 -----
@@ -93,7 +95,12 @@ Memories
 Each port has a state bank (``rsm_sram_256x128``) and a hole bank
 (``rsm_sram_256x256``), both addressed by the hash index, and a descriptor
 bank (``rsm_sram_256x64``) addressed by the park handle. A request in cycle
-*t* gives read data in cycle *t* + 2, which is used in that cycle only.
+*t* gives read data in cycle *t* + 2, which is used in that cycle only. The
+three wrappers share ``rsm_sram_port``, which holds the input registers, the
+macro's clock gate and a gate on the read data. A wrapper's read data is zero
+in every cycle other than *t* + 2 of a read, and only one bank of a pair is
+read in a cycle, so the engine takes the OR of the two ports' words instead of
+selecting them by port.
 
 .. list-table:: State word
    :header-rows: 1
@@ -203,23 +210,28 @@ forwarding below also serves the repairs.
        replayed header the oldest outstanding request
    * - *A* + 1
      - end
-     - segment end sequence number *s* + length
+     - segment end sequence number *s* + length, and the connection's
+       in-flight entry looked up
    * - *A* + 2
      - select
      - bank words arrive, the newest state word of the connection is chosen,
-       the entry is matched or taken, the in-flight entry is found or
-       allocated
+       the entry is matched or taken, an in-flight entry is allocated when the
+       connection has none
    * - *A* + 3
      - classify
      - *s* and the end *e* compared with *E*, the newest hole word read and
-       its boundaries compared with *s* and *e*
+       its boundaries compared with *s* and *e*, and from these the hole that
+       the segment meets, the runs and holes that *e* passes and the record
+       that holds the segment
    * - *A* + 4
      - hole
-     - placement, closing, loss, record edits, handles and walker work, with
-       the new words written into the in-flight entry
+     - placement, closing, loss, record edits, handles and walker work, chosen
+       among the classify stage's results, with the new state word written
+       into the in-flight entry
    * - *A* + 5
      - decision
-     - ``decision_valid`` = 1 and the descriptor of a park is written
+     - ``decision_valid`` = 1, the descriptor of a park is written and the new
+       hole word is written into the in-flight entry
 
 .. list-table:: Bank accesses
    :header-rows: 1
@@ -271,10 +283,20 @@ has the same connection, else from the connection's in-flight entry, else from
 the bank. That op may still move *E* in its hole stage (loss, clipped or
 failed forward, repair). The classify stage therefore compares the segment
 with both the selected *E* and the *E* that the hole stage has just produced,
-and takes the second result when the two ops share a connection. It does no
-more than compare and select. The hole word and the flags are read from the
-in-flight entry in the classify stage, after the op ahead has written it, or
-from the registered bank word when the connection had no entry.
+and takes the second result when the two ops share a connection. Its only
+work on *E* is to compare and select. The flags are read from the in-flight
+entry in the classify stage, after the op ahead has written it, or from the
+registered bank word when the connection had no entry. The hole word comes
+from the register that holds the hole stage's result when the op ahead has the
+same connection, else from the in-flight entry, else from the registered bank
+word. That register writes the in-flight entry one cycle after the hole
+stage. No other reader of the entry can see the older word in that cycle,
+because the entry still has the op's segment pending, so it is neither
+written back nor reused.
+
+The in-flight entry of the connection is looked up in the end stage, a cycle
+before the select stage uses it. The result is the same, because entries are
+allocated only in the select stage, which falls in the first cycle of a slot.
 
 Two early live segments of one connection are never read two cycles apart,
 because of the live-segment rule of `Acceptance`_. The hole word is forwarded
@@ -475,7 +497,10 @@ When they differ, it reads the current handle's descriptor, loads the request
 register with {port, handle}, and two cycles later takes the descriptor's
 ``next`` as the current handle. When they are equal, the walk ends and the
 stop handle is not requested. A walk from the stale-run buffer frees its stop
-handle at its end.
+handle at its end. When the descriptor's ``next`` is the stop handle, the walk
+ends in the following slot, because the bank's read data only decides whether
+a request is issued in the slot in which it arrives. An append in that slot
+still extends the walk.
 
 .. list-table:: Walker limits
    :header-rows: 1
