@@ -70,6 +70,7 @@ export HOLD_MARGIN_PS := 15
 # global routing: a few overflows may be left to the detailed router
 export ROUTE_ITERATIONS := 30
 export ROUTE_ALLOW_CONGESTION := 0
+export ROUTE_HOLD_REPAIR := 0
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 YOSYS := yosys
@@ -126,7 +127,7 @@ $(eval $(call stage,3_3_repair,repair.tcl,$(BUILD)/3_2_scan_chains.odb,$(BUILD)/
 $(eval $(call stage,3_4_placed,place_detail.tcl,$(BUILD)/3_3_repair.odb,$(BUILD)/3_4_placed.odb,$(FUNC_SDC),))
 $(eval $(call stage,4_1_cts,cts.tcl,$(BUILD)/3_4_placed.odb,$(BUILD)/4_1_cts.odb,$(FUNC_SDC),$(SETUP_MARGIN_PS) $(SETUP_REPAIR) $(HOLD_MARGIN_PS)))
 $(eval $(call stage,4_2_shift_hold,shift_hold.tcl,$(BUILD)/4_1_cts.odb,$(BUILD)/4_2_shift_hold.odb,$(SHIFT_SDC),$(HOLD_MARGIN_PS)))
-$(eval $(call stage,5_1_global_route,global_route.tcl,$(BUILD)/4_2_shift_hold.odb,$(BUILD)/5_1_global_route.odb,$(FUNC_SDC),$(SETUP_MARGIN_PS) $(SETUP_REPAIR) $(HOLD_MARGIN_PS) $(ROUTE_ITERATIONS) $(ROUTE_ALLOW_CONGESTION)))
+$(eval $(call stage,5_1_global_route,global_route.tcl,$(BUILD)/4_2_shift_hold.odb,$(BUILD)/5_1_global_route.odb,$(FUNC_SDC),$(SETUP_MARGIN_PS) $(SETUP_REPAIR) $(HOLD_MARGIN_PS) $(ROUTE_ITERATIONS) $(ROUTE_ALLOW_CONGESTION) $(ROUTE_HOLD_REPAIR)))
 $(eval $(call stage,5_2_route,route.tcl,$(BUILD)/5_1_global_route.odb,$(BUILD)/5_2_route.odb,,))
 $(eval $(call stage,6_final,final.tcl,$(BUILD)/5_2_route.odb,$(BUILD)/6_final.odb,$(FUNC_SDC),))
 

@@ -18,10 +18,13 @@ repair_design
 if {$::env(SETUP_REPAIR)} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 }
-# the hold delay cells are freed here: with plain buffers alone hold repair
-# ran out of its buffer budget (RSZ-0060)
-unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L}]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 40
+# hold repair here reroutes the whole design for every buffer it adds
+# (about 2,000 of them after the tree stages), which took hours, so it is
+# left to the tree stages and to the ECO stage after routing unless asked for
+if {$::env(ROUTE_HOLD_REPAIR)} {
+  unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L}]
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 40
+}
 detailed_placement
 global_route -end_incremental {*}$congestion -congestion_report_file $::env(REPORTS)/congestion_repaired.rpt
 
