@@ -266,9 +266,11 @@ first payload word is read about 2.5 cycles after the last header word at line
 rate, so it waits at most about 4 cycles in the data queue, and the worst byte
 sees about 12 cycles against the 20 that the specification allows. Partial
 words pass with their keep bits instead of waiting for the next word. The
-figure that the testbench reports adds the ingress crossing latency at its
-smallest value, 2 core cycles from the MAC beat that completes a word to the
-FIFO read of that word.
+testbench cannot see the FIFO read, so it starts each byte's count at the
+MAC beat that completes its word plus the smallest crossing latency, 2 core
+cycles, which is the earliest the read can happen. The figure is therefore
+the core cycles from that MAC beat to the egress beat, less 2, and it is never
+less than the count from the FIFO read itself.
 
 Throughput
 ==========
