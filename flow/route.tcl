@@ -3,9 +3,15 @@ read_db $::env(INPUT)
 source flow/settings.tcl
 
 # every row filled ahead of routing, decaps included, so that no filler
-# lands against a finished wire
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# lands against a finished wire; a gap takes the threshold flavour of its
+# neighbours, so each flavour needs its own fillers (DPL-0050)
+set fillers {}
+foreach flavour {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
