@@ -70,7 +70,7 @@ export HOLD_MARGIN_PS := 15
 # global routing: a few overflows may be left to the detailed router
 export ROUTE_ITERATIONS := 30
 export ROUTE_ALLOW_CONGESTION := 0
-export ROUTE_HOLD_REPAIR := 0
+export ROUTE_HOLD_REPAIR ?= 1
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 YOSYS := yosys

@@ -18,9 +18,8 @@ repair_design
 if {$::env(SETUP_REPAIR)} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 }
-# hold repair here reroutes the whole design for every buffer it adds
-# (about 2,000 of them after the tree stages), which took hours, so it is
-# left to the tree stages and to the ECO stage after routing unless asked for
+# hold repair here reroutes the design for every buffer it adds, which
+# took about an hour for 2,117 endpoints; trial runs may skip it
 if {$::env(ROUTE_HOLD_REPAIR)} {
   unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L}]
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 40
