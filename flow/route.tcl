@@ -15,8 +15,8 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-  -output_drc $::env(REPORTS)/route_drc.rpt -droute_end_iter 64 -verbose 1
+# layers M2 to M7, from set_routing_layers in the setup
+detailed_route -output_drc $::env(REPORTS)/route_drc.rpt -droute_end_iter 64 -verbose 1
 
 check_antennas -report_file $::env(REPORTS)/antenna.rpt
 
