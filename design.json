@@ -74,7 +74,8 @@
       "+test=resets +seed=6",
       "+test=quiet",
       "+test=backpressure +seed=7",
-      "+test=isolated"
+      "+test=isolated",
+      "+test=cases"
     ]
   },
   "spec": "doc/plan.rst",

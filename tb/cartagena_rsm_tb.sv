@@ -247,10 +247,11 @@ module cartagena_rsm_tb;
       mac_idle[port] = 0;
       mac_flush[port] = 1'b0;
     end
+    // a beat still offered stays offered, so the MAC finishes its packet as well
     if (mac_trim[port]) begin
       int keep;
       keep = 0;
-      if (mac_in_packet[port]) begin
+      if (mac_in_packet[port] || (valid && !ready)) begin
         while (keep < mac_queue[port].size() && !mac_queue[port][keep].last) keep++;
         keep++;
       end
@@ -1278,7 +1279,8 @@ module cartagena_rsm_tb;
     ready_delay_ns = $realtime - release_time;
   endtask
 
-  // asserts core_rst_n and checks that every port closes and stays closed through the sweep
+  // asserts core_rst_n for low_cycles core cycles and checks that every port closes and stays closed through
+  // the sweep
   int close_edges[6];
 
   task automatic core_reset_pulse(int low_cycles, output int ready_cycles);
@@ -1289,8 +1291,15 @@ module cartagena_rsm_tb;
     buffer_clear();
     replay_tvalid <= 1'b0;
 
-    // outputs close within the stated counts; the last edge after which each one was high is printed
+    // outputs close within the stated counts, also when the reset ends before they have all closed; the last
+    // edge after which each one was high is printed
     fork
+      begin
+        wait_cycles(low_cycles);
+        #(0.31);
+        core_rst_n = 1'b1;
+        start = core_cycle;
+      end
       begin
         close_edges[0] = 0;
         for (int edge_count = 1; edge_count <= 3; edge_count++) begin
@@ -1330,12 +1339,8 @@ module cartagena_rsm_tb;
     if (close_edges[3] > core_close_edge) fail($sformatf("egress_tvalid fell after core edge %0d of a core reset", close_edges[3]));
     if (close_edges[4] > core_close_edge) fail($sformatf("park_tvalid fell after core edge %0d of a core reset", close_edges[4]));
     if (close_edges[5] > core_close_edge) fail($sformatf("replay_req_valid fell after core edge %0d of a core reset", close_edges[5]));
-    wait_cycles(low_cycles);
-    #(0.31);
-    core_rst_n = 1'b1;
 
     // nothing opens before the sweep ends; each window closes when its ready rises
-    start = core_cycle;
     ready_cycles = -1;
     fork
       begin
@@ -1806,8 +1811,104 @@ module cartagena_rsm_tb;
       drain(600);
       replay_latency = 6;
     end
+
+    // a takeover for every signature bit on each port, by a tuple on the same index whose signature differs
+    // in that bit alone; each entry is locked before its neighbour arrives
+    begin
+      connection_stream entry[48];
+      connection_stream neighbour[48];
+      for (int n = 0; n < 48; n++) begin
+        entry[n] = new_connection(n / 24, $sformatf("entry %0d", n));
+        add_frames(entry[n], 3, 40, 200);
+        expect_frames(entry[n]);
+        send_segment(entry[n], 0, entry[n].size());
+      end
+      drain();
+      for (int n = 0; n < 48; n++) begin
+        neighbour[n] = signature_neighbour(entry[n], 8 + n % 24, $sformatf("neighbour %0d", n));
+        relocks_due++;
+        entries_due++;
+        owner[neighbour[n].tid] = neighbour[n];
+        add_frames(neighbour[n], 3, 40, 200);
+        expect_frames(neighbour[n]);
+        send_segment(neighbour[n], 0, neighbour[n].size());
+      end
+      drain();
+    end
     expect_clean();
   endtask
+
+  // a tuple whose hash differs from the connection's in hash bit n alone. The hash is affine in the tuple,
+  // so the change to the first ten bytes is solved over GF(2); a few bits are set whatever the solution,
+  // so that the pair also differs in low bits of the destination address
+  function automatic connection_stream signature_neighbour(connection_stream connection, int n, string name);
+    logic [7:0] tuple[12];
+    logic [7:0] probe[12];
+    logic [31:0] zero;
+    logic [31:0] column[80];
+    logic [31:0] basis[32];
+    logic [79:0] basis_mask[32];
+    bit basis_used[32];
+    logic [79:0] forced;
+    logic [79:0] change;
+    logic [31:0] target;
+    connection_stream neighbour;
+    for (int i = 0; i < 4; i++) tuple[i] = connection.source_ip[8*(3-i)+:8];
+    for (int i = 0; i < 4; i++) tuple[4+i] = connection.destination_ip[8*(3-i)+:8];
+    for (int i = 0; i < 2; i++) tuple[8+i] = connection.source_port[8*(1-i)+:8];
+    for (int i = 0; i < 2; i++) tuple[10+i] = connection.destination_port[8*(1-i)+:8];
+
+    // the linear part, one column for each bit of the addresses and the source port
+    zero = tuple_hash(32'h0, 32'h0, 16'h0, 16'h0);
+    for (int j = 0; j < 80; j++) begin
+      foreach (probe[i]) probe[i] = 8'h00;
+      probe[j / 8][j % 8] = 1'b1;
+      column[j] = zero ^ tuple_hash({probe[0], probe[1], probe[2], probe[3]}, {probe[4], probe[5], probe[6], probe[7]},
+                                    {probe[8], probe[9]}, 16'h0);
+    end
+    forced = '0;
+    forced[8 * 4 + 1] = 1'b1;
+    forced[8 * 4 + 6] = 1'b1;
+    forced[8 * 7 + 1] = 1'b1;
+    forced[8 * 7 + 6] = 1'b1;
+    target = 32'h1 << n;
+    for (int j = 0; j < 80; j++) if (forced[j]) target ^= column[j];
+
+    // elimination
+    foreach (basis_used[b]) basis_used[b] = 1'b0;
+    for (int j = 0; j < 80; j++) begin
+      logic [31:0] vector;
+      logic [79:0] mask;
+      if (forced[j]) continue;
+      vector = column[j];
+      mask = 80'h1 << j;
+      for (int b = 31; b >= 0; b--) begin
+        if (!vector[b]) continue;
+        if (!basis_used[b]) begin
+          basis[b] = vector;
+          basis_mask[b] = mask;
+          basis_used[b] = 1'b1;
+          break;
+        end
+        vector ^= basis[b];
+        mask ^= basis_mask[b];
+      end
+    end
+    change = forced;
+    for (int b = 31; b >= 0; b--) begin
+      if (target[b] && basis_used[b]) begin
+        target ^= basis[b];
+        change ^= basis_mask[b];
+      end
+    end
+    for (int j = 0; j < 80; j++) if (change[j]) tuple[j / 8][j % 8] ^= 1'b1;
+    neighbour = new(name, connection.port, {tuple[0], tuple[1], tuple[2], tuple[3]}, {tuple[4], tuple[5], tuple[6], tuple[7]},
+                    {tuple[8], tuple[9]}, connection.destination_port, $urandom() & 32'hfffffffc);
+    if (target != 0 || neighbour.tid != connection.tid || (neighbour.hash ^ connection.hash) != 32'h1 << n) begin
+      fail($sformatf("no tuple found whose hash differs from %h in bit %0d alone", connection.hash, n));
+    end
+    return neighbour;
+  endfunction
 
   // MAC errors and truncation, each followed by its retransmission
   task automatic test_errors();
@@ -2001,6 +2102,52 @@ module cartagena_rsm_tb;
       send_segment(connection, 101, 201);
       drain(400);
     end
+
+    // two connections of each port with a hole each, filled in the order in which the holes were made, so
+    // that the first one's words come back from the banks and not from the last write
+    for (int port = 0; port < 2; port++) begin
+      connection_stream pair[2];
+      for (int k = 0; k < 2; k++) begin
+        pair[k] = new_connection(port, $sformatf("pair %0d %0d", port, k));
+        add_frames(pair[k], 3, 100, 300);
+        expect_frames(pair[k]);
+        send_segment(pair[k], 0, 101);
+        drain(400);
+      end
+      for (int k = 0; k < 2; k++) begin
+        send_segment(pair[k], 302, pair[k].size() - 302);
+        drain(400);
+      end
+      for (int k = 0; k < 2; k++) begin
+        send_segment(pair[k], 101, 201);
+        drain(400);
+      end
+    end
+
+    // one index on both ports, used in turn, so that each port's entry must come back from its own bank
+    begin
+      connection_stream side[2];
+      side[0] = new_connection(0, "index on A");
+      forever begin
+        side[1] = new("index on B", 1, {8'd10, 8'd1, 16'($urandom())}, {8'd10, 8'd200, 16'($urandom())},
+                      16'(1024 + $urandom_range(60000, 0)), FCIP_PORT, $urandom() & 32'hfffffffc);
+        if (side[1].tid[7:0] == side[0].tid[7:0] && owner[side[1].tid] == null) break;
+      end
+      owner[side[1].tid] = side[1];
+      relocks_due++;
+      entries_due++;
+      for (int k = 0; k < 2; k++) begin
+        add_frames(side[k], 6, 100, 300);
+        expect_frames(side[k]);
+      end
+      for (int piece = 0; piece < 3; piece++) begin
+        for (int k = 0; k < 2; k++) begin
+          send_segment(side[k], piece * (side[k].size() / 3),
+                       piece == 2 ? side[k].size() - 2 * (side[k].size() / 3) : side[k].size() / 3);
+          drain(400);
+        end
+      end
+    end
     ring_read(8'h01, value);
     if (value !== 16'h0c99) fail($sformatf("FCIP_PORT reads %h", value));
     expect_clean();
@@ -2097,13 +2244,12 @@ module cartagena_rsm_tb;
         mac_trim[0] = 1'b1;
         mac_trim[1] = 1'b1;
         fork
-          core_reset_pulse(5, ready_cycles);
+          core_reset_pulse(17, ready_cycles);
           begin
-            // the rest of a cut packet is discarded, and the packet right behind it is taken
-            @(posedge rx_a_clk);
-            @(posedge rx_b_clk);
-            #(0.05);
+            // the rest of a cut packet is discarded, and the packet right behind it is taken; it is queued
+            // only once its port has closed, because a beat taken before the reset would make it the cut one
             for (int port = 0; port < 2; port++) begin
+              wait (rx_closed[port]);
               behind[port] = new_connection(port, $sformatf("behind %0d", port));
               add_frames(behind[port], 3, 40, 300);
               send_segment(behind[port], 0, behind[port].size(), default_options(), 1'b0, 0);
@@ -2137,6 +2283,48 @@ module cartagena_rsm_tb;
     for (int i = 2; i < pieces(parked, 600); i++) send_piece(parked, i, 600);
     busy_sender();
     send_piece(parked, 1, 600);
+    drain();
+    check_counters();
+
+    // a core reset near the end of a dropped packet, from four beats before its last beat is taken to three rx
+    // edges after it; the rest of the packet is discarded when ready returns, and the packet offered after the
+    // reset is taken whole
+    for (int port = 0; port < 2; port++) begin
+      for (int offset = -4; offset < 4; offset++) begin
+        connection_stream other;
+        connection_stream boundary;
+        int left;
+        other = new("other", port, 32'h0a010203, 32'h0a020304, 16'd1234, 16'd5678, 32'h100);
+        other.add_filler(400);
+        send_other(other, 0, 200, default_options(), 0);
+        left = mac_queue[port].size();
+        while (left > (offset < 0 ? -offset : 0)) begin
+          if (port == 0) @(posedge rx_a_clk);
+          else @(posedge rx_b_clk);
+          if (port == 0 && rx_a_tvalid === 1'b1 && rx_a_tready === 1'b1) left--;
+          if (port == 1 && rx_b_tvalid === 1'b1 && rx_b_tready === 1'b1) left--;
+        end
+        if (offset > 0) edges_rx(port, offset);
+        core_reset_pulse(15, ready_cycles);
+        counts_clear();
+        boundary = new_connection(port, $sformatf("boundary %0d %0d", port, offset));
+        add_frames(boundary, 3, 40, 200);
+        expect_frames(boundary);
+        send_segment(boundary, 0, boundary.size(), default_options(), 1'b0, 0);
+        drain();
+      end
+    end
+
+    // a core reset of three cycles, which ends before core_reset begins, with a packet offered on each port in
+    // the first cycle after it
+    core_reset_pulse(3, ready_cycles);
+    counts_clear();
+    for (int port = 0; port < 2; port++) begin
+      behind[port] = new_connection(port, $sformatf("after short reset %0d", port));
+      add_frames(behind[port], 3, 40, 300);
+      expect_frames(behind[port]);
+      send_segment(behind[port], 0, behind[port].size(), default_options(), 1'b0, 0);
+    end
     drain();
     check_counters();
 
@@ -2218,21 +2406,33 @@ module cartagena_rsm_tb;
     // core reset with the ring idle, after an odd number of requests ending with a write
     ring_write(8'h01, 16'h3333);
     wait_cycles(1000);
-    core_reset_pulse(3, ready_cycles);
+    core_reset_pulse(15, ready_cycles);
     counts_clear();
     repeat (40) @(posedge ring_clk);
     ring_quiet_check("after a core reset");
     ring_read(8'h01, value);
     if (value !== 16'h0c99) fail($sformatf("FCIP_PORT reads %h after a core reset, not its reset value", value));
 
-    // a packet offered in the first cycle after the core reset ends
+    // a packet offered in the first cycle after the core reset ends; each port ended a packet before the
+    // reset, so nothing is left to discard
+    for (int port = 0; port < 2; port++) begin
+      first = new_connection(port, $sformatf("before reset %0d", port));
+      add_frames(first, 2, 64, 300);
+      expect_frames(first);
+      send_segment(first, 0, first.size(), default_options(), 1'b0, 0);
+    end
+    drain();
     second = new_connection(1, "second");
     add_frames(second, 2, 64, 300);
     expect_frames(second);
+    first = new_connection(0, "second on port A");
+    add_frames(first, 2, 64, 300);
+    expect_frames(first);
     wait_cycles(1000);
-    core_reset_pulse(3, ready_cycles);
+    core_reset_pulse(15, ready_cycles);
     counts_clear();
     send_segment(second, 0, second.size(), default_options(), 1'b0, 0);
+    send_segment(first, 0, first.size(), default_options(), 1'b0, 0);
     drain();
 
     // a replay that returns after the gates have closed
