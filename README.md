@@ -77,7 +77,7 @@ so it is left at 8. Nothing was padded or cut.
 
 The test command, which CI runs, is
 
-    signoff run signoff/cartagena_rsm.toml --only lock,design,bench
+    signoff run signoff/cartagena_rsm.toml --only lock,design,bench,coverage,mutants
 
 The `signoff` command is the project's sign-off and must be installed on the
 machine. The project also needs Yosys with read_slang, OpenROAD, Verilator,
