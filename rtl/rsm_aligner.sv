@@ -38,14 +38,15 @@ module rsm_aligner
   // stepping
   // after the last word of a packet the aligner steps on its own through
   // empty words until the segment's stated beat count is reached.
-  logic payload_transfer;
+  logic skid_valid;
   logic output_free;
   logic flush_step;
   logic step;
   logic load;
 
-  assign payload_transfer = payload_valid & payload_ready & ~core_hold;
-  assign output_free = ~hold_header & ~hold_end & (~payload_valid | payload_transfer);
+  // a beat steps in only while the skid register is empty, so payload_ready
+  // never reaches the stepping logic
+  assign output_free = ~hold_header & ~hold_end & ~skid_valid;
   assign word_ready = ~flush & (output_free | hold_end);
   assign flush_step = flush & output_free & ~core_hold;
   assign step = word_consume | flush_step;
@@ -176,51 +177,133 @@ module rsm_aligner
     end
   end
 
-  // payload register
-  // the first beat of a segment waits for its header to be taken, and a
-  // last beat formed before the packet's last word waits for that word,
-  // which carries the MAC error.
-  logic set_hold_header;
-  logic set_hold_end;
+  // output register and skid register
+  // the held beat, waiting for its header or for its packet's last word, is
+  // always the newest one, in the skid register while that is full and in
+  // the output register otherwise, and it is not shown until released.
+  localparam int GROUPS = 8;
+  localparam int BEAT_BITS = $bits(beat_t);
+  localparam int GROUP_WIDTH = (BEAT_BITS + GROUPS - 1) / GROUPS;
+
+  logic  set_hold_header;
+  logic  set_hold_end;
+  logic  accept;
+  logic  hold_header_next;
+  logic  hold_end_next;
+  beat_t formed;
+  beat_t skid;
+  beat_t skid_now;
 
   assign set_hold_header = load & emit & first_beat & header_valid_next;
   assign set_hold_end = load & final_beat & ~end_known;
+  assign accept = load & emit;
+  assign hold_header_next = load ? set_hold_header : hold_header & header_valid_next;
+  assign hold_end_next = load ? set_hold_end : hold_end & ~release_end;
+
+  assign formed.data = beat_data;
+  assign formed.keep = beat_keep;
+  assign formed.last = final_beat;
+  assign formed.error = final_beat & end_known & final_error;
+
+  always_comb begin
+    skid_now = skid;
+    if (release_end) begin
+      skid_now.error = release_error;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       hold_header <= 1'b0;
       hold_end <= 1'b0;
-      payload_valid <= 1'b0;
     end else begin
-      if (load) begin
-        hold_header <= set_hold_header;
-        hold_end <= set_hold_end;
+      hold_header <= hold_header_next;
+      hold_end <= hold_end_next;
+    end
+  end
+
+  // each group of the output and skid registers keeps its own copies of the
+  // occupied, shown and skid flags, so that payload_ready meets one gate per
+  // group and no flag drives more than one group's selects and enables. The
+  // copies always agree, and since each copy's next value depends on its own
+  // state, synthesis keeps them apart.
+  logic [GROUPS-1:0] occupied;
+  logic [GROUPS-1:0] shown;
+  logic [GROUPS-1:0] held;
+  logic [GROUPS-1:0] advance;
+  logic [GROUPS-1:0] occupied_next;
+  beat_t             payload_q;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : group
+    localparam int LOW = g * GROUP_WIDTH;
+    localparam int HIGH = (LOW + GROUP_WIDTH > BEAT_BITS ? BEAT_BITS : LOW + GROUP_WIDTH) - 1;
+
+    logic transfer;
+    logic held_next;
+
+    assign transfer = shown[g] & payload_ready & ~core_hold;
+    assign advance[g] = ~occupied[g] | transfer;
+    assign occupied_next[g] = advance[g] ? held[g] | accept : occupied[g];
+    assign held_next = advance[g] ? 1'b0 : held[g] | accept;
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        occupied[g] <= 1'b0;
+        shown[g] <= 1'b0;
+        held[g] <= 1'b0;
       end else begin
-        hold_header <= hold_header & header_valid_next;
-        hold_end <= hold_end & ~release_end;
+        occupied[g] <= occupied_next[g];
+        shown[g] <= occupied_next[g] & ~((hold_header_next | hold_end_next) & ~held_next);
+        held[g] <= held_next;
       end
-      if (load && emit) begin
-        payload_valid <= ~set_hold_header & ~set_hold_end;
-      end else if (hold_header || hold_end) begin
-        payload_valid <= ~(hold_header & header_valid_next) & ~(hold_end & ~release_end);
-      end else if (payload_transfer) begin
-        payload_valid <= 1'b0;
+    end
+
+    // the error flag sits in group 0, where a release in place updates it
+    if (g == 0) begin : error_group
+      always_ff @(posedge clk) begin
+        if (!held[g]) begin
+          skid[HIGH:LOW] <= formed[HIGH:LOW];
+        end else if (release_end) begin
+          skid.error <= release_error;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (advance[g]) begin
+          payload_q[HIGH:LOW] <= held[g] ? skid_now[HIGH:LOW] : formed[HIGH:LOW];
+        end else if (release_end && !held[g]) begin
+          payload_q.error <= release_error;
+        end
+      end
+    end else begin : data_group
+      always_ff @(posedge clk) begin
+        if (!held[g]) begin
+          skid[HIGH:LOW] <= formed[HIGH:LOW];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (advance[g]) begin
+          payload_q[HIGH:LOW] <= held[g] ? skid[HIGH:LOW] : formed[HIGH:LOW];
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      payload.data <= beat_data;
-      payload.keep <= beat_keep;
-      payload.last <= final_beat;
-      payload.error <= final_beat & end_known & final_error;
-    end else if (release_end) begin
-      payload.error <= release_error;
+    if (core_reset) begin
+      skid_valid <= 1'b0;
+    end else if (advance[0]) begin
+      skid_valid <= 1'b0;
+    end else if (accept) begin
+      skid_valid <= 1'b1;
     end
   end
 
+  assign payload = payload_q;
+  assign payload_valid = shown[0];
+
   assign error_event = (load & final_beat & end_known & final_error) | (release_end & release_error);
-  assign busy = segment_active | flush | hold_header | hold_end | payload_valid;
+  assign busy = segment_active | flush | hold_header | hold_end | occupied[0] | skid_valid;
 
 endmodule

@@ -8,6 +8,7 @@ module rsm_crc_check #(
   // beat with its CRC lanes
   input  logic                     in_valid,
   input  logic [$clog2(SLOTS)-1:0] in_slot,
+  input  logic [$clog2(SLOTS)-1:0] next_slot,
   input  logic [8:0]               in_connection,
   input  logic [255:0]             in_data,
   input  logic [31:0]              in_keep,
@@ -21,6 +22,7 @@ module rsm_crc_check #(
   input  logic                     crc_candidate,
   input  logic                     frame_end,
   input  logic                     in_load,
+  input  logic                     next_load,
   input  logic [31:0]              load_crc,
   input  logic                     load_crc_bad,
 
@@ -28,6 +30,7 @@ module rsm_crc_check #(
   output logic [31:0]              state_after,
   output logic                     frame_crc_bad,
   output logic                     verify_failed,
+  output logic                     verify_failed_next,
   output logic                     verify_failed_now,
   output logic                     relock,
 
@@ -109,14 +112,24 @@ module rsm_crc_check #(
   // running register of each slot, which enters a new word as its first four
   // lanes
   logic [SLOTS-1:0][31:0] running;
-  logic [31:0]            state_before;
-  logic [31:0]            state_in;
+  logic [31:0]            running_ahead;
+  logic [31:0]            state_advanced;
   logic [31:0]            state_next;
   logic [31:0]            expected;
 
-  assign state_before = in_load ? load_crc : running[in_slot];
-  assign state_in = crc_clear ? 32'd0 : state_before;
-  assign state_next = (crc_new_word ? crc_word({224'd0, state_in}) : state_in) ^ contribution;
+  // the update is linear, so a cleared register leaves the contribution
+  // alone; the selects come last, off the XOR trees
+  assign state_advanced = crc_word({224'd0, running_ahead});
+
+  always_comb begin
+    if (crc_clear) begin
+      state_next = contribution;
+    end else if (crc_new_word) begin
+      state_next = state_advanced ^ contribution;
+    end else begin
+      state_next = running_ahead ^ contribution;
+    end
+  end
 
   always_comb begin
     expected = RESIDUE[32];
@@ -128,6 +141,22 @@ module rsm_crc_check #(
   always_ff @(posedge clk) begin
     if (advance && in_valid) begin
       running[in_slot] <= frame_end ? 32'd0 : state_next;
+    end
+  end
+
+  // the register of the next beat's slot is read a cycle ahead, with this
+  // cycle's update passed on for the same slot, and a beat that loads its
+  // slot takes the CRC of its fields here, so that no select stays on the
+  // path through the CRC
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      if (next_load) begin
+        running_ahead <= load_crc;
+      end else if (in_valid && in_slot == next_slot) begin
+        running_ahead <= frame_end ? 32'd0 : state_next;
+      end else begin
+        running_ahead <= running[next_slot];
+      end
     end
   end
 
@@ -169,14 +198,12 @@ module rsm_crc_check #(
   logic [SLOTS-1:0] failed;
   logic [SLOTS-1:0] candidate_failed;
   logic             candidate_next;
-  logic             failed_ahead;
   logic             failed_before;
   logic             good;
 
   assign good = state_after == stage_expected;
   assign failed_before = stage_load ? stage_load_crc_bad : failed[stage_slot];
   assign frame_crc_bad = stage_end ? !good : failed_before;
-  assign verify_failed = !stage_load && !stage_candidate && failed_ahead;
   assign verify_failed_now = (stage_end && stage_verify) ? !good : verify_failed;
   assign relock = stage_valid && stage_end && stage_verify && good;
 
@@ -204,12 +231,16 @@ module rsm_crc_check #(
     end
   end
 
-  // the verdict on the slot's candidate is read as the beat enters this
+  // the verdict on the slot's candidate is settled as the beat enters this
   // stage, with this cycle's verdict passed on for the same slot, because
-  // it gates the egress words and their write enables
+  // it gates the egress words and their write enables; the value before
+  // the register lets the frame path register its word decisions as well
+  assign verify_failed_next = !in_load && !crc_candidate
+    && ((stage_valid && stage_slot == in_slot) ? candidate_next : candidate_failed[in_slot]);
+
   always_ff @(posedge clk) begin
     if (advance && in_valid) begin
-      failed_ahead <= (stage_valid && stage_slot == in_slot) ? candidate_next : candidate_failed[in_slot];
+      verify_failed <= verify_failed_next;
     end
   end
 

@@ -1,5 +1,6 @@
 module rsm_frame_assemble #(
-  parameter int SLOTS = 5
+  parameter int SLOTS = 5,
+  parameter int SELECTS = 8
 ) (
   input  logic                     clk,
   input  logic                     reset,
@@ -24,21 +25,18 @@ module rsm_frame_assemble #(
   input  logic                     next_valid,
   input  logic [$clog2(SLOTS)-1:0] next_slot,
 
-  // frame decisions of the beat
-  input  logic                     emit_valid,
-  input  logic                     emit_eof,
-  input  logic                     emit_provisional,
+  // frame decisions of the beat, with the verdict on a candidate applied
+  input  logic                     main,
+  input  logic                     eof,
+  input  logic                     head,
+  input  logic                     cut_old,
+  input  logic                     cut_end,
+  input  logic [SELECTS-1:0]       early_select,
   input  logic                     emit_header_error,
   input  logic                     emit_replayed,
-  input  logic                     head_valid,
-  input  logic                     head_provisional,
-  input  logic                     abort_old,
-  input  logic                     abort_end,
-  input  logic                     abort_provisional,
   input  logic                     abort_header_error,
   input  logic                     abort_replayed,
   input  logic                     crc_bad,
-  input  logic                     verify_failed,
 
   // up to two egress words
   output logic                     first_valid,
@@ -78,19 +76,6 @@ module rsm_frame_assemble #(
       end
     end
   end
-
-  // nothing is sent of the frame after a candidate whose CRC failed
-  logic main;
-  logic eof;
-  logic head;
-  logic cut_old;
-  logic cut_end;
-
-  assign main = emit_valid && !(emit_provisional && verify_failed);
-  assign eof = emit_eof && !(emit_provisional && verify_failed);
-  assign head = head_valid && !(head_provisional && verify_failed);
-  assign cut_old = abort_old && !(abort_provisional && verify_failed);
-  assign cut_end = abort_end && !(abort_provisional && verify_failed);
 
   logic [255:0] merged_data;
   logic [31:0]  merged_keep;
@@ -176,8 +161,18 @@ module rsm_frame_assemble #(
   assign early_word = word_valid[0] ? word[0] : word[1];
   assign late_word = word_valid[2] ? word[2] : word[3];
 
+  // the first word's select comes in copies, one per group of bits, each a
+  // register equal to early_any
+  localparam int GROUP_WIDTH = (302 + SELECTS - 1) / SELECTS;
+
+  for (genvar g = 0; g < SELECTS; g++) begin : first_group
+    localparam int LOW = g * GROUP_WIDTH;
+    localparam int HIGH = (LOW + GROUP_WIDTH > 302 ? 302 : LOW + GROUP_WIDTH) - 1;
+
+    assign first_word[HIGH:LOW] = early_select[g] ? early_word[HIGH:LOW] : late_word[HIGH:LOW];
+  end
+
   assign first_valid = in_valid && (early_any || late_any);
-  assign first_word = early_any ? early_word : late_word;
   assign second_valid = in_valid && early_any && late_any;
   assign second_word = late_word;
 

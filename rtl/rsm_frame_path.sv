@@ -181,9 +181,7 @@ module rsm_frame_path
   logic                 track_first;
   logic                 track_last;
   logic                 track_error;
-  logic                 track_continues;
   logic                 track_load;
-  logic [31:0]          track_load_crc;
   logic                 track_load_crc_bad;
   logic [31:0]          crc_mask;
   logic [31:0]          init_mask;
@@ -198,6 +196,7 @@ module rsm_frame_path
   logic [4:0]           emit_low;
   logic [4:0]           emit_high;
   logic [4:0]           emit_rotate;
+  logic [4:0]           emit_shift;
   logic                 emit_eof;
   logic                 emit_provisional;
   logic                 emit_header_error;
@@ -286,7 +285,6 @@ module rsm_frame_path
     .load_replayed(load_replayed),
     .load_cut(load_cut),
     .load_open(load_open),
-    .load_crc(load_crc),
     .load_crc_bad(load_crc_bad),
     .verify_valid(verify_valid),
     .verify_slot(verify_slot),
@@ -306,9 +304,7 @@ module rsm_frame_path
     .out_first(track_first),
     .out_last(track_last),
     .out_error(track_error),
-    .out_continues(track_continues),
     .out_load(track_load),
-    .out_load_crc(track_load_crc),
     .out_load_crc_bad(track_load_crc_bad),
     .crc_mask(crc_mask),
     .init_mask(init_mask),
@@ -323,6 +319,7 @@ module rsm_frame_path
     .emit_low(emit_low),
     .emit_high(emit_high),
     .emit_rotate(emit_rotate),
+    .emit_shift(emit_shift),
     .emit_eof(emit_eof),
     .emit_provisional(emit_provisional),
     .emit_header_error(emit_header_error),
@@ -361,6 +358,7 @@ module rsm_frame_path
   logic [31:0] crc_state;
   logic        crc_bad;
   logic        verify_failed;
+  logic        verify_failed_next;
   logic        verify_failed_now;
   logic        relock;
 
@@ -372,6 +370,7 @@ module rsm_frame_path
     .advance(advance),
     .in_valid(track_valid),
     .in_slot(track_slot),
+    .next_slot(slot_index),
     .in_connection(track_connection),
     .in_data(track_data),
     .in_keep(track_keep),
@@ -385,11 +384,13 @@ module rsm_frame_path
     .crc_candidate(crc_candidate),
     .frame_end(frame_end),
     .in_load(track_load),
-    .load_crc(track_load_crc),
+    .next_load(slot_load),
+    .load_crc(load_crc),
     .load_crc_bad(track_load_crc_bad),
     .state_after(crc_state),
     .frame_crc_bad(crc_bad),
     .verify_failed(verify_failed),
+    .verify_failed_next(verify_failed_next),
     .verify_failed_now(verify_failed_now),
     .relock(relock),
     .verify_valid(verify_valid),
@@ -406,6 +407,8 @@ module rsm_frame_path
   logic         rotate_wrap;
   logic [23:0]  rotate_head;
   logic [2:0]   rotate_head_keep;
+  logic         rotate_next_full;
+  logic         rotate_next_wrap;
 
   rsm_frame_rotate rotate (
     .clk(clk),
@@ -415,6 +418,7 @@ module rsm_frame_path
     .emit_low(emit_low),
     .emit_high(emit_high),
     .emit_rotate(emit_rotate),
+    .emit_shift(emit_shift),
     .head_lane(head_lane),
     .last_lane(track_last_lane),
     .out_data(rotate_data),
@@ -423,7 +427,9 @@ module rsm_frame_path
     .out_full(rotate_full),
     .out_wrap(rotate_wrap),
     .out_head(rotate_head),
-    .out_head_keep(rotate_head_keep)
+    .out_head_keep(rotate_head_keep),
+    .next_full(rotate_next_full),
+    .next_wrap(rotate_next_wrap)
   );
 
   // frame fields after the segment, from the slot's state after its last
@@ -452,16 +458,8 @@ module rsm_frame_path
   logic [SLOT_BITS-1:0] stage_slot;
   logic                 stage_last;
   logic                 stage_error;
-  logic                 stage_emit_valid;
-  logic                 stage_emit_eof;
-  logic                 stage_emit_provisional;
   logic                 stage_emit_header_error;
   logic                 stage_emit_replayed;
-  logic                 stage_head_valid;
-  logic                 stage_head_provisional;
-  logic                 stage_abort_old;
-  logic                 stage_abort_end;
-  logic                 stage_abort_provisional;
   logic                 stage_abort_header_error;
   logic                 stage_abort_replayed;
   logic                 stage_header_failed;
@@ -504,16 +502,8 @@ module rsm_frame_path
       stage_slot <= track_slot;
       stage_last <= track_last;
       stage_error <= track_error;
-      stage_emit_valid <= emit_valid;
-      stage_emit_eof <= emit_eof;
-      stage_emit_provisional <= emit_provisional;
       stage_emit_header_error <= emit_header_error;
       stage_emit_replayed <= emit_replayed;
-      stage_head_valid <= head_valid;
-      stage_head_provisional <= head_provisional;
-      stage_abort_old <= abort_old;
-      stage_abort_end <= abort_end;
-      stage_abort_provisional <= abort_old ? old_provisional : read_provisional;
       stage_abort_header_error <= abort_old ? old_header_error : !frame_end && read_sof_bad;
       stage_abort_replayed <= abort_old ? old_replayed : read_replayed;
       stage_header_failed <= header_failed;
@@ -531,6 +521,49 @@ module rsm_frame_path
     end
   end
 
+  // word decisions of the assembly stage, with the verdict on a candidate
+  // frame applied before the register: nothing is sent of the frame after a
+  // candidate whose CRC failed. The first word's select is kept in copies,
+  // one per group of its 302 bits.
+  localparam int SELECTS = 8;
+
+  logic               abort_provisional;
+  logic               next_main;
+  logic               next_eof;
+  logic               next_early;
+  logic               stage_main;
+  logic               stage_eof;
+  logic               stage_head;
+  logic               stage_cut_old;
+  logic               stage_cut_end;
+  logic [SELECTS-1:0] stage_early;
+
+  assign abort_provisional = abort_old ? old_provisional : read_provisional;
+  assign next_main = emit_valid && !(emit_provisional && verify_failed_next);
+  assign next_eof = emit_eof && !(emit_provisional && verify_failed_next);
+  assign next_early = (abort_old && !(abort_provisional && verify_failed_next))
+                   || (next_main && (rotate_next_wrap || next_eof || rotate_next_full));
+
+  always_ff @(posedge clk) begin
+    if (advance && track_valid) begin
+      stage_main <= next_main;
+      stage_eof <= next_eof;
+      stage_head <= head_valid && !(head_provisional && verify_failed_next);
+      stage_cut_old <= abort_old && !(abort_provisional && verify_failed_next);
+      stage_cut_end <= abort_end && !(abort_provisional && verify_failed_next);
+    end
+  end
+
+  // each copy loads only when its value changes, which gives every copy an
+  // enable of its own, so that synthesis cannot merge them
+  for (genvar g = 0; g < SELECTS; g++) begin : early_copy
+    always_ff @(posedge clk) begin
+      if (advance && track_valid && stage_early[g] != next_early) begin
+        stage_early[g] <= next_early;
+      end
+    end
+  end
+
   // assembly of egress words
   logic         next_follows;
   logic         first_valid;
@@ -541,10 +574,18 @@ module rsm_frame_path
   logic         crc_frame;
   logic         aborted;
 
-  assign next_follows = track_valid && track_first && track_continues && track_slot == stage_slot;
+  // whether the connection's next segment follows at once is found as the
+  // beats enter the stages, because it reaches the output queue's write
+  // enables
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      next_follows <= slot_valid && slot_first && !slot_load && !slot_fresh && slot_index == track_slot;
+    end
+  end
 
   rsm_frame_assemble #(
-    .SLOTS(SLOTS)
+    .SLOTS(SLOTS),
+    .SELECTS(SELECTS)
   ) assemble (
     .clk(clk),
     .reset(core_reset),
@@ -564,20 +605,17 @@ module rsm_frame_path
     .in_wrap(rotate_wrap),
     .in_head(rotate_head),
     .in_head_keep(rotate_head_keep),
-    .emit_valid(stage_emit_valid),
-    .emit_eof(stage_emit_eof),
-    .emit_provisional(stage_emit_provisional),
+    .main(stage_main),
+    .eof(stage_eof),
+    .head(stage_head),
+    .cut_old(stage_cut_old),
+    .cut_end(stage_cut_end),
+    .early_select(stage_early),
     .emit_header_error(stage_emit_header_error),
     .emit_replayed(stage_emit_replayed),
-    .head_valid(stage_head_valid),
-    .head_provisional(stage_head_provisional),
-    .abort_old(stage_abort_old),
-    .abort_end(stage_abort_end),
-    .abort_provisional(stage_abort_provisional),
     .abort_header_error(stage_abort_header_error),
     .abort_replayed(stage_abort_replayed),
     .crc_bad(crc_bad),
-    .verify_failed(verify_failed),
     .first_valid(first_valid),
     .first_word(first_word),
     .second_valid(second_valid),

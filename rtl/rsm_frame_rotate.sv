@@ -6,6 +6,7 @@ module rsm_frame_rotate (
   input  logic [4:0]   emit_low,
   input  logic [4:0]   emit_high,
   input  logic [4:0]   emit_rotate,
+  input  logic [4:0]   emit_shift,
   input  logic [1:0]   head_lane,
   input  logic [4:0]   last_lane,
 
@@ -15,7 +16,9 @@ module rsm_frame_rotate (
   output logic         out_full,
   output logic         out_wrap,
   output logic [23:0]  out_head,
-  output logic [2:0]   out_head_keep
+  output logic [2:0]   out_head_keep,
+  output logic         next_full,
+  output logic         next_wrap
 );
 
   // stream lane i moves to egress lane i + rotate, in five steps
@@ -24,7 +27,7 @@ module rsm_frame_rotate (
   assign step[0] = in_data;
 
   for (genvar s = 0; s < 5; s++) begin : rotation
-    assign step[s+1] = emit_rotate[s] ? {step[s][255-8*(1<<s):0], step[s][255 -: 8*(1<<s)]} : step[s];
+    assign step[s+1] = emit_shift[s] ? {step[s][255-8*(1<<s):0], step[s][255 -: 8*(1<<s)]} : step[s];
   end
 
   // start of the next frame: stream lanes 28 + head_lane to the beat's last
@@ -64,13 +67,16 @@ module rsm_frame_rotate (
     end
   end
 
+  assign next_full = high == 5'd31;
+  assign next_wrap = wrap;
+
   always_ff @(posedge clk) begin
     if (advance && in_valid) begin
       out_data <= step[5];
       out_upper <= upper;
       out_lower <= lower;
-      out_full <= high == 5'd31;
-      out_wrap <= wrap;
+      out_full <= next_full;
+      out_wrap <= next_wrap;
       out_head <= head;
       out_head_keep <= head_keep;
     end

@@ -123,6 +123,7 @@ module rsm_frame_slots
   // lookup and victim
   logic [SLOTS-1:0]     match;
   logic [SLOTS-1:0]     candidate;
+  logic [SLOTS-1:0]     chosen;
   logic                 matched;
   logic [SLOT_BITS-1:0] match_slot;
   logic [SLOT_BITS-1:0] victim_slot;
@@ -152,6 +153,31 @@ module rsm_frame_slots
 
   assign matched = |match;
   assign slot = !beat.first ? source_slot[beat.source] : (matched ? match_slot : victim_slot);
+
+  // the same choice in one-hot form, which reads the slot tables without
+  // going through the slot number
+  logic [SLOTS-1:0] lowest_match;
+  logic [SLOTS-1:0] lowest_candidate;
+
+  always_comb begin
+    lowest_match = match;
+    lowest_candidate = candidate;
+    for (int i = 0; i < SLOTS; i++) begin
+      for (int j = 0; j < i; j++) begin
+        if (match[j]) lowest_match[i] = 1'b0;
+        if (candidate[j]) lowest_candidate[i] = 1'b0;
+      end
+    end
+    for (int i = 0; i < SLOTS; i++) begin
+      if (!beat.first) begin
+        chosen[i] = source_slot[beat.source] == SLOT_BITS'(i);
+      end else if (matched) begin
+        chosen[i] = lowest_match[i];
+      end else begin
+        chosen[i] = lowest_candidate[i];
+      end
+    end
+  end
   assign load = beat.first && (!matched || beat.fresh);
 
   always_ff @(posedge clk) begin
@@ -198,6 +224,7 @@ module rsm_frame_slots
 
   // lookup stage register
   logic [SLOT_BITS-1:0] look_slot;
+  logic [SLOTS-1:0]     look_chosen;
   logic                 look_load;
   logic                 look_resync;
   logic [1:0]           look_source;
@@ -206,6 +233,10 @@ module rsm_frame_slots
   logic [31:0]          look_keep;
   logic [4:0]           look_first_lane;
   logic [4:0]           look_last_lane;
+  logic [31:0]          look_first_at;
+  logic [31:0]          look_last_at;
+  logic [31:0]          look_from;
+  logic [31:0]          look_to;
   logic                 look_first;
   logic                 look_last;
   logic                 look_error;
@@ -227,6 +258,7 @@ module rsm_frame_slots
   always_ff @(posedge clk) begin
     if (accept) begin
       look_slot <= slot;
+      look_chosen <= chosen;
       look_load <= load;
       look_resync <= beat.first && beat.resync;
       look_source <= beat.source;
@@ -235,6 +267,12 @@ module rsm_frame_slots
       look_keep <= beat.keep;
       look_first_lane <= first_lane;
       look_last_lane <= last_lane;
+      for (int i = 0; i < 32; i++) begin
+        look_first_at[i] <= first_lane == 5'(i);
+        look_last_at[i] <= last_lane == 5'(i);
+        look_from[i] <= 5'(i) >= first_lane;
+        look_to[i] <= 5'(i) <= last_lane;
+      end
       look_first <= beat.first;
       look_last <= beat.last;
       look_error <= beat.error;
@@ -296,19 +334,25 @@ module rsm_frame_slots
   logic [34:0][7:0] window;
   logic [34:0]      window_valid;
 
+  // the lane positions come decoded from the lookup register, because each
+  // selects a byte of the window
   always_comb begin
     for (int k = 0; k < 35; k++) begin
       window[k] = '0;
       window_valid[k] = 1'b0;
+    end
+    for (int i = 0; i < 32; i++) begin
       for (int t = 0; t < 3; t++) begin
-        if (k == int'(look_first_lane) + t) begin
-          window[k] = tail[8*t +: 8];
-          window_valid[k] = t >= 3 - int'(tail_count);
+        if (look_first_at[i]) begin
+          window[i+t] = tail[8*t +: 8];
+          window_valid[i+t] = t >= 3 - int'(tail_count);
         end
       end
-      if (k >= 3 && 5'(k - 3) >= look_first_lane) begin
+    end
+    for (int k = 3; k < 35; k++) begin
+      if (look_from[k-3]) begin
         window[k] = look_data[8*(k-3) +: 8];
-        window_valid[k] = 5'(k - 3) <= look_last_lane;
+        window_valid[k] = look_to[k-3];
       end
     end
   end
@@ -352,8 +396,11 @@ module rsm_frame_slots
   end
 
   always_comb begin
-    for (int t = 0; t < 3; t++) begin
-      tail_next[8*t +: 8] = window[int'(look_last_lane) + 1 + t];
+    tail_next = '0;
+    for (int i = 0; i < 32; i++) begin
+      for (int t = 0; t < 3; t++) begin
+        tail_next[8*t +: 8] |= window[i + 1 + t] & {8{look_last_at[i]}};
+      end
     end
     if (look_last_lane - look_first_lane >= 5'd2) begin
       tail_count_next = 2'd3;
@@ -409,8 +456,37 @@ module rsm_frame_slots
   logic        restart;
   logic        continued;
 
-  assign carry_checked = look_valid && look_slot == slot;
-  assign carry_stepped = phase_valid && phase_slot == slot;
+  logic [23:0] read_tail;
+  logic [1:0]  read_tail_count;
+  logic [3:0]  read_previous;
+  logic [1:0]  read_phase;
+  logic [7:0]  read_protocol;
+  logic [7:0]  read_complement;
+
+  assign carry_checked = look_valid && |(look_chosen & chosen);
+  always_comb begin
+    carry_stepped = 1'b0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (phase_valid && phase_slot == SLOT_BITS'(i) && chosen[i]) carry_stepped = 1'b1;
+    end
+  end
+
+  always_comb begin
+    read_tail = '0;
+    read_tail_count = '0;
+    read_previous = '0;
+    read_phase = '0;
+    read_protocol = '0;
+    read_complement = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      read_tail |= slot_tail[i] & {24{chosen[i]}};
+      read_tail_count |= slot_tail_count[i] & {2{chosen[i]}};
+      read_previous |= slot_previous[i] & {4{chosen[i]}};
+      read_phase |= slot_phase[i] & {2{chosen[i]}};
+      read_protocol |= slot_protocol[i] & {8{chosen[i]}};
+      read_complement |= slot_complement[i] & {8{chosen[i]}};
+    end
+  end
   assign restart = beat.first && beat.resync;
 
   // a beat that starts above lane 0 continues the stream word of the slot's
@@ -426,8 +502,8 @@ module rsm_frame_slots
         carry_tail <= tail_next;
         carry_tail_count <= tail_count_next;
       end else begin
-        carry_tail <= slot_tail[slot];
-        carry_tail_count <= slot_tail_count[slot];
+        carry_tail <= read_tail;
+        carry_tail_count <= read_tail_count;
       end
 
       if (load) begin
@@ -446,10 +522,10 @@ module rsm_frame_slots
         carry_protocol <= protocol_next;
         carry_complement <= complement_next;
       end else begin
-        carry_previous <= slot_previous[slot];
-        carry_phase <= slot_phase[slot];
-        carry_protocol <= slot_protocol[slot];
-        carry_complement <= slot_complement[slot];
+        carry_previous <= read_previous;
+        carry_phase <= read_phase;
+        carry_protocol <= read_protocol;
+        carry_complement <= read_complement;
       end
 
       if (!continued) begin

@@ -62,7 +62,6 @@ module rsm_frame_track
   input  logic                     load_open,
 
   // CRC fields of a loaded beat
-  input  logic [31:0]              load_crc,
   input  logic                     load_crc_bad,
 
   // outcome of a candidate frame's CRC
@@ -89,9 +88,7 @@ module rsm_frame_track
   output logic                     out_first,
   output logic                     out_last,
   output logic                     out_error,
-  output logic                     out_continues,
   output logic                     out_load,
-  output logic [31:0]              out_load_crc,
   output logic                     out_load_crc_bad,
 
   // CRC lanes of the frame open before the beat
@@ -110,6 +107,7 @@ module rsm_frame_track
   output logic [4:0]               emit_low,
   output logic [4:0]               emit_high,
   output logic [4:0]               emit_rotate,
+  output logic [4:0]               emit_shift,
   output logic                     emit_eof,
   output logic                     emit_provisional,
   output logic                     emit_header_error,
@@ -276,7 +274,7 @@ module rsm_frame_track
 
   assign rho = state.phase + 2'd3;
   assign agree = word_phase == state.phase;
-  assign empty = in_keep == '0;
+  assign empty = in_bytes == 6'd0;
   assign checked = agree && !empty;
 
   always_comb begin
@@ -609,6 +607,16 @@ module rsm_frame_track
     end
   end
 
+  // emit_shift is a copy of emit_rotate for the 256-bit rotation, so that
+  // emit_rotate drives only the lane arithmetic. The copy loads only when
+  // its value changes, which gives it an enable of its own, so that
+  // synthesis cannot merge the two.
+  always_ff @(posedge clk) begin
+    if (advance && in_valid && emit_shift != 5'd4 - state.start[4:0]) begin
+      emit_shift <= 5'd4 - state.start[4:0];
+    end
+  end
+
   // output register
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -635,9 +643,7 @@ module rsm_frame_track
       out_first <= in_first;
       out_last <= in_last;
       out_error <= in_error;
-      out_continues <= in_first && !in_load && !in_fresh;
       out_load <= in_load;
-      out_load_crc <= load_crc;
       out_load_crc_bad <= load_crc_bad;
 
       crc_mask <= in_keep & (locked_form ? frame_crc_lanes : found ? found_crc_lanes : 32'd0);

@@ -178,8 +178,6 @@ module rsm_merge
   logic [2:0]                  choice;
   logic                        segment_turn;
   logic                        slice_ready;
-  logic                        slice_valid;
-  logic                        slice_busy;
   logic [2:0]                  take;
   segment_t                    chosen;
 
@@ -214,30 +212,36 @@ module rsm_merge
     end
   end
 
-  // the segment register's ready is a flop, so the engine's segment_ready
-  // reaches only this register and never the sources
+  // segment register
+  // the register loads only while it is empty, so that its enables come from
+  // a flop and the engine's segment_ready reaches the valid flag alone. The
+  // empty cycle after each transfer costs no rate, because the engine takes
+  // a segment every other cycle at most.
+  logic segment_held;
+
+  assign slice_ready = !segment_held && !core_hold;
   assign take = slice_ready ? choice : '0;
   assign a_header_ready = take[A];
   assign b_header_ready = take[B];
   assign r_header_ready = take[R];
 
-  rsm_skid #(
-    .WIDTH(SEGMENT_BITS)
-  ) segment_slice (
-    .clk(clk),
-    .clk_free(clk),
-    .reset(core_reset),
-    .hold(core_hold),
-    .in_valid(|choice),
-    .in_ready(slice_ready),
-    .in_data(chosen),
-    .out_valid(slice_valid),
-    .out_ready(segment_ready),
-    .out_data(segment),
-    .busy(slice_busy)
-  );
+  always_ff @(posedge clk) begin
+    if (core_reset || core_hold) begin
+      segment_held <= 1'b0;
+    end else if (!segment_held) begin
+      segment_held <= |choice;
+    end else if (segment_ready) begin
+      segment_held <= 1'b0;
+    end
+  end
 
-  assign segment_valid = slice_valid && !core_hold;
+  always_ff @(posedge clk) begin
+    if (!segment_held) begin
+      segment <= chosen;
+    end
+  end
+
+  assign segment_valid = segment_held && !core_hold;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -402,7 +406,7 @@ module rsm_merge
 
   // clock enable
   assign clock_enable = |header_valid
-    || slice_busy
+    || segment_held
     || a_payload_valid
     || b_payload_valid
     || r_payload_valid

@@ -57,9 +57,10 @@ module rsm_replay_port
   logic  input_valid;
   beat_t input_beat;
   logic  input_load;
+  logic  taking;
   logic  transfer;
 
-  assign transfer = replay_tvalid && replay_tready;
+  assign transfer = replay_tvalid && taking;
 
   always_ff @(posedge clk_free) begin
     if (core_reset) begin
@@ -199,14 +200,23 @@ module rsm_replay_port
     end
   end
 
-  // input_load is a copy of replay_tready for the wide enables, so the
-  // port is driven from a flop without load; keep holds the two apart
-  (* keep *)
+  // input_load is a copy of replay_tready for the wide enables and taking
+  // one for the transfer logic, so the port is driven from a flop without
+  // load. The copies load only when their value changes, which gives each
+  // an enable of its own, so that synthesis cannot merge them.
   always_ff @(posedge clk_free) begin
     if (core_reset || core_hold) begin
       input_load <= 1'b0;
-    end else begin
+    end else if (input_load != ready_next) begin
       input_load <= ready_next;
+    end
+  end
+
+  always_ff @(posedge clk_free) begin
+    if (core_reset || core_hold) begin
+      taking <= 1'b0;
+    end else if (taking != ready_next) begin
+      taking <= ready_next;
     end
   end
 

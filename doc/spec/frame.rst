@@ -94,11 +94,23 @@ stage only. Each per-slot table is read one cycle ahead of the stage that uses
 it, the carried bytes, phase and word checks as the beat enters stage 2 and
 the tracking state while the beat is in stage 2, and the update that the using
 stage makes in that cycle is passed on when both beats have the same slot, so
-every stage starts from registers. A beat that loads its slot from its frame
-fields takes them at the same points instead, so neither the word checks nor
-the tracking loop select between the slot and the fields. The partial egress
-word that a beat continues is found in the same way, while the beat is in
-stage 4.
+every stage starts from registers. The slot's running CRC register is read in
+the same way while the beat is in stage 3. A beat that loads its slot from its
+frame fields takes them at the same points instead, so neither the word checks
+nor the tracking loop select between the slot and the fields. The partial
+egress word that a beat continues is found in the same way, while the beat is
+in stage 4.
+
+Stage 1 reads the slot tables with the chosen slot in one-hot form, straight
+from the connection compares, and registers that form with the slot number.
+It also registers the first and last kept lanes in decoded form (one-hot and
+as lane ranges), because in stage 2 each lane position selects bytes of the
+window that the word checks read. The verdict on a candidate frame, which
+decides whether the frame's bytes are sent, is settled as the beat enters
+stage 5, and the words' valid and select flags are registered with it. The
+select of the first egress word is held in eight copies, one per group of the
+word's 302 bits. The rotation amount of stage 4 is registered twice, once for
+the 256-bit rotation and once for the lane arithmetic that decides the words.
 
 .. list-table::
    :header-rows: 1

@@ -328,6 +328,20 @@ the one in which the header was taken. The last beat is offered only once
 the packet's last word has been read, because that word carries the MAC
 error.
 
+A skid register sits beside the payload register. The aligner forms a beat,
+and the parser hands over a word, only in a cycle that starts with the skid
+register empty and no beat held back, so ``payload_ready`` never reaches the
+parser or the aligner's stepping. A beat formed while the payload register
+holds a beat that is not taken goes into the skid register, and it moves to
+the payload register when that beat is taken. A beat held back for its
+header or for the packet's last word is always the newest, and it is not
+offered until released. Each of the eight groups of the payload register's
+290 bits, with the matching group of the skid register, has its own
+registered copies of the occupied, offered and skid flags, so
+``payload_ready`` meets one gate per group and no flag selects or enables
+more than one group. The skid register adds no
+cycle, because it stays empty while the outputs are taken at once.
+
 Timing
 ------
 
@@ -400,8 +414,8 @@ cycle leave one cycle apart.
 write pointer), while a word is in the word register, while a packet is
 between its first and last word or its checks are pending, while a segment
 is in the aligner, while ``header_valid`` or ``payload_valid`` is high or a
-beat waits in the payload register, while the core side sees an rx reset or
-its flush lasts, and while an event is pending.
+beat waits in the payload register or the skid register, while the core side
+sees an rx reset or its flush lasts, and while an event is pending.
 
 .. _ingress-resets:
 

@@ -157,15 +157,18 @@ is high and ready is low.
 Segment arbitration
 -------------------
 
-``segment_valid`` and ``segment`` come from a segment register (an
-``rsm_skid``), so the engine sees only flops and ``segment_ready`` reaches
-only that register. Each source has a count of its headers that have entered
-the segment register and whose segments have not yet ended. A header is
-taken from a source only while that count is below the depth of the source's
-decision queue, so every decision finds room. The ports go before the replay
-source, and when both ports have a header, they take turns: the port that
-was taken last goes second. ``x_header_ready`` is high for the chosen source
-while the skid register of the segment register is empty, which is a
+``segment_valid`` and ``segment`` come from a segment register, so the
+engine sees only flops. The register loads only while it is empty, so its
+enables come from its valid flag and ``segment_ready`` reaches that flag
+alone. After each transfer the register stays empty for one cycle, in which
+it loads the next header. This costs no rate, because the engine takes a
+segment at most every other cycle. Each source has a count of its headers
+that have entered the segment register and whose segments have not yet
+ended. A header is taken from a source only while that count is below the
+depth of the source's decision queue, so every decision finds room. The
+ports go before the replay source, and when both ports have a header, they
+take turns: the port that was taken last goes second. ``x_header_ready`` is
+high for the chosen source while the segment register is empty, which is a
 registered value, so a source's ready never depends on ``segment_ready``. A
 header can be taken in the cycle after the source loaded it, and it is
 offered on ``segment_*`` from the next cycle on.
