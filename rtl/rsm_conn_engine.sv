@@ -53,6 +53,19 @@ module rsm_conn_engine
     end
   end
 
+  // a copy of sweep_active for the descriptor write data, which it clears,
+  // to keep that load off the acceptance and the bank controls
+  logic sweep_clear;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      sweep_clear <= 1'b1;
+    end else if (sweep_active && (sweep_address == 8'd255)) begin
+      sweep_clear <= 1'b0;
+    end
+  end
+
   // in-flight entries: the newest words of a connection while it has work
   logic [ENTRIES-1:0]       flight_valid;
   logic [ENTRIES-1:0][8:0]  flight_connection;
@@ -69,6 +82,7 @@ module rsm_conn_engine
   logic [ENTRIES-1:0]       flight_reload;
   logic [ENTRIES-1:0][2:0]  flight_writer;
   hole_t [ENTRIES-1:0][3:0] flight_records;
+  logic [ENTRIES-1:0]       flight_runs;
 
   logic [ENTRIES-1:0] flight_free;
 
@@ -103,6 +117,12 @@ module rsm_conn_engine
   logic        p2_stale;
   logic        p2_hit;
   logic [1:0]  p2_hit_entry;
+  logic        p2_same;
+  logic [2:0]  p2_word_same;
+  logic [2:0]  p2_word_bank;
+  logic [2:0][ENTRIES-1:0] p2_word_entry;
+  logic [7:0]              p2_records_bank;
+  logic [7:0][ENTRIES-1:0] p2_records_entry;
 
   logic        q2_valid;
   logic [1:0]  q2_op;
@@ -115,9 +135,7 @@ module rsm_conn_engine
   logic [1:0]  q2_entry;
   logic        q2_hit;
   logic        q2_same;
-  logic        q2_from_bank;
-  logic        q2_from_stage;
-  logic [3:0]  q2_from_entry;
+  logic [7:0]       q2_from_stage;
   logic        q2_fresh;
   logic        q2_drop;
   logic        q2_drop_loss;
@@ -127,7 +145,7 @@ module rsm_conn_engine
   logic [23:0] q2_segment_signature;
   frame_t      q2_bank_frame;
   logic [1:0]  q2_bank_flags;
-  hole_t [3:0] q2_bank_records;
+  logic [255:0] q2_records;
 
   logic        q3_valid;
   logic [1:0]  q3_op;
@@ -146,12 +164,9 @@ module rsm_conn_engine
   logic [31:0] q3_expected;
   logic [31:0] q3_expected_new;
   logic [31:0] q3_forward_from;
-  logic        q3_duplicate;
   logic        q3_in_order;
   logic        q3_overlap;
   logic        q3_early;
-  logic        q3_distant;
-  logic        q3_applicable;
   frame_t      q3_frame;
   logic        q3_flight_hit;
   logic        q3_resync;
@@ -160,8 +175,7 @@ module rsm_conn_engine
   logic        q3_closed;
   logic [3:0]  q3_occupied;
   logic [2:0]  q3_count;
-  logic [3:0]  q3_run_passed;
-  logic [1:0]  q3_hole_passed;
+  logic        q3_run_passed_first;
   logic [3:0]  q3_run_wraps;
   logic [3:0]  q3_hole_wraps;
   logic [7:0]  q3_start_top_next;
@@ -170,10 +184,52 @@ module rsm_conn_engine
   logic [4:0]  q3_append_at;
   logic [4:0]  q3_prepend_at;
   logic [3:0]  q3_in_run;
-  logic        q3_inside_run;
   logic [3:0]  q3_held;
   logic        q3_reached;
   logic [31:0] q3_skip_expected;
+  logic        q3_branch_drop;
+  logic        q3_branch_fresh;
+  logic        q3_branch_clip;
+  logic        q3_branch_fail;
+  logic        q3_branch_forward;
+  logic        q3_branch_duplicate;
+  logic        q3_branch_loss;
+  logic        q3_branch_park;
+  logic        q3_branch_undo;
+  logic        q3_branch_undo_missing;
+  logic        q3_loss_skip;
+  logic [3:0]  q3_open_passed;
+  logic        q3_closing;
+  logic        q3_closing_second;
+
+  // plan of the hole stage's record edit, worked out in the classify stage
+  typedef struct packed {
+    logic       fresh;
+    logic       forward;
+    logic       clip;
+    logic       park;
+    logic       undo;
+    logic [1:0] undo_kind;
+    logic [4:0] met;
+    logic [4:0] append_at;
+    logic [4:0] prepend_at;
+    logic       full;
+    logic [3:0] held;
+    logic       reached;
+    logic       run_passed_first;
+    logic       closed;
+    logic       closed_after;
+    logic       port;
+  } edit_plan_t;
+
+  edit_plan_t       p3_edit_plan;
+  edit_plan_t [3:0] q3_edit_plan;
+  hole_t [3:0]      h_records;
+  hole_t            h_inserted;
+  logic [23:0]      h_new_hole_end;
+  logic [23:0]      h_new_run_end;
+  logic [7:0]       h_new_first;
+  logic [7:0]       h_new_next;
 
   logic [31:0] alternate_expected;
   hole_t [3:0] stage_records;
@@ -440,7 +496,14 @@ module rsm_conn_engine
   logic [14:0] p1_end_low;
   logic [31:0] p1_end;
 
-  assign p1_end_low = {1'b0, p1_start[13:0]} + {1'b0, p1_length};
+  rsm_carry_select_add #(
+    .WIDTH(14)
+  ) end_low (
+    .a(p1_start[13:0]),
+    .b(p1_length),
+    .sum(p1_end_low)
+  );
+
   assign p1_end = {p1_end_low[14] ? p1_start_high_next : p1_start[31:14], p1_end_low[13:0]};
 
   assign p1_marked = mark_valid && (p1_op == OP_REPLAY) && (mark_connection == {p1_port, p1_index});
@@ -460,6 +523,49 @@ module rsm_conn_engine
         p1_hit_entry = 2'(i);
       end
     end
+  end
+
+  // the op in the classify stage reaches the hole stage when this op reaches
+  // the select stage, so their match is registered here
+  logic p1_same;
+
+  assign p1_same = q2_valid && ({q2_port, q2_index} == {p1_port, p1_index});
+
+  // the selects below are copies of p2_same, and keep holds every copy apart
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (p1_valid) begin
+      p2_same <= p1_same;
+    end
+  end
+
+  for (genvar g = 0; g < 8; g++) begin : records_select
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (p1_valid) begin
+        p2_records_bank[g] <= !p1_hit;
+        for (int i = 0; i < ENTRIES; i++) begin
+          p2_records_entry[g][i] <= p1_hit && (p1_hit_entry == 2'(i));
+        end
+      end
+    end
+
+  end
+
+  for (genvar c = 0; c < 3; c++) begin : word_select
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (p1_valid) begin
+        p2_word_same[c] <= p1_same;
+        p2_word_bank[c] <= !p1_same && !p1_hit;
+        for (int i = 0; i < ENTRIES; i++) begin
+          p2_word_entry[c][i] <= !p1_same && p1_hit && (p1_hit_entry == 2'(i));
+        end
+      end
+    end
+
   end
 
   always_ff @(posedge clk) begin
@@ -488,7 +594,6 @@ module rsm_conn_engine
 
   // select: the newest word from the op ahead, an in-flight entry or the bank
   logic [8:0]  p2_connection;
-  logic        p2_same;
   logic [1:0]  p2_free_entry;
   logic [1:0]  p2_entry;
   state_t      p2_bank_state;
@@ -508,7 +613,6 @@ module rsm_conn_engine
   logic        p2_drop;
 
   assign p2_connection = {p2_port, p2_index};
-  assign p2_same = q3_valid && ({q3_port, q3_index} == p2_connection);
 
   // a bank's read data is zero unless it was read, so the port's word is the
   // OR of both, which keeps the port register off the 384-bit select
@@ -526,29 +630,48 @@ module rsm_conn_engine
 
   assign p2_entry = p2_hit ? p2_hit_entry : p2_free_entry;
 
+  // the state word's fields are selected by their own one-hot copies
   always_comb begin
-    if (p2_same) begin
-      p2_entry_valid = q3_entry_valid;
-      p2_entry_signature = q3_signature;
-      p2_entry_expected = q3_expected_new;
-    end else if (p2_hit) begin
-      p2_entry_valid = flight_state_valid[p2_hit_entry];
-      p2_entry_signature = flight_signature[p2_hit_entry];
-      p2_entry_expected = flight_expected[p2_hit_entry];
-    end else begin
-      p2_entry_valid = p2_bank_state.valid;
-      p2_entry_signature = p2_bank_state.signature;
-      p2_entry_expected = p2_bank_state.expected;
+    p2_entry_valid = (p2_word_same[0] && q3_entry_valid) || (p2_word_bank[0] && p2_bank_state.valid);
+    p2_entry_signature = ({24{p2_word_same[0]}} & q3_signature) | ({24{p2_word_bank[0]}} & p2_bank_state.signature);
+    p2_entry_expected[15:0] = ({16{p2_word_same[1]}} & q3_expected_new[15:0])
+                              | ({16{p2_word_bank[1]}} & p2_bank_state.expected[15:0]);
+    p2_entry_expected[31:16] = ({16{p2_word_same[2]}} & q3_expected_new[31:16])
+                               | ({16{p2_word_bank[2]}} & p2_bank_state.expected[31:16]);
+    for (int i = 0; i < ENTRIES; i++) begin
+      p2_entry_valid = p2_entry_valid || (p2_word_entry[0][i] && flight_state_valid[i]);
+      p2_entry_signature = p2_entry_signature | ({24{p2_word_entry[0][i]}} & flight_signature[i]);
+      p2_entry_expected[15:0] = p2_entry_expected[15:0] | ({16{p2_word_entry[1][i]}} & flight_expected[i][15:0]);
+      p2_entry_expected[31:16] = p2_entry_expected[31:16] | ({16{p2_word_entry[2][i]}} & flight_expected[i][31:16]);
     end
   end
 
+  // the hole word of the in-flight entry or the bank, by one-hot selects
+  // with one copy for each 32 bits; an entry written by the op in the hole
+  // stage is replaced in the classify stage
+  logic [255:0]              records_bank;
+  logic [ENTRIES-1:0][255:0] records_entry;
+  logic [255:0]              p2_records;
+
+  assign records_bank = p2_bank_records;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      records_entry[i] = flight_records[i];
+    end
+    for (int g = 0; g < 8; g++) begin
+      p2_records[g*32 +: 32] = {32{p2_records_bank[g]}} & records_bank[g*32 +: 32];
+      for (int i = 0; i < ENTRIES; i++) begin
+        p2_records[g*32 +: 32] = p2_records[g*32 +: 32] | ({32{p2_records_entry[g][i]}} & records_entry[i][g*32 +: 32]);
+      end
+    end
+  end
+
+  // an in-flight entry keeps a flag for records in use, so that only the
+  // bank's word is compared here
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      if (p2_hit) begin
-        p2_record_valid[i] = flight_records[p2_hit_entry][i].hole_end != flight_records[p2_hit_entry][i].run_end;
-      end else begin
-        p2_record_valid[i] = p2_bank_records[i].hole_end != p2_bank_records[i].run_end;
-      end
+      p2_record_valid[i] = p2_bank_records[i].hole_end != p2_bank_records[i].run_end;
     end
   end
 
@@ -576,7 +699,7 @@ module rsm_conn_engine
   assign p2_match = p2_entry_valid && ((p2_op == OP_REPLAY) || p2_signature_match);
   assign p2_fresh = (p2_op == OP_LIVE) && !p2_match;
   assign p2_takeover = p2_fresh && p2_entry_valid;
-  assign p2_needs_stale = p2_takeover && (p2_same || (|p2_record_valid));
+  assign p2_needs_stale = p2_takeover && (p2_same || (p2_hit ? flight_runs[p2_hit_entry] : (|p2_record_valid)));
   assign p2_stale_room = stale_space > {1'b0, q3_valid};
   assign p2_refused = p2_needs_stale && !p2_stale_room;
   assign p2_drop = ((p2_op == OP_REPLAY) && (p2_stale || !p2_match)) || p2_refused;
@@ -600,12 +723,6 @@ module rsm_conn_engine
       q2_handle <= p2_handle;
       q2_entry <= p2_entry;
       q2_hit <= p2_hit;
-      q2_same <= p2_same;
-      q2_from_bank <= !p2_same && !p2_hit;
-      q2_from_stage <= p2_same;
-      for (int i = 0; i < ENTRIES; i++) begin
-        q2_from_entry[i] <= !p2_same && p2_hit && (p2_hit_entry == 2'(i));
-      end
       q2_fresh <= p2_fresh && !p2_refused;
       q2_drop <= p2_drop;
       q2_drop_loss <= p2_refused;
@@ -615,8 +732,28 @@ module rsm_conn_engine
       q2_segment_signature <= p2_signature;
       q2_bank_frame <= p2_bank_state.frame;
       q2_bank_flags <= p2_bank_state.spare[1:0];
-      q2_bank_records <= p2_bank_records;
+      q2_records <= p2_records;
     end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (p2_valid) begin
+      q2_same <= p2_same;
+    end
+  end
+
+  // the choice of the hole stage's word in the classify stage, one copy for
+  // each 32 bits
+  for (genvar g = 0; g < 8; g++) begin : hole_select
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (p2_valid) begin
+        q2_from_stage[g] <= p2_word_same[g % 3];
+      end
+    end
+
   end
 
   always_ff @(posedge clk) begin
@@ -772,12 +909,17 @@ module rsm_conn_engine
     end
   end
 
-  // the hole word is selected by one-hot registers, which keeps the decode of
-  // the entry number off the 256-bit select and its fanout
+  // the hole word of the hole stage's result is taken here, the others were
+  // chosen in the select stage
+  logic [255:0] records_stage;
+  logic [255:0] records_selected;
+
+  assign records_stage = stage_records;
+  assign p3_records = records_selected;
+
   always_comb begin
-    p3_records = ({256{q2_from_bank}} & q2_bank_records) | ({256{q2_from_stage}} & stage_records);
-    for (int i = 0; i < ENTRIES; i++) begin
-      p3_records = p3_records | ({256{q2_from_entry[i]}} & flight_records[i]);
+    for (int g = 0; g < 8; g++) begin
+      records_selected[g*32 +: 32] = q2_from_stage[g] ? records_stage[g*32 +: 32] : q2_records[g*32 +: 32];
     end
   end
 
@@ -815,6 +957,84 @@ module rsm_conn_engine
     .skip_expected(p3_skip_expected)
   );
 
+  // the hole stage's choice among its outcomes is made here, apart from the
+  // count of free handles that a park needs; the walker's room is taken as
+  // it will be in the hole stage, which always follows a step of the walker
+  logic       p3_branch_drop;
+  logic       p3_branch_fresh;
+  logic       p3_branch_clip;
+  logic       p3_branch_fail;
+  logic       p3_branch_forward;
+  logic       p3_branch_duplicate;
+  logic       p3_branch_loss;
+  logic       p3_branch_park;
+  logic       p3_branch_undo;
+  logic       p3_branch_undo_missing;
+  logic       p3_loss_skip;
+  logic [3:0] p3_open_passed;
+  logic       p3_closing;
+  logic       p3_closing_second;
+  logic       p3_closed_after;
+  logic       job_space_ahead;
+  logic       stale_space_ahead;
+
+  rsm_hole_plan plan (
+    .live(q2_op == OP_LIVE),
+    .replay(q2_op == OP_REPLAY),
+    .undo(q2_op == OP_UNDO),
+    .commit(q2_op == OP_COMMIT),
+    .drop_only(q2_drop),
+    .fresh(q2_fresh),
+    .duplicate(p3_duplicate),
+    .in_order(p3_in_order),
+    .overlap(p3_overlap),
+    .early(p3_early),
+    .distant(p3_distant),
+    .commit_applicable(p3_applicable),
+    .occupied(p3_occupied),
+    .closed(p3_closed),
+    .run_passed(p3_run_passed),
+    .hole_passed(p3_hole_passed),
+    .inside_run(p3_inside_run),
+    .held(p3_held),
+    .job_space(job_space_ahead),
+    .stale_space(stale_space_ahead),
+    .branch_drop(p3_branch_drop),
+    .branch_fresh(p3_branch_fresh),
+    .branch_clip(p3_branch_clip),
+    .branch_fail(p3_branch_fail),
+    .branch_forward(p3_branch_forward),
+    .branch_duplicate(p3_branch_duplicate),
+    .branch_loss(p3_branch_loss),
+    .branch_park(p3_branch_park),
+    .branch_undo(p3_branch_undo),
+    .branch_undo_missing(p3_branch_undo_missing),
+    .loss_skip(p3_loss_skip),
+    .open_passed(p3_open_passed),
+    .closing(p3_closing),
+    .closing_second(p3_closing_second),
+    .closed_after(p3_closed_after)
+  );
+
+  always_comb begin
+    p3_edit_plan.fresh = p3_branch_fresh;
+    p3_edit_plan.forward = p3_branch_forward;
+    p3_edit_plan.clip = p3_branch_clip;
+    p3_edit_plan.park = p3_branch_park;
+    p3_edit_plan.undo = p3_branch_undo;
+    p3_edit_plan.undo_kind = open_kind[q2_port];
+    p3_edit_plan.met = p3_met;
+    p3_edit_plan.append_at = p3_append_at;
+    p3_edit_plan.prepend_at = p3_prepend_at;
+    p3_edit_plan.full = p3_count[2];
+    p3_edit_plan.held = p3_held;
+    p3_edit_plan.reached = p3_reached;
+    p3_edit_plan.run_passed_first = p3_run_passed[0];
+    p3_edit_plan.closed = p3_closed;
+    p3_edit_plan.closed_after = p3_closed_after;
+    p3_edit_plan.port = q2_port;
+  end
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       q3_valid <= 1'b0;
@@ -827,7 +1047,6 @@ module rsm_conn_engine
     if (q2_valid) begin
       q3_op <= q2_op;
       q3_source <= q2_source;
-      q3_port <= q2_port;
       q3_index <= q2_index;
       q3_start <= q2_start;
       q3_end <= q2_end;
@@ -841,39 +1060,97 @@ module rsm_conn_engine
       q3_expected <= p3_expected;
       q3_expected_new <= (p3_forward || q2_fresh) ? q2_end : p3_expected;
       q3_forward_from <= (p3_overlap && !q2_fresh) ? p3_expected : q2_start;
-      q3_duplicate <= p3_duplicate && !q2_fresh;
       q3_in_order <= p3_in_order || q2_fresh;
       q3_overlap <= p3_overlap && !q2_fresh;
       q3_early <= p3_early && !q2_fresh;
-      q3_distant <= p3_distant && !q2_fresh;
-      q3_applicable <= p3_applicable;
       q3_frame <= q2_fresh ? '0 : p3_frame;
       q3_flight_hit <= q2_flight_hit;
       q3_resync <= p3_resync && !q2_fresh;
       q3_reload <= p3_reload && !q2_fresh;
       q3_records <= p3_records;
-      q3_closed <= p3_closed;
       q3_occupied <= p3_occupied;
-      q3_count <= p3_count;
-      q3_run_passed <= p3_run_passed;
-      q3_hole_passed <= p3_hole_passed;
       q3_run_wraps <= p3_run_wraps;
       q3_hole_wraps <= p3_hole_wraps;
       q3_start_top_next <= p3_start_top_next;
       q3_end_top_previous <= p3_end_top_previous;
-      q3_met <= p3_met;
-      q3_append_at <= p3_append_at;
-      q3_prepend_at <= p3_prepend_at;
       q3_in_run <= p3_in_run;
-      q3_inside_run <= p3_inside_run;
-      q3_held <= p3_held;
-      q3_reached <= p3_reached;
       q3_skip_expected <= p3_skip_expected;
+      q3_branch_drop <= p3_branch_drop;
+      q3_branch_fail <= p3_branch_fail;
+      q3_branch_duplicate <= p3_branch_duplicate;
+      q3_branch_loss <= p3_branch_loss;
+      q3_branch_undo_missing <= p3_branch_undo_missing;
+      q3_loss_skip <= p3_loss_skip;
+      q3_open_passed <= p3_open_passed;
+      q3_closing <= p3_closing;
+      q3_closing_second <= p3_closing_second;
     end
   end
 
+  // the hole stage's own copy of the fields that the record edits copy
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (q2_valid) begin
+      q3_port <= q2_port;
+      q3_closed <= p3_closed;
+      q3_count <= p3_count;
+      q3_run_passed_first <= p3_run_passed[0];
+      q3_met <= p3_met;
+      q3_append_at <= p3_append_at;
+      q3_prepend_at <= p3_prepend_at;
+      q3_held <= p3_held;
+      q3_reached <= p3_reached;
+      q3_branch_fresh <= p3_branch_fresh;
+      q3_branch_clip <= p3_branch_clip;
+      q3_branch_forward <= p3_branch_forward;
+      q3_branch_park <= p3_branch_park;
+      q3_branch_undo <= p3_branch_undo;
+    end
+  end
+
+  // the record edit takes its selects from its own copy of the plan, one for
+  // each record, so that no select register drives more than one record
+  for (genvar n = 0; n < 4; n++) begin : record_edit
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (q2_valid) begin
+        q3_edit_plan[n] <= p3_edit_plan;
+      end
+    end
+
+    rsm_hole_edit #(
+      .RECORD(n)
+    ) edit (
+      .fresh(q3_edit_plan[n].fresh),
+      .forward(q3_edit_plan[n].forward),
+      .clip(q3_edit_plan[n].clip),
+      .park(q3_edit_plan[n].park),
+      .undo(q3_edit_plan[n].undo),
+      .undo_kind(q3_edit_plan[n].undo_kind),
+      .met(q3_edit_plan[n].met),
+      .append_at(q3_edit_plan[n].append_at),
+      .prepend_at(q3_edit_plan[n].prepend_at),
+      .full(q3_edit_plan[n].full),
+      .job_space(job_space),
+      .held(q3_edit_plan[n].held),
+      .reached(q3_edit_plan[n].reached),
+      .run_passed_first(q3_edit_plan[n].run_passed_first),
+      .closed(q3_edit_plan[n].closed),
+      .closed_after(q3_edit_plan[n].closed_after),
+      .available(handles_available[q3_edit_plan[n].port]),
+      .records(q3_records),
+      .inserted(h_inserted),
+      .new_hole_end(h_new_hole_end),
+      .new_run_end(h_new_run_end),
+      .new_first(h_new_first),
+      .new_next(h_new_next),
+      .record_out(h_records[n])
+    );
+
+  end
+
   // hole stage
-  hole_t [3:0]     h_records;
   logic [31:0]     h_expected;
   action_t         h_action;
   logic [31:0]     h_keep_from;
@@ -921,19 +1198,26 @@ module rsm_conn_engine
   assign h_commit = q3_valid && (q3_op == OP_COMMIT);
 
   rsm_hole_update hole_update (
-    .live(q3_op == OP_LIVE),
     .replay(q3_op == OP_REPLAY),
-    .undo(q3_op == OP_UNDO),
     .commit(q3_op == OP_COMMIT),
-    .drop_only(q3_drop),
     .drop_loss(q3_drop_loss),
-    .fresh(q3_fresh),
-    .duplicate(q3_duplicate),
     .in_order(q3_in_order),
     .overlap(q3_overlap),
     .early(q3_early),
-    .distant(q3_distant),
-    .commit_applicable(q3_applicable),
+    .branch_drop(q3_branch_drop),
+    .branch_fresh(q3_branch_fresh),
+    .branch_clip(q3_branch_clip),
+    .branch_fail(q3_branch_fail),
+    .branch_forward(q3_branch_forward),
+    .branch_duplicate(q3_branch_duplicate),
+    .branch_loss(q3_branch_loss),
+    .branch_park(q3_branch_park),
+    .branch_undo(q3_branch_undo),
+    .branch_undo_missing(q3_branch_undo_missing),
+    .loss_skip(q3_loss_skip),
+    .open_passed(q3_open_passed),
+    .closing(q3_closing),
+    .closing_second(q3_closing_second),
     .expected(q3_expected),
     .sequence_start(q3_start),
     .sequence_end(q3_end),
@@ -942,8 +1226,7 @@ module rsm_conn_engine
     .occupied(q3_occupied),
     .count(q3_count),
     .closed(q3_closed),
-    .run_passed(q3_run_passed),
-    .hole_passed(q3_hole_passed),
+    .run_passed_first(q3_run_passed_first),
     .run_wraps(q3_run_wraps),
     .hole_wraps(q3_hole_wraps),
     .start_top_next(q3_start_top_next),
@@ -952,7 +1235,6 @@ module rsm_conn_engine
     .append_at(q3_append_at),
     .prepend_at(q3_prepend_at),
     .in_run(q3_in_run),
-    .inside_run(q3_inside_run),
     .held(q3_held),
     .reached(q3_reached),
     .skip_expected(q3_skip_expected),
@@ -961,13 +1243,16 @@ module rsm_conn_engine
     .first_free(first_free[q3_port]),
     .second_free(second_free[q3_port]),
     .job_space(job_space),
-    .stale_space(stale_space != 2'd0),
     .tail_match(lookup_match),
     .undo_kind(open_kind[q3_port]),
     .undo_handle(open_handle[q3_port]),
     .undo_reserved(open_reserved[q3_port]),
     .undo_first(open_first[q3_port]),
-    .records_out(h_records),
+    .inserted(h_inserted),
+    .new_hole_end(h_new_hole_end),
+    .new_run_end(h_new_run_end),
+    .new_first(h_new_first),
+    .new_next(h_new_next),
     .expected_out(h_expected),
     .action(h_action),
     .keep_from(h_keep_from),
@@ -1037,6 +1322,17 @@ module rsm_conn_engine
     if (q3_valid) begin
       stage_records <= h_records;
       stage_records_entry <= q3_entry;
+    end
+  end
+
+  logic stage_runs;
+
+  always_comb begin
+    stage_runs = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      if (stage_records[i].hole_end != stage_records[i].run_end) begin
+        stage_runs = 1'b1;
+      end
     end
   end
 
@@ -1290,6 +1586,8 @@ module rsm_conn_engine
     .free_handle(walker_free_handle),
     .job_space(job_space),
     .stale_space(stale_space),
+    .job_space_ahead(job_space_ahead),
+    .stale_space_ahead(stale_space_ahead),
     .busy(walker_busy)
   );
 
@@ -1382,7 +1680,6 @@ module rsm_conn_engine
         repair_low[p] = {1'b0, repair_end[p][11:0]} + {1'b0, repair_offset[p]};
       end
       repair_high_next[p] = repair_end[p][31:12] + 20'd1;
-      repair_end_low[p] = {1'b0, open_from[p][13:0]} + {1'b0, repair_fallback[p].crc[13:0]};
       repair_high_previous[p] = repair_end[p][31:12] - 20'd1;
     end
   end
@@ -1390,6 +1687,15 @@ module rsm_conn_engine
   for (genvar p = 0; p < 2; p++) begin : port
 
     logic accepted;
+
+    rsm_carry_select_add #(
+      .WIDTH(14)
+    ) kept_end (
+      .a(open_from[p][13:0]),
+      .b(repair_fallback[p].crc[13:0]),
+      .sum(repair_end_low[p])
+    );
+
     logic decided;
 
     assign accepted = accept && segment_live && (segment.port == 1'(p));
@@ -1653,6 +1959,7 @@ module rsm_conn_engine
     always_ff @(posedge clk) begin
       if (stage_records_write && (stage_records_entry == 2'(i))) begin
         flight_records[i] <= stage_records;
+        flight_runs[i] <= stage_runs;
       end
     end
 
@@ -1662,18 +1969,63 @@ module rsm_conn_engine
   state_t       writeback_state;
   logic [255:0] writeback_records;
 
+  // the written-back words are selected by one-hot copies of flight_read,
+  // one for each 32 bits, since the banks' input registers are far away;
+  // the copies are zero during the sweep, which then writes zero words
+  logic [11:0][ENTRIES-1:0] writeback_select;
+  logic [ENTRIES-1:0]       writeback_next;
+
   always_comb begin
-    writeback_state.valid = flight_state_valid[flight_read];
-    writeback_state.signature = flight_signature[flight_read];
-    writeback_state.expected = flight_expected[flight_read];
-    writeback_state.frame = flight_frame[flight_read];
-    writeback_state.open = 1'b0;
-    writeback_state.spare = {4'd0, flight_reload[flight_read], flight_resync[flight_read]};
-    writeback_records = flight_records[flight_read];
+    writeback_next = '0;
+    if (!sweep_active) begin
+      writeback_next[p2_valid ? p2_entry : writeback_entry] = 1'b1;
+    end
   end
 
-  assign state_write_data = sweep_active ? '0 : writeback_state;
-  assign hole_write_data = sweep_active ? '0 : writeback_records;
+  for (genvar g = 0; g < 12; g++) begin : writeback_group
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        writeback_select[g] <= '0;
+      end else if (slot_start) begin
+        writeback_select[g] <= writeback_next;
+      end
+    end
+
+  end
+
+  state_t [ENTRIES-1:0]      entry_state;
+  logic [ENTRIES-1:0][127:0] entry_state_bits;
+  logic [ENTRIES-1:0][255:0] entry_records_bits;
+  logic [127:0]              writeback_state_bits;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      entry_state[i].valid = flight_state_valid[i];
+      entry_state[i].signature = flight_signature[i];
+      entry_state[i].expected = flight_expected[i];
+      entry_state[i].frame = flight_frame[i];
+      entry_state[i].open = 1'b0;
+      entry_state[i].spare = {4'd0, flight_reload[i], flight_resync[i]};
+      entry_state_bits[i] = entry_state[i];
+      entry_records_bits[i] = flight_records[i];
+    end
+    writeback_records = '0;
+    writeback_state_bits = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      for (int g = 0; g < 8; g++) begin
+        writeback_records[g*32 +: 32] = writeback_records[g*32 +: 32] | ({32{writeback_select[g][i]}} & entry_records_bits[i][g*32 +: 32]);
+      end
+      for (int g = 0; g < 4; g++) begin
+        writeback_state_bits[g*32 +: 32] = writeback_state_bits[g*32 +: 32] | ({32{writeback_select[8+g][i]}} & entry_state_bits[i][g*32 +: 32]);
+      end
+    end
+    writeback_state = state_t'(writeback_state_bits);
+  end
+
+  assign state_write_data = writeback_state;
+  assign hole_write_data = writeback_records;
   // the length is taken in the write cycle, off the hole stage's path
   always_comb begin
     park_word.sequence_number = park_from;
@@ -1684,7 +2036,7 @@ module rsm_conn_engine
     park_word.spare = 1'b0;
   end
 
-  assign descriptor_write_data = sweep_active ? '0 : park_word;
+  assign descriptor_write_data = sweep_clear ? '0 : park_word;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -1698,9 +2050,11 @@ module rsm_conn_engine
       state_write[p] = sweep_active || storing;
       hole_request[p] = state_request[p];
       hole_write[p] = state_write[p];
+      // reads take the first cycle of a slot and write-backs the second, so
+      // the address follows the slot rather than the late accept
       if (sweep_active) begin
         state_address[p] = sweep_address;
-      end else if (reading) begin
+      end else if (slot_start) begin
         state_address[p] = read_index;
       end else begin
         state_address[p] = flight_connection[flight_read][7:0];

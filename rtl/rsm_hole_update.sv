@@ -1,19 +1,26 @@
 module rsm_hole_update
   import rsm_pkg::*;
 (
-  input  logic            live,
   input  logic            replay,
-  input  logic            undo,
   input  logic            commit,
-  input  logic            drop_only,
   input  logic            drop_loss,
-  input  logic            fresh,
-  input  logic            duplicate,
   input  logic            in_order,
   input  logic            overlap,
   input  logic            early,
-  input  logic            distant,
-  input  logic            commit_applicable,
+  input  logic            branch_drop,
+  input  logic            branch_fresh,
+  input  logic            branch_clip,
+  input  logic            branch_fail,
+  input  logic            branch_forward,
+  input  logic            branch_duplicate,
+  input  logic            branch_loss,
+  input  logic            branch_park,
+  input  logic            branch_undo,
+  input  logic            branch_undo_missing,
+  input  logic            loss_skip,
+  input  logic [3:0]      open_passed,
+  input  logic            closing,
+  input  logic            closing_second,
   input  logic [31:0]     expected,
   input  logic [31:0]     sequence_start,
   input  logic [31:0]     sequence_end,
@@ -22,8 +29,7 @@ module rsm_hole_update
   input  logic [3:0]      occupied,
   input  logic [2:0]      count,
   input  logic            closed,
-  input  logic [3:0]      run_passed,
-  input  logic [1:0]      hole_passed,
+  input  logic            run_passed_first,
   input  logic [3:0]      run_wraps,
   input  logic [3:0]      hole_wraps,
   input  logic [7:0]      start_top_next,
@@ -32,7 +38,6 @@ module rsm_hole_update
   input  logic [4:0]      append_at,
   input  logic [4:0]      prepend_at,
   input  logic [3:0]      in_run,
-  input  logic            inside_run,
   input  logic [3:0]      held,
   input  logic            reached,
   input  logic [31:0]     skip_expected,
@@ -41,13 +46,16 @@ module rsm_hole_update
   input  logic [7:0]      first_free,
   input  logic [7:0]      second_free,
   input  logic            job_space,
-  input  logic            stale_space,
   input  logic            tail_match,
   input  logic [1:0]      undo_kind,
   input  logic [7:0]      undo_handle,
   input  logic [7:0]      undo_reserved,
   input  logic [7:0]      undo_first,
-  output hole_t [3:0]     records_out,
+  output hole_t           inserted,
+  output logic [23:0]     new_hole_end,
+  output logic [23:0]     new_run_end,
+  output logic [7:0]      new_first,
+  output logic [7:0]      new_next,
   output logic [31:0]     expected_out,
   output action_t         action,
   output logic [31:0]     keep_from,
@@ -96,62 +104,47 @@ module rsm_hole_update
   localparam int EVENT_LOSS = 4;
   localparam int EVENT_PROTOCOL = 5;
 
-  // forwarding: runs and holes that the new expected sequence passes
-  logic [3:0] open_passed;
-  logic [1:0] closing_at;
-  logic       closing;
-  logic       closed_after;
+  // kind of park and the losses that it decides
+  logic [1:0] kind;
+  logic [1:0] needed;
+  logic       extends_closed;
+  logic       kind_loss;
+  logic       handles_short;
+  logic       park;
+  logic       loss;
 
-  always_comb begin
-    open_passed = run_passed;
-    open_passed[0] = run_passed[0] && !closed;
-  end
+  rsm_hole_kind park_kind_check (
+    .met(met),
+    .append_at(append_at),
+    .prepend_at(prepend_at),
+    .full(count[2]),
+    .closed(closed),
+    .job_space(job_space),
+    .kind(kind),
+    .needed(needed),
+    .extends_closed(extends_closed),
+    .loss(kind_loss)
+  );
 
-  assign closing_at[0] = !run_passed[0] && hole_passed[0] && !closed;
-  assign closing_at[1] = run_passed[0] && !run_passed[1] && hole_passed[1];
-  assign closing = |closing_at;
-  assign closed_after = run_passed[0] ? (!run_passed[1] && hole_passed[1]) : (occupied[0] && (hole_passed[0] || closed));
+  assign handles_short = needed > handles_available;
+  assign park = branch_park && !kind_loss && !handles_short;
+  assign loss = branch_loss || (branch_park && (kind_loss || handles_short));
 
-  logic        walk_fail;
-  logic        forward_fail;
-  logic        clip;
+  // end of a clipped forward
   logic [31:0] clip_end;
 
-  // a forward that passes more than one run, or an open run without room
-  // for its stale walk, keeps only the bytes up to the end of the first open
-  // hole, which needs a closure job and no stale walk
-  assign walk_fail = (|open_passed) && (run_passed[1] || !stale_space);
-  assign forward_fail = walk_fail || (closing && !job_space);
-  assign clip = walk_fail && (closed ? occupied[1] : occupied[0]) && job_space;
   assign clip_end = {(closed ? hole_wraps[1] : hole_wraps[0]) ? end_top_previous : sequence_end[31:24],
                      closed ? records[1].hole_end : records[0].hole_end};
 
-  // early segment: the kind of park at the hole that it meets
   logic [3:0] preceding;
   logic [3:0] following;
   logic       append;
   logic       prepend;
-  logic [1:0] kind;
-  logic [1:0] needed;
-  logic       extends_closed;
-  logic       loss;
 
   assign preceding = met[4:1];
   assign following = met[3:0];
-  assign append = |(met & append_at);
-  assign prepend = |(met & prepend_at);
-  assign kind = {prepend, append};
-
-  always_comb begin
-    case (kind)
-      KIND_NEW: needed = 2'd2;
-      KIND_JOIN: needed = 2'd0;
-      default: needed = 2'd1;
-    endcase
-  end
-
-  assign extends_closed = append && met[1] && closed;
-  assign loss = distant || ((kind == KIND_NEW) && count[2]) || (needed > handles_available) || (extends_closed && !job_space);
+  assign append = kind[0];
+  assign prepend = kind[1];
 
   // fields of the records around the hole
   hole_t       previous_run;
@@ -199,7 +192,6 @@ module rsm_hole_update
 
   // error undo of a park: the record whose run holds the parked range
   hole_t holder;
-  logic  found;
 
   always_comb begin
     holder = '0;
@@ -210,28 +202,34 @@ module rsm_hole_update
     end
   end
 
-  assign found = |held;
+  // new field values, placed by the edit of each record
+  always_comb begin
+    new_hole_end = (branch_park && prepend && !append) ? park_from[23:0] : sequence_end[23:0];
+    new_run_end = sequence_start[23:0];
+    new_next = undo_handle;
+    if (branch_park && (kind == KIND_APPEND)) begin
+      new_run_end = park_to[23:0];
+      new_next = reserved;
+    end
+    if (branch_park && (kind == KIND_JOIN)) begin
+      new_run_end = next_run.run_end;
+      new_next = next_run.next;
+    end
+    new_first = (branch_park && (kind == KIND_PREPEND)) ? written : undo_first;
+    if (branch_undo) begin
+      inserted.hole_end = sequence_end[23:0];
+      inserted.run_end = holder.run_end;
+      inserted.first = undo_first;
+      inserted.next = holder.next;
+    end else begin
+      inserted.hole_end = park_from[23:0];
+      inserted.run_end = park_to[23:0];
+      inserted.first = written;
+      inserted.next = reserved;
+    end
+  end
 
   // outcome
-  logic forwarding;
-
-  assign forwarding = !drop_only && !fresh && (((live || replay) && (in_order || overlap)) || (replay && early) || (commit && commit_applicable));
-
-  // record edits: one removal or one insertion, then new fields in one record
-  logic        clear;
-  logic [3:0]  insert_at;
-  hole_t       inserted;
-  logic [3:0]  remove_at;
-  logic [3:0]  edit_at;
-  logic        edit_hole_end;
-  logic        edit_run_end;
-  logic        edit_first;
-  logic        edit_next;
-  logic [23:0] new_hole_end;
-  logic [23:0] new_run_end;
-  logic [7:0]  new_first;
-  logic [7:0]  new_next;
-
   always_comb begin
     expected_out = expected;
     action = ACTION_DROP;
@@ -248,8 +246,8 @@ module rsm_hole_update
     free_handle[1] = undo_reserved;
     take_count = 2'd0;
     job_push = 1'b0;
-    job_start = closing_at[1] ? records[1].first : records[0].first;
-    job_tail = closing_at[1] ? records[1].next : records[0].next;
+    job_start = closing_second ? records[1].first : records[0].first;
+    job_tail = closing_second ? records[1].next : records[0].next;
     stale_push = 1'b0;
     stale_walk = 4'b0000;
     for (int i = 0; i < 4; i++) begin
@@ -271,32 +269,14 @@ module rsm_hole_update
     park_first = chained;
     events = '0;
 
-    clear = 1'b0;
-    insert_at = 4'b0000;
-    inserted.hole_end = park_from[23:0];
-    inserted.run_end = park_to[23:0];
-    inserted.first = written;
-    inserted.next = reserved;
-    remove_at = 4'b0000;
-    edit_at = held;
-    edit_hole_end = 1'b0;
-    edit_run_end = 1'b0;
-    edit_first = 1'b0;
-    edit_next = 1'b0;
-    new_hole_end = sequence_end[23:0];
-    new_run_end = sequence_start[23:0];
-    new_first = undo_first;
-    new_next = undo_handle;
-
-    if (drop_only) begin
+    if (branch_drop) begin
       if (drop_loss) begin
         events[EVENT_LOSS] = 1'b1;
       end else begin
         events[EVENT_DUPLICATE] = 1'b1;
       end
-    end else if (fresh) begin
+    end else if (branch_fresh) begin
       // takeover: parked runs of the old entry are requested and dropped
-      clear = 1'b1;
       expected_out = sequence_end;
       action = ACTION_FORWARD;
       keep_to = sequence_end;
@@ -308,56 +288,48 @@ module rsm_hole_update
         freeze_valid = 1'b1;
       end
       stale_push = |stale_walk;
-    end else if (forwarding) begin
-      if (forward_fail && clip && !commit) begin
-        remove_at = {3'b000, closed};
-        expected_out = clip_end;
-        action = ACTION_FORWARD;
-        keep_from = forward_from;
-        keep_to = clip_end;
-        decision_resync = resync_pending || (replay && early);
-        records_changed = 1'b1;
-        job_push = 1'b1;
-        job_start = closed ? records[1].first : records[0].first;
-        job_tail = closed ? records[1].next : records[0].next;
-        free_valid[0] = closed;
-        freeze_valid = closed;
-        events[EVENT_IN_ORDER] = in_order;
-        events[EVENT_OVERLAP] = overlap;
-        events[EVENT_PROTOCOL] = replay && early;
+    end else if (branch_clip) begin
+      expected_out = clip_end;
+      action = ACTION_FORWARD;
+      keep_from = forward_from;
+      keep_to = clip_end;
+      decision_resync = resync_pending || (replay && early);
+      records_changed = 1'b1;
+      job_push = 1'b1;
+      job_start = closed ? records[1].first : records[0].first;
+      job_tail = closed ? records[1].next : records[0].next;
+      free_valid[0] = closed;
+      freeze_valid = closed;
+      events[EVENT_IN_ORDER] = in_order;
+      events[EVENT_OVERLAP] = overlap;
+      events[EVENT_PROTOCOL] = replay && early;
+      events[EVENT_LOSS] = 1'b1;
+    end else if (branch_fail) begin
+      if (!commit) begin
         events[EVENT_LOSS] = 1'b1;
-      end else if (forward_fail) begin
-        if (!commit) begin
-          events[EVENT_LOSS] = 1'b1;
-        end
-      end else begin
-        remove_at = {3'b000, run_passed[0]};
-        edit_at = 4'b0001;
-        edit_hole_end = closed_after;
-        expected_out = sequence_end;
-        action = ACTION_FORWARD;
-        keep_from = forward_from;
-        keep_to = sequence_end;
-        commit_done = commit;
-        decision_resync = resync_pending || (replay && early);
-        records_changed = run_passed[0] || closing;
-        job_push = closing;
-        stale_walk = open_passed;
-        stale_push = |open_passed;
-        if (run_passed[0] && closed) begin
-          free_valid[0] = 1'b1;
-          freeze_valid = 1'b1;
-        end
-        events[EVENT_IN_ORDER] = in_order && !commit;
-        events[EVENT_OVERLAP] = overlap && !commit;
-        events[EVENT_PROTOCOL] = replay && early;
-        events[EVENT_LOSS] = replay && early;
       end
-    end else if ((live || replay) && duplicate) begin
+    end else if (branch_forward) begin
+      expected_out = sequence_end;
+      action = ACTION_FORWARD;
+      keep_from = forward_from;
+      keep_to = sequence_end;
+      commit_done = commit;
+      decision_resync = resync_pending || (replay && early);
+      records_changed = run_passed_first || closing;
+      job_push = closing;
+      stale_walk = open_passed;
+      stale_push = |open_passed;
+      if (run_passed_first && closed) begin
+        free_valid[0] = 1'b1;
+        freeze_valid = 1'b1;
+      end
+      events[EVENT_IN_ORDER] = in_order && !commit;
+      events[EVENT_OVERLAP] = overlap && !commit;
+      events[EVENT_PROTOCOL] = replay && early;
+      events[EVENT_LOSS] = replay && early;
+    end else if (branch_duplicate) begin
       events[EVENT_DUPLICATE] = 1'b1;
-    end else if (live && early && !distant && inside_run) begin
-      events[EVENT_DUPLICATE] = 1'b1;
-    end else if (live && early && loss) begin
+    end else if (loss) begin
       events[EVENT_LOSS] = 1'b1;
       if (count == 3'd0) begin
         // nothing parked: restart the stream at this segment
@@ -365,7 +337,7 @@ module rsm_hole_update
         action = ACTION_FORWARD;
         keep_to = sequence_end;
         decision_resync = 1'b1;
-      end else if (!closed && job_space) begin
+      end else if (loss_skip) begin
         // skip the oldest hole and replay the run behind it
         expected_out = skip_expected;
         job_push = 1'b1;
@@ -374,85 +346,40 @@ module rsm_hole_update
         resync_set = 1'b1;
         records_changed = 1'b1;
       end
-    end else if (live && early) begin
+    end else if (park) begin
       action = ACTION_PARK;
       keep_from = park_from;
       keep_to = park_to;
       descriptor_write = 1'b1;
       take_count = needed;
       events[EVENT_PARKED] = 1'b1;
-      case (kind)
-        KIND_NEW: begin
-          insert_at = following;
-        end
-        KIND_APPEND: begin
-          edit_at = preceding;
-          edit_run_end = 1'b1;
-          edit_next = 1'b1;
-          new_run_end = park_to[23:0];
-          new_next = reserved;
-        end
-        KIND_PREPEND: begin
-          edit_at = following;
-          edit_hole_end = 1'b1;
-          edit_first = 1'b1;
-          new_hole_end = park_from[23:0];
-          new_first = written;
-        end
-        default: begin
-          remove_at = following;
-          edit_at = preceding;
-          edit_run_end = 1'b1;
-          edit_next = 1'b1;
-          new_run_end = next_run.run_end;
-          new_next = next_run.next;
-        end
-      endcase
       if (extends_closed) begin
         extend_valid = tail_match;
         job_push = !tail_match;
         job_start = written;
         job_tail = new_tail;
       end
-    end else if (undo && found) begin
+    end else if (branch_undo) begin
       free_handle[0] = undo_handle;
       free_handle[1] = undo_reserved;
       case (undo_kind)
         KIND_NEW: begin
           free_valid = 2'b11;
-          remove_at = held;
         end
         KIND_APPEND: begin
           free_valid = {1'b1, reached};
           revert_valid = 1'b1;
-          remove_at = {3'b000, reached};
-          edit_run_end = !reached;
-          edit_next = !reached;
         end
         KIND_PREPEND: begin
           free_valid = 2'b01;
-          edit_hole_end = 1'b1;
-          edit_first = 1'b1;
         end
         default: begin
           free_valid = {1'b0, reached};
           revert_valid = 1'b1;
           revert_handle = holder.next;
-          if (reached) begin
-            edit_hole_end = 1'b1;
-            edit_first = 1'b1;
-          end else begin
-            edit_run_end = 1'b1;
-            edit_next = 1'b1;
-            insert_at = {held[2:0], 1'b0};
-            inserted.hole_end = sequence_end[23:0];
-            inserted.run_end = holder.run_end;
-            inserted.first = undo_first;
-            inserted.next = holder.next;
-          end
         end
       endcase
-    end else if (undo) begin
+    end else if (branch_undo_missing) begin
       free_handle[0] = undo_handle;
       free_handle[1] = undo_reserved;
       case (undo_kind)
@@ -461,53 +388,6 @@ module rsm_hole_update
         KIND_PREPEND: free_valid = 2'b01;
         default: free_valid = 2'b00;
       endcase
-    end
-  end
-
-  // shared record datapath
-  logic [3:0] shift_up;
-  logic [3:0] shift_down;
-
-  always_comb begin
-    for (int n = 0; n < 4; n++) begin
-      shift_up[n] = 1'b0;
-      shift_down[n] = 1'b0;
-      for (int m = 0; m < 4; m++) begin
-        if (m < n) begin
-          shift_up[n] = shift_up[n] | insert_at[m];
-        end
-        if (m <= n) begin
-          shift_down[n] = shift_down[n] | remove_at[m];
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    for (int n = 0; n < 4; n++) begin
-      if (clear) begin
-        records_out[n] = '0;
-      end else if (insert_at[n]) begin
-        records_out[n] = inserted;
-      end else if (shift_up[n]) begin
-        records_out[n] = records[(n + 3) % 4];
-      end else if (shift_down[n]) begin
-        records_out[n] = (n < 3) ? records[(n + 1) % 4] : '0;
-      end else begin
-        records_out[n] = records[n];
-      end
-      if (edit_at[n] && edit_hole_end) begin
-        records_out[n].hole_end = new_hole_end;
-      end
-      if (edit_at[n] && edit_run_end) begin
-        records_out[n].run_end = new_run_end;
-      end
-      if (edit_at[n] && edit_first) begin
-        records_out[n].first = new_first;
-      end
-      if (edit_at[n] && edit_next) begin
-        records_out[n].next = new_next;
-      end
     end
   end
 

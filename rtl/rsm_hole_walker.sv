@@ -48,6 +48,8 @@ module rsm_hole_walker (
   output logic [7:0]      free_handle,
   output logic            job_space,
   output logic [1:0]      stale_space,
+  output logic            job_space_ahead,
+  output logic            stale_space_ahead,
   output logic            busy
 );
 
@@ -204,6 +206,10 @@ module rsm_hole_walker (
 
   assign job_space = !job_valid[JOBS-1];
 
+  // room as it will be in the next cycle, for use in the cycle before a
+  // step, in which a push may land but no job or stale run leaves
+  assign job_space_ahead = !(job_push ? job_valid[JOBS-2] : job_valid[JOBS-1]);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       job_valid <= '0;
@@ -269,6 +275,7 @@ module rsm_hole_walker (
   assign stale_run_left = |(stale_entry_walk[0] & ~(4'b0001 << run));
   assign stale_pop = take && take_stale && !stale_run_left;
   assign stale_space = 2'(!stale_valid[0]) + 2'(!stale_valid[1]);
+  assign stale_space_ahead = stale_push ? !stale_valid[0] : !(&stale_valid);
 
   always_ff @(posedge clk) begin
     if (reset) begin

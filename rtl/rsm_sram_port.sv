@@ -31,10 +31,17 @@ module rsm_sram_port #(
     end
   end
 
+  // the address and the write flag load in every cycle, since the macro
+  // takes them only at the edge after a request; this keeps the request,
+  // which comes late from the engine's accept and walker, off their enables;
+  // write is only asserted with request
   always_ff @(posedge clk) begin
-    if (request) begin
-      macro_write <= write;
-      macro_address <= address;
+    macro_write <= write;
+    macro_address <= address;
+  end
+
+  always_ff @(posedge clk) begin
+    if (write) begin
       macro_write_data <= write_data;
     end
   end

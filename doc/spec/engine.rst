@@ -23,14 +23,24 @@ engine's root-gated ``core_clk``.
    * - ``rsm_hole_compare``
      - comparison of a segment's start and end with the boundaries of the four
        hole records, and the positions decoded from it, combinational
+   * - ``rsm_hole_plan``
+     - the outcome of the hole stage, chosen in the classify stage apart from
+       the losses that a park's kind decides, combinational
+   * - ``rsm_hole_kind``
+     - the kind of park and the handles it needs, combinational
    * - ``rsm_hole_update``
-     - the hole stage: placement, closing, loss, record edits and the work
-       for the walker and the free lists, combinational
+     - the hole stage: placement, closing, loss and the work for the walker
+       and the free lists, combinational
+   * - ``rsm_hole_edit``
+     - the edit of one hole record, combinational
    * - ``rsm_hole_walker``
      - walk queue, stale runs, replay walker, request register, outstanding
        requests
    * - ``rsm_hole_handles``
      - free-handle bitmap, two-handle prefetch and free queue of each port
+   * - ``rsm_carry_select_add``
+     - the low 14 bits of a segment's end and of a repair's end, split in two
+       halves, combinational
    * - ``rsm_sram_port``
      - input registers, clock gate and read-data gate of each SRAM wrapper
 
@@ -100,7 +110,9 @@ three wrappers share ``rsm_sram_port``, which holds the input registers, the
 macro's clock gate and a gate on the read data. A wrapper's read data is zero
 in every cycle other than *t* + 2 of a read, and only one bank of a pair is
 read in a cycle, so the engine takes the OR of the two ports' words instead of
-selecting them by port.
+selecting them by port. The address and write registers load in every cycle
+and the write data register in every write, because the macro is clocked only
+in the cycle after a request.
 
 .. list-table:: State word
    :header-rows: 1
@@ -221,13 +233,13 @@ forwarding below also serves the repairs.
      - classify
      - *s* and the end *e* compared with *E*, the newest hole word read and
        its boundaries compared with *s* and *e*, and from these the hole that
-       the segment meets, the runs and holes that *e* passes and the record
-       that holds the segment
+       the segment meets, the runs and holes that *e* passes, the record
+       that holds the segment, and the outcome of the hole stage
    * - *A* + 4
      - hole
-     - placement, closing, loss, record edits, handles and walker work, chosen
-       among the classify stage's results, with the new state word written
-       into the in-flight entry
+     - the kind of park and the losses that it decides, record edits,
+       handles and walker work, with the new state word written into the
+       in-flight entry
    * - *A* + 5
      - decision
      - ``decision_valid`` = 1, the descriptor of a park is written and the new
@@ -286,13 +298,25 @@ with both the selected *E* and the *E* that the hole stage has just produced,
 and takes the second result when the two ops share a connection. Its only
 work on *E* is to compare and select. The flags are read from the in-flight
 entry in the classify stage, after the op ahead has written it, or from the
-registered bank word when the connection had no entry. The hole word comes
-from the register that holds the hole stage's result when the op ahead has the
-same connection, else from the in-flight entry, else from the registered bank
-word. That register writes the in-flight entry one cycle after the hole
-stage. No other reader of the entry can see the older word in that cycle,
-because the entry still has the op's segment pending, so it is neither
-written back nor reused.
+registered bank word when the connection had no entry. The hole word is
+taken from the in-flight entry, else from the bank, in the select stage, and
+the classify stage replaces it with the register that holds the hole stage's
+result when the op ahead has the same connection. That register writes the
+in-flight entry one cycle after the hole stage, in time for the select stage
+of every op but the next. No other reader of the entry can see the older
+word in that cycle, because the entry still has the op's segment pending, so
+it is neither written back nor reused.
+
+The classify stage also chooses the outcome of the hole stage (forward,
+clipped or failed forward, park, loss of a distant segment, duplicate,
+repair), with the room in the walk queue and the stale-run buffer taken as it
+will be in the hole stage. That is exact, because the classify stage always
+falls in the second cycle of a slot, in which the walker takes nothing from
+its queues, so only a push by the op ahead changes them before the hole
+stage. The hole stage works out the kind of park, and a park that would need a
+fifth record, more free handles than its port has, or a walk without room
+becomes a loss there, which leaves the records unchanged. Each hole record is
+edited from its own copy of the chosen outcome.
 
 The in-flight entry of the connection is looked up in the end stage, a cycle
 before the select stage uses it. The result is the same, because entries are

@@ -1,0 +1,175 @@
+module rsm_hole_edit
+  import rsm_pkg::*;
+#(
+  parameter int RECORD = 0
+) (
+  input  logic        fresh,
+  input  logic        forward,
+  input  logic        clip,
+  input  logic        park,
+  input  logic        undo,
+  input  logic [1:0]  undo_kind,
+  input  logic [4:0]  met,
+  input  logic [4:0]  append_at,
+  input  logic [4:0]  prepend_at,
+  input  logic        full,
+  input  logic        job_space,
+  input  logic [3:0]  held,
+  input  logic        reached,
+  input  logic        run_passed_first,
+  input  logic        closed,
+  input  logic        closed_after,
+  input  logic [1:0]  available,
+  input  hole_t [3:0] records,
+  input  hole_t       inserted,
+  input  logic [23:0] new_hole_end,
+  input  logic [23:0] new_run_end,
+  input  logic [7:0]  new_first,
+  input  logic [7:0]  new_next,
+  output hole_t       record_out
+);
+
+  localparam logic [1:0] KIND_NEW = 2'd0;
+  localparam logic [1:0] KIND_APPEND = 2'd1;
+  localparam logic [1:0] KIND_PREPEND = 2'd2;
+
+  // a park that its kind or the free handles make a loss leaves the records
+  logic [1:0] kind;
+  logic [1:0] needed;
+  logic       extends_closed;
+  logic       kind_loss;
+  logic       parked;
+
+  rsm_hole_kind park_kind_check (
+    .met(met),
+    .append_at(append_at),
+    .prepend_at(prepend_at),
+    .full(full),
+    .closed(closed),
+    .job_space(job_space),
+    .kind(kind),
+    .needed(needed),
+    .extends_closed(extends_closed),
+    .loss(kind_loss)
+  );
+
+  assign parked = park && !kind_loss && (needed <= available);
+
+  // one removal or one insertion, then new fields in one record
+  logic       clear;
+  logic [3:0] insert_at;
+  logic [3:0] remove_at;
+  logic [3:0] edit_at;
+  logic       edit_hole_end;
+  logic       edit_run_end;
+  logic       edit_first;
+  logic       edit_next;
+
+  always_comb begin
+    clear = fresh;
+    insert_at = 4'b0000;
+    remove_at = 4'b0000;
+    edit_at = held;
+    edit_hole_end = 1'b0;
+    edit_run_end = 1'b0;
+    edit_first = 1'b0;
+    edit_next = 1'b0;
+    if (clip) begin
+      remove_at = {3'b000, closed};
+    end else if (forward) begin
+      remove_at = {3'b000, run_passed_first};
+      edit_at = 4'b0001;
+      edit_hole_end = closed_after;
+    end else if (parked) begin
+      case (kind)
+        KIND_NEW: begin
+          insert_at = met[3:0];
+        end
+        KIND_APPEND: begin
+          edit_at = met[4:1];
+          edit_run_end = 1'b1;
+          edit_next = 1'b1;
+        end
+        KIND_PREPEND: begin
+          edit_at = met[3:0];
+          edit_hole_end = 1'b1;
+          edit_first = 1'b1;
+        end
+        default: begin
+          remove_at = met[3:0];
+          edit_at = met[4:1];
+          edit_run_end = 1'b1;
+          edit_next = 1'b1;
+        end
+      endcase
+    end else if (undo) begin
+      case (undo_kind)
+        KIND_NEW: begin
+          remove_at = held;
+        end
+        KIND_APPEND: begin
+          remove_at = {3'b000, reached};
+          edit_run_end = !reached;
+          edit_next = !reached;
+        end
+        KIND_PREPEND: begin
+          edit_hole_end = 1'b1;
+          edit_first = 1'b1;
+        end
+        default: begin
+          if (reached) begin
+            edit_hole_end = 1'b1;
+            edit_first = 1'b1;
+          end else begin
+            edit_run_end = 1'b1;
+            edit_next = 1'b1;
+            insert_at = {held[2:0], 1'b0};
+          end
+        end
+      endcase
+    end
+  end
+
+  logic shift_up;
+  logic shift_down;
+
+  always_comb begin
+    shift_up = 1'b0;
+    shift_down = 1'b0;
+    for (int m = 0; m < 4; m++) begin
+      if (m < RECORD) begin
+        shift_up = shift_up | insert_at[m];
+      end
+      if (m <= RECORD) begin
+        shift_down = shift_down | remove_at[m];
+      end
+    end
+  end
+
+  always_comb begin
+    if (clear) begin
+      record_out = '0;
+    end else if (insert_at[RECORD]) begin
+      record_out = inserted;
+    end else if (shift_up) begin
+      record_out = records[(RECORD + 3) % 4];
+    end else if (shift_down) begin
+      record_out = (RECORD < 3) ? records[(RECORD + 1) % 4] : '0;
+    end else begin
+      record_out = records[RECORD];
+    end
+    if (edit_at[RECORD] && edit_hole_end) begin
+      record_out.hole_end = new_hole_end;
+    end
+    if (edit_at[RECORD] && edit_run_end) begin
+      record_out.run_end = new_run_end;
+    end
+    if (edit_at[RECORD] && edit_first) begin
+      record_out.first = new_first;
+    end
+    if (edit_at[RECORD] && edit_next) begin
+      record_out.next = new_next;
+    end
+  end
+
+endmodule
