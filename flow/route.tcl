@@ -2,9 +2,18 @@ source flow/setup.tcl
 read_db $::env(INPUT)
 source flow/settings.tcl
 
-# every row filled ahead of routing, decaps included, so that no filler
-# lands against a finished wire; a gap takes the threshold flavour of its
-# neighbours, so each flavour needs its own fillers (DPL-0050)
+global_connect
+check_placement -verbose
+
+# layers M2 to M7, from set_routing_layers in the setup
+detailed_route -output_drc $::env(REPORTS)/route_drc.rpt -droute_end_iter 64 -verbose 1
+
+check_antennas -report_file $::env(REPORTS)/antenna.rpt
+
+# fillers and decaps go in after routing, as they add some 200,000
+# instances that the router would otherwise carry (it ran out of 48 GB
+# with them); a gap takes the threshold flavour of its neighbours, so each
+# flavour needs its own fillers (DPL-0050)
 set fillers {}
 foreach flavour {L R SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -14,10 +23,5 @@ foreach flavour {L R SL} {
 filler_placement $fillers
 global_connect
 check_placement -verbose
-
-# layers M2 to M7, from set_routing_layers in the setup
-detailed_route -output_drc $::env(REPORTS)/route_drc.rpt -droute_end_iter 64 -verbose 1
-
-check_antennas -report_file $::env(REPORTS)/antenna.rpt
 
 write_db $::env(OUTPUT)

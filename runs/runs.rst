@@ -82,6 +82,33 @@ stage reports, with the macros where it says so.
      - not run
      - not run
      - 32,382 with macros (51%)
+   * - 08 engine and boundaries
+     - 5c62f07
+     - placed (repair_design only)
+     - -831
+     - -1,107
+     - not run
+     - not run
+     - not run
+     - 32,773 with macros (50%)
+   * - 09 first full pass
+     - 9cfb39a with two routing fixes
+     - global route; detailed route stopped out of memory
+     - -1408 (global route)
+     - -5,535
+     - func +9.7 after global route; shift -186.2
+     - 0
+     - not reached
+     - 36,869 with macros (58%)
+   * - 10 clock tree rework
+     - flow of 460d2c6 on the placed database of 9cfb39a
+     - clock tree, hold repair
+     -
+     -
+     - func -42.0, shift +6.6
+     -
+     -
+     - hold buffers 7.62% of cell area
 
 Records:
 
@@ -94,3 +121,6 @@ Records:
    05-ci-clean-copy
    06-project-checks
    07-registered-boundaries
+   08-engine-and-boundaries
+   09-first-full-pass
+   10-clock-tree-rework
