@@ -10,9 +10,9 @@ detailed_route -output_drc $::env(REPORTS)/route_drc.rpt -droute_end_iter 64 -ve
 
 check_antennas -report_file $::env(REPORTS)/antenna.rpt
 
-# fillers and decaps go in after routing, as they add some 200,000
-# instances that the router would otherwise carry (it ran out of 48 GB
-# with them); a gap takes the threshold flavour of its neighbours, so each
+# fillers and decaps go in after routing, so that the router does not
+# carry their 200,000 instances (with them it reached 36 GB in its first
+# iteration); a gap takes the threshold flavour of its neighbours, so each
 # flavour needs its own fillers (DPL-0050)
 set fillers {}
 foreach flavour {L R SL} {
