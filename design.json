@@ -75,7 +75,8 @@
       "+test=quiet",
       "+test=backpressure +seed=7",
       "+test=isolated",
-      "+test=cases"
+      "+test=cases",
+      "+test=hunt +seed=8"
     ]
   },
   "spec": "doc/plan.rst",

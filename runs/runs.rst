@@ -109,6 +109,15 @@ stage reports, with the macros where it says so.
      -
      -
      - hold buffers 7.62% of cell area
+   * - 11 frozen RTL
+     - c78d3f8
+     - placed (repair_design only)
+     - -518
+     - -740
+     - not run
+     - not run
+     - not run
+     - 33,337 with macros (50%)
 
 Records:
 
@@ -124,3 +133,4 @@ Records:
    08-engine-and-boundaries
    09-first-full-pass
    10-clock-tree-rework
+   11-frozen-rtl-placement

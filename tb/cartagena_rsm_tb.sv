@@ -684,7 +684,8 @@ module cartagena_rsm_tb;
         fail("park beat changed while park_tready was low");
       end
       if (core_closed && park_tvalid) fail("park_tvalid high during core reset");
-      if (park_tvalid && park_tready) begin
+      // the buffer manager shares core_rst_n, so it takes nothing while that is low
+      if (park_tvalid && park_tready && core_rst_n) begin
         last_activity = core_cycle;
         park_beat();
       end
@@ -695,7 +696,7 @@ module cartagena_rsm_tb;
       end
       if (core_closed && replay_req_valid) fail("replay_req_valid high during core reset");
       if (core_closed && replay_tready === 1'b1) fail("replay_tready high during core reset");
-      if (replay_req_valid && replay_req_ready) begin
+      if (replay_req_valid && replay_req_ready && core_rst_n) begin
         last_activity = core_cycle;
         request_accept(int'(replay_req_handle));
       end
@@ -948,6 +949,31 @@ module cartagena_rsm_tb;
       if (ring_frame_header[i] == 16'h0c00 && ring_frame_data[i] !== 16'h5253) fail("response data wrong");
     end
     ring_clear();
+
+    // responses held back by a forwarded run that starts 0 to 7 cycles after the request, so that the node
+    // keeps its read data for an odd and an even number of cycles, for read data with bit 4 set and clear
+    for (int delay = 0; delay < 8; delay++) begin
+      for (int k = 0; k < 2; k++) begin
+        logic [7:0] address;
+        logic [15:0] expected;
+        address = k ? 8'h00 : 8'h02;
+        expected = k ? 16'h5253 : 16'h0000;
+        ring_send({4'd0, 1'b0, 1'b1, 2'b00, address}, 16'h0000);
+        repeat (delay) ring_queue.push_back('{data: 16'h0000, valid: 1'b0});
+        ring_run('{16'h1401, 16'h1111, 16'h2222, 16'h3333, 16'h4444, 16'h5555});
+        repeat (40) @(posedge ring_clk);
+        value = 16'h0000;
+        foreach (ring_frame_header[i]) begin
+          if (ring_frame_header[i] === {4'd0, 1'b1, 1'b1, 2'b00, address}) begin
+            value = ring_frame_data[i];
+            if (ring_frame_length[i] != 2) fail("a ring frame was merged with a response");
+          end
+        end
+        if (ring_frame_header.size() != 2) fail($sformatf("%0d frames out of a request and a run of six words", ring_frame_header.size()));
+        if (value !== expected) fail($sformatf("read of %h held back %0d cycles answered %h", address, delay, value));
+        ring_clear();
+      end
+    end
   endtask
 
   //
@@ -2192,6 +2218,64 @@ module cartagena_rsm_tb;
     end
   endfunction
 
+  // core resets one cycle later in the same mixed traffic each round, so that decisions, frame returns, parks,
+  // replays and the segments behind a loss are in flight; the same tuples then start again, interleaved over
+  // more connections than there are slots
+  task automatic reset_sweep(int rounds);
+    connection_stream group[8];
+    connection_stream sender[8];
+    connection_stream again;
+    int ready_cycles;
+    for (int round = 0; round < rounds; round++) begin
+      for (int i = 0; i < 8; i++) begin
+        group[i] = new_connection(i % 2, $sformatf("sweep %0d %0d", round, i));
+        sender[i] = group[i];
+        add_frames(group[i], 5, 40, 300);
+        expect_frames(group[i]);
+      end
+      for (int piece = 0; piece < 14; piece++) begin
+        for (int i = 0; i < 8; i++) begin
+          if (i % 3 == 1 && piece == 1) continue;
+          if ((i == 0 || i == 3) && piece == 3) sender[i] = jump_copy(group[i], group[i], 480);
+          send_piece(sender[i], piece, 160, default_options(), 1'b0, 0);
+          if (i % 3 == 1 && piece == 2) send_piece(group[i], 1, 160, default_options(), 1'b0, 0);
+        end
+      end
+      wait_cycles(150 + round);
+      mac_trim[0] = 1'b1;
+      mac_trim[1] = 1'b1;
+      core_reset_pulse(4 + round % 5, ready_cycles);
+      abandon_all();
+      counts_clear();
+      drain();
+      for (int i = 0; i < 512; i++) begin
+        boards[i].junk_allowed = 1'b0;
+        boards[i].aborts_due = boards[i].abort_frames;
+      end
+
+      for (int i = 0; i < 8; i++) begin
+        again = new($sformatf("sweep %0d %0d again", round, i), group[i].port, group[i].source_ip, group[i].destination_ip,
+                    group[i].source_port, group[i].destination_port, $urandom());
+        again.initial_sequence[1:0] = 2'b00;
+        add_frames(again, 4, 40, 300);
+        expect_frames(again);
+        owner[again.tid] = again;
+        relocks_due++;
+        entries_due++;
+        group[i] = again;
+      end
+      for (int piece = 0; piece < 20; piece++) begin
+        for (int i = 0; i < 8; i++) send_piece(group[i], piece, 120, default_options(), 1'b0, 0);
+      end
+      drain();
+      expect_count[10] = 0;
+      expect_count[12] = entries_due;
+      expect_count[18] = relocks_due;
+      check_counters();
+      for (int n = 0; n < 19; n++) expect_count[n] = -1;
+    end
+  endtask
+
   // each reset alone in mid-traffic
   task automatic test_resets();
     connection_stream behind[2];
@@ -2287,13 +2371,15 @@ module cartagena_rsm_tb;
     check_counters();
 
     // a core reset near the end of a dropped packet, from four beats before its last beat is taken to three rx
-    // edges after it; the rest of the packet is discarded when ready returns, and the packet offered after the
-    // reset is taken whole
+    // edges after it, at two points of each rx cycle; the rest of the packet is discarded when ready returns,
+    // and the packet queued right behind it is taken whole
     for (int port = 0; port < 2; port++) begin
-      for (int offset = -4; offset < 4; offset++) begin
+      for (int step = 0; step < 16; step++) begin
         connection_stream other;
         connection_stream boundary;
+        int offset;
         int left;
+        offset = step / 2 - 4;
         other = new("other", port, 32'h0a010203, 32'h0a020304, 16'd1234, 16'd5678, 32'h100);
         other.add_filler(400);
         send_other(other, 0, 200, default_options(), 0);
@@ -2305,12 +2391,20 @@ module cartagena_rsm_tb;
           if (port == 1 && rx_b_tvalid === 1'b1 && rx_b_tready === 1'b1) left--;
         end
         if (offset > 0) edges_rx(port, offset);
-        core_reset_pulse(15, ready_cycles);
-        counts_clear();
-        boundary = new_connection(port, $sformatf("boundary %0d %0d", port, offset));
+        #(0.6 * (step % 2));
+        boundary = new_connection(port, $sformatf("boundary %0d %0d", port, step));
         add_frames(boundary, 3, 40, 200);
         expect_frames(boundary);
-        send_segment(boundary, 0, boundary.size(), default_options(), 1'b0, 0);
+
+        // the boundary packet follows the rest of the cut packet at once
+        fork
+          core_reset_pulse(15, ready_cycles);
+          begin
+            wait (rx_closed[port]);
+            send_segment(boundary, 0, boundary.size(), default_options(), 1'b0, 0);
+          end
+        join
+        counts_clear();
         drain();
       end
     end
@@ -2327,6 +2421,8 @@ module cartagena_rsm_tb;
     end
     drain();
     check_counters();
+
+    reset_sweep(16);
 
     // ring reset in the middle of ring accesses, with packets flowing
     ring_write(8'h01, 16'h0c99);
@@ -2594,6 +2690,139 @@ module cartagena_rsm_tb;
     if (losses < 6) fail($sformatf("%0d losses counted, at least 6 taken", losses));
   endtask
 
+  // a copy of a connection whose sequence numbers jump by 2^24 at stream offset at, which the engine takes as
+  // a loss; the frame open there is cut and the hunt takes the next header as its candidate
+  function automatic connection_stream jump_copy(connection_stream connection, connection_stream current, int at);
+    connection_stream shifted;
+    shifted = new({connection.name, " shifted"}, connection.port, connection.source_ip, connection.destination_ip,
+                  connection.source_port, connection.destination_port, current.initial_sequence + 32'h01000000);
+    shifted.bytes = connection.bytes;
+    shifted.frames = connection.frames;
+    cut_window(connection, at, at, 1'b1);
+    relocks_due++;
+    owner[connection.tid] = shifted;
+    return shifted;
+  endfunction
+
+  // a header's words before the first lane of a segment are found only in the stream word where that segment
+  // starts, or in the connection's previous beat when it ended at lane 31
+  function automatic int header_split(int lane, int split);
+    while (split > 1 && lane + split > 32 && (lane + 3) / 32 != (lane + split) / 32) split--;
+    return split;
+  endfunction
+
+  // headers split between segments at every lane and byte phase, and candidates that fail
+  task automatic test_hunt();
+    connection_stream connection;
+    connection_stream sender;
+    int candidate;
+    int header;
+    int split;
+    int lane;
+    int at;
+    int sent_to;
+
+    // the first header of a new entry split at a word boundary and inside words, at every lane
+    for (lane = 0; lane < 32; lane += 4) begin
+      for (int j = 0; j < 6; j++) begin
+        split = (j < 3) ? 4 * (j + 1) : 4 * (j - 3) + 1 + (lane / 4 + j) % 3;
+        if (lane + split > 32) continue;
+        connection = new_connection((lane / 4 + j) % 2, $sformatf("split %0d %0d", lane, split));
+        connection.initial_sequence[4:0] = 5'(lane);
+        add_frames(connection, 3, 40, 200);
+        expect_frames(connection);
+        send_segment(connection, 0, split, default_options(), 1'b0, 0);
+        send_segment(connection, split, connection.size() - split, default_options(), 1'b0, 0);
+      end
+    end
+    drain();
+
+    // locked connections in segments of odd sizes, so that header and delimiter words straddle segments
+    for (int port = 0; port < 2; port++) begin
+      connection = new_connection(port, $sformatf("odd segments %0d", port));
+      add_frames(connection, 16, 40, 400);
+      expect_frames(connection);
+      send_range(connection, 0, connection.size(), port ? 97 : 203);
+    end
+    drain();
+
+    // at each byte phase, losses 9 to 21 bytes before a header, which is then split between the resync segment
+    // and the next one
+    for (int phase = 0; phase < 4; phase++) begin
+      connection = new_connection(phase % 2, $sformatf("phase %0d", phase));
+      connection.add_filler(phase);
+      while (connection.size() < phase * 2204 + 1500) add_frames(connection, 1, 200, 600);
+      candidate = connection.frame_at_or_after(phase * 2204 + 160);
+      add_frames(connection, 28, 40, 400);
+      expect_frames(connection);
+      frames_optional(connection, 0, connection.frames[candidate].start + 1);
+      sent_to = connection.frames[candidate + 2].start;
+      send_range(connection, 0, sent_to, 400);
+      drain();
+      sender = connection;
+      for (int i = 0; i < 8; i++) begin
+        header = connection.frames[candidate + 4 + 3 * i].start;
+        lane = int'((connection.initial_sequence + 32'(header)) % 32);
+        split = header_split(lane, 1 + 5 * (i % 3) + i % 2);
+        at = header - 9 - 4 * (i % 4);
+        send_range(sender, sent_to, at, 400);
+        drain();
+        sender = jump_copy(connection, sender, at);
+        send_segment(sender, at, header + split - at, default_options(), 1'b0, 0);
+        send_segment(sender, header + split, 40 - split, default_options(), 1'b0, 0);
+        sent_to = header + 40;
+      end
+      send_range(sender, sent_to, connection.size(), 400);
+      drain();
+    end
+
+    // a false header and a candidate with a bad CRC, each followed at once by a frame that never leaves, at line
+    // rate; then these and a false header whose end falls in filler, with the candidate's end and what follows in
+    // a replayed segment, so that their beats pass in consecutive cycles. A locked connection on the other port
+    // sends its beats in between.
+    for (int i = 0; i < 9; i++) begin
+      connection_stream beside;
+      int kind;
+      int first;
+      int ending;
+      kind = (i < 4) ? i : i - 4;
+      beside = new_connection(1 - i % 2, $sformatf("beside candidate %0d", i));
+      add_frames(beside, 16, 40, 300);
+      expect_frames(beside);
+      send_range(beside, 0, beside.frames[1].start, 1024);
+      drain();
+      connection = new_connection(i % 2, $sformatf("failed candidate %0d", i));
+      if (kind < 2) begin
+        connection.add_false_header(24 + i, 4 * (24 + i) - 16);
+      end else if (kind < 4) begin
+        connection.add_frame(4 * (12 + i), CORRUPT_CRC);
+      end else begin
+        connection.add_false_header(24 + i, 4 * (24 + i) - 16 + 40);
+      end
+      add_frames(connection, 8, 40, 300);
+      first = (kind < 2) ? 1 : 2;
+      ending = (kind == 4) ? 4 * (24 + i) : connection.frames[first - 1].start;
+      expect_frames(connection, first);
+      frames_optional(connection, connection.frames[first].start, connection.frames[first].start + 1);
+      if (i < 4) begin
+        send_range(beside, beside.frames[1].start, beside.size(), 256);
+        send_range(connection, 0, connection.size(), 1024);
+      end else begin
+        send_segment(connection, 0, ending - 60, default_options(), 1'b0, 0);
+        send_segment(connection, ending - 20 - 4 * kind, 240, default_options(), 1'b0, 0);
+        wait_macs();
+        wait_cycles(100);
+        send_range(beside, beside.frames[1].start, beside.size(), 256);
+        send_segment(connection, ending - 60, 40 - 4 * kind, default_options(), 1'b0, 0);
+        wait_macs();
+        drain();
+        send_range(connection, ending + 220 - 4 * kind, connection.size(), 1024);
+      end
+      drain();
+    end
+    expect_count[16] = 0;
+  endtask
+
   // directed cases from the protocol model check, one connection per case
   string case_names[12] = '{"model_append_during_replay", "model_duplicate_before_frame_return",
                             "model_early_segments_back_to_back", "model_error_on_hole_closing",
@@ -2721,6 +2950,7 @@ module cartagena_rsm_tb;
       "quiet": test_quiet();
       "cases": test_cases();
       "resync": test_resync();
+      "hunt": test_hunt();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain();

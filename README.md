@@ -8,44 +8,52 @@ manager and replays them when the hole in front of them closes, and sends the
 FC frames out on one 256-bit AXI4-Stream. It is one flat block,
 `cartagena_rsm`, in ASAP7, with six SRAM macros.
 
-![Placed block, cells coloured by unit](runs/placed_units.png)
+![The block after global routing, cells coloured by unit](runs/first_pass_units.png)
 
-The picture is the placed database of run 07 (commit d3f2f39): the six
-macros along the north edge, ingress A and B on the west edge (orange,
-yellow), the connection engine around the macros (blue), the merge at the
-centre (green), the frame path to the east (purple), the registers (red).
+The picture is the globally routed database of run 09 (commit 9cfb39a): the
+six macros along the north edge with the connection engine around them
+(blue), ingress A and B in the west and south (orange, yellow), the merge
+at the centre (green), the frame path to the east (purple), the registers
+and ring node in the south (red).
 
-**Status: not signed off.** The RTL is complete and placed at full size, but
-timing is not closed, no routed database has been signed off, and RTL freeze
-is not declared. Every open item is listed in `tb/pending` and below.
+**Status: not signed off.** The RTL is complete and every committed bench
+run passes, but bench probes found three frame-path faults that no committed
+run holds yet, setup timing misses by several hundred picoseconds, and
+detailed routing has not finished (the first attempt ran out of memory), so
+there is no GDS and no sign-off report of the layout. Every open item is listed in `tb/pending`
+and below.
+
+RTL freeze is declared at commit c78d3f8. From there an RTL change needs a
+reason from a report, a review finding or a failing test; the setup misses
+and the frame-path faults listed below are such reasons.
 
 ## Targets and results
 
-Figures come from the runs named; bench figures from
-`signoff run signoff/cartagena_rsm.toml --only design,bench` at commit
-f0749f0, layout figures from run 07 (placed database, slow corner,
-estimated wires, ideal clocks) at commit d3f2f39, and tree figures from
-run 06 on the first placed database.
+Each figure names the run that made it; runs are described in `runs/`.
+Bench, coverage and mutant figures come from `signoff run` with the
+checks named, at the commit given.
 
-| Target | Specification | Measured | Run | State |
+| Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.024 ns, slack >= 0 | -1,241 ps after placement, before timing repair (TNS -3,855 ns) | 07 | open |
-| rx clocks, setup at SS | 1.28 ns | rx_a +157 ps, rx_b -90 ps | 07 | open (rx_b) |
-| hold at SS, TT, FF, both modes | clean | not yet measured on a routed database | | open |
-| segments per two cycles (replay drill) | bench_segment_cycles <= 2.0 | 2 | bench | met |
-| beats per cycle (replay drill) | bench_beat_cycles <= 1.0 | 1 | bench | met |
-| in-order latency | <= 20 core cycles | 20 | bench | met, with no margin |
-| skew per domain, SS | 80 ps | core_clk 181.6 ps; rx 5.4 and 13.8; ring 2.3 | 06 | open |
-| insertion delay, SS | 350 ps | core_clk 499.6 ps; rx 168.7 and 202.8; ring 177.8 | 06 | open |
-| hold buffers | under 10% of cell area | 5.64% (hold not fully repaired) | 06 | open |
-| idle power with the links quiet | at most 15% of full load | 25.05% (10.88 of 43.43 mW, TT) | 06 | open |
-| SLVT share | at most 32% of cells | 7.41% | 06 | met on that run |
-| utilization, aspect | 52%, 1.2:1 | 50.7% of 276.48 x 231.12 um after placement, 1.20 | 07 | open until a routed run (the floorplan is sized for 52% at the end) |
-| static IR drop | 3% per rail | not yet measured | | open |
-| port budgets | MAC 512 ps, egress 410 ps, park and replay 563 ps, ring 5 ns | in the SDC; `signoff --early` passes sdc, constrained, exceptions | 07 | budgets set, slack open |
-| macro area | 9,799 um2 | 9,799 um2 (six macros) | 07 | met |
-| size | about 50,000 placed cells | 152,137 cells at synthesis, 28,892 flops | 07 | off by a factor of about 3, see below |
-| scan | 24 chains of at most about 700 flops, one domain each | 24 chains, one domain each, up to 1,343 flops | 07 | open (length) |
+| core clock, setup at SS with 5% OCV | 1.024 ns, slack >= 0 | -518 ps placed, before timing repair (TNS -740 ns); -1,408 ps after global routing on the older RTL | 11 at c78d3f8; 09 at 9cfb39a | open |
+| rx clocks, setup at SS | 1.28 ns | rx_a +61 ps, rx_b +56 ps placed | 11 at c78d3f8 | met when placed |
+| hold at SS, TT, FF, both modes | clean | func +9.7 ps after global routing (old tree, shift -186 ps); with the new tree func -42 ps and shift +6.6 ps after repair, placement wires | 09; 10 | open |
+| segments per two cycles (replay drill) | bench_segment_cycles <= 2.0 | 2 | bench at c78d3f8 | met |
+| beats per cycle (replay drill) | bench_beat_cycles <= 1.0 | 1 | bench at c78d3f8 | met |
+| in-order latency | <= 20 core cycles | 20 | bench at c78d3f8 | met, with no margin |
+| skew per domain, SS | 80 ps | core_clk 72.0; rx_a 6.2, rx_b 17.1; ring 1.4 | 10 | met on placement wires |
+| insertion delay, SS | 350 ps | core_clk 420.5; rx_a 450.6, rx_b 435.4; ring 417.0 | 10 | open |
+| hold buffers | under 10% of cell area | 7.62% | 10 | met on placement wires |
+| idle power with the links quiet | at most 15% of full load | 25.05% before the rx and replay clock gates; flops on free clocks since cut from 6,508 to 317, not yet measured | 06 | open |
+| SLVT share | at most 32% of cells | 4.51% placed, before the tree | 11 | met so far |
+| utilization, aspect | 52%, 1.2:1 | 50.0% placed on the frozen RTL's core of 282.96 x 235.44 um, aspect 1.202; 58% after global routing on the older RTL (hold buffers of the old tree) | 11; 09 | open until a routed run |
+| static IR drop | 3% per rail | not measured | | open |
+| port budgets | MAC 512 ps, egress 410 ps, park and replay 563 ps, ring 5 ns | in the SDC; park_tready input -56 ps placed, every other port positive | 11 | open (park_tready) |
+| macro area | 9,799 um2 | 9,799 um2 (six macros) | 11 | met |
+| size | about 50,000 placed cells | 159,082 cells at synthesis, 30,580 flops | 11 at c78d3f8 | off by a factor of about 3, see below |
+| scan | 24 chains of at most about 700 flops, one domain each | 24 chains, one domain each, up to 1,349 flops; every other floorplan and scan rule passes | 11 | open (length) |
+| coverage | 90% of lines and branches | 97.0% of lines, 96.8% of branches | signoff --only coverage, frozen RTL with the twelve-run bench | met |
+| mutants | 26 of 30, 14 of 20 in control | 24 of 30, 13 of 20 (26 and 14 with the same bench on the RTL before the second timing round) | signoff --only mutants, frozen RTL with the twelve-run bench | open |
 
 The block is about three times the planned size. The plan's own storage sets
 most of the flops: two 8-entry FIFOs of 264-bit words (4,224 flops), the data
@@ -56,22 +64,31 @@ so it is left at 8. Nothing was padded or cut.
 
 ## Open items
 
-- Setup timing at SS after placement (run 07), the clock tree's insertion and
-  skew on core_clk, hold at every corner in both modes, routing, GDS and the
-  full sign-off run have not been closed; `make signoff` has not completed.
-- Idle power: the rx-domain capture and FIFO write flops and the replay
-  port's flops run with the links quiet.
-- The four-state reset simulation shows unknown scan_out bits, because chains
-  end on datapath flops without a reset.
-- The resync run fails and is listed in `tb/pending`: a loss on a connection
-  whose frame-path slot other connections have taken does not cut its open
-  frame, so the replayed bytes continue it and it leaves looking good; after a
-  loss for want of a free handle the hunt can miss frames. The other nine
-  runs pass.
-- The latency figure counts from the MAC beat minus the smallest crossing
-  latency (2 cycles), as the bench reads the definition; read as adding that
-  latency, the figure would be 24 against 20. The definition must be settled.
-- Coverage and mutants are not yet in CI.
+- Setup at SS: the placed worst path is still several hundred picoseconds
+  short. What remains are one-bit controls that fan out to hundreds of
+  register enables or select inputs (the engine's hole-stage outputs, the
+  merge's frame output select, the ingress rotation and stepping enables,
+  the frame path's tracking loop) and the flow's slew repair, which strings
+  10 to 17 buffers in series on such nets. Timing repair is off in the flow
+  while the misses are this large.
+- Routing: detailed routing of the first pass was stopped by the kernel at
+  36 GB; fillers now go in after routing. No routed database, GDS, views,
+  sign-off report of the layout, IR drop or `make signoff` run exists yet.
+- Clock insertion is 417 to 451 ps in every domain against 350 ps.
+- Idle power has not been measured since the rx and replay clock gates went in.
+- The four-state reset simulation leaves scan_out bits 1 and 17 unknown
+  after reset (run 11; 14 bits in run 06): two chains still end on flops
+  without a reset.
+- Three frame-path faults found by bench probes are listed in `tb/pending`
+  and not yet in a committed run: a header split so that word 0 ends one
+  stream word and the next segment starts above lane 0 of the next is not
+  found while hunting; at line rate a real frame right behind a failed
+  candidate leaves egress and a header failure is counted; with interleaved
+  traffic one relock event went uncounted.
+- Mutants: 24 of 30 and 13 of 20 on the frozen RTL; the second timing round's
+  new engine modules brought new survivors. They are listed in `tb/pending`.
+- Scan chains are up to 1,349 flops long, against about 700, because the
+  block has about twice the planned flops.
 
 ## Using the repository
 
