@@ -75,13 +75,14 @@ export ROUTE_HOLD_REPAIR ?= 1
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 YOSYS := yosys
 
-.PHONY: all synth floorplan place cts route final views signoff early check scripts clean FORCE
+.PHONY: all synth floorplan place cts route eco final views signoff early check scripts clean FORCE
 all: final
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_3_scan_swap.odb
 place: $(BUILD)/3_4_placed.odb
 cts: $(BUILD)/4_2_shift_hold.odb
 route: $(BUILD)/5_2_route.odb
+eco: $(BUILD)/5_3_eco.odb
 final: $(BUILD)/6_final.gds
 views: $(BUILD)/views/$(DESIGN).lef
 
@@ -129,7 +130,8 @@ $(eval $(call stage,4_1_cts,cts.tcl,$(BUILD)/3_4_placed.odb,$(BUILD)/4_1_cts.odb
 $(eval $(call stage,4_2_shift_hold,shift_hold.tcl,$(BUILD)/4_1_cts.odb,$(BUILD)/4_2_shift_hold.odb,$(SHIFT_SDC),$(HOLD_MARGIN_PS)))
 $(eval $(call stage,5_1_global_route,global_route.tcl,$(BUILD)/4_2_shift_hold.odb,$(BUILD)/5_1_global_route.odb,$(FUNC_SDC),$(SETUP_MARGIN_PS) $(SETUP_REPAIR) $(HOLD_MARGIN_PS) $(ROUTE_ITERATIONS) $(ROUTE_ALLOW_CONGESTION) $(ROUTE_HOLD_REPAIR)))
 $(eval $(call stage,5_2_route,route.tcl,$(BUILD)/5_1_global_route.odb,$(BUILD)/5_2_route.odb,,))
-$(eval $(call stage,6_final,final.tcl,$(BUILD)/5_2_route.odb,$(BUILD)/6_final.odb,$(FUNC_SDC),))
+$(eval $(call stage,5_3_eco,eco.tcl,$(BUILD)/5_2_route.odb,$(BUILD)/5_3_eco.odb,$(FUNC_SDC) $(SHIFT_SDC),$(HOLD_MARGIN_PS)))
+$(eval $(call stage,6_final,final.tcl,$(BUILD)/5_3_eco.odb,$(BUILD)/6_final.odb,$(FUNC_SDC),))
 
 $(eval $(call stamp,6_gds,flow/gds.py $(BUILD)/6_final.odb,$(CELL_GDS)))
 $(BUILD)/6_final.gds: $(BUILD)/stamps/6_gds.sha

@@ -18,7 +18,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # leaf gates split by location into copies that each drive a group of up
-# to 20 flops unbuffered; a gate from Yosys' clockgate serves every register
+# to 12 flops unbuffered; a gate from Yosys' clockgate serves every register
 # with its enable, up to 870 of them, and needed two buffer levels below it
 proc split_group {sinks limit} {
   if {[llength $sinks] <= $limit} {
@@ -36,7 +36,7 @@ proc split_group {sinks limit} {
 }
 
 set block [ord::get_db_block]
-set gate_limit 20
+set gate_limit 12
 set gate_nets {}
 set copies 0
 foreach gate [$block getInsts] {
@@ -92,13 +92,39 @@ foreach gate [$block getInsts] {
   }
 }
 puts "clock gates: $copies copies of leaf gates"
+
+# root gates move from the row at the core_clk pin to the middle of their
+# own sinks, so that the long wire to each unit is repeated ahead of the
+# gate as part of the root tree
+set clock_net [[$block findBTerm core_clk] getNet]
+foreach iterm [$clock_net getITerms] {
+  set gate [$iterm getInst]
+  if {![string match ICG* [[$gate getMaster] getName]] || [string first / [$gate getName]] >= 0} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach sink [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$sink isInputSignal]} {
+      lassign [[$sink getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set middle [expr {[llength $xs] / 2}]
+  $gate setPlacementStatus PLACED
+  $gate setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
+}
 global_connect
 detailed_placement
 
-# SLVT buffers, wires estimated on M5
+# SLVT buffers, wires estimated on M5; the tree builder takes clock gates
+# for macros, so the leaf gates are grouped by the macro settings, eight
+# within 30 um in place of its default of four within 168 um
 set buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 clock_tree_synthesis -buf_list $buffers -root_buf BUFx16f_ASAP7_75t_SL \
-  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40
+  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 30
 
 foreach entry $macro_clocks {
   lassign $entry iterm net
@@ -154,9 +180,60 @@ foreach net $gate_nets {
   }
 }
 
-# the wires from the root gates at the south centre to their units are
-# repeated on M5
-repair_clock_nets -max_wire_length 60
+# the root gates sit in the middle of their units, so each drives the
+# first level of its unit's trees itself, without the buffer that the tree
+# builder puts at the root of every tree
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || [string first / [$gate getName]] >= 0} {
+    continue
+  }
+  set net [[$gate findITerm GCLK] getNet]
+  foreach load [$net getITerms] {
+    set buffer [$load getInst]
+    if {![$load isInputSignal] || ![string match BUF* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    set output [[$buffer getFirstOutput] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+}
+
+# root gates and the gates of the SRAMs, with their 25 fF clock pins, take
+# the largest gate; leaf gates of six flops or more the next size up
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set flops 0
+  set macro 0
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr flops
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set macro 1
+      }
+    }
+  }
+  if {[string first / [$gate getName]] < 0 || $macro} {
+    $gate swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
+  } elseif {$flops >= 6} {
+    $gate swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+  }
+}
+
+# long wires of the root tree are repeated on M5
+repair_clock_nets -max_wire_length 100
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[regexp {^(BUFx\w+)_ASAP7_75t_[LR]$} [$master getName] -> cell]} {

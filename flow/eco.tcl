@@ -1,0 +1,120 @@
+source flow/setup.tcl
+read_db $::env(INPUT)
+set block [ord::get_db_block]
+
+# fillers out, and the global router follows every change from here on
+remove_fillers
+global_route -start_incremental
+
+# extracted parasitics, read for each corner
+set spef [file rootname $::env(OUTPUT)].spef
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $spef
+
+# placement before the repair, to find what it adds, resizes or moves
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# hold repair in shift mode and then in functional mode, each against its
+# own constraints, with scan_en free as in the earlier stages; clearing the
+# timer drops every input delay, so the SDC helper's record of delays with
+# a reference pin is emptied too
+foreach sdc [list $::env(SHIFT_SDC) $::env(FUNC_SDC)] {
+  sta::clear_sta
+  if {[namespace exists ::clock_arrival]} {
+    set ::clock_arrival::referenced {}
+  }
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  source flow/settings.tcl
+  unset_case_analysis [get_ports scan_en]
+  set_propagated_clock [all_clocks]
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  puts "hold repair against $sdc"
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L}]
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+}
+
+# only new and resized cells are legalized; the others are locked in place
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# the wires of every net on a new, resized or moved cell are taken out
+# and routed again
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+puts "eco: [dict size $changed] nets routed again"
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_eco.rpt
+
+# the router can stop on a pin of an untouched net that has lost its
+# access (DRT-1231); that net's wires are taken out too and the routing
+# is run again
+set route_args [list -output_drc $::env(REPORTS)/eco_drc.rpt -droute_end_iter 64 -verbose 1]
+if {[catch {detailed_route {*}$route_args} message]} {
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  puts "eco: $message"
+  foreach word [regexp -all -inline {[^\s,;:()'"]+} $message] {
+    set net [$block findNet $word]
+    if {$net eq "NULL"} {
+      set iterm [$block findITerm $word]
+      if {$iterm ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route {*}$route_args
+}
+
+# fillers as in the routing stage
+set fillers {}
+foreach flavour {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS)/eco_antenna.rpt
+
+write_db $::env(OUTPUT)
