@@ -92,3 +92,53 @@ them above 350 ps too. Func hold is left at -42 ps, almost all on scan
 hops from a flop's QN straight to the next SI. The same stage on the RTL of
 run 08 gave core_clk arrivals of 358.6 to 428.3 ps (793 leaf-gate copies,
 97 trim buffers).
+
+Second rework
+-------------
+
+The latest sink's path still spent 105 ps ahead of the root gate and a leaf
+buffer of 61 ps that the tree builder put in because it treats clock gates
+as macros and grouped four leaf gates within 168 um. The stage now moves
+each root gate to the median of its sinks, splits leaf gates into groups of
+12, clusters leaf gates eight within 30 um, uses ICGx8DC for root and SRAM
+gates and ICGx5 for leaf gates of six or more flops, removes the buffer that
+the builder puts behind each root gate, and repeats clock wires every
+100 um. Step by step, on the placed database of run 08 (latest core_clk
+sink at the slow corner, placement wires, the tree stage's own measure,
+before the skew trim):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Latest (ps)
+     - Mean (ps)
+   * - first rework, as in run 08
+     - 423.8
+     -
+   * - leaf groups of 12, repeaters every 100 um
+     - 409.6
+     - 332.9
+   * - root gates at their units
+     - 388.5
+     - 339.1
+   * - leaf gates grouped eight within 30 um
+     - 381.8
+     - 335.9
+   * - larger root and leaf gates
+     - 375.8
+     - 329.9
+   * - larger SRAM gates
+     - 371.0
+     - 329.9
+   * - unit root buffers removed
+     - 357.7
+     - 316.3
+
+After the skew trim core_clk runs from 294.5 to 357.7 ps (63.2 ps of
+skew), and the rx and ring trees sit within 10 ps of its mean of about
+300 ps. The project's clock-tree check, which applies the derates, read up
+to 27 ps more than the stage's own measure on the first rework, so the
+check will likely put core_clk near 360 ps; it has not been run on this
+tree, and the hold-buffer counts of this tree were still being computed
+when the records were written.

@@ -42,7 +42,7 @@ checks named, at the commit given.
 | beats per cycle (replay drill) | bench_beat_cycles <= 1.0 | 1 | bench at c78d3f8 | met |
 | in-order latency | <= 20 core cycles | 20 | bench at c78d3f8 | met, with no margin |
 | skew per domain, SS | 80 ps | core_clk 72.0; rx_a 6.2, rx_b 17.1; ring 1.4 | 10 | met on placement wires |
-| insertion delay, SS | 350 ps | core_clk 420.5; rx_a 450.6, rx_b 435.4; ring 417.0 | 10 | open |
+| insertion delay, SS | 350 ps | core_clk 420.5; rx_a 450.6, rx_b 435.4; ring 417.0 (project check); after the second rework core_clk 357.7 and the others about 310 to 326 (tree stage's own measure, without derates) | 10 | open |
 | hold buffers | under 10% of cell area | 7.62% | 10 | met on placement wires |
 | idle power with the links quiet | at most 15% of full load | 25.05% before the rx and replay clock gates; flops on free clocks since cut from 6,508 to 317, not yet measured | 06 | open |
 | SLVT share | at most 32% of cells | 4.51% placed, before the tree | 11 | met so far |
@@ -74,7 +74,9 @@ so it is left at 8. Nothing was padded or cut.
 - Routing: detailed routing of the first pass was stopped by the kernel at
   36 GB; fillers now go in after routing. No routed database, GDS, views,
   sign-off report of the layout, IR drop or `make signoff` run exists yet.
-- Clock insertion is 417 to 451 ps in every domain against 350 ps.
+- Clock insertion: 417 to 451 ps in every domain after the first rework of the
+  tree; the second rework brings core_clk's latest sink to 357.7 ps by the
+  tree stage's own measure, still over 350 ps.
 - Idle power has not been measured since the rx and replay clock gates went in.
 - The four-state reset simulation leaves scan_out bits 1 and 17 unknown
   after reset (run 11; 14 bits in run 06): two chains still end on flops
