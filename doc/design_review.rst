@@ -7,7 +7,7 @@ requirements and working concrete cases through it. Each fault that could be
 shown is listed with its failing case, its severity, the fix now in the
 specification, and the bench run (``+test=NAME``) or flow run that covers it.
 A second reading of the plan added the cases S1 to S6, and the changes made
-while the RTL was written (A1 to A5) were read the same way.
+while the RTL was written and timed (A1 to A8) were read the same way.
 
 .. list-table::
    :header-rows: 1
@@ -183,3 +183,30 @@ while the RTL was written (A1 to A5) were read the same way.
      - Accepted: the in-order latency is 20 cycles, at the specification's
        limit; nothing more may be added to that path.
      - ``latency`` (FIGURE latency_cycles)
+   * - A6
+     - The rx capture registers and FIFO entries, now behind a clock gate
+       for the idle limit, would miss the first beat after a quiet period
+       if the gate opened a cycle late.
+     - serious
+     - The gate's enable is the rx valid and ready of the same cycle, or a
+       beat still in the input or skid register, all on the free clock, so
+       the edge that takes the first beat passes the gate.
+     - ``quiet`` (a packet offered once every root gate has closed),
+       ``workload``
+   * - A7
+     - With a copy of ``core_hold`` in each unit, a copy that changed a
+       cycle later than the others would let one unit accept a transfer
+       that another already refuses, and move the stated reset counts.
+     - serious
+     - Every copy loads the same signal on the ungated clock at the same
+       edge; the top's own flop feeds only the root gate enables.
+     - ``resets`` (counts and a transfer in the first cycle after each
+       reset), ``quiet``
+   * - A8
+     - The walker, to take the macro's read data off its next-walk choice,
+       ends a walk one slot after the read that returns the stop handle,
+       which costs two cycles a walk.
+     - minor
+     - Accepted: the handle rate is unchanged and the replay drill still
+       gives 2 cycles a segment and 1 a beat.
+     - ``workload`` (FIGURE segment_cycles and beat_cycles), pipeline model
