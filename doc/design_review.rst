@@ -189,8 +189,8 @@ while the RTL was written and timed (A1 to A8) were read the same way.
        if the gate opened a cycle late.
      - serious
      - The gate's enable is the rx valid and ready of the same cycle, or a
-       beat still in the input or skid register, all on the free clock, so
-       the edge that takes the first beat passes the gate.
+       beat still in the input or skid register (flags on the free clock),
+       so the edge that takes the first beat passes the gate.
      - ``quiet`` (a packet offered once every root gate has closed),
        ``workload``
    * - A7
