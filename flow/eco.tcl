@@ -106,15 +106,8 @@ if {[catch {detailed_route {*}$route_args} message]} {
 }
 
 # fillers as in the routing stage
-set fillers {}
-foreach flavour {L R SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$flavour
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
+source flow/fillers.tcl
+place_fillers
 check_antennas -report_file $::env(REPORTS)/eco_antenna.rpt
 
 write_db $::env(OUTPUT)

@@ -12,16 +12,8 @@ check_antennas -report_file $::env(REPORTS)/antenna.rpt
 
 # fillers and decaps go in after routing, so that the router does not
 # carry their 200,000 instances (with them it reached 36 GB in its first
-# iteration); a gap takes the threshold flavour of its neighbours, so each
-# flavour needs its own fillers (DPL-0050)
-set fillers {}
-foreach flavour {L R SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$flavour
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
+# iteration)
+source flow/fillers.tcl
+place_fillers
 
 write_db $::env(OUTPUT)
