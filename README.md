@@ -106,7 +106,7 @@ Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow up to each checkpoint under `build/cartagena_rsm/`; a stage is redone when the content of its inputs changes |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the flow up to each checkpoint under `build/cartagena_rsm/` (`eco` repairs hold on the routed database); a stage is redone when the content of its inputs changes |
 | `make views` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC |
 | `make check` | floorplan and scan rules on the placed database |
 | `make early` | `signoff run --early` on the placed database |
