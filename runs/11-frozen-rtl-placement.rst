@@ -97,3 +97,18 @@ The project's own checks on this placed database:
        seven other control outputs are known
    * - scan shift through every chain
      - 24 of 24 chains shift their pattern to scan_out after their length
+
+The tree stage of the first rework (flow of c78d3f8) on the same database
+put core_clk's mean arrival at 412.2 ps, 53 ps later than on the RTL of
+run 08, with 219 trim buffers, and matched the rx and ring trees to it
+(404.1, 414.2 and 406.4 ps). Functional hold repair then added 22,828
+buffers and stopped short::
+
+    final |       0 |   22828 |            0 |    +4.9% | -46.254 | -18623.859 | park_out/output_skid.group_valid[4]$_SDFFE_PP0P_/SI
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    worst slack max -551.9
+    worst slack min -46.8
+    Design area 35507 um^2 53% utilization.
+
+With propagated clocks the worst setup path reads -551.9 ps against
+-518.4 ps with ideal clocks.
