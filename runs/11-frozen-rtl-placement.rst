@@ -112,3 +112,34 @@ buffers and stopped short::
 
 With propagated clocks the worst setup path reads -551.9 ps against
 -518.4 ps with ideal clocks.
+
+``scripts/check_clock_tree.tcl`` on that database (slow corner, placement
+wires, derates applied, SRAM clock pins included):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Insertion (ps)
+     - Mean (ps)
+     - Skew (ps)
+   * - core_clk
+     - 482.8
+     - 442.5
+     - 92.3
+   * - rx_a_clk
+     - 439.4
+     - 432.9
+     - 43.5
+   * - rx_b_clk
+     - 449.4
+     - 443.7
+     - 35.9
+   * - ring_clk
+     - 437.6
+     - 436.4
+     - 2.2
+
+Insertion fails in every domain and core_clk's skew fails 80 ps on this
+RTL, where the same stage met it on the older RTL (run 10). The second
+rework of the tree stage (commit 99a6fed) was not run on the frozen RTL.
