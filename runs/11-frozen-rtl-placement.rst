@@ -143,3 +143,15 @@ wires, derates applied, SRAM clock pins included):
 Insertion fails in every domain and core_clk's skew fails 80 ps on this
 RTL, where the same stage met it on the older RTL (run 10). The second
 rework of the tree stage (commit 99a6fed) was not run on the frozen RTL.
+
+The idle-power estimate was started on the tree database: the netlist
+simulation wrote both activity windows (the load window with each MAC port
+over half busy and egress moving, the quiet window with no valid on any
+port), but ``scripts/check_idle_power.tcl`` first refused the database as
+having no clock tree, because leaf gates now drive their flops directly,
+and, once it counted a clock gate as a tree driver, stopped reading the
+load VCD::
+
+    FAIL: the check could not run: reading /var/cache/cartagena-rsm/checks-c/power/load.vcd: stoll
+
+so no idle-power figure came from this run.

@@ -66,7 +66,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [[[$iterm getInst] getMaster] getName]
-        dict set buffered $net [expr {[string match BUF* $driver] || [string match *INV* $driver]}]
+        dict set buffered $net [expr {[string match BUF* $driver] || [string match *INV* $driver] || [string match ICG* $driver]}]
         break
       }
     }

@@ -78,7 +78,9 @@ so it is left at 8. Nothing was padded or cut.
   RTL), and core_clk's skew is 92.3 ps there; the second rework of the tree
   brings core_clk's latest sink to 357.7 ps by the tree stage's own measure
   on the older RTL, still over 350 ps, and has not been run on the frozen RTL.
-- Idle power has not been measured since the rx and replay clock gates went in.
+- Idle power has not been measured since the rx and replay clock gates went in:
+  on the frozen RTL's tree database the activity windows were written, but the
+  check stopped reading the load VCD (`stoll`).
 - The four-state reset simulation leaves scan_out bits 1 and 17 unknown
   after reset (run 11; 14 bits in run 06): two chains still end on flops
   without a reset.
