@@ -180,6 +180,19 @@ foreach net $gate_nets {
   }
 }
 
+# a buffer taken out of the tree: its loads move to the net that drives it
+proc bypass_buffer {buffer net} {
+  set output [[$buffer getFirstOutput] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
 # the root gates sit in the middle of their units, so each drives the
 # first level of its unit's trees itself, without the buffer that the tree
 # builder puts at the root of every tree
@@ -193,15 +206,7 @@ foreach gate [$block getInsts] {
     if {![$load isInputSignal] || ![string match BUF* [[$buffer getMaster] getName]]} {
       continue
     }
-    set output [[$buffer getFirstOutput] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $net
-      }
-    }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
+    bypass_buffer $buffer $net
   }
 }
 
@@ -255,16 +260,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach inst $balancing {
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
+  bypass_buffer $inst [[$inst findITerm A] getNet]
 }
 set roots 0
 foreach gate [$block getInsts] {
@@ -278,15 +274,7 @@ foreach gate [$block getInsts] {
         || ![string match clkbuf_0_* [$buffer getName]]} {
       continue
     }
-    set output [[$buffer getFirstOutput] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $net
-      }
-    }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
+    bypass_buffer $buffer $net
     incr roots
   }
 }
