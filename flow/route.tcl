@@ -18,14 +18,74 @@ puts [format "route: memory and swap %.1f GB, required %s GB" $have_gb $::env(RO
 if {$have_gb < $::env(ROUTE_MEMORY_GB)} {
   error [format "route: the host has %.1f GB of memory and swap, the router needs %s GB (ROUTE_MEMORY_GB)" $have_gb $::env(ROUTE_MEMORY_GB)]
 }
-read_db $::env(INPUT)
+# a detailed route of the flat block takes longer than one sitting (run
+# 15: 90 minutes for the first of its three full iterations at 12
+# threads), so the router writes the database after each iteration, and a
+# stage started again on the same global-routed database goes on from the
+# last one. The router then takes the wires that it finds as its start:
+# its full iterations pass over routed nets, and it repairs the markers
+# that it finds again from there (seen on a small block: 63 markers after
+# the first iteration, 49 found again on the restart, none after its
+# repair iterations). Each start has a folder of its own, since the router
+# numbers the iterations of each start from 0. A route that is resumed is
+# not the same as one made in a single start.
+set snapshots $::env(RESULTS)/route_snapshots
+set key [lindex [exec sha256sum $::env(INPUT)] 0]
+set known ""
+if {[file exists $snapshots/key]} {
+  set f [open $snapshots/key r]
+  set known [string trim [read $f]]
+  close $f
+}
+set start_db $::env(INPUT)
+set start 0
+if {$known eq $key} {
+  # the last start that wrote a snapshot, and its last iteration
+  set last ""
+  foreach dir [lsort -dictionary [glob -nocomplain -type d $snapshots/start_*]] {
+    set iters {}
+    foreach file [glob -nocomplain $dir/drt_iter*.odb] {
+      if {[regexp {drt_iter(\d+)\.odb$} $file -> iter]} {
+        lappend iters $iter
+      }
+    }
+    if {[llength $iters] > 0} {
+      set last $dir/drt_iter[lindex [lsort -integer $iters] end].odb
+    }
+    regexp {start_(\d+)$} $dir -> number
+    set start [expr {max($start, $number + 1)}]
+  }
+  if {$last ne ""} {
+    set start_db $last
+  }
+} else {
+  file delete -force $snapshots
+  file mkdir $snapshots
+  set f [open $snapshots/key w]
+  puts $f $key
+  close $f
+}
+set folder [format "%s/start_%02d" $snapshots $start]
+file mkdir $folder
+puts "route: start $start from $start_db"
+
+read_db $start_db
 source flow/settings.tcl
 
 global_connect
 check_placement -verbose
 
-# layers M2 to M7, from set_routing_layers in the setup
-detailed_route -output_drc $::env(REPORTS)/route_drc.rpt -droute_end_iter 64 -verbose 1
+# the router writes each snapshot under a temporary name and renames it
+# when it is whole; the two newest are kept, a gigabyte or so each
+set_debug_level DRT snapshot 1
+detailed_route_debug -snapshot_dir $folder
+set folder [file normalize $folder]
+exec sh -c "while kill -0 [pid] 2>/dev/null; do ls $folder/drt_iter*.odb 2>/dev/null | sort -V | head -n -2 | xargs -r rm -f; sleep 60; done" &
+
+# layers M2 to M7, from set_routing_layers in the setup; a marker report
+# after each iteration
+detailed_route -output_drc $::env(REPORTS)/route_drc.rpt -drc_report_iter_step 1 \
+  -droute_end_iter 64 -verbose 1
 
 check_antennas -report_file $::env(REPORTS)/antenna.rpt
 
