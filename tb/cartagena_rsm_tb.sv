@@ -2299,6 +2299,34 @@ module cartagena_rsm_tb;
       send_piece(e5, i, size - 3);
     end
     drain();
+
+    // e4 and e7 were undone after the replay had reached them, which retires the run before them and frees the
+    // handle that they parked. Every handle of each port is then free, so a new record and 254 appends take
+    // all 256 without a loss.
+    for (int port = 0; port < 2; port++) begin
+      connection_stream e9;
+      longint parked_before;
+      int hole;
+      e9 = new_connection(port, $sformatf("e9 %0d", port));
+      add_frames(e9, 6, 40, 300);
+      hole = e9.size();
+      while (e9.size() < hole + 32 * 256 + 400) add_frames(e9, 1, 40, 600);
+      expect_frames(e9);
+      send_range(e9, 0, hole, 700);
+      drain();
+      parked_before = parked_segments;
+      for (int i = 1; i < 256; i++) send_segment(e9, hole + 32 * i, 32, default_options(), 1'b0, 0);
+      wait_macs();
+      drain();
+      if (parked_segments - parked_before != 255) begin
+        fail($sformatf("%s: %0d of 255 early segments parked, with every handle of the port free", e9.name,
+                       parked_segments - parked_before));
+      end
+      send_segment(e9, hole, 32);
+      drain();
+      send_range(e9, hole + 32 * 256, e9.size(), 700);
+      drain();
+    end
     expect_clean();
   endtask
 
