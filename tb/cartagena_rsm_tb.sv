@@ -3162,6 +3162,17 @@ module cartagena_rsm_tb;
     drain();
   endtask
 
+  // encapsulation words whose word 2 fails the complement check
+  function automatic void push_failed_header(connection_stream connection);
+    logic [15:0] flags_length;
+    push_word(connection.bytes, 32'h0101fefe);
+    push_word(connection.bytes, 32'h0101fefe);
+    push_word(connection.bytes, 32'h0000fffe);
+    flags_length = 16'd40;
+    push_half(connection.bytes, flags_length);
+    push_half(connection.bytes, ~flags_length);
+  endfunction
+
   // a candidate with a good CRC, a header right behind it that fails its complement check, zero filler and a
   // false candidate with a bad CRC. The candidate's end and all that follows come in one replayed segment, so
   // that its beats pass in consecutive cycles, and the filler puts word 3 of the false header 2, 3 or 4 beats
@@ -3177,18 +3188,12 @@ module cartagena_rsm_tb;
       int filler;
       int distance;
       int word_lane;
-      logic [15:0] flags_length;
       connection = new_connection(i % 2, $sformatf("late verdict %0d", i));
       connection.initial_sequence[4:0] = 5'(4 * ((5 * i) % 8));
       connection.add_frame(4 * (20 + i));
       crc_lane = int'((connection.initial_sequence + 32'(connection.size() - 5)) % 32);
 
-      push_word(connection.bytes, 32'h0101fefe);
-      push_word(connection.bytes, 32'h0101fefe);
-      push_word(connection.bytes, 32'h0000fffe);
-      flags_length = 16'd40;
-      push_half(connection.bytes, flags_length);
-      push_half(connection.bytes, ~flags_length);
+      push_failed_header(connection);
 
       distance = 2 + i % 3;
       word_lane = 3 + 4 * ((3 * i) % 8);
@@ -3224,6 +3229,63 @@ module cartagena_rsm_tb;
       expect_frames(connection, 4);
       frames_optional(connection, connection.frames[3].start, connection.frames[3].start + 1);
       replayed_candidate(connection, 3, 1, 0);
+    end
+  endtask
+
+  // a candidate with a bad CRC, its last CRC byte at lane 3, 7 or 11 of a beat, the header behind it failing in
+  // that beat, and a 64-byte frame that the hunt finds in the next beat, whose last CRC byte passes before the
+  // first verdict arrives. Everything up to frame 4 comes in one replayed segment. The bad verdict drops the
+  // second candidate after its own verdict was issued, together with the frame of 200 bytes behind it. A good
+  // verdict on the dropped candidate counts a relock, as for any candidate that the slot has left, and the
+  // relock on frame 3 follows. The failed header is not counted, because the candidate before it failed.
+  task automatic dropped_candidate(int i, bit second_good);
+    connection_stream connection;
+    int crc_lane;
+    int payload;
+    crc_lane = 3 + 4 * (i % 3);
+    payload = 4 * (12 + 3 * i);
+    connection = new_connection(i % 2, $sformatf("dropped candidate %0d", i));
+    connection.initial_sequence[4:0] = 5'(crc_lane - 59 - payload);
+    connection.add_frame(payload, CORRUPT_CRC);
+    push_failed_header(connection);
+    connection.add_frame(0, second_good ? CORRUPT_NONE : CORRUPT_CRC);
+    connection.add_frame(200);
+    add_frames(connection, 7, 40, 300);
+    expect_frames(connection, 4);
+    if (second_good) relocks_due++;
+    replayed_candidate(connection, 4, second_good ? 2 : 1, 0);
+  endtask
+
+  // as above, but the first candidate is good and the 64-byte one, with a bad CRC, is left at a failed header
+  // too, so that both verdicts are due for candidates that the slot has left. The hunt finds a frame of 400
+  // bytes after zero filler in the next beat, and the second verdict drops it, so the connection relocks on
+  // frame 3. Only the header behind the good candidate counts as a header failure.
+  task automatic two_left_candidates(int i);
+    connection_stream connection;
+    int crc_lane;
+    int payload;
+    crc_lane = 3 + 4 * (i % 3);
+    payload = 4 * (13 + 3 * i);
+    connection = new_connection(1 - i % 2, $sformatf("two left candidates %0d", i));
+    connection.initial_sequence[4:0] = 5'(crc_lane - 59 - payload);
+    connection.add_frame(payload);
+    push_failed_header(connection);
+    connection.add_frame(0, CORRUPT_CRC);
+    push_failed_header(connection);
+    connection.add_filler(15 - crc_lane, 8'h00, 1'b0);
+    connection.add_frame(400);
+    add_frames(connection, 7, 40, 300);
+    expect_frames(connection, 4);
+    relocks_due++;
+    replayed_candidate(connection, 4, 2, 1);
+  endtask
+
+  task automatic left_verdict_cases(output int failures);
+    failures = 0;
+    for (int i = 0; i < 3; i++) begin
+      dropped_candidate(i, 1'b0);
+      two_left_candidates(i);
+      failures++;
     end
   endtask
 
@@ -3265,6 +3327,7 @@ module cartagena_rsm_tb;
     int at;
     int sent_to;
     int failures;
+    int left_failures;
 
     split_entries();
 
@@ -3389,7 +3452,8 @@ module cartagena_rsm_tb;
     end
     short_frame_cases();
     late_verdict_cases(failures);
-    expect_count[16] = failures;
+    left_verdict_cases(left_failures);
+    expect_count[16] = failures + left_failures;
     expect_count[18] = relocks_due;
   endtask
 
