@@ -3457,6 +3457,14 @@ module cartagena_rsm_tb;
     expect_count[18] = relocks_due;
   endtask
 
+  // a good verdict on a candidate that an earlier bad verdict dropped, which make bench_extra runs while the
+  // frame behind that candidate still leaves its first bytes on egress
+  task automatic test_left_verdict();
+    for (int i = 0; i < 3; i++) dropped_candidate(i, 1'b1);
+    expect_count[16] = 0;
+    expect_count[18] = relocks_due;
+  endtask
+
   // three runs and an early segment in error between the first two, as in the errors run, but with the holes
   // filled back to back at line rate, so that segments reach the engine while the runs before them are replayed
   task automatic test_fill_during_replay();
@@ -3610,6 +3618,7 @@ module cartagena_rsm_tb;
       "resync": test_resync();
       "hunt": test_hunt();
       "fill_during_replay": test_fill_during_replay();
+      "left_verdict": test_left_verdict();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
