@@ -20,6 +20,7 @@ module rsm_crc_check #(
   input  logic [5:0]               crc_end_lane,
   input  logic                     crc_verify,
   input  logic                     crc_candidate,
+  input  logic                     crc_candidate_behind,
   input  logic                     frame_end,
   input  logic                     in_load,
   input  logic                     next_load,
@@ -167,6 +168,7 @@ module rsm_crc_check #(
   logic                 stage_end;
   logic                 stage_verify;
   logic                 stage_candidate;
+  logic                 stage_candidate_behind;
   logic                 stage_frame_end;
   logic                 stage_load;
   logic                 stage_load_crc_bad;
@@ -188,6 +190,7 @@ module rsm_crc_check #(
       stage_end <= crc_end;
       stage_verify <= crc_verify;
       stage_candidate <= crc_candidate;
+      stage_candidate_behind <= crc_candidate_behind;
       stage_frame_end <= frame_end;
       stage_load <= in_load;
       stage_load_crc_bad <= load_crc_bad;
@@ -215,11 +218,11 @@ module rsm_crc_check #(
 
   always_comb begin
     candidate_next = candidate_failed[stage_slot];
-    if (stage_load || stage_candidate) begin
+    if (stage_load || (stage_candidate && !stage_candidate_behind)) begin
       candidate_next = 1'b0;
     end
     if (stage_end && stage_verify) begin
-      candidate_next = !good;
+      candidate_next = candidate_next || !good;
     end
   end
 

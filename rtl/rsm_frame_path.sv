@@ -191,6 +191,7 @@ module rsm_frame_path
   logic [5:0]           crc_end_lane;
   logic                 crc_verify;
   logic                 crc_candidate;
+  logic                 crc_candidate_behind;
   logic                 frame_end;
   logic                 emit_valid;
   logic [4:0]           emit_low;
@@ -314,6 +315,7 @@ module rsm_frame_path
     .crc_end_lane(crc_end_lane),
     .crc_verify(crc_verify),
     .crc_candidate(crc_candidate),
+    .crc_candidate_behind(crc_candidate_behind),
     .frame_end(frame_end),
     .emit_valid(emit_valid),
     .emit_low(emit_low),
@@ -382,6 +384,7 @@ module rsm_frame_path
     .crc_end_lane(crc_end_lane),
     .crc_verify(crc_verify),
     .crc_candidate(crc_candidate),
+    .crc_candidate_behind(crc_candidate_behind),
     .frame_end(frame_end),
     .in_load(track_load),
     .next_load(slot_load),

@@ -100,6 +100,7 @@ module rsm_frame_track
   output logic [5:0]               crc_end_lane,
   output logic                     crc_verify,
   output logic                     crc_candidate,
+  output logic                     crc_candidate_behind,
   output logic                     frame_end,
 
   // egress lanes
@@ -699,6 +700,7 @@ module rsm_frame_track
       crc_end_lane <= 6'(crc_to[5:0] + 6'd1);
       crc_verify <= state.lock == LOCK_VERIFY;
       crc_candidate <= found;
+      crc_candidate_behind <= found && (state.stale != 2'd0 || state.issued);
       frame_end <= ends_here;
 
       emit_valid <= emit_any;
