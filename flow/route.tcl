@@ -75,6 +75,44 @@ source flow/settings.tcl
 global_connect
 check_placement -verbose
 
+# the grid stage runs the M7 straps, and the supply pins at their ends, out
+# to the die's edge, where they cover M7 signal pins of the north and south
+# edges: 34 shorts and 12 spacing errors on M7 that no iteration of the
+# router clears (run 20). The straps stop at the core's edge instead, and
+# each becomes its net's pin over its whole length, as in the abstract.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set trimmed 0
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  set straps {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} {
+        continue
+      }
+      set y0 [expr {max([$box yMin], [$core yMin])}]
+      set y1 [expr {min([$box yMax], [$core yMax])}]
+      lappend straps [list [$box getTechLayer] [$box xMin] $y0 [$box xMax] $y1]
+      if {$y0 != [$box yMin] || $y1 != [$box yMax]} {
+        odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] $y0 [$box xMax] $y1 [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+        incr trimmed
+      }
+    }
+  }
+  set bterm [lindex [$net getBTerms] 0]
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  foreach strap $straps {
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin {*}$strap
+    $bpin setPlacementStatus FIRM
+  }
+}
+puts "route: $trimmed M7 straps stopped at the core's edge"
+
 # the router writes each snapshot under a temporary name and renames it
 # when it is whole; the two newest are kept, a gigabyte or so each
 set_debug_level DRT snapshot 1
