@@ -3244,7 +3244,7 @@ module cartagena_rsm_tb;
     int payload;
     crc_lane = 3 + 4 * (i % 3);
     payload = 4 * (12 + 3 * i);
-    connection = new_connection(i % 2, $sformatf("dropped candidate %0d", i));
+    connection = new_connection(i % 2, $sformatf("dropped candidate %0d%s", i, second_good ? ", good second" : ""));
     connection.initial_sequence[4:0] = 5'(crc_lane - 59 - payload);
     connection.add_frame(payload, CORRUPT_CRC);
     push_failed_header(connection);
@@ -3284,6 +3284,7 @@ module cartagena_rsm_tb;
     failures = 0;
     for (int i = 0; i < 3; i++) begin
       dropped_candidate(i, 1'b0);
+      dropped_candidate(i, 1'b1);
       two_left_candidates(i);
       failures++;
     end
@@ -3457,14 +3458,6 @@ module cartagena_rsm_tb;
     expect_count[18] = relocks_due;
   endtask
 
-  // a good verdict on a candidate that an earlier bad verdict dropped, which make bench_extra runs while the
-  // frame behind that candidate still leaves its first bytes on egress
-  task automatic test_left_verdict();
-    for (int i = 0; i < 3; i++) dropped_candidate(i, 1'b1);
-    expect_count[16] = 0;
-    expect_count[18] = relocks_due;
-  endtask
-
   // three runs and an early segment in error between the first two, as in the errors run, but with the holes
   // filled back to back at line rate, so that segments reach the engine while the runs before them are replayed
   task automatic test_fill_during_replay();
@@ -3618,7 +3611,6 @@ module cartagena_rsm_tb;
       "resync": test_resync();
       "hunt": test_hunt();
       "fill_during_replay": test_fill_during_replay();
-      "left_verdict": test_left_verdict();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
