@@ -190,6 +190,24 @@ stage reports, with the macros where it says so.
      - not run
      - not run
      - 33,275 with macros (52%)
+   * - 20 route in sittings
+     - RTL of f9abe92, flow of 6cce191, route stage of fdec9da
+     - global route; two detailed-route iterations, stopped
+     - -72.9 (global routing)
+     - -14.7
+     - func +12.8, shift +14.8 (estimates); 12,686 hold buffers
+     - 0
+     - 18,085 after iteration 1, 46 of them on M7 that no iteration clears
+     - 34,964 with macros (55%)
+   * - 21 tracker fix, routed
+     - 28e8814, route stage of 15f195c
+     - see its record
+     - -125.6 (global routing)
+     - -20.9
+     - func +12.0, shift +14.9 (estimates)
+     - 0
+     - see its record
+     - 34,937 with macros (55%)
 
 Records:
 
@@ -214,3 +232,5 @@ Records:
    17-ci-from-an-empty-build
    18-clock-tree-third-rework
    19-late-verdict-placement
+   20-route-in-sittings
+   21-tracker-fix-routed
