@@ -37,6 +37,13 @@ proc load_mode {sdc spef} {
 
 # setup in functional mode first, then hold in shift and functional mode
 load_mode $::env(FUNC_SDC) $spef
+
+# slew and capacitance on extracted parasitics first: a routed database of
+# run 20 had 912 pins over Liberty's 320 ps at the slow corner, the worst
+# on the scan enable's split nets and in the engine
+repair_design -slew_margin 10 -cap_margin 10
+report_check_types -max_slew -max_capacitance
+
 puts "setup repair against $::env(FUNC_SDC)"
 report_worst_slack -max -digits 1
 report_tns -digits 1

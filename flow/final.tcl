@@ -16,6 +16,12 @@ write_verilog [file rootname $::env(OUTPUT)].v
 # extracted timing at both corners
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef [file rootname $::env(OUTPUT)].spef
+
+# the extraction does not annotate the timer, which without this timed the
+# block with no wire load (+112 ps against sign-off's -91 ps, run 20)
+foreach corner {slow fast} {
+  read_spef -corner $corner [file rootname $::env(OUTPUT)].spef
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
