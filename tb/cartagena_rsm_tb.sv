@@ -1830,6 +1830,36 @@ module cartagena_rsm_tb;
       drain();
     end
 
+    // port B segments in order between the back-to-back replays of a run with a second hole behind it
+    begin
+      connection_stream r7;
+      connection_stream r8;
+      r7 = new_connection(0, "r7");
+      r8 = new_connection(1, "r8");
+      // the upper byte of r7's second hole end is nonzero, and r8 stays in the lower half of the 24-bit sequence
+      // space, so that a stray copy of that byte in r8's empty hole word makes a second record that r8 has passed
+      r7.initial_sequence[23:20] = 4'h5;
+      r8.initial_sequence[23:20] = 4'h1;
+      add_frames(r7, 10, 100, 600);
+      add_frames(r8, 40, 40, 200);
+      expect_frames(r7);
+      expect_frames(r8);
+      size = 64;
+      send_piece(r7, 0, size);
+      for (int i = 2; i < 22; i++) begin
+        if (i != 18) send_piece(r7, i, size, default_options(), 1'b0, 0);
+      end
+      wait_macs();
+      wait_cycles(100);
+      send_piece(r7, 1, size);
+      send_range(r8, 0, r8.size(), size, default_options(), 0);
+      drain();
+      for (int i = 18; i < pieces(r7, size); i++) begin
+        if (i < 19 || i > 21) send_piece(r7, i, size);
+      end
+      drain();
+    end
+
     // the directed cases of the protocol model check
     test_cases();
 
