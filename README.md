@@ -18,7 +18,7 @@ east (purple), park and replay between them (teal), and the registers and
 ring node in the south-east (red). No finished detailed route exists yet.
 
 **Status: not signed off.** The RTL is complete and every committed bench
-run passes on it (function checks at 7cd4075). Run 21 took the RTL of
+run passes on it (function checks at f17f790). Run 21 took the RTL of
 28e8814 to global routing with no overflow and WNS -125.6 ps at the slow
 corner, and its detailed route started at 15f195c. The router now writes
 its database after each iteration and the route stage goes on from the
@@ -73,8 +73,8 @@ the chains stitched by leaf clock net (run 16) and the third tree rework
 | size | synthesized cells at most 1.5 times the limits' setting of 312,000 | 156,768 cells and 20,879 um2 at synthesis; 167,177 instances after global routing, with taps, the tree and 12,435 hold buffers | 21 at 28e8814 | within the limit by count; the sign-off command's size check not run on this commit |
 | scan | 24 chains of at most 1,400 flops, one domain each | 24 chains, one domain each, 124 to 1,348 flops after restitching by leaf clock net at the tree; every chain ends on a register that the reset sets, so scan_out is known after reset; all 24 chains shift in the netlist simulation; every floorplan and scan rule passes on the placed database | 16 at d48a3ec | met at the tree stage |
 | four-state reset simulation | no control output unknown after reset | 0 of 8 unknown | 13 at fd68a30; 16 on its tree database; 21 placed at 28e8814 | met before routing |
-| coverage | 90% of lines and branches | 98.2% of lines, 97.8% of branches | signoff --only coverage at 7cd4075 | met |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 in control; survivors 3 and 16 (the merge's take_second and its clock enable) change no output, as do control survivors 96 and 99; control survivors 91 and 93 are not yet analysed (`tb/pending`) | signoff --only mutants at 7cd4075 | met |
+| coverage | 90% of lines and branches | 98.2% of lines, 97.8% of branches | signoff --only coverage at f17f790 | met |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 in control; the survivors (3 and 16, the merge's take_second and its clock enable; control 91, 96 and 99) change no output, with the reasons in `tb/pending` | signoff --only mutants at f17f790 | met |
 
 The block is about three times the planned size of about 50,000 placed
 cells. The plan's own storage sets most of the flops: two 8-entry FIFOs of
@@ -104,7 +104,8 @@ was padded or cut.
   root gate is the next step.
 - The grid stage still draws the M7 straps to the die's edge, and the
   route stage trims them (run 20).
-- Control mutants 91 and 93 survive and are not yet analysed.
+- Five mutants survive, each changing no output by the reasoning and
+  scratch runs in `tb/pending`; mutant 91's reasoning is not proved.
 
 ## Using the repository
 
