@@ -179,6 +179,41 @@ On run 21's global-routed database that leaves no signal pin within 80 nm
 of a supply shape on M7. The grid stage still draws the straps to the
 edge, since changing it would have restarted run 21 from the grid.
 
+Trial of the later stages on a snapshot
+---------------------------------------
+
+The snapshot after iteration 1 (18,085 violations, the M7 straps still
+to the edge) stood in for the ECO stage's output in a scratch build, so
+that the final stage, the GDS and the sign-off command's timing group
+could be tried on a routed database before a finished route exists. None
+of these figures is a sign-off figure of the block.
+
+- ``flow/final.tcl`` ran in 6 minutes and reported setup +112.4 ps. The
+  stage extracted and wrote the SPEF but never read it back, so its timer
+  had no wire load. Since bf607ad it reads the SPEF for both corners.
+- ``flow/gds.py`` wrote the 240 MB GDS in 2 minutes, with the three SRAM
+  cells empty, since the kit has no layout for them.
+- ``signoff run --only timing -j 1`` took about 25 minutes for the
+  extraction at three corners and the slack, electrical, parasitics and
+  corners checks::
+
+      FAIL  electrical   7 of 13 items passed, 1476 s
+              fail slew/func/SS: 912 pins over; worst engine/decision[51]$_DFF_P_/D 0.3998 ns (at most 0.32), engine/_28769_/Y 0.3942 ns (at most 0.32)
+              fail slew/func/FF: 81 pins over; worst ingress_b/_46473__split17/SE 0.3747 ns (at most 0.32), ingress_b/_46473__split16/SE 0.3739 ns (at most 0.32)
+      PASS  parasitics   3 of 3 items passed, 1481 s
+      PASS  corners      11 of 11 items passed, 1482 s
+      OPEN  slack        35 of 36 items passed, 1483 s
+              fail setup/func/SS: -0.091471 ns (at least 0), frame_path/load_phase[1]$_DFFE_PP_/QN to frame_path/slots.carry_protocol[0]$_SDFF_PP0_/D; 761 of 63951 endpoints miss, by 16.84 ns in all
+
+  Hold passed in both modes at all three corners before any ECO repair.
+  Setup at SS read -91.5 ps against -72.9 ps at global routing. The worst
+  path leaves ``load_phase[1]``, whose branch carries three of the tree
+  stage's delay buffers and clocks it 73 ps after the capturing register,
+  and fans out through eleven buffers to the slot logic. The slew misses
+  lie on the scan enable's split nets and in the engine, and the ECO
+  stage had no slew repair, so since bf607ad it runs ``repair_design`` on
+  extracted parasitics ahead of setup repair.
+
 Not done
 --------
 
