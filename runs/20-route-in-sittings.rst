@@ -205,7 +205,22 @@ of these figures is a sign-off figure of the block.
       OPEN  slack        35 of 36 items passed, 1483 s
               fail setup/func/SS: -0.091471 ns (at least 0), frame_path/load_phase[1]$_DFFE_PP_/QN to frame_path/slots.carry_protocol[0]$_SDFF_PP0_/D; 761 of 63951 endpoints miss, by 16.84 ns in all
 
-  Hold passed in both modes at all three corners before any ECO repair.
+  The rest of the group took another 49 minutes, most of it in the
+  timer's audit of the functional mode at SS::
+
+      PASS  exceptions   3 of 3 items passed, 4442 s
+      FAIL  clocks       19 of 20 items passed, 4442 s
+              fail pending/*: nothing fails under the pending row cartagena_rsm:clocks: remove the row
+      PASS  constrained  19 of 19 items passed, 4442 s
+      PASS  sdc          23 of 23 items passed, 4443 s
+      figures: period_ns=1.024 setup_slack_ns=-0.091471 hold_slack_ns=0.001704 ...
+
+  The sign-off clock check passes on this tree: it judges edges and port
+  arrival, not the plan's 350 ps insertion, which the project's own tree
+  check measures. Its pending row was removed, and the insertion miss
+  stays under ``clock_tree``.
+  Hold passed in both modes at all three corners before any ECO repair,
+  by 1.7 ps at its worst.
   Setup at SS read -91.5 ps against -72.9 ps at global routing. The worst
   path leaves ``load_phase[1]``, whose branch carries three of the tree
   stage's delay buffers and clocks it 73 ps after the capturing register,
