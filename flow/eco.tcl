@@ -26,8 +26,10 @@ proc load_mode {sdc spef} {
     set ::clock_arrival::referenced {}
   }
   set ::clock_tree_built 1
-  read_sdc $sdc
-  source flow/settings.tcl
+
+  # both read the setup's variables, so they run at the global level
+  uplevel #0 [list read_sdc $sdc]
+  uplevel #0 {source flow/settings.tcl}
   unset_case_analysis [get_ports scan_en]
   set_propagated_clock [all_clocks]
   foreach corner {slow fast} {
