@@ -229,6 +229,19 @@ of these figures is a sign-off figure of the block.
   stage had no slew repair, so since bf607ad it runs ``repair_design`` on
   extracted parasitics ahead of setup repair.
 
+- The ECO stage's repair part, run alone on the same snapshot, stopped
+  at once: its mode loader sourced the settings inside a procedure, where
+  the setup's variables are not visible (``can't read "platform"``).
+  Since 7127708 it reads them at the global level. Run again, its timer
+  read ``worst slack max -90.5`` and ``tns max -16300.0`` in functional
+  mode, against sign-off's -91.5 ps and -16.84 ns, and ``repair_design``
+  on the extracted parasitics found 290 slew violations with its 10%
+  margin, inserted 488 buffers, resized 62 cells and left one scan input
+  over the limit by 30 ps. Setup repair on 971 endpoints was still running
+  when this record was written; its log is
+  ``logs/eco_trial.log`` in the scratch build, and its result is not
+  known here.
+
 Not done
 --------
 

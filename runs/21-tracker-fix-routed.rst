@@ -88,3 +88,38 @@ touch, went from -32.4 ps in run 20 to -125.6 ps, so the spread between
 the two runs is placement scatter of a changed netlist, as in run 19. The
 ECO stage repairs setup on extracted parasitics; the engine's path has not
 been read in detail.
+
+Detailed route
+--------------
+
+The route stage started at 23:03 on run 21's global-routed database, with
+the M7 straps stopped at the core's edge (``route: 52 M7 straps stopped
+at the core's edge``). It read 167,177 instances and 160,315 nets, and pin
+access took 6.2 minutes. With run 20's trial stages and two bench jobs on
+the machine beside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Ended (UTC)
+     - Minutes
+     - Violations
+     - Router's memory (GB)
+   * - 0
+     - 00:03
+     - 51.1
+     - 92,415
+     - 42.5, peak 44.7
+   * - 1
+     - still running at 00:55 (60%, 53,524 violations counted so far)
+     -
+     -
+     -
+
+The snapshot after iteration 0 is under
+``build/cartagena_rsm/route_snapshots/start_00``. The router went on
+writing snapshots after this record was written; the next start of the
+route stage on the same global-routed database takes the newest one.
+Nothing after the route (ECO, final stage, GDS, sign-off) has run on
+run 21.
