@@ -20,7 +20,9 @@ ring node in the south-east (red). No finished detailed route exists yet.
 **Status: not signed off.** The RTL is complete and every committed bench
 run passes on it (function checks at f17f790). Run 21 took the RTL of
 28e8814 to global routing with no overflow and WNS -125.6 ps at the slow
-corner, and its detailed route started at 15f195c. The router now writes
+corner, and its detailed route started at 15f195c and ended its first
+iteration with 92,415 violations; it goes on in the next session from the
+router's snapshots. The router now writes
 its database after each iteration and the route stage goes on from the
 newest of these snapshots, so a detailed route, which takes longer than
 one working session after the stages before it, can finish over two.
@@ -28,8 +30,12 @@ Run 20 (RTL of f9abe92) showed the router's first two iterations at 56
 and 84 minutes, 93,452 and 18,085 violations, and 47.5 GB at the router's
 own peak, and found 46 errors on M7, between the supply straps and signal
 pins on the north and south edges, that no iteration could clear; the
-route stage now stops the straps at the core's edge. There is no
-finished layout yet, so no ECO, GDS, view or sign-off report of one.
+route stage now stops the straps at the core's edge. The final stage, the
+GDS and the sign-off command's timing group were tried on run 20's
+snapshot after two iterations (old RTL, not a sign-off figure): setup at
+SS -91.5 ps, hold clean at every corner, 912 pins over the slew limit,
+which the ECO stage's new slew repair nearly clears. There is no finished
+layout yet, so no ECO, GDS, view or sign-off report of one.
 Every open item is listed in `tb/pending` and below. Each row of the
 table names the run and commit of its figure.
 
@@ -90,7 +96,8 @@ was padded or cut.
   flat block takes longer than a working session after the stages before
   it, so the route stage resumes from the router's snapshots (run 20). The
   route stage needs 60 GB of memory and swap together.
-- Setup at SS: -125.6 ps after global routing in run 21, worst in the
+- Setup at SS: -91.5 ps on run 20's routed snapshot (sign-off's timing
+  group, old RTL); -125.6 ps after global routing in run 21, worst in the
   engine (316 endpoints) with ingress_b, the frame path, the merge and the
   registers' root clock gate enable behind it; the ECO stage's setup repair
   on extracted parasitics has not run on a finished route.
