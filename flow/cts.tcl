@@ -131,22 +131,26 @@ foreach entry $macro_clocks {
   $iterm connect $net
 }
 
+# a buffer taken out of the tree: its loads move to the net that drives it
+proc bypass_buffer {buffer net} {
+  set output [[$buffer getFirstOutput] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
 # the tree builder's balancing buffers are taken out again: it padded every
 # branch to the average of its slowest leaf tree, with chains of up to 15
 # buffers, and skew is trimmed below instead
 set balancing [lsearch -all -inline [lmap inst [$block getInsts] {$inst getName}] delaybuf_*]
 foreach name $balancing {
   set inst [$block findInst $name]
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
+  bypass_buffer $inst [[$inst findITerm A] getNet]
 }
 puts "clock tree: [llength $balancing] balancing buffers removed"
 
@@ -178,19 +182,6 @@ foreach net $gate_nets {
       $iterm connect $net
     }
   }
-}
-
-# a buffer taken out of the tree: its loads move to the net that drives it
-proc bypass_buffer {buffer net} {
-  set output [[$buffer getFirstOutput] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
 }
 
 # the root gates sit in the middle of their units, so each drives the

@@ -75,11 +75,12 @@ source flow/settings.tcl
 global_connect
 check_placement -verbose
 
-# the grid stage runs the M7 straps, and the supply pins at their ends, out
-# to the die's edge, where they cover M7 signal pins of the north and south
-# edges: 34 shorts and 12 spacing errors on M7 that no iteration of the
-# router clears (run 20). The straps stop at the core's edge instead, and
-# each becomes its net's pin over its whole length, as in the abstract.
+# M7 straps and supply pins that run out to the die's edge cover M7 signal
+# pins of the north and south edges: 34 shorts and 12 spacing errors on M7
+# that no iteration of the router clears (run 20). The grid stage stops the
+# straps at the core's edge; any strap that still reaches past it is cut
+# back here, and each strap becomes its net's pin over its whole length, as
+# in the abstract.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set trimmed 0
