@@ -66,12 +66,13 @@ export SCAN_CHAINS := 24
 export SCAN_CHAIN_MAX := 1400
 export SETUP_MARGIN_PS := 10
 export PLACE_SETUP_PASSES := 50
-# setup is repaired at placement and again after the tree, with propagated
-# clocks (run 14: -977 ps before it, -15.0 ps
-# after, in about 20 minutes); at global routing it stays off until judged
-# there, since that repair reroutes every change
+# setup is repaired at placement, again after the tree, with propagated
+# clocks (run 14: -977 ps before it, -15.0 ps after, in about 20 minutes),
+# and again at global routing, whose wire estimate put run 21 at -125.6 ps
+# against -28.2 ps after the tree: a repair there reroutes what it changes
+# before the detailed route, where each change would cost another route
 export CTS_SETUP_REPAIR := 1
-export ROUTE_SETUP_REPAIR := 0
+export ROUTE_SETUP_REPAIR := 1
 export HOLD_MARGIN_PS := 15
 
 # global routing: a few overflows may be left to the detailed router
