@@ -101,28 +101,32 @@ dict for {name net} $changed {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_eco.rpt
 
-# the router can stop on a pin of an untouched net that has lost its
-# access (DRT-1231); that net's wires are taken out too and the routing
-# is run again
-set route_args [list -output_drc $::env(REPORTS)/eco_drc.rpt -droute_end_iter 64 -verbose 1]
-if {[catch {detailed_route {*}$route_args} message]} {
-  if {![string match *DRT-1231* $message]} {
-    error $message
-  }
-  puts "eco: $message"
-  foreach word [regexp -all -inline {[^\s,;:()'"]+} $message] {
-    set net [$block findNet $word]
-    if {$net eq "NULL"} {
-      set iterm [$block findITerm $word]
-      if {$iterm ne "NULL"} {
-        set net [$iterm getNet]
+# a repair that changed nothing leaves the routing as it was, and the
+# router's pass over the whole block is skipped
+if {[dict size $changed] > 0} {
+  # the router can stop on a pin of an untouched net that has lost its
+  # access (DRT-1231); that net's wires are taken out too and the routing
+  # is run again
+  set route_args [list -output_drc $::env(REPORTS)/eco_drc.rpt -droute_end_iter 64 -verbose 1]
+  if {[catch {detailed_route {*}$route_args} message]} {
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    puts "eco: $message"
+    foreach word [regexp -all -inline {[^\s,;:()'"]+} $message] {
+      set net [$block findNet $word]
+      if {$net eq "NULL"} {
+        set iterm [$block findITerm $word]
+        if {$iterm ne "NULL"} {
+          set net [$iterm getNet]
+        }
+      }
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
       }
     }
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+    detailed_route {*}$route_args
   }
-  detailed_route {*}$route_args
 }
 
 # fillers as in the routing stage
