@@ -53,6 +53,37 @@ for instance in block.getInsts():
         colour = colours.get(name.split("/")[0].split(".")[0], other)
     image[height - top:height - bottom, left:right] = colour
 
+# worst paths, when a file from flow/worst_paths.tcl is given: a black line
+# through the cells of each unit's worst setup path, with a square at its
+# endpoint
+if len(sys.argv) > 3:
+    def centre(name):
+        instance = block.findInst(name)
+        if instance is None:
+            raise SystemExit(f"picture: no instance {name}")
+        box = instance.getBBox()
+        return ((box.xMin() + box.xMax()) / 2 - die.xMin()) / unit / scale, \
+            ((box.yMin() + box.yMax()) / 2 - die.yMin()) / unit / scale
+
+    paths = 0
+    with open(sys.argv[3]) as listing:
+        for line in listing:
+            fields = line.split()
+            if len(fields) < 4:
+                raise SystemExit(f"picture: unreadable path line: {line.strip()}")
+            points = [centre(name) for name in fields[2:]]
+            for (xa, ya), (xb, yb) in zip(points, points[1:]):
+                steps = int(max(abs(xb - xa), abs(yb - ya))) + 1
+                for t in np.linspace(0.0, 1.0, steps + 1):
+                    x = int(xa + (xb - xa) * t)
+                    y = height - 1 - int(ya + (yb - ya) * t)
+                    image[max(0, y - 1):y + 1, max(0, x - 1):x + 1] = (0, 0, 0)
+            x, y = int(points[-1][0]), height - 1 - int(points[-1][1])
+            image[max(0, y - 3):y + 4, max(0, x - 3):x + 4] = (0, 0, 0)
+            paths += 1
+    if paths == 0:
+        raise SystemExit("picture: the path file holds no path")
+
 rows = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
 
 

@@ -1,0 +1,111 @@
+Setup repair at global routing, and a detailed route alone on the host
+======================================================================
+
+The build folder of run 21 was not on the machine at the start of this
+session, so run 22 took the RTL of 28e8814 (the same as run 21) from an
+empty synthesis with ``THREADS=14``, alone on the host with 40 GB of swap.
+Its flow differs from run 21's in three ways:
+
+- The global-route stage repairs setup (``ROUTE_SETUP_REPAIR=1``, d42dca9).
+  Run 21 read -28.2 ps after the tree stage's repair and -125.6 ps at
+  global routing, whose wire estimate is the first to show the long wires'
+  resistance; a repair there is rerouted before the detailed route.
+- The grid stage was meant to stop the M7 straps at the core's edge
+  (0de5235, ``-extend_to_boundary`` taken off). It does not: pdngen still
+  runs them out to the die's edge, since M7 carries the grid's pins, and
+  the route stage cut 52 of them back (``route: 52 M7 straps stopped at
+  the core's edge``), as it has done since 15f195c. The grid stage's
+  comment that says otherwise is corrected when the grid is next rebuilt.
+- The tree stage removes the builder's balancing buffers with the same
+  procedure as its other buffer removals (no change in result: 139
+  balancing buffers removed, as in run 21).
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+     - Ended (UTC)
+   * - synthesis
+     - 20,879 um² (as run 21)
+     - 01:07
+   * - placed
+     - WNS -33.7 ps, TNS -3.76 ns, 52% (as run 21)
+     - 01:15
+   * - clock tree, setup repair, functional hold
+     - WNS -28.2 ps, 10,309 hold buffers, functional hold -22.6 ps
+       (RSZ-0064); 54% (as run 21)
+     - 01:34
+   * - shift hold
+     - 962 buffers, +14.9 ps
+     - 01:37
+   * - global route
+     - 0 overflow, 1,499,595 um before the repair; repair_design 543
+       buffers on 242 nets (241 slew and 21 capacitance misses); setup
+       repair 1,217 endpoints from -126.0 ps to +10.2 ps; 1,165 hold
+       buffers; then WNS -3.4 ps, TNS -21.8 ps, hold +12.0 ps; 55%
+     - 02:08
+
+The setup repair at global routing (``repair_timing -setup -setup_margin
+10 -repair_tns 100``) took about 5 minutes::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -125.958 |    -9244.9 |   -20960.7 |   1217 | engine/h_park_kind\[0\]$_DFF_P_/D
+    1600* |       4 |     347 |      304 |      6 |    49 |    +0.1% |   -3.056 |       -3.1 |       -3.1 |   1217 | frame_path/slots.carry_complement\[3\]$_SDFF_PP0_/D
+    final |       4 |     377 |      304 |      6 |    49 |    +0.1% |   10.248 |        0.0 |        0.0 |      0 | engine/hole_update.branch_park$_DFF_P_/D
+    [INFO RSZ-0045] Inserted 304 buffers, 4 to split loads.
+    [INFO RSZ-0051] Resized 377 instances: 93 up, 0 up match, 0 down, 284 VT
+
+It cost 0.1% of area: 284 of its 377 resizes are Vt swaps. The hold
+repair after it (1,050 endpoints, worst -25.1 ps at an SRAM write-data pin)
+took about 25 minutes and left setup at -3.4 ps (TNS -21.8 ps): the 10 ps
+setup margin was not quite enough for the hold buffers that followed.
+
+Detailed route
+--------------
+
+The route stage started at 02:08 with nothing else on the host, at 14
+threads, with 47 GB of memory and 40 GB of swap (``route: memory and
+swap 87.2 GB, required 60 GB``). It read 159,156 placed instances with
+the fillers still out, and pin access took 5.9 minutes. The resident and swapped sizes below come from
+``/proc`` once a minute.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Ended (UTC)
+     - Minutes
+     - Violations
+     - Router's memory (GB)
+     - Resident + swapped (GB)
+   * - 0
+     - 03:09
+     - 54.0
+     - 93,619
+     - 47.2, peak 47.8
+     - 48.5 + 9.1 (03:11)
+   * - 1
+     - 04:25
+     - 75.7
+     - 18,108
+     - 42.3
+     - 46.7 + 13.3 (04:34)
+
+The first half of iteration 0 took 17 minutes and the second half 37: the
+router's resident size passed the host's memory at about 70% of it and
+the rest went to swap. Run 20 took 56.2 and 83.6 minutes for the same two
+iterations at 12 threads with other work on the host.
+
+No violation is left on M7 after either iteration, against 34 shorts and
+12 spacing errors in run 20 (the straps cut back at the core's edge).
+After iteration 1::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+    CutSpcTbl            0      0      0      0    310      0     68      0      2      0      2
+    EOL                  0   1081      0    221      0    153      0     11      0      0      0
+    Metal Spacing      113   2304      0   3534      0    265      0      8      0      1      0
+    Recheck              6    495      0    375      0     66      0      3      0      0      0
+    Short                0   1055     26    602      1    204      0      3      0      4      0
