@@ -18,24 +18,23 @@ east (purple), park and replay between them (teal), and the registers and
 ring node in the south-east (red). No finished detailed route exists yet.
 
 **Status: not signed off.** The RTL is complete and every committed bench
-run passes on it (function checks at f17f790). Run 21 took the RTL of
-28e8814 to global routing with no overflow and WNS -125.6 ps at the slow
-corner, and its detailed route started at 15f195c and ended its first
-iteration with 92,415 violations; it goes on in the next session from the
-router's snapshots. The router now writes
-its database after each iteration and the route stage goes on from the
-newest of these snapshots, so a detailed route, which takes longer than
-one working session after the stages before it, can finish over two.
-Run 20 (RTL of f9abe92) showed the router's first two iterations at 56
-and 84 minutes, 93,452 and 18,085 violations, and 47.5 GB at the router's
-own peak, and found 46 errors on M7, between the supply straps and signal
-pins on the north and south edges, that no iteration could clear; the
-route stage now stops the straps at the core's edge. The final stage, the
-GDS and the sign-off command's timing group were tried on run 20's
-snapshot after two iterations (old RTL, not a sign-off figure): setup at
-SS -91.5 ps, hold clean at every corner, 912 pins over the slew limit,
-which the ECO stage's new slew repair nearly clears. There is no finished
-layout yet, so no ECO, GDS, view or sign-off report of one.
+run passes on it (function checks at f17f790). Run 22 took the RTL of
+28e8814 from an empty build folder to global routing in an hour at 14
+threads, with setup repaired at global routing for the first time:
+-126.0 ps before that repair, +10.2 ps after it, and -3.4 ps (TNS
+-21.8 ps) once the hold repair had followed. Its detailed route ran alone
+on the host: 93,619 violations after iteration 0 (54 minutes) and 18,108
+after iteration 1 (76 minutes), none of them on M7, where run 20 had 46
+errors between the supply straps and signal pins that no iteration could
+clear. The router writes its database after each iteration under
+`route_snapshots/`, and the route stage, started again on the same
+global-routed database, goes on from the newest snapshot, so a detailed
+route can finish over two working sessions. The final stage, the GDS and
+the sign-off command's timing group were tried on run 20's snapshot
+after two iterations (old RTL, not a sign-off figure): setup at SS
+-91.5 ps, hold clean at every corner, 912 pins over the slew limit.
+There is no finished layout yet, so no ECO, GDS, view or sign-off report
+of one.
 Every open item is listed in `tb/pending` and below. Each row of the
 table names the run and commit of its figure.
 
@@ -62,8 +61,9 @@ the chains stitched by leaf clock net (run 16) and the third tree rework
 | core clock, setup at SS with 5% OCV | 1.024 ns, slack >= 0 | -43.3 ps placed (TNS -0.77 ns); -29.3 ps with propagated clocks after the tree stage's repair; -83.3 ps after global routing (TNS -27.5 ns) | 15 at 295a732 | open |
 | core clock, setup at SS, RTL with the late-verdict fix | as above | -67.2 ps placed (TNS -3.59 ns, 165 endpoints), against -43.3 ps on the RTL before it; -72.9 ps after global routing (TNS -14.7 ns) | 19 and 20 at f9abe92 | open |
 | core clock, setup at SS, RTL with the dropped-candidate fix | as above | -33.7 ps placed (TNS -3.76 ns); -28.2 ps after the tree stage's repair; -125.6 ps after global routing (TNS -20.9 ns, worst in the engine) | 21 at 28e8814 | open |
+| core clock, setup at SS, with setup repair at global routing | as above | -33.7 ps placed; -28.2 ps after the tree stage's repair; -126.0 ps at global routing before its repair, +10.2 ps after it, -3.4 ps (TNS -21.8 ps) after the hold repair that follows | 22 at 28e8814, flow of d42dca9 | open until a finished route |
 | rx clocks, setup at SS | 1.28 ns | rx_a +110.0 ps, rx_b +0.5 ps placed | 13 at 2036cd4 | met when placed |
-| hold at SS, TT, FF, both modes | clean | func +12.0 ps after global routing, shift +14.9 ps after the shift repair (placement and routing estimates) | 21 at 28e8814 | open until a finished route |
+| hold at SS, TT, FF, both modes | clean | func +12.0 ps after global routing, shift +14.9 ps after the shift repair (placement and routing estimates) | 21 and 22 at 28e8814 | open until a finished route |
 | segments per two cycles (replay drill) | bench_segment_cycles <= 2.0 | 2 | bench at dc49d0f | met |
 | beats per cycle (replay drill) | bench_beat_cycles <= 1.0 | 1 | bench at dc49d0f | met |
 | in-order latency | <= 20 core cycles | 20 counted from the MAC beat plus 2 cycles (an upper bound); 18 from the ingress FIFO read (bench probe, `make bench_extra`) | bench and `make bench_extra` at 7cd4075 | met, with no margin on the bound |
@@ -92,15 +92,15 @@ was padded or cut.
 
 ## Open items
 
-- Detailed routing: run 21's route is in progress. A complete route of the
-  flat block takes longer than a working session after the stages before
-  it, so the route stage resumes from the router's snapshots (run 20). The
-  route stage needs 60 GB of memory and swap together.
-- Setup at SS: -91.5 ps on run 20's routed snapshot (sign-off's timing
-  group, old RTL); -125.6 ps after global routing in run 21, worst in the
-  engine (316 endpoints) with ingress_b, the frame path, the merge and the
-  registers' root clock gate enable behind it; the ECO stage's setup repair
-  on extracted parasitics has not run on a finished route.
+- Detailed routing: run 22's route is in progress (18,108 violations
+  after iteration 1). A complete route of the flat block takes longer
+  than a working session after the stages before it, so the route stage
+  resumes from the router's snapshots (run 20). The route stage needs
+  60 GB of memory and swap together.
+- Setup at SS: -3.4 ps after global routing with its setup repair
+  (run 22); -91.5 ps on run 20's routed snapshot before any such repair
+  (sign-off's timing group, old RTL). The ECO stage's repair on extracted
+  parasitics has not run on a finished route.
 - Hold: functional hold after the tree stops at -21.5 ps at an SRAM
   address pin (RSZ-0064), which the shift and global-route repairs take
   to +12.0 ps on estimates (run 21); not yet measured on extracted
@@ -109,8 +109,11 @@ was padded or cut.
   (run 18, 369.3 ps in run 21); the time goes ahead of the root gates
   (150.6 ps against the plan's 100), and a trunk with one driver for each
   root gate is the next step.
-- The grid stage still draws the M7 straps to the die's edge, and the
-  route stage trims them (run 20).
+- The grid stage still draws the M7 straps to the die's edge, since M7
+  carries the grid's pins, and the route stage trims them (runs 20 and
+  22); taking `-extend_to_boundary` off in the grid stage (0de5235)
+  changed nothing, and its comment says otherwise until the grid is next
+  rebuilt.
 - Five mutants survive, each changing no output by the reasoning and
   scratch runs in `tb/pending`; mutant 91's reasoning is not proved.
 
