@@ -93,6 +93,12 @@ the fillers still out, and pin access took 5.9 minutes. The resident and swapped
      - 18,108
      - 42.3
      - 46.7 + 13.3 (04:34)
+   * - 2
+     - 05:30
+     - 64.7
+     - 15,498
+     - 42.0
+     - 47.2 + 11.1 (05:31)
 
 The first half of iteration 0 took 17 minutes and the second half 37: the
 router's resident size passed the host's memory at about 70% of it and
@@ -109,3 +115,36 @@ After iteration 1::
     Metal Spacing      113   2304      0   3534      0    265      0      8      0      1      0
     Recheck              6    495      0    375      0     66      0      3      0      0      0
     Short                0   1055     26    602      1    204      0      3      0      4      0
+
+Iteration 2 took the count only from 18,108 to 15,498, where run 15's
+second iteration had gone from 92,542 to about a fifth of that in its
+first. The markers after it (``route_drc.rpt-2.rpt``), counted on a
+20 um grid, lie in every part of the logic, thickest in a band from 100
+to 160 um in y, just below the SRAM row, at 60 to 100 um in x (505 and
+652 markers in two tiles)::
+
+     y\x   0   20   40   60   80  100  120  140  160  180  200  220  240  260
+     200   0    0    0  124    0   17    0    0    0    0    0    4   30    4
+     180   0  126   43  119    0  157    0   27   14    4  125  143  110   78
+     160   0   48   72  107    2  163    0   67   53   27   87  128  154   45
+     140 107  286  124  489  336  326  118  149   95  110   83  105  110   61
+     120  56  226  265  505  652  361  426  224  136  345  311  100   19    0
+     100  23   36   88  160  191  182  230   97   80   78  185   46   16    0
+      80  35   54   69   97  112  102  192  199  210  272  303  180   35    0
+      60  52   74  105   56  138  118  193  235  198  235  288  196   64    0
+      40   3    7   23   41   94   76   80  109  246  225  159   69   16    0
+      20   0    0    9   19   58  104   86   80  231  110   39   10    0    0
+       0   0    0    0    4   38   23   34    1   23    9   36    4    0    0
+
+By kind: 6,204 end-of-line keep-outs (4,806 of them on M2), 5,332
+spacing, 1,495 shorts, 1,203 end-of-line spacing, 898 rechecks and 337
+cut spacing; 2,255 involve VDD or VSS (the M1 and M2 rails and the
+vias from M2 to M5). By unit of the nets involved: engine 5,273, merge
+3,919, frame path 2,797, ingress A 800, ingress B 719. The counts were
+made with a short script over the router's report, outside the
+repository.
+
+The band is the engine's logic below the SRAMs, where its paths to the
+macros' pins meet the merge. Whether the router clears it in its later
+iterations, which work only where markers are, is not known yet: at
+05:38 iteration 3 was at 10%, at about four minutes a tenth.
