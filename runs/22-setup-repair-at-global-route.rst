@@ -116,9 +116,9 @@ After iteration 1::
     Recheck              6    495      0    375      0     66      0      3      0      0      0
     Short                0   1055     26    602      1    204      0      3      0      4      0
 
-Iteration 2 took the count only from 18,108 to 15,498, where run 15's
-second iteration had gone from 92,542 to about a fifth of that in its
-first. The markers after it (``route_drc.rpt-2.rpt``), counted on a
+Iteration 1 cut the count to a fifth, as in run 20 (93,452 to 18,085);
+iteration 2, the last of the router's three passes over every net, took
+it only from 18,108 to 15,498. The markers after it (``route_drc.rpt-2.rpt``), counted on a
 20 um grid, lie in every part of the logic, thickest in a band from 100
 to 160 um in y, just below the SRAM row, at 60 to 100 um in x (505 and
 652 markers in two tiles)::
