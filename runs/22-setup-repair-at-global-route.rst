@@ -148,3 +148,28 @@ The band is the engine's logic below the SRAMs, where its paths to the
 macros' pins meet the merge. Whether the router clears it in its later
 iterations, which work only where markers are, is not known yet: at
 05:38 iteration 3 was at 10%, at about four minutes a tenth.
+
+Does global routing see the band?
+---------------------------------
+
+To find out whether a global route with less room per layer would show
+the band, and so let placement changes be judged there, the tree
+database of run 22 (``4_2_shift_hold.odb``) was routed globally again in
+a scratch session (a script outside the repository: the settings of the
+flow, adjustments of 0.5 on M2, 0.45 on M3 and 0.25 above, no repair, 4
+threads, 3.6 minutes). It still found no overflow::
+
+    M2              905807        395137           43.62%             0 /  0 /  0
+    M3             1326060        606098           45.71%             0 /  0 /  0
+    M4             1493513        512958           34.35%             0 /  0 /  0
+
+The markers are local, then: end-of-line keep-outs and spacing on M2 and
+M3 at cell pins, and about a sixth of them against the supply rails and
+the vias from the M2 rails to the M5 straps, in tiles whose cell area is
+25 to 73% (run 22's global-routed database, counted on the same 20 um
+grid). The band just below the SRAMs (y 140 to 160 um) has a third to a
+half of its area in cells but 300 to 490 markers a tile, which points at
+the wires that come down from the macros' pins rather than at cell
+density. Global routing does not judge this; the next attempt needs a
+reading of the markers against the macros' pins and the supply vias,
+which was not done here.
