@@ -164,12 +164,16 @@ threads, 3.6 minutes). It still found no overflow::
     M4             1493513        512958           34.35%             0 /  0 /  0
 
 The markers are local, then: end-of-line keep-outs and spacing on M2 and
-M3 at cell pins, and about a sixth of them against the supply rails and
+M3 at cell pins, and about one in seven of them against the supply rails and
 the vias from the M2 rails to the M5 straps, in tiles whose cell area is
 25 to 73% (run 22's global-routed database, counted on the same 20 um
-grid). The band just below the SRAMs (y 140 to 160 um) has a third to a
-half of its area in cells but 300 to 490 markers a tile, which points at
-the wires that come down from the macros' pins rather than at cell
-density. Global routing does not judge this; the next attempt needs a
-reading of the markers against the macros' pins and the supply vias,
-which was not done here.
+grid). The band just below the SRAMs (y 120 to 160 um) holds 6,125 of
+the 15,498 markers, in the same kinds as the rest (M2 end-of-line
+keep-outs first, then M3 and M2 spacing), and only 119 of them touch a
+net of an SRAM pin (167 in the whole block, of 1,662 such nets). Its
+upper half (y 140 to 160) has a quarter to a half of its area in cells
+but 300 to 490 markers a tile, so neither cell density nor the macros'
+own wires explain it. The engine's logic above the band and the merge
+and frame path below it exchange many wires across it; whether that
+through traffic on M2 and M3 is the cause was not read here, and global
+routing does not judge it.
