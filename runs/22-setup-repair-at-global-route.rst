@@ -164,7 +164,8 @@ threads, 3.6 minutes). It still found no overflow::
     M4             1493513        512958           34.35%             0 /  0 /  0
 
 The markers are local, then: end-of-line keep-outs and spacing on M2 and
-M3 at cell pins, and about one in seven of them against the supply rails and
+M3 between wires (a tenth of them name a cell), and about one in seven
+against the supply rails and
 the vias from the M2 rails to the M5 straps, in tiles whose cell area is
 25 to 73% (run 22's global-routed database, counted on the same 20 um
 grid). The band just below the SRAMs (y 120 to 160 um) holds 6,125 of
