@@ -99,6 +99,12 @@ the fillers still out, and pin access took 5.9 minutes. The resident and swapped
      - 15,498
      - 42.0
      - 47.2 + 11.1 (05:31)
+   * - 3
+     - 06:20
+     - 50.0
+     - 1,585
+     - 42.7
+     - 47.2 + 10.9 (06:09)
 
 The first half of iteration 0 took 17 minutes and the second half 37: the
 router's resident size passed the host's memory at about 70% of it and
@@ -144,10 +150,10 @@ vias from M2 to M5). By unit of the nets involved: engine 5,273, merge
 made with a short script over the router's report, outside the
 repository.
 
-The band is the engine's logic below the SRAMs, where its paths to the
-macros' pins meet the merge. Whether the router clears it in its later
-iterations, which work only where markers are, is not known yet: at
-05:38 iteration 3 was at 10%, at about four minutes a tenth.
+Iteration 3, the first that works only where markers are, took the count
+from 15,498 to 1,585 in 50 minutes (M2 spacing 372, M3 spacing 339, M2
+end-of-line keep-out 333, M2 shorts 102), and iteration 4 was at 1,250
+after 4.5 minutes.
 
 Does global routing see the band?
 ---------------------------------
