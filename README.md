@@ -23,10 +23,12 @@ run passes on it (function checks at f17f790). Run 22 took the RTL of
 threads, with setup repaired at global routing for the first time:
 -126.0 ps before that repair, +10.2 ps after it, and -3.4 ps (TNS
 -21.8 ps) once the hold repair had followed. Its detailed route ran alone
-on the host: 93,619 violations after iteration 0 (54 minutes) and 18,108
-after iteration 1 (76 minutes), none of them on M7, where run 20 had 46
-errors between the supply straps and signal pins that no iteration could
-clear. The router writes its database after each iteration under
+on the host: 93,619 violations after iteration 0 (54 minutes), 18,108
+after iteration 1 (76 minutes), 15,498 after iteration 2 (65 minutes)
+and 1,585 after iteration 3 (50 minutes), none of them on M7, where run
+20 had 46 errors between the supply straps and signal pins that no
+iteration could clear; the route was still running its repair
+iterations when these figures were written. The router writes its database after each iteration under
 `route_snapshots/`, and the route stage, started again on the same
 global-routed database, goes on from the newest snapshot, so a detailed
 route can finish over two working sessions. The final stage, the GDS and
@@ -92,8 +94,8 @@ was padded or cut.
 
 ## Open items
 
-- Detailed routing: run 22's route is in progress (18,108 violations
-  after iteration 1). A complete route of the flat block takes longer
+- Detailed routing: run 22's route is in progress (1,585 violations
+  after iteration 3). A complete route of the flat block takes longer
   than a working session after the stages before it, so the route stage
   resumes from the router's snapshots (run 20). The route stage needs
   60 GB of memory and swap together.
