@@ -209,7 +209,7 @@ stage reports, with the macros where it says so.
      - see its record
      - 34,937 with macros (55%)
    * - 22 setup repair at global route
-     - 28e8814, flow of e7cc0ba
+     - 28e8814, flow of d42dca9
      - global route; detailed route through iteration 3, still running
      - -3.4 (global routing, after its setup and hold repair)
      - -0.02
