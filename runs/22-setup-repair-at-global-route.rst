@@ -105,6 +105,12 @@ the fillers still out, and pin access took 5.9 minutes. The resident and swapped
      - 1,585
      - 42.7
      - 47.2 + 10.9 (06:09)
+   * - 4
+     - 06:36
+     - 16.0
+     - 310
+     - 42.3
+     -
 
 The first half of iteration 0 took 17 minutes and the second half 37: the
 router's resident size passed the host's memory at about 70% of it and
@@ -152,8 +158,8 @@ repository.
 
 Iteration 3, the first that works only where markers are, took the count
 from 15,498 to 1,585 in 50 minutes (M2 spacing 372, M3 spacing 339, M2
-end-of-line keep-out 333, M2 shorts 102), and iteration 4 was at 1,250
-after 4.5 minutes.
+end-of-line keep-out 333, M2 shorts 102), and iteration 4 took it to 310
+in 16 minutes.
 
 Does global routing see the band?
 ---------------------------------

@@ -25,7 +25,8 @@ threads, with setup repaired at global routing for the first time:
 -21.8 ps) once the hold repair had followed. Its detailed route ran alone
 on the host: 93,619 violations after iteration 0 (54 minutes), 18,108
 after iteration 1 (76 minutes), 15,498 after iteration 2 (65 minutes)
-and 1,585 after iteration 3 (50 minutes), none of them on M7, where run
+1,585 after iteration 3 (50 minutes) and 310 after iteration 4 (16
+minutes), none of them on M7, where run
 20 had 46 errors between the supply straps and signal pins that no
 iteration could clear; the route was still running its repair
 iterations when these figures were written. The router writes its database after each iteration under
@@ -94,8 +95,8 @@ was padded or cut.
 
 ## Open items
 
-- Detailed routing: run 22's route is in progress (1,585 violations
-  after iteration 3). A complete route of the flat block takes longer
+- Detailed routing: run 22's route is in progress (310 violations
+  after iteration 4). A complete route of the flat block takes longer
   than a working session after the stages before it, so the route stage
   resumes from the router's snapshots (run 20). The route stage needs
   60 GB of memory and swap together.
