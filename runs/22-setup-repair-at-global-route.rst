@@ -111,6 +111,30 @@ the fillers still out, and pin access took 5.9 minutes. The resident and swapped
      - 310
      - 42.3
      -
+   * - 5
+     - 06:43
+     - 6.8
+     - 139
+     - 42.1
+     -
+   * - 6
+     - 06:48
+     - 5.0
+     - 80
+     - 42.1
+     -
+   * - 7 (guide tiles)
+     - 06:51
+     - 3.5
+     - 57
+     - 41.9
+     -
+   * - 8 (guide tiles)
+     - 06:54
+     - 2.6
+     - 57
+     - 41.8
+     -
 
 The first half of iteration 0 took 17 minutes and the second half 37: the
 router's resident size passed the host's memory at about 70% of it and
@@ -159,7 +183,10 @@ repository.
 Iteration 3, the first that works only where markers are, took the count
 from 15,498 to 1,585 in 50 minutes (M2 spacing 372, M3 spacing 339, M2
 end-of-line keep-out 333, M2 shorts 102), and iteration 4 took it to 310
-in 16 minutes.
+in 16 minutes. Iterations 7 and 8 left the same 57: 53 spacing markers,
+most between an M2 wire of a net that repair split (``*_split*``) and a
+flop's own shapes, and 4 shorts, three of them on M2 in the engine at
+x 82 to 87 um, y 133 to 140 um.
 
 Does global routing see the band?
 ---------------------------------
