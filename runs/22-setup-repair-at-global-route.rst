@@ -188,6 +188,27 @@ most between an M2 wire of a net that repair split (``*_split*``) and a
 flop's own shapes, and 4 shorts, three of them on M2 in the engine at
 x 82 to 87 um, y 133 to 140 um.
 
+Iteration 9, the first on "stubborn tiles", ran with 57 markers from
+06:54. The router's own figure stayed at 46 GB, but the process's
+swapped size grew by 3 to 4 GB a minute from about 07:15 (resident +
+swapped, from ``/proc``)::
+
+    07:16:38  47.4 + 24.4 GB
+    07:17:38  47.4 + 27.6 GB
+    07:18:38  47.2 + 31.4 GB
+    07:19:38  47.5 + 36.0 GB
+    07:20:38  47.7 + 38.6 GB   (82.3 GB, the run's peak)
+
+A second swap file of 30 GB was added at 07:18, but at that rate the
+kernel would have stopped the process within minutes, so the route was
+stopped at 07:21, at 40% of iteration 9, with the snapshot after
+iteration 8 (57 markers) on disk. The route stage was started again at
+07:21 at 8 threads, from that snapshot (``route: start 1 from
+.../start_00/drt_iter8.odb``), to see how long the router's three full
+passes take over nets that are already routed; the restart wrote its
+log over the first start's, whose figures are those above (its marker
+reports were copied aside first).
+
 Does global routing see the band?
 ---------------------------------
 
