@@ -210,12 +210,12 @@ stage reports, with the macros where it says so.
      - 34,937 with macros (55%)
    * - 22 setup repair at global route
      - 28e8814, flow of d42dca9
-     - global route; detailed route through iteration 4, still running
+     - global route; detailed route through iteration 8, stopped in iteration 9 (memory), restarted from the snapshot
      - -3.4 (global routing, after its setup and hold repair)
      - -0.02
      - func +12.0, shift +14.9 (estimates); 12,436 hold buffers
      - 0
-     - 310 after iteration 4, none on M7
+     - 57 after iteration 8, none on M7
      - 34,966 with macros (55%)
 
 Records:

@@ -25,11 +25,14 @@ threads, with setup repaired at global routing for the first time:
 -21.8 ps) once the hold repair had followed. Its detailed route ran alone
 on the host: 93,619 violations after iteration 0 (54 minutes), 18,108
 after iteration 1 (76 minutes), 15,498 after iteration 2 (65 minutes)
-1,585 after iteration 3 (50 minutes) and 310 after iteration 4 (16
-minutes), none of them on M7, where run
+1,585 after iteration 3 (50 minutes), 310 after iteration 4 (16
+minutes) and 57 after iterations 7 and 8, none of them on M7, where run
 20 had 46 errors between the supply straps and signal pins that no
-iteration could clear; the route was still running its repair
-iterations when these figures were written. The router writes its database after each iteration under
+iteration could clear. In its first stubborn-tiles iteration the
+router's swapped size grew by 3 to 4 GB a minute, to 82.3 GB with its
+resident size, so it was stopped there, and the route stage was started
+again at 8 threads from the snapshot after iteration 8; that restart was
+running when these figures were written. The router writes its database after each iteration under
 `route_snapshots/`, and the route stage, started again on the same
 global-routed database, goes on from the newest snapshot, so a detailed
 route can finish over two working sessions. The final stage, the GDS and
@@ -95,8 +98,10 @@ was padded or cut.
 
 ## Open items
 
-- Detailed routing: run 22's route is in progress (310 violations
-  after iteration 4). A complete route of the flat block takes longer
+- Detailed routing: run 22's route stands at 57 violations after
+  iteration 8 and was restarted from that snapshot; its first
+  stubborn-tiles iteration had to be stopped when the router's memory
+  grew by 3 to 4 GB a minute. A complete route of the flat block takes longer
   than a working session after the stages before it, so the route stage
   resumes from the router's snapshots (run 20). The route stage needs
   60 GB of memory and swap together.
