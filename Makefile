@@ -92,7 +92,7 @@ export ECO_SETUP_REPAIR ?= 1
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 YOSYS := yosys
 
-.PHONY: all synth floorplan place cts route eco final views signoff early check scripts clean FORCE ci-place ci-check
+.PHONY: all synth floorplan place cts route eco final views signoff early check scripts clean FORCE ci-place ci-check picture
 all: final
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_3_scan_swap.odb
@@ -184,6 +184,17 @@ $(VIEWS)/.done: $(BUILD)/stamps/views.sha $(BUILD)/6_final.gds | $(BUILD)/lib/.d
 	@missing=; for file in $(VIEW_FILES); do [ -s $$file ] || missing="$$missing $$file"; done; \
 	if [ -n "$$missing" ]; then echo "views: not written:$$missing"; exit 1; fi
 	touch $@
+
+# the layout picture: cells coloured by unit and each unit's worst setup
+# path; PICTURE_SPEF holds the drawn database's extracted parasitics, and
+# with it empty the global route's estimate serves
+PICTURE_DB ?= $(BUILD)/6_final.odb
+PICTURE_SPEF ?=
+picture: | $(BUILD)/lib/.done
+	@mkdir -p $(REPORTS) $(LOGS)
+	INPUT=$(PICTURE_DB) SPEF=$(PICTURE_SPEF) OUTPUT=$(REPORTS)/worst_paths.txt $(OPENROAD) flow/worst_paths.tcl \
+	  > $(LOGS)/worst_paths.log 2>&1 || { tail -20 $(LOGS)/worst_paths.log; exit 1; }
+	openroad -python -no_splash -exit flow/picture.py $(PICTURE_DB) $(REPORTS)/picture.png $(REPORTS)/worst_paths.txt
 
 # checks of the placed database and the sign-off command
 check: $(BUILD)/3_4_placed.odb

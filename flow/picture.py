@@ -58,7 +58,8 @@ for instance in block.getInsts():
 # endpoint
 if len(sys.argv) > 3:
     def centre(name):
-        instance = block.findInst(name)
+        # the database keeps the brackets of a bus register's name escaped
+        instance = block.findInst(name) or block.findInst(name.replace("[", "\\[").replace("]", "\\]"))
         if instance is None:
             raise SystemExit(f"picture: no instance {name}")
         box = instance.getBBox()
