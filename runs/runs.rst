@@ -217,6 +217,15 @@ stage reports, with the macros where it says so.
      - 0
      - 57 after iteration 8, none on M7
      - 34,966 with macros (55%)
+   * - 23 route rebuilt
+     - 28e8814, flow of fdae320
+     - global route (as run 22); detailed route through iteration 10, stopped in iteration 11 (swap growth)
+     - -3.4 (global routing, as run 22)
+     - -0.02
+     - func +12.0, shift +14.9 (estimates)
+     - 0
+     - 66 after iterations 8 to 10
+     - 34,966 with macros (55%)
 
 Records:
 
@@ -244,3 +253,4 @@ Records:
    20-route-in-sittings
    21-tracker-fix-routed
    22-setup-repair-at-global-route
+   23-route-rebuilt

@@ -16,6 +16,9 @@ connection engine around them (blue), ingress A and B in the west and south
 (orange, yellow), the merge at the centre (green), the frame path to the
 east (purple), park and replay between them (teal), and the registers and
 ring node in the south-east (red). No finished detailed route exists yet.
+`runs/run23_global_route_paths.png` draws run 23's global-routed database
+with each unit's worst setup path on the global route's estimate (`make
+picture`).
 
 **Status: not signed off.** The RTL is complete and every committed bench
 run passes on it (function checks at f17f790). Run 22 took the RTL of
@@ -30,9 +33,14 @@ minutes) and 57 after iterations 7 and 8, none of them on M7, where run
 20 had 46 errors between the supply straps and signal pins that no
 iteration could clear. In its first stubborn-tiles iteration the
 router's swapped size grew by 3 to 4 GB a minute, to 82.3 GB with its
-resident size, so it was stopped there, and the route stage was started
-again at 8 threads from the snapshot after iteration 8; that restart was
-running when these figures were written. The router writes its database after each iteration under
+resident size, so it was stopped there. Run 23 rebuilt the same flow
+from an empty build folder (fdae320; every stage figure up to global
+routing equal to run 22's) and routed in detail alone at 14 threads:
+92,977 violations after iteration 0 (42 minutes), 15,056 after
+iteration 2, 1,714 after iteration 3 and 66 after iterations 8 to 10,
+3 hours 50 minutes in all; its first stubborn-tiles iteration (11) grew
+in swap by about 3 GB a minute as run 22's had, and was stopped at 14:22
+with the snapshot after iteration 10 on disk. The router writes its database after each iteration under
 `route_snapshots/`, and the route stage, started again on the same
 global-routed database, goes on from the newest snapshot, so a detailed
 route can finish over two working sessions. The final stage, the GDS and
@@ -98,13 +106,13 @@ was padded or cut.
 
 ## Open items
 
-- Detailed routing: run 22's route stands at 57 violations after
-  iteration 8 and was restarted from that snapshot; its first
-  stubborn-tiles iteration had to be stopped when the router's memory
-  grew by 3 to 4 GB a minute. A complete route of the flat block takes longer
-  than a working session after the stages before it, so the route stage
-  resumes from the router's snapshots (run 20). The route stage needs
-  60 GB of memory and swap together.
+- Detailed routing: runs 22 and 23 reach 57 and 66 violations after
+  iterations 8 to 10, and in both the router's first stubborn-tiles
+  iteration grows in swap by 3 to 4 GB a minute until it has to be
+  stopped, so the route stage has not yet written a routed database. The
+  next route needs a limit of `-droute_end_iter 10` with the last markers
+  repaired in the ECO stage, or a cause for that growth. The route stage
+  needs 60 GB of memory and swap together.
 - Setup at SS: -3.4 ps after global routing with its setup repair
   (run 22); -91.5 ps on run 20's routed snapshot before any such repair
   (sign-off's timing group, old RTL). The ECO stage's repair on extracted
@@ -141,6 +149,7 @@ Debian's `rumur`.
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the flow up to each checkpoint under `build/cartagena_rsm/` (`eco` repairs setup and then hold on the routed database with extracted parasitics); a stage is redone when the content of its inputs changes. The route stage needs 60 GB of memory and swap together (`ROUTE_MEMORY_GB`) and stops before routing on a host with less; global routing is reached in about an hour on 12 threads (run 20). Detailed routing takes longer than the rest of a working session, so the router writes the database after each iteration under `route_snapshots/`, and the stage, started again on the same global-routed database, goes on from the newest snapshot |
 | `make views` | GDS, LEF and netlist of the final database, and for each of SS, TT and FF a Liberty model, SPEF and the func and shift SDC with the port budgets as numbers (`VIEW_RUN=NN` names the run in the SDC) |
+| `make picture` | the layout picture with each class's worst setup path (`PICTURE_DB`, by default the final database; `PICTURE_SPEF` its parasitics, the global route's estimate when empty) in `reports/picture.png` |
 | `make check` | floorplan and scan rules on the placed database |
 | `make early` | `signoff run --early` on the placed database |
 | `make ci-place`, `make ci-check` | the flow through global placement and scan stitching, and on that database the floorplan and scan rules (utilization and keep-outs wait for `make check`), supply connections, unconstrained endpoints and constraints that match nothing |
