@@ -129,8 +129,10 @@ classes and their worst setup slack at SS on that estimate::
     worst_paths: ring_node 779.5 ps, 4 instances
 
 In that run output ports were classed as ``top``; the port test was
-changed afterwards to the pin's ``is_top_level_port``, and that change
-has not been run. ``runs/run23_global_route_paths.png`` is the picture of
+changed to the pin's ``is_top_level_port`` and run again on the same
+database, which gives ``ports 95.5 ps, 3 instances`` (park_tdata[218])
+and ``top 500.5 ps, 7 instances`` (core_hold), the other classes as
+above. ``runs/run23_global_route_paths.png`` is the picture of
 that run: cells coloured by unit, a black line through the cells of each
 class's worst path and a square at its endpoint. Long straight lines are
 hops to and from port buffers at the die's edge.
