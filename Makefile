@@ -85,6 +85,19 @@ export ROUTE_HOLD_REPAIR ?= 1
 # reached 54.8 GB at the end of the first iteration at 12 threads (run 15)
 export ROUTE_MEMORY_GB ?= 60
 
+# the detailed router's last iteration, counted from 0. Once fewer than
+# its threshold of markers are left it changes to flows that route a
+# small box around each marker; the first of them, on "stubborn tiles",
+# makes nine workers (three DRC and three marker costs) for every box
+# variant of every marker, keeps every worker of a batch until the batch
+# ends, and puts all markers that do not touch into one batch. With 57
+# and 66 markers left (runs 22 and 23) its swapped size grew by 3 to 4 GB
+# a minute until it was stopped. It began at iteration 9 in run 22 and 11
+# in run 23, and iterations 8 to 10 of run 23 cleared nothing, so the
+# stage ends after iteration 8 and the ECO stage routes the nets of the
+# markers that are left again
+export ROUTE_END_ITER ?= 8
+
 # the routed block's last setup misses are repaired in the ECO stage, with
 # extracted parasitics
 export ECO_SETUP_REPAIR ?= 1
@@ -146,8 +159,8 @@ $(eval $(call stage,3_4_placed,place_detail.tcl,$(BUILD)/3_3_repair.odb,$(BUILD)
 $(eval $(call stage,4_1_cts,cts.tcl,$(BUILD)/3_4_placed.odb,$(BUILD)/4_1_cts.odb,$(FUNC_SDC) flow/scan_restitch.tcl,$(SETUP_MARGIN_PS) $(CTS_SETUP_REPAIR) $(HOLD_MARGIN_PS)))
 $(eval $(call stage,4_2_shift_hold,shift_hold.tcl,$(BUILD)/4_1_cts.odb,$(BUILD)/4_2_shift_hold.odb,$(SHIFT_SDC),$(HOLD_MARGIN_PS)))
 $(eval $(call stage,5_1_global_route,global_route.tcl,$(BUILD)/4_2_shift_hold.odb,$(BUILD)/5_1_global_route.odb,$(FUNC_SDC),$(SETUP_MARGIN_PS) $(ROUTE_SETUP_REPAIR) $(HOLD_MARGIN_PS) $(ROUTE_ITERATIONS) $(ROUTE_ALLOW_CONGESTION) $(ROUTE_HOLD_REPAIR)))
-$(eval $(call stage,5_2_route,route.tcl,$(BUILD)/5_1_global_route.odb,$(BUILD)/5_2_route.odb,flow/fillers.tcl,))
-$(eval $(call stage,5_3_eco,eco.tcl,$(BUILD)/5_2_route.odb,$(BUILD)/5_3_eco.odb,$(FUNC_SDC) $(SHIFT_SDC) flow/fillers.tcl,$(SETUP_MARGIN_PS) $(ECO_SETUP_REPAIR) $(HOLD_MARGIN_PS)))
+$(eval $(call stage,5_2_route,route.tcl,$(BUILD)/5_1_global_route.odb,$(BUILD)/5_2_route.odb,flow/fillers.tcl,$(ROUTE_END_ITER)))
+$(eval $(call stage,5_3_eco,eco.tcl,$(BUILD)/5_2_route.odb,$(BUILD)/5_3_eco.odb,$(FUNC_SDC) $(SHIFT_SDC) flow/fillers.tcl,$(SETUP_MARGIN_PS) $(ECO_SETUP_REPAIR) $(HOLD_MARGIN_PS) $(ROUTE_END_ITER)))
 $(eval $(call stage,6_final,final.tcl,$(BUILD)/5_3_eco.odb,$(BUILD)/6_final.odb,$(FUNC_SDC),))
 
 $(eval $(call stamp,6_gds,flow/gds.py $(BUILD)/6_final.odb,$(CELL_GDS)))

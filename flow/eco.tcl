@@ -92,6 +92,35 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# the markers that the route stage left (it ends ahead of the router's
+# stubborn-tiles flow, see ROUTE_END_ITER in the Makefile): the signal
+# nets named in each are taken out and routed again
+set f [open $::env(REPORTS)/route_drc.rpt r]
+set report [read $f]
+close $f
+set markers 0
+set marker_nets {}
+foreach line [split $report "\n"] {
+  if {[regexp {^\s*violation type:} $line]} {
+    incr markers
+  } elseif {[regexp {^\s*srcs:(.*)$} $line -> srcs]} {
+    foreach src [regexp -all -inline {\S+} $srcs] {
+      if {![regexp {^net:(.+)$} $src -> name]} {
+        continue
+      }
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: net $name of a route marker is not in the database"
+      }
+      if {[$net getSigType] ni {POWER GROUND}} {
+        dict set changed $name $net
+        dict set marker_nets $name 1
+      }
+    }
+  }
+}
+puts "eco: $markers route markers, [dict size $marker_nets] signal nets in them"
 puts "eco: [dict size $changed] nets routed again"
 dict for {name net} $changed {
   set wire [$net getWire]
@@ -101,13 +130,14 @@ dict for {name net} $changed {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_eco.rpt
 
-# a repair that changed nothing leaves the routing as it was, and the
-# router's pass over the whole block is skipped
+# a repair that changed nothing, on a route that left no marker, leaves
+# the routing as it was, and the router's pass over the whole block is
+# skipped
 if {[dict size $changed] > 0} {
   # the router can stop on a pin of an untouched net that has lost its
   # access (DRT-1231); that net's wires are taken out too and the routing
   # is run again
-  set route_args [list -output_drc $::env(REPORTS)/eco_drc.rpt -droute_end_iter 64 -verbose 1]
+  set route_args [list -output_drc $::env(REPORTS)/eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1]
   if {[catch {detailed_route {*}$route_args} message]} {
     if {![string match *DRT-1231* $message]} {
       error $message
@@ -127,6 +157,9 @@ if {[dict size $changed] > 0} {
     }
     detailed_route {*}$route_args
   }
+  set f [open $::env(REPORTS)/eco_drc.rpt r]
+  puts "eco: [regexp -all -line {^\s*violation type:} [read $f]] markers left after the route"
+  close $f
 }
 
 # fillers as in the routing stage

@@ -122,9 +122,15 @@ set folder [file normalize $folder]
 exec sh -c "while kill -0 [pid] 2>/dev/null; do ls $folder/drt_iter*.odb 2>/dev/null | sort -V | head -n -2 | xargs -r rm -f; sleep 60; done" &
 
 # layers M2 to M7, from set_routing_layers in the setup; a marker report
-# after each iteration
+# after each iteration, and route_drc.rpt with the markers left at the
+# end, which the ECO stage reads. The router stops after iteration
+# ROUTE_END_ITER, ahead of its stubborn-tiles flow (see the Makefile)
 detailed_route -output_drc $::env(REPORTS)/route_drc.rpt -drc_report_iter_step 1 \
-  -droute_end_iter 64 -verbose 1
+  -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
+set f [open $::env(REPORTS)/route_drc.rpt r]
+set markers [regexp -all -line {^\s*violation type:} [read $f]]
+close $f
+puts "route: $markers markers left after iteration $::env(ROUTE_END_ITER)"
 
 check_antennas -report_file $::env(REPORTS)/antenna.rpt
 
