@@ -100,11 +100,13 @@ set f [open $::env(REPORTS)/route_drc.rpt r]
 set report [read $f]
 close $f
 set markers 0
+set sources 0
 set marker_nets {}
 foreach line [split $report "\n"] {
   if {[regexp {^\s*violation type:} $line]} {
     incr markers
   } elseif {[regexp {^\s*srcs:(.*)$} $line -> srcs]} {
+    incr sources
     foreach src [regexp -all -inline {\S+} $srcs] {
       if {![regexp {^net:(.+)$} $src -> name]} {
         continue
@@ -119,6 +121,9 @@ foreach line [split $report "\n"] {
       }
     }
   }
+}
+if {$sources != $markers} {
+  error "eco: route_drc.rpt has $markers markers but $sources lines of their sources"
 }
 puts "eco: $markers route markers, [dict size $marker_nets] signal nets in them"
 puts "eco: [dict size $changed] nets routed again"
