@@ -226,6 +226,15 @@ stage reports, with the macros where it says so.
      - 0
      - 66 after iterations 8 to 10
      - 34,966 with macros (55%)
+   * - 24 route ends before stubborn tiles
+     - 28e8814, flow of 1b1ae4e
+     - global route (as runs 22 and 23); detailed route through iteration 4, still routing when the work was landed
+     - -3.4 (global routing, as run 22)
+     - -0.02
+     - func +12.0, shift +14.9 (estimates)
+     - 0
+     - 347 after iteration 4
+     - 34,966 with macros (55%)
 
 Records:
 
@@ -254,3 +263,4 @@ Records:
    21-tracker-fix-routed
    22-setup-repair-at-global-route
    23-route-rebuilt
+   24-route-ends-before-stubborn-tiles

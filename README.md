@@ -40,7 +40,17 @@ routing equal to run 22's) and routed in detail alone at 14 threads:
 iteration 2, 1,714 after iteration 3 and 66 after iterations 8 to 10,
 3 hours 50 minutes in all; its first stubborn-tiles iteration (11) grew
 in swap by about 3 GB a minute as run 22's had, and was stopped at 14:22
-with the snapshot after iteration 10 on disk. The router writes its database after each iteration under
+with the snapshot after iteration 10 on disk. The router's source
+shows that flow making nine workers for each box around each marker and
+holding all of a batch's workers until the batch ends, so from 1b1ae4e the
+route stage ends after iteration 8 (`ROUTE_END_ITER`), ahead of it, and
+the ECO stage routes the signal nets of the markers left again. Run 24
+rebuilt the flow of 1b1ae4e from an empty build folder (every stage figure
+to global routing equal to runs 22 and 23) and routed in detail alone at 14 threads: 92,969 violations after
+iteration 0 (50 minutes), 15,148 after iteration 2, 1,676 after iteration
+3 and 347 after iteration 4, 4 hours 20 minutes in all, close to run 23's
+counts but a sixth to a third slower; the session's work was landed with
+the router in iteration 5. The router writes its database after each iteration under
 `route_snapshots/`, and the route stage, started again on the same
 global-routed database, goes on from the newest snapshot, so a detailed
 route can finish over two working sessions. The final stage, the GDS and
@@ -109,10 +119,13 @@ was padded or cut.
 - Detailed routing: runs 22 and 23 reach 57 and 66 violations after
   iterations 8 to 10, and in both the router's first stubborn-tiles
   iteration grows in swap by 3 to 4 GB a minute until it has to be
-  stopped, so the route stage has not yet written a routed database. The
-  next route needs a limit of `-droute_end_iter 10` with the last markers
-  repaired in the ECO stage, or a cause for that growth. The route stage
-  needs 60 GB of memory and swap together.
+  stopped. The route stage now ends after iteration 8, ahead of that
+  flow, and the ECO stage routes the nets of the markers left again
+  (1b1ae4e); run 24 reached 347 violations after iteration 4 and was
+  still routing when the session's work was landed. Whether the ECO
+  stage's route clears the last markers has not been seen. The route
+  stage needs 60 GB of memory and swap together, and a detailed route
+  from the global-routed database takes four to five hours at 14 threads.
 - Setup at SS: -3.4 ps after global routing with its setup repair
   (run 22); -91.5 ps on run 20's routed snapshot before any such repair
   (sign-off's timing group, old RTL). The ECO stage's repair on extracted
