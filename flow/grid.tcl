@@ -6,9 +6,11 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails on M1 and M2, straps on M5 and M6 across the core, and M7 straps
-# that carry the block's supply pins; the M7 straps stop at the core's edge,
-# since run out to the die's edge they covered M7 signal pins of the north
-# and south edges (34 shorts and 12 spacing errors in run 20's route)
+# that carry the block's supply pins. pdngen runs the M7 straps and their
+# pins out to the die's edge, where they covered M7 signal pins of the
+# north and south edges (34 shorts and 12 spacing errors in run 20's
+# route); the route stage (flow/route.tcl) cuts them back to the core's
+# edge before routing
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
