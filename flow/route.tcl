@@ -39,10 +39,18 @@ if {[file exists $snapshots/key]} {
 }
 set start_db $::env(INPUT)
 set start 0
+# a start whose router finished keeps its routed database and marker
+# report (routed.odb, route_drc.rpt), so that a stage that stopped after
+# the router, in the antenna check, the fillers or the write, is not routed
+# again
+set routed ""
 if {$known eq $key} {
   # the last start that wrote a snapshot, and its last iteration
   set last ""
   foreach dir [lsort -dictionary [glob -nocomplain -type d $snapshots/start_*]] {
+    if {[file exists $dir/routed.odb] && [file exists $dir/route_drc.rpt]} {
+      set routed $dir
+    }
     set iters {}
     foreach file [glob -nocomplain $dir/drt_iter*.odb] {
       if {[regexp {drt_iter(\d+)\.odb$} $file -> iter]} {
@@ -66,7 +74,11 @@ if {$known eq $key} {
   close $f
 }
 set folder [format "%s/start_%02d" $snapshots $start]
-file mkdir $folder
+if {$routed ne ""} {
+  set start_db $routed/routed.odb
+} else {
+  file mkdir $folder
+}
 puts "route: start $start from $start_db"
 
 read_db $start_db
@@ -75,58 +87,67 @@ source flow/settings.tcl
 global_connect
 check_placement -verbose
 
-# M7 straps and supply pins that run out to the die's edge cover M7 signal
-# pins of the north and south edges: 34 shorts and 12 spacing errors on M7
-# that no iteration of the router clears (run 20). The grid stage stops the
-# straps at the core's edge; any strap that still reaches past it is cut
-# back here, and each strap becomes its net's pin over its whole length, as
-# in the abstract.
-set block [ord::get_db_block]
-set core [$block getCoreArea]
-set trimmed 0
-foreach name {VDD VSS} {
-  set net [$block findNet $name]
-  set straps {}
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} {
-        continue
-      }
-      set y0 [expr {max([$box yMin], [$core yMin])}]
-      set y1 [expr {min([$box yMax], [$core yMax])}]
-      lappend straps [list [$box getTechLayer] [$box xMin] $y0 [$box xMax] $y1]
-      if {$y0 != [$box yMin] || $y1 != [$box yMax]} {
-        odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] $y0 [$box xMax] $y1 [$box getWireShapeType]
-        odb::dbSBox_destroy $box
-        incr trimmed
+if {$routed ne ""} {
+  puts "route: the router finished in $routed; its database and markers are taken as they are"
+  file copy -force $routed/route_drc.rpt $::env(REPORTS)/route_drc.rpt
+} else {
+  # M7 straps and supply pins that run out to the die's edge cover M7 signal
+  # pins of the north and south edges: 34 shorts and 12 spacing errors on M7
+  # that no iteration of the router clears (run 20). pdngen runs the straps
+  # to the die's edge; they are cut back here to the core's edge, and each
+  # strap becomes its net's pin over its whole length, as in the abstract.
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set trimmed 0
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    set straps {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} {
+          continue
+        }
+        set y0 [expr {max([$box yMin], [$core yMin])}]
+        set y1 [expr {min([$box yMax], [$core yMax])}]
+        lappend straps [list [$box getTechLayer] [$box xMin] $y0 [$box xMax] $y1]
+        if {$y0 != [$box yMin] || $y1 != [$box yMax]} {
+          odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] $y0 [$box xMax] $y1 [$box getWireShapeType]
+          odb::dbSBox_destroy $box
+          incr trimmed
+        }
       }
     }
+    set bterm [lindex [$net getBTerms] 0]
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    foreach strap $straps {
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin {*}$strap
+      $bpin setPlacementStatus FIRM
+    }
   }
-  set bterm [lindex [$net getBTerms] 0]
-  foreach bpin [$bterm getBPins] {
-    odb::dbBPin_destroy $bpin
-  }
-  foreach strap $straps {
-    set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin {*}$strap
-    $bpin setPlacementStatus FIRM
-  }
+  puts "route: $trimmed M7 straps stopped at the core's edge"
+
+  # the router writes each snapshot under a temporary name and renames it
+  # when it is whole; the two newest are kept, a gigabyte or so each
+  set_debug_level DRT snapshot 1
+  detailed_route_debug -snapshot_dir $folder
+  set folder [file normalize $folder]
+  exec sh -c "while kill -0 [pid] 2>/dev/null; do ls $folder/drt_iter*.odb 2>/dev/null | sort -V | head -n -2 | xargs -r rm -f; sleep 60; done" &
+
+  # layers M2 to M7, from set_routing_layers in the setup; a marker report
+  # after each iteration, and route_drc.rpt with the markers left at the
+  # end, which the ECO stage reads. The router stops after iteration
+  # ROUTE_END_ITER, ahead of its stubborn-tiles flow (see the Makefile)
+  detailed_route -output_drc $::env(REPORTS)/route_drc.rpt -drc_report_iter_step 1 \
+    -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
+  # the router writes no snapshot after its last iteration; the routed
+  # database is written before the report is copied, so that a folder with
+  # both holds a whole route
+  write_db $folder/routed.odb
+  file copy -force $::env(REPORTS)/route_drc.rpt $folder/route_drc.rpt
 }
-puts "route: $trimmed M7 straps stopped at the core's edge"
-
-# the router writes each snapshot under a temporary name and renames it
-# when it is whole; the two newest are kept, a gigabyte or so each
-set_debug_level DRT snapshot 1
-detailed_route_debug -snapshot_dir $folder
-set folder [file normalize $folder]
-exec sh -c "while kill -0 [pid] 2>/dev/null; do ls $folder/drt_iter*.odb 2>/dev/null | sort -V | head -n -2 | xargs -r rm -f; sleep 60; done" &
-
-# layers M2 to M7, from set_routing_layers in the setup; a marker report
-# after each iteration, and route_drc.rpt with the markers left at the
-# end, which the ECO stage reads. The router stops after iteration
-# ROUTE_END_ITER, ahead of its stubborn-tiles flow (see the Makefile)
-detailed_route -output_drc $::env(REPORTS)/route_drc.rpt -drc_report_iter_step 1 \
-  -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
 set f [open $::env(REPORTS)/route_drc.rpt r]
 set markers [regexp -all -line {^\s*violation type:} [read $f]]
 close $f
