@@ -235,6 +235,15 @@ stage reports, with the macros where it says so.
      - 0
      - 347 after iteration 4
      - 34,966 with macros (55%)
+   * - 25 route and ECO trial
+     - 28e8814, flow of 203d3e7
+     - detailed route ended after iteration 8 as the flow sets; ECO stage tried on the snapshot after iteration 0
+     - -70.0 (first extracted parasitics, snapshot after iteration 0, before the ECO repair)
+     - -1.85
+     - shift -6.0, func +7.6 after the shift repair (same snapshot, extracted)
+     - 0
+     - 55 after iteration 8 (54 spacing on M2 and M3, 1 short on M2)
+     - 34,966 with macros (55%)
 
 Records:
 
@@ -264,3 +273,4 @@ Records:
    22-setup-repair-at-global-route
    23-route-rebuilt
    24-route-ends-before-stubborn-tiles
+   25-route-and-eco-trial

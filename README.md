@@ -21,44 +21,26 @@ with each unit's worst setup path on the global route's estimate (`make
 picture`).
 
 **Status: not signed off.** The RTL is complete and every committed bench
-run passes on it (function checks at f17f790). Run 22 took the RTL of
-28e8814 from an empty build folder to global routing in an hour at 14
-threads, with setup repaired at global routing for the first time:
--126.0 ps before that repair, +10.2 ps after it, and -3.4 ps (TNS
--21.8 ps) once the hold repair had followed. Its detailed route ran alone
-on the host: 93,619 violations after iteration 0 (54 minutes), 18,108
-after iteration 1 (76 minutes), 15,498 after iteration 2 (65 minutes)
-1,585 after iteration 3 (50 minutes), 310 after iteration 4 (16
-minutes) and 57 after iterations 7 and 8, none of them on M7, where run
-20 had 46 errors between the supply straps and signal pins that no
-iteration could clear. In its first stubborn-tiles iteration the
-router's swapped size grew by 3 to 4 GB a minute, to 82.3 GB with its
-resident size, so it was stopped there. Run 23 rebuilt the same flow
-from an empty build folder (fdae320; every stage figure up to global
-routing equal to run 22's) and routed in detail alone at 14 threads:
-92,977 violations after iteration 0 (42 minutes), 15,056 after
-iteration 2, 1,714 after iteration 3 and 66 after iterations 8 to 10,
-3 hours 50 minutes in all; its first stubborn-tiles iteration (11) grew
-in swap by about 3 GB a minute as run 22's had, and was stopped at 14:22
-with the snapshot after iteration 10 on disk. The router's source
-shows that flow making nine workers for each box around each marker and
-holding all of a batch's workers until the batch ends, so from 1b1ae4e the
-route stage ends after iteration 8 (`ROUTE_END_ITER`), ahead of it, and
-the ECO stage routes the signal nets of the markers left again. Run 24
-rebuilt the flow of 1b1ae4e from an empty build folder (every stage figure
-to global routing equal to runs 22 and 23) and routed in detail alone at 14 threads: 92,969 violations after
-iteration 0 (50 minutes), 15,148 after iteration 2, 1,676 after iteration
-3 and 347 after iteration 4, 4 hours 20 minutes in all, close to run 23's
-counts but a sixth to a third slower; the session's work was landed with
-the router in iteration 5. The router writes its database after each iteration under
-`route_snapshots/`, and the route stage, started again on the same
-global-routed database, goes on from the newest snapshot, so a detailed
-route can finish over two working sessions. The final stage, the GDS and
-the sign-off command's timing group were tried on run 20's snapshot
-after two iterations (old RTL, not a sign-off figure): setup at SS
--91.5 ps, hold clean at every corner, 912 pins over the slew limit.
-There is no finished layout yet, so no ECO, GDS, view or sign-off report
-of one.
+run passes on it (function checks at f17f790). Run 25 took the RTL of
+28e8814 with the flow of 203d3e7 from an empty build folder to global
+routing in 51 minutes at 14 threads (-3.4 ps, TNS -21.8 ps, hold +12.0 ps
+on the global route's estimate, no overflow, as runs 22 to 24), and its
+detailed route ran to the end that the flow sets, iteration 8, in 3 hours
+52 minutes: 93,412 violations after iteration 0, 1,862 after iteration 3
+and 55 after iteration 8 (54 spacing errors on M2 and M3 and one short on
+M2), with no antenna violation. That is the block's first finished
+detailed route; the router's process peaked at 58.3 GB of memory and
+swap together. On the first extracted parasitics of the routed block (the
+router's snapshot after iteration 0), setup at SS reads -70.0 ps (TNS
+-1.85 ns, 253 endpoints) and shift hold -6.0 ps; the ECO stage, tried
+there without its route, closed setup to +10.2 ps by its own estimate,
+mostly by sizing and threshold swaps. The ECO stage on the finished route was running when this was written (from 04:21 UTC), so no ECO, final-stage or sign-off figure of it is given.
+There is no sign-off run of a finished layout yet, so no GDS, view or
+sign-off report of one. A whole pass from an empty build folder (about an
+hour to global routing, four hours of detailed routing, then the ECO
+route, the final stage and the sign-off run) takes longer than one
+working session on this machine, so it finishes only where the build
+folder of an earlier session is still on the host.
 Every open item is listed in `tb/pending` and below. Each row of the
 table names the run and commit of its figure.
 
@@ -86,8 +68,9 @@ the chains stitched by leaf clock net (run 16) and the third tree rework
 | core clock, setup at SS, RTL with the late-verdict fix | as above | -67.2 ps placed (TNS -3.59 ns, 165 endpoints), against -43.3 ps on the RTL before it; -72.9 ps after global routing (TNS -14.7 ns) | 19 and 20 at f9abe92 | open |
 | core clock, setup at SS, RTL with the dropped-candidate fix | as above | -33.7 ps placed (TNS -3.76 ns); -28.2 ps after the tree stage's repair; -125.6 ps after global routing (TNS -20.9 ns, worst in the engine) | 21 at 28e8814 | open |
 | core clock, setup at SS, with setup repair at global routing | as above | -33.7 ps placed; -28.2 ps after the tree stage's repair; -126.0 ps at global routing before its repair, +10.2 ps after it, -3.4 ps (TNS -21.8 ps) after the hold repair that follows | 22 at 28e8814, flow of d42dca9 | open until a finished route |
+| core clock, setup at SS, routed block, extracted parasitics | as above | -70.0 ps (TNS -1.85 ns, 253 endpoints) on the router's snapshot after iteration 0, before the ECO repair; +10.2 ps after it by the repair's own estimate, without the new wires | 25 at 28e8814, flow of 203d3e7 | open |
 | rx clocks, setup at SS | 1.28 ns | rx_a +110.0 ps, rx_b +0.5 ps placed | 13 at 2036cd4 | met when placed |
-| hold at SS, TT, FF, both modes | clean | func +12.0 ps after global routing, shift +14.9 ps after the shift repair (placement and routing estimates) | 21 and 22 at 28e8814 | open until a finished route |
+| hold at SS, TT, FF, both modes | clean | func +12.0 ps after global routing, shift +14.9 ps after the shift repair (placement and routing estimates); on the first extracted parasitics (run 25, snapshot after iteration 0) shift -6.0 ps before the ECO repair, func +7.6 ps after its shift repair | 21 and 22 at 28e8814; 25 | open until a finished route |
 | segments per two cycles (replay drill) | bench_segment_cycles <= 2.0 | 2 | bench at dc49d0f | met |
 | beats per cycle (replay drill) | bench_beat_cycles <= 1.0 | 1 | bench at dc49d0f | met |
 | in-order latency | <= 20 core cycles | 20 counted from the MAC beat plus 2 cycles (an upper bound); 18 from the ingress FIFO read (bench probe, `make bench_extra`) | bench and `make bench_extra` at 7cd4075 | met, with no margin on the bound |
@@ -116,20 +99,20 @@ was padded or cut.
 
 ## Open items
 
-- Detailed routing: runs 22 and 23 reach 57 and 66 violations after
-  iterations 8 to 10, and in both the router's first stubborn-tiles
-  iteration grows in swap by 3 to 4 GB a minute until it has to be
-  stopped. The route stage now ends after iteration 8, ahead of that
-  flow, and the ECO stage routes the nets of the markers left again
-  (1b1ae4e); run 24 reached 347 violations after iteration 4 and was
-  still routing when the session's work was landed. Whether the ECO
-  stage's route clears the last markers has not been seen. The route
-  stage needs 60 GB of memory and swap together, and a detailed route
-  from the global-routed database takes four to five hours at 14 threads.
-- Setup at SS: -3.4 ps after global routing with its setup repair
-  (run 22); -91.5 ps on run 20's routed snapshot before any such repair
-  (sign-off's timing group, old RTL). The ECO stage's repair on extracted
-  parasitics has not run on a finished route.
+- Detailed routing: run 25 finished the route stage with 55 markers
+  after iteration 8 (the end that the flow sets, ahead of the router's
+  stubborn-tiles flow, which grew in swap until stopped in runs 22 and
+  23). The ECO stage routes the markers' signal nets again; whether that clears the last markers had not been seen when this was written.
+  The route stage needs 60 GB of memory and swap together (58.3 GB
+  measured in run 25), and a detailed route from the global-routed
+  database takes about four hours at 14 threads.
+- Setup at SS: -70.0 ps (TNS -1.85 ns) on the first extracted parasitics
+  of the routed block (run 25, snapshot after iteration 0), against
+  -3.4 ps on the global route's estimate. The ECO stage's repair reached
+  +10.2 ps by its own estimate there, with no parasitics source for the
+  nets that it changes (`EST-0027`) and with the hold repairs reading a
+  SPEF written before the setup repair (`STA-1651`); only the final
+  stage's extraction after the ECO route judges it.
 - Hold: functional hold after the tree stops at -21.5 ps at an SRAM
   address pin (RSZ-0064), which the shift and global-route repairs take
   to +12.0 ps on estimates (run 21); not yet measured on extracted
@@ -138,11 +121,12 @@ was padded or cut.
   (run 18, 369.3 ps in run 21); the time goes ahead of the root gates
   (150.6 ps against the plan's 100), and a trunk with one driver for each
   root gate is the next step.
-- The grid stage still draws the M7 straps to the die's edge, since M7
-  carries the grid's pins, and the route stage trims them (runs 20 and
-  22); taking `-extend_to_boundary` off in the grid stage (0de5235)
-  changed nothing, and its comment says otherwise until the grid is next
-  rebuilt.
+- The grid stage draws the M7 straps to the die's edge, since M7 carries
+  the grid's pins, and the route stage trims them (runs 20 and 22); the
+  grid stage's comment now says so. The route stage's comment that the
+  router writes no snapshot after its last iteration is wrong for the
+  installed router (run 25 found `drt_iter8.odb`); it is left until the
+  route stage next changes, so that run 25's route stays current.
 - Five mutants survive, each changing no output by the reasoning and
   scratch runs in `tb/pending`; mutant 91's reasoning is not proved.
 
