@@ -162,6 +162,48 @@ after its last iteration (``drt_iter8.odb``, beside ``routed.odb``). The
 kept database still spares a stopped stage the router's restart, which
 would take the snapshot as a new start and pass over every net again.
 
+The routed block, and its worst paths
+-------------------------------------
+
+.. image:: run25_routed_paths.png
+
+The routed database (``5_2_route.odb``), standard cells coloured by unit
+as in the earlier pictures, with each class's worst setup path at SS on
+the parasitics that the ECO stage extracted from it before its repairs
+(``make picture PICTURE_DB=build/cartagena_rsm/5_2_route.odb
+PICTURE_SPEF=build/cartagena_rsm/5_3_eco.spef``). The classes' worst
+slack (``worst_paths``)::
+
+    engine -76.8 ps, merge -25.2 ps, frame_path -9.3 ps, park_out 6.5 ps,
+    clock_gates 9.8 ps, ingress_b 15.7 ps, ingress_a 23.5 ps, ports 74.5 ps,
+    replay_port 84.0 ps, registers 200.0 ps, top 519.1 ps, ring_node 804.3 ps
+
+The engine's worst path runs from ``hole_update.branch_fresh`` through
+seven cells to ``flight_dirty[3]``; the merge's from the frame path's
+``egress.stall`` through a chain of load-splitting buffers to
+``frame_beat[32]``.
+
+The ECO stage on the finished route
+-----------------------------------
+
+``make final`` went on from the route stage into the ECO stage at 04:21
+UTC. Its lines on the routed database, before its own route::
+
+    [INFO RSZ-0038] Inserted 479 buffers in 272 nets.
+    setup repair against constraints/func.sdc
+    worst slack max -76.8
+    tns max -1341.8
+    [INFO RSZ-0094] Found 167 endpoints with setup violations.
+        final |       0 |     126 |        2 |      9 |    39 |    +0.0% |   10.128 | ...
+    hold repair against constraints/shift.sdc
+    worst slack min -6.3
+    [INFO RSZ-0032] Inserted 940 hold buffers.
+
+The finished route reads -76.8 ps (TNS -1.34 ns, 167 endpoints) at SS on
+its own extraction, close to the snapshot after iteration 0, and the
+repair reaches +10.1 ps by its estimate with 126 resized cells (85 of them
+threshold swaps), 39 pin swaps, 9 clones and 2 buffers.
+
 State when the session's work was landed
 ----------------------------------------
 

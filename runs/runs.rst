@@ -238,8 +238,8 @@ stage reports, with the macros where it says so.
    * - 25 route and ECO trial
      - 28e8814, flow of 203d3e7
      - detailed route ended after iteration 8 as the flow sets; ECO stage tried on the snapshot after iteration 0
-     - -70.0 (first extracted parasitics, snapshot after iteration 0, before the ECO repair)
-     - -1.85
+     - -76.8 (extracted parasitics of the finished route, before the ECO repair; -70.0 on the snapshot after iteration 0)
+     - -1.34
      - shift -6.0, func +7.6 after the shift repair (same snapshot, extracted)
      - 0
      - 55 after iteration 8 (54 spacing on M2 and M3, 1 short on M2)

@@ -8,17 +8,17 @@ manager and replays them when the hole in front of them closes, and sends the
 FC frames out on one 256-bit AXI4-Stream. It is one flat block,
 `cartagena_rsm`, in ASAP7, with six SRAM macros.
 
-![The block after global routing, cells coloured by unit](runs/run21_global_route.png)
+![The routed block, cells coloured by unit, with each class's worst setup path](runs/run25_routed_paths.png)
 
-The picture is the globally routed database of run 21 (commit 28e8814),
-drawn by `flow/picture.py`: the six macros along the north edge with the
-connection engine around them (blue), ingress A and B in the west and south
-(orange, yellow), the merge at the centre (green), the frame path to the
-east (purple), park and replay between them (teal), and the registers and
-ring node in the south-east (red). No finished detailed route exists yet.
-`runs/run23_global_route_paths.png` draws run 23's global-routed database
-with each unit's worst setup path on the global route's estimate (`make
-picture`).
+The picture is the detailed-routed database of run 25 (RTL of 28e8814,
+flow of 203d3e7) before the ECO stage, drawn by `flow/picture.py`: the
+six macros along the north edge with the connection engine around them
+(blue), ingress A and B in the west and south (orange, yellow), the merge
+at the centre (green), the frame path to the east (purple), park and
+replay between them (teal), and the registers and ring node in the
+south-east (red). The black lines are each class's worst setup path at SS
+on the routed block's extracted parasitics before the ECO repair (`make
+picture`); the engine's is the worst, at -76.8 ps.
 
 **Status: not signed off.** The RTL is complete and every committed bench
 run passes on it (function checks at f17f790). Run 25 took the RTL of
@@ -34,7 +34,10 @@ swap together. On the first extracted parasitics of the routed block (the
 router's snapshot after iteration 0), setup at SS reads -70.0 ps (TNS
 -1.85 ns, 253 endpoints) and shift hold -6.0 ps; the ECO stage, tried
 there without its route, closed setup to +10.2 ps by its own estimate,
-mostly by sizing and threshold swaps. The ECO stage on the finished route was running when this was written (from 04:21 UTC), so no ECO, final-stage or sign-off figure of it is given.
+mostly by sizing and threshold swaps. On the finished route's own
+extraction setup reads -76.8 ps (TNS -1.34 ns, 167 endpoints; worst in
+the engine) and shift hold -6.3 ps, and the ECO stage's repair reaches
++10.1 ps by its estimate there. The ECO stage on the finished route was running when this was written (from 04:21 UTC), so no ECO, final-stage or sign-off figure of it is given.
 There is no sign-off run of a finished layout yet, so no GDS, view or
 sign-off report of one. A whole pass from an empty build folder (about an
 hour to global routing, four hours of detailed routing, then the ECO
@@ -68,7 +71,7 @@ the chains stitched by leaf clock net (run 16) and the third tree rework
 | core clock, setup at SS, RTL with the late-verdict fix | as above | -67.2 ps placed (TNS -3.59 ns, 165 endpoints), against -43.3 ps on the RTL before it; -72.9 ps after global routing (TNS -14.7 ns) | 19 and 20 at f9abe92 | open |
 | core clock, setup at SS, RTL with the dropped-candidate fix | as above | -33.7 ps placed (TNS -3.76 ns); -28.2 ps after the tree stage's repair; -125.6 ps after global routing (TNS -20.9 ns, worst in the engine) | 21 at 28e8814 | open |
 | core clock, setup at SS, with setup repair at global routing | as above | -33.7 ps placed; -28.2 ps after the tree stage's repair; -126.0 ps at global routing before its repair, +10.2 ps after it, -3.4 ps (TNS -21.8 ps) after the hold repair that follows | 22 at 28e8814, flow of d42dca9 | open until a finished route |
-| core clock, setup at SS, routed block, extracted parasitics | as above | -70.0 ps (TNS -1.85 ns, 253 endpoints) on the router's snapshot after iteration 0, before the ECO repair; +10.2 ps after it by the repair's own estimate, without the new wires | 25 at 28e8814, flow of 203d3e7 | open |
+| core clock, setup at SS, routed block, extracted parasitics | as above | -70.0 ps (TNS -1.85 ns, 253 endpoints) on the router's snapshot after iteration 0; -76.8 ps (TNS -1.34 ns, 167 endpoints) on the finished route, before the ECO repair; +10.1 ps after it by the repair's own estimate, without the new wires | 25 at 28e8814, flow of 203d3e7 | open |
 | rx clocks, setup at SS | 1.28 ns | rx_a +110.0 ps, rx_b +0.5 ps placed | 13 at 2036cd4 | met when placed |
 | hold at SS, TT, FF, both modes | clean | func +12.0 ps after global routing, shift +14.9 ps after the shift repair (placement and routing estimates); on the first extracted parasitics (run 25, snapshot after iteration 0) shift -6.0 ps before the ECO repair, func +7.6 ps after its shift repair | 21 and 22 at 28e8814; 25 | open until a finished route |
 | segments per two cycles (replay drill) | bench_segment_cycles <= 2.0 | 2 | bench at dc49d0f | met |
