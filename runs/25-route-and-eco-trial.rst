@@ -204,12 +204,35 @@ its own extraction, close to the snapshot after iteration 0, and the
 repair reaches +10.1 ps by its estimate with 126 resized cells (85 of them
 threshold swaps), 39 pin swaps, 9 clones and 2 buffers.
 
+The functional hold repair that follows read +6.7 ps and added 27
+buffers. The stage then took out the wires of 3,058 nets: those of every
+new, resized or moved cell, and the 53 signal nets named in the route's
+55 markers. Its router, started on the routed database, took 6.8 minutes
+for pin access (632 unique instances) and began its iteration 0 at about
+04:42 UTC::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 10% with 0 violations.
+        elapsed time = 00:04:11, memory = 34394.96 (MB).
+        Completing 20% with 0 violations.
+        elapsed time = 00:09:47, memory = 47172.64 (MB).
+
+On a database with routed nets the router turns its first three
+iterations into incremental ones, which route only the nets without
+wires, and run 24's record expected them to be quick. They are not: a
+worker is made for every tile of the block as in a full iteration, and
+the process grows to the same 47 GB within the first fifth, at about five
+minutes a tenth. Three such passes cost about two and a half hours before
+the repair iterations begin, however few nets are open, so the ECO
+stage's route as written costs more than half of a first detailed route.
+That is the next thing to change: the repair needs a route of the open
+nets that does not pass over every tile three times.
+
 State when the session's work was landed
 ----------------------------------------
 
-The ECO stage on the routed database (``make final``, which goes on to
-the final stage and the GDS) started at 04:21 UTC; what it reached is
-below, if anything. The build folder holds the routed database
+The ECO stage's router was in its first incremental pass when the work
+was landed, so the ECO stage did not finish. The build folder holds the routed database
 (``5_2_route.odb``, and ``route_snapshots/start_00/routed.odb`` with its
 marker report) only on this host. What did not run in run 25: the ECO
 route of the changed and marked nets, the final stage's extraction of the

@@ -37,7 +37,7 @@ there without its route, closed setup to +10.2 ps by its own estimate,
 mostly by sizing and threshold swaps. On the finished route's own
 extraction setup reads -76.8 ps (TNS -1.34 ns, 167 endpoints; worst in
 the engine) and shift hold -6.3 ps, and the ECO stage's repair reaches
-+10.1 ps by its estimate there. The ECO stage on the finished route was running when this was written (from 04:21 UTC), so no ECO, final-stage or sign-off figure of it is given.
++10.1 ps by its estimate there. The ECO stage then took the wires of 3,058 nets out (its repairs' cells and the 53 nets of the markers), and its router, started on the routed database, passes over every tile in each of its first three, incremental, iterations at the memory and nearly the pace of a full iteration (47 GB and about five minutes a tenth), so its route was still in the first of them when the work was landed; no ECO, final-stage or sign-off figure of it exists.
 There is no sign-off run of a finished layout yet, so no GDS, view or
 sign-off report of one. A whole pass from an empty build folder (about an
 hour to global routing, four hours of detailed routing, then the ECO
@@ -105,7 +105,7 @@ was padded or cut.
 - Detailed routing: run 25 finished the route stage with 55 markers
   after iteration 8 (the end that the flow sets, ahead of the router's
   stubborn-tiles flow, which grew in swap until stopped in runs 22 and
-  23). The ECO stage routes the markers' signal nets again; whether that clears the last markers had not been seen when this was written.
+  23). The ECO stage routes the markers' signal nets again; its router spends about 50 minutes on each of three incremental passes over the whole block before it repairs anything (run 25), so the ECO route as written costs more than half of a first route, and did not finish in run 25.
   The route stage needs 60 GB of memory and swap together (58.3 GB
   measured in run 25), and a detailed route from the global-routed
   database takes about four hours at 14 threads.
