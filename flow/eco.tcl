@@ -17,6 +17,67 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# the pins of each net as extracted: a net whose pins the repairs change
+# has no valid extracted parasitics after that
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set extracted_pins {}
+foreach net [$block getNets] {
+  dict set extracted_pins [$net getName] [net_pins $net]
+}
+
+# a copy of the extracted SPEF without the nets whose pins have changed
+# since extraction, so that those are timed on placement estimates rather
+# than on the wires of the net as it was (OpenSTA reads such a net with
+# STA-1651 and keeps the old wire's load on its driver). Names are compared
+# with their escaping backslashes dropped, since the database keeps some
+# and SPEF adds others.
+proc write_current_spef {in out} {
+  set stale {}
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {![dict exists $::extracted_pins $name] || [dict get $::extracted_pins $name] ne [net_pins $net]} {
+      dict set stale [string map {\\ {}} $name] 1
+    }
+  }
+  set fin [open $in r]
+  set fout [open $out w]
+  set stale_keys {}
+  set dropped 0
+  set skip 0
+  while {[gets $fin line] >= 0} {
+    if {$skip} {
+      if {[string match {\*END*} $line]} {
+        set skip 0
+      }
+      continue
+    }
+    if {[regexp {^(\*[0-9]+) (\S+)$} $line -> key name]} {
+      if {[dict exists $stale [string map {\\ {}} $name]]} {
+        dict set stale_keys $key 1
+      }
+    } elseif {[regexp {^\*D_NET (\S+) } $line -> key]} {
+      if {[dict exists $stale_keys $key] || [dict exists $stale [string map {\\ {}} $key]]} {
+        incr dropped
+        set skip 1
+        continue
+      }
+    }
+    puts $fout $line
+  }
+  close $fin
+  close $fout
+  puts "eco: [dict size $stale] nets changed since extraction, $dropped left out of $out"
+}
+
 # each mode is timed against its own constraints, with scan_en free as in
 # the earlier stages; clearing the timer drops every input delay, so the
 # SDC helper's record of delays with a reference pin is emptied too
@@ -32,6 +93,13 @@ proc load_mode {sdc spef} {
   uplevel #0 {source flow/settings.tcl}
   unset_case_analysis [get_ports scan_en]
   set_propagated_clock [all_clocks]
+
+  # every net gets a placement estimate first, and the extracted SPEF then
+  # replaces it on the nets that it holds; a net that a repair changes later
+  # in the session is estimated again from placement. Without the estimate,
+  # a changed net had no parasitics at all and was timed with no wire
+  # (EST-0027), and buffering moves failed (RSZ-0075).
+  estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
@@ -50,10 +118,12 @@ puts "setup repair against $::env(FUNC_SDC)"
 report_worst_slack -max -digits 1
 report_tns -digits 1
 if {$::env(ECO_SETUP_REPAIR)} {
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100
 }
+set current_spef [file rootname $::env(OUTPUT)]_current.spef
 foreach sdc [list $::env(SHIFT_SDC) $::env(FUNC_SDC)] {
-  load_mode $sdc $spef
+  write_current_spef $spef $current_spef
+  load_mode $sdc $current_spef
   puts "hold repair against $sdc"
   report_worst_slack -min -digits 1
   report_tns -min -digits 1
@@ -137,13 +207,41 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion
 
 # a repair that changed nothing, on a route that left no marker, leaves
 # the routing as it was, and the router's pass over the whole block is
-# skipped
+# skipped.
+#
+# With wires already in the database, the router's own schedule turns its
+# first three passes into incremental ones (RipUpMode INCR: only nets
+# without wires are routed), and each of them still makes a worker for
+# every tile of the block: in run 25 one such pass took about 50 minutes at
+# 47 GB, so three of them cost more than half of a first route. Here the
+# router is stepped instead: one incremental pass routes the nets taken out
+# above, and then passes that work only around markers (RipUpMode DRC),
+# with the tiling shifted between passes so that a marker on a tile's edge
+# lies inside a tile next time, until no marker is left or ROUTE_END_ITER
+# such passes have run. The arguments are the router's own
+# (FlexDR::SearchRepairArgs: tile size in global-route cells, offset, maze
+# iterations, DRC, marker and fixed-shape costs, marker decay, rip-up mode
+# 0 DRC or 3 INCR, follow the guides).
+proc eco_route {} {
+  file delete -force $::env(REPORTS)/eco_drc.rpt
+  detailed_route -single_step_dr -output_drc $::env(REPORTS)/eco_drc.rpt -verbose 1
+  set t0 [clock seconds]
+  drt::step_dr 7 0 3 8 0 8 0.95 3 1
+  puts "eco: incremental pass, [detailed_route_num_drvs] markers, [expr {[clock seconds] - $t0}] s"
+  set offsets {0 -2 -5 -6}
+  for {set pass 0} {$pass < $::env(ROUTE_END_ITER) && [detailed_route_num_drvs] > 0} {incr pass} {
+    set t0 [clock seconds]
+    drt::step_dr 7 [lindex $offsets [expr {$pass % 4}]] 8 16 32 32 0.95 0 0
+    puts "eco: marker pass $pass, [detailed_route_num_drvs] markers, [expr {[clock seconds] - $t0}] s"
+  }
+  drt::step_end
+}
+
 if {[dict size $changed] > 0} {
   # the router can stop on a pin of an untouched net that has lost its
   # access (DRT-1231); that net's wires are taken out too and the routing
   # is run again
-  set route_args [list -output_drc $::env(REPORTS)/eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1]
-  if {[catch {detailed_route {*}$route_args} message]} {
+  if {[catch {eco_route} message]} {
     if {![string match *DRT-1231* $message]} {
       error $message
     }
@@ -160,8 +258,9 @@ if {[dict size $changed] > 0} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    detailed_route {*}$route_args
+    eco_route
   }
+  # the marker report is the router's; a missing one stops the stage
   set f [open $::env(REPORTS)/eco_drc.rpt r]
   puts "eco: [regexp -all -line {^\s*violation type:} [read $f]] markers left after the route"
   close $f
