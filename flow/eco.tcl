@@ -6,10 +6,12 @@ set block [ord::get_db_block]
 remove_fillers
 global_route -start_incremental
 
-# extracted parasitics, read for each corner
+# extracted parasitics, read for each corner; the extraction runs in a
+# session of its own, since it rewrites the wires of the database that it
+# extracts (see flow/extract.tcl)
 set spef [file rootname $::env(OUTPUT)].spef
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $spef
+set ::env(EXTRACT_SPEF) $spef
+exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/extract.tcl >@ stdout 2>@ stderr
 
 # placement before the repair, to find what it adds, resizes or moves
 set before {}
@@ -148,8 +150,16 @@ foreach inst $locked {
 check_placement -verbose
 
 # the wires of every net on a new, resized or moved cell are taken out
-# and routed again
+# and routed again, and so are those of every net whose pins changed
+# (a pin swap changes neither the cell nor its place)
 set changed {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] ni {POWER GROUND}
+      && (![dict exists $extracted_pins $name] || [dict get $extracted_pins $name] ne [net_pins $net])} {
+    dict set changed $name $net
+  }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
