@@ -248,27 +248,40 @@ proc eco_route {} {
 }
 
 if {[dict size $changed] > 0} {
-  # the router can stop on a pin of an untouched net that has lost its
-  # access (DRT-1231); that net's wires are taken out too and the routing
-  # is run again
-  if {[catch {eco_route} message]} {
-    if {![string match *DRT-1231* $message]} {
+  # the router can stop on a pin of an untouched net that has no access
+  # point (DRT-1231, merge/source_r.queue.slots[994]/SE on the scan enable
+  # in run 26); the error that it raises names only its code, so the pins
+  # are read from the stage's log, their nets' wires are taken out too and
+  # the routing is run again, up to three times
+  set log $::env(LOGS)/[file rootname [file tail $::env(OUTPUT)]].log
+  set handled {}
+  for {set attempt 0} {[catch {eco_route} message]} {incr attempt} {
+    if {![string match *DRT-1231* $message] || $attempt >= 3} {
       error $message
     }
-    puts "eco: $message"
-    foreach word [regexp -all -inline {[^\s,;:()'"]+} $message] {
-      set net [$block findNet $word]
-      if {$net eq "NULL"} {
-        set iterm [$block findITerm $word]
-        if {$iterm ne "NULL"} {
-          set net [$iterm getNet]
-        }
+    set f [open $log r]
+    set text [read $f]
+    close $f
+    set fresh 0
+    foreach {line pin} [regexp -all -inline -line {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text] {
+      if {[dict exists $handled $pin]} {
+        continue
       }
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      dict set handled $pin 1
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco: pin $pin of DRT-1231 is not in the database"
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
+      puts "eco: DRT-1231 on $pin, wires of [$net getName] taken out"
+      incr fresh
     }
-    eco_route
+    if {$fresh == 0} {
+      error "eco: DRT-1231 again, on no pin that was not already handled"
+    }
   }
   # the marker report is the router's; a missing one stops the stage
   set f [open $::env(REPORTS)/eco_drc.rpt r]
