@@ -244,6 +244,15 @@ stage reports, with the macros where it says so.
      - 0
      - 55 after iteration 8 (54 spacing on M2 and M3, 1 short on M2)
      - 34,966 with macros (55%)
+   * - 26 ECO stage fixes
+     - 28e8814, route of run 25, ECO stage of e5549c8, 1917484 and 53c2ea0
+     - ECO stage three times; its route not finished when the work was landed; sign-off layout, deck and timing groups on the route stage's database without the ECO stage
+     - -76.8 (sign-off command, routed block before the ECO repair, 110 endpoints); +15.3 after the ECO repair by its own estimate
+     - -1.41
+     - func -1.2, shift -10.3 at FF (sign-off command, before the ECO repair)
+     - 0
+     - 4 rule markers and 1 short by the sign-off command's checker (55 by the router's); LVS 1 short; DRC deck passed on 140 of 696 windows
+     - 24,924 cells (sign-off command)
 
 Records:
 
@@ -274,3 +283,4 @@ Records:
    23-route-rebuilt
    24-route-ends-before-stubborn-tiles
    25-route-and-eco-trial
+   26-eco-stage-fixes

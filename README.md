@@ -22,28 +22,35 @@ picture`); the engine's is the worst, at -76.8 ps.
 
 **Status: not signed off.** The RTL is complete and every committed bench
 run passes on it (function checks at f17f790). Run 25 took the RTL of
-28e8814 with the flow of 203d3e7 from an empty build folder to global
-routing in 51 minutes at 14 threads (-3.4 ps, TNS -21.8 ps, hold +12.0 ps
-on the global route's estimate, no overflow, as runs 22 to 24), and its
-detailed route ran to the end that the flow sets, iteration 8, in 3 hours
-52 minutes: 93,412 violations after iteration 0, 1,862 after iteration 3
-and 55 after iteration 8 (54 spacing errors on M2 and M3 and one short on
-M2), with no antenna violation. That is the block's first finished
-detailed route; the router's process peaked at 58.3 GB of memory and
-swap together. On the first extracted parasitics of the routed block (the
-router's snapshot after iteration 0), setup at SS reads -70.0 ps (TNS
--1.85 ns, 253 endpoints) and shift hold -6.0 ps; the ECO stage, tried
-there without its route, closed setup to +10.2 ps by its own estimate,
-mostly by sizing and threshold swaps. On the finished route's own
-extraction setup reads -76.8 ps (TNS -1.34 ns, 167 endpoints; worst in
-the engine) and shift hold -6.3 ps, and the ECO stage's repair reaches
-+10.1 ps by its estimate there. The ECO stage then took the wires of 3,058 nets out (its repairs' cells and the 53 nets of the markers), and its router, started on the routed database, passes over every tile in each of its first three, incremental, iterations at the memory and nearly the pace of a full iteration (47 GB and about five minutes a tenth), so its route was still in the first of them when the work was landed; no ECO, final-stage or sign-off figure of it exists.
-There is no sign-off run of a finished layout yet, so no GDS, view or
-sign-off report of one. A whole pass from an empty build folder (about an
-hour to global routing, four hours of detailed routing, then the ECO
-route, the final stage and the sign-off run) takes longer than one
-working session on this machine, so it finishes only where the build
-folder of an earlier session is still on the host.
+28e8814 with the flow of 203d3e7 from an empty build folder to the
+block's first finished detailed route (55 router markers after iteration
+8, no antenna violation, 3 hours 52 minutes, 58.3 GB of memory and swap
+at peak). Run 26 ran the sign-off command's layout, deck and timing
+groups on that route without the ECO stage, the first time that the
+command read a routed layout of the block: placement, grid, macros,
+power (42.7 mW) and static IR drop (0.36% on VDD, 0.31% on VSS) pass,
+the DRC deck passes on the 140 windows that it draws, and the command's
+checker finds 4 rule markers and 1 short (which LVS also finds) and no
+open, all on nets that the ECO stage routes again. Its setup figure,
+-76.8 ps at SS (110 endpoints), equals the ECO stage's own extraction;
+hold misses by 1.2 ps (functional) and 10.3 ps (shift) at FF; 814 pins
+break the slew limit at SS before the ECO stage's `repair_design`, which
+leaves one. Run 26 also found and removed three faults of the ECO stage
+(e5549c8, 1917484, 53c2ea0): the router's three incremental passes over
+every tile are replaced by one and passes around markers; the nets that
+the repairs change are timed on placement estimates instead of no wire;
+and the extraction, which rewrites the wires of the database that it
+reads (62,931 markers in a tenth of the block after it, against 106),
+runs in a session of its own. The ECO stage's repair reaches +15.3 ps
+by its own estimate; its route, started again at 08:50 UTC after a pin
+without access point (DRT-1231), had not finished when the work was
+landed, so there is still no ECO-repaired layout, final extraction of
+one, hand-off view or sign-off run of the whole block.
+A pass from an empty build folder (about an hour to global routing, four
+hours of detailed routing, then the ECO stage, the final stage and the
+sign-off run) takes longer than one working session on this machine, so
+it finishes only where the build folder of an earlier session is still
+on the host.
 Every open item is listed in `tb/pending` and below. Each row of the
 table names the run and commit of its figure.
 
@@ -72,8 +79,9 @@ the chains stitched by leaf clock net (run 16) and the third tree rework
 | core clock, setup at SS, RTL with the dropped-candidate fix | as above | -33.7 ps placed (TNS -3.76 ns); -28.2 ps after the tree stage's repair; -125.6 ps after global routing (TNS -20.9 ns, worst in the engine) | 21 at 28e8814 | open |
 | core clock, setup at SS, with setup repair at global routing | as above | -33.7 ps placed; -28.2 ps after the tree stage's repair; -126.0 ps at global routing before its repair, +10.2 ps after it, -3.4 ps (TNS -21.8 ps) after the hold repair that follows | 22 at 28e8814, flow of d42dca9 | open until a finished route |
 | core clock, setup at SS, routed block, extracted parasitics | as above | -70.0 ps (TNS -1.85 ns, 253 endpoints) on the router's snapshot after iteration 0; -76.8 ps (TNS -1.34 ns, 167 endpoints) on the finished route, before the ECO repair; +10.1 ps after it by the repair's own estimate, without the new wires | 25 at 28e8814, flow of 203d3e7 | open |
+| core clock, setup at SS, routed block, sign-off command | as above | -76.8 ps (110 endpoints, TNS -1.41 ns) on the route stage's database without the ECO stage, equal to the ECO stage's own extraction; the ECO repair reaches +15.3 ps by its estimate, its route unfinished | 26 at 28e8814 (route of run 25, ECO stage of 53c2ea0) | open |
 | rx clocks, setup at SS | 1.28 ns | rx_a +110.0 ps, rx_b +0.5 ps placed | 13 at 2036cd4 | met when placed |
-| hold at SS, TT, FF, both modes | clean | func +12.0 ps after global routing, shift +14.9 ps after the shift repair (placement and routing estimates); on the first extracted parasitics (run 25, snapshot after iteration 0) shift -6.0 ps before the ECO repair, func +7.6 ps after its shift repair | 21 and 22 at 28e8814; 25 | open until a finished route |
+| hold at SS, TT, FF, both modes | clean | func +12.0 ps after global routing, shift +14.9 ps after the shift repair (placement and routing estimates); sign-off command on the routed block before the ECO stage: func -1.2 ps (1 endpoint, an SRAM enable), shift -10.3 ps (5 scan inputs), both at FF | 21 and 22 at 28e8814; 26 | open |
 | segments per two cycles (replay drill) | bench_segment_cycles <= 2.0 | 2 | bench at dc49d0f | met |
 | beats per cycle (replay drill) | bench_beat_cycles <= 1.0 | 1 | bench at dc49d0f | met |
 | in-order latency | <= 20 core cycles | 20 counted from the MAC beat plus 2 cycles (an upper bound); 18 from the ingress FIFO read (bench probe, `make bench_extra`) | bench and `make bench_extra` at 7cd4075 | met, with no margin on the bound |
@@ -83,7 +91,9 @@ the chains stitched by leaf clock net (run 16) and the third tree rework
 | idle power with the links quiet | at most 15% of full load | 2.84% (47.90 mW under load, 1.36 mW quiet; TT, placement parasitics, tree database of the frozen RTL) | 11 at c78d3f8, scripts of 3729709 | met at the tree stage; final layout pending |
 | SLVT share | at most 32% of cells | 5.05% after global routing | 12 at d2c8502 | met before routing |
 | utilization, aspect | 52%, 1.2:1 | 51.95% placed (cells after repair and macros over the core), aspect 1.196; core 276.48 x 231.12 um, die 280.80 x 235.44 um | 13 and 15 at 2036cd4 and 295a732 | met when placed |
-| static IR drop | 3% per rail | not measured | | open |
+| static IR drop | 3% per rail | VDD 0.36% (2.52 mV), VSS 0.31% (2.16 mV) at 42.7 mW (workload at TT, supplies fed at their 26 pin shapes on M7, macros at their Liberty power) on the routed block before the ECO stage | 26 (route of run 25) | met before the ECO stage |
+| layout checks | no open or short, no rule marker, DRC deck clean, LVS | sign-off command on the routed block before the ECO stage: placement, grid and macros pass; routing 4 rule markers (3 M3 spacing to VSS, 1 M2 short) and 1 short, no open; LVS the same short; DRC deck passes on 140 of 696 windows; all on nets that the ECO stage routes again | 26 (route of run 25) | open until an ECO-repaired layout |
+| slew at SS, TT, FF | Liberty's 320 ps | 814 pins over at SS before the ECO stage (worst 429.7 ps, clock-gate SE pins); after the ECO stage's `repair_design` one is left, `engine/_53411__split16/SE` at 359.95 ps | 26 | open |
 | port budgets | MAC 512 ps, egress 410 ps, park and replay 563 ps, ring 5 ns | in the SDC; replay_tvalid -9.4 ps and park_tready -6.6 ps placed, every other port positive | 13 at 2036cd4 | open |
 | macro area | 9,799 um2 | 9,799 um2 (six macros) | 13 | met |
 | size | synthesized cells at most 1.5 times the limits' setting of 312,000 | 156,768 cells and 20,879 um2 at synthesis; 167,177 instances after global routing, with taps, the tree and 12,435 hold buffers | 21 at 28e8814 | within the limit by count; the sign-off command's size check not run on this commit |
@@ -102,24 +112,29 @@ was padded or cut.
 
 ## Open items
 
-- Detailed routing: run 25 finished the route stage with 55 markers
-  after iteration 8 (the end that the flow sets, ahead of the router's
-  stubborn-tiles flow, which grew in swap until stopped in runs 22 and
-  23). The ECO stage routes the markers' signal nets again; its router spends about 50 minutes on each of three incremental passes over the whole block before it repairs anything (run 25), so the ECO route as written costs more than half of a first route, and did not finish in run 25.
-  The route stage needs 60 GB of memory and swap together (58.3 GB
-  measured in run 25), and a detailed route from the global-routed
-  database takes about four hours at 14 threads.
-- Setup at SS: -70.0 ps (TNS -1.85 ns) on the first extracted parasitics
-  of the routed block (run 25, snapshot after iteration 0), against
-  -3.4 ps on the global route's estimate. The ECO stage's repair reached
-  +10.2 ps by its own estimate there, with no parasitics source for the
-  nets that it changes (`EST-0027`) and with the hold repairs reading a
-  SPEF written before the setup repair (`STA-1651`); only the final
-  stage's extraction after the ECO route judges it.
-- Hold: functional hold after the tree stops at -21.5 ps at an SRAM
-  address pin (RSZ-0064), which the shift and global-route repairs take
-  to +12.0 ps on estimates (run 21); not yet measured on extracted
-  parasitics.
+- ECO stage: since 53c2ea0 it extracts in a session of its own, times the
+  nets that its repairs change on placement estimates, takes out the
+  wires of every net whose pins changed, steps the router through one
+  incremental pass and passes around markers, and reads DRT-1231 pins
+  from its log (run 26). Its route on run 25's database had reached 40%
+  of the incremental pass, with 19,878 markers, when the work was landed;
+  nothing after it (marker passes, final extraction, views, sign-off run)
+  has run on an ECO-repaired layout. The route stage needs 60 GB of
+  memory and swap together (58.3 GB measured in run 25), and a detailed
+  route from the global-routed database takes about four hours at 14
+  threads.
+- Setup at SS: -76.8 ps (110 endpoints) on the routed block by the
+  sign-off command and by the ECO stage's extraction alike (run 26); the
+  ECO repair reaches +15.3 ps by its estimate, which only the final
+  stage's extraction after the ECO route judges.
+- Hold at FF: -1.2 ps functional and -10.3 ps in shift on the routed
+  block by the sign-off command before the ECO stage (run 26); the ECO
+  stage's hold repairs (81 buffers) are not yet routed.
+- Slew: the ECO stage's `repair_design` leaves one scan-enable pin of a
+  clock gate at 359.95 ps against 320 (a BUFx16f driving 28 SE pins over
+  64 by 68 um); a buffer for the far loads of that net, inserted by the
+  stage where the repair leaves a pin over, is the next step and is not
+  written yet.
 - Clock insertion: core_clk 365.3 ps against 350 with the third rework
   (run 18, 369.3 ps in run 21); the time goes ahead of the root gates
   (150.6 ps against the plan's 100), and a trunk with one driver for each
