@@ -4,7 +4,7 @@ ECO stage on the finished route: stepped router and parasitics for changed nets
 Run 26 takes up run 25's build folder, which was still on the host, at
 the route stage's finished database (``5_2_route.odb``, RTL of 28e8814,
 flow of 203d3e7 up to the route stage). Only the ECO stage changed
-(e5549c8), so only it and the stages after it ran again, at
+(e5549c8, then 1917484 and 53c2ea0), so only it ran again, at
 ``THREADS=14`` with the same 70 GB of swap.
 
 What the ECO stage changes
@@ -28,8 +28,8 @@ scratch sessions before the stage was started again:
   the first marker pass, every signal net routed, and the marker report
   written.
 * The repairs ran with no parasitics source (``EST-0027``), so every net
-  that they create or change was timed with no wire, and 207 buffering
-  moves failed (``RSZ-0075``). Each mode now estimates every net from
+  that they create or change was timed with no wire, and buffering moves
+  failed (207 ``RSZ-0075`` lines). Each mode now estimates every net from
   placement first and reads the extracted SPEF over that, so that the
   nets that the repairs change are estimated again from placement. In a
   scratch session on run 25's routed database the SPEF then still set
@@ -78,7 +78,8 @@ The stage of e5549c8 ran from 05:32 UTC. Its repairs (lines from
     eco: 55 route markers, 53 signal nets in them
     eco: 3351 nets routed again
 
-No ``EST-0027`` or ``RSZ-0075`` line appeared. With the changed nets on
+No ``RSZ-0075`` line appeared, nor, in the third start's log, which
+repeats these repairs exactly, any ``EST-0027``. With the changed nets on
 placement estimates, hold reads worse than in run 25 (shift -13.6 ps
 against -6.3, functional -21.0 against +6.7, both at SRAM data inputs),
 and the hold repair needs far fewer buffers (73 and 8 against 940 and
@@ -114,7 +115,8 @@ So OpenRCX rewrites the wires of the database that it extracts, and the
 ECO stage, which extracted at its start and wrote its database at its
 end, handed the router a block whose untouched nets were no longer
 clean. The router's own schedule, which run 25 ran, would have met the
-same wires. (A check in one session, before and after extraction, had
+same wires (run 25 stopped it at 20% of its first pass, and here the
+first markers came between 20 and 30%). (A check in one session, before and after extraction, had
 read 106 both times, because the router keeps the design that it read
 first; only a new session shows the change.) The final stage already
 writes its database before it extracts.
@@ -122,15 +124,15 @@ writes its database before it extracts.
 Since 1917484 the ECO stage extracts in a session of its own
 (``flow/extract.tcl``). The same commit takes out the wires of every net
 whose pins changed, since a pin swap changes neither the cell nor its
-place, so the 33 nets of the first start's pin swaps had kept wires to
+place, so the nets of the first start's 33 pin swaps had kept wires to
 the wrong pins.
 
 Second start: a pin without access point
 ----------------------------------------
 
 The stage of 1917484 ran from 07:16 UTC, with the same repairs (every
-figure above again) and 3,410 nets routed again, 59 more than before for
-the pin swaps' nets. Its incremental pass read 0 markers after a tenth
+figure above again) and 3,410 nets routed again, 59 more than before,
+from the rule on changed pins. Its incremental pass read 0 markers after a tenth
 and at 32 GB, against 36 GB before, and then stopped::
 
     [ERROR DRT-1231] Pin merge/source_r.queue.slots\[994\]$_DFF_P_/SE does not have access point

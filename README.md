@@ -132,9 +132,10 @@ was padded or cut.
   stage's hold repairs (81 buffers) are not yet routed.
 - Slew: the ECO stage's `repair_design` leaves one scan-enable pin of a
   clock gate at 359.95 ps against 320 (a BUFx16f driving 28 SE pins over
-  64 by 68 um); a buffer for the far loads of that net, inserted by the
-  stage where the repair leaves a pin over, is the next step and is not
-  written yet.
+  64 by 68 um, with 47.5 fF of wire). A buffer beside the far loads alone
+  would leave the same run of wire ahead of its own input; the next step,
+  not written yet, is a repeater that the stage places halfway along the
+  run wherever the repair leaves a pin over.
 - Clock insertion: core_clk 365.3 ps against 350 with the third rework
   (run 18, 369.3 ps in run 21); the time goes ahead of the root gates
   (150.6 ps against the plan's 100), and a trunk with one driver for each
