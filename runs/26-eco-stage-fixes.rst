@@ -158,6 +158,39 @@ this time the pass went past that tile::
     Completing 20% with 0 violations.
     Completing 30% with 19878 violations.
     Completing 40% with 19878 violations.
+    [ERROR DRT-1231] Pin engine/flight_returns\[13\]$_SDFF_PP0_/SE does not have access point
+    eco: DRT-1231 on engine/flight_returns\[13\]$_SDFF_PP0_/SE, wires of net9915 taken out
+    ...
+    Completing 60% with 51740 violations.
+    [ERROR DRT-1231] Pin merge/frame_candidate\[877\]$_DFF_P_/SE does not have access point
+    eco: DRT-1231 on merge/frame_candidate\[877\]$_DFF_P_/SE, wires of net10130 taken out
+    ...
+    Completing 100% with 102404 violations.
+    eco: incremental pass, 103303 markers, 2811 s
+    [INFO DRT-0195] Start 1st optimization iteration.
+    Completing 40% with 91855 violations.
+
+So the router stopped three times on the same kind of pin, each an SE
+pin of a scan flop on a scan-enable net that the stage had not touched
+(``net10100``, ``net9915``, ``net10130``), and each retry ran pin access
+and the incremental pass from their start again (the third attempt alone
+took 2,811 s). The marker count did not start again from zero with each
+attempt (19,878, then 51,740, then 103,303 at the end of the pass), so
+the router appears to keep the markers of an attempt that stopped; that
+was not checked further. The first marker pass was at 40% (91,855
+markers) when the work was landed, and the stage was stopped there, so
+no ECO-repaired database was written.
+
+What this leaves for the next start:
+
+* Pins without access point fall on scan-enable nets; taking out the
+  wires of every scan-enable net before the router starts would meet
+  them once instead of in three restarts. That is reasoning from three
+  cases, not tried.
+* Over 100,000 markers after the incremental pass is far more than
+  about 3,400 rerouted nets should make, and part of it may be the
+  earlier attempts' markers; a start with the scan-enable nets taken out
+  beforehand, and so with one attempt, tells which.
 
 The sign-off command's layout checks on the route stage's database
 ------------------------------------------------------------------
@@ -222,3 +255,20 @@ every start above); it leaves one, ``engine/_53411__split16/SE`` at
 359.95 ps at SS, on a scan-enable net that an earlier stage's repair
 buffered: a BUFx16f drives 28 clock-gate SE pins over 64 by 68 um, with
 47.5 fF of wire, and the repair does not split it again.
+
+The rest of the timing group on the same scratch copy::
+
+    PASS  exceptions   3 of 3 items passed, 5287 s
+    FAIL  clocks       17 of 19 items passed, 5287 s
+            fail slew/func/TT: 164.21 ps (at most 60), engine/bank[1].hole_bank.port.read_out[11]$_DFF_P_/CLK; 8 of 30788 pins over
+            fail slew/shift/TT: 164.21 ps (at most 60), engine/bank[1].hole_bank.port.read_out[11]$_DFF_P_/CLK; 8 of 30788 pins over
+    PASS  constrained  19 of 19 items passed, 5288 s
+    PASS  sdc          23 of 23 items passed, 5288 s
+
+Eight register clock pins of one SRAM wrapper's read register reach
+164.2 ps of slew at TT against ASAP7's 60 ps; their leaf net was not read
+in this run.
+
+Not run in this run: the sign-off command's function, logic and project
+groups on any layout, the views, the project's own scripts on a routed
+database, and any check of an ECO-repaired layout.

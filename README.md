@@ -42,10 +42,12 @@ the repairs change are timed on placement estimates instead of no wire;
 and the extraction, which rewrites the wires of the database that it
 reads (62,931 markers in a tenth of the block after it, against 106),
 runs in a session of its own. The ECO stage's repair reaches +15.3 ps
-by its own estimate; its route, started again at 08:50 UTC after a pin
-without access point (DRT-1231), had not finished when the work was
-landed, so there is still no ECO-repaired layout, final extraction of
-one, hand-off view or sign-off run of the whole block.
+by its own estimate; its router stopped three times on scan-flop SE pins
+without access point (DRT-1231), ended its incremental pass with 103,303
+markers and was in its first marker pass when the work was landed, so
+there is still no ECO-repaired layout, final extraction of one, hand-off
+view or sign-off run of the whole block. The timing group also finds 8
+register clock pins at 164.2 ps of slew at TT against 60 ps.
 A pass from an empty build folder (about an hour to global routing, four
 hours of detailed routing, then the ECO stage, the final stage and the
 sign-off run) takes longer than one working session on this machine, so
@@ -93,6 +95,7 @@ the chains stitched by leaf clock net (run 16) and the third tree rework
 | utilization, aspect | 52%, 1.2:1 | 51.95% placed (cells after repair and macros over the core), aspect 1.196; core 276.48 x 231.12 um, die 280.80 x 235.44 um | 13 and 15 at 2036cd4 and 295a732 | met when placed |
 | static IR drop | 3% per rail | VDD 0.36% (2.52 mV), VSS 0.31% (2.16 mV) at 42.7 mW (workload at TT, supplies fed at their 26 pin shapes on M7, macros at their Liberty power) on the routed block before the ECO stage | 26 (route of run 25) | met before the ECO stage |
 | layout checks | no open or short, no rule marker, DRC deck clean, LVS | sign-off command on the routed block before the ECO stage: placement, grid and macros pass; routing 4 rule markers (3 M3 spacing to VSS, 1 M2 short) and 1 short, no open; LVS the same short; DRC deck passes on 140 of 696 windows; all on nets that the ECO stage routes again | 26 (route of run 25) | open until an ECO-repaired layout |
+| clock-pin slew at TT | 60 ps (ASAP7) | 164.2 ps at 8 of 30,788 register clock pins (one SRAM wrapper's read register, `engine/bank[1].hole_bank.port.read_out`), sign-off command on the routed block before the ECO stage | 26 | open |
 | slew at SS, TT, FF | Liberty's 320 ps | 814 pins over at SS before the ECO stage (worst 429.7 ps, clock-gate SE pins); after the ECO stage's `repair_design` one is left, `engine/_53411__split16/SE` at 359.95 ps | 26 | open |
 | port budgets | MAC 512 ps, egress 410 ps, park and replay 563 ps, ring 5 ns | in the SDC; replay_tvalid -9.4 ps and park_tready -6.6 ps placed, every other port positive | 13 at 2036cd4 | open |
 | macro area | 9,799 um2 | 9,799 um2 (six macros) | 13 | met |
@@ -116,9 +119,11 @@ was padded or cut.
   nets that its repairs change on placement estimates, takes out the
   wires of every net whose pins changed, steps the router through one
   incremental pass and passes around markers, and reads DRT-1231 pins
-  from its log (run 26). Its route on run 25's database had reached 40%
-  of the incremental pass, with 19,878 markers, when the work was landed;
-  nothing after it (marker passes, final extraction, views, sign-off run)
+  from its log (run 26). Its route on run 25's database stopped on three
+  SE pins without access point, ended the incremental pass with 103,303
+  markers and was at 40% of its first marker pass when the work was
+  landed; taking out every scan-enable net's wires before the router
+  starts is the next step (not tried). Nothing after it (marker passes, final extraction, views, sign-off run)
   has run on an ECO-repaired layout. The route stage needs 60 GB of
   memory and swap together (58.3 GB measured in run 25), and a detailed
   route from the global-routed database takes about four hours at 14
