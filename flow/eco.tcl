@@ -13,10 +13,17 @@ set spef [file rootname $::env(OUTPUT)].spef
 set ::env(EXTRACT_SPEF) $spef
 exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/extract.tcl >@ stdout 2>@ stderr
 
-# placement before the repair, to find what it adds, resizes or moves
+# placement before the repair, to find what it adds, resizes or moves. A
+# threshold swap keeps its wires, since the three flavours of a cell differ
+# only in their implant layers.
+proc footprint {inst} {
+  return [list [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {}] [$inst getLocation]]
+}
 set before {}
+set masters {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [footprint $inst]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
 # the pins of each net as extracted: a net whose pins the repairs change
@@ -110,10 +117,94 @@ proc load_mode {sdc spef} {
 # setup in functional mode first, then hold in shift and functional mode
 load_mode $::env(FUNC_SDC) $spef
 
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+
+# a repeater halfway between a net's driver and its far loads, those
+# farther from the driver than half of the farthest one
+proc split_run {net cell name} {
+  set net_name [$net getName]
+  set driver ""
+  set distances {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    error "eco: net $net_name has no driving cell"
+  }
+  lassign [inst_center $driver] x0 y0
+  set farthest 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [inst_center [$iterm getInst]] x y
+    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+    dict set distances $iterm $distance
+    set farthest [expr {max($farthest, $distance)}]
+  }
+  set far {}
+  set sum_x 0.0
+  set sum_y 0.0
+  dict for {iterm distance} $distances {
+    if {$distance > $farthest / 2} {
+      lassign [inst_center [$iterm getInst]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend far [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  set count [llength $far]
+  set location [list [expr {($x0 + $sum_x / $count) / 2}] [expr {($y0 + $sum_y / $count) / 2}]]
+  insert_buffer -net $net_name -buffer_cell $cell -load_pins $far -location $location -buffer_name $name -net_name $name
+  puts [format "eco: %s on %s drives %d of %d loads, %.1f um from the driver to the farthest" \
+    $name $net_name $count [dict size $distances] $farthest]
+}
+
+# clock pins over 75 ps at the slow corner: the sign-off limit is 60 ps at
+# the typical one, where leaf slews read about 0.8 of the slow corner's,
+# but a slew that the wire sets reads nearly the same at both (run 26:
+# eight pins on one engine leaf at 164 ps at TT and 170 at SS, behind
+# 40 um of M2 to M4 from a BUFx8). The leaf gets a repeater halfway to its
+# far loads.
+set slow_leaves {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > 75.0} {
+    dict set slow_leaves [sta::sta_to_db_net [get_nets -of_objects $pin]] 1
+  }
+}
+set repeaters 0
+foreach net [dict keys $slow_leaves] {
+  split_run $net BUFx8_ASAP7_75t_SL eco_clock_repeater[incr repeaters]
+}
+
 # slew and capacitance on extracted parasitics first: a routed database of
 # run 20 had 912 pins over Liberty's 320 ps at the slow corner, the worst
 # on the scan enable's split nets and in the engine
 repair_design -slew_margin 10 -cap_margin 10
+
+# pins that repair_design leaves over the slew limit sit at the far end of
+# a long run from a strong driver (run 26: a scan enable net from a
+# BUFx16f over 64 by 68 um), so each such net gets a repeater halfway
+set slew_report [file rootname $::env(OUTPUT)]_slew.rpt
+report_check_types -max_slew -violators > $slew_report
+set f [open $slew_report r]
+set slow_nets {}
+foreach line [split [read $f] "\n"] {
+  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> pin_name]} {
+    dict set slow_nets [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin_name]]] 1
+  } elseif {[string match *VIOLATED* $line]} {
+    error "eco: unparsed line of the slew report: $line"
+  }
+}
+close $f
+foreach net [dict keys $slow_nets] {
+  split_run $net BUFx8_ASAP7_75t_SL eco_slew_repeater[incr repeaters]
+}
 report_check_types -max_slew -max_capacitance
 
 puts "setup repair against $::env(FUNC_SDC)"
@@ -137,7 +228,7 @@ foreach sdc [list $::env(SHIFT_SDC) $::env(FUNC_SDC)] {
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -162,7 +253,7 @@ foreach net [$block getNets] {
 }
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [footprint $inst]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -214,6 +305,39 @@ dict for {name net} $changed {
   }
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_eco.rpt
+
+# a pin of an untouched net can lose its access point next to the changes,
+# which stops the router some way into its pass (DRT-1231, three times in
+# run 26, each on a scan flop's SE pin). Pin access runs first in a session
+# of its own, and the wires of nets with such pins are taken out as well.
+if {[dict size $changed] > 0} {
+  set ::env(ACCESS_DB) [file rootname $::env(OUTPUT)]_access.odb
+  set ::env(ACCESS_LIST) [file rootname $::env(OUTPUT)]_access.txt
+  write_db $::env(ACCESS_DB)
+  exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/access.tcl >@ stdout 2>@ stderr
+  file delete $::env(ACCESS_DB)
+  set f [open $::env(ACCESS_LIST) r]
+  set missing [split [string trim [read $f]] "\n"]
+  close $f
+  # a list of thousands means that the access points were not kept, not
+  # that the pins lost them
+  if {[llength $missing] > 1000} {
+    puts "eco: [llength $missing] pins without an access point, none taken out"
+  } else {
+    foreach pin $missing {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} {
+        error "eco: pin $pin of the access list is not in the database"
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        dict set changed [$net getName] $net
+        puts "eco: $pin has no access point, wires of [$net getName] taken out"
+      }
+    }
+  }
+}
 
 # a repair that changed nothing, on a route that left no marker, leaves
 # the routing as it was, and the router's pass over the whole block is
