@@ -240,6 +240,9 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# new cells on the supplies before the router reads them
+global_connect
+
 # the wires of every net on a new, resized or moved cell are taken out
 # and routed again, and so are those of every net whose pins changed
 # (a pin swap changes neither the cell nor its place)
@@ -306,36 +309,24 @@ dict for {name net} $changed {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_eco.rpt
 
-# a pin of an untouched net can lose its access point next to the changes,
-# which stops the router some way into its pass (DRT-1231, three times in
-# run 26, each on a scan flop's SE pin). Pin access runs first in a session
-# of its own, and the wires of nets with such pins are taken out as well.
-if {[dict size $changed] > 0} {
-  set ::env(ACCESS_DB) [file rootname $::env(OUTPUT)]_access.odb
-  set ::env(ACCESS_LIST) [file rootname $::env(OUTPUT)]_access.txt
-  write_db $::env(ACCESS_DB)
-  exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/access.tcl >@ stdout 2>@ stderr
-  file delete $::env(ACCESS_DB)
-  set f [open $::env(ACCESS_LIST) r]
-  set missing [split [string trim [read $f]] "\n"]
-  close $f
-  # a list of thousands means that the access points were not kept, not
-  # that the pins lost them
-  if {[llength $missing] > 1000} {
-    puts "eco: [llength $missing] pins without an access point, none taken out"
-  } else {
-    foreach pin $missing {
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL"} {
-        error "eco: pin $pin of the access list is not in the database"
-      }
-      set net [$iterm getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        dict set changed [$net getName] $net
-        puts "eco: $pin has no access point, wires of [$net getName] taken out"
-      }
-    }
+# the router stops on these pins of untouched scan enable nets, one at a
+# time and each after a new pin access and part of its incremental pass
+# (DRT-1231 in runs 26 and 27, the same pins in both), so their nets are
+# routed again from the start
+foreach pin {
+  {merge/source_r.queue.slots\[994\]$_DFF_P_/SE}
+  {engine/flight_returns\[13\]$_SDFF_PP0_/SE}
+  {merge/frame_candidate\[877\]$_DFF_P_/SE}
+} {
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco: pin $pin is not in the database"
+  }
+  set net [$iterm getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    dict set changed [$net getName] $net
+    puts "eco: wires of [$net getName] on $pin taken out"
   }
 }
 
