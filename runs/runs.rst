@@ -254,6 +254,16 @@ stage reports, with the macros where it says so.
      - 4 rule markers and 1 short by the sign-off command's checker (55 by the router's); LVS 1 short; DRC deck passed on 140 of 696 windows
      - 24,924 cells (sign-off command)
 
+   * - 27 ECO stage in one start
+     - 28e8814, route of run 25, ECO stage of fe3484b
+     - ECO stage finished (incremental pass, 8 marker passes, 3 h 6 min); final stage and GDS; no sign-off run
+     - -73.0 (final stage's extraction after the ECO route; +15.3 by the ECO repair's own estimate)
+     - -2.12
+     - +5.0 (final stage's report, both corners in one session); 81 hold buffers
+     - 0
+     - 88 router markers after the ECO route (83 M2 spacing, 3 M2 shorts, 2 M3 spacing); 0 antenna violations
+     - not read
+
 Records:
 
 .. toctree::
@@ -284,3 +294,4 @@ Records:
    24-route-ends-before-stubborn-tiles
    25-route-and-eco-trial
    26-eco-stage-fixes
+   27-eco-single-start

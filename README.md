@@ -35,19 +35,30 @@ open, all on nets that the ECO stage routes again. Its setup figure,
 -76.8 ps at SS (110 endpoints), equals the ECO stage's own extraction;
 hold misses by 1.2 ps (functional) and 10.3 ps (shift) at FF; 814 pins
 break the slew limit at SS before the ECO stage's `repair_design`, which
-leaves one. Run 26 also found and removed three faults of the ECO stage
+leaves one; and 8 register clock pins on one engine leaf reach 164.2 ps
+of slew at TT against 60 ps. Run 26 also found and removed three faults of the ECO stage
 (e5549c8, 1917484, 53c2ea0): the router's three incremental passes over
 every tile are replaced by one and passes around markers; the nets that
 the repairs change are timed on placement estimates instead of no wire;
 and the extraction, which rewrites the wires of the database that it
 reads (62,931 markers in a tenth of the block after it, against 106),
-runs in a session of its own. The ECO stage's repair reaches +15.3 ps
-by its own estimate; its router stopped three times on scan-flop SE pins
-without access point (DRT-1231), ended its incremental pass with 103,303
-markers and was in its first marker pass when the work was landed, so
-there is still no ECO-repaired layout, final extraction of one, hand-off
-view or sign-off run of the whole block. The timing group also finds 8
-register clock pins at 164.2 ps of slew at TT against 60 ps.
+runs in a session of its own. Run 27 (ECO stage of c2f0ac9 and fe3484b)
+adds a repeater halfway to the far loads of that clock leaf (8 of its
+17 loads, 40 um from the leaf buffer) and of the
+one net that `repair_design` leaves over the slew limit (worst slew
+after the repairs 314.9 ps against 320), keeps the wires of cells that
+only change threshold flavour, and takes out the wires of the three
+scan-enable nets on whose SE pins the router stopped (DRT-1231) before
+it starts. The router then made its incremental pass in one attempt
+(2,521 s, 52,394 markers, most of them M1 spacing at pin landings), so
+run 26's 103,303 held the markers of its stopped attempts too, and
+ended its eight marker passes with 88 router markers and no antenna
+violation, 3 hours 6 minutes after its start. The final stage's
+extraction of that layout reads -73.0 ps of setup at SS (TNS -2.12 ns,
+engine paths into `hole_update`), where the ECO repair had reached
++15.3 ps on placement estimates of the nets that it changed, so setup is
+not closed; no sign-off run or hand-off view of the ECO-repaired layout
+exists yet.
 A pass from an empty build folder (about an hour to global routing, four
 hours of detailed routing, then the ECO stage, the final stage and the
 sign-off run) takes longer than one working session on this machine, so
@@ -95,8 +106,8 @@ the chains stitched by leaf clock net (run 16) and the third tree rework
 | utilization, aspect | 52%, 1.2:1 | 51.95% placed (cells after repair and macros over the core), aspect 1.196; core 276.48 x 231.12 um, die 280.80 x 235.44 um | 13 and 15 at 2036cd4 and 295a732 | met when placed |
 | static IR drop | 3% per rail | VDD 0.36% (2.52 mV), VSS 0.31% (2.16 mV) at 42.7 mW (workload at TT, supplies fed at their 26 pin shapes on M7, macros at their Liberty power) on the routed block before the ECO stage | 26 (route of run 25) | met before the ECO stage |
 | layout checks | no open or short, no rule marker, DRC deck clean, LVS | sign-off command on the routed block before the ECO stage: placement, grid and macros pass; routing 4 rule markers (3 M3 spacing to VSS, 1 M2 short) and 1 short, no open; LVS the same short; DRC deck passes on 140 of 696 windows; all on nets that the ECO stage routes again | 26 (route of run 25) | open until an ECO-repaired layout |
-| clock-pin slew at TT | 60 ps (ASAP7) | 164.2 ps at 8 of 30,788 register clock pins (one SRAM wrapper's read register, `engine/bank[1].hole_bank.port.read_out`), sign-off command on the routed block before the ECO stage | 26 | open |
-| slew at SS, TT, FF | Liberty's 320 ps | 814 pins over at SS before the ECO stage (worst 429.7 ps, clock-gate SE pins); after the ECO stage's `repair_design` one is left, `engine/_53411__split16/SE` at 359.95 ps | 26 | open |
+| clock-pin slew at TT | 60 ps (ASAP7) | 164.2 ps at 8 of 30,788 register clock pins (one SRAM wrapper's read register, `engine/bank[1].hole_bank.port.read_out`), sign-off command on the routed block before the ECO stage; the ECO stage of run 27 gives their leaf a repeater halfway to them (8 of its 17 loads), not yet judged on a routed layout | 26; 27 | open |
+| slew at SS, TT, FF | Liberty's 320 ps | 814 pins over at SS before the ECO stage (worst 429.7 ps, clock-gate SE pins); after the ECO stage's `repair_design` one is left, `engine/_53411__split16/SE` at 359.95 ps (run 26); with the ECO stage's halfway repeater none is left, worst 314.9 ps by the stage's own extraction (run 27), not yet judged on a routed layout | 26; 27 | open |
 | port budgets | MAC 512 ps, egress 410 ps, park and replay 563 ps, ring 5 ns | in the SDC; replay_tvalid -9.4 ps and park_tready -6.6 ps placed, every other port positive | 13 at 2036cd4 | open |
 | macro area | 9,799 um2 | 9,799 um2 (six macros) | 13 | met |
 | size | synthesized cells at most 1.5 times the limits' setting of 312,000 | 156,768 cells and 20,879 um2 at synthesis; 167,177 instances after global routing, with taps, the tree and 12,435 hold buffers | 21 at 28e8814 | within the limit by count; the sign-off command's size check not run on this commit |
@@ -115,32 +126,38 @@ was padded or cut.
 
 ## Open items
 
-- ECO stage: since 53c2ea0 it extracts in a session of its own, times the
-  nets that its repairs change on placement estimates, takes out the
-  wires of every net whose pins changed, steps the router through one
-  incremental pass and passes around markers, and reads DRT-1231 pins
-  from its log (run 26). Its route on run 25's database stopped on three
-  SE pins without access point, ended the incremental pass with 103,303
-  markers and was at 40% of its first marker pass when the work was
-  landed; taking out every scan-enable net's wires before the router
-  starts is the next step (not tried). Nothing after it (marker passes, final extraction, views, sign-off run)
-  has run on an ECO-repaired layout. The route stage needs 60 GB of
-  memory and swap together (58.3 GB measured in run 25), and a detailed
-  route from the global-routed database takes about four hours at 14
-  threads.
+- ECO stage: it extracts in a session of its own, times the nets that
+  its repairs change on placement estimates, takes out the wires of
+  every net whose pins changed or whose cell changed footprint, steps the
+  router through one incremental pass and passes around markers (run 26),
+  and takes out the three scan-enable nets with DRT-1231 pins beforehand
+  (run 27). Run 27's ECO stage finished in 3 hours 6 minutes with 88
+  router markers (83 M2 spacing, 3 M2 shorts, 2 M3 spacing) against the
+  route stage's 55; the sign-off command has not read that layout. The
+  incremental pass alone takes 42 minutes and leaves about 52,000
+  markers, and the first marker pass takes an hour. The stepped route cannot be saved part way:
+  on the flow's small example, a route ended and started again in one
+  session left its markers unworked, while a new session on the written
+  database found them again in its incremental pass (42) and cleared
+  them in one marker pass. A stage that stops its marker passes at a set
+  time, writes its database and resumes from it with an incremental pass
+  would let an ECO route span two sessions (not written). The route stage needs 60 GB of memory and swap together
+  (58.3 GB measured in run 25), and a detailed route from the
+  global-routed database takes about four hours at 14 threads.
 - Setup at SS: -76.8 ps (110 endpoints) on the routed block by the
   sign-off command and by the ECO stage's extraction alike (run 26); the
-  ECO repair reaches +15.3 ps by its estimate, which only the final
-  stage's extraction after the ECO route judges.
+  ECO repair reaches +15.3 ps by its estimate, and the final stage's
+  extraction after the ECO route reads -73.0 ps (TNS -2.12 ns, run 27),
+  so repairs on placement estimates of a routed block do not hold; the
+  routed wires of the repaired paths are the next thing to read.
 - Hold at FF: -1.2 ps functional and -10.3 ps in shift on the routed
   block by the sign-off command before the ECO stage (run 26); the ECO
-  stage's hold repairs (81 buffers) are not yet routed.
-- Slew: the ECO stage's `repair_design` leaves one scan-enable pin of a
-  clock gate at 359.95 ps against 320 (a BUFx16f driving 28 SE pins over
-  64 by 68 um, with 47.5 fF of wire). A buffer beside the far loads alone
-  would leave the same run of wire ahead of its own input; the next step,
-  not written yet, is a repeater that the stage places halfway along the
-  run wherever the repair leaves a pin over.
+  stage's hold repairs (81 buffers, runs 26 and 27) are not yet routed.
+- Slew and clock-pin slew: the ECO stage now puts a repeater halfway to
+  the far loads of each net that `repair_design` leaves over the slew
+  limit and of each clock leaf with a pin over 75 ps at SS (run 27: one
+  scan-enable net and the engine leaf of the 8 slow clock pins); neither
+  is judged on a routed layout yet.
 - Clock insertion: core_clk 365.3 ps against 350 with the third rework
   (run 18, 369.3 ps in run 21); the time goes ahead of the root gates
   (150.6 ps against the plan's 100), and a trunk with one driver for each
