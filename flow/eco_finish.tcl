@@ -51,21 +51,9 @@ report_worst_slack -min -digits 1
 
 # slew: every net with a pin within the margin of its limit (run 27: 25
 # pins over 320 ps at SS, the worst on the scan enable's split nets at
-# 342.4 ps) gets a repeater halfway to its far loads. The limit is
-# tightened by the margin for the report and set back by the next load.
-set slew_report [file rootname $::env(OUTPUT)]_slew.rpt
-set_max_transition [expr {320.0 - $::env(FINISH_SLEW_MARGIN_PS)}] [current_design]
-report_check_types -max_slew -violators > $slew_report
-set f [open $slew_report r]
-set slow_nets {}
-foreach line [split [read $f] "\n"] {
-  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> pin_name]} {
-    dict set slow_nets [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin_name]]] 1
-  } elseif {[string match *VIOLATED* $line]} {
-    error "eco_finish: unparsed line of the slew report: $line"
-  }
-}
-close $f
+# 342.4 ps) gets a repeater halfway to its far loads; the next load sets
+# the limit back.
+set slow_nets [slew_margin_nets $::env(FINISH_SLEW_MARGIN_PS) [file rootname $::env(OUTPUT)]_slew.rpt]
 puts "eco_finish: [dict size $slow_nets] nets with a pin within the slew margin"
 set repeaters 0
 if {$route} {
@@ -210,43 +198,14 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance
 
-# only the repeaters are legalized; the other cells are locked in place
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+# only the repeaters and hold buffers are legalized; the other cells are
+# locked in place
+legalize_new $before
 global_connect
 
 # the nets of new or moved cells, those whose pins changed, and those of
 # the ECO route's markers are taken out and routed again
-set changed {}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] ni {POWER GROUND}
-      && (![dict exists $extracted_pins $name] || [dict get $extracted_pins $name] ne [net_pins $net])} {
-    dict set changed $name $net
-  }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [footprint $inst]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set changed [$net getName] $net
-    }
-  }
-}
+set changed [changed_nets $before $extracted_pins]
 marker_nets $::env(REPORTS)/eco_drc.rpt changed
 puts "eco_finish: [dict size $changed] nets routed again"
 dict for {name net} $changed {
@@ -256,23 +215,7 @@ dict for {name net} $changed {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_eco_finish.rpt
 
-# the scan enable pins on which the router stopped in runs 26 and 27
-# (DRT-1231): their nets are routed again from the start
-foreach pin {
-  {merge/source_r.queue.slots\[994\]$_DFF_P_/SE}
-  {engine/flight_returns\[13\]$_SDFF_PP0_/SE}
-  {merge/frame_candidate\[877\]$_DFF_P_/SE}
-} {
-  set iterm [$block findITerm $pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "eco_finish: pin $pin is not in the database"
-  }
-  set net [$iterm getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    puts "eco_finish: wires of [$net getName] on $pin taken out"
-  }
-}
+known_stubborn_pins changed
 route_with_retries $::env(REPORTS)/eco_finish_drc.rpt
 
 source flow/fillers.tcl

@@ -1,7 +1,5 @@
-# Procedures of the ECO finish stage on the routed block (flow/eco_finish.tcl).
-# flow/eco.tcl still holds its own copies of most of them: it is to source
-# this file when it next changes, and is left as it is until then so that
-# the ECO stage's database of run 27 stays current.
+# Procedures of the ECO stage (flow/eco.tcl) and of the ECO finish stage
+# (flow/eco_finish.tcl) on the routed block.
 
 # a cell's master without its threshold flavour, and its place: a threshold
 # swap keeps its wires, since the three flavours of a cell differ only in
@@ -205,13 +203,15 @@ proc eco_route {report} {
 # the route, run again when the router stops on a pin without an access
 # point (DRT-1231): the error names only its code, so the pins are read
 # from the stage's log and their nets' wires are taken out too, up to
-# three times
+# six times, as the sign-off command's help on closing advises for
+# DRT-1231 in an ECO route. Each start costs a pin access of about 7
+# minutes and the part of the incremental pass before the pin (run 28:
+# three starts, each on a new pin)
 proc route_with_retries {report} {
-  set block [ord::get_db_block]
   set log $::env(LOGS)/[file rootname [file tail $::env(OUTPUT)]].log
   set handled {}
   for {set attempt 0} {[catch {eco_route $report} message]} {incr attempt} {
-    if {![string match *DRT-1231* $message] || $attempt >= 3} {
+    if {![string match *DRT-1231* $message] || $attempt >= 6} {
       error $message
     }
     set f [open $log r]
@@ -223,14 +223,7 @@ proc route_with_retries {report} {
         continue
       }
       dict set handled $pin 1
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "eco: pin $pin of DRT-1231 is not in the database"
-      }
-      set net [$iterm getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+      set net [take_out_pin_net $pin]
       puts "eco: DRT-1231 on $pin, wires of [$net getName] taken out"
       incr fresh
     }
@@ -241,4 +234,101 @@ proc route_with_retries {report} {
   set f [open $report r]
   puts "eco: [regexp -all -line {^\s*violation type:} [read $f]] markers left after the route"
   close $f
+}
+
+# the nets with a pin within margin ps of the 320 ps slew limit of the
+# cells' Liberty at any corner, as a dict of database nets. The limit is
+# tightened for the report, so the caller loads its mode again before it
+# times anything else.
+proc slew_margin_nets {margin report} {
+  set_max_transition [expr {320.0 - $margin}] [current_design]
+  report_check_types -max_slew -violators > $report
+  set f [open $report r]
+  set nets {}
+  foreach line [split [read $f] "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> pin_name]} {
+      dict set nets [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin_name]]] 1
+    } elseif {[string match *VIOLATED* $line]} {
+      error "eco: unparsed line of the slew report: $line"
+    }
+  }
+  close $f
+  return $nets
+}
+
+# the placed cells named in the dict fixed are locked while the others are
+# legalized, and placed again after it
+proc legalize_new {fixed} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $fixed [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# the signal nets to route again, as a dict of database nets: those whose
+# pins differ from the dict extracted_pins (a pin swap changes neither a
+# cell nor its place) and those on a cell that is new or whose footprint
+# differs from the dict before
+proc changed_nets {before extracted_pins} {
+  set block [ord::get_db_block]
+  set changed {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] ni {POWER GROUND}
+        && (![dict exists $extracted_pins $name] || [dict get $extracted_pins $name] ne [net_pins $net])} {
+      dict set changed $name $net
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [footprint $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  return $changed
+}
+
+# the wires of the pins' nets taken out and the nets added to the dict
+# named by changed_name: the pins on which the router stopped with DRT-1231
+# in runs 26 and 27, on untouched scan enable nets, each after a new pin
+# access and part of its incremental pass
+proc known_stubborn_pins {changed_name} {
+  upvar $changed_name changed
+  foreach pin {
+    {merge/source_r.queue.slots\[994\]$_DFF_P_/SE}
+    {engine/flight_returns\[13\]$_SDFF_PP0_/SE}
+    {merge/frame_candidate\[877\]$_DFF_P_/SE}
+  } {
+    set net [take_out_pin_net $pin]
+    dict set changed [$net getName] $net
+    puts "eco: wires of [$net getName] on $pin taken out"
+  }
+}
+
+# the net on a pin (INSTANCE/PIN), with its wires taken out; a pin that is
+# not in the database, or on no net, stops the stage
+proc take_out_pin_net {pin} {
+  set iterm [[ord::get_db_block] findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco: pin $pin is not in the database"
+  }
+  set net [$iterm getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  return $net
 }
