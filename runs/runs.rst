@@ -272,6 +272,15 @@ stage reports, with the macros where it says so.
      - 0
      - sign-off command: 3 M2 shorts (LVS too) and 2 M3 spacing markers to VSS, run 27's; DRC deck passes on 140 of 696 windows
      - 25,079 cells (sign-off command; 868 of them swapped to SLVT)
+   * - 29 rebuild on a new machine
+     - RTL of 28e8814, flow of 729a9ae to the route stage, ECO stage of 9b599fa (scratch, router stubbed)
+     - global route; detailed route running (93,342 markers after iteration 0)
+     - -3.4 (global routing, as run 25); -65.4 on the snapshot after iteration 0, before the scratch ECO stage's setup repair
+     - -0.02 (global routing)
+     - +12.0 (global routing); -33.4 func before the scratch ECO repair
+     - 0
+     - 93,342 after iteration 0
+     - 34,966 with macros (55%, global routing)
 
 Records:
 
@@ -305,3 +314,4 @@ Records:
    26-eco-stage-fixes
    27-eco-single-start
    28-eco-finish-threshold-swaps
+   29-rebuild-eco-slew-margin-rtl-names

@@ -64,6 +64,15 @@ The hand-off views of run 28's final database are built by `make views`
 The figures in this file come from commits 1376c43 and 1b70942 unless a
 row names another.
 
+Run 28's build folder is no longer on any host: the next session ran on a
+new machine, and run 29 rebuilt the block from an empty
+folder with the same committed files up to the route stage. Every figure
+up to global routing equals run 25's, and its detailed route was still running when this was written (93,342 markers after iteration 0, against run 25's 93,412). Its ECO stage, the
+final stage and the sign-off command have not run, so the layout figures
+below are still run 28's. The ECO stage now splits every net within 30 ps
+of the slew limit (9b599fa), which is meant to leave none of run 27's 27
+slew pins once it runs on this route; that is not yet measured.
+
 A pass from an empty build folder (about an hour to global routing, four
 hours of detailed routing, then the ECO stage, the final stage and the
 sign-off run) takes longer than one working session on this machine, so
@@ -113,14 +122,14 @@ the chains stitched by leaf clock net (run 16) and the third tree rework
 | static IR drop | 3% per rail | VDD 0.38% (2.67 mV), VSS 0.31% (2.18 mV) at 42.8 mW (workload at TT, supplies fed at their 26 pin shapes on M7, macros at their Liberty power), sign-off command | 28 at 1376c43 | met |
 | layout checks | no open or short, no rule marker, DRC deck clean, LVS | sign-off command on run 28's layout (the ECO route of run 27; the swaps change no wire): placement, grid and macros pass; DRC deck passes on the 140 of 696 windows that it draws; routing 2 M3 spacing markers to VSS and 3 M2 shorts, no open; LVS 3 shorts on M2 (the router markers that the ECO route left) | 27; 28 at 1376c43 | open (`tb/pending`) |
 | clock-pin slew at TT | 60 ps (ASAP7) | met on run 27's and run 28's layouts (the ECO stage's repeater on the engine leaf whose 8 pins read 164.2 ps in run 26) | 27; 28 at 1376c43 | met |
-| slew at SS, TT, FF | Liberty's 320 ps | 27 pins over at SS, 15 at TT, 16 at FF (worst engine/_53411__split34/SE, 342.4 ps at SS: clock-gate SE pins at the far end of scan-enable nets, and long data nets); the finish stage's repeaters for them wait for its route | 27; 28 at 1376c43 | open (`tb/pending`) |
+| slew at SS, TT, FF | Liberty's 320 ps | 27 pins over at SS, 15 at TT, 16 at FF (worst engine/_53411__split34/SE, 342.4 ps at SS: clock-gate SE pins at the far end of scan-enable nets, and long data nets); the finish stage's repeaters for them wait for its route, and the ECO stage now splits every net within 30 ps of the limit (9b599fa; on run 29's snapshot after iteration 0 the worst pin then read 287.9 ps, before any route) | 27; 28 at 1376c43; 29 | open (`tb/pending`) |
 | port budgets | MAC 512 ps, egress 410 ps, park and replay 563 ps, ring 5 ns | in the SDC; every port path met at every corner in both modes in the sign-off command's timing of the routed block | 28 at 1376c43 | met |
 | macro area | 9,799 um2 | 9,799 um2 (six macros) | 13 | met |
 | size | synthesized cells at most 1.5 times the limits' setting of 312,000 | 156,768 cells and 20,879 um2 at synthesis; 167,177 instances after global routing, with taps, the tree and 12,435 hold buffers | 21 at 28e8814 | within the limit by count; the sign-off command's size check not run on this commit |
 | scan | 24 chains of at most 1,400 flops, one domain each | 24 chains, one domain each: 19 core chains of 1,330 or 1,331 flops, rx chains of 1,347 or 1,348, the ring chain of 124; all 30,788 scan flops shift through their chains in the final netlist's simulation; 13.48 us a load at 100 MHz | 28 at 1376c43 | met |
 | four-state reset simulation | no control output unknown after reset | 0 of 8 unknown on the final netlist | 28 at 1376c43 | met |
 | bench on the netlists (gatesim) | every run passes on the synthesized and final netlists, from random and all-ones starts | the whole run at 1376c43 failed every test at the first ring access from random or all-ones start (the bench read the ring node's power-up output as a frame; the RTL bench fails the same way from all-ones state); with the bench fix of 1b70942, 24 of 24 pass (`signoff run --only bench,coverage,mutants,gatesim`) | 28 | met at 1b70942, function groups only |
-| netlists against the synthesized netlist and the RTL | equiv and rtl pass | equiv passes; rtl fails: 13,921 of 30,707 registers unmatched, 5 differing, 39 undecided, 471 of 962 SRAM inputs differing (not traced) | 28 at 1376c43 | open (`tb/pending`) |
+| netlists against the synthesized netlist and the RTL | equiv and rtl pass | equiv passes; rtl fails: 13,926 of 30,707 registers' next states differ from the RTL (5 named), 39 undecided, 471 of 962 SRAM inputs; the same on the placed database before any repair (13,927, run 29), so it comes with synthesis; registers of equal names stay unpaired (FIFO write selects, the state banks' read_out copies, held_valid) | 28 at 1376c43; 29 | open (`tb/pending`) |
 | coverage | 90% of lines and branches | 98.2% of lines, 97.8% of branches | signoff --only coverage at f17f790 | met |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 in control; the survivors (3 and 16, the merge's take_second and its clock enable; control 91, 96 and 99) change no output, with the reasons in `tb/pending` | signoff --only mutants at f17f790 | met |
 
@@ -152,17 +161,25 @@ was padded or cut.
 - Once that route is in, the threshold swaps are to be repeated on its
   extraction (the stage does so after the repeaters), and the whole
   sign-off run repeated with the bench of 1b70942.
-- RTL comparison: the `rtl` check's unmatched and differing registers
-  (run 28), with register names kept through synthesis as the first step.
+- RTL comparison: the `rtl` check fails the same way on the placed
+  database as on the final one (run 29), so the difference comes with
+  synthesis and scan insertion. Synthesis keeps register names, yet
+  registers of equal names on both sides stay unpaired (the ingress
+  FIFOs' one-hot write selects, the state banks' equal `read_out` copies,
+  the merge queue's group pointers, `frame_path.assemble.held_valid`),
+  and 753 RTL and 219 netlist registers have no partner. Mapping memories
+  to flops ahead of the coarse step mended the synchronizers' names but
+  left 13,917 registers unmatched (run 29, not taken). Any fix here is a
+  new synthesis, and with it a new layout.
 - Clock insertion: core_clk 366.3 ps against 350 on the routed block
   (run 28); the time goes ahead of the root gates (150.6 ps against the
   plan's 100, run 18), and a trunk with one driver for each root gate is
   the next step.
-- `flow/eco.tcl` still holds its own copies of the procedures in
-  `flow/eco_procs.tcl`, and the route stage's comment that the router
-  writes no snapshot after its last iteration is wrong for the installed
-  router (run 25 found `drt_iter8.odb`); both are left until those stages
-  next change, so that their databases stay current.
+- The route stage's comment that the router writes no snapshot after its
+  last iteration is wrong for the installed router (run 25 found
+  `drt_iter8.odb`); it is left until that stage next changes, so that its
+  database stays current. (`flow/eco.tcl` now sources the procedures of
+  `flow/eco_procs.tcl`, 9b599fa.)
 - Five mutants survive, each changing no output by the reasoning and
   scratch runs in `tb/pending`; mutant 91's reasoning is not proved.
 - Release 1.0 needs a whole `make signoff` from a clean clone, which takes
