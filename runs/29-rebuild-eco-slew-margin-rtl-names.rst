@@ -106,7 +106,9 @@ before any repair, with the scan chains stitched::
 
 The same figures as on run 28's final netlist (13,926 of 30,707), so the
 difference comes with synthesis and scan insertion, not with the layout
-or its repairs. Read from ``points.txt`` (5 differing, 36 undecided,
+or its repairs. The check's other items pass there (``report.json``): the
+ports, all 688 outputs proved equal to the RTL, and the clocks, edges,
+resets and sets of 30,616 registers. Read from ``points.txt`` (5 differing, 36 undecided,
 13,922 unmatched registers, 471 unmatched macro inputs, 972 registers on
 one side only):
 
