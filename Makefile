@@ -182,7 +182,7 @@ $(eval $(call stage,3_4_placed,place_detail.tcl,$(BUILD)/3_3_repair.odb,$(BUILD)
 $(eval $(call stage,4_1_cts,cts.tcl,$(BUILD)/3_4_placed.odb,$(BUILD)/4_1_cts.odb,$(FUNC_SDC) flow/scan_restitch.tcl,$(SETUP_MARGIN_PS) $(CTS_SETUP_REPAIR) $(HOLD_MARGIN_PS)))
 $(eval $(call stage,4_2_shift_hold,shift_hold.tcl,$(BUILD)/4_1_cts.odb,$(BUILD)/4_2_shift_hold.odb,$(SHIFT_SDC),$(HOLD_MARGIN_PS)))
 $(eval $(call stage,5_1_global_route,global_route.tcl,$(BUILD)/4_2_shift_hold.odb,$(BUILD)/5_1_global_route.odb,$(FUNC_SDC),$(SETUP_MARGIN_PS) $(ROUTE_SETUP_REPAIR) $(HOLD_MARGIN_PS) $(ROUTE_ITERATIONS) $(ROUTE_ALLOW_CONGESTION) $(ROUTE_HOLD_REPAIR)))
-$(eval $(call stage,5_2_route,route.tcl,$(BUILD)/5_1_global_route.odb,$(BUILD)/5_2_route.odb,flow/fillers.tcl,$(ROUTE_END_ITER)))
+$(eval $(call stage,5_2_route,route.tcl,$(BUILD)/5_1_global_route.odb,$(BUILD)/5_2_route.odb,flow/eco_procs.tcl flow/fillers.tcl,$(ROUTE_END_ITER)))
 $(eval $(call stage,5_3_eco,eco.tcl,$(BUILD)/5_2_route.odb,$(BUILD)/5_3_eco.odb,$(FUNC_SDC) $(SHIFT_SDC) flow/eco_procs.tcl flow/fillers.tcl flow/extract.tcl,$(ECO_SETUP_MARGIN_PS) $(ECO_SETUP_REPAIR) $(HOLD_MARGIN_PS) $(ROUTE_END_ITER) $(ECO_SLEW_MARGIN_PS)))
 $(REPORTS)/eco_drc.rpt: $(BUILD)/5_3_eco.odb ;
 $(eval $(call stage,5_4_eco_finish,eco_finish.tcl,$(BUILD)/5_3_eco.odb,$(BUILD)/5_4_eco_finish.odb,$(FUNC_SDC) $(SHIFT_SDC) $(REPORTS)/eco_drc.rpt flow/eco_procs.tcl flow/fillers.tcl flow/extract.tcl,$(FINISH_SLEW_MARGIN_PS) $(FINISH_SETUP_MARGIN_PS) $(FINISH_HOLD_MARGIN_PS) $(ROUTE_END_ITER) $(FINISH_ROUTE)))

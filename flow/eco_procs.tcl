@@ -1,5 +1,6 @@
 # Procedures of the ECO stage (flow/eco.tcl) and of the ECO finish stage
-# (flow/eco_finish.tcl) on the routed block.
+# (flow/eco_finish.tcl) on the routed block; the route stage's start on a
+# snapshot (flow/route.tcl) steps the router with eco_route too.
 
 # a cell's master without its threshold flavour, and its place: a threshold
 # swap keeps its wires, since the three flavours of a cell differ only in

@@ -22,13 +22,13 @@ if {$have_gb < $::env(ROUTE_MEMORY_GB)} {
 # 15: 90 minutes for the first of its three full iterations at 12
 # threads), so the router writes the database after each iteration, and a
 # stage started again on the same global-routed database goes on from the
-# last one. The router then takes the wires that it finds as its start:
-# its full iterations pass over routed nets, and it repairs the markers
-# that it finds again from there (seen on a small block: 63 markers after
-# the first iteration, 49 found again on the restart, none after its
-# repair iterations). Each start has a folder of its own, since the router
-# numbers the iterations of each start from 0. A route that is resumed is
-# not the same as one made in a single start.
+# last one. The router then takes the wires that it finds as its start
+# and is stepped: an incremental pass finds the markers again, and passes
+# around them repair them (on the flow's small example block, a new session
+# on a written database found 42 markers in its incremental pass and
+# cleared them in one marker pass, run 27). Each start has a folder of its
+# own, since the router numbers the iterations of each start from 0. A
+# route that is resumed is not the same as one made in a single start.
 set snapshots $::env(RESULTS)/route_snapshots
 set key [lindex [exec sha256sum $::env(INPUT)] 0]
 set known ""
@@ -136,15 +136,27 @@ if {$routed ne ""} {
   set folder [file normalize $folder]
   exec sh -c "while kill -0 [pid] 2>/dev/null; do ls $folder/drt_iter*.odb 2>/dev/null | sort -V | head -n -2 | xargs -r rm -f; sleep 60; done" &
 
-  # layers M2 to M7, from set_routing_layers in the setup; a marker report
-  # after each iteration, and route_drc.rpt with the markers left at the
-  # end, which the ECO stage reads. The router stops after iteration
-  # ROUTE_END_ITER, ahead of its stubborn-tiles flow (see the Makefile)
-  detailed_route -output_drc $::env(REPORTS)/route_drc.rpt -drc_report_iter_step 1 \
-    -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
-  # the router writes no snapshot after its last iteration; the routed
-  # database is written before the report is copied, so that a folder with
-  # both holds a whole route
+  # layers M2 to M7, from set_routing_layers in the setup; route_drc.rpt
+  # holds the markers left at the end, which the ECO stage reads
+  if {$start_db eq $::env(INPUT)} {
+    # a marker report after each iteration; the router stops after
+    # iteration ROUTE_END_ITER, ahead of its stubborn-tiles flow (see the
+    # Makefile)
+    detailed_route -output_drc $::env(REPORTS)/route_drc.rpt -drc_report_iter_step 1 \
+      -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
+  } else {
+    # on a snapshot every net has wires, and the router's own schedule
+    # would turn its first three iterations into incremental passes that
+    # each make a worker for every tile (about 50 minutes each at 47 GB in
+    # run 25) before its marker iterations. The router is stepped as in the
+    # ECO stage instead: one incremental pass finds the snapshot's markers,
+    # and up to ROUTE_END_ITER passes work only around them
+    source flow/eco_procs.tcl
+    eco_route $::env(REPORTS)/route_drc.rpt
+  }
+  # the routed database is written before the report is copied, so that a
+  # folder with both holds a whole route (the router's own snapshot after
+  # its last iteration, drt_iterN.odb, may be deleted as an older one)
   write_db $folder/routed.odb
   file copy -force $::env(REPORTS)/route_drc.rpt $folder/route_drc.rpt
 }

@@ -175,11 +175,10 @@ was padded or cut.
   (run 28); the time goes ahead of the root gates (150.6 ps against the
   plan's 100, run 18), and a trunk with one driver for each root gate is
   the next step.
-- The route stage's comment that the router writes no snapshot after its
-  last iteration is wrong for the installed router (run 25 found
-  `drt_iter8.odb`); it is left until that stage next changes, so that its
-  database stays current. (`flow/eco.tcl` now sources the procedures of
-  `flow/eco_procs.tcl`, 9b599fa.)
+- A route stage started again on a snapshot now steps the router as the
+  ECO stage does (one incremental pass, then passes around the markers),
+  where the router's own schedule would make three passes over every tile
+  first (about 50 minutes each); this path has not run yet.
 - Five mutants survive, each changing no output by the reasoning and
   scratch runs in `tb/pending`; mutant 91's reasoning is not proved.
 - Release 1.0 needs a whole `make signoff` from a clean clone, which takes
