@@ -40,6 +40,20 @@ snapshot after iteration 0 (01:15) holds 93,342 markers, against run
 25's 93,412. The iterations after it ran on while this record was
 written; their figures follow below when the stage ends.
 
+A start on a snapshot
+---------------------
+
+A route stage started again on the same global-routed database goes on
+from the newest snapshot. Until 4573b84 it called the router as a first
+start does, whose own schedule makes its first three iterations
+incremental passes over every tile when the nets already have wires
+(about 50 minutes each in run 25) before its marker iterations. Such a
+start now steps the router as the ECO stage does (``eco_route`` of
+``flow/eco_procs.tcl``): one incremental pass, which finds the snapshot's
+markers, then up to ``ROUTE_END_ITER`` passes around them. The change
+also drops the stage's comment that the router writes no snapshot after
+its last iteration, which run 25 showed wrong. This path has not run.
+
 The ECO stage's slew margin
 ---------------------------
 
