@@ -35,10 +35,49 @@ fourth value for the same figures.
 Detailed route
 --------------
 
-The route stage started at 00:18 UTC (pin access 6.8 minutes). Its
-snapshot after iteration 0 (01:15) holds 93,342 markers, against run
-25's 93,412. The iterations after it ran on while this record was
-written; their figures follow below when the stage ends.
+The route stage started at 00:18 UTC at 14 threads. Pin access took 6.8
+minutes (run 25: 5.4), with the scratch checks beside it. Figures from
+the router's log (``DRT-0199``, ``DRT-0267``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Minutes
+     - Violations (run 29)
+     - Violations (run 25)
+   * - 0
+     - 49.9
+     - 93,342
+     - 93,412
+   * - 1
+     - 83.4
+     - 18,235
+     - 17,855
+   * - 2
+     - 69.9
+     - 15,538
+     - 15,440
+   * - 3
+     - 46.7
+     - 1,707
+     - 1,862
+
+The router's own peak was 47.5 GB in iteration 0 (run 25: 47.75 GB); its
+process held 45 GB resident and 10 to 12 GB in swap from 02:37 on (from
+``/proc`` once a minute). The two checks of the RTL comparison below ran
+beside pin access and iteration 0, and the scratch ECO stage beside
+iteration 1 (01:17 to 01:56, when the host's swap in use rose to 26 to 34
+GB); iteration 2 ran alone and still took 31% longer than run 25's, which
+was not traced. The marker counts follow run 25's.
+
+The session ended with iteration 4 running (its stop ends the stage);
+the newest whole snapshot when this was written was
+``route_snapshots/start_00/drt_iter3.odb`` (iteration 3 left 1,707
+markers, at 04:35), and ``drt_iter4.odb`` follows if iteration 4 ended
+before the stop. Started again on the same global-routed database, the stage
+goes on from it (see below); no finished route or route marker report of
+run 29 exists yet.
 
 A start on a snapshot
 ---------------------

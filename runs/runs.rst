@@ -274,12 +274,12 @@ stage reports, with the macros where it says so.
      - 25,079 cells (sign-off command; 868 of them swapped to SLVT)
    * - 29 rebuild on a new machine
      - RTL of 28e8814, flow of 729a9ae to the route stage, ECO stage of 9b599fa (scratch, router stubbed)
-     - global route; detailed route running (93,342 markers after iteration 0)
+     - global route; detailed route stopped after iteration 3 at the session's end
      - -3.4 (global routing, as run 25); -65.4 on the snapshot after iteration 0, before the scratch ECO stage's setup repair
      - -0.02 (global routing)
      - +12.0 (global routing); -33.4 func before the scratch ECO repair
      - 0
-     - 93,342 after iteration 0
+     - 1,707 after iteration 3
      - 34,966 with macros (55%, global routing)
 
 Records:

@@ -64,10 +64,11 @@ The hand-off views of run 28's final database are built by `make views`
 The figures in this file come from commits 1376c43 and 1b70942 unless a
 row names another.
 
-Run 28's build folder is no longer on any host: the next session ran on a
-new machine, and run 29 rebuilt the block from an empty
-folder with the same committed files up to the route stage. Every figure
-up to global routing equals run 25's, and its detailed route was still running when this was written (93,342 markers after iteration 0, against run 25's 93,412). Its ECO stage, the
+Run 28's build folder is no longer on any host: run 29 ran on a new host
+and rebuilt the block from an empty folder with the same committed files
+up to the route stage (flow of 729a9ae there; record at 4573b84 and
+after). Every figure
+up to global routing equals run 25's, and its detailed route was stopped, when the working session ended, after iteration 3 (1,707 markers, against run 25's 1,862), at a snapshot from which the route stage goes on. Its ECO stage, the
 final stage and the sign-off command have not run, so the layout figures
 below are still run 28's. The ECO stage now splits every net within 30 ps
 of the slew limit (9b599fa), which is meant to leave none of run 27's 27
