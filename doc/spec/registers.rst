@@ -38,13 +38,13 @@ cycle in which ``ring_out_valid`` is 0.
      - 0 for a request from the master, 1 for a response from a node
    * - 10
      - read
-     - 1 for a read, 0 for a write
+     - 1 for a read, 0 for a write, and in a response that of its request
    * - 9:8
      - reserved
      - ignored in requests and forwarded unchanged, 0 in responses
    * - 7:0
      - address
-     - register address
+     - register address, and in a response that of its request
 
 The second word carries the data. In a write request it is the value to
 write. In a read request it is ignored and should be 0. In a response it is
