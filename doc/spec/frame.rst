@@ -329,16 +329,19 @@ taken.
 
 Hunting starts at the connection's byte phase with set 0, and holds each
 combination of phase and set for 2,204 bytes (one frame of 544 words and a
-header), counted in the kept bytes of the connection's beats. It then takes
-the next set and, after the last set, the next phase modulo 4, and goes round
-all combinations again until a candidate is found. No candidate is taken in
+header), counted in the kept bytes of the connection's beats. The combination
+changes after the beat in which the count reaches 2,204, whose bytes still
+count for the old combination, so a combination covers 2,204 to 2,235 bytes.
+The hunt then takes the next set and, after the last set, the next phase
+modulo 4, and goes round all combinations again until a candidate is
+found. No candidate is taken in
 up to two beats of the connection that follow a change of phase, because
 their words were checked at the old phase. The byte count restarts when the
 combination changes and when hunting restarts.
 
 With ``RESYNC_CHECKS`` = 8 every word is checked, so at the right phase the
 first header whose words all arrive is found. A new connection, which starts
-at phase 0, reaches its own phase after at most 3 × 2,204 bytes and finds
+at phase 0, reaches its own phase after at most 3 × 2,235 bytes and finds
 there the first header that does not lie in the two beats after the step.
 With fewer checks a header falls outside the current set with a probability
 of 1 − ``RESYNC_CHECKS`` / 8, and the hunt can take several rounds.
