@@ -742,6 +742,6 @@ Latency and throughput
 
 A decision leaves 5 cycles after its header was accepted. The engine takes
 one op every two cycles, also for back-to-back segments of one connection. A
-parked run is requested at one handle every two cycles, and its segments
-return at one every two cycles when the buffer manager answers a request
-within 16 cycles (eight requests outstanding).
+parked run is requested at one handle every two cycles, and its two-beat
+segments return at the same rate while the buffer manager answers within the
+latency given under Buffer manager in :doc:`integration`.
