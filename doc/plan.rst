@@ -84,11 +84,11 @@ Core reset
    then. Configuration returns to its reset values and the counters to zero.
 
    In the counts below, edge 1 is the first rising edge of ``core_clk`` at
-   which the synchronizer samples the low level of ``core_rst_n``. When the
-   fall lies inside the setup window of that edge, every count is one edge
-   later.
+   which the synchronizer samples the new level of ``core_rst_n``, low for
+   the fall and high for the rise. When the change lies inside the setup
+   window of that edge, every count is one edge later.
 
-   .. list-table:: Core side, from the fall of ``core_rst_n``
+   .. list-table:: Core side, from the fall and the rise of ``core_rst_n``
       :header-rows: 1
 
       * - Edge of ``core_clk``
@@ -104,6 +104,8 @@ Core reset
           edge
       * - 10
         - ``core_reset`` high
+      * - 268 after the rise
+        - ``replay_tready`` high, and the read-side flag of each ingress unit
 
 rx reset (port A or B alone)
    The MAC side and FIFO write side of that port reset. The core side sees

@@ -440,10 +440,13 @@ Resets
 ``rx_clk``, and ``rx_rst_n`` passes another on ``core_clk_free``. Each reset
 must be held low for at least two cycles of its own clock while the clocks
 run. In the counts below, edge 1 is the first rising edge of ``rx_clk`` at
-which the synchronizer samples the low level. When the reset falls inside
-the setup window of that edge, every count is one edge later.
+which the synchronizer samples the low level of the reset, or for the rise
+of ``rx_tready`` the high level of the read-side flag described below. When
+the change falls inside the setup window of that edge, every count is one
+edge later.
 
-.. list-table:: rx side, from the fall of ``rx_rst_n`` or ``core_rst_n``
+.. list-table:: rx side, from the fall of ``rx_rst_n`` or ``core_rst_n`` and
+   from the rise of the read-side flag
    :header-rows: 1
 
    * - Edge of ``rx_clk``
@@ -456,15 +459,17 @@ the setup window of that edge, every count is one edge later.
    * - 4
      - input register, skid buffer, widener and FIFO write pointer take
        their reset values
+   * - 5 after the rise of the flag
+     - ``rx_tready`` high, when the FIFO is empty as seen by the write side
 
 The write side is held in reset while either synchronized reset is high and
 while the core side's read-side flag, passed through ``rsm_sync`` into
 ``rx_clk``, is low. That flag is high when ``core_hold`` is low and the core
 side neither sees an rx reset nor is in the flush that follows one. It is
-registered on ``core_clk_free``. ``rx_tready`` rises at the third rising edge
-of ``rx_clk`` after all three conditions are clear and the FIFO is empty as
-seen by the write side, so no beat is taken while either FIFO side is in
-reset or holds words from before the reset.
+registered on ``core_clk_free``. After either reset the flag is the last of
+the three conditions to clear, and ``rx_tready`` rises only once it has
+cleared and the FIFO is empty as seen by the write side, so no beat is taken
+while either FIFO side is in reset or holds words from before the reset.
 
 rx reset
    The rx side resets as above, and the words that the core side has not
@@ -490,9 +495,8 @@ Core reset
    the write side resets as in the table, through the rx side's own copy of
    ``core_rst_n``. The MAC is not reset, so the rest of a packet that it was
    sending is discarded up to its last beat when ready returns. Ready
-   returns at the third ``rx_clk`` edge after the read-side flag, which
-   follows the fall of ``core_hold`` at the end of the SRAM sweep, reaches
-   the rx side.
+   returns as in the table after the read-side flag rises, which follows
+   the fall of ``core_hold`` at the end of the SRAM sweep.
 
 ``core_reset`` follows the synchronized core reset by 8 core cycles, which
 covers the rx side with margin. The last FIFO word is written at rx edge 3,
