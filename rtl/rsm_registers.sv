@@ -41,9 +41,14 @@ module rsm_registers
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      stale <= request_sync;
+      stale <= request_sync & ~acknowledge;
       access <= '0;
-      acknowledge <= 1'b0;
+
+      // an acknowledge already raised stays up until the request falls,
+      // because the ring node may be loading read_data
+      if (~request_sync) begin
+        acknowledge <= 1'b0;
+      end
     end else begin
       stale <= 1'b0;
       access <= {access[0], start};
@@ -160,10 +165,11 @@ module rsm_registers
     end
   end
 
+  // read_data changes only at the edge at which acknowledge rises
   always_ff @(posedge clk) begin
-    if (access[1]) begin
+    if (~core_reset & access[1]) begin
       read_data <= read_value;
-    end else if (stale & request_sync) begin
+    end else if (~core_reset & stale & request_sync) begin
       read_data <= '0;
     end
   end

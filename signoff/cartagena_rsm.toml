@@ -79,5 +79,5 @@ reason = "the ring request's address and data hold still while the request is hi
 [[crossing]]
 scheme = "qualified"
 from = ["registers.read_data"]
-reason = "read data holds still while the acknowledge is high, and the ring node loads it on the synchronized acknowledge"
+reason = "read data changes only at the edge at which the acknowledge rises, and the acknowledge stays high, also through a core reset, until the ring node has loaded it on the synchronized acknowledge and lowered its request"
 

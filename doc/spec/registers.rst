@@ -141,7 +141,8 @@ synchronized request that is high while the handshake is idle. In the first
 core cycle they capture the request, in the second they perform a write, and
 in the third they load ``read_data`` with the register value and raise
 ``acknowledge``. ``acknowledge`` falls in the cycle after the synchronized
-request is seen low.
+request is seen low, also during a core reset, and ``read_data`` changes only
+at an edge at which ``acknowledge`` rises.
 
 Registers
 =========
@@ -352,12 +353,15 @@ Core reset
    during ``core_reset`` are not counted. The ring node sends no
    frame because of a core reset.
 
-   A request that is still waiting when ``core_reset`` ends, its synchronized
-   request having been high already in the last cycle of ``core_reset``, is
-   acknowledged with ``read_data`` 0 and no access, because it may have been
-   performed before the reset. Its response reaches the master with data 0.
-   A request whose synchronized request rises in the first cycle after
-   ``core_reset`` or later is performed normally. A request performed shortly
-   before the reset may also be answered with 0 instead of its value, and a
-   write performed before the reset is undone by it. Each request that a
-   node takes gets one response, whatever the timing of a core reset.
+   A request that was acknowledged before ``core_reset`` rose keeps its
+   acknowledge and ``read_data`` until the node lowers the request, so its
+   response carries the register value. A request that is still waiting
+   when ``core_reset`` ends, its synchronized request having been high
+   already in the last cycle of ``core_reset``, is acknowledged with
+   ``read_data`` 0 and no access, because it may have been performed before
+   the reset. Its response reaches the master with data 0. This includes a
+   request whose access the reset cut before the acknowledge. A request whose
+   synchronized request rises in the first cycle after ``core_reset`` or
+   later is performed normally. A write performed before the reset is undone
+   by it. Each request that a node takes gets one response, whatever the
+   timing of a core reset.
