@@ -261,8 +261,9 @@ gives the residue 0x2144DF1C.
 
 The tuser bits of the last beat are: CRC error when the residue differs;
 header error when the SOF or EOF word fails its complement check; abort when
-the frame was cut by a loss, by a segment in error or by a reset; replayed
-when some byte of the frame came in on the replay port.
+the frame was cut by a loss, by a segment in error, by a reset or by a new
+connection that took over its connection index; replayed when some byte of
+the frame came in on the replay port.
 
 Park and replay
 ===============

@@ -188,6 +188,7 @@ module rsm_conn_engine
   logic        q3_flight_hit;
   logic        q3_resync;
   logic        q3_reload;
+  logic        q3_takeover;
   hole_t [3:0] q3_records;
   logic        q3_closed;
   logic [3:0]  q3_occupied;
@@ -1095,10 +1096,11 @@ module rsm_conn_engine
       q3_in_order <= p3_in_order || q2_fresh;
       q3_overlap <= p3_overlap && !q2_fresh;
       q3_early <= p3_early && !q2_fresh;
-      q3_frame <= q2_fresh ? '0 : p3_frame;
+      q3_frame <= (q2_fresh && !q2_entry_valid) ? '0 : p3_frame;
       q3_flight_hit <= q2_flight_hit;
       q3_resync <= p3_resync && !q2_fresh;
       q3_reload <= p3_reload && !q2_fresh;
+      q3_takeover <= q2_fresh && q2_entry_valid;
       q3_records <= p3_records;
       q3_occupied <= p3_occupied;
       q3_run_wraps <= p3_run_wraps;
@@ -1472,7 +1474,7 @@ module rsm_conn_engine
       decision.keep_to <= h_keep_to;
       decision.handle <= {q3_port, h_park_handle};
       decision.fresh <= q3_fresh || q3_reload;
-      decision.resync <= h_decision_resync;
+      decision.resync <= h_decision_resync || q3_takeover;
       decision.frame <= q3_frame;
     end
   end

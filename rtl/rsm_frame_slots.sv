@@ -466,6 +466,7 @@ module rsm_frame_slots
   logic        carry_checked;
   logic        carry_stepped;
   logic        restart;
+  logic        takeover;
   logic        continued;
 
   logic [23:0] read_tail;
@@ -503,6 +504,7 @@ module rsm_frame_slots
     end
   end
   assign restart = beat.first && beat.resync;
+  assign takeover = restart && beat.fresh;
 
   // a beat that starts above lane 0 continues the stream word of the slot's
   // previous beat, whose word checks then count as well
@@ -521,10 +523,11 @@ module rsm_frame_slots
         carry_tail_count <= read_tail_count;
       end
 
+      // a takeover starts the new connection at phase 0
       if (load) begin
         carry_previous <= (fields.lock == LOCK_HUNT && first_lane == 5'd0) ? fields.crc[30:27] : 4'd0;
         carry_held_previous <= '0;
-        carry_phase <= fields.phase;
+        carry_phase <= takeover ? 2'd0 : fields.phase;
         carry_protocol <= '0;
         carry_complement <= '0;
       end else if (carry_stepped) begin

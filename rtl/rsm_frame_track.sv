@@ -248,7 +248,7 @@ module rsm_frame_track
   logic old_header_error;
   logic old_replayed;
 
-  assign old_open = in_matched ? kept_open : (stored.lock[1] && stored.opened && !in_fresh);
+  assign old_open = in_matched ? kept_open : (stored.lock[1] && stored.opened);
   assign old_provisional = in_matched && kept_provisional;
   assign old_header_error = in_matched ? kept_sof_bad : stored.sof_bad;
   assign old_replayed = in_matched ? kept_replayed : stored.replayed;

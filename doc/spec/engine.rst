@@ -363,8 +363,10 @@ A live segment matches the entry when the entry is valid and its signature
 equals the segment's. A replayed segment matches a valid entry by index alone.
 A live segment that does not match takes the entry: *E* becomes *s*, the hole
 word becomes zero, the frame fields become zero, and the segment is forwarded
-whole with ``fresh`` = 1 (events *new connection entry* and *in order*). A
-replayed segment that does not match is dropped.
+whole with ``fresh`` = 1 (events *new connection entry* and *in order*). When
+the entry was valid, the decision also carries ``resync`` = 1 and the frame
+fields of the replaced connection, from which the frame path ends that
+connection's open frame. A replayed segment that does not match is dropped.
 
 When a valid entry is taken over, its parked runs are still requested exactly
 once and their returns are dropped:
@@ -693,9 +695,10 @@ Decision
      - the segment created the entry, or the first forward after a repair
    * - ``resync``
      - the first forward after a loss, a forward that restarts a connection
-       without records, or a replayed protocol error
+       without records, a replayed protocol error, or a takeover
    * - ``frame``
-     - the in-flight entry's frame fields, or zero for a new entry
+     - the in-flight entry's frame fields, those of the replaced connection
+       for a takeover, or zero for an entry that was not valid
 
 Events
 ------

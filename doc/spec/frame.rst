@@ -156,7 +156,10 @@ its slot as follows.
   not bound takes the connection, and its state is loaded from the beat's
   frame fields.
 * With ``fresh`` = 1 the state is always loaded from the beat's frame fields,
-  into the slot that holds the connection if there is one.
+  into the slot that holds the connection if there is one. A takeover
+  (``fresh`` = 1 and ``resync`` = 1) loads the state of a new connection
+  instead, hunting at phase 0 with set 0, because its frame fields are those
+  of the connection that it replaced.
 
 A slot counts as used at the first and at the last beat of a segment. Beats
 that are not the first of a segment use the slot of their source.
@@ -295,6 +298,9 @@ of the following happens.
   connection goes on with the frame after it.
 * The first beat of a segment of the connection has ``resync`` = 1. The
   connection then hunts at its byte phase from that beat on.
+* The first beat of a segment has ``fresh`` = 1 and ``resync`` = 1, which
+  marks a takeover of the connection index by a new connection. The aborted
+  frame is that of the replaced connection.
 * The first beat of a segment has ``fresh`` = 1 while a slot holds the
   connection index with an open frame.
 
@@ -304,10 +310,10 @@ bit. The last beat of a segment in error carries no kept lane when the bytes
 of its stream word never arrived (a truncation or an rx reset). Such a beat
 adds no byte: nothing of it is checked, counted for the hunt, added to the
 CRC or sent, and the slot keeps the lanes and carried bytes of the
-connection's previous beat, so it only cuts the open frame. For a resync
-the open frame is the one in the slot, or, when no slot holds the
-connection, the one described by the beat's frame fields (lock state locked,
-offset 29 or more and the cut flag clear).
+connection's previous beat, so it only cuts the open frame. For a resync or
+a takeover the open frame is the one in the slot, or, when no slot holds the
+connection index, the one described by the beat's frame fields (lock state
+locked, offset 29 or more and the cut flag clear).
 
 Hunting and relock
 ------------------
@@ -530,7 +536,9 @@ Limits
   segment whose frame fields the engine read before the previous segment of
   its connection returned, and that reaches the frame path after its slot was
   taken, starts from those older fields. Its frames then fail their header or
-  CRC check until the hunt finds the framing again.
+  CRC check until the hunt finds the framing again. A takeover that reaches
+  the frame path in that way ends the replaced connection's frame only if
+  the older fields show it open.
 * While hunting, a header is not seen when one of its words 0 to 2 ended in
   the first part of a stream word that is split between two segments, or in
   the stream word before it, and the slot was loaded from the frame fields
