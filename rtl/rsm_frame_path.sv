@@ -74,7 +74,6 @@ module rsm_frame_path
   logic [3:0]           word_previous;
   logic [23:0]          tail_after;
   logic [1:0]           tail_count_after;
-  logic [3:0]           previous_after;
   logic                 phase_valid;
   logic [SLOT_BITS-1:0] phase_slot;
   logic [1:0]           phase_value;
@@ -141,7 +140,6 @@ module rsm_frame_path
     .word_previous(word_previous),
     .tail_after(tail_after),
     .tail_count_after(tail_count_after),
-    .previous_after(previous_after),
     .load_valid(load_valid),
     .load_phase(load_phase),
     .load_lane(load_lane),
@@ -267,7 +265,6 @@ module rsm_frame_path
     .word_previous(word_previous),
     .tail_after(tail_after),
     .tail_count_after(tail_count_after),
-    .previous_after(previous_after),
     .load_valid(load_valid),
     .load_phase(load_phase),
     .load_lane(load_lane),

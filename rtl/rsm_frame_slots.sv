@@ -47,7 +47,6 @@ module rsm_frame_slots
   output logic [3:0]               word_previous,
   output logic [23:0]              tail_after,
   output logic [1:0]               tail_count_after,
-  output logic [3:0]               previous_after,
 
   // beat fields in the form the tracker keeps, for its state register, while
   // the beat is in the check stage
@@ -510,6 +509,44 @@ module rsm_frame_slots
   // previous beat, whose word checks then count as well
   assign continued = first_lane != 5'd0 && !restart;
 
+  // checks of the last three words before a loaded beat, placed at the words
+  // of the stream word that it continues or of the stream word before
+  logic [3:0] loaded_history;
+  logic [1:0] loaded_rho;
+  logic [7:0] ended_last;
+  logic       ended_none;
+  logic [7:0] loaded_protocol;
+  logic [7:0] loaded_complement;
+  logic [3:0] loaded_held_previous;
+
+  assign loaded_history = fields.lock == LOCK_HUNT ? fields.crc[30:27] : 4'd0;
+  assign loaded_rho = fields.phase + 2'd3;
+
+  always_comb begin
+    ended_last = '0;
+    ended_none = 1'b0;
+    for (int r = 0; r < 4; r++) begin
+      if (loaded_rho == 2'(r)) begin
+        for (int i = 1; i < 32; i++) begin
+          if (i <= r) begin
+            ended_none |= first_edge[i];
+          end else begin
+            ended_last[(i - r - 1) / 4] |= first_edge[i];
+          end
+        end
+      end
+    end
+
+    loaded_protocol = (ended_last & {8{loaded_history[2]}}) | ({1'b0, ended_last[7:1]} & {8{loaded_history[1]}})
+                    | ({2'b0, ended_last[7:2]} & {8{loaded_history[0]}});
+    loaded_complement = ended_last & {8{loaded_history[3]}};
+
+    loaded_held_previous = '0;
+    if (ended_none) loaded_held_previous = loaded_history;
+    if (ended_last[0]) loaded_held_previous = {1'b0, loaded_history[1:0], 1'b0};
+    if (ended_last[1]) loaded_held_previous = {1'b0, loaded_history[0], 2'b00};
+  end
+
   always_ff @(posedge clk) begin
     if (accept) begin
       if (load) begin
@@ -525,11 +562,11 @@ module rsm_frame_slots
 
       // a takeover starts the new connection at phase 0
       if (load) begin
-        carry_previous <= (fields.lock == LOCK_HUNT && first_lane == 5'd0) ? fields.crc[30:27] : 4'd0;
-        carry_held_previous <= '0;
+        carry_previous <= first_lane == 5'd0 ? loaded_history : 4'd0;
+        carry_held_previous <= loaded_held_previous;
         carry_phase <= takeover ? 2'd0 : fields.phase;
-        carry_protocol <= '0;
-        carry_complement <= '0;
+        carry_protocol <= loaded_protocol;
+        carry_complement <= loaded_complement;
       end else if (carry_stepped) begin
         carry_previous <= '0;
         carry_held_previous <= '0;
@@ -622,7 +659,6 @@ module rsm_frame_slots
       word_previous <= previous;
       tail_after <= tail_next;
       tail_count_after <= tail_count_next;
-      previous_after <= previous_next;
 
       load_crc <= (locked_form && in_crc) ? look_frame.crc : 32'd0;
       load_crc_bad <= locked_form && in_eof && look_frame.crc[26];

@@ -39,7 +39,6 @@ module rsm_frame_track
   input  logic [3:0]               word_previous,
   input  logic [23:0]              tail_after,
   input  logic [1:0]               tail_count_after,
-  input  logic [3:0]               previous_after,
 
   // fields of the next beat when it loads its slot, for the state register
   input  logic                     load_valid,
@@ -478,6 +477,29 @@ module rsm_frame_track
   assign head_any = ends_here && state.last[4:2] == 3'd0 && new_header.done && new_header.good
                  && !less_than(lane(in_last_lane), state.last + 13'd29);
 
+  // checks of the last three FCIP words that end at or before the beat's last
+  // lane, for the frame fields of a connection that hunts
+  logic [1:0]  word_rho;
+  logic [10:0] protocol_run;
+  logic [7:0]  ended_last;
+  logic [3:0]  history;
+
+  assign word_rho = word_phase + 2'd3;
+  assign protocol_run = {word_protocol, word_previous[2:0]};
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      ended_last[j] = {1'b0, in_last_lane} >= 6'(4 * j) + {4'b0, word_rho}
+                   && (j == 7 || {1'b0, in_last_lane} < 6'(4 * j + 4) + {4'b0, word_rho});
+    end
+
+    history = in_last_lane < {3'b0, word_rho} ? word_previous : 4'd0;
+    for (int j = 0; j < 8; j++) begin
+      if (ended_last[j]) history = {word_complement[j], protocol_run[j+3], protocol_run[j+2], protocol_run[j+1]};
+    end
+    if (empty) history = 4'd0;
+  end
+
   // next state of the slot
   logic open_after;
 
@@ -725,7 +747,7 @@ module rsm_frame_track
       out_word_phase <= word_phase;
       out_tail <= tail_after;
       out_tail_count <= tail_count_after;
-      out_previous <= previous_after;
+      out_previous <= history;
     end
   end
 

@@ -189,8 +189,11 @@ connection's previous beat, or from the CRC field of the beat's frame fields
 when the slot is loaded. The slot also keeps the protocol and complement
 results of the words that earlier beats checked in the stream word that the
 next beat continues, and a beat that starts above lane 0 counts those
-results as its own. They are cleared when the beat starts at lane 0, when the
-slot is loaded, at a resync and when the hunt changes the phase.
+results as its own. They are cleared when the beat starts at lane 0, at a
+resync and when the hunt changes the phase. A slot loaded from the frame
+fields of a hunting connection takes the results of the last three words
+before the beat from the CRC field and places them at the words where they
+ended, in the stream word that the beat continues or in the one before it.
 
 .. list-table:: Checks of an FCIP word (bytes b0 to b3 in stream order)
    :header-rows: 1
@@ -330,8 +333,10 @@ word before it, so a header whose words are spread over several segments is
 found wherever the segment boundaries fall. For this each slot keeps the
 checks of the last three words of the previous stream word twice: once for
 the stream word that the next beat starts, and once for the stream word that
-a beat starting above lane 0 continues. The candidate with the lowest *j* is
-taken.
+a beat starting above lane 0 continues. The frame fields returned after each
+segment carry the checks of the last three words before its next byte, so a
+connection whose slot is taken by others between its segments hunts as if it
+had kept the slot. The candidate with the lowest *j* is taken.
 
 Hunting starts at the connection's byte phase with set 0, and holds each
 combination of phase and set for 2,204 bytes (one frame of 544 words and a
@@ -429,8 +434,8 @@ error.
    * - ``crc``, other offsets
      - bits 23:0 the three bytes before the next byte (oldest in bits 7:0),
        bits 25:24 how many of them are valid, bits 30:27 the checks of the
-       last three FCIP words when the segment ended at lane 31 (protocol of
-       words −3, −2 and −1, complement of word −1)
+       last three FCIP words before the next byte (protocol of words −3, −2
+       and −1, complement of word −1), 0 when the last beat carried no byte
      - bits 23:0 and 25:24 as when hunting, and bit 26 set when a header
        word failed (offset 32 or less) or the CRC failed (offset
        4\ *L* − 4 or more)
@@ -539,9 +544,3 @@ Limits
   CRC check until the hunt finds the framing again. A takeover that reaches
   the frame path in that way ends the replaced connection's frame only if
   the older fields show it open.
-* While hunting, a header is not seen when one of its words 0 to 2 ended in
-  the first part of a stream word that is split between two segments, or in
-  the stream word before it, and the slot was loaded from the frame fields
-  between the two segments, because the fields keep only the checks of words
-  in a stream word that ended at lane 31. The hunt then finds a later
-  header.
