@@ -156,7 +156,10 @@ its slot as follows.
   not bound takes the connection, and its state is loaded from the beat's
   frame fields.
 * With ``fresh`` = 1 the state is always loaded from the beat's frame fields,
-  into the slot that holds the connection if there is one.
+  into the slot that holds the connection if there is one. A takeover
+  (``fresh`` = 1 and ``resync`` = 1) loads the state of a new connection
+  instead, hunting at phase 0 with set 0, because its frame fields are those
+  of the connection that it replaced.
 
 A slot counts as used at the first and at the last beat of a segment. Beats
 that are not the first of a segment use the slot of their source.
@@ -186,8 +189,11 @@ connection's previous beat, or from the CRC field of the beat's frame fields
 when the slot is loaded. The slot also keeps the protocol and complement
 results of the words that earlier beats checked in the stream word that the
 next beat continues, and a beat that starts above lane 0 counts those
-results as its own. They are cleared when the beat starts at lane 0, when the
-slot is loaded, at a resync and when the hunt changes the phase.
+results as its own. They are cleared when the beat starts at lane 0, at a
+resync and when the hunt changes the phase. A slot loaded from the frame
+fields of a hunting connection takes the results of the last three words
+before the beat from the CRC field and places them at the words where they
+ended, in the stream word that the beat continues or in the one before it.
 
 .. list-table:: Checks of an FCIP word (bytes b0 to b3 in stream order)
    :header-rows: 1
@@ -295,6 +301,9 @@ of the following happens.
   connection goes on with the frame after it.
 * The first beat of a segment of the connection has ``resync`` = 1. The
   connection then hunts at its byte phase from that beat on.
+* The first beat of a segment has ``fresh`` = 1 and ``resync`` = 1, which
+  marks a takeover of the connection index by a new connection. The aborted
+  frame is that of the replaced connection.
 * The first beat of a segment has ``fresh`` = 1 while a slot holds the
   connection index with an open frame.
 
@@ -304,10 +313,10 @@ bit. The last beat of a segment in error carries no kept lane when the bytes
 of its stream word never arrived (a truncation or an rx reset). Such a beat
 adds no byte: nothing of it is checked, counted for the hunt, added to the
 CRC or sent, and the slot keeps the lanes and carried bytes of the
-connection's previous beat, so it only cuts the open frame. For a resync
-the open frame is the one in the slot, or, when no slot holds the
-connection, the one described by the beat's frame fields (lock state locked,
-offset 29 or more and the cut flag clear).
+connection's previous beat, so it only cuts the open frame. For a resync or
+a takeover the open frame is the one in the slot, or, when no slot holds the
+connection index, the one described by the beat's frame fields (lock state
+locked, offset 29 or more and the cut flag clear).
 
 Hunting and relock
 ------------------
@@ -324,8 +333,10 @@ word before it, so a header whose words are spread over several segments is
 found wherever the segment boundaries fall. For this each slot keeps the
 checks of the last three words of the previous stream word twice: once for
 the stream word that the next beat starts, and once for the stream word that
-a beat starting above lane 0 continues. The candidate with the lowest *j* is
-taken.
+a beat starting above lane 0 continues. The frame fields returned after each
+segment carry the checks of the last three words before its next byte, so a
+connection whose slot is taken by others between its segments hunts as if it
+had kept the slot. The candidate with the lowest *j* is taken.
 
 Hunting starts at the connection's byte phase with set 0, and holds each
 combination of phase and set for 2,204 bytes (one frame of 544 words and a
@@ -426,8 +437,8 @@ error.
    * - ``crc``, other offsets
      - bits 23:0 the three bytes before the next byte (oldest in bits 7:0),
        bits 25:24 how many of them are valid, bits 30:27 the checks of the
-       last three FCIP words when the segment ended at lane 31 (protocol of
-       words −3, −2 and −1, complement of word −1)
+       last three FCIP words before the next byte (protocol of words −3, −2
+       and −1, complement of word −1), 0 when the last beat carried no byte
      - bits 23:0 and 25:24 as when hunting, and bit 26 set when a header
        word failed (offset 32 or less) or the CRC failed (offset
        4\ *L* − 4 or more)
@@ -533,10 +544,6 @@ Limits
   segment whose frame fields the engine read before the previous segment of
   its connection returned, and that reaches the frame path after its slot was
   taken, starts from those older fields. Its frames then fail their header or
-  CRC check until the hunt finds the framing again.
-* While hunting, a header is not seen when one of its words 0 to 2 ended in
-  the first part of a stream word that is split between two segments, or in
-  the stream word before it, and the slot was loaded from the frame fields
-  between the two segments, because the fields keep only the checks of words
-  in a stream word that ended at lane 31. The hunt then finds a later
-  header.
+  CRC check until the hunt finds the framing again. A takeover that reaches
+  the frame path in that way ends the replaced connection's frame only if
+  the older fields show it open.
