@@ -286,6 +286,7 @@ module cartagena_rsm
   logic          segment_valid;
   logic          segment_ready;
   segment_t      segment;
+  logic [1:0]    header_hold;
   logic          decision_valid;
   decision_t     decision;
   logic          end_valid;
@@ -324,6 +325,7 @@ module cartagena_rsm
     .segment_valid(segment_valid),
     .segment_ready(segment_ready),
     .segment(segment),
+    .header_hold(header_hold),
     .decision_valid(decision_valid),
     .decision(decision),
     .end_valid(end_valid),
@@ -350,6 +352,7 @@ module cartagena_rsm
     .segment_valid(segment_valid),
     .segment_ready(segment_ready),
     .segment(segment),
+    .header_hold(header_hold),
     .decision_valid(decision_valid),
     .decision(decision),
     .end_valid(end_valid),

@@ -8,6 +8,7 @@ module rsm_conn_engine
   input  logic segment_valid,
   output logic segment_ready,
   input  segment_t segment,
+  output logic [1:0] header_hold,
   output logic decision_valid,
   output decision_t decision,
   input  logic end_valid,
@@ -331,8 +332,9 @@ module rsm_conn_engine
   logic            walker_free;
   logic            walker_free_port;
   logic [7:0]      walker_free_handle;
-  logic            job_space;
   logic [1:0]      stale_space;
+  logic [2:0]      job_room;
+  logic [1:0]      port_work;
   logic            walker_busy;
 
   logic [2:0]      free_valid;
@@ -343,6 +345,7 @@ module rsm_conn_engine
   logic [1:0][7:0] first_free;
   logic [1:0][7:0] second_free;
   logic [4:0][1:0][1:0] handles_available;
+  logic [1:0]      handles_low;
   logic            handles_room;
   logic            handles_busy;
 
@@ -416,6 +419,7 @@ module rsm_conn_engine
   logic       replay_room;
   logic [1:0] replay_in_flight;
   logic       live_room;
+  logic       walk_hold;
   logic       accept;
   logic       inject;
   logic       inject_port;
@@ -447,7 +451,8 @@ module rsm_conn_engine
   assign inject = slot_start && !sweep_active && (|repair_pending);
   assign inject_port = !repair_pending[0];
   assign segment_ready = slot_start && !sweep_active && !(|repair_pending) && flight_room && handles_room
-                         && (segment_live ? live_room : replay_room);
+                         && (segment_live ? live_room : replay_room)
+                         && !(segment_live && walk_hold);
   assign accept = segment_valid && segment_ready;
   assign return_accept = accept && !segment_live;
 
@@ -1241,7 +1246,6 @@ module rsm_conn_engine
         .append_at(q3_edit_plan[2*n+h].append_at),
         .prepend_at(q3_edit_plan[2*n+h].prepend_at),
         .full(q3_edit_plan[2*n+h].full),
-        .job_space(job_space),
         .held(q3_edit_plan[2*n+h].held),
         .reached(q3_edit_plan[2*n+h].reached),
         .run_passed_first(q3_edit_plan[2*n+h].run_passed_first),
@@ -1359,7 +1363,6 @@ module rsm_conn_engine
     .handles_available(handles_available[0][q3_handles_port]),
     .first_free(first_free[q3_free_port]),
     .second_free(second_free[q3_free_port]),
-    .job_space(job_space),
     .tail_match(lookup_match),
     .undo_kind(open_kind[q3_undo_port]),
     .undo_handle(open_handle[q3_undo_port]),
@@ -1645,6 +1648,7 @@ module rsm_conn_engine
     .first_handle(first_free),
     .second_handle(second_free),
     .available(handles_available),
+    .low(handles_low),
     .room(handles_room),
     .busy(handles_busy)
   );
@@ -1705,12 +1709,53 @@ module rsm_conn_engine
     .free_valid(walker_free),
     .free_port(walker_free_port),
     .free_handle(walker_free_handle),
-    .job_space(job_space),
     .stale_space(stale_space),
     .job_space_ahead(job_space_ahead),
     .stale_space_ahead(stale_space_ahead),
+    .job_room(job_room),
+    .port_work(port_work),
     .busy(walker_busy)
   );
+
+  // port holds
+  // every live or commit op may queue one walk in its hole stage, so a live
+  // header is taken only while the walk queue has an entry beyond those of
+  // the ops ahead; ops enter only in the first cycle of a slot, so the count
+  // registered in the second cycle holds at the next acceptance
+  function automatic logic [2:0] walk_claim(logic valid, logic [1:0] op);
+    return 3'(valid && ((op == OP_LIVE) || (op == OP_COMMIT)));
+  endfunction
+
+  logic [2:0] walk_claims;
+  logic [1:0] port_ops;
+
+  assign walk_claims = walk_claim(p1_valid, p1_op) + walk_claim(p2_valid, p2_op)
+                       + walk_claim(q2_valid, q2_op) + walk_claim(q3_valid, q3_op);
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      port_ops[p] = open_valid[p] || (p1_valid && (p1_port == 1'(p))) || (p2_valid && (p2_port == 1'(p)))
+                    || (q2_valid && (q2_port == 1'(p))) || (q3_valid && (q3_port == 1'(p)))
+                    || (walker_job_push && (walker_job_port == 1'(p)))
+                    || (walker_stale_push && (walker_stale_port == 1'(p)));
+    end
+  end
+
+  // the merge holds port headers one entry early, because the header in its
+  // segment register may follow an op that was accepted in the same cycle.
+  // A port short of handles is held only while work of its own will bring
+  // them back; otherwise its next park takes the loss that frees them.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      walk_hold <= 1'b0;
+      header_hold <= 2'b00;
+    end else begin
+      walk_hold <= walk_claims >= job_room;
+      for (int p = 0; p < 2; p++) begin
+        header_hold[p] <= (walk_claims + 3'd1 >= job_room) || (handles_low[p] && (port_work[p] || port_ops[p]));
+      end
+    end
+  end
 
   // replay ends
   logic       replay_push;
@@ -2245,6 +2290,6 @@ module rsm_conn_engine
                         || walker_job_push || walker_stale_push || walker_extend || walker_revert || walker_freeze
                         || mark_valid || park_write || (|stage_free_valid) || (|late_free_valid) || return_free
                         || walked_free || take_valid || (|event_bits)
-                        || writeback_wanted || settling;
+                        || writeback_wanted || settling || walk_hold || (|header_hold);
 
 endmodule

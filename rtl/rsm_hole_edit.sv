@@ -13,7 +13,6 @@ module rsm_hole_edit
   input  logic [4:0]  append_at,
   input  logic [4:0]  prepend_at,
   input  logic        full,
-  input  logic        job_space,
   input  logic [3:0]  held,
   input  logic        reached,
   input  logic        run_passed_first,
@@ -48,7 +47,7 @@ module rsm_hole_edit
   );
 
   assign needed = (kind == KIND_NEW) ? 2'd2 : ((kind == KIND_JOIN) ? 2'd0 : 2'd1);
-  assign parked = park && !((kind == KIND_NEW) && full) && !(kind[0] && met[1] && closed && !job_space) && (needed <= available);
+  assign parked = park && !((kind == KIND_NEW) && full) && (needed <= available);
 
   // one removal or one insertion, then new fields in one record
   logic       clear;

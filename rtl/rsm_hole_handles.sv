@@ -12,11 +12,13 @@ module rsm_hole_handles #(
   output logic [1:0][7:0] first_handle,
   output logic [1:0][7:0] second_handle,
   output logic [COPIES-1:0][1:0][1:0] available,
+  output logic [1:0]      low,
   output logic            room,
   output logic            busy
 );
 
   localparam int QUEUE = 8;
+  localparam int RESERVE = 16;
 
   logic [1:0] port_busy;
   logic [1:0] port_room;
@@ -226,6 +228,22 @@ module rsm_hole_handles #(
 
     assign first_handle[p] = prefetch[0];
     assign second_handle[p] = prefetch[1];
+
+    // free handles, with those still in the queue or the prefetch
+    logic [8:0] free_count;
+    logic [1:0] freed;
+
+    assign freed = 2'(arriving[0]) + 2'(arriving[1]) + 2'(arriving[2]);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        free_count <= 9'd256;
+        low[p] <= 1'b0;
+      end else begin
+        free_count <= free_count + {7'd0, freed} - {7'd0, taken};
+        low[p] <= free_count < 9'(RESERVE);
+      end
+    end
 
   end
 

@@ -58,11 +58,14 @@ module rsm_hole_plan (
   logic clip;
 
   assign walk_fail = (|open_passed) && (run_passed[1] || !stale_space);
+
+  // only the commit of a repair can meet a full walk queue, because a live
+  // header waits at acceptance until the queue has an entry for it
   assign forward_fail = walk_fail || (closing && !job_space);
   assign clip = walk_fail && (closed ? occupied[1] : occupied[0]) && job_space;
 
-  // a loss skips the oldest hole when it is open and its walk has room
-  assign loss_skip = !closed && job_space;
+  // a loss skips the oldest hole when it is open
+  assign loss_skip = !closed;
 
   // outcome, in priority order
   logic forwarding;
@@ -100,7 +103,7 @@ module rsm_hole_plan (
       branch_loss = 1'b1;
     end else if (live && early) begin
       // the hole stage makes it a loss when its kind of park needs a fifth
-      // record, free handles that the port lacks, or a walk without room
+      // record or free handles that the port lacks
       branch_park = 1'b1;
     end else if (undo && (|held)) begin
       branch_undo = 1'b1;

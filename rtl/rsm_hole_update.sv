@@ -49,7 +49,6 @@ module rsm_hole_update
   input  logic [1:0]      handles_available,
   input  logic [7:0]      first_free,
   input  logic [7:0]      second_free,
-  input  logic            job_space,
   input  logic            tail_match,
   input  logic [1:0]      undo_kind,
   input  logic [7:0]      undo_handle,
@@ -118,7 +117,7 @@ module rsm_hole_update
 
   assign needed = (kind == KIND_NEW) ? 2'd2 : ((kind == KIND_JOIN) ? 2'd0 : 2'd1);
   assign extends_closed = kind[0] && met[1] && closed;
-  assign kind_loss = ((kind == KIND_NEW) && count[2]) || (extends_closed && !job_space);
+  assign kind_loss = (kind == KIND_NEW) && count[2];
   assign handles_short = needed > handles_available;
   assign park = branch_park && !kind_loss && !handles_short;
   assign loss = branch_loss || (branch_park && (kind_loss || handles_short));

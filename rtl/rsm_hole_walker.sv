@@ -46,10 +46,11 @@ module rsm_hole_walker (
   output logic            free_valid,
   output logic            free_port,
   output logic [7:0]      free_handle,
-  output logic            job_space,
   output logic [1:0]      stale_space,
   output logic            job_space_ahead,
   output logic            stale_space_ahead,
+  output logic [2:0]      job_room,
+  output logic [1:0]      port_work,
   output logic            busy
 );
 
@@ -204,7 +205,8 @@ module rsm_hole_walker (
     end
   end
 
-  assign job_space = !job_valid[JOBS-1];
+  // free entries once a push in its register has landed
+  assign job_room = 3'(JOBS) - job_count - {2'd0, job_push};
 
   // room as it will be in the next cycle, for use in the cycle before a
   // step, in which a push may land but no job or stale run leaves
@@ -406,6 +408,22 @@ module rsm_hole_walker (
   assign free_valid = done && free_tail;
   assign free_port = active_port;
   assign free_handle = tail;
+
+  // work of each port whose replays will free handles
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      port_work[p] = (active && (active_port == 1'(p))) || (request_valid && (request_handle[8] == 1'(p)));
+      for (int i = 0; i < JOBS; i++) begin
+        port_work[p] = port_work[p] || (job_valid[i] && (job_entry_port[i] == 1'(p)));
+      end
+      for (int i = 0; i < 2; i++) begin
+        port_work[p] = port_work[p] || (stale_valid[i] && (stale_entry_port[i] == 1'(p)));
+      end
+      for (int i = 0; i < OUTSTANDING; i++) begin
+        port_work[p] = port_work[p] || (pending_valid[i] && (pending_handle[i][8] == 1'(p)));
+      end
+    end
+  end
 
   assign busy = active || (|job_valid) || (|stale_valid) || request_valid;
 

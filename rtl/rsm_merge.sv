@@ -27,6 +27,7 @@ module rsm_merge
   output logic segment_valid,
   input  logic segment_ready,
   output segment_t segment,
+  input  logic [1:0] header_hold,
   input  logic decision_valid,
   input  decision_t decision,
   output logic end_valid,
@@ -174,8 +175,9 @@ module rsm_merge
   );
 
   // segment arbitration: ports first, round robin between them; a header
-  // is offered only while its source has room for one more decision, and
-  // the chosen one moves into the segment register
+  // is offered only while its source has room for one more decision and the
+  // engine does not hold its port, and the chosen one moves into the segment
+  // register
   localparam int OUTSTANDING = $clog2(REPLAY_DECISIONS + 1);
   localparam int SEGMENT_BITS = $bits(segment_t);
 
@@ -187,13 +189,15 @@ module rsm_merge
   logic                        slice_ready;
   logic [2:0]                  take;
   segment_t                    chosen;
+  logic [2:0]                  source_hold;
 
   assign header_valid = {r_header_valid, b_header_valid, a_header_valid};
+  assign source_hold = {1'b0, header_hold};
 
   for (genvar s = 0; s < 3; s++) begin : offers
     localparam int LIMIT = s == R ? REPLAY_DECISIONS : PORT_DECISIONS;
 
-    assign offer[s] = header_valid[s] && outstanding[s] != OUTSTANDING'(LIMIT);
+    assign offer[s] = header_valid[s] && outstanding[s] != OUTSTANDING'(LIMIT) && !source_hold[s];
   end
 
   always_comb begin

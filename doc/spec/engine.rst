@@ -74,6 +74,11 @@ Ports
      - in, out, in
      - 1, 1, ``segment_t``
      - segment headers from the merge
+   * - ``header_hold``
+     - out
+     - 2
+     - hold of each port, from a register, under which the merge takes no
+       header from that port (`Port holds`_)
    * - ``decision_valid``, ``decision``
      - out
      - 1, ``decision_t``
@@ -279,6 +284,8 @@ hold. It may depend on ``segment``.
   ``segment_end`` and, if it ended in error, its repair has passed the hole
   stage. A port that offers its next header earlier holds the segment channel
   until then.
+* A live segment: the walk queue has a free entry for it beyond one for each
+  live op and repair between acceptance and the hole stage (`Port holds`_).
 * A replayed segment: fewer than eight replayed segments are decided or in the
   pipeline without their ``segment_end``. A replayed segment of two beats
   reaches its end about nine cycles after its acceptance, so at one segment
@@ -289,6 +296,43 @@ The live-segment rule makes the outcome of every live segment known before
 the next segment of its port is classified. The two-cycle recurrence on one
 connection is therefore reached by replayed segments, and by a live segment
 between the replays of its own connection.
+
+Port holds
+~~~~~~~~~~
+
+A live segment or a repair can queue one walk in its hole stage. Every live
+segment is therefore accepted with a walk entry of its own, and a closing,
+an append to a run under replay or a loss that skips a hole always finds
+room. The engine counts the live ops and repairs in the stages from end to
+hole and compares the count with the free entries of the walk queue, after a
+push in the walker's input register. The result is registered in the second
+cycle of a slot. No op enters in that cycle, so the count holds at the next
+acceptance, and ``segment_ready`` is 0 for a live segment when the count
+reaches the free entries.
+
+``header_hold`` tells the merge to take no header from a port. The merge
+then gives the segment channel to the replay source, which frees walk
+entries, outstanding requests and handles without ever queuing a walk. A
+port's bit is set in the following cases:
+
+* The count above, plus one, reaches the free entries of the walk queue. The
+  extra entry covers a header that enters the merge's segment register in
+  the cycle in which the op ahead of it is accepted, so that a header in the
+  segment register is never refused for want of a walk entry.
+* Fewer than 16 of the port's handles are free and the walker or the
+  pipeline has work of that port: a queued walk or stale run, the walk under
+  way, a request, an outstanding request, a live segment of that port before
+  its end, or an op of that port in the stages from end to hole or in the
+  walker's input registers. That work returns handles without the port. A
+  connection with a closed record 0 always has such work, so a live segment
+  that extends the run under replay never finds its port short of handles.
+
+A port short of handles without such work is not held. Its next park that
+needs a handle takes the loss of `Loss`_, which queues the oldest run of its
+connection and so gives the port work that returns handles. Both bits are
+registered, so they are one cycle late. The 16 handles cover the handles of
+the port's parks in the stages from end to hole and the cycles that freed
+handles spend in the free queue and the prefetch.
 
 Forwarding
 ----------
@@ -317,10 +361,10 @@ will be in the hole stage. That is exact, because the classify stage always
 falls in the second cycle of a slot, in which the walker takes nothing from
 its queues, so only a push by the op ahead changes them before the hole
 stage. The kind of park (append, prepend, join or new record) is also
-decided in the classify stage. A park that would need a fifth record, more
-free handles than its port has, or a walk without room becomes a loss in the
-hole stage, which leaves the records unchanged. Each half of a hole record
-is edited from its own copy of the chosen outcome.
+decided in the classify stage. A park that would need a fifth record or more
+free handles than its port has becomes a loss in the hole stage, which leaves
+the records unchanged. Each half of a hole record is edited from its own copy
+of the chosen outcome.
 
 The in-flight entry of the connection is looked up in the end stage, a cycle
 before the select stage uses it. The result is the same, because entries are
@@ -485,16 +529,15 @@ and the run behind it) retires the record and sends its run to the stale-run
 buffer, whose returns are dropped as duplicates. A forward that would pass
 two or more runs, or one open run while the stale-run buffer is full, keeps
 only the bytes up to the ``hole_end`` of the first open record. That record
-closes, and the rest of the segment is not delivered (event *loss*). When even
-the walk queue is full, the forward is dropped (event *loss*).
+closes, and the rest of the segment is not delivered (event *loss*). A live
+segment always finds an entry in the walk queue (`Port holds`_).
 
 Loss
 ----
 
 An early live segment is a loss when it is distant, when it needs a fifth
-record, when its port has fewer free handles than it needs, or when it
-extends the run under replay while the walk queue is full. The segment is
-then not parked (event *loss*), and:
+record, or when its port has fewer free handles than it needs. The segment
+is then not parked (event *loss*), and:
 
 .. list-table::
    :header-rows: 1
@@ -503,10 +546,11 @@ then not parked (event *loss*), and:
      - Action
    * - record 0 open
      - *E* moves to record 0's ``hole_end``, its run is queued for replay, and
-       the next forwarded decision carries ``resync`` = 1, or without room
-       in the walk queue nothing changes
+       the next forwarded decision carries ``resync`` = 1
    * - record 0 closed
-     - nothing changes, since its run is under replay
+     - nothing changes, since its run is under replay. Only a fifth record
+       leads here, because a port with a run under replay is held while it
+       is short of handles.
    * - no record
      - *E* moves to *s* and the segment is forwarded whole with ``resync`` = 1
        and *E* := *e*
@@ -538,7 +582,7 @@ still extends the walk.
      - When full
    * - walk queue
      - 4 walks
-     - a closing or extension that needs a walk is a loss
+     - live headers are held (`Port holds`_)
    * - stale-run buffer
      - 2 entries of up to 4 runs
      - takeover refused, passing forward clipped
@@ -658,7 +702,9 @@ and they leave the queue in the next cycle. Live segments of one port are at
 least six cycles apart, so the queue is full again for the next park of the
 port. Freed handles enter a queue of eight per port and return to the bitmap
 one a cycle. Handles are freed by replayed segment ends, retired records,
-takeovers, repairs and the walker's stale walks.
+takeovers, repairs and the walker's stale walks. A count of each port's free
+handles, including those in the free queue and the prefetch queue, sets the
+port hold of `Port holds`_.
 
 Sweep and reset
 ---------------
@@ -714,8 +760,8 @@ Events
    * - 3
      - an early segment parked
    * - 4
-     - a loss: distant segment, fifth record, no free handle, full walk queue,
-       clipped or dropped forward, refused takeover, replayed protocol error
+     - a loss: distant segment, fifth record, no free handle, clipped or
+       dropped forward, refused takeover, replayed protocol error
    * - 5
      - a replayed segment that came back early
    * - 6
@@ -734,8 +780,9 @@ Clock enable
 an event holds a pulse, in the cycle after any bank access (the macro takes
 its edge then), while the walker has work or a request, while a free list
 refills or drains, while a repair waits, and while an in-flight entry needs
-its write-back or has just been written back. With the links quiet and nothing
-in flight it is 0, and the in-flight entries and free lists keep their state.
+its write-back or has just been written back, and while a port hold is set.
+With the links quiet and nothing in flight it is 0, and the in-flight entries
+and free lists keep their state.
 
 Latency and throughput
 ----------------------

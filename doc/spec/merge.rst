@@ -69,6 +69,10 @@ is high and ready is low.
      - out
      - ``segment_t``
      - header to the engine, valid/ready
+   * - ``header_hold``
+     - in
+     - 2
+     - the engine's hold of each port, from a register
    * - ``decision_valid``, ``decision``
      - in
      - ``decision_t``
@@ -165,9 +169,11 @@ it loads the next header. This costs no rate, because the engine takes a
 segment at most every other cycle. Each source has a count of its headers
 that have entered the segment register and whose segments have not yet
 ended. A header is taken from a source only while that count is below the
-depth of the source's decision queue, so every decision finds room. The
-ports go before the replay source, and when both ports have a header, they
-take turns: the port that was taken last goes second. ``x_header_ready`` is
+depth of the source's decision queue, so every decision finds room. A port
+whose bit of ``header_hold`` is high is not taken, which leaves the segment
+channel to the replay source. The ports go before the replay source, and
+when both ports have a header, they take turns: the port that was taken last
+goes second. ``x_header_ready`` is
 high for the chosen source while the segment register is empty, which is a
 registered value, so a source's ready never depends on ``segment_ready``. A
 header can be taken in the cycle after the source loaded it, and it is
