@@ -14,6 +14,7 @@ const
   FRAME_RETURN_TO_YOUNGER: true;
   STOP_AT_LOSS: true;
   WALK_AT_COMMIT: true;
+  PORT_WAITS_FOR_HANDLES: true;
   DECISION_FRAME_CURRENT: false;
 
 type
@@ -227,6 +228,28 @@ begin
   return false;
 end;
 
+-- work that returns handles without the port: queued or scheduled walks,
+-- requests, replays, and segments before their hole update
+function replay_work(): boolean;
+begin
+  if walk_count > 0 | walker_reading | outstanding > 0 | !isundefined(replay_header) then
+    return true;
+  endif;
+  for r: slot_t do
+    if in_use(r) then
+      if entries[r].source = REPLAY | entries[r].stage != DECIDED | !isundefined(entries[r].walk_head) then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function port_short_of_handles(): boolean;
+begin
+  return PORT_WAITS_FOR_HANDLES & lowest_free(HANDLES) = HANDLES & replay_work();
+end;
+
 function free_slot(): slot_t;
 begin
   for s: slot_t do
@@ -411,6 +434,7 @@ begin
         endif;
       elsif e.start = hole.run_end then
         if h1 = HANDLES then
+          assert hole.hole_end > e.base "a segment that extends the run under replay is dropped";
           loss(s, hole);
         else
           closed := hole.hole_end <= e.base;
@@ -749,6 +773,7 @@ ruleset c: connection_t; start: 0..STREAM_END - 1 do
   rule "even cycle, live segment read"
     !odd & used < ENTRIES & start < stream_end(c)
     & (PORT_WAITS_FOR_END & !port_open() | !PORT_WAITS_FOR_END & port_open_count() < 2)
+    & !port_short_of_handles()
   ==>
   begin
     even_cycle();
@@ -929,6 +954,8 @@ ruleset c: connection_t do
     loss_target[c] := 0;
   end;
 end;
+
+cover "port waits for a free handle behind a replay" !odd & !port_open() & port_short_of_handles();
 
 invariant "every committed record holds one reserved handle" reserved_accounted();
 invariant "every parked handle is requested exactly once" !WALK_AT_COMMIT | parked_accounted();

@@ -12,6 +12,7 @@ const
   READ_BEFORE_REQUEST: true;
   WALK_APPENDS: true;
   LOSS_WAITS_FOR_REPLAY: true;
+  PORT_WAITS_FOR_HANDLES: true;
 
 type
   position_t: 0..STREAM_END;
@@ -400,6 +401,24 @@ begin
   endif;
 end;
 
+-- an append to the run under replay that finds no free handle waits at the
+-- port, since the replay returns handles
+function extends_replayed_run(p: place_t): boolean;
+begin
+  if p.kind != APPEND | p.gap != 1 then
+    return false;
+  endif;
+  return holes[0].hole_end <= expected & free_count() < p.handles;
+end;
+
+function port_waits(start: position_t; finish: position_t): boolean;
+begin
+  if !PORT_WAITS_FOR_HANDLES | start <= expected then
+    return false;
+  endif;
+  return extends_replayed_run(place(start, finish));
+end;
+
 -- how many free handles a segment takes
 function handles_taken(start: position_t; finish: position_t): 0..2;
 var p: place_t;
@@ -562,6 +581,7 @@ begin
       cover "segment inside a parked run" true;
     elsif !placeable(p) then
       if !failed then
+        assert !extends_replayed_run(p) "a segment that extends the run under replay is dropped";
         take_loss(start, finish);
       endif;
     elsif failed then
@@ -576,7 +596,7 @@ end;
 ruleset start: 0..STREAM_END - 1; length: 1..SEGMENT_MAX; failed: boolean do
   rule "live segment"
     start + length <= STREAM_END & park_count < PARK_DEPTH
-    & handles_taken(start, start + length) = 0
+    & handles_taken(start, start + length) = 0 & !port_waits(start, start + length)
   ==>
   var none: handle_t;
   begin
@@ -758,6 +778,8 @@ cover "replay request reaches the buffer manager before its park"
   request_count > 0 & isundefined(stored[requests[0]].start);
 cover "live segment arrives while a replay is under way"
   hole_count > 0 & holes[0].hole_end <= expected & park_count > 0;
+cover "port waits for a handle behind a replay"
+  exists start: 0..STREAM_END - 1 do port_waits(start, start + 1) endexists;
 
 invariant "delivered bytes reach expected" delivered = expected;
 invariant "records in stream order" records_ordered();

@@ -126,8 +126,8 @@ Results
 -------
 
 Both models pass. The figures are from ``make model`` with two threads, rumur
-2025.02.02 and gcc -O2 -mcx16. With generation and compilation the target takes
-about three minutes. On a busy machine the runs took up to 54 s and 162 s.
+2025.02.02 and gcc -O2 -mcx16, on a busy machine. With generation and
+compilation the target took about five minutes.
 
 .. list-table::
    :header-rows: 1
@@ -139,14 +139,14 @@ about three minutes. On a busy machine the runs took up to 54 s and 162 s.
      - Result
    * - Message model
      - 61,814
-     - 821,749
-     - 34 s
-     - pass, all 18 cover points reached
+     - 814,673
+     - 30 s
+     - pass, all 19 cover points reached
    * - Pipeline model
-     - 3,822,227
-     - 9,767,228
-     - 123 s
-     - pass, all 13 cover points reached
+     - 1,829,932
+     - 4,692,088
+     - 52 s
+     - pass, all 14 cover points reached
 
 Rules settled by the models
 ---------------------------
@@ -218,6 +218,10 @@ unreached.
      - ``DECISION_FRAME_CURRENT``
      - decision carries frame fields that are not yet current
      - ``model_forward_before_frame_return.txt``
+   * - 14
+     - ``PORT_WAITS_FOR_HANDLES``
+     - a segment that extends the run under replay is dropped
+     - no directed case
 
 The rules are:
 
@@ -259,7 +263,8 @@ The rules are:
      the segment is dropped.
    - If the oldest record's hole is closed, its run is being replayed. The
      segment is dropped and counted as a loss, and nothing else changes. A
-     later loss, after the record retires, skips the next hole.
+     later loss, after the record retires, skips the next hole. A segment
+     that extends that run is never dropped for want of a handle (rule 14).
    - If the connection has no record, the hole before the segment is the
      oldest one. The expected sequence moves to the segment's start and the
      segment is forwarded with resync.
@@ -318,6 +323,15 @@ The rules are:
     decision's frame fields only when no earlier forwarded segment of the
     connection is still between the merge and its frame return.
 
+14. A live segment is not taken while its port has no free handle and work
+    that returns handles without the port is pending: a queued or scheduled
+    walk, a request, a replayed segment, or a segment before its hole update.
+    A connection whose oldest hole is closed always has such work, so a
+    segment that extends the run under replay always finds a handle. Its
+    bytes only wait for the replay, and the sender does not send them again.
+    A port short of handles without such work is not held, so that a loss
+    can skip a hole and give back handles.
+
 The models also confirm the following:
 
 - A segment that ends in error commits nothing. Handles that it took return
@@ -329,17 +343,25 @@ The models also confirm the following:
   queue can be protected by holding port headers alone, without stopping the
   replays that drain it.
 - Holding the merge when the in-flight table is full does not deadlock.
+- Holding the port while it is short of handles behind a replay does not
+  deadlock, because the replays that free the handles do not wait for the
+  port.
 
 Decisions made to write the models
 ----------------------------------
 
 - The walk queue has one entry per handle, so it never overflows in the
-  models. The specification does not size it. Every queued walk holds at least
-  one parked handle, so the queue can in the worst case reach the number of
-  parked handles of the port. The engine must either size it for that or hold
-  port headers while its free entries are fewer than the walks that the port
-  segments already in the in-flight table can still queue (at most four
-  each, one per record).
+  models. Every queued walk holds at least one parked handle, so the queue
+  can in the worst case reach the number of parked handles. The engine
+  keeps four entries and holds live headers instead. A live segment or a
+  repair queues at most one walk, and a live header is taken only while the
+  free entries exceed the live segments and repairs that are between
+  acceptance and their hole stage. Replayed headers are never held for the
+  walk queue, because they queue no walk and drain it.
+- The pipeline model holds the port of rule 14 while no handle is free. The
+  engine holds it while fewer than 16 handles are free, which covers the
+  parks of the port that are in flight and the handles that are freed but
+  not yet in the prefetch queue.
 - A committed entry is kept while a younger segment that selected it has not
   passed its hole update (at most three cycles), because the model clears a
   freed entry. An implementation that keeps the entry's word until the slot is
