@@ -154,8 +154,10 @@ module cartagena_rsm_tb;
   int replay_gap_percent = 0;
   int replay_latency = 6;
   bit line_rate_check = 1'b0;
-  int tready_slack = 16;
   int line_rate_worst[2] = '{0, 0};
+  longint line_rate_stalls[2] = '{0, 0};
+  longint line_rate_total[2] = '{0, 0};
+  int line_rate_phases = 0;
   bit latency_tracking = 1'b0;
   bit ingress_exact = 1'b1;
   bit verbose = 1'b0;
@@ -279,9 +281,9 @@ module cartagena_rsm_tb;
     end
     if (valid && !ready) begin
       mac_stall[port]++;
-      if (line_rate_check && mac_stall[port] > line_rate_worst[port]) line_rate_worst[port] = mac_stall[port];
-      if (line_rate_check && mac_stall[port] == tready_slack + 1) begin
-        fail($sformatf("rx_%s_tready low for more than %0d cycles at line rate", port ? "b" : "a", tready_slack));
+      if (line_rate_check) begin
+        line_rate_stalls[port]++;
+        if (mac_stall[port] > line_rate_worst[port]) line_rate_worst[port] = mac_stall[port];
       end
       return;
     end
@@ -1508,12 +1510,36 @@ module cartagena_rsm_tb;
     while (!macs_idle()) @(posedge core_clk);
   endtask
 
+  // line-rate check: a MAC at line rate has no slack, so every rx cycle in which it offers a beat and
+  // rx_tready is low fails the phase
+  function automatic void line_rate_start();
+    line_rate_check = 1'b1;
+    for (int port = 0; port < 2; port++) begin
+      line_rate_stalls[port] = 0;
+      line_rate_worst[port] = 0;
+    end
+  endfunction
+
+  function automatic void line_rate_end(string phase);
+    line_rate_check = 1'b0;
+    line_rate_phases++;
+    $display("%s: rx_a_tready low in %0d cycles with a beat offered (%0d in a row at most), rx_b_tready in %0d (%0d)",
+             phase, line_rate_stalls[0], line_rate_worst[0], line_rate_stalls[1], line_rate_worst[1]);
+    for (int port = 0; port < 2; port++) begin
+      line_rate_total[port] += line_rate_stalls[port];
+      if (line_rate_stalls[port] > 0) begin
+        fail($sformatf("%s: rx_%s_tready low in %0d rx cycles in which the MAC offered a beat at line rate",
+                       phase, port ? "b" : "a", line_rate_stalls[port]));
+      end
+    end
+  endfunction
+
   // both ports at line rate with full-size frames
   task automatic line_rate_phase(int segments_per_port, int connections_per_port);
     connection_stream streams[$];
     int next_offset[$];
     int sent;
-    line_rate_check = 1'b1;
+    line_rate_start();
     for (int port = 0; port < 2; port++) begin
       for (int i = 0; i < connections_per_port; i++) begin
         connection_stream connection;
@@ -1541,9 +1567,7 @@ module cartagena_rsm_tb;
       if (next_offset[i] < streams[i].size()) send_range(streams[i], next_offset[i], streams[i].size(), 1460);
     end
     wait_macs();
-    line_rate_check = 1'b0;
-    $display("line rate: rx_a_tready low for at most %0d cycles in a row, rx_b_tready for %0d", line_rate_worst[0],
-             line_rate_worst[1]);
+    line_rate_end("line rate");
     drain();
   endtask
 
@@ -1551,9 +1575,7 @@ module cartagena_rsm_tb;
   task automatic short_packet_phase(int packets);
     connection_stream tiny[2];
     int next[2];
-    line_rate_check = 1'b1;
-    line_rate_worst[0] = 0;
-    line_rate_worst[1] = 0;
+    line_rate_start();
     for (int port = 0; port < 2; port++) begin
       tiny[port] = new_connection(port, $sformatf("tiny %0d", port));
       add_frames(tiny[port], packets * 6 / 64 + 2, 0, 8);
@@ -1578,9 +1600,7 @@ module cartagena_rsm_tb;
       end
     end
     wait_macs();
-    line_rate_check = 1'b0;
-    $display("short frames: rx_a_tready low for at most %0d cycles in a row, rx_b_tready for %0d", line_rate_worst[0],
-             line_rate_worst[1]);
+    line_rate_end("short frames");
     drain();
   endtask
 
@@ -1776,16 +1796,14 @@ module cartagena_rsm_tb;
         others.push_back(connection);
       end
     end
-    line_rate_check = 1'b1;
+    line_rate_start();
     send_piece(r4, 1, size);
     for (int i = 0; i < 20; i++) begin
       foreach (others[k]) send_piece(others[k], i, size);
       send_piece(r4, 32 + i, size);
     end
     wait_macs();
-    line_rate_check = 1'b0;
-    $display("line rate during a replay: rx_a_tready low for at most %0d cycles in a row, rx_b_tready for %0d",
-             line_rate_worst[0], line_rate_worst[1]);
+    line_rate_end("line rate during a replay");
     for (int i = 52; i < pieces(r4, size); i++) send_piece(r4, i, size);
     foreach (others[k]) for (int i = 20; i < pieces(others[k], size); i++) send_piece(others[k], i, size);
     drain();
@@ -3657,6 +3675,10 @@ module cartagena_rsm_tb;
     $display("%0d egress frames (%0d good, %0d CRC error, %0d header error, %0d aborted), %0d parked, %0d replayed",
              egress_frames, frames_good, frames_crc, frames_header, frames_abort, parked_segments, replayed_segments);
     $display("FIGURE cycles %0d", core_cycle);
+    if (line_rate_phases > 0) begin
+      $display("FIGURE rx_a_stall_cycles %0d", line_rate_total[0]);
+      $display("FIGURE rx_b_stall_cycles %0d", line_rate_total[1]);
+    end
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
