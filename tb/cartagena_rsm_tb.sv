@@ -1649,6 +1649,8 @@ module cartagena_rsm_tb;
     real unused;
     line_rate_phase(40, 3);
     short_packet_phase(150);
+    tiny_segment_phase(300, 2);
+    tiny_segment_phase(300, 1);
     replay_drill(0, 200, 64, per_segment, unused);
     replay_drill(0, 200, 1460, unused, per_beat);
     $display("FIGURE segment_cycles %0.3f", per_segment);
@@ -2453,6 +2455,64 @@ module cartagena_rsm_tb;
       if (per_segment > 2.05) fail($sformatf("two-beat replayed segments at %0.3f cycles each", per_segment));
     end
     expect_clean();
+  endtask
+
+  // 60-byte Ethernet frames at line rate on both ports, each an FCIP segment of 1 to 6 payload bytes, taking
+  // the connections of each port in turn
+  task automatic tiny_segment_phase(int segments_per_port, int connections_per_port);
+    connection_stream streams[$];
+    int next[$];
+    int first_tag[2];
+    int last_tag[2];
+    string phase;
+    phase = (connections_per_port == 1) ? "tiny segments, one connection per port"
+                                        : $sformatf("tiny segments, %0d connections per port", connections_per_port);
+
+    // each connection locks on a segment that holds its first frames whole
+    for (int port = 0; port < 2; port++) begin
+      for (int i = 0; i < connections_per_port; i++) begin
+        connection_stream connection;
+        connection = new_connection(port, $sformatf("tiny %0d.%0d.%0d", connections_per_port, port, i));
+        add_frames(connection, segments_per_port / connections_per_port * 6 / 64 + 4, 0, 8);
+        expect_frames(connection);
+        streams.push_back(connection);
+        next.push_back(connection.frames[2].start);
+        send_segment(connection, 0, connection.frames[2].start);
+      end
+    end
+    drain();
+
+    line_rate_start();
+    for (int turn = 0; turn < segments_per_port; turn++) begin
+      for (int port = 0; port < 2; port++) begin
+        int i;
+        int length;
+        i = port * connections_per_port + turn % connections_per_port;
+        length = $urandom_range(6, 1);
+        if (turn == 0) first_tag[port] = packet_connection.size();
+        last_tag[port] = packet_connection.size();
+        send_segment(streams[i], next[i], length);
+        next[i] += length;
+      end
+    end
+    wait_macs();
+    line_rate_end(phase);
+
+    // a 60-byte frame spans 84 bytes on the line with FCS, preamble and gap
+    for (int port = 0; port < 2; port++) begin
+      real pace;
+      real spacing;
+      pace = 84.0 / 16.0 * (port ? rx_b_period : rx_a_period) / core_period;
+      spacing = (packet_done[last_tag[port]] - packet_done[first_tag[port]]) / core_period / real'(segments_per_port - 1);
+      $display("%s: port %s took %0d segments at %0.2f core cycles each, line rate %0.2f", phase, port ? "B" : "A",
+               segments_per_port, spacing, pace);
+      if (spacing > pace + 0.01) begin
+        fail($sformatf("%s: port %s took a segment every %0.2f core cycles, line rate needs %0.2f", phase,
+                       port ? "B" : "A", spacing, pace));
+      end
+    end
+    foreach (streams[i]) send_range(streams[i], next[i], streams[i].size(), 500);
+    drain();
   endtask
 
   // seven locked connections in turn over six frame path slots, so that every segment finds its slot taken and
