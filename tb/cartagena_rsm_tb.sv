@@ -1651,6 +1651,7 @@ module cartagena_rsm_tb;
     short_packet_phase(150);
     tiny_segment_phase(300, 2);
     tiny_segment_phase(300, 1);
+    for (int latency = 2; latency <= 6; latency++) closing_hole_phase(12, latency);
     replay_drill(0, 200, 64, per_segment, unused);
     replay_drill(0, 200, 1460, unused, per_beat);
     $display("FIGURE segment_cycles %0.3f", per_segment);
@@ -2513,6 +2514,36 @@ module cartagena_rsm_tb;
     end
     foreach (streams[i]) send_range(streams[i], next[i], streams[i].size(), 500);
     drain();
+  endtask
+
+  // port A parks segment 6 and closes its hole with segment 5 while both ports run at line rate with
+  // full-size segments, the closing hole of design review case S3
+  task automatic closing_hole_phase(int segments_per_port, int latency);
+    connection_stream early;
+    connection_stream steady;
+    string phase;
+    phase = $sformatf("hole closed at full load, buffer manager latency %0d", latency);
+    early = new_connection(0, $sformatf("closing %0d", latency));
+    steady = new_connection(1, $sformatf("steady %0d", latency), 1'b1);
+    while (early.size() < (segments_per_port + 2) * 1460) add_frames(early, 1, 64, MAX_FC_PAYLOAD);
+    while (steady.size() < (segments_per_port + 2) * 1460) add_frames(steady, 1, 64, MAX_FC_PAYLOAD);
+    expect_frames(early);
+    expect_frames(steady);
+    replay_latency = latency;
+
+    // pieces 0 to 3 in order, then piece 5, then piece 4
+    line_rate_start();
+    for (int i = 0; i < segments_per_port; i++) begin
+      send_piece(early, (i == 4 || i == 5) ? 9 - i : i, 1460);
+      send_piece(steady, i, 1460);
+    end
+    wait_macs();
+    line_rate_end(phase);
+
+    for (int i = segments_per_port; i < pieces(early, 1460); i++) send_piece(early, i, 1460);
+    for (int i = segments_per_port; i < pieces(steady, 1460); i++) send_piece(steady, i, 1460);
+    drain();
+    replay_latency = 6;
   endtask
 
   // seven locked connections in turn over six frame path slots, so that every segment finds its slot taken and
