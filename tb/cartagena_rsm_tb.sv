@@ -166,6 +166,7 @@ module cartagena_rsm_tb;
   longint replay_idle_cycles = 0;
   longint egress_block_until = 0;
   longint park_block_until = 0;
+  longint request_block_until = 0;
   bit ring_response_timing = 1'b0;
   int ring_response_cycles = 0;
   longint last_activity = 0;
@@ -808,7 +809,7 @@ module cartagena_rsm_tb;
     request_held = checking && replay_req_valid && !replay_req_ready;
     request_last_handle = replay_req_handle;
     park_tready <= ($urandom_range(99, 0) < park_ready_percent) && core_cycle >= park_block_until;
-    replay_req_ready <= ($urandom_range(99, 0) < request_ready_percent);
+    replay_req_ready <= ($urandom_range(99, 0) < request_ready_percent) && core_cycle >= request_block_until;
 
     // next replay beat
     if (!replay_tvalid || replay_tready) begin
@@ -2458,6 +2459,29 @@ module cartagena_rsm_tb;
     expect_clean();
   endtask
 
+  // loss counter, parked handles and frames of one case, after it has drained
+  task automatic no_loss_check(string name, logic [31:0] losses_before, connection_stream connections[$]);
+    logic [31:0] losses_after;
+    int unrequested;
+    int missing;
+    read_counter(10, losses_after);
+    unrequested = 0;
+    missing = 0;
+    foreach (connections[k]) begin
+      for (int i = 0; i < 512; i++) begin
+        if (store[i] != null && store[i].complete && !store[i].requested && store[i].user[54:46] == connections[k].tid) begin
+          unrequested++;
+        end
+      end
+      missing += boards[connections[k].tid].required_left();
+    end
+    $display("%s: loss counter up by %0d, %0d parked handles not requested, %0d frames not delivered", name,
+             losses_after - losses_before, unrequested, missing);
+    if (losses_after != losses_before) fail($sformatf("%s: loss counter rose by %0d", name, losses_after - losses_before));
+    if (unrequested > 0) fail($sformatf("%s: %0d parked handles never requested", name, unrequested));
+    if (missing > 0) fail($sformatf("%s: %0d frames never delivered", name, missing));
+  endtask
+
   // 60-byte Ethernet frames at line rate on both ports, each an FCIP segment of 1 to 6 payload bytes, taking
   // the connections of each port in turn
   task automatic tiny_segment_phase(int segments_per_port, int connections_per_port);
@@ -2546,6 +2570,34 @@ module cartagena_rsm_tb;
     replay_latency = 6;
   endtask
 
+  // eight connections, four on each port, park six segments each behind a hole of 200 bytes; the holes are
+  // then closed back to back at port speed, so that the walks wait for room in the walk queue
+  task automatic walk_queue_flood(string name, int latency, int request_hold);
+    connection_stream flood[$];
+    int hole[8];
+    logic [31:0] losses_before;
+    for (int k = 0; k < 8; k++) begin
+      flood.push_back(new_connection(k % 2, $sformatf("%s %0d", name, k)));
+      add_frames(flood[k], 3, 40, 300);
+      hole[k] = flood[k].frames[2].start;
+      while (flood[k].size() < hole[k] + 1600) add_frames(flood[k], 1, 40, 300);
+      expect_frames(flood[k]);
+      send_segment(flood[k], 0, hole[k]);
+      for (int i = 0; i < 6; i++) send_segment(flood[k], hole[k] + 200 + 100 * i, 100);
+    end
+    drain();
+
+    read_counter(10, losses_before);
+    replay_latency = latency;
+    request_block_until = core_cycle + request_hold;
+    for (int k = 0; k < 8; k++) send_segment(flood[k], hole[k], 200);
+    for (int k = 0; k < 8; k++) send_range(flood[k], hole[k] + 800, flood[k].size(), 300);
+    while (core_cycle < request_block_until) @(posedge core_clk);
+    drain();
+    replay_latency = 6;
+    no_loss_check(name, losses_before, flood);
+  endtask
+
   // seven locked connections in turn over six frame path slots, so that every segment finds its slot taken and
   // loads its frame fields; each segment ends inside an encapsulation header, the CRC word or the EOF word
   task automatic rotation_phase(int rounds);
@@ -2575,10 +2627,10 @@ module cartagena_rsm_tb;
   endtask
 
   // holes closed while the replay port takes no request, so that the first run of ten segments fills the
-  // outstanding requests, the walk queue fills behind it and further closings are lost; then a retransmission
-  // over a closed record's run, a forward that would close a second record and so needs a walk, and a forward
-  // of a connection without records. Each hole is sent again once the walker runs, to repeat the lost closings
-  task automatic walk_queue_phase(output int losses);
+  // outstanding requests and the walk queue fills behind it; then a retransmission over a closed record's run,
+  // a forward that would close a second record and so needs a walk, and a forward of a connection without
+  // records. The ports are held while the queue lacks room, and nothing is lost
+  task automatic walk_queue_phase();
     connection_stream held[7];
     connection_stream plain;
     int hole;
@@ -2605,28 +2657,28 @@ module cartagena_rsm_tb;
     send_segment(plain, 0, plain.frames[2].start);
     drain();
 
+    // requests resume at a fixed cycle and not when the MACs are idle, because a held port keeps its MAC busy
     read_counter(10, losses_before);
-    request_ready_percent = 0;
+    request_block_until = core_cycle + 800;
     for (int k = 0; k < 7; k++) begin
       send_segment(held[k], held[k].frames[2].start, run);
-      wait_macs();
-      wait_cycles(40);
+      wait_cycles(60);
     end
     hole = held[3].frames[2].start;
     send_segment(held[3], hole + run, 2 * run);
     send_segment(held[0], held[0].frames[2].start + run, 3 * run);
     send_segment(plain, plain.frames[2].start, 600);
-    wait_macs();
-    wait_cycles(100);
-    request_ready_percent = 100;
+    while (core_cycle < request_block_until) @(posedge core_clk);
     drain();
     read_counter(10, losses_after);
-    losses = int'(losses_after - losses_before);
-    // the two closings behind the full queue and the forward that would close the second record are dropped
-    if (losses != 3) fail($sformatf("%0d losses with the walk queue full, 3 expected", losses));
+    if (losses_after != losses_before) begin
+      fail($sformatf("walk queue phase: %0d losses with the walk queue full, none expected", losses_after - losses_before));
+    end
+
+    // the rest of each stream
     for (int k = 0; k < 7; k++) begin
       hole = held[k].frames[2].start;
-      send_range(held[k], hole, held[k].size(), 400);
+      send_range(held[k], hole + ((k == 0 || k == 3) ? 4 : 2) * run, held[k].size(), 400);
     end
     send_range(plain, plain.frames[2].start + 600, plain.size(), 400);
     drain();
@@ -2635,7 +2687,6 @@ module cartagena_rsm_tb;
   // single accesses on an idle block
   task automatic test_isolated();
     logic [15:0] value;
-    int losses;
     for (int port = 0; port < 2; port++) begin
       connection_stream connection;
       connection = new_connection(port, $sformatf("isolated %0d", port));
@@ -2697,9 +2748,11 @@ module cartagena_rsm_tb;
     ring_read(8'h01, value);
     if (value !== 16'h0c99) fail($sformatf("FCIP_PORT reads %h", value));
     rotation_phase(12);
-    walk_queue_phase(losses);
+    walk_queue_phase();
+    walk_queue_flood("walk queue, latency 4", 4, 0);
+    walk_queue_flood("walk queue, latency 200", 200, 0);
+    walk_queue_flood("walk queue, requests held", 6, 3000);
     expect_clean();
-    expect_count[10] = losses;
   endtask
 
   // keeps both ports busy with two connections until their streams are sent
