@@ -2456,6 +2456,9 @@ module cartagena_rsm_tb;
                replay_segment_count, per_segment, replay_stall_cycles, measure_egress_beats);
       if (per_segment > 2.05) fail($sformatf("two-beat replayed segments at %0.3f cycles each", per_segment));
     end
+
+    stopped_replay_case();
+    park_stall_case(30000);
     expect_clean();
   endtask
 
@@ -2596,6 +2599,142 @@ module cartagena_rsm_tb;
     drain();
     replay_latency = 6;
     no_loss_check(name, losses_before, flood);
+  endtask
+
+  // a reordered connection at line rate, then egress held low while its closed run is replayed and the
+  // segments behind it park
+  task automatic stopped_replay_case();
+    connection_stream connection;
+    connection_stream single[$];
+    int starts[$];
+    int lengths[$];
+    int offset;
+    int swap;
+    int tag;
+    logic [31:0] losses_before;
+    connection = new_connection(0, "stopped replay");
+    while (connection.size() < 70000) add_frames(connection, 1, 64, MAX_FC_PAYLOAD);
+    expect_frames(connection);
+    single.push_back(connection);
+
+    // segments of 40 to 200 bytes, one of them exactly [2000, 2100)
+    offset = 0;
+    while (offset < connection.size()) begin
+      int length;
+      length = $urandom_range(200, 40);
+      if (offset < 2000 && offset + length > 2000) length = 2000 - offset;
+      if (offset == 2000) begin
+        length = 100;
+        swap = starts.size();
+      end
+      if (offset + length > connection.size()) length = connection.size() - offset;
+      starts.push_back(offset);
+      lengths.push_back(length);
+      offset += length;
+    end
+
+    read_counter(10, losses_before);
+    foreach (starts[i]) begin
+      if (i == swap) begin
+        send_segment(connection, starts[i + 1], lengths[i + 1]);
+        tag = packet_connection.size();
+        send_segment(connection, starts[i], lengths[i]);
+      end else if (i != swap + 1) begin
+        send_segment(connection, starts[i], lengths[i]);
+      end
+    end
+    while (packet_done[tag] < 0.0) @(posedge core_clk);
+    wait_cycles(3000);
+    egress_block_until = core_cycle + 8000;
+    while (core_cycle < egress_block_until) @(posedge core_clk);
+    drain();
+    no_loss_check("egress stopped behind a replay", losses_before, single);
+  endtask
+
+  // a random order of six segments in which at most two runs lie beyond the first missing segment
+  function automatic void window_order(output int order[6]);
+    forever begin
+      bit received[6];
+      bit fits;
+      for (int i = 0; i < 6; i++) order[i] = i;
+      for (int i = 5; i > 0; i--) begin
+        int j;
+        int swap;
+        j = $urandom_range(i, 0);
+        swap = order[i];
+        order[i] = order[j];
+        order[j] = swap;
+      end
+      for (int i = 0; i < 6; i++) received[i] = 1'b0;
+      fits = 1'b1;
+      for (int k = 0; k < 6; k++) begin
+        int runs;
+        received[order[k]] = 1'b1;
+        runs = 0;
+        for (int i = 1; i < 6; i++) if (received[i] && !received[i - 1]) runs++;
+        if (runs > 2) fits = 1'b0;
+      end
+      if (fits) return;
+    end
+  endfunction
+
+  // one connection in segments of 1 to 110 bytes back to back, reordered within six segments, while the park
+  // stream stalls for up to 200 cycles at a time
+  task automatic park_stall_case(int bytes);
+    connection_stream connection;
+    connection_stream single[$];
+    int starts[$];
+    int lengths[$];
+    int offset;
+    bit sent;
+    logic [31:0] losses_before;
+    connection = new_connection(1, "park stalls");
+    while (connection.size() < bytes) add_frames(connection, 1, 16, 1200);
+    expect_frames(connection);
+    single.push_back(connection);
+    send_segment(connection, 0, connection.frames[2].start);
+    drain();
+
+    offset = connection.frames[2].start;
+    while (offset < connection.size()) begin
+      int length;
+      length = $urandom_range(110, 1);
+      if (offset + length > connection.size()) length = connection.size() - offset;
+      starts.push_back(offset);
+      lengths.push_back(length);
+      offset += length;
+    end
+
+    read_counter(10, losses_before);
+    replay_latency = 2;
+    sent = 1'b0;
+    fork
+      begin
+        for (int w = 0; w < starts.size(); w += 6) begin
+          int order[6];
+          if (w + 6 <= starts.size()) window_order(order);
+          else for (int i = 0; i < 6; i++) order[i] = i;
+          for (int i = 0; i < 6; i++) begin
+            if (w + order[i] < starts.size()) send_segment(connection, starts[w + order[i]], lengths[w + order[i]],
+                                                           default_options(), 1'b0, 0);
+          end
+        end
+        wait_macs();
+        sent = 1'b1;
+      end
+
+      // park_tready high about 60% of the time
+      while (!sent) begin
+        int stall;
+        wait_cycles($urandom_range(300, 1));
+        stall = $urandom_range(200, 1);
+        park_block_until = core_cycle + stall;
+        wait_cycles(stall);
+      end
+    join
+    drain();
+    replay_latency = 6;
+    no_loss_check("park stalls behind a replay", losses_before, single);
   endtask
 
   // seven locked connections in turn over six frame path slots, so that every segment finds its slot taken and
