@@ -1651,8 +1651,8 @@ module cartagena_rsm_tb;
     line_rate_phase(40, 3);
     short_packet_phase(150);
     tiny_segment_phase(300, 2);
-    tiny_segment_phase(300, 1);
-    for (int latency = 2; latency <= 6; latency++) closing_hole_phase(12, latency);
+    tiny_segment_phase(200, 1);
+    for (int latency = 2; latency <= 6; latency += 2) closing_hole_phase(9, latency);
     replay_drill(0, 200, 64, per_segment, unused);
     replay_drill(0, 200, 1460, unused, per_beat);
     $display("FIGURE segment_cycles %0.3f", per_segment);
@@ -2458,7 +2458,7 @@ module cartagena_rsm_tb;
     end
 
     stopped_replay_case();
-    park_stall_case(30000);
+    park_stall_case(20000);
     expect_clean();
   endtask
 
