@@ -3495,6 +3495,46 @@ module cartagena_rsm_tb;
     expect_count[18] = relocks_due;
   endtask
 
+  // frames of a case that never left
+  function automatic void case_delivered(connection_stream connection);
+    tid_scoreboard board;
+    board = boards[connection.tid];
+    foreach (board.expected[i]) begin
+      if (board.expected[i].connection == connection && !board.expected[i].optional) begin
+        fail($sformatf("%s: %0d frames never left, the first is frame %0d at stream offset %0d", connection.name,
+                       board.required_left(), board.expected[i].index, connection.frames[board.expected[i].index].start));
+        return;
+      end
+    end
+  endfunction
+
+  // a retransmission that closes the second hole, covers the parked run behind it and carries new bytes past
+  // that run, which are never sent again
+  task automatic covered_run_cases();
+    int ends[2] = '{3500, 3001};
+    for (int i = 0; i < 2; i++) begin
+      connection_stream connection;
+      logic [31:0] losses_before;
+      logic [31:0] losses_after;
+      connection = new_connection(i, $sformatf("covered run %0d", i));
+      while (connection.size() < ends[i] + 5000) add_frames(connection, 1, 40, 1200);
+      expect_frames(connection);
+      read_counter(10, losses_before);
+      send_segment(connection, 0, 1000);
+      send_segment(connection, 1500, 500);
+      send_segment(connection, 2500, 500);
+      send_segment(connection, 2000, ends[i] - 2000);
+      send_segment(connection, 1000, 500);
+      send_range(connection, ends[i], connection.size(), 500);
+      drain();
+      read_counter(10, losses_after);
+      case_delivered(connection);
+      if (losses_after != losses_before) begin
+        fail($sformatf("%s: %0d losses counted", connection.name, losses_after - losses_before));
+      end
+    end
+  endtask
+
   // three runs and an early segment in error between the first two, as in the errors run, but with the holes
   // filled back to back at line rate, so that segments reach the engine while the runs before them are replayed
   task automatic test_fill_during_replay();
@@ -3615,6 +3655,7 @@ module cartagena_rsm_tb;
       $display("case %s", case_names[i]);
       run_case(case_names[i], losses);
     end
+    covered_run_cases();
     expect_clean();
     expect_count[10] = 2;
     expect_count[18] = relocks_due + 1;
