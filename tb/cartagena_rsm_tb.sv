@@ -3149,6 +3149,8 @@ module cartagena_rsm_tb;
     send_range(shifted, jump, s6.size(), 400);
     drain();
 
+    takeover_open_frames();
+
     expect_count[11] = 0;
     expect_count[12] = entries_due;
     expect_count[16] = 1;
@@ -3532,6 +3534,52 @@ module cartagena_rsm_tb;
       if (losses_after != losses_before) begin
         fail($sformatf("%s: %0d losses counted", connection.name, losses_after - losses_before));
       end
+    end
+  endtask
+
+  // a connection with a frame open on egress loses its slot to six others, and a tuple of the same index but
+  // another signature takes the entry over. The open frame has 98, 128, 171 or 224 bytes out, so that its last
+  // egress word ends inside the word or at lane 31.
+  task automatic takeover_open_frames();
+    int sent_bytes[4] = '{98, 128, 171, 224};
+    for (int i = 0; i < 4; i++) begin
+      connection_stream replaced;
+      connection_stream taker;
+      int open;
+      int aborts_before;
+      replaced = new_connection(i % 2, $sformatf("replaced %0d", i));
+      add_frames(replaced, 6, 300, 600);
+      open = 3;
+      expect_frames(replaced, 1, open);
+      frames_optional(replaced, replaced.frames[open].start, replaced.frames[open].start + 1);
+      boards[replaced.tid].abort_allowance++;
+      boards[replaced.tid].aborts_due++;
+      aborts_before = boards[replaced.tid].abort_frames;
+      send_range(replaced, 0, replaced.frames[open].start + FCIP_HEADER_BYTES + sent_bytes[i], 500);
+      drain();
+
+      for (int k = 0; k < 6; k++) begin
+        connection_stream other;
+        other = new_connection(k % 2, $sformatf("slot %0d %0d", i, k));
+        add_frames(other, 3, 40, 200);
+        expect_frames(other);
+        send_range(other, 0, other.size(), 700);
+      end
+      drain();
+
+      taker = signature_neighbour(replaced, 8 + 3 * i, $sformatf("taker %0d", i));
+      owner[taker.tid] = taker;
+      add_frames(taker, 6, 40, 300);
+      expect_frames(taker);
+      entries_due++;
+      relocks_due++;
+      send_range(taker, 0, taker.size(), 700);
+      drain();
+      if (boards[replaced.tid].abort_frames != aborts_before + 1) begin
+        fail($sformatf("%s: %0d aborted frames on tid %0d, where the frame open with %0d bytes must end with abort",
+                       taker.name, boards[replaced.tid].abort_frames - aborts_before, replaced.tid, sent_bytes[i]));
+      end
+      case_delivered(taker);
     end
   endtask
 
