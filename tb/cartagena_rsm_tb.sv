@@ -3493,6 +3493,8 @@ module cartagena_rsm_tb;
     short_frame_cases();
     late_verdict_cases(failures);
     left_verdict_cases(left_failures);
+    tiny_segment_hunt(8, 6, 16);
+    tiny_segment_hunt(7, 17, 16);
     expect_count[16] = failures + left_failures;
     expect_count[18] = relocks_due;
   endtask
@@ -3580,6 +3582,53 @@ module cartagena_rsm_tb;
                        taker.name, boards[replaced.tid].abort_frames - aborts_before, replaced.tid, sent_bytes[i]));
       end
       case_delivered(taker);
+    end
+  endtask
+
+  // new connections that send round robin in segments of 1 to largest bytes, so that most stream words are split
+  // between segments and every segment loads its slot from the frame fields. Any frame may be lost before the
+  // lock, and every frame after it must leave.
+  task automatic tiny_segment_hunt(int count, int largest, int frames);
+    connection_stream group[$];
+    int next[$];
+    bit left;
+    for (int i = 0; i < count; i++) begin
+      connection_stream connection;
+      connection = new_connection(i % 2, $sformatf("tiny %0d up to %0d", i, largest));
+      add_frames(connection, frames, 0, 8);
+      expect_frames(connection, 0);
+      frames_optional(connection, 0, connection.size());
+      group.push_back(connection);
+      next.push_back(0);
+    end
+
+    left = 1'b1;
+    while (left) begin
+      left = 1'b0;
+      foreach (group[i]) begin
+        if (next[i] < group[i].size()) begin
+          int length;
+          length = $urandom_range(largest, 1);
+          if (length > group[i].size() - next[i]) length = group[i].size() - next[i];
+          send_segment(group[i], next[i], length);
+          next[i] += length;
+          left = 1'b1;
+        end
+      end
+    end
+    drain();
+
+    foreach (group[i]) begin
+      tid_scoreboard board;
+      board = boards[group[i].tid];
+      if (board.first_taken < 0) begin
+        fail($sformatf("%s: never locked, none of its %0d frames left", group[i].name, frames));
+      end else if (board.good_frames != frames - board.first_taken) begin
+        fail($sformatf("%s: first frame out is frame %0d, then %0d of the %0d frames after it", group[i].name,
+                       board.first_taken, board.good_frames - 1, frames - 1 - board.first_taken));
+      end else if (board.first_taken > frames / 2) begin
+        fail($sformatf("%s: locked only before frame %0d of %0d", group[i].name, board.first_taken, frames));
+      end
     end
   endtask
 

@@ -45,6 +45,7 @@ package rsm_scoreboard_pkg;
     int header_frames;
     int abort_frames;
     int replayed_frames;
+    int first_taken;
 
     function new(int tid);
       this.tid = tid;
@@ -57,6 +58,7 @@ package rsm_scoreboard_pkg;
       header_frames = 0;
       abort_frames = 0;
       replayed_frames = 0;
+      first_taken = -1;
     endfunction
 
     function bit equals_frame(expected_frame frame, const ref byte_queue_t data);
@@ -122,6 +124,7 @@ package rsm_scoreboard_pkg;
       if (user[1]) header_frames++;
       if (user[2:0] == 3'b000) good_frames++;
       check_replayed(expected[found], user[3]);
+      if (first_taken < 0) first_taken = expected[found].index;
       for (int i = 0; i <= found; i++) begin
         delivered.push_back(expected.pop_front());
         if (delivered.size() > 32) void'(delivered.pop_front());
