@@ -2891,6 +2891,9 @@ module cartagena_rsm_tb;
 
     reset_sweep(16);
 
+    read_at_reset_sweep();
+    counts_clear();
+
     // ring reset in the middle of ring accesses, with packets flowing
     ring_write(8'h01, 16'h0c99);
     busy_start(10);
@@ -3630,6 +3633,45 @@ module cartagena_rsm_tb;
         fail($sformatf("%s: locked only before frame %0d of %0d", group[i].name, board.first_taken, frames));
       end
     end
+  endtask
+
+  // a read of FCIP_PORT whose acknowledge meets the start of a core reset. core_rst_n falls 25.0 to 29.5 ns after
+  // the ring edge that samples the request's data word, in steps of an eighth of a core cycle, so that core_reset
+  // starts about 20 to 26 ns after acknowledge and the node captures the response before and after read_data can
+  // change. The clocks drift past each other between steps, which moves the reset across the phases of that
+  // capture edge. Every core reset leaves FCIP_PORT at its reset value, which is the value read.
+  task automatic read_at_reset_sweep();
+    int answered[2] = '{0, 0};
+    for (int step = 0; step < 36; step++) begin
+      int ready_cycles;
+      int waited;
+      @(posedge ring_clk);
+      #(1.0);
+      ring_send(16'h0401, 16'h0000);
+      repeat (3) @(posedge ring_clk);
+      #(25.0 + 0.128 * step);
+      core_reset_pulse(3, ready_cycles);
+
+      waited = 0;
+      while (ring_frame_header.size() == 0 && waited < 100) begin
+        @(posedge ring_clk);
+        waited++;
+      end
+      repeat (4) @(posedge ring_clk);
+      if (ring_frame_header.size() != 1) begin
+        fail($sformatf("read at reset, step %0d: %0d ring responses to one read of FCIP_PORT", step,
+                       ring_frame_header.size()));
+      end else if (ring_frame_header[0] !== 16'h0c01 || ring_frame_length[0] != 2) begin
+        fail($sformatf("read at reset, step %0d: response header %h, %0d words", step, ring_frame_header[0],
+                       ring_frame_length[0]));
+      end else if (ring_frame_data[0] !== 16'h0c99 && ring_frame_data[0] !== 16'h0000) begin
+        fail($sformatf("read at reset, step %0d: FCIP_PORT read as %h, neither 0c99 nor 0", step, ring_frame_data[0]));
+      end else begin
+        answered[ring_frame_data[0] === 16'h0c99]++;
+      end
+      ring_clear();
+    end
+    $display("read at reset: %0d reads answered with the value, %0d with 0", answered[1], answered[0]);
   endtask
 
   // three runs and an early segment in error between the first two, as in the errors run, but with the holes
