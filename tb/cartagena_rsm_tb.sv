@@ -2364,6 +2364,9 @@ module cartagena_rsm_tb;
       send_range(e9, hole + 32 * 256, e9.size(), 700);
       drain();
     end
+
+    error_before_length_cases();
+    closing_error_cases();
     expect_clean();
   endtask
 
@@ -3632,6 +3635,64 @@ module cartagena_rsm_tb;
       end else if (board.first_taken > frames / 2) begin
         fail($sformatf("%s: locked only before frame %0d of %0d", group[i].name, board.first_taken, frames));
       end
+    end
+  endtask
+
+  // frame F of a locked connection is cut 2 bytes after its start; a segment in error then ends 4 to 13 bytes
+  // into F, before F's length is known and before any byte of F has left, and its retransmission follows at
+  // once or after a pause
+  task automatic error_before_length_cases();
+    for (int i = 0; i < 10; i++) begin
+      connection_stream connection;
+      int frame;
+      connection = new_connection(i % 2, $sformatf("error before length %0d", i));
+      add_frames(connection, 8, 40, 400);
+      frame = connection.frames[3].start;
+      expect_frames(connection);
+      send_range(connection, 0, frame + 2, 400);
+      send_segment(connection, frame + 2, 2 + i, default_options(), 1'b1);
+      if (i % 2 == 1) begin
+        wait_macs();
+        wait_cycles(100);
+      end
+      send_segment(connection, frame + 2, 2 + i);
+      send_range(connection, frame + 4 + i, connection.size(), 400);
+      drain();
+      case_delivered(connection);
+    end
+  endtask
+
+  // 3 to 12 segments parked behind a hole of 3,000 to 8,000 bytes; the segment that closes the hole ends in
+  // error 200 bytes into a frame that began in it, and its retransmission must send that frame whole
+  task automatic closing_error_cases();
+    int holes[4] = '{3000, 4600, 6300, 8000};
+    int parked[4] = '{3, 6, 9, 12};
+    for (int i = 0; i < 4; i++) begin
+      connection_stream connection;
+      int start;
+      int hole_end;
+      int closing;
+      int run_end;
+      connection = new_connection(i % 2, $sformatf("closing error %0d", i));
+      add_frames(connection, 3, 40, 600);
+      start = connection.frames[2].start + 100;
+      while (connection.size() < start + holes[i] + 500 * parked[i] + 3000) add_frames(connection, 1, 300, 1200);
+      hole_end = connection.frames[connection.frame_at_or_after(start + holes[i])].start + 200;
+      closing = hole_end - 700;
+      run_end = hole_end + 500 * parked[i];
+      expect_frames(connection);
+      send_range(connection, 0, start, 700);
+      for (int k = 0; k < parked[i]; k++) send_segment(connection, hole_end + 500 * k, 500, default_options(), 1'b0, 0);
+      wait_macs();
+      wait_cycles(100);
+
+      send_range(connection, start, closing, 1460);
+      void'(error_frame(connection, closing, hole_end));
+      send_segment(connection, closing, hole_end - closing, default_options(), 1'b1);
+      send_segment(connection, closing, hole_end - closing);
+      send_range(connection, run_end, connection.size(), 700);
+      drain();
+      case_delivered(connection);
     end
   endtask
 
