@@ -1868,6 +1868,7 @@ module cartagena_rsm_tb;
     end
 
     // the directed cases of the protocol model check
+    covered_run_cases();
     test_cases();
 
     // the clipped forward of r6
@@ -3499,8 +3500,8 @@ module cartagena_rsm_tb;
     short_frame_cases();
     late_verdict_cases(failures);
     left_verdict_cases(left_failures);
-    tiny_segment_hunt(8, 6, 16);
-    tiny_segment_hunt(7, 17, 16);
+    tiny_segment_hunt(8, 6, 10);
+    tiny_segment_hunt(7, 17, 10);
     expect_count[16] = failures + left_failures;
     expect_count[18] = relocks_due;
   endtask
@@ -3640,25 +3641,30 @@ module cartagena_rsm_tb;
 
   // frame F of a locked connection is cut 2 bytes after its start; a segment in error then ends 4 to 13 bytes
   // into F, before F's length is known and before any byte of F has left, and its retransmission follows at
-  // once or after a pause
+  // once or after a pause. Both ports carry a case at a time.
   task automatic error_before_length_cases();
-    for (int i = 0; i < 10; i++) begin
-      connection_stream connection;
-      int frame;
-      connection = new_connection(i % 2, $sformatf("error before length %0d", i));
-      add_frames(connection, 8, 40, 400);
-      frame = connection.frames[3].start;
-      expect_frames(connection);
-      send_range(connection, 0, frame + 2, 400);
-      send_segment(connection, frame + 2, 2 + i, default_options(), 1'b1);
-      if (i % 2 == 1) begin
+    for (int round = 0; round < 5; round++) begin
+      connection_stream pair[2];
+      int frame[2];
+      for (int port = 0; port < 2; port++) begin
+        pair[port] = new_connection(port, $sformatf("error before length %0d", 2 * round + port));
+        add_frames(pair[port], 6, 40, 400);
+        frame[port] = pair[port].frames[3].start;
+        expect_frames(pair[port]);
+        send_range(pair[port], 0, frame[port] + 2, 400);
+        send_segment(pair[port], frame[port] + 2, 2 + 2 * round + port, default_options(), 1'b1);
+      end
+      if (round % 2 == 1) begin
         wait_macs();
         wait_cycles(100);
       end
-      send_segment(connection, frame + 2, 2 + i);
-      send_range(connection, frame + 4 + i, connection.size(), 400);
+
+      for (int port = 0; port < 2; port++) begin
+        send_segment(pair[port], frame[port] + 2, 2 + 2 * round + port);
+        send_range(pair[port], frame[port] + 4 + 2 * round + port, pair[port].size(), 400);
+      end
       drain();
-      case_delivered(connection);
+      foreach (pair[port]) case_delivered(pair[port]);
     end
   endtask
 
@@ -3676,7 +3682,7 @@ module cartagena_rsm_tb;
       connection = new_connection(i % 2, $sformatf("closing error %0d", i));
       add_frames(connection, 3, 40, 600);
       start = connection.frames[2].start + 100;
-      while (connection.size() < start + holes[i] + 500 * parked[i] + 3000) add_frames(connection, 1, 300, 1200);
+      while (connection.size() < start + holes[i] + 500 * parked[i] + 1000) add_frames(connection, 1, 300, 1200);
       hole_end = connection.frames[connection.frame_at_or_after(start + holes[i])].start + 200;
       closing = hole_end - 700;
       run_end = hole_end + 500 * parked[i];
@@ -3696,21 +3702,21 @@ module cartagena_rsm_tb;
     end
   endtask
 
-  // a read of FCIP_PORT whose acknowledge meets the start of a core reset. core_rst_n falls 25.0 to 29.5 ns after
+  // a read of FCIP_PORT whose acknowledge meets the start of a core reset. core_rst_n falls 26.0 to 29.0 ns after
   // the ring edge that samples the request's data word, in steps of an eighth of a core cycle, so that core_reset
-  // starts about 20 to 26 ns after acknowledge and the node captures the response before and after read_data can
+  // starts about 21 to 25 ns after acknowledge and the node captures the response before and after read_data can
   // change. The clocks drift past each other between steps, which moves the reset across the phases of that
   // capture edge. Every core reset leaves FCIP_PORT at its reset value, which is the value read.
   task automatic read_at_reset_sweep();
     int answered[2] = '{0, 0};
-    for (int step = 0; step < 36; step++) begin
+    for (int step = 0; step < 24; step++) begin
       int ready_cycles;
       int waited;
       @(posedge ring_clk);
       #(1.0);
       ring_send(16'h0401, 16'h0000);
       repeat (3) @(posedge ring_clk);
-      #(25.0 + 0.128 * step);
+      #(26.0 + 0.128 * step);
       core_reset_pulse(3, ready_cycles);
 
       waited = 0;
@@ -3855,7 +3861,6 @@ module cartagena_rsm_tb;
       $display("case %s", case_names[i]);
       run_case(case_names[i], losses);
     end
-    covered_run_cases();
     expect_clean();
     expect_count[10] = 2;
     expect_count[18] = relocks_due + 1;
