@@ -1890,6 +1890,7 @@ module cartagena_rsm_tb;
     end
 
     // the directed cases of the protocol model check
+    covered_run_cases();
     test_cases();
 
     // the clipped forward of r6
@@ -2386,6 +2387,9 @@ module cartagena_rsm_tb;
       send_range(e9, hole + 32 * 256, e9.size(), 700);
       drain();
     end
+
+    error_before_length_cases();
+    closing_error_cases();
     expect_clean();
   endtask
 
@@ -3192,6 +3196,9 @@ module cartagena_rsm_tb;
 
     reset_sweep(16);
 
+    read_at_reset_sweep();
+    counts_clear();
+
     // ring reset in the middle of ring accesses, with packets flowing
     ring_write(8'h01, 16'h0c99);
     busy_start(10);
@@ -3449,6 +3456,8 @@ module cartagena_rsm_tb;
     owner[s6.tid] = shifted;
     send_range(shifted, jump, s6.size(), 400);
     drain();
+
+    takeover_open_frames();
 
     expect_count[11] = 0;
     expect_count[12] = entries_due;
@@ -3792,8 +3801,245 @@ module cartagena_rsm_tb;
     short_frame_cases();
     late_verdict_cases(failures);
     left_verdict_cases(left_failures);
+    tiny_segment_hunt(8, 6, 10);
+    tiny_segment_hunt(7, 17, 10);
     expect_count[16] = failures + left_failures;
     expect_count[18] = relocks_due;
+  endtask
+
+  // frames of a case that never left
+  function automatic void case_delivered(connection_stream connection);
+    tid_scoreboard board;
+    board = boards[connection.tid];
+    foreach (board.expected[i]) begin
+      if (board.expected[i].connection == connection && !board.expected[i].optional) begin
+        fail($sformatf("%s: %0d frames never left, the first is frame %0d at stream offset %0d", connection.name,
+                       board.required_left(), board.expected[i].index, connection.frames[board.expected[i].index].start));
+        return;
+      end
+    end
+  endfunction
+
+  // a retransmission that closes the second hole, covers the parked run behind it and carries new bytes past
+  // that run, which are never sent again
+  task automatic covered_run_cases();
+    int ends[2] = '{3500, 3001};
+    for (int i = 0; i < 2; i++) begin
+      connection_stream connection;
+      logic [31:0] losses_before;
+      logic [31:0] losses_after;
+      connection = new_connection(i, $sformatf("covered run %0d", i));
+      while (connection.size() < ends[i] + 5000) add_frames(connection, 1, 40, 1200);
+      expect_frames(connection);
+      read_counter(10, losses_before);
+      send_segment(connection, 0, 1000);
+      send_segment(connection, 1500, 500);
+      send_segment(connection, 2500, 500);
+      send_segment(connection, 2000, ends[i] - 2000);
+      send_segment(connection, 1000, 500);
+      send_range(connection, ends[i], connection.size(), 500);
+      drain();
+      read_counter(10, losses_after);
+      case_delivered(connection);
+      if (losses_after != losses_before) begin
+        fail($sformatf("%s: %0d losses counted", connection.name, losses_after - losses_before));
+      end
+    end
+  endtask
+
+  // a connection with a frame open on egress loses its slot to six others, and a tuple of the same index but
+  // another signature takes the entry over. The open frame has 98, 128, 171 or 224 bytes out, so that its last
+  // egress word ends inside the word or at lane 31.
+  task automatic takeover_open_frames();
+    int sent_bytes[4] = '{98, 128, 171, 224};
+    for (int i = 0; i < 4; i++) begin
+      connection_stream replaced;
+      connection_stream taker;
+      int open;
+      int aborts_before;
+      replaced = new_connection(i % 2, $sformatf("replaced %0d", i));
+      add_frames(replaced, 6, 300, 600);
+      open = 3;
+      expect_frames(replaced, 1, open);
+      frames_optional(replaced, replaced.frames[open].start, replaced.frames[open].start + 1);
+      boards[replaced.tid].abort_allowance++;
+      boards[replaced.tid].aborts_due++;
+      aborts_before = boards[replaced.tid].abort_frames;
+      send_range(replaced, 0, replaced.frames[open].start + FCIP_HEADER_BYTES + sent_bytes[i], 500);
+      drain();
+
+      for (int k = 0; k < 6; k++) begin
+        connection_stream other;
+        other = new_connection(k % 2, $sformatf("slot %0d %0d", i, k));
+        add_frames(other, 3, 40, 200);
+        expect_frames(other);
+        send_range(other, 0, other.size(), 700);
+      end
+      drain();
+
+      taker = signature_neighbour(replaced, 8 + 3 * i, $sformatf("taker %0d", i));
+      owner[taker.tid] = taker;
+      add_frames(taker, 6, 40, 300);
+      expect_frames(taker);
+      entries_due++;
+      relocks_due++;
+      send_range(taker, 0, taker.size(), 700);
+      drain();
+      if (boards[replaced.tid].abort_frames != aborts_before + 1) begin
+        fail($sformatf("%s: %0d aborted frames on tid %0d, where the frame open with %0d bytes must end with abort",
+                       taker.name, boards[replaced.tid].abort_frames - aborts_before, replaced.tid, sent_bytes[i]));
+      end
+      case_delivered(taker);
+    end
+  endtask
+
+  // new connections that send round robin in segments of 1 to largest bytes, so that most stream words are split
+  // between segments and every segment loads its slot from the frame fields. Any frame may be lost before the
+  // lock, and every frame after it must leave.
+  task automatic tiny_segment_hunt(int count, int largest, int frames);
+    connection_stream group[$];
+    int next[$];
+    bit left;
+    for (int i = 0; i < count; i++) begin
+      connection_stream connection;
+      connection = new_connection(i % 2, $sformatf("tiny %0d up to %0d", i, largest));
+      add_frames(connection, frames, 0, 8);
+      expect_frames(connection, 0);
+      frames_optional(connection, 0, connection.size());
+      group.push_back(connection);
+      next.push_back(0);
+    end
+
+    left = 1'b1;
+    while (left) begin
+      left = 1'b0;
+      foreach (group[i]) begin
+        if (next[i] < group[i].size()) begin
+          int length;
+          length = $urandom_range(largest, 1);
+          if (length > group[i].size() - next[i]) length = group[i].size() - next[i];
+          send_segment(group[i], next[i], length);
+          next[i] += length;
+          left = 1'b1;
+        end
+      end
+    end
+    drain();
+
+    foreach (group[i]) begin
+      tid_scoreboard board;
+      board = boards[group[i].tid];
+      if (board.first_taken < 0) begin
+        fail($sformatf("%s: never locked, none of its %0d frames left", group[i].name, frames));
+      end else if (board.good_frames != frames - board.first_taken) begin
+        fail($sformatf("%s: first frame out is frame %0d, then %0d of the %0d frames after it", group[i].name,
+                       board.first_taken, board.good_frames - 1, frames - 1 - board.first_taken));
+      end else if (board.first_taken > frames / 2) begin
+        fail($sformatf("%s: locked only before frame %0d of %0d", group[i].name, board.first_taken, frames));
+      end
+    end
+  endtask
+
+  // frame F of a locked connection is cut 2 bytes after its start; a segment in error then ends 4 to 13 bytes
+  // into F, before F's length is known and before any byte of F has left, and its retransmission follows at
+  // once or after a pause. Both ports carry a case at a time.
+  task automatic error_before_length_cases();
+    for (int round = 0; round < 5; round++) begin
+      connection_stream pair[2];
+      int frame[2];
+      for (int port = 0; port < 2; port++) begin
+        pair[port] = new_connection(port, $sformatf("error before length %0d", 2 * round + port));
+        add_frames(pair[port], 6, 40, 400);
+        frame[port] = pair[port].frames[3].start;
+        expect_frames(pair[port]);
+        send_range(pair[port], 0, frame[port] + 2, 400);
+        send_segment(pair[port], frame[port] + 2, 2 + 2 * round + port, default_options(), 1'b1);
+      end
+      if (round % 2 == 1) begin
+        wait_macs();
+        wait_cycles(100);
+      end
+
+      for (int port = 0; port < 2; port++) begin
+        send_segment(pair[port], frame[port] + 2, 2 + 2 * round + port);
+        send_range(pair[port], frame[port] + 4 + 2 * round + port, pair[port].size(), 400);
+      end
+      drain();
+      foreach (pair[port]) case_delivered(pair[port]);
+    end
+  endtask
+
+  // 3 to 12 segments parked behind a hole of 3,000 to 8,000 bytes; the segment that closes the hole ends in
+  // error 200 bytes into a frame that began in it, and its retransmission must send that frame whole
+  task automatic closing_error_cases();
+    int holes[4] = '{3000, 4600, 6300, 8000};
+    int parked[4] = '{3, 6, 9, 12};
+    for (int i = 0; i < 4; i++) begin
+      connection_stream connection;
+      int start;
+      int hole_end;
+      int closing;
+      int run_end;
+      connection = new_connection(i % 2, $sformatf("closing error %0d", i));
+      add_frames(connection, 3, 40, 600);
+      start = connection.frames[2].start + 100;
+      while (connection.size() < start + holes[i] + 500 * parked[i] + 1000) add_frames(connection, 1, 300, 1200);
+      hole_end = connection.frames[connection.frame_at_or_after(start + holes[i])].start + 200;
+      closing = hole_end - 700;
+      run_end = hole_end + 500 * parked[i];
+      expect_frames(connection);
+      send_range(connection, 0, start, 700);
+      for (int k = 0; k < parked[i]; k++) send_segment(connection, hole_end + 500 * k, 500, default_options(), 1'b0, 0);
+      wait_macs();
+      wait_cycles(100);
+
+      send_range(connection, start, closing, 1460);
+      void'(error_frame(connection, closing, hole_end));
+      send_segment(connection, closing, hole_end - closing, default_options(), 1'b1);
+      send_segment(connection, closing, hole_end - closing);
+      send_range(connection, run_end, connection.size(), 700);
+      drain();
+      case_delivered(connection);
+    end
+  endtask
+
+  // a read of FCIP_PORT whose acknowledge meets the start of a core reset. core_rst_n falls 26.0 to 29.0 ns after
+  // the ring edge that samples the request's data word, in steps of an eighth of a core cycle, so that core_reset
+  // starts about 21 to 25 ns after acknowledge and the node captures the response before and after read_data can
+  // change. The clocks drift past each other between steps, which moves the reset across the phases of that
+  // capture edge. Every core reset leaves FCIP_PORT at its reset value, which is the value read.
+  task automatic read_at_reset_sweep();
+    int answered[2] = '{0, 0};
+    for (int step = 0; step < 24; step++) begin
+      int ready_cycles;
+      int waited;
+      @(posedge ring_clk);
+      #(1.0);
+      ring_send(16'h0401, 16'h0000);
+      repeat (3) @(posedge ring_clk);
+      #(26.0 + 0.128 * step);
+      core_reset_pulse(3, ready_cycles);
+
+      waited = 0;
+      while (ring_frame_header.size() == 0 && waited < 100) begin
+        @(posedge ring_clk);
+        waited++;
+      end
+      repeat (4) @(posedge ring_clk);
+      if (ring_frame_header.size() != 1) begin
+        fail($sformatf("read at reset, step %0d: %0d ring responses to one read of FCIP_PORT", step,
+                       ring_frame_header.size()));
+      end else if (ring_frame_header[0] !== 16'h0c01 || ring_frame_length[0] != 2) begin
+        fail($sformatf("read at reset, step %0d: response header %h, %0d words", step, ring_frame_header[0],
+                       ring_frame_length[0]));
+      end else if (ring_frame_data[0] !== 16'h0c99 && ring_frame_data[0] !== 16'h0000) begin
+        fail($sformatf("read at reset, step %0d: FCIP_PORT read as %h, neither 0c99 nor 0", step, ring_frame_data[0]));
+      end else begin
+        answered[ring_frame_data[0] === 16'h0c99]++;
+      end
+      ring_clear();
+    end
+    $display("read at reset: %0d reads answered with the value, %0d with 0", answered[1], answered[0]);
   endtask
 
   // three runs and an early segment in error between the first two, as in the errors run, but with the holes
