@@ -154,8 +154,10 @@ module cartagena_rsm_tb;
   int replay_gap_percent = 0;
   int replay_latency = 6;
   bit line_rate_check = 1'b0;
-  int tready_slack = 16;
   int line_rate_worst[2] = '{0, 0};
+  longint line_rate_stalls[2] = '{0, 0};
+  longint line_rate_total[2] = '{0, 0};
+  int line_rate_phases = 0;
   bit latency_tracking = 1'b0;
   bit ingress_exact = 1'b1;
   bit verbose = 1'b0;
@@ -164,6 +166,7 @@ module cartagena_rsm_tb;
   longint replay_idle_cycles = 0;
   longint egress_block_until = 0;
   longint park_block_until = 0;
+  longint request_block_until = 0;
   bit ring_response_timing = 1'b0;
   int ring_response_cycles = 0;
   longint last_activity = 0;
@@ -279,9 +282,9 @@ module cartagena_rsm_tb;
     end
     if (valid && !ready) begin
       mac_stall[port]++;
-      if (line_rate_check && mac_stall[port] > line_rate_worst[port]) line_rate_worst[port] = mac_stall[port];
-      if (line_rate_check && mac_stall[port] == tready_slack + 1) begin
-        fail($sformatf("rx_%s_tready low for more than %0d cycles at line rate", port ? "b" : "a", tready_slack));
+      if (line_rate_check) begin
+        line_rate_stalls[port]++;
+        if (mac_stall[port] > line_rate_worst[port]) line_rate_worst[port] = mac_stall[port];
       end
       return;
     end
@@ -806,7 +809,7 @@ module cartagena_rsm_tb;
     request_held = checking && replay_req_valid && !replay_req_ready;
     request_last_handle = replay_req_handle;
     park_tready <= ($urandom_range(99, 0) < park_ready_percent) && core_cycle >= park_block_until;
-    replay_req_ready <= ($urandom_range(99, 0) < request_ready_percent);
+    replay_req_ready <= ($urandom_range(99, 0) < request_ready_percent) && core_cycle >= request_block_until;
 
     // next replay beat
     if (!replay_tvalid || replay_tready) begin
@@ -1508,12 +1511,36 @@ module cartagena_rsm_tb;
     while (!macs_idle()) @(posedge core_clk);
   endtask
 
+  // line-rate check: a MAC at line rate has no slack, so every rx cycle in which it offers a beat and
+  // rx_tready is low fails the phase
+  function automatic void line_rate_start();
+    line_rate_check = 1'b1;
+    for (int port = 0; port < 2; port++) begin
+      line_rate_stalls[port] = 0;
+      line_rate_worst[port] = 0;
+    end
+  endfunction
+
+  function automatic void line_rate_end(string phase);
+    line_rate_check = 1'b0;
+    line_rate_phases++;
+    $display("%s: rx_a_tready low in %0d cycles with a beat offered (%0d in a row at most), rx_b_tready in %0d (%0d)",
+             phase, line_rate_stalls[0], line_rate_worst[0], line_rate_stalls[1], line_rate_worst[1]);
+    for (int port = 0; port < 2; port++) begin
+      line_rate_total[port] += line_rate_stalls[port];
+      if (line_rate_stalls[port] > 0) begin
+        fail($sformatf("%s: rx_%s_tready low in %0d rx cycles in which the MAC offered a beat at line rate",
+                       phase, port ? "b" : "a", line_rate_stalls[port]));
+      end
+    end
+  endfunction
+
   // both ports at line rate with full-size frames
   task automatic line_rate_phase(int segments_per_port, int connections_per_port);
     connection_stream streams[$];
     int next_offset[$];
     int sent;
-    line_rate_check = 1'b1;
+    line_rate_start();
     for (int port = 0; port < 2; port++) begin
       for (int i = 0; i < connections_per_port; i++) begin
         connection_stream connection;
@@ -1541,9 +1568,7 @@ module cartagena_rsm_tb;
       if (next_offset[i] < streams[i].size()) send_range(streams[i], next_offset[i], streams[i].size(), 1460);
     end
     wait_macs();
-    line_rate_check = 1'b0;
-    $display("line rate: rx_a_tready low for at most %0d cycles in a row, rx_b_tready for %0d", line_rate_worst[0],
-             line_rate_worst[1]);
+    line_rate_end("line rate");
     drain();
   endtask
 
@@ -1551,9 +1576,7 @@ module cartagena_rsm_tb;
   task automatic short_packet_phase(int packets);
     connection_stream tiny[2];
     int next[2];
-    line_rate_check = 1'b1;
-    line_rate_worst[0] = 0;
-    line_rate_worst[1] = 0;
+    line_rate_start();
     for (int port = 0; port < 2; port++) begin
       tiny[port] = new_connection(port, $sformatf("tiny %0d", port));
       add_frames(tiny[port], packets * 6 / 64 + 2, 0, 8);
@@ -1578,9 +1601,7 @@ module cartagena_rsm_tb;
       end
     end
     wait_macs();
-    line_rate_check = 1'b0;
-    $display("short frames: rx_a_tready low for at most %0d cycles in a row, rx_b_tready for %0d", line_rate_worst[0],
-             line_rate_worst[1]);
+    line_rate_end("short frames");
     drain();
   endtask
 
@@ -1629,6 +1650,9 @@ module cartagena_rsm_tb;
     real unused;
     line_rate_phase(40, 3);
     short_packet_phase(150);
+    tiny_segment_phase(300, 2);
+    tiny_segment_phase(200, 1);
+    for (int latency = 2; latency <= 6; latency += 2) closing_hole_phase(9, latency);
     replay_drill(0, 200, 64, per_segment, unused);
     replay_drill(0, 200, 1460, unused, per_beat);
     $display("FIGURE segment_cycles %0.3f", per_segment);
@@ -1776,16 +1800,14 @@ module cartagena_rsm_tb;
         others.push_back(connection);
       end
     end
-    line_rate_check = 1'b1;
+    line_rate_start();
     send_piece(r4, 1, size);
     for (int i = 0; i < 20; i++) begin
       foreach (others[k]) send_piece(others[k], i, size);
       send_piece(r4, 32 + i, size);
     end
     wait_macs();
-    line_rate_check = 1'b0;
-    $display("line rate during a replay: rx_a_tready low for at most %0d cycles in a row, rx_b_tready for %0d",
-             line_rate_worst[0], line_rate_worst[1]);
+    line_rate_end("line rate during a replay");
     for (int i = 52; i < pieces(r4, size); i++) send_piece(r4, i, size);
     foreach (others[k]) for (int i = 20; i < pieces(others[k], size); i++) send_piece(others[k], i, size);
     drain();
@@ -2434,7 +2456,285 @@ module cartagena_rsm_tb;
                replay_segment_count, per_segment, replay_stall_cycles, measure_egress_beats);
       if (per_segment > 2.05) fail($sformatf("two-beat replayed segments at %0.3f cycles each", per_segment));
     end
+
+    stopped_replay_case();
+    park_stall_case(20000);
     expect_clean();
+  endtask
+
+  // loss counter, parked handles and frames of one case, after it has drained
+  task automatic no_loss_check(string name, logic [31:0] losses_before, connection_stream connections[$]);
+    logic [31:0] losses_after;
+    int unrequested;
+    int missing;
+    read_counter(10, losses_after);
+    unrequested = 0;
+    missing = 0;
+    foreach (connections[k]) begin
+      for (int i = 0; i < 512; i++) begin
+        if (store[i] != null && store[i].complete && !store[i].requested && store[i].user[54:46] == connections[k].tid) begin
+          unrequested++;
+        end
+      end
+      missing += boards[connections[k].tid].required_left();
+    end
+    $display("%s: loss counter up by %0d, %0d parked handles not requested, %0d frames not delivered", name,
+             losses_after - losses_before, unrequested, missing);
+    if (losses_after != losses_before) fail($sformatf("%s: loss counter rose by %0d", name, losses_after - losses_before));
+    if (unrequested > 0) fail($sformatf("%s: %0d parked handles never requested", name, unrequested));
+    if (missing > 0) fail($sformatf("%s: %0d frames never delivered", name, missing));
+  endtask
+
+  // 60-byte Ethernet frames at line rate on both ports, each an FCIP segment of 1 to 6 payload bytes, taking
+  // the connections of each port in turn
+  task automatic tiny_segment_phase(int segments_per_port, int connections_per_port);
+    connection_stream streams[$];
+    int next[$];
+    int first_tag[2];
+    int last_tag[2];
+    string phase;
+    phase = (connections_per_port == 1) ? "tiny segments, one connection per port"
+                                        : $sformatf("tiny segments, %0d connections per port", connections_per_port);
+
+    // each connection locks on a segment that holds its first frames whole
+    for (int port = 0; port < 2; port++) begin
+      for (int i = 0; i < connections_per_port; i++) begin
+        connection_stream connection;
+        connection = new_connection(port, $sformatf("tiny %0d.%0d.%0d", connections_per_port, port, i));
+        add_frames(connection, segments_per_port / connections_per_port * 6 / 64 + 4, 0, 8);
+        expect_frames(connection);
+        streams.push_back(connection);
+        next.push_back(connection.frames[2].start);
+        send_segment(connection, 0, connection.frames[2].start);
+      end
+    end
+    drain();
+
+    line_rate_start();
+    for (int turn = 0; turn < segments_per_port; turn++) begin
+      for (int port = 0; port < 2; port++) begin
+        int i;
+        int length;
+        i = port * connections_per_port + turn % connections_per_port;
+        length = $urandom_range(6, 1);
+        if (turn == 0) first_tag[port] = packet_connection.size();
+        last_tag[port] = packet_connection.size();
+        send_segment(streams[i], next[i], length);
+        next[i] += length;
+      end
+    end
+    wait_macs();
+    line_rate_end(phase);
+
+    // a 60-byte frame spans 84 bytes on the line with FCS, preamble and gap
+    for (int port = 0; port < 2; port++) begin
+      real pace;
+      real spacing;
+      pace = 84.0 / 16.0 * (port ? rx_b_period : rx_a_period) / core_period;
+      spacing = (packet_done[last_tag[port]] - packet_done[first_tag[port]]) / core_period / real'(segments_per_port - 1);
+      $display("%s: port %s took %0d segments at %0.2f core cycles each, line rate %0.2f", phase, port ? "B" : "A",
+               segments_per_port, spacing, pace);
+      if (spacing > pace + 0.01) begin
+        fail($sformatf("%s: port %s took a segment every %0.2f core cycles, line rate needs %0.2f", phase,
+                       port ? "B" : "A", spacing, pace));
+      end
+    end
+    foreach (streams[i]) send_range(streams[i], next[i], streams[i].size(), 500);
+    drain();
+  endtask
+
+  // port A parks segment 6 and closes its hole with segment 5 while both ports run at line rate with
+  // full-size segments, the closing hole of design review case S3
+  task automatic closing_hole_phase(int segments_per_port, int latency);
+    connection_stream early;
+    connection_stream steady;
+    string phase;
+    phase = $sformatf("hole closed at full load, buffer manager latency %0d", latency);
+    early = new_connection(0, $sformatf("closing %0d", latency));
+    steady = new_connection(1, $sformatf("steady %0d", latency), 1'b1);
+    while (early.size() < (segments_per_port + 2) * 1460) add_frames(early, 1, 64, MAX_FC_PAYLOAD);
+    while (steady.size() < (segments_per_port + 2) * 1460) add_frames(steady, 1, 64, MAX_FC_PAYLOAD);
+    expect_frames(early);
+    expect_frames(steady);
+    replay_latency = latency;
+
+    // pieces 0 to 3 in order, then piece 5, then piece 4
+    line_rate_start();
+    for (int i = 0; i < segments_per_port; i++) begin
+      send_piece(early, (i == 4 || i == 5) ? 9 - i : i, 1460);
+      send_piece(steady, i, 1460);
+    end
+    wait_macs();
+    line_rate_end(phase);
+
+    for (int i = segments_per_port; i < pieces(early, 1460); i++) send_piece(early, i, 1460);
+    for (int i = segments_per_port; i < pieces(steady, 1460); i++) send_piece(steady, i, 1460);
+    drain();
+    replay_latency = 6;
+  endtask
+
+  // eight connections, four on each port, park six segments each behind a hole of 200 bytes; the holes are
+  // then closed back to back at port speed, so that the walks wait for room in the walk queue
+  task automatic walk_queue_flood(string name, int latency, int request_hold);
+    connection_stream flood[$];
+    int hole[8];
+    logic [31:0] losses_before;
+    for (int k = 0; k < 8; k++) begin
+      flood.push_back(new_connection(k % 2, $sformatf("%s %0d", name, k)));
+      add_frames(flood[k], 3, 40, 300);
+      hole[k] = flood[k].frames[2].start;
+      while (flood[k].size() < hole[k] + 1600) add_frames(flood[k], 1, 40, 300);
+      expect_frames(flood[k]);
+      send_segment(flood[k], 0, hole[k]);
+      for (int i = 0; i < 6; i++) send_segment(flood[k], hole[k] + 200 + 100 * i, 100);
+    end
+    drain();
+
+    read_counter(10, losses_before);
+    replay_latency = latency;
+    request_block_until = core_cycle + request_hold;
+    for (int k = 0; k < 8; k++) send_segment(flood[k], hole[k], 200);
+    for (int k = 0; k < 8; k++) send_range(flood[k], hole[k] + 800, flood[k].size(), 300);
+    while (core_cycle < request_block_until) @(posedge core_clk);
+    drain();
+    replay_latency = 6;
+    no_loss_check(name, losses_before, flood);
+  endtask
+
+  // a reordered connection at line rate, then egress held low while its closed run is replayed and the
+  // segments behind it park
+  task automatic stopped_replay_case();
+    connection_stream connection;
+    connection_stream single[$];
+    int starts[$];
+    int lengths[$];
+    int offset;
+    int swap;
+    int tag;
+    logic [31:0] losses_before;
+    connection = new_connection(0, "stopped replay");
+    while (connection.size() < 70000) add_frames(connection, 1, 64, MAX_FC_PAYLOAD);
+    expect_frames(connection);
+    single.push_back(connection);
+
+    // segments of 40 to 200 bytes, one of them exactly [2000, 2100)
+    offset = 0;
+    while (offset < connection.size()) begin
+      int length;
+      length = $urandom_range(200, 40);
+      if (offset < 2000 && offset + length > 2000) length = 2000 - offset;
+      if (offset == 2000) begin
+        length = 100;
+        swap = starts.size();
+      end
+      if (offset + length > connection.size()) length = connection.size() - offset;
+      starts.push_back(offset);
+      lengths.push_back(length);
+      offset += length;
+    end
+
+    read_counter(10, losses_before);
+    foreach (starts[i]) begin
+      if (i == swap) begin
+        send_segment(connection, starts[i + 1], lengths[i + 1]);
+        tag = packet_connection.size();
+        send_segment(connection, starts[i], lengths[i]);
+      end else if (i != swap + 1) begin
+        send_segment(connection, starts[i], lengths[i]);
+      end
+    end
+    while (packet_done[tag] < 0.0) @(posedge core_clk);
+    wait_cycles(3000);
+    egress_block_until = core_cycle + 8000;
+    while (core_cycle < egress_block_until) @(posedge core_clk);
+    drain();
+    no_loss_check("egress stopped behind a replay", losses_before, single);
+  endtask
+
+  // a random order of six segments in which at most two runs lie beyond the first missing segment
+  function automatic void window_order(output int order[6]);
+    forever begin
+      bit received[6];
+      bit fits;
+      for (int i = 0; i < 6; i++) order[i] = i;
+      for (int i = 5; i > 0; i--) begin
+        int j;
+        int swap;
+        j = $urandom_range(i, 0);
+        swap = order[i];
+        order[i] = order[j];
+        order[j] = swap;
+      end
+      for (int i = 0; i < 6; i++) received[i] = 1'b0;
+      fits = 1'b1;
+      for (int k = 0; k < 6; k++) begin
+        int runs;
+        received[order[k]] = 1'b1;
+        runs = 0;
+        for (int i = 1; i < 6; i++) if (received[i] && !received[i - 1]) runs++;
+        if (runs > 2) fits = 1'b0;
+      end
+      if (fits) return;
+    end
+  endfunction
+
+  // one connection in segments of 1 to 110 bytes back to back, reordered within six segments, while the park
+  // stream stalls for up to 200 cycles at a time
+  task automatic park_stall_case(int bytes);
+    connection_stream connection;
+    connection_stream single[$];
+    int starts[$];
+    int lengths[$];
+    int offset;
+    bit sent;
+    logic [31:0] losses_before;
+    connection = new_connection(1, "park stalls");
+    while (connection.size() < bytes) add_frames(connection, 1, 16, 1200);
+    expect_frames(connection);
+    single.push_back(connection);
+    send_segment(connection, 0, connection.frames[2].start);
+    drain();
+
+    offset = connection.frames[2].start;
+    while (offset < connection.size()) begin
+      int length;
+      length = $urandom_range(110, 1);
+      if (offset + length > connection.size()) length = connection.size() - offset;
+      starts.push_back(offset);
+      lengths.push_back(length);
+      offset += length;
+    end
+
+    read_counter(10, losses_before);
+    replay_latency = 2;
+    sent = 1'b0;
+    fork
+      begin
+        for (int w = 0; w < starts.size(); w += 6) begin
+          int order[6];
+          if (w + 6 <= starts.size()) window_order(order);
+          else for (int i = 0; i < 6; i++) order[i] = i;
+          for (int i = 0; i < 6; i++) begin
+            if (w + order[i] < starts.size()) send_segment(connection, starts[w + order[i]], lengths[w + order[i]],
+                                                           default_options(), 1'b0, 0);
+          end
+        end
+        wait_macs();
+        sent = 1'b1;
+      end
+
+      // park_tready high about 60% of the time
+      while (!sent) begin
+        int stall;
+        wait_cycles($urandom_range(300, 1));
+        stall = $urandom_range(200, 1);
+        park_block_until = core_cycle + stall;
+        wait_cycles(stall);
+      end
+    join
+    drain();
+    replay_latency = 6;
+    no_loss_check("park stalls behind a replay", losses_before, single);
   endtask
 
   // seven locked connections in turn over six frame path slots, so that every segment finds its slot taken and
@@ -2466,10 +2766,10 @@ module cartagena_rsm_tb;
   endtask
 
   // holes closed while the replay port takes no request, so that the first run of ten segments fills the
-  // outstanding requests, the walk queue fills behind it and further closings are lost; then a retransmission
-  // over a closed record's run, a forward that would close a second record and so needs a walk, and a forward
-  // of a connection without records. Each hole is sent again once the walker runs, to repeat the lost closings
-  task automatic walk_queue_phase(output int losses);
+  // outstanding requests and the walk queue fills behind it; then a retransmission over a closed record's run,
+  // a forward that would close a second record and so needs a walk, and a forward of a connection without
+  // records. The ports are held while the queue lacks room, and nothing is lost
+  task automatic walk_queue_phase();
     connection_stream held[7];
     connection_stream plain;
     int hole;
@@ -2496,28 +2796,28 @@ module cartagena_rsm_tb;
     send_segment(plain, 0, plain.frames[2].start);
     drain();
 
+    // requests resume at a fixed cycle and not when the MACs are idle, because a held port keeps its MAC busy
     read_counter(10, losses_before);
-    request_ready_percent = 0;
+    request_block_until = core_cycle + 800;
     for (int k = 0; k < 7; k++) begin
       send_segment(held[k], held[k].frames[2].start, run);
-      wait_macs();
-      wait_cycles(40);
+      wait_cycles(60);
     end
     hole = held[3].frames[2].start;
     send_segment(held[3], hole + run, 2 * run);
     send_segment(held[0], held[0].frames[2].start + run, 3 * run);
     send_segment(plain, plain.frames[2].start, 600);
-    wait_macs();
-    wait_cycles(100);
-    request_ready_percent = 100;
+    while (core_cycle < request_block_until) @(posedge core_clk);
     drain();
     read_counter(10, losses_after);
-    losses = int'(losses_after - losses_before);
-    // the two closings behind the full queue and the forward that would close the second record are dropped
-    if (losses != 3) fail($sformatf("%0d losses with the walk queue full, 3 expected", losses));
+    if (losses_after != losses_before) begin
+      fail($sformatf("walk queue phase: %0d losses with the walk queue full, none expected", losses_after - losses_before));
+    end
+
+    // the rest of each stream
     for (int k = 0; k < 7; k++) begin
       hole = held[k].frames[2].start;
-      send_range(held[k], hole, held[k].size(), 400);
+      send_range(held[k], hole + ((k == 0 || k == 3) ? 4 : 2) * run, held[k].size(), 400);
     end
     send_range(plain, plain.frames[2].start + 600, plain.size(), 400);
     drain();
@@ -2526,7 +2826,6 @@ module cartagena_rsm_tb;
   // single accesses on an idle block
   task automatic test_isolated();
     logic [15:0] value;
-    int losses;
     for (int port = 0; port < 2; port++) begin
       connection_stream connection;
       connection = new_connection(port, $sformatf("isolated %0d", port));
@@ -2588,9 +2887,11 @@ module cartagena_rsm_tb;
     ring_read(8'h01, value);
     if (value !== 16'h0c99) fail($sformatf("FCIP_PORT reads %h", value));
     rotation_phase(12);
-    walk_queue_phase(losses);
+    walk_queue_phase();
+    walk_queue_flood("walk queue, latency 4", 4, 0);
+    walk_queue_flood("walk queue, latency 200", 200, 0);
+    walk_queue_flood("walk queue, requests held", 6, 3000);
     expect_clean();
-    expect_count[10] = losses;
   endtask
 
   // keeps both ports busy with two connections until their streams are sent
@@ -3657,6 +3958,10 @@ module cartagena_rsm_tb;
     $display("%0d egress frames (%0d good, %0d CRC error, %0d header error, %0d aborted), %0d parked, %0d replayed",
              egress_frames, frames_good, frames_crc, frames_header, frames_abort, parked_segments, replayed_segments);
     $display("FIGURE cycles %0d", core_cycle);
+    if (line_rate_phases > 0) begin
+      $display("FIGURE rx_a_stall_cycles %0d", line_rate_total[0]);
+      $display("FIGURE rx_b_stall_cycles %0d", line_rate_total[1]);
+    end
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
