@@ -7,7 +7,7 @@ const
 
   -- specification rules; flipping one gives its counterexample
   HOLE_WORD_FORWARDED: true;
-  PORT_WAITS_FOR_END: true;
+  PORT_WAITS_FOR_TAIL: true;
   REPLAY_WAITS_FOR_LIVE: true;
   LOOKUP_SKIPS_FAILED: true;
   COMMIT_IN_ORDER: true;
@@ -65,6 +65,7 @@ type
     retired: handle_t;
     skip_from: position_t;
     skip_to: position_t;
+    tail: boolean;
     ended: boolean;
     failed: boolean;
     returned: boolean;
@@ -206,6 +207,19 @@ begin
   return false;
 end;
 
+-- every live segment not yet ended is decided and its last beat came in clean
+function port_clear(): boolean;
+begin
+  for r: slot_t do
+    if in_use(r) then
+      if entries[r].source = PORT & !entries[r].ended then
+        if entries[r].stage != DECIDED | !entries[r].tail then return false; endif;
+      endif;
+    endif;
+  endfor;
+  return true;
+end;
+
 function port_open_count(): 0..ENTRIES;
 var count: 0..ENTRIES;
 begin
@@ -290,12 +304,13 @@ begin
     entries[s].selected := best;
     entries[s].back_to_back := entries[best].stage = CLASSIFIED;
     cover "segment read two cycles after one of its connection" entries[best].stage = CLASSIFIED;
-    assert !(PORT_WAITS_FOR_END & source = PORT & entries[best].source = PORT & entries[best].stage = CLASSIFIED)
+    assert !(PORT_WAITS_FOR_TAIL & source = PORT & entries[best].source = PORT & entries[best].stage = CLASSIFIED)
       "two segments of the port read two cycles apart";
   else
     entries[s].back_to_back := false;
     entries[s].captured := state_bank[c];
   endif;
+  entries[s].tail := false;
   entries[s].ended := false;
   entries[s].failed := false;
   entries[s].returned := false;
@@ -772,7 +787,7 @@ end;
 ruleset c: connection_t; start: 0..STREAM_END - 1 do
   rule "even cycle, live segment read"
     !odd & used < ENTRIES & start < stream_end(c)
-    & (PORT_WAITS_FOR_END & !port_open() | !PORT_WAITS_FOR_END & port_open_count() < 2)
+    & (PORT_WAITS_FOR_TAIL & port_clear() | !PORT_WAITS_FOR_TAIL & port_open_count() < 2)
     & !port_short_of_handles()
   ==>
   begin
@@ -827,13 +842,47 @@ begin
   return entries[oldest_open(source)].stage = DECIDED;
 end;
 
+-- the last beat of a live segment reaches the merge in the port's order;
+-- only a clean one is a step of its own, taken after the decision, since an
+-- errored one holds the port as if it were not there and is learnt at the end
+function oldest_without_tail(): slot_t;
+var best: slot_t;
+var found: boolean;
+begin
+  found := false;
+  for r: slot_t do
+    if in_use(r) then
+      if entries[r].source = PORT & !entries[r].tail then
+        if !found then
+          best := r;
+          found := true;
+        elsif entries[r].rank < entries[best].rank then
+          best := r;
+        endif;
+      endif;
+    endif;
+  endfor;
+  if found then return best; endif;
+  return ENTRIES - 1;
+end;
+
+rule "clean last beat of a live segment arrives"
+  exists r: slot_t do in_use(r) & entries[r].source = PORT & !entries[r].tail endexists
+  & entries[oldest_without_tail()].stage = DECIDED
+==>
+begin
+  entries[oldest_without_tail()].tail := true;
+end;
+
 ruleset failed: boolean do
   rule "live segment ends"
-    can_end(PORT)
+    can_end(PORT) & !(failed & entries[oldest_open(PORT)].tail)
   ==>
   var s: slot_t;
   begin
     s := oldest_open(PORT);
+    cover "two live segments of the port open at once" port_open_count() = 2;
+    entries[s].tail := true;
     entries[s].ended := true;
     entries[s].failed := failed;
     if !failed & !isundefined(entries[s].skip_to) then

@@ -285,6 +285,8 @@ module cartagena_rsm
   // merge and data queues
   logic          segment_valid;
   logic          segment_ready;
+  logic [1:0]    live_ready;
+  logic [1:0]    tail_clean;
   segment_t      segment;
   logic [1:0]    header_hold;
   logic          decision_valid;
@@ -326,6 +328,8 @@ module cartagena_rsm
     .segment_ready(segment_ready),
     .segment(segment),
     .header_hold(header_hold),
+    .live_ready(live_ready),
+    .tail_clean(tail_clean),
     .decision_valid(decision_valid),
     .decision(decision),
     .end_valid(end_valid),
@@ -353,6 +357,8 @@ module cartagena_rsm
     .segment_ready(segment_ready),
     .segment(segment),
     .header_hold(header_hold),
+    .live_ready(live_ready),
+    .tail_clean(tail_clean),
     .decision_valid(decision_valid),
     .decision(decision),
     .end_valid(end_valid),

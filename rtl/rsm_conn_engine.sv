@@ -9,6 +9,8 @@ module rsm_conn_engine
   output logic segment_ready,
   input  segment_t segment,
   output logic [1:0] header_hold,
+  input  logic [1:0] tail_clean,
+  output logic [1:0] live_ready,
   output logic decision_valid,
   output decision_t decision,
   input  logic end_valid,
@@ -274,6 +276,12 @@ module rsm_conn_engine
   logic [1:0]       open_toggle;
   logic [1:0][3:0]  clean_returns;
 
+  // an older live segment of each port, known to end without error, whose
+  // end has not yet arrived
+  logic [1:0]       prior_valid;
+  logic [1:0]       prior_forward;
+  logic [1:0][1:0]  prior_entry;
+
   // error repairs waiting for a slot
   logic [1:0]       repair_pending;
   logic [1:0]       repair_commit;
@@ -419,7 +427,7 @@ module rsm_conn_engine
   logic       flight_room;
   logic       replay_room;
   logic [1:0] replay_in_flight;
-  logic       live_room;
+  logic [1:0] live_room;
   logic       walk_hold;
   logic       accept;
   logic       inject;
@@ -447,12 +455,22 @@ module rsm_conn_engine
   assign flight_room = accept_hit || accept_behind || (free_count > {2'd0, p2_valid});
   assign replay_in_flight = 2'(p2_valid && (p2_op == OP_REPLAY)) + 2'(q3_valid && (q3_op == OP_REPLAY));
   assign replay_room = (replay_end_count + {2'd0, replay_in_flight}) < 4'(REPLAY_ENDS);
-  assign live_room = !open_valid[segment_port];
+  // a port's next live header may pass once the segment before it is
+  // decided and its last beat has reached the merge without error, since
+  // that segment then needs no repair; otherwise it waits for the end and
+  // the repair as before
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      live_room[p] = !open_valid[p] || (open_decided[p] && !open_ended[p] && !prior_valid[p] && tail_clean[p]);
+    end
+  end
+
+  assign live_ready = live_room;
 
   assign inject = slot_start && !sweep_active && (|repair_pending);
   assign inject_port = !repair_pending[0];
   assign segment_ready = slot_start && !sweep_active && !(|repair_pending) && flight_room && handles_room
-                         && (segment_live ? live_room : replay_room)
+                         && (segment_live ? live_ready[segment_port] : replay_room)
                          && !(segment_live && walk_hold);
   assign accept = segment_valid && segment_ready;
   assign return_accept = accept && !segment_live;
@@ -1795,6 +1813,9 @@ module rsm_conn_engine
 
   // live ends and error repairs
   logic [1:0] port_end;
+  logic [1:0] open_end;
+  logic [1:0] end_forward;
+  logic [1:0][1:0] end_entry;
   logic [1:0] port_return;
   logic [1:0] port_repair_return;
   logic [1:0] port_end_done;
@@ -1803,10 +1824,13 @@ module rsm_conn_engine
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       port_end[p] = end_valid && (segment_end.source == 2'(p));
+      open_end[p] = port_end[p] && !prior_valid[p];
+      end_forward[p] = prior_valid[p] ? prior_forward[p] : (open_action[p] == ACTION_FORWARD);
+      end_entry[p] = prior_valid[p] ? prior_entry[p] : open_entry[p];
       port_return[p] = return_valid && (frame_return.source == 2'(p));
       port_repair_return[p] = port_return[p] && (clean_returns[p] == '0) && open_valid[p] && open_ended[p] && open_error[p]
                               && (open_action[p] == ACTION_FORWARD);
-      port_end_done[p] = port_end[p] && (!segment_end.error || (open_action[p] == ACTION_DROP)) && (open_action[p] != ACTION_FORWARD);
+      port_end_done[p] = port_end[p] && (!segment_end.error || (open_action[p] == ACTION_DROP)) && !end_forward[p];
       repair_done[p] = h_repair && (q3_port == 1'(p));
     end
   end
@@ -1879,6 +1903,7 @@ module rsm_conn_engine
         repair_pending[p] <= 1'b0;
         repair_step[p] <= 2'd0;
         clean_returns[p] <= '0;
+        prior_valid[p] <= 1'b0;
       end else begin
         if (accepted) begin
           open_valid[p] <= 1'b1;
@@ -1890,7 +1915,15 @@ module rsm_conn_engine
         if (decided) begin
           open_decided[p] <= 1'b1;
         end
-        if (port_end[p]) begin
+
+        // the segment ahead moves aside unless its end comes in this cycle
+        if (accepted && open_valid[p] && !open_end[p]) begin
+          prior_valid[p] <= 1'b1;
+        end else if (port_end[p]) begin
+          prior_valid[p] <= 1'b0;
+        end
+
+        if (open_end[p] && !accepted) begin
           open_ended[p] <= 1'b1;
           open_error[p] <= segment_end.error;
           if (!segment_end.error || (open_action[p] == ACTION_DROP)) begin
@@ -1915,12 +1948,16 @@ module rsm_conn_engine
           repair_step[p] <= repair_step[p] + 2'd1;
         end
         clean_returns[p] <= clean_returns[p]
-                            + {3'd0, port_end[p] && !segment_end.error && (open_action[p] == ACTION_FORWARD)}
+                            + {3'd0, port_end[p] && !segment_end.error && end_forward[p]}
                             - {3'd0, port_return[p] && (clean_returns[p] != '0)};
       end
     end
 
     always_ff @(posedge clk) begin
+      if (accepted) begin
+        prior_forward[p] <= open_action[p] == ACTION_FORWARD;
+        prior_entry[p] <= open_entry[p];
+      end
       if (decided) begin
         open_action[p] <= h_action;
         open_kind[p] <= h_park_kind;
@@ -1935,7 +1972,7 @@ module rsm_conn_engine
       end
       open_span[p] <= 14'(open_to[p] - open_from[p]);
       open_from_high_next[p] <= open_from[p][31:14] + 18'd1;
-      if (port_end[p] && segment_end.error && (open_action[p] == ACTION_PARK)) begin
+      if (open_end[p] && segment_end.error && (open_action[p] == ACTION_PARK)) begin
         repair_commit[p] <= 1'b0;
       end
       if (port_repair_return[p]) begin
@@ -2040,7 +2077,7 @@ module rsm_conn_engine
       end
       ended = replay_done && (replay_done_entry == 2'(i));
       for (int p = 0; p < 2; p++) begin
-        if (port_end_done[p] && (open_entry[p] == 2'(i))) begin
+        if (port_end_done[p] && (end_entry[p] == 2'(i))) begin
           ended = 1'b1;
         end
       end

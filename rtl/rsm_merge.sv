@@ -28,6 +28,8 @@ module rsm_merge
   input  logic segment_ready,
   output segment_t segment,
   input  logic [1:0] header_hold,
+  input  logic [1:0] live_ready,
+  output logic [1:0] tail_clean,
   input  logic decision_valid,
   input  decision_t decision,
   output logic end_valid,
@@ -175,29 +177,30 @@ module rsm_merge
   );
 
   // segment arbitration: ports first, round robin between them; a header
-  // is offered only while its source has room for one more decision and the
-  // engine does not hold its port, and the chosen one moves into the segment
-  // register
+  // is offered only while its source has room for one more decision, and
+  // a port header only while the engine would take its port and does not
+  // hold it
   localparam int OUTSTANDING = $clog2(REPLAY_DECISIONS + 1);
   localparam int SEGMENT_BITS = $bits(segment_t);
 
   logic [2:0]                  header_valid;
   logic [2:0]                  offer;
+  logic [2:0]                  open;
   logic [2:0][OUTSTANDING-1:0] outstanding;
   logic [2:0]                  choice;
   logic                        segment_turn;
   logic                        slice_ready;
   logic [2:0]                  take;
+  logic [1:0]                  consume;
   segment_t                    chosen;
-  logic [2:0]                  source_hold;
 
   assign header_valid = {r_header_valid, b_header_valid, a_header_valid};
-  assign source_hold = {1'b0, header_hold};
+  assign open = {1'b1, live_ready & ~consume & ~header_hold};
 
   for (genvar s = 0; s < 3; s++) begin : offers
     localparam int LIMIT = s == R ? REPLAY_DECISIONS : PORT_DECISIONS;
 
-    assign offer[s] = header_valid[s] && outstanding[s] != OUTSTANDING'(LIMIT) && !source_hold[s];
+    assign offer[s] = header_valid[s] && open[s] && outstanding[s] != OUTSTANDING'(LIMIT);
   end
 
   always_comb begin
@@ -228,21 +231,41 @@ module rsm_merge
   // a flop and the engine's segment_ready reaches the valid flag alone. The
   // empty cycle after each transfer costs no rate, because the engine takes
   // a segment every other cycle at most.
+  // A port header is only copied into the register and stays in its source
+  // until the engine takes it, so that a copy whose port is no longer ready
+  // can be given up for a replayed header. The port's transfer follows in
+  // the next cycle from a register.
   logic segment_held;
+  logic segment_live;
+  logic segment_taken;
+  logic segment_dropped;
 
   assign slice_ready = !segment_held && !core_hold;
   assign take = slice_ready ? choice : '0;
-  assign a_header_ready = take[A];
-  assign b_header_ready = take[B];
+  assign a_header_ready = consume[A] && !core_hold;
+  assign b_header_ready = consume[B] && !core_hold;
   assign r_header_ready = take[R];
+
+  assign segment_live = segment.source != SOURCE_REPLAY;
+  assign segment_taken = segment_valid && segment_ready;
+  assign segment_dropped = segment_live && !open[segment.port];
 
   always_ff @(posedge clk) begin
     if (core_reset || core_hold) begin
       segment_held <= 1'b0;
     end else if (!segment_held) begin
       segment_held <= |choice;
-    end else if (segment_ready) begin
+    end else if (segment_ready || segment_dropped) begin
       segment_held <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      consume <= 2'b00;
+    end else begin
+      consume[A] <= segment_taken && segment.source == SOURCE_A;
+      consume[B] <= segment_taken && segment.source == SOURCE_B;
     end
   end
 
@@ -267,8 +290,42 @@ module rsm_merge
   // a retire arrives late, so it only selects the count less one
   logic [2:0][OUTSTANDING-1:0] outstanding_taken;
 
+  logic [2:0] header_taken;
+
+  assign header_taken = {r_header_ready, b_header_ready, a_header_ready};
+
   for (genvar s = 0; s < 3; s++) begin : taken
-    assign outstanding_taken[s] = outstanding[s] + OUTSTANDING'(take[s]);
+    assign outstanding_taken[s] = outstanding[s] + OUTSTANDING'(header_taken[s]);
+  end
+
+  // last beats of each port that have reached the merge, against the
+  // headers that the engine took, and those of them that carry an error
+  // until their end leaves
+  logic [1:0]       tail_arrived;
+  logic [1:0]       tail_error;
+  logic [1:0][3:0]  tail_debt;
+  logic [1:0][2:0]  tail_errors;
+  logic [1:0]       error_end;
+
+  assign tail_arrived[A] = a_payload_valid && a_payload_ready && a_payload.last;
+  assign tail_arrived[B] = b_payload_valid && b_payload_ready && b_payload.last;
+  assign tail_error[A] = a_payload.error;
+  assign tail_error[B] = b_payload.error;
+
+  for (genvar p = 0; p < 2; p++) begin : tails
+    assign error_end[p] = end_valid && segment_end.error && segment_end.source == 2'(p);
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        tail_debt[p] <= '0;
+        tail_errors[p] <= '0;
+      end else begin
+        tail_debt[p] <= tail_debt[p] + 4'(consume[p]) - 4'(tail_arrived[p]);
+        tail_errors[p] <= tail_errors[p] + 3'(tail_arrived[p] && tail_error[p]) - 3'(error_end[p]);
+      end
+    end
+
+    assign tail_clean[p] = (tail_debt[p][3] || tail_debt[p] == '0) && tail_errors[p] == '0;
   end
 
   always_ff @(posedge clk) begin

@@ -79,6 +79,16 @@ Ports
      - 2
      - hold of each port, from a register, under which the merge takes no
        header from that port (`Port holds`_)
+   * - ``live_ready``
+     - out
+     - 2
+     - the next live header of each port would be taken, as far as the
+       port's own segments go
+   * - ``tail_clean``
+     - in
+     - 2
+     - each port's taken segments have their last beats in the merge,
+       none of them with an error
    * - ``decision_valid``, ``decision``
      - out
      - 1, ``decision_t``
@@ -280,10 +290,8 @@ hold. It may depend on ``segment``.
   select stage, or two entries are free (one may go to the op in the select
   stage).
 * Each port's free queue holds fewer than three handles.
-* A live segment: the previous live segment of its port has reached its
-  ``segment_end`` and, if it ended in error, its repair has passed the hole
-  stage. A port that offers its next header earlier holds the segment channel
-  until then.
+* A live segment: ``live_ready`` of its port is 1 (`Live segments of a
+  port`_).
 * A live segment: the walk queue has a free entry for it beyond one for each
   live op and repair between acceptance and the hole stage (`Port holds`_).
 * A replayed segment: fewer than eight replayed segments are decided or in the
@@ -292,10 +300,36 @@ hold. It may depend on ``segment``.
   every two cycles five are under way, and eight leave room for a longer
   segment.
 
-The live-segment rule makes the outcome of every live segment known before
-the next segment of its port is classified. The two-cycle recurrence on one
-connection is therefore reached by replayed segments, and by a live segment
-between the replays of its own connection.
+Live segments of a port
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``live_ready`` of a port is 1 when the port has no live segment between its
+acceptance and its end, or when its newest live segment has been decided,
+has not ended and is clean, and no older live segment of the port is still
+waiting for its end. The merge reports a port clean (``tail_clean``) when the
+last beat of every header that the engine took from the port has entered the
+port's data queue, and no such beat whose segment has not yet ended carries
+an error. A segment's ``segment_end.error`` is the error bit of its last
+beat, so a clean segment ends without error and needs no repair, and the next
+segment of its port can be classified against the state that it left.
+
+A segment whose last beat has not arrived or carries an error holds its port
+until its ``segment_end`` has reached the engine and, if it ended in error,
+until its repair has passed the hole stage. No live segment of a port is
+therefore classified against the state of a segment that may still be
+repaired, and only the newest live segment of a port can need a repair. Its
+decision and range stay in the port's live-segment registers for that repair.
+When the next header of the port is taken, the in-flight entry and the action
+of the clean segment move to a register of their own, which its
+``segment_end`` clears. A port thus has at most two live segments between
+acceptance and end.
+
+The newest live segment must be decided before the next one is taken, so
+two live segments of a port are accepted at least six cycles apart. A port
+delivers one segment every 6.56 cycles at line rate with 60-byte frames, which
+the engine keeps up with. The two-cycle recurrence on one connection is
+reached by replayed segments, and by a live segment between the replays of
+its own connection.
 
 Port holds
 ~~~~~~~~~~
@@ -371,7 +405,7 @@ before the select stage uses it. The result is the same, because entries are
 allocated only in the select stage, which falls in the first cycle of a slot.
 
 Two early live segments of one connection are never read two cycles apart,
-because of the live-segment rule of `Acceptance`_. The hole word is forwarded
+because of the rule of `Live segments of a port`_. The hole word is forwarded
 all the same, because a live segment parked between the replays of its
 connection, and a repair, are followed two cycles later by another op of that
 connection, which must see the changed records. Without it that op would write
@@ -514,7 +548,7 @@ An append to a closed record 0, or a join onto it, extends the walk that is
 requesting that run, when the walk has not yet reached the run's reserved
 handle. Otherwise it queues a walk from the handle it wrote to the new
 reserved handle. The walker does not request a handle while the live segment
-that parked it has not ended (below).
+that parked it may still be repaired (below).
 
 Closing and retiring records
 ----------------------------
@@ -592,8 +626,11 @@ still extends the walk.
      - 8, counting the request register
      - the walker waits
 
-The walker waits, without requesting, at a handle that a live segment of its
-port parked and that has not ended, and while eight requests are outstanding.
+The walker waits, without requesting, at a handle that the newest live
+segment of its port parked before that segment has ended, and while eight
+requests are outstanding. A handle parked by an older, clean segment can be
+requested before its park has left the merge, which the buffer manager
+allows.
 It issues at most one request every two cycles, which is enough to replay
 back-to-back segments at one segment every two cycles. A walk's stop handle
 follows appends to its run, and is fixed when its record retires, so that a

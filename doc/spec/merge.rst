@@ -73,6 +73,15 @@ is high and ready is low.
      - in
      - 2
      - the engine's hold of each port, from a register
+   * - ``live_ready``
+     - in
+     - 2
+     - the engine would take the next live header of each port
+   * - ``tail_clean``
+     - out
+     - 2
+     - the last beats of each port's taken headers have arrived, none with
+       an error that has not yet ended
    * - ``decision_valid``, ``decision``
      - in
      - ``decision_t``
@@ -166,18 +175,40 @@ engine sees only flops. The register loads only while it is empty, so its
 enables come from its valid flag and ``segment_ready`` reaches that flag
 alone. After each transfer the register stays empty for one cycle, in which
 it loads the next header. This costs no rate, because the engine takes a
-segment at most every other cycle. Each source has a count of its headers
-that have entered the segment register and whose segments have not yet
-ended. A header is taken from a source only while that count is below the
-depth of the source's decision queue, so every decision finds room. A port
-whose bit of ``header_hold`` is high is not taken, which leaves the segment
-channel to the replay source. The ports go before the replay source, and
-when both ports have a header, they take turns: the port that was taken last
-goes second. ``x_header_ready`` is
-high for the chosen source while the segment register is empty, which is a
-registered value, so a source's ready never depends on ``segment_ready``. A
-header can be taken in the cycle after the source loaded it, and it is
-offered on ``segment_*`` from the next cycle on.
+segment at most every other cycle.
+
+A replayed header is taken from the replay port as it enters the register:
+``r_header_ready`` is high for it while the register is empty, which is a
+registered value. A port header is only copied into the register, and only
+while ``live_ready`` of its port is 1 and its bit of ``header_hold`` is 0. It
+stays in its source until the engine takes the copy, and ``a_header_ready``
+or ``b_header_ready`` is then high in the next cycle, from a register, so a
+source's ready never depends on ``segment_ready``. A port is not chosen in
+the cycle of its transfer. When ``live_ready`` of the port falls or its hold
+rises while its copy waits, the copy is given up and the register loads again
+in the next cycle. A replayed header therefore never waits behind a port
+header that the engine does not take, and a held port leaves the segment
+channel to the replay source.
+
+Each source has a count of its headers that have been taken and whose
+segments have not yet ended. A header is offered only while that count is
+below the depth of the source's decision queue, so every decision finds room.
+The ports go before the replay source, and when both ports have a header,
+they take turns: the port that was chosen last goes second. A header can
+enter the register in the cycle after the source loaded it, and it is offered
+on ``segment_*`` from the next cycle on.
+
+Clean ports
+~~~~~~~~~~~
+
+For each port the merge keeps two counts in registers: the headers taken
+from the port less the last beats that have entered its data queue, and the
+last beats with the error bit set whose ends have not yet left. ``tail_clean``
+of the port is 1 while the first count is zero or negative and the second is
+zero, so it is a decode of flops. A header enters the first count at its
+port's transfer, a cycle after the engine took it. The engine takes no second
+live header of a port within six cycles, so that delay never lets a port look
+clean early.
 
 Decision queues
 ---------------
@@ -343,7 +374,8 @@ Latency and throughput
 
    * - Case
      - Cycles
-   * - header taken from a source in cycle *c*: ``segment_valid``
+   * - header entering the segment register in cycle *c*:
+       ``segment_valid``
      - *c* + 1
    * - payload beat taken in cycle *c*, decision already queued, no other
        beat competing: ``frame_valid`` or ``park_valid``

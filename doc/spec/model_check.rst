@@ -73,9 +73,14 @@ queued walk and its freed handle are written together. The merge is held when
 every entry is in use. The walker reads a descriptor in one even cycle and
 requests the handle in the next.
 
-The environment acts between any two clock edges. Segment ends arrive in each
-source's order, after the decision, clean or with an error for the port and
-always clean for the replay source. Frame returns of one connection arrive in
+The environment acts between any two clock edges. Segment ends arrive in
+each source's order, after the decision, clean or with an error for the port
+and always clean for the replay source. The clean last beat of a live segment
+may reach the merge before its end, in the port's order. The model takes that
+step only after the segment's decision, because neither the read of the next
+segment nor the end can use it earlier, and it learns an error only at the
+end, because a segment with an error holds the port as if its last beat had
+not arrived. Frame returns of one connection arrive in
 decision order after the segment's end, at any later time, which covers every
 egress stall. The buffer manager returns a requested segment at any time,
 in request order.
@@ -190,7 +195,7 @@ unreached.
      - a record and its reserved handle are lost
      - ``model_early_segments_back_to_back.txt``
    * - 7
-     - ``PORT_WAITS_FOR_END``
+     - ``PORT_WAITS_FOR_TAIL``
      - delivered bytes follow a segment that ended in error
      - ``model_error_then_next_segment.txt``
    * - 8
@@ -276,17 +281,19 @@ The rules are:
    record, and either takes a loss over parked bytes or commits a word that
    drops the record and leaks its handles.
 
-7. The merge offers a port's next header only after the segment_end of that
-   port's previous segment has reached the engine. A segment is otherwise
-   classified against the state of a segment that may still end in error, and
-   its decision cannot be taken back. Two segments of one port are then read
-   at least four cycles apart, so two early segments of one connection are
-   never read two cycles apart. The two-cycle recurrence on one connection is
-   reached by replayed segments, which never end in error. A port delivers at
-   most one segment in 6.5 core cycles at line rate (64-byte frames with
-   preamble and gap), so the rule costs no throughput. Discarding the younger
-   segments when the older one ends in error would also be safe, but would
-   lose their bytes, which the sender need not send again.
+7. The engine reads a port's next segment only when every earlier segment of
+   the port that has not ended is decided and its last beat has reached the
+   merge without an error. A segment that ends in error holds the port until
+   its segment_end. A segment is otherwise classified against the state of a
+   segment that may still end in error, and its decision cannot be taken
+   back. Two segments of one port are then read at least six cycles apart, so
+   two early segments of one connection are never read two cycles apart. The
+   two-cycle recurrence on one connection is reached by replayed segments,
+   which never end in error. A port delivers at most one segment in 6.56 core
+   cycles at line rate (60-byte frames with preamble and gap), so the rule
+   costs no throughput. Discarding the younger segments when the older one
+   ends in error would also be safe, but would lose their bytes, which the
+   sender need not send again.
 
 8. The merge offers a replayed header only when its port has no segment of
    the same connection between header and segment_end. A replayed segment
