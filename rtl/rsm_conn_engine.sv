@@ -2323,9 +2323,11 @@ module rsm_conn_engine
     end
   end
 
+  // the repair steps count with no input active, since a port that is not
+  // ready keeps its next header out of the segment register
   assign clock_enable = segment_valid || end_valid || return_valid || sweep_active
                         || p1_valid || p2_valid || q2_valid || q3_valid || decision_valid
-                        || bank_access || walker_busy || handles_busy || (|repair_pending)
+                        || bank_access || walker_busy || handles_busy || (|repair_pending) || (|repair_step)
                         || walker_job_push || walker_stale_push || walker_extend || walker_revert || walker_freeze
                         || mark_valid || park_write || (|stage_free_valid) || (|late_free_valid) || return_free
                         || walked_free || take_valid || (|event_bits)

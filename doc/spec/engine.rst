@@ -819,7 +819,7 @@ Clock enable
 ``return_valid`` is 1, while the sweep runs, while any stage, the decision or
 an event holds a pulse, in the cycle after any bank access (the macro takes
 its edge then), while the walker has work or a request, while a free list
-refills or drains, while a repair waits, and while an in-flight entry needs
+refills or drains, while a repair works out its commit point or waits, and while an in-flight entry needs
 its write-back or has just been written back, and while a port hold is set.
 With the links quiet and nothing in flight it is 0, and the in-flight entries
 and free lists keep their state.
