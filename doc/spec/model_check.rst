@@ -148,10 +148,10 @@ compilation the target took about five minutes.
      - 30 s
      - pass, all 19 cover points reached
    * - Pipeline model
-     - 1,829,932
-     - 4,692,088
-     - 52 s
-     - pass, all 14 cover points reached
+     - 3,481,730
+     - 9,655,360
+     - 110 s
+     - pass, all 15 cover points reached
 
 Rules settled by the models
 ---------------------------
