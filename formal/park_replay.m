@@ -1,6 +1,6 @@
 const
   STREAM_END: 6;
-  SEGMENT_MAX: 2;
+  SEGMENT_MAX: 3;
   HANDLES: 4;
   RECORDS: 2;
   OUTSTANDING: 2;
@@ -56,6 +56,7 @@ type
     gap: gap_index_t;
     start: position_t;
     finish: position_t;
+    kept: position_t;
     handles: 0..2;
   end;
 
@@ -243,6 +244,7 @@ begin
   result.gap := 0;
   result.start := start;
   result.finish := finish;
+  result.kept := finish;
   result.handles := 0;
   gap_start := expected;
   for i: gap_index_t do
@@ -259,8 +261,20 @@ begin
         result.gap := i;
         result.start := low;
         result.finish := high;
+        result.kept := high;
         append := i > 0 & low = gap_start;
         prepend := i < hole_count & high = gap_end;
+        -- a segment that covers the run after the gap and ends before the
+        -- next gap does is kept whole, and that run grows to its end
+        if prepend then
+          if finish > holes[i].run_end then
+            if i + 1 >= hole_count then
+              result.kept := finish;
+            elsif finish < holes[i + 1].hole_end then
+              result.kept := finish;
+            endif;
+          endif;
+        endif;
         if append & prepend then
           result.kind := JOIN;
         elsif append then
@@ -305,10 +319,10 @@ begin
     cover "segment joins a run that is being replayed" closed;
     stop := holes[p.gap].next;
     descriptors[written].start := p.start;
-    descriptors[written].finish := p.finish;
+    descriptors[written].finish := p.kept;
     descriptors[written].next := holes[p.gap].first;
     set_owner(written, RESERVED, PARKED);
-    holes[j].run_end := holes[p.gap].run_end;
+    holes[j].run_end := max(holes[p.gap].run_end, p.kept);
     holes[j].next := stop;
     remove_record(p.gap);
     if closed & WALK_APPENDS then
@@ -332,13 +346,15 @@ begin
     endif;
   case PREPEND:
     cover "segment prepended to a run" true;
+    cover "segment covers a run and carries bytes beyond it" p.kept > p.finish;
     written := h1;
     descriptors[written].start := p.start;
-    descriptors[written].finish := p.finish;
+    descriptors[written].finish := p.kept;
     descriptors[written].next := holes[p.gap].first;
     set_owner(written, FREE, PARKED);
     holes[p.gap].first := written;
     holes[p.gap].hole_end := p.start;
+    holes[p.gap].run_end := max(holes[p.gap].run_end, p.kept);
   case NEW_RUN:
     cover "segment starts a run" true;
     cover "segment starts a second run" hole_count > 0;
@@ -350,7 +366,7 @@ begin
     set_owner(h2, FREE, RESERVED);
     insert_record(p.gap, p.start, p.finish, h1, h2);
   endswitch;
-  send_park(written, p.start, p.finish, false);
+  send_park(written, p.start, p.kept, false);
 end;
 
 -- the handle an errored park names; nothing is committed
@@ -566,7 +582,7 @@ begin
       endif;
     elsif failed then
       cover "errored park" true;
-      send_park(park_handle(p, h1), p.start, p.finish, true);
+      send_park(park_handle(p, h1), p.start, p.kept, true);
     else
       park_segment(p, h1, h2);
     endif;

@@ -121,6 +121,8 @@ class Decision:
     fresh: bool = False
     resync: bool = False
     closed: bool = False
+    record_to: int = 0
+    covered_run_end: int = None
 
 
 class Engine:
@@ -236,7 +238,10 @@ class Engine:
                 start = s
             if last or diff(start, hole_end) < 0:
                 finish = e if last or diff(e, hole_end) <= 0 else hole_end
-                return self._kind(entry, segment, index, start, finish)
+                following = entry.records[index + 1] if index + 1 < len(entry.records) else None
+                beyond = (not last and diff(e, run_end) > 0
+                          and (following is None or diff(e, following.hole_end) < 0))
+                return self._kind(entry, segment, index, start, finish, e if beyond else None)
             if diff(s, run_end) < 0 and diff(e, run_end) <= 0:
                 self.counters[DUPLICATE] += 1
                 return Decision("drop")
@@ -255,7 +260,10 @@ class Engine:
         entry.resync = True
         return self._forward(entry, connection, segment.sequence, segment.end)
 
-    def _kind(self, entry, segment, index, start, finish):
+    def _kind(self, entry, segment, index, start, finish, beyond=None):
+        """Parks [start, finish), or [start, beyond) when the segment covers the
+        run after its hole and ends before the next hole ends; that run is then
+        extended to beyond."""
         connection = segment.connection
         port = connection >> 8
         before = entry.records[index - 1] if index > 0 else None
@@ -273,6 +281,9 @@ class Engine:
         if kind == "new" and len(entry.records) >= RECORDS or len(self.free[port]) < needed:
             return self._loss_of_placement(entry, segment)
         taken = self._take(port, needed)
+        covered_run_end = after.run_end if beyond is not None else None
+        if beyond is not None:
+            after.run_end = beyond
         if kind == "join":
             handle = before.reserved
             before.handles.append(handle)
@@ -298,7 +309,8 @@ class Engine:
         if record0.walked and record0.handles:
             self._walk(connection, record0)
         self.counters[PARKED] += 1
-        return Decision("park", start, finish, handle=(port << 8) | handle)
+        return Decision("park", start, finish if beyond is None else beyond, handle=(port << 8) | handle,
+                        record_to=finish, covered_run_end=covered_run_end)
 
     def _loss_of_placement(self, entry, segment):
         connection = segment.connection
@@ -324,7 +336,9 @@ class Engine:
                     self.free[segment.port].add(record.reserved)
                     record.reserved = handle
                 else:
-                    record.hole_end = decision.keep_to
+                    record.hole_end = decision.record_to
+                    if decision.covered_run_end is not None:
+                        record.run_end = decision.covered_run_end
                     self.free[segment.port].add(handle)
                 if record.hole_end == record.run_end:
                     entry.records.remove(record)
@@ -679,6 +693,20 @@ def self_test():
     got = delivered(block, stream)
     assert got == list(range(1, 30)), got
     assert block.counters[HEADER_FAILED] == 0 and block.counters[ERROR] == 2
+
+    # a segment covers a parked run and carries new bytes beyond it
+    block = Block()
+    stream = new_stream(1, rng, used)
+    stream.initial_sequence &= ~3
+    while len(stream.data) < 9000:
+        stream.add_frame(4 * rng.randrange(10, 75), rng=rng)
+    for offset, length in ((0, 1000), (1500, 500), (2500, 500), (2000, 1500), (1000, 500)):
+        block.receive(1, build_packet(stream, offset, length))
+    for offset in range(3500, len(stream.data), 500):
+        block.receive(1, build_packet(stream, offset, min(500, len(stream.data) - offset)))
+    assert delivered(block, stream) == list(range(1, len(stream.frames))), delivered(block, stream)
+    assert block.counters[LOSS] == 0
+
     return "self test passed"
 
 

@@ -200,6 +200,7 @@ module rsm_conn_engine
   logic [4:0]  q3_met;
   logic [1:0]  q3_kind;
   logic [3:0]  q3_in_run;
+  logic [3:0]  q3_end_beyond_run;
   logic [3:0]  q3_held;
   logic        q3_reached;
   logic [31:0] q3_skip_expected;
@@ -226,6 +227,8 @@ module rsm_conn_engine
     logic       park;
     logic       undo;
     logic [1:0] undo_kind;
+    logic       beyond;
+    logic       undo_beyond;
     logic [4:0] met;
     logic [4:0] append_at;
     logic [4:0] prepend_at;
@@ -267,6 +270,8 @@ module rsm_conn_engine
   logic [1:0][13:0] open_span;
   logic [1:0][17:0] open_from_high_next;
   logic [1:0]       open_changed;
+  logic [1:0]       open_beyond;
+  logic [1:0][23:0] open_run_end;
   logic [1:0][1:0]  open_entry;
   logic [1:0][7:0]  open_index;
   logic [1:0]       open_toggle;
@@ -817,6 +822,7 @@ module rsm_conn_engine
   logic        p3_forward;
   logic        p3_applicable;
   logic [3:0]  p3_run_passed;
+  logic [3:0]  p3_end_beyond_run;
   logic [1:0]  p3_hole_passed;
   logic [3:0]  p3_run_wraps;
   logic [3:0]  p3_hole_wraps;
@@ -964,6 +970,7 @@ module rsm_conn_engine
     .count(p3_count),
     .closed(p3_closed),
     .run_passed(p3_run_passed),
+    .end_beyond_run(p3_end_beyond_run),
     .hole_passed(p3_hole_passed),
     .run_wraps(p3_run_wraps),
     .hole_wraps(p3_hole_wraps),
@@ -1056,6 +1063,8 @@ module rsm_conn_engine
     p3_edit_plan.park = p3_branch_park;
     p3_edit_plan.undo = p3_branch_undo;
     p3_edit_plan.undo_kind = open_kind[q2_port];
+    p3_edit_plan.beyond = |(p3_met[3:0] & p3_end_beyond_run);
+    p3_edit_plan.undo_beyond = open_beyond[q2_port];
     p3_edit_plan.met = p3_met;
     p3_edit_plan.append_at = p3_append_at;
     p3_edit_plan.prepend_at = p3_prepend_at;
@@ -1106,6 +1115,7 @@ module rsm_conn_engine
       q3_start_top_next <= p3_start_top_next;
       q3_end_top_previous <= p3_end_top_previous;
       q3_in_run <= p3_in_run;
+      q3_end_beyond_run <= p3_end_beyond_run;
       q3_skip_expected <= p3_skip_expected;
       q3_branch_drop <= p3_branch_drop;
       q3_branch_fail <= p3_branch_fail;
@@ -1237,6 +1247,8 @@ module rsm_conn_engine
         .park(q3_edit_plan[2*n+h].park),
         .undo(q3_edit_plan[2*n+h].undo),
         .undo_kind(q3_edit_plan[2*n+h].undo_kind),
+        .beyond(q3_edit_plan[2*n+h].beyond),
+        .undo_beyond(q3_edit_plan[2*n+h].undo_beyond),
         .met(q3_edit_plan[2*n+h].met),
         .append_at(q3_edit_plan[2*n+h].append_at),
         .prepend_at(q3_edit_plan[2*n+h].prepend_at),
@@ -1268,6 +1280,9 @@ module rsm_conn_engine
   action_t         h_action;
   logic [31:0]     h_keep_from;
   logic [31:0]     h_keep_to;
+  logic [31:0]     h_record_to;
+  logic            h_covered;
+  logic [23:0]     h_covered_run_end;
   logic [7:0]      h_park_handle;
   logic            h_decision_resync;
   logic            h_resync_set;
@@ -1352,6 +1367,7 @@ module rsm_conn_engine
     .range_met(q3_range_met),
     .field_met(q3_field_met),
     .in_run(q3_in_run),
+    .end_beyond_run(q3_end_beyond_run),
     .held(q3_held),
     .reached(q3_reached),
     .skip_expected(q3_skip_expected),
@@ -1365,6 +1381,8 @@ module rsm_conn_engine
     .undo_handle(open_handle[q3_undo_port]),
     .undo_reserved(open_reserved[q3_undo_field_port]),
     .undo_first(open_first[q3_undo_field_port]),
+    .undo_beyond(open_beyond[q3_undo_field_port]),
+    .undo_run_end(open_run_end[q3_undo_field_port]),
     .inserted(h_inserted),
     .new_hole_end(h_new_hole_end),
     .new_run_end(h_new_run_end),
@@ -1374,6 +1392,9 @@ module rsm_conn_engine
     .action(h_action),
     .keep_from(h_keep_from),
     .keep_to(h_keep_to),
+    .record_to(h_record_to),
+    .covered(h_covered),
+    .covered_run_end(h_covered_run_end),
     .park_handle(h_park_handle),
     .decision_resync(h_decision_resync),
     .resync_set(h_resync_set),
@@ -1881,8 +1902,10 @@ module rsm_conn_engine
         open_reserved[p] <= h_park_reserved;
         open_first[p] <= h_park_first;
         open_from[p] <= h_keep_from;
-        open_to[p] <= h_keep_to;
+        open_to[p] <= h_record_to;
         open_changed[p] <= h_records_changed;
+        open_beyond[p] <= h_covered;
+        open_run_end[p] <= h_covered_run_end;
         open_entry[p] <= q3_entry;
         open_index[p] <= q3_index;
       end

@@ -9,6 +9,8 @@ module rsm_hole_edit
   input  logic        park,
   input  logic        undo,
   input  logic [1:0]  undo_kind,
+  input  logic        beyond,
+  input  logic        undo_beyond,
   input  logic [4:0]  met,
   input  logic [4:0]  append_at,
   input  logic [4:0]  prepend_at,
@@ -88,6 +90,7 @@ module rsm_hole_edit
         KIND_PREPEND: begin
           edit_at = met[3:0];
           edit_hole_end = 1'b1;
+          edit_run_end = beyond;
           edit_first = 1'b1;
         end
         default: begin
@@ -109,11 +112,13 @@ module rsm_hole_edit
         end
         KIND_PREPEND: begin
           edit_hole_end = 1'b1;
+          edit_run_end = undo_beyond;
           edit_first = 1'b1;
         end
         default: begin
           if (reached) begin
             edit_hole_end = 1'b1;
+            edit_run_end = undo_beyond;
             edit_first = 1'b1;
           end else begin
             edit_run_end = 1'b1;

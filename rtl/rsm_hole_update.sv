@@ -42,6 +42,7 @@ module rsm_hole_update
   input  logic [1:0]      range_prepend,
   input  logic [1:0]      field_kind,
   input  logic [3:0]      in_run,
+  input  logic [3:0]      end_beyond_run,
   input  logic [3:0]      held,
   input  logic            reached,
   input  logic [31:0]     skip_expected,
@@ -55,6 +56,8 @@ module rsm_hole_update
   input  logic [7:0]      undo_handle,
   input  logic [7:0]      undo_reserved,
   input  logic [7:0]      undo_first,
+  input  logic            undo_beyond,
+  input  logic [23:0]     undo_run_end,
   output hole_t           inserted,
   output logic [23:0]     new_hole_end,
   output logic [23:0]     new_run_end,
@@ -64,6 +67,9 @@ module rsm_hole_update
   output action_t         action,
   output logic [31:0]     keep_from,
   output logic [31:0]     keep_to,
+  output logic [31:0]     record_to,
+  output logic            covered,
+  output logic [23:0]     covered_run_end,
   output logic [7:0]      park_handle,
   output logic            decision_resync,
   output logic            resync_set,
@@ -190,6 +196,14 @@ module rsm_hole_update
   assign park_to[15:0] = range_prepend[0] ? next_hole_end[15:0] : sequence_end[15:0];
   assign park_to[31:16] = range_prepend[1] ? {next_wrap ? end_top_previous : sequence_end[31:24], next_hole_end[23:16]} : sequence_end[31:16];
 
+  // a segment that covers the run after its hole and ends before the next
+  // hole's end is parked whole, and that run is extended to its end
+  logic range_beyond;
+  logic field_beyond;
+
+  assign range_beyond = |(range_following & end_beyond_run);
+  assign field_beyond = |(field_following & end_beyond_run);
+
   // handles of a park
   logic [7:0] written;
   logic [7:0] reserved;
@@ -222,14 +236,20 @@ module rsm_hole_update
       new_run_end = park_to[23:0];
       new_next = reserved;
     end
+    if (branch_park && (field_kind == KIND_PREPEND)) begin
+      new_run_end = sequence_end[23:0];
+    end
     if (branch_park && (field_kind == KIND_JOIN)) begin
-      new_run_end = next_run_end;
+      new_run_end = field_beyond ? sequence_end[23:0] : next_run_end;
       new_next = next_run.next;
+    end
+    if (branch_undo && ((undo_kind == KIND_PREPEND) || ((undo_kind == KIND_JOIN) && reached))) begin
+      new_run_end = undo_run_end;
     end
     new_first = (branch_park && (handle_kind == KIND_PREPEND)) ? written : undo_first;
     if (branch_undo) begin
       inserted.hole_end = sequence_end[23:0];
-      inserted.run_end = holder.run_end;
+      inserted.run_end = undo_beyond ? undo_run_end : holder.run_end;
       inserted.first = undo_first;
       inserted.next = holder.next;
     end else begin
@@ -360,7 +380,7 @@ module rsm_hole_update
     end else if (park) begin
       action = ACTION_PARK;
       keep_from = park_from;
-      keep_to = park_to;
+      keep_to = range_beyond ? sequence_end : park_to;
       descriptor_write = 1'b1;
       take_count = needed;
       events[EVENT_PARKED] = 1'b1;
@@ -400,6 +420,9 @@ module rsm_hole_update
         default: free_valid = 2'b00;
       endcase
     end
+    record_to = park ? park_to : keep_to;
+    covered = park && field_beyond;
+    covered_run_end = next_run_end;
   end
 
 endmodule

@@ -426,7 +426,13 @@ An early live segment is placed in the first hole that it meets:
   hole after that run, and the parked range starts at the run's end.
 * When it starts inside a hole, the parked range starts at *s*.
 * The parked range ends at *e*, or at the hole's end when the segment reaches
-  it. Bytes beyond that hole are not kept.
+  it.
+* When the segment also covers the run after the hole and ends before the end
+  of the next hole, or no record follows that run, the parked range ends at
+  *e* and the run's ``run_end`` becomes *e*. The run's own segments are then
+  replayed after the new one and dropped as duplicates. When the segment
+  reaches the end of the next hole as well, the parked range ends at the
+  first hole's end, and the bytes beyond that hole are not kept.
 
 .. list-table::
    :header-rows: 1
@@ -442,10 +448,11 @@ An early live segment is placed in the first hole that it meets:
      - that run's ``next``
      - ``run_end``, ``next`` of the run before
    * - prepend
-     - ends at the start of the run after the hole
+     - ends at the start of the run after the hole, or covers that run
      - 1
      - the new handle
-     - ``hole_end``, ``first`` of the run after
+     - ``hole_end``, ``first`` of the run after, and its ``run_end`` when the
+       range covers it
    * - join
      - fills the hole
      - 0
@@ -596,11 +603,11 @@ Repair of a park
        ``next`` again, the new reserved handle is freed, and a walk that was
        extended to that handle stops at the written handle
    * - prepend
-     - the run gets its old ``hole_end`` and ``first`` back and the handle is
-       freed
+     - the run gets its old ``hole_end`` and ``first`` back, and its old
+       ``run_end`` when the park covered it, and the handle is freed
    * - join
-     - the record is split into the two runs again, and an extended walk stops
-       at the written handle
+     - the record is split into the two runs again, the second with its old
+       ``run_end``, and an extended walk stops at the written handle
 
 The record is found by the parked range that it holds. Replayed segments
 classified between the park and its repair only retire records in front of

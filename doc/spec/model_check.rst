@@ -23,8 +23,8 @@ Models
      - ``formal/park_replay.m``
      - One connection: park, replay request, replay return, hole closing and
        loss, with the replay walker, the park stream and the buffer manager.
-     - Stream of 6 units, segments of 1 or 2 units, 4 handles, 2 hole records,
-       2 outstanding requests, park stream 2 deep.
+     - Stream of 6 units, segments of 1 to 3 units, 4 handles, 2 hole
+       records, 2 outstanding requests, park stream 2 deep.
    * - Pipeline model
      - ``formal/engine_pipeline.m``
      - Connection engine, hole tracker and in-flight table of one port, cycle
@@ -45,14 +45,18 @@ Message model
 Live segments arrive at any position, any number of times, with or without a
 MAC error on the last beat. The engine handles each live segment in one step:
 classification, placement in the hole records, descriptor write, park message
-and commit. A segment with a MAC error commits nothing and sends its park with
-the error bit. The replay walker serves a queue of walks, reads a descriptor,
-then issues the request. The buffer manager takes parks from a stream in
-order, keeps them by handle and returns requested segments in request order,
-one at a time. The acceptance of a replayed header and the end of that
-replayed segment are separate steps. Handles form a symmetric set, so every
-allocation order is covered. When the stream is complete and every resource is
-free, the connection starts a new stream, which closes the state graph.
+and commit. A segment that covers the run after its gap and ends before the
+next gap ends is parked whole, and that run grows to the segment's end, as in
+the placement rule of the engine. Segments of three units are the shortest
+that cover a hole, a run and a byte beyond it. A segment with a MAC error
+commits nothing and sends its park with the error bit. The replay walker
+serves a queue of walks, reads a descriptor, then issues the request. The
+buffer manager takes parks from a stream in order, keeps them by handle and
+returns requested segments in request order, one at a time. The acceptance of
+a replayed header and the end of that replayed segment are separate steps.
+Handles form a symmetric set, so every allocation order is covered. When the
+stream is complete and every resource is free, the connection starts a new
+stream, which closes the state graph.
 
 The message model leaves out the pipeline timing, hash collisions and the
 takeover of an entry, sequence wrap and the recovery of 24-bit boundaries, the
@@ -127,7 +131,7 @@ Results
 
 Both models pass. The figures are from ``make model`` with two threads, rumur
 2025.02.02 and gcc -O2 -mcx16. With generation and compilation the target takes
-about three minutes. On a busy machine the runs took up to 54 s and 162 s.
+about three minutes. On a busy machine the runs took up to 71 s and 165 s.
 
 .. list-table::
    :header-rows: 1
@@ -138,10 +142,10 @@ about three minutes. On a busy machine the runs took up to 54 s and 162 s.
      - Run time
      - Result
    * - Message model
-     - 61,814
-     - 821,749
-     - 34 s
-     - pass, all 18 cover points reached
+     - 80,518
+     - 1,363,960
+     - 48 s
+     - pass, all 19 cover points reached
    * - Pipeline model
      - 3,822,227
      - 9,767,228
