@@ -27,7 +27,7 @@ while the RTL was written and timed (A1 to A8) were read the same way.
      - The merge takes beats, each tagged with its source; the frame path
        keeps one context per source; a forwarded segment of a connection that
        is open in another source waits for it.
-     - ``workload`` (tready never low past the FIFO's slack)
+     - ``workload`` (tready never low at line rate)
    * - R2
      - Replay served first: a replayed run of 200 full-size segments holds
        port B's FIFO full for about 9.4 us.
@@ -123,8 +123,11 @@ while the RTL was written and timed (A1 to A8) were read the same way.
        its MAC for over 50 cycles.
      - serious
      - A live segment of a connection under replay is early and is parked at
-       once; only forwarded segments wait for each other.
-     - ``reorder`` (replay with both ports at line rate)
+       once; only forwarded segments wait for each other. Open: a live
+       segment that follows a replayed segment decided just before it is in
+       order and forwarded, and waits for that segment's last beat.
+     - ``reorder`` (replay with both ports at line rate), ``workload``
+       (closing hole at full load, which fails)
    * - S4
      - At full load, parked beats use the merge twice and replay drains more
        slowly than live traffic is parked, until the handles run out.

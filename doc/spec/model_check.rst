@@ -135,8 +135,8 @@ Results
 -------
 
 Both models pass. The figures are from ``make model`` with two threads, rumur
-2025.02.02 and gcc -O2 -mcx16, on a busy machine. With generation and
-compilation the target took about five minutes.
+2025.02.02 and gcc -O2 -mcx16, beside other builds. With generation and
+compilation the target took about three minutes.
 
 .. list-table::
    :header-rows: 1
@@ -148,13 +148,13 @@ compilation the target took about five minutes.
      - Result
    * - Message model
      - 80,518
-     - 1,363,960
-     - 48 s
-     - pass, all 19 cover points reached
+     - 1,354,218
+     - 53 s
+     - pass, all 20 cover points reached
    * - Pipeline model
      - 3,481,730
      - 9,655,360
-     - 110 s
+     - 116 s
      - pass, all 15 cover points reached
 
 Rules settled by the models
