@@ -281,6 +281,15 @@ stage reports, with the macros where it says so.
      - 0
      - 1,707 after iteration 3
      - 34,966 with macros (55%, global routing)
+   * - 30 RTL mends of seven port faults
+     - 2378e66 and 1bfe14f, flow of 07e2cb3
+     - placement (trial); bench at 1bfe14f: 10 of 12 runs pass
+     - -13.5 at 2378e66; -17.9 at 1bfe14f (placed)
+     - -0.13; -0.21 (placed)
+     - not run
+     - not run
+     - not run
+     - 33,369 with macros (52%, placed at 1bfe14f); synthesis 21,047.3
 
 Records:
 
@@ -315,3 +324,4 @@ Records:
    27-eco-single-start
    28-eco-finish-threshold-swaps
    29-rebuild-eco-slew-margin-rtl-names
+   30-rtl-mends-placement

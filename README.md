@@ -20,9 +20,26 @@ and ring node in the south-east (red). The black lines are each class's
 worst setup path at SS on the final extraction (`make picture`); the
 merge's is the worst, at +10.0 ps.
 
-**Status: not signed off.** The RTL is complete and every committed bench
-run passes on it. The block is routed: run 25 took the RTL of 28e8814 with
-the flow of 203d3e7 from an empty build folder to its first finished
+**Status: not signed off.** The RTL has changed since the block was last
+laid out. At commit 1bfe14f it mends seven faults found at the ports: a port
+fell behind line rate on minimum-size segments (04337d7), the walk queue
+overflowed and a handle shortage behind a replay dropped data (b27ed31),
+bytes past a covered run were dropped (cb13e59), and a takeover continued
+another connection's open frame, the hunt never locked with tiny
+interleaved segments, and a ring read cut by a core reset could return a
+mixed word (b5f6011). The bench has a test of each, and its line-rate check
+now fails on every rx cycle in which rx_tready stalls the MAC (1569953,
+2378e66). Two faults are still open, and their tests fail, so the bench
+fails in two of its twelve runs (`signoff run --only lock,design,bench` at
+1bfe14f): the closing hole at full load (design review S3) stalls port A
+for 32 to 35 rx cycles (workload), and error recovery loses the frame that a
+retransmission carries after a MAC error (errors). Both are rows of
+`tb/pending`. The new RTL has been synthesized and placed once (run 30), and
+not routed, so the layout figures below are of run 28 and its RTL of
+28e8814, which lacks these mends.
+
+The layout of run 28 was built as follows. Run 25 took the RTL of 28e8814
+with the flow of 203d3e7 from an empty build folder to its first finished
 detailed route (3 hours 52 minutes, 58.3 GB of memory and swap at peak);
 run 27's ECO stage (fe3484b) repaired it on its extraction and routed the
 changed nets again (3 hours 6 minutes); and run 28's ECO finish stage
@@ -61,18 +78,14 @@ coverage, mutants and every timing check. What is not met:
 
 The hand-off views of run 28's final database are built by `make views`
 (`VIEW_RUN=28`), and `runs/signoff.csv` holds the whole run's figures.
-The figures in this file come from commits 1376c43 and 1b70942 unless a
-row names another.
+The layout figures in this file come from commits 1376c43 and 1b70942
+unless a row names another; bench figures name their commit.
 
-Run 28's build folder is no longer on any host: run 29 ran on a new host
-and rebuilt the block from an empty folder with the same committed files
-up to the route stage (flow of 729a9ae there; record at 4573b84 and
-after). Every figure
-up to global routing equals run 25's, and its detailed route was stopped, when the working session ended, after iteration 3 (1,707 markers, against run 25's 1,862), at a snapshot from which the route stage goes on. Its ECO stage, the
-final stage and the sign-off command have not run, so the layout figures
-below are still run 28's. The ECO stage now splits every net within 30 ps
-of the slew limit (9b599fa), which is meant to leave none of run 27's 27
-slew pins once it runs on this route; that is not yet measured.
+Run 28's build folder is no longer on any host, nor run 29's (a rebuild
+of the same RTL whose detailed route stopped after iteration 3 at the end of
+its session). Run 30 ran on another new host: synthesis and placement of the
+RTL at 1bfe14f, with the committed flow. Its ECO stage, which now splits every
+net within 30 ps of the slew limit (9b599fa), has not yet run on a route.
 
 A pass from an empty build folder (about an hour to global routing, four
 hours of detailed routing, then the ECO stage, the final stage and the
@@ -108,12 +121,15 @@ the chains stitched by leaf clock net (run 16) and the third tree rework
 | core clock, setup at SS, with setup repair at global routing | as above | -33.7 ps placed; -28.2 ps after the tree stage's repair; -126.0 ps at global routing before its repair, +10.2 ps after it, -3.4 ps (TNS -21.8 ps) after the hold repair that follows | 22 at 28e8814, flow of d42dca9 | open until a finished route |
 | core clock, setup at SS, routed block, extracted parasitics | as above | -70.0 ps (TNS -1.85 ns, 253 endpoints) on the router's snapshot after iteration 0; -76.8 ps (TNS -1.34 ns, 167 endpoints) on the finished route, before the ECO repair; +10.1 ps after it by the repair's own estimate, without the new wires | 25 at 28e8814, flow of 203d3e7 | open |
 | core clock, setup at SS, routed block, sign-off command | as above | -76.8 ps (110 endpoints, TNS -1.41 ns) on the route stage's database without the ECO stage, equal to the ECO stage's own extraction; the ECO repair reaches +15.3 ps by its estimate, its route unfinished | 26 at 28e8814 (route of run 25, ECO stage of 53c2ea0) | open |
+| core clock, setup at SS, RTL with the mends of 1bfe14f | as above | -17.9 ps placed (TNS -0.21 ns), worst in the frame path's assembler and the engine's new acceptance terms; not routed | 30 at 1bfe14f | open until a layout |
 | core clock, setup at SS, routed block after the ECO route and the threshold swaps, sign-off command | as above | run 27 (ECO route): -73.0 ps (172 endpoints, TNS -2.88 ns); run 28 (868 cells swapped to SLVT on paths under 20 ps, no wire changed): +7.8 ps at SS (func; TT +98.6, FF +140.9 ps; shift +4.22 ns), every endpoint met, where the flow's own extraction reads +10.0 ps | 27 and 28 at 1376c43 (flow of 55e73be, route of run 25, ECO stage of fe3484b) | met |
 | rx clocks, setup at SS | 1.28 ns | rx_a +110.0 ps, rx_b +0.5 ps placed | 13 at 2036cd4 | met when placed |
 | hold at SS, TT, FF, both modes | clean | sign-off command on run 27's layout: every corner and mode met, worst +5.0 ps at FF in both modes; on run 28's: every corner and mode met, worst +5.0 ps at FF in both modes (func SS +21.6, TT +20.0; shift SS +17.2, TT +19.9 ps) | 27; 28 at 1376c43 | met |
-| segments per two cycles (replay drill) | bench_segment_cycles <= 2.0 | 2 | bench at dc49d0f | met |
-| beats per cycle (replay drill) | bench_beat_cycles <= 1.0 | 1 | bench at dc49d0f | met |
-| in-order latency | <= 20 core cycles | 20 counted from the MAC beat plus 2 cycles (an upper bound); 18 from the ingress FIFO read (bench probe, `make bench_extra`) | bench and `make bench_extra` at 7cd4075 | met, with no margin on the bound |
+| segments per two cycles (replay drill) | bench_segment_cycles <= 2.0 | 2.000 | workload run at 1bfe14f | met |
+| beats per cycle (replay drill) | bench_beat_cycles <= 1.0 | 1.000 | workload run at 1bfe14f | met |
+| rx_tready at line rate | never low while the MAC has a beat, also with 60-byte frames back to back | 60-byte frames with 1 to 6 payload bytes: one segment per 6.56 core cycles on each port and no stalled cycle, with two connections and one connection per port (6.56 needed; 8.05 at 07e2cb3); closing hole at full load (design review S3): rx_a_tready low in 35, 35 and 32 rx cycles at buffer manager latencies 2, 4 and 6, 102 stalled rx_a cycles in the run in all | workload run at 1bfe14f | open (`tb/pending`, bench) |
+| no data lost on legal input | every accepted byte delivered | walk queue full, handles short behind a replay, bytes past a covered run, takeover, tiny-segment hunt: their tests pass; error recovery after a MAC error loses the frame that the retransmission carries | reorder, resync, isolated, backpressure, hunt and errors runs at 1bfe14f | open (`tb/pending`, bench) |
+| in-order latency | <= 20 core cycles | 20 counted from the MAC beat plus 2 cycles (an upper bound); 18 from the ingress FIFO read (bench probe, `make bench_extra`) | bench at 1bfe14f; `make bench_extra` at 7cd4075, not run since | met, with no margin on the bound |
 | skew per domain, SS | 80 ps | core_clk 73.8, rx_a 41.7, rx_b 36.9, ring 5.0 on the routed block (project's clock tree check, extracted, derates, SRAM pins included) | 28 at 1376c43 | met |
 | insertion delay, SS | 350 ps | core_clk 366.3, rx_a 319.4, rx_b 320.2, ring 315.4 on the routed block (same check); 365.3 ps for core_clk on placement estimates with the third tree rework (run 18) | 28 at 1376c43; 18 | open (core_clk) |
 | hold buffers | under 10% of cell area | 3.94% of standard-cell area (13,543 BUFx2) on the final database | 28 at 1376c43 | met |
@@ -131,8 +147,8 @@ the chains stitched by leaf clock net (run 16) and the third tree rework
 | four-state reset simulation | no control output unknown after reset | 0 of 8 unknown on the final netlist | 28 at 1376c43 | met |
 | bench on the netlists (gatesim) | every run passes on the synthesized and final netlists, from random and all-ones starts | the whole run at 1376c43 failed every test at the first ring access from random or all-ones start (the bench read the ring node's power-up output as a frame; the RTL bench fails the same way from all-ones state); with the bench fix of 1b70942, 24 of 24 pass (`signoff run --only bench,coverage,mutants,gatesim`) | 28 | met at 1b70942, function groups only |
 | netlists against the synthesized netlist and the RTL | equiv and rtl pass | equiv passes; rtl fails: 13,926 of 30,707 registers' next states differ from the RTL (5 named), 39 undecided, 471 of 962 SRAM inputs; the same on the placed database before any repair (13,927, run 29), so it comes with synthesis; registers of equal names stay unpaired (FIFO write selects, the state banks' read_out copies, held_valid) | 28 at 1376c43; 29 | open (`tb/pending`) |
-| coverage | 90% of lines and branches | 98.2% of lines, 97.8% of branches | signoff --only coverage at f17f790 | met |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 in control; the survivors (3 and 16, the merge's take_second and its clock enable; control 91, 96 and 99) change no output, with the reasons in `tb/pending` | signoff --only mutants at f17f790 | met |
+| coverage | 90% of lines and branches | 98.2% of lines, 97.8% of branches | signoff --only coverage at f17f790; not run on the RTL of 1bfe14f | met at f17f790 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 in control; the survivors (3 and 16, the merge's take_second and its clock enable; control 91, 96 and 99) change no output, with the reasons in `tb/pending` | signoff --only mutants at f17f790; not run on the RTL of 1bfe14f, where a failing bench run fails the check | met at f17f790 |
 
 The block is about three times the planned size of about 50,000 placed
 cells. The plan's own storage sets most of the flops: two 8-entry FIFOs of
@@ -144,6 +160,26 @@ was padded or cut.
 
 ## Open items
 
+- Closing hole at full load (design review S3): a live segment that
+  follows a replayed segment of its connection decided just before it is
+  in order and forwarded, and waits by the merge's order rule for that
+  segment's 46 beats, which the frame path serves after the ports; port A
+  stalls for 32 to 35 rx cycles. No frame-path priority alone keeps the
+  ready high, so the mend is a hole-stage rule that parks such a segment
+  behind the replay (`tb/pending`, bench).
+- Error recovery: after a segment with a MAC error that cuts frame F before
+  F's length is known, or a closing segment with a MAC error, the
+  retransmission does not deliver F (the commit point keeps E at keep_to,
+  and a closing forward queues its walk in the hole stage, where no repair
+  reaches it). A trial mend that moves E back and queues the closing walk
+  at commit passes these cases but loses a connection in the directed case
+  `model_loss_after_forward`, so it was not taken (`tb/pending`, bench).
+- Layout of the new RTL: every RTL change is to be laid out once, from
+  synthesis, when both faults above are mended; run 30 is a trial to
+  placement only. A rebuild from an empty build folder to a finished
+  route is longer than one working session on this machine (run 29).
+- The bench is judged at RESYNC_CHECKS 8 only (`tb/pending`,
+  bench_resync_checks).
 - Routing of the ECO finish stage (`FINISH_ROUTE` at 1): its repeaters for
   the 27 slew pins, one hold buffer and the nets of the ECO route's 88
   markers (the 3 shorts and 2 spacing markers among them). In run 28 the
