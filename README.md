@@ -218,6 +218,8 @@ was padded or cut.
   first (about 50 minutes each); this path has not run yet.
 - Five mutants survive, each changing no output by the reasoning and
   scratch runs in `tb/pending`; mutant 91's reasoning is not proved.
+  That reasoning was made on the RTL before 1bfe14f, whose merge and
+  engine changed; the mutants check has not run on 1bfe14f.
 - Release 1.0 needs a whole `make signoff` from a clean clone, which takes
   longer than a session on this machine (about an hour to global routing,
   four hours of detailed routing, three of the ECO stage), so it has not
