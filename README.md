@@ -129,7 +129,7 @@ the chains stitched by leaf clock net (run 16) and the third tree rework
 | beats per cycle (replay drill) | bench_beat_cycles <= 1.0 | 1.000 | workload run at 1bfe14f | met |
 | rx_tready at line rate | never low while the MAC has a beat, also with 60-byte frames back to back | 60-byte frames with 1 to 6 payload bytes: one segment per 6.56 core cycles on each port and no stalled cycle, with two connections and one connection per port (6.56 needed; 8.05 at 07e2cb3); closing hole at full load (design review S3): rx_a_tready low in 35, 35 and 32 rx cycles at buffer manager latencies 2, 4 and 6, 102 stalled rx_a cycles in the run in all | workload run at 1bfe14f | open (`tb/pending`, bench) |
 | no data lost on legal input | every accepted byte delivered | walk queue full, handles short behind a replay, bytes past a covered run, takeover, tiny-segment hunt: their tests pass; error recovery after a MAC error loses the frame that the retransmission carries | reorder, resync, isolated, backpressure, hunt and errors runs at 1bfe14f | open (`tb/pending`, bench) |
-| in-order latency | <= 20 core cycles | 20 counted from the MAC beat plus 2 cycles (an upper bound); 18 from the ingress FIFO read (bench probe, `make bench_extra`) | bench at 1bfe14f; `make bench_extra` at 7cd4075, not run since | met, with no margin on the bound |
+| in-order latency | <= 20 core cycles | 20 counted from the MAC beat plus 2 cycles (an upper bound); 17 from the ingress FIFO read (bench probe, `make bench_extra`, whose fill-during-replay run passes too) | bench and `make bench_extra` at 1bfe14f | met, with no margin on the bound |
 | skew per domain, SS | 80 ps | core_clk 73.8, rx_a 41.7, rx_b 36.9, ring 5.0 on the routed block (project's clock tree check, extracted, derates, SRAM pins included) | 28 at 1376c43 | met |
 | insertion delay, SS | 350 ps | core_clk 366.3, rx_a 319.4, rx_b 320.2, ring 315.4 on the routed block (same check); 365.3 ps for core_clk on placement estimates with the third tree rework (run 18) | 28 at 1376c43; 18 | open (core_clk) |
 | hold buffers | under 10% of cell area | 3.94% of standard-cell area (13,543 BUFx2) on the final database | 28 at 1376c43 | met |
@@ -147,7 +147,7 @@ the chains stitched by leaf clock net (run 16) and the third tree rework
 | four-state reset simulation | no control output unknown after reset | 0 of 8 unknown on the final netlist | 28 at 1376c43 | met |
 | bench on the netlists (gatesim) | every run passes on the synthesized and final netlists, from random and all-ones starts | the whole run at 1376c43 failed every test at the first ring access from random or all-ones start (the bench read the ring node's power-up output as a frame; the RTL bench fails the same way from all-ones state); with the bench fix of 1b70942, 24 of 24 pass (`signoff run --only bench,coverage,mutants,gatesim`) | 28 | met at 1b70942, function groups only |
 | netlists against the synthesized netlist and the RTL | equiv and rtl pass | equiv passes; rtl fails: 13,926 of 30,707 registers' next states differ from the RTL (5 named), 39 undecided, 471 of 962 SRAM inputs; the same on the placed database before any repair (13,927, run 29), so it comes with synthesis; registers of equal names stay unpaired (FIFO write selects, the state banks' read_out copies, held_valid) | 28 at 1376c43; 29 | open (`tb/pending`) |
-| coverage | 90% of lines and branches | 98.2% of lines, 97.8% of branches | signoff --only coverage at f17f790; not run on the RTL of 1bfe14f | met at f17f790 |
+| coverage | 90% of lines and branches | 98.2% of lines, 97.8% of branches | signoff --only coverage at f17f790; at 1bfe14f the check stops on the failing workload run and gives no figure | met at f17f790, open at 1bfe14f |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 in control; the survivors (3 and 16, the merge's take_second and its clock enable; control 91, 96 and 99) change no output, with the reasons in `tb/pending` | signoff --only mutants at f17f790; not run on the RTL of 1bfe14f, where a failing bench run fails the check | met at f17f790 |
 
 The block is about three times the planned size of about 50,000 placed
