@@ -26,6 +26,7 @@ module rsm_conn_engine
 
   localparam int ENTRIES = 4;
   localparam int REPLAY_ENDS = 8;
+  localparam logic [14:0] SOF_OFFSET = 15'd28;
 
   localparam logic [1:0] OP_LIVE = 2'd0;
   localparam logic [1:0] OP_REPLAY = 2'd1;
@@ -293,6 +294,7 @@ module rsm_conn_engine
   logic [1:0][1:0]  repair_step;
   logic [1:0]       repair_began;
   logic [1:0]       repair_beyond;
+  logic [1:0]       repair_resume;
   logic [1:0][11:0] repair_offset;
   logic [1:0][31:0] repair_expected;
   logic [1:0][31:0] repair_end;
@@ -2006,8 +2008,10 @@ module rsm_conn_engine
       // path, which end short of keep_to when the segment was truncated
       if (repair_step[p] == 2'd1) begin
         repair_began[p] <= locked[p] && ({2'b00, repair_fallback[p].offset} <= repair_fallback[p].crc[13:0]);
-        repair_beyond[p] <= locked[p] && ({2'b00, repair_fallback[p].offset} > repair_fallback[p].crc[13:0])
+        repair_beyond[p] <= locked[p] && ({3'b000, repair_fallback[p].offset} > ({1'b0, repair_fallback[p].crc[13:0]} + SOF_OFFSET))
                             && (frame_bytes[p] > repair_fallback[p].offset);
+        repair_resume[p] <= locked[p] && ({2'b00, repair_fallback[p].offset} > repair_fallback[p].crc[13:0])
+                            && ({3'b000, repair_fallback[p].offset} <= ({1'b0, repair_fallback[p].crc[13:0]} + SOF_OFFSET));
         repair_offset[p] <= ({2'b00, repair_fallback[p].offset} <= repair_fallback[p].crc[13:0]) ? repair_fallback[p].offset
                                                                                                  : frame_bytes[p] - repair_fallback[p].offset;
         repair_end[p] <= {repair_end_low[p][14] ? open_from_high_next[p] : open_from[p][31:14], repair_end_low[p][13:0]};
@@ -2017,7 +2021,9 @@ module rsm_conn_engine
         repair_high_q[p] <= repair_began[p] ? repair_high_previous[p] : repair_high_next[p];
       end
       if (repair_step[p] == 2'd3) begin
-        if (repair_began[p] || repair_beyond[p]) begin
+        if (repair_resume[p]) begin
+          repair_expected[p] <= open_from[p];
+        end else if (repair_began[p] || repair_beyond[p]) begin
           repair_expected[p] <= {repair_low_q[p][12] ? repair_high_q[p] : repair_end[p][31:12], repair_low_q[p][11:0]};
         end else begin
           repair_expected[p] <= open_to[p];
@@ -2033,7 +2039,7 @@ module rsm_conn_engine
 
   always_comb begin
     for (int g = 0; g < 4; g++) begin
-      commit_frame[g*16 +: 16] = repair_frame[q3_frame_port[g]][g*16 +: 16];
+      commit_frame[g*16 +: 16] = repair_resume[q3_frame_port[g]] ? q3_frame[g*16 +: 16] : repair_frame[q3_frame_port[g]][g*16 +: 16];
       commit_fallback[g*16 +: 16] = repair_fallback[q3_frame_port[g]][g*16 +: 16];
     end
   end

@@ -717,17 +717,21 @@ which is ``keep_to`` unless the segment was truncated or cut by an rx reset.
 * If *o* ≤ *n*, the open frame began in this segment, and *E* := *r* − *o*, so
   that the retransmission sends that frame from its first byte and no earlier
   frame again.
-* Otherwise the open frame began earlier and its head has already left, and
-  *E* := the end of that frame (*r* − *o* + 4\ *L*), so that its tail is never
-  sent. This needs *L*, which the fields give once the frame's header has
-  arrived (*o* of 16 or more).
+* If *n* < *o* ≤ *n* + 28, the open frame began in an earlier segment, but its
+  SOF word (frame byte 28) does not lie before ``keep_from``, so nothing of the
+  frame had left egress before this segment. *E* := ``keep_from``, and the
+  frame fields stay those that the connection had before the segment, so that
+  the retransmission continues the frame.
+* Otherwise the frame's head has already left, and *E* := the end of that
+  frame (*r* − *o* + 4\ *L*), so that its tail is never sent. The fields give
+  *L* here, because the header ends before the SOF word.
 
-In both cases the frame fields become offset 0, lock state locked, byte phase
-and hunt position kept, and the next forwarded decision carries ``fresh`` = 1
-so that the frame path takes them. When the returned lock state is not locked
-(the connection was hunting or checking a candidate, or a header check failed
-in the segment), or the open frame began earlier and its length is not yet
-known, *E* stays at ``keep_to`` with the returned fields. The bytes after *r*
+In the first and last case the frame fields become offset 0, lock state
+locked, byte phase and hunt position kept. In all three the next forwarded
+decision carries ``fresh`` = 1 so that the frame path takes the fields. When the returned
+lock state is not locked (the connection was hunting or checking a candidate,
+or a header check failed in the segment), *E* stays at ``keep_to`` with the
+returned fields. The bytes after *r*
 of a truncated segment are then lost, and the connection hunts when the
 stream no longer matches its fields. A repair applies only when the segment
 is still the newest op of its connection and closed or retired no record.
