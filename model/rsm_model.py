@@ -7,6 +7,7 @@ events depends on timing, such as a live segment that arrives while its
 connection is replayed, the block may differ from the model."""
 
 import argparse
+import copy
 import random
 import struct
 import sys
@@ -345,10 +346,11 @@ class Engine:
                     self.free[segment.port].add(record.reserved)
                 return
 
-    def repair_forward(self, segment, decision, state, frame_start, frame_end, path):
+    def repair_forward(self, segment, decision, state, frame_start, frame_end, path, before):
         """Commit point of a forward that ended in error: the frame open at its
         last received byte is sent again whole when it began in the segment,
-        and skipped otherwise. A segment that closed or retired a record keeps
+        continued from the segment's start when its SOF word did not come
+        before the segment, and skipped otherwise. A segment that closed or retired a record keeps
         its effect, and the frame it cut is lost."""
         entry = self.entries[segment.connection]
         if decision.closed:
@@ -364,6 +366,10 @@ class Engine:
             return
         if diff(frame_start, decision.keep_from) >= 0:
             entry.expected = frame_start
+        elif diff(frame_start + FCIP_HEADER_BYTES, decision.keep_from) >= 0:
+            entry.expected = decision.keep_from
+            path.restore(before)
+            return
         else:
             entry.expected = frame_end
         path.restart_locked(entry.expected)
@@ -412,6 +418,12 @@ class FramePath:
         self.position = position
         self.frame_start = None
         self.skip = None
+
+    def restore(self, before):
+        """The framing state of an earlier copy, keeping the frames sent since."""
+        for name in ("state", "phase", "count", "bytes", "position", "frame_start", "frame_end", "sent",
+                     "replayed", "skip"):
+            setattr(self, name, copy.deepcopy(getattr(before, name)))
 
     def skip_to(self, position):
         """The rest of a cut frame is discarded up to its end."""
@@ -559,6 +571,7 @@ class Block:
         connection = segment.connection
         if decision.action == "forward":
             path = self.path(connection)
+            before = copy.deepcopy(path) if segment.error else None
             if decision.fresh:
                 if decision.keep_from == segment.sequence and not path.state == LOCKED:
                     path.load_fresh()
@@ -570,7 +583,7 @@ class Block:
             if segment.error:
                 state, frame_start, frame_end = path.state, path.frame_start, path.frame_end
                 path.cut()
-                self.engine.repair_forward(segment, decision, state, frame_start, frame_end, path)
+                self.engine.repair_forward(segment, decision, state, frame_start, frame_end, path, before)
         elif decision.action == "park":
             begin = diff(decision.keep_from, segment.sequence)
             finish = diff(decision.keep_to, segment.sequence)
@@ -706,6 +719,21 @@ def self_test():
         block.receive(1, build_packet(stream, offset, min(500, len(stream.data) - offset)))
     assert delivered(block, stream) == list(range(1, len(stream.frames))), delivered(block, stream)
     assert block.counters[LOSS] == 0
+
+    # an error 2 bytes into a frame whose SOF word it carries: the retransmission continues the frame
+    for cut in range(4, 14):
+        block = Block()
+        stream = new_stream(0, rng, used)
+        stream.initial_sequence &= ~3
+        for _ in range(12):
+            stream.add_frame(4 * rng.randrange(10, 75), rng=rng)
+        start = stream.frames[5].start
+        block.receive(0, build_packet(stream, 0, start + 2))
+        block.receive(0, build_packet(stream, start + 2, cut - 2), mac_error=True)
+        block.receive(0, build_packet(stream, start + 2, cut - 2))
+        block.receive(0, build_packet(stream, start + cut, len(stream.data) - start - cut))
+        assert delivered(block, stream) == list(range(1, 12)), (cut, delivered(block, stream))
+        assert block.counters[HEADER_FAILED] == 0
 
     return "self test passed"
 
