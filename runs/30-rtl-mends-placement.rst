@@ -56,16 +56,20 @@ The new tests at 07e2cb3 (the testbench built by Verilator at -O0) and at
      - value or 0
    * - error recovery after a MAC error (errors)
      - frame F lost, or the frame open at the error
-     - the same (open)
+     - the same; at e887e9a F is continued, and the closing-error cases
+       still fail (open)
 
 At 1bfe14f ten runs pass and two fail, workload (S3 only) and errors
 (error recovery only). The twelve runs take 8.9 s of simulation in the
-command's build.
+command's build. At e887e9a the commit point of a segment whose error cuts
+a frame before its length is known moves E back to ``keep_from`` when the
+frame's SOF word lies in the errored part, and the errors run then fails
+only on the four closing-error cases (5.6 s of simulation for all twelve
+runs).
 
-A mend of error recovery was tried and not taken: the commit point moves E
-back to keep_from when the cut frame's SOF word lies in the errored part,
-and the walk of a closing forward is queued by a commit op at the
-segment's clean end. It passes the error cases, but the directed case
+A mend of the closing-error cases was tried and not taken: the walk of a
+closing forward is queued by a commit op at the segment's clean end. It
+passes those cases, but the directed case
 ``model_loss_after_forward`` then loses a connection. The port's next
 header, taken as soon as the commit op passes and before any replay of the
 closed run, covers that run and the next open one, takes the clip rule and

@@ -282,8 +282,8 @@ stage reports, with the macros where it says so.
      - 1,707 after iteration 3
      - 34,966 with macros (55%, global routing)
    * - 30 RTL mends of seven port faults
-     - 2378e66 and 1bfe14f, flow of 07e2cb3
-     - placement (trial); bench at 1bfe14f: 10 of 12 runs pass
+     - 2378e66 and 1bfe14f, flow of 07e2cb3; bench also at e887e9a
+     - placement (trial); bench at 1bfe14f and e887e9a: 10 of 12 runs pass
      - -13.5 at 2378e66; -17.9 at 1bfe14f (placed)
      - -0.13; -0.21 (placed)
      - not run

@@ -21,22 +21,25 @@ worst setup path at SS on the final extraction (`make picture`); the
 merge's is the worst, at +10.0 ps.
 
 **Status: not signed off.** The RTL has changed since the block was last
-laid out. At commit 1bfe14f it mends seven faults found at the ports: a port
+laid out. At commit e887e9a it mends seven faults found at the ports, and
+half of an eighth: a port
 fell behind line rate on minimum-size segments (04337d7), the walk queue
 overflowed and a handle shortage behind a replay dropped data (b27ed31),
 bytes past a covered run were dropped (cb13e59), and a takeover continued
 another connection's open frame, the hunt never locked with tiny
 interleaved segments, and a ring read cut by a core reset could return a
-mixed word (b5f6011). The bench has a test of each, and its line-rate check
+mixed word (b5f6011), and a segment with a MAC error that cut a frame before
+its length was known lost that frame (e887e9a). The bench has a test of each, and its line-rate check
 now fails on every rx cycle in which rx_tready stalls the MAC (1569953,
 2378e66). Two faults are still open, and their tests fail, so the bench
 fails in two of its twelve runs (`signoff run --only lock,design,bench` at
-1bfe14f): the closing hole at full load (design review S3) stalls port A
-for 32 to 35 rx cycles (workload), and error recovery loses the frame that a
-retransmission carries after a MAC error (errors). Both are rows of
+e887e9a): the closing hole at full load (design review S3) stalls port A
+for 32 to 35 rx cycles (workload), and a closing segment with a MAC error
+loses the frame open at the error, which its retransmission should deliver
+(errors). Both are rows of
 `tb/pending`. The new RTL has been synthesized and placed once (run 30), and
-not routed, so the layout figures below are of run 28 and its RTL of
-28e8814, which lacks these mends.
+not routed (at 1bfe14f, before the last mend), so the layout figures below
+are of run 28 and its RTL of 28e8814, which lacks these mends.
 
 The layout of run 28 was built as follows. Run 25 took the RTL of 28e8814
 with the flow of 203d3e7 from an empty build folder to its first finished
@@ -125,10 +128,10 @@ the chains stitched by leaf clock net (run 16) and the third tree rework
 | core clock, setup at SS, routed block after the ECO route and the threshold swaps, sign-off command | as above | run 27 (ECO route): -73.0 ps (172 endpoints, TNS -2.88 ns); run 28 (868 cells swapped to SLVT on paths under 20 ps, no wire changed): +7.8 ps at SS (func; TT +98.6, FF +140.9 ps; shift +4.22 ns), every endpoint met, where the flow's own extraction reads +10.0 ps | 27 and 28 at 1376c43 (flow of 55e73be, route of run 25, ECO stage of fe3484b) | met |
 | rx clocks, setup at SS | 1.28 ns | rx_a +110.0 ps, rx_b +0.5 ps placed | 13 at 2036cd4 | met when placed |
 | hold at SS, TT, FF, both modes | clean | sign-off command on run 27's layout: every corner and mode met, worst +5.0 ps at FF in both modes; on run 28's: every corner and mode met, worst +5.0 ps at FF in both modes (func SS +21.6, TT +20.0; shift SS +17.2, TT +19.9 ps) | 27; 28 at 1376c43 | met |
-| segments per two cycles (replay drill) | bench_segment_cycles <= 2.0 | 2.000 | workload run at 1bfe14f | met |
-| beats per cycle (replay drill) | bench_beat_cycles <= 1.0 | 1.000 | workload run at 1bfe14f | met |
-| rx_tready at line rate | never low while the MAC has a beat, also with 60-byte frames back to back | 60-byte frames with 1 to 6 payload bytes: one segment per 6.56 core cycles on each port and no stalled cycle, with two connections and one connection per port (6.56 needed; 8.05 at 07e2cb3); closing hole at full load (design review S3): rx_a_tready low in 35, 35 and 32 rx cycles at buffer manager latencies 2, 4 and 6, 102 stalled rx_a cycles in the run in all | workload run at 1bfe14f | open (`tb/pending`, bench) |
-| no data lost on legal input | every accepted byte delivered | walk queue full, handles short behind a replay, bytes past a covered run, takeover, tiny-segment hunt: their tests pass; error recovery after a MAC error loses the frame that the retransmission carries | reorder, resync, isolated, backpressure, hunt and errors runs at 1bfe14f | open (`tb/pending`, bench) |
+| segments per two cycles (replay drill) | bench_segment_cycles <= 2.0 | 2.000 | workload run at e887e9a | met |
+| beats per cycle (replay drill) | bench_beat_cycles <= 1.0 | 1.000 | workload run at e887e9a | met |
+| rx_tready at line rate | never low while the MAC has a beat, also with 60-byte frames back to back | 60-byte frames with 1 to 6 payload bytes: one segment per 6.56 core cycles on each port and no stalled cycle, with two connections and one connection per port (6.56 needed; 8.05 at 07e2cb3); closing hole at full load (design review S3): rx_a_tready low in 35, 35 and 32 rx cycles at buffer manager latencies 2, 4 and 6, 102 stalled rx_a cycles in the run in all | workload run at e887e9a | open (`tb/pending`, bench) |
+| no data lost on legal input | every accepted byte delivered | walk queue full, handles short behind a replay, bytes past a covered run, takeover, tiny-segment hunt, an error that cuts a frame before its length is known: their tests pass; a closing segment with a MAC error loses the frame that its retransmission carries | reorder, resync, isolated, backpressure, hunt and errors runs at e887e9a | open (`tb/pending`, bench) |
 | in-order latency | <= 20 core cycles | 20 counted from the MAC beat plus 2 cycles (an upper bound); 17 from the ingress FIFO read (bench probe, `make bench_extra`, whose fill-during-replay run passes too) | bench and `make bench_extra` at 1bfe14f | met, with no margin on the bound |
 | skew per domain, SS | 80 ps | core_clk 73.8, rx_a 41.7, rx_b 36.9, ring 5.0 on the routed block (project's clock tree check, extracted, derates, SRAM pins included) | 28 at 1376c43 | met |
 | insertion delay, SS | 350 ps | core_clk 366.3, rx_a 319.4, rx_b 320.2, ring 315.4 on the routed block (same check); 365.3 ps for core_clk on placement estimates with the third tree rework (run 18) | 28 at 1376c43; 18 | open (core_clk) |
@@ -167,13 +170,13 @@ was padded or cut.
   stalls for 32 to 35 rx cycles. No frame-path priority alone keeps the
   ready high, so the mend is a hole-stage rule that parks such a segment
   behind the replay (`tb/pending`, bench).
-- Error recovery: after a segment with a MAC error that cuts frame F before
-  F's length is known, or a closing segment with a MAC error, the
-  retransmission does not deliver F (the commit point keeps E at keep_to,
-  and a closing forward queues its walk in the hole stage, where no repair
-  reaches it). A trial mend that moves E back and queues the closing walk
-  at commit passes these cases but loses a connection in the directed case
-  `model_loss_after_forward`, so it was not taken (`tb/pending`, bench).
+- Error recovery of a closing segment: when the segment that fills a hole
+  in front of parked segments ends with a MAC error, its retransmission
+  does not deliver the frame open at the error, because a closing forward
+  queues its walk in the hole stage, where no repair reaches it. A trial
+  mend that queues that walk at commit passes these cases but loses a
+  connection in the directed case `model_loss_after_forward`, so it was not
+  taken (`tb/pending`, bench).
 - Layout of the new RTL: every RTL change is to be laid out once, from
   synthesis, when both faults above are mended; run 30 is a trial to
   placement only. A rebuild from an empty build folder to a finished
