@@ -297,8 +297,12 @@ of the following happens.
 
 * The segment's last beat has ``error`` = 1 and the frame is still open after
   that beat. Frames that end in that beat end normally. The open frame is cut
-  whether or not it has sent a byte: nothing more of it is sent, and the
-  connection goes on with the frame after it.
+  whether or not it has sent a byte, and nothing more of it is sent from this
+  segment. Where the connection goes on is set by the connection engine's
+  commit point (Connection engine and hole tracker, Commit point of a
+  forward). When the frame's SOF word does not lie before the segment, the
+  retransmission sends the frame again, from its start or from the segment's
+  first byte. Otherwise the connection goes on with the frame after it.
 * The first beat of a segment of the connection has ``resync`` = 1. The
   connection then hunts at its byte phase from that beat on.
 * The first beat of a segment has ``fresh`` = 1 and ``resync`` = 1, which
