@@ -28,16 +28,15 @@ overflowed and a handle shortage behind a replay dropped data (b27ed31),
 bytes past a covered run were dropped (cb13e59), and a takeover continued
 another connection's open frame, the hunt never locked with tiny
 interleaved segments, and a ring read cut by a core reset could return a
-mixed word (b5f6011), and a segment with a MAC error that cut a frame before
-its length was known lost that frame (e887e9a). The bench has a test of each, and its line-rate check
-now fails on every rx cycle in which rx_tready stalls the MAC (1569953,
+mixed word (b5f6011), and a segment with a MAC error that cut a frame
+before its length was known lost that frame (e887e9a). The bench has a
+test of each, and its line-rate check now fails on every rx cycle in which rx_tready stalls the MAC (1569953,
 2378e66). Two faults are still open, and their tests fail, so the bench
 fails in two of its twelve runs (`signoff run --only lock,design,bench` at
 e887e9a): the closing hole at full load (design review S3) stalls port A
 for 32 to 35 rx cycles (workload), and a closing segment with a MAC error
 loses the frame open at the error, which its retransmission should deliver
-(errors). Both are rows of
-`tb/pending`. The new RTL has been synthesized and placed once (run 30), and
+(errors). Both stand in the `tb/pending` row `cartagena_rsm:bench`. The new RTL has been synthesized and placed once (run 30), and
 not routed (at 1bfe14f, before the last mend), so the layout figures below
 are of run 28 and its RTL of 28e8814, which lacks these mends.
 
@@ -87,8 +86,9 @@ unless a row names another; bench figures name their commit.
 Run 28's build folder is no longer on any host, nor run 29's (a rebuild
 of the same RTL whose detailed route stopped after iteration 3 at the end of
 its session). Run 30 ran on another new host: synthesis and placement of the
-RTL at 1bfe14f, with the committed flow. Its ECO stage, which now splits every
-net within 30 ps of the slew limit (9b599fa), has not yet run on a route.
+RTL at 1bfe14f, with the committed flow. The ECO stage, which now splits
+every net within 30 ps of the slew limit (9b599fa), has not yet run on a
+route.
 
 A pass from an empty build folder (about an hour to global routing, four
 hours of detailed routing, then the ECO stage, the final stage and the
