@@ -156,6 +156,7 @@ module rsm_conn_engine
   logic [1:0]  q2_entry;
   logic        q2_hit;
   logic        q2_same;
+  logic        q2_reopen;
   logic [31:0]      q2_from_stage;
   logic        q2_fresh;
   logic        q2_drop;
@@ -223,6 +224,8 @@ module rsm_conn_engine
   logic [3:0]  q3_open_passed;
   logic        q3_closing;
   logic        q3_closing_second;
+  logic        q3_reopen;
+  logic        q3_clean;
 
   // plan of the hole stage's record edit, worked out in the classify stage
   typedef struct packed {
@@ -275,6 +278,7 @@ module rsm_conn_engine
   logic [1:0][13:0] open_span;
   logic [1:0][17:0] open_from_high_next;
   logic [1:0]       open_changed;
+  logic [1:0]       open_walk;
   logic [1:0]       open_beyond;
   logic [1:0][23:0] open_run_end;
   logic [1:0][1:0]  open_entry;
@@ -295,6 +299,8 @@ module rsm_conn_engine
   logic [1:0]       repair_began;
   logic [1:0]       repair_beyond;
   logic [1:0]       repair_resume;
+  logic [1:0]       repair_clean;
+  logic [1:0]       repair_ready;
   logic [1:0][11:0] repair_offset;
   logic [1:0][31:0] repair_expected;
   logic [1:0][31:0] repair_end;
@@ -436,6 +442,7 @@ module rsm_conn_engine
   logic [1:0] replay_in_flight;
   logic [1:0] live_room;
   logic       walk_hold;
+  logic       walk_over;
   logic       accept;
   logic       inject;
   logic       inject_port;
@@ -464,19 +471,25 @@ module rsm_conn_engine
   assign replay_room = (replay_end_count + {2'd0, replay_in_flight}) < 4'(REPLAY_ENDS);
   // a port's next live header may pass once the segment before it is
   // decided and its last beat has reached the merge without error, since
-  // that segment then needs no repair; otherwise it waits for the end and
-  // the repair as before
+  // that segment then needs no repair. Otherwise, and behind a forward whose
+  // closing waits for its commit op, it waits until that segment's repair or
+  // commit op has passed the hole stage.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      live_room[p] = !open_valid[p] || (open_decided[p] && !open_ended[p] && !prior_valid[p] && tail_clean[p]);
+      live_room[p] = !open_valid[p] || (open_decided[p] && !open_ended[p] && !open_walk[p] && !prior_valid[p] && tail_clean[p]);
     end
   end
 
   assign live_ready = live_room;
 
-  assign inject = slot_start && !sweep_active && (|repair_pending);
-  assign inject_port = !repair_pending[0];
-  assign segment_ready = slot_start && !sweep_active && !(|repair_pending) && flight_room && handles_room
+  // the commit of a deferred closing waits until the walk queue holds every
+  // walk claimed ahead of it, and segments pass meanwhile so that the
+  // replays can drain it
+  assign repair_ready[0] = repair_pending[0] && (!open_walk[0] || !walk_over);
+  assign repair_ready[1] = repair_pending[1] && (!open_walk[1] || !walk_over);
+  assign inject = slot_start && !sweep_active && (|repair_ready);
+  assign inject_port = !repair_ready[0];
+  assign segment_ready = slot_start && !sweep_active && !(|repair_ready) && flight_room && handles_room
                          && (segment_live ? live_ready[segment_port] : replay_room)
                          && !(segment_live && walk_hold);
   assign accept = segment_valid && segment_ready;
@@ -796,6 +809,14 @@ module rsm_conn_engine
     end
   end
 
+  // the commit of a forward whose closing was deferred sees record 0 open
+  // again, and applies whatever the replays did since
+  always_ff @(posedge clk) begin
+    if (p2_valid) begin
+      q2_reopen <= (p2_op == OP_COMMIT) && open_walk[p2_port];
+    end
+  end
+
   // the choice of the hole stage's word in the classify stage, one copy for
   // each byte
   for (genvar g = 0; g < 32; g++) begin : hole_select
@@ -948,7 +969,7 @@ module rsm_conn_engine
     .equal(alt_hole_equal)
   );
 
-  assign p3_closed = p3_occupied[0] && !(q2_same ? alt_hole_behind : sel_hole_behind);
+  assign p3_closed = p3_occupied[0] && !q2_reopen && !(q2_same ? alt_hole_behind : sel_hole_behind);
 
   // a record holds a run of at least one byte, and an unused record is zero
   always_comb begin
@@ -985,7 +1006,7 @@ module rsm_conn_engine
   assign p3_early = q2_same ? alt_early : sel_early;
   assign p3_distant = q2_same ? alt_distant : sel_distant;
   assign p3_forward = p3_in_order || p3_overlap || ((q2_op == OP_REPLAY) && p3_early) || (q2_op == OP_COMMIT);
-  assign p3_applicable = (p3_writer == {1'b1, q2_port, open_toggle[q2_port]}) && !open_changed[q2_port];
+  assign p3_applicable = ((p3_writer == {1'b1, q2_port, open_toggle[q2_port]}) && !open_changed[q2_port]) || q2_reopen;
 
   rsm_hole_compare compare (
     .sequence_start(q2_start),
@@ -1099,7 +1120,7 @@ module rsm_conn_engine
     p3_edit_plan.reached = p3_reached;
     p3_edit_plan.run_passed_first = p3_run_passed[0];
     p3_edit_plan.closed = p3_closed;
-    p3_edit_plan.closed_after = p3_closed_after;
+    p3_edit_plan.closed_after = p3_closed_after && !((q2_op == OP_LIVE) && p3_closing && !p3_closing_second);
     p3_edit_plan.port = q2_port;
   end
 
@@ -1153,6 +1174,8 @@ module rsm_conn_engine
       q3_open_passed <= p3_open_passed;
       q3_closing <= p3_closing;
       q3_closing_second <= p3_closing_second;
+      q3_reopen <= q2_reopen;
+      q3_clean <= (q2_op == OP_COMMIT) && repair_clean[q2_port];
     end
   end
 
@@ -1319,6 +1342,7 @@ module rsm_conn_engine
   logic [1:0][7:0] h_free_handle;
   logic [1:0]      h_take_count;
   logic            h_job_push;
+  logic            h_walk_at_commit;
   logic [7:0]      h_job_start;
   logic [7:0]      h_job_tail;
   logic            h_stale_push;
@@ -1430,6 +1454,7 @@ module rsm_conn_engine
     .free_handle(h_free_handle),
     .take_count(h_take_count),
     .job_push(h_job_push),
+    .walk_at_commit(h_walk_at_commit),
     .job_start(h_job_start),
     .job_tail(h_job_tail),
     .stale_push(h_stale_push),
@@ -1456,10 +1481,12 @@ module rsm_conn_engine
   logic h_forwarded;
   logic h_changed;
   logic h_repair;
+  logic h_retry;
 
   assign h_segment = h_live || h_replay;
   assign h_forwarded = h_segment && (h_action == ACTION_FORWARD);
   assign h_repair = h_undo || h_commit;
+  assign h_retry = h_commit && q3_reopen && q3_branch_fail;
   assign h_changed = q3_fresh || (h_action != ACTION_DROP) || h_resync_set || h_repair;
 
   always_ff @(posedge clk) begin
@@ -1770,14 +1797,32 @@ module rsm_conn_engine
   endfunction
 
   logic [2:0] walk_claims;
+  logic [1:0] walk_owed;
   logic [1:0] port_ops;
 
+  // a forward that closes record 0 keeps its claim from its decision until
+  // its commit op is injected, because that op queues the walk
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      walk_owed <= 2'b00;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        if ((h_live && h_walk_at_commit && (q3_port == 1'(p))) || (h_retry && (q3_port == 1'(p)))) begin
+          walk_owed[p] <= 1'b1;
+        end else if (inject && (inject_port == 1'(p))) begin
+          walk_owed[p] <= 1'b0;
+        end
+      end
+    end
+  end
+
   assign walk_claims = walk_claim(p1_valid, p1_op) + walk_claim(p2_valid, p2_op)
-                       + walk_claim(q2_valid, q2_op) + walk_claim(q3_valid, q3_op);
+                       + walk_claim(q2_valid, q2_op) + walk_claim(q3_valid, q3_op)
+                       + 3'(walk_owed[0]) + 3'(walk_owed[1]);
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      port_ops[p] = open_valid[p] || (p1_valid && (p1_port == 1'(p))) || (p2_valid && (p2_port == 1'(p)))
+      port_ops[p] = open_valid[p] || walk_owed[p] || (p1_valid && (p1_port == 1'(p))) || (p2_valid && (p2_port == 1'(p)))
                     || (q2_valid && (q2_port == 1'(p))) || (q3_valid && (q3_port == 1'(p)))
                     || (walker_job_push && (walker_job_port == 1'(p)))
                     || (walker_stale_push && (walker_stale_port == 1'(p)));
@@ -1791,9 +1836,11 @@ module rsm_conn_engine
   always_ff @(posedge clk) begin
     if (core_reset) begin
       walk_hold <= 1'b0;
+      walk_over <= 1'b0;
       header_hold <= 2'b00;
     end else begin
       walk_hold <= walk_claims >= job_room;
+      walk_over <= walk_claims > job_room;
       for (int p = 0; p < 2; p++) begin
         header_hold[p] <= (walk_claims + 3'd1 >= job_room) || (handles_low[p] && (port_work[p] || port_ops[p]));
       end
@@ -1842,6 +1889,7 @@ module rsm_conn_engine
   logic [1:0] port_return;
   logic [1:0] port_repair_return;
   logic [1:0] port_end_done;
+  logic [1:0] port_walk_end;
   logic [1:0] repair_done;
 
   always_comb begin
@@ -1854,7 +1902,8 @@ module rsm_conn_engine
       port_repair_return[p] = port_return[p] && (clean_returns[p] == '0) && open_valid[p] && open_ended[p] && open_error[p]
                               && (open_action[p] == ACTION_FORWARD);
       port_end_done[p] = port_end[p] && (!segment_end.error || (open_action[p] == ACTION_DROP)) && !end_forward[p];
-      repair_done[p] = h_repair && (q3_port == 1'(p));
+      port_walk_end[p] = open_end[p] && !segment_end.error && open_walk[p];
+      repair_done[p] = h_repair && (q3_port == 1'(p)) && !h_retry;
     end
   end
 
@@ -1912,9 +1961,11 @@ module rsm_conn_engine
     );
 
     logic decided;
+    logic walk_end;
 
     assign accepted = accept && segment_live && (segment.port == 1'(p));
     assign decided = h_live && (q3_port == 1'(p));
+    assign walk_end = port_walk_end[p];
 
     always_ff @(posedge clk) begin
       if (core_reset) begin
@@ -1949,10 +2000,10 @@ module rsm_conn_engine
         if (open_end[p] && !accepted) begin
           open_ended[p] <= 1'b1;
           open_error[p] <= segment_end.error;
-          if (!segment_end.error || (open_action[p] == ACTION_DROP)) begin
+          if ((!segment_end.error && !open_walk[p]) || (open_action[p] == ACTION_DROP)) begin
             open_valid[p] <= 1'b0;
           end
-          if (segment_end.error && (open_action[p] == ACTION_PARK)) begin
+          if ((segment_end.error && (open_action[p] == ACTION_PARK)) || walk_end) begin
             repair_pending[p] <= 1'b1;
           end
         end
@@ -1961,6 +2012,9 @@ module rsm_conn_engine
         end
         if (inject && (inject_port == 1'(p))) begin
           repair_pending[p] <= 1'b0;
+        end
+        if (h_retry && (q3_port == 1'(p))) begin
+          repair_pending[p] <= 1'b1;
         end
         if (repair_done[p]) begin
           open_valid[p] <= 1'b0;
@@ -1990,6 +2044,7 @@ module rsm_conn_engine
         open_from[p] <= h_keep_from;
         open_to[p] <= h_record_to;
         open_changed[p] <= h_records_changed;
+        open_walk[p] <= h_walk_at_commit;
         open_beyond[p] <= h_covered;
         open_run_end[p] <= h_covered_run_end;
         open_entry[p] <= q3_entry;
@@ -1999,6 +2054,15 @@ module rsm_conn_engine
       open_from_high_next[p] <= open_from[p][31:14] + 18'd1;
       if (open_end[p] && segment_end.error && (open_action[p] == ACTION_PARK)) begin
         repair_commit[p] <= 1'b0;
+      end
+      if (open_end[p]) begin
+        repair_clean[p] <= !segment_end.error;
+      end
+
+      // a clean end of a forward with a deferred closing commits at keep_to
+      if (walk_end) begin
+        repair_commit[p] <= 1'b1;
+        repair_expected[p] <= open_to[p];
       end
       if (port_repair_return[p]) begin
         repair_commit[p] <= 1'b1;
@@ -2079,7 +2143,9 @@ module rsm_conn_engine
     logic increment;
     logic       repaired;
     logic       ended;
+    logic       kept;
     logic [4:0] pending_base;
+    logic [4:0] pending_more;
     logic [4:0] pending_less;
     logic [4:0] pending_least;
     logic [3:0] returns_kept;
@@ -2105,14 +2171,19 @@ module rsm_conn_engine
         end
       end
       ended = replay_done && (replay_done_entry == 2'(i));
+      kept = 1'b0;
       for (int p = 0; p < 2; p++) begin
         if (port_end_done[p] && (end_entry[p] == 2'(i))) begin
           ended = 1'b1;
+        end
+        if (port_walk_end[p] && (open_entry[p] == 2'(i))) begin
+          kept = 1'b1;
         end
       end
     end
 
     assign pending_base = flight_pending[i] + {4'd0, increment} - {4'd0, repaired};
+    assign pending_more = pending_base + 5'd1;
     assign pending_less = pending_base - 5'd1;
     assign pending_least = pending_base - 5'd2;
 
@@ -2130,8 +2201,12 @@ module rsm_conn_engine
           flight_dirty[i] <= 1'b0;
           flight_settle[i] <= 2'b11;
         end
+        // the commit of a deferred closing holds the entry from the
+        // segment's end, which can come before its frame return
         if (returned && ended) begin
           flight_pending[i] <= pending_least;
+        end else if (kept) begin
+          flight_pending[i] <= returned ? pending_base : pending_more;
         end else if (returned || ended) begin
           flight_pending[i] <= pending_less;
         end else begin
@@ -2172,7 +2247,7 @@ module rsm_conn_engine
         end else begin
           flight_resync[i] <= q3_resync;
         end
-        if (h_commit && h_commit_done) begin
+        if (h_commit && h_commit_done && !q3_clean) begin
           flight_reload[i] <= 1'b1;
         end else if (h_forwarded) begin
           flight_reload[i] <= 1'b0;
@@ -2185,7 +2260,7 @@ module rsm_conn_engine
           flight_writer[i] <= 3'd0;
         end
       end
-      if (written && (q3_fresh || h_commit)) begin
+      if (written && (q3_fresh || (h_commit && !q3_clean && !h_retry))) begin
         if (q3_fresh) begin
           flight_frame[i] <= '0;
         end else if (h_commit_done) begin

@@ -79,6 +79,7 @@ module rsm_hole_update
   output logic [1:0][7:0] free_handle,
   output logic [1:0]      take_count,
   output logic            job_push,
+  output logic            walk_at_commit,
   output logic [7:0]      job_start,
   output logic [7:0]      job_tail,
   output logic            stale_push,
@@ -127,6 +128,12 @@ module rsm_hole_update
   assign handles_short = needed > handles_available;
   assign park = branch_park && !kind_loss && !handles_short;
   assign loss = branch_loss || (branch_park && (kind_loss || handles_short));
+
+  // a live forward that closes record 0 queues its walk only when it commits,
+  // since it may still end in error
+  logic deferred;
+
+  assign deferred = closing && !closing_second && !replay && !commit;
 
   // end of a clipped forward
   logic [31:0] clip_end;
@@ -276,6 +283,7 @@ module rsm_hole_update
     free_handle[1] = undo_reserved;
     take_count = 2'd0;
     job_push = 1'b0;
+    walk_at_commit = 1'b0;
     job_start = closing_second ? records[1].first : records[0].first;
     job_tail = closing_second ? records[1].next : records[0].next;
     stale_push = 1'b0;
@@ -345,8 +353,9 @@ module rsm_hole_update
       keep_to = sequence_end;
       commit_done = commit;
       decision_resync = resync_pending || (replay && early);
-      records_changed = run_passed_first || closing;
-      job_push = closing;
+      records_changed = run_passed_first || (closing && !deferred);
+      job_push = closing && !deferred;
+      walk_at_commit = deferred;
       stale_walk = open_passed;
       stale_push = |open_passed;
       if (run_passed_first && closed) begin
