@@ -121,7 +121,7 @@ class Decision:
     handle: int = -1
     fresh: bool = False
     resync: bool = False
-    closed: bool = False
+    retired: bool = False
     record_to: int = 0
     covered_run_end: int = None
 
@@ -152,21 +152,20 @@ class Engine:
         record.walked = True
 
     def _advance(self, entry, connection, new_expected):
-        """Moves E and closes or retires records; returns whether a record changed."""
+        """Moves E and closes or retires records; returns whether a record retired."""
         entry.expected = new_expected
-        changed = False
+        retired = False
         while entry.records and diff(entry.expected, entry.records[0].hole_end) >= 0:
             record = entry.records[0]
             if not record.walked:
                 self._walk(connection, record)
-                changed = True
             if diff(entry.expected, record.run_end) >= 0:
                 entry.records.pop(0)
                 self.free[connection >> 8].add(record.reserved)
-                changed = True
+                retired = True
             else:
                 break
-        return changed
+        return retired
 
     def _loss(self, entry, connection):
         self.counters[LOSS] += 1
@@ -219,7 +218,7 @@ class Engine:
         decision = Decision("forward", keep_from, keep_to, fresh=entry.fresh, resync=entry.resync)
         entry.fresh = False
         entry.resync = False
-        decision.closed = self._advance(entry, connection, keep_to)
+        decision.retired = self._advance(entry, connection, keep_to)
         return decision
 
     def _place(self, entry, segment):
@@ -346,33 +345,39 @@ class Engine:
                     self.free[segment.port].add(record.reserved)
                 return
 
-    def repair_forward(self, segment, decision, state, frame_start, frame_end, path, before):
+    def repair_forward(self, segment, decision, state, frame_start, frame_end, path, before, saved):
         """Commit point of a forward that ended in error: the frame open at its
         last received byte is sent again whole when it began in the segment,
         continued from the segment's start when its SOF word did not come
-        before the segment, and skipped otherwise. A segment that closed or retired a record keeps
-        its effect, and the frame it cut is lost."""
-        entry = self.entries[segment.connection]
-        if decision.closed:
+        before the segment, and skipped otherwise. The segment's own closing
+        of a hole is taken back, and the commit point closes holes again. A
+        segment that retired a record keeps its effect, and the frame it cut
+        is lost."""
+        connection = segment.connection
+        entry = self.entries[connection]
+        if decision.retired:
             if frame_end is not None:
                 path.skip_to(frame_end)
             return
+        records, requests, count = saved
+        entry.records = records
+        del self.requests[requests:]
+        self.counters[REQUEST] = count
+        target = decision.keep_to
         if state != LOCKED:
-            entry.expected = decision.keep_to
             path.hunt()
-            return
-        if frame_start is None:
-            entry.expected = decision.keep_to
-            return
-        if diff(frame_start, decision.keep_from) >= 0:
-            entry.expected = frame_start
+        elif frame_start is None:
+            pass
+        elif diff(frame_start, decision.keep_from) >= 0:
+            target = frame_start
+            path.restart_locked(target)
         elif diff(frame_start + FCIP_HEADER_BYTES, decision.keep_from) >= 0:
-            entry.expected = decision.keep_from
+            target = decision.keep_from
             path.restore(before)
-            return
         else:
-            entry.expected = frame_end
-        path.restart_locked(entry.expected)
+            target = frame_end
+            path.restart_locked(target)
+        self._advance(entry, connection, target)
 
 
 # frame path
@@ -567,8 +572,12 @@ class Block:
         self._replays()
 
     def _segment(self, segment):
-        decision = self.engine.classify(segment)
         connection = segment.connection
+        saved = None
+        if segment.error and connection in self.engine.entries:
+            saved = (copy.deepcopy(self.engine.entries[connection].records), len(self.engine.requests),
+                     self.counters[REQUEST])
+        decision = self.engine.classify(segment)
         if decision.action == "forward":
             path = self.path(connection)
             before = copy.deepcopy(path) if segment.error else None
@@ -583,7 +592,7 @@ class Block:
             if segment.error:
                 state, frame_start, frame_end = path.state, path.frame_start, path.frame_end
                 path.cut()
-                self.engine.repair_forward(segment, decision, state, frame_start, frame_end, path, before)
+                self.engine.repair_forward(segment, decision, state, frame_start, frame_end, path, before, saved)
         elif decision.action == "park":
             begin = diff(decision.keep_from, segment.sequence)
             finish = diff(decision.keep_to, segment.sequence)
@@ -735,6 +744,21 @@ def self_test():
         assert delivered(block, stream) == list(range(1, 12)), (cut, delivered(block, stream))
         assert block.counters[HEADER_FAILED] == 0
 
+    # the segment that closes a hole ends in error: nothing is replayed until its retransmission
+    block = Block()
+    stream = new_stream(1, rng, used)
+    stream.initial_sequence &= ~3
+    while len(stream.data) < 12000:
+        stream.add_frame(4 * rng.randrange(10, 300), rng=rng)
+    block.receive(1, build_packet(stream, 0, 2000))
+    for offset in range(6000, 8000, 400):
+        block.receive(1, build_packet(stream, offset, 400))
+    block.receive(1, build_packet(stream, 2000, 4000), mac_error=True)
+    assert block.counters[REQUEST] == 0
+    block.receive(1, build_packet(stream, 2000, 4000))
+    assert block.counters[REQUEST] == 5
+    block.receive(1, build_packet(stream, 8000, len(stream.data) - 8000))
+    assert delivered(block, stream) == list(range(1, len(stream.frames))), delivered(block, stream)
     return "self test passed"
 
 

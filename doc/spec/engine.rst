@@ -284,8 +284,10 @@ Acceptance
 ``segment_ready`` is 1 in the first cycle of a slot when all of the following
 hold. It may depend on ``segment``.
 
-* The sweep has ended and no repair is waiting. A waiting repair takes the
-  slot instead.
+* The sweep has ended and no repair is ready. A ready repair takes the slot
+  instead. The commit op of a forward that closed a hole (`Closing and
+  retiring records`_) is ready only while the walk queue has an entry for
+  every walk claimed ahead of it (`Port holds`_).
 * The segment's connection has an in-flight entry in use, or is the one in the
   select stage, or two entries are free (one may go to the op in the select
   stage).
@@ -324,6 +326,11 @@ of the clean segment move to a register of their own, which its
 ``segment_end`` clears. A port thus has at most two live segments between
 acceptance and end.
 
+A forward that closes record 0 holds its port in the same way, whether its
+last beat is clean or not, until its commit op has passed the hole stage
+(`Closing and retiring records`_). The next live segment of the port is then
+classified against the record as the commit op left it.
+
 The newest live segment must be decided before the next one is taken, so
 two live segments of a port are accepted at least six cycles apart. A port
 delivers one segment every 6.56 cycles at line rate with 60-byte frames, which
@@ -339,10 +346,15 @@ segment is therefore accepted with a walk entry of its own, and a closing,
 an append to a run under replay or a loss that skips a hole always finds
 room. The engine counts the live ops and repairs in the stages from end to
 hole and compares the count with the free entries of the walk queue, after a
-push in the walker's input register. The result is registered in the second
-cycle of a slot. No op enters in that cycle, so the count holds at the next
-acceptance, and ``segment_ready`` is 0 for a live segment when the count
-reaches the free entries.
+push in the walker's input register. A live segment that closes record 0
+queues its walk from its commit op (`Closing and retiring records`_), so its
+claim stays in the count from its hole stage until that commit op is
+injected, where the op itself takes it over. The result is registered in the
+second cycle of a slot. No op enters in that cycle, so the count holds at the
+next acceptance, and ``segment_ready`` is 0 for a live segment when the count
+reaches the free entries. Such a commit op is injected only while the count
+does not exceed the free entries. The count can exceed them because a repair
+is injected regardless of it and may take the last entry.
 
 ``header_hold`` tells the merge to take no header from a port. The merge
 then gives the segment channel to the replay source, which frees walk
@@ -356,10 +368,11 @@ port's bit is set in the following cases:
 * Fewer than 16 of the port's handles are free and the walker or the
   pipeline has work of that port: a queued walk or stale run, the walk under
   way, a request, an outstanding request, a live segment of that port before
-  its end, or an op of that port in the stages from end to hole or in the
-  walker's input registers. That work returns handles without the port. A
-  connection with a closed record 0 always has such work, so a live segment
-  that extends the run under replay never finds its port short of handles.
+  its end, a closing walk not yet queued by its commit op, or an op of that
+  port in the stages from end to hole or in the walker's input registers.
+  That work returns handles without the port. A connection with a closed
+  record 0 always has such work, so a live segment that extends the run
+  under replay never finds its port short of handles.
 
 A port short of handles without such work is not held. Its next park that
 needs a handle takes the loss of `Loss`_, which queues the oldest run of its
@@ -415,12 +428,13 @@ The in-flight table has four entries. An in-flight entry holds the newest
 state and hole word of a connection while any of its segments is between its
 select stage and its completion. A segment completes at its ``segment_end``,
 a forwarded one at its frame return, and a segment in error when its repair
-passes the hole stage. When an in-flight entry has no segment left and has
-changed, its words are written back to the banks as whole words in a free
-second cycle of a slot, and the entry stays valid as a clean copy. A clean
-entry is reused for another connection two cycles after its write-back at the
-earliest, so that no read issued before the write sees the bank without the
-entry.
+passes the hole stage. A forward that closed record 0 also holds the entry
+from its ``segment_end`` until its commit op passes the hole stage. When an
+in-flight entry has no segment left and has changed, its words are written
+back to the banks as whole words in a free second cycle of a slot, and the
+entry stays valid as a clean copy. A clean entry is reused for another
+connection two cycles after its write-back at the earliest, so that no read
+issued before the write sees the bank without the entry.
 
 One entry serves every segment of its connection, so the table is sized by
 connections with work rather than by segments. At line rate a port has at
@@ -564,8 +578,24 @@ When a forwarded segment moves *E* to or past a record's ``hole_end``, the
 record closes: its run is queued for replay as a walk from ``first`` to
 ``next``, and the record stays, with ``hole_end`` following *E*, so that
 segments arriving meanwhile are appended to its run instead of opening a false
-hole. When *E* reaches or passes the ``run_end`` of record 0, the record
-retires: its reserved handle is freed and its walk stops at that handle.
+hole.
+
+A live segment closes record 0 only when it commits, because it may still end
+in error. Its hole stage moves *E* but leaves the record's ``hole_end`` and
+queues no walk. When its ``segment_end`` arrives without error, the engine
+injects a commit op with the commit point ``keep_to``, as for a repair, but
+which leaves the frame fields alone. The commit op sees record 0 open, closes
+it, queues its walk and sets its ``hole_end`` to *E*. When the segment ends in
+error, the commit op of its repair (`Commit point of a forward`_) does the
+same from the commit point, so the record closes only when that point reaches
+its ``hole_end`` and is open again otherwise. The port takes no live segment
+until the commit op has passed its hole stage, and the connection's in-flight
+entry is held until then. A commit op that finds the walk queue full in the
+classify stage changes nothing and is injected again in a later slot. A live
+segment that passes a run and closes the next hole queues that walk in its
+hole stage, since its repair cannot take back the retired record. When *E*
+reaches or passes the ``run_end`` of record 0, the record retires: its
+reserved handle is freed and its walk stops at that handle.
 
 A forward that passes a whole open run in one step (a segment covering a hole
 and the run behind it) retires the record and sends its run to the stale-run
@@ -734,10 +764,11 @@ or a header check failed in the segment), *E* stays at ``keep_to`` with the
 returned fields. The bytes after *r*
 of a truncated segment are then lost, and the connection hunts when the
 stream no longer matches its fields. A repair applies only when the segment
-is still the newest op of its connection and closed or retired no record.
-Otherwise the segment's effect on *E* stands, the frame cut by the error is
-lost, and the frame path discards the rest of it. A repair that would close a record without
-room in the walk queue leaves *E* unchanged.
+is still the newest op of its connection and retired no record, or when it
+closed record 0 (`Closing and retiring records`_). Otherwise the segment's
+effect on *E* stands, the frame cut by the error is lost, and the frame path
+discards the rest of it. A repair of a segment that closed no hole, and that
+would close a record without room in the walk queue, leaves *E* unchanged.
 
 Handles
 -------

@@ -324,7 +324,12 @@ The rules are:
 12. The walk of a closed hole, or of an append to a closed run, is queued when
     the segment commits, not at its hole update. A closing segment that ends
     in error commits nothing, and a replay requested earlier would return
-    early.
+    early. The engine queues the walk of a live segment that closes record 0
+    from a commit op after the segment's clean ``segment_end``, and a closing
+    segment in error closes the record only when its commit point reaches the
+    hole's end. An append to a closed run queues its walk in the hole stage,
+    and the walker does not request the appended handle while the live
+    segment that parked it may still end in error.
 
 13. The frame fields of a decision are those of the connection's newest frame
     return when the decision is made. When a forwarded segment of the same
@@ -367,7 +372,8 @@ Decisions made to write the models
   keeps four entries and holds live headers instead. A live segment or a
   repair queues at most one walk, and a live header is taken only while the
   free entries exceed the live segments and repairs that are between
-  acceptance and their hole stage. Replayed headers are never held for the
+  acceptance and their hole stage, together with the closings whose walk
+  waits for their commit op. Replayed headers are never held for the
   walk queue, because they queue no walk and drain it.
 - The pipeline model holds the port of rule 14 while no handle is free. The
   engine holds it while fewer than 16 handles are free, which covers the
