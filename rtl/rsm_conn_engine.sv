@@ -223,6 +223,7 @@ module rsm_conn_engine
   logic [3:0]  q3_open_passed;
   logic        q3_closing;
   logic        q3_closing_second;
+  logic        q3_closing_third;
 
   // plan of the hole stage's record edit, worked out in the classify stage
   typedef struct packed {
@@ -241,6 +242,7 @@ module rsm_conn_engine
     logic [3:0] held;
     logic       reached;
     logic       run_passed_first;
+    logic       run_passed_second;
     logic       closed;
     logic       closed_after;
     logic       port;
@@ -849,7 +851,7 @@ module rsm_conn_engine
   logic        p3_applicable;
   logic [3:0]  p3_run_passed;
   logic [3:0]  p3_end_beyond_run;
-  logic [1:0]  p3_hole_passed;
+  logic [2:0]  p3_hole_passed;
   logic [3:0]  p3_run_wraps;
   logic [3:0]  p3_hole_wraps;
   logic [7:0]  p3_start_top_next;
@@ -1029,6 +1031,8 @@ module rsm_conn_engine
   logic [3:0] p3_open_passed;
   logic       p3_closing;
   logic       p3_closing_second;
+  logic       p3_closing_third;
+  logic       p3_run_passed_second;
   logic       p3_closed_after;
   logic       job_space_ahead;
   logic       stale_space_ahead;
@@ -1068,6 +1072,8 @@ module rsm_conn_engine
     .open_passed(p3_open_passed),
     .closing(p3_closing),
     .closing_second(p3_closing_second),
+    .closing_third(p3_closing_third),
+    .run_passed_second(p3_run_passed_second),
     .closed_after(p3_closed_after)
   );
 
@@ -1098,6 +1104,7 @@ module rsm_conn_engine
     p3_edit_plan.held = p3_held;
     p3_edit_plan.reached = p3_reached;
     p3_edit_plan.run_passed_first = p3_run_passed[0];
+    p3_edit_plan.run_passed_second = p3_run_passed_second;
     p3_edit_plan.closed = p3_closed;
     p3_edit_plan.closed_after = p3_closed_after;
     p3_edit_plan.port = q2_port;
@@ -1153,6 +1160,7 @@ module rsm_conn_engine
       q3_open_passed <= p3_open_passed;
       q3_closing <= p3_closing;
       q3_closing_second <= p3_closing_second;
+      q3_closing_third <= p3_closing_third;
     end
   end
 
@@ -1283,6 +1291,7 @@ module rsm_conn_engine
         .held(q3_edit_plan[2*n+h].held),
         .reached(q3_edit_plan[2*n+h].reached),
         .run_passed_first(q3_edit_plan[2*n+h].run_passed_first),
+        .run_passed_second(q3_edit_plan[2*n+h].run_passed_second),
         .closed(q3_edit_plan[2*n+h].closed),
         .closed_after(q3_edit_plan[2*n+h].closed_after),
         .available(handles_available[n+1][q3_edit_plan[2*n+h].port]),
@@ -1372,6 +1381,7 @@ module rsm_conn_engine
     .open_passed(q3_open_passed),
     .closing(q3_closing),
     .closing_second(q3_closing_second),
+    .closing_third(q3_closing_third),
     .expected(q3_expected),
     .sequence_start(q3_start),
     .sequence_end(q3_end),

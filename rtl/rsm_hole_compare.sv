@@ -10,7 +10,7 @@ module rsm_hole_compare
   input  logic        closed,
   output logic [3:0]  run_passed,
   output logic [3:0]  end_beyond_run,
-  output logic [1:0]  hole_passed,
+  output logic [2:0]  hole_passed,
   output logic [3:0]  run_wraps,
   output logic [3:0]  hole_wraps,
   output logic [7:0]  start_top_next,
@@ -96,7 +96,7 @@ module rsm_hole_compare
     for (int i = 0; i < 4; i++) begin
       end_beyond_run[i] = run_passed[i] && !end_at_run[i] && ((i == 3) || !occupied[(i + 1) % 4] || end_before_hole[(i + 1) % 4]);
     end
-    for (int i = 0; i < 2; i++) begin
+    for (int i = 0; i < 3; i++) begin
       hole_passed[i] = occupied[i] && !end_before_hole[i];
     end
   end

@@ -18,6 +18,7 @@ module rsm_hole_edit
   input  logic [3:0]  held,
   input  logic        reached,
   input  logic        run_passed_first,
+  input  logic        run_passed_second,
   input  logic        closed,
   input  logic        closed_after,
   input  logic [1:0]  available,
@@ -51,8 +52,10 @@ module rsm_hole_edit
   assign needed = (kind == KIND_NEW) ? 2'd2 : ((kind == KIND_JOIN) ? 2'd0 : 2'd1);
   assign parked = park && !((kind == KIND_NEW) && full) && (needed <= available);
 
-  // one removal or one insertion, then new fields in one record
+  // one removal or one insertion, then new fields in one record; a forward
+  // past a closed record 0 and the open run behind it removes both
   logic       clear;
+  logic       twice;
   logic [3:0] insert_at;
   logic [3:0] remove_at;
   logic [3:0] edit_at;
@@ -63,6 +66,7 @@ module rsm_hole_edit
 
   always_comb begin
     clear = fresh;
+    twice = 1'b0;
     insert_at = 4'b0000;
     remove_at = 4'b0000;
     edit_at = held;
@@ -74,6 +78,7 @@ module rsm_hole_edit
       remove_at = {3'b000, closed};
     end else if (forward) begin
       remove_at = {3'b000, run_passed_first};
+      twice = run_passed_second;
       edit_at = 4'b0001;
       edit_hole_end = closed_after;
     end else if (parked) begin
@@ -152,6 +157,8 @@ module rsm_hole_edit
       record_out = inserted;
     end else if (shift_up) begin
       record_out = records[(RECORD + 3) % 4];
+    end else if (shift_down && twice) begin
+      record_out = (RECORD < 2) ? records[(RECORD + 2) % 4] : '0;
     end else if (shift_down) begin
       record_out = (RECORD < 3) ? records[(RECORD + 1) % 4] : '0;
     end else begin

@@ -14,7 +14,7 @@ module rsm_hole_plan (
   input  logic [3:0] occupied,
   input  logic       closed,
   input  logic [3:0] run_passed,
-  input  logic [1:0] hole_passed,
+  input  logic [2:0] hole_passed,
   input  logic       inside_run,
   input  logic [3:0] held,
   input  logic       job_space,
@@ -33,31 +33,38 @@ module rsm_hole_plan (
   output logic [3:0] open_passed,
   output logic       closing,
   output logic       closing_second,
+  output logic       closing_third,
+  output logic       run_passed_second,
   output logic       closed_after
 );
 
-  // forwarding: runs and holes that the new expected sequence passes
-  logic [1:0] closing_at;
+  // forwarding: runs and holes that the new expected sequence passes, where
+  // a closed record 0 and one open run behind it retire together
+  logic [2:0] closing_at;
 
   always_comb begin
     open_passed = run_passed;
     open_passed[0] = run_passed[0] && !closed;
   end
 
+  assign run_passed_second = closed && run_passed[1];
   assign closing_at[0] = !run_passed[0] && hole_passed[0] && !closed;
   assign closing_at[1] = run_passed[0] && !run_passed[1] && hole_passed[1];
+  assign closing_at[2] = run_passed_second && !run_passed[2] && hole_passed[2];
   assign closing = |closing_at;
-  assign closing_second = closing_at[1];
-  assign closed_after = run_passed[0] ? (!run_passed[1] && hole_passed[1]) : (occupied[0] && (hole_passed[0] || closed));
+  assign closing_second = closing_at[1] || closing_at[2];
+  assign closing_third = closing_at[2];
+  assign closed_after = run_passed_second ? (!run_passed[2] && hole_passed[2])
+                      : run_passed[0] ? (!run_passed[1] && hole_passed[1]) : (occupied[0] && (hole_passed[0] || closed));
 
-  // a forward that passes more than one run, or an open run without room
-  // for its stale walk, keeps only the bytes up to the end of the first open
-  // hole, which needs a closure job and no stale walk
+  // a forward that passes more than one open run, or an open run without
+  // room for its stale walk, keeps only the bytes up to the end of the first
+  // open hole, which needs a closure job and no stale walk
   logic walk_fail;
   logic forward_fail;
   logic clip;
 
-  assign walk_fail = (|open_passed) && (run_passed[1] || !stale_space);
+  assign walk_fail = (|open_passed) && ((closed ? run_passed[2] : run_passed[1]) || !stale_space);
 
   // only the commit of a repair can meet a full walk queue, because a live
   // header waits at acceptance until the queue has an entry for it

@@ -21,6 +21,7 @@ module rsm_hole_update
   input  logic [3:0]      open_passed,
   input  logic            closing,
   input  logic            closing_second,
+  input  logic            closing_third,
   input  logic [31:0]     expected,
   input  logic [31:0]     sequence_start,
   input  logic [31:0]     sequence_end,
@@ -276,8 +277,8 @@ module rsm_hole_update
     free_handle[1] = undo_reserved;
     take_count = 2'd0;
     job_push = 1'b0;
-    job_start = closing_second ? records[1].first : records[0].first;
-    job_tail = closing_second ? records[1].next : records[0].next;
+    job_start = closing_third ? records[2].first : (closing_second ? records[1].first : records[0].first);
+    job_tail = closing_third ? records[2].next : (closing_second ? records[1].next : records[0].next);
     stale_push = 1'b0;
     stale_walk = 4'b0000;
     for (int i = 0; i < 4; i++) begin

@@ -1836,7 +1836,8 @@ module cartagena_rsm_tb;
     end
 
     // a live segment from the run under replay to the end of the second run, sent while the first replay is still
-    // out: it is kept up to the second run, which is then replayed, and nothing behind it is sent again
+    // out: it is forwarded whole and retires both runs, whose returns are dropped, and nothing behind it is sent
+    // again
     begin
       connection_stream r6;
       r6 = new_connection(0, "r6");
@@ -1892,9 +1893,6 @@ module cartagena_rsm_tb;
     // the directed cases of the protocol model check
     covered_run_cases();
     test_cases();
-
-    // the clipped forward of r6
-    expect_count[10] = expect_count[10] + 1;
   endtask
 
   // duplicates, overlaps and two connections on one index

@@ -569,11 +569,15 @@ retires: its reserved handle is freed and its walk stops at that handle.
 
 A forward that passes a whole open run in one step (a segment covering a hole
 and the run behind it) retires the record and sends its run to the stale-run
-buffer, whose returns are dropped as duplicates. A forward that would pass
-two or more runs, or one open run while the stale-run buffer is full, keeps
-only the bytes up to the ``hole_end`` of the first open record. That record
-closes, and the rest of the segment is not delivered (event *loss*). A live
-segment always finds an entry in the walk queue (`Port holds`_).
+buffer, whose returns are dropped as duplicates. A closed record 0 that the
+same forward passes retires with it, as above, so one forward can remove two
+records. Such a forward is common when the walk of record 0 has been queued
+but not yet answered and a retransmission covers that run and the next. A
+forward that would pass two or more open runs, or one open run while the
+stale-run buffer is full, keeps only the bytes up to the ``hole_end`` of the
+first open record. That record closes, and the rest of the segment is not
+delivered (event *loss*). A live segment always finds an entry in the walk
+queue (`Port holds`_).
 
 Loss
 ----
