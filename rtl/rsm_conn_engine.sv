@@ -226,6 +226,7 @@ module rsm_conn_engine
   logic        q3_closing_second;
   logic        q3_reopen;
   logic        q3_clean;
+  logic        q3_closing_third;
 
   // plan of the hole stage's record edit, worked out in the classify stage
   typedef struct packed {
@@ -244,6 +245,7 @@ module rsm_conn_engine
     logic [3:0] held;
     logic       reached;
     logic       run_passed_first;
+    logic       run_passed_second;
     logic       closed;
     logic       closed_after;
     logic       port;
@@ -870,7 +872,7 @@ module rsm_conn_engine
   logic        p3_applicable;
   logic [3:0]  p3_run_passed;
   logic [3:0]  p3_end_beyond_run;
-  logic [1:0]  p3_hole_passed;
+  logic [2:0]  p3_hole_passed;
   logic [3:0]  p3_run_wraps;
   logic [3:0]  p3_hole_wraps;
   logic [7:0]  p3_start_top_next;
@@ -1050,6 +1052,8 @@ module rsm_conn_engine
   logic [3:0] p3_open_passed;
   logic       p3_closing;
   logic       p3_closing_second;
+  logic       p3_closing_third;
+  logic       p3_run_passed_second;
   logic       p3_closed_after;
   logic       job_space_ahead;
   logic       stale_space_ahead;
@@ -1089,6 +1093,8 @@ module rsm_conn_engine
     .open_passed(p3_open_passed),
     .closing(p3_closing),
     .closing_second(p3_closing_second),
+    .closing_third(p3_closing_third),
+    .run_passed_second(p3_run_passed_second),
     .closed_after(p3_closed_after)
   );
 
@@ -1119,6 +1125,7 @@ module rsm_conn_engine
     p3_edit_plan.held = p3_held;
     p3_edit_plan.reached = p3_reached;
     p3_edit_plan.run_passed_first = p3_run_passed[0];
+    p3_edit_plan.run_passed_second = p3_run_passed_second;
     p3_edit_plan.closed = p3_closed;
     p3_edit_plan.closed_after = p3_closed_after && !((q2_op == OP_LIVE) && p3_closing && !p3_closing_second);
     p3_edit_plan.port = q2_port;
@@ -1176,6 +1183,7 @@ module rsm_conn_engine
       q3_closing_second <= p3_closing_second;
       q3_reopen <= q2_reopen;
       q3_clean <= (q2_op == OP_COMMIT) && repair_clean[q2_port];
+      q3_closing_third <= p3_closing_third;
     end
   end
 
@@ -1306,6 +1314,7 @@ module rsm_conn_engine
         .held(q3_edit_plan[2*n+h].held),
         .reached(q3_edit_plan[2*n+h].reached),
         .run_passed_first(q3_edit_plan[2*n+h].run_passed_first),
+        .run_passed_second(q3_edit_plan[2*n+h].run_passed_second),
         .closed(q3_edit_plan[2*n+h].closed),
         .closed_after(q3_edit_plan[2*n+h].closed_after),
         .available(handles_available[n+1][q3_edit_plan[2*n+h].port]),
@@ -1396,6 +1405,7 @@ module rsm_conn_engine
     .open_passed(q3_open_passed),
     .closing(q3_closing),
     .closing_second(q3_closing_second),
+    .closing_third(q3_closing_third),
     .expected(q3_expected),
     .sequence_start(q3_start),
     .sequence_end(q3_end),
