@@ -123,11 +123,12 @@ while the RTL was written and timed (A1 to A8) were read the same way.
        its MAC for over 50 cycles.
      - serious
      - A live segment of a connection under replay is early and is parked at
-       once; only forwarded segments wait for each other. Open: a live
-       segment that follows a replayed segment decided just before it is in
-       order and forwarded, and waits for that segment's last beat.
+       once; only forwarded segments wait for each other. The walk of a
+       closing forward is queued by its commit op after its clean end, so
+       the port's next live segment is classified while record 0 is closed
+       and is appended to its run instead of waiting for the replay.
      - ``reorder`` (replay with both ports at line rate), ``workload``
-       (closing hole at full load, which fails)
+       (closing hole at full load)
    * - S4
      - At full load, parked beats use the merge twice and replay drains more
        slowly than live traffic is parked, until the handles run out.
