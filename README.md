@@ -124,14 +124,15 @@ the chains stitched by leaf clock net (run 16) and the third tree rework
 | core clock, setup at SS, with setup repair at global routing | as above | -33.7 ps placed; -28.2 ps after the tree stage's repair; -126.0 ps at global routing before its repair, +10.2 ps after it, -3.4 ps (TNS -21.8 ps) after the hold repair that follows | 22 at 28e8814, flow of d42dca9 | open until a finished route |
 | core clock, setup at SS, routed block, extracted parasitics | as above | -70.0 ps (TNS -1.85 ns, 253 endpoints) on the router's snapshot after iteration 0; -76.8 ps (TNS -1.34 ns, 167 endpoints) on the finished route, before the ECO repair; +10.1 ps after it by the repair's own estimate, without the new wires | 25 at 28e8814, flow of 203d3e7 | open |
 | core clock, setup at SS, routed block, sign-off command | as above | -76.8 ps (110 endpoints, TNS -1.41 ns) on the route stage's database without the ECO stage, equal to the ECO stage's own extraction; the ECO repair reaches +15.3 ps by its estimate, its route unfinished | 26 at 28e8814 (route of run 25, ECO stage of 53c2ea0) | open |
-| core clock, setup at SS, RTL with the mends of 1bfe14f | as above | -17.9 ps placed (TNS -0.21 ns), worst in the frame path's assembler and the engine's new acceptance terms; not routed | 30 at 1bfe14f | open until a layout |
+| core clock, setup at SS, RTL with the mends of 1bfe14f | as above | -17.9 ps placed (TNS -0.21 ns), worst in the frame path's assembler and the engine's new acceptance terms; not routed | 30 at 1bfe14f | superseded by run 31 |
+| core clock, setup at SS, RTL with every mend (85f82d7) | as above | -5.1 ps placed (TNS -5.1 ps, one endpoint, frame_path/slots.word_last[50]) | 32 at 85f82d7 | open until a layout |
 | core clock, setup at SS, routed block after the ECO route and the threshold swaps, sign-off command | as above | run 27 (ECO route): -73.0 ps (172 endpoints, TNS -2.88 ns); run 28 (868 cells swapped to SLVT on paths under 20 ps, no wire changed): +7.8 ps at SS (func; TT +98.6, FF +140.9 ps; shift +4.22 ns), every endpoint met, where the flow's own extraction reads +10.0 ps | 27 and 28 at 1376c43 (flow of 55e73be, route of run 25, ECO stage of fe3484b) | met |
 | rx clocks, setup at SS | 1.28 ns | rx_a +110.0 ps, rx_b +0.5 ps placed | 13 at 2036cd4 | met when placed |
 | hold at SS, TT, FF, both modes | clean | sign-off command on run 27's layout: every corner and mode met, worst +5.0 ps at FF in both modes; on run 28's: every corner and mode met, worst +5.0 ps at FF in both modes (func SS +21.6, TT +20.0; shift SS +17.2, TT +19.9 ps) | 27; 28 at 1376c43 | met |
 | segments per two cycles (replay drill) | bench_segment_cycles <= 2.0 | 2.000 | workload run at e887e9a | met |
 | beats per cycle (replay drill) | bench_beat_cycles <= 1.0 | 1.000 | workload run at e887e9a | met |
-| rx_tready at line rate | never low while the MAC has a beat, also with 60-byte frames back to back | 60-byte frames with 1 to 6 payload bytes: one segment per 6.56 core cycles on each port and no stalled cycle, with two connections and one connection per port (6.56 needed; 8.05 at 07e2cb3); closing hole at full load (design review S3): rx_a_tready low in 35, 35 and 32 rx cycles at buffer manager latencies 2, 4 and 6, 102 stalled rx_a cycles in the run in all | workload run at e887e9a | open (`tb/pending`, bench) |
-| no data lost on legal input | every accepted byte delivered | walk queue full, handles short behind a replay, bytes past a covered run, takeover, tiny-segment hunt, an error that cuts a frame before its length is known: their tests pass; a closing segment with a MAC error loses the frame that its retransmission carries | reorder, resync, isolated, backpressure, hunt and errors runs at e887e9a | open (`tb/pending`, bench) |
+| rx_tready at line rate | never low while the MAC has a beat, also with 60-byte frames back to back | 60-byte frames with 1 to 6 payload bytes: one segment per 6.56 core cycles on each port and no stalled cycle, with two connections and one connection per port (6.56 needed; 8.05 at 07e2cb3); closing hole at full load (design review S3) at buffer manager latencies 2, 4 and 6: no stalled cycle (35, 35 and 32 at e887e9a); bench_rx_a_stall_cycles and bench_rx_b_stall_cycles 0 in every run | workload run, `signoff run --only lock,design,bench,coverage,mutants` at 85f82d7 (run 32) | met |
+| no data lost on legal input | every accepted byte delivered | walk queue full, handles short behind a replay, bytes past a covered run, takeover, tiny-segment hunt, an error that cuts a frame before its length is known, a closing segment with a MAC error, a retransmission that covers a run under replay and the next run: their tests pass | reorder, resync, isolated, backpressure, hunt and errors runs at 85f82d7 (run 32) | met in the bench |
 | in-order latency | <= 20 core cycles | 20 counted from the MAC beat plus 2 cycles (an upper bound); 17 from the ingress FIFO read (bench probe, `make bench_extra`, whose fill-during-replay run passes too) | bench and `make bench_extra` at 1bfe14f | met, with no margin on the bound |
 | skew per domain, SS | 80 ps | core_clk 73.8, rx_a 41.7, rx_b 36.9, ring 5.0 on the routed block (project's clock tree check, extracted, derates, SRAM pins included) | 28 at 1376c43 | met |
 | insertion delay, SS | 350 ps | core_clk 366.3, rx_a 319.4, rx_b 320.2, ring 315.4 on the routed block (same check); 365.3 ps for core_clk on placement estimates with the third tree rework (run 18) | 28 at 1376c43; 18 | open (core_clk) |
@@ -150,8 +151,8 @@ the chains stitched by leaf clock net (run 16) and the third tree rework
 | four-state reset simulation | no control output unknown after reset | 0 of 8 unknown on the final netlist | 28 at 1376c43 | met |
 | bench on the netlists (gatesim) | every run passes on the synthesized and final netlists, from random and all-ones starts | the whole run at 1376c43 failed every test at the first ring access from random or all-ones start (the bench read the ring node's power-up output as a frame; the RTL bench fails the same way from all-ones state); with the bench fix of 1b70942, 24 of 24 pass (`signoff run --only bench,coverage,mutants,gatesim`) | 28 | met at 1b70942, function groups only |
 | netlists against the synthesized netlist and the RTL | equiv and rtl pass | equiv passes; rtl fails: 13,926 of 30,707 registers' next states differ from the RTL (5 named), 39 undecided, 471 of 962 SRAM inputs; the same on the placed database before any repair (13,927, run 29), so it comes with synthesis; registers of equal names stay unpaired (FIFO write selects, the state banks' read_out copies, held_valid) | 28 at 1376c43; 29 | open (`tb/pending`) |
-| coverage | 90% of lines and branches | 98.2% of lines, 97.8% of branches | signoff --only coverage at f17f790; at 1bfe14f the check stops on the failing workload run and gives no figure | met at f17f790, open at 1bfe14f |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 in control; the survivors (3 and 16, the merge's take_second and its clock enable; control 91, 96 and 99) change no output, with the reasons in `tb/pending` | signoff --only mutants at f17f790; not run on the RTL of 1bfe14f, where a failing bench run fails the check | met at f17f790 |
+| coverage | 90% of lines and branches | 97.4% of lines, 97.2% of branches | signoff --only coverage at 85f82d7 (run 32) | met |
+| mutants | 26 of 30, 14 of 20 in control | 25 of 30, 17 of 20 in control: survivors 3 and 16 (the merge's take_second and its clock enable) and control 91, 96 and 99 change no output, with the reasons in `tb/pending`; survivors 1 (frame slots, carry_held_previous held while no beat is accepted), 17 (hole update, the run end restored by the repair of a join that covered the next run) and 18 (hole plan, the clip with record 0 closed, which the latest forward rule made rarer) change behaviour and have no test yet | signoff --only mutants at 85f82d7 (run 32) | open |
 
 The block is about three times the planned size of about 50,000 placed
 cells. The plan's own storage sets most of the flops: two 8-entry FIFOs of
