@@ -25,9 +25,16 @@ read_slang --top $top -G RESYNC_CHECKS=$::env(RESYNC_CHECKS) \
 setattr -unset init
 hierarchy -check -top $top
 
+# flops are kept from merging, so that each register of the RTL stays a
+# flop of its own name: the rtl check pairs registers by name, and a
+# register merged into its equal leaves the logic it feeds unproved
+synth -run :coarse -top $top
+yosys proc
+setattr -set keep 1 t:$*dff*
+synth -run coarse:fine -top $top
+
 # units keep their boundaries so that each is mapped on its own and
 # floorplan queries can find its cells by instance name
-synth -run :fine -top $top
 setattr -mod -unset keep_hierarchy *
 foreach unit $::env(SYNTH_KEEP) {
   setattr -mod -set keep_hierarchy 1 $unit ${unit}$*

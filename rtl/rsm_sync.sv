@@ -7,7 +7,7 @@ module rsm_sync #(
   output logic [WIDTH-1:0] out
 );
 
-  logic [WIDTH-1:0] stage [STAGES];
+  logic [STAGES-1:0][WIDTH-1:0] stage;
 
   always_ff @(posedge clk) begin
     stage[0] <= in;
