@@ -240,6 +240,8 @@ module rsm_frame_slots
   logic [31:0]          look_last_at;
   logic [31:0]          look_from;
   logic [31:0]          look_to;
+  logic [30:0]          look_from_stored;
+  logic [31:1]          look_to_stored;
   logic                 look_first;
   logic                 look_last;
   logic                 look_error;
@@ -274,8 +276,10 @@ module rsm_frame_slots
       for (int i = 0; i < 32; i++) begin
         look_first_at[i] <= first_lane == 5'(i);
         look_last_at[i] <= last_lane == 5'(i);
-        look_from[i] <= 5'(i) >= first_lane;
-        look_to[i] <= 5'(i) <= last_lane;
+      end
+      for (int i = 0; i < 31; i++) begin
+        look_from_stored[i] <= 5'(i) >= first_lane;
+        look_to_stored[i+1] <= 5'(i + 1) <= last_lane;
       end
       look_first <= beat.first;
       look_last <= beat.last;
@@ -287,6 +291,11 @@ module rsm_frame_slots
       look_frame <= fields;
     end
   end
+
+  // lane 31 is never before the first lane and lane 0 never after the
+  // last, so those two bits are constants rather than flops
+  assign look_from = {1'b1, look_from_stored};
+  assign look_to = {look_to_stored, 1'b1};
 
   // beat fields converted to positions relative to the beat's lane 0
   logic        locked_form;

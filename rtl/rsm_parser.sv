@@ -98,7 +98,11 @@ module rsm_parser
   assign second_word_now = tcp_offset_now >= 7'd52;
   assign select_now = second_word_now ? 3'((tcp_offset_now - 7'd52) >> 2) : 3'((tcp_offset_now - 7'd20) >> 2);
 
+  // only the upper bits of the offset and of the payload offset are
+  // stored, since both are 2 modulo 4 and synthesis would drop flops that
+  // load a constant
   logic       vlan;
+  logic [6:2] tcp_offset_upper;
   logic [6:0] tcp_offset;
   logic       second_word;
   logic [2:0] select;
@@ -107,12 +111,13 @@ module rsm_parser
   always_ff @(posedge clk) begin
     if (read_enable && read_index == 10'd0) begin
       vlan <= vlan_now;
-      tcp_offset <= tcp_offset_now;
+      tcp_offset_upper <= tcp_offset_now[6:2];
       second_word <= second_word_now;
       select <= select_now;
     end
   end
 
+  assign tcp_offset = {tcp_offset_upper, 2'b10};
   assign tcp_index = second_word ? 10'd2 : 10'd1;
 
   // IP addresses, from word 1 as it is read
@@ -130,6 +135,7 @@ module rsm_parser
   logic [7:0] candidate [13][8];
   logic [7:0] field [13];
   logic [7:0] payload_offset_now;
+  logic [7:2] payload_offset_upper;
 
   always_comb begin
     for (int k = 0; k < 13; k++) begin
@@ -162,12 +168,14 @@ module rsm_parser
       destination_port <= {field[2], field[3]};
       sequence_number <= {field[4], field[5], field[6], field[7]};
       data_offset <= field[12][7:4];
-      payload_offset <= payload_offset_now;
+      payload_offset_upper <= payload_offset_now[7:2];
       rotation <= rotation_now[4:0];
       start_carry <= rotation_now[5];
       port_match <= port_match_now;
     end
   end
+
+  assign payload_offset = {payload_offset_upper, 2'b10};
 
   // the rotation selects the aligner's shifts over 64 window bytes, so each
   // group of four bytes gets its own copy, kept apart in synthesis
