@@ -290,6 +290,15 @@ stage reports, with the macros where it says so.
      - not run
      - not run
      - 33,369 with macros (52%, placed at 1bfe14f); synthesis 21,047.3
+   * - 31 RTL comparison: merged and constant flops
+     - 27268cf and f4a8e0f
+     - synthesis, floorplan and scan swap; ``rtl`` check proved in full on the scan-swapped database
+     - not timed
+     -
+     -
+     -
+     -
+     - synthesis 21,299.7; core 280.80 x 233.28 um
 
 Records:
 
@@ -325,3 +334,4 @@ Records:
    28-eco-finish-threshold-swaps
    29-rebuild-eco-slew-margin-rtl-names
    30-rtl-mends-placement
+   31-rtl-check-register-pairing

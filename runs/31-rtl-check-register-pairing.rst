@@ -1,0 +1,166 @@
+The RTL comparison: merged and constant flops
+=============================================
+
+The ``rtl`` check pairs the registers of the final netlist with those of
+the RTL by name and matches the rest by behaviour. Runs 28 and 29 left
+13,927 of 30,707 registers unmatched, with registers of the same name on
+both sides unpaired. The cause is synthesis merging flops that the RTL
+writes separately but loads with equal data. On the RTL of 749688b that
+is 665 flops (``opt_merge`` in the coarse and fine steps of ``synth``):
+
+* bank 0's write data of the state, hole and descriptor banks (443),
+  merged into bank 1's;
+* the request, write flag and address registers of the state and hole
+  banks (28), which load the same values within each bank;
+* the merge queues' ``read_pointer`` (7), merged into one of their
+  ``group_pointer`` copies;
+* the top bit of each ingress FIFO's Gray pointers (4), merged into the
+  binary pointers;
+* 183 more in the walker, the hole update, the parsers, the aligners and
+  the frame path.
+
+Each merged-away register has no partner. The check takes each vector
+that the reset sets as a possible recoded state machine and records its
+values on both sides. Where such a vector reads a merged-away register,
+which is then free, the recorded values clash (a state bank's ``read_out``
+copies at 1111 in the RTL against 0000 in the netlist, with the RTL's
+``macro_write`` free), and a clashed vector loses its name pairs on both
+sides. The clash also makes the check discard the equal copies that its
+second search finds. The same happens to the write selects, the group
+pointers and ``held_valid``.
+
+Diagnosis
+---------
+
+A small design built from the block's own units (``rsm_async_fifo``,
+two ``rsm_sram_port`` that share write data, ``rsm_data_queue``) went
+through ``flow/synth.tcl``, a bare floorplan and ``flow/scan_swap.tcl``,
+and was judged by ``signoff run --only rtl``. The check's comparison steps
+were printed by a scratch script outside the project. With the RTL read as
+written, the first comparison gave 3 differing points (both synchronizer
+vectors and ``port.read_out``) and 149 unmatched, with ``read_out`` and
+every ``group_pointer`` copy listed on both sides. The small design still
+passed, because the check's optimised reading of the RTL merges as
+synthesis does and then proves every point by behaviour. That reading is
+taken only when it proves every point, which it does not on the block.
+
+Two more causes showed once the merges were gone:
+
+* Slang reads the unpacked stage array of ``rsm_sync`` as a memory, which
+  the fine step maps to flops whose second stage is named
+  ``stage[0][4]`` to ``stage[0][7]``, so the stages pair wrongly.
+* Six flops without reset load a constant 1 that synthesis ties off
+  (``tcp_offset[1]`` in both parsers, ``payload_offset[1]`` in both
+  aligners, ``look_from[31]`` and ``look_to[0]`` in the frame slots). The
+  check starts a register without reset at 0, so the RTL's flop reads 0
+  until its first load, and 453 points stayed unmatched through them.
+
+Fix
+---
+
+* ``flow/synth.tcl`` sets ``keep`` on every flop right after ``proc``, so
+  that no flop is merged (27268cf).
+* ``rsm_sync`` holds its stages in a packed array (27268cf).
+* The parsers store only bits 7:2 and 6:2 of the two offsets, and the
+  frame slots store 31 bits of each lane mask. The constant bits are
+  assigned (f4a8e0f).
+
+Results
+-------
+
+The check ran with ``-j 2`` on the scan-swapped floorplan database of each
+commit (``2_3_scan_swap``). Run 29's figures are from its placed database
+with the chains stitched, on the RTL of 28e8814.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run 29
+     - 27268cf
+     - f4a8e0f
+   * - registers' next states
+     - 13,927 of 30,707 differ
+     - 31,477 of 31,537 proved, 60 undecided
+     - 31,461 of 31,461 proved
+   * - macro inputs
+     - 471 of 962 differ
+     - 962 of 962 proved
+     - 962 of 962 proved
+   * - outputs
+     - 688 of 688 proved
+     - 688 of 688 proved
+     - 688 of 688 proved
+   * - registers without a partner
+     - 753 RTL, 219 netlist
+     - 6 RTL in the first comparison
+     - none
+   * - random cycles
+     - not reached
+     - 2 differences in cycle 0
+     - not needed
+   * - time
+     - 2,779 s
+     - 802 s
+     - 162 s
+
+The lines of the last run::
+
+    pass registers: 31461 of 31461 registers' next states proved equal to the RTL
+    pass clocks: 31371 of 31371 registers' clocks and edges proved equal to the RTL
+    pass resets: 31371 of 31371 registers' resets and sets proved equal to the RTL
+    pass macros: 962 of 962 macro inputs proved equal to the RTL
+    fail pending/*: nothing fails under the pending row cartagena_rsm:rtl: remove the row
+
+At 27268cf the first comparison left 453 points unmatched through the six
+constant flops. The check then took its optimised reading, and the random
+cycles found ``engine.late_free_port`` and ``frame_path.egress_tuser[0]``
+different in the first cycle after reset. That reading merges registers
+that the netlist now keeps apart. The difference was not traced further,
+because at f4a8e0f the first comparison proves every point and no random
+cycles are run.
+
+Cost
+----
+
+The flops that synthesis no longer merges are exactly the 665 above, with
+no others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 749688b
+     - f4a8e0f
+   * - flops
+     - 30,896
+     - 31,561
+   * - clock gates
+     - 100
+     - 100
+   * - synthesis area (um²)
+     - 21,029.2
+     - 21,299.7
+   * - cells at the floorplan (um²)
+     - 19,248.9
+     - 19,499.2
+   * - core (um)
+     - 276.48 x 231.12
+     - 280.80 x 233.28
+   * - die (um)
+     - 280.80 x 235.44
+     - 285.12 x 237.60
+
+The floorplan sizes the core from the netlist, so the die grows by one
+2.16 um step in each direction. The plan, the integration notes and the
+README still give the outline of 749688b, which chip integration holds,
+so the larger die is still to be agreed, or the merged registers are to be
+written once in the RTL, which keeps the outline.
+
+What was not run
+----------------
+
+Placement and every later stage, the bench, gatesim, equiv and the other
+checks on the new netlist were not run. The final layout predates these
+commits, so ``cartagena_rsm:rtl`` stays open until a layout of this RTL
+has gone through the flow.

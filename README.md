@@ -201,16 +201,14 @@ was padded or cut.
 - Once that route is in, the threshold swaps are to be repeated on its
   extraction (the stage does so after the repeaters), and the whole
   sign-off run repeated with the bench of 1b70942.
-- RTL comparison: the `rtl` check fails the same way on the placed
-  database as on the final one (run 29), so the difference comes with
-  synthesis and scan insertion. Synthesis keeps register names, yet
-  registers of equal names on both sides stay unpaired (the ingress
-  FIFOs' one-hot write selects, the state banks' equal `read_out` copies,
-  the merge queue's group pointers, `frame_path.assemble.held_valid`),
-  and 753 RTL and 219 netlist registers have no partner. Mapping memories
-  to flops ahead of the coarse step mended the synchronizers' names but
-  left 13,917 registers unmatched (run 29, not taken). Any fix here is a
-  new synthesis, and with it a new layout.
+- RTL comparison: synthesis merged 665 flops that the RTL writes apart
+  with equal data, and the `rtl` check could not pair the registers
+  around them (run 31). Synthesis now keeps every flop, the synchronizer
+  stages are a packed array, and six flops that loaded a constant are
+  constants, so the check proves every register, output and macro input
+  on the scan-swapped floorplan database. The die grows to 285.12 x
+  237.60 um with the extra flops, and no layout of this RTL has been
+  built past the floorplan.
 - Clock insertion: core_clk 366.3 ps against 350 on the routed block
   (run 28); the time goes ahead of the root gates (150.6 ps against the
   plan's 100, run 18), and a trunk with one driver for each root gate is
