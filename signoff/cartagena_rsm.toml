@@ -53,8 +53,8 @@ reason = "each reset port is asynchronous and enters a two-flop synchronizer in 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["ingress_*.fifo.write_gray", "ingress_*.fifo.write_pointer[3]", "ingress_*.fifo.read_gray", "ingress_*.fifo.read_pointer[3]"]
-reason = "Gray-coded FIFO pointers, one bit changing per write or read, each through a two-flop synchronizer (synthesis merges the top bit of the Gray and binary pointers)"
+from = ["ingress_*.fifo.write_gray", "ingress_*.fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing per write or read, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
