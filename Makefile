@@ -58,6 +58,11 @@ export ASPECT := 1.2
 # fd68a30), so that the placed core comes out at 52%
 export CELL_GROWTH := 1.23
 export CHANNEL_UM := 13.0
+# the outline is frozen with the targets (die 280.80 x 235.44 um, inside the
+# die-area goal); the core that the cell area, growth and utilization give is
+# only printed beside it
+export CORE_WIDTH_UM := 276.48
+export CORE_HEIGHT_UM := 231.12
 export CORE_MARGIN_UM := 2.16
 
 # placement and repair
@@ -172,7 +177,7 @@ $(4): $(BUILD)/stamps/$(1).sha | $(BUILD)/lib/.done
 	@! grep -E '^\[WARNING STA-[0-9]+\] .* not found\.$$$$' $(LOGS)/$(1).log || { echo "$(1): a constraint matches nothing"; exit 1; }
 endef
 
-$(eval $(call stage,2_1_floorplan,floorplan.tcl,$(BUILD)/1_synth.v,$(BUILD)/2_1_floorplan.odb,$(FUNC_SDC),$(UTILIZATION) $(ASPECT) $(CELL_GROWTH) $(CHANNEL_UM) $(CORE_MARGIN_UM)))
+$(eval $(call stage,2_1_floorplan,floorplan.tcl,$(BUILD)/1_synth.v,$(BUILD)/2_1_floorplan.odb,$(FUNC_SDC),$(UTILIZATION) $(ASPECT) $(CELL_GROWTH) $(CHANNEL_UM) $(CORE_MARGIN_UM) $(CORE_WIDTH_UM) $(CORE_HEIGHT_UM)))
 $(eval $(call stage,2_2_grid,grid.tcl,$(BUILD)/2_1_floorplan.odb,$(BUILD)/2_2_grid.odb,,))
 $(eval $(call stage,2_3_scan_swap,scan_swap.tcl,$(BUILD)/2_2_grid.odb,$(BUILD)/2_3_scan_swap.odb,,))
 $(eval $(call stage,3_1_place_global,place_global.tcl,$(BUILD)/2_3_scan_swap.odb,$(BUILD)/3_1_place_global.odb,$(FUNC_SDC),$(PLACE_DENSITY)))

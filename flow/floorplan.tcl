@@ -31,8 +31,11 @@ puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.1f um2" $cell_a
 # and 45 M4 tracks, so that the macros flush with the north edge have their
 # pins on track
 set grid 2.16
-set height [expr {$grid * round(sqrt($core_area / $::env(ASPECT)) / $grid)}]
-set width [expr {$grid * round($height * $::env(ASPECT) / $grid)}]
+set sized_height [expr {$grid * round(sqrt($core_area / $::env(ASPECT)) / $grid)}]
+set sized_width [expr {$grid * round($sized_height * $::env(ASPECT) / $grid)}]
+puts [format "floorplan: core %.2f x %.2f um by the cell area" $sized_width $sized_height]
+set width $::env(CORE_WIDTH_UM)
+set height $::env(CORE_HEIGHT_UM)
 set margin $::env(CORE_MARGIN_UM)
 set die_x [expr {$width + 2 * $margin}]
 set die_y [expr {$height + 2 * $margin}]
