@@ -151,11 +151,11 @@ no others.
      - 280.80 x 235.44
      - 285.12 x 237.60
 
-The floorplan sizes the core from the netlist, so the die grows by one
-2.16 um step in each direction. The plan, the integration notes and the
-README still give the outline of 749688b, which chip integration holds,
-so the larger die is still to be agreed, or the merged registers are to be
-written once in the RTL, which keeps the outline.
+The floorplan sized the core from the netlist, so the die grew by one
+2.16 um step in each direction, past the die-area goal of the limits.
+Since 366ce9d the core is a fixed setting of the floorplan stage at the
+frozen outline (276.48 x 231.12 um, die 280.80 x 235.44 um), and the kept
+flops raise the utilization instead (run 32).
 
 What was not run
 ----------------

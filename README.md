@@ -207,9 +207,9 @@ was padded or cut.
   around them (run 31). Synthesis now keeps every flop, the synchronizer
   stages are a packed array, and six flops that loaded a constant are
   constants, so the check proves every register, output and macro input
-  on the scan-swapped floorplan database. The die grows to 285.12 x
-  237.60 um with the extra flops, and no layout of this RTL has been
-  built past the floorplan.
+  on the scan-swapped floorplan database. The core outline is now a fixed
+  setting at the frozen 276.48 x 231.12 um (366ce9d), so the extra flops
+  raise the utilization; the check has not run on a finished layout.
 - Clock insertion: core_clk 366.3 ps against 350 on the routed block
   (run 28); the time goes ahead of the root gates (150.6 ps against the
   plan's 100, run 18), and a trunk with one driver for each root gate is
