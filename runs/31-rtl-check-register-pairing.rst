@@ -42,7 +42,38 @@ vectors and ``port.read_out``) and 149 unmatched, with ``read_out`` and
 every ``group_pointer`` copy listed on both sides. The small design still
 passed, because the check's optimised reading of the RTL merges as
 synthesis does and then proves every point by behaviour. That reading is
-taken only when it proves every point, which it does not on the block.
+taken only when it proves every point, and on the block the check
+reported the first comparison, so no other reading passed.
+
+The same steps printed on the block (the RTL of f4a8e0f with the synthesis
+script of 749688b, scan-swapped floorplan database) name a merged-away
+register behind each group that runs 28 and 29 listed. There were 723
+registers without a partner after name pairing, 47 vectors taken as
+possible state machines, and clash lines such as::
+
+    CLASH ingress_a.fifo.write_select rows 4 old 8 new 8
+     loose fanin rtl:ingress_a.fifo.write_gray[3]:loose:free
+    CLASH engine.bank[0].state_bank.port.read_out rows 1 old 8 new 8
+     loose fanin rtl:engine.bank[0].state_bank.macro_enable:loose:free rtl:engine.bank[0].state_bank.macro_write:loose:free ...
+    CLASH merge.source_a.queue.group[0].group_pointer rows 3 old 2 new 2
+     loose fanin rtl:merge.source_a.queue.read_pointer[0]:loose:free rtl:merge.source_a.queue.read_pointer[1]:loose:free
+    CLASH frame_path.assemble.held_valid rows 1 old 3 new 3
+     loose fanin rtl:frame_path.assemble.in_valid:loose:free rtl:frame_path.assemble.in_wrap:loose:free
+
+Across all clash lines the merged-away registers behind them are about 30
+flops: the handle prefetch flags of both ports, the merge queues' read
+pointers, the top bits of the Gray pointers, the state banks' request and
+write flag, ``in_valid`` and ``in_wrap`` ahead of the frame assembler, and
+a few walker and handle registers. That run was stopped once these lines
+were in.
+
+On the small design, keeping apart only the registers that feed the
+clashed vectors (the SRAM port's request and write flag, the queue's
+control registers) while the write data and Gray bits still merged gave
+74 registers without a name partner, all matched by behaviour, and every
+one of 4,978 points proved in the first comparison. Keeping apart only
+the roughly 30 flops above may therefore be enough on the block, but this
+was not tried there.
 
 Two more causes showed once the merges were gone:
 
@@ -154,8 +185,9 @@ no others.
 The floorplan sizes the core from the netlist, so the die grows by one
 2.16 um step in each direction. The plan, the integration notes and the
 README still give the outline of 749688b, which chip integration holds,
-so the larger die is still to be agreed, or the merged registers are to be
-written once in the RTL, which keeps the outline.
+so the larger die is still to be agreed. Keeping apart only the flops
+behind the clashed vectors, or writing the merged registers once in the
+RTL, would keep the outline.
 
 What was not run
 ----------------
