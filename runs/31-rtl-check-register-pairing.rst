@@ -189,10 +189,21 @@ so the larger die is still to be agreed. Keeping apart only the flops
 behind the clashed vectors, or writing the merged registers once in the
 RTL, would keep the outline.
 
-What was not run
-----------------
+Other checks and what was not run
+---------------------------------
 
-Placement and every later stage, the bench, gatesim, equiv and the other
+On the same database of f4a8e0f, ``size`` passes (135,053 cells, buffers
+and ties aside), ``equiv`` proves 31,568 registers, 688 outputs and 962
+macro inputs equal to the synthesized netlist, and ``crossings`` passes
+every listed synchronizer, with the Gray pointers as 16 crossings. At this
+stage ``structure`` fails only on the unstitched scan pins (24
+``scan_in`` unread, 24 ``scan_out`` constant, 31,561 ``SI`` pins
+undriven) and ``crossings`` on the ``scan_out`` entry, as on any database
+before the chains are stitched. The twelve bench runs at a514d29 give the
+same verdicts as at 749688b, with ``workload`` and ``errors`` failing on
+the open faults and logs identical to those of 749688b.
+
+Placement and every later stage, gatesim, and the timing and layout
 checks on the new netlist were not run. The final layout predates these
 commits, so ``cartagena_rsm:rtl`` stays open until a layout of this RTL
 has gone through the flow.
