@@ -42,7 +42,38 @@ vectors and ``port.read_out``) and 149 unmatched, with ``read_out`` and
 every ``group_pointer`` copy listed on both sides. The small design still
 passed, because the check's optimised reading of the RTL merges as
 synthesis does and then proves every point by behaviour. That reading is
-taken only when it proves every point, which it does not on the block.
+taken only when it proves every point, and on the block the check
+reported the first comparison, so no other reading passed.
+
+The same steps printed on the block (the RTL of f4a8e0f with the synthesis
+script of 749688b, scan-swapped floorplan database) name a merged-away
+register behind each group that runs 28 and 29 listed. There were 723
+registers without a partner after name pairing, 47 vectors taken as
+possible state machines, and clash lines such as::
+
+    CLASH ingress_a.fifo.write_select rows 4 old 8 new 8
+     loose fanin rtl:ingress_a.fifo.write_gray[3]:loose:free
+    CLASH engine.bank[0].state_bank.port.read_out rows 1 old 8 new 8
+     loose fanin rtl:engine.bank[0].state_bank.macro_enable:loose:free rtl:engine.bank[0].state_bank.macro_write:loose:free ...
+    CLASH merge.source_a.queue.group[0].group_pointer rows 3 old 2 new 2
+     loose fanin rtl:merge.source_a.queue.read_pointer[0]:loose:free rtl:merge.source_a.queue.read_pointer[1]:loose:free
+    CLASH frame_path.assemble.held_valid rows 1 old 3 new 3
+     loose fanin rtl:frame_path.assemble.in_valid:loose:free rtl:frame_path.assemble.in_wrap:loose:free
+
+Across all clash lines the merged-away registers behind them are about 30
+flops: the handle prefetch flags of both ports, the merge queues' read
+pointers, the top bits of the Gray pointers, the state banks' request and
+write flag, ``in_valid`` and ``in_wrap`` ahead of the frame assembler, and
+a few walker and handle registers. That run was stopped once these lines
+were in.
+
+On the small design, keeping apart only the registers that feed the
+clashed vectors (the SRAM port's request and write flag, the queue's
+control registers) while the write data and Gray bits still merged gave
+74 registers without a name partner, all matched by behaviour, and every
+one of 4,978 points proved in the first comparison. Keeping apart only
+the roughly 30 flops above may therefore be enough on the block, but this
+was not tried there.
 
 Two more causes showed once the merges were gone:
 
@@ -156,11 +187,24 @@ The floorplan sized the core from the netlist, so the die grew by one
 Since 366ce9d the core is a fixed setting of the floorplan stage at the
 frozen outline (276.48 x 231.12 um, die 280.80 x 235.44 um), and the kept
 flops raise the utilization instead (run 32).
+Keeping apart only the flops behind the clashed vectors was not tried on
+the block.
 
-What was not run
-----------------
+Other checks and what was not run
+---------------------------------
 
-Placement and every later stage, the bench, gatesim, equiv and the other
+On the same database of f4a8e0f, ``size`` passes (135,053 cells, buffers
+and ties aside), ``equiv`` proves 31,568 registers, 688 outputs and 962
+macro inputs equal to the synthesized netlist, and ``crossings`` passes
+every listed synchronizer, with the Gray pointers as 16 crossings. At this
+stage ``structure`` fails only on the unstitched scan pins (24
+``scan_in`` unread, 24 ``scan_out`` constant, 31,561 ``SI`` pins
+undriven) and ``crossings`` on the ``scan_out`` entry, as on any database
+before the chains are stitched. The twelve bench runs at a514d29 give the
+same verdicts as at 749688b, with ``workload`` and ``errors`` failing on
+the open faults and logs identical to those of 749688b.
+
+Placement and every later stage, gatesim, and the timing and layout
 checks on the new netlist were not run. The final layout predates these
 commits, so ``cartagena_rsm:rtl`` stays open until a layout of this RTL
 has gone through the flow.
