@@ -21,24 +21,26 @@ worst setup path at SS on the final extraction (`make picture`); the
 merge's is the worst, at +10.0 ps.
 
 **Status: not signed off.** The RTL has changed since the block was last
-laid out. At commit e887e9a it mends seven faults found at the ports, and
-half of an eighth: a port
-fell behind line rate on minimum-size segments (04337d7), the walk queue
-overflowed and a handle shortage behind a replay dropped data (b27ed31),
-bytes past a covered run were dropped (cb13e59), and a takeover continued
-another connection's open frame, the hunt never locked with tiny
-interleaved segments, and a ring read cut by a core reset could return a
-mixed word (b5f6011), and a segment with a MAC error that cut a frame
-before its length was known lost that frame (e887e9a). The bench has a
-test of each, and its line-rate check now fails on every rx cycle in which rx_tready stalls the MAC (1569953,
-2378e66). Two faults are still open, and their tests fail, so the bench
-fails in two of its twelve runs (`signoff run --only lock,design,bench` at
-e887e9a): the closing hole at full load (design review S3) stalls port A
-for 32 to 35 rx cycles (workload), and a closing segment with a MAC error
-loses the frame open at the error, which its retransmission should deliver
-(errors). Both stand in the `tb/pending` row `cartagena_rsm:bench`. The new RTL has been synthesized and placed once (run 30), and
-not routed (at 1bfe14f, before the last mend), so the layout figures below
-are of run 28 and its RTL of 28e8814, which lacks these mends.
+laid out. At commit 85f82d7 it mends nine faults found at the ports, each
+with a bench test: a port fell behind line rate on minimum-size segments
+(04337d7), the walk queue overflowed and a handle shortage behind a replay
+dropped data (b27ed31), bytes past a covered run were dropped (cb13e59), a
+takeover continued another connection's open frame, the hunt never locked
+with tiny interleaved segments, and a ring read cut by a core reset could
+return a mixed word (b5f6011), a segment with a MAC error lost the frame
+that its retransmission carries (e887e9a, and fceb97e for a closing
+segment, whose walk is now queued by a commit op after its clean end),
+and the closing hole at full load of design review S3 stalled port A
+(mended by the same commit op, since the port's next segment is then
+parked onto the closed run). A forward past a closed record 0 and the open
+run behind it now retires both records instead of clipping the segment
+(50ca7db). Run 31 mended the `rtl` check's failure: synthesis keeps every
+flop, so that each register of the RTL has a partner (27268cf, f4a8e0f).
+At 85f82d7 every bench run passes and coverage is met, but the mutants
+check catches 25 of 30 where 26 are needed (run 32), so the test command
+fails. The whole change set is being laid out once from synthesis (run 32,
+commit 366ce9d); the layout figures below are still those of run 28 and
+its RTL of 28e8814 unless a row names run 32.
 
 The layout of run 28 was built as follows. Run 25 took the RTL of 28e8814
 with the flow of 203d3e7 from an empty build folder to its first finished
@@ -68,7 +70,9 @@ coverage, mutants and every timing check. What is not met:
 - RTL comparison (`rtl`), run for the first time: 13,921 of 30,707
   registers of the final netlist are not matched to the RTL's, 5 differ
   and 39 are undecided, while the comparison with the synthesized netlist
-  passes. Not traced; a row of `tb/pending`.
+  passes. Traced in run 31 to registers that synthesis merged, mended in
+  synthesis since 27268cf; a row of `tb/pending` until a layout of it is
+  checked.
 - Gate-level runs failed in that whole run at the first ring access from
   random or all-ones start: the bench read the ring node's power-up
   output as a frame (the RTL bench fails the same way from all-ones
@@ -164,24 +168,13 @@ was padded or cut.
 
 ## Open items
 
-- Closing hole at full load (design review S3): a live segment that
-  follows a replayed segment of its connection decided just before it is
-  in order and forwarded, and waits by the merge's order rule for that
-  segment's 46 beats, which the frame path serves after the ports; port A
-  stalls for 32 to 35 rx cycles. No frame-path priority alone keeps the
-  ready high, so the mend is a hole-stage rule that parks such a segment
-  behind the replay (`tb/pending`, bench).
-- Error recovery of a closing segment: when the segment that fills a hole
-  in front of parked segments ends with a MAC error, its retransmission
-  does not deliver the frame open at the error, because a closing forward
-  queues its walk in the hole stage, where no repair reaches it. A trial
-  mend that queues that walk at commit passes these cases but loses a
-  connection in the directed case `model_loss_after_forward`, so it was not
-  taken (`tb/pending`, bench).
-- Layout of the new RTL: every RTL change is to be laid out once, from
-  synthesis, when both faults above are mended; run 30 is a trial to
-  placement only. A rebuild from an empty build folder to a finished
-  route is longer than one working session on this machine (run 29).
+- Layout of the new RTL: run 32 lays out the RTL of 85f82d7 with run 31's
+  synthesis from an empty build folder. A rebuild to a finished route is
+  longer than one working session on this machine (run 29), so the route
+  stage writes snapshots and goes on from them where the build folder
+  survives.
+- Mutants: survivors 1, 17 and 18 of the draw at 85f82d7 change behaviour
+  and have no test in the bench of that commit (run 32).
 - The bench is judged at RESYNC_CHECKS 8 only (`tb/pending`,
   bench_resync_checks).
 - Routing of the ECO finish stage (`FINISH_ROUTE` at 1): its repeaters for
