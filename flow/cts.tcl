@@ -355,11 +355,24 @@ proc delay_branch {net added floor ceiling} {
   set count [expr {int(min(ceil(($floor - $low - $added - $first) / $step) + 1, \
     floor(($ceiling - $high - $added - $first) / $step) + 1))}]
   # insert_buffer puts each new buffer next to the loads, so the strong
-  # buffer goes in last; put in first, it left a BUFx4 driving the branch
+  # buffer goes in last; put in first, it left a BUFx4 driving the branch.
+  # A branch behind a root gate is delayed ahead of the gate, so that the
+  # gate's enable is timed against a clock as late as its registers'; put
+  # behind it, the replay gate's enable from its input port missed by 112 ps
+  set driver [$net getFirstOutput]
+  set gate ""
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]
+      && [string first / [[$driver getInst] getName]] < 0} {
+    set gate [[$driver getInst] getName]
+  }
   for {set i 0} {$i < $count} {incr i} {
     incr delays
-    insert_buffer -net [$net getName] -buffer_cell [expr {$i == $count - 1 ? "BUFx12f_ASAP7_75t_SL" : "BUFx4_ASAP7_75t_SL"}] \
-      -buffer_name clock_delay$delays -net_name clock_delay$delays
+    set cell [expr {$i == $count - 1 ? "BUFx12f_ASAP7_75t_SL" : "BUFx4_ASAP7_75t_SL"}]
+    if {$gate ne ""} {
+      insert_buffer -load_pins [get_pins $gate/CLK] -buffer_cell $cell -buffer_name clock_delay$delays -net_name clock_delay$delays
+    } else {
+      insert_buffer -net [$net getName] -buffer_cell $cell -buffer_name clock_delay$delays -net_name clock_delay$delays
+    }
   }
   if {$count > 0} {
     set added [expr {$added + $first + ($count - 1) * $step}]
