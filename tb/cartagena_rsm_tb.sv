@@ -1890,9 +1890,37 @@ module cartagena_rsm_tb;
       drain();
     end
 
+    // as r6, but the live segment also passes a third run: it is kept up to the second run's hole end, which is
+    // then filled, and the rest counts as a loss and comes again with the pieces behind it
+    begin
+      connection_stream r9;
+      r9 = new_connection(1, "r9");
+      add_frames(r9, 12, 100, 600);
+      expect_frames(r9);
+      size = 200;
+      send_piece(r9, 0, size);
+      send_piece(r9, 2, size, default_options(), 1'b0, 0);
+      send_piece(r9, 4, size, default_options(), 1'b0, 0);
+      send_piece(r9, 6, size, default_options(), 1'b0, 0);
+      wait_macs();
+      wait_cycles(100);
+      replay_latency = 400;
+      send_piece(r9, 1, size);
+      wait_macs();
+      wait_cycles(60);
+      send_segment(r9, 2 * size, 5 * size);
+      drain();
+      replay_latency = 6;
+      for (int i = 5; i < pieces(r9, size); i++) send_piece(r9, i, size);
+      drain();
+    end
+
     // the directed cases of the protocol model check
     covered_run_cases();
     test_cases();
+
+    // the clipped forward of r9
+    expect_count[10] = expect_count[10] + 1;
   endtask
 
   // duplicates, overlaps and two connections on one index
