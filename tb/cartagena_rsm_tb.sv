@@ -1915,6 +1915,31 @@ module cartagena_rsm_tb;
       drain();
     end
 
+    // a segment from the end of the run under replay over the next run and past it is parked as a join, and ends
+    // in error after the replay has reached it. The repair must give the next run back its own run_end, because
+    // the retransmission leaves that run out. Replay latencies of 10 to 100 cycles place the replay's return
+    // between the join's header and its end.
+    begin
+      connection_stream r10;
+      r10 = new_connection(0, "r10");
+      add_frames(r10, 12, 100, 600);
+      expect_frames(r10);
+      size = 200;
+      send_piece(r10, 0, size);
+      send_piece(r10, 2, size, default_options(), 1'b0, 0);
+      send_piece(r10, 4, size, default_options(), 1'b0, 0);
+      wait_macs();
+      wait_cycles(100);
+      replay_latency = 50;
+      send_piece(r10, 1, size, default_options(), 1'b0, 0);
+      send_segment(r10, 3 * size, 7 * size, default_options(), 1'b1, 0);
+      drain();
+      replay_latency = 6;
+      send_piece(r10, 3, size);
+      for (int i = 5; i < pieces(r10, size); i++) send_piece(r10, i, size);
+      drain();
+    end
+
     // the directed cases of the protocol model check
     covered_run_cases();
     test_cases();
