@@ -3733,6 +3733,27 @@ module cartagena_rsm_tb;
     // the same with egress mostly stalled, so that a beat that continues a stream word waits in the word checks
     egress_ready_percent = 30;
     split_entries();
+
+    // a new entry's header split past lane 0 of the stream word of its word 3, with word 0 in the word before, and
+    // a segment of a locked connection between the two halves, so that the second half waits in the word checks
+    // while that segment's frames fill egress
+    sender = new_connection(0, "egress load");
+    add_frames(sender, 12, 1000, MAX_FC_PAYLOAD);
+    expect_frames(sender);
+    sent_to = 2 * 1460;
+    send_range(sender, 0, sent_to, 1460, default_options(), 0);
+    for (split = 9; split < 16; split++) begin
+      connection = new_connection(0, $sformatf("stalled split %0d", split));
+      connection.initial_sequence[4:0] = 5'd24;
+      add_frames(connection, 3, 40, 200);
+      expect_frames(connection);
+      send_segment(connection, 0, split, default_options(), 1'b0, 0);
+      send_segment(sender, sent_to, 1460, default_options(), 1'b0, 0);
+      send_segment(connection, split, connection.size() - split, default_options(), 1'b0, 0);
+      sent_to += 1460;
+    end
+    send_range(sender, sent_to, sender.size(), 1460, default_options(), 0);
+    drain();
     egress_ready_percent = 100;
 
     // locked connections in segments of odd sizes, so that header and delimiter words straddle segments
