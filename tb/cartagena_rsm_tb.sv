@@ -3738,9 +3738,9 @@ module cartagena_rsm_tb;
     // a segment of a locked connection between the two halves, so that the second half waits in the word checks
     // while that segment's frames fill egress
     sender = new_connection(0, "egress load");
-    add_frames(sender, 12, 1000, MAX_FC_PAYLOAD);
+    add_frames(sender, 7, 1000, MAX_FC_PAYLOAD);
     expect_frames(sender);
-    sent_to = 2 * 1460;
+    sent_to = sender.frames[1].start;
     send_range(sender, 0, sent_to, 1460, default_options(), 0);
     for (split = 9; split < 16; split++) begin
       connection = new_connection(0, $sformatf("stalled split %0d", split));
@@ -3748,9 +3748,9 @@ module cartagena_rsm_tb;
       add_frames(connection, 3, 40, 200);
       expect_frames(connection);
       send_segment(connection, 0, split, default_options(), 1'b0, 0);
-      send_segment(sender, sent_to, 1460, default_options(), 1'b0, 0);
+      send_segment(sender, sent_to, 600, default_options(), 1'b0, 0);
       send_segment(connection, split, connection.size() - split, default_options(), 1'b0, 0);
-      sent_to += 1460;
+      sent_to += 600;
     end
     send_range(sender, sent_to, sender.size(), 1460, default_options(), 0);
     drain();
@@ -3772,6 +3772,9 @@ module cartagena_rsm_tb;
       connection.add_filler(phase);
       while (connection.size() < phase * 2204 + 1500) add_frames(connection, 1, 200, 600);
       candidate = connection.frame_at_or_after(phase * 2204 + 160);
+
+      // the lanes below are set from frame candidate + 3 on, which must not have been drawn yet
+      if (candidate < connection.frames.size() - 3) candidate = connection.frames.size() - 3;
 
       // the frame before each resync header sets that header at lane phase + 4 i
       while (connection.frames.size() < candidate + 29) begin
