@@ -1890,9 +1890,62 @@ module cartagena_rsm_tb;
       drain();
     end
 
+    // as r6, but the live segment also passes a third run: it is kept up to the second run's hole end, which is
+    // then filled, and the rest counts as a loss and comes again with the pieces behind it
+    begin
+      connection_stream r9;
+      r9 = new_connection(1, "r9");
+      add_frames(r9, 12, 100, 600);
+      expect_frames(r9);
+      size = 200;
+      send_piece(r9, 0, size);
+      send_piece(r9, 2, size, default_options(), 1'b0, 0);
+      send_piece(r9, 4, size, default_options(), 1'b0, 0);
+      send_piece(r9, 6, size, default_options(), 1'b0, 0);
+      wait_macs();
+      wait_cycles(100);
+      replay_latency = 400;
+      send_piece(r9, 1, size);
+      wait_macs();
+      wait_cycles(60);
+      send_segment(r9, 2 * size, 5 * size);
+      drain();
+      replay_latency = 6;
+      for (int i = 5; i < pieces(r9, size); i++) send_piece(r9, i, size);
+      drain();
+    end
+
+    // a segment from the end of the run under replay over the next run and past it is parked as a join, and ends
+    // in error after the replay has reached it. The repair must give the next run back its own run_end, because
+    // the retransmission leaves that run out. Replay latencies of 10 to 100 cycles place the replay's return
+    // between the join's header and its end.
+    begin
+      connection_stream r10;
+      r10 = new_connection(0, "r10");
+      add_frames(r10, 12, 100, 600);
+      expect_frames(r10);
+      size = 200;
+      send_piece(r10, 0, size);
+      send_piece(r10, 2, size, default_options(), 1'b0, 0);
+      send_piece(r10, 4, size, default_options(), 1'b0, 0);
+      wait_macs();
+      wait_cycles(100);
+      replay_latency = 50;
+      send_piece(r10, 1, size, default_options(), 1'b0, 0);
+      send_segment(r10, 3 * size, 7 * size, default_options(), 1'b1, 0);
+      drain();
+      replay_latency = 6;
+      send_piece(r10, 3, size);
+      for (int i = 5; i < pieces(r10, size); i++) send_piece(r10, i, size);
+      drain();
+    end
+
     // the directed cases of the protocol model check
     covered_run_cases();
     test_cases();
+
+    // the clipped forward of r9
+    expect_count[10] = expect_count[10] + 1;
   endtask
 
   // duplicates, overlaps and two connections on one index
@@ -3680,6 +3733,27 @@ module cartagena_rsm_tb;
     // the same with egress mostly stalled, so that a beat that continues a stream word waits in the word checks
     egress_ready_percent = 30;
     split_entries();
+
+    // a new entry's header split past lane 0 of the stream word of its word 3, with word 0 in the word before, and
+    // a segment of a locked connection between the two halves, so that the second half waits in the word checks
+    // while that segment's frames fill egress
+    sender = new_connection(0, "egress load");
+    add_frames(sender, 7, 1000, MAX_FC_PAYLOAD);
+    expect_frames(sender);
+    sent_to = sender.frames[1].start;
+    send_range(sender, 0, sent_to, 1460, default_options(), 0);
+    for (split = 9; split < 16; split++) begin
+      connection = new_connection(0, $sformatf("stalled split %0d", split));
+      connection.initial_sequence[4:0] = 5'd24;
+      add_frames(connection, 3, 40, 200);
+      expect_frames(connection);
+      send_segment(connection, 0, split, default_options(), 1'b0, 0);
+      send_segment(sender, sent_to, 600, default_options(), 1'b0, 0);
+      send_segment(connection, split, connection.size() - split, default_options(), 1'b0, 0);
+      sent_to += 600;
+    end
+    send_range(sender, sent_to, sender.size(), 1460, default_options(), 0);
+    drain();
     egress_ready_percent = 100;
 
     // locked connections in segments of odd sizes, so that header and delimiter words straddle segments
@@ -3698,6 +3772,9 @@ module cartagena_rsm_tb;
       connection.add_filler(phase);
       while (connection.size() < phase * 2204 + 1500) add_frames(connection, 1, 200, 600);
       candidate = connection.frame_at_or_after(phase * 2204 + 160);
+
+      // the lanes below are set from frame candidate + 3 on, which must not have been drawn yet
+      if (candidate < connection.frames.size() - 3) candidate = connection.frames.size() - 3;
 
       // the frame before each resync header sets that header at lane phase + 4 i
       while (connection.frames.size() < candidate + 29) begin
