@@ -36,11 +36,14 @@ parked onto the closed run). A forward past a closed record 0 and the open
 run behind it now retires both records instead of clipping the segment
 (50ca7db). Run 31 mended the `rtl` check's failure: synthesis keeps every
 flop, so that each register of the RTL has a partner (27268cf, f4a8e0f).
-At 85f82d7 every bench run passes and coverage is met, but the mutants
-check catches 25 of 30 where 26 are needed (run 32), so the test command
-fails. The whole change set is being laid out once from synthesis (run 32,
-commit 366ce9d); the layout figures below are still those of run 28 and
-its RTL of 28e8814 unless a row names run 32.
+At 5d4ae9a the test command passes: every bench run, coverage, and the
+mutants check with 28 of 30 caught (run 32). The whole change set is
+being laid out once from synthesis (run 32, flow of e177765, which also
+moves the skew trim of a root gate's branch ahead of the gate): it reached
+global routing with setup +0.8 ps, hold +11.8 ps and no overflow, and its
+detailed route was not finished in the session that started it. The
+layout figures below are still those of run 28 and its RTL of 28e8814
+unless a row names run 32.
 
 The layout of run 28 was built as follows. Run 25 took the RTL of 28e8814
 with the flow of 203d3e7 from an empty build folder to its first finished
@@ -129,7 +132,7 @@ the chains stitched by leaf clock net (run 16) and the third tree rework
 | core clock, setup at SS, routed block, extracted parasitics | as above | -70.0 ps (TNS -1.85 ns, 253 endpoints) on the router's snapshot after iteration 0; -76.8 ps (TNS -1.34 ns, 167 endpoints) on the finished route, before the ECO repair; +10.1 ps after it by the repair's own estimate, without the new wires | 25 at 28e8814, flow of 203d3e7 | open |
 | core clock, setup at SS, routed block, sign-off command | as above | -76.8 ps (110 endpoints, TNS -1.41 ns) on the route stage's database without the ECO stage, equal to the ECO stage's own extraction; the ECO repair reaches +15.3 ps by its estimate, its route unfinished | 26 at 28e8814 (route of run 25, ECO stage of 53c2ea0) | open |
 | core clock, setup at SS, RTL with the mends of 1bfe14f | as above | -17.9 ps placed (TNS -0.21 ns), worst in the frame path's assembler and the engine's new acceptance terms; not routed | 30 at 1bfe14f | superseded by run 31 |
-| core clock, setup at SS, RTL with every mend (85f82d7) | as above | -5.1 ps placed (TNS -5.1 ps, one endpoint, frame_path/slots.word_last[50]) | 32 at 85f82d7 | open until a layout |
+| core clock, setup at SS, RTL of 85f82d7 with the synthesis of run 31 | as above | -2.6 ps placed (TNS -3.6 ps, 52.91%); -19.6 ps after the tree stage (TNS -0.43 ns); +0.8 ps after global routing's setup and hold repair (TNS 0, 0 overflow, hold +11.8 ps); detailed route not finished | 32 at e177765 | open until a finished route |
 | core clock, setup at SS, routed block after the ECO route and the threshold swaps, sign-off command | as above | run 27 (ECO route): -73.0 ps (172 endpoints, TNS -2.88 ns); run 28 (868 cells swapped to SLVT on paths under 20 ps, no wire changed): +7.8 ps at SS (func; TT +98.6, FF +140.9 ps; shift +4.22 ns), every endpoint met, where the flow's own extraction reads +10.0 ps | 27 and 28 at 1376c43 (flow of 55e73be, route of run 25, ECO stage of fe3484b) | met |
 | rx clocks, setup at SS | 1.28 ns | rx_a +110.0 ps, rx_b +0.5 ps placed | 13 at 2036cd4 | met when placed |
 | hold at SS, TT, FF, both modes | clean | sign-off command on run 27's layout: every corner and mode met, worst +5.0 ps at FF in both modes; on run 28's: every corner and mode met, worst +5.0 ps at FF in both modes (func SS +21.6, TT +20.0; shift SS +17.2, TT +19.9 ps) | 27; 28 at 1376c43 | met |
@@ -137,7 +140,7 @@ the chains stitched by leaf clock net (run 16) and the third tree rework
 | beats per cycle (replay drill) | bench_beat_cycles <= 1.0 | 1.000 | workload run at e887e9a | met |
 | rx_tready at line rate | never low while the MAC has a beat, also with 60-byte frames back to back | 60-byte frames with 1 to 6 payload bytes: one segment per 6.56 core cycles on each port and no stalled cycle, with two connections and one connection per port (6.56 needed; 8.05 at 07e2cb3); closing hole at full load (design review S3) at buffer manager latencies 2, 4 and 6: no stalled cycle (35, 35 and 32 at e887e9a); bench_rx_a_stall_cycles and bench_rx_b_stall_cycles 0 in every run | workload run, `signoff run --only lock,design,bench,coverage,mutants` at 85f82d7 (run 32) | met |
 | no data lost on legal input | every accepted byte delivered | walk queue full, handles short behind a replay, bytes past a covered run, takeover, tiny-segment hunt, an error that cuts a frame before its length is known, a closing segment with a MAC error, a retransmission that covers a run under replay and the next run: their tests pass | reorder, resync, isolated, backpressure, hunt and errors runs at 85f82d7 (run 32) | met in the bench |
-| in-order latency | <= 20 core cycles | 20 counted from the MAC beat plus 2 cycles (an upper bound); 17 from the ingress FIFO read (bench probe, `make bench_extra`, whose fill-during-replay run passes too) | bench and `make bench_extra` at 1bfe14f | met, with no margin on the bound |
+| in-order latency | <= 20 core cycles | 20 counted from the MAC beat plus 2 cycles (an upper bound), bench at 5d4ae9a; 17 from the ingress FIFO read (bench probe, `make bench_extra` at 85f82d7, whose fill-during-replay run passes too) | run 32 | met, with no margin on the bound |
 | skew per domain, SS | 80 ps | core_clk 73.8, rx_a 41.7, rx_b 36.9, ring 5.0 on the routed block (project's clock tree check, extracted, derates, SRAM pins included) | 28 at 1376c43 | met |
 | insertion delay, SS | 350 ps | core_clk 366.3, rx_a 319.4, rx_b 320.2, ring 315.4 on the routed block (same check); 365.3 ps for core_clk on placement estimates with the third tree rework (run 18) | 28 at 1376c43; 18 | open (core_clk) |
 | hold buffers | under 10% of cell area | 3.94% of standard-cell area (13,543 BUFx2) on the final database | 28 at 1376c43 | met |
@@ -155,8 +158,8 @@ the chains stitched by leaf clock net (run 16) and the third tree rework
 | four-state reset simulation | no control output unknown after reset | 0 of 8 unknown on the final netlist | 28 at 1376c43 | met |
 | bench on the netlists (gatesim) | every run passes on the synthesized and final netlists, from random and all-ones starts | the whole run at 1376c43 failed every test at the first ring access from random or all-ones start (the bench read the ring node's power-up output as a frame; the RTL bench fails the same way from all-ones state); with the bench fix of 1b70942, 24 of 24 pass (`signoff run --only bench,coverage,mutants,gatesim`) | 28 | met at 1b70942, function groups only |
 | netlists against the synthesized netlist and the RTL | equiv and rtl pass | equiv passes; rtl fails: 13,926 of 30,707 registers' next states differ from the RTL (5 named), 39 undecided, 471 of 962 SRAM inputs; the same on the placed database before any repair (13,927, run 29), so it comes with synthesis; registers of equal names stay unpaired (FIFO write selects, the state banks' read_out copies, held_valid) | 28 at 1376c43; 29 | open (`tb/pending`) |
-| coverage | 90% of lines and branches | 97.4% of lines, 97.2% of branches | signoff --only coverage at 85f82d7 (run 32) | met |
-| mutants | 26 of 30, 14 of 20 in control | 25 of 30, 17 of 20 in control: survivors 3 and 16 (the merge's take_second and its clock enable) and control 91, 96 and 99 change no output, with the reasons in `tb/pending`; survivors 1 (frame slots, carry_held_previous held while no beat is accepted), 17 (hole update, the run end restored by the repair of a join that covered the next run) and 18 (hole plan, the clip with record 0 closed, which the latest forward rule made rarer) change behaviour and have no test yet | signoff --only mutants at 85f82d7 (run 32) | open |
+| coverage | 90% of lines and branches | 98.4% of lines, 98.0% of branches | `signoff run --only lock,design,bench,coverage,mutants` at 5d4ae9a (run 32) | met |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 in control; the survivors (3 and 16, the merge's take_second and its clock enable; control 91, 96 and 99) change no output, with the reasons in `tb/pending`. At 85f82d7 three more survived (1, 17, 18), each caught since by a test of its own | same run at 5d4ae9a (run 32) | met |
 
 The block is about three times the planned size of about 50,000 placed
 cells. The plan's own storage sets most of the flops: two 8-entry FIFOs of
@@ -173,8 +176,6 @@ was padded or cut.
   longer than one working session on this machine (run 29), so the route
   stage writes snapshots and goes on from them where the build folder
   survives.
-- Mutants: survivors 1, 17 and 18 of the draw at 85f82d7 change behaviour
-  and have no test in the bench of that commit (run 32).
 - The bench is judged at RESYNC_CHECKS 8 only (`tb/pending`,
   bench_resync_checks).
 - Routing of the ECO finish stage (`FINISH_ROUTE` at 1): its repeaters for
