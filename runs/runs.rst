@@ -299,6 +299,15 @@ stage reports, with the macros where it says so.
      -
      -
      - synthesis 21,299.7; core 280.80 x 233.28 um
+   * - 32 closing walk at commit, two records per forward, layout
+     - 85f82d7 (RTL), 5d4ae9a (bench), flow of e177765
+     - global route, detailed route started; test command passes at 5d4ae9a
+     - -2.6 placed; -19.6 after the tree; +0.8 at global route
+     - -0.004; -0.43; 0
+     - +11.8 ps at global route
+     - 0
+     - not finished
+     - 35,793 with macros (56%, global route); synthesis 21,351.2
 
 Records:
 
@@ -335,3 +344,4 @@ Records:
    29-rebuild-eco-slew-margin-rtl-names
    30-rtl-mends-placement
    31-rtl-check-register-pairing
+   32-closing-walk-at-commit-layout

@@ -214,8 +214,13 @@ was padded or cut.
   first (about 50 minutes each); this path has not run yet.
 - Five mutants survive, each changing no output by the reasoning and
   scratch runs in `tb/pending`; mutant 91's reasoning is not proved.
-  That reasoning was made on the RTL before 1bfe14f, whose merge and
-  engine changed; the mutants check has not run on 1bfe14f.
+  The same five survive the draw at 5d4ae9a (run 32); their reasoning
+  was made on earlier RTL and was not redone for the engine's new rules.
+- Two of the new tests depend on timing: the reorder run's case r10
+  catches mutant 17 only while the replay returns before the errored
+  segment ends (buffer manager latency 10 to 100 cycles; the case uses
+  50), and the hunt run's stalled split entries catch mutant 1 through
+  the egress stalls that seed 8 draws.
 - Release 1.0 needs a whole `make signoff` from a clean clone, which takes
   longer than a session on this machine (about an hour to global routing,
   four hours of detailed routing, three of the ECO stage), so it has not
