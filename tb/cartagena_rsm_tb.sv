@@ -1717,6 +1717,30 @@ module cartagena_rsm_tb;
     expect_clean();
   endtask
 
+  // parks pieces 2, 4 and on behind holes of one piece, closes the first hole while the replay is held back, then
+  // sends one live segment from the run under replay over the given number of pieces and the rest from piece 5
+  task automatic forward_past_runs(int port, string name, int runs, int spanned);
+    connection_stream stream;
+    int size;
+    stream = new_connection(port, name);
+    add_frames(stream, 12, 100, 600);
+    expect_frames(stream);
+    size = 200;
+    send_piece(stream, 0, size);
+    for (int i = 1; i <= runs; i++) send_piece(stream, 2 * i, size, default_options(), 1'b0, 0);
+    wait_macs();
+    wait_cycles(100);
+    replay_latency = 400;
+    send_piece(stream, 1, size);
+    wait_macs();
+    wait_cycles(60);
+    send_segment(stream, 2 * size, spanned * size);
+    drain();
+    replay_latency = 6;
+    for (int i = 5; i < pieces(stream, size); i++) send_piece(stream, i, size);
+    drain();
+  endtask
+
   // early segments, parked runs and replays
   task automatic test_reorder();
     connection_stream r1;
@@ -1838,27 +1862,7 @@ module cartagena_rsm_tb;
     // a live segment from the run under replay to the end of the second run, sent while the first replay is still
     // out: it is forwarded whole and retires both runs, whose returns are dropped, and nothing behind it is sent
     // again
-    begin
-      connection_stream r6;
-      r6 = new_connection(0, "r6");
-      add_frames(r6, 12, 100, 600);
-      expect_frames(r6);
-      size = 200;
-      send_piece(r6, 0, size);
-      send_piece(r6, 2, size, default_options(), 1'b0, 0);
-      send_piece(r6, 4, size, default_options(), 1'b0, 0);
-      wait_macs();
-      wait_cycles(100);
-      replay_latency = 400;
-      send_piece(r6, 1, size);
-      wait_macs();
-      wait_cycles(60);
-      send_segment(r6, 2 * size, 3 * size);
-      drain();
-      replay_latency = 6;
-      for (int i = 5; i < pieces(r6, size); i++) send_piece(r6, i, size);
-      drain();
-    end
+    forward_past_runs(0, "r6", 2, 3);
 
     // port B segments in order between the back-to-back replays of a run with a second hole behind it
     begin
@@ -1892,28 +1896,7 @@ module cartagena_rsm_tb;
 
     // as r6, but the live segment also passes a third run: it is kept up to the second run's hole end, which is
     // then filled, and the rest counts as a loss and comes again with the pieces behind it
-    begin
-      connection_stream r9;
-      r9 = new_connection(1, "r9");
-      add_frames(r9, 12, 100, 600);
-      expect_frames(r9);
-      size = 200;
-      send_piece(r9, 0, size);
-      send_piece(r9, 2, size, default_options(), 1'b0, 0);
-      send_piece(r9, 4, size, default_options(), 1'b0, 0);
-      send_piece(r9, 6, size, default_options(), 1'b0, 0);
-      wait_macs();
-      wait_cycles(100);
-      replay_latency = 400;
-      send_piece(r9, 1, size);
-      wait_macs();
-      wait_cycles(60);
-      send_segment(r9, 2 * size, 5 * size);
-      drain();
-      replay_latency = 6;
-      for (int i = 5; i < pieces(r9, size); i++) send_piece(r9, i, size);
-      drain();
-    end
+    forward_past_runs(1, "r9", 3, 5);
 
     // a segment from the end of the run under replay over the next run and past it is parked as a join, and ends
     // in error after the replay has reached it. The repair must give the next run back its own run_end, because
