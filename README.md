@@ -176,6 +176,12 @@ was padded or cut.
   longer than one working session on this machine (run 29), so the route
   stage writes snapshots and goes on from them where the build folder
   survives.
+- The closing hole at full load passes because the port's next live header
+  reaches the engine after the commit op has closed record 0 and before the
+  replayed header of the run; that order comes from the latencies, not
+  from a rule. A live segment that arrives after the replay of the closing
+  run has been decided is still forwarded and waits for that segment's
+  beats; no test sends one at line rate.
 - The bench is judged at RESYNC_CHECKS 8 only (`tb/pending`,
   bench_resync_checks).
 - Routing of the ECO finish stage (`FINISH_ROUTE` at 1): its repeaters for
