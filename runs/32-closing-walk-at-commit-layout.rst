@@ -178,3 +178,22 @@ each class's worst path in black.
 The project's CI rules on the stitched database (``check_floorplan.py``
 global, supplies, constraints in both modes, run by hand with the commands
 of ``make ci-check``) pass.
+
+The test command at 03a3dcf (after r6 and r9 were put into one task, which
+leaves the reorder run's cycles and counters as they were) passes again:
+lock, design, bench, coverage and mutants, with the same five survivors.
+
+What was not run
+----------------
+
+The detailed route was started at 01:18 UTC and had not finished when the
+session ended its work; the ECO stages, the final stage, the views, the
+project's scripts and every layout and timing check of the sign-off
+command did not run on this RTL. The clock tree check was not run; the
+tree stage's own trim read core_clk's sinks at 334.4 to 393.2 ps, above
+the 350 ps insertion target. ``make model`` and ``make bench_extra`` ran
+at 85f82d7, before run 31's RTL edits and the new tests. The new tests r10
+and the stalled split entries depend on timing and on seed 8's egress
+stalls, and none of the new tests was run on the RTL at 07e2cb3. The
+bench at RESYNC_CHECKS 4 was run only in part (errors, workload, cases,
+reorder and hunt), with the failures that ``tb/pending`` lists.
