@@ -183,6 +183,14 @@ The test command at 03a3dcf (after r6 and r9 were put into one task, which
 leaves the reorder run's cycles and counters as they were) passes again:
 lock, design, bench, coverage and mutants, with the same five survivors.
 
+Detailed routing
+~~~~~~~~~~~~~~~~
+
+The route stage started at 01:18 UTC on 12 threads. Iteration 0 ended after
+63 minutes with 93,720 violations (peak 47.8 GB resident, 21 GB of swap in
+use at its end), and its database was written to
+``route_snapshots/start_00/drt_iter0.odb``; iteration 1 began at 02:30.
+
 What was not run
 ----------------
 
