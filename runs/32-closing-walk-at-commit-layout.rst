@@ -189,7 +189,10 @@ Detailed routing
 The route stage started at 01:18 UTC on 12 threads. Iteration 0 ended after
 63 minutes with 93,720 violations (peak 47.8 GB resident, 21 GB of swap in
 use at its end), and its database was written to
-``route_snapshots/start_00/drt_iter0.odb``; iteration 1 began at 02:30.
+``route_snapshots/start_00/drt_iter0.odb``; iteration 1 began at 02:30
+and had reached 60% with 53,905 violations at 03:32, when this record was
+written. The stage, started again on the same build folder, goes on from
+the newest snapshot.
 
 What was not run
 ----------------

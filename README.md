@@ -41,7 +41,9 @@ mutants check with 28 of 30 caught (run 32). The whole change set is
 being laid out once from synthesis (run 32, flow of e177765, which also
 moves the skew trim of a root gate's branch ahead of the gate): it reached
 global routing with setup +0.8 ps, hold +11.8 ps and no overflow, and its
-detailed route was not finished in the session that started it. The
+detailed route was not finished in the session that started it
+(iteration 0 written as a snapshot with 93,720 violations; iteration 1 at
+60% when these notes were written). The
 layout figures below are still those of run 28 and its RTL of 28e8814
 unless a row names run 32.
 
