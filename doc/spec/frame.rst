@@ -370,7 +370,7 @@ A short frame can end within those three cycles, so every frame that the
 tracker processes in the meantime waits for the result, and is sent only if
 it is good. A frame that ends while the result is still due passes the wait
 on to the frame after it. If the CRC is not good, the connection hunts again
-at the same combination from a byte count of 0, and nothing of the frames
+at the same phase with set 0, from a byte count of 0, and nothing of the frames
 processed in the meantime is sent or counted as a header failure. Whether
 the first real header behind a false one becomes the new candidate
 therefore depends on the beat timing: when the result arrives before that
@@ -386,8 +386,9 @@ connection, so the slot counts the results still due for candidates that it
 has left, and the next result to arrive belongs to the oldest of them. A good
 result on a candidate that the slot has left counts the relock and changes
 nothing else, so the new candidate waits for its own result. A bad one sends
-the connection back to hunting from a byte count of 0 as above, and the new
-candidate is dropped with the frames processed in the meantime. At most two
+the connection back to hunting at its phase with set 0, from a byte count of
+0 as above, and the new candidate is dropped with the frames processed in the
+meantime. At most two
 results are due at a time, because each arrives three cycles after the beat
 with its candidate's last CRC byte, and the next candidate's last CRC byte
 comes at least two beats later.
