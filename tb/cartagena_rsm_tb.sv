@@ -157,6 +157,7 @@ module cartagena_rsm_tb;
   int line_rate_worst[2] = '{0, 0};
   longint line_rate_stalls[2] = '{0, 0};
   longint line_rate_total[2] = '{0, 0};
+  longint line_rate_low[2] = '{0, 0};
   int line_rate_phases = 0;
   bit latency_tracking = 1'b0;
   bit ingress_exact = 1'b1;
@@ -280,6 +281,7 @@ module cartagena_rsm_tb;
       next_valid = 1'b0;
       return;
     end
+    if (line_rate_check && ready !== 1'b1) line_rate_low[port]++;
     if (valid && !ready) begin
       mac_stall[port]++;
       if (line_rate_check) begin
@@ -1518,6 +1520,7 @@ module cartagena_rsm_tb;
     for (int port = 0; port < 2; port++) begin
       line_rate_stalls[port] = 0;
       line_rate_worst[port] = 0;
+      line_rate_low[port] = 0;
     end
   endfunction
 
@@ -1526,11 +1529,14 @@ module cartagena_rsm_tb;
     line_rate_phases++;
     $display("%s: rx_a_tready low in %0d cycles with a beat offered (%0d in a row at most), rx_b_tready in %0d (%0d)",
              phase, line_rate_stalls[0], line_rate_worst[0], line_rate_stalls[1], line_rate_worst[1]);
+    $display("%s: rx_a_tready low in %0d cycles in all, rx_b_tready in %0d", phase, line_rate_low[0], line_rate_low[1]);
     for (int port = 0; port < 2; port++) begin
       line_rate_total[port] += line_rate_stalls[port];
       if (line_rate_stalls[port] > 0) begin
         fail($sformatf("%s: rx_%s_tready low in %0d rx cycles in which the MAC offered a beat at line rate",
                        phase, port ? "b" : "a", line_rate_stalls[port]));
+      end else if (line_rate_low[port] > 0) begin
+        fail($sformatf("%s: rx_%s_tready low in %0d rx cycles at line rate", phase, port ? "b" : "a", line_rate_low[port]));
       end
     end
   endfunction
@@ -1653,6 +1659,10 @@ module cartagena_rsm_tb;
     tiny_segment_phase(300, 2);
     tiny_segment_phase(200, 1);
     for (int latency = 2; latency <= 6; latency += 2) closing_hole_phase(9, latency);
+    for (int latency = 2; latency <= 6; latency++) begin
+      closing_hole_phase(12, latency, 4);
+      closing_hole_phase(12, latency, 8);
+    end
     replay_drill(0, 200, 64, per_segment, unused);
     replay_drill(0, 200, 1460, unused, per_beat);
     $display("FIGURE segment_cycles %0.3f", per_segment);
@@ -2582,14 +2592,16 @@ module cartagena_rsm_tb;
   endtask
 
   // port A parks segment 6 and closes its hole with segment 5 while both ports run at line rate with
-  // full-size segments, the closing hole of design review case S3
-  task automatic closing_hole_phase(int segments_per_port, int latency);
+  // full-size segments, the closing hole of design review case S3. A pause of port A's MAC before segment 9
+  // lets the replay of the closed run be decided before that segment's header.
+  task automatic closing_hole_phase(int segments_per_port, int latency, int pause = -1);
     connection_stream early;
     connection_stream steady;
     string phase;
     phase = $sformatf("hole closed at full load, buffer manager latency %0d", latency);
-    early = new_connection(0, $sformatf("closing %0d", latency));
-    steady = new_connection(1, $sformatf("steady %0d", latency), 1'b1);
+    if (pause >= 0) phase = $sformatf("%s, port A paused %0d rx cycles", phase, pause);
+    early = new_connection(0, (pause < 0) ? $sformatf("closing %0d", latency) : $sformatf("closing %0d paused %0d", latency, pause));
+    steady = new_connection(1, (pause < 0) ? $sformatf("steady %0d", latency) : $sformatf("steady %0d paused %0d", latency, pause), 1'b1);
     while (early.size() < (segments_per_port + 2) * 1460) add_frames(early, 1, 64, MAX_FC_PAYLOAD);
     while (steady.size() < (segments_per_port + 2) * 1460) add_frames(steady, 1, 64, MAX_FC_PAYLOAD);
     expect_frames(early);
@@ -2599,7 +2611,7 @@ module cartagena_rsm_tb;
     // pieces 0 to 3 in order, then piece 5, then piece 4
     line_rate_start();
     for (int i = 0; i < segments_per_port; i++) begin
-      send_piece(early, (i == 4 || i == 5) ? 9 - i : i, 1460);
+      send_piece(early, (i == 4 || i == 5) ? 9 - i : i, 1460, default_options(), 1'b0, (i == 8) ? pause : -1);
       send_piece(steady, i, 1460);
     end
     wait_macs();
