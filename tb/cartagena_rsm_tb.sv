@@ -168,6 +168,8 @@ module cartagena_rsm_tb;
   longint egress_block_until = 0;
   longint park_block_until = 0;
   longint request_block_until = 0;
+  longint replay_block_until = 0;
+  int replay_pause = 0;
   bit ring_response_timing = 1'b0;
   int ring_response_cycles = 0;
   longint last_activity = 0;
@@ -797,6 +799,7 @@ module cartagena_rsm_tb;
             replay_segment_count++;
           end
           replayed_segments++;
+          replay_block_until = core_cycle + replay_pause;
           store[replay_handle] = null;
           replay_handle = -1;
           replay_beat = 0;
@@ -816,6 +819,7 @@ module cartagena_rsm_tb;
     // next replay beat
     if (!replay_tvalid || replay_tready) begin
       if (replay_handle < 0 && request_queue.size() > 0 && core_cycle >= request_cycle[0] + replay_latency - 1
+          && core_cycle >= replay_block_until
           && store[request_queue[0]] != null && store[request_queue[0]].complete) begin
         replay_handle = request_queue.pop_front();
         void'(request_cycle.pop_front());
@@ -2507,6 +2511,8 @@ module cartagena_rsm_tb;
 
     stopped_replay_case();
     park_stall_case(20000);
+    older_fields_case(4);
+    older_fields_case(8);
     expect_clean();
   endtask
 
@@ -2699,6 +2705,85 @@ module cartagena_rsm_tb;
     while (core_cycle < egress_block_until) @(posedge core_clk);
     drain();
     no_loss_check("egress stopped behind a replay", losses_before, single);
+  endtask
+
+  // a locked connection parks a segment, closes its hole and parks the next segment while the run is being
+  // requested, and the two are replayed 5 cycles apart. Egress stops the given number of cycles after the first
+  // replay beat, so the first segment waits in the frame path without its frame return while the second is
+  // decided, and then runs at 30% while port B's backlog and eight connections of port A pass ahead of the
+  // second one, which then finds the connection's slot taken
+  task automatic older_fields_case(int stop_after);
+    connection_stream held;
+    connection_stream backlog;
+    connection_stream others[8];
+    int hole;
+    longint first_replay;
+    held = new_connection(1, $sformatf("older fields %0d", stop_after));
+    held.initial_sequence[4:0] = 5'd0;
+    add_frames(held, 3, 40, 300);
+    add_frames(held, 4, 1000, 1000);
+    expect_frames(held);
+    backlog = new_connection(1, $sformatf("older fields backlog %0d", stop_after));
+    add_frames(backlog, 3, 40, 300);
+    while (backlog.size() < backlog.frames[2].start + 3000) add_frames(backlog, 1, 200, 1000);
+    expect_frames(backlog);
+    foreach (others[k]) begin
+      others[k] = new_connection(0, $sformatf("older fields %0d other %0d", stop_after, k));
+      add_frames(others[k], 3, 40, 300);
+      add_frames(others[k], 4, 200, 400);
+      expect_frames(others[k]);
+      send_segment(others[k], 0, others[k].frames[2].start);
+    end
+    send_segment(backlog, 0, backlog.frames[2].start);
+
+    // six more connections, so that no slot holds one of the others
+    for (int k = 0; k < 6; k++) begin
+      connection_stream filler;
+      filler = new_connection(k % 2, $sformatf("older fields %0d filler %0d", stop_after, k));
+      add_frames(filler, 6, 40, 300);
+      expect_frames(filler);
+      send_segment(filler, 0, filler.size());
+    end
+
+    // [hole + 3, hole + 23) parked, [hole, hole + 3) closes it and [hole + 23, hole + 163) joins the run
+    hole = held.frames[3].start + 100;
+    hole = hole - hole % 32 + 1;
+    send_segment(held, 0, hole);
+    drain();
+    send_segment(held, hole + 3, 20);
+    drain();
+    request_block_until = core_cycle + 100000;
+    send_segment(held, hole, 3);
+    send_segment(held, hole + 23, 140, default_options(), 1'b0, 0);
+    wait_macs();
+    wait_cycles(200);
+
+    replay_pause = 5;
+    request_block_until = core_cycle + 20;
+    send_segment(backlog, backlog.frames[2].start, 1460);
+    fork
+      begin
+        wait_cycles(30);
+        foreach (others[k]) send_segment(others[k], others[k].frames[2].start, 20);
+      end
+      begin
+        while (!(replay_tvalid && replay_tready)) @(posedge core_clk);
+        first_replay = core_cycle;
+        while (core_cycle < first_replay + stop_after) @(posedge core_clk);
+        egress_block_until = core_cycle + 60;
+        while (core_cycle < egress_block_until) @(posedge core_clk);
+        egress_ready_percent = 30;
+        wait_cycles(300);
+        egress_ready_percent = 100;
+      end
+    join
+    drain();
+    replay_pause = 0;
+
+    send_range(held, hole + 163, held.size(), 500);
+    send_range(backlog, backlog.frames[2].start + 1460, backlog.size(), 1000);
+    foreach (others[k]) send_range(others[k], others[k].frames[2].start + 20, others[k].size(), 500);
+    drain();
   endtask
 
   // a random order of six segments in which at most two runs lie beyond the first missing segment
