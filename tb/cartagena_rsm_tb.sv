@@ -1741,6 +1741,35 @@ module cartagena_rsm_tb;
     drain();
   endtask
 
+  // runs parked at 1500 and 2500, and at 3500 for an early segment; then one segment [from, to) over the run at
+  // 1500, the whole hole at 2000 and into or past the run at 2500. Its bytes in that hole are never sent again. An
+  // early one is followed by the rest of the first hole, the hole at 3000 and the stream from 4000, an in-order one
+  // by the stream from its end.
+  task automatic two_hole_segment(int port, int from, int to);
+    connection_stream connection;
+    connection_stream cases[$];
+    logic [31:0] losses_before;
+    connection = new_connection(port, $sformatf("two holes %0d to %0d", from, to));
+    while (connection.size() < 9000) add_frames(connection, 1, 40, 1200);
+    expect_frames(connection);
+    cases.push_back(connection);
+    read_counter(10, losses_before);
+    send_segment(connection, 0, 1000);
+    send_segment(connection, 1500, 500);
+    send_segment(connection, 2500, 500);
+    if (from > 1000) send_segment(connection, 3500, 500);
+    send_segment(connection, from, to - from);
+    if (from > 1000) begin
+      send_segment(connection, 1000, from - 1000);
+      send_segment(connection, 3000, 500);
+      send_range(connection, 4000, connection.size(), 500);
+    end else begin
+      send_range(connection, to, connection.size(), 500);
+    end
+    drain();
+    no_loss_check(connection.name, losses_before, cases);
+  endtask
+
   // early segments, parked runs and replays
   task automatic test_reorder();
     connection_stream r1;
@@ -1922,6 +1951,14 @@ module cartagena_rsm_tb;
       for (int i = 5; i < pieces(r10, size); i++) send_piece(r10, i, size);
       drain();
     end
+
+    // a segment over two holes, early and in order, at the ends of its range and between
+    two_hole_segment(0, 1001, 2501);
+    two_hole_segment(1, 1499, 2999);
+    two_hole_segment(0, 1250, 2750);
+    two_hole_segment(1, 1000, 3001);
+    two_hole_segment(0, 1000, 3999);
+    two_hole_segment(1, 1000, 3500);
 
     // the directed cases of the protocol model check
     covered_run_cases();
