@@ -3404,6 +3404,41 @@ module cartagena_rsm_tb;
     drain();
   endtask
 
+  // a connection locked at byte phase 1 to 3 repairs a segment in error back to the start of frame F, which began in
+  // it; fifth_record_loss then skips F's first 300 bytes, so the replay of the first run is the first forward after
+  // both the repair and the loss. The hunt from that replay must stay at the connection's phase, and take the header
+  // after F as its candidate.
+  task automatic repair_then_loss(int port, int phase);
+    connection_stream connection;
+    int lock_end;
+    int start;
+    int payload;
+
+    // fewer checks per beat reach the phase after two sets at each phase before it
+    connection = new_connection(port, $sformatf("repair then loss %0d", phase));
+    connection.add_filler(phase);
+    while (connection.size() < (2 * phase + 2) * 2235 + 1500) add_frames(connection, 1, 100, 600);
+    lock_end = connection.frames[connection.frame_at_or_after((2 * phase + 2) * 2235 + 160)].start + 1;
+
+    // F ends in the third beat of the replay or later, and the header after it ends in that run with its word 3 in
+    // the first four words of a stream word, which the first set checks with four checks per beat
+    start = connection.size();
+    payload = 4 * $urandom_range(120, 75);
+    while (int'((connection.initial_sequence + 32'(start + 64 + payload + 15)) % 32) >= 16) payload += 4;
+    connection.add_frame(payload);
+    while (connection.size() < start + 9000) add_frames(connection, 1, 100, 600);
+    expect_frames(connection);
+    frames_optional(connection, 0, lock_end);
+
+    send_range(connection, 0, start - 200, 400);
+    void'(error_frame(connection, start - 200, start + 100));
+    send_segment(connection, start - 200, 300, default_options(), 1'b1);
+    frames_optional(connection, start, start + 64 + payload + 1);
+    relocks_due++;
+    fifth_record_loss(connection, start, 300, connection.size());
+    case_delivered(connection);
+  endtask
+
   // losses, a false header, CRC and header errors, and hunting at every byte phase
   task automatic test_resync();
     connection_stream s1;
@@ -3529,6 +3564,9 @@ module cartagena_rsm_tb;
     drain();
 
     takeover_open_frames();
+
+    // a repair and a loss on one forward, at byte phases 1 to 3
+    for (int phase = 1; phase < 4; phase++) repair_then_loss(phase % 2, phase);
 
     expect_count[11] = 0;
     expect_count[12] = entries_due;
