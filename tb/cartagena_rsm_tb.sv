@@ -1750,6 +1750,8 @@ module cartagena_rsm_tb;
     connection_stream cases[$];
     logic [31:0] losses_before;
     connection = new_connection(port, $sformatf("two holes %0d to %0d", from, to));
+    // word 3 of the first header in the first half of its stream word, where four checks per beat find it
+    connection.initial_sequence[4:0] = 5'd24;
     while (connection.size() < 9000) add_frames(connection, 1, 40, 1200);
     expect_frames(connection);
     cases.push_back(connection);
