@@ -3409,15 +3409,17 @@ module cartagena_rsm_tb;
   // a connection locked at byte phase 1 to 3 repairs a segment in error back to the start of frame F, which began in
   // it; fifth_record_loss then skips F's first 300 bytes, so the replay of the first run is the first forward after
   // both the repair and the loss. The hunt from that replay must stay at the connection's phase, and take the header
-  // after F as its candidate.
-  task automatic repair_then_loss(int port, int phase);
+  // after F as its candidate. With distant set, the sequence numbers jump by 2^24 300 bytes into F instead, and the
+  // distant segment is that forward.
+  task automatic repair_then_loss(int port, int phase, bit distant = 1'b0);
     connection_stream connection;
+    connection_stream shifted;
     int lock_end;
     int start;
     int payload;
 
     // fewer checks per beat reach the phase after two sets at each phase before it
-    connection = new_connection(port, $sformatf("repair then loss %0d", phase));
+    connection = new_connection(port, $sformatf("repair then %s %0d", distant ? "jump" : "loss", phase));
     connection.add_filler(phase);
     while (connection.size() < (2 * phase + 2) * 2235 + 1500) add_frames(connection, 1, 100, 600);
     lock_end = connection.frames[connection.frame_at_or_after((2 * phase + 2) * 2235 + 160)].start + 1;
@@ -3437,7 +3439,17 @@ module cartagena_rsm_tb;
     send_segment(connection, start - 200, 300, default_options(), 1'b1);
     frames_optional(connection, start, start + 64 + payload + 1);
     relocks_due++;
-    fifth_record_loss(connection, start, 300, connection.size());
+    if (distant) begin
+      shifted = new({connection.name, " shifted"}, port, connection.source_ip, connection.destination_ip,
+                    connection.source_port, connection.destination_port, connection.initial_sequence + 32'h01000000);
+      shifted.bytes = connection.bytes;
+      shifted.frames = connection.frames;
+      owner[connection.tid] = shifted;
+      send_range(shifted, start + 300, connection.size(), 400);
+      drain();
+    end else begin
+      fifth_record_loss(connection, start, 300, connection.size());
+    end
     case_delivered(connection);
   endtask
 
@@ -3569,6 +3581,7 @@ module cartagena_rsm_tb;
 
     // a repair and a loss on one forward, at byte phases 1 to 3
     for (int phase = 1; phase < 4; phase++) repair_then_loss(phase % 2, phase);
+    repair_then_loss(0, 2, 1'b1);
 
     expect_count[11] = 0;
     expect_count[12] = entries_due;
