@@ -7,22 +7,30 @@ MODEL_CC ?= cc
 MODEL_THREADS ?= 2
 MODEL_TIMEOUT ?= 300
 
-.PHONY: model model-rule $(addprefix model-,$(MODELS))
+.PHONY: model model-rule $(addprefix model-,$(MODELS) park_replay_small)
 
-model: $(addprefix model-,$(MODELS))
+model: $(addprefix model-,$(MODELS) park_replay_small)
 
 $(MODEL_DIR):
 	mkdir -p $@
 
 # the verifier exits non-zero on a failed property or a cover never reached
-$(addprefix model-,$(MODELS)): model-%: | $(MODEL_DIR)
-	$(RUMUR) --threads $(MODEL_THREADS) --output $(MODEL_DIR)/$*.c $(FORMAL_DIR)/$*.m
+$(addprefix model-,$(MODELS) park_replay_small): model-%: | $(MODEL_DIR)
+	$(RUMUR) --threads $(MODEL_THREADS) --output $(MODEL_DIR)/$*.c $(or $(SOURCE_$*),$(FORMAL_DIR)/$*.m)
 	$(MODEL_CC) -O2 -mcx16 -o $(MODEL_DIR)/$* $(MODEL_DIR)/$*.c -lpthread
 	@start=$$(date +%s); \
 	timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/$* > $(MODEL_DIR)/$*.log 2>&1; status=$$?; \
 	grep -E 'states, |not hit|Assertion|invariant "|liveness "|error\(s\) found|No error found' $(MODEL_DIR)/$*.log | sort -u; \
 	echo "$*: exit $$status after $$(( $$(date +%s) - start )) s, log in $(MODEL_DIR)/$*.log"; \
 	exit $$status
+
+# the message model with 4 handles, the size at which a loss finds no record
+SOURCE_park_replay_small := $(MODEL_DIR)/park_replay_small.m
+
+model-park_replay_small: $(SOURCE_park_replay_small)
+
+$(SOURCE_park_replay_small): $(FORMAL_DIR)/park_replay.m | $(MODEL_DIR)
+	sed -e 's/^  HANDLES: 5;/  HANDLES: 4;/' $< > $@
 
 # counterexample of one rule, for example
 # make model-rule MODEL=engine_pipeline RULE=HOLE_WORD_FORWARDED

@@ -1,10 +1,16 @@
 const
   STREAM_END: 6;
   SEGMENT_MAX: 3;
-  HANDLES: 4;
+  HANDLES: 5;
   RECORDS: 2;
   OUTSTANDING: 2;
   PARK_DEPTH: 2;
+
+  -- a park that covers a run and the gap behind it takes a fifth handle,
+  -- while a loss that finds no record needs all but one handle in flight,
+  -- so make model runs this file with 5 and with 4 handles, and each of
+  -- these cover points is required at its own size
+  COVERING: HANDLES > 4;
 
   -- specification rules; flipping one gives its counterexample
   BUFFER_WAITS_FOR_PARK: true;
@@ -58,6 +64,7 @@ type
     start: position_t;
     finish: position_t;
     kept: position_t;
+    reach: gap_index_t;
     handles: 0..2;
   end;
 
@@ -92,6 +99,7 @@ var
   returning_accepted: boolean;
 
   -- ghosts
+  dropped: array[handle_t] of boolean;
   delivered: position_t;
   last_request: position_t;
 
@@ -157,6 +165,7 @@ procedure free_handle(h: handle_t);
 begin
   assert owner[h] = RESERVED | owner[h] = RETURNING "handle freed from a state that does not expect it";
   owner[h] := FREE;
+  dropped[h] := false;
   undefine descriptors[h];
 end;
 
@@ -202,7 +211,7 @@ end;
 procedure skip_bytes(start: position_t; finish: position_t);
 begin
   for h: handle_t do
-    if owner[h] = PARKED | owner[h] = REQUESTED | owner[h] = RETURNING then
+    if (owner[h] = PARKED | owner[h] = REQUESTED | owner[h] = RETURNING) & !dropped[h] then
       assert descriptors[h].finish <= start | descriptors[h].start >= finish "a loss skips bytes that are parked";
     endif;
   endfor;
@@ -246,6 +255,7 @@ begin
   result.start := start;
   result.finish := finish;
   result.kept := finish;
+  result.reach := 0;
   result.handles := 0;
   gap_start := expected;
   for i: gap_index_t do
@@ -263,15 +273,29 @@ begin
         result.start := low;
         result.finish := high;
         result.kept := high;
+        result.reach := i;
         append := i > 0 & low = gap_start;
         prepend := i < hole_count & high = gap_end;
-        -- a segment that covers the run after the gap and ends before the
+        -- a segment that also reaches the end of later gaps covers the runs
+        -- before them and links to the run of the last gap it reaches
+        if prepend then
+          for k: record_index_t do
+            if k = result.reach + 1 & k < hole_count then
+              if finish >= holes[k].hole_end then
+                result.reach := k;
+              endif;
+            endif;
+          endfor;
+          result.finish := holes[result.reach].hole_end;
+          result.kept := result.finish;
+        endif;
+        -- a segment that covers the run it links to and ends before the
         -- next gap does is kept whole, and that run grows to its end
         if prepend then
-          if finish > holes[i].run_end then
-            if i + 1 >= hole_count then
+          if finish > holes[result.reach].run_end then
+            if result.reach + 1 >= hole_count then
               result.kept := finish;
-            elsif finish < holes[i + 1].hole_end then
+            elsif finish < holes[result.reach + 1].hole_end then
               result.kept := finish;
             endif;
           endif;
@@ -305,12 +329,34 @@ begin
   return free_count() >= p.handles;
 end;
 
+-- runs that a segment covers whole leave the records, and their handles
+-- are requested and the returns dropped
+procedure cover_runs(p: place_t);
+var h: handle_t;
+var left: 0..RECORDS;
+begin
+  left := p.reach - p.gap;
+  while left > 0 do
+    h := holes[p.gap].first;
+    while h != holes[p.gap].next do
+      dropped[h] := true;
+      h := descriptors[h].next;
+    endwhile;
+    push_walk(holes[p.gap].first, holes[p.gap].next);
+    free_handle(holes[p.gap].next);
+    remove_record(p.gap);
+    left := left - 1;
+  endwhile;
+end;
+
 procedure park_segment(p: place_t; h1: handle_t; h2: handle_t);
 var j: record_index_t;
 var written: handle_t;
 var stop: handle_t;
 var closed: boolean;
 begin
+  cover "segment covers a run and the gap behind it" p.reach > p.gap | !COVERING;
+  cover_runs(p);
   switch p.kind
   case JOIN:
     j := p.gap - 1;
@@ -386,6 +432,7 @@ var found: boolean;
 begin
   cover "loss with the record list full" hole_count = RECORDS;
   cover "loss with too few free handles" free_count() < 2;
+  cover "loss with no hole recorded" hole_count = 0 | COVERING;
   if hole_count > 0 & holes[0].hole_end > expected then
     cover "loss skips the oldest hole" true;
     target := holes[0].hole_end;
@@ -408,7 +455,6 @@ begin
       skip_bytes(expected, target);
       advance(target);
     else
-      cover "loss with no hole recorded" hole_count = 0;
       skip_bytes(expected, start);
       advance(start);
       forward(start, finish);
@@ -560,7 +606,7 @@ begin
   hole_count := 0;
   undefine holes;
   undefine descriptors;
-  for h: handle_t do owner[h] := FREE; endfor;
+  for h: handle_t do owner[h] := FREE; dropped[h] := false; endfor;
   undefine walks;
   walk_count := 0;
   walker_loaded := false;
@@ -601,8 +647,11 @@ begin
         take_loss(start, finish);
       endif;
     elsif failed then
+      -- the repair of a park cannot bring back the runs that it covered
       cover "errored park" true;
+      cover "errored park that covers a run and the gap behind it" p.reach > p.gap | !COVERING;
       send_park(park_handle(p, h1), p.start, p.kept, true);
+      cover_runs(p);
     else
       park_segment(p, h1, h2);
     endif;
@@ -665,8 +714,10 @@ rule "walker requests a handle"
 var h: handle_t;
 begin
   h := walks[0].head;
-  assert descriptors[h].start >= last_request "replay requests leave stream order";
-  last_request := descriptors[h].start;
+  if !dropped[h] then
+    assert descriptors[h].start >= last_request "replay requests leave stream order";
+    last_request := descriptors[h].start;
+  endif;
   set_owner(h, PARKED, REQUESTED);
   requests[request_count] := h;
   request_count := request_count + 1;
@@ -750,7 +801,10 @@ begin
   start := returning_segment.start;
   finish := returning_segment.finish;
   outstanding := outstanding - 1;
-  if finish <= expected then
+  cover "covered run returns and is dropped" dropped[returning] | !COVERING;
+  if dropped[returning] then
+    -- covered by a later park
+  elsif finish <= expected then
     -- no longer needed
     cover "replayed segment no longer needed" true;
   elsif start <= expected then

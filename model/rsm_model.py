@@ -237,16 +237,34 @@ class Engine:
             else:
                 start = s
             if last or diff(start, hole_end) < 0:
+                reached = index
+                while reached + 1 < len(entry.records) and diff(e, entry.records[reached + 1].hole_end) >= 0:
+                    reached += 1
+                if reached > index:
+                    hole_end = entry.records[reached].hole_end
+                    run_end = entry.records[reached].run_end
                 finish = e if last or diff(e, hole_end) <= 0 else hole_end
-                following = entry.records[index + 1] if index + 1 < len(entry.records) else None
+                following = entry.records[reached + 1] if reached + 1 < len(entry.records) else None
                 beyond = (not last and diff(e, run_end) > 0
                           and (following is None or diff(e, following.hole_end) < 0))
-                return self._kind(entry, segment, index, start, finish, e if beyond else None)
+                return self._kind(entry, segment, index, start, finish, e if beyond else None, reached)
             if diff(s, run_end) < 0 and diff(e, run_end) <= 0:
                 self.counters[DUPLICATE] += 1
                 return Decision("drop")
             previous = run_end
         raise AssertionError("no hole found")
+
+    def _cover(self, entry, connection, index, reached):
+        """Records index to reached - 1, whose runs an early segment covers
+        whole, leave the list, and their runs are requested and dropped."""
+        port = connection >> 8
+        for record in entry.records[index:reached]:
+            for handle in record.handles:
+                self.requests.append((port << 8) | handle)
+                self.stale.add((port << 8) | handle)
+                self.counters[REQUEST] += 1
+            self.free[port].add(record.reserved)
+        del entry.records[index:reached]
 
     def _distant(self, entry, segment):
         connection = segment.connection
@@ -260,14 +278,18 @@ class Engine:
         entry.resync = True
         return self._forward(entry, connection, segment.sequence, segment.end)
 
-    def _kind(self, entry, segment, index, start, finish, beyond=None):
+    def _kind(self, entry, segment, index, start, finish, beyond=None, reached=None):
         """Parks [start, finish), or [start, beyond) when the segment covers the
         run after its hole and ends before the next hole ends; that run is then
-        extended to beyond."""
+        extended to beyond. A segment that reaches the holes of later records
+        up to reached covers the runs in between, which leave the list
+        (_cover), and links to the run of record reached."""
         connection = segment.connection
         port = connection >> 8
+        if reached is None:
+            reached = index
         before = entry.records[index - 1] if index > 0 else None
-        after = entry.records[index] if index < len(entry.records) else None
+        after = entry.records[reached] if reached < len(entry.records) else None
         appends = before is not None and before.run_end == start
         prepends = after is not None and after.hole_end == finish
         if appends and prepends:
@@ -281,6 +303,8 @@ class Engine:
         if kind == "new" and len(entry.records) >= RECORDS or len(self.free[port]) < needed:
             return self._loss_of_placement(entry, segment)
         taken = self._take(port, needed)
+        if reached > index:
+            self._cover(entry, connection, index, reached)
         covered_run_end = after.run_end if beyond is not None else None
         if beyond is not None:
             after.run_end = beyond
@@ -728,6 +752,22 @@ def self_test():
         block.receive(1, build_packet(stream, offset, min(500, len(stream.data) - offset)))
     assert delivered(block, stream) == list(range(1, len(stream.frames))), delivered(block, stream)
     assert block.counters[LOSS] == 0
+
+    # a segment covers a run, the whole next hole and part of the run behind it, and a forward passes two
+    # open runs
+    for pieces in (((1500, 500), (2500, 500), (3500, 500), (1250, 1500), (1000, 250)),
+                   ((1500, 500), (2500, 500), (1000, 2500))):
+        block = Block()
+        stream = new_stream(0, rng, used)
+        stream.initial_sequence &= ~3
+        while len(stream.data) < 9000:
+            stream.add_frame(4 * rng.randrange(10, 75), rng=rng)
+        for offset, length in ((0, 1000),) + pieces:
+            block.receive(0, build_packet(stream, offset, length))
+        for offset in range(3000, len(stream.data), 500):
+            block.receive(0, build_packet(stream, offset, min(500, len(stream.data) - offset)))
+        assert delivered(block, stream) == list(range(1, len(stream.frames))), delivered(block, stream)
+        assert block.counters[LOSS] == 0 and not block.held
 
     # an error 2 bytes into a frame whose SOF word it carries: the retransmission continues the frame
     for cut in range(4, 14):

@@ -223,10 +223,11 @@ module rsm_conn_engine
   logic        q3_loss_skip;
   logic [3:0]  q3_open_passed;
   logic        q3_closing;
-  logic        q3_closing_second;
+  logic [3:0]  q3_closing_at;
   logic        q3_reopen;
   logic        q3_clean;
-  logic        q3_closing_third;
+  logic [3:0]  q3_park_covered;
+  logic        q3_park_clipped;
 
   // plan of the hole stage's record edit, worked out in the classify stage
   typedef struct packed {
@@ -244,8 +245,8 @@ module rsm_conn_engine
     logic       full;
     logic [3:0] held;
     logic       reached;
-    logic       run_passed_first;
-    logic       run_passed_second;
+    logic [4:1] retire;
+    logic [4:1] span;
     logic       closed;
     logic       closed_after;
     logic       port;
@@ -872,7 +873,7 @@ module rsm_conn_engine
   logic        p3_applicable;
   logic [3:0]  p3_run_passed;
   logic [3:0]  p3_end_beyond_run;
-  logic [2:0]  p3_hole_passed;
+  logic [3:0]  p3_hole_passed;
   logic [3:0]  p3_run_wraps;
   logic [3:0]  p3_hole_wraps;
   logic [7:0]  p3_start_top_next;
@@ -880,6 +881,8 @@ module rsm_conn_engine
   logic [4:0]  p3_met;
   logic [4:0]  p3_append_at;
   logic [4:0]  p3_prepend_at;
+  logic [3:0]  p3_reach_last;
+  logic [3:0]  p3_covered;
   logic [3:0]  p3_in_run;
   logic        p3_inside_run;
   logic [3:0]  p3_held;
@@ -1028,11 +1031,24 @@ module rsm_conn_engine
     .met(p3_met),
     .append_at(p3_append_at),
     .prepend_at(p3_prepend_at),
+    .reach_last(p3_reach_last),
+    .covered(p3_covered),
     .in_run(p3_in_run),
     .inside_run(p3_inside_run),
     .held(p3_held),
     .reached(p3_reached),
     .skip_expected(p3_skip_expected)
+  );
+
+  // the kind of park is decided here for the hole stage's outcome, and the
+  // record edits decode it again from their own copies of the plan
+  logic [1:0] p3_kind;
+
+  rsm_hole_kind park_kind (
+    .met(p3_met),
+    .append_at(p3_append_at),
+    .prepend_at(p3_prepend_at),
+    .kind(p3_kind)
   );
 
   // the hole stage's choice among its outcomes is made here, apart from the
@@ -1051,10 +1067,13 @@ module rsm_conn_engine
   logic       p3_loss_skip;
   logic [3:0] p3_open_passed;
   logic       p3_closing;
-  logic       p3_closing_second;
-  logic       p3_closing_third;
-  logic       p3_run_passed_second;
+  logic [3:0] p3_closing_at;
+  logic [4:1] p3_retire;
   logic       p3_closed_after;
+  logic [3:0] p3_linked;
+  logic [3:0] p3_park_covered;
+  logic       p3_park_clipped;
+  logic [4:1] p3_span;
   logic       job_space_ahead;
   logic       stale_space_ahead;
 
@@ -1075,6 +1094,10 @@ module rsm_conn_engine
     .closed(p3_closed),
     .run_passed(p3_run_passed),
     .hole_passed(p3_hole_passed),
+    .met(p3_met[3:0]),
+    .joining(&p3_kind),
+    .reach_last(p3_reach_last),
+    .covered(p3_covered),
     .inside_run(p3_inside_run),
     .held(p3_held),
     .job_space(job_space_ahead),
@@ -1092,21 +1115,13 @@ module rsm_conn_engine
     .loss_skip(p3_loss_skip),
     .open_passed(p3_open_passed),
     .closing(p3_closing),
-    .closing_second(p3_closing_second),
-    .closing_third(p3_closing_third),
-    .run_passed_second(p3_run_passed_second),
-    .closed_after(p3_closed_after)
-  );
-
-  // the kind of park is decided here for the hole stage's outcome, and the
-  // record edits decode it again from their own copies of the plan
-  logic [1:0] p3_kind;
-
-  rsm_hole_kind park_kind (
-    .met(p3_met),
-    .append_at(p3_append_at),
-    .prepend_at(p3_prepend_at),
-    .kind(p3_kind)
+    .closing_at(p3_closing_at),
+    .retire(p3_retire),
+    .closed_after(p3_closed_after),
+    .linked(p3_linked),
+    .park_covered(p3_park_covered),
+    .park_clipped(p3_park_clipped),
+    .span(p3_span)
   );
 
   always_comb begin
@@ -1116,7 +1131,7 @@ module rsm_conn_engine
     p3_edit_plan.park = p3_branch_park;
     p3_edit_plan.undo = p3_branch_undo;
     p3_edit_plan.undo_kind = open_kind[q2_port];
-    p3_edit_plan.beyond = |(p3_met[3:0] & p3_end_beyond_run);
+    p3_edit_plan.beyond = |(p3_linked & p3_end_beyond_run);
     p3_edit_plan.undo_beyond = open_beyond[q2_port];
     p3_edit_plan.met = p3_met;
     p3_edit_plan.append_at = p3_append_at;
@@ -1124,10 +1139,10 @@ module rsm_conn_engine
     p3_edit_plan.full = p3_count[2];
     p3_edit_plan.held = p3_held;
     p3_edit_plan.reached = p3_reached;
-    p3_edit_plan.run_passed_first = p3_run_passed[0];
-    p3_edit_plan.run_passed_second = p3_run_passed_second;
+    p3_edit_plan.retire = p3_retire;
+    p3_edit_plan.span = p3_span;
     p3_edit_plan.closed = p3_closed;
-    p3_edit_plan.closed_after = p3_closed_after && !((q2_op == OP_LIVE) && p3_closing && !p3_closing_second);
+    p3_edit_plan.closed_after = p3_closed_after && !((q2_op == OP_LIVE) && p3_closing_at[0]);
     p3_edit_plan.port = q2_port;
   end
 
@@ -1180,10 +1195,11 @@ module rsm_conn_engine
       q3_loss_skip <= p3_loss_skip;
       q3_open_passed <= p3_open_passed;
       q3_closing <= p3_closing;
-      q3_closing_second <= p3_closing_second;
+      q3_closing_at <= p3_closing_at;
       q3_reopen <= q2_reopen;
       q3_clean <= (q2_op == OP_COMMIT) && repair_clean[q2_port];
-      q3_closing_third <= p3_closing_third;
+      q3_park_covered <= p3_park_covered;
+      q3_park_clipped <= p3_park_clipped;
     end
   end
 
@@ -1252,21 +1268,23 @@ module rsm_conn_engine
 
   end
 
-  // copies of the kind and the hole met for the hole stage's handle, range
-  // and field selects
+  // copies of the kind and the linked record for the hole stage's handle,
+  // range and field selects
   logic [1:0] q3_handle_kind;
   logic [1:0] q3_field_kind;
   logic [1:0] q3_range_prepend;
-  logic [4:0] q3_range_met;
-  logic [4:0] q3_field_met;
+  logic [3:0] q3_linked;
+  logic [3:0] q3_range_linked;
+  logic [3:0] q3_field_linked;
 
   (* keep *)
   always_ff @(posedge clk) begin
     if (q2_valid) begin
       q3_handle_kind <= p3_kind;
       q3_field_kind <= p3_kind;
-      q3_range_met <= p3_met;
-      q3_field_met <= p3_met;
+      q3_linked <= p3_linked;
+      q3_range_linked <= p3_linked;
+      q3_field_linked <= p3_linked;
     end
   end
 
@@ -1313,8 +1331,8 @@ module rsm_conn_engine
         .full(q3_edit_plan[2*n+h].full),
         .held(q3_edit_plan[2*n+h].held),
         .reached(q3_edit_plan[2*n+h].reached),
-        .run_passed_first(q3_edit_plan[2*n+h].run_passed_first),
-        .run_passed_second(q3_edit_plan[2*n+h].run_passed_second),
+        .retire(q3_edit_plan[2*n+h].retire),
+        .span(q3_edit_plan[2*n+h].span),
         .closed(q3_edit_plan[2*n+h].closed),
         .closed_after(q3_edit_plan[2*n+h].closed_after),
         .available(handles_available[n+1][q3_edit_plan[2*n+h].port]),
@@ -1404,8 +1422,7 @@ module rsm_conn_engine
     .loss_skip(q3_loss_skip),
     .open_passed(q3_open_passed),
     .closing(q3_closing),
-    .closing_second(q3_closing_second),
-    .closing_third(q3_closing_third),
+    .closing_at(q3_closing_at),
     .expected(q3_expected),
     .sequence_start(q3_start),
     .sequence_end(q3_end),
@@ -1424,8 +1441,11 @@ module rsm_conn_engine
     .handle_kind(q3_handle_kind),
     .range_prepend(q3_range_prepend),
     .field_kind(q3_field_kind),
-    .range_met(q3_range_met),
-    .field_met(q3_field_met),
+    .linked(q3_linked),
+    .range_linked(q3_range_linked),
+    .field_linked(q3_field_linked),
+    .park_covered(q3_park_covered),
+    .park_clipped(q3_park_clipped),
     .in_run(q3_in_run),
     .end_beyond_run(q3_end_beyond_run),
     .held(q3_held),

@@ -10,7 +10,7 @@ module rsm_hole_compare
   input  logic        closed,
   output logic [3:0]  run_passed,
   output logic [3:0]  end_beyond_run,
-  output logic [2:0]  hole_passed,
+  output logic [3:0]  hole_passed,
   output logic [3:0]  run_wraps,
   output logic [3:0]  hole_wraps,
   output logic [7:0]  start_top_next,
@@ -18,6 +18,8 @@ module rsm_hole_compare
   output logic [4:0]  met,
   output logic [4:0]  append_at,
   output logic [4:0]  prepend_at,
+  output logic [3:0]  reach_last,
+  output logic [3:0]  covered,
   output logic [3:0]  in_run,
   output logic        inside_run,
   output logic [3:0]  held,
@@ -96,7 +98,7 @@ module rsm_hole_compare
     for (int i = 0; i < 4; i++) begin
       end_beyond_run[i] = run_passed[i] && !end_at_run[i] && ((i == 3) || !occupied[(i + 1) % 4] || end_before_hole[(i + 1) % 4]);
     end
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < 4; i++) begin
       hole_passed[i] = occupied[i] && !end_before_hole[i];
     end
   end
@@ -128,6 +130,19 @@ module rsm_hole_compare
                || ((j > 0) && in_run[(j + 3) % 4] && !ends_in_run[(j + 3) % 4]);
       append_at[j] = (j > 0) && (in_run[(j + 3) % 4] || start_at_run[(j + 3) % 4]);
       prepend_at[j] = (j < 4) && occupied[j % 4] && !end_before_hole[j % 4];
+    end
+  end
+
+  // a park that reaches further holes: the last record whose hole it
+  // reaches, and the whole runs that it covers from the hole it meets
+  logic [3:0] from_met;
+
+  assign from_met = {|met[3:0], |met[2:0], |met[1:0], met[0]};
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      reach_last[i] = prepend_at[i] && !prepend_at[i + 1];
+      covered[i] = from_met[i] && prepend_at[i + 1];
     end
   end
 

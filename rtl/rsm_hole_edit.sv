@@ -17,8 +17,8 @@ module rsm_hole_edit
   input  logic        full,
   input  logic [3:0]  held,
   input  logic        reached,
-  input  logic        run_passed_first,
-  input  logic        run_passed_second,
+  input  logic [4:1]  retire,
+  input  logic [4:1]  span,
   input  logic        closed,
   input  logic        closed_after,
   input  logic [1:0]  available,
@@ -52,10 +52,9 @@ module rsm_hole_edit
   assign needed = (kind == KIND_NEW) ? 2'd2 : ((kind == KIND_JOIN) ? 2'd0 : 2'd1);
   assign parked = park && !((kind == KIND_NEW) && full) && (needed <= available);
 
-  // one removal or one insertion, then new fields in one record; a forward
-  // past a closed record 0 and the open run behind it removes both
+  // one insertion, or one removal of one or more adjacent records,
+  // then new fields in one record
   logic       clear;
-  logic       twice;
   logic [3:0] insert_at;
   logic [3:0] remove_at;
   logic [3:0] edit_at;
@@ -66,7 +65,6 @@ module rsm_hole_edit
 
   always_comb begin
     clear = fresh;
-    twice = 1'b0;
     insert_at = 4'b0000;
     remove_at = 4'b0000;
     edit_at = held;
@@ -77,8 +75,7 @@ module rsm_hole_edit
     if (clip) begin
       remove_at = {3'b000, closed};
     end else if (forward) begin
-      remove_at = {3'b000, run_passed_first};
-      twice = run_passed_second;
+      remove_at = {3'b000, |retire};
       edit_at = 4'b0001;
       edit_hole_end = closed_after;
     end else if (parked) begin
@@ -92,6 +89,7 @@ module rsm_hole_edit
           edit_next = 1'b1;
         end
         KIND_PREPEND: begin
+          remove_at = (|span) ? met[3:0] : 4'b0000;
           edit_at = met[3:0];
           edit_hole_end = 1'b1;
           edit_run_end = beyond;
@@ -134,6 +132,25 @@ module rsm_hole_edit
     end
   end
 
+  // a forward or a park may remove several records, by a count that the
+  // classify stage decoded, so the shifted record is selected off the path
+  // of the late park outcome
+  logic [4:1] drop;
+  logic       wide;
+  hole_t      shifted;
+
+  assign drop = forward ? retire : span;
+  assign wide = forward || park;
+
+  always_comb begin
+    shifted = '0;
+    for (int k = 1; k <= 4; k++) begin
+      if (drop[k] && (RECORD + k < 4)) begin
+        shifted = shifted | records[(RECORD + k) % 4];
+      end
+    end
+  end
+
   logic shift_up;
   logic shift_down;
 
@@ -157,8 +174,8 @@ module rsm_hole_edit
       record_out = inserted;
     end else if (shift_up) begin
       record_out = records[(RECORD + 3) % 4];
-    end else if (shift_down && twice) begin
-      record_out = (RECORD < 2) ? records[(RECORD + 2) % 4] : '0;
+    end else if (shift_down && wide) begin
+      record_out = shifted;
     end else if (shift_down) begin
       record_out = (RECORD < 3) ? records[(RECORD + 1) % 4] : '0;
     end else begin

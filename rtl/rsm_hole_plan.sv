@@ -14,7 +14,11 @@ module rsm_hole_plan (
   input  logic [3:0] occupied,
   input  logic       closed,
   input  logic [3:0] run_passed,
-  input  logic [2:0] hole_passed,
+  input  logic [3:0] hole_passed,
+  input  logic [3:0] met,
+  input  logic       joining,
+  input  logic [3:0] reach_last,
+  input  logic [3:0] covered,
   input  logic       inside_run,
   input  logic [3:0] held,
   input  logic       job_space,
@@ -32,39 +36,41 @@ module rsm_hole_plan (
   output logic       loss_skip,
   output logic [3:0] open_passed,
   output logic       closing,
-  output logic       closing_second,
-  output logic       closing_third,
-  output logic       run_passed_second,
-  output logic       closed_after
+  output logic [3:0] closing_at,
+  output logic [4:1] retire,
+  output logic       closed_after,
+  output logic [3:0] linked,
+  output logic [3:0] park_covered,
+  output logic       park_clipped,
+  output logic [4:1] span
 );
 
-  // forwarding: runs and holes that the new expected sequence passes, where
-  // a closed record 0 and one open run behind it retire together
-  logic [2:0] closing_at;
-
+  // forwarding: the records whose runs the new expected sequence passes
+  // retire together, and the hole of the first record left may close
   always_comb begin
     open_passed = run_passed;
     open_passed[0] = run_passed[0] && !closed;
+    retire[1] = run_passed[0] && !run_passed[1];
+    retire[2] = run_passed[1] && !run_passed[2];
+    retire[3] = run_passed[2] && !run_passed[3];
+    retire[4] = run_passed[3];
+    closing_at[0] = !run_passed[0] && hole_passed[0] && !closed;
+    for (int i = 1; i < 4; i++) begin
+      closing_at[i] = retire[i] && hole_passed[i];
+    end
   end
 
-  assign run_passed_second = closed && run_passed[1];
-  assign closing_at[0] = !run_passed[0] && hole_passed[0] && !closed;
-  assign closing_at[1] = run_passed[0] && !run_passed[1] && hole_passed[1];
-  assign closing_at[2] = run_passed_second && !run_passed[2] && hole_passed[2];
   assign closing = |closing_at;
-  assign closing_second = closing_at[1] || closing_at[2];
-  assign closing_third = closing_at[2];
-  assign closed_after = run_passed_second ? (!run_passed[2] && hole_passed[2])
-                      : run_passed[0] ? (!run_passed[1] && hole_passed[1]) : (occupied[0] && (hole_passed[0] || closed));
+  assign closed_after = (|closing_at[3:1]) || (!run_passed[0] && occupied[0] && (hole_passed[0] || closed));
 
-  // a forward that passes more than one open run, or an open run without
-  // room for its stale walk, keeps only the bytes up to the end of the first
-  // open hole, which needs a closure job and no stale walk
+  // a forward that passes open runs without room for their stale walks
+  // keeps only the bytes up to the end of the first open hole, which needs
+  // a closure job and no stale walk
   logic walk_fail;
   logic forward_fail;
   logic clip;
 
-  assign walk_fail = (|open_passed) && ((closed ? run_passed[2] : run_passed[1]) || !stale_space);
+  assign walk_fail = (|open_passed) && !stale_space;
 
   // only the commit of a repair can meet a full walk queue, because a live
   // header waits at acceptance until the queue has an entry for it
@@ -73,6 +79,32 @@ module rsm_hole_plan (
 
   // a loss skips the oldest hole when it is open
   assign loss_skip = !closed;
+
+  // a park that covers whole runs links to the run of the last hole that it
+  // reaches and sends the covered runs to the stale-run buffer; without room
+  // there it keeps only the bytes up to the end of its own hole
+  logic [3:0] taken;
+
+  assign taken = stale_space ? covered : 4'b0000;
+  assign linked = (|taken) ? reach_last : met;
+  assign park_covered = taken;
+  assign park_clipped = (|covered) && !stale_space;
+
+  // records that the park's edit removes: the covered ones, and for a join
+  // the record of the hole that it fills
+  always_comb begin
+    span = 4'b0000;
+    case ({joining, taken[2:0]})
+      4'b0001, 4'b0010, 4'b0100: span[1] = 1'b1;
+      4'b0011, 4'b0110: span[2] = 1'b1;
+      4'b0111: span[3] = 1'b1;
+      4'b1000: span[1] = 1'b1;
+      4'b1001, 4'b1010, 4'b1100: span[2] = 1'b1;
+      4'b1011, 4'b1110: span[3] = 1'b1;
+      4'b1111: span[4] = 1'b1;
+      default: span = 4'b0000;
+    endcase
+  end
 
   // outcome, in priority order
   logic forwarding;

@@ -20,8 +20,7 @@ module rsm_hole_update
   input  logic            loss_skip,
   input  logic [3:0]      open_passed,
   input  logic            closing,
-  input  logic            closing_second,
-  input  logic            closing_third,
+  input  logic [3:0]      closing_at,
   input  logic [31:0]     expected,
   input  logic [31:0]     sequence_start,
   input  logic [31:0]     sequence_end,
@@ -36,8 +35,11 @@ module rsm_hole_update
   input  logic [7:0]      start_top_next,
   input  logic [7:0]      end_top_previous,
   input  logic [4:0]      met,
-  input  logic [4:0]      range_met,
-  input  logic [4:0]      field_met,
+  input  logic [3:0]      linked,
+  input  logic [3:0]      range_linked,
+  input  logic [3:0]      field_linked,
+  input  logic [3:0]      park_covered,
+  input  logic            park_clipped,
   input  logic [1:0]      kind,
   input  logic [1:0]      handle_kind,
   input  logic [1:0]      range_prepend,
@@ -134,7 +136,7 @@ module rsm_hole_update
   // since it may still end in error
   logic deferred;
 
-  assign deferred = closing && !closing_second && !replay && !commit;
+  assign deferred = closing_at[0] && !replay && !commit;
 
   // end of a clipped forward
   logic [31:0] clip_end;
@@ -143,8 +145,8 @@ module rsm_hole_update
                      closed ? records[1].hole_end : records[0].hole_end};
 
   // the handle, range and field selects take their own copies of the
-  // kind and of the hole met, and each 16 bits of the parked range's end
-  // its own copy of the prepend
+  // kind and of the record that the park links to, and each 16 bits of the
+  // parked range's end its own copy of the prepend
   logic [3:0] preceding;
   logic [3:0] following;
   logic [3:0] range_following;
@@ -153,9 +155,9 @@ module rsm_hole_update
   logic       prepend;
 
   assign preceding = met[4:1];
-  assign following = met[3:0];
-  assign range_following = range_met[3:0];
-  assign field_following = field_met[3:0];
+  assign following = linked;
+  assign range_following = range_linked;
+  assign field_following = field_linked;
   assign append = handle_kind[0];
   assign prepend = handle_kind[1];
 
@@ -203,7 +205,7 @@ module rsm_hole_update
   assign park_to[15:0] = range_prepend[0] ? next_hole_end[15:0] : sequence_end[15:0];
   assign park_to[31:16] = range_prepend[1] ? {next_wrap ? end_top_previous : sequence_end[31:24], next_hole_end[23:16]} : sequence_end[31:16];
 
-  // a segment that covers the run after its hole and ends before the next
+  // a segment that covers the run it links to and ends before the next
   // hole's end is parked whole, and that run is extended to its end
   logic range_beyond;
   logic field_beyond;
@@ -285,8 +287,14 @@ module rsm_hole_update
     take_count = 2'd0;
     job_push = 1'b0;
     walk_at_commit = 1'b0;
-    job_start = closing_third ? records[2].first : (closing_second ? records[1].first : records[0].first);
-    job_tail = closing_third ? records[2].next : (closing_second ? records[1].next : records[0].next);
+    job_start = '0;
+    job_tail = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (closing_at[i]) begin
+        job_start = job_start | records[i].first;
+        job_tail = job_tail | records[i].next;
+      end
+    end
     stale_push = 1'b0;
     stale_walk = 4'b0000;
     for (int i = 0; i < 4; i++) begin
@@ -392,7 +400,10 @@ module rsm_hole_update
       keep_to = range_beyond ? sequence_end : park_to;
       descriptor_write = 1'b1;
       take_count = needed;
+      stale_walk = park_covered;
+      stale_push = |park_covered;
       events[EVENT_PARKED] = 1'b1;
+      events[EVENT_LOSS] = park_clipped;
       if (extends_closed) begin
         extend_valid = tail_match;
         job_push = !tail_match;

@@ -1894,8 +1894,7 @@ module cartagena_rsm_tb;
       drain();
     end
 
-    // as r6, but the live segment also passes a third run: it is kept up to the second run's hole end, which is
-    // then filled, and the rest counts as a loss and comes again with the pieces behind it
+    // as r6, but the live segment also passes a third run: it is forwarded whole and retires all three runs
     forward_past_runs(1, "r9", 3, 5);
 
     // a segment from the end of the run under replay over the next run and past it is parked as a join, and ends
@@ -1926,9 +1925,6 @@ module cartagena_rsm_tb;
     // the directed cases of the protocol model check
     covered_run_cases();
     test_cases();
-
-    // the clipped forward of r9
-    expect_count[10] = expect_count[10] + 1;
   endtask
 
   // duplicates, overlaps and two connections on one index

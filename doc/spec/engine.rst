@@ -250,9 +250,9 @@ forwarding below also serves the repairs.
      - classify
      - *s* and the end *e* compared with *E*, the newest hole word read and
        its boundaries compared with *s* and *e*, and from these the hole that
-       the segment meets, the kind of park there, the runs and holes that
-       *e* passes, the record that holds the segment, and the outcome of the
-       hole stage
+       the segment meets, the kind of park there, the run that a park links
+       to, the runs and holes that *e* passes, the record that holds the
+       segment, and the outcome of the hole stage
    * - *A* + 4
      - hole
      - the losses that the kind of park and the free handles decide, record
@@ -408,7 +408,9 @@ will be in the hole stage. That is exact, because the classify stage always
 falls in the second cycle of a slot, in which the walker takes nothing from
 its queues, so only a push by the op ahead changes them before the hole
 stage. The kind of park (append, prepend, join or new record) is also
-decided in the classify stage. A park that would need a fifth record or more
+decided in the classify stage, and so are the run that a park links to, the
+runs that it covers, and the number of records that a forward or a park
+removes, which each record edit takes as a one-hot shift. A park that would need a fifth record or more
 free handles than its port has becomes a loss in the hole stage, which leaves
 the records unchanged. Each half of a hole record is edited from its own copy
 of the chosen outcome.
@@ -520,13 +522,18 @@ An early live segment is placed in the first hole that it meets:
   hole after that run, and the parked range starts at the run's end.
 * When it starts inside a hole, the parked range starts at *s*.
 * The parked range ends at *e*, or at the hole's end when the segment reaches
-  it.
-* When the segment also covers the run after the hole and ends before the end
-  of the next hole, or no record follows that run, the parked range ends at
-  *e* and the run's ``run_end`` becomes *e*. The run's own segments are then
-  replayed after the new one and dropped as duplicates. When the segment
-  reaches the end of the next hole as well, the parked range ends at the
-  first hole's end, and the bytes beyond that hole are not kept.
+  it. The park then links to the run after the hole.
+* When the segment also reaches the ends of later holes, it links to the run
+  after the last hole whose end it reaches, and the parked range ends at that
+  hole's end. The runs that it covers in between go to the stale-run buffer
+  as one entry, whose returns are dropped, and their records are removed.
+* When the segment also covers the run that it links to and ends before the
+  end of the next hole, or no record follows that run, the parked range ends
+  at *e* and that run's ``run_end`` becomes *e*. The run's own segments are
+  then replayed after the new one and dropped as duplicates.
+* When the stale-run buffer is full, a segment that reaches the end of a
+  later hole links to the run after its first hole and keeps only the bytes
+  up to that hole's end (event *loss*).
 
 .. list-table::
    :header-rows: 1
@@ -542,16 +549,17 @@ An early live segment is placed in the first hole that it meets:
      - that run's ``next``
      - ``run_end``, ``next`` of the run before
    * - prepend
-     - ends at the start of the run after the hole, or covers that run
+     - ends at the start of the run that it links to, or covers that run
      - 1
      - the new handle
-     - ``hole_end``, ``first`` of the run after, and its ``run_end`` when the
-       range covers it
+     - ``hole_end``, ``first`` of the linked run, and its ``run_end`` when
+       the range covers it
    * - join
-     - fills the hole
+     - starts at the end of the run before the hole and reaches the linked
+       run
      - 0
      - ``next`` of the run before
-     - the two records become one
+     - the record of the run before and that of the linked run become one
    * - new record
      - neither
      - 2
@@ -560,7 +568,7 @@ An early live segment is placed in the first hole that it meets:
        its ``next``
 
 The descriptor's ``next`` is the new reserved handle (append, new record) or
-the ``first`` of the run after the hole (prepend, join). The decision is
+the ``first`` of the linked run (prepend, join). The decision is
 ``ACTION_PARK`` with the parked range and the handle of the descriptor. The
 range after the last run counts as a hole without end: a segment there appends
 when it starts at the last run's end and makes a new record otherwise.
@@ -597,17 +605,18 @@ hole stage, since its repair cannot take back the retired record. When *E*
 reaches or passes the ``run_end`` of record 0, the record retires: its
 reserved handle is freed and its walk stops at that handle.
 
-A forward that passes a whole open run in one step (a segment covering a hole
-and the run behind it) retires the record and sends its run to the stale-run
-buffer, whose returns are dropped as duplicates. A closed record 0 that the
-same forward passes retires with it, as above, so one forward can remove two
-records. Such a forward is common when the walk of record 0 has been queued
-but not yet answered and a retransmission covers that run and the next. A
-forward that would pass two or more open runs, or one open run while the
-stale-run buffer is full, keeps only the bytes up to the ``hole_end`` of the
-first open record. That record closes, and the rest of the segment is not
-delivered (event *loss*). A live segment always finds an entry in the walk
-queue (`Port holds`_).
+A forward that passes whole open runs in one step (a segment covering holes
+and the runs behind them) retires their records and sends the runs to the
+stale-run buffer as one entry, whose returns are dropped as duplicates. A
+closed record 0 that the same forward passes retires with them, as above, so
+one forward can remove every record. Such a forward is common when the walk
+of record 0 has been queued but not yet answered and a retransmission covers
+that run and the next. The first record left closes when the forward reaches
+its ``hole_end``. A forward that would pass an open run while the stale-run
+buffer is full keeps only the bytes up to the ``hole_end`` of the first open
+record. That record closes, and the rest of the segment is not delivered
+(event *loss*). A live segment always finds an entry in the walk queue
+(`Port holds`_).
 
 Loss
 ----
@@ -662,7 +671,7 @@ still extends the walk.
      - live headers are held (`Port holds`_)
    * - stale-run buffer
      - 2 entries of up to 4 runs
-     - takeover refused, passing forward clipped
+     - takeover refused, passing forward and covering park clipped
    * - outstanding requests
      - 8, counting the request register
      - the walker waits
@@ -725,6 +734,11 @@ Repair of a park
    * - join
      - the record is split into the two runs again, the second with its old
        ``run_end``, and an extended walk stops at the written handle
+
+A park that covered runs cannot bring them back, because they went to the
+stale-run buffer. Its repair leaves the linked run with its old fields, so
+the covered range becomes part of the hole in front of that run again, and
+its bytes must be sent again.
 
 The record is found by the parked range that it holds. Replayed segments
 classified between the park and its repair only retire records in front of
@@ -847,7 +861,8 @@ Events
      - an early segment parked
    * - 4
      - a loss: distant segment, fifth record, no free handle, clipped or
-       dropped forward, refused takeover, replayed protocol error
+       dropped forward, clipped park, refused takeover, replayed protocol
+       error
    * - 5
      - a replayed segment that came back early
    * - 6
@@ -856,7 +871,8 @@ Events
      - a replay request accepted by the replay port
 
 Each decided segment pulses one of bits 0 to 4 in the cycle of its decision,
-except that a clipped forward pulses bit 4 with bit 0 or 2.
+except that a clipped forward pulses bit 4 with bit 0 or 2, and a clipped park
+bit 4 with bit 3.
 
 Clock enable
 ------------

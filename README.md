@@ -34,7 +34,10 @@ and the closing hole at full load of design review S3 stalled port A
 (mended by the same commit op, since the port's next segment is then
 parked onto the closed run). A forward past a closed record 0 and the open
 run behind it now retires both records instead of clipping the segment
-(50ca7db). Run 31 mended the `rtl` check's failure: synthesis keeps every
+(50ca7db). A forward now retires every open run that it passes, and an early
+segment that also reaches a later hole's end links to the run behind that
+hole and sends the runs that it covers to the stale-run buffer, so a segment
+over two holes keeps every byte. Run 31 mended the `rtl` check's failure: synthesis keeps every
 flop, so that each register of the RTL has a partner (27268cf, f4a8e0f).
 At 5d4ae9a the test command passes: every bench run, coverage, and the
 mutants check with 28 of 30 caught (run 32). The whole change set is
