@@ -883,6 +883,7 @@ module rsm_conn_engine
   logic [4:0]  p3_prepend_at;
   logic [3:0]  p3_reach_last;
   logic [3:0]  p3_covered;
+  logic        p3_joins;
   logic [3:0]  p3_in_run;
   logic        p3_inside_run;
   logic [3:0]  p3_held;
@@ -1033,6 +1034,7 @@ module rsm_conn_engine
     .prepend_at(p3_prepend_at),
     .reach_last(p3_reach_last),
     .covered(p3_covered),
+    .joins(p3_joins),
     .in_run(p3_in_run),
     .inside_run(p3_inside_run),
     .held(p3_held),
@@ -1095,7 +1097,7 @@ module rsm_conn_engine
     .run_passed(p3_run_passed),
     .hole_passed(p3_hole_passed),
     .met(p3_met[3:0]),
-    .joining(&p3_kind),
+    .joining(p3_joins),
     .reach_last(p3_reach_last),
     .covered(p3_covered),
     .inside_run(p3_inside_run),

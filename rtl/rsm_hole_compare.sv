@@ -20,6 +20,7 @@ module rsm_hole_compare
   output logic [4:0]  prepend_at,
   output logic [3:0]  reach_last,
   output logic [3:0]  covered,
+  output logic        joins,
   output logic [3:0]  in_run,
   output logic        inside_run,
   output logic [3:0]  held,
@@ -134,17 +135,21 @@ module rsm_hole_compare
   end
 
   // a park that reaches further holes: the last record whose hole it
-  // reaches, and the whole runs that it covers from the hole it meets
-  logic [3:0] from_met;
-
-  assign from_met = {|met[3:0], |met[2:0], |met[1:0], met[0]};
+  // reaches, the whole runs that it covers, and whether it starts at a run's
+  // end. An early segment never starts before a closed record 0's hole end,
+  // so these take the start comparisons without the closed mask, which keeps
+  // the expected sequence's comparison off their path
+  logic [3:0] from_run;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       reach_last[i] = prepend_at[i] && !prepend_at[i + 1];
-      covered[i] = from_met[i] && prepend_at[i + 1];
+      covered[i] = start_before_hole[i] && prepend_at[i + 1];
+      from_run[i] = occupied[i] && ((!start_before_hole[i] && start_before_run[i]) || start_at_run[i]);
     end
   end
+
+  assign joins = |(from_run & prepend_at[4:1]);
 
   // error undo of a park: the record whose run holds the parked range
   logic reach_behind;

@@ -148,8 +148,8 @@ Results
 
 Both models pass. The figures are from ``make model`` with two threads, rumur
 2025.02.02 and gcc -O2 -mcx16, beside other builds. With generation and
-compilation the target took about five minutes. The message model with 5
-handles took between 55 s and 231 s, depending on the load of the machine.
+compilation the target took about seven minutes. The message model with 5
+handles took 55 s on a lightly loaded machine.
 
 .. list-table::
    :header-rows: 1
@@ -162,17 +162,17 @@ handles took between 55 s and 231 s, depending on the load of the machine.
    * - Message model, 5 handles
      - 199,058
      - 3,553,543
-     - 55 s
+     - 226 s
      - pass, all 23 cover points reached
    * - Message model, 4 handles
      - 80,518
      - 1,354,218
-     - 44 s
+     - 46 s
      - pass, all 23 cover points reached
    * - Pipeline model
      - 3,481,730
      - 9,655,360
-     - 116 s
+     - 106 s
      - pass, all 15 cover points reached
 
 Rules settled by the models
