@@ -10,7 +10,7 @@ module rsm_hole_compare
   input  logic        closed,
   output logic [3:0]  run_passed,
   output logic [3:0]  end_beyond_run,
-  output logic [2:0]  hole_passed,
+  output logic [3:0]  hole_passed,
   output logic [3:0]  run_wraps,
   output logic [3:0]  hole_wraps,
   output logic [7:0]  start_top_next,
@@ -18,6 +18,9 @@ module rsm_hole_compare
   output logic [4:0]  met,
   output logic [4:0]  append_at,
   output logic [4:0]  prepend_at,
+  output logic [3:0]  reach_last,
+  output logic [3:0]  covered,
+  output logic        joins,
   output logic [3:0]  in_run,
   output logic        inside_run,
   output logic [3:0]  held,
@@ -96,7 +99,7 @@ module rsm_hole_compare
     for (int i = 0; i < 4; i++) begin
       end_beyond_run[i] = run_passed[i] && !end_at_run[i] && ((i == 3) || !occupied[(i + 1) % 4] || end_before_hole[(i + 1) % 4]);
     end
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < 4; i++) begin
       hole_passed[i] = occupied[i] && !end_before_hole[i];
     end
   end
@@ -130,6 +133,23 @@ module rsm_hole_compare
       prepend_at[j] = (j < 4) && occupied[j % 4] && !end_before_hole[j % 4];
     end
   end
+
+  // a park that reaches further holes: the last record whose hole it
+  // reaches, the whole runs that it covers, and whether it starts at a run's
+  // end. An early segment never starts before a closed record 0's hole end,
+  // so these take the start comparisons without the closed mask, which keeps
+  // the expected sequence's comparison off their path
+  logic [3:0] from_run;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      reach_last[i] = prepend_at[i] && !prepend_at[i + 1];
+      covered[i] = start_before_hole[i] && prepend_at[i + 1];
+      from_run[i] = occupied[i] && ((!start_before_hole[i] && start_before_run[i]) || start_at_run[i]);
+    end
+  end
+
+  assign joins = |(from_run & prepend_at[4:1]);
 
   // error undo of a park: the record whose run holds the parked range
   logic reach_behind;
