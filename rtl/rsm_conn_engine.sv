@@ -1159,6 +1159,13 @@ module rsm_conn_engine
       q3_overlap <= p3_overlap && !q2_fresh;
       q3_early <= p3_early && !q2_fresh;
       q3_frame <= (q2_fresh && !q2_entry_valid) ? '0 : p3_frame;
+
+      // a takeover keeps the replaced connection's fields for its open
+      // frame, but the new connection hunts from phase 0
+      if (q2_fresh) begin
+        q3_frame.phase <= 2'd0;
+      end
+
       q3_flight_hit <= q2_flight_hit;
       q3_resync <= p3_resync && !q2_fresh;
       q3_reload <= p3_reload && !q2_fresh;

@@ -474,7 +474,6 @@ module rsm_frame_slots
   logic        carry_checked;
   logic        carry_stepped;
   logic        restart;
-  logic        takeover;
   logic        continued;
 
   logic [23:0] read_tail;
@@ -512,7 +511,6 @@ module rsm_frame_slots
     end
   end
   assign restart = beat.first && beat.resync;
-  assign takeover = restart && beat.fresh;
 
   // a beat that starts above lane 0 continues the stream word of the slot's
   // previous beat, whose word checks then count as well
@@ -569,11 +567,10 @@ module rsm_frame_slots
         carry_tail_count <= read_tail_count;
       end
 
-      // a takeover starts the new connection at phase 0
       if (load) begin
         carry_previous <= first_lane == 5'd0 ? loaded_history : 4'd0;
         carry_held_previous <= loaded_held_previous;
-        carry_phase <= takeover ? 2'd0 : fields.phase;
+        carry_phase <= fields.phase;
         carry_protocol <= loaded_protocol;
         carry_complement <= loaded_complement;
       end else if (carry_stepped) begin

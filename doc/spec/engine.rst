@@ -457,8 +457,9 @@ A live segment that does not match takes the entry: *E* becomes *s*, the hole
 word becomes zero, the frame fields become zero, and the segment is forwarded
 whole with ``fresh`` = 1 (events *new connection entry* and *in order*). When
 the entry was valid, the decision also carries ``resync`` = 1 and the frame
-fields of the replaced connection, from which the frame path ends that
-connection's open frame. A replayed segment that does not match is dropped.
+fields of the replaced connection with ``phase`` set to 0. The frame path
+ends that connection's open frame from them, and the new connection hunts
+from phase 0. A replayed segment that does not match is dropped.
 
 When a valid entry is taken over, its parked runs are still requested exactly
 once and their returns are dropped:
@@ -827,7 +828,8 @@ Decision
        without records, a replayed protocol error, or a takeover
    * - ``frame``
      - the in-flight entry's frame fields, those of the replaced connection
-       for a takeover, or zero for an entry that was not valid
+       with ``phase`` 0 for a takeover, or zero for an entry that was not
+       valid
 
 Events
 ------

@@ -156,10 +156,7 @@ its slot as follows.
   not bound takes the connection, and its state is loaded from the beat's
   frame fields.
 * With ``fresh`` = 1 the state is always loaded from the beat's frame fields,
-  into the slot that holds the connection if there is one. A takeover
-  (``fresh`` = 1 and ``resync`` = 1) loads the state of a new connection
-  instead, hunting at phase 0 with set 0, because its frame fields are those
-  of the connection that it replaced.
+  into the slot that holds the connection if there is one.
 
 A slot counts as used at the first and at the last beat of a segment. Beats
 that are not the first of a segment use the slot of their source.
@@ -304,10 +301,13 @@ of the following happens.
   retransmission sends the frame again, from its start or from the segment's
   first byte. Otherwise the connection goes on with the frame after it.
 * The first beat of a segment of the connection has ``resync`` = 1. The
-  connection then hunts at its byte phase from that beat on.
-* The first beat of a segment has ``fresh`` = 1 and ``resync`` = 1, which
-  marks a takeover of the connection index by a new connection. The aborted
-  frame is that of the replaced connection.
+  connection then hunts from that beat on with set 0, at the byte phase of
+  its slot, or at that of the beat's frame fields when the beat loads them.
+  A first forward after a repair loads its fields, which keep the byte
+  phase. A takeover of the connection index by a new connection also has
+  ``resync`` = 1. Its fields are those of the replaced connection with the
+  byte phase 0, so the aborted frame is that of the replaced connection and
+  the new connection hunts from phase 0.
 * The first beat of a segment has ``fresh`` = 1 while a slot holds the
   connection index with an open frame.
 
@@ -317,8 +317,8 @@ bit. The last beat of a segment in error carries no kept lane when the bytes
 of its stream word never arrived (a truncation or an rx reset). Such a beat
 adds no byte: nothing of it is checked, counted for the hunt, added to the
 CRC or sent, and the slot keeps the lanes and carried bytes of the
-connection's previous beat, so it only cuts the open frame. For a resync or
-a takeover the open frame is the one in the slot, or, when no slot holds the
+connection's previous beat, so it only cuts the open frame. For a resync
+the open frame is the one in the slot, or, when no slot holds the
 connection index, the one described by the beat's frame fields (lock state
 locked, offset 29 or more and the cut flag clear).
 
