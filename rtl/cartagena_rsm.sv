@@ -346,6 +346,8 @@ module cartagena_rsm
   // connection engine and hole tracker
   logic          return_valid;
   frame_return_t frame_return;
+  logic [3:0]    flight_busy;
+  logic [3:0][8:0] flight_connection;
   logic [7:0]    engine_events;
 
   rsm_conn_engine engine (
@@ -368,6 +370,8 @@ module cartagena_rsm
     .request_valid(request_valid),
     .request_ready(request_ready),
     .request_handle(request_handle),
+    .flight_busy(flight_busy),
+    .flight_connection(flight_connection),
     .clock_enable(engine_enable),
     .events(engine_events)
   );
@@ -388,6 +392,8 @@ module cartagena_rsm
     .frame_beat(frame_beat),
     .return_valid(return_valid),
     .frame_return(frame_return),
+    .flight_busy(flight_busy),
+    .flight_connection(flight_connection),
     .egress_tdata(egress_tdata),
     .egress_tkeep(egress_tkeep),
     .egress_tlast(egress_tlast),

@@ -20,6 +20,8 @@ module rsm_conn_engine
   output logic request_valid,
   input  logic request_ready,
   output logic [8:0] request_handle,
+  output logic [3:0] flight_busy,
+  output logic [3:0][8:0] flight_connection,
   output logic clock_enable,
   output logic [7:0] events
 );
@@ -89,7 +91,6 @@ module rsm_conn_engine
 
   // in-flight entries: the newest words of a connection while it has work
   logic [ENTRIES-1:0]       flight_valid;
-  logic [ENTRIES-1:0][8:0]  flight_connection;
   logic [ENTRIES-1:0][4:0]  flight_pending;
   logic [ENTRIES-1:0][3:0]  flight_returns;
   logic [ENTRIES-1:0][3:0]  flight_old_returns;
@@ -110,6 +111,17 @@ module rsm_conn_engine
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       flight_free[i] = !flight_valid[i] || ((flight_pending[i] == '0) && !flight_dirty[i] && flight_settle[i][1]);
+    end
+  end
+
+  // connections with segments in flight, whose slots the frame path keeps
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      flight_busy <= '0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        flight_busy[i] <= flight_valid[i] && (flight_pending[i] != '0);
+      end
     end
   end
 

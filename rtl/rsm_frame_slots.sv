@@ -9,6 +9,10 @@ module rsm_frame_slots
   input  logic                     beat_valid,
   input  frame_beat_t              beat,
 
+  // connections that the engine has segments of
+  input  logic [3:0]               flight_busy,
+  input  logic [3:0][8:0]          flight_connection,
+
   // byte phase stepped by the hunt
   input  logic                     phase_valid,
   input  logic [$clog2(SLOTS)-1:0] phase_slot,
@@ -86,6 +90,11 @@ module rsm_frame_slots
   // older[i][j]: slot i was used less recently than slot j
   logic [SLOTS-1:0][SLOTS-1:0] older;
 
+  // slots that no other connection may take: bound, or holding a
+  // connection that the engine still has segments of
+  logic [SLOTS-1:0]          slot_held;
+  logic [SLOTS-1:0]          slot_kept;
+
   // bytes before the next beat of each slot, kept by the check stage
   logic [SLOTS-1:0][23:0] slot_tail;
   logic [SLOTS-1:0][1:0]  slot_tail_count;
@@ -138,12 +147,30 @@ module rsm_frame_slots
   assign accept = advance && beat_valid;
   assign busy = look_valid;
 
+  // A segment that the engine decided before the previous one of its
+  // connection returned carries older frame fields than the slot, so the
+  // slot stays with its connection until the engine has no segment of it.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_held <= '0;
+    end else begin
+      for (int i = 0; i < SLOTS; i++) begin
+        slot_held[i] <= 1'b0;
+        for (int k = 0; k < 4; k++) begin
+          if (slot_valid[i] && flight_busy[k] && flight_connection[k] == slot_connection[i]) slot_held[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign slot_kept = slot_bound | slot_held;
+
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
       match[i] = slot_valid[i] && slot_connection[i] == beat.connection;
-      candidate[i] = !slot_bound[i];
+      candidate[i] = !slot_kept[i];
       for (int j = 0; j < SLOTS; j++) begin
-        if (j != i && !slot_bound[j] && !older[i][j]) candidate[i] = 1'b0;
+        if (j != i && !slot_kept[j] && !older[i][j]) candidate[i] = 1'b0;
       end
     end
     match_slot = '0;

@@ -105,6 +105,11 @@ Ports
      - out, in, out
      - 1, 1, 9
      - replay requests {port, handle}, from a register
+   * - ``flight_busy``, ``flight_connection``
+     - out
+     - 4, 4 × 9
+     - for each in-flight entry, whether it has a segment left (from a
+       register) and its connection
    * - ``clock_enable``
      - out
      - 1
@@ -446,7 +451,11 @@ until a connection completes.
 A frame return writes its frame fields into the in-flight entry of its
 connection. After a takeover the returns of the replaced connection's
 segments are counted off and ignored. Each decision carries the frame fields
-that the in-flight entry held when the segment was classified.
+that the in-flight entry held when the segment was classified. When an
+earlier forward of the connection had not yet returned by then, they are
+older than the frame path's state of the connection, and the frame path
+keeps that state in a slot while the entry has a segment left
+(``flight_busy``, :doc:`frame`, Slots).
 
 Entry match
 -----------

@@ -68,6 +68,10 @@ Ports
      - out
      - 1, ``frame_return_t``
      - frame fields after each forwarded segment
+   * - ``flight_busy``, ``flight_connection``
+     - in
+     - 4, 4 × 9
+     - connections that the engine has segments of (`Slots`_)
    * - ``egress_*``
      - out, ``egress_tready`` in
      - as the block's ports
@@ -144,22 +148,42 @@ Slots
 
 The state of a connection while its segments pass is kept in one of six
 slots. A slot is bound to a source from the first beat of a segment to its
-last beat, so three slots can be bound at a time and at least three hold
-connections that were returned recently. The first beat of a segment picks
-its slot as follows.
+last beat, so three slots can be bound at a time. A slot is also held while
+its connection has a segment in the engine, that is while one of the
+``flight_busy`` bits of the engine's in-flight entries is set with a
+matching ``flight_connection``. The held flags are registered here from the
+engine's register, so they follow the entries two cycles late. The first
+beat of a segment picks its slot as follows.
 
 * A slot that holds the same connection is taken with its state, whichever
   source used it last. Its state is at least as new as the frame fields in
   the beat, which the engine may have read before the previous segment of the
   connection came back.
 * Otherwise the slot that was used least recently among the slots that are
-  not bound takes the connection, and its state is loaded from the beat's
-  frame fields.
+  neither bound nor held takes the connection, and its state is loaded from
+  the beat's frame fields.
 * With ``fresh`` = 1 the state is always loaded from the beat's frame fields,
   into the slot that holds the connection if there is one.
 
 A slot counts as used at the first and at the last beat of a segment. Beats
 that are not the first of a segment use the slot of their source.
+
+A segment whose frame fields the engine read before the previous forwarded
+segment of its connection returned carries older fields than the slot. The
+connection's in-flight entry has a segment left without a break from the
+previous segment's select stage to this segment's frame return, so the slot
+is held from the previous segment's last beat until this segment's first
+beat, whatever other segments pass between them. The held flag of a slot
+that the previous segment loaded is set two cycles after its first beat, and
+until then the slot is bound or was used in the cycle before, so it is not
+the least recently used one. A takeover that follows a segment of the
+replaced connection in the same way finds that connection's open frame in
+the slot.
+
+Every bound or held slot belongs to a connection with an in-flight entry
+that has a segment left. The engine has four entries, and a beat that needs
+a new slot belongs to one of them, so at most three slots are bound or held
+at that time and at least three can take the connection.
 
 Positions
 ---------
@@ -542,13 +566,3 @@ Limits
   make it, sends the connection to hunting as in any other segment, and the
   fields returned are those of a hunting connection. The engine then keeps
   ``keep_to`` as the commit point, and the frames up to the relock are lost.
-* A slot that is no longer bound keeps the newest state of its connection
-  until another connection takes it. Because a slot counts as used at the last
-  beat of a segment, the state survives the next three segments of other
-  connections that load their fields, and may be lost at the fourth. A
-  segment whose frame fields the engine read before the previous segment of
-  its connection returned, and that reaches the frame path after its slot was
-  taken, starts from those older fields. Its frames then fail their header or
-  CRC check until the hunt finds the framing again. A takeover that reaches
-  the frame path in that way ends the replaced connection's frame only if
-  the older fields show it open.
