@@ -20,6 +20,8 @@ module rsm_conn_engine
   output logic request_valid,
   input  logic request_ready,
   output logic [8:0] request_handle,
+  output logic [3:0] flight_busy,
+  output logic [3:0][8:0] flight_connection,
   output logic clock_enable,
   output logic [7:0] events
 );
@@ -89,7 +91,6 @@ module rsm_conn_engine
 
   // in-flight entries: the newest words of a connection while it has work
   logic [ENTRIES-1:0]       flight_valid;
-  logic [ENTRIES-1:0][8:0]  flight_connection;
   logic [ENTRIES-1:0][4:0]  flight_pending;
   logic [ENTRIES-1:0][3:0]  flight_returns;
   logic [ENTRIES-1:0][3:0]  flight_old_returns;
@@ -110,6 +111,17 @@ module rsm_conn_engine
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       flight_free[i] = !flight_valid[i] || ((flight_pending[i] == '0) && !flight_dirty[i] && flight_settle[i][1]);
+    end
+  end
+
+  // connections with segments in flight, whose slots the frame path keeps
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      flight_busy <= '0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        flight_busy[i] <= flight_valid[i] && (flight_pending[i] != '0);
+      end
     end
   end
 
@@ -1176,6 +1188,13 @@ module rsm_conn_engine
       q3_overlap <= p3_overlap && !q2_fresh;
       q3_early <= p3_early && !q2_fresh;
       q3_frame <= (q2_fresh && !q2_entry_valid) ? '0 : p3_frame;
+
+      // a takeover keeps the replaced connection's fields for its open
+      // frame, but the new connection hunts from phase 0
+      if (q2_fresh) begin
+        q3_frame.phase <= 2'd0;
+      end
+
       q3_flight_hit <= q2_flight_hit;
       q3_resync <= p3_resync && !q2_fresh;
       q3_reload <= p3_reload && !q2_fresh;

@@ -105,6 +105,11 @@ Ports
      - out, in, out
      - 1, 1, 9
      - replay requests {port, handle}, from a register
+   * - ``flight_busy``, ``flight_connection``
+     - out
+     - 4, 4 × 9
+     - for each in-flight entry, whether it has a segment left (from a
+       register) and its connection
    * - ``clock_enable``
      - out
      - 1
@@ -448,7 +453,11 @@ until a connection completes.
 A frame return writes its frame fields into the in-flight entry of its
 connection. After a takeover the returns of the replaced connection's
 segments are counted off and ignored. Each decision carries the frame fields
-that the in-flight entry held when the segment was classified.
+that the in-flight entry held when the segment was classified. When an
+earlier forward of the connection had not yet returned by then, they are
+older than the frame path's state of the connection, and the frame path
+keeps that state in a slot while the entry has a segment left
+(``flight_busy``, :doc:`frame`, Slots).
 
 Entry match
 -----------
@@ -459,8 +468,9 @@ A live segment that does not match takes the entry: *E* becomes *s*, the hole
 word becomes zero, the frame fields become zero, and the segment is forwarded
 whole with ``fresh`` = 1 (events *new connection entry* and *in order*). When
 the entry was valid, the decision also carries ``resync`` = 1 and the frame
-fields of the replaced connection, from which the frame path ends that
-connection's open frame. A replayed segment that does not match is dropped.
+fields of the replaced connection with ``phase`` set to 0. The frame path
+ends that connection's open frame from them, and the new connection hunts
+from phase 0. A replayed segment that does not match is dropped.
 
 When a valid entry is taken over, its parked runs are still requested exactly
 once and their returns are dropped:
@@ -841,7 +851,8 @@ Decision
        without records, a replayed protocol error, or a takeover
    * - ``frame``
      - the in-flight entry's frame fields, those of the replaced connection
-       for a takeover, or zero for an entry that was not valid
+       with ``phase`` 0 for a takeover, or zero for an entry that was not
+       valid
 
 Events
 ------
