@@ -126,7 +126,11 @@ while the RTL was written and timed (A1 to A8) were read the same way.
        once; only forwarded segments wait for each other. The walk of a
        closing forward is queued by its commit op after its clean end, so
        the port's next live segment is classified while record 0 is closed
-       and is appended to its run instead of waiting for the replay.
+       and is appended to its run instead of waiting for the replay. A live
+       segment that would be forwarded while a forwarded replay of its
+       connection has not ended is parked as a run whose hole is closed, so
+       the order of a live and a replayed header does not matter. A
+       connection with records still forwards such a segment.
      - ``reorder`` (replay with both ports at line rate), ``workload``
        (closing hole at full load)
    * - S4

@@ -13,6 +13,7 @@ const
   WALK_APPENDS: true;
   LOSS_WAITS_FOR_REPLAY: true;
   PORT_WAITS_FOR_HANDLES: true;
+  LIVE_PARKS_BEHIND_REPLAY: true;
 
 type
   position_t: 0..STREAM_END;
@@ -90,6 +91,7 @@ var
   returning: handle_t;
   returning_segment: stored_t;
   returning_accepted: boolean;
+  replay_forwarded: boolean;
 
   -- ghosts
   delivered: position_t;
@@ -435,11 +437,35 @@ begin
   return extends_replayed_run(place(start, finish));
 end;
 
+-- a live segment that would be forwarded while a forwarded replayed segment
+-- has not ended is parked as a run whose hole is already closed, when the
+-- connection has no record
+function held_back(start: position_t; finish: position_t): boolean;
+begin
+  return LIVE_PARKS_BEHIND_REPLAY & replay_forwarded & hole_count = 0 & start <= expected & finish > expected;
+end;
+
+procedure park_held_back(finish: position_t; h1: handle_t; h2: handle_t);
+begin
+  cover "live segment parked behind a replayed segment" true;
+  descriptors[h1].start := expected;
+  descriptors[h1].finish := finish;
+  descriptors[h1].next := h2;
+  set_owner(h1, FREE, PARKED);
+  set_owner(h2, FREE, RESERVED);
+  insert_record(0, expected, finish, h1, h2);
+  push_walk(h1, h2);
+  send_park(h1, expected, finish, false);
+end;
+
 -- how many free handles a segment takes
 function handles_taken(start: position_t; finish: position_t): 0..2;
 var p: place_t;
 begin
   if start <= expected then
+    if held_back(start, finish) & free_count() >= 2 then
+      return 2;
+    endif;
     return 0;
   endif;
   p := place(start, finish);
@@ -575,6 +601,7 @@ begin
   undefine returning;
   undefine returning_segment;
   returning_accepted := false;
+  replay_forwarded := false;
   delivered := 0;
   last_request := 0;
 end;
@@ -585,8 +612,16 @@ var p: place_t;
 begin
   if finish <= expected then
     -- duplicate
+  elsif held_back(start, finish) & free_count() >= 2 then
+    if failed then
+      send_park(h1, expected, finish, true);
+    else
+      park_held_back(finish, h1, h2);
+    endif;
   elsif start <= expected then
     if !failed then
+      assert !replay_forwarded | hole_count > 0 | free_count() < 2
+        "live segment waits for a replayed segment of its connection";
       forward(expected, finish);
       advance(finish);
     endif;
@@ -755,6 +790,7 @@ begin
     cover "replayed segment no longer needed" true;
   elsif start <= expected then
     forward(expected, finish);
+    replay_forwarded := true;
     walks_before := walk_count;
     advance(finish);
     assert walk_count = walks_before "replayed segment queues a walk";
@@ -778,6 +814,7 @@ begin
   undefine returning;
   undefine returning_segment;
   returning_accepted := false;
+  replay_forwarded := false;
 end;
 
 -- a new stream once this one is complete and every resource is back

@@ -4,7 +4,8 @@ Every segment is handled whole, a replay returns as soon as it is requested
 and before the next live segment, and the frame path sees each connection's
 bytes without other connections between them. Where the block's order of
 events depends on timing, such as a live segment that arrives while its
-connection is replayed, the block may differ from the model."""
+connection is replayed and which the block parks behind the replay, the
+block may differ from the model."""
 
 import argparse
 import copy

@@ -104,6 +104,7 @@ module rsm_conn_engine
   logic [ENTRIES-1:0][2:0]  flight_writer;
   hole_t [ENTRIES-1:0][3:0] flight_records;
   logic [ENTRIES-1:0]       flight_runs;
+  logic [ENTRIES-1:0][3:0]  flight_replays;
 
   logic [ENTRIES-1:0] flight_free;
 
@@ -227,6 +228,7 @@ module rsm_conn_engine
   logic        q3_reopen;
   logic        q3_clean;
   logic        q3_closing_third;
+  logic        q3_hold_back;
 
   // plan of the hole stage's record edit, worked out in the classify stage
   typedef struct packed {
@@ -1010,6 +1012,13 @@ module rsm_conn_engine
   assign p3_forward = p3_in_order || p3_overlap || ((q2_op == OP_REPLAY) && p3_early) || (q2_op == OP_COMMIT);
   assign p3_applicable = ((p3_writer == {1'b1, q2_port, open_toggle[q2_port]}) && !open_changed[q2_port]) || q2_reopen;
 
+  // a live segment of a connection without records is parked while a
+  // replayed segment of the connection that was forwarded ahead of it has
+  // not ended, because the merge would hold its beats behind the replay's
+  logic p3_hold_back;
+
+  assign p3_hold_back = (q2_op == OP_LIVE) && q2_flight_hit && (flight_replays[flight_read] != '0) && !p3_occupied[0];
+
   rsm_hole_compare compare (
     .sequence_start(q2_start),
     .sequence_end(q2_end),
@@ -1071,6 +1080,7 @@ module rsm_conn_engine
     .early(p3_early),
     .distant(p3_distant),
     .commit_applicable(p3_applicable),
+    .hold_back(p3_hold_back),
     .occupied(p3_occupied),
     .closed(p3_closed),
     .run_passed(p3_run_passed),
@@ -1184,6 +1194,7 @@ module rsm_conn_engine
       q3_reopen <= q2_reopen;
       q3_clean <= (q2_op == OP_COMMIT) && repair_clean[q2_port];
       q3_closing_third <= p3_closing_third;
+      q3_hold_back <= p3_hold_back;
     end
   end
 
@@ -1406,6 +1417,7 @@ module rsm_conn_engine
     .closing(q3_closing),
     .closing_second(q3_closing_second),
     .closing_third(q3_closing_third),
+    .hold_back(q3_hold_back),
     .expected(q3_expected),
     .sequence_start(q3_start),
     .sequence_end(q3_end),
@@ -2289,6 +2301,21 @@ module rsm_conn_engine
       if (stage_records_write && (stage_records_entry == 2'(i))) begin
         flight_records[i] <= stage_records;
         flight_runs[i] <= stage_runs;
+      end
+    end
+
+    // forwarded replays of the connection before their end
+    logic replay_forwarded;
+    logic replay_ended;
+
+    assign replay_forwarded = written && h_replay && h_forwarded;
+    assign replay_ended = replay_end && replay_end_forward[0] && (replay_end_entry[0] == 2'(i));
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        flight_replays[i] <= '0;
+      end else begin
+        flight_replays[i] <= flight_replays[i] + {3'd0, replay_forwarded} - {3'd0, replay_ended};
       end
     end
 

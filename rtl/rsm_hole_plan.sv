@@ -11,6 +11,7 @@ module rsm_hole_plan (
   input  logic       early,
   input  logic       distant,
   input  logic       commit_applicable,
+  input  logic       hold_back,
   input  logic [3:0] occupied,
   input  logic       closed,
   input  logic [3:0] run_passed,
@@ -77,7 +78,8 @@ module rsm_hole_plan (
   // outcome, in priority order
   logic forwarding;
 
-  assign forwarding = !drop_only && !fresh && (((live || replay) && (in_order || overlap)) || (replay && early) || (commit && commit_applicable));
+  assign forwarding = !drop_only && !fresh && ((((live && !hold_back) || replay) && (in_order || overlap)) || (replay && early)
+                                              || (commit && commit_applicable));
 
   always_comb begin
     branch_drop = 1'b0;
@@ -108,9 +110,10 @@ module rsm_hole_plan (
       branch_duplicate = 1'b1;
     end else if (live && early && distant) begin
       branch_loss = 1'b1;
-    end else if (live && early) begin
+    end else if (live && (early || hold_back)) begin
       // the hole stage makes it a loss when its kind of park needs a fifth
-      // record or free handles that the port lacks
+      // record or free handles that the port lacks, and forwards a held back
+      // segment instead
       branch_park = 1'b1;
     end else if (undo && (|held)) begin
       branch_undo = 1'b1;

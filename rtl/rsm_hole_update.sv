@@ -22,6 +22,7 @@ module rsm_hole_update
   input  logic            closing,
   input  logic            closing_second,
   input  logic            closing_third,
+  input  logic            hold_back,
   input  logic [31:0]     expected,
   input  logic [31:0]     sequence_start,
   input  logic [31:0]     sequence_end,
@@ -130,6 +131,11 @@ module rsm_hole_update
   assign park = branch_park && !kind_loss && !handles_short;
   assign loss = branch_loss || (branch_park && (kind_loss || handles_short));
 
+  // a live segment held back from a forward parks from the expected sequence
+  logic held_back;
+
+  assign held_back = hold_back && !early;
+
   // a live forward that closes record 0 queues its walk only when it commits,
   // since it may still end in error
   logic deferred;
@@ -199,7 +205,7 @@ module rsm_hole_update
     end
   end
 
-  assign park_from = (|in_run) ? {start_wrap ? start_top_next : sequence_start[31:24], start_run_end} : sequence_start;
+  assign park_from = (|in_run) ? {start_wrap ? start_top_next : sequence_start[31:24], start_run_end} : forward_from;
   assign park_to[15:0] = range_prepend[0] ? next_hole_end[15:0] : sequence_end[15:0];
   assign park_to[31:16] = range_prepend[1] ? {next_wrap ? end_top_previous : sequence_end[31:24], next_hole_end[23:16]} : sequence_end[31:16];
 
@@ -371,7 +377,18 @@ module rsm_hole_update
       events[EVENT_DUPLICATE] = 1'b1;
     end else if (loss) begin
       events[EVENT_LOSS] = 1'b1;
-      if (count == 3'd0) begin
+      if (held_back) begin
+        // a held back segment without the handles for its park goes on
+        // behind the replay
+        expected_out = sequence_end;
+        action = ACTION_FORWARD;
+        keep_from = forward_from;
+        keep_to = sequence_end;
+        decision_resync = resync_pending;
+        events[EVENT_LOSS] = 1'b0;
+        events[EVENT_IN_ORDER] = in_order;
+        events[EVENT_OVERLAP] = overlap;
+      end else if (count == 3'd0) begin
         // nothing parked: restart the stream at this segment
         expected_out = sequence_end;
         action = ACTION_FORWARD;
@@ -399,12 +416,20 @@ module rsm_hole_update
         job_start = written;
         job_tail = new_tail;
       end
+      // a held back segment opens a record that is closed at once, so its
+      // run is walked from the start
+      if (held_back) begin
+        job_push = 1'b1;
+        job_start = written;
+        job_tail = reserved;
+      end
     end else if (branch_undo) begin
       free_handle[0] = undo_handle;
       free_handle[1] = undo_reserved;
       case (undo_kind)
         KIND_NEW: begin
           free_valid = 2'b11;
+          revert_valid = 1'b1;
         end
         KIND_APPEND: begin
           free_valid = {1'b1, reached};
@@ -422,6 +447,7 @@ module rsm_hole_update
     end else if (branch_undo_missing) begin
       free_handle[0] = undo_handle;
       free_handle[1] = undo_reserved;
+      revert_valid = undo_kind == KIND_NEW;
       case (undo_kind)
         KIND_NEW: free_valid = 2'b11;
         KIND_APPEND: free_valid = 2'b10;

@@ -506,7 +506,8 @@ Sequence numbers compare modulo 2\ :sup:`32`. For a segment [*s*, *e*):
 
 A replayed segment whose outstanding request was marked stale, or whose
 handle differs from the oldest outstanding request, is dropped as a
-duplicate.
+duplicate. A live segment in order or overlapping is parked instead of
+forwarded in the case of `Segments behind a replay`_.
 
 Placement of an early segment
 -----------------------------
@@ -608,6 +609,34 @@ stale-run buffer is full, keeps only the bytes up to the ``hole_end`` of the
 first open record. That record closes, and the rest of the segment is not
 delivered (event *loss*). A live segment always finds an entry in the walk
 queue (`Port holds`_).
+
+Segments behind a replay
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A live segment whose connection has no record is parked instead of
+forwarded while a replayed segment of the connection has been forwarded and
+has not yet reached its ``segment_end``. The merge would hold the live
+segment's first beat until that replayed segment's last beat has left
+(:doc:`merge`, Order of a connection), and the replay source gets only the
+frame-path cycles that the ports leave, so a port at line rate would fill
+its FIFO behind a replay of full-size segments. The parked range is
+[*E*, *e*). The segment opens record 0 with ``hole_end`` = *E*, which is
+closed from the start, and its walk from the new handle to the record's
+reserved handle is queued in its hole stage. The walker does not request
+that handle before the segment has ended, as for an append to a closed run,
+and later live segments of the connection are appended to the run. A live
+segment that follows a closed run is therefore parked whether its header
+reaches the engine before the replayed header of the run's last segment,
+when it is appended to the run, or after it. A repair undoes the park as
+for any new record, and the walk then stops at the parked handle.
+
+Each in-flight entry counts its connection's forwarded replayed segments
+from their hole stage to their ``segment_end``, and the classify stage reads
+the count of the entry that it selected. When the port has fewer free
+handles than the two that the park needs, the segment is forwarded after
+all and waits for the replay. A connection with a record keeps the forward
+of a live segment, which then also waits for the replayed segments ahead of
+it.
 
 Loss
 ----
@@ -714,7 +743,8 @@ Repair of a park
    * - Kind
      - Repair
    * - new record
-     - the record is removed and both handles are freed
+     - the record is removed and both handles are freed, and a walk that
+       stops at the reserved handle stops at the parked handle
    * - append
      - the run gets its old ``run_end`` back and the written handle as its
        ``next`` again, the new reserved handle is freed, and a walk that was
@@ -844,7 +874,7 @@ Events
    * - 2
      - an overlapping segment forwarded
    * - 3
-     - an early segment parked
+     - an early segment parked, also a live segment behind a replay
    * - 4
      - a loss: distant segment, fifth record, no free handle, clipped or
        dropped forward, refused takeover, replayed protocol error

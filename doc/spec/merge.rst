@@ -366,6 +366,13 @@ frame register. Beats of one source leave in order, so segments of one
 connection in one source need no check. Parked and dropped segments do not
 take part.
 
+A live segment held in this way also holds its port's data queue, while the
+replay source gets only the cycles that the ports leave. The engine
+therefore parks a live segment of a connection without records while a
+replayed segment of that connection is forwarded and has not ended
+(:doc:`engine`, Segments behind a replay). A live segment of a connection
+with records, or of a port short of handles, can still wait for a replay.
+
 Latency and throughput
 ----------------------
 

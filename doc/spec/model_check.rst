@@ -53,7 +53,8 @@ commits nothing and sends its park with the error bit. The replay walker
 serves a queue of walks, reads a descriptor, then issues the request. The
 buffer manager takes parks from a stream in order, keeps them by handle and
 returns requested segments in request order, one at a time. The acceptance of
-a replayed header and the end of that replayed segment are separate steps.
+a replayed header and the end of that replayed segment are separate steps,
+and a live segment can arrive between them.
 Handles form a symmetric set, so every allocation order is covered. When the
 stream is complete and every resource is free, the connection starts a new
 stream, which closes the state graph.
@@ -121,7 +122,10 @@ Properties
    * - Order
      - Requests leave in stream order (message model) and the buffer manager
        returns them in request order. A replayed segment is never early, and
-       a replayed segment never queues a walk.
+       a replayed segment never queues a walk. A live segment of a
+       connection without records is not forwarded while a forwarded
+       replayed segment of the connection has not ended, unless fewer than
+       two handles are free.
    * - Deadlock
      - From every reachable state a state with every resource free and every
        stream restarted can be reached (rumur liveness). This also fails on a
@@ -147,14 +151,14 @@ compilation the target took about three minutes.
      - Run time
      - Result
    * - Message model
-     - 80,518
-     - 1,354,218
-     - 53 s
-     - pass, all 20 cover points reached
+     - 124,771
+     - 1,997,907
+     - 74 s
+     - pass, all 21 cover points reached
    * - Pipeline model
      - 3,481,730
      - 9,655,360
-     - 116 s
+     - 112 s
      - pass, all 15 cover points reached
 
 Rules settled by the models
@@ -230,6 +234,10 @@ unreached.
    * - 14
      - ``PORT_WAITS_FOR_HANDLES``
      - a segment that extends the run under replay is dropped
+     - no directed case
+   * - 15
+     - ``LIVE_PARKS_BEHIND_REPLAY``
+     - live segment waits for a replayed segment of its connection
      - no directed case
 
 The rules are:
@@ -348,6 +356,16 @@ The rules are:
     A port short of handles without such work is not held, so that a loss
     can skip a hole and give back handles.
 
+15. A live segment that would be forwarded while a replayed segment of its
+    connection has been forwarded and has not ended is parked instead, when
+    the connection has no record and two handles are free. It opens a
+    record whose hole is closed from the start, and its walk is queued as
+    for an append to a closed run. Without the rule the live segment is
+    forwarded and its beats wait in the merge for the replayed segment's
+    beats, which stops its port at full load. With the rule the outcome is
+    the same whether the live header or the replayed header comes first,
+    since a live segment that comes first is appended to the closed run.
+
 The models also confirm the following:
 
 - A segment that ends in error commits nothing. Handles that it took return
@@ -388,6 +406,11 @@ Decisions made to write the models
   handle.
 - Segment ends and frame returns are free to arrive at any time after their
   cause, so no stall length is assumed.
+- Rule 15 is checked in the message model only. In the pipeline model a
+  record's reserved handle is freed when the replayed segment that retires
+  the record commits, so with three handles no two are free while that
+  segment waits for its end, and the rule could not take effect. With four
+  handles the pipeline model did not finish within its five minutes.
 
 Test cases
 ----------

@@ -238,7 +238,7 @@ of ``rsm_registers``.
    * - 9
      - 0x52
      - connection engine
-     - early segment, parked
+     - segment parked (early, or live behind a replay)
    * - 10
      - 0x54
      - connection engine

@@ -32,10 +32,12 @@ that its retransmission carries (e887e9a, and fceb97e for a closing
 segment, whose walk is now queued by a commit op after its clean end),
 and the closing hole at full load of design review S3 stalled port A
 (mended by the same commit op, since the port's next segment is then
-parked onto the closed run). A forward past a closed record 0 and the open
-run behind it now retires both records instead of clipping the segment
-(50ca7db). Run 31 mended the `rtl` check's failure: synthesis keeps every
-flop, so that each register of the RTL has a partner (27268cf, f4a8e0f).
+parked onto the closed run, and by parking a live segment that would
+follow a forwarded replay of its connection through the merge). A
+forward past a closed record 0 and the open run behind it now retires
+both records instead of clipping the segment (50ca7db). Run 31 mended the
+`rtl` check's failure: synthesis keeps every flop, so that each register
+of the RTL has a partner (27268cf, f4a8e0f).
 At 5d4ae9a the test command passes: every bench run, coverage, and the
 mutants check with 28 of 30 caught (run 32). The whole change set is
 being laid out once from synthesis (run 32, flow of e177765, which also
@@ -178,12 +180,11 @@ was padded or cut.
   longer than one working session on this machine (run 29), so the route
   stage writes snapshots and goes on from them where the build folder
   survives.
-- The closing hole at full load passes because the port's next live header
-  reaches the engine after the commit op has closed record 0 and before the
-  replayed header of the run; that order comes from the latencies, not
-  from a rule. A live segment that arrives after the replay of the closing
-  run has been decided is still forwarded and waits for that segment's
-  beats; no test sends one at line rate.
+- A live segment in order on a connection that still has a hole record,
+  while a forwarded replay of that connection is in the merge, is
+  forwarded and waits for the replay's beats (engine section, Segments
+  behind a replay); so does one whose port lacks two free handles. No test
+  sends either at line rate.
 - The bench is judged at RESYNC_CHECKS 8 only (`tb/pending`,
   bench_resync_checks).
 - Routing of the ECO finish stage (`FINISH_ROUTE` at 1): its repeaters for
