@@ -132,7 +132,8 @@ while the RTL was written and timed (A1 to A8) were read the same way.
        the order of a live and a replayed header does not matter. A
        connection with records still forwards such a segment.
      - ``reorder`` (replay with both ports at line rate), ``workload``
-       (closing hole at full load)
+       (closing hole at full load, also with port A paused so that the
+       replay is decided before its next header)
    * - S4
      - At full load, parked beats use the merge twice and replay drains more
        slowly than live traffic is parked, until the handles run out.
