@@ -110,10 +110,11 @@ module rsm_hole_plan (
       branch_duplicate = 1'b1;
     end else if (live && early && distant) begin
       branch_loss = 1'b1;
-    end else if (live && (early || hold_back)) begin
-      // the hole stage makes it a loss when its kind of park needs a fifth
-      // record or free handles that the port lacks, and forwards a held back
-      // segment instead
+    end else if (live) begin
+      // what is left of a live segment is an early one or one held back, so
+      // the classification stays off this branch. The hole stage makes it a
+      // loss when its kind of park needs a fifth record or free handles that
+      // the port lacks, and forwards a held back segment instead.
       branch_park = 1'b1;
     end else if (undo && (|held)) begin
       branch_undo = 1'b1;
