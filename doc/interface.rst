@@ -268,9 +268,12 @@ the frame came in on the replay port.
 Park and replay
 ===============
 
-An early segment leaves on the park stream, tagged with a handle
-{port, 8-bit handle}; the park beats of different segments may interleave per
-beat, and the buffer manager sorts them by handle. A segment whose last park
+An early segment leaves on the park stream. So does a segment in order of a
+connection with nothing else parked, while a replayed segment of that
+connection has not yet left the merge (engine section, Segments behind a
+replay). A parked segment is tagged with a handle {port, 8-bit handle}; the
+park beats of different segments may interleave per beat, and the buffer
+manager sorts them by handle. A segment whose last park
 beat has the error bit set must be dropped by the buffer manager, and its
 handle is never requested. Every other parked handle is requested exactly once
 on ``replay_req_*``, and the buffer manager returns the segment on
