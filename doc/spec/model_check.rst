@@ -238,7 +238,7 @@ unreached.
    * - 15
      - ``LIVE_PARKS_BEHIND_REPLAY``
      - live segment waits for a replayed segment of its connection
-     - no directed case
+     - the workload run (closing hole with port A paused)
 
 The rules are:
 
