@@ -11,6 +11,7 @@ module rsm_hole_plan (
   input  logic       early,
   input  logic       distant,
   input  logic       commit_applicable,
+  input  logic       hold_back,
   input  logic [3:0] occupied,
   input  logic       closed,
   input  logic [3:0] run_passed,
@@ -109,7 +110,8 @@ module rsm_hole_plan (
   // outcome, in priority order
   logic forwarding;
 
-  assign forwarding = !drop_only && !fresh && (((live || replay) && (in_order || overlap)) || (replay && early) || (commit && commit_applicable));
+  assign forwarding = !drop_only && !fresh && ((((live && !hold_back) || replay) && (in_order || overlap)) || (replay && early)
+                                              || (commit && commit_applicable));
 
   always_comb begin
     branch_drop = 1'b0;
@@ -140,9 +142,11 @@ module rsm_hole_plan (
       branch_duplicate = 1'b1;
     end else if (live && early && distant) begin
       branch_loss = 1'b1;
-    end else if (live && early) begin
-      // the hole stage makes it a loss when its kind of park needs a fifth
-      // record or free handles that the port lacks
+    end else if (live) begin
+      // what is left of a live segment is an early one or one held back, so
+      // the classification stays off this branch. The hole stage makes it a
+      // loss when its kind of park needs a fifth record or free handles that
+      // the port lacks, and forwards a held back segment instead.
       branch_park = 1'b1;
     end else if (undo && (|held)) begin
       branch_undo = 1'b1;
