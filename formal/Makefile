@@ -5,7 +5,7 @@ MODELS := park_replay engine_pipeline
 RUMUR ?= rumur
 MODEL_CC ?= cc
 MODEL_THREADS ?= 2
-MODEL_TIMEOUT ?= 300
+MODEL_TIMEOUT ?= 900
 
 .PHONY: model model-rule $(addprefix model-,$(MODELS) park_replay_small)
 

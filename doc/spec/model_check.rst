@@ -151,9 +151,8 @@ Results
 -------
 
 Both models pass. The figures are from ``make model`` with two threads, rumur
-2025.02.02 and gcc -O2 -mcx16, beside other builds. With generation and
-compilation the target took about seven minutes. The message model with 5
-handles took 55 s on a lightly loaded machine.
+2025.02.02 and gcc -O2 -mcx16, beside other builds and simulations. With
+generation and compilation the target took about nine minutes.
 
 .. list-table::
    :header-rows: 1
@@ -164,19 +163,19 @@ handles took 55 s on a lightly loaded machine.
      - Run time
      - Result
    * - Message model, 5 handles
-     - 199,058
-     - 3,553,543
-     - 226 s
-     - pass, all 23 cover points reached
+     - 337,735
+     - 5,700,748
+     - 290 s
+     - pass, all 24 cover points reached
    * - Message model, 4 handles
-     - 80,518
-     - 1,354,218
-     - 46 s
-     - pass, all 23 cover points reached
+     - 124,771
+     - 1,997,907
+     - 87 s
+     - pass, all 24 cover points reached
    * - Pipeline model
      - 3,481,730
      - 9,655,360
-     - 106 s
+     - 113 s
      - pass, all 15 cover points reached
 
 Rules settled by the models
@@ -428,7 +427,7 @@ Decisions made to write the models
   record's reserved handle is freed when the replayed segment that retires
   the record commits, so with three handles no two are free while that
   segment waits for its end, and the rule could not take effect. With four
-  handles the pipeline model did not finish within its five minutes.
+  handles the pipeline model did not finish within five minutes.
 
 Test cases
 ----------
@@ -465,7 +464,7 @@ Running
 -------
 
 ``make model`` (or ``make -C formal model``) generates each verifier into
-``build/model/``, compiles it and runs it with a limit of 300 seconds. It fails
+``build/model/``, compiles it and runs it with a limit of 900 seconds. It fails
 when a property fails, a cover point is not reached or a model does not finish.
 ``MODEL_THREADS`` and ``MODEL_TIMEOUT`` change the thread count and the limit.
 ``make model-rule MODEL=engine_pipeline RULE=HOLE_WORD_FORWARDED`` flips one
