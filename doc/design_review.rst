@@ -168,9 +168,11 @@ while the RTL was written and timed (A1 to A8) were read the same way.
      - A port's next segment classified while the previous one may still end
        in error is decided against state that the error later removes.
      - serious
-     - The engine takes a port's next live header only after that port's
-       previous segment has ended; replayed segments are not held. At line
-       rate a port's headers are far enough apart that no throughput is lost.
+     - The engine takes a port's next live header only once the previous
+       one has reached its hole stage with its last beat in the merge and
+       clean; replayed segments are not held. A port with waiting headers is
+       served every four or six cycles, against one 60-byte frame in 6.56 at
+       line rate.
      - pipeline model (rule of the model-check section), ``errors``,
        ``workload``
    * - A4

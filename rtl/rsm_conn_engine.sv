@@ -267,6 +267,7 @@ module rsm_conn_engine
 
   // live segment of each port between its acceptance and its end
   logic [1:0]       open_valid;
+  logic [1:0]       open_classified;
   logic [1:0]       open_decided;
   logic [1:0]       open_ended;
   logic [1:0]       open_error;
@@ -291,6 +292,7 @@ module rsm_conn_engine
   // an older live segment of each port, known to end without error, whose
   // end has not yet arrived
   logic [1:0]       prior_valid;
+  logic [1:0]       prior_load;
   logic [1:0]       prior_forward;
   logic [1:0][1:0]  prior_entry;
 
@@ -443,6 +445,7 @@ module rsm_conn_engine
   logic       replay_room;
   logic [1:0] replay_in_flight;
   logic [1:0] live_room;
+  logic [1:0] hole_defer;
   logic       walk_hold;
   logic       walk_over;
   logic       accept;
@@ -471,14 +474,19 @@ module rsm_conn_engine
   assign flight_room = accept_hit || accept_behind || (free_count > {2'd0, p2_valid});
   assign replay_in_flight = 2'(p2_valid && (p2_op == OP_REPLAY)) + 2'(q3_valid && (q3_op == OP_REPLAY));
   assign replay_room = (replay_end_count + {2'd0, replay_in_flight}) < 4'(REPLAY_ENDS);
-  // a port's next live header may pass once the segment before it is
-  // decided and its last beat has reached the merge without error, since
-  // that segment then needs no repair. Otherwise, and behind a forward whose
-  // closing waits for its commit op, it waits until that segment's repair or
-  // commit op has passed the hole stage.
+  // a port's next live header may pass once the segment before it has
+  // reached the classify stage and its last beat has reached the merge
+  // without error, since that segment then needs no repair. The header is
+  // taken in the segment's hole stage at the earliest, so its own select
+  // sees the decided words. Otherwise, and behind a forward whose closing
+  // waits for its commit op (known from the hole stage's registers), it
+  // waits until that segment's repair or commit op has passed the hole
+  // stage.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      live_room[p] = !open_valid[p] || (open_decided[p] && !open_ended[p] && !open_walk[p] && !prior_valid[p] && tail_clean[p]);
+      hole_defer[p] = q3_valid && (q3_op == OP_LIVE) && (q3_port == 1'(p)) && q3_branch_forward && q3_closing && !q3_closing_second;
+      live_room[p] = !open_valid[p] || (open_classified[p] && !open_ended[p] && !(open_decided[p] && open_walk[p]) && !hole_defer[p]
+                                        && !prior_valid[p] && tail_clean[p]);
     end
   end
 
@@ -1970,16 +1978,19 @@ module rsm_conn_engine
       .sum(repair_end_low[p])
     );
 
+    logic classified;
     logic decided;
     logic walk_end;
 
     assign accepted = accept && segment_live && (segment.port == 1'(p));
+    assign classified = p2_valid && (p2_op == OP_LIVE) && (p2_port == 1'(p));
     assign decided = h_live && (q3_port == 1'(p));
     assign walk_end = port_walk_end[p];
 
     always_ff @(posedge clk) begin
       if (core_reset) begin
         open_valid[p] <= 1'b0;
+        open_classified[p] <= 1'b0;
         open_decided[p] <= 1'b0;
         open_ended[p] <= 1'b0;
         open_error[p] <= 1'b0;
@@ -1988,17 +1999,25 @@ module rsm_conn_engine
         repair_step[p] <= 2'd0;
         clean_returns[p] <= '0;
         prior_valid[p] <= 1'b0;
+        prior_load[p] <= 1'b0;
       end else begin
+        // the segment ahead may be decided in the cycle in which the next
+        // one is accepted
+        if (classified) begin
+          open_classified[p] <= 1'b1;
+        end
+        if (decided) begin
+          open_decided[p] <= 1'b1;
+        end
         if (accepted) begin
           open_valid[p] <= 1'b1;
+          open_classified[p] <= 1'b0;
           open_decided[p] <= 1'b0;
           open_ended[p] <= 1'b0;
           open_error[p] <= 1'b0;
           open_toggle[p] <= !open_toggle[p];
         end
-        if (decided) begin
-          open_decided[p] <= 1'b1;
-        end
+        prior_load[p] <= accepted;
 
         // the segment ahead moves aside unless its end comes in this cycle
         if (accepted && open_valid[p] && !open_end[p]) begin
@@ -2040,8 +2059,10 @@ module rsm_conn_engine
       end
     end
 
+    // loaded again in the next cycle for a segment that was decided as the
+    // next one was accepted; its end comes later than that
     always_ff @(posedge clk) begin
-      if (accepted) begin
+      if (accepted || prior_load[p]) begin
         prior_forward[p] <= open_action[p] == ACTION_FORWARD;
         prior_entry[p] <= open_entry[p];
       end

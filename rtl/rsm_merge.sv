@@ -194,7 +194,67 @@ module rsm_merge
   logic [1:0]                  consume;
   segment_t                    chosen;
 
-  assign header_valid = {r_header_valid, b_header_valid, a_header_valid};
+  // port header registers
+  // a port header leaves its source as soon as the register of its port is
+  // free, so that the ingress goes on to its next packet while the engine
+  // decides on this one. The register keeps the header until the engine
+  // takes a copy, so a copy can still be given up for a replayed header.
+  // An empty register passes the source's header on, so that a header
+  // waits no cycle here on its way to the segment register.
+  typedef struct packed {
+    logic [7:0]  index;
+    logic [23:0] signature;
+    logic [31:0] sequence_number;
+    logic [13:0] length;
+  } port_header_t;
+
+  logic [1:0]         port_held;
+  logic [1:0]         port_load;
+  port_header_t [1:0] port_header;
+  segment_t [1:0]     port_segment;
+  segment_t [1:0]     port_view;
+
+  assign a_header_ready = !port_held[A] && !core_hold;
+  assign b_header_ready = !port_held[B] && !core_hold;
+  assign port_load[A] = a_header_valid && a_header_ready;
+  assign port_load[B] = b_header_valid && b_header_ready;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (core_reset) begin
+        port_held[p] <= 1'b0;
+      end else if (port_load[p]) begin
+        port_held[p] <= 1'b1;
+      end else if (consume[p]) begin
+        port_held[p] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_load[A]) begin
+      port_header[A] <= '{a_header.index, a_header.signature, a_header.sequence_number, a_header.length};
+    end
+    if (port_load[B]) begin
+      port_header[B] <= '{b_header.index, b_header.signature, b_header.sequence_number, b_header.length};
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      port_segment[p].source = 2'(p);
+      port_segment[p].port = 1'(p);
+      port_segment[p].index = port_header[p].index;
+      port_segment[p].signature = port_header[p].signature;
+      port_segment[p].sequence_number = port_header[p].sequence_number;
+      port_segment[p].length = port_header[p].length;
+      port_segment[p].handle = '0;
+    end
+  end
+
+  assign port_view[A] = port_held[A] ? port_segment[A] : a_header;
+  assign port_view[B] = port_held[B] ? port_segment[B] : b_header;
+  assign header_valid = {r_header_valid, port_held[B] || b_header_valid, port_held[A] || a_header_valid};
   assign open = {1'b1, live_ready & ~consume & ~header_hold};
 
   for (genvar s = 0; s < 3; s++) begin : offers
@@ -220,9 +280,9 @@ module rsm_merge
   always_comb begin
     chosen = r_header;
     if (choice[A]) begin
-      chosen = a_header;
+      chosen = port_view[A];
     end else if (choice[B]) begin
-      chosen = b_header;
+      chosen = port_view[B];
     end
   end
 
@@ -231,10 +291,10 @@ module rsm_merge
   // a flop and the engine's segment_ready reaches the valid flag alone. The
   // empty cycle after each transfer costs no rate, because the engine takes
   // a segment every other cycle at most.
-  // A port header is only copied into the register and stays in its source
-  // until the engine takes it, so that a copy whose port is no longer ready
-  // can be given up for a replayed header. The port's transfer follows in
-  // the next cycle from a register.
+  // A port header is only copied into the register and stays in its port
+  // register until the engine takes it, so that a copy whose port is no
+  // longer ready can be given up for a replayed header. The port register
+  // is freed in the next cycle from a register.
   logic segment_held;
   logic segment_live;
   logic segment_taken;
@@ -242,8 +302,6 @@ module rsm_merge
 
   assign slice_ready = !segment_held && !core_hold;
   assign take = slice_ready ? choice : '0;
-  assign a_header_ready = consume[A] && !core_hold;
-  assign b_header_ready = consume[B] && !core_hold;
   assign r_header_ready = take[R];
 
   assign segment_live = segment.source != SOURCE_REPLAY;
@@ -292,7 +350,7 @@ module rsm_merge
 
   logic [2:0] header_taken;
 
-  assign header_taken = {r_header_ready, b_header_ready, a_header_ready};
+  assign header_taken = {r_header_ready, consume & ~{2{core_hold}}};
 
   for (genvar s = 0; s < 3; s++) begin : taken
     assign outstanding_taken[s] = outstanding[s] + OUTSTANDING'(header_taken[s]);

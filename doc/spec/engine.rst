@@ -306,14 +306,15 @@ Live segments of a port
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``live_ready`` of a port is 1 when the port has no live segment between its
-acceptance and its end, or when its newest live segment has been decided,
-has not ended and is clean, and no older live segment of the port is still
-waiting for its end. The merge reports a port clean (``tail_clean``) when the
-last beat of every header that the engine took from the port has entered the
-port's data queue, and no such beat whose segment has not yet ended carries
-an error. A segment's ``segment_end.error`` is the error bit of its last
-beat, so a clean segment ends without error and needs no repair, and the next
-segment of its port can be classified against the state that it left.
+acceptance and its end, or when its newest live segment has reached the
+classify stage, has not ended and is clean, and no older live segment of the
+port is still waiting for its end. The merge reports a port clean
+(``tail_clean``) when the last beat of every header that the engine took from
+the port has entered the port's data queue, and no such beat whose segment has
+not yet ended carries an error. A segment's ``segment_end.error`` is the error
+bit of its last beat, so a clean segment ends without error and needs no
+repair, and the next segment of its port can be classified against the state
+that it left.
 
 A segment whose last beat has not arrived or carries an error holds its port
 until its ``segment_end`` has reached the engine and, if it ended in error,
@@ -331,12 +332,19 @@ last beat is clean or not, until its commit op has passed the hole stage
 (`Closing and retiring records`_). The next live segment of the port is then
 classified against the record as the commit op left it.
 
-The newest live segment must be decided before the next one is taken, so
-two live segments of a port are accepted at least six cycles apart. A port
-delivers one segment every 6.56 cycles at line rate with 60-byte frames, which
-the engine keeps up with. The two-cycle recurrence on one connection is
-reached by replayed segments, and by a live segment between the replays of
-its own connection.
+The next live segment of a port is accepted in the hole stage of the segment
+before it at the earliest, so that segment is decided before the next one
+reaches its select stage, and two live segments of a port are accepted at
+least four cycles apart. ``live_ready`` rises in the classify stage, so that
+the merge can copy the header in time for that slot. A forward that closes
+record 0 is known from registers of the hole stage, and ``live_ready`` is 0 in
+that cycle. A third live segment waits for the end of the first, so it is
+accepted at least ten cycles after the first, and a port that has a backlog of
+headers takes them four and six cycles apart, five on average. When both ports
+are due in the same slot, one of them waits one slot more. A port delivers one
+segment every 6.56 cycles at line rate with 60-byte frames. The two-cycle
+recurrence on one connection is reached by replayed segments, and by a live
+segment between the replays of its own connection.
 
 Port holds
 ~~~~~~~~~~
@@ -782,14 +790,15 @@ lowest free handles wait in a prefetch queue, which is refilled by one handle
 a cycle. The search takes two steps: the lowest group of 16 handles with a
 free one is registered, and in the next cycle the lowest free handle of that
 group, as the bitmap then holds it, is taken. A group that has just run out
-leaves one cycle without a refill. A park takes its handles from the prefetch queue in its hole stage,
-and they leave the queue in the next cycle. Live segments of one port are at
-least six cycles apart, so the queue is full again for the next park of the
-port. Freed handles enter a queue of eight per port and return to the bitmap
-one a cycle. Handles are freed by replayed segment ends, retired records,
-takeovers, repairs and the walker's stale walks. A count of each port's free
-handles, including those in the free queue and the prefetch queue, sets the
-port hold of `Port holds`_.
+leaves one cycle without a refill. A park takes its handles from the prefetch
+queue in its hole stage, and they leave the queue in the next cycle. The two
+refills follow in the three cycles after that, so the queue is full again in
+the hole stage of the next live segment of the port, four cycles later at the
+earliest. Freed handles enter a queue of eight per port and return to the
+bitmap one a cycle. Handles are freed by replayed segment ends, retired
+records, takeovers, repairs and the walker's stale walks. A count of each
+port's free handles, including those in the free queue and the prefetch queue,
+sets the port hold of `Port holds`_.
 
 Sweep and reset
 ---------------

@@ -169,10 +169,13 @@ count, the widener's state, the write pointers and the synchronizers run on
 the ungated ``rx_clk``, so a quiet link leaves 39 flops of each port
 clocked.
 
-At line rate, with ``rx_tvalid`` high in every cycle and the core side taking
-every header and beat at once, ``rx_tready`` never falls, also with 60-byte
-frames back to back. When the core side stops taking beats, ready falls 17
-or 18 beats later (about 23 ns at a beat per cycle).
+At line rate, with ``rx_tvalid`` high in every cycle, ``rx_tready`` never
+falls, also with 60-byte frames back to back on both ports, whatever the phase
+of the two rx clocks. Such a frame takes 6.56 core cycles on the line, and a
+port with headers waiting is served every four or six cycles (:doc:`engine`,
+Live segments of a port), so a slot lost to the other port is made up within
+the next frames. When the core side stops taking beats, ready falls 17 or 18
+beats later (about 23 ns at a beat per cycle).
 
 Core side
 ---------
@@ -387,7 +390,9 @@ A TCP word stays in the word register while the header register is full at
 the start of the cycle, even when that header is taken in the same cycle, so
 ``header_ready`` reaches only the header's valid flag. A header taken in
 cycle *t* lets the next TCP word pass in cycle *t* + 1 at the earliest, and
-its header is valid from cycle *t* + 2.
+its header is valid from cycle *t* + 2. With 60-byte frames the next
+packet's first word waits behind the segment's beat, which is held for its
+header, so the next header is valid from cycle *t* + 3.
 
 Across the FIFO, the core cycle in which a word is read begins at the
 earliest one ``rx_clk`` period plus one ``core_clk`` period (2.30 ns) after

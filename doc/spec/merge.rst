@@ -18,8 +18,9 @@ copy of ``core_hold`` on the ungated clock.
    * - Module
      - Contents
    * - ``rsm_merge``
-     - segment arbitration and segment register, frame and park arbitration
-       with their output registers, segment ends, clock enable
+     - port header registers, segment arbitration and segment register,
+       frame and park arbitration with their output registers, segment
+       ends, clock enable
    * - ``rsm_merge_source``
      - one per source: decision ring, the source's data queue, routing of
        the head beat
@@ -179,36 +180,48 @@ segment at most every other cycle.
 
 A replayed header is taken from the replay port as it enters the register:
 ``r_header_ready`` is high for it while the register is empty, which is a
-registered value. A port header is only copied into the register, and only
-while ``live_ready`` of its port is 1 and its bit of ``header_hold`` is 0. It
-stays in its source until the engine takes the copy, and ``a_header_ready``
-or ``b_header_ready`` is then high in the next cycle, from a register, so a
-source's ready never depends on ``segment_ready``. A port is not chosen in
-the cycle of its transfer. When ``live_ready`` of the port falls or its hold
-rises while its copy waits, the copy is given up and the register loads again
-in the next cycle. A replayed header therefore never waits behind a port
-header that the engine does not take, and a held port leaves the segment
-channel to the replay source.
+registered value. Each port has a header register of its own in front of the
+segment register. ``a_header_ready`` and ``b_header_ready`` are high while
+that register is empty, a registered value, so a port header leaves its source
+as soon as the engine has taken the header before it, and the ingress goes on
+to its next packet meanwhile. A port header is only copied into the segment
+register, and only while ``live_ready`` of its port is 1 and its bit of
+``header_hold`` is 0. While the port register is empty, the copy is taken from
+the source's header in the cycle in which that header enters the port
+register, so the port register adds no cycle to the header path. The port
+register keeps the header until the engine takes the copy, and is freed in the
+next cycle from a register, so no ready depends on ``segment_ready``, and the
+port is not chosen in that cycle. When ``live_ready`` of the port falls or its
+hold rises while its copy waits, the copy is given up and the segment register
+loads again in the next cycle. A replayed header therefore never waits behind
+a port header that the engine does not take, and a held port leaves the
+segment channel to the replay source.
 
 Each source has a count of its headers that have been taken and whose
 segments have not yet ended. A header is offered only while that count is
 below the depth of the source's decision queue, so every decision finds room.
 The ports go before the replay source, and when both ports have a header,
 they take turns: the port that was chosen last goes second. A header can
-enter the register in the cycle after the source loaded it, and it is offered
-on ``segment_*`` from the next cycle on.
+enter the segment register in the cycle after its source loaded it, and it
+is offered on ``segment_*`` from the next cycle on.
+
+A port header taken by the engine in cycle *A* frees its port register in
+cycle *A* + 2. The next header of the port enters the port register in that
+cycle, is copied in the next one, in which ``live_ready`` rises, and can be
+taken in cycle *A* + 4, so a port with headers waiting is served as fast as
+the engine takes its live segments (:doc:`engine`, Live segments of a port).
 
 Clean ports
 ~~~~~~~~~~~
 
-For each port the merge keeps two counts in registers: the headers taken
-from the port less the last beats that have entered its data queue, and the
-last beats with the error bit set whose ends have not yet left. ``tail_clean``
-of the port is 1 while the first count is zero or negative and the second is
-zero, so it is a decode of flops. A header enters the first count at its
-port's transfer, a cycle after the engine took it. The engine takes no second
-live header of a port within six cycles, so that delay never lets a port look
-clean early.
+For each port the merge keeps two counts in registers: the headers taken from
+the port less the last beats that have entered its data queue, and the last
+beats with the error bit set whose ends have not yet left. ``tail_clean`` of
+the port is 1 while the first count is zero or negative and the second is
+zero, so it is a decode of flops. A header enters the first count in the cycle
+after the engine took it, so the count holds it from the second cycle on. The
+engine reads ``tail_clean`` for the port's next header from the third cycle
+on, so that delay never lets a port look clean early.
 
 Decision queues
 ---------------
@@ -465,18 +478,17 @@ Clock enables
 -------------
 
 The merge's ``clock_enable`` is high when any header, payload or decision
-input is valid, when the segment register, a data queue or a decision queue
-holds an entry, when an end is waiting, or when the frame or park register is
-full. The park
-output's is high when ``park_valid`` is high or its output or skid register
-is full. The replay port's is high when ``replay_tvalid`` or
-``request_valid`` is high, when a replay beat waits in the input register or
-the skid, or when a request waits in the request registers. The replay
-input register, skid and header register load only at a transfer, and
-``replay_tvalid`` itself opens the gate for that edge. The valid flags,
-counts, ``replay_tready`` and the header flags run on ``clk_free``. Nothing
-in the three units changes state in a cycle in which its enable is low and
-``core_hold`` is low.
+input is valid, when a port header register, the segment register, a data
+queue or a decision queue holds an entry, when an end is waiting, or when the
+frame or park register is full. The park output's is high when ``park_valid``
+is high or its output or skid register is full. The replay port's is high when
+``replay_tvalid`` or ``request_valid`` is high, when a replay beat waits in
+the input register or the skid, or when a request waits in the request
+registers. The replay input register, skid and header register load only at a
+transfer, and ``replay_tvalid`` itself opens the gate for that edge. The valid
+flags, counts, ``replay_tready`` and the header flags run on ``clk_free``.
+Nothing in the three units changes state in a cycle in which its enable is low
+and ``core_hold`` is low.
 
 .. _merge-resets:
 

@@ -290,14 +290,19 @@ The rules are:
    merge without an error. A segment that ends in error holds the port until
    its segment_end. A segment is otherwise classified against the state of a
    segment that may still end in error, and its decision cannot be taken
-   back. Two segments of one port are then read at least six cycles apart, so
-   two early segments of one connection are never read two cycles apart. The
-   two-cycle recurrence on one connection is reached by replayed segments,
-   which never end in error. A port delivers at most one segment in 6.56 core
-   cycles at line rate (60-byte frames with preamble and gap), so the rule
-   costs no throughput. Discarding the younger segments when the older one
-   ends in error would also be safe, but would lose their bytes, which the
-   sender need not send again.
+   back. Two segments of one port are then read at least four cycles apart,
+   so two early segments of one connection are never read two cycles apart.
+   The two-cycle recurrence on one connection is reached by replayed
+   segments, which never end in error. The engine accepts a header two
+   cycles before its select stage, where the model reads it, so it checks
+   the rule at acceptance against the segment in its hole stage, whose
+   clean tail it already knows. A port delivers at most one segment in 6.56
+   core cycles at line rate (60-byte frames with preamble and gap), and the
+   engine takes a port's waiting headers four or six cycles apart, so the
+   rule costs no throughput, also when both ports wait for the same slot.
+   Discarding the younger segments when the older one ends in error would
+   also be safe, but would lose their bytes, which the sender need not send
+   again.
 
 8. The merge offers a replayed header only when its port has no segment of
    the same connection between header and segment_end. A replayed segment
