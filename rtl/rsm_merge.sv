@@ -371,19 +371,32 @@ module rsm_merge
   assign tail_error[B] = b_payload.error;
 
   for (genvar p = 0; p < 2; p++) begin : tails
+    logic [3:0] debt_next;
+    logic [2:0] errors_next;
+
     assign error_end[p] = end_valid && segment_end.error && segment_end.source == 2'(p);
+    assign debt_next = tail_debt[p] + 4'(consume[p]) - 4'(tail_arrived[p]);
+    assign errors_next = tail_errors[p] + 3'(tail_arrived[p] && tail_error[p]) - 3'(error_end[p]);
 
     always_ff @(posedge clk) begin
       if (core_reset) begin
         tail_debt[p] <= '0;
         tail_errors[p] <= '0;
       end else begin
-        tail_debt[p] <= tail_debt[p] + 4'(consume[p]) - 4'(tail_arrived[p]);
-        tail_errors[p] <= tail_errors[p] + 3'(tail_arrived[p] && tail_error[p]) - 3'(error_end[p]);
+        tail_debt[p] <= debt_next;
+        tail_errors[p] <= errors_next;
       end
     end
 
-    assign tail_clean[p] = (tail_debt[p][3] || tail_debt[p] == '0) && tail_errors[p] == '0;
+    // the flag is registered from the counts' next values, so that the
+    // engine's acceptance starts from a flop of its own
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        tail_clean[p] <= 1'b1;
+      end else begin
+        tail_clean[p] <= (debt_next[3] || debt_next == '0) && errors_next == '0;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin

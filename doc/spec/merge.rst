@@ -218,10 +218,12 @@ For each port the merge keeps two counts in registers: the headers taken from
 the port less the last beats that have entered its data queue, and the last
 beats with the error bit set whose ends have not yet left. ``tail_clean`` of
 the port is 1 while the first count is zero or negative and the second is
-zero, so it is a decode of flops. A header enters the first count in the cycle
-after the engine took it, so the count holds it from the second cycle on. The
-engine reads ``tail_clean`` for the port's next header from the third cycle
-on, so that delay never lets a port look clean early.
+zero. It is a flop loaded from the counts' next values, so it always equals
+that decode and the engine's acceptance starts from a flop. A header enters
+the first count in the cycle after the engine took it, so the count holds it
+from the second cycle on. The engine reads ``tail_clean`` for the port's next
+header from the third cycle on, so that delay never lets a port look clean
+early.
 
 Decision queues
 ---------------
