@@ -143,7 +143,7 @@ the chains stitched by leaf clock net (run 16) and the third tree rework
 | hold at SS, TT, FF, both modes | clean | sign-off command on run 27's layout: every corner and mode met, worst +5.0 ps at FF in both modes; on run 28's: every corner and mode met, worst +5.0 ps at FF in both modes (func SS +21.6, TT +20.0; shift SS +17.2, TT +19.9 ps) | 27; 28 at 1376c43 | met |
 | segments per two cycles (replay drill) | bench_segment_cycles <= 2.0 | 2.000 | workload run at e887e9a | met |
 | beats per cycle (replay drill) | bench_beat_cycles <= 1.0 | 1.000 | workload run at e887e9a | met |
-| rx_tready at line rate | never low while the MAC has a beat, also with 60-byte frames back to back | 60-byte frames with 1 to 6 payload bytes: one segment per 6.56 core cycles on each port and no stalled cycle, with two connections and one connection per port (6.56 needed; 8.05 at 07e2cb3); a port with waiting headers is served every 4 or 6 core cycles, also with both ports at line rate (6 or 8 before the port header registers of the merge); closing hole at full load (design review S3) at buffer manager latencies 2, 4 and 6: no stalled cycle (35, 35 and 32 at e887e9a); bench_rx_a_stall_cycles and bench_rx_b_stall_cycles 0 in every run | workload run, `signoff run --only lock,design,bench,coverage,mutants` at 85f82d7 (run 32) | met |
+| rx_tready at line rate | never low while the MAC has a beat, also with 60-byte frames back to back | 60-byte frames with 1 to 6 payload bytes: one segment per 6.56 core cycles on each port and no stalled cycle, with two connections and one connection per port (6.56 needed; 8.05 at 07e2cb3); a port with waiting headers is served every 4 or 6 core cycles by the rule of the engine section's Live segments of a port, where it was 6, or 8 when the other port took the slot; closing hole at full load (design review S3) at buffer manager latencies 2, 4 and 6: no stalled cycle (35, 35 and 32 at e887e9a); bench_rx_a_stall_cycles and bench_rx_b_stall_cycles 0 in every run | workload run, `signoff run --only lock,design,bench,coverage,mutants` at 85f82d7 (run 32) | met |
 | no data lost on legal input | every accepted byte delivered | walk queue full, handles short behind a replay, bytes past a covered run, takeover, tiny-segment hunt, an error that cuts a frame before its length is known, a closing segment with a MAC error, a retransmission that covers a run under replay and the next run: their tests pass | reorder, resync, isolated, backpressure, hunt and errors runs at 85f82d7 (run 32) | met in the bench |
 | in-order latency | <= 20 core cycles | 20 counted from the MAC beat plus 2 cycles (an upper bound), bench at 5d4ae9a; 17 from the ingress FIFO read (bench probe, `make bench_extra` at 85f82d7, whose fill-during-replay run passes too) | run 32 | met, with no margin on the bound |
 | skew per domain, SS | 80 ps | core_clk 73.8, rx_a 41.7, rx_b 36.9, ring 5.0 on the routed block (project's clock tree check, extracted, derates, SRAM pins included) | 28 at 1376c43 | met |
