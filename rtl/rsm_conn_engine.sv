@@ -500,7 +500,7 @@ module rsm_conn_engine
   // stage.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      hole_defer[p] = q3_valid && (q3_op == OP_LIVE) && (q3_port == 1'(p)) && q3_branch_forward && q3_closing && !q3_closing_second;
+      hole_defer[p] = q3_valid && (q3_op == OP_LIVE) && (q3_port == 1'(p)) && q3_branch_forward && q3_closing_at[0];
       live_settled[p] = open_classified[p] && !open_ended[p] && !(open_decided[p] && open_walk[p]) && !hole_defer[p] && !prior_valid[p];
       live_room[p] = !open_valid[p] || (live_settled[p] && tail_clean[p]);
     end
