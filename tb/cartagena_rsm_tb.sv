@@ -1650,6 +1650,10 @@ module cartagena_rsm_tb;
     real unused;
     line_rate_phase(40, 3);
     short_packet_phase(150);
+    saturated_segment_phase(300, 2, 40);
+    saturated_segment_phase(300, 2, 40, 1);
+    saturated_segment_phase(300, 2, 40, 0, 2);
+    for (int offset = 0; offset <= 4; offset++) tiny_segment_phase(200, 2, offset);
     tiny_segment_phase(300, 2);
     tiny_segment_phase(200, 1);
     for (int latency = 2; latency <= 6; latency += 2) closing_hole_phase(9, latency);
@@ -2523,22 +2527,13 @@ module cartagena_rsm_tb;
     if (missing > 0) fail($sformatf("%s: %0d frames never delivered", name, missing));
   endtask
 
-  // 60-byte Ethernet frames at line rate on both ports, each an FCIP segment of 1 to 6 payload bytes, taking
-  // the connections of each port in turn
-  task automatic tiny_segment_phase(int segments_per_port, int connections_per_port);
-    connection_stream streams[$];
-    int next[$];
-    int first_tag[2];
-    int last_tag[2];
-    string phase;
-    phase = (connections_per_port == 1) ? "tiny segments, one connection per port"
-                                        : $sformatf("tiny segments, %0d connections per port", connections_per_port);
-
-    // each connection locks on a segment that holds its first frames whole
+  // connections of tiny frames, each locked on a segment that holds its first frames whole
+  function automatic void tiny_streams(string prefix, int segments_per_port, int connections_per_port,
+                                       ref connection_stream streams[$], ref int next[$]);
     for (int port = 0; port < 2; port++) begin
       for (int i = 0; i < connections_per_port; i++) begin
         connection_stream connection;
-        connection = new_connection(port, $sformatf("tiny %0d.%0d.%0d", connections_per_port, port, i));
+        connection = new_connection(port, $sformatf("%s %0d.%0d.%0d", prefix, connections_per_port, port, i));
         add_frames(connection, segments_per_port / connections_per_port * 6 / 64 + 4, 0, 8);
         expect_frames(connection);
         streams.push_back(connection);
@@ -2546,6 +2541,26 @@ module cartagena_rsm_tb;
         send_segment(connection, 0, connection.frames[2].start);
       end
     end
+  endfunction
+
+  // a 60-byte frame spans 84 bytes on the line with FCS, preamble and gap
+  function automatic real tiny_pace(int port);
+    return 84.0 / 16.0 * (port ? rx_b_period : rx_a_period) / core_period;
+  endfunction
+
+  // 60-byte Ethernet frames at line rate on both ports, each an FCIP segment of 1 to 6 payload bytes, taking
+  // the connections of each port in turn; port B's first frame follows an idle of offset rx cycles
+  task automatic tiny_segment_phase(int segments_per_port, int connections_per_port, int offset = -1);
+    connection_stream streams[$];
+    int next[$];
+    int first_tag[2];
+    int last_tag[2];
+    string phase;
+    phase = (connections_per_port == 1) ? "tiny segments, one connection per port"
+                                        : $sformatf("tiny segments, %0d connections per port", connections_per_port);
+    if (offset >= 0) phase = $sformatf("%s, port B %0d rx cycles late", phase, offset);
+    tiny_streams((offset >= 0) ? $sformatf("tiny late %0d", offset) : "tiny", segments_per_port, connections_per_port,
+                 streams, next);
     drain();
 
     line_rate_start();
@@ -2557,18 +2572,17 @@ module cartagena_rsm_tb;
         length = $urandom_range(6, 1);
         if (turn == 0) first_tag[port] = packet_connection.size();
         last_tag[port] = packet_connection.size();
-        send_segment(streams[i], next[i], length);
+        send_segment(streams[i], next[i], length, default_options(), 1'b0, (turn == 0 && port == 1) ? offset : -1);
         next[i] += length;
       end
     end
     wait_macs();
     line_rate_end(phase);
 
-    // a 60-byte frame spans 84 bytes on the line with FCS, preamble and gap
     for (int port = 0; port < 2; port++) begin
       real pace;
       real spacing;
-      pace = 84.0 / 16.0 * (port ? rx_b_period : rx_a_period) / core_period;
+      pace = tiny_pace(port);
       spacing = (packet_done[last_tag[port]] - packet_done[first_tag[port]]) / core_period / real'(segments_per_port - 1);
       $display("%s: port %s took %0d segments at %0.2f core cycles each, line rate %0.2f", phase, port ? "B" : "A",
                segments_per_port, spacing, pace);
@@ -2579,6 +2593,100 @@ module cartagena_rsm_tb;
     end
     foreach (streams[i]) send_range(streams[i], next[i], streams[i].size(), 500);
     drain();
+  endtask
+
+  // the MACs send 60-byte frames back to back with no idle beat, faster than line rate, so that the ingress FIFOs
+  // hold a backlog; with paced set to a port, that port runs at line rate instead. Over the window every
+  // backlogged port must take the frames that the line brings at 6.56 core cycles each and four more, about what
+  // a full FIFO holds, or a backlog built at line rate would never be worked off
+  task automatic saturated_segment_phase(int segments_per_port, int connections_per_port, int skip, int paced = -1,
+                                         int offset = 0);
+    connection_stream streams[$];
+    int next[$];
+    int tags[2][$];
+    real start;
+    real finish;
+    logic [31:0] losses_before;
+    string phase;
+    phase = $sformatf("tiny segments back to back, %0d connections per port", connections_per_port);
+    if (paced >= 0) phase = $sformatf("%s, port %s at line rate", phase, paced ? "B" : "A");
+    if (offset > 0) phase = $sformatf("%s, port B %0d rx cycles late", phase, offset);
+    tiny_streams($sformatf("saturated %0d %0d", paced, offset), segments_per_port, connections_per_port, streams, next);
+    drain();
+    read_counter(10, losses_before);
+
+    for (int turn = 0; turn < segments_per_port; turn++) begin
+      for (int port = 0; port < 2; port++) begin
+        int i;
+        int length;
+        int gap;
+        i = port * connections_per_port + turn % connections_per_port;
+        length = $urandom_range(6, 1);
+        gap = (port == paced) ? -1 : 0;
+        if (turn == 0 && port == 1) gap = offset;
+        tags[port].push_back(packet_connection.size());
+        send_segment(streams[i], next[i], length, default_options(), 1'b0, gap);
+        next[i] += length;
+      end
+    end
+    wait_macs();
+
+    // window in which both MACs offer frames
+    start = 0.0;
+    finish = $realtime;
+    for (int port = 0; port < 2; port++) begin
+      if (packet_done[tags[port][skip]] > start) start = packet_done[tags[port][skip]];
+      if (packet_done[tags[port][segments_per_port - 1]] < finish) finish = packet_done[tags[port][segments_per_port - 1]];
+    end
+
+    for (int port = 0; port < 2; port++) begin
+      real period;
+      real first;
+      real last;
+      real mean;
+      real span;
+      real limit;
+      int count;
+      int histogram[int];
+      string line_text;
+      period = port ? rx_b_period : rx_a_period;
+      count = 0;
+      first = -1.0;
+      last = -1.0;
+      foreach (tags[port][k]) begin
+        real done;
+        done = packet_done[tags[port][k]];
+        if (done < start || done > finish) continue;
+        if (last >= 0.0) begin
+          int interval;
+          interval = int'((done - last) / period);
+          if (histogram.exists(interval)) histogram[interval]++;
+          else histogram[interval] = 1;
+        end else begin
+          first = done;
+        end
+        last = done;
+        count++;
+      end
+      mean = (count > 1) ? (last - first) / core_period / real'(count - 1) : 0.0;
+      span = (last - first) / core_period;
+      limit = span / (span / tiny_pace(port) + 4.0);
+      $display("%s: port %s took %0d segments in %0.1f ns, one per %0.3f core cycles, line rate %0.3f", phase,
+               port ? "B" : "A", count, finish - start, mean, tiny_pace(port));
+      line_text = "";
+      foreach (histogram[interval]) line_text = {line_text, $sformatf(" %0d:%0d", interval, histogram[interval])};
+      $display("%s: port %s intervals in rx cycles (count)%s", phase, port ? "B" : "A", line_text);
+      if (port == paced) continue;
+      if (count < (segments_per_port - skip) / 2) begin
+        fail($sformatf("%s: port %s took only %0d segments with a backlog", phase, port ? "B" : "A", count));
+      end else if (mean > limit) begin
+        fail($sformatf("%s: port %s took a segment every %0.3f core cycles with a backlog, working it off needs %0.3f",
+                       phase, port ? "B" : "A", mean, limit));
+      end
+    end
+    foreach (streams[i]) send_range(streams[i], next[i], streams[i].size(), 500);
+    drain();
+    no_loss_check(phase, losses_before, streams);
   endtask
 
   // port A parks segment 6 and closes its hole with segment 5 while both ports run at line rate with
