@@ -2118,11 +2118,14 @@ module cartagena_rsm_tb;
     end
 
     // takeovers of two connections with parked runs while the walker waits with eight requests outstanding, so
-    // that the runs of both wait in the stale-run buffer
+    // that the runs of both wait in the stale-run buffer. A third connection then closes its first hole, and a
+    // retransmission over that run and the next open one finds the buffer full: it is kept only up to the second
+    // run, which closes, and counts as a loss. Its bytes after that are sent again or replayed, so no frame is lost.
     begin
       connection_stream blocker;
       connection_stream taken[2];
       connection_stream taker[2];
+      connection_stream clipped;
       int hole;
       blocker = new_connection(0, "blocker");
       add_frames(blocker, 10, 40, 300);
@@ -2137,6 +2140,12 @@ module cartagena_rsm_tb;
         send_range(taken[k], 0, taken[k].frames[3].start, 1000);
         for (int i = 0; i < 2; i++) send_segment(taken[k], taken[k].frames[5 + 2 * i].start, 64, default_options(), 1'b0, 0);
       end
+      clipped = new_connection(1, "clipped");
+      add_frames(clipped, 10, 40, 300);
+      while (clipped.size() < 2000) add_frames(clipped, 1, 40, 300);
+      expect_frames(clipped);
+      send_segment(clipped, 0, 200);
+      for (int i = 2; i <= 6; i += 2) send_segment(clipped, 200 * i, 200, default_options(), 1'b0, 0);
       drain();
       request_ready_percent = 0;
       send_segment(blocker, hole, 200);
@@ -2153,9 +2162,16 @@ module cartagena_rsm_tb;
         wait_macs();
         wait_cycles(60);
       end
+      send_segment(clipped, 200, 200);
+      wait_macs();
+      wait_cycles(60);
+      send_segment(clipped, 400, 700);
+      wait_macs();
+      wait_cycles(60);
       request_ready_percent = 100;
       drain();
       send_range(blocker, hole + 400, blocker.size(), 700);
+      send_range(clipped, 1000, clipped.size(), 700);
       drain();
     end
 
@@ -2183,6 +2199,7 @@ module cartagena_rsm_tb;
       drain();
     end
     expect_clean();
+    expect_count[10] = 1;
   endtask
 
   // a tuple whose hash differs from the connection's in hash bit n alone. The hash is affine in the tuple,
