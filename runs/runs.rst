@@ -308,6 +308,15 @@ stage reports, with the macros where it says so.
      - 0
      - not finished
      - 35,793 with macros (56%, global route); synthesis 21,351.2
+   * - 33 five mends at the ports, layout to global route
+     - 83f5371 (RTL of 4daef6e), flow of e177765
+     - global route; test command passes at 83f5371
+     - -44.8 placed; -44.0 after the tree; +3.1 at global route
+     - -2.85; -4.29; 0
+     - +11.9 ps at global route
+     - 0
+     - not routed
+     - 35,915 with macros (56%, global route); synthesis 21,622.3
 
 Records:
 
@@ -345,3 +354,4 @@ Records:
    30-rtl-mends-placement
    31-rtl-check-register-pairing
    32-closing-walk-at-commit-layout
+   33-five-mends-global-route

@@ -31,31 +31,42 @@ return a mixed word (b5f6011), a segment with a MAC error lost the frame
 that its retransmission carries (e887e9a, and fceb97e for a closing
 segment, whose walk is now queued by a commit op after its clean end),
 and the closing hole at full load of design review S3 stalled port A
-(mended by the same commit op, since the port's next segment is then
-parked onto the closed run, and by parking a live segment that would
-follow a forwarded replay of its connection through the merge). A
-forward past a closed record 0 and the open run behind it now retires
-both records instead of clipping the segment (50ca7db). A forward now
-retires every open run that it passes, and an early segment that also
-reaches a later hole's end links to the run behind that hole and sends
-the runs that it covers to the stale-run buffer, so a segment over two
-holes keeps every byte. A port with waiting headers is now served every
-four or six core cycles, where it was six or eight with both ports at
-line rate: the merge keeps each port's header in a register of its own,
-and the engine takes a port's next live header in the hole stage of the
-one before. Run 31 mended the `rtl` check's failure: synthesis keeps
-every flop, so that each register of the RTL has a partner (27268cf,
-f4a8e0f).
-At 5d4ae9a the test command passes: every bench run, coverage, and the
-mutants check with 28 of 30 caught (run 32). The whole change set is
-being laid out once from synthesis (run 32, flow of e177765, which also
-moves the skew trim of a root gate's branch ahead of the gate): it reached
-global routing with setup +0.8 ps, hold +11.8 ps and no overflow, and its
-detailed route was not finished in the session that started it
-(iteration 0 written as a snapshot with 93,720 violations; iteration 1 at
-60% when these notes were written). The
+(the same commit op parks the port's next segment onto the closed run).
+A forward past a closed record 0 and the open run behind it retires both
+records (50ca7db).
+
+The RTL of 83f5371 (run 33) mends five more, again each with a bench
+test that fails on the RTL before it:
+
+- A segment over two holes: a forward retires every open run that it
+  passes, and an early segment that reaches a later hole's end links to
+  the run behind that hole and sends the runs that it covers to the
+  stale-run buffer (032bb62, daeff99). Before, bytes in the hole between
+  were dropped and the connection stalled.
+- A live segment behind a forwarded replay of its connection: it is parked
+  onto a closed new record instead of waiting in the merge (92211ca,
+  5dc6bd8), so rx_a_tready stays high at the hole closing of design review
+  S3 in either order of the live and replayed headers.
+- A port's header service: the merge keeps each port's header in a
+  register of its own and the engine takes a port's next live header in
+  the hole stage of the one before (f4e8d6a, fd59eb5, 2eaf872), so a port
+  with a backlog is served every four or six cycles, where it was six, or
+  eight when the other port took the slot, and a backlog built at line
+  rate is worked off.
+- A repair followed by a loss was taken for a takeover and hunted from
+  phase 0: a takeover now carries phase 0 in its fields, and a slot takes
+  its phase from the fields in every case (7b1a500).
+- A segment decided before the frame return of its connection's previous
+  segment could start from older frame fields once other connections had
+  taken its slot: the frame path now holds the slot of every connection
+  with a segment in flight (61b8ac6).
+
+At 83f5371 the test command passes (lock, design, bench 18 of 18,
+coverage, mutants), and the change set reached global routing from an
+empty build folder with setup +3.1 ps, hold +11.9 ps and no overflow
+(run 33, flow of e177765). Its detailed route has not been made. The
 layout figures below are still those of run 28 and its RTL of 28e8814
-unless a row names run 32.
+unless a row names run 32 or 33.
 
 The layout of run 28 was built as follows. Run 25 took the RTL of 28e8814
 with the flow of 203d3e7 from an empty build folder to its first finished
@@ -145,13 +156,14 @@ the chains stitched by leaf clock net (run 16) and the third tree rework
 | core clock, setup at SS, routed block, sign-off command | as above | -76.8 ps (110 endpoints, TNS -1.41 ns) on the route stage's database without the ECO stage, equal to the ECO stage's own extraction; the ECO repair reaches +15.3 ps by its estimate, its route unfinished | 26 at 28e8814 (route of run 25, ECO stage of 53c2ea0) | open |
 | core clock, setup at SS, RTL with the mends of 1bfe14f | as above | -17.9 ps placed (TNS -0.21 ns), worst in the frame path's assembler and the engine's new acceptance terms; not routed | 30 at 1bfe14f | superseded by run 31 |
 | core clock, setup at SS, RTL of 85f82d7 with the synthesis of run 31 | as above | -2.6 ps placed (TNS -3.6 ps, 52.91%); -19.6 ps after the tree stage (TNS -0.43 ns); +0.8 ps after global routing's setup and hold repair (TNS 0, 0 overflow, hold +11.8 ps); detailed route not finished | 32 at e177765 | open until a finished route |
+| core clock, setup at SS, RTL of 83f5371 (five more mends) | as above | -44.8 ps placed (TNS -2.85 ns; worst in ingress A's rx skid select, a buffer chain of the placement repair, then the frame path's egress ring and the engine's repair_end); -44.0 ps after the tree stage (TNS -4.29 ns); +3.1 ps after global routing's setup and hold repair (TNS 0, 0 overflow, hold +11.9 ps, 53.3% placed utilization); detailed route not made | 33 at 4daef6e (same RTL), flow of e177765 | open until a finished route |
 | core clock, setup at SS, routed block after the ECO route and the threshold swaps, sign-off command | as above | run 27 (ECO route): -73.0 ps (172 endpoints, TNS -2.88 ns); run 28 (868 cells swapped to SLVT on paths under 20 ps, no wire changed): +7.8 ps at SS (func; TT +98.6, FF +140.9 ps; shift +4.22 ns), every endpoint met, where the flow's own extraction reads +10.0 ps | 27 and 28 at 1376c43 (flow of 55e73be, route of run 25, ECO stage of fe3484b) | met |
 | rx clocks, setup at SS | 1.28 ns | rx_a +110.0 ps, rx_b +0.5 ps placed | 13 at 2036cd4 | met when placed |
 | hold at SS, TT, FF, both modes | clean | sign-off command on run 27's layout: every corner and mode met, worst +5.0 ps at FF in both modes; on run 28's: every corner and mode met, worst +5.0 ps at FF in both modes (func SS +21.6, TT +20.0; shift SS +17.2, TT +19.9 ps) | 27; 28 at 1376c43 | met |
 | segments per two cycles (replay drill) | bench_segment_cycles <= 2.0 | 2.000 | workload run at e887e9a | met |
 | beats per cycle (replay drill) | bench_beat_cycles <= 1.0 | 1.000 | workload run at e887e9a | met |
-| rx_tready at line rate | never low while the MAC has a beat, also with 60-byte frames back to back | 60-byte frames with 1 to 6 payload bytes: one segment per 6.56 core cycles on each port and no stalled cycle, with two connections and one connection per port (6.56 needed; 8.05 at 07e2cb3); a port with waiting headers is served every 4 or 6 core cycles by the rule of the engine section's Live segments of a port, where it was 6, or 8 when the other port took the slot; closing hole at full load (design review S3) at buffer manager latencies 2, 4 and 6: no stalled cycle (35, 35 and 32 at e887e9a), and with port A paused 4 or 8 rx cycles so that the replay is decided before its next header, at latencies 2 to 6: no low cycle (40 to 43 in six of the ten phases at 3089f2c); bench_rx_a_stall_cycles and bench_rx_b_stall_cycles 0 in every run | workload run, `signoff run --only lock,design,bench,coverage,mutants` at 85f82d7 (run 32) | met |
-| no data lost on legal input | every accepted byte delivered | walk queue full, handles short behind a replay, bytes past a covered run, takeover, tiny-segment hunt, an error that cuts a frame before its length is known, a closing segment with a MAC error, a retransmission that covers a run under replay and the next run: their tests pass | reorder, resync, isolated, backpressure, hunt and errors runs at 85f82d7 (run 32) | met in the bench |
+| rx_tready at line rate | never low while the MAC has a beat, also with 60-byte frames back to back | 60-byte frames with 1 to 6 payload bytes, one or two connections a port: no low cycle, also at five phases of port B against port A with two connections a port in turn; a port with a backlog of 60-byte frames takes one segment in 5.08 core cycles against the line's 6.56 with the other port at line rate (6.565 and 6.559 at 3089f2c, so a backlog was never worked off), and 5.000 with both ports back to back; closing hole at full load (design review S3) at buffer manager latencies 2 to 6, with the replay decided before or after port A's next header: no low cycle (40 to 43 rx cycles in six of ten phases at 3089f2c); bench_rx_a_stall_cycles and bench_rx_b_stall_cycles 0 in every run. Not met with three or four connections a port in turn at line rate: rx_tready is low in about 505 to 513 rx cycles a port (one segment in 9.7 core cycles; 10.0 back to back), scratch runs of the bench on the RTL of 3089f2c and with the port-service mend, cause not traced (the four-entry in-flight table is a guess) | workload run, `signoff run --only lock,design,bench,coverage,mutants` at 83f5371 (run 33); the scratch run beside it | open (three or more connections a port) |
+| no data lost on legal input | every accepted byte delivered | walk queue full, handles short behind a replay, bytes past a covered run, takeover, tiny-segment hunt, an error that cuts a frame before its length is known, a closing segment with a MAC error, a retransmission that covers a run under replay and the next run, an early or in-order segment over two holes, a repair followed by a loss, a replayed segment whose slot other connections took: their tests pass. A covering park that ends with a MAC error loses the runs that it covered until they are sent again, and a forward or covering park that finds the stale-run buffer full is clipped and counted as a loss (engine section, Closing and retiring records) | reorder, resync, duplicates, isolated, backpressure, hunt and errors runs at 83f5371 (run 33) | met in the bench, with the two limits named |
 | in-order latency | <= 20 core cycles | 20 counted from the MAC beat plus 2 cycles (an upper bound), bench at 5d4ae9a; 17 from the ingress FIFO read (bench probe, `make bench_extra` at 85f82d7, whose fill-during-replay run passes too) | run 32 | met, with no margin on the bound |
 | skew per domain, SS | 80 ps | core_clk 73.8, rx_a 41.7, rx_b 36.9, ring 5.0 on the routed block (project's clock tree check, extracted, derates, SRAM pins included) | 28 at 1376c43 | met |
 | insertion delay, SS | 350 ps | core_clk 366.3, rx_a 319.4, rx_b 320.2, ring 315.4 on the routed block (same check); 365.3 ps for core_clk on placement estimates with the third tree rework (run 18) | 28 at 1376c43; 18 | open (core_clk) |
@@ -165,13 +177,13 @@ the chains stitched by leaf clock net (run 16) and the third tree rework
 | slew at SS, TT, FF | Liberty's 320 ps | 27 pins over at SS, 15 at TT, 16 at FF (worst engine/_53411__split34/SE, 342.4 ps at SS: clock-gate SE pins at the far end of scan-enable nets, and long data nets); the finish stage's repeaters for them wait for its route, and the ECO stage now splits every net within 30 ps of the limit (9b599fa; on run 29's snapshot after iteration 0 the worst pin then read 287.9 ps, before any route) | 27; 28 at 1376c43; 29 | open (`tb/pending`) |
 | port budgets | MAC 512 ps, egress 410 ps, park and replay 563 ps, ring 5 ns | in the SDC; every port path met at every corner in both modes in the sign-off command's timing of the routed block | 28 at 1376c43 | met |
 | macro area | 9,799 um2 | 9,799 um2 (six macros) | 13 | met |
-| size | synthesized cells at most 1.5 times the limits' setting of 312,000 | 160,426 cells and 21,351.2 um2 at synthesis with every flop kept (run 32); the sign-off command's size check passes on run 31's database of f4a8e0f (135,053 cells, buffers and ties aside) | 31 at f4a8e0f; 32 | met |
+| size | synthesized cells at most 1.5 times the limits' setting of 312,000 | 162,980 cells and 21,622.3 um2 at synthesis with every flop kept (run 33; 160,426 and 21,351.2 um2 in run 32); the sign-off command's size check passes on run 31's database of f4a8e0f (135,053 cells, buffers and ties aside) | 31 at f4a8e0f; 33 at 83f5371 | met |
 | scan | 24 chains of at most 1,400 flops, one domain each | 24 chains, one domain each: 19 core chains of 1,330 or 1,331 flops, rx chains of 1,347 or 1,348, the ring chain of 124; all 30,788 scan flops shift through their chains in the final netlist's simulation; 13.48 us a load at 100 MHz | 28 at 1376c43 | met |
 | four-state reset simulation | no control output unknown after reset | 0 of 8 unknown on the final netlist | 28 at 1376c43 | met |
 | bench on the netlists (gatesim) | every run passes on the synthesized and final netlists, from random and all-ones starts | the whole run at 1376c43 failed every test at the first ring access from random or all-ones start (the bench read the ring node's power-up output as a frame; the RTL bench fails the same way from all-ones state); with the bench fix of 1b70942, 24 of 24 pass (`signoff run --only bench,coverage,mutants,gatesim`) | 28 | met at 1b70942, function groups only |
 | netlists against the synthesized netlist and the RTL | equiv and rtl pass | equiv passes; rtl fails: 13,926 of 30,707 registers' next states differ from the RTL (5 named), 39 undecided, 471 of 962 SRAM inputs; the same on the placed database before any repair (13,927, run 29), so it comes with synthesis; registers of equal names stay unpaired (FIFO write selects, the state banks' read_out copies, held_valid) | 28 at 1376c43; 29 | open (`tb/pending`) |
-| coverage | 90% of lines and branches | 98.4% of lines, 98.0% of branches | `signoff run --only lock,design,bench,coverage,mutants` at 5d4ae9a (run 32) | met |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 in control; the survivors (3 and 16, the merge's take_second and its clock enable; control 91, 96 and 99) change no output, with the reasons in `tb/pending`. At 85f82d7 three more survived (1, 17, 18), each caught since by a test of its own | same run at 5d4ae9a (run 32) | met |
+| coverage | 90% of lines and branches | 98.4% of lines, 97.8% of branches (97.7% and 97.4% at 4daef6e, before the clipped-forward test) | `signoff run --only lock,design,bench,coverage,mutants` at 83f5371 (run 33) | met |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 in control (one more proved equivalent); the survivors (3 and 16, the merge's take_second and its clock enable; control 91, 96, 99 and 109) change no output, with the reasons in `tb/pending`. At 4daef6e mutant 18 survived too, caught since by the duplicates run's clipped forward | same run at 83f5371 (run 33) | met |
 
 The block is about three times the planned size of about 50,000 placed
 cells. The plan's own storage sets most of the flops: two 8-entry FIFOs of
@@ -183,11 +195,24 @@ was padded or cut.
 
 ## Open items
 
-- Layout of the new RTL: run 32 lays out the RTL of 85f82d7 with run 31's
-  synthesis from an empty build folder. A rebuild to a finished route is
-  longer than one working session on this machine (run 29), so the route
+- Layout of the new RTL: run 33 took the RTL of 83f5371 from an empty
+  build folder to global routing (setup +3.1 ps, hold +11.9 ps, no
+  overflow). A detailed route takes about four hours more, longer than
+  the rest of a working session on this machine (run 29), so the route
   stage writes snapshots and goes on from them where the build folder
-  survives.
+  survives; run 32's route of the RTL before these mends was lost with its
+  host.
+- rx_tready at line rate with three or four connections a port taking
+  turns, 60-byte frames: in scratch runs of the bench a port took one
+  segment in about 9.7 core cycles and rx_tready was low in about 505 to
+  513 rx cycles a port, on the RTL of 3089f2c and with the port-service
+  mend alike. No bench test sends that input yet, and the cause has not
+  been traced.
+- The reported input of the port-service fault (both ports at line rate,
+  two connections a port in turn, independent rx phases) did not drop
+  rx_tready on the bench at 3089f2c in several hundred phase choices; the
+  committed test shows the cause through a backlogged port instead, and
+  keeps five line-rate phases of that input as a regression.
 - A live segment in order on a connection that still has a hole record,
   while a forwarded replay of that connection is in the merge, is
   forwarded and waits for the replay's beats (engine section, Segments
@@ -222,17 +247,20 @@ was padded or cut.
   setting at the frozen 276.48 x 231.12 um (366ce9d), so the extra flops
   raise the utilization; the check has not run on a finished layout.
 - Clock insertion: core_clk 366.3 ps against 350 on the routed block
-  (run 28); the time goes ahead of the root gates (150.6 ps against the
-  plan's 100, run 18), and a trunk with one driver for each root gate is
-  the next step.
+  (run 28); the tree stage's latest core_clk sink reads 393.2 ps on the
+  RTL of 3089f2c and 381.8 ps on that of 83f5371 (run 33, placement
+  estimates). The latest sink's path passes ten stages, and groups of 12
+  or 16 leaf gates under each tree buffer in place of 8 left it at 394.7
+  and 413.2 ps (run 33), so cluster size is not the lever; a trunk with one
+  driver for each root gate is the next step.
 - A route stage started again on a snapshot now steps the router as the
   ECO stage does (one incremental pass, then passes around the markers),
   where the router's own schedule would make three passes over every tile
   first (about 50 minutes each); this path has not run yet.
-- Five mutants survive, each changing no output by the reasoning and
-  scratch runs in `tb/pending`; mutant 91's reasoning is not proved.
-  The same five survive the draw at 5d4ae9a (run 32); their reasoning
-  was made on earlier RTL and was not redone for the engine's new rules.
+- Six mutants survive the draw at 83f5371 (3 and 16; control 91, 96, 99
+  and 109), each changing no output by the reasoning and scratch runs in
+  `tb/pending`; none is proved. Mutant 18, a survivor of the first draw
+  of these mends, is caught by the duplicates run's clipped forward.
 - Two of the new tests depend on timing: the reorder run's case r10
   catches mutant 17 only while the replay returns before the errored
   segment ends (buffer manager latency 10 to 100 cycles; the case uses
