@@ -120,7 +120,7 @@ repair buffers on a 270-bit select), the frame path's egress ring from the
 assembler's owner, the merge's replay position from the engine's
 decision and the engine's repair_end from open_from; the tree stage's and
 global routing's repairs closed them. The detailed route was not made in
-this session.
+this run.
 
 Clock tree trial
 ----------------
