@@ -122,6 +122,13 @@ decision and the engine's repair_end from open_from; the tree stage's and
 global routing's repairs closed them. The detailed route was not made in
 this run.
 
+Worst setup slack of each class at global route (``flow/worst_paths.tcl``
+on the global route's estimate, the second run of the same stages at
+83f5371, which gave the same +3.1 ps): merge 3.1, ingress_a 8.3,
+frame_path 8.3, engine 8.5, park_out 10.8, ingress_b 10.8, clock_gates
+11.8, replay_port 16.8, ports 43.7 ps. The picture is
+``run33_global_route.png`` (``flow/picture.py``).
+
 Clock tree trial
 ----------------
 
