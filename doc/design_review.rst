@@ -128,9 +128,13 @@ while the RTL was written and timed (A1 to A8) were read the same way.
        the port's next live segment is classified while record 0 is closed
        and is appended to its run instead of waiting for the replay. A live
        segment that would be forwarded while a forwarded replay of its
-       connection has not ended is parked as a run whose hole is closed, so
-       the order of a live and a replayed header does not matter. A
-       connection with records still forwards such a segment.
+       connection has not ended is parked from the expected sequence, onto a
+       run whose hole is closed at once or onto the run under replay, so the
+       order of a live and a replayed header does not matter, also on a
+       connection with records. A port short of handles still forwards such
+       a segment, which waits, because it has no handles for a park and the
+       frame path has no spare rate for the replay (engine section, Segments
+       behind a replay).
      - ``reorder`` (replay with both ports at line rate), ``workload``
        (closing hole at full load, also with port A paused so that the
        replay is decided before its next header)

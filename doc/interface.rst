@@ -268,16 +268,15 @@ the frame came in on the replay port.
 Park and replay
 ===============
 
-An early segment leaves on the park stream. So does a segment in order of a
-connection with nothing else parked, while a replayed segment of that
-connection has not yet left the merge (engine section, Segments behind a
-replay). A parked segment is tagged with a handle {port, 8-bit handle}; the
-park beats of different segments may interleave per beat, and the buffer
-manager sorts them by handle. A segment whose last park
-beat has the error bit set must be dropped by the buffer manager, and its
-handle is never requested. Every other parked handle is requested exactly once
-on ``replay_req_*``, and the buffer manager returns the segment on
-``replay_*`` in request order, with ``park_tuser[63:0]`` echoed in
-``replay_tuser`` on every beat. At most eight requests are outstanding.
+An early segment leaves on the park stream. So does a segment in order
+while a replayed segment of its connection has not yet left the merge, apart
+from the cases listed in the engine section, Segments behind a replay. A
+parked segment is tagged with a handle {port, 8-bit handle}; the park beats
+of different segments may interleave per beat, and the buffer manager sorts
+them by handle. A segment whose last park beat has the error bit set must be
+dropped by the buffer manager, and its handle is never requested. Every
+other parked handle is requested exactly once on ``replay_req_*``, and the
+buffer manager returns the segment on ``replay_*`` in request order, with
+``park_tuser[63:0]`` echoed in ``replay_tuser`` on every beat. At most eight requests are outstanding.
 
 .. include:: spec/registers.rst

@@ -484,34 +484,32 @@ begin
 end;
 
 -- a live segment that would be forwarded while a forwarded replayed segment
--- has not ended is parked as a run whose hole is already closed, when the
--- connection has no record
+-- has not ended is placed from the expected sequence instead, when its park
+-- can be made. In the first gap it opens or prepends to a run whose hole is
+-- closed at once, and behind a closed record it lies in or extends the run
+-- under replay.
 function held_back(start: position_t; finish: position_t): boolean;
+var p: place_t;
 begin
-  return LIVE_PARKS_BEHIND_REPLAY & replay_forwarded & hole_count = 0 & start <= expected & finish > expected;
-end;
-
-procedure park_held_back(finish: position_t; h1: handle_t; h2: handle_t);
-begin
-  cover "live segment parked behind a replayed segment" true;
-  descriptors[h1].start := expected;
-  descriptors[h1].finish := finish;
-  descriptors[h1].next := h2;
-  set_owner(h1, FREE, PARKED);
-  set_owner(h2, FREE, RESERVED);
-  insert_record(0, expected, finish, h1, h2);
-  push_walk(h1, h2);
-  send_park(h1, expected, finish, false);
+  if !LIVE_PARKS_BEHIND_REPLAY | !replay_forwarded | start > expected | finish <= expected then
+    return false;
+  endif;
+  p := place(expected, finish);
+  return p.kind = INSIDE_RUN | placeable(p);
 end;
 
 -- how many free handles a segment takes
 function handles_taken(start: position_t; finish: position_t): 0..2;
 var p: place_t;
 begin
-  if start <= expected then
-    if held_back(start, finish) & free_count() >= 2 then
-      return 2;
+  if held_back(start, finish) then
+    p := place(expected, finish);
+    if p.kind = INSIDE_RUN then
+      return 0;
     endif;
+    return p.handles;
+  endif;
+  if start <= expected then
     return 0;
   endif;
   p := place(start, finish);
@@ -658,15 +656,26 @@ var p: place_t;
 begin
   if finish <= expected then
     -- duplicate
-  elsif held_back(start, finish) & free_count() >= 2 then
-    if failed then
-      send_park(h1, expected, finish, true);
+  elsif held_back(start, finish) then
+    p := place(expected, finish);
+    if p.kind = INSIDE_RUN then
+      cover "live segment behind a replay inside the run under replay" true;
+    elsif failed then
+      send_park(park_handle(p, h1), p.start, p.kept, true);
+      cover_runs(p);
     else
-      park_held_back(finish, h1, h2);
+      cover "live segment parked behind a replayed segment" true;
+      cover "live segment behind a replay prepended to the next run" p.kind = PREPEND;
+      cover "live segment behind a replay opens a record before another" p.kind = NEW_RUN & hole_count > 0 | !COVERING;
+      cover "live segment behind a replay extends the run under replay" p.kind = APPEND;
+      park_segment(p, h1, h2);
+      if p.gap = 0 then
+        push_walk(holes[0].first, holes[0].next);
+      endif;
     endif;
   elsif start <= expected then
     if !failed then
-      assert !replay_forwarded | hole_count > 0 | free_count() < 2
+      assert !replay_forwarded | !placeable(place(expected, finish))
         "live segment waits for a replayed segment of its connection";
       forward(expected, finish);
       advance(finish);

@@ -1037,12 +1037,15 @@ module rsm_conn_engine
   assign p3_forward = p3_in_order || p3_overlap || ((q2_op == OP_REPLAY) && p3_early) || (q2_op == OP_COMMIT);
   assign p3_applicable = ((p3_writer == {1'b1, q2_port, open_toggle[q2_port]}) && !open_changed[q2_port]) || q2_reopen;
 
-  // a live segment of a connection without records is parked while a
-  // replayed segment of the connection that was forwarded ahead of it has
-  // not ended, because the merge would hold its beats behind the replay's
+  // a live segment is parked while a replayed segment of its connection
+  // that was forwarded ahead of it has not ended, because the merge would
+  // hold its beats behind the replay's. On a connection with records it is
+  // held back only while its port has handles to spare, so that a prepend
+  // or append never finds the port short.
   logic p3_hold_back;
 
-  assign p3_hold_back = (q2_op == OP_LIVE) && q2_flight_hit && (flight_replays[flight_read] != '0) && !p3_occupied[0];
+  assign p3_hold_back = (q2_op == OP_LIVE) && q2_flight_hit && (flight_replays[flight_read] != '0)
+                        && (!p3_occupied[0] || !handles_low[q2_port]);
 
   rsm_hole_compare compare (
     .sequence_start(q2_start),

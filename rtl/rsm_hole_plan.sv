@@ -146,7 +146,8 @@ module rsm_hole_plan (
       // what is left of a live segment is an early one or one held back, so
       // the classification stays off this branch. The hole stage makes it a
       // loss when its kind of park needs a fifth record or free handles that
-      // the port lacks, and forwards a held back segment instead.
+      // the port lacks. It forwards a held back segment that needs a fifth
+      // record instead, and drops one inside the run under replay.
       branch_park = 1'b1;
     end else if (undo && (|held)) begin
       branch_undo = 1'b1;

@@ -126,17 +126,23 @@ module rsm_hole_update
   logic       park;
   logic       loss;
 
+  // a live segment held back from a forward parks from the expected sequence.
+  // Behind a closed record 0 it lies in the run under replay or extends it,
+  // and otherwise it parks in the first hole and closes that at once.
+  logic held_back;
+  logic held_inside;
+  logic held_closing;
+
+  assign held_back = hold_back && !early;
+  assign held_inside = held_back && !(|met);
+  assign held_closing = held_back && !kind[0];
+
   assign needed = (kind == KIND_NEW) ? 2'd2 : ((kind == KIND_JOIN) ? 2'd0 : 2'd1);
   assign extends_closed = kind[0] && met[1] && closed;
   assign kind_loss = (kind == KIND_NEW) && count[2];
   assign handles_short = needed > handles_available;
-  assign park = branch_park && !kind_loss && !handles_short;
-  assign loss = branch_loss || (branch_park && (kind_loss || handles_short));
-
-  // a live segment held back from a forward parks from the expected sequence
-  logic held_back;
-
-  assign held_back = hold_back && !early;
+  assign park = branch_park && !held_inside && !kind_loss && !handles_short;
+  assign loss = branch_loss || (branch_park && !held_inside && (kind_loss || handles_short));
 
   // a live forward that closes record 0 queues its walk only when it commits,
   // since it may still end in error
@@ -381,13 +387,13 @@ module rsm_hole_update
       events[EVENT_OVERLAP] = overlap && !commit;
       events[EVENT_PROTOCOL] = replay && early;
       events[EVENT_LOSS] = replay && early;
-    end else if (branch_duplicate) begin
+    end else if (branch_duplicate || held_inside) begin
       events[EVENT_DUPLICATE] = 1'b1;
     end else if (loss) begin
       events[EVENT_LOSS] = 1'b1;
-      if (held_back) begin
-        // a held back segment without the handles for its park goes on
-        // behind the replay
+      if (held_back && (kind == KIND_NEW)) begin
+        // a held back segment that cannot open its record goes on behind the
+        // replay, and passes no record because it ends before the first hole
         expected_out = sequence_end;
         action = ACTION_FORWARD;
         keep_from = forward_from;
@@ -427,12 +433,12 @@ module rsm_hole_update
         job_start = written;
         job_tail = new_tail;
       end
-      // a held back segment opens a record that is closed at once, so its
-      // run is walked from the start
-      if (held_back) begin
+      // a held back segment closes the record that it opens or prepends to,
+      // so that run is walked from the new handle
+      if (held_closing) begin
         job_push = 1'b1;
         job_start = written;
-        job_tail = reserved;
+        job_tail = prepend ? next_run.next : reserved;
       end
     end else if (branch_undo) begin
       free_handle[0] = undo_handle;
@@ -448,6 +454,8 @@ module rsm_hole_update
         end
         KIND_PREPEND: begin
           free_valid = 2'b01;
+          revert_valid = reached;
+          revert_handle = holder.next;
         end
         default: begin
           free_valid = {1'b0, reached};

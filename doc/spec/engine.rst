@@ -526,8 +526,9 @@ Sequence numbers compare modulo 2\ :sup:`32`. For a segment [*s*, *e*):
 
 A replayed segment whose outstanding request was marked stale, or whose
 handle differs from the oldest outstanding request, is dropped as a
-duplicate. A live segment in order or overlapping is parked instead of
-forwarded in the case of `Segments behind a replay`_.
+duplicate. A live segment in order or overlapping is parked, or dropped
+as a duplicate of a run under replay, instead of forwarded in the case of
+`Segments behind a replay`_.
 
 Placement of an early segment
 -----------------------------
@@ -640,30 +641,61 @@ record. That record closes, and the rest of the segment is not delivered
 Segments behind a replay
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A live segment whose connection has no record is parked instead of
-forwarded while a replayed segment of the connection has been forwarded and
-has not yet reached its ``segment_end``. The merge would hold the live
-segment's first beat until that replayed segment's last beat has left
-(:doc:`merge`, Order of a connection), and the replay source gets only the
-frame-path cycles that the ports leave, so a port at line rate would fill
-its FIFO behind a replay of full-size segments. The parked range is
-[*E*, *e*). The segment opens record 0 with ``hole_end`` = *E*, which is
-closed from the start, and its walk from the new handle to the record's
-reserved handle is queued in its hole stage. The walker does not request
-that handle before the segment has ended, as for an append to a closed run,
-and later live segments of the connection are appended to the run. A live
-segment that follows a closed run is therefore parked whether its header
-reaches the engine before the replayed header of the run's last segment,
-when it is appended to the run, or after it. A repair undoes the park as
-for any new record, and the walk then stops at the parked handle.
+A live segment that would be forwarded is parked instead while a replayed
+segment of its connection has been forwarded and has not yet reached its
+``segment_end``, on a connection with records only while its port has at
+least 16 free handles. The merge would hold the live segment's first beat
+until that replayed segment's last beat has left (:doc:`merge`, Order of a
+connection), and the replay source gets only the frame-path cycles that the
+ports leave, so a port at line rate would fill its FIFO behind a replay of
+full-size segments.
+
+The segment is placed like an early segment that starts at *E*, and the
+parked range starts at *E*:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Records of the connection
+     - Park
+   * - none, or record 0 open with its ``hole_end`` after *e*
+     - a new record 0 with ``hole_end`` = *E*
+   * - record 0 open with its ``hole_end`` at or before *e*
+     - a prepend to the run of record 0, or to the run of the last hole
+       that the segment reaches, and that record's ``hole_end`` becomes *E*
+   * - record 0 closed
+     - a duplicate when the segment ends inside the run under replay, and
+       otherwise an append to that run or a join onto it
+
+In the first two cases the record is closed from the start, and the walk
+from the new handle to the record's reserved handle is queued in the hole
+stage. In the third the walk of the closed run is extended as for any
+append to it. The walker does not request the new handle before the segment
+has ended, and later live segments of the connection are appended to the
+run. A live segment that follows a closed run is therefore parked whether
+its header reaches the engine before the replayed header of the run's last
+segment, when it is appended to the run, or after it. A repair undoes the
+park as for any new record, prepend or append, and a walk queued for it
+then stops at the parked handle, so nothing of it is requested.
 
 Each in-flight entry counts its connection's forwarded replayed segments
 from their hole stage to their ``segment_end``, and the classify stage reads
-the count of the entry that it selected. When the port has fewer free
-handles than the two that the park needs, the segment is forwarded after
-all and waits for the replay. A connection with a record keeps the forward
-of a live segment, which then also waits for the replayed segments ahead of
-it.
+the count of the entry that it selected, together with the port's register
+of fewer than 16 free handles (`Port holds`_). With 16 free handles a park
+always finds the handles that it needs. A segment that would open a new
+record and finds a fifth record needed, or the two handles missing, is
+forwarded after all and waits for the replay. It ends before the
+``hole_end`` of record 0, so the forward passes no record. A segment of a
+connection with records on a port with fewer than 16 free handles is
+forwarded and waits as well.
+
+A port short of handles cannot be kept at line rate behind a replay by
+other means. A replayed segment of 1,460 bytes takes 46 frame-path cycles,
+while the port's FIFO and data queue cover about 32 core cycles at line
+rate. Serving the replay source ahead of the other port shortens the wait,
+but with both ports at line rate the other port's FIFO then fills instead,
+and holding the port's headers until the replay ends stops the port for
+longer than the wait does.
 
 Loss
 ----

@@ -383,10 +383,10 @@ take part.
 
 A live segment held in this way also holds its port's data queue, while the
 replay source gets only the cycles that the ports leave. The engine
-therefore parks a live segment of a connection without records while a
-replayed segment of that connection is forwarded and has not ended
-(:doc:`engine`, Segments behind a replay). A live segment of a connection
-with records, or of a port short of handles, can still wait for a replay.
+therefore does not forward a live segment while a replayed segment of its
+connection is forwarded and has not ended (:doc:`engine`, Segments behind a
+replay), unless the segment would need a fifth record or its port is short
+of handles. Such a segment waits for the replay.
 
 Latency and throughput
 ----------------------

@@ -134,10 +134,10 @@ Properties
    * - Order
      - Requests leave in stream order (message model) and the buffer manager
        returns them in request order. A replayed segment is never early, and
-       a replayed segment never queues a walk. A live segment of a
-       connection without records is not forwarded while a forwarded
-       replayed segment of the connection has not ended, unless fewer than
-       two handles are free.
+       a replayed segment never queues a walk. A live segment is not
+       forwarded while a forwarded replayed segment of its connection has
+       not ended, unless its park cannot be made (a record beyond the list,
+       or too few free handles).
    * - Deadlock
      - From every reachable state a state with every resource free and every
        stream restarted can be reached (rumur liveness). This also fails on a
@@ -152,7 +152,9 @@ Results
 
 Both models pass. The figures are from ``make model`` with two threads, rumur
 2025.02.02 and gcc -O2 -mcx16, beside other builds and simulations. With
-generation and compilation the target took about nine minutes.
+generation and compilation the target took about nine minutes. The message
+model was run before rule 15 covered connections with records, with 24
+cover points. Its present version, with 28, has not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -379,14 +381,18 @@ The rules are:
     can skip a hole and give back handles.
 
 15. A live segment that would be forwarded while a replayed segment of its
-    connection has been forwarded and has not ended is parked instead, when
-    the connection has no record and two handles are free. It opens a
-    record whose hole is closed from the start, and its walk is queued as
-    for an append to a closed run. Without the rule the live segment is
-    forwarded and its beats wait in the merge for the replayed segment's
-    beats, which stops its port at full load. With the rule the outcome is
-    the same whether the live header or the replayed header comes first,
-    since a live segment that comes first is appended to the closed run.
+    connection has been forwarded and has not ended is placed as an early
+    segment that starts at the expected sequence instead. In the first gap
+    it opens a record, or prepends to the next run, and that record's hole
+    is closed from the start, so its walk is queued at once. Behind a closed
+    record it is a duplicate inside the run under replay or extends that
+    run. A segment whose park cannot be made, for want of a record or of
+    free handles, is forwarded and waits. Without the rule the live
+    segment is forwarded and its beats wait in the merge for the replayed
+    segment's beats, which stops its port at full load. With the rule the
+    outcome is the same whether the live header or the replayed header
+    comes first, since a live segment that comes first is appended to the
+    closed run.
 
 The models also confirm the following:
 
@@ -415,6 +421,10 @@ Decisions made to write the models
   acceptance and their hole stage, together with the closings whose walk
   waits for their commit op. Replayed headers are never held for the
   walk queue, because they queue no walk and drain it.
+- The message model parks a segment behind a replay whenever its park can
+  be made. The engine does so on a connection with records only while the
+  port has at least 16 free handles, and forwards it otherwise, which the
+  model allows only when the park cannot be made.
 - The pipeline model holds the port of rule 14 while no handle is free. The
   engine holds it while fewer than 16 handles are free, which covers the
   parks of the port that are in flight and the handles that are freed but

@@ -213,11 +213,15 @@ was padded or cut.
   rx_tready on the bench at 3089f2c in several hundred phase choices; the
   committed test shows the cause through a backlogged port instead, and
   keeps five line-rate phases of that input as a regression.
-- A live segment in order on a connection that still has a hole record,
-  while a forwarded replay of that connection is in the merge, is
-  forwarded and waits for the replay's beats (engine section, Segments
-  behind a replay); so does one whose port lacks two free handles. No test
-  sends either at line rate.
+- A live segment in order behind a forwarded replay of its connection is
+  parked, also on a connection with records (the workload run's closing
+  hole with a second hole open passes). One whose port is short of handles,
+  or that would need a fifth record, is still forwarded and waits for the
+  replay's beats (engine section, Segments behind a replay). The workload
+  run's closing hole with port A one handle short fails on it (`tb/pending`);
+  no test sends the fifth record.
+- The message model has not been run since rule 15 was extended to
+  connections with records (model-check section, Results).
 - The bench is judged at RESYNC_CHECKS 8 only (`tb/pending`,
   bench_resync_checks).
 - Routing of the ECO finish stage (`FINISH_ROUTE` at 1): its repeaters for
