@@ -1671,6 +1671,8 @@ module cartagena_rsm_tb;
       closing_hole_phase(12, latency, 4);
       closing_hole_phase(12, latency, 8);
     end
+    tiny_segment_phase(200, 3);
+    tiny_segment_phase(200, 4);
     replay_drill(0, 200, 64, per_segment, unused);
     replay_drill(0, 200, 1460, unused, per_beat);
     $display("FIGURE segment_cycles %0.3f", per_segment);

@@ -206,8 +206,8 @@ was padded or cut.
   turns, 60-byte frames: in scratch runs of the bench a port took one
   segment in about 9.7 core cycles and rx_tready was low in about 505 to
   513 rx cycles a port, on the RTL of 3089f2c and with the port-service
-  mend alike. No bench test sends that input yet, and the cause has not
-  been traced.
+  mend alike. The workload run now sends that input and fails on it at
+  aff87a4 (`tb/pending`), and the cause has not been traced.
 - The reported input of the port-service fault (both ports at line rate,
   two connections a port in turn, independent rx phases) did not drop
   rx_tready on the bench at 3089f2c in several hundred phase choices; the
