@@ -1671,6 +1671,10 @@ module cartagena_rsm_tb;
       closing_hole_phase(12, latency, 4);
       closing_hole_phase(12, latency, 8);
     end
+    for (int latency = 2; latency <= 6; latency++) begin
+      closing_hole_phase(14, latency, 4, 11);
+      closing_hole_phase(14, latency, 8, 11);
+    end
     tiny_segment_phase(200, 3);
     tiny_segment_phase(200, 4);
     replay_drill(0, 200, 64, per_segment, unused);
@@ -2761,34 +2765,54 @@ module cartagena_rsm_tb;
 
   // port A parks segment 6 and closes its hole with segment 5 while both ports run at line rate with
   // full-size segments, the closing hole of design review case S3. A pause of port A's MAC before segment 9
-  // lets the replay of the closed run be decided before that segment's header.
-  task automatic closing_hole_phase(int segments_per_port, int latency, int pause = -1);
+  // lets the replay of the closed run be decided before that segment's header. With second set, port A also
+  // parks that segment ahead of segment 5, so the connection keeps an open record while the first run is
+  // replayed, and the segment before it closes that hole later.
+  task automatic closing_hole_phase(int segments_per_port, int latency, int pause = -1, int second = -1);
     connection_stream early;
     connection_stream steady;
     string phase;
+    string suffix;
+    int order[$];
+    connection_stream pair[$];
+    logic [31:0] losses_before;
+    suffix = (second < 0) ? "" : $sformatf(" second %0d", second);
     phase = $sformatf("hole closed at full load, buffer manager latency %0d", latency);
+    if (second >= 0) phase = $sformatf("%s, segment %0d parked behind a second hole", phase, second + 1);
     if (pause >= 0) phase = $sformatf("%s, port A paused %0d rx cycles", phase, pause);
-    early = new_connection(0, (pause < 0) ? $sformatf("closing %0d", latency) : $sformatf("closing %0d paused %0d", latency, pause));
-    steady = new_connection(1, (pause < 0) ? $sformatf("steady %0d", latency) : $sformatf("steady %0d paused %0d", latency, pause), 1'b1);
+    early = new_connection(0, (pause < 0) ? $sformatf("closing %0d%s", latency, suffix)
+                                          : $sformatf("closing %0d paused %0d%s", latency, pause, suffix));
+    steady = new_connection(1, (pause < 0) ? $sformatf("steady %0d%s", latency, suffix)
+                                           : $sformatf("steady %0d paused %0d%s", latency, pause, suffix), 1'b1);
     while (early.size() < (segments_per_port + 2) * 1460) add_frames(early, 1, 64, MAX_FC_PAYLOAD);
     while (steady.size() < (segments_per_port + 2) * 1460) add_frames(steady, 1, 64, MAX_FC_PAYLOAD);
     expect_frames(early);
     expect_frames(steady);
+    pair.push_back(early);
+    pair.push_back(steady);
     replay_latency = latency;
+    if (second >= 0) read_counter(10, losses_before);
 
-    // pieces 0 to 3 in order, then piece 5, then piece 4
+    // pieces 0 to 3 in order, then piece 5 and the second early piece, then piece 4 and the rest in order
+    order = '{0, 1, 2, 3, 5};
+    if (second >= 0) order.push_back(second);
+    order.push_back(4);
+    for (int i = 6; i < pieces(early, 1460); i++) begin
+      if (i != second) order.push_back(i);
+    end
     line_rate_start();
     for (int i = 0; i < segments_per_port; i++) begin
-      send_piece(early, (i == 4 || i == 5) ? 9 - i : i, 1460, default_options(), 1'b0, (i == 8) ? pause : -1);
+      send_piece(early, order[i], 1460, default_options(), 1'b0, (order[i] == 8) ? pause : -1);
       send_piece(steady, i, 1460);
     end
     wait_macs();
     line_rate_end(phase);
 
-    for (int i = segments_per_port; i < pieces(early, 1460); i++) send_piece(early, i, 1460);
+    for (int i = segments_per_port; i < order.size(); i++) send_piece(early, order[i], 1460);
     for (int i = segments_per_port; i < pieces(steady, 1460); i++) send_piece(steady, i, 1460);
     drain();
     replay_latency = 6;
+    if (second >= 0) no_loss_check(phase, losses_before, pair);
   endtask
 
   // eight connections, four on each port, park six segments each behind a hole of 200 bytes; the holes are
