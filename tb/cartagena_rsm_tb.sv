@@ -1675,6 +1675,7 @@ module cartagena_rsm_tb;
       closing_hole_phase(14, latency, 4, 11);
       closing_hole_phase(14, latency, 8, 11);
     end
+    short_handles_phases();
     tiny_segment_phase(200, 3);
     tiny_segment_phase(200, 4);
     replay_drill(0, 200, 64, per_segment, unused);
@@ -2767,8 +2768,10 @@ module cartagena_rsm_tb;
   // full-size segments, the closing hole of design review case S3. A pause of port A's MAC before segment 9
   // lets the replay of the closed run be decided before that segment's header. With second set, port A also
   // parks that segment ahead of segment 5, so the connection keeps an open record while the first run is
-  // replayed, and the segment before it closes that hole later.
-  task automatic closing_hole_phase(int segments_per_port, int latency, int pause = -1, int second = -1);
+  // replayed, and the segment before it closes that hole later. With wait_replay set, port A's MAC idles after
+  // segment 5 until the buffer manager starts to return the closed run.
+  task automatic closing_hole_phase(int segments_per_port, int latency, int pause = -1, int second = -1,
+                                    bit wait_replay = 1'b0);
     connection_stream early;
     connection_stream steady;
     string phase;
@@ -2776,10 +2779,14 @@ module cartagena_rsm_tb;
     int order[$];
     connection_stream pair[$];
     logic [31:0] losses_before;
+    bit checked;
+    checked = second >= 0 || wait_replay;
     suffix = (second < 0) ? "" : $sformatf(" second %0d", second);
+    if (wait_replay) suffix = {suffix, " waiting"};
     phase = $sformatf("hole closed at full load, buffer manager latency %0d", latency);
     if (second >= 0) phase = $sformatf("%s, segment %0d parked behind a second hole", phase, second + 1);
     if (pause >= 0) phase = $sformatf("%s, port A paused %0d rx cycles", phase, pause);
+    if (wait_replay) phase = {phase, ", port A idle until the replay"};
     early = new_connection(0, (pause < 0) ? $sformatf("closing %0d%s", latency, suffix)
                                           : $sformatf("closing %0d paused %0d%s", latency, pause, suffix));
     steady = new_connection(1, (pause < 0) ? $sformatf("steady %0d%s", latency, suffix)
@@ -2791,7 +2798,7 @@ module cartagena_rsm_tb;
     pair.push_back(early);
     pair.push_back(steady);
     replay_latency = latency;
-    if (second >= 0) read_counter(10, losses_before);
+    if (checked) read_counter(10, losses_before);
 
     // pieces 0 to 3 in order, then piece 5 and the second early piece, then piece 4 and the rest in order
     order = '{0, 1, 2, 3, 5};
@@ -2801,9 +2808,17 @@ module cartagena_rsm_tb;
       if (i != second) order.push_back(i);
     end
     line_rate_start();
-    for (int i = 0; i < segments_per_port; i++) begin
-      send_piece(early, order[i], 1460, default_options(), 1'b0, (order[i] == 8) ? pause : -1);
-      send_piece(steady, i, 1460);
+    if (wait_replay) begin
+      for (int i = 0; i < segments_per_port; i++) send_piece(steady, i, 1460);
+      for (int i = 0; i < segments_per_port; i++) begin
+        if (order[i] == 6) wait (replay_handle >= 0);
+        send_piece(early, order[i], 1460);
+      end
+    end else begin
+      for (int i = 0; i < segments_per_port; i++) begin
+        send_piece(early, order[i], 1460, default_options(), 1'b0, (order[i] == 8) ? pause : -1);
+        send_piece(steady, i, 1460);
+      end
     end
     wait_macs();
     line_rate_end(phase);
@@ -2812,7 +2827,33 @@ module cartagena_rsm_tb;
     for (int i = segments_per_port; i < pieces(steady, 1460); i++) send_piece(steady, i, 1460);
     drain();
     replay_latency = 6;
-    if (second >= 0) no_loss_check(phase, losses_before, pair);
+    if (checked) no_loss_check(phase, losses_before, pair);
+  endtask
+
+  // another connection of port A holds 254 of the port's handles in one run behind an open hole, so the closing
+  // hole's new record takes the last two. The replay of its run retires the record and frees the reserved
+  // handle, and the next segment of port A then finds one free handle while the replayed segment keeps its own.
+  task automatic short_handles_phases();
+    connection_stream filler;
+    connection_stream single[$];
+    logic [31:0] losses_before;
+    filler = new_connection(0, "handle filler");
+    while (filler.size() < 128 + 64 * 256) add_frames(filler, 1, 64, 256);
+    expect_frames(filler);
+    single.push_back(filler);
+    read_counter(10, losses_before);
+
+    // a new record and 252 appends
+    send_segment(filler, 0, 64);
+    for (int i = 0; i < 253; i++) send_segment(filler, 128 + 64 * i, 64, default_options(), 1'b0, 0);
+    wait_macs();
+    drain();
+
+    for (int latency = 2; latency <= 6; latency++) closing_hole_phase(12, latency, -1, -1, 1'b1);
+    send_segment(filler, 64, 64);
+    send_range(filler, 128 + 64 * 253, filler.size(), 1460);
+    drain();
+    no_loss_check("handle filler", losses_before, single);
   endtask
 
   // eight connections, four on each port, park six segments each behind a hole of 200 bytes; the holes are

@@ -217,8 +217,8 @@ was padded or cut.
   while a forwarded replay of that connection is in the merge, is
   forwarded and waits for the replay's beats (engine section, Segments
   behind a replay); so does one whose port lacks two free handles. The
-  workload run sends the first at line rate and fails on it at aff87a4
-  (`tb/pending`). No test sends the second at line rate.
+  workload run sends both at line rate and fails on them at aff87a4
+  (`tb/pending`).
 - The bench is judged at RESYNC_CHECKS 8 only (`tb/pending`,
   bench_resync_checks).
 - Routing of the ECO finish stage (`FINISH_ROUTE` at 1): its repeaters for
