@@ -133,8 +133,8 @@ while the RTL was written and timed (A1 to A8) were read the same way.
        connection with records still forwards such a segment.
      - ``reorder`` (replay with both ports at line rate), ``workload``
        (closing hole at full load, also with port A paused so that the
-       replay is decided before its next header, and with a second hole
-       left open behind the closed one)
+       replay is decided before its next header, with a second hole left
+       open behind the closed one, and with port A one handle short)
    * - S4
      - At full load, parked beats use the merge twice and replay drains more
        slowly than live traffic is parked, until the handles run out.
