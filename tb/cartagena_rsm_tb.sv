@@ -4349,10 +4349,16 @@ module cartagena_rsm_tb;
       connection = new_connection(i % 2, $sformatf("closing error %0d", i));
       add_frames(connection, 3, 40, 600);
       start = connection.frames[2].start + 100;
-      while (connection.size() < start + holes[i] + 500 * parked[i] + 1000) add_frames(connection, 1, 300, 1200);
+
+      // the hole ends 200 bytes into the first frame at or after start + holes[i], which can be a whole frame
+      // further on, so the stream is sized from the end of the parked run
+      while (connection.frame_at_or_after(start + holes[i]) == connection.frames.size()) begin
+        add_frames(connection, 1, 300, 1200);
+      end
       hole_end = connection.frames[connection.frame_at_or_after(start + holes[i])].start + 200;
       closing = hole_end - 700;
       run_end = hole_end + 500 * parked[i];
+      while (connection.size() < run_end + 1000) add_frames(connection, 1, 300, 1200);
       expect_frames(connection);
       send_range(connection, 0, start, 700);
       for (int k = 0; k < parked[i]; k++) send_segment(connection, hole_end + 500 * k, 500, default_options(), 1'b0, 0);
