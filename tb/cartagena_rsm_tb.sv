@@ -1504,9 +1504,12 @@ module cartagena_rsm_tb;
     int from;
     int to;
     from = index * size;
-    to = from + size;
-    if (to > connection.size()) to = connection.size();
+    to = piece_end(connection, index, size);
     if (from < to) send_segment(connection, from, to - from, options, mac_error, gap);
+  endfunction
+
+  function automatic int piece_end(connection_stream connection, int index, int size);
+    return ((index + 1) * size < connection.size()) ? (index + 1) * size : connection.size();
   endfunction
 
   function automatic int pieces(connection_stream connection, int size);
@@ -2296,13 +2299,13 @@ module cartagena_rsm_tb;
     void'(error_frame(e1, 1 * size, 2 * size));
     send_piece(e1, 1, size, default_options(), 1'b1);
     send_piece(e1, 1, size);
-    void'(error_frame(e1, 2 * size, 3 * size - truncated.truncate_bytes));
+    void'(error_frame(e1, 2 * size, piece_end(e1, 2, size) - truncated.truncate_bytes));
     send_piece(e1, 2, size, truncated);
     send_piece(e1, 2, size);
     send_piece(e1, 3, size);
     resume = error_frame(e1, 4 * size, 5 * size);
     send_piece(e1, 4, size, default_options(), 1'b1);
-    void'(error_frame(e1, resume, 5 * size - truncated.truncate_bytes));
+    void'(error_frame(e1, resume, piece_end(e1, 4, size) - truncated.truncate_bytes));
     send_piece(e1, 4, size, truncated);
     send_piece(e1, 4, size);
     for (int i = 5; i < pieces(e1, size); i++) send_piece(e1, i, size);
@@ -2457,7 +2460,7 @@ module cartagena_rsm_tb;
     end
     for (int i = 1; i < pieces(e5, size - 3); i++) begin
       if (i % 3 == 1) begin
-        void'(error_frame(e5, i * (size - 3), (i + 1) * (size - 3) - truncated.truncate_bytes));
+        void'(error_frame(e5, i * (size - 3), piece_end(e5, i, size - 3) - truncated.truncate_bytes));
         send_piece(e5, i, size - 3, truncated);
       end
       send_piece(e5, i, size - 3);
