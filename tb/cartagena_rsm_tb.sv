@@ -1504,9 +1504,12 @@ module cartagena_rsm_tb;
     int from;
     int to;
     from = index * size;
-    to = from + size;
-    if (to > connection.size()) to = connection.size();
+    to = piece_end(connection, index, size);
     if (from < to) send_segment(connection, from, to - from, options, mac_error, gap);
+  endfunction
+
+  function automatic int piece_end(connection_stream connection, int index, int size);
+    return ((index + 1) * size < connection.size()) ? (index + 1) * size : connection.size();
   endfunction
 
   function automatic int pieces(connection_stream connection, int size);
@@ -2303,13 +2306,13 @@ module cartagena_rsm_tb;
     void'(error_frame(e1, 1 * size, 2 * size));
     send_piece(e1, 1, size, default_options(), 1'b1);
     send_piece(e1, 1, size);
-    void'(error_frame(e1, 2 * size, 3 * size - truncated.truncate_bytes));
+    void'(error_frame(e1, 2 * size, piece_end(e1, 2, size) - truncated.truncate_bytes));
     send_piece(e1, 2, size, truncated);
     send_piece(e1, 2, size);
     send_piece(e1, 3, size);
     resume = error_frame(e1, 4 * size, 5 * size);
     send_piece(e1, 4, size, default_options(), 1'b1);
-    void'(error_frame(e1, resume, 5 * size - truncated.truncate_bytes));
+    void'(error_frame(e1, resume, piece_end(e1, 4, size) - truncated.truncate_bytes));
     send_piece(e1, 4, size, truncated);
     send_piece(e1, 4, size);
     for (int i = 5; i < pieces(e1, size); i++) send_piece(e1, i, size);
@@ -2464,7 +2467,7 @@ module cartagena_rsm_tb;
     end
     for (int i = 1; i < pieces(e5, size - 3); i++) begin
       if (i % 3 == 1) begin
-        void'(error_frame(e5, i * (size - 3), (i + 1) * (size - 3) - truncated.truncate_bytes));
+        void'(error_frame(e5, i * (size - 3), piece_end(e5, i, size - 3) - truncated.truncate_bytes));
         send_piece(e5, i, size - 3, truncated);
       end
       send_piece(e5, i, size - 3);
@@ -4416,10 +4419,16 @@ module cartagena_rsm_tb;
       connection = new_connection(i % 2, $sformatf("closing error %0d", i));
       add_frames(connection, 3, 40, 600);
       start = connection.frames[2].start + 100;
-      while (connection.size() < start + holes[i] + 500 * parked[i] + 1000) add_frames(connection, 1, 300, 1200);
+
+      // the hole ends 200 bytes into the first frame at or after start + holes[i], which can be a whole frame
+      // further on, so the stream is sized from the end of the parked run
+      while (connection.frame_at_or_after(start + holes[i]) == connection.frames.size()) begin
+        add_frames(connection, 1, 300, 1200);
+      end
       hole_end = connection.frames[connection.frame_at_or_after(start + holes[i])].start + 200;
       closing = hole_end - 700;
       run_end = hole_end + 500 * parked[i];
+      while (connection.size() < run_end + 1000) add_frames(connection, 1, 300, 1200);
       expect_frames(connection);
       send_range(connection, 0, start, 700);
       for (int k = 0; k < parked[i]; k++) send_segment(connection, hole_end + 500 * k, 500, default_options(), 1'b0, 0);
