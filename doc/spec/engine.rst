@@ -452,11 +452,20 @@ connection two cycles after its write-back at the earliest, so that no read
 issued before the write sees the bank without the entry.
 
 One entry serves every segment of its connection, so the table is sized by
-connections with work rather than by segments. At line rate a port has at
-most two connections in flight, a forwarded segment waiting for its frame
-return and the next segment, and a replay drains one connection at a time,
-so four entries leave one to spare. When none is free, the merge is held
-until a connection completes.
+connections with work rather than by segments. With one or two connections
+a port, a port at line rate has at most two connections in flight (a
+forwarded segment waiting for its frame return and the next segment), and a
+replay drains one connection at a time, so four entries leave one to spare.
+When none is free, the merge is held until a connection completes.
+
+Four entries do not carry three or more connections a port that take turns.
+Each live segment then needs an entry of its own, and an entry is free again
+about 20 cycles after its segment was accepted: the frame return comes 12 or
+13 cycles after the acceptance, the write-back waits for a slot whose select
+stage is empty, and reuse for another connection waits two cycles more. The
+table then takes one op in about 5 cycles, where both ports at line rate
+with 60-byte frames bring one in 3.28, so a port takes one segment in about
+9.7 cycles and its FIFO fills.
 
 A frame return writes its frame fields into the in-flight entry of its
 connection. After a takeover the returns of the replaced connection's

@@ -174,7 +174,10 @@ falls, also with 60-byte frames back to back on both ports, whatever the phase
 of the two rx clocks. Such a frame takes 6.56 core cycles on the line, and a
 port with headers waiting is served every four or six cycles (:doc:`engine`,
 Live segments of a port), so a slot lost to the other port is made up within
-the next frames. When the core side stops taking beats, ready falls 17 or 18
+the next frames. This holds while each port carries at most two connections
+that take turns. With three or more, the engine's in-flight table takes a
+port's segments more slowly than the line brings them, and ``rx_tready``
+falls (:doc:`engine`, Forwarding). When the core side stops taking beats, ready falls 17 or 18
 beats later (about 23 ns at a beat per cycle).
 
 Core side

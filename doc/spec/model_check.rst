@@ -152,9 +152,7 @@ Results
 
 Both models pass. The figures are from ``make model`` with two threads, rumur
 2025.02.02 and gcc -O2 -mcx16, beside other builds and simulations. With
-generation and compilation the target took about nine minutes. The message
-model was run before rule 15 covered connections with records, with 24
-cover points. Its present version, with 28, has not been run yet.
+generation and compilation the target took about eight minutes.
 
 .. list-table::
    :header-rows: 1
@@ -165,19 +163,19 @@ cover points. Its present version, with 28, has not been run yet.
      - Run time
      - Result
    * - Message model, 5 handles
-     - 337,735
-     - 5,700,748
-     - 290 s
-     - pass, all 24 cover points reached
+     - 231,456
+     - 3,917,858
+     - 253 s
+     - pass, all 28 cover points reached
    * - Message model, 4 handles
-     - 124,771
-     - 1,997,907
-     - 87 s
-     - pass, all 24 cover points reached
+     - 97,009
+     - 1,555,294
+     - 82 s
+     - pass, all 28 cover points reached
    * - Pipeline model
      - 3,481,730
      - 9,655,360
-     - 113 s
+     - 108 s
      - pass, all 15 cover points reached
 
 Rules settled by the models
