@@ -317,6 +317,15 @@ stage reports, with the macros where it says so.
      - 0
      - not routed
      - 35,915 with macros (56%, global route); synthesis 21,622.3
+   * - 34 park behind a replay on connections with records, layout to global route
+     - 3da74d3, flow of e177765 (8 threads)
+     - global route; test command: bench open, coverage and mutants not measured
+     - +8.9 after placement repair, -4.7 placed; -8.4 after the tree; +2.9 at global route
+     - -0.005 placed; -0.008; 0
+     - +12.0 ps at global route
+     - 0
+     - not routed
+     - 36,028 with macros (56%, global route); synthesis 21,589.4
 
 Records:
 
@@ -355,3 +364,4 @@ Records:
    31-rtl-check-register-pairing
    32-closing-walk-at-commit-layout
    33-five-mends-global-route
+   34-park-behind-replay-with-records

@@ -61,12 +61,34 @@ test that fails on the RTL before it:
   taken its slot: the frame path now holds the slot of every connection
   with a segment in flight (61b8ac6).
 
-At 83f5371 the test command passes (lock, design, bench 18 of 18,
-coverage, mutants), and the change set reached global routing from an
+At 83f5371 the test command passed (lock, design, bench 18 of 18,
+coverage, mutants), and that change set reached global routing from an
 empty build folder with setup +3.1 ps, hold +11.9 ps and no overflow
-(run 33, flow of e177765). Its detailed route has not been made. The
+(run 33, flow of e177765).
+
+At 16e5e23 a live segment in order behind a forwarded replay of its
+connection is parked also when the connection still has records (run 34),
+so the closing hole of design review S3 with a second hole open no longer
+stalls port A. Three new groups of workload phases test the line rate, and
+two of them fail on the RTL of 3da74d3, which is therefore not a candidate
+for sign-off:
+
+- Three or four connections a port taking turns with 60-byte frames: a
+  port takes one segment in 9.7 core cycles against the line's 6.56, and
+  rx_tready falls. The engine's four in-flight entries turn over too
+  slowly once every segment needs an entry of its own (engine section,
+  Forwarding). A six-entry candidate keeps up on the bench but was not
+  merged: its area fails the utilization window and its review found
+  faults (run 34).
+- A port with one free handle: a live segment behind a replay cannot be
+  parked and waits for the replay, and rx_a_tready falls for 34 to 38 rx
+  cycles.
+
+With the workload run failing, the sign-off command does not measure
+coverage or mutants (rows of `tb/pending`). The RTL of 3da74d3 reached
+global routing in run 34 (figures below); it has no detailed route. The
 layout figures below are still those of run 28 and its RTL of 28e8814
-unless a row names run 32 or 33.
+unless a row names run 32, 33 or 34.
 
 The layout of run 28 was built as follows. Run 25 took the RTL of 28e8814
 with the flow of 203d3e7 from an empty build folder to its first finished
@@ -157,12 +179,13 @@ the chains stitched by leaf clock net (run 16) and the third tree rework
 | core clock, setup at SS, RTL with the mends of 1bfe14f | as above | -17.9 ps placed (TNS -0.21 ns), worst in the frame path's assembler and the engine's new acceptance terms; not routed | 30 at 1bfe14f | superseded by run 31 |
 | core clock, setup at SS, RTL of 85f82d7 with the synthesis of run 31 | as above | -2.6 ps placed (TNS -3.6 ps, 52.91%); -19.6 ps after the tree stage (TNS -0.43 ns); +0.8 ps after global routing's setup and hold repair (TNS 0, 0 overflow, hold +11.8 ps); detailed route not finished | 32 at e177765 | open until a finished route |
 | core clock, setup at SS, RTL of 83f5371 (five more mends) | as above | -44.8 ps placed (TNS -2.85 ns; worst in ingress A's rx skid select, a buffer chain of the placement repair, then the frame path's egress ring and the engine's repair_end); -44.0 ps after the tree stage (TNS -4.29 ns); +3.1 ps after global routing's setup and hold repair (TNS 0, 0 overflow, hold +11.9 ps, 53.3% placed utilization); detailed route not made | 33 at 4daef6e (same RTL), flow of e177765 | open until a finished route |
+| core clock, setup at SS, RTL of 3da74d3 (park behind a replay on connections with records) | as above | +8.9 ps after the placement repair, -4.7 ps placed (TNS -4.7 ps, 53.3%); -8.4 ps after the tree stage; -71.7 ps at global routing before its repair (1,033 endpoints), +2.9 ps after its setup and hold repair (TNS 0, 0 overflow, hold +12.0 ps; worst in the engine, then the merge at +4.3 ps); detailed route not made | 34 at 3da74d3, flow of e177765 | open until a finished route |
 | core clock, setup at SS, routed block after the ECO route and the threshold swaps, sign-off command | as above | run 27 (ECO route): -73.0 ps (172 endpoints, TNS -2.88 ns); run 28 (868 cells swapped to SLVT on paths under 20 ps, no wire changed): +7.8 ps at SS (func; TT +98.6, FF +140.9 ps; shift +4.22 ns), every endpoint met, where the flow's own extraction reads +10.0 ps | 27 and 28 at 1376c43 (flow of 55e73be, route of run 25, ECO stage of fe3484b) | met |
 | rx clocks, setup at SS | 1.28 ns | rx_a +110.0 ps, rx_b +0.5 ps placed | 13 at 2036cd4 | met when placed |
 | hold at SS, TT, FF, both modes | clean | sign-off command on run 27's layout: every corner and mode met, worst +5.0 ps at FF in both modes; on run 28's: every corner and mode met, worst +5.0 ps at FF in both modes (func SS +21.6, TT +20.0; shift SS +17.2, TT +19.9 ps) | 27; 28 at 1376c43 | met |
 | segments per two cycles (replay drill) | bench_segment_cycles <= 2.0 | 2.000 | workload run at e887e9a | met |
 | beats per cycle (replay drill) | bench_beat_cycles <= 1.0 | 1.000 | workload run at e887e9a | met |
-| rx_tready at line rate | never low while the MAC has a beat, also with 60-byte frames back to back | 60-byte frames with 1 to 6 payload bytes, one or two connections a port: no low cycle, also at five phases of port B against port A with two connections a port in turn; a port with a backlog of 60-byte frames takes one segment in 5.08 core cycles against the line's 6.56 with the other port at line rate (6.565 and 6.559 at 3089f2c, so a backlog was never worked off), and 5.000 with both ports back to back; closing hole at full load (design review S3) at buffer manager latencies 2 to 6, with the replay decided before or after port A's next header: no low cycle (40 to 43 rx cycles in six of ten phases at 3089f2c); bench_rx_a_stall_cycles and bench_rx_b_stall_cycles 0 in every run. Not met with three or four connections a port in turn at line rate: rx_tready is low in about 505 to 513 rx cycles a port (one segment in 9.7 core cycles; 10.0 back to back), scratch runs of the bench on the RTL of 3089f2c and with the port-service mend, cause not traced (the four-entry in-flight table is a guess) | workload run, `signoff run --only lock,design,bench,coverage,mutants` at 83f5371 (run 33); the scratch run beside it | open (three or more connections a port) |
+| rx_tready at line rate | never low while the MAC has a beat, also with 60-byte frames back to back | 60-byte frames with 1 to 6 payload bytes, one or two connections a port: no low cycle, also at five phases of port B against port A with two connections a port in turn; a port with a backlog of 60-byte frames takes one segment in 5.08 core cycles against the line's 6.56 with the other port at line rate, and 5.000 with both ports back to back; closing hole at full load (design review S3) at buffer manager latencies 2 to 6, with the replay decided before or after port A's next header, and with a second hole open: no low cycle (40 to 44 rx cycles in six of ten phases each at 3089f2c and aff87a4). Not met with three or four connections a port in turn (a segment in 9.72 to 9.74 core cycles, rx_tready low in 503 to 505 rx cycles a port: the four in-flight entries), nor with one free handle on port A at a closing hole (34 to 38 rx cycles) | workload run at 3da74d3 (`signoff run --only lock,design,bench,coverage,mutants`, run 34) | open (`tb/pending`) |
 | no data lost on legal input | every accepted byte delivered | walk queue full, handles short behind a replay, bytes past a covered run, takeover, tiny-segment hunt, an error that cuts a frame before its length is known, a closing segment with a MAC error, a retransmission that covers a run under replay and the next run, an early or in-order segment over two holes, a repair followed by a loss, a replayed segment whose slot other connections took: their tests pass. A covering park that ends with a MAC error loses the runs that it covered until they are sent again, and a forward or covering park that finds the stale-run buffer full is clipped and counted as a loss (engine section, Closing and retiring records) | reorder, resync, duplicates, isolated, backpressure, hunt and errors runs at 83f5371 (run 33) | met in the bench, with the two limits named |
 | in-order latency | <= 20 core cycles | 20 counted from the MAC beat plus 2 cycles (an upper bound), bench at 5d4ae9a; 17 from the ingress FIFO read (bench probe, `make bench_extra` at 85f82d7, whose fill-during-replay run passes too) | run 32 | met, with no margin on the bound |
 | skew per domain, SS | 80 ps | core_clk 73.8, rx_a 41.7, rx_b 36.9, ring 5.0 on the routed block (project's clock tree check, extracted, derates, SRAM pins included) | 28 at 1376c43 | met |
@@ -177,13 +200,13 @@ the chains stitched by leaf clock net (run 16) and the third tree rework
 | slew at SS, TT, FF | Liberty's 320 ps | 27 pins over at SS, 15 at TT, 16 at FF (worst engine/_53411__split34/SE, 342.4 ps at SS: clock-gate SE pins at the far end of scan-enable nets, and long data nets); the finish stage's repeaters for them wait for its route, and the ECO stage now splits every net within 30 ps of the limit (9b599fa; on run 29's snapshot after iteration 0 the worst pin then read 287.9 ps, before any route) | 27; 28 at 1376c43; 29 | open (`tb/pending`) |
 | port budgets | MAC 512 ps, egress 410 ps, park and replay 563 ps, ring 5 ns | in the SDC; every port path met at every corner in both modes in the sign-off command's timing of the routed block | 28 at 1376c43 | met |
 | macro area | 9,799 um2 | 9,799 um2 (six macros) | 13 | met |
-| size | synthesized cells at most 1.5 times the limits' setting of 312,000 | 162,980 cells and 21,622.3 um2 at synthesis with every flop kept (run 33; 160,426 and 21,351.2 um2 in run 32); the sign-off command's size check passes on run 31's database of f4a8e0f (135,053 cells, buffers and ties aside) | 31 at f4a8e0f; 33 at 83f5371 | met |
+| size | synthesized cells at most 1.5 times the limits' setting of 312,000 | 162,229 cells and 21,589.4 um2 at synthesis with every flop kept (run 34; 162,980 and 21,622.3 um2 in run 33); the sign-off command's size check passes on run 31's database of f4a8e0f (135,053 cells, buffers and ties aside) | 31 at f4a8e0f; 34 at 3da74d3 | met |
 | scan | 24 chains of at most 1,400 flops, one domain each | 24 chains, one domain each: 19 core chains of 1,330 or 1,331 flops, rx chains of 1,347 or 1,348, the ring chain of 124; all 30,788 scan flops shift through their chains in the final netlist's simulation; 13.48 us a load at 100 MHz | 28 at 1376c43 | met |
 | four-state reset simulation | no control output unknown after reset | 0 of 8 unknown on the final netlist | 28 at 1376c43 | met |
 | bench on the netlists (gatesim) | every run passes on the synthesized and final netlists, from random and all-ones starts | the whole run at 1376c43 failed every test at the first ring access from random or all-ones start (the bench read the ring node's power-up output as a frame; the RTL bench fails the same way from all-ones state); with the bench fix of 1b70942, 24 of 24 pass (`signoff run --only bench,coverage,mutants,gatesim`) | 28 | met at 1b70942, function groups only |
 | netlists against the synthesized netlist and the RTL | equiv and rtl pass | equiv passes; rtl fails: 13,926 of 30,707 registers' next states differ from the RTL (5 named), 39 undecided, 471 of 962 SRAM inputs; the same on the placed database before any repair (13,927, run 29), so it comes with synthesis; registers of equal names stay unpaired (FIFO write selects, the state banks' read_out copies, held_valid) | 28 at 1376c43; 29 | open (`tb/pending`) |
-| coverage | 90% of lines and branches | 98.4% of lines, 97.8% of branches (97.7% and 97.4% at 4daef6e, before the clipped-forward test) | `signoff run --only lock,design,bench,coverage,mutants` at 83f5371 (run 33) | met |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 in control (one more proved equivalent); the survivors (3 and 16, the merge's take_second and its clock enable; control 91, 96, 99 and 109) change no output, with the reasons in `tb/pending`. At 4daef6e mutant 18 survived too, caught since by the duplicates run's clipped forward | same run at 83f5371 (run 33) | met |
+| coverage | 90% of lines and branches | not measured at 3da74d3, because the workload run fails (`tb/pending`); 98.4% of lines and 97.8% of branches at 83f5371. A scratch copy of the bench at 3da74d3 without the two failing groups of workload phases reached 98.3% of lines and 97.7% of branches (not the sign-off command's verdict on the committed bench) | `signoff run --only lock,design,bench,coverage,mutants` at 83f5371 (run 33) and at 3da74d3 (run 34) | open (`tb/pending`) |
+| mutants | 26 of 30, 14 of 20 in control | not measured at 3da74d3, because the workload run fails (`tb/pending`); 28 of 30 and 16 of 20 at 83f5371. The scratch copy of the bench without the two failing groups caught 27 of 30 and 16 of 20 at 3da74d3: survivors 3 and 16 (the merge's take_second and its clock enable), 17 (new: in the hole stage's loss branch, the condition that forwards a held back segment that cannot open its record, held at 1; no run of the scratch copy caught it, and no test has been written for it yet), and control 91, 96, 99 and 109, whose reasons stand in `tb/pending` | same runs | open (`tb/pending`) |
 
 The block is about three times the planned size of about 50,000 placed
 cells. The plan's own storage sets most of the flops: two 8-entry FIFOs of
@@ -195,19 +218,25 @@ was padded or cut.
 
 ## Open items
 
-- Layout of the new RTL: run 33 took the RTL of 83f5371 from an empty
-  build folder to global routing (setup +3.1 ps, hold +11.9 ps, no
-  overflow). A detailed route takes about four hours more, longer than
-  the rest of a working session on this machine (run 29), so the route
-  stage writes snapshots and goes on from them where the build folder
-  survives; run 32's route of the RTL before these mends was lost with its
-  host.
+- Layout: the RTL of 3da74d3 reached global routing in run 34 from an
+  empty build folder. A detailed route takes about four hours more (run
+  34's iteration 0 alone took 80 minutes at 12 threads), longer than the
+  rest of a working session on this machine, so the route stage writes
+  snapshots and goes on from them where the build folder survives. Runs
+  32 and 33 have no finished route either. Laying out this RTL waits for
+  the in-flight table below, which changes the engine and its area.
 - rx_tready at line rate with three or four connections a port taking
-  turns, 60-byte frames: in scratch runs of the bench a port took one
-  segment in about 9.7 core cycles and rx_tready was low in about 505 to
-  513 rx cycles a port, on the RTL of 3089f2c and with the port-service
-  mend alike. The workload run now sends that input and fails on it at
-  aff87a4 (`tb/pending`), and the cause has not been traced.
+  turns, 60-byte frames: the workload run fails on it (`tb/pending`). The
+  four in-flight entries turn over in about 20 cycles, and every segment
+  needs one when six or more connections take turns (engine section,
+  Forwarding). A candidate with six entries and a write-back in every slot
+  passes the bench phases but adds 550 um2 at synthesis (placed
+  utilization 54.3%, above the floorplan's window), and a review of its
+  documents found that its acceptance rule caps a port near 6.67 cycles
+  when every segment needs a new entry, that a connection under replay
+  leaves five entries to the live ones, and that a refused port header
+  blocks replayed headers (run 34). The floorplan would be sized again
+  with the change.
 - The reported input of the port-service fault (both ports at line rate,
   two connections a port in turn, independent rx phases) did not drop
   rx_tready on the bench at 3089f2c in several hundred phase choices; the
@@ -219,9 +248,14 @@ was padded or cut.
   or that would need a fifth record, is still forwarded and waits for the
   replay's beats (engine section, Segments behind a replay). The workload
   run's closing hole with port A one handle short fails on it (`tb/pending`);
-  no test sends the fifth record.
-- The message model has not been run since rule 15 was extended to
-  connections with records (model-check section, Results).
+  no test sends the fifth record. A port hold and serving the replay
+  first were both tried and made it worse or moved the stall to port B
+  (run 34).
+- Coverage and mutants are not measured by the sign-off command while the
+  workload run fails (`tb/pending`). On a scratch copy of the bench
+  without the two failing groups, at 3da74d3, coverage reached 98.3% of
+  lines and 97.7% of branches, and the mutants 27 of 30 and 16 of 20 in
+  control, with a new survivor in the held back segment's forward (run 34).
 - The bench is judged at RESYNC_CHECKS 8 only (`tb/pending`,
   bench_resync_checks).
 - Routing of the ECO finish stage (`FINISH_ROUTE` at 1): its repeaters for
