@@ -226,3 +226,15 @@ while the RTL was written and timed (A1 to A8) were read the same way.
      - Accepted: the handle rate is unchanged and the replay drill still
        gives 2 cycles a segment and 1 a beat.
      - ``workload`` (FIGURE segment_cycles and beat_cycles), pipeline model
+   * - A9
+     - Eight connections with a parked run each, and the buffer manager
+       holding ``replay_req_ready`` low: the third retransmission that
+       passes its connection's run finds the two-entry stale-run buffer full,
+       is cut at the first hole's end, and the connection never recovers.
+       A takeover and a park over runs meet the same full buffer.
+     - serious
+     - Each port has a register for one deferred stale walk, which is
+       released when the buffer has room, and the port takes no live
+       segment while its register is in use. A count of claims as for the
+       walk queue would hold a port at line rate after each segment.
+     - ``duplicates``

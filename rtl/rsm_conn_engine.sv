@@ -173,7 +173,6 @@ module rsm_conn_engine
   logic [31:0]      q2_from_stage;
   logic        q2_fresh;
   logic        q2_drop;
-  logic        q2_drop_loss;
   logic [31:0] q2_expected;
   logic        q2_entry_valid;
   logic [23:0] q2_entry_signature;
@@ -193,7 +192,8 @@ module rsm_conn_engine
   logic [1:0]  q3_entry;
   logic        q3_fresh;
   logic        q3_drop;
-  logic        q3_drop_loss;
+  logic        q3_stale_defer;
+  logic [1:0]  q3_stale_wait;
   logic        q3_entry_valid;
   logic [23:0] q3_signature;
   logic [31:0] q3_expected;
@@ -240,7 +240,6 @@ module rsm_conn_engine
   logic        q3_reopen;
   logic        q3_clean;
   logic [3:0]  q3_park_covered;
-  logic        q3_park_clipped;
   logic        q3_hold_back;
 
   // plan of the hole stage's record edit, worked out in the classify stage
@@ -326,6 +325,13 @@ module rsm_conn_engine
   frame_t [1:0]     repair_frame;
   frame_t [1:0]     repair_fallback;
 
+  // deferred stale walk of each port
+  logic [1:0]            deferred_valid;
+  logic [1:0][7:0]       deferred_index;
+  logic [1:0][3:0]       deferred_walk;
+  logic [1:0][3:0][7:0]  deferred_first;
+  logic [1:0][3:0][7:0]  deferred_tail;
+
   // replay ends, in decision order
   logic [REPLAY_ENDS-1:0][1:0] replay_end_entry;
   logic [REPLAY_ENDS-1:0][8:0] replay_end_handle;
@@ -374,6 +380,8 @@ module rsm_conn_engine
   logic            walker_free_port;
   logic [7:0]      walker_free_handle;
   logic [1:0]      stale_space;
+  logic            stale_release;
+  logic            stale_release_port;
   logic [2:0]      job_room;
   logic [1:0]      port_work;
   logic            walker_busy;
@@ -462,6 +470,7 @@ module rsm_conn_engine
   logic [1:0] live_room;
   logic [1:0] hole_defer;
   logic [1:0] live_settled;
+  logic [1:0] stale_wait;
   logic       walk_hold;
   logic       walk_over;
   logic       accept;
@@ -502,7 +511,7 @@ module rsm_conn_engine
     for (int p = 0; p < 2; p++) begin
       hole_defer[p] = q3_valid && (q3_op == OP_LIVE) && (q3_port == 1'(p)) && q3_branch_forward && q3_closing_at[0];
       live_settled[p] = open_classified[p] && !open_ended[p] && !(open_decided[p] && open_walk[p]) && !hole_defer[p] && !prior_valid[p];
-      live_room[p] = !open_valid[p] || (live_settled[p] && tail_clean[p]);
+      live_room[p] = (!open_valid[p] || (live_settled[p] && tail_clean[p])) && !stale_wait[p];
     end
   end
 
@@ -707,9 +716,6 @@ module rsm_conn_engine
   logic [ENTRIES-1:0] p2_flight_match;
   logic        p2_fresh;
   logic        p2_takeover;
-  logic        p2_needs_stale;
-  logic        p2_stale_room;
-  logic        p2_refused;
   logic        p2_drop;
 
   assign p2_connection = {p2_port, p2_index};
@@ -767,9 +773,7 @@ module rsm_conn_engine
     end
   end
 
-  // a live segment with another signature takes the entry over, and the
-  // runs of the old entry need a stale buffer entry, which the op in the
-  // hole stage may take as well
+  // a live segment with another signature takes the entry over
   // the signature is compared with each candidate word, and the results
   // are selected, so that the compare starts on the bank's read data
   always_comb begin
@@ -791,10 +795,7 @@ module rsm_conn_engine
   assign p2_match = p2_entry_valid && ((p2_op == OP_REPLAY) || p2_signature_match);
   assign p2_fresh = (p2_op == OP_LIVE) && !p2_match;
   assign p2_takeover = p2_fresh && p2_entry_valid;
-  assign p2_needs_stale = p2_takeover && (p2_same || (p2_hit ? flight_runs[p2_hit_entry] : p2_bank_state.spare[2]));
-  assign p2_stale_room = stale_space > {1'b0, q3_valid};
-  assign p2_refused = p2_needs_stale && !p2_stale_room;
-  assign p2_drop = ((p2_op == OP_REPLAY) && (p2_stale || !p2_match)) || p2_refused;
+  assign p2_drop = (p2_op == OP_REPLAY) && (p2_stale || !p2_match);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -815,9 +816,8 @@ module rsm_conn_engine
       q2_handle <= p2_handle;
       q2_entry <= p2_entry;
       q2_hit <= p2_hit;
-      q2_fresh <= p2_fresh && !p2_refused;
+      q2_fresh <= p2_fresh;
       q2_drop <= p2_drop;
-      q2_drop_loss <= p2_refused;
       q2_expected <= p2_entry_expected;
       q2_entry_valid <= p2_entry_valid;
       q2_entry_signature <= p2_entry_signature;
@@ -860,7 +860,7 @@ module rsm_conn_engine
     if (core_reset) begin
       mark_valid <= 1'b0;
     end else begin
-      mark_valid <= p2_valid && p2_takeover && !p2_refused;
+      mark_valid <= p2_valid && p2_takeover;
     end
   end
 
@@ -1107,7 +1107,6 @@ module rsm_conn_engine
   logic       p3_closed_after;
   logic [3:0] p3_linked;
   logic [3:0] p3_park_covered;
-  logic       p3_park_clipped;
   logic [4:1] p3_span;
   logic       job_space_ahead;
   logic       stale_space_ahead;
@@ -1137,7 +1136,7 @@ module rsm_conn_engine
     .inside_run(p3_inside_run),
     .held(p3_held),
     .job_space(job_space_ahead),
-    .stale_space(stale_space_ahead),
+    .stale_space(stale_space_ahead || (q2_op != OP_REPLAY)),
     .branch_drop(p3_branch_drop),
     .branch_fresh(p3_branch_fresh),
     .branch_clip(p3_branch_clip),
@@ -1156,9 +1155,15 @@ module rsm_conn_engine
     .closed_after(p3_closed_after),
     .linked(p3_linked),
     .park_covered(p3_park_covered),
-    .park_clipped(p3_park_clipped),
     .span(p3_span)
   );
+
+  // a live op that will leave a stale walk in its port's register holds the
+  // port in its hole stage, registered here off the port's ready
+  logic p3_stale_need;
+
+  assign p3_stale_need = (p3_branch_forward && (|p3_open_passed)) || (p3_branch_park && (|p3_park_covered))
+                         || (p3_branch_fresh && (|{p3_occupied[3:1], p3_occupied[0] && !p3_closed}));
 
   always_comb begin
     p3_edit_plan.fresh = p3_branch_fresh;
@@ -1201,7 +1206,10 @@ module rsm_conn_engine
       q3_entry <= q2_entry;
       q3_fresh <= q2_fresh;
       q3_drop <= q2_drop;
-      q3_drop_loss <= q2_drop_loss;
+      q3_stale_defer <= !stale_space_ahead;
+      for (int p = 0; p < 2; p++) begin
+        q3_stale_wait[p] <= (q2_op == OP_LIVE) && (q2_port == 1'(p)) && !stale_space_ahead && p3_stale_need;
+      end
       q3_entry_valid <= q2_entry_valid || q2_fresh;
       q3_signature <= q2_fresh ? q2_segment_signature : q2_entry_signature;
       q3_expected <= p3_expected;
@@ -1242,7 +1250,6 @@ module rsm_conn_engine
       q3_reopen <= q2_reopen;
       q3_clean <= (q2_op == OP_COMMIT) && repair_clean[q2_port];
       q3_park_covered <= p3_park_covered;
-      q3_park_clipped <= p3_park_clipped;
       q3_hold_back <= p3_hold_back;
     end
   end
@@ -1449,7 +1456,6 @@ module rsm_conn_engine
   rsm_hole_update hole_update (
     .replay(q3_op == OP_REPLAY),
     .commit(q3_op == OP_COMMIT),
-    .drop_loss(q3_drop_loss),
     .in_order(q3_in_order),
     .overlap(q3_overlap),
     .early(q3_early),
@@ -1490,7 +1496,6 @@ module rsm_conn_engine
     .range_linked(q3_range_linked),
     .field_linked(q3_field_linked),
     .park_covered(q3_park_covered),
-    .park_clipped(q3_park_clipped),
     .in_run(q3_in_run),
     .end_beyond_run(q3_end_beyond_run),
     .held(q3_held),
@@ -1665,7 +1670,7 @@ module rsm_conn_engine
       walker_freeze <= 1'b0;
     end else begin
       walker_job_push <= q3_valid && h_job_push;
-      walker_stale_push <= q3_valid && h_stale_push;
+      walker_stale_push <= (q3_valid && h_stale_push && !q3_stale_defer) || stale_release;
       walker_extend <= q3_valid && h_extend;
       walker_revert <= q3_valid && h_revert;
       walker_freeze <= q3_valid && h_freeze;
@@ -1678,11 +1683,6 @@ module rsm_conn_engine
       walker_job_index <= q3_index;
       walker_job_start <= h_job_start;
       walker_job_tail <= h_job_tail;
-      walker_stale_port <= q3_port;
-      walker_stale_index <= q3_index;
-      walker_stale_walk <= h_stale_walk;
-      walker_stale_first <= h_stale_first;
-      walker_stale_tail <= h_stale_tail;
       walker_extend_port <= q3_port;
       walker_extend_handle <= h_extend_handle;
       walker_extend_tail <= h_extend_tail;
@@ -1692,6 +1692,22 @@ module rsm_conn_engine
       walker_revert_freeze <= h_revert_freeze;
       walker_freeze_port <= q3_port;
       walker_freeze_tail <= h_freeze_tail;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stale_release) begin
+      walker_stale_port <= stale_release_port;
+      walker_stale_index <= deferred_index[stale_release_port];
+      walker_stale_walk <= deferred_walk[stale_release_port];
+      walker_stale_first <= deferred_first[stale_release_port];
+      walker_stale_tail <= deferred_tail[stale_release_port];
+    end else if (q3_valid) begin
+      walker_stale_port <= q3_port;
+      walker_stale_index <= q3_index;
+      walker_stale_walk <= h_stale_walk;
+      walker_stale_first <= h_stale_first;
+      walker_stale_tail <= h_stale_tail;
     end
   end
 
@@ -1900,7 +1916,7 @@ module rsm_conn_engine
       port_ops[p] = open_valid[p] || walk_owed[p] || (p1_valid && (p1_port == 1'(p))) || (p2_valid && (p2_port == 1'(p)))
                     || (q2_valid && (q2_port == 1'(p))) || (q3_valid && (q3_port == 1'(p)))
                     || (walker_job_push && (walker_job_port == 1'(p)))
-                    || (walker_stale_push && (walker_stale_port == 1'(p)));
+                    || (walker_stale_push && (walker_stale_port == 1'(p))) || deferred_valid[p];
     end
   end
 
@@ -2180,6 +2196,59 @@ module rsm_conn_engine
         end else begin
           repair_expected[p] <= open_to[p];
         end
+      end
+    end
+
+  end
+
+  // deferred stale walks
+  // a live or commit op whose stale walk finds the stale-run buffer full
+  // leaves it in its port's register. The port takes no live segment while
+  // its register is in use, so the register is always free for the port's
+  // next op.
+  logic q3_push_need;
+
+  assign q3_push_need = (q3_branch_forward && (|q3_open_passed)) || (q3_branch_park && (|q3_park_covered))
+                        || (q3_branch_fresh && (|{q3_occupied[3:1], q3_occupied[0] && !q3_closed}));
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      stale_wait[p] = deferred_valid[p] || (q3_valid && q3_stale_wait[p]);
+    end
+  end
+
+  // released in the first cycle of a slot, when the op in the hole stage
+  // pushes no stale walk of its own
+  assign stale_release = slot_start && !sweep_active && (|deferred_valid) && (stale_space != 2'd0)
+                         && !(q3_valid && q3_push_need && !q3_stale_defer);
+  assign stale_release_port = !deferred_valid[0];
+
+  for (genvar p = 0; p < 2; p++) begin : deferred
+
+    logic filled;
+    logic loading;
+
+    // the fields load whenever the register is empty, and only the valid
+    // bit waits for the late outcome of the hole stage
+    assign filled = q3_valid && (q3_port == 1'(p)) && h_stale_push && q3_stale_defer;
+    assign loading = q3_valid && (q3_port == 1'(p)) && !deferred_valid[p];
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        deferred_valid[p] <= 1'b0;
+      end else if (filled) begin
+        deferred_valid[p] <= 1'b1;
+      end else if (stale_release && (stale_release_port == 1'(p))) begin
+        deferred_valid[p] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (loading) begin
+        deferred_index[p] <= q3_index;
+        deferred_walk[p] <= h_stale_walk;
+        deferred_first[p] <= h_stale_first;
+        deferred_tail[p] <= h_stale_tail;
       end
     end
 
@@ -2538,6 +2607,6 @@ module rsm_conn_engine
                         || walker_job_push || walker_stale_push || walker_extend || walker_revert || walker_freeze
                         || mark_valid || park_write || (|stage_free_valid) || (|late_free_valid) || return_free
                         || walked_free || take_valid || (|event_bits)
-                        || writeback_wanted || settling || walk_hold || (|header_hold);
+                        || writeback_wanted || settling || walk_hold || (|header_hold) || (|deferred_valid);
 
 endmodule

@@ -42,7 +42,6 @@ module rsm_hole_plan (
   output logic       closed_after,
   output logic [3:0] linked,
   output logic [3:0] park_covered,
-  output logic       park_clipped,
   output logic [4:1] span
 );
 
@@ -64,9 +63,10 @@ module rsm_hole_plan (
   assign closing = |closing_at;
   assign closed_after = (|closing_at[3:1]) || (!run_passed[0] && occupied[0] && (hole_passed[0] || closed));
 
-  // a forward that passes open runs without room for their stale walks
-  // keeps only the bytes up to the end of the first open hole, which needs
-  // a closure job and no stale walk
+  // only a replayed protocol error can pass open runs without room for
+  // their stale walk, since a live or commit op defers the walk to its
+  // port's register instead. It keeps only the bytes up to the end of the first
+  // open hole, which needs a closure job and no stale walk.
   logic walk_fail;
   logic forward_fail;
   logic clip;
@@ -82,20 +82,15 @@ module rsm_hole_plan (
   assign loss_skip = !closed;
 
   // a park that covers whole runs links to the run of the last hole that it
-  // reaches and sends the covered runs to the stale-run buffer; without room
-  // there it keeps only the bytes up to the end of its own hole
-  logic [3:0] taken;
-
-  assign taken = stale_space ? covered : 4'b0000;
-  assign linked = (|taken) ? reach_last : met;
-  assign park_covered = taken;
-  assign park_clipped = (|covered) && !stale_space;
+  // reaches and sends the covered runs to the stale-run buffer
+  assign linked = (|covered) ? reach_last : met;
+  assign park_covered = covered;
 
   // records that the park's edit removes: the covered ones, and for a join
   // the record of the hole that it fills
   always_comb begin
     span = 4'b0000;
-    case ({joining, taken[2:0]})
+    case ({joining, covered[2:0]})
       4'b0001, 4'b0010, 4'b0100: span[1] = 1'b1;
       4'b0011, 4'b0110: span[2] = 1'b1;
       4'b0111: span[3] = 1'b1;

@@ -3,7 +3,6 @@ module rsm_hole_update
 (
   input  logic            replay,
   input  logic            commit,
-  input  logic            drop_loss,
   input  logic            in_order,
   input  logic            overlap,
   input  logic            early,
@@ -40,7 +39,6 @@ module rsm_hole_update
   input  logic [3:0]      range_linked,
   input  logic [3:0]      field_linked,
   input  logic [3:0]      park_covered,
-  input  logic            park_clipped,
   input  logic [1:0]      kind,
   input  logic [1:0]      handle_kind,
   input  logic [1:0]      range_prepend,
@@ -329,11 +327,7 @@ module rsm_hole_update
     events = '0;
 
     if (branch_drop) begin
-      if (drop_loss) begin
-        events[EVENT_LOSS] = 1'b1;
-      end else begin
-        events[EVENT_DUPLICATE] = 1'b1;
-      end
+      events[EVENT_DUPLICATE] = 1'b1;
     end else if (branch_fresh) begin
       // takeover: parked runs of the old entry are requested and dropped
       expected_out = sequence_end;
@@ -426,7 +420,6 @@ module rsm_hole_update
       stale_walk = park_covered;
       stale_push = |park_covered;
       events[EVENT_PARKED] = 1'b1;
-      events[EVENT_LOSS] = park_clipped;
       if (extends_closed) begin
         extend_valid = tail_match;
         job_push = !tail_match;

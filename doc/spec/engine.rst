@@ -15,8 +15,8 @@ engine's root-gated ``core_clk``.
      - Contents
    * - ``rsm_conn_engine``
      - the six banks, the sweep, acceptance, select and classify stages,
-       in-flight table, live-segment and repair registers, decisions, events,
-       clock enable
+       in-flight table, live-segment and repair registers, deferred stale
+       walks, decisions, events, clock enable
    * - ``rsm_engine_classify``
      - serial comparison of a segment with an expected sequence,
        combinational
@@ -298,7 +298,8 @@ hold. It may depend on ``segment``.
   stage).
 * Each port's free queue holds fewer than three handles.
 * A live segment: ``live_ready`` of its port is 1 (`Live segments of a
-  port`_).
+  port`_), which needs the port's deferred stale walk to be empty as well
+  (`Deferred stale walks`_).
 * A live segment: the walk queue has a free entry for it beyond one for each
   live op and repair between acceptance and the hole stage (`Port holds`_).
 * A replayed segment: fewer than eight replayed segments are decided or in the
@@ -394,6 +395,36 @@ registered, so they are one cycle late. The 16 handles cover the handles of
 the port's parks in the stages from end to hole and the cycles that freed
 handles spend in the free queue and the prefetch.
 
+Deferred stale walks
+~~~~~~~~~~~~~~~~~~~~
+
+One op pushes at most one entry into the stale-run buffer, whatever the
+number of runs, because an entry holds up to four. A takeover of an entry
+with open records, a forward that passes open runs and a park that covers
+runs each need one, and a repair of a park needs none. A count of claims
+like that of the walk queue does not fit the buffer's two entries. Whether
+an op needs an entry is known only in its classify stage, so every live op
+ahead would count, and with the extra entry for the merge's segment register
+a port at line rate would be held after each segment.
+
+Each port has a register instead that holds one stale-run entry, its
+deferred stale walk. A live or commit op whose stale walk finds the buffer
+full in its classify stage leaves the walk there in its hole stage, and
+goes on as if the buffer had taken it. The register is released into the
+buffer in the first cycle of a slot in which the buffer has a free entry
+and the op in the hole stage pushes no stale walk of its own, port A first.
+
+``live_ready`` of a port is 0 while its register is in use, and in the hole
+stage of a live op of the port that will fill it. The next live segment of
+a port is accepted in the hole stage of the one before at the earliest, so
+the register is always empty when a live op of its port reaches the hole
+stage. A commit op is injected only for the port's newest live segment,
+and it needs a stale walk only when that segment retired no record, which a
+segment that filled the register has done, so a commit op finds the
+register empty as well. Replayed segments do not use the register. A
+register in use also counts as work of its port in the port hold for
+handles above, since its stale walk will free handles.
+
 Forwarding
 ----------
 
@@ -419,8 +450,10 @@ clipped or failed forward, park, loss of a distant segment, duplicate,
 repair), with the room in the walk queue and the stale-run buffer taken as it
 will be in the hole stage. That is exact, because the classify stage always
 falls in the second cycle of a slot, in which the walker takes nothing from
-its queues, so only a push by the op ahead changes them before the hole
-stage. The kind of park (append, prepend, join or new record) is also
+its queues, so only a push by the op ahead, or a deferred stale walk
+released in its place, changes them before the hole stage. The room in the
+stale-run buffer decides whether a live or commit op pushes its stale walk
+or defers it, and whether a replayed segment is clipped. The kind of park (append, prepend, join or new record) is also
 decided in the classify stage, and so are the run that a park links to, the
 runs that it covers, and the number of records that a forward or a park
 removes, which each record edit takes as a one-hot shift. A park that would need a fifth record or more
@@ -500,8 +533,8 @@ once and their returns are dropped:
   the pipeline of that connection are marked stale in the cycle after the
   takeover's select stage.
 
-A takeover that needs the stale-run buffer when it has no room is refused: the
-segment is dropped and counted as a loss, and the entry stays.
+A takeover that finds the stale-run buffer full defers the stale walk of the
+old entry's runs (`Deferred stale walks`_).
 
 Classification
 --------------
@@ -556,13 +589,12 @@ An early live segment is placed in the first hole that it meets:
   after the last hole whose end it reaches, and the parked range ends at that
   hole's end. The runs that it covers in between go to the stale-run buffer
   as one entry, whose returns are dropped, and their records are removed.
+  While the buffer is full, that entry waits in the port's deferred stale
+  walk.
 * When the segment also covers the run that it links to and ends before the
   end of the next hole, or no record follows that run, the parked range ends
   at *e* and that run's ``run_end`` becomes *e*. The run's own segments are
   then replayed after the new one and dropped as duplicates.
-* When the stale-run buffer is full, a segment that reaches the end of a
-  later hole links to the run after its first hole and keeps only the bytes
-  up to that hole's end (event *loss*).
 
 .. list-table::
    :header-rows: 1
@@ -641,11 +673,13 @@ closed record 0 that the same forward passes retires with them, as above, so
 one forward can remove every record. Such a forward is common when the walk
 of record 0 has been queued but not yet answered and a retransmission covers
 that run and the next. The first record left closes when the forward reaches
-its ``hole_end``. A forward that would pass an open run while the stale-run
-buffer is full keeps only the bytes up to the ``hole_end`` of the first open
-record. That record closes, and the rest of the segment is not delivered
-(event *loss*). A live segment always finds an entry in the walk queue
-(`Port holds`_).
+its ``hole_end``. A live or commit op that finds the stale-run buffer full
+defers that entry (`Deferred stale walks`_) and is delivered whole. Only a
+replayed segment that came back early, a protocol error, can pass an open
+run while the buffer is full. It keeps only the bytes up to the
+``hole_end`` of the first open record, that record closes, and the rest of
+the segment is not delivered (event *loss*). A live segment always finds an
+entry in the walk queue (`Port holds`_).
 
 Segments behind a replay
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -759,7 +793,8 @@ still extends the walk.
      - live headers are held (`Port holds`_)
    * - stale-run buffer
      - 2 entries of up to 4 runs
-     - takeover refused, passing forward and covering park clipped
+     - a live or commit op defers its entry and its port is held
+       (`Deferred stale walks`_); a replayed protocol error is clipped
    * - outstanding requests
      - 8, counting the request register
      - the walker waits
@@ -899,8 +934,9 @@ Sweep and reset
 ---------------
 
 ``core_reset`` resets the control state: pipeline valid bits, in-flight
-entries, live segment and repair registers, walker, free lists (all free) and
-events. Data registers are not reset. When ``core_reset`` falls, the sweep
+entries, live segment and repair registers, deferred stale walks, walker,
+free lists (all free) and events. Data registers are not reset. When
+``core_reset`` falls, the sweep
 writes zero to address 0 to 255 of all six banks, one address a cycle, and
 ``sweep_active`` falls in the cycle after address 255 is written.
 ``sweep_active`` is 1 during ``core_reset`` and for 256 cycles after it.
@@ -952,8 +988,7 @@ Events
      - an early segment parked, also a live segment behind a replay
    * - 4
      - a loss: distant segment, fifth record, no free handle, clipped or
-       dropped forward, clipped park, refused takeover, replayed protocol
-       error
+       failed forward, replayed protocol error
    * - 5
      - a replayed segment that came back early
    * - 6
@@ -962,8 +997,7 @@ Events
      - a replay request accepted by the replay port
 
 Each decided segment pulses one of bits 0 to 4 in the cycle of its decision,
-except that a clipped forward pulses bit 4 with bit 0 or 2, and a clipped park
-bit 4 with bit 3.
+except that a clipped forward pulses bit 4 with bit 0 or 2.
 
 Clock enable
 ------------
@@ -973,7 +1007,8 @@ Clock enable
 an event holds a pulse, in the cycle after any bank access (the macro takes
 its edge then), while the walker has work or a request, while a free list
 refills or drains, while a repair works out its commit point or waits, and while an in-flight entry needs
-its write-back or has just been written back, and while a port hold is set.
+its write-back or has just been written back, while a port hold is set, and
+while a port's stale walk is deferred.
 With the links quiet and nothing in flight it is 0, and the in-flight entries
 and free lists keep their state.
 
