@@ -238,3 +238,12 @@ while the RTL was written and timed (A1 to A8) were read the same way.
        segment while its register is in use. A count of claims as for the
        walk queue would hold a port at line rate after each segment.
      - ``duplicates``
+   * - A10
+     - A park over two runs whose last beat carries a MAC error has already
+       sent the runs it covered to the stale-run buffer, so its repair
+       cannot bring them back and the connection stalls at the first run.
+     - serious
+     - The covered runs wait with their records in the port's deferred
+       stale walk until the segment's end, and the repair of a park in
+       error puts them back in front of the linked run.
+     - message model, ``errors``

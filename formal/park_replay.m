@@ -691,11 +691,10 @@ begin
         take_loss(start, finish);
       endif;
     elsif failed then
-      -- the repair of a park cannot bring back the runs that it covered
+      -- a park in error changes no record, also when it would cover runs
       cover "errored park" true;
       cover "errored park that covers a run and the gap behind it" p.reach > p.gap | !COVERING;
       send_park(park_handle(p, h1), p.start, p.kept, true);
-      cover_runs(p);
     else
       park_segment(p, h1, h2);
     endif;

@@ -123,8 +123,7 @@ class Decision:
     fresh: bool = False
     resync: bool = False
     retired: bool = False
-    record_to: int = 0
-    covered_run_end: int = None
+    taken: list = field(default_factory=list)
 
 
 class Engine:
@@ -284,7 +283,8 @@ class Engine:
         run after its hole and ends before the next hole ends; that run is then
         extended to beyond. A segment that reaches the holes of later records
         up to reached covers the runs in between, which leave the list
-        (_cover), and links to the run of record reached."""
+        (_cover), and links to the run of record reached. The runs of a
+        segment in error are not requested, since its repair puts them back."""
         connection = segment.connection
         port = connection >> 8
         if reached is None:
@@ -304,9 +304,10 @@ class Engine:
         if kind == "new" and len(entry.records) >= RECORDS or len(self.free[port]) < needed:
             return self._loss_of_placement(entry, segment)
         taken = self._take(port, needed)
-        if reached > index:
+        if reached > index and segment.error:
+            del entry.records[index:reached]
+        elif reached > index:
             self._cover(entry, connection, index, reached)
-        covered_run_end = after.run_end if beyond is not None else None
         if beyond is not None:
             after.run_end = beyond
         if kind == "join":
@@ -335,7 +336,7 @@ class Engine:
             self._walk(connection, record0)
         self.counters[PARKED] += 1
         return Decision("park", start, finish if beyond is None else beyond, handle=(port << 8) | handle,
-                        record_to=finish, covered_run_end=covered_run_end)
+                        taken=taken)
 
     def _loss_of_placement(self, entry, segment):
         connection = segment.connection
@@ -349,26 +350,15 @@ class Engine:
             self._advance(entry, connection, record.hole_end)
         return Decision("drop")
 
-    def repair_park(self, segment, decision):
-        entry = self.entries[segment.connection]
-        handle = decision.handle & 0xFF
-        for record in entry.records:
-            if handle in record.handles:
-                position = record.handles.index(handle)
-                record.handles.remove(handle)
-                if position == len(record.handles):
-                    record.run_end = decision.keep_from
-                    self.free[segment.port].add(record.reserved)
-                    record.reserved = handle
-                else:
-                    record.hole_end = decision.record_to
-                    if decision.covered_run_end is not None:
-                        record.run_end = decision.covered_run_end
-                    self.free[segment.port].add(handle)
-                if record.hole_end == record.run_end:
-                    entry.records.remove(record)
-                    self.free[segment.port].add(record.reserved)
-                return
+    def repair_park(self, segment, decision, saved):
+        """A park in error leaves the records as they were before it, with
+        the runs that it covered, and frees the handles that it took."""
+        records, requests, count = saved
+        self.entries[segment.connection].records = records
+        del self.requests[requests:]
+        self.counters[REQUEST] = count
+        for handle in decision.taken:
+            self.free[segment.port].add(handle)
 
     def repair_forward(self, segment, decision, state, frame_start, frame_end, path, before, saved):
         """Commit point of a forward that ended in error: the frame open at its
@@ -623,7 +613,7 @@ class Block:
             finish = diff(decision.keep_to, segment.sequence)
             self.parks.append((decision.handle, decision.keep_from, finish - begin, segment.error))
             if segment.error:
-                self.engine.repair_park(segment, decision)
+                self.engine.repair_park(segment, decision, saved)
             else:
                 self.held[decision.handle] = Segment(segment.port, segment.index, 0, decision.keep_from,
                                                      segment.payload[begin:finish], finish - begin,
@@ -769,6 +759,23 @@ def self_test():
             block.receive(0, build_packet(stream, offset, min(500, len(stream.data) - offset)))
         assert delivered(block, stream) == list(range(1, len(stream.frames))), delivered(block, stream)
         assert block.counters[LOSS] == 0 and not block.held
+
+    # a park over two runs ends in error: the runs stay, and the holes filled later deliver every frame
+    block = Block()
+    stream = new_stream(0, rng, used)
+    stream.initial_sequence &= ~3
+    while len(stream.data) < 9000:
+        stream.add_frame(4 * rng.randrange(10, 75), rng=rng)
+    for offset, length in ((0, 1000), (1500, 500), (2500, 500)):
+        block.receive(0, build_packet(stream, offset, length))
+    block.receive(0, build_packet(stream, 1200, 1700), mac_error=True)
+    assert block.counters[REQUEST] == 0
+    for offset, length in ((1000, 500), (2000, 500)):
+        block.receive(0, build_packet(stream, offset, length))
+    for offset in range(3000, len(stream.data), 500):
+        block.receive(0, build_packet(stream, offset, min(500, len(stream.data) - offset)))
+    assert delivered(block, stream) == list(range(1, len(stream.frames))), delivered(block, stream)
+    assert block.counters[LOSS] == 0 and not block.held
 
     # an error 2 bytes into a frame whose SOF word it carries: the retransmission continues the frame
     for cut in range(4, 14):

@@ -327,10 +327,16 @@ module rsm_conn_engine
 
   // deferred stale walk of each port
   logic [1:0]            deferred_valid;
+  logic [1:0]            deferred_open;
+  logic [1:0]            deferred_cover;
   logic [1:0][7:0]       deferred_index;
+  logic [1:0][1:0]       deferred_count;
   logic [1:0][3:0]       deferred_walk;
   logic [1:0][3:0][7:0]  deferred_first;
   logic [1:0][3:0][7:0]  deferred_tail;
+  logic [1:0][2:0][23:0] deferred_hole_end;
+  logic [1:0][2:0][23:0] deferred_run_end;
+  hole_t [1:0][2:0]      deferred_saved;
 
   // replay ends, in decision order
   logic [REPLAY_ENDS-1:0][1:0] replay_end_entry;
@@ -1162,7 +1168,7 @@ module rsm_conn_engine
   // port in its hole stage, registered here off the port's ready
   logic p3_stale_need;
 
-  assign p3_stale_need = (p3_branch_forward && (|p3_open_passed)) || (p3_branch_park && (|p3_park_covered))
+  assign p3_stale_need = (p3_branch_forward && (|p3_open_passed))
                          || (p3_branch_fresh && (|{p3_occupied[3:1], p3_occupied[0] && !p3_closed}));
 
   always_comb begin
@@ -1208,7 +1214,9 @@ module rsm_conn_engine
       q3_drop <= q2_drop;
       q3_stale_defer <= !stale_space_ahead;
       for (int p = 0; p < 2; p++) begin
-        q3_stale_wait[p] <= (q2_op == OP_LIVE) && (q2_port == 1'(p)) && !stale_space_ahead && p3_stale_need;
+        q3_stale_wait[p] <= (q2_op == OP_LIVE) && (q2_port == 1'(p))
+                            && ((p3_branch_park && (|p3_park_covered))
+                                || (!stale_space_ahead && p3_stale_need));
       end
       q3_entry_valid <= q2_entry_valid || q2_fresh;
       q3_signature <= q2_fresh ? q2_segment_signature : q2_entry_signature;
@@ -1393,6 +1401,9 @@ module rsm_conn_engine
         .new_run_end(h_new_run_end),
         .new_first(h_new_first),
         .new_next(h_new_next),
+        .restore(deferred_valid[q3_undo_port] && deferred_cover[q3_undo_port]),
+        .restore_count(deferred_count[q3_undo_port]),
+        .saved(deferred_saved[q3_undo_port]),
         .record_out(edited[h])
       );
 
@@ -1424,6 +1435,7 @@ module rsm_conn_engine
   logic [7:0]      h_job_start;
   logic [7:0]      h_job_tail;
   logic            h_stale_push;
+  logic            h_cover_save;
   logic [3:0]      h_stale_walk;
   logic [3:0][7:0] h_stale_first;
   logic [3:0][7:0] h_stale_tail;
@@ -1538,6 +1550,7 @@ module rsm_conn_engine
     .job_start(h_job_start),
     .job_tail(h_job_tail),
     .stale_push(h_stale_push),
+    .cover_save(h_cover_save),
     .stale_walk(h_stale_walk),
     .stale_first(h_stale_first),
     .stale_tail(h_stale_tail),
@@ -2203,13 +2216,20 @@ module rsm_conn_engine
 
   // deferred stale walks
   // a live or commit op whose stale walk finds the stale-run buffer full
-  // leaves it in its port's register. The port takes no live segment while
-  // its register is in use, so the register is always free for the port's
-  // next op.
-  logic q3_push_need;
+  // leaves it in its port's register, and a park that covers runs leaves
+  // them there until its segment has ended, because a repair puts them
+  // back. The port takes no live segment while its register is in use, so
+  // the register is always free for the port's next op.
+  logic            q3_push_need;
+  logic            q3_cover;
+  logic [1:0]      deferred_ready;
+  int              cover_from;
+  hole_t [2:0]     covered_records;
+  logic [1:0]      covered_count;
 
-  assign q3_push_need = (q3_branch_forward && (|q3_open_passed)) || (q3_branch_park && (|q3_park_covered))
+  assign q3_push_need = (q3_branch_forward && (|q3_open_passed))
                         || (q3_branch_fresh && (|{q3_occupied[3:1], q3_occupied[0] && !q3_closed}));
+  assign q3_cover = q3_branch_park && (|q3_park_covered);
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -2217,38 +2237,101 @@ module rsm_conn_engine
     end
   end
 
+  // the covered runs are kept in stream order from the first
+  always_comb begin
+    cover_from = 3;
+    covered_count = '0;
+    for (int i = 3; i >= 0; i--) begin
+      if (q3_park_covered[i]) begin
+        cover_from = i;
+      end
+    end
+    for (int i = 0; i < 3; i++) begin
+      covered_count = covered_count + 2'(q3_park_covered[i]);
+    end
+    for (int k = 0; k < 3; k++) begin
+      covered_records[k] = (cover_from + k < 4) ? q3_records[(cover_from + k) % 4] : '0;
+    end
+  end
+
   // released in the first cycle of a slot, when the op in the hole stage
   // pushes no stale walk of its own
-  assign stale_release = slot_start && !sweep_active && (|deferred_valid) && (stale_space != 2'd0)
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      deferred_ready[p] = deferred_valid[p] && !deferred_open[p];
+    end
+  end
+
+  assign stale_release = slot_start && !sweep_active && (|deferred_ready) && (stale_space != 2'd0)
                          && !(q3_valid && q3_push_need && !q3_stale_defer);
-  assign stale_release_port = !deferred_valid[0];
+  assign stale_release_port = !deferred_ready[0];
 
   for (genvar p = 0; p < 2; p++) begin : deferred
 
     logic filled;
     logic loading;
+    logic undone;
 
     // the fields load whenever the register is empty, and only the valid
     // bit waits for the late outcome of the hole stage
-    assign filled = q3_valid && (q3_port == 1'(p)) && h_stale_push && q3_stale_defer;
+    assign filled = q3_valid && (q3_port == 1'(p)) && (h_cover_save || (h_stale_push && q3_stale_defer));
     assign loading = q3_valid && (q3_port == 1'(p)) && !deferred_valid[p];
+    assign undone = h_undo && (q3_port == 1'(p)) && deferred_cover[p];
 
     always_ff @(posedge clk) begin
       if (core_reset) begin
         deferred_valid[p] <= 1'b0;
-      end else if (filled) begin
-        deferred_valid[p] <= 1'b1;
-      end else if (stale_release && (stale_release_port == 1'(p))) begin
-        deferred_valid[p] <= 1'b0;
+        deferred_open[p] <= 1'b0;
+      end else begin
+        if (stale_release && (stale_release_port == 1'(p))) begin
+          deferred_valid[p] <= 1'b0;
+        end
+        if (open_end[p] && !segment_end.error) begin
+          deferred_open[p] <= 1'b0;
+        end
+
+        // an undo that finds no record leaves the runs to the walker
+        if (undone && q3_branch_undo) begin
+          deferred_valid[p] <= 1'b0;
+        end else if (undone) begin
+          deferred_open[p] <= 1'b0;
+        end
+        if (filled) begin
+          deferred_valid[p] <= 1'b1;
+          deferred_open[p] <= h_cover_save;
+        end
       end
     end
 
     always_ff @(posedge clk) begin
       if (loading) begin
+        deferred_cover[p] <= q3_cover;
         deferred_index[p] <= q3_index;
-        deferred_walk[p] <= h_stale_walk;
-        deferred_first[p] <= h_stale_first;
-        deferred_tail[p] <= h_stale_tail;
+        deferred_count[p] <= covered_count;
+        if (q3_cover) begin
+          deferred_walk[p] <= 4'((4'd1 << covered_count) - 4'd1);
+          for (int k = 0; k < 4; k++) begin
+            deferred_first[p][k] <= (k < 3) ? covered_records[k % 3].first : '0;
+            deferred_tail[p][k] <= (k < 3) ? covered_records[k % 3].next : '0;
+          end
+        end else begin
+          deferred_walk[p] <= h_stale_walk;
+          deferred_first[p] <= h_stale_first;
+          deferred_tail[p] <= h_stale_tail;
+        end
+        for (int k = 0; k < 3; k++) begin
+          deferred_hole_end[p][k] <= covered_records[k].hole_end;
+          deferred_run_end[p][k] <= covered_records[k].run_end;
+        end
+      end
+    end
+
+    always_comb begin
+      for (int k = 0; k < 3; k++) begin
+        deferred_saved[p][k].hole_end = deferred_hole_end[p][k];
+        deferred_saved[p][k].run_end = deferred_run_end[p][k];
+        deferred_saved[p][k].first = deferred_first[p][k];
+        deferred_saved[p][k].next = deferred_tail[p][k];
       end
     end
 

@@ -28,6 +28,9 @@ module rsm_hole_edit
   input  logic [23:0] new_run_end,
   input  logic [7:0]  new_first,
   input  logic [7:0]  new_next,
+  input  logic        restore,
+  input  logic [1:0]  restore_count,
+  input  hole_t [2:0] saved,
   output hole_t       record_out
 );
 
@@ -51,6 +54,42 @@ module rsm_hole_edit
 
   assign needed = (kind == KIND_NEW) ? 2'd2 : ((kind == KIND_JOIN) ? 2'd0 : 2'd1);
   assign parked = park && !((kind == KIND_NEW) && full) && (needed <= available);
+
+  // the undo of a park that covered runs puts them back from the port's
+  // deferred stale walk, in front of the linked run, which moves up by
+  // their count. The restored word is composed off the chain below, with
+  // selects that come from registers only.
+  logic       restoring;
+  logic       split;
+  int         holder_at;
+  int         base;
+  hole_t      restored;
+  logic [3:0] moved;
+
+  assign restoring = undo && restore;
+  assign split = (undo_kind == KIND_JOIN) && !reached;
+
+  always_comb begin
+    holder_at = 0;
+    for (int i = 1; i < 4; i++) begin
+      if (held[i]) begin
+        holder_at = i;
+      end
+    end
+    base = holder_at + (split ? 1 : 0);
+    if (RECORD < base) begin
+      restored = records[RECORD];
+    end else if (RECORD < base + int'(restore_count)) begin
+      restored = saved[(RECORD - base) % 3];
+    end else if (split && (RECORD == base + int'(restore_count))) begin
+      restored = inserted;
+    end else if (RECORD - int'(restore_count) - (split ? 1 : 0) >= 0) begin
+      restored = records[(RECORD - int'(restore_count) - (split ? 1 : 0)) % 4];
+    end else begin
+      restored = '0;
+    end
+    moved = 4'((held << restore_count) & 4'hf);
+  end
 
   // one insertion, or one removal of one or more adjacent records,
   // then new fields in one record
@@ -113,19 +152,21 @@ module rsm_hole_edit
           edit_next = !reached;
         end
         KIND_PREPEND: begin
+          edit_at = restoring ? moved : held;
           edit_hole_end = 1'b1;
           edit_run_end = undo_beyond;
           edit_first = 1'b1;
         end
         default: begin
           if (reached) begin
+            edit_at = restoring ? moved : held;
             edit_hole_end = 1'b1;
             edit_run_end = undo_beyond;
             edit_first = 1'b1;
           end else begin
             edit_run_end = 1'b1;
             edit_next = 1'b1;
-            insert_at = {held[2:0], 1'b0};
+            insert_at = restoring ? 4'b0000 : {held[2:0], 1'b0};
           end
         end
       endcase
@@ -178,6 +219,8 @@ module rsm_hole_edit
       record_out = shifted;
     end else if (shift_down) begin
       record_out = (RECORD < 3) ? records[(RECORD + 1) % 4] : '0;
+    end else if (restoring) begin
+      record_out = restored;
     end else begin
       record_out = records[RECORD];
     end

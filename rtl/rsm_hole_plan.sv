@@ -82,7 +82,8 @@ module rsm_hole_plan (
   assign loss_skip = !closed;
 
   // a park that covers whole runs links to the run of the last hole that it
-  // reaches and sends the covered runs to the stale-run buffer
+  // reaches, and the covered runs wait in its port's register of deferred
+  // stale walks until its segment has ended
   assign linked = (|covered) ? reach_last : met;
   assign park_covered = covered;
 

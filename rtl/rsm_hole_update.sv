@@ -85,6 +85,7 @@ module rsm_hole_update
   output logic [7:0]      job_start,
   output logic [7:0]      job_tail,
   output logic            stale_push,
+  output logic            cover_save,
   output logic [3:0]      stale_walk,
   output logic [3:0][7:0] stale_first,
   output logic [3:0][7:0] stale_tail,
@@ -306,6 +307,7 @@ module rsm_hole_update
       end
     end
     stale_push = 1'b0;
+    cover_save = 1'b0;
     stale_walk = 4'b0000;
     for (int i = 0; i < 4; i++) begin
       stale_first[i] = records[i].first;
@@ -418,7 +420,7 @@ module rsm_hole_update
       descriptor_write = 1'b1;
       take_count = needed;
       stale_walk = park_covered;
-      stale_push = |park_covered;
+      cover_save = |park_covered;
       events[EVENT_PARKED] = 1'b1;
       if (extends_closed) begin
         extend_valid = tail_match;

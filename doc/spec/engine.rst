@@ -410,9 +410,12 @@ a port at line rate would be held after each segment.
 Each port has a register instead that holds one stale-run entry, its
 deferred stale walk. A live or commit op whose stale walk finds the buffer
 full in its classify stage leaves the walk there in its hole stage, and
-goes on as if the buffer had taken it. The register is released into the
-buffer in the first cycle of a slot in which the buffer has a free entry
-and the op in the hole stage pushes no stale walk of its own, port A first.
+goes on as if the buffer had taken it. A live park that covers runs always
+leaves them there, together with their records (`Repair of a park`_). The
+register is released into the buffer in the first cycle of a slot in which
+the buffer has a free entry and the op in the hole stage pushes no stale
+walk of its own, port A first. A covering park's register is released only
+after its segment has ended without error.
 
 ``live_ready`` of a port is 0 while its register is in use, and in the hole
 stage of a live op of the port that will fill it. The next live segment of
@@ -587,10 +590,10 @@ An early live segment is placed in the first hole that it meets:
   it. The park then links to the run after the hole.
 * When the segment also reaches the ends of later holes, it links to the run
   after the last hole whose end it reaches, and the parked range ends at that
-  hole's end. The runs that it covers in between go to the stale-run buffer
-  as one entry, whose returns are dropped, and their records are removed.
-  While the buffer is full, that entry waits in the port's deferred stale
-  walk.
+  hole's end. The records of the runs that it covers in between are removed,
+  and the runs wait in the port's deferred stale walk until the segment has
+  ended. They then go to the stale-run buffer as one entry, whose returns
+  are dropped.
 * When the segment also covers the run that it links to and ends before the
   end of the next hole, or no record follows that run, the parked range ends
   at *e* and that run's ``run_end`` becomes *e*. The run's own segments are
@@ -859,10 +862,15 @@ Repair of a park
      - the record is split into the two runs again, the second with its old
        ``run_end``, and an extended walk stops at the written handle
 
-A park that covered runs cannot bring them back, because they went to the
-stale-run buffer. Its repair leaves the linked run with its old fields, so
-the covered range becomes part of the hole in front of that run again, and
-its bytes must be sent again.
+A park that covered runs left their records in its port's deferred stale
+walk, and none of their handles has been requested. Its repair puts the
+records back in stream order in front of the linked run, which moves up by
+their number (for a join that the replays had not reached, between the run
+before and the linked run), and empties the register. The linked run then
+gets its old fields as above. The hole word has room for them, because
+replayed segments between the park and its repair only retire records in
+front of the park. A park in error thus leaves the records as they were
+before it, apart from those retirements.
 
 The record is found by the parked range that it holds. Replayed segments
 classified between the park and its repair only retire records in front of

@@ -51,9 +51,8 @@ the placement rule of the engine. Segments of three units are the shortest
 that cover a hole, a run and a byte beyond it. A segment that reaches the
 end of the next gap as well links to the run behind that gap, and the runs
 it covers leave the records, with a walk queued for each whose returns are
-dropped. A segment with a MAC error commits nothing and sends its park with
-the error bit, except that the runs it would have covered are lost in the
-same way, as in the engine, whose repair cannot bring them back. The replay walker
+dropped. A segment with a MAC error commits nothing, also when it would
+cover runs, and sends its park with the error bit. The replay walker
 serves a queue of walks, reads a descriptor, then issues the request. The
 buffer manager takes parks from a stream in order, keeps them by handle and
 returns requested segments in request order, one at a time. The acceptance of
