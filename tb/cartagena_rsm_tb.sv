@@ -1681,6 +1681,8 @@ module cartagena_rsm_tb;
     short_handles_phases();
     tiny_segment_phase(200, 3);
     tiny_segment_phase(200, 4);
+    tiny_segment_phase(0, 3, -1, 3000);
+    tiny_segment_phase(0, 4, -1, 3000);
     replay_drill(0, 200, 64, per_segment, unused);
     replay_drill(0, 200, 1460, unused, per_beat);
     $display("FIGURE segment_cycles %0.3f", per_segment);
@@ -2627,32 +2629,49 @@ module cartagena_rsm_tb;
   endfunction
 
   // 60-byte Ethernet frames at line rate on both ports, each an FCIP segment of 1 to 6 payload bytes, taking
-  // the connections of each port in turn; port B's first frame follows an idle of offset rx cycles
-  task automatic tiny_segment_phase(int segments_per_port, int connections_per_port, int offset = -1);
+  // the connections of each port in turn; port B's first frame follows an idle of offset rx cycles. With
+  // stream_bytes set, each connection sends that many bytes in such segments instead of a fixed count.
+  task automatic tiny_segment_phase(int segments_per_port, int connections_per_port, int offset = -1,
+                                    int stream_bytes = 0);
     connection_stream streams[$];
     int next[$];
+    int last[$];
     int first_tag[2];
     int last_tag[2];
+    int taken[2];
+    bit left;
     string phase;
+    logic [31:0] losses_before;
     phase = (connections_per_port == 1) ? "tiny segments, one connection per port"
                                         : $sformatf("tiny segments, %0d connections per port", connections_per_port);
     if (offset >= 0) phase = $sformatf("%s, port B %0d rx cycles late", phase, offset);
-    tiny_streams((offset >= 0) ? $sformatf("tiny late %0d", offset) : "tiny", segments_per_port, connections_per_port,
-                 streams, next);
+    if (stream_bytes > 0) phase = $sformatf("%s, %0d bytes each", phase, stream_bytes);
+    tiny_streams((offset >= 0) ? $sformatf("tiny late %0d", offset) : (stream_bytes > 0) ? "tiny long" : "tiny",
+                 (stream_bytes > 0) ? stream_bytes / 3 * connections_per_port : segments_per_port,
+                 connections_per_port, streams, next);
     drain();
+    foreach (next[i]) last.push_back(next[i] + stream_bytes);
+    if (stream_bytes > 0) read_counter(10, losses_before);
 
     line_rate_start();
-    for (int turn = 0; turn < segments_per_port; turn++) begin
+    taken = '{0, 0};
+    left = 1'b1;
+    for (int turn = 0; (stream_bytes > 0) ? left : turn < segments_per_port; turn++) begin
       for (int port = 0; port < 2; port++) begin
         int i;
         int length;
         i = port * connections_per_port + turn % connections_per_port;
+        if (stream_bytes > 0 && next[i] >= last[i]) continue;
         length = $urandom_range(6, 1);
-        if (turn == 0) first_tag[port] = packet_connection.size();
+        if (stream_bytes > 0 && length > last[i] - next[i]) length = last[i] - next[i];
+        if (taken[port] == 0) first_tag[port] = packet_connection.size();
         last_tag[port] = packet_connection.size();
         send_segment(streams[i], next[i], length, default_options(), 1'b0, (turn == 0 && port == 1) ? offset : -1);
         next[i] += length;
+        taken[port]++;
       end
+      left = 1'b0;
+      foreach (next[i]) if (next[i] < last[i]) left = 1'b1;
     end
     wait_macs();
     line_rate_end(phase);
@@ -2661,9 +2680,9 @@ module cartagena_rsm_tb;
       real pace;
       real spacing;
       pace = tiny_pace(port);
-      spacing = (packet_done[last_tag[port]] - packet_done[first_tag[port]]) / core_period / real'(segments_per_port - 1);
+      spacing = (packet_done[last_tag[port]] - packet_done[first_tag[port]]) / core_period / real'(taken[port] - 1);
       $display("%s: port %s took %0d segments at %0.2f core cycles each, line rate %0.2f", phase, port ? "B" : "A",
-               segments_per_port, spacing, pace);
+               taken[port], spacing, pace);
       if (spacing > pace + 0.01) begin
         fail($sformatf("%s: port %s took a segment every %0.2f core cycles, line rate needs %0.2f", phase,
                        port ? "B" : "A", spacing, pace));
@@ -2671,6 +2690,7 @@ module cartagena_rsm_tb;
     end
     foreach (streams[i]) send_range(streams[i], next[i], streams[i].size(), 500);
     drain();
+    if (stream_bytes > 0) no_loss_check(phase, losses_before, streams);
   endtask
 
   // the MACs send 60-byte frames back to back with no idle beat, faster than line rate, so that the ingress FIFOs
@@ -4661,7 +4681,7 @@ module cartagena_rsm_tb;
 
   initial begin
     real limit_us;
-    if (!$value$plusargs("watchdog_us=%f", limit_us)) limit_us = 200.0;
+    if (!$value$plusargs("watchdog_us=%f", limit_us)) limit_us = 400.0;
     #(limit_us * 1000.0);
     fail("watchdog expired");
     $display("BENCH FAIL");
