@@ -2581,7 +2581,34 @@ module cartagena_rsm_tb;
     park_stall_case(20000);
     older_fields_case(4);
     older_fields_case(8);
+    for (int count = 8; count <= 10; count++) stale_runs_phase(count);
     expect_clean();
+  endtask
+
+  // connections half on each port park [1200, 1500) behind a hole; while the buffer manager takes no request
+  // for 3,000 cycles, each sends [1000, e) over its hole and run, more runs than the stale-run buffer holds,
+  // and then the rest of its stream
+  task automatic stale_runs_phase(int count);
+    connection_stream group[$];
+    int ends[$];
+    logic [31:0] losses_before;
+    for (int k = 0; k < count; k++) begin
+      group.push_back(new_connection(k % 2, $sformatf("stale runs %0d.%0d", count, k)));
+      while (group[k].size() < 5000) add_frames(group[k], 1, 40, 600);
+      expect_frames(group[k]);
+      ends.push_back($urandom_range(2100, 1600));
+      send_segment(group[k], 0, 1000);
+      send_segment(group[k], 1200, 300);
+    end
+    drain();
+
+    read_counter(10, losses_before);
+    request_block_until = core_cycle + 3000;
+    foreach (group[k]) send_segment(group[k], 1000, ends[k] - 1000);
+    while (core_cycle < request_block_until) @(posedge core_clk);
+    foreach (group[k]) send_range(group[k], ends[k], group[k].size(), 500);
+    drain();
+    no_loss_check($sformatf("%0d runs passed with requests held", count), losses_before, group);
   endtask
 
   // loss counter, parked handles and frames of one case, after it has drained
