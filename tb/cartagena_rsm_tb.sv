@@ -1771,6 +1771,13 @@ module cartagena_rsm_tb;
     drain();
   endtask
 
+  // [0, 1000) in order and runs parked at 1500 and 2500
+  function automatic void two_runs(connection_stream connection);
+    send_segment(connection, 0, 1000);
+    send_segment(connection, 1500, 500);
+    send_segment(connection, 2500, 500);
+  endfunction
+
   // runs parked at 1500 and 2500, and at 3500 for an early segment; then one segment [from, to) over the run at
   // 1500, the whole hole at 2000 and into or past the run at 2500. Its bytes in that hole are never sent again. An
   // early one is followed by the rest of the first hole, the hole at 3000 and the stream from 4000, an in-order one
@@ -1786,9 +1793,7 @@ module cartagena_rsm_tb;
     expect_frames(connection);
     cases.push_back(connection);
     read_counter(10, losses_before);
-    send_segment(connection, 0, 1000);
-    send_segment(connection, 1500, 500);
-    send_segment(connection, 2500, 500);
+    two_runs(connection);
     if (from > 1000) send_segment(connection, 3500, 500);
     send_segment(connection, from, to - from);
     if (from > 1000) begin
@@ -2506,7 +2511,33 @@ module cartagena_rsm_tb;
 
     error_before_length_cases();
     closing_error_cases();
+    covering_error_park(0, 1001, 2500);
+    covering_error_park(1, 1250, 2750);
+    covering_error_park(0, 1499, 3000);
+    covering_error_park(1, 1100, 3100);
+    covering_error_park(0, 1400, 2501);
     expect_clean();
+  endtask
+
+  // runs parked at 1500 and 2500, then an early segment [from, to) over the first run that ends with a MAC error.
+  // The sender then sends only what the receiver lacks, the holes at 1000 and 2000, and the stream from 3000.
+  task automatic covering_error_park(int port, int from, int to);
+    connection_stream connection;
+    connection_stream single[$];
+    logic [31:0] losses_before;
+    connection = new_connection(port, $sformatf("covering error %0d to %0d", from, to));
+    connection.initial_sequence[4:0] = 5'd24;
+    while (connection.size() < 6000) add_frames(connection, 1, 40, 600);
+    expect_frames(connection);
+    single.push_back(connection);
+    read_counter(10, losses_before);
+    two_runs(connection);
+    send_segment(connection, from, to - from, default_options(), 1'b1);
+    send_segment(connection, 1000, 500);
+    send_segment(connection, 2000, 500);
+    send_range(connection, 3000, connection.size(), 500);
+    drain();
+    no_loss_check(connection.name, losses_before, single);
   endtask
 
   // back-pressure on egress and park
@@ -4315,9 +4346,7 @@ module cartagena_rsm_tb;
       while (connection.size() < ends[i] + 5000) add_frames(connection, 1, 40, 1200);
       expect_frames(connection);
       read_counter(10, losses_before);
-      send_segment(connection, 0, 1000);
-      send_segment(connection, 1500, 500);
-      send_segment(connection, 2500, 500);
+      two_runs(connection);
       send_segment(connection, 2000, ends[i] - 2000);
       send_segment(connection, 1000, 500);
       send_range(connection, ends[i], connection.size(), 500);
