@@ -3949,12 +3949,86 @@ module cartagena_rsm_tb;
     for (int phase = 1; phase < 4; phase++) repair_then_loss(phase % 2, phase);
     repair_then_loss(0, 2, 1'b1);
 
+    // an in-order segment behind a replay, with and without room for its record, and a distant segment in error
+    held_back_case(0, 1'b0);
+    held_back_case(1, 1'b1);
+    distant_error_case(0);
+    distant_error_case(1);
+
     expect_count[11] = 0;
     expect_count[12] = entries_due;
     expect_count[16] = 1;
     expect_count[18] = relocks_due;
     read_counter(10, losses);
     if (losses < 6) fail($sformatf("%0d losses counted, at least 6 taken", losses));
+  endtask
+
+  // runs behind holes of 100 bytes, the first one a segment of 1,460 bytes. Once its replay has begun, egress stops,
+  // so the replayed segment retires its record and then waits for its end. An in-order segment that ends before
+  // the next hole follows: with three records left it is parked as a new record, and with fifth set an early
+  // segment first makes a fourth, so the in-order one is forwarded and waits behind the replay.
+  task automatic held_back_case(int port, bit fifth);
+    connection_stream connection;
+    connection_stream single[$];
+    int runs[5];
+    int base;
+    longint parked_before;
+    logic [31:0] losses_before;
+    connection = new_connection(port, fifth ? "held back, fifth record" : "held back, new record");
+    while (connection.size() < 7000) add_frames(connection, 1, 40, 600);
+    expect_frames(connection);
+    single.push_back(connection);
+    base = 1000;
+    send_segment(connection, 0, base);
+    drain();
+    read_counter(10, losses_before);
+    parked_before = parked_segments;
+
+    runs = '{base + 100, base + 1660, base + 1860, base + 2060, base + 2260};
+    send_segment(connection, runs[0], 1460, default_options(), 1'b0, 0);
+    for (int i = 1; i < 4; i++) send_segment(connection, runs[i], 100, default_options(), 1'b0, 0);
+    wait_macs();
+    wait_cycles(100);
+
+    send_segment(connection, base, 100);
+    while (!(replay_tvalid && replay_tready)) @(posedge core_clk);
+    wait_cycles(10);
+    egress_block_until = core_cycle + 1000;
+    if (fifth) send_segment(connection, runs[4], 100, default_options(), 1'b0, 0);
+    send_segment(connection, base + 1560, 50, default_options(), 1'b0, 0);
+    while (core_cycle < egress_block_until) @(posedge core_clk);
+    drain();
+    if (parked_segments - parked_before != 5) begin
+      fail($sformatf("%s: %0d segments parked, 5 expected", connection.name, parked_segments - parked_before));
+    end
+
+    send_segment(connection, base + 1610, 50);
+    for (int i = 1; i < 4; i++) send_segment(connection, runs[i] + 100, 100);
+    send_range(connection, fifth ? runs[4] + 100 : runs[4], connection.size(), 500);
+    drain();
+    no_loss_check(connection.name, losses_before, single);
+  endtask
+
+  // a locked connection without records jumps by 2^24 in a segment of short frames that ends with a MAC error.
+  // The loss forwards the segment whole and the hunt locks inside it, so the repair must send the frame open at
+  // the error again from its start.
+  task automatic distant_error_case(int port);
+    connection_stream connection;
+    connection_stream shifted;
+    int jump;
+    connection = new_connection(port, $sformatf("distant error %0d", port));
+    add_frames(connection, 60, 40, 120);
+    jump = connection.frames[6].start + 10;
+    expect_frames(connection);
+    send_range(connection, 0, jump, 400);
+    drain();
+    shifted = jump_copy(connection, connection, jump);
+    void'(error_frame(connection, jump, jump + 1400));
+    send_segment(shifted, jump, 1400, default_options(), 1'b1);
+    send_segment(shifted, jump, 1400);
+    send_range(shifted, jump + 1400, connection.size(), 400);
+    drain();
+    case_delivered(connection);
   endtask
 
   // a copy of a connection whose sequence numbers jump by 2^24 at stream offset at, which the engine takes as
