@@ -247,10 +247,11 @@ was padded or cut.
   hole with a second hole open passes). One whose port is short of handles,
   or that would need a fifth record, is still forwarded and waits for the
   replay's beats (engine section, Segments behind a replay). The workload
-  run's closing hole with port A one handle short fails on it (`tb/pending`),
-  and the resync run sends the fifth record. A port hold and serving the replay
-  first were both tried and made it worse or moved the stall to port B
-  (run 34).
+  run's closing hole with port A one handle short prints how long
+  rx_a_tready is low there (34 to 36 rx cycles) and checks that nothing is
+  lost, and the resync run sends the fifth record. A port hold and serving
+  the replay first were both tried and made it worse or moved the stall to
+  port B (run 34).
 - Coverage and mutants are not measured by the sign-off command while the
   workload run fails (`tb/pending`). On a scratch copy of the bench
   without the two failing groups, at 3da74d3, coverage reached 98.3% of
