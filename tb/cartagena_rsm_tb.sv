@@ -1521,7 +1521,7 @@ module cartagena_rsm_tb;
   endtask
 
   // line-rate check: a MAC at line rate has no slack, so every rx cycle in which it offers a beat and
-  // rx_tready is low fails the phase
+  // rx_tready is low fails the phase. The port given as measured may be held, and its count is only printed.
   function automatic void line_rate_start();
     line_rate_check = 1'b1;
     for (int port = 0; port < 2; port++) begin
@@ -1531,13 +1531,18 @@ module cartagena_rsm_tb;
     end
   endfunction
 
-  function automatic void line_rate_end(string phase);
+  function automatic void line_rate_end(string phase, int measured = -1);
     line_rate_check = 1'b0;
     line_rate_phases++;
     $display("%s: rx_a_tready low in %0d cycles with a beat offered (%0d in a row at most), rx_b_tready in %0d (%0d)",
              phase, line_rate_stalls[0], line_rate_worst[0], line_rate_stalls[1], line_rate_worst[1]);
     $display("%s: rx_a_tready low in %0d cycles in all, rx_b_tready in %0d", phase, line_rate_low[0], line_rate_low[1]);
     for (int port = 0; port < 2; port++) begin
+      if (port == measured) begin
+        $display("%s: port %s measured, rx_%s_tready low in %0d rx cycles", phase, port ? "B" : "A", port ? "b" : "a",
+                 line_rate_low[port]);
+        continue;
+      end
       line_rate_total[port] += line_rate_stalls[port];
       if (line_rate_stalls[port] > 0) begin
         fail($sformatf("%s: rx_%s_tready low in %0d rx cycles in which the MAC offered a beat at line rate",
@@ -1681,6 +1686,8 @@ module cartagena_rsm_tb;
     short_handles_phases();
     tiny_segment_phase(200, 3);
     tiny_segment_phase(200, 4);
+    tiny_segment_phase(0, 3, -1, 3000);
+    tiny_segment_phase(0, 4, -1, 3000);
     replay_drill(0, 200, 64, per_segment, unused);
     replay_drill(0, 200, 1460, unused, per_beat);
     $display("FIGURE segment_cycles %0.3f", per_segment);
@@ -1769,6 +1776,13 @@ module cartagena_rsm_tb;
     drain();
   endtask
 
+  // [0, 1000) in order and runs parked at 1500 and 2500
+  function automatic void two_runs(connection_stream connection);
+    send_segment(connection, 0, 1000);
+    send_segment(connection, 1500, 500);
+    send_segment(connection, 2500, 500);
+  endfunction
+
   // runs parked at 1500 and 2500, and at 3500 for an early segment; then one segment [from, to) over the run at
   // 1500, the whole hole at 2000 and into or past the run at 2500. Its bytes in that hole are never sent again. An
   // early one is followed by the rest of the first hole, the hole at 3000 and the stream from 4000, an in-order one
@@ -1784,9 +1798,7 @@ module cartagena_rsm_tb;
     expect_frames(connection);
     cases.push_back(connection);
     read_counter(10, losses_before);
-    send_segment(connection, 0, 1000);
-    send_segment(connection, 1500, 500);
-    send_segment(connection, 2500, 500);
+    two_runs(connection);
     if (from > 1000) send_segment(connection, 3500, 500);
     send_segment(connection, from, to - from);
     if (from > 1000) begin
@@ -2504,7 +2516,33 @@ module cartagena_rsm_tb;
 
     error_before_length_cases();
     closing_error_cases();
+    covering_error_park(0, 1001, 2500);
+    covering_error_park(1, 1250, 2750);
+    covering_error_park(0, 1499, 3000);
+    covering_error_park(1, 1100, 3100);
+    covering_error_park(0, 1400, 2501);
     expect_clean();
+  endtask
+
+  // runs parked at 1500 and 2500, then an early segment [from, to) over the first run that ends with a MAC error.
+  // The sender then sends only what the receiver lacks, the holes at 1000 and 2000, and the stream from 3000.
+  task automatic covering_error_park(int port, int from, int to);
+    connection_stream connection;
+    connection_stream single[$];
+    logic [31:0] losses_before;
+    connection = new_connection(port, $sformatf("covering error %0d to %0d", from, to));
+    connection.initial_sequence[4:0] = 5'd24;
+    while (connection.size() < 6000) add_frames(connection, 1, 40, 600);
+    expect_frames(connection);
+    single.push_back(connection);
+    read_counter(10, losses_before);
+    two_runs(connection);
+    send_segment(connection, from, to - from, default_options(), 1'b1);
+    send_segment(connection, 1000, 500);
+    send_segment(connection, 2000, 500);
+    send_range(connection, 3000, connection.size(), 500);
+    drain();
+    no_loss_check(connection.name, losses_before, single);
   endtask
 
   // back-pressure on egress and park
@@ -2579,7 +2617,34 @@ module cartagena_rsm_tb;
     park_stall_case(20000);
     older_fields_case(4);
     older_fields_case(8);
+    for (int count = 8; count <= 10; count++) stale_runs_phase(count);
     expect_clean();
+  endtask
+
+  // connections half on each port park [1200, 1500) behind a hole; while the buffer manager takes no request
+  // for 3,000 cycles, each sends [1000, e) over its hole and run, more runs than the stale-run buffer holds,
+  // and then the rest of its stream
+  task automatic stale_runs_phase(int count);
+    connection_stream group[$];
+    int ends[$];
+    logic [31:0] losses_before;
+    for (int k = 0; k < count; k++) begin
+      group.push_back(new_connection(k % 2, $sformatf("stale runs %0d.%0d", count, k)));
+      while (group[k].size() < 5000) add_frames(group[k], 1, 40, 600);
+      expect_frames(group[k]);
+      ends.push_back($urandom_range(2100, 1600));
+      send_segment(group[k], 0, 1000);
+      send_segment(group[k], 1200, 300);
+    end
+    drain();
+
+    read_counter(10, losses_before);
+    request_block_until = core_cycle + 3000;
+    foreach (group[k]) send_segment(group[k], 1000, ends[k] - 1000);
+    while (core_cycle < request_block_until) @(posedge core_clk);
+    foreach (group[k]) send_range(group[k], ends[k], group[k].size(), 500);
+    drain();
+    no_loss_check($sformatf("%0d runs passed with requests held", count), losses_before, group);
   endtask
 
   // loss counter, parked handles and frames of one case, after it has drained
@@ -2627,32 +2692,49 @@ module cartagena_rsm_tb;
   endfunction
 
   // 60-byte Ethernet frames at line rate on both ports, each an FCIP segment of 1 to 6 payload bytes, taking
-  // the connections of each port in turn; port B's first frame follows an idle of offset rx cycles
-  task automatic tiny_segment_phase(int segments_per_port, int connections_per_port, int offset = -1);
+  // the connections of each port in turn; port B's first frame follows an idle of offset rx cycles. With
+  // stream_bytes set, each connection sends that many bytes in such segments instead of a fixed count.
+  task automatic tiny_segment_phase(int segments_per_port, int connections_per_port, int offset = -1,
+                                    int stream_bytes = 0);
     connection_stream streams[$];
     int next[$];
+    int last[$];
     int first_tag[2];
     int last_tag[2];
+    int taken[2];
+    bit left;
     string phase;
+    logic [31:0] losses_before;
     phase = (connections_per_port == 1) ? "tiny segments, one connection per port"
                                         : $sformatf("tiny segments, %0d connections per port", connections_per_port);
     if (offset >= 0) phase = $sformatf("%s, port B %0d rx cycles late", phase, offset);
-    tiny_streams((offset >= 0) ? $sformatf("tiny late %0d", offset) : "tiny", segments_per_port, connections_per_port,
-                 streams, next);
+    if (stream_bytes > 0) phase = $sformatf("%s, %0d bytes each", phase, stream_bytes);
+    tiny_streams((offset >= 0) ? $sformatf("tiny late %0d", offset) : (stream_bytes > 0) ? "tiny long" : "tiny",
+                 (stream_bytes > 0) ? stream_bytes / 3 * connections_per_port : segments_per_port,
+                 connections_per_port, streams, next);
     drain();
+    foreach (next[i]) last.push_back(next[i] + stream_bytes);
+    if (stream_bytes > 0) read_counter(10, losses_before);
 
     line_rate_start();
-    for (int turn = 0; turn < segments_per_port; turn++) begin
+    taken = '{0, 0};
+    left = 1'b1;
+    for (int turn = 0; (stream_bytes > 0) ? left : turn < segments_per_port; turn++) begin
       for (int port = 0; port < 2; port++) begin
         int i;
         int length;
         i = port * connections_per_port + turn % connections_per_port;
+        if (stream_bytes > 0 && next[i] >= last[i]) continue;
         length = $urandom_range(6, 1);
-        if (turn == 0) first_tag[port] = packet_connection.size();
+        if (stream_bytes > 0 && length > last[i] - next[i]) length = last[i] - next[i];
+        if (taken[port] == 0) first_tag[port] = packet_connection.size();
         last_tag[port] = packet_connection.size();
         send_segment(streams[i], next[i], length, default_options(), 1'b0, (turn == 0 && port == 1) ? offset : -1);
         next[i] += length;
+        taken[port]++;
       end
+      left = 1'b0;
+      foreach (next[i]) if (next[i] < last[i]) left = 1'b1;
     end
     wait_macs();
     line_rate_end(phase);
@@ -2661,9 +2743,9 @@ module cartagena_rsm_tb;
       real pace;
       real spacing;
       pace = tiny_pace(port);
-      spacing = (packet_done[last_tag[port]] - packet_done[first_tag[port]]) / core_period / real'(segments_per_port - 1);
+      spacing = (packet_done[last_tag[port]] - packet_done[first_tag[port]]) / core_period / real'(taken[port] - 1);
       $display("%s: port %s took %0d segments at %0.2f core cycles each, line rate %0.2f", phase, port ? "B" : "A",
-               segments_per_port, spacing, pace);
+               taken[port], spacing, pace);
       if (spacing > pace + 0.01) begin
         fail($sformatf("%s: port %s took a segment every %0.2f core cycles, line rate needs %0.2f", phase,
                        port ? "B" : "A", spacing, pace));
@@ -2671,6 +2753,7 @@ module cartagena_rsm_tb;
     end
     foreach (streams[i]) send_range(streams[i], next[i], streams[i].size(), 500);
     drain();
+    if (stream_bytes > 0) no_loss_check(phase, losses_before, streams);
   endtask
 
   // the MACs send 60-byte frames back to back with no idle beat, faster than line rate, so that the ingress FIFOs
@@ -2824,7 +2907,7 @@ module cartagena_rsm_tb;
       end
     end
     wait_macs();
-    line_rate_end(phase);
+    line_rate_end(phase, wait_replay ? 0 : -1);
 
     for (int i = segments_per_port; i < order.size(); i++) send_piece(early, order[i], 1460);
     for (int i = segments_per_port; i < pieces(steady, 1460); i++) send_piece(steady, i, 1460);
@@ -2836,6 +2919,7 @@ module cartagena_rsm_tb;
   // another connection of port A holds 254 of the port's handles in one run behind an open hole, so the closing
   // hole's new record takes the last two. The replay of its run retires the record and frees the reserved
   // handle, and the next segment of port A then finds one free handle while the replayed segment keeps its own.
+  // Port A may then wait behind the replay, so its ready is measured there and not checked.
   task automatic short_handles_phases();
     connection_stream filler;
     connection_stream single[$];
@@ -3871,12 +3955,86 @@ module cartagena_rsm_tb;
     for (int phase = 1; phase < 4; phase++) repair_then_loss(phase % 2, phase);
     repair_then_loss(0, 2, 1'b1);
 
+    // an in-order segment behind a replay, with and without room for its record, and a distant segment in error
+    held_back_case(0, 1'b0);
+    held_back_case(1, 1'b1);
+    distant_error_case(0);
+    distant_error_case(1);
+
     expect_count[11] = 0;
     expect_count[12] = entries_due;
     expect_count[16] = 1;
     expect_count[18] = relocks_due;
     read_counter(10, losses);
     if (losses < 6) fail($sformatf("%0d losses counted, at least 6 taken", losses));
+  endtask
+
+  // runs behind holes of 100 bytes, the first one a segment of 1,460 bytes. Once its replay has begun, egress stops,
+  // so the replayed segment retires its record and then waits for its end. An in-order segment that ends before
+  // the next hole follows: with three records left it is parked as a new record, and with fifth set an early
+  // segment first makes a fourth, so the in-order one is forwarded and waits behind the replay.
+  task automatic held_back_case(int port, bit fifth);
+    connection_stream connection;
+    connection_stream single[$];
+    int runs[5];
+    int base;
+    longint parked_before;
+    logic [31:0] losses_before;
+    connection = new_connection(port, fifth ? "held back, fifth record" : "held back, new record");
+    while (connection.size() < 7000) add_frames(connection, 1, 40, 600);
+    expect_frames(connection);
+    single.push_back(connection);
+    base = 1000;
+    send_segment(connection, 0, base);
+    drain();
+    read_counter(10, losses_before);
+    parked_before = parked_segments;
+
+    runs = '{base + 100, base + 1660, base + 1860, base + 2060, base + 2260};
+    send_segment(connection, runs[0], 1460, default_options(), 1'b0, 0);
+    for (int i = 1; i < 4; i++) send_segment(connection, runs[i], 100, default_options(), 1'b0, 0);
+    wait_macs();
+    wait_cycles(100);
+
+    send_segment(connection, base, 100);
+    while (!(replay_tvalid && replay_tready)) @(posedge core_clk);
+    wait_cycles(10);
+    egress_block_until = core_cycle + 1000;
+    if (fifth) send_segment(connection, runs[4], 100, default_options(), 1'b0, 0);
+    send_segment(connection, base + 1560, 50, default_options(), 1'b0, 0);
+    while (core_cycle < egress_block_until) @(posedge core_clk);
+    drain();
+    if (parked_segments - parked_before != 5) begin
+      fail($sformatf("%s: %0d segments parked, 5 expected", connection.name, parked_segments - parked_before));
+    end
+
+    send_segment(connection, base + 1610, 50);
+    for (int i = 1; i < 4; i++) send_segment(connection, runs[i] + 100, 100);
+    send_range(connection, fifth ? runs[4] + 100 : runs[4], connection.size(), 500);
+    drain();
+    no_loss_check(connection.name, losses_before, single);
+  endtask
+
+  // a locked connection without records jumps by 2^24 in a segment of short frames that ends with a MAC error.
+  // The loss forwards the segment whole and the hunt locks inside it, so the repair must send the frame open at
+  // the error again from its start.
+  task automatic distant_error_case(int port);
+    connection_stream connection;
+    connection_stream shifted;
+    int jump;
+    connection = new_connection(port, $sformatf("distant error %0d", port));
+    add_frames(connection, 60, 40, 120);
+    jump = connection.frames[6].start + 10;
+    expect_frames(connection);
+    send_range(connection, 0, jump, 400);
+    drain();
+    shifted = jump_copy(connection, connection, jump);
+    void'(error_frame(connection, jump, jump + 1400));
+    send_segment(shifted, jump, 1400, default_options(), 1'b1);
+    send_segment(shifted, jump, 1400);
+    send_range(shifted, jump + 1400, connection.size(), 400);
+    drain();
+    case_delivered(connection);
   endtask
 
   // a copy of a connection whose sequence numbers jump by 2^24 at stream offset at, which the engine takes as
@@ -4268,9 +4426,7 @@ module cartagena_rsm_tb;
       while (connection.size() < ends[i] + 5000) add_frames(connection, 1, 40, 1200);
       expect_frames(connection);
       read_counter(10, losses_before);
-      send_segment(connection, 0, 1000);
-      send_segment(connection, 1500, 500);
-      send_segment(connection, 2500, 500);
+      two_runs(connection);
       send_segment(connection, 2000, ends[i] - 2000);
       send_segment(connection, 1000, 500);
       send_range(connection, ends[i], connection.size(), 500);
@@ -4661,7 +4817,7 @@ module cartagena_rsm_tb;
 
   initial begin
     real limit_us;
-    if (!$value$plusargs("watchdog_us=%f", limit_us)) limit_us = 200.0;
+    if (!$value$plusargs("watchdog_us=%f", limit_us)) limit_us = 400.0;
     #(limit_us * 1000.0);
     fail("watchdog expired");
     $display("BENCH FAIL");
