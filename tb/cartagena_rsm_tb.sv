@@ -2141,8 +2141,8 @@ module cartagena_rsm_tb;
 
     // takeovers of two connections with parked runs while the walker waits with eight requests outstanding, so
     // that the runs of both wait in the stale-run buffer. A third connection then closes its first hole, and a
-    // retransmission over that run and the next open one finds the buffer full: it is kept only up to the second
-    // run, which closes, and counts as a loss. Its bytes after that are sent again or replayed, so no frame is lost.
+    // retransmission over that run and the next open one finds the buffer full: its port holds the stale walk
+    // until the buffer has room, and the segment is delivered whole without a loss.
     begin
       connection_stream blocker;
       connection_stream taken[2];
@@ -2221,7 +2221,6 @@ module cartagena_rsm_tb;
       drain();
     end
     expect_clean();
-    expect_count[10] = 1;
   endtask
 
   // a tuple whose hash differs from the connection's in hash bit n alone. The hash is affine in the tuple,
