@@ -237,7 +237,7 @@ while the RTL was written and timed (A1 to A8) were read the same way.
        released when the buffer has room, and the port takes no live
        segment while its register is in use. A count of claims as for the
        walk queue would hold a port at line rate after each segment.
-     - ``duplicates``
+     - ``backpressure``, ``duplicates``
    * - A10
      - A park over two runs whose last beat carries a MAC error has already
        sent the runs it covered to the stale-run buffer, so its repair

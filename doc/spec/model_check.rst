@@ -149,8 +149,9 @@ Properties
 Results
 -------
 
-Both models pass. The figures are from ``make model`` with two threads, rumur
-2025.02.02 and gcc -O2 -mcx16, beside other builds and simulations. With
+Both models pass. The figures are from ``make model`` with rumur 2025.02.02
+and gcc -O2 -mcx16, beside other builds and simulations, the message models
+with one thread (``MODEL_THREADS=1``) and the pipeline model with two. With
 generation and compilation the target took about eight minutes.
 
 .. list-table::
@@ -162,14 +163,14 @@ generation and compilation the target took about eight minutes.
      - Run time
      - Result
    * - Message model, 5 handles
-     - 231,456
-     - 3,917,858
-     - 253 s
+     - 175,738
+     - 2,848,018
+     - 230 s
      - pass, all 28 cover points reached
    * - Message model, 4 handles
      - 97,009
      - 1,555,294
-     - 82 s
+     - 101 s
      - pass, all 28 cover points reached
    * - Pipeline model
      - 3,481,730

@@ -186,7 +186,7 @@ the chains stitched by leaf clock net (run 16) and the third tree rework
 | segments per two cycles (replay drill) | bench_segment_cycles <= 2.0 | 2.000 | workload run at e887e9a | met |
 | beats per cycle (replay drill) | bench_beat_cycles <= 1.0 | 1.000 | workload run at e887e9a | met |
 | rx_tready at line rate | never low while the MAC has a beat, also with 60-byte frames back to back | 60-byte frames with 1 to 6 payload bytes, one or two connections a port: no low cycle, also at five phases of port B against port A with two connections a port in turn; a port with a backlog of 60-byte frames takes one segment in 5.08 core cycles against the line's 6.56 with the other port at line rate, and 5.000 with both ports back to back; closing hole at full load (design review S3) at buffer manager latencies 2 to 6, with the replay decided before or after port A's next header, and with a second hole open: no low cycle (40 to 44 rx cycles in six of ten phases each at 3089f2c and aff87a4). Not met with three or four connections a port in turn (a segment in 9.72 to 9.74 core cycles, rx_tready low in 503 to 505 rx cycles a port: the four in-flight entries), nor with one free handle on port A at a closing hole (34 to 38 rx cycles) | workload run at 3da74d3 (`signoff run --only lock,design,bench,coverage,mutants`, run 34) | open (`tb/pending`) |
-| no data lost on legal input | every accepted byte delivered | walk queue full, handles short behind a replay, bytes past a covered run, takeover, tiny-segment hunt, an error that cuts a frame before its length is known, a closing segment with a MAC error, a retransmission that covers a run under replay and the next run, an early or in-order segment over two holes, a repair followed by a loss, a replayed segment whose slot other connections took: their tests pass. A forward, covering park or takeover that finds the stale-run buffer full defers its stale walk and holds its port (engine section, Deferred stale walks), and a park over runs that ends with a MAC error leaves them in the records. The bench has no test of these two inputs yet, and a scratch stimulus of each delivers every byte, where the RTL before lost data | reorder, resync, duplicates, isolated, backpressure, hunt and errors runs at 83f5371 (run 33) | met in the bench, the two inputs without a test |
+| no data lost on legal input | every accepted byte delivered | walk queue full, handles short behind a replay, bytes past a covered run, takeover, tiny-segment hunt, an error that cuts a frame before its length is known, a closing segment with a MAC error, a retransmission that covers a run under replay and the next run, an early or in-order segment over two holes, a repair followed by a loss, a replayed segment whose slot other connections took: their tests pass. A forward, covering park or takeover that finds the stale-run buffer full defers its stale walk and holds its port (engine section, Deferred stale walks), and a park over runs that ends with a MAC error leaves them in the records: the backpressure run's eight to ten connections passing their runs while the buffer manager takes no request, and the errors run's covering parks in error, deliver every byte | reorder, resync, duplicates, isolated, backpressure, hunt and errors runs at 83f5371 (run 33); backpressure and errors runs at 6faf554 | met in the bench |
 | in-order latency | <= 20 core cycles | 20 counted from the MAC beat plus 2 cycles (an upper bound), bench at 5d4ae9a; 17 from the ingress FIFO read (bench probe, `make bench_extra` at 85f82d7, whose fill-during-replay run passes too) | run 32 | met, with no margin on the bound |
 | skew per domain, SS | 80 ps | core_clk 73.8, rx_a 41.7, rx_b 36.9, ring 5.0 on the routed block (project's clock tree check, extracted, derates, SRAM pins included) | 28 at 1376c43 | met |
 | insertion delay, SS | 350 ps | core_clk 366.3, rx_a 319.4, rx_b 320.2, ring 315.4 on the routed block (same check); 365.3 ps for core_clk on placement estimates with the third tree rework (run 18) | 28 at 1376c43; 18 | open (core_clk) |
