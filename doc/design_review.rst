@@ -7,7 +7,7 @@ requirements and working concrete cases through it. Each fault that could be
 shown is listed with its failing case, its severity, the fix now in the
 specification, and the bench run (``+test=NAME``) or flow run that covers it.
 A second reading of the plan added the cases S1 to S6, and the changes made
-while the RTL was written and timed (A1 to A8) were read the same way.
+while the RTL was written and timed (A1 to A9) were read the same way.
 
 .. list-table::
    :header-rows: 1
@@ -226,3 +226,17 @@ while the RTL was written and timed (A1 to A8) were read the same way.
      - Accepted: the handle rate is unchanged and the replay drill still
        gives 2 cycles a segment and 1 a beat.
      - ``workload`` (FIGURE segment_cycles and beat_cycles), pipeline model
+   * - A9
+     - Both ports at line rate with 60-byte frames, three or more
+       connections a port taking turns: every segment needs an in-flight
+       entry of its own, and four entries that turn over in about 20 cycles
+       carry one segment in 5 cycles against the 3.28 that both ports
+       bring, so ``rx_tready`` falls.
+     - serious
+     - Seven entries and seven frame-path slots. An entry is chosen for its
+       write-back in the second cycle of a slot and written in the next,
+       whatever op is in flight, and is taken again in the cycle after the
+       write. The acceptance counts spare entries a cycle ahead and keeps
+       one for the op in the select stage only when that op needs it.
+     - ``workload`` (three and four connections a port, also over 3,000
+       bytes a connection), pipeline model (rules 16 and 17)

@@ -7,15 +7,15 @@ MODEL_CC ?= cc
 MODEL_THREADS ?= 2
 MODEL_TIMEOUT ?= 900
 
-.PHONY: model model-rule $(addprefix model-,$(MODELS) park_replay_small)
+.PHONY: model model-rule $(addprefix model-,$(MODELS) park_replay_small engine_pipeline_small)
 
-model: $(addprefix model-,$(MODELS) park_replay_small)
+model: $(addprefix model-,$(MODELS) park_replay_small engine_pipeline_small)
 
 $(MODEL_DIR):
 	mkdir -p $@
 
 # the verifier exits non-zero on a failed property or a cover never reached
-$(addprefix model-,$(MODELS) park_replay_small): model-%: | $(MODEL_DIR)
+$(addprefix model-,$(MODELS) park_replay_small engine_pipeline_small): model-%: | $(MODEL_DIR)
 	$(RUMUR) --threads $(MODEL_THREADS) --output $(MODEL_DIR)/$*.c $(or $(SOURCE_$*),$(FORMAL_DIR)/$*.m)
 	$(MODEL_CC) -O2 -mcx16 -o $(MODEL_DIR)/$* $(MODEL_DIR)/$*.c -lpthread
 	@start=$$(date +%s); \
@@ -31,6 +31,15 @@ model-park_replay_small: $(SOURCE_park_replay_small)
 
 $(SOURCE_park_replay_small): $(FORMAL_DIR)/park_replay.m | $(MODEL_DIR)
 	sed -e 's/^  HANDLES: 5;/  HANDLES: 4;/' $< > $@
+
+# the pipeline model with one in-flight entry, the size at which the
+# acceptance runs short of entries
+SOURCE_engine_pipeline_small := $(MODEL_DIR)/engine_pipeline_small.m
+
+model-engine_pipeline_small: $(SOURCE_engine_pipeline_small)
+
+$(SOURCE_engine_pipeline_small): $(FORMAL_DIR)/engine_pipeline.m | $(MODEL_DIR)
+	sed -e 's/^  FLIGHT_ENTRIES: 2;/  FLIGHT_ENTRIES: 1;/' $< > $@
 
 # counterexample of one rule, for example
 # make model-rule MODEL=engine_pipeline RULE=HOLE_WORD_FORWARDED

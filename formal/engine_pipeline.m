@@ -1,5 +1,6 @@
 const
-  ENTRIES: 2;
+  SEGMENTS: 2;
+  FLIGHT_ENTRIES: 2;
   HANDLES: 3;
   OUTSTANDING: 1;
   STREAM_END: 4;
@@ -16,14 +17,24 @@ const
   WALK_AT_COMMIT: true;
   PORT_WAITS_FOR_HANDLES: true;
   DECISION_FRAME_CURRENT: false;
+  ENTRY_RESERVED: true;
+  RELEASE_AFTER_WRITE: true;
+
+  -- with one in-flight entry the acceptance runs short of entries, with two
+  -- an entry is taken over beside a busy one; each of these cover points is
+  -- required at its own size
+  SHORT_TABLE: FLIGHT_ENTRIES < 2;
 
 type
   connection_t: 0..1;
   position_t: 0..STREAM_END;
   handle_t: 0..HANDLES - 1;
   handle_choice_t: 0..HANDLES;
-  slot_t: 0..ENTRIES - 1;
-  rank_t: 0..ENTRIES - 1;
+  slot_t: 0..SEGMENTS - 1;
+  slot_choice_t: 0..SEGMENTS;
+  rank_t: 0..SEGMENTS - 1;
+  flight_t: 0..FLIGHT_ENTRIES - 1;
+  flight_choice_t: 0..FLIGHT_ENTRIES;
   source_t: enum { PORT, REPLAY };
   stage_t: enum { READ, MEMORY, CLASSIFIED, DECIDED };
   action_t: enum { DROP, FORWARD, PARK, EARLY };
@@ -90,9 +101,15 @@ var
   descriptors: array[handle_t] of descriptor_t;
   owner: array[handle_t] of owner_t;
 
-  -- in-flight table
+  -- segments from the select stage to their commit
   entries: array[slot_t] of entry_t;
-  used: 0..ENTRIES;
+  used: 0..SEGMENTS;
+
+  -- in-flight table: the connection of each entry in use
+  flight: array[flight_t] of connection_t;
+  room: array[connection_t] of boolean;
+  due: slot_t;
+  released: connection_t;
 
   -- replay walker
   walks: array[0..HANDLES - 1] of walk_t;
@@ -126,6 +143,35 @@ end;
 function in_use(s: slot_t): boolean;
 begin
   return !isundefined(entries[s].rank);
+end;
+
+function flight_of(c: connection_t): flight_choice_t;
+begin
+  for f: flight_t do
+    if !isundefined(flight[f]) then
+      if flight[f] = c then return f; endif;
+    endif;
+  endfor;
+  return FLIGHT_ENTRIES;
+end;
+
+function complete(s: slot_t): boolean;
+begin
+  if entries[s].stage != DECIDED | !entries[s].ended then return false; endif;
+  return entries[s].action != FORWARD | entries[s].returned;
+end;
+
+-- an entry is busy while its connection has a segment that has not
+-- committed, whose commit writes the banks
+function flight_free(f: flight_t): boolean;
+begin
+  if isundefined(flight[f]) then return true; endif;
+  for r: slot_t do
+    if in_use(r) then
+      if entries[r].connection = flight[f] & (RELEASE_AFTER_WRITE | !complete(r)) then return false; endif;
+    endif;
+  endfor;
+  return true;
 end;
 
 function lowest_free(skip: handle_choice_t): handle_choice_t;
@@ -220,8 +266,8 @@ begin
   return true;
 end;
 
-function port_open_count(): 0..ENTRIES;
-var count: 0..ENTRIES;
+function port_open_count(): 0..SEGMENTS;
+var count: 0..SEGMENTS;
 begin
   count := 0;
   for r: slot_t do
@@ -272,13 +318,26 @@ begin
   error "no free slot";
 end;
 
--- read cycle: allocate an entry and choose the word to forward from
+-- select cycle: take the connection's in-flight entry, or a free one, and
+-- choose the word to forward from; the bank word was read two cycles before
 procedure read_segment(c: connection_t; source: source_t; start: position_t; h: handle_choice_t);
 var s: slot_t;
 var best: slot_t;
 var found: boolean;
+var f: flight_choice_t;
+var hit: boolean;
 begin
   s := free_slot();
+  f := flight_of(c);
+  hit := f != FLIGHT_ENTRIES;
+  if !hit then
+    for g: flight_t do
+      if f = FLIGHT_ENTRIES & flight_free(g) then f := g; endif;
+    endfor;
+    assert f != FLIGHT_ENTRIES "no free in-flight entry in the select stage";
+    cover "in-flight entry taken over in the slot after its last commit" !isundefined(flight[f]) | SHORT_TABLE;
+    flight[f] := c;
+  endif;
   found := false;
   for r: slot_t do
     if in_use(r) then
@@ -301,6 +360,9 @@ begin
   entries[s].stage := READ;
   entries[s].from_bank := !found;
   if found then
+    if !isundefined(due) then
+      if due = best then undefine due; endif;
+    endif;
     entries[s].selected := best;
     entries[s].back_to_back := entries[best].stage = CLASSIFIED;
     cover "segment read two cycles after one of its connection" entries[best].stage = CLASSIFIED;
@@ -309,6 +371,9 @@ begin
   else
     entries[s].back_to_back := false;
     entries[s].captured := state_bank[c];
+    if !hit & !isundefined(released) then
+      assert released != c "a bank word read before the last commit is used without the in-flight entry";
+    endif;
   endif;
   entries[s].tail := false;
   entries[s].ended := false;
@@ -520,6 +585,7 @@ begin
       if !isundefined(e.skip_from) then
         check_skip(e.connection, e.skip_from, e.skip_to);
       endif;
+      released := e.connection;
       state_bank[e.connection] := e.word;
       if e.action = PARK then
         descriptors[e.written].connection := e.connection;
@@ -571,9 +637,98 @@ begin
   endif;
 end;
 
+function next_commit(): slot_choice_t;
+var chosen: slot_choice_t;
+begin
+  chosen := SEGMENTS;
+  for s: slot_t do
+    if committable(s) then
+      if chosen = SEGMENTS then
+        chosen := s;
+      elsif entries[s].rank < entries[chosen].rank then
+        chosen := s;
+      endif;
+    endif;
+  endfor;
+  return chosen;
+end;
+
+-- acceptance of the op that reaches the select stage two cycles later: it
+-- needs a busy entry of its connection, the connection of the op entering
+-- the select stage now, or a spare entry beyond the one that op may take.
+-- The entry of a connection whose last segment is the next to commit is
+-- spare, and that commit is then fixed.
+procedure record_room(present: boolean; y: connection_t);
+var count: 0..FLIGHT_ENTRIES;
+var reserved: boolean;
+var f: flight_choice_t;
+var next: slot_choice_t;
+begin
+  count := 0;
+  for g: flight_t do
+    if flight_free(g) then count := count + 1; endif;
+  endfor;
+  next := SEGMENTS;
+  if RELEASE_AFTER_WRITE then next := next_commit(); endif;
+  if next != SEGMENTS then
+    if !exists r: slot_t do
+         in_use(r) & r != next & entries[r].connection = entries[next].connection
+       endexists then
+      due := next;
+      count := count + 1;
+      cover "entry counted spare one commit ahead" true;
+    endif;
+  endif;
+  reserved := ENTRY_RESERVED & present;
+  if reserved then
+    f := flight_of(y);
+    if f != FLIGHT_ENTRIES then
+      if !flight_free(f) then reserved := false; endif;
+      if !isundefined(due) then
+        if entries[due].connection = y then reserved := true; endif;
+      endif;
+    endif;
+  endif;
+  cover "entry counted spare beside an op in select that keeps its own"
+    present & !reserved & count = 1 | SHORT_TABLE;
+  for c: connection_t do
+    f := flight_of(c);
+    room[c] := count > 1 | count = 1 & !reserved | present & y = c;
+    if f != FLIGHT_ENTRIES then
+      if !flight_free(f) then room[c] := true; endif;
+    endif;
+  endfor;
+  cover "acceptance held for want of an in-flight entry"
+    (exists c: connection_t do !room[c] endexists) | !SHORT_TABLE;
+end;
+
+-- a free entry keeps its connection only for the select after its last
+-- commit, the one op that read the bank before that commit; the entries
+-- are then kept in connection order, since their places carry nothing
+procedure end_even();
+var f: flight_choice_t;
+var held: array[connection_t] of boolean;
+begin
+  undefine released;
+  for c: connection_t do
+    held[c] := flight_of(c) != FLIGHT_ENTRIES;
+    if held[c] then
+      if flight_free(flight_of(c)) then held[c] := false; endif;
+    endif;
+  endfor;
+  undefine flight;
+  f := 0;
+  for c: connection_t do
+    if held[c] then
+      flight[f] := c;
+      f := f + 1;
+    endif;
+  endfor;
+end;
+
 procedure even_cycle();
 begin
-  cover "merge held with the table full" used = ENTRIES;
+  cover "merge held with the table full" used = SEGMENTS;
   cover "replayed segment waits for a live segment of its connection"
     !isundefined(replay_header) & port_open_on(descriptors[replay_header].connection);
   for s: slot_t do
@@ -585,8 +740,7 @@ begin
 end;
 
 procedure odd_cycle();
-var chosen: slot_t;
-var found: boolean;
+var chosen: slot_choice_t;
 begin
   for s: slot_t do
     if in_use(s) then
@@ -597,18 +751,14 @@ begin
       endif;
     endif;
   endfor;
-  found := false;
-  for s: slot_t do
-    if committable(s) then
-      if !found then
-        chosen := s;
-        found := true;
-      elsif entries[s].rank < entries[chosen].rank then
-        chosen := s;
-      endif;
-    endif;
-  endfor;
-  if found then commit(chosen); endif;
+  if !isundefined(due) then
+    assert committable(due) "a commit counted ahead is not complete";
+    chosen := due;
+    undefine due;
+  else
+    chosen := next_commit();
+  endif;
+  if chosen != SEGMENTS then commit(chosen); endif;
   cover "complete entry waits for an older one of its connection"
     exists r: slot_t do
       in_use(r) & entries[r].stage = DECIDED & entries[r].ended
@@ -756,6 +906,12 @@ begin
   endfor;
   undefine entries;
   used := 0;
+  undefine flight;
+  undefine released;
+  undefine due;
+  for c: connection_t do
+    room[c] := true;
+  endfor;
   undefine walks;
   walk_count := 0;
   walker_reading := false;
@@ -780,30 +936,37 @@ rule "even cycle, no segment"
   !odd
 ==>
 begin
+  record_room(false, 0);
   even_cycle();
+  end_even();
   odd := true;
 end;
 
 ruleset c: connection_t; start: 0..STREAM_END - 1 do
   rule "even cycle, live segment read"
-    !odd & used < ENTRIES & start < stream_end(c)
+    !odd & used < SEGMENTS & start < stream_end(c)
     & (PORT_WAITS_FOR_TAIL & port_clear() | !PORT_WAITS_FOR_TAIL & port_open_count() < 2)
-    & !port_short_of_handles()
+    & !port_short_of_handles() & room[c]
   ==>
   begin
+    record_room(true, c);
     even_cycle();
     read_segment(c, PORT, start, HANDLES);
+    end_even();
     odd := true;
   end;
 end;
 
 rule "even cycle, replayed segment read"
-  !odd & used < ENTRIES & !isundefined(replay_header)
+  !odd & used < SEGMENTS & !isundefined(replay_header)
   & (!REPLAY_WAITS_FOR_LIVE | !port_open_on(descriptors[replay_header].connection))
+  & room[descriptors[replay_header].connection]
 ==>
 begin
+  record_room(true, descriptors[replay_header].connection);
   even_cycle();
   read_segment(descriptors[replay_header].connection, REPLAY, descriptors[replay_header].start, replay_header);
+  end_even();
   outstanding := outstanding - 1;
   undefine replay_header;
   odd := true;
@@ -829,7 +992,7 @@ begin
     endif;
   endfor;
   if found then return best; endif;
-  return ENTRIES - 1;
+  return SEGMENTS - 1;
 end;
 
 function can_end(source: source_t): boolean;
@@ -863,7 +1026,7 @@ begin
     endif;
   endfor;
   if found then return best; endif;
-  return ENTRIES - 1;
+  return SEGMENTS - 1;
 end;
 
 rule "clean last beat of a live segment arrives"

@@ -346,8 +346,8 @@ module cartagena_rsm
   // connection engine and hole tracker
   logic          return_valid;
   frame_return_t frame_return;
-  logic [3:0]    flight_busy;
-  logic [3:0][8:0] flight_connection;
+  logic [FLIGHT_ENTRIES-1:0] flight_busy;
+  logic [FLIGHT_ENTRIES-1:0][8:0] flight_connection;
   logic [7:0]    engine_events;
 
   rsm_conn_engine engine (

@@ -20,13 +20,14 @@ module rsm_conn_engine
   output logic request_valid,
   input  logic request_ready,
   output logic [8:0] request_handle,
-  output logic [3:0] flight_busy,
-  output logic [3:0][8:0] flight_connection,
+  output logic [FLIGHT_ENTRIES-1:0] flight_busy,
+  output logic [FLIGHT_ENTRIES-1:0][8:0] flight_connection,
   output logic clock_enable,
   output logic [7:0] events
 );
 
-  localparam int ENTRIES = 4;
+  localparam int ENTRIES = FLIGHT_ENTRIES;
+  localparam int ENTRY_BITS = $clog2(ENTRIES);
   localparam int REPLAY_ENDS = 8;
   localparam logic [14:0] SOF_OFFSET = 15'd28;
 
@@ -95,7 +96,6 @@ module rsm_conn_engine
   logic [ENTRIES-1:0][3:0]  flight_returns;
   logic [ENTRIES-1:0][3:0]  flight_old_returns;
   logic [ENTRIES-1:0]       flight_dirty;
-  logic [ENTRIES-1:0][1:0]  flight_settle;
   logic [ENTRIES-1:0]       flight_state_valid;
   logic [ENTRIES-1:0][23:0] flight_signature;
   logic [ENTRIES-1:0][31:0] flight_expected;
@@ -108,10 +108,13 @@ module rsm_conn_engine
   logic [ENTRIES-1:0][3:0]  flight_replays;
 
   logic [ENTRIES-1:0] flight_free;
+  logic [ENTRIES-1:0] p1_match;
+  logic [ENTRIES-1:0] writeback_chosen;
+  logic [ENTRIES-1:0] writeback_first;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      flight_free[i] = !flight_valid[i] || ((flight_pending[i] == '0) && !flight_dirty[i] && flight_settle[i][1]);
+      flight_free[i] = !flight_valid[i] || ((flight_pending[i] == '0) && !flight_dirty[i]);
     end
   end
 
@@ -150,7 +153,8 @@ module rsm_conn_engine
   logic [8:0]  p2_handle;
   logic        p2_stale;
   logic        p2_hit;
-  logic [1:0]  p2_hit_entry;
+  logic [ENTRY_BITS-1:0]  p2_hit_entry;
+  logic [ENTRIES-1:0]     p2_hit_select;
   logic        p2_same;
   logic [2:0]  p2_word_same;
   logic [2:0]  p2_word_bank;
@@ -166,7 +170,7 @@ module rsm_conn_engine
   logic [31:0] q2_start;
   logic [31:0] q2_end;
   logic [8:0]  q2_handle;
-  logic [1:0]  q2_entry;
+  logic [ENTRY_BITS-1:0]  q2_entry;
   logic        q2_hit;
   logic        q2_same;
   logic        q2_reopen;
@@ -190,7 +194,7 @@ module rsm_conn_engine
   logic [31:0] q3_start;
   logic [31:0] q3_end;
   logic [8:0]  q3_handle;
-  logic [1:0]  q3_entry;
+  logic [ENTRY_BITS-1:0]  q3_entry;
   logic        q3_fresh;
   logic        q3_drop;
   logic        q3_drop_loss;
@@ -278,7 +282,7 @@ module rsm_conn_engine
   logic [31:0] alternate_expected;
   hole_t [3:0] stage_records;
   logic        stage_records_write;
-  logic [1:0]  stage_records_entry;
+  logic [ENTRY_BITS-1:0]  stage_records_entry;
 
   // live segment of each port between its acceptance and its end
   logic [1:0]       open_valid;
@@ -299,7 +303,7 @@ module rsm_conn_engine
   logic [1:0]       open_walk;
   logic [1:0]       open_beyond;
   logic [1:0][23:0] open_run_end;
-  logic [1:0][1:0]  open_entry;
+  logic [1:0][ENTRY_BITS-1:0]  open_entry;
   logic [1:0][7:0]  open_index;
   logic [1:0]       open_toggle;
   logic [1:0][3:0]  clean_returns;
@@ -309,7 +313,7 @@ module rsm_conn_engine
   logic [1:0]       prior_valid;
   logic [1:0]       prior_load;
   logic [1:0]       prior_forward;
-  logic [1:0][1:0]  prior_entry;
+  logic [1:0][ENTRY_BITS-1:0]  prior_entry;
 
   // error repairs waiting for a slot
   logic [1:0]       repair_pending;
@@ -327,7 +331,7 @@ module rsm_conn_engine
   frame_t [1:0]     repair_fallback;
 
   // replay ends, in decision order
-  logic [REPLAY_ENDS-1:0][1:0] replay_end_entry;
+  logic [REPLAY_ENDS-1:0][ENTRY_BITS-1:0] replay_end_entry;
   logic [REPLAY_ENDS-1:0][8:0] replay_end_handle;
   logic [REPLAY_ENDS-1:0]      replay_end_forward;
   logic [3:0]                  replay_end_count;
@@ -455,7 +459,7 @@ module rsm_conn_engine
   logic [8:0] segment_connection;
   logic       accept_hit;
   logic       accept_behind;
-  logic [2:0] free_count;
+  logic       flight_spare;
   logic       flight_room;
   logic       replay_room;
   logic [1:0] replay_in_flight;
@@ -472,22 +476,49 @@ module rsm_conn_engine
   assign segment_port = segment.port;
   assign segment_connection = {segment.port, segment.index};
 
-  // an entry that is free now may still be taken, by a hit or a miss, by the
-  // op in the select stage, so a new op needs a busy entry of its own or a
-  // second free one
+  // a connection whose entry is busy keeps it until its op is selected
   always_comb begin
     accept_hit = 1'b0;
-    free_count = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       if (flight_valid[i] && !flight_free[i] && (flight_connection[i] == segment_connection)) begin
         accept_hit = 1'b1;
       end
-      free_count = free_count + {2'd0, flight_free[i]};
+    end
+  end
+
+  // spare entries for the next acceptance, counted in the second cycle of a
+  // slot: the entries written back in this cycle and chosen for the next
+  // write-back count as free, and the op entering the select stage takes one
+  // unless it hits a busy entry
+  logic [ENTRIES-1:0]  spare_entry;
+  logic [ENTRY_BITS:0] spare_count;
+  logic                spare_reserved;
+  logic                entry_short;
+
+  always_comb begin
+    spare_count = '0;
+    spare_reserved = p1_valid;
+    for (int i = 0; i < ENTRIES; i++) begin
+      spare_entry[i] = !flight_valid[i] || ((flight_pending[i] == '0) && (!flight_dirty[i] || writeback_chosen[i] || writeback_first[i]));
+      spare_count = spare_count + (ENTRY_BITS + 1)'(spare_entry[i]);
+      if (p1_match[i] && !spare_entry[i]) begin
+        spare_reserved = 1'b0;
+      end
+    end
+  end
+
+  assign entry_short = spare_count <= (ENTRY_BITS + 1)'(spare_reserved);
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      flight_spare <= 1'b0;
+    end else begin
+      flight_spare <= !entry_short;
     end
   end
 
   assign accept_behind = p2_valid && ({p2_port, p2_index} == segment_connection);
-  assign flight_room = accept_hit || accept_behind || (free_count > {2'd0, p2_valid});
+  assign flight_room = accept_hit || accept_behind || flight_spare;
   assign replay_in_flight = 2'(p2_valid && (p2_op == OP_REPLAY)) + 2'(q3_valid && (q3_op == OP_REPLAY));
   assign replay_room = (replay_end_count + {2'd0, replay_in_flight}) < 4'(REPLAY_ENDS);
   // a port's next live header may pass once the segment before it has
@@ -612,16 +643,17 @@ module rsm_conn_engine
   // the in-flight entry of the connection is looked up a cycle ahead of the
   // select stage, which is exact because entries are allocated only in the
   // select stage, and the op there is two cycles ahead
-  logic       p1_hit;
-  logic [1:0] p1_hit_entry;
+  logic                  p1_hit;
+  logic [ENTRY_BITS-1:0] p1_hit_entry;
 
   always_comb begin
     p1_hit = 1'b0;
     p1_hit_entry = '0;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (flight_valid[i] && (flight_connection[i] == {p1_port, p1_index})) begin
+      p1_match[i] = flight_valid[i] && (flight_connection[i] == {p1_port, p1_index});
+      if (p1_match[i]) begin
         p1_hit = 1'b1;
-        p1_hit_entry = 2'(i);
+        p1_hit_entry = ENTRY_BITS'(i);
       end
     end
   end
@@ -647,7 +679,7 @@ module rsm_conn_engine
       if (p1_valid) begin
         p2_records_bank[g] <= !p1_hit;
         for (int i = 0; i < ENTRIES; i++) begin
-          p2_records_entry[g][i] <= p1_hit && (p1_hit_entry == 2'(i));
+          p2_records_entry[g][i] <= p1_match[i];
         end
       end
     end
@@ -662,7 +694,7 @@ module rsm_conn_engine
         p2_word_same[c] <= p1_same;
         p2_word_bank[c] <= !p1_same && !p1_hit;
         for (int i = 0; i < ENTRIES; i++) begin
-          p2_word_entry[c][i] <= !p1_same && p1_hit && (p1_hit_entry == 2'(i));
+          p2_word_entry[c][i] <= !p1_same && p1_match[i];
         end
       end
     end
@@ -690,13 +722,16 @@ module rsm_conn_engine
       p2_stale <= p1_stale || p1_marked;
       p2_hit <= p1_hit;
       p2_hit_entry <= p1_hit_entry;
+      p2_hit_select <= p1_match;
     end
   end
 
   // select: the newest word from the op ahead, an in-flight entry or the bank
   logic [8:0]  p2_connection;
-  logic [1:0]  p2_free_entry;
-  logic [1:0]  p2_entry;
+  logic [ENTRY_BITS-1:0]  p2_free_entry;
+  logic [ENTRIES-1:0]     p2_free_select;
+  logic [ENTRY_BITS-1:0]  p2_entry;
+  logic [ENTRIES-1:0]     p2_entry_select;
   state_t      p2_bank_state;
   hole_t [3:0] p2_bank_records;
   logic        p2_entry_valid;
@@ -721,14 +756,18 @@ module rsm_conn_engine
 
   always_comb begin
     p2_free_entry = '0;
+    p2_free_select = '0;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
       if (flight_free[i]) begin
-        p2_free_entry = 2'(i);
+        p2_free_entry = ENTRY_BITS'(i);
+        p2_free_select = '0;
+        p2_free_select[i] = 1'b1;
       end
     end
   end
 
   assign p2_entry = p2_hit ? p2_hit_entry : p2_free_entry;
+  assign p2_entry_select = p2_hit ? p2_hit_select : p2_free_select;
 
   // the state word's fields are selected by their own one-hot copies
   always_comb begin
@@ -778,11 +817,24 @@ module rsm_conn_engine
     end
   end
 
+  // fields of the hit entry, by its registered one-hot select
+  logic p2_hit_match;
+  logic p2_hit_runs;
+
+  always_comb begin
+    p2_hit_match = 1'b0;
+    p2_hit_runs = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      p2_hit_match = p2_hit_match || (p2_hit_select[i] && p2_flight_match[i]);
+      p2_hit_runs = p2_hit_runs || (p2_hit_select[i] && flight_runs[i]);
+    end
+  end
+
   always_comb begin
     if (p2_same) begin
       p2_signature_match = q3_signature == p2_signature;
     end else if (p2_hit) begin
-      p2_signature_match = p2_flight_match[p2_hit_entry];
+      p2_signature_match = p2_hit_match;
     end else begin
       p2_signature_match = p2_bank_state.signature == p2_signature;
     end
@@ -791,7 +843,7 @@ module rsm_conn_engine
   assign p2_match = p2_entry_valid && ((p2_op == OP_REPLAY) || p2_signature_match);
   assign p2_fresh = (p2_op == OP_LIVE) && !p2_match;
   assign p2_takeover = p2_fresh && p2_entry_valid;
-  assign p2_needs_stale = p2_takeover && (p2_same || (p2_hit ? flight_runs[p2_hit_entry] : p2_bank_state.spare[2]));
+  assign p2_needs_stale = p2_takeover && (p2_same || (p2_hit ? p2_hit_runs : p2_bank_state.spare[2]));
   assign p2_stale_room = stale_space > {1'b0, q3_valid};
   assign p2_refused = p2_needs_stale && !p2_stale_room;
   assign p2_drop = ((p2_op == OP_REPLAY) && (p2_stale || !p2_match)) || p2_refused;
@@ -869,7 +921,8 @@ module rsm_conn_engine
   end
 
   // classify: the only compare against the selected expected sequence
-  logic [1:0]  flight_read;
+  logic [ENTRIES-1:0] flight_read;
+  logic [ENTRIES-1:0] flight_read_frame;
   logic        q2_flight_hit;
   frame_t      p3_frame;
   logic        p3_resync;
@@ -912,34 +965,82 @@ module rsm_conn_engine
   logic [3:0]  p3_held;
   logic        p3_reached;
   logic [31:0] p3_skip_expected;
-  logic [1:0]  writeback_entry;
   logic        writeback_wanted;
 
   assign q2_flight_hit = q2_hit || q2_same;
-  // the entry read in the classify cycle, or the one written back when no op
-  // is classified, is chosen a cycle ahead
-  logic writeback;
 
+  // the entry read in the classify cycle is chosen a cycle ahead, as a
+  // one-hot select with its own copy for the frame fields
+  (* keep *)
   always_ff @(posedge clk) begin
     if (slot_start) begin
-      flight_read <= p2_valid ? p2_entry : writeback_entry;
+      flight_read <= p2_entry_select;
+      flight_read_frame <= p2_entry_select;
     end
   end
+
+  // an entry that is due is chosen in the second cycle of a slot and written
+  // back in the second cycle of the next, by its own registered select and
+  // connection
+  logic               writeback;
+  logic [ENTRIES-1:0] writeback_due;
+  logic [8:0]         writeback_connection;
+  logic [8:0]         writeback_candidate;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       writeback <= 1'b0;
+      writeback_due <= '0;
+      writeback_chosen <= '0;
     end else begin
-      writeback <= slot_start && !p2_valid && writeback_wanted && !sweep_active;
+      writeback <= slot_start && (|writeback_due);
+      writeback_chosen <= slot_start ? writeback_due : '0;
+      if (!slot_start) begin
+        writeback_due <= sweep_active ? '0 : writeback_first;
+      end
+    end
+  end
+
+  always_comb begin
+    writeback_candidate = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      writeback_candidate = writeback_candidate | ({9{writeback_first[i]}} & flight_connection[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!slot_start) begin
+      writeback_connection <= writeback_candidate;
+    end
+  end
+
+  frame_t     entry_frame;
+  logic       entry_resync;
+  logic       entry_reload;
+  logic [2:0] entry_writer;
+  logic       entry_replays;
+
+  always_comb begin
+    entry_frame = '0;
+    entry_resync = 1'b0;
+    entry_reload = 1'b0;
+    entry_writer = '0;
+    entry_replays = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      entry_frame = entry_frame | ({$bits(frame_t){flight_read_frame[i]}} & flight_frame[i]);
+      entry_resync = entry_resync || (flight_read[i] && flight_resync[i]);
+      entry_reload = entry_reload || (flight_read[i] && flight_reload[i]);
+      entry_writer = entry_writer | ({3{flight_read[i]}} & flight_writer[i]);
+      entry_replays = entry_replays || (flight_read[i] && (flight_replays[i] != '0));
     end
   end
 
   always_comb begin
     if (q2_flight_hit) begin
-      p3_frame = flight_frame[flight_read];
-      p3_resync = flight_resync[flight_read];
-      p3_reload = flight_reload[flight_read];
-      p3_writer = flight_writer[flight_read];
+      p3_frame = entry_frame;
+      p3_resync = entry_resync;
+      p3_reload = entry_reload;
+      p3_writer = entry_writer;
     end else begin
       p3_frame = q2_bank_frame;
       p3_resync = q2_bank_flags[0];
@@ -1044,7 +1145,7 @@ module rsm_conn_engine
   // or append never finds the port short.
   logic p3_hold_back;
 
-  assign p3_hold_back = (q2_op == OP_LIVE) && q2_flight_hit && (flight_replays[flight_read] != '0)
+  assign p3_hold_back = (q2_op == OP_LIVE) && q2_flight_hit && entry_replays
                         && (!p3_occupied[0] || !handles_low[q2_port]);
 
   rsm_hole_compare compare (
@@ -1904,6 +2005,27 @@ module rsm_conn_engine
     end
   end
 
+  // a live header refused for want of an in-flight entry lets a replayed
+  // header pass for a slot while the table stays short, since the replayed
+  // segment may find its connection's entry in use
+  logic entry_refused;
+  logic entry_hold;
+  logic entry_hold_next;
+
+  assign entry_hold_next = slot_start ? entry_hold : (entry_short && return_known && entry_refused);
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      entry_refused <= 1'b0;
+      entry_hold <= 1'b0;
+    end else begin
+      if (slot_start) begin
+        entry_refused <= segment_valid && segment_live && !flight_room;
+      end
+      entry_hold <= entry_hold_next;
+    end
+  end
+
   // the merge holds port headers one entry early, because the header in its
   // segment register may follow an op that was accepted in the same cycle.
   // A port short of handles is held only while work of its own will bring
@@ -1917,14 +2039,15 @@ module rsm_conn_engine
       walk_hold <= walk_claims >= job_room;
       walk_over <= walk_claims > job_room;
       for (int p = 0; p < 2; p++) begin
-        header_hold[p] <= (walk_claims + 3'd1 >= job_room) || (handles_low[p] && (port_work[p] || port_ops[p]));
+        header_hold[p] <= (walk_claims + 3'd1 >= job_room) || (handles_low[p] && (port_work[p] || port_ops[p]))
+                          || entry_hold_next;
       end
     end
   end
 
   // replay ends
   logic       replay_push;
-  logic [1:0] replay_done_entry;
+  logic [ENTRY_BITS-1:0] replay_done_entry;
   logic       replay_done;
 
   assign replay_end = end_valid && (segment_end.source == SOURCE_REPLAY);
@@ -1960,7 +2083,7 @@ module rsm_conn_engine
   logic [1:0] port_end;
   logic [1:0] open_end;
   logic [1:0] end_forward;
-  logic [1:0][1:0] end_entry;
+  logic [1:0][ENTRY_BITS-1:0] end_entry;
   logic [1:0] port_return;
   logic [1:0] port_repair_return;
   logic [1:0] port_end_done;
@@ -2211,11 +2334,12 @@ module rsm_conn_engine
 
   always_comb begin
     writeback_wanted = 1'b0;
-    writeback_entry = '0;
+    writeback_first = '0;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (flight_valid[i] && flight_dirty[i] && (flight_pending[i] == '0)) begin
+      if (flight_valid[i] && flight_dirty[i] && (flight_pending[i] == '0) && !writeback_chosen[i]) begin
         writeback_wanted = 1'b1;
-        writeback_entry = 2'(i);
+        writeback_first = '0;
+        writeback_first[i] = 1'b1;
       end
     end
   end
@@ -2239,9 +2363,9 @@ module rsm_conn_engine
     logic [3:0] returns_kept;
     logic [3:0] returns_added;
 
-    assign allocate = p2_valid && !p2_hit && (p2_free_entry == 2'(i));
-    assign selected = p2_valid && (p2_entry == 2'(i)) && ((p2_op == OP_LIVE) || (p2_op == OP_REPLAY));
-    assign written = q3_valid && (q3_entry == 2'(i));
+    assign allocate = p2_valid && !p2_hit && p2_free_select[i];
+    assign selected = p2_valid && p2_entry_select[i] && ((p2_op == OP_LIVE) || (p2_op == OP_REPLAY));
+    assign written = q3_valid && (q3_entry == ENTRY_BITS'(i));
     assign returned = return_match[i] && return_normal;
     assign counted = return_match[i];
     assign increment = selected;
@@ -2254,17 +2378,17 @@ module rsm_conn_engine
     always_comb begin
       repaired = 1'b0;
       for (int p = 0; p < 2; p++) begin
-        if (repair_done[p] && (open_entry[p] == 2'(i))) begin
+        if (repair_done[p] && (open_entry[p] == ENTRY_BITS'(i))) begin
           repaired = 1'b1;
         end
       end
-      ended = replay_done && (replay_done_entry == 2'(i));
+      ended = replay_done && (replay_done_entry == ENTRY_BITS'(i));
       kept = 1'b0;
       for (int p = 0; p < 2; p++) begin
-        if (port_end_done[p] && (end_entry[p] == 2'(i))) begin
+        if (port_end_done[p] && (end_entry[p] == ENTRY_BITS'(i))) begin
           ended = 1'b1;
         end
-        if (port_walk_end[p] && (open_entry[p] == 2'(i))) begin
+        if (port_walk_end[p] && (open_entry[p] == ENTRY_BITS'(i))) begin
           kept = 1'b1;
         end
       end
@@ -2282,12 +2406,10 @@ module rsm_conn_engine
         flight_returns[i] <= '0;
         flight_old_returns[i] <= '0;
         flight_dirty[i] <= 1'b0;
-        flight_settle[i] <= 2'b11;
       end else begin
         if (allocate) begin
           flight_valid[i] <= 1'b1;
           flight_dirty[i] <= 1'b0;
-          flight_settle[i] <= 2'b11;
         end
         // the commit of a deferred closing holds the entry from the
         // segment's end, which can come before its frame return
@@ -2306,11 +2428,8 @@ module rsm_conn_engine
         end else if (counted && (flight_old_returns[i] != '0)) begin
           flight_old_returns[i] <= flight_old_returns[i] - 4'd1;
         end
-        if (writeback && (flight_read == 2'(i))) begin
+        if (writeback_chosen[i]) begin
           flight_dirty[i] <= 1'b0;
-          flight_settle[i] <= 2'b00;
-        end else if (flight_settle[i] != 2'b11) begin
-          flight_settle[i] <= flight_settle[i] + 2'd1;
         end
         if ((written && h_changed) || (returned && (flight_old_returns[i] == '0) && !frame_return.error)) begin
           flight_dirty[i] <= 1'b1;
@@ -2364,7 +2483,7 @@ module rsm_conn_engine
     end
 
     always_ff @(posedge clk) begin
-      if (stage_records_write && (stage_records_entry == 2'(i))) begin
+      if (stage_records_write && (stage_records_entry == ENTRY_BITS'(i))) begin
         flight_records[i] <= stage_records;
         flight_runs[i] <= stage_runs;
       end
@@ -2375,7 +2494,7 @@ module rsm_conn_engine
     logic replay_ended;
 
     assign replay_forwarded = written && h_replay && h_forwarded;
-    assign replay_ended = replay_end && replay_end_forward[0] && (replay_end_entry[0] == 2'(i));
+    assign replay_ended = replay_end && replay_end_forward[0] && (replay_end_entry[0] == ENTRY_BITS'(i));
 
     always_ff @(posedge clk) begin
       if (core_reset) begin
@@ -2391,18 +2510,13 @@ module rsm_conn_engine
   state_t       writeback_state;
   logic [255:0] writeback_records;
 
-  // the written-back words are selected by one-hot copies of flight_read,
-  // one for each 32 bits, since the banks' input registers are far away;
-  // the copies are zero during the sweep, which then writes zero words
+  // the written-back words are selected by one-hot copies of the chosen
+  // entry, one for each 32 bits, since the banks' input registers are far
+  // away; the copies are zero during the sweep, which then writes zero words
   logic [11:0][ENTRIES-1:0] writeback_select;
   logic [ENTRIES-1:0]       writeback_next;
 
-  always_comb begin
-    writeback_next = '0;
-    if (!sweep_active) begin
-      writeback_next[p2_valid ? p2_entry : writeback_entry] = 1'b1;
-    end
-  end
+  assign writeback_next = sweep_active ? '0 : writeback_first;
 
   for (genvar g = 0; g < 12; g++) begin : writeback_group
 
@@ -2410,7 +2524,7 @@ module rsm_conn_engine
     always_ff @(posedge clk) begin
       if (core_reset) begin
         writeback_select[g] <= '0;
-      end else if (slot_start) begin
+      end else if (!slot_start) begin
         writeback_select[g] <= writeback_next;
       end
     end
@@ -2466,7 +2580,7 @@ module rsm_conn_engine
       logic storing;
       logic parking;
       reading = read_valid && (read_port == 1'(p));
-      storing = writeback && (flight_connection[flight_read][8] == 1'(p));
+      storing = writeback && (writeback_connection[8] == 1'(p));
       parking = park_write && (park_port == 1'(p));
       state_request[p] = sweep_bank || reading || storing;
       state_write[p] = sweep_bank || storing;
@@ -2479,7 +2593,7 @@ module rsm_conn_engine
       end else if (slot_bank) begin
         state_address[p] = read_index;
       end else begin
-        state_address[p] = flight_connection[flight_read][7:0];
+        state_address[p] = writeback_connection[7:0];
       end
       hole_address[p] = state_address[p];
       descriptor_request[p] = sweep_bank || parking || walker_read[p];
@@ -2511,22 +2625,12 @@ module rsm_conn_engine
 
   // clock enable
   logic bank_access;
-  logic settling;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       bank_access <= 1'b0;
     end else begin
       bank_access <= (|state_request) || (|descriptor_request);
-    end
-  end
-
-  always_comb begin
-    settling = 1'b0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (flight_valid[i] && (flight_settle[i] != 2'b11)) begin
-        settling = 1'b1;
-      end
     end
   end
 
@@ -2538,6 +2642,6 @@ module rsm_conn_engine
                         || walker_job_push || walker_stale_push || walker_extend || walker_revert || walker_freeze
                         || mark_valid || park_write || (|stage_free_valid) || (|late_free_valid) || return_free
                         || walked_free || take_valid || (|event_bits)
-                        || writeback_wanted || settling || walk_hold || (|header_hold);
+                        || writeback_wanted || writeback || (|writeback_due) || walk_hold || (|header_hold);
 
 endmodule

@@ -13,8 +13,8 @@ module rsm_frame_path
   input  frame_beat_t frame_beat,
   output logic return_valid,
   output frame_return_t frame_return,
-  input  logic [3:0] flight_busy,
-  input  logic [3:0][8:0] flight_connection,
+  input  logic [FLIGHT_ENTRIES-1:0] flight_busy,
+  input  logic [FLIGHT_ENTRIES-1:0][8:0] flight_connection,
   output logic [255:0] egress_tdata,
   output logic [31:0] egress_tkeep,
   output logic egress_tlast,
@@ -27,7 +27,7 @@ module rsm_frame_path
 );
 
   // three sources bound at a time, three recently returned connections
-  localparam int SLOTS = 6;
+  localparam int SLOTS = 7;
   localparam int SLOT_BITS = $clog2(SLOTS);
 
   // own copy of the hold, placed beside its loads

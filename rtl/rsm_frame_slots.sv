@@ -10,8 +10,8 @@ module rsm_frame_slots
   input  frame_beat_t              beat,
 
   // connections that the engine has segments of
-  input  logic [3:0]               flight_busy,
-  input  logic [3:0][8:0]          flight_connection,
+  input  logic [FLIGHT_ENTRIES-1:0]      flight_busy,
+  input  logic [FLIGHT_ENTRIES-1:0][8:0] flight_connection,
 
   // byte phase stepped by the hunt
   input  logic                     phase_valid,
@@ -156,7 +156,7 @@ module rsm_frame_slots
     end else begin
       for (int i = 0; i < SLOTS; i++) begin
         slot_held[i] <= 1'b0;
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < FLIGHT_ENTRIES; k++) begin
           if (slot_valid[i] && flight_busy[k] && flight_connection[k] == slot_connection[i]) slot_held[i] <= 1'b1;
         end
       end

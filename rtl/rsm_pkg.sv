@@ -5,6 +5,9 @@ package rsm_pkg;
   localparam logic [1:0] SOURCE_B = 2'd1;
   localparam logic [1:0] SOURCE_REPLAY = 2'd2;
 
+  // in-flight entries of the connection engine
+  localparam int FLIGHT_ENTRIES = 7;
+
   // lock states of the frame resynchronizer
   localparam logic [1:0] LOCK_HUNT = 2'd0;
   localparam logic [1:0] LOCK_VERIFY = 2'd1;

@@ -107,7 +107,7 @@ Ports
      - replay requests {port, handle}, from a register
    * - ``flight_busy``, ``flight_connection``
      - out
-     - 4, 4 × 9
+     - 7, 7 × 9
      - for each in-flight entry, whether it has a segment left (from a
        register) and its connection
    * - ``clock_enable``
@@ -276,7 +276,7 @@ forwarding below also serves the repairs.
      - Second cycle of a slot
    * - state, hole
      - read of the accepted op
-     - write-back of an in-flight entry, when no op is in the classify stage
+     - write-back of an in-flight entry
    * - descriptor
      - walker read
      - park write
@@ -293,9 +293,9 @@ hold. It may depend on ``segment``.
   instead. The commit op of a forward that closed a hole (`Closing and
   retiring records`_) is ready only while the walk queue has an entry for
   every walk claimed ahead of it (`Port holds`_).
-* The segment's connection has an in-flight entry in use, or is the one in the
-  select stage, or two entries are free (one may go to the op in the select
-  stage).
+* The segment's connection has an in-flight entry in use, or is the
+  connection of the op in the select stage, or a spare entry is left for it
+  (`Forwarding`_).
 * Each port's free queue holds fewer than three handles.
 * A live segment: ``live_ready`` of its port is 1 (`Live segments of a
   port`_).
@@ -386,13 +386,19 @@ port's bit is set in the following cases:
   That work returns handles without the port. A connection with a closed
   record 0 always has such work, so a live segment that extends the run
   under replay never finds its port short of handles.
+* Both ports, for one slot, when a live header was refused for want of an
+  in-flight entry in the slot before, no spare entry is left for a new
+  connection (`Forwarding`_) and a replay request is outstanding. The
+  refused header would otherwise wait in the merge's segment register and
+  keep the replayed header out, although the replayed segment may find the
+  entry of its connection in use and need no spare one.
 
 A port short of handles without such work is not held. Its next park that
 needs a handle takes the loss of `Loss`_, which queues the oldest run of its
-connection and so gives the port work that returns handles. Both bits are
-registered, so they are one cycle late. The 16 handles cover the handles of
-the port's parks in the stages from end to hole and the cycles that freed
-handles spend in the free queue and the prefetch.
+connection and so gives the port work that returns handles. The hold is
+registered, so it follows these conditions one cycle late. The 16 handles
+cover the handles of the port's parks in the stages from end to hole and the
+cycles that freed handles spend in the free queue and the prefetch.
 
 Forwarding
 ----------
@@ -439,33 +445,53 @@ connection, and a repair, are followed two cycles later by another op of that
 connection, which must see the changed records. Without it that op would write
 back a word without the record and leak its handles.
 
-The in-flight table has four entries. An in-flight entry holds the newest
-state and hole word of a connection while any of its segments is between its
-select stage and its completion. A segment completes at its ``segment_end``,
-a forwarded one at its frame return, and a segment in error when its repair
-passes the hole stage. A forward that closed record 0 also holds the entry
-from its ``segment_end`` until its commit op passes the hole stage. When an
-in-flight entry has no segment left and has changed, its words are written
-back to the banks as whole words in a free second cycle of a slot, and the
-entry stays valid as a clean copy. A clean entry is reused for another
-connection two cycles after its write-back at the earliest, so that no read
-issued before the write sees the bank without the entry.
+The in-flight table has seven entries (``FLIGHT_ENTRIES`` in ``rsm_pkg``). An
+in-flight entry holds the newest state and hole word of a connection while
+any of its segments is between its select stage and its completion. A
+segment completes at its ``segment_end``, a forwarded one at its frame
+return, and a segment in error when its repair passes the hole stage. A
+forward that closed record 0 also holds the entry from its ``segment_end``
+until its commit op passes the hole stage. When an in-flight entry has no
+segment left and has changed, it is chosen for its write-back in the second
+cycle of a slot, and its words are written back to the banks as whole words
+in the second cycle of the next slot. The write-back has a one-hot select
+and a connection of its own, registered apart from the entry that the
+classify stage reads, so it never waits for a slot without an op, and one
+entry is written back in every slot that has one due. The entry stays valid
+as a clean copy and can be taken by another connection from the next
+cycle. The only op that selects an entry in that cycle was accepted in the
+cycle before the write and read the bank before it. When that op belongs to
+the entry's connection it finds the entry and uses its words, and every
+later op reads the bank after the write, so no read issued before the write
+uses the bank without the entry.
+
+The spare entries for an acceptance are counted in the second cycle of the
+slot before, and the result is registered. An entry counts as spare when it
+is not valid, or when it has no segment left and is clean, is written back
+in that cycle or is chosen for the next write-back. Entries are taken and
+selected only in the select stage, so an entry that counts as spare is free
+when the accepted op reaches its own select stage, unless the op in the
+select stage at the acceptance takes it. That op takes one unless its
+connection has an entry that does not count as spare. A spare entry is
+therefore left for a new connection when two entries count as spare, or one
+when the op in the select stage keeps an entry of its own. An entry that
+becomes spare after the count is counted for the next slot.
 
 One entry serves every segment of its connection, so the table is sized by
-connections with work rather than by segments. With one or two connections
-a port, a port at line rate has at most two connections in flight (a
-forwarded segment waiting for its frame return and the next segment), and a
-replay drains one connection at a time, so four entries leave one to spare.
-When none is free, the merge is held until a connection completes.
-
-Four entries do not carry three or more connections a port that take turns.
-Each live segment then needs an entry of its own, and an entry is free again
-about 20 cycles after its segment was accepted: the frame return comes 12 or
-13 cycles after the acceptance, the write-back waits for a slot whose select
-stage is empty, and reuse for another connection waits two cycles more. The
-table then takes one op in about 5 cycles, where both ports at line rate
-with 60-byte frames bring one in 3.28, so a port takes one segment in about
-9.7 cycles and its FIFO fills.
+connections with work rather than by segments. When the connections of a
+port take turns, every live segment needs an entry of its own. For a
+segment of one beat accepted in cycle *A*, the entry is taken at *A* + 2 and
+the frame return arrives at *A* + 12 or *A* + 13. The entry is chosen for
+its write-back at *A* + 13 or *A* + 15 and counts as spare then, so the next
+op that needs it is accepted at *A* + 14 or *A* + 16. Both ports at line
+rate with 60-byte frames bring one live segment every 3.28 cycles, that is
+4.6 in 15 cycles. A connection under replay holds its entry while its
+replays pass, so the live segments then share the other entries. Seven
+entries keep up with any number of connections a port, also beside a replay
+at full rate. Six would leave five beside a replay, 9 % above the mean
+need, which does not cover the turns on which every entry is released at
+*A* + 16, and a port at line rate then falls behind. When no spare entry is
+left for a header, the header waits (`Port holds`_).
 
 A frame return writes its frame fields into the in-flight entry of its
 connection. After a takeover the returns of the replaced connection's
@@ -973,7 +999,7 @@ Clock enable
 an event holds a pulse, in the cycle after any bank access (the macro takes
 its edge then), while the walker has work or a request, while a free list
 refills or drains, while a repair works out its commit point or waits, and while an in-flight entry needs
-its write-back or has just been written back, and while a port hold is set.
+its write-back or has one due, and while a port hold is set.
 With the links quiet and nothing in flight it is 0, and the in-flight entries
 and free lists keep their state.
 

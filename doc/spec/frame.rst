@@ -70,7 +70,7 @@ Ports
      - frame fields after each forwarded segment
    * - ``flight_busy``, ``flight_connection``
      - in
-     - 4, 4 × 9
+     - 7, 7 × 9
      - connections that the engine has segments of (`Slots`_)
    * - ``egress_*``
      - out, ``egress_tready`` in
@@ -146,7 +146,7 @@ of its source for the next beat of its connection (see `Egress words`_).
 Slots
 -----
 
-The state of a connection while its segments pass is kept in one of six
+The state of a connection while its segments pass is kept in one of seven
 slots. A slot is bound to a source from the first beat of a segment to its
 last beat, so three slots can be bound at a time. A slot is also held while
 its connection has a segment in the engine, that is while one of the
@@ -181,9 +181,13 @@ replaced connection in the same way finds that connection's open frame in
 the slot.
 
 Every bound or held slot belongs to a connection with an in-flight entry
-that has a segment left. The engine has four entries, and a beat that needs
-a new slot belongs to one of them, so at most three slots are bound or held
-at that time and at least three can take the connection.
+that has a segment left. The engine has seven entries, and a beat that needs
+a new slot belongs to one of them, so at most six slots are bound or held
+at that time and at least one of the seven can take the connection. The held
+flag of an entry's previous connection is clear from the second cycle after
+the entry is taken again, and the new connection's flag is set from the
+third, so the late flags never count one entry twice. The frame path
+therefore needs at least as many slots as the engine has entries.
 
 Positions
 ---------

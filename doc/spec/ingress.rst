@@ -171,14 +171,14 @@ clocked.
 
 At line rate, with ``rx_tvalid`` high in every cycle, ``rx_tready`` never
 falls, also with 60-byte frames back to back on both ports, whatever the phase
-of the two rx clocks. Such a frame takes 6.56 core cycles on the line, and a
-port with headers waiting is served every four or six cycles (:doc:`engine`,
-Live segments of a port), so a slot lost to the other port is made up within
-the next frames. This holds while each port carries at most two connections
-that take turns. With three or more, the engine's in-flight table takes a
-port's segments more slowly than the line brings them, and ``rx_tready``
-falls (:doc:`engine`, Forwarding). When the core side stops taking beats, ready falls 17 or 18
-beats later (about 23 ns at a beat per cycle).
+of the two rx clocks and however many connections of a port take turns. Such
+a frame takes 6.56 core cycles on the line, and a port with headers waiting is
+served every four or six cycles (:doc:`engine`, Live segments of a port), so a
+slot lost to the other port is made up within the next frames. The engine's
+in-flight table has an entry for every segment that the two ports bring while
+an entry turns over (:doc:`engine`, Forwarding). When the core side stops
+taking beats, ready falls 17 or 18 beats later (about 23 ns at a beat per
+cycle).
 
 Core side
 ---------

@@ -30,8 +30,8 @@ Models
      - Connection engine, hole tracker and in-flight table of one port, cycle
        by cycle, with port A and the replay source.
      - Two connections with streams of 4 and 2 units, segments of 1 unit, 3
-       handles, 1 hole record per connection, 2 in-flight entries, 1
-       outstanding request.
+       handles, 1 hole record per connection, 2 segments in flight, 2
+       in-flight entries and again 1, 1 outstanding request.
 
 Stream positions are counted in units of one short segment. The sizes replace
 the design's 256 handles, four records and eight outstanding requests by the
@@ -77,17 +77,35 @@ limit of 2^23 bytes, port B, resets and the sweep.
 Pipeline model
 ~~~~~~~~~~~~~~
 
-Two rules advance the clock, one per edge. A segment is read in the even cycle of a
-slot: the bank word is captured and the in-flight table is searched for the
-newest entry of the connection. Two cycles later the segment is classified
-against the expected sequence of the selected word, and in the following odd
-cycle its hole update places an early segment, closes or retires the record,
-takes handles from the free list (lowest free first) and issues the decision.
-Each entry holds the whole word after its segment. In every odd cycle one
-complete entry is committed: its state and hole words, its descriptor, its
-queued walk and its freed handle are written together. The merge is held when
-every entry is in use. The walker reads a descriptor in one even cycle and
-requests the handle in the next.
+Two rules advance the clock, one per edge. A segment is read in the even
+cycle of a slot, which stands for the engine's select stage: the newest
+segment of the connection still in flight is searched for, and otherwise
+the word of the connection's in-flight entry or the bank word is taken. Two
+cycles later the segment is classified against the expected sequence of the
+selected word, and in the following odd cycle its hole update places an
+early segment, closes or retires the record, takes handles from the free
+list (lowest free first) and issues the decision. Each segment holds the
+whole word after it. In every odd cycle one complete segment is committed:
+its state and hole words, its descriptor, its queued walk and its freed
+handle are written together. The commit stands for the write-back, so the
+model writes back in every slot that has a complete segment. The merge is
+held when every segment record is in use. The walker reads a descriptor in
+one even cycle and requests the handle in the next.
+
+The in-flight table has an entry for each connection with a segment that has
+not committed. A segment whose connection has no entry takes a free one. An
+entry is free again in the even cycle after the commit of its connection's
+last segment, and keeps its connection for the select in that cycle, the one
+op whose bank read came before that commit. Every other op read the bank
+after the commit. The acceptance of a segment is checked in the even cycle
+two cycles before its read, against the table then: the segment's
+connection has a busy entry, or is the connection of the segment read in
+that cycle, or a spare entry is left beyond the one that segment may take.
+The entry of a connection whose only segment is the next to commit counts
+as spare, and that commit is then fixed for the next odd cycle, as the
+engine registers its choice of write-back. With two entries and two
+connections the acceptance never runs short, so ``make model`` runs the
+model again with one entry.
 
 The environment acts between any two clock edges. Segment ends arrive in
 each source's order, after the decision, clean or with an error for the port
@@ -151,8 +169,9 @@ Results
 -------
 
 Both models pass. The figures are from ``make model`` with two threads, rumur
-2025.02.02 and gcc -O2 -mcx16, beside other builds and simulations. With
-generation and compilation the target took about eight minutes.
+2025.02.02 and gcc -O2 -mcx16, beside other builds and simulations. The
+message model's figures are from its last change, and the two runs of the
+pipeline model took 4 minutes 39 seconds with generation and compilation.
 
 .. list-table::
    :header-rows: 1
@@ -172,19 +191,24 @@ generation and compilation the target took about eight minutes.
      - 1,555,294
      - 82 s
      - pass, all 28 cover points reached
-   * - Pipeline model
-     - 3,481,730
-     - 9,655,360
-     - 108 s
-     - pass, all 15 cover points reached
+   * - Pipeline model, 2 in-flight entries
+     - 4,304,834
+     - 12,529,572
+     - 179 s
+     - pass, all 19 cover points reached
+   * - Pipeline model, 1 in-flight entry
+     - 1,917,767
+     - 5,722,797
+     - 85 s
+     - pass, all 19 cover points reached
 
 Rules settled by the models
 ---------------------------
 
 Each rule is a constant in its model. Flipping it gives the counterexample
 named in the table, and each counterexample is a test case. With three
-in-flight entries the pipeline model took 32 million states and nine minutes
-even with a first stream of three units, so the table was cut to two entries.
+segments in flight the pipeline model took 32 million states and nine minutes
+even with a first stream of three units, so it was cut to two.
 A first stream shorter than four units leaves the loss case of rule 11
 unreached.
 
@@ -256,6 +280,15 @@ unreached.
      - ``LIVE_PARKS_BEHIND_REPLAY``
      - live segment waits for a replayed segment of its connection
      - the workload run (closing hole with port A paused)
+   * - 16
+     - ``ENTRY_RESERVED``
+     - no free in-flight entry in the select stage (with one entry only)
+     - no directed case
+   * - 17
+     - ``RELEASE_AFTER_WRITE``
+     - a bank word read before the write-back is used without the in-flight
+       entry
+     - no directed case
 
 The rules are:
 
@@ -392,6 +425,22 @@ The rules are:
     comes first, since a live segment that comes first is appended to the
     closed run.
 
+16. An op is accepted only when its connection has a busy in-flight entry,
+    when it is the connection of the op in the select stage, or when a
+    spare entry is left beyond the one that the op in the select stage may
+    take. That op takes an entry unless its connection keeps a busy one.
+    Without the reservation two ops accepted one slot apart both count on
+    the last spare entry, and the second finds none in its select stage.
+
+17. An in-flight entry is free for another connection only after its
+    write-back has been issued, so it is taken in the first cycle after the
+    write at the earliest. The op in the select stage in that cycle read the
+    bank before the write, and it finds the entry when it belongs to the
+    same connection. An entry freed before its write-back can be taken by
+    another connection while an op of its own connection that read the bank
+    before the write is still on its way to the select stage, and that op
+    then uses the older bank word.
+
 The models also confirm the following:
 
 - A segment that ends in error commits nothing. Handles that it took return
@@ -419,6 +468,18 @@ Decisions made to write the models
   acceptance and their hole stage, together with the closings whose walk
   waits for their commit op. Replayed headers are never held for the
   walk queue, because they queue no walk and drain it.
+- The pipeline model counts the spare in-flight entries in the cycle of the
+  acceptance and the engine in the cycle before. No entry becomes busy in
+  between, so the model's count is never the smaller one, and the check
+  covers the engine's count.
+- The pipeline model writes a connection's words at every commit, while the
+  engine writes an entry back only when no segment of its connection is
+  left. An op of a connection with a segment in flight finds the entry in
+  both, so the bank word in between is never read.
+- A free in-flight entry keeps its connection in the pipeline model only for
+  the select after the last commit, and the entries are kept in connection
+  order. An engine entry stays valid as a clean copy until another
+  connection takes it, and that copy holds the bank word.
 - The message model parks a segment behind a replay whenever its park can
   be made. The engine does so on a connection with records only while the
   port has at least 16 free handles, and forwards it otherwise, which the
