@@ -77,15 +77,18 @@ for sign-off:
   port takes one segment in 9.7 core cycles against the line's 6.56, and
   rx_tready falls. The engine's four in-flight entries turn over too
   slowly once every segment needs an entry of its own (engine section,
-  Forwarding). A six-entry candidate keeps up on the bench but was not
-  merged: its area fails the utilization window and its review found
-  faults (run 34).
+  Forwarding). At c3455d5 the table has seven entries, writes an entry
+  back in every slot and reuses it in the cycle after the write, and both
+  ports keep the line's 6.56 cycles with rx_tready never low, also over
+  3,000 bytes a connection and beside a replay. Its area is not yet
+  synthesized (open items).
 - A port with one free handle: a live segment behind a replay cannot be
   parked and waits for the replay, and rx_a_tready falls for 34 to 38 rx
   cycles.
 
-With the workload run failing, the sign-off command does not measure
-coverage or mutants (rows of `tb/pending`). The RTL of 3da74d3 reached
+While bench runs fail (the backpressure and errors runs on faults not yet
+mended, and the hunt run, rows of `tb/pending`), the sign-off command does
+not measure coverage or mutants. The RTL of 3da74d3 reached
 global routing in run 34 (figures below); it has no detailed route. The
 layout figures below are still those of run 28 and its RTL of 28e8814
 unless a row names run 32, 33 or 34.
@@ -185,7 +188,7 @@ the chains stitched by leaf clock net (run 16) and the third tree rework
 | hold at SS, TT, FF, both modes | clean | sign-off command on run 27's layout: every corner and mode met, worst +5.0 ps at FF in both modes; on run 28's: every corner and mode met, worst +5.0 ps at FF in both modes (func SS +21.6, TT +20.0; shift SS +17.2, TT +19.9 ps) | 27; 28 at 1376c43 | met |
 | segments per two cycles (replay drill) | bench_segment_cycles <= 2.0 | 2.000 | workload run at e887e9a | met |
 | beats per cycle (replay drill) | bench_beat_cycles <= 1.0 | 1.000 | workload run at e887e9a | met |
-| rx_tready at line rate | never low while the MAC has a beat, also with 60-byte frames back to back | 60-byte frames with 1 to 6 payload bytes, one or two connections a port: no low cycle, also at five phases of port B against port A with two connections a port in turn; a port with a backlog of 60-byte frames takes one segment in 5.08 core cycles against the line's 6.56 with the other port at line rate, and 5.000 with both ports back to back; closing hole at full load (design review S3) at buffer manager latencies 2 to 6, with the replay decided before or after port A's next header, and with a second hole open: no low cycle (40 to 44 rx cycles in six of ten phases each at 3089f2c and aff87a4). Not met with three or four connections a port in turn (a segment in 9.72 to 9.74 core cycles, rx_tready low in 503 to 505 rx cycles a port: the four in-flight entries), nor with one free handle on port A at a closing hole (34 to 38 rx cycles) | workload run at 3da74d3 (`signoff run --only lock,design,bench,coverage,mutants`, run 34) | open (`tb/pending`) |
+| rx_tready at line rate | never low while the MAC has a beat, also with 60-byte frames back to back | 60-byte frames with 1 to 6 payload bytes, one or two connections a port: no low cycle, also at five phases of port B against port A with two connections a port in turn; a port with a backlog of 60-byte frames takes one segment in 5.08 core cycles against the line's 6.56 with the other port at line rate, and 5.000 with both ports back to back; closing hole at full load (design review S3) at buffer manager latencies 2 to 6, with the replay decided before or after port A's next header, and with a second hole open: no low cycle (40 to 44 rx cycles in six of ten phases each at 3089f2c and aff87a4). Three and four connections a port in turn, 200 segments a port and 3,000 bytes a connection: no low cycle, 6.56 core cycles a segment a port (9.72 to 9.98 with the four in-flight entries of 3da74d3), also beside a replay of 200 64-byte segments a port (scratch copy of the bench). Not met with one free handle on port A at a closing hole (34 to 36 rx cycles, measured by the workload run) | workload run at c3455d5 with the tests of 86b4d74 (`signoff run --only bench`) | met, apart from the one-handle case that the integration notes allow |
 | no data lost on legal input | every accepted byte delivered | walk queue full, handles short behind a replay, bytes past a covered run, takeover, tiny-segment hunt, an error that cuts a frame before its length is known, a closing segment with a MAC error, a retransmission that covers a run under replay and the next run, an early or in-order segment over two holes, a repair followed by a loss, a replayed segment whose slot other connections took: their tests pass. A covering park that ends with a MAC error loses the runs that it covered until they are sent again, and a forward or covering park that finds the stale-run buffer full is clipped and counted as a loss (engine section, Closing and retiring records) | reorder, resync, duplicates, isolated, backpressure, hunt and errors runs at 83f5371 (run 33) | met in the bench, with the two limits named |
 | in-order latency | <= 20 core cycles | 20 counted from the MAC beat plus 2 cycles (an upper bound), bench at 5d4ae9a; 17 from the ingress FIFO read (bench probe, `make bench_extra` at 85f82d7, whose fill-during-replay run passes too) | run 32 | met, with no margin on the bound |
 | skew per domain, SS | 80 ps | core_clk 73.8, rx_a 41.7, rx_b 36.9, ring 5.0 on the routed block (project's clock tree check, extracted, derates, SRAM pins included) | 28 at 1376c43 | met |
@@ -223,20 +226,14 @@ was padded or cut.
   34's iteration 0 alone took 80 minutes at 12 threads), longer than the
   rest of a working session on this machine, so the route stage writes
   snapshots and goes on from them where the build folder survives. Runs
-  32 and 33 have no finished route either. Laying out this RTL waits for
-  the in-flight table below, which changes the engine and its area.
-- rx_tready at line rate with three or four connections a port taking
-  turns, 60-byte frames: the workload run fails on it (`tb/pending`). The
-  four in-flight entries turn over in about 20 cycles, and every segment
-  needs one when six or more connections take turns (engine section,
-  Forwarding). A candidate with six entries and a write-back in every slot
-  passes the bench phases but adds 550 um2 at synthesis (placed
-  utilization 54.3%, above the floorplan's window), and a review of its
-  documents found that its acceptance rule caps a port near 6.67 cycles
-  when every segment needs a new entry, that a connection under replay
-  leaves five entries to the live ones, and that a refused port header
-  blocks replayed headers (run 34). The floorplan would be sized again
-  with the change.
+  32 and 33 have no finished route either. The in-flight table of
+  c3455d5 changes the engine and its area, so the next layout starts from
+  that RTL.
+- Area of the in-flight table: seven entries and a seventh frame-path slot
+  add about 1,500 flops to the RTL of 3da74d3 (counted from the RTL, not
+  synthesized). A six-entry candidate already added 550 um2 at synthesis
+  and placed at 54.3% utilization, above the floorplan's window (run 34),
+  so the floorplan is to be sized again with this change.
 - The reported input of the port-service fault (both ports at line rate,
   two connections a port in turn, independent rx phases) did not drop
   rx_tready on the bench at 3089f2c in several hundred phase choices; the
