@@ -21,12 +21,6 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 \
   -max_passes $::env(PLACE_SETUP_PASSES) -skip_last_gasp
 
-# cells on paths with slack are downsized or moved to a slower threshold;
-# on the placed database of run 34 this gave back 265 um2 (0.4 points of
-# utilization) for 4.4 ps of the placement slack, which the tree and global
-# routing stages repair again where they need it
-repair_timing -recover_power 100 -setup_margin $::env(SETUP_MARGIN_PS)
-
 global_connect
 report_design_area
 report_worst_slack -max -digits 1
