@@ -4332,9 +4332,8 @@ module cartagena_rsm_tb;
 
     // a false header and a candidate with a bad CRC, each followed at once by a frame that never leaves, at line
     // rate; then these and a false header whose end falls in filler, with the candidate's end and what follows in
-    // a replayed segment, so that their beats pass in consecutive cycles; then that false header at line rate,
-    // where the frame 40 bytes behind its end is the next candidate. A locked connection on the other port sends
-    // its beats in between, and each case must count one relock and no header failure.
+    // a replayed segment; then that false header at line rate. A locked connection on the other port sends its
+    // beats in between, and each case must count one relock and no header failure.
     for (int i = 0; i < 13; i++) begin
       connection_stream beside;
       int kind;
@@ -4363,11 +4362,12 @@ module cartagena_rsm_tb;
         connection.add_false_header(24 + i, 4 * (24 + i) - 16 + 40);
       end
       add_frames(connection, 8, 40, 300);
-      first = (kind < 2 || i >= 9) ? 1 : 2;
+      first = (kind == 2 || kind == 3) ? 2 : 1;
       ending = (kind == 4) ? 4 * (24 + i) : connection.frames[first - 1].start;
       expect_frames(connection, first);
-      // with lane 3, word 3 of the real header comes in the next beat, which can reach the tracker before the
-      // verdict, so the hunt may take the frame after it
+      // the verdict can reach the tracker before word 3 of the first header behind the failed candidate, which is
+      // then the candidate: with lane 3 at line rate that word comes in the next beat, and the replay source
+      // gets only the cycles that the other port leaves, so its beats need not pass in consecutive cycles
       if (i < 10) frames_optional(connection, connection.frames[first].start, connection.frames[first].start + 1);
       if (i < 4 || i >= 9) begin
         send_range(beside, beside.frames[1].start, beside.size(), 256);

@@ -86,9 +86,9 @@ for sign-off:
   parked and waits for the replay, and rx_a_tready falls for 34 to 38 rx
   cycles.
 
-While bench runs fail (the backpressure and errors runs on faults not yet
-mended, and the hunt run, rows of `tb/pending`), the sign-off command does
-not measure coverage or mutants. The RTL of 3da74d3 reached
+Every sign-off bench run passes on the RTL of 0277204, but the sign-off
+command has not yet measured coverage or mutants on it (`tb/pending`).
+The RTL of 3da74d3 reached
 global routing in run 34 (figures below); it has no detailed route. The
 layout figures below are still those of run 28 and its RTL of 28e8814
 unless a row names run 32, 33 or 34.
