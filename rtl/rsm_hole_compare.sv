@@ -136,9 +136,12 @@ module rsm_hole_compare
 
   // a park that reaches further holes: the last record whose hole it
   // reaches, the whole runs that it covers, and whether it starts at a run's
-  // end. An early segment never starts before a closed record 0's hole end,
-  // so these take the start comparisons without the closed mask, which keeps
-  // the expected sequence's comparison off their path
+  // end. These take the start comparisons without the closed mask, which
+  // keeps the expected sequence's comparison off their path. An early
+  // segment never starts before a closed record 0's hole end. A segment held
+  // back behind a replay can, and its join onto the closed run then shows as
+  // that run covered without a join, which removes the same records. The
+  // plan takes the closed run out of the stale walk.
   logic [3:0] from_run;
 
   always_comb begin

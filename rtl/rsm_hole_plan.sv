@@ -85,7 +85,10 @@ module rsm_hole_plan (
   // reaches, and the covered runs wait in its port's register of deferred
   // stale walks until its segment has ended
   assign linked = (|covered) ? reach_last : met;
-  assign park_covered = covered;
+
+  // a closed record 0 keeps its walk, so its run never goes stale under a
+  // park. Only a segment held back behind a replay marks it covered.
+  assign park_covered = {covered[3:1], covered[0] && !closed};
 
   // records that the park's edit removes: the covered ones, and for a join
   // the record of the hole that it fills

@@ -741,14 +741,18 @@ parked range starts at *E*:
 
 In the first two cases the record is closed from the start, and the walk
 from the new handle to the record's reserved handle is queued in the hole
-stage. In the third the walk of the closed run is extended as for any
-append to it. The walker does not request the new handle before the segment
-has ended, and later live segments of the connection are appended to the
-run. A live segment that follows a closed run is therefore parked whether
-its header reaches the engine before the replayed header of the run's last
-segment, when it is appended to the run, or after it. A repair undoes the
-park as for any new record, prepend or append, and a walk queued for it
-then stops at the parked handle, so nothing of it is requested.
+stage. In the third the walk of the closed run is extended as for any append
+to it. A segment that reaches the end of the next hole joins the run of the
+last hole whose end it reaches onto the closed run, and the runs in between
+are covered as for an early segment (`Placement of an early segment`_). The
+run under replay is never covered, because its walk goes on. The walker does
+not request the new handle before the segment has ended, and later live
+segments of the connection are appended to the run. A live segment that
+follows a closed run is therefore parked whether its header reaches the
+engine before the replayed header of the run's last segment, when it is
+appended to the run, or after it. A repair undoes the park as for any new
+record, prepend, append or join, and a walk queued for it then stops at the
+parked handle, so nothing of it is requested.
 
 Each in-flight entry counts its connection's forwarded replayed segments
 from their hole stage to their ``segment_end``, and the classify stage reads
