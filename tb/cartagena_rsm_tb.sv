@@ -3834,6 +3834,7 @@ module cartagena_rsm_tb;
     connection_stream shifted;
     int shift[4] = '{1, 2, 3, 2};
     int steps[4] = '{1, 2, 3, 2};
+    int join_ends[3] = '{1800, 2000, 2100};
     int hole[4];
     int size;
     int false_at;
@@ -3960,6 +3961,14 @@ module cartagena_rsm_tb;
     distant_error_case(0);
     distant_error_case(1);
 
+    // a held-back segment over a closed record 0 and the next hole, ending inside, at and past the end of the run
+    // behind that hole
+    foreach (join_ends[i]) begin
+      for (int port = 0; port < 2; port++) begin
+        for (int delay = 20; delay <= 28; delay += 4) behind_join_case(port, join_ends[i], delay);
+      end
+    end
+
     expect_count[11] = 0;
     expect_count[12] = entries_due;
     expect_count[16] = 1;
@@ -4010,6 +4019,41 @@ module cartagena_rsm_tb;
     send_segment(connection, base + 1610, 50);
     for (int i = 1; i < 4; i++) send_segment(connection, runs[i] + 100, 100);
     send_range(connection, fifth ? runs[4] + 100 : runs[4], connection.size(), 500);
+    drain();
+    no_loss_check(connection.name, losses_before, single);
+  endtask
+
+  // ten runs of 30 bytes at 1200 and a run of 300 at 1700 park; [1000, 1200) closes record 0, and delay cycles
+  // after the MACs go idle a live segment [1250, to) follows while that run is replayed. It is held back and
+  // joins the run under replay to the run at 1700, so exactly one more segment parks, and the rest then comes in
+  // order.
+  task automatic behind_join_case(int port, int to, int delay);
+    connection_stream connection;
+    connection_stream single[$];
+    longint parked_before;
+    logic [31:0] losses_before;
+    connection = new_connection(port, $sformatf("behind join %0d to %0d after %0d", port, to, delay));
+    while (connection.size() < 3200) add_frames(connection, 1, 40, 300);
+    expect_frames(connection);
+    single.push_back(connection);
+    read_counter(10, losses_before);
+    parked_before = parked_segments;
+
+    send_segment(connection, 0, 1000);
+    for (int i = 0; i < 10; i++) send_segment(connection, 1200 + 30 * i, 30, default_options(), 1'b0, 0);
+    send_segment(connection, 1700, 300, default_options(), 1'b0, 0);
+    drain();
+
+    send_segment(connection, 1000, 200);
+    wait_macs();
+    wait_cycles(delay);
+    send_segment(connection, 1250, to - 1250);
+    drain();
+    if (parked_segments - parked_before != 12) begin
+      fail($sformatf("%s: %0d segments parked, 12 expected", connection.name, parked_segments - parked_before));
+    end
+
+    send_range(connection, to, connection.size(), 500);
     drain();
     no_loss_check(connection.name, losses_before, single);
   endtask
