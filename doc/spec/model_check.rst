@@ -167,10 +167,8 @@ Properties
 Results
 -------
 
-Both models pass. The figures are from ``make model`` with two threads, rumur
-2025.02.02 and gcc -O2 -mcx16, beside other builds and simulations. The
-message model's figures are from its last change, and the two runs of the
-pipeline model took 4 minutes 39 seconds with generation and compilation.
+Both models pass. The figures are from one ``make model`` with two threads,
+rumur 2025.02.02 and gcc -O2 -mcx16, beside other builds and simulations.
 
 .. list-table::
    :header-rows: 1
@@ -183,22 +181,22 @@ pipeline model took 4 minutes 39 seconds with generation and compilation.
    * - Message model, 5 handles
      - 175,738
      - 2,848,018
-     - 230 s
+     - 173 s
      - pass, all 28 cover points reached
    * - Message model, 4 handles
      - 97,009
      - 1,555,294
-     - 101 s
+     - 77 s
      - pass, all 28 cover points reached
    * - Pipeline model, 2 in-flight entries
      - 4,304,834
      - 12,529,572
-     - 179 s
+     - 170 s
      - pass, all 19 cover points reached
    * - Pipeline model, 1 in-flight entry
      - 1,917,767
      - 5,722,797
-     - 85 s
+     - 83 s
      - pass, all 19 cover points reached
 
 Rules settled by the models
