@@ -86,9 +86,9 @@ for sign-off:
   parked and waits for the replay, and rx_a_tready falls for 34 to 38 rx
   cycles.
 
-Every sign-off bench run passes on the RTL of 0277204, but the sign-off
-command has not yet measured coverage or mutants on it (`tb/pending`).
-The RTL of 3da74d3 reached
+Every sign-off bench run passes on the RTL of 0277204, where coverage
+reaches 97.95% of lines and 97.32% of branches. The sign-off command has
+not yet measured mutants on it (`tb/pending`). The RTL of 3da74d3 reached
 global routing in run 34 (figures below); it has no detailed route. The
 layout figures below are still those of run 28 and its RTL of 28e8814
 unless a row names run 32, 33 or 34.
@@ -208,8 +208,8 @@ the chains stitched by leaf clock net (run 16) and the third tree rework
 | four-state reset simulation | no control output unknown after reset | 0 of 8 unknown on the final netlist | 28 at 1376c43 | met |
 | bench on the netlists (gatesim) | every run passes on the synthesized and final netlists, from random and all-ones starts | the whole run at 1376c43 failed every test at the first ring access from random or all-ones start (the bench read the ring node's power-up output as a frame; the RTL bench fails the same way from all-ones state); with the bench fix of 1b70942, 24 of 24 pass (`signoff run --only bench,coverage,mutants,gatesim`) | 28 | met at 1b70942, function groups only |
 | netlists against the synthesized netlist and the RTL | equiv and rtl pass | equiv passes; rtl fails: 13,926 of 30,707 registers' next states differ from the RTL (5 named), 39 undecided, 471 of 962 SRAM inputs; the same on the placed database before any repair (13,927, run 29), so it comes with synthesis; registers of equal names stay unpaired (FIFO write selects, the state banks' read_out copies, held_valid) | 28 at 1376c43; 29 | open (`tb/pending`) |
-| coverage | 90% of lines and branches | not measured at 3da74d3, because the workload run fails (`tb/pending`); 98.4% of lines and 97.8% of branches at 83f5371. A scratch copy of the bench at 3da74d3 without the two failing groups of workload phases reached 98.3% of lines and 97.7% of branches (not the sign-off command's verdict on the committed bench) | `signoff run --only lock,design,bench,coverage,mutants` at 83f5371 (run 33) and at 3da74d3 (run 34) | open (`tb/pending`) |
-| mutants | 26 of 30, 14 of 20 in control | not measured at 3da74d3, because the workload run fails (`tb/pending`); 28 of 30 and 16 of 20 at 83f5371. The scratch copy of the bench without the two failing groups caught 27 of 30 and 16 of 20 at 3da74d3: survivors 3 and 16 (the merge's take_second and its clock enable), 17 (new: in the hole stage's loss branch, the records-changed flag stuck at 1 outside the forward of a held back segment that cannot open its record; no run of the scratch copy caught it, and the resync run's distant segment in error now does), and control 91, 96, 99 and 109, whose reasons stand in `tb/pending` | same runs | open (`tb/pending`) |
+| coverage | 90% of lines and branches | 97.95% of lines and 97.32% of branches at 0277204; 98.4% and 97.8% at 83f5371 | `signoff run --only coverage` at 0277204 with its bench, `signoff run --only lock,design,bench,coverage,mutants` at 83f5371 (run 33) | met |
+| mutants | 26 of 30, 14 of 20 in control | not measured at 0277204 (`tb/pending`); 28 of 30 and 16 of 20 at 83f5371. The scratch copy of the bench without the two failing groups caught 27 of 30 and 16 of 20 at 3da74d3: survivors 3 and 16 (the merge's take_second and its clock enable), 17 (new: in the hole stage's loss branch, the records-changed flag stuck at 1 outside the forward of a held back segment that cannot open its record; no run of the scratch copy caught it, and the resync run's distant segment in error now does), and control 91, 96, 99 and 109, whose reasons stand in `tb/pending` | same runs | open (`tb/pending`) |
 
 The block is about three times the planned size of about 50,000 placed
 cells. The plan's own storage sets most of the flops: two 8-entry FIFOs of
@@ -249,11 +249,10 @@ was padded or cut.
   lost, and the resync run sends the fifth record. A port hold and serving
   the replay first were both tried and made it worse or moved the stall to
   port B (run 34).
-- Coverage and mutants are not measured by the sign-off command while the
-  workload run fails (`tb/pending`). On a scratch copy of the bench
-  without the two failing groups, at 3da74d3, coverage reached 98.3% of
-  lines and 97.7% of branches, and the mutants 27 of 30 and 16 of 20 in
-  control, with a new survivor in the held back segment's forward (run 34).
+- Mutants have not been measured by the sign-off command on the RTL of
+  0277204 (`tb/pending`). On a scratch copy of the bench at 3da74d3, the
+  mutants reached 27 of 30 and 16 of 20 in control, with a new survivor in
+  the held back segment's forward (run 34).
 - The bench is judged at RESYNC_CHECKS 8 only (`tb/pending`,
   bench_resync_checks).
 - Routing of the ECO finish stage (`FINISH_ROUTE` at 1): its repeaters for
