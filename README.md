@@ -69,29 +69,45 @@ empty build folder with setup +3.1 ps, hold +11.9 ps and no overflow
 At 16e5e23 a live segment in order behind a forwarded replay of its
 connection is parked also when the connection still has records (run 34),
 so the closing hole of design review S3 with a second hole open no longer
-stalls port A. Three new groups of workload phases test the line rate, and
-two of them fail on the RTL of 3da74d3, which is therefore not a candidate
-for sign-off:
+stalls port A.
+
+The RTL of d78891f mends four more faults, each with a bench test that
+fails on the RTL before it:
 
 - Three or four connections a port taking turns with 60-byte frames: a
-  port takes one segment in 9.7 core cycles against the line's 6.56, and
-  rx_tready falls. The engine's four in-flight entries turn over too
-  slowly once every segment needs an entry of its own (engine section,
-  Forwarding). At c3455d5 the table has seven entries, writes an entry
-  back in every slot and reuses it in the cycle after the write, and both
-  ports keep the line's 6.56 cycles with rx_tready never low, also over
-  3,000 bytes a connection and beside a replay. Its area is not yet
-  synthesized (open items).
-- A port with one free handle: a live segment behind a replay cannot be
-  parked and waits for the replay, and rx_a_tready falls for 34 to 38 rx
-  cycles.
+  port took one segment in 9.7 to 9.98 core cycles against the line's
+  6.56, and rx_tready fell, because the four in-flight entries turned over
+  in about 20 cycles once every segment needed one. The table now has
+  seven entries and the frame path seven slots, an entry is written back
+  in every slot and taken again in the cycle after the write, and the
+  acceptance counts spare entries a cycle ahead (c3455d5; engine section,
+  Forwarding). Both ports keep 6.56 cycles a segment with rx_tready never
+  low, over 3,000 bytes a connection too.
+- A forward past an open run, a covering park or a takeover that found the
+  two-entry stale-run buffer full was clipped or refused and lost data.
+  Each port now has a register for one deferred stale walk, and the port
+  takes no live segment while it is in use (2512c61; engine section,
+  Deferred stale walks).
+- A covering park that ended with a MAC error lost the runs that it
+  covered. Those runs now wait with their records in the same register
+  until the segment has ended, and the repair puts them back (b71ce96).
+- A live segment held back behind a replay that joined the run under
+  replay to the next run marked that run covered, and its connection hung
+  (6224b09).
 
-Every sign-off bench run passes on the RTL of 0277204, where coverage
-reaches 97.95% of lines and 97.32% of branches. The sign-off command has
-not yet measured mutants on it (`tb/pending`). The RTL of 3da74d3 reached
-global routing in run 34 (figures below); it has no detailed route. The
-layout figures below are still those of run 28 and its RTL of 28e8814
-unless a row names run 32, 33 or 34.
+The bench's failed candidate 8 of the hunt run now accepts the relock on
+the first real header when the false candidate's verdict comes first, as
+the frame section allows (b757ef1). The workload run's closing hole with
+port A one handle short measures rx_a_tready there (34 to 36 low rx cycles)
+and checks that nothing is lost, since the integration notes let the
+engine hold a port that runs short of handles behind a replay.
+
+Every sign-off bench run passes at d78891f, and `make model` passes (model
+check section). The change set adds 1,497 um2 at synthesis (23,086.6 um2
+and 173,407 cells against 21,589.4 and 162,229 at 3da74d3), so the placed
+utilization rises to 55.92% against the target's 52 +- 1 with the die
+frozen, and the placement repair ends 79 ps short (run 35, open items).
+RUN35_STATUS
 
 The layout of run 28 was built as follows. Run 25 took the RTL of 28e8814
 with the flow of 203d3e7 from an empty build folder to its first finished
@@ -188,22 +204,22 @@ the chains stitched by leaf clock net (run 16) and the third tree rework
 | hold at SS, TT, FF, both modes | clean | sign-off command on run 27's layout: every corner and mode met, worst +5.0 ps at FF in both modes; on run 28's: every corner and mode met, worst +5.0 ps at FF in both modes (func SS +21.6, TT +20.0; shift SS +17.2, TT +19.9 ps) | 27; 28 at 1376c43 | met |
 | segments per two cycles (replay drill) | bench_segment_cycles <= 2.0 | 2.000 | workload run at e887e9a | met |
 | beats per cycle (replay drill) | bench_beat_cycles <= 1.0 | 1.000 | workload run at e887e9a | met |
-| rx_tready at line rate | never low while the MAC has a beat, also with 60-byte frames back to back | 60-byte frames with 1 to 6 payload bytes, one or two connections a port: no low cycle, also at five phases of port B against port A with two connections a port in turn; a port with a backlog of 60-byte frames takes one segment in 5.08 core cycles against the line's 6.56 with the other port at line rate, and 5.000 with both ports back to back; closing hole at full load (design review S3) at buffer manager latencies 2 to 6, with the replay decided before or after port A's next header, and with a second hole open: no low cycle (40 to 44 rx cycles in six of ten phases each at 3089f2c and aff87a4). Three and four connections a port in turn, 200 segments a port and 3,000 bytes a connection: no low cycle, 6.56 core cycles a segment a port (9.72 to 9.98 with the four in-flight entries of 3da74d3), also beside a replay of 200 64-byte segments a port (scratch copy of the bench). Not met with one free handle on port A at a closing hole (34 to 36 rx cycles, measured by the workload run) | workload run at c3455d5 with the tests of 86b4d74 (`signoff run --only bench`) | met, apart from the one-handle case that the integration notes allow |
-| no data lost on legal input | every accepted byte delivered | walk queue full, handles short behind a replay, bytes past a covered run, takeover, tiny-segment hunt, an error that cuts a frame before its length is known, a closing segment with a MAC error, a retransmission that covers a run under replay and the next run, an early or in-order segment over two holes, a repair followed by a loss, a replayed segment whose slot other connections took: their tests pass. A forward, covering park or takeover that finds the stale-run buffer full defers its stale walk and holds its port (engine section, Deferred stale walks), and a park over runs that ends with a MAC error leaves them in the records: the backpressure run's eight to ten connections passing their runs while the buffer manager takes no request, and the errors run's covering parks in error, deliver every byte | reorder, resync, duplicates, isolated, backpressure, hunt and errors runs at 83f5371 (run 33); backpressure and errors runs at 6faf554 | met in the bench |
+| rx_tready at line rate | never low while the MAC has a beat, also with 60-byte frames back to back | 60-byte frames with 1 to 6 payload bytes, one or two connections a port: no low cycle, also at five phases of port B against port A with two connections a port in turn; a port with a backlog of 60-byte frames takes one segment in 5.08 core cycles against the line's 6.56 with the other port at line rate, and 5.000 with both ports back to back; closing hole at full load (design review S3) at buffer manager latencies 2 to 6, with the replay decided before or after port A's next header, and with a second hole open: no low cycle (40 to 44 rx cycles in six of ten phases each at 3089f2c and aff87a4). Three and four connections a port in turn, 200 segments a port and 3,000 bytes a connection: no low cycle, 6.56 core cycles a segment a port (9.72 to 9.98 with the four in-flight entries of 3da74d3), also beside a replay of 200 64-byte segments a port (a scratch copy of the bench at c3455d5, not a committed test). Not met with one free handle on port A at a closing hole (34 to 36 rx cycles, measured by the workload run) | workload run at d78891f (`signoff run --only lock,design,bench,coverage,mutants`) | met, apart from the one-handle case that the integration notes allow |
+| no data lost on legal input | every accepted byte delivered | walk queue full, handles short behind a replay, bytes past a covered run, takeover, tiny-segment hunt, an error that cuts a frame before its length is known, a closing segment with a MAC error, a retransmission that covers a run under replay and the next run, an early or in-order segment over two holes, a repair followed by a loss, a replayed segment whose slot other connections took: their tests pass. A forward, covering park or takeover that finds the stale-run buffer full defers its stale walk and holds its port (engine section, Deferred stale walks), and a park over runs that ends with a MAC error leaves them in the records: the backpressure run's eight to ten connections passing their runs while the buffer manager takes no request, and the errors run's covering parks in error, deliver every byte, and so does the resync run's held-back segment that joins the run under replay to the next run. A replayed segment that came back early (a protocol error) is still clipped when the buffer is full (engine section, Closing and retiring records) | every sign-off run at d78891f | met in the bench |
 | in-order latency | <= 20 core cycles | 20 counted from the MAC beat plus 2 cycles (an upper bound), bench at 5d4ae9a; 17 from the ingress FIFO read (bench probe, `make bench_extra` at 85f82d7, whose fill-during-replay run passes too) | run 32 | met, with no margin on the bound |
 | skew per domain, SS | 80 ps | core_clk 73.8, rx_a 41.7, rx_b 36.9, ring 5.0 on the routed block (project's clock tree check, extracted, derates, SRAM pins included) | 28 at 1376c43 | met |
 | insertion delay, SS | 350 ps | core_clk 366.3, rx_a 319.4, rx_b 320.2, ring 315.4 on the routed block (same check); 365.3 ps for core_clk on placement estimates with the third tree rework (run 18) | 28 at 1376c43; 18 | open (core_clk) |
 | hold buffers | under 10% of cell area | 3.94% of standard-cell area (13,543 BUFx2) on the final database | 28 at 1376c43 | met |
 | idle power with the links quiet | at most 15% of full load | 3.20% (49.50 mW under load, 1.59 mW quiet; TT, extracted parasitics of the routed block, activity from the workload and quiet runs) | 28 at 1376c43 | met |
 | SLVT share | at most 32% of cells | 6.91% of 160,820 cells on the final database (6.37% before the threshold swaps) | 28 at 1376c43 | met |
-| utilization, aspect | 52%, 1.2:1 | 52.02% placed (cells after repair and macros over the core), 54.96% routed; aspect 1.1963; core 276.48 x 231.12 um, die 280.80 x 235.44 um | 28 at 1376c43 | met |
+| utilization, aspect | 52%, 1.2:1 | 55.92% placed on the RTL of d78891f (run 35), 53.33% on that of 3da74d3 (run 34), 52.02% on that of 28e8814 (run 28, 54.96% routed); aspect 1.1963; core 276.48 x 231.12 um inside the frozen die of 280.80 x 235.44 um | 35 at d78891f; 34; 28 at 1376c43 | open (`tb/pending`) |
 | static IR drop | 3% per rail | VDD 0.38% (2.67 mV), VSS 0.31% (2.18 mV) at 42.8 mW (workload at TT, supplies fed at their 26 pin shapes on M7, macros at their Liberty power), sign-off command | 28 at 1376c43 | met |
 | layout checks | no open or short, no rule marker, DRC deck clean, LVS | sign-off command on run 28's layout (the ECO route of run 27; the swaps change no wire): placement, grid and macros pass; DRC deck passes on the 140 of 696 windows that it draws; routing 2 M3 spacing markers to VSS and 3 M2 shorts, no open; LVS 3 shorts on M2 (the router markers that the ECO route left) | 27; 28 at 1376c43 | open (`tb/pending`) |
 | clock-pin slew at TT | 60 ps (ASAP7) | met on run 27's and run 28's layouts (the ECO stage's repeater on the engine leaf whose 8 pins read 164.2 ps in run 26) | 27; 28 at 1376c43 | met |
 | slew at SS, TT, FF | Liberty's 320 ps | 27 pins over at SS, 15 at TT, 16 at FF (worst engine/_53411__split34/SE, 342.4 ps at SS: clock-gate SE pins at the far end of scan-enable nets, and long data nets); the finish stage's repeaters for them wait for its route, and the ECO stage now splits every net within 30 ps of the limit (9b599fa; on run 29's snapshot after iteration 0 the worst pin then read 287.9 ps, before any route) | 27; 28 at 1376c43; 29 | open (`tb/pending`) |
 | port budgets | MAC 512 ps, egress 410 ps, park and replay 563 ps, ring 5 ns | in the SDC; every port path met at every corner in both modes in the sign-off command's timing of the routed block | 28 at 1376c43 | met |
 | macro area | 9,799 um2 | 9,799 um2 (six macros) | 13 | met |
-| size | synthesized cells at most 1.5 times the limits' setting of 312,000 | 162,229 cells and 21,589.4 um2 at synthesis with every flop kept (run 34; 162,980 and 21,622.3 um2 in run 33); the sign-off command's size check passes on run 31's database of f4a8e0f (135,053 cells, buffers and ties aside) | 31 at f4a8e0f; 34 at 3da74d3 | met |
+| size | synthesized cells at most 1.5 times the limits' setting of 312,000 | 173,407 cells and 23,086.6 um2 at synthesis with every flop kept (run 35; 162,229 and 21,589.4 um2 in run 34); the sign-off command's size check passes on run 31's database of f4a8e0f (135,053 cells, buffers and ties aside) | 31 at f4a8e0f; 35 at d78891f | met |
 | scan | 24 chains of at most 1,400 flops, one domain each | 24 chains, one domain each: 19 core chains of 1,330 or 1,331 flops, rx chains of 1,347 or 1,348, the ring chain of 124; all 30,788 scan flops shift through their chains in the final netlist's simulation; 13.48 us a load at 100 MHz | 28 at 1376c43 | met |
 | four-state reset simulation | no control output unknown after reset | 0 of 8 unknown on the final netlist | 28 at 1376c43 | met |
 | bench on the netlists (gatesim) | every run passes on the synthesized and final netlists, from random and all-ones starts | the whole run at 1376c43 failed every test at the first ring access from random or all-ones start (the bench read the ring node's power-up output as a frame; the RTL bench fails the same way from all-ones state); with the bench fix of 1b70942, 24 of 24 pass (`signoff run --only bench,coverage,mutants,gatesim`) | 28 | met at 1b70942, function groups only |
@@ -221,19 +237,17 @@ was padded or cut.
 
 ## Open items
 
-- Layout: the RTL of 3da74d3 reached global routing in run 34 from an
-  empty build folder. A detailed route takes about four hours more (run
-  34's iteration 0 alone took 80 minutes at 12 threads), longer than the
-  rest of a working session on this machine, so the route stage writes
-  snapshots and goes on from them where the build folder survives. Runs
-  32 and 33 have no finished route either. The in-flight table of
-  c3455d5 changes the engine and its area, so the next layout starts from
-  that RTL.
-- Area of the in-flight table: seven entries and a seventh frame-path slot
-  add about 1,500 flops to the RTL of 3da74d3 (counted from the RTL, not
-  synthesized). A six-entry candidate already added 550 um2 at synthesis
-  and placed at 54.3% utilization, above the floorplan's window (run 34),
-  so the floorplan is to be sized again with this change.
+RUN35_LAYOUT
+- Utilization: the die is frozen at 280.80 x 235.44 um with the targets,
+  and the mends since run 28 have added function, so the placed
+  utilization is 55.92% at d78891f against 52 +- 1 (run 35). The standard
+  cells grow by 12% from synthesis through scan and the placement repair,
+  most of it in repair_design's buffers on select nets of 30 to 40 loads
+  (1,748 um2 on run 34's database, 6,247 load-slew buffers). Recovering
+  area on paths with slack (repair_timing -recover_power) gave back 265
+  um2 on run 34's database but ruined the failing paths of run 35's, and
+  is not used. Nothing of the function is to be cut to meet the figure;
+  cheaper select trees and a smaller in-flight entry are the next steps.
 - The reported input of the port-service fault (both ports at line rate,
   two connections a port in turn, independent rx phases) did not drop
   rx_tready on the bench at 3089f2c in several hundred phase choices; the
