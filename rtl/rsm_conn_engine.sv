@@ -104,7 +104,6 @@ module rsm_conn_engine
   logic [ENTRIES-1:0]       flight_reload;
   logic [ENTRIES-1:0][2:0]  flight_writer;
   hole_t [ENTRIES-1:0][3:0] flight_records;
-  logic [ENTRIES-1:0]       flight_runs;
   logic [ENTRIES-1:0][3:0]  flight_replays;
 
   logic [ENTRIES-1:0] flight_free;
@@ -1706,17 +1705,6 @@ module rsm_conn_engine
     end
   end
 
-  logic stage_runs;
-
-  always_comb begin
-    stage_runs = 1'b0;
-    for (int i = 0; i < 4; i++) begin
-      if (stage_records[i].hole_end != stage_records[i].run_end) begin
-        stage_runs = 1'b1;
-      end
-    end
-  end
-
   // decision
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -2634,7 +2622,6 @@ module rsm_conn_engine
     always_ff @(posedge clk) begin
       if (stage_records_write && (stage_records_entry == ENTRY_BITS'(i))) begin
         flight_records[i] <= stage_records;
-        flight_runs[i] <= stage_runs;
       end
     end
 
@@ -2692,7 +2679,7 @@ module rsm_conn_engine
       entry_state[i].expected = flight_expected[i];
       entry_state[i].frame = flight_frame[i];
       entry_state[i].open = 1'b0;
-      entry_state[i].spare = {3'd0, flight_runs[i], flight_reload[i], flight_resync[i]};
+      entry_state[i].spare = {4'd0, flight_reload[i], flight_resync[i]};
       entry_state_bits[i] = entry_state[i];
       entry_records_bits[i] = flight_records[i];
     end

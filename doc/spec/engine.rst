@@ -154,12 +154,9 @@ every cycle, because the macro is clocked only in the cycle after a request.
    * - 6
      - ``open``
      - written as 0
-   * - 5:3
+   * - 5:2
      - ``spare``
      - written as 0
-   * - 2
-     - ``spare[2]``, runs
-     - a record of the hole word at the same index is in use
    * - 1
      - ``spare[1]``, reload
      - the next forwarded decision carries ``fresh`` = 1
