@@ -326,6 +326,15 @@ stage reports, with the macros where it says so.
      - 0
      - not routed
      - 36,028 with macros (56%, global route); synthesis 21,589.4
+   * - 35 seven in-flight entries and deferred stale walks, layout to global route
+     - d78891f, flow of e177765 (8 threads)
+     - global route; test command passes at 679628f (every run, coverage, mutants)
+     - -79.0 after placement repair, -89.9 placed; -55.6 after the tree; -14.2 at global route
+     - -20.4 placed; -12.4; -0.14
+     - +7.8 ps at global route
+     - 0
+     - not routed
+     - 37,703 with macros (59%, global route); synthesis 23,086.6
 
 Records:
 
@@ -365,3 +374,4 @@ Records:
    32-closing-walk-at-commit-layout
    33-five-mends-global-route
    34-park-behind-replay-with-records
+   35-seven-entries-deferred-stale-walks

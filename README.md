@@ -103,11 +103,21 @@ and checks that nothing is lost, since the integration notes let the
 engine hold a port that runs short of handles behind a replay.
 
 Every sign-off bench run passes at d78891f, and `make model` passes (model
-check section). The change set adds 1,497 um2 at synthesis (23,086.6 um2
+check section). At 679628f the test command passes its bench, coverage and
+mutant levels (97.95% of lines, 97.32% of branches, 27 of 30 mutants and
+14 of 20 in control). The change set adds 1,497 um2 at synthesis (23,086.6 um2
 and 173,407 cells against 21,589.4 and 162,229 at 3da74d3), so the placed
 utilization rises to 55.92% against the target's 52 +- 1 with the die
 frozen, and the placement repair ends 79 ps short (run 35, open items).
-RUN35_STATUS
+Run 35 took the RTL of d78891f from an empty build folder to global
+routing with the flow of e177765 (8 threads): the placement repair ended
+at -79.0 ps (-89.9 ps placed, TNS -20.4 ns, worst in the engine's staged
+hole records), the tree stage at -55.6 ps, and global routing's repair
+reached -14.2 ps (TNS -0.14 ns, worst a park-stream port path) with hold
++7.8 ps and no overflow, at 59% with the tree's and the hold buffers. The
+RTL of 7cf2200 differs from it only by seven unread flops. No layout of
+this RTL has a detailed route, and the layout figures below are still
+those of run 28 and its RTL of 28e8814 unless a row names a later run.
 
 The layout of run 28 was built as follows. Run 25 took the RTL of 28e8814
 with the flow of 203d3e7 from an empty build folder to its first finished
@@ -199,6 +209,7 @@ the chains stitched by leaf clock net (run 16) and the third tree rework
 | core clock, setup at SS, RTL of 85f82d7 with the synthesis of run 31 | as above | -2.6 ps placed (TNS -3.6 ps, 52.91%); -19.6 ps after the tree stage (TNS -0.43 ns); +0.8 ps after global routing's setup and hold repair (TNS 0, 0 overflow, hold +11.8 ps); detailed route not finished | 32 at e177765 | open until a finished route |
 | core clock, setup at SS, RTL of 83f5371 (five more mends) | as above | -44.8 ps placed (TNS -2.85 ns; worst in ingress A's rx skid select, a buffer chain of the placement repair, then the frame path's egress ring and the engine's repair_end); -44.0 ps after the tree stage (TNS -4.29 ns); +3.1 ps after global routing's setup and hold repair (TNS 0, 0 overflow, hold +11.9 ps, 53.3% placed utilization); detailed route not made | 33 at 4daef6e (same RTL), flow of e177765 | open until a finished route |
 | core clock, setup at SS, RTL of 3da74d3 (park behind a replay on connections with records) | as above | +8.9 ps after the placement repair, -4.7 ps placed (TNS -4.7 ps, 53.3%); -8.4 ps after the tree stage; -71.7 ps at global routing before its repair (1,033 endpoints), +2.9 ps after its setup and hold repair (TNS 0, 0 overflow, hold +12.0 ps; worst in the engine, then the merge at +4.3 ps); detailed route not made | 34 at 3da74d3, flow of e177765 | open until a finished route |
+| core clock, setup at SS, RTL of d78891f (seven in-flight entries, deferred stale walks) | as above | -79.0 ps after the placement repair (232 failing endpoints), -89.9 ps placed (TNS -20.4 ns; worst in the engine's staged hole records, the handle bitmaps and ingress B's parser); -55.6 ps after the tree stage (TNS -12.4 ns); -117.1 ps at global routing before its repair (2,550 endpoints), -14.2 ps after its setup and hold repair (TNS -0.14 ns; worst a park-stream port path into park_out, then the frame path's CRC load at -3.6 ps), hold +7.8 ps, 0 overflow, 1,689,173 um of wire, 37,703 um2 (59%) | 35 at d78891f, flow of e177765 | open |
 | core clock, setup at SS, routed block after the ECO route and the threshold swaps, sign-off command | as above | run 27 (ECO route): -73.0 ps (172 endpoints, TNS -2.88 ns); run 28 (868 cells swapped to SLVT on paths under 20 ps, no wire changed): +7.8 ps at SS (func; TT +98.6, FF +140.9 ps; shift +4.22 ns), every endpoint met, where the flow's own extraction reads +10.0 ps | 27 and 28 at 1376c43 (flow of 55e73be, route of run 25, ECO stage of fe3484b) | met |
 | rx clocks, setup at SS | 1.28 ns | rx_a +110.0 ps, rx_b +0.5 ps placed | 13 at 2036cd4 | met when placed |
 | hold at SS, TT, FF, both modes | clean | sign-off command on run 27's layout: every corner and mode met, worst +5.0 ps at FF in both modes; on run 28's: every corner and mode met, worst +5.0 ps at FF in both modes (func SS +21.6, TT +20.0; shift SS +17.2, TT +19.9 ps) | 27; 28 at 1376c43 | met |
@@ -224,8 +235,8 @@ the chains stitched by leaf clock net (run 16) and the third tree rework
 | four-state reset simulation | no control output unknown after reset | 0 of 8 unknown on the final netlist | 28 at 1376c43 | met |
 | bench on the netlists (gatesim) | every run passes on the synthesized and final netlists, from random and all-ones starts | the whole run at 1376c43 failed every test at the first ring access from random or all-ones start (the bench read the ring node's power-up output as a frame; the RTL bench fails the same way from all-ones state); with the bench fix of 1b70942, 24 of 24 pass (`signoff run --only bench,coverage,mutants,gatesim`) | 28 | met at 1b70942, function groups only |
 | netlists against the synthesized netlist and the RTL | equiv and rtl pass | equiv passes; rtl fails: 13,926 of 30,707 registers' next states differ from the RTL (5 named), 39 undecided, 471 of 962 SRAM inputs; the same on the placed database before any repair (13,927, run 29), so it comes with synthesis; registers of equal names stay unpaired (FIFO write selects, the state banks' read_out copies, held_valid) | 28 at 1376c43; 29 | open (`tb/pending`) |
-| coverage | 90% of lines and branches | 97.95% of lines and 97.32% of branches at 0277204; 98.4% and 97.8% at 83f5371 | `signoff run --only coverage` at 0277204 with its bench, `signoff run --only lock,design,bench,coverage,mutants` at 83f5371 (run 33) | met |
-| mutants | 26 of 30, 14 of 20 in control | not measured at 0277204 (`tb/pending`); 28 of 30 and 16 of 20 at 83f5371. The scratch copy of the bench without the two failing groups caught 27 of 30 and 16 of 20 at 3da74d3: survivors 3 and 16 (the merge's take_second and its clock enable), 17 (new: in the hole stage's loss branch, the records-changed flag stuck at 1 outside the forward of a held back segment that cannot open its record; no run of the scratch copy caught it, and the resync run's distant segment in error now does), and control 91, 96, 99 and 109, whose reasons stand in `tb/pending` | same runs | open (`tb/pending`) |
+| coverage | 90% of lines and branches | 97.95% of lines and 97.32% of branches at 679628f; 98.4% and 97.8% at 83f5371 | `signoff run --only lock,design,bench,coverage,mutants` at 679628f (run 35) and at 83f5371 (run 33) | met |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 14 of 20 in control at 679628f; 28 of 30 and 16 of 20 at 83f5371. Survivors 3 and 16 (the merge's take_second and its clock enable), 18 (the clip's occupied bit inverted, reached only by a replayed protocol error into a full stale-run buffer; no test yet), and control 90 (an in-flight hit on entry 4 ignored, which only delays an acceptance; no test yet), 92, 96, 99 and 109, whose reasons stand in `tb/pending` | same runs | met |
 
 The block is about three times the planned size of about 50,000 placed
 cells. The plan's own storage sets most of the flops: two 8-entry FIFOs of
@@ -237,7 +248,15 @@ was padded or cut.
 
 ## Open items
 
-RUN35_LAYOUT
+- Layout: the RTL of d78891f reached global routing in run 35 at -14.2
+  ps of setup, where runs 33 and 34 reached +3.1 and +2.9 ps. The
+  placement repair leaves 79 ps (run 34: met), on paths through
+  repair_design's buffer strings and in the engine's hole stage, so setup
+  closure at placement comes before a detailed route. A detailed route
+  takes about four hours more (run 34's iteration 0 alone took 80 minutes
+  at 12 threads), longer than the rest of a working session on this
+  machine, so the route stage writes snapshots and goes on from them where
+  the build folder survives.
 - Utilization: the die is frozen at 280.80 x 235.44 um with the targets,
   and the mends since run 28 have added function, so the placed
   utilization is 55.92% at d78891f against 52 +- 1 (run 35). The standard
@@ -263,10 +282,10 @@ RUN35_LAYOUT
   lost, and the resync run sends the fifth record. A port hold and serving
   the replay first were both tried and made it worse or moved the stall to
   port B (run 34).
-- Mutants have not been measured by the sign-off command on the RTL of
-  0277204 (`tb/pending`). On a scratch copy of the bench at 3da74d3, the
-  mutants reached 27 of 30 and 16 of 20 in control, with a new survivor in
-  the held back segment's forward (run 34).
+- Two sign-off mutants at 679628f have no test yet: 18 (the clip of a
+  replayed protocol error into a full stale-run buffer) and control 90 (an
+  in-flight hit on entry 4 ignored at the acceptance). The draw passes its
+  limits with them (`tb/pending`).
 - The bench is judged at RESYNC_CHECKS 8 only (`tb/pending`,
   bench_resync_checks).
 - Routing of the ECO finish stage (`FINISH_ROUTE` at 1): its repeaters for
