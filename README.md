@@ -250,9 +250,11 @@ was padded or cut.
 
 - Layout: the RTL of d78891f reached global routing in run 35 at -14.2
   ps of setup, where runs 33 and 34 reached +3.1 and +2.9 ps. The
-  placement repair leaves 79 ps (run 34: met), on paths through
-  repair_design's buffer strings and in the engine's hole stage, so setup
-  closure at placement comes before a detailed route. A detailed route
+  placement repair leaves 79 ps (run 34: met). The worst placed path runs
+  from the repair's undo kind through the record edit into the staged hole
+  records (-89.9 ps, a node of 33 loads left at 268 ps of slew), then the
+  handle bitmaps and ingress B's parser, so setup closure at placement
+  comes before a detailed route. A detailed route
   takes about four hours more (run 34's iteration 0 alone took 80 minutes
   at 12 threads), longer than the rest of a working session on this
   machine, so the route stage writes snapshots and goes on from them where
