@@ -126,6 +126,16 @@ the frame path's CRC load (-3.6 ps) and the replay port (-1.3 ps); every
 other class meets (picture ``run35_global_route.png``, each class's worst
 path at global routing).
 
+Run 36 took the RTL of 7cf2200 (seven unread flops fewer, 173,886 cells,
+23,125.3 um² at synthesis) through the same stages: -148.7 ps after the
+placement repair and -156.7 ps placed (TNS -38.1 ns, worst from the frame
+return's connection match into the in-flight entries' frame fields), -61.7
+ps after the tree, -134.4 ps at global routing before its repair and -2.1
+ps after it (TNS -2.1 ps), hold +5.0 ps, no overflow, 37,821 um² (59%).
+The placement repair leaves paths with unbuffered nodes of 17 to 33 loads
+at 270 ps of slew, and three placements of nearly the same netlist ended
+at -57.1, -79.0 and -148.7 ps, so it is not stable on this RTL.
+
 What was not run: a detailed route, the ECO and final stages, the whole
 sign-off command, the project's scripts on a routed database, and the
 bench at RESYNC_CHECKS 4 (listed in ``tb/pending``).

@@ -114,8 +114,14 @@ routing with the flow of e177765 (8 threads): the placement repair ended
 at -79.0 ps (-89.9 ps placed, TNS -20.4 ns, worst in the engine's staged
 hole records), the tree stage at -55.6 ps, and global routing's repair
 reached -14.2 ps (TNS -0.14 ns, worst a park-stream port path) with hold
-+7.8 ps and no overflow, at 59% with the tree's and the hold buffers. The
-RTL of 7cf2200 differs from it only by seven unread flops. No layout of
++7.8 ps and no overflow, at 59% with the tree's and the hold buffers. Run
+36 took the RTL of 7cf2200, which differs only by seven unread flops
+fewer, the same way: the placement repair ended at -148.7 ps (-156.7 ps
+placed, TNS -38.1 ns, worst the frame return's match into the in-flight
+entries' frame fields), the tree stage at -61.7 ps, and global routing's
+repair reached -2.1 ps (TNS -2.1 ps) with hold +5.0 ps and no overflow. The
+placement repair is therefore not stable on this RTL: three placements of
+nearly the same netlist ended at -57.1, -79.0 and -148.7 ps. No layout of
 this RTL has a detailed route, and the layout figures below are still
 those of run 28 and its RTL of 28e8814 unless a row names a later run.
 
@@ -210,6 +216,7 @@ the chains stitched by leaf clock net (run 16) and the third tree rework
 | core clock, setup at SS, RTL of 83f5371 (five more mends) | as above | -44.8 ps placed (TNS -2.85 ns; worst in ingress A's rx skid select, a buffer chain of the placement repair, then the frame path's egress ring and the engine's repair_end); -44.0 ps after the tree stage (TNS -4.29 ns); +3.1 ps after global routing's setup and hold repair (TNS 0, 0 overflow, hold +11.9 ps, 53.3% placed utilization); detailed route not made | 33 at 4daef6e (same RTL), flow of e177765 | open until a finished route |
 | core clock, setup at SS, RTL of 3da74d3 (park behind a replay on connections with records) | as above | +8.9 ps after the placement repair, -4.7 ps placed (TNS -4.7 ps, 53.3%); -8.4 ps after the tree stage; -71.7 ps at global routing before its repair (1,033 endpoints), +2.9 ps after its setup and hold repair (TNS 0, 0 overflow, hold +12.0 ps; worst in the engine, then the merge at +4.3 ps); detailed route not made | 34 at 3da74d3, flow of e177765 | open until a finished route |
 | core clock, setup at SS, RTL of d78891f (seven in-flight entries, deferred stale walks) | as above | -79.0 ps after the placement repair (232 failing endpoints), -89.9 ps placed (TNS -20.4 ns; worst in the engine's staged hole records, the handle bitmaps and ingress B's parser); -55.6 ps after the tree stage (TNS -12.4 ns); -117.1 ps at global routing before its repair (2,550 endpoints), -14.2 ps after its setup and hold repair (TNS -0.14 ns; worst a park-stream port path into park_out, then the frame path's CRC load at -3.6 ps), hold +7.8 ps, 0 overflow, 1,689,173 um of wire, 37,703 um2 (59%) | 35 at d78891f, flow of e177765 | open |
+| core clock, setup at SS, RTL of 7cf2200 (runs bit removed) | as above | -148.7 ps after the placement repair, -156.7 ps placed (TNS -38.1 ns; worst the frame return's connection match into the in-flight entries' frame fields, then ingress B's lane rotation); -61.7 ps after the tree stage (TNS -11.2 ns); -134.4 ps at global routing before its repair (2,253 endpoints), -2.1 ps after its setup and hold repair (TNS -2.1 ps), hold +5.0 ps, 0 overflow, 1,692,723 um of wire, 37,821 um2 (59%) | 36 at 7cf2200, flow of e177765 | open |
 | core clock, setup at SS, routed block after the ECO route and the threshold swaps, sign-off command | as above | run 27 (ECO route): -73.0 ps (172 endpoints, TNS -2.88 ns); run 28 (868 cells swapped to SLVT on paths under 20 ps, no wire changed): +7.8 ps at SS (func; TT +98.6, FF +140.9 ps; shift +4.22 ns), every endpoint met, where the flow's own extraction reads +10.0 ps | 27 and 28 at 1376c43 (flow of 55e73be, route of run 25, ECO stage of fe3484b) | met |
 | rx clocks, setup at SS | 1.28 ns | rx_a +110.0 ps, rx_b +0.5 ps placed | 13 at 2036cd4 | met when placed |
 | hold at SS, TT, FF, both modes | clean | sign-off command on run 27's layout: every corner and mode met, worst +5.0 ps at FF in both modes; on run 28's: every corner and mode met, worst +5.0 ps at FF in both modes (func SS +21.6, TT +20.0; shift SS +17.2, TT +19.9 ps) | 27; 28 at 1376c43 | met |
@@ -249,7 +256,9 @@ was padded or cut.
 ## Open items
 
 - Layout: the RTL of d78891f reached global routing in run 35 at -14.2
-  ps of setup, where runs 33 and 34 reached +3.1 and +2.9 ps. The
+  ps of setup, and that of 7cf2200 in run 36 at -2.1 ps, where runs 33 and
+  34 reached +3.1 and +2.9 ps. Run 36's build folder holds its databases
+  up to global routing. The
   placement repair leaves 79 ps (run 34: met). The worst placed path runs
   from the repair's undo kind through the record edit into the staged hole
   records (-89.9 ps, a node of 33 loads left at 268 ps of slew), then the
