@@ -415,11 +415,11 @@ going to the domain whose chains are then longest:
      - Chains
      - Flops per chain
    * - ``core_clk``
-     - 25,251
+     - 28,301
      - 19
-     - 1,329
+     - 1,490
    * - ``rx_a_clk``, ``rx_b_clk``
-     - 2,695 each
+     - 2,696 each
      - 2 each
      - 1,348
    * - ``ring_clk``
@@ -428,10 +428,11 @@ going to the domain whose chains are then longest:
      - 124
 
 A chain may hold at most 1,400 flops, which leaves the rx domains about 4%
-for netlist changes. The shift of one pattern therefore takes at most 1,400
-cycles of ``test_clk``, 14.0 µs at 100 MHz, and 1,348 cycles (13.5 µs) with
-the chains above, the unload of each pattern overlapping the load of the
-next.
+for netlist changes. The shift of one pattern then takes at most 1,400
+cycles of ``test_clk``, 14.0 µs at 100 MHz, the unload of each pattern
+overlapping the load of the next. The core_clk chains of the present RTL
+(run 36) exceed the limit by 90 flops and take 14.9 µs, and 24 chains
+cannot hold its 33,817 flops at 1,400 or fewer. This is an open item.
 
 Every chain ends on a register that the reset sets, so that ``scan_out`` is
 known once the reset has acted, and no chain ends on the first stage of a

@@ -238,7 +238,7 @@ the chains stitched by leaf clock net (run 16) and the third tree rework
 | port budgets | MAC 512 ps, egress 410 ps, park and replay 563 ps, ring 5 ns | in the SDC; every port path met at every corner in both modes in the sign-off command's timing of the routed block | 28 at 1376c43 | met |
 | macro area | 9,799 um2 | 9,799 um2 (six macros) | 13 | met |
 | size | synthesized cells at most 1.5 times the limits' setting of 312,000 | 173,407 cells and 23,086.6 um2 at synthesis with every flop kept (run 35; 162,229 and 21,589.4 um2 in run 34); the sign-off command's size check passes on run 31's database of f4a8e0f (135,053 cells, buffers and ties aside) | 31 at f4a8e0f; 35 at d78891f | met |
-| scan | 24 chains of at most 1,400 flops, one domain each | 24 chains, one domain each: 19 core chains of 1,330 or 1,331 flops, rx chains of 1,347 or 1,348, the ring chain of 124; all 30,788 scan flops shift through their chains in the final netlist's simulation; 13.48 us a load at 100 MHz | 28 at 1376c43 | met |
+| scan | 24 chains of at most 1,400 flops, one domain each | 24 chains, one domain each, 33,817 scan flops: 19 core chains of 1,489 or 1,490 flops (over the limit), rx chains of 1,348, the ring chain of 124; 14.90 us a load at 100 MHz (run 36 at 7cf2200, global routing). The shift simulation through every chain last ran on run 28's final netlist (30,788 flops) | 36 at 7cf2200; 28 at 1376c43 | open (`tb/pending`, floorplan.scan_length) |
 | four-state reset simulation | no control output unknown after reset | 0 of 8 unknown on the final netlist | 28 at 1376c43 | met |
 | bench on the netlists (gatesim) | every run passes on the synthesized and final netlists, from random and all-ones starts | the whole run at 1376c43 failed every test at the first ring access from random or all-ones start (the bench read the ring node's power-up output as a frame; the RTL bench fails the same way from all-ones state); with the bench fix of 1b70942, 24 of 24 pass (`signoff run --only bench,coverage,mutants,gatesim`) | 28 | met at 1b70942, function groups only |
 | netlists against the synthesized netlist and the RTL | equiv and rtl pass | equiv passes; rtl fails: 13,926 of 30,707 registers' next states differ from the RTL (5 named), 39 undecided, 471 of 962 SRAM inputs; the same on the placed database before any repair (13,927, run 29), so it comes with synthesis; registers of equal names stay unpaired (FIFO write selects, the state banks' read_out copies, held_valid) | 28 at 1376c43; 29 | open (`tb/pending`) |
