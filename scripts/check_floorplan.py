@@ -15,7 +15,8 @@ from pathlib import Path
 import odb
 
 ROOT = Path(__file__).resolve().parent.parent
-UTILIZATION = (0.50, 0.54)
+# 52 +- 1%, the window of scripts/check_utilization.py
+UTILIZATION = (0.51, 0.53)
 ASPECT = (1.18, 1.22)
 CHANNEL_UM = (12.0, 15.0)
 CHAINS = 24
