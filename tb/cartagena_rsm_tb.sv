@@ -2617,7 +2617,10 @@ module cartagena_rsm_tb;
     older_fields_case(4);
     older_fields_case(8);
     for (int count = 8; count <= 10; count++) stale_runs_phase(count);
+    early_replay_case(0);
     expect_clean();
+    expect_count[10] = 1;
+    expect_count[11] = 1;
   endtask
 
   // connections half on each port park [1200, 1500) behind a hole; while the buffer manager takes no request
@@ -2646,8 +2649,117 @@ module cartagena_rsm_tb;
     no_loss_check($sformatf("%0d runs passed with requests held", count), losses_before, group);
   endtask
 
+  // the buffer manager answers a handle with stream bytes [offset, offset + length) of the connection instead of
+  // the segment parked there
+  function automatic void replace_parked(int handle, connection_stream connection, int offset, int length);
+    parked_segment segment;
+    logic [31:0] sequence_number;
+    segment = store[handle];
+    sequence_number = connection.sequence_at(offset);
+    segment.user[45:14] = sequence_number;
+    segment.user[13:0] = 14'(length);
+    segment.data.delete();
+    segment.keep.delete();
+    segment.last.delete();
+    for (int b = 0; b < (int'(sequence_number[4:0]) + length + 31) / 32; b++) begin
+      logic [255:0] data;
+      logic [31:0] keep;
+      data = '0;
+      keep = '0;
+      for (int lane = 0; lane < 32; lane++) begin
+        int position;
+        position = 32 * b + lane - int'(sequence_number[4:0]);
+        if (position >= 0 && position < length) begin
+          data[8*lane+:8] = connection.bytes[offset + position];
+          keep[lane] = 1'b1;
+        end
+      end
+      segment.data.push_back(data);
+      segment.keep.push_back(keep);
+      segment.last.push_back(1'b0);
+    end
+    connection.was_parked(offset, length);
+  endfunction
+
+  // a connection closes its first hole while the buffer manager holds every replay, a blocker's walk then waits
+  // with eight requests outstanding, and two forwards past open runs fill the stale-run buffer. The buffer manager
+  // answers the closed run's first request with later bytes, up to the end of the next run. That early replay is
+  // kept up to the next run, whose record closes, and counts one loss and one protocol error.
+  task automatic early_replay_case(int port);
+    connection_stream early;
+    connection_stream blocker;
+    connection_stream group[$];
+    logic [31:0] losses_before;
+    logic [31:0] errors_before;
+    logic [31:0] errors_after;
+    int handle;
+    early = new_connection(port, $sformatf("early replay %0d", port));
+    while (early.size() < 4000) add_frames(early, 1, 40, 300);
+    expect_frames(early);
+    group.push_back(early);
+    send_segment(early, 0, 1000);
+    for (int i = 0; i < 3; i++) send_segment(early, 1200 + 100 * i, 100, default_options(), 1'b0, 0);
+    send_segment(early, 1700, 200, default_options(), 1'b0, 0);
+    blocker = new_connection(1 - port, $sformatf("early replay blocker %0d", port));
+    while (blocker.size() < 2000) add_frames(blocker, 1, 40, 300);
+    expect_frames(blocker);
+    group.push_back(blocker);
+    send_segment(blocker, 0, 1000);
+    for (int i = 0; i < 10; i++) send_segment(blocker, 1200 + 20 * i, 20, default_options(), 1'b0, 0);
+    for (int k = 0; k < 2; k++) begin
+      connection_stream passing;
+      passing = new_connection(k, $sformatf("early replay passing %0d.%0d", port, k));
+      while (passing.size() < 3000) add_frames(passing, 1, 40, 300);
+      expect_frames(passing);
+      group.push_back(passing);
+      send_segment(passing, 0, 1000);
+      send_segment(passing, 1200, 300, default_options(), 1'b0, 0);
+    end
+    drain();
+    read_counter(10, losses_before);
+    read_counter(11, errors_before);
+
+    // replays held, walker stopped, stale-run buffer full
+    replay_latency = 100000;
+    send_segment(early, 1000, 200);
+    wait_macs();
+    wait_cycles(100);
+    send_segment(blocker, 1000, 200);
+    wait_macs();
+    wait_cycles(100);
+    for (int k = 2; k < 4; k++) send_segment(group[k], 1000, 700);
+    wait_macs();
+    wait_cycles(100);
+
+    // the early answer
+    handle = -1;
+    for (int i = 0; i < 512; i++) begin
+      if (store[i] != null && store[i].complete && store[i].user[54:46] == early.tid
+          && store[i].user[45:14] == early.sequence_at(1200)) handle = i;
+    end
+    if (handle < 0 || !store[handle].requested) begin
+      fail($sformatf("%s: the first handle of the closed run was not requested", early.name));
+    end else begin
+      replace_parked(handle, early, 1300, 600);
+    end
+    cut_window(early, 1200, 1300, 1'b1);
+    relocks_due++;
+    replay_latency = 6;
+    drain();
+    send_range(early, 1900, early.size(), 500);
+    send_range(blocker, 1400, blocker.size(), 500);
+    for (int k = 2; k < 4; k++) send_range(group[k], 1700, group[k].size(), 500);
+    drain();
+    read_counter(11, errors_after);
+    if (errors_after - errors_before != 1) begin
+      fail($sformatf("%s: protocol error counter rose by %0d, expected 1", early.name, errors_after - errors_before));
+    end
+    no_loss_check(early.name, losses_before, group, 1);
+  endtask
+
   // loss counter, parked handles and frames of one case, after it has drained
-  task automatic no_loss_check(string name, logic [31:0] losses_before, connection_stream connections[$]);
+  task automatic no_loss_check(string name, logic [31:0] losses_before, connection_stream connections[$],
+                               int losses = 0);
     logic [31:0] losses_after;
     int unrequested;
     int missing;
@@ -2664,7 +2776,9 @@ module cartagena_rsm_tb;
     end
     $display("%s: loss counter up by %0d, %0d parked handles not requested, %0d frames not delivered", name,
              losses_after - losses_before, unrequested, missing);
-    if (losses_after != losses_before) fail($sformatf("%s: loss counter rose by %0d", name, losses_after - losses_before));
+    if (losses_after - losses_before != losses) begin
+      fail($sformatf("%s: loss counter rose by %0d, expected %0d", name, losses_after - losses_before, losses));
+    end
     if (unrequested > 0) fail($sformatf("%s: %0d parked handles never requested", name, unrequested));
     if (missing > 0) fail($sformatf("%s: %0d frames never delivered", name, missing));
   endtask
