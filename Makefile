@@ -87,8 +87,10 @@ export ROUTE_HOLD_REPAIR ?= 1
 
 # memory and swap that the detailed router needs (flow/route.tcl stops
 # before routing when the host has less): its resident and swapped size
-# reached 54.8 GB at the end of the first iteration at 12 threads (run 15)
-export ROUTE_MEMORY_GB ?= 60
+# reached 54.8 GB at the end of the first iteration at 12 threads (run 15),
+# and 62.8 GB at the start of the second in run 36, where the host's
+# out-of-memory killer stopped it with three bench compiles beside it
+export ROUTE_MEMORY_GB ?= 64
 
 # the detailed router's last iteration, counted from 0. Once fewer than
 # its threshold of markers are left it changes to flows that route a
