@@ -128,7 +128,6 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion
 # incremental pass routes the nets taken out above, and passes that work
 # only around markers follow.
 if {[dict size $changed] > 0} {
-  known_stubborn_pins changed
   route_with_retries $::env(REPORTS)/eco_drc.rpt
 }
 

@@ -215,7 +215,6 @@ dict for {name net} $changed {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_eco_finish.rpt
 
-known_stubborn_pins changed
 route_with_retries $::env(REPORTS)/eco_finish_drc.rpt
 
 source flow/fillers.tcl

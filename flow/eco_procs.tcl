@@ -303,23 +303,6 @@ proc changed_nets {before extracted_pins} {
   return $changed
 }
 
-# the wires of the pins' nets taken out and the nets added to the dict
-# named by changed_name: the pins on which the router stopped with DRT-1231
-# in runs 26 and 27, on untouched scan enable nets, each after a new pin
-# access and part of its incremental pass
-proc known_stubborn_pins {changed_name} {
-  upvar $changed_name changed
-  foreach pin {
-    {merge/source_r.queue.slots\[994\]$_DFF_P_/SE}
-    {engine/flight_returns\[13\]$_SDFF_PP0_/SE}
-    {merge/frame_candidate\[877\]$_DFF_P_/SE}
-  } {
-    set net [take_out_pin_net $pin]
-    dict set changed [$net getName] $net
-    puts "eco: wires of [$net getName] on $pin taken out"
-  }
-}
-
 # the net on a pin (INSTANCE/PIN), with its wires taken out; a pin that is
 # not in the database, or on no net, stops the stage
 proc take_out_pin_net {pin} {

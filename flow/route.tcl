@@ -150,9 +150,12 @@ if {$routed ne ""} {
     # each make a worker for every tile (about 50 minutes each at 47 GB in
     # run 25) before its marker iterations. The router is stepped as in the
     # ECO stage instead: one incremental pass finds the snapshot's markers,
-    # and up to ROUTE_END_ITER passes work only around them
+    # and up to ROUTE_END_ITER passes work only around them. A pin left
+    # without an access point by the snapshot's wires stops it with
+    # DRT-1231 (run 36, 18 minutes into the incremental pass), and the
+    # pin's net is then taken out and the route started again
     source flow/eco_procs.tcl
-    eco_route $::env(REPORTS)/route_drc.rpt
+    route_with_retries $::env(REPORTS)/route_drc.rpt
   }
   # the routed database is written before the report is copied, so that a
   # folder with both holds a whole route (the router's own snapshot after
