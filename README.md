@@ -242,8 +242,8 @@ the chains stitched by leaf clock net (run 16) and the third tree rework
 | four-state reset simulation | no control output unknown after reset | 0 of 8 unknown on the final netlist | 28 at 1376c43 | met |
 | bench on the netlists (gatesim) | every run passes on the synthesized and final netlists, from random and all-ones starts | the whole run at 1376c43 failed every test at the first ring access from random or all-ones start (the bench read the ring node's power-up output as a frame; the RTL bench fails the same way from all-ones state); with the bench fix of 1b70942, 24 of 24 pass (`signoff run --only bench,coverage,mutants,gatesim`) | 28 | met at 1b70942, function groups only |
 | netlists against the synthesized netlist and the RTL | equiv and rtl pass | equiv passes; rtl fails: 13,926 of 30,707 registers' next states differ from the RTL (5 named), 39 undecided, 471 of 962 SRAM inputs; the same on the placed database before any repair (13,927, run 29), so it comes with synthesis; registers of equal names stay unpaired (FIFO write selects, the state banks' read_out copies, held_valid) | 28 at 1376c43; 29 | open (`tb/pending`) |
-| coverage | 90% of lines and branches | 97.95% of lines and 97.32% of branches at 679628f; 98.4% and 97.8% at 83f5371 | `signoff run --only lock,design,bench,coverage,mutants` at 679628f (run 35) and at 83f5371 (run 33) | met |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 14 of 20 in control at 679628f; 28 of 30 and 16 of 20 at 83f5371. Survivors 3 and 16 (the merge's take_second and its clock enable), 18 (the clip's occupied bit inverted, reached only by a replayed protocol error into a full stale-run buffer; no test yet), and control 90 (an in-flight hit on entry 4 ignored, which only delays an acceptance; no test yet), 92, 96, 99 and 109, whose reasons stand in `tb/pending` | same runs | met |
+| coverage | 90% of lines and branches | 98.54% of lines and 97.67% of branches at 488072a; 97.95% and 97.32% at 679628f | `signoff run --only lock,design,bench,coverage,mutants` at 488072a and at 679628f (run 35) | met |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 15 of 20 in control at 488072a (one more control mutant proved equivalent); 27 of 30 and 14 of 20 at 679628f. Survivors 3 and 16 (the merge's take_second and its clock enable) and control 90 (an in-flight hit on entry 4 ignored, which only delays an acceptance), 92, 96, 99 and 109, whose reasons stand in `tb/pending` | `signoff run --only lock,design,bench,coverage,mutants` at 488072a | met |
 
 The block is about three times the planned size of about 50,000 placed
 cells. The plan's own storage sets most of the flops: two 8-entry FIFOs of
@@ -293,10 +293,13 @@ was padded or cut.
   lost, and the resync run sends the fifth record. A port hold and serving
   the replay first were both tried and made it worse or moved the stall to
   port B (run 34).
-- Two sign-off mutants at 679628f have no test yet: 18 (the clip of a
-  replayed protocol error into a full stale-run buffer) and control 90 (an
-  in-flight hit on entry 4 ignored at the acceptance). The draw passes its
-  limits with them (`tb/pending`).
+- Control mutant 90 (an in-flight hit on entry 4 ignored at the
+  acceptance) survives at 488072a. It only delays an acceptance while no
+  spare entry is left, which scratch runs reached only with the egress
+  throttled, and no rule of the specification fixes that cycle
+  (`tb/pending`). Mutant 18 is caught since 94338b0 by the backpressure
+  run's early replay past an open run with the stale-run buffer full; that
+  case needs a buffer manager that answers a handle with later bytes.
 - The bench is judged at RESYNC_CHECKS 8 only (`tb/pending`,
   bench_resync_checks).
 - Routing of the ECO finish stage (`FINISH_ROUTE` at 1): its repeaters for
