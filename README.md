@@ -225,8 +225,8 @@ the chains stitched by leaf clock net (run 16) and the third tree rework
 | rx_tready at line rate | never low while the MAC has a beat, also with 60-byte frames back to back | 60-byte frames with 1 to 6 payload bytes, one or two connections a port: no low cycle, also at five phases of port B against port A with two connections a port in turn; a port with a backlog of 60-byte frames takes one segment in 5.08 core cycles against the line's 6.56 with the other port at line rate, and 5.000 with both ports back to back; closing hole at full load (design review S3) at buffer manager latencies 2 to 6, with the replay decided before or after port A's next header, and with a second hole open: no low cycle (40 to 44 rx cycles in six of ten phases each at 3089f2c and aff87a4). Three and four connections a port in turn, 200 segments a port and 3,000 bytes a connection: no low cycle, 6.56 core cycles a segment a port (9.72 to 9.98 with the four in-flight entries of 3da74d3), also beside a replay of 200 64-byte segments a port (a scratch copy of the bench at c3455d5, not a committed test). Not met with one free handle on port A at a closing hole (34 to 36 rx cycles, measured by the workload run) | workload run at d78891f (`signoff run --only lock,design,bench,coverage,mutants`) | met, apart from the one-handle case that the integration notes allow |
 | no data lost on legal input | every accepted byte delivered | walk queue full, handles short behind a replay, bytes past a covered run, takeover, tiny-segment hunt, an error that cuts a frame before its length is known, a closing segment with a MAC error, a retransmission that covers a run under replay and the next run, an early or in-order segment over two holes, a repair followed by a loss, a replayed segment whose slot other connections took: their tests pass. A forward, covering park or takeover that finds the stale-run buffer full defers its stale walk and holds its port (engine section, Deferred stale walks), and a park over runs that ends with a MAC error leaves them in the records: the backpressure run's eight to ten connections passing their runs while the buffer manager takes no request, and the errors run's covering parks in error, deliver every byte, and so does the resync run's held-back segment that joins the run under replay to the next run. A replayed segment that came back early (a protocol error) is still clipped when the buffer is full (engine section, Closing and retiring records) | every sign-off run at d78891f | met in the bench |
 | in-order latency | <= 20 core cycles | 20 counted from the MAC beat plus 2 cycles (an upper bound), bench at 5d4ae9a; 17 from the ingress FIFO read (bench probe, `make bench_extra` at 85f82d7, whose fill-during-replay run passes too) | run 32 | met, with no margin on the bound |
-| skew per domain, SS | 80 ps | core_clk 73.8, rx_a 41.7, rx_b 36.9, ring 5.0 on the routed block (project's clock tree check, extracted, derates, SRAM pins included) | 28 at 1376c43 | met |
-| insertion delay, SS | 350 ps | core_clk 366.3, rx_a 319.4, rx_b 320.2, ring 315.4 on the routed block (same check); 365.3 ps for core_clk on placement estimates with the third tree rework (run 18) | 28 at 1376c43; 18 | open (core_clk) |
+| skew per domain, SS | 80 ps | core_clk 60.8, rx_a 62.5, rx_b 59.7, ring 3.4 on run 36's global-routed database (placement estimates); core_clk 73.8, rx_a 41.7, rx_b 36.9, ring 5.0 on run 28's routed block (project's clock tree check, extracted, derates, SRAM pins included) | 36 at 7cf2200; 28 at 1376c43 | met on both |
+| insertion delay, SS | 350 ps | core_clk 397.3, rx_a 361.5, rx_b 364.3, ring 366.2 on run 36's global-routed database (RTL of 7cf2200, placement estimates, same check); core_clk 366.3, rx_a 319.4, rx_b 320.2, ring 315.4 on run 28's routed block (extracted) | 36 at 7cf2200; 28 at 1376c43 | open (every domain) |
 | hold buffers | under 10% of cell area | 3.94% of standard-cell area (13,543 BUFx2) on the final database | 28 at 1376c43 | met |
 | idle power with the links quiet | at most 15% of full load | 3.20% (49.50 mW under load, 1.59 mW quiet; TT, extracted parasitics of the routed block, activity from the workload and quiet runs) | 28 at 1376c43 | met |
 | SLVT share | at most 32% of cells | 6.91% of 160,820 cells on the final database (6.37% before the threshold swaps) | 28 at 1376c43 | met |
