@@ -203,16 +203,28 @@ proc eco_route {report} {
 
 # the route, run again when the router stops on a pin without an access
 # point (DRT-1231): the error names only its code, so the pins are read
-# from the stage's log and their nets' wires are taken out too, up to
-# six times, as the sign-off command's help on closing advises for
-# DRT-1231 in an ECO route. Each start costs a pin access of about 7
-# minutes and the part of the incremental pass before the pin (run 28:
-# three starts, each on a new pin)
-proc route_with_retries {report} {
+# from the stage's log and their nets' wires are taken out too, as the
+# sign-off command's help on closing advises for DRT-1231 in an ECO route.
+# Each start costs a pin access of about 10 minutes and the part of the
+# incremental pass before the pin (run 28: three starts, each on a new
+# pin; run 36: seven pins in the first start and a new one in the next).
+# The pins found are added to the file known, if one is given, and a
+# later start on the same database takes their nets out before its first
+# try.
+proc route_with_retries {report {known ""}} {
   set log $::env(LOGS)/[file rootname [file tail $::env(OUTPUT)]].log
   set handled {}
+  if {$known ne "" && [file exists $known]} {
+    set f [open $known r]
+    foreach pin [split [string trim [read $f]] "\n"] {
+      set net [take_out_pin_net $pin]
+      dict set handled $pin 1
+      puts "eco: $pin found without access point before, wires of [$net getName] taken out"
+    }
+    close $f
+  }
   for {set attempt 0} {[catch {eco_route $report} message]} {incr attempt} {
-    if {![string match *DRT-1231* $message] || $attempt >= 6} {
+    if {![string match *DRT-1231* $message] || $attempt >= 12} {
       error $message
     }
     set f [open $log r]
@@ -226,6 +238,11 @@ proc route_with_retries {report} {
       dict set handled $pin 1
       set net [take_out_pin_net $pin]
       puts "eco: DRT-1231 on $pin, wires of [$net getName] taken out"
+      if {$known ne ""} {
+        set f [open $known a]
+        puts $f $pin
+        close $f
+      }
       incr fresh
     }
     if {$fresh == 0} {

@@ -155,7 +155,7 @@ if {$routed ne ""} {
     # DRT-1231 (run 36, 18 minutes into the incremental pass), and the
     # pin's net is then taken out and the route started again
     source flow/eco_procs.tcl
-    route_with_retries $::env(REPORTS)/route_drc.rpt
+    route_with_retries $::env(REPORTS)/route_drc.rpt $snapshots/no_access_pins
   }
   # the routed database is written before the report is copied, so that a
   # folder with both holds a whole route (the router's own snapshot after
