@@ -337,12 +337,12 @@ stage reports, with the macros where it says so.
      - 37,703 with macros (59%, global route); synthesis 23,086.6
    * - 36 the same to global route, runs bit removed; detailed route started
      - 7cf2200, flow of e177765 (8 threads); route stage of ebd2d74 (12, then 8 threads)
-     - global route; detailed route iteration 0 (110,803 markers), resumed starts stopped by memory and DRT-1231
+     - global route; detailed route iteration 0, then stopped by memory and DRT-1231 and resumed
      - -148.7 after placement repair, -156.7 placed; -61.7 after the tree; -2.1 at global route
      - -38.1 placed; -11.2; -0.002
      - +5.0 ps at global route
      - 0
-     - not routed
+     - 110,803 markers after iteration 0
      - 37,821 with macros (59%, global route); synthesis 23,125.3
 
 Records:
