@@ -125,6 +125,19 @@ nearly the same netlist ended at -57.1, -79.0 and -148.7 ps. No layout of
 this RTL has a detailed route, and the layout figures below are still
 those of run 28 and its RTL of 28e8814 unless a row names a later run.
 
+Run 36's global-routed database went into the detailed route: the
+router's first iteration at 12 threads left 110,803 markers after 76
+minutes, and the host's out-of-memory killer stopped it early in the
+second (62.8 GB of memory and swap). Started again at 8 threads from the
+snapshot, the stepped route stopped twice on flop pins without an access
+point (DRT-1231); the stage now takes such a pin's net out, starts again
+and keeps the pins for later starts (record 36, route memory and pin
+access). The route had not finished when these figures were written. On
+the global-routed database the project's clock tree check reads every
+domain's insertion at SS over 350 ps (core_clk 397.3 ps), and the scan
+chains of core_clk hold 1,490 flops against the plan's 1,400 (open
+items).
+
 The layout of run 28 was built as follows. Run 25 took the RTL of 28e8814
 with the flow of 203d3e7 from an empty build folder to its first finished
 detailed route (3 hours 52 minutes, 58.3 GB of memory and swap at peak);
