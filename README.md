@@ -270,8 +270,9 @@ was padded or cut.
 
 - Layout: the RTL of d78891f reached global routing in run 35 at -14.2
   ps of setup, and that of 7cf2200 in run 36 at -2.1 ps, where runs 33 and
-  34 reached +3.1 and +2.9 ps. Run 36's build folder holds its databases
-  up to global routing. The
+  34 reached +3.1 and +2.9 ps. Run 36's detailed route was started from
+  its global-routed database (record 36, route memory and pin access) and
+  had not finished at this commit. The
   placement repair leaves 79 ps (run 34: met). The worst placed path runs
   from the repair's undo kind through the record edit into the staged hole
   records (-89.9 ps, a node of 33 loads left at 268 ps of slew), then the
@@ -289,8 +290,16 @@ was padded or cut.
   (1,748 um2 on run 34's database, 6,247 load-slew buffers). Recovering
   area on paths with slack (repair_timing -recover_power) gave back 265
   um2 on run 34's database but ruined the failing paths of run 35's, and
-  is not used. Nothing of the function is to be cut to meet the figure;
-  cheaper select trees and a smaller in-flight entry are the next steps.
+  is not used. Nothing of the function is to be cut to meet the figure.
+  Cheaper implementations measured at synthesis give about 0.3 point (one
+  write-data register shared by both ports' banks of a kind, no flops for
+  62 unread bits), and writing the hole word through to its bank instead
+  of holding it in every in-flight entry would give about 1.2 points more
+  but changes the engine's pipeline rules (`tb/pending`, utilization). No
+  change found so far reaches 53% without the placement repair's buffers.
+- Scan chains: the 24 chains cannot hold the 33,817 flops at 1,400 or
+  fewer; the 19 core_clk chains hold 1,490 (`tb/pending`,
+  floorplan.scan_length).
 - The reported input of the port-service fault (both ports at line rate,
   two connections a port in turn, independent rx phases) did not drop
   rx_tready on the bench at 3089f2c in several hundred phase choices; the
@@ -341,20 +350,23 @@ was padded or cut.
   on the scan-swapped floorplan database. The core outline is now a fixed
   setting at the frozen 276.48 x 231.12 um (366ce9d), so the extra flops
   raise the utilization; the check has not run on a finished layout.
-- Clock insertion: core_clk 366.3 ps against 350 on the routed block
-  (run 28); the tree stage's latest core_clk sink reads 393.2 ps on the
+- Clock insertion: every domain over 350 ps at SS on run 36's
+  global-routed database (core_clk 397.3 ps, placement estimates);
+  core_clk 366.3 ps on run 28's routed block; the tree stage's latest core_clk sink reads 393.2 ps on the
   RTL of 3089f2c and 381.8 ps on that of 83f5371 (run 33, placement
   estimates). The latest sink's path passes ten stages, and groups of 12
   or 16 leaf gates under each tree buffer in place of 8 left it at 394.7
   and 413.2 ps (run 33), so cluster size is not the lever; a trunk with one
   driver for each root gate is the next step.
-- A route stage started again on a snapshot now steps the router as the
-  ECO stage does (one incremental pass, then passes around the markers),
-  where the router's own schedule would make three passes over every tile
-  first (about 50 minutes each); this path has not run yet.
-- Six mutants survive the draw at 83f5371 (3 and 16; control 91, 96, 99
-  and 109), each changing no output by the reasoning and scratch runs in
-  `tb/pending`; none is proved.
+- A route stage started again on a snapshot steps the router as the ECO
+  stage does (one incremental pass, then passes around the markers). In
+  run 36 it stopped on flop pins without an access point (DRT-1231) in
+  each of its first two starts; whether it finishes with the nets of the
+  eight pins taken out was not known at this commit.
+- Seven mutants survive the draw at 488072a (3 and 16; control 90, 92, 96,
+  99 and 109), each changing no output, or only a cycle that no rule
+  fixes, by the reasoning and scratch runs in `tb/pending`; none is
+  proved.
 - Two of the new tests depend on timing: the reorder run's case r10
   catches mutant 17 only while the replay returns before the errored
   segment ends (buffer manager latency 10 to 100 cycles; the case uses
