@@ -254,7 +254,7 @@ the chains stitched by leaf clock net (run 16) and the third tree rework
 | scan | 24 chains of at most 1,400 flops, one domain each | 24 chains, one domain each, 33,817 scan flops: 19 core chains of 1,489 or 1,490 flops (over the limit), rx chains of 1,348, the ring chain of 124; 14.90 us a load at 100 MHz (run 36 at 7cf2200, global routing). The shift simulation through every chain last ran on run 28's final netlist (30,788 flops) | 36 at 7cf2200; 28 at 1376c43 | open (`tb/pending`, floorplan.scan_length) |
 | four-state reset simulation | no control output unknown after reset | 0 of 8 unknown on the final netlist | 28 at 1376c43 | met |
 | bench on the netlists (gatesim) | every run passes on the synthesized and final netlists, from random and all-ones starts | the whole run at 1376c43 failed every test at the first ring access from random or all-ones start (the bench read the ring node's power-up output as a frame; the RTL bench fails the same way from all-ones state); with the bench fix of 1b70942, 24 of 24 pass (`signoff run --only bench,coverage,mutants,gatesim`) | 28 | met at 1b70942, function groups only |
-| netlists against the synthesized netlist and the RTL | equiv and rtl pass | equiv passes; rtl fails: 13,926 of 30,707 registers' next states differ from the RTL (5 named), 39 undecided, 471 of 962 SRAM inputs; the same on the placed database before any repair (13,927, run 29), so it comes with synthesis; registers of equal names stay unpaired (FIFO write selects, the state banks' read_out copies, held_valid) | 28 at 1376c43; 29 | open (`tb/pending`) |
+| netlists against the synthesized netlist and the RTL | equiv and rtl pass | on run 36's global-routed database (RTL of 7cf2200, after scan, the placement repair, the tree and global routing's repair): equiv passes, and rtl proves 688 of 688 outputs, 33,769 of 33,769 registers' next states, their clocks and resets and 962 of 962 macro inputs equal to the RTL; structure and crossings pass there too. On run 28's final netlist rtl failed (13,926 of 30,707 registers unpaired), before synthesis kept every flop | `signoff run -D layout=5_1_global_route --only equiv,rtl,structure,crossings` at 448690f; 28 at 1376c43 | met on the global-routed database; the final database is not built |
 | coverage | 90% of lines and branches | 98.54% of lines and 97.67% of branches at 488072a; 97.95% and 97.32% at 679628f | `signoff run --only lock,design,bench,coverage,mutants` at 488072a and at 679628f (run 35) | met |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 15 of 20 in control at 488072a (one more control mutant proved equivalent); 27 of 30 and 14 of 20 at 679628f. Survivors 3 and 16 (the merge's take_second and its clock enable) and control 90 (an in-flight hit on entry 4 ignored, which only delays an acceptance), 92, 96, 99 and 109, whose reasons stand in `tb/pending` | `signoff run --only lock,design,bench,coverage,mutants` at 488072a | met |
 
@@ -347,9 +347,10 @@ was padded or cut.
   around them (run 31). Synthesis now keeps every flop, the synchronizer
   stages are a packed array, and six flops that loaded a constant are
   constants, so the check proves every register, output and macro input
-  on the scan-swapped floorplan database. The core outline is now a fixed
-  setting at the frozen 276.48 x 231.12 um (366ce9d), so the extra flops
-  raise the utilization; the check has not run on a finished layout.
+  on run 36's global-routed database (33,769 registers). The core outline
+  is now a fixed setting at the frozen 276.48 x 231.12 um (366ce9d), so
+  the extra flops raise the utilization; the check has not run on a
+  finished layout.
 - Clock insertion: every domain over 350 ps at SS on run 36's
   global-routed database (core_clk 397.3 ps, placement estimates);
   core_clk 366.3 ps on run 28's routed block; the tree stage's latest core_clk sink reads 393.2 ps on the
