@@ -250,7 +250,7 @@ the chains stitched by leaf clock net (run 16) and the third tree rework
 | slew at SS, TT, FF | Liberty's 320 ps | 27 pins over at SS, 15 at TT, 16 at FF (worst engine/_53411__split34/SE, 342.4 ps at SS: clock-gate SE pins at the far end of scan-enable nets, and long data nets); the finish stage's repeaters for them wait for its route, and the ECO stage now splits every net within 30 ps of the limit (9b599fa; on run 29's snapshot after iteration 0 the worst pin then read 287.9 ps, before any route) | 27; 28 at 1376c43; 29 | open (`tb/pending`) |
 | port budgets | MAC 512 ps, egress 410 ps, park and replay 563 ps, ring 5 ns | in the SDC; every port path met at every corner in both modes in the sign-off command's timing of the routed block | 28 at 1376c43 | met |
 | macro area | 9,799 um2 | 9,799 um2 (six macros) | 13 | met |
-| size | synthesized cells at most 1.5 times the limits' setting of 312,000 | 173,407 cells and 23,086.6 um2 at synthesis with every flop kept (run 35; 162,229 and 21,589.4 um2 in run 34); the sign-off command's size check passes on run 31's database of f4a8e0f (135,053 cells, buffers and ties aside) | 31 at f4a8e0f; 35 at d78891f | met |
+| size | synthesized cells at most 1.5 times the limits' setting of 312,000 | 173,886 cells and 23,125.3 um2 at synthesis with every flop kept (run 36; 162,229 and 21,589.4 um2 in run 34); the sign-off command's size check passes on run 36's global-routed database (147,081 cells, buffers and ties aside), where placement, grid and macros pass too | `signoff run -D layout=5_1_global_route --only size,placement,macros,grid` at fe06ca8 | met |
 | scan | 24 chains of at most 1,400 flops, one domain each | 24 chains, one domain each, 33,817 scan flops: 19 core chains of 1,489 or 1,490 flops (over the limit), rx chains of 1,348, the ring chain of 124; 14.90 us a load at 100 MHz (run 36 at 7cf2200, global routing). The shift simulation through every chain last ran on run 28's final netlist (30,788 flops) | 36 at 7cf2200; 28 at 1376c43 | open (`tb/pending`, floorplan.scan_length) |
 | four-state reset simulation | no control output unknown after reset | 0 of 8 unknown on the final netlist | 28 at 1376c43 | met |
 | bench on the netlists (gatesim) | every run passes on the synthesized and final netlists, from random and all-ones starts | the whole run at 1376c43 failed every test at the first ring access from random or all-ones start (the bench read the ring node's power-up output as a frame; the RTL bench fails the same way from all-ones state); with the bench fix of 1b70942, 24 of 24 pass (`signoff run --only bench,coverage,mutants,gatesim`) | 28 | met at 1b70942, function groups only |
