@@ -78,7 +78,9 @@ on any other netlist.
    * - 4
      - 8
      - iteration 0, eight nets taken out
-     - running when this record was written
+     - eleven new pins without access point by 40% of the incremental
+       pass (FIFO storage, queue, counter and frame-path flops); running
+       when this record was written
 
 Clock tree, threshold voltages and hold buffers
 -----------------------------------------------
@@ -90,6 +92,12 @@ at SS over 350 ps (core_clk 397.3 ps over 28,307 clock pins, the rx trees
 core_clk's mean arrival), with skew at 62.5 ps or less. SLVT cells are
 7.12% of the standard cells (limit 32%), and 15,749 hold buffers take
 4.13% of the standard-cell area (limit under 10%).
+
+The pins are spread over the block rather than in one region, so taking
+out one net a pin at a time may take several more starts. Routing every
+net again from the snapshot's guides, or a route in one start from the
+global-routed database at 12 threads (run 25 took 3 hours 52 minutes),
+are the alternatives.
 
 What was not run: the rest of the detailed route, the ECO, finish and
 final stages, the sign-off command on a routed database and the

@@ -362,8 +362,10 @@ was padded or cut.
 - A route stage started again on a snapshot steps the router as the ECO
   stage does (one incremental pass, then passes around the markers). In
   run 36 it stopped on flop pins without an access point (DRT-1231) in
-  each of its first two starts; whether it finishes with the nets of the
-  eight pins taken out was not known at this commit.
+  each of its first two starts, and its fourth start, with the nets of
+  those eight pins taken out, met eleven new ones by 40% of its pass, so
+  this way of resuming may not converge; a route in one start at 12
+  threads is the alternative.
 - Seven mutants survive the draw at 488072a (3 and 16; control 90, 92, 96,
   99 and 109), each changing no output, or only a cycle that no rule
   fixes, by the reasoning and scratch runs in `tb/pending`; none is
