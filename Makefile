@@ -85,12 +85,20 @@ export ROUTE_ITERATIONS := 30
 export ROUTE_ALLOW_CONGESTION := 0
 export ROUTE_HOLD_REPAIR ?= 1
 
-# memory and swap that the detailed router needs (flow/route.tcl stops
-# before routing when the host has less): its resident and swapped size
-# reached 54.8 GB at the end of the first iteration at 12 threads (run 15),
-# and 62.8 GB at the start of the second in run 36, where the host's
-# out-of-memory killer stopped it with three bench compiles beside it
-export ROUTE_MEMORY_GB ?= 64
+# the detailed router's tiles, in global-route cells (its own schedule
+# uses 7), and the allocator that the stages which route preload: with
+# both, the router's own peak was 30.9 GB through iteration 2 of run
+# 38 on a host without swap, where with its own tiles and the C library's
+# allocator it had held up to 74 GB with swap (run 37); see the router's
+# memory in flow/eco_procs.tcl
+export ROUTE_TILE_GCELLS := 14
+export ROUTE_MALLOC ?= $(firstword $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2 /usr/lib64/libjemalloc.so.2))
+$(BUILD)/5_2_route.odb $(BUILD)/5_3_eco.odb $(BUILD)/5_4_eco_finish.odb: private export LD_PRELOAD = $(ROUTE_MALLOC)
+
+# memory and swap that the detailed router needs, run 38's peak and about
+# a sixth more for the host: each stage that routes stops before routing
+# when the host has less
+export ROUTE_MEMORY_GB ?= 36
 
 # the detailed router's last iteration, counted from 0. Once fewer than
 # its threshold of markers are left it changes to flows that route a
@@ -195,10 +203,10 @@ $(eval $(call stage,3_4_placed,place_detail.tcl,$(BUILD)/3_3_repair.odb,$(BUILD)
 $(eval $(call stage,4_1_cts,cts.tcl,$(BUILD)/3_4_placed.odb,$(BUILD)/4_1_cts.odb,$(FUNC_SDC) flow/scan_restitch.tcl,$(SETUP_MARGIN_PS) $(CTS_SETUP_REPAIR) $(HOLD_MARGIN_PS)))
 $(eval $(call stage,4_2_shift_hold,shift_hold.tcl,$(BUILD)/4_1_cts.odb,$(BUILD)/4_2_shift_hold.odb,$(SHIFT_SDC),$(HOLD_MARGIN_PS)))
 $(eval $(call stage,5_1_global_route,global_route.tcl,$(BUILD)/4_2_shift_hold.odb,$(BUILD)/5_1_global_route.odb,$(FUNC_SDC),$(SETUP_MARGIN_PS) $(ROUTE_SETUP_REPAIR) $(HOLD_MARGIN_PS) $(ROUTE_ITERATIONS) $(ROUTE_ALLOW_CONGESTION) $(ROUTE_HOLD_REPAIR)))
-$(eval $(call stage,5_2_route,route.tcl,$(BUILD)/5_1_global_route.odb,$(BUILD)/5_2_route.odb,flow/eco_procs.tcl flow/fillers.tcl,$(ROUTE_END_ITER)))
-$(eval $(call stage,5_3_eco,eco.tcl,$(BUILD)/5_2_route.odb,$(BUILD)/5_3_eco.odb,$(FUNC_SDC) $(SHIFT_SDC) flow/eco_procs.tcl flow/fillers.tcl flow/extract.tcl,$(ECO_SETUP_MARGIN_PS) $(ECO_SETUP_REPAIR) $(HOLD_MARGIN_PS) $(ROUTE_END_ITER) $(ECO_SLEW_MARGIN_PS) $(ECO_ROUTE)))
+$(eval $(call stage,5_2_route,route.tcl,$(BUILD)/5_1_global_route.odb,$(BUILD)/5_2_route.odb,flow/eco_procs.tcl flow/fillers.tcl,$(ROUTE_END_ITER) $(ROUTE_TILE_GCELLS)))
+$(eval $(call stage,5_3_eco,eco.tcl,$(BUILD)/5_2_route.odb,$(BUILD)/5_3_eco.odb,$(FUNC_SDC) $(SHIFT_SDC) flow/eco_procs.tcl flow/fillers.tcl flow/extract.tcl,$(ECO_SETUP_MARGIN_PS) $(ECO_SETUP_REPAIR) $(HOLD_MARGIN_PS) $(ROUTE_END_ITER) $(ECO_SLEW_MARGIN_PS) $(ECO_ROUTE) $(ROUTE_TILE_GCELLS)))
 $(REPORTS)/eco_drc.rpt: $(BUILD)/5_3_eco.odb ;
-$(eval $(call stage,5_4_eco_finish,eco_finish.tcl,$(BUILD)/5_3_eco.odb,$(BUILD)/5_4_eco_finish.odb,$(FUNC_SDC) $(SHIFT_SDC) $(REPORTS)/eco_drc.rpt flow/eco_procs.tcl flow/fillers.tcl flow/extract.tcl,$(FINISH_SLEW_MARGIN_PS) $(FINISH_SETUP_MARGIN_PS) $(FINISH_HOLD_MARGIN_PS) $(ROUTE_END_ITER) $(FINISH_ROUTE)))
+$(eval $(call stage,5_4_eco_finish,eco_finish.tcl,$(BUILD)/5_3_eco.odb,$(BUILD)/5_4_eco_finish.odb,$(FUNC_SDC) $(SHIFT_SDC) $(REPORTS)/eco_drc.rpt flow/eco_procs.tcl flow/fillers.tcl flow/extract.tcl,$(FINISH_SLEW_MARGIN_PS) $(FINISH_SETUP_MARGIN_PS) $(FINISH_HOLD_MARGIN_PS) $(ROUTE_END_ITER) $(FINISH_ROUTE) $(ROUTE_TILE_GCELLS)))
 $(eval $(call stage,6_final,final.tcl,$(BUILD)/5_4_eco_finish.odb,$(BUILD)/6_final.odb,$(FUNC_SDC),))
 
 $(eval $(call stamp,6_gds,flow/gds.py $(BUILD)/6_final.odb,$(CELL_GDS)))

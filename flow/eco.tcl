@@ -14,6 +14,7 @@ if {!$::env(ECO_ROUTE)} {
   write_db $::env(OUTPUT)
   exit
 }
+check_router_memory
 
 # fillers out, and the global router follows every change from here on
 remove_fillers

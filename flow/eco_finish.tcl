@@ -26,6 +26,7 @@ set db [ord::get_db]
 set route $::env(FINISH_ROUTE)
 
 if {$route} {
+  check_router_memory
   remove_fillers
   global_route -start_incremental
 }

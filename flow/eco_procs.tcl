@@ -1,6 +1,6 @@
-# Procedures of the ECO stage (flow/eco.tcl) and of the ECO finish stage
-# (flow/eco_finish.tcl) on the routed block; the route stage's start on a
-# snapshot (flow/route.tcl) steps the router with eco_route too.
+# Procedures of the route stage (flow/route.tcl), the ECO stage
+# (flow/eco.tcl) and the ECO finish stage (flow/eco_finish.tcl): the
+# router's memory, its stepped passes, and the repairs of the routed block.
 
 # a cell's master without its threshold flavour, and its place: a threshold
 # swap keeps its wires, since the three flavours of a cell differ only in
@@ -179,23 +179,125 @@ proc marker_nets {report changed_name} {
   puts "eco: $markers markers in $report, [dict size $nets] signal nets in them"
 }
 
-# the router stepped: one incremental pass (RipUpMode INCR: only nets
-# without wires are routed), then passes that work only around markers
-# (RipUpMode DRC), with the tiling shifted between passes, until no marker
-# is left or ROUTE_END_ITER such passes have run. The arguments are the
-# router's own (FlexDR::SearchRepairArgs: tile size in global-route cells,
-# offset, maze iterations, DRC, marker and fixed-shape costs, marker decay,
-# rip-up mode 0 DRC or 3 INCR, follow the guides).
+# The router's memory. The detailed router makes a worker for each tile of
+# ROUTE_TILE_GCELLS x ROUTE_TILE_GCELLS global-route cells, bloated by
+# its 2 um safety margin, and a batch keeps the data of every worker that
+# it has run (up to 1,024 workers, a quarter of the tiles at most) until
+# the whole batch ends. With its own tiles of 7 cells, 1,024 workers of
+# 8 x 8 um covered the block once over, and the process held 47 to 55 GB
+# in the first iteration (runs 15 and 36) and up to 74 GB in the second
+# and third (run 37), the growth after the first batch in swap and not
+# touched again. Tiles of 14 cells hold 270 workers of 12 x 12 um a
+# batch, six tenths of that, and the allocator jemalloc (ROUTE_MALLOC,
+# preloaded by the Makefile) hands freed pages back between batches.
+# Each stage that routes checks both before it reads the database.
+proc meminfo_gb {field} {
+  set f [open /proc/meminfo r]
+  set text [read $f]
+  close $f
+  if {![regexp -line "^${field}:\\s+(\\d+) kB" $text -> kb]} {
+    error "route: no $field in /proc/meminfo"
+  }
+  return [expr {$kb / 1048576.0}]
+}
+
+proc check_router_memory {} {
+  set have_gb [expr {[meminfo_gb MemTotal] + [meminfo_gb SwapTotal]}]
+  puts [format "route: memory and swap %.1f GB, required %s GB" $have_gb $::env(ROUTE_MEMORY_GB)]
+  if {$have_gb < $::env(ROUTE_MEMORY_GB)} {
+    error [format "route: the host has %.1f GB of memory and swap, the router needs %s GB (ROUTE_MEMORY_GB)" $have_gb $::env(ROUTE_MEMORY_GB)]
+  }
+  set f [open /proc/self/maps r]
+  set maps [read $f]
+  close $f
+  if {![string match *libjemalloc* $maps]} {
+    error "route: the router runs with jemalloc, which this process has not loaded (ROUTE_MALLOC: '$::env(ROUTE_MALLOC)'; Debian's package libjemalloc2)"
+  }
+  puts "route: jemalloc loaded, tiles of $::env(ROUTE_TILE_GCELLS) global-route cells"
+}
+
+# the process's resident and swapped size, written to log once a minute
+# while the process lives; router_memory_peak reads the largest sum back
+proc watch_router_memory {log} {
+  file delete -force $log
+  exec sh -c "while kill -0 [pid] 2>/dev/null; do awk -v t=\$(date +%H:%M:%S) '/^VmRSS:/ {r=\$2} /^VmSwap:/ {s=\$2} END {printf \"%s %.2f %.2f\\n\", t, r/1048576, s/1048576}' /proc/[pid]/status >> $log; sleep 60; done" &
+}
+
+proc router_memory_peak {log} {
+  set f [open /proc/self/status r]
+  set status [read $f]
+  close $f
+  if {![regexp -line {^VmHWM:\s+(\d+) kB} $status -> hwm]} {
+    error "route: no VmHWM in /proc/self/status"
+  }
+  set peak 0.0
+  set f [open $log r]
+  foreach line [split [read $f] "\n"] {
+    if {[regexp {^\S+ ([0-9.]+) ([0-9.]+)$} $line -> rss swap]} {
+      set peak [expr {max($peak, $rss + $swap)}]
+    } elseif {[string trim $line] ne ""} {
+      error "route: unreadable line in $log: $line"
+    }
+  }
+  close $f
+  return [format "peak resident %.1f GB, largest resident and swapped %.1f GB (sampled each minute)" \
+    [expr {$hwm / 1048576.0}] $peak]
+}
+
+# an offset of the router's own schedule, in its tiles of 7 cells, scaled
+# to tiles of ROUTE_TILE_GCELLS
+proc tile_offset {offset} {
+  return [expr {int(round($offset * $::env(ROUTE_TILE_GCELLS) / 7.0))}]
+}
+
+# the router stepped through the first ROUTE_END_ITER + 1 iterations of
+# its own schedule (FlexDR's strategy: tile size in global-route cells,
+# offset, maze iterations, DRC, marker and fixed-shape costs, marker
+# decay, rip-up mode 1 ALL or 0 DRC, follow the guides), on tiles of
+# ROUTE_TILE_GCELLS cells; its route shape cost is 8 and its marker cost
+# 32. Three passes route every net again, the rest work only around
+# markers. The router stops early once no marker is left.
+proc route_from_global {report} {
+  set tile $::env(ROUTE_TILE_GCELLS)
+  set schedule [list \
+    [list 0 3 8 0 8 1 1] [list -2 3 8 8 8 1 1] [list -5 3 8 8 8 1 1] \
+    [list 0 8 8 32 16 0 0] [list -1 8 8 32 16 0 0] [list -2 8 8 32 16 0 0] \
+    [list -3 8 8 32 16 0 0] [list -4 8 8 32 16 0 0] [list -5 8 8 32 16 0 0]]
+  if {$::env(ROUTE_END_ITER) >= [llength $schedule]} {
+    error "route: ROUTE_END_ITER $::env(ROUTE_END_ITER) is past the [llength $schedule] iterations written here"
+  }
+  file delete -force $report
+  detailed_route -single_step_dr -output_drc $report -drc_report_iter_step 1 -verbose 1
+  for {set iter 0} {$iter <= $::env(ROUTE_END_ITER)} {incr iter} {
+    lassign [lindex $schedule $iter] offset maze drc marker fixed ripup guides
+    set t0 [clock seconds]
+    drt::step_dr $tile [tile_offset $offset] $maze $drc $marker $fixed 0.95 $ripup $guides
+    set markers [detailed_route_num_drvs]
+    puts [format "route: iteration %d, %d markers, %.1f minutes" $iter $markers [expr {([clock seconds] - $t0) / 60.0}]]
+    if {$markers == 0} {
+      break
+    }
+  }
+  drt::step_end
+}
+
+# the router stepped on a routed block: one incremental pass (RipUpMode
+# INCR: only nets without wires are routed), then passes that work only
+# around markers (RipUpMode DRC), with the tiling shifted between passes,
+# until no marker is left or ROUTE_END_ITER such passes have run, all on
+# tiles of ROUTE_TILE_GCELLS cells. The arguments are as in
+# route_from_global, with rip-up mode 3 for INCR.
 proc eco_route {report} {
+  set tile $::env(ROUTE_TILE_GCELLS)
   file delete -force $report
   detailed_route -single_step_dr -output_drc $report -verbose 1
   set t0 [clock seconds]
-  drt::step_dr 7 0 3 8 0 8 0.95 3 1
+  drt::step_dr $tile 0 3 8 0 8 0.95 3 1
   puts "eco: incremental pass, [detailed_route_num_drvs] markers, [expr {[clock seconds] - $t0}] s"
   set offsets {0 -2 -5 -6}
   for {set pass 0} {$pass < $::env(ROUTE_END_ITER) && [detailed_route_num_drvs] > 0} {incr pass} {
     set t0 [clock seconds]
-    drt::step_dr 7 [lindex $offsets [expr {$pass % 4}]] 8 16 32 32 0.95 0 0
+    drt::step_dr $tile [tile_offset [lindex $offsets [expr {$pass % 4}]]] 8 16 32 32 0.95 0 0
     puts "eco: marker pass $pass, [detailed_route_num_drvs] markers, [expr {[clock seconds] - $t0}] s"
   }
   drt::step_end
