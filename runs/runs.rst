@@ -353,6 +353,15 @@ stage reports, with the macros where it says so.
      - 0
      - 111,280 markers after iteration 0, 22,627 after 1, 1,999 after 3, 77 after 8 (75 M2 spacing, 1 M2 short, 1 M3 spacing)
      - 37,821 with macros (59%, global route); synthesis 23,125.3
+   * - 38 the same, route stage on tiles of 14 cells with jemalloc, host without swap
+     - 7cf2200, flow of e177765 (8 threads) to global route; route stage of cf67cf0 (14 threads)
+     - global route (runs 36 and 37's figures); detailed route through iteration 2 of 8, the rest running when recorded
+     - -148.7 after placement repair, -156.7 placed; -61.7 after the tree; -2.1 at global route
+     - -38.1 placed; -11.2; -0.002
+     - +5.0 ps at global route
+     - 0
+     - 74,040 markers after iteration 0, 19,758 after 1, 18,794 after 2; router's peak 30.9 GB
+     - 37,821 with macros (59%, global route); synthesis 23,125.3
 
 Records:
 
@@ -395,3 +404,4 @@ Records:
    35-seven-entries-deferred-stale-walks
    36-route-memory-and-pin-access
    37-route-in-one-start
+   38-route-memory-tiles-and-allocator

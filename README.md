@@ -24,16 +24,19 @@ class's worst setup path at SS on the final extraction.
 28e8814. It lacks every mend in the table under Function, so a chip built
 from its GDS, netlist and views has every fault listed there. The RTL with
 the mends (last RTL change 7cf2200) reaches global routing from an empty
-build folder in 76 minutes on 8 threads with setup at -2.1 ps, hold at
-+5.0 ps and no overflow (runs 36 and 37, the same database). Run 37's
-detailed route of that database, in one start at 14
-threads, finished after 5 hours 30 minutes with 77 router markers on M2
-and M3 and no antenna violation (record 37, detailed route of the mended
-RTL in one start). No layout of the mended RTL has been through the finish
-and final stages, the hand-off views or a sign-off run, so every figure of
-a finished layout below is run 28's and belongs to the old RTL.
+build folder with setup at -2.1 ps, hold at +5.0 ps and no overflow (runs
+36 to 38, the same database; 76 minutes on 8 threads alone on the host).
+Run 38 ran the route stage of cf67cf0.
+The detailed router now works on tiles of 14 global-route cells with
+jemalloc as its allocator (run 38), so that the route stage fits a host
+of 47.2 GB of memory without swap: on such a host its peak was
+30.9 GB through its first three iterations, which route every net, where its own tiles had held up to 74 GB with swap
+(run 37). Run 38's route of that database had finished those three iterations (3 hours 42 minutes with pin access, against 4 hours 11 minutes in run 37) and was in the iterations that work only around markers when these figures were written; it had not finished (record 38). No layout of the mended RTL has been through the
+ECO, finish and final stages, the hand-off views or a sign-off run, so
+every figure of a finished layout below is run 28's and belongs to the
+old RTL.
 
-Figures in this file come from runs 36 and 37 (RTL of 7cf2200, flow of
+Figures in this file come from runs 36 to 38 (RTL of 7cf2200, flow of
 e177765 through global routing) and from the test command at 488072a,
 unless a row names another run or commit. Runs are described in `runs/`,
 and `tb/pending` lists every open item with its figure.
@@ -88,7 +91,7 @@ final database.
 | SLVT share | at most 32% of cells | 7.12% on the global-routed database | 6.91% | met |
 | utilization, aspect | 52%, 1.2:1 | 55.92% placed (runs 35 to 37); aspect 1.1963, core 276.48 x 231.12 um in the frozen die of 280.80 x 235.44 um | 52.02% placed | open (`tb/pending`, utilization) |
 | static IR drop | 3% per rail | not measured | VDD 0.38%, VSS 0.31% at 42.8 mW | open until a finished layout |
-| layout checks | no open or short, no rule marker, DRC deck clean, LVS | placement, grid and macros pass on the global-routed database (sign-off command at fe06ca8); the detailed route had not finished (run 37) | DRC deck passes; routing 3 M2 shorts and 2 M3 spacing markers; LVS 3 shorts | open |
+| layout checks | no open or short, no rule marker, DRC deck clean, LVS | placement, grid and macros pass on the global-routed database (sign-off command at fe06ca8); run 37's detailed route left 77 router markers on M2 and M3 before any ECO route; run 38's route left 18,794 markers after iteration 2 of 8, against run 37's 19,566 (record 38) | DRC deck passes; routing 3 M2 shorts and 2 M3 spacing markers; LVS 3 shorts | open |
 | slew at SS, TT and FF | Liberty's 320 ps | 184 nets with a pin within 20 ps of the limit on the routed block's extraction (run 37, finish stage); pins over it not counted | 27 pins over at SS (worst 342.4 ps) | open |
 | clock-pin slew at TT | 60 ps | not measured on a routed database | met | open until a finished layout |
 | macro area | 9,799 um2 | 9,799 um2 (six macros) | the same | met |
@@ -109,20 +112,27 @@ synthesis scatter (run 01), so it is left at 8. Nothing was padded or cut.
 
 ## Open items
 
-- Layout of the mended RTL: the detailed route in one start takes five
-  and a half hours on this host (run 37: 66 minutes for iteration 0, 105
-  for iteration 1, 73 for iteration 2, 77 markers left after iteration 8), so a pass from an empty build folder to a sign-off run
-  (76 minutes to global routing, the route, the ECO stages, the final
-  stage, the views and the sign-off command) takes longer than one working
-  session. The route stage writes a snapshot after each iteration and
-  keeps its finished route, so a later session on the same host goes on
-  from there. `ECO_ROUTE=0` lets the ECO stage pass the routed database
-  on, so that the finish stage's threshold swaps, which change no wire,
-  repair setup and hold at once; the route's markers and the slew misses
-  then stay. A global route with M2 at 0.5 and M3 at 0.4 moves a quarter
-  of M2's demand up without overflow and with the same timing after its
-  repair; whether it shortens the detailed route has not been measured
-  (record 37).
+- Layout of the mended RTL: a pass from an empty build folder to a
+  sign-off run takes longer than one working session (76 minutes to
+  global routing on 8 threads; in run 38 at 14 threads, 3 hours 42
+  minutes of detailed route for pin access and the three iterations that
+  route every net, before those that work only around markers; then the
+  ECO stages, the final stage, the views and
+  the sign-off command; the ECO stage's route took 3 hours 6 minutes in
+  run 27). The route stage keeps a finished route beside a hash of its
+  input, so a stage that stops after the router does not route again, but
+  the router itself writes nothing between its iterations, so a route
+  cut off by the end of a session starts again. `ECO_ROUTE=0` lets the
+  ECO stage pass the routed database on, so that the finish stage's
+  threshold swaps, which change no wire, repair setup and hold at once;
+  the route's markers and the slew misses then stay. A global route with
+  M2 at 0.5 and M3 at 0.4 moves a quarter of M2's demand up without
+  overflow and with the same timing after its repair; whether it shortens
+  the detailed route has not been measured (record 37).
+- Route memory: the route and ECO stages need `ROUTE_MEMORY_GB` (36 GB)
+  of memory and swap together and jemalloc (Debian's `libjemalloc2`);
+  they stop before routing without either. The figure rests on run 38's
+  iterations 0 to 2; iterations 3 to 8, which work only around markers, and the ECO stage's stepped route on the same tiles had not been measured when it was set (record 38).
 - Utilization: the die is frozen at 280.80 x 235.44 um, and the mends
   since 3da74d3 added 1,536 um2 at synthesis, so the placed utilization is 55.92%
   against 52 +- 1. About 1,870 um2 less placed area would reach 53%.
@@ -163,12 +173,13 @@ The test command, which CI runs, is
 The `signoff` command is the project's sign-off and must be installed on the
 machine. The project also needs Yosys with read_slang, OpenROAD, Verilator,
 Icarus Verilog, KLayout, Python 3 and the ASAP7 platform of
-OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`; `make model` needs
-Debian's `rumur`.
+OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`; the stages that
+route need the allocator jemalloc (Debian's `libjemalloc2`), and `make
+model` needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the flow up to each checkpoint under `build/cartagena_rsm/`; a stage is redone when the content of its inputs changes. `eco` runs the ECO stage, which repairs setup and hold on the routed database with extracted parasitics and routes the changed nets again (with `ECO_ROUTE=0` it passes the routed database on unchanged), and the ECO finish stage, which swaps cells to SLVT on paths under 20 ps of setup margin and, without a route, cells on hold paths under 5 ps to a slower flavour, all on its own extraction (with `FINISH_ROUTE=1` it adds repeaters for slew, repairs hold and routes again). The route stage needs 64 GB of memory and swap together (`ROUTE_MEMORY_GB`) and stops before routing on a host with less. The router writes the database after each iteration under `route_snapshots/`, and the stage, started again on the same global-routed database, goes on from the newest snapshot |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the flow up to each checkpoint under `build/cartagena_rsm/`; a stage is redone when the content of its inputs changes. `eco` runs the ECO stage, which repairs setup and hold on the routed database with extracted parasitics and routes the changed nets again (with `ECO_ROUTE=0` it passes the routed database on unchanged), and the ECO finish stage, which swaps cells to SLVT on paths under 20 ps of setup margin and, without a route, cells on hold paths under 5 ps to a slower flavour, all on its own extraction (with `FINISH_ROUTE=1` it adds repeaters for slew, repairs hold and routes again). The stages that route need `ROUTE_MEMORY_GB` (36 GB) of memory and swap together and preload jemalloc (`ROUTE_MALLOC`, Debian's `libjemalloc2`), and stop before routing on a host without either; the router works on tiles of `ROUTE_TILE_GCELLS` (14) global-route cells. A route stage whose router finished keeps the route under `route_checkpoint/`, and takes it again when it is started again on the same global-routed database |
 | `make views` | GDS, LEF and netlist of the final database, and for each of SS, TT and FF a Liberty model, SPEF and the func and shift SDC with the port budgets as numbers (`VIEW_RUN=NN` names the run in the SDC) |
 | `make picture` | the layout picture with each class's worst setup path (`PICTURE_DB`, by default the final database; `PICTURE_SPEF` its parasitics, the global route's estimate when empty) in `reports/picture.png` |
 | `make check` | floorplan and scan rules on the placed database |
