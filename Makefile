@@ -71,26 +71,26 @@ export SCAN_CHAINS := 24
 export SCAN_CHAIN_MAX := 1400
 export SETUP_MARGIN_PS := 10
 export PLACE_SETUP_PASSES := 50
-# setup is repaired at placement, again after the tree, with propagated
-# clocks (run 14: -977 ps before it, -15.0 ps after, in about 20 minutes),
-# and again at global routing, whose wire estimate put run 21 at -125.6 ps
-# against -28.2 ps after the tree: a repair there reroutes what it changes
-# before the detailed route, where each change would cost another route
+# setup is repaired at placement, after the tree with propagated clocks,
+# and at global routing, whose wire estimate reads worse than the tree
+# stage's (run 21: -125.6 against -28.2 ps). A change made there is routed
+# by the global router alone, where after the detailed route it would
+# cost another route.
 export CTS_SETUP_REPAIR := 1
 export ROUTE_SETUP_REPAIR := 1
 export HOLD_MARGIN_PS := 15
 
-# global routing: a few overflows may be left to the detailed router
+# global routing, ending without overflow
 export ROUTE_ITERATIONS := 30
 export ROUTE_ALLOW_CONGESTION := 0
 export ROUTE_HOLD_REPAIR ?= 1
 
 # the detailed router's tiles, in global-route cells (its own schedule
-# uses 7), and the allocator that the stages which route preload: with
-# both, the router's own peak was 30.9 GB through iteration 2 of run
-# 38 on a host without swap, where with its own tiles and the C library's
-# allocator it had held up to 74 GB with swap (run 37); see the router's
-# memory in flow/eco_procs.tcl
+# uses 7), and the allocator that the stages which route preload. The
+# router keeps every worker of a batch until the batch ends, and a batch
+# of its own tiles holds worker boxes as large as the die; larger tiles
+# make fewer workers, and jemalloc hands the freed pages back between
+# batches (see route_from_global in flow/eco_procs.tcl)
 export ROUTE_TILE_GCELLS := 14
 export ROUTE_MALLOC ?= $(firstword $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2 /usr/lib64/libjemalloc.so.2))
 $(BUILD)/5_2_route.odb $(BUILD)/5_3_eco.odb $(BUILD)/5_4_eco_finish.odb: private export LD_PRELOAD = $(ROUTE_MALLOC)
@@ -100,17 +100,14 @@ $(BUILD)/5_2_route.odb $(BUILD)/5_3_eco.odb $(BUILD)/5_4_eco_finish.odb: private
 # when the host has less
 export ROUTE_MEMORY_GB ?= 36
 
-# the detailed router's last iteration, counted from 0. Once fewer than
-# its threshold of markers are left it changes to flows that route a
-# small box around each marker; the first of them, on "stubborn tiles",
-# makes nine workers (three DRC and three marker costs) for every box
-# variant of every marker, keeps every worker of a batch until the batch
-# ends, and puts all markers that do not touch into one batch. With 57
-# and 66 markers left (runs 22 and 23) its swapped size grew by 3 to 4 GB
-# a minute until it was stopped. It began at iteration 9 in run 22 and 11
-# in run 23, and iterations 8 to 10 of run 23 cleared nothing, so the
-# stage ends after iteration 8 and the ECO stage routes the nets of the
-# markers that are left again
+# the route stage's last iteration of the router's schedule, counted
+# from 0 (route_from_global holds iterations 0 to 8), and the number of
+# marker passes of an ECO route. The stage stops ahead of the router's
+# flow on "stubborn tiles", which makes nine workers for every box variant
+# of every marker and keeps them in one batch; its size grew by 3 to 4 GB
+# a minute with 57 and 66 markers left (runs 22 and 23), and iterations 8
+# to 10 of run 23 cleared nothing. The ECO stage routes the nets of the
+# markers that are left again.
 export ROUTE_END_ITER ?= 8
 
 # the routed block's last setup misses are repaired in the ECO stage, with
@@ -127,8 +124,9 @@ export ECO_SETUP_REPAIR ?= 1
 export ECO_ROUTE ?= 1
 export ECO_SETUP_MARGIN_PS := 15
 # every net with a pin within this margin of the 320 ps slew limit on the
-# extraction gets a halfway repeater in the ECO stage: run 27 split only
-# the nets over the limit, and its route left 27 pins at 320 to 342.4 ps
+# extraction gets a halfway repeater in the ECO stage, since a net routed
+# again can come out slower than its extraction (run 27: 27 pins at 320 to
+# 342.4 ps after its route)
 export ECO_SLEW_MARGIN_PS := 30
 
 # the ECO finish stage repairs the routed block on its own extraction:
@@ -141,9 +139,9 @@ export FINISH_SLEW_MARGIN_PS := 20
 export FINISH_SETUP_MARGIN_PS := 20
 export FINISH_HOLD_MARGIN_PS := 5
 # 0: the threshold swaps alone, which change no wire and take minutes;
-# 1: the repeaters, hold repair and route as well, which had not finished
-# in any start when this was set (run 28: DRT-1231 on a new pin in each of
-# three starts), so the swaps alone serve for now
+# 1: the repeaters, the hold repair and a route as well, which take hours
+# and have not finished in any start (run 28: DRT-1231 on a new pin in
+# each of three starts)
 export FINISH_ROUTE ?= 0
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)

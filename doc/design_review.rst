@@ -110,7 +110,8 @@ RTL was written and timed.
      - moderate
      - No change to the limits. Skew and insertion are measured by the
        project's own check.
-     - the project's skew and insertion check; cell count in the README
+     - the project's skew and insertion check; cell count in the table of
+       targets and results
    * - S1
      - A segment in error after some of its frames already left: rolling back
        all of it sends those frames again, and the tail of a frame that began
@@ -200,8 +201,10 @@ RTL was written and timed.
        from the ingress through the merge to the engine, adds one cycle to
        the header path.
      - minor
-     - Accepted: the in-order latency is 20 cycles, at the specification's
-       limit; nothing more may be added to that path.
+     - Accepted: the latency from the FIFO read is at most 17 cycles, and
+       the bench's bound, counted from the MAC beat, can reach the
+       specification's 20 (Cartagena-RSM block specification, Latency), so
+       nothing more may be added to that path.
      - ``latency`` (FIGURE latency_cycles)
    * - A6
      - The rx capture registers and FIFO entries, behind a clock gate for

@@ -177,30 +177,9 @@ Ports
 Port timing
 ===========
 
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Clock
-     - Input and output delay (func)
-   * - ``rx_a_t*``, ``rx_b_t*``
-     - ``rx_a_clk``, ``rx_b_clk``
-     - 512 ps
-   * - ``egress_*``
-     - ``core_clk``
-     - 410 ps
-   * - ``park_*``, ``replay_*``
-     - ``core_clk``
-     - 563 ps
-   * - ``ring_in_*``, ``ring_out_*``
-     - ``ring_clk``
-     - 5 ns
-   * - every port in shift mode
-     - ``test_clk``
-     - 5 ns
-
-The delays count from the mean clock arrival at the block's registers. Every
-port is driven by a BUFx4_ASAP7_75t_R and loaded with 5 fF.
+The port budgets, and the clock arrival that they count from, are given in
+:doc:`integration` (Port budgets). Every input is timed with a
+BUFx4_ASAP7_75t_R driving it, and every output with a load of 5 fF.
 
 MAC ports
 =========

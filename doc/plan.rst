@@ -299,12 +299,14 @@ Floorplan
 
 The core is sized for 52% utilization, standard cells plus macros over the
 core area, with a width to height ratio of 1.2 to 1. The first estimate
-assumed about 15,000 flops and 35,000 other cells. The frozen netlist has
-about 156,000 cells at synthesis, 30,700 of them flops, and the standard-cell
-area grows by a factor of 1.23 from synthesis through scan, repair and
-placement (run 13), so the core is 276.48 x 231.12 um (63,900 um²). With a
-2.16 um margin on each side the die is 280.80 x 235.44 um (66,112 um²), and
-the outline is frozen at that die.
+assumed about 15,000 flops and 35,000 other cells. The outline was sized on
+the netlist of run 13 (RTL of fd68a30), with about 156,000 cells at
+synthesis, and a standard-cell area that grows by a factor of 1.23 from
+synthesis through scan, repair and placement, so the core is 276.48 x
+231.12 um (63,900 um²). With a 2.16 um margin on each side the die is
+280.80 x 235.44 um (66,112 um²), and the outline is frozen at that die. The
+current RTL is larger, so its placed utilization in that outline is over
+the target, which is an open item.
 
 The macros stand in one band along the north edge, flush with it, in R0
 orientation, so that every pin faces west into a channel of logic. From west
@@ -332,15 +334,17 @@ and replay pins, and the frame path and egress toward the east edge.
    * - ``ring_*``, ``ring_clk``, ``ring_rst_n``, ``scan_*``
      - north, on the free stretches beside the macros
 
-Signals use M1 to M7. The macros block M1 to M4, so signals may cross them on
-M5 to M7.
+Signals are routed on M2 to M7 and clocks on M4 to M7, with M1 left to the
+cells. The macros block M1 to M4, so signals may cross them on M5 to M7.
 
 Clock tree
 ==========
 
 ``core_clk`` enters at the centre of the south edge. One root clock gate for
-each unit sits near the root, so that with the links quiet the gated subtrees
-stop. The synchronizers, the valid and ready flags of the replay and tready
+each unit is driven from the top of the tree, so that with the links quiet
+the gated subtrees stop. Each root gate is placed at the middle of the
+cells that it clocks, so the long wire to its unit is repeated ahead of the
+gate. The synchronizers, the valid and ready flags of the replay and tready
 ports, the reset control and the logic that computes the gate enables stay
 on the ungated branch. The wide registers of the rx side (input registers,
 skid buffer, widener and FIFO entries) sit behind one gate on ``rx_x_clk``
@@ -351,16 +355,18 @@ condition (an input valid, or the FIFO's synchronized write pointer ahead of
 its read pointer), or ``core_hold``, so that a quiet unit always wakes for
 traffic, a ring access, a reset or the sweep.
 
-Leaf clock gates come from register enables in synthesis and drive their group
-without a buffer below them (ICGx4 for up to about 20 flops). Each SRAM's own
-gate sits beside its wrapper on the same root-gated branch as the registers
-that drive the macro's inputs. The macro clock pins are taken off the tree
-builder's macro tree and attached to the register tree after it is built, so
-that the macro and its input registers see nearly the same latency, and hold
-at the fast corner is repaired with margin.
+Leaf clock gates come from register enables in synthesis. Each is split by
+location into copies that drive up to 12 flops without a buffer below them,
+ICGx4 below six flops and ICGx5 from six. Root gates and the SRAMs' gates
+are ICGx8DC. Each SRAM's own gate sits beside its wrapper on the same
+root-gated branch as the registers that drive the macro's inputs. The macro
+clock pins are taken off the tree builder's macro tree and attached to the
+register tree after it is built, so that the macro and its input registers
+see nearly the same latency, and hold at the fast corner is repaired with
+margin.
 
 Clock buffers and gates are SLVT. Clock wires are estimated on M5 in every
-stage, and the trunks get double spacing.
+stage.
 
 .. list-table:: Insertion delay budget at the slow corner
    :header-rows: 1
@@ -415,7 +421,7 @@ going to the domain whose chains are then longest:
    * - ``core_clk``
      - 28,301
      - 19
-     - 1,490
+     - 1,489 or 1,490
    * - ``rx_a_clk``, ``rx_b_clk``
      - 2,696 each
      - 2 each

@@ -45,17 +45,15 @@ set extracted_pins [all_net_pins]
 # setup in functional mode first, then hold in shift and functional mode,
 # each timed against its own constraints with scan_en free as in the
 # earlier stages. Every net gets a placement estimate first and the
-# extracted SPEF then replaces it on the nets that it holds: without the
-# estimate, a changed net had no parasitics at all and was timed with no
-# wire (EST-0027), and buffering moves failed (RSZ-0075).
+# extracted SPEF then replaces it on the nets that it holds, since without
+# the estimate a changed net is timed with no wire (EST-0027) and
+# buffering moves fail (RSZ-0075).
 load_mode $::env(FUNC_SDC) $spef
 
-# clock pins over 75 ps at the slow corner: the sign-off limit is 60 ps at
-# the typical one, where leaf slews read about 0.8 of the slow corner's,
-# but a slew that the wire sets reads nearly the same at both (run 26:
-# eight pins on one engine leaf at 164 ps at TT and 170 at SS, behind
-# 40 um of M2 to M4 from a BUFx8). The leaf gets a repeater halfway to its
-# far loads.
+# a clock leaf with a pin over 75 ps at the slow corner gets a repeater
+# halfway to its far loads. The sign-off limit is 60 ps at the typical
+# corner, where leaf slews read about 0.8 of the slow corner's, but a slew
+# that a long leaf wire sets reads nearly the same at both.
 set slow_leaves {}
 foreach pin [all_registers -clock_pins] {
   if {[get_property $pin slew_max] > 75.0} {
@@ -67,17 +65,13 @@ foreach net [dict keys $slow_leaves] {
   split_run $net BUFx8_ASAP7_75t_SL eco_clock_repeater[incr repeaters]
 }
 
-# slew and capacitance on extracted parasitics first: a routed database of
-# run 20 had 912 pins over Liberty's 320 ps at the slow corner, the worst
-# on the scan enable's split nets and in the engine
+# slew and capacitance on extracted parasitics
 repair_design -slew_margin 10 -cap_margin 10
 
 # pins that repair_design leaves near the slew limit sit at the far end of
-# a long run from a strong driver (run 26: a scan enable net from a
-# BUFx16f over 64 by 68 um), so each such net gets a repeater halfway. A
-# net that this stage routes again can come out slower than its extraction
-# here: run 27 split only the nets over the limit, and its route left 27
-# pins between 320 and 342.4 ps, so every net within the margin is split.
+# a long run from a strong driver, so each such net gets a repeater
+# halfway. A net that this stage routes again can come out slower than its
+# extraction here, so every net within the margin is split.
 set slow_nets [slew_margin_nets $::env(ECO_SLEW_MARGIN_PS) [file rootname $::env(OUTPUT)]_slew.rpt]
 puts "eco: [dict size $slow_nets] nets with a pin within $::env(ECO_SLEW_MARGIN_PS) ps of the slew limit"
 foreach net [dict keys $slow_nets] {
@@ -117,10 +111,8 @@ legalize_new $fixed
 global_connect
 
 # the wires of every net on a new, resized or moved cell are taken out
-# and routed again, and so are those of every net whose pins changed, and
-# the signal nets named in the markers that the route stage left (it ends
-# ahead of the router's stubborn-tiles flow, see ROUTE_END_ITER in the
-# Makefile)
+# and routed again, and so are those of every net whose pins changed and
+# of the signal nets named in the route stage's markers
 set changed [changed_nets $before $extracted_pins]
 marker_nets $::env(REPORTS)/route_drc.rpt changed
 puts "eco: [dict size $changed] nets routed again"
@@ -133,13 +125,10 @@ dict for {name net} $changed {
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_eco.rpt
 
 # a repair that changed nothing, on a route that left no marker, leaves
-# the routing as it was, and the router's pass over the whole block is
-# skipped. Otherwise the router is stepped (eco_route): with wires already
-# in the database, its own schedule turns its first three passes into
-# incremental ones, and each of them still makes a worker for every tile
-# of the block (run 25: about 50 minutes at 47 GB each), so one
-# incremental pass routes the nets taken out above, and passes that work
-# only around markers follow.
+# the routing as it was. Otherwise one incremental pass routes the nets
+# taken out above and passes around the markers follow (eco_route),
+# where the router's own schedule would make three incremental passes
+# over every tile.
 if {[dict size $changed] > 0} {
   route_with_retries $::env(REPORTS)/eco_drc.rpt
 }

@@ -1,23 +1,3 @@
-# ECO finish: the routed block after the ECO stage, repaired on its own
-# extraction. The ECO stage times the nets that its repairs change on
-# placement estimates, which read run 27's block 88 ps better than its
-# extraction once they were routed (+15.3 against -73.0 ps). Here:
-#   - a repeater halfway along each net with a pin over the slew limit,
-#     less a margin, on the extracted wires;
-#   - threshold swaps to SLVT on every path under the setup margin: the
-#     flavours of a cell differ only in their implant layers, so a swap
-#     keeps its wires and its extracted parasitics, and the repair is timed
-#     on the wires as they are;
-#   - a swap that leaves a path under the hold margin in either mode is
-#     taken back, and hold is then repaired to the margin in both modes;
-#   - the nets of the new repeaters and of the ECO route's markers are
-#     routed again.
-# With FINISH_ROUTE at 0 only the threshold swaps and their take-backs
-# run, and hold paths still under the margin get cells swapped to a slower
-# flavour: no cell is added or moved and no wire changes, so the stage
-# takes minutes. The repeaters, the hold repair and the route (FINISH_ROUTE at
-# 1) take hours, and in run 28 the router stopped on a new pin without an
-# access point (DRT-1231) in each of three starts.
 source flow/setup.tcl
 source flow/eco_procs.tcl
 read_db $::env(INPUT)
@@ -51,9 +31,8 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 
-# slew: every net with a pin within the margin of its limit (run 27: 25
-# pins over 320 ps at SS, the worst on the scan enable's split nets at
-# 342.4 ps) gets a repeater halfway to its far loads; the next load sets
+# slew: with FINISH_ROUTE at 1, every net with a pin within the margin of
+# its limit gets a repeater halfway to its far loads. The next load sets
 # the limit back.
 set slow_nets [slew_margin_nets $::env(FINISH_SLEW_MARGIN_PS) [file rootname $::env(OUTPUT)]_slew.rpt]
 puts "eco_finish: [dict size $slow_nets] nets with a pin within the slew margin"
@@ -83,7 +62,9 @@ proc twin {inst} {
 }
 
 # setup: the cells of every path under the margin go to SLVT, round by
-# round, until no path under it has a cell left to swap
+# round, until no path under it has a cell left to swap. The flavours of a
+# cell differ only in their implant layers, so a swap keeps its wires and
+# the paths stay timed on their extraction.
 write_current_spef $extracted_spef $current_spef $extracted_pins
 load_mode $::env(FUNC_SDC) $current_spef
 puts "eco_finish: with the repeaters"
@@ -174,10 +155,9 @@ if {!$route} {
   exit
 }
 
-# hold: a repeater speeds its far loads, and in run 28's first start the
-# 15 repeaters left a hold path at -2.0 ps that held no swapped cell, so
-# hold is repaired to the margin in both modes, on the extraction and on
-# placement estimates of the changed nets
+# hold: a repeater speeds its far loads, so hold is repaired to the
+# margin in both modes, on the extraction and on placement estimates of
+# the changed nets
 foreach sdc [list $::env(SHIFT_SDC) $::env(FUNC_SDC)] {
   write_current_spef $extracted_spef $current_spef $extracted_pins
   load_mode $sdc $current_spef

@@ -1,7 +1,3 @@
-# Procedures of the route stage (flow/route.tcl), the ECO stage
-# (flow/eco.tcl) and the ECO finish stage (flow/eco_finish.tcl): the
-# router's memory, its stepped passes, and the repairs of the routed block.
-
 # a cell's master without its threshold flavour, and its place: a threshold
 # swap keeps its wires, since the three flavours of a cell differ only in
 # their implant layers
@@ -179,18 +175,15 @@ proc marker_nets {report changed_name} {
   puts "eco: $markers markers in $report, [dict size $nets] signal nets in them"
 }
 
-# The router's memory. The detailed router makes a worker for each tile of
-# ROUTE_TILE_GCELLS x ROUTE_TILE_GCELLS global-route cells, bloated by
-# its 2 um safety margin, and a batch keeps the data of every worker that
-# it has run (up to 1,024 workers, a quarter of the tiles at most) until
-# the whole batch ends. With its own tiles of 7 cells, 1,024 workers of
-# 8 x 8 um covered the block once over, and the process held 47 to 55 GB
-# in the first iteration (runs 15 and 36) and up to 74 GB in the second
-# and third (run 37), the growth after the first batch in swap and not
-# touched again. Tiles of 14 cells hold 270 workers of 12 x 12 um a
-# batch, six tenths of that, and the allocator jemalloc (ROUTE_MALLOC,
-# preloaded by the Makefile) hands freed pages back between batches.
-# Each stage that routes checks both before it reads the database.
+# router memory. The detailed router makes a worker for each tile,
+# bloated by its 2 um safety margin, and a batch keeps the data of every
+# worker that it has run (up to 1,024, a quarter of the tiles at most)
+# until the whole batch ends. The router's own tiles of 7 cells give
+# batches of 1,024 workers of 8 x 8 um, as much as the die; tiles of 14
+# give 270 of 12 x 12 um. The allocator jemalloc (ROUTE_MALLOC, preloaded
+# by the Makefile) hands freed pages back between batches. Each stage
+# that routes checks the host's memory and the allocator before it reads
+# the database.
 proc meminfo_gb {field} {
   set f [open /proc/meminfo r]
   set text [read $f]
@@ -217,10 +210,11 @@ proc check_router_memory {} {
 }
 
 # the process's resident and swapped size, written to log once a minute
-# while the process lives; router_memory_peak reads the largest sum back
+# while the process lives, and nothing for a sample without a resident
+# size; router_memory_peak reads the largest sum back
 proc watch_router_memory {log} {
   file delete -force $log
-  exec sh -c "while kill -0 [pid] 2>/dev/null; do awk -v t=\$(date +%H:%M:%S) '/^VmRSS:/ {r=\$2} /^VmSwap:/ {s=\$2} END {printf \"%s %.2f %.2f\\n\", t, r/1048576, s/1048576}' /proc/[pid]/status >> $log; sleep 60; done" &
+  exec sh -c "while kill -0 [pid] 2>/dev/null; do awk -v t=\$(date +%H:%M:%S) '/^VmRSS:/ {r=\$2} /^VmSwap:/ {s=\$2} END {if (r != \"\") printf \"%s %.2f %.2f\\n\", t, r/1048576, s/1048576}' /proc/[pid]/status >> $log; sleep 60; done" &
 }
 
 proc router_memory_peak {log} {
@@ -309,22 +303,10 @@ proc eco_route {report} {
 # sign-off command's help on closing advises for DRT-1231 in an ECO route.
 # Each start costs a pin access of about 10 minutes and the part of the
 # incremental pass before the pin (run 28: three starts, each on a new
-# pin; run 36: seven pins in the first start and a new one in the next).
-# The pins found are added to the file known, if one is given, and a
-# later start on the same database takes their nets out before its first
-# try.
-proc route_with_retries {report {known ""}} {
+# pin).
+proc route_with_retries {report} {
   set log $::env(LOGS)/[file rootname [file tail $::env(OUTPUT)]].log
   set handled {}
-  if {$known ne "" && [file exists $known]} {
-    set f [open $known r]
-    foreach pin [split [string trim [read $f]] "\n"] {
-      set net [take_out_pin_net $pin]
-      dict set handled $pin 1
-      puts "eco: $pin found without access point before, wires of [$net getName] taken out"
-    }
-    close $f
-  }
   for {set attempt 0} {[catch {eco_route $report} message]} {incr attempt} {
     if {![string match *DRT-1231* $message] || $attempt >= 12} {
       error $message
@@ -340,11 +322,6 @@ proc route_with_retries {report {known ""}} {
       dict set handled $pin 1
       set net [take_out_pin_net $pin]
       puts "eco: DRT-1231 on $pin, wires of [$net getName] taken out"
-      if {$known ne ""} {
-        set f [open $known a]
-        puts $f $pin
-        close $f
-      }
       incr fresh
     }
     if {$fresh == 0} {

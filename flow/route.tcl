@@ -39,11 +39,11 @@ if {$routed} {
   puts "route: the router finished in $checkpoint; its database and markers are taken as they are"
   file copy -force $checkpoint/route_drc.rpt $::env(REPORTS)/route_drc.rpt
 } else {
-  # M7 straps and supply pins that run out to the die's edge cover M7 signal
-  # pins of the north and south edges: 34 shorts and 12 spacing errors on M7
-  # that no iteration of the router clears (run 20). pdngen runs the straps
-  # to the die's edge; they are cut back here to the core's edge, and each
-  # strap becomes its net's pin over its whole length, as in the abstract.
+  # pdngen runs the M7 straps out to the die's edge, where they cover the
+  # M7 signal pins of the north and south edges with shorts that no
+  # iteration of the router clears. They are cut back to the core's edge,
+  # and each strap becomes its net's pin over its whole length, as in the
+  # abstract.
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set trimmed 0
@@ -77,10 +77,9 @@ if {$routed} {
   }
   puts "route: $trimmed M7 straps stopped at the core's edge"
 
-  # layers M2 to M7, from set_routing_layers in the setup; route_drc.rpt
-  # holds the markers left at the end, which the ECO stage reads. The
-  # router stops after iteration ROUTE_END_ITER, ahead of its
-  # stubborn-tiles flow (see the Makefile)
+  # layers from set_routing_layers in the settings. route_drc.rpt holds
+  # the markers left after iteration ROUTE_END_ITER, which the ECO stage
+  # reads.
   set memory_log $::env(LOGS)/5_2_route_memory.txt
   watch_router_memory $memory_log
   route_from_global $::env(REPORTS)/route_drc.rpt
@@ -102,8 +101,7 @@ puts "route: $markers markers left after iteration $::env(ROUTE_END_ITER)"
 check_antennas -report_file $::env(REPORTS)/antenna.rpt
 
 # fillers and decaps go in after routing, so that the router does not
-# carry their 200,000 instances (with them it reached 36 GB in its first
-# iteration)
+# carry their 200,000 instances
 source flow/fillers.tcl
 place_fillers
 

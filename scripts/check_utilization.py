@@ -16,8 +16,8 @@ UTILIZATION = 0.52
 ASPECT = 1.2
 
 # both core sides are whole multiples of 2.16 um (eight rows), so either
-# figure can miss its target by half a step on a side, about 0.5% of a
-# 200 um core; 1 point of utilization and 0.01 of aspect allow for that
+# figure can miss its target by half a step on a side, about 0.5% of the
+# 231 um core height; 1 point of utilization and 0.01 of aspect allow for that
 UTILIZATION_TOLERANCE = 0.01
 ASPECT_TOLERANCE = 0.01
 

@@ -164,7 +164,7 @@ def main():
     # the bench writes no file, so a top of its own around it opens the vcd,
     # and depth 4 reaches the pins of every cell in the netlist; the c++ is
     # built without optimization, because the windows last microseconds and
-    # -Os took 35 minutes to compile for the placed netlist
+    # an optimized build of the placed netlist takes far longer than the run
     program = scratch / "obj/power_window"
     netlist_sim.run(["verilator", "--binary", "--timing", "--trace-vcd", "--trace-depth", "4", "-Wno-fatal", "-Wno-lint",
                      "-Wno-style", "-Wno-MULTITOP", "--top-module", "power_window", "-j", "2", "--Mdir", str(scratch / "obj"),

@@ -343,8 +343,9 @@ record 0 is known from registers of the hole stage, and ``live_ready`` is 0 in
 that cycle. A third live segment waits for the end of the first, so it is
 accepted at least ten cycles after the first, and a port that has a backlog of
 headers takes them four and six cycles apart, five on average. When both ports
-are due in the same slot, one of them waits one slot more. A port delivers one
-segment every 6.56 cycles at line rate with 60-byte frames. The two-cycle
+are due in the same slot, one of them waits one slot more. A backlog is thus
+taken faster than a port brings 60-byte frames at line rate (:doc:`ingress`,
+rx side). The two-cycle
 recurrence on one connection is reached by replayed segments, and by a live
 segment between the replays of its own connection.
 

@@ -167,8 +167,9 @@ Properties
 Results
 -------
 
-Both models pass. The figures are from one ``make model`` with two threads,
-rumur 2025.02.02 and gcc -O2 -mcx16, beside other builds and simulations.
+Both models pass. The figures are from one ``make model`` at d78891f, with
+two threads, rumur 2025.02.02 and gcc -O2 -mcx16, beside other builds and
+simulations.
 
 .. list-table::
    :header-rows: 1
@@ -534,5 +535,5 @@ Running
 ``build/model/``, compiles it and runs it with a limit of 900 seconds. It fails
 when a property fails, a cover point is not reached or a model does not finish.
 ``MODEL_THREADS`` and ``MODEL_TIMEOUT`` change the thread count and the limit.
-``make model-rule MODEL=engine_pipeline RULE=HOLE_WORD_FORWARDED`` flips one
-rule and prints the counterexample trace.
+``make -C formal model-rule MODEL=engine_pipeline RULE=HOLE_WORD_FORWARDED``
+flips one rule and prints the counterexample trace.
