@@ -95,9 +95,11 @@ export ROUTE_TILE_GCELLS := 14
 export ROUTE_MALLOC ?= $(firstword $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2 /usr/lib64/libjemalloc.so.2))
 $(BUILD)/5_2_route.odb $(BUILD)/5_3_eco.odb $(BUILD)/5_4_eco_finish.odb: private export LD_PRELOAD = $(ROUTE_MALLOC)
 
-# memory and swap that the detailed router needs, run 38's peak and about
-# a sixth more for the host: each stage that routes stops before routing
-# when the host has less
+# memory and swap that the detailed router needs: the route stage's peak
+# over all its iterations (run 39: 30.9 GB, in iteration 1) and about a
+# sixth more for the host. The ECO stage's route has not been measured on
+# these tiles. Each stage that routes stops before routing when the host
+# has less.
 export ROUTE_MEMORY_GB ?= 36
 
 # the route stage's last iteration of the router's schedule, counted

@@ -161,3 +161,6 @@ What was not run
 Iterations 3 to 8 were running when this record was written, and the host was left to run them and then the ECO stage (``ECO_ROUTE`` 1), the finish and final stages up to the GDS, until the end of the working session. None of that, the views, the sign-off command or the project's checks has a result from this run yet, so the memory of the router's marker iterations and of the ECO stage's stepped route on tiles of 14 cells is not measured, and the route's quality beyond its marker counts (wire length at the end, timing on the extraction) is not known.
 
 A weakness found by reading: the sampler writes 0.00 for a sample whose ``/proc`` status has no ``VmRSS`` line, and the peak that the stage prints would then read low. The figures above are the router's own (``DRT-0267``) and the samples as written.
+
+The route was stopped in iteration 3 with the host's other runs; run 39
+routed the same database again to the end (record 39).

@@ -355,12 +355,21 @@ stage reports, with the macros where it says so.
      - 37,821 with macros (59%, global route); synthesis 23,125.3
    * - 38 the same, route stage on tiles of 14 cells with jemalloc, host without swap
      - 7cf2200, flow of e177765 (8 threads) to global route; route stage of cf67cf0 (14 threads)
-     - global route (runs 36 and 37's figures); detailed route through iteration 2 of 8, the rest running when recorded
+     - global route (runs 36 and 37's figures); detailed route through iteration 2 of 8, then stopped
      - -148.7 after placement repair, -156.7 placed; -61.7 after the tree; -2.1 at global route
      - -38.1 placed; -11.2; -0.002
      - +5.0 ps at global route
      - 0
      - 74,040 markers after iteration 0, 19,758 after 1, 18,794 after 2; router's peak 30.9 GB
+     - 37,821 with macros (59%, global route); synthesis 23,125.3
+   * - 39 run 38's global-routed database, detailed route finished on tiles of 14 cells
+     - 7cf2200, flow of e177765 (8 threads) to global route; route stage of cf67cf0 (14 threads)
+     - detailed route finished (4 h 18 min, 14 threads, peak 30.9 GB, host without swap)
+     - -2.1 at global route
+     - -0.002
+     - +5.0 ps at global route
+     - 0
+     - 74,040 markers after iteration 0, 1,343 after 3, 67 after 8 (63 M2 spacing, 4 on M3); no antenna violation
      - 37,821 with macros (59%, global route); synthesis 23,125.3
 
 Records:
@@ -405,3 +414,4 @@ Records:
    36-route-memory-and-pin-access
    37-route-in-one-start
    38-route-memory-tiles-and-allocator
+   39-route-finished-on-tiles-of-14

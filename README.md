@@ -23,20 +23,16 @@ class's worst setup path at SS on the final extraction.
 **Not signed off.** The last finished layout is run 28, of the RTL of
 28e8814. It lacks every mend in the table under Function, so a chip built
 from its GDS, netlist and views has every fault listed there. The RTL with
-the mends (last RTL change 7cf2200) reaches global routing from an empty
-build folder with setup at -2.1 ps, hold at +5.0 ps and no overflow (runs
-36 to 38, the same database; 76 minutes on 8 threads alone on the host).
-Run 38 ran the route stage of cf67cf0.
-The detailed router now works on tiles of 14 global-route cells with
-jemalloc as its allocator (run 38), so that the route stage fits a host
-of 47.2 GB of memory without swap: on such a host its peak was
-30.9 GB through its first three iterations, which route every net, where its own tiles had held up to 74 GB with swap
-(run 37). Run 38's route of that database had finished those three iterations (3 hours 42 minutes with pin access, against 4 hours 11 minutes in run 37) and was in the iterations that work only around markers when these figures were written; it had not finished (record 38). No layout of the mended RTL has been through the
-ECO, finish and final stages, the hand-off views or a sign-off run, so
-every figure of a finished layout below is run 28's and belongs to the
-old RTL.
+the mends (last RTL change 7cf2200) is routed: its global-routed database
+(runs 36 to 38: setup -2.1 ps, hold +5.0 ps, no overflow) went through the
+route stage of cf67cf0 on a host of 47.2 GB without swap in 4 hours 18
+minutes at 14 threads, with 67 router markers and no antenna violation
+left and a peak of 30.9 GB (run 39). That routed database has not been
+through the finish and final stages, the hand-off views or a sign-off run
+at this commit, so every figure of a finished layout below is run 28's
+and belongs to the old RTL.
 
-Figures in this file come from runs 36 to 38 (RTL of 7cf2200, flow of
+Figures in this file come from runs 36 to 39 (RTL of 7cf2200, flow of
 e177765 through global routing) and from the test command at 488072a,
 unless a row names another run or commit. Runs are described in `runs/`,
 and `tb/pending` lists every open item with its figure.
@@ -64,7 +60,7 @@ on the RTL before it. Their behaviour is specified in `doc/`.
 | a repair followed by a loss hunted from phase 0 instead of the byte phase | 7b1a500 |
 
 The test command passes its bench, coverage and mutant levels at 488072a
-(18 of 18 bench runs, 98.54% of lines and 97.67% of branches, 28 of 30
+(18 of 18 bench items, 98.54% of lines and 97.67% of branches, 28 of 30
 mutants and 15 of 20 in control), and `make model` passes at d78891f.
 
 ## Targets and results
@@ -91,7 +87,7 @@ final database.
 | SLVT share | at most 32% of cells | 7.12% on the global-routed database | 6.91% | met |
 | utilization, aspect | 52%, 1.2:1 | 55.92% placed (runs 35 to 37); aspect 1.1963, core 276.48 x 231.12 um in the frozen die of 280.80 x 235.44 um | 52.02% placed | open (`tb/pending`, utilization) |
 | static IR drop | 3% per rail | not measured | VDD 0.38%, VSS 0.31% at 42.8 mW | open until a finished layout |
-| layout checks | no open or short, no rule marker, DRC deck clean, LVS | placement, grid and macros pass on the global-routed database (sign-off command at fe06ca8); run 37's detailed route left 77 router markers on M2 and M3 before any ECO route; run 38's route left 18,794 markers after iteration 2 of 8, against run 37's 19,566 (record 38) | DRC deck passes; routing 3 M2 shorts and 2 M3 spacing markers; LVS 3 shorts | open |
+| layout checks | no open or short, no rule marker, DRC deck clean, LVS | placement, grid and macros pass on the global-routed database (sign-off command at fe06ca8); the detailed route left 67 router markers (63 spacing on M2, 4 on M3) and no antenna violation before any ECO route (run 39) | DRC deck passes; routing 3 M2 shorts and 2 M3 spacing markers; LVS 3 shorts | open |
 | slew at SS, TT and FF | Liberty's 320 ps | 184 nets with a pin within 20 ps of the limit on the routed block's extraction (run 37, finish stage); pins over it not counted | 27 pins over at SS (worst 342.4 ps) | open |
 | clock-pin slew at TT | 60 ps | not measured on a routed database | met | open until a finished layout |
 | macro area | 9,799 um2 | 9,799 um2 (six macros) | the same | met |
@@ -113,26 +109,23 @@ synthesis scatter (run 01), so it is left at 8. Nothing was padded or cut.
 ## Open items
 
 - Layout of the mended RTL: a pass from an empty build folder to a
-  sign-off run takes longer than one working session (76 minutes to
-  global routing on 8 threads; in run 38 at 14 threads, 3 hours 42
-  minutes of detailed route for pin access and the three iterations that
-  route every net, before those that work only around markers; then the
-  ECO stages, the final stage, the views and
-  the sign-off command; the ECO stage's route took 3 hours 6 minutes in
-  run 27). The route stage keeps a finished route beside a hash of its
-  input, so a stage that stops after the router does not route again, but
-  the router itself writes nothing between its iterations, so a route
-  cut off by the end of a session starts again. `ECO_ROUTE=0` lets the
-  ECO stage pass the routed database on, so that the finish stage's
+  sign-off run takes about ten hours on this host: 98 minutes to global
+  routing on 8 threads (run 38), 4 hours 18 minutes of detailed route at
+  14 threads (run 39), about 3 hours for the ECO stage's route (run 27:
+  3 hours 6 minutes), then the finish and final stages, the views and the
+  sign-off command (run 28: 70 minutes). The route stage keeps a finished
+  route beside a hash of its input, so a stage that stops after the
+  router does not route again, but the router writes nothing between its
+  iterations, so a route that is stopped starts again. `ECO_ROUTE=0` lets
+  the ECO stage pass the routed database on, so that the finish stage's
   threshold swaps, which change no wire, repair setup and hold at once;
   the route's markers and the slew misses then stay. A global route with
   M2 at 0.5 and M3 at 0.4 moves a quarter of M2's demand up without
   overflow and with the same timing after its repair; whether it shortens
   the detailed route has not been measured (record 37).
-- Route memory: the route and ECO stages need `ROUTE_MEMORY_GB` (36 GB)
-  of memory and swap together and jemalloc (Debian's `libjemalloc2`);
-  they stop before routing without either. The figure rests on run 38's
-  iterations 0 to 2; iterations 3 to 8, which work only around markers, and the ECO stage's stepped route on the same tiles had not been measured when it was set (record 38).
+- Route memory: `ROUTE_MEMORY_GB` (36 GB) rests on the route stage's peak
+  over all its iterations (run 39). The ECO stage's stepped route on the
+  same tiles has not been measured.
 - Utilization: the die is frozen at 280.80 x 235.44 um, and the mends
   since 3da74d3 added 1,536 um2 at synthesis, so the placed utilization is 55.92%
   against 52 +- 1. About 1,870 um2 less placed area would reach 53%.
@@ -149,8 +142,8 @@ synthesis scatter (run 01), so it is left at 8. Nothing was padded or cut.
   floorplan.scan_length).
 - Slew and routing markers: the ECO route that would add repeaters for
   slew and clear the route's markers costs about as long as the detailed
-  route (run 27: 3 hours 6 minutes), and its router stopped on pins
-  without an access point (DRT-1231) in every start of runs 28 and 36.
+  route (run 27: 3 hours 6 minutes), and the finish stage's router stopped
+  on a pin without an access point (DRT-1231) in every start of run 28.
 - Seven mutants survive at 488072a (3 and 16; control 90, 92, 96, 99 and
   109). Each changes no output, or only a cycle that no rule fixes, by the
   reasoning and scratch runs in `tb/pending`; none is proved.
