@@ -119,12 +119,149 @@ its database and markers are taken as they are``), placed the fillers and
 wrote the database. A stage's script must not be edited while the stage
 runs.
 
+ECO, finish and final stages
+----------------------------
+
+The ECO stage with ``ECO_ROUTE=0`` passed the routed database on (``eco:
+no repair and no route (ECO_ROUTE 0), 67 markers of the route kept``).
+The finish stage (16:44 to 17:43 UTC, ``FINISH_ROUTE`` 0) timed the routed
+block on its own extraction, both corners loaded, functional mode::
+
+    eco_finish: on the extraction
+    worst slack max -32.6
+    tns max -672.7
+    worst slack min -5.4
+    eco_finish: setup round 1, 1805 paths under 20 ps, 1690 cells swapped
+    eco_finish: setup round 2, 130 paths under 20 ps, 26 cells swapped
+    eco_finish: setup round 3, 106 paths under 20 ps, 5 cells swapped
+    eco_finish: setup round 4, 102 paths under 20 ps, 0 cells swapped
+    worst slack max -11.6
+    tns max -23.4
+    eco_finish: 1721 cells swapped to SLVT, 1721 kept
+    eco_finish: hold round 1, 32 paths under 5 ps, 32 cells slowed
+    eco_finish: hold round 2, 11 paths under 5 ps, 1 cells slowed
+    eco_finish: hold round 3, 10 paths under 5 ps, 0 with a cell to slow
+    eco_finish: hold against constraints/shift.sdc after the slower flavours
+    worst slack min 8.2
+    eco_finish: hold against constraints/func.sdc after the slower flavours
+    worst slack min -1.6
+
+The extraction reads 30.5 ps worse than global routing's estimate (run
+37's route: 45 ps). The final stage's own extraction (17:43 to 17:51)
+reads the same: setup -11.6 ps (TNS -23.4 ps), hold -1.6 ps. Three setup
+endpoints miss, ``park_out/park_tlast`` (-11.6 ps), ``park_tuser[64]``
+(-11.0 ps) and ``merge/frame_beat[31]`` (-0.8 ps), and four functional
+hold endpoints, ``replay_port/input_beat[128]``, ``[189]``, ``[199]`` and
+``[188]`` (-1.6 to -0.3 ps), where no cell of the path has a slower
+flavour. The final stage reports 590 pins over the 320 ps slew limit (the
+worst ``engine/_68121_/A`` at 423.8 ps), since without the ECO stage's
+repair no repeater or resize was made after the route.
+
+Sign-off run and the project's scripts
+--------------------------------------
+
+``signoff run signoff/cartagena_rsm.toml -j 10 --record`` on the final
+database and GDS from 17:52 UTC, beside ``make views VIEW_RUN=39``, ``make
+scripts``, ``make check`` and ``make bench_extra`` on four other cores::
+
+    PASS  lock, size, placement, structure, design, equiv, crossings, bench, rtl,
+          coverage, grid, parasitics, corners, power, drc, gatesim, mutants,
+          macros, ir, constrained, clocks, exceptions, sdc
+    FAIL  lvs          7 of 8 items passed, 1316 s
+            fail pending/*: nothing fails under the pending row cartagena_rsm:lvs: remove the row
+    OPEN  electrical   1 of 13 items passed, 2040 s
+            fail slew/func/SS: 587 pins over; worst engine/_68121_/A 0.4238 ns (at most 0.32)
+            fail capacitance/func/SS: 1 pins over; worst engine/_61311_/Y 23.14 fF (at most 23.04)
+            fail slew/func/TT: 31 pins over; fail slew/func/FF: 48 pins over (the same in shift)
+    FAIL  slack        35 of 36 items passed, 2053 s
+            fail setup/func/SS: -0.022449 ns (at least 0), park_tready to park_out/park_tlast$_DFFE_PP_/D;
+                 7 of 70204 endpoints miss, by 0.06047 ns in all
+
+The routing check had not ended at 19:20 UTC, 88 minutes into the run,
+when this record was committed.
+
+The LVS trace of the GDS passed: the route left no short, so the pending
+row of run 28's three M2 shorts had nothing under it and is removed. The
+slack row is new. Worst slack by mode and corner, from the command's own
+reports (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - func
+     - -22.4 ps
+     - +62.1 ps
+     - +104.6 ps
+     - +13.6 ps
+     - +12.8 ps
+     - +5.1 ps
+   * - shift
+     - +4.25 ns
+     - +4.33 ns
+     - +4.37 ns
+     - +10.2 ps
+     - +9.5 ps
+     - +1.5 ps
+
+The seven setup misses are port paths from ``park_tready`` and
+``replay_tvalid``, whose pins sit on the south edge, into ``park_out`` and
+the merge. Hold passes at every corner. The finish stage's own timing, with both
+corners in one session, read four functional hold misses (-1.6 ps) that
+the command, which times one corner at a time, does not see; the cause of
+the difference was not traced.
+
+The project's scripts on the final database (``make scripts``,
+``make check``, ``make bench_extra``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 39
+     - Target
+   * - core_clk insertion and skew at SS
+     - 382.7 ps, 68.6 ps (fails)
+     - 350 ps, 80 ps
+   * - rx_a_clk, rx_b_clk, ring_clk insertion at SS
+     - 346.7, 349.3, 347.8 ps
+     - 350 ps
+   * - utilization placed, routed; aspect
+     - 55.99% (fails), 59.19%; 1.1963
+     - 52 +- 1%; 1.2
+   * - SLVT share, hold buffer area
+     - 8.08%, 4.13%
+     - 32%, 10%
+   * - idle power at TT
+     - 3.27% (50.91 mW under load, 1.67 mW quiet)
+     - 15%
+   * - scan shift
+     - 24 of 24 chains
+     - every chain
+   * - four-state reset simulation
+     - 0 of 8 control outputs unknown
+     - none
+   * - floorplan and scan rules
+     - pass but utilization; chains of 124 to 1,490 flops (open)
+     - 1,400
+   * - latency from the FIFO read
+     - 17 cycles
+     - at most 20
+
+The hand-off views were written for SS, TT and FF, each in a session of
+its own.
+
 What was not run
 ----------------
 
-At this record's commit, the routed database was in the ECO stage with
-``ECO_ROUTE=0`` (the routed database passed on with its 67 markers),
-followed by the finish stage's threshold swaps, the final stage and the
-GDS, then the whole sign-off run beside the views and the project's
-scripts. None of them had a result. The ECO stage's route (``ECO_ROUTE``
-1), and so its memory on tiles of 14 cells, was not run.
+The ECO stage with its route (``ECO_ROUTE`` 1), which repairs slew, setup
+and hold on the extraction and routes the changed nets and the markers'
+nets again, was not run, so its result and its memory on tiles of 14
+cells are not known. The lvs and slack checks were not run again after
+the pending rows were changed.

@@ -362,14 +362,14 @@ stage reports, with the macros where it says so.
      - 0
      - 74,040 markers after iteration 0, 19,758 after 1, 18,794 after 2; router's peak 30.9 GB
      - 37,821 with macros (59%, global route); synthesis 23,125.3
-   * - 39 run 38's global-routed database, detailed route finished on tiles of 14 cells
-     - 7cf2200, flow of e177765 (8 threads) to global route; route stage of cf67cf0 (14 threads)
-     - detailed route finished (4 h 18 min, 14 threads, peak 30.9 GB, host without swap)
-     - -2.1 at global route
-     - -0.002
-     - +5.0 ps at global route
+   * - 39 run 38's global-routed database routed to the end, ECO stage passed on, finish, final, views, sign-off run
+     - 7cf2200, flow of e177765 (8 threads) to global route; route stage of cf67cf0 (14 threads); 809b436 after the route
+     - final database and GDS (route 4 h 18 min at 14 threads, peak 30.9 GB, host without swap); ECO_ROUTE 0; whole sign-off run
+     - -32.6 on the route's extraction, -11.6 after 1,721 threshold swaps (flow); -22.4 by the sign-off command (func SS)
+     - -0.67 before the swaps, -0.023 after; -0.060 by the sign-off command
+     - +1.5 ps at worst by the sign-off command (shift FF)
      - 0
-     - 74,040 markers after iteration 0, 1,343 after 3, 67 after 8 (63 M2 spacing, 4 on M3); no antenna violation
+     - 74,040 markers after iteration 0, 1,343 after 3, 67 after 8 (63 M2 spacing, 4 on M3); no antenna violation; DRC deck and LVS pass
      - 37,821 with macros (59%, global route); synthesis 23,125.3
 
 Records:

@@ -8,33 +8,40 @@ manager and replays them when the hole in front of them closes, and sends the
 FC frames out on one 256-bit AXI4-Stream. It is one flat block,
 `cartagena_rsm`, in ASAP7, with six SRAM macros.
 
-![The routed block of run 28, cells coloured by unit, with each class's worst setup path](runs/run28_final_paths.png)
+![The routed block of run 39, cells coloured by unit, with each class's worst setup path](runs/run39_final_paths.png)
 
-The picture is the final database of run 28 (RTL of 28e8814), the last
-finished layout, drawn by `flow/picture.py`: the six macros along the north
-edge with the connection engine around them (blue), ingress A and B in the
-west and south (orange, yellow), the merge at the centre (green), the frame
-path to the east (purple), park and replay between them (teal), and the
-registers and ring node in the south-east (red). The black lines are each
-class's worst setup path at SS on the final extraction.
+The picture is the final database of run 39 (RTL of 7cf2200), drawn by
+`flow/picture.py`: the six macros along the north edge with the connection
+engine below and beside them (blue), ingress A and B in the west and
+south (orange, yellow), the merge at the centre (green), the frame path to
+the east (purple), park and replay between them (teal), and the registers
+and ring node in the south-east (red). The black lines are each class's
+worst setup path at SS on the final extraction; the worst, park_tready
+into park_out at -11.6 ps by the flow's own timing, runs from the port on
+the south edge into the north-east.
 
 ## Status
 
-**Not signed off.** The last finished layout is run 28, of the RTL of
-28e8814. It lacks every mend in the table under Function, so a chip built
-from its GDS, netlist and views has every fault listed there. The RTL with
-the mends (last RTL change 7cf2200) is routed: its global-routed database
-(runs 36 to 38: setup -2.1 ps, hold +5.0 ps, no overflow) went through the
-route stage of cf67cf0 on a host of 47.2 GB without swap in 4 hours 18
-minutes at 14 threads, with 67 router markers and no antenna violation
-left and a peak of 30.9 GB (run 39). That routed database has not been
-through the finish and final stages, the hand-off views or a sign-off run
-at this commit, so every figure of a finished layout below is run 28's
-and belongs to the old RTL.
+**Not signed off.** The RTL with the mends (last RTL change 7cf2200) has
+a finished layout, run 39, made on a host of 47.2 GB without swap: the
+route stage of cf67cf0 (4 hours 18 minutes at 14 threads, a peak of 30.9
+GB, 67 router markers and no antenna violation left), then the ECO stage
+with `ECO_ROUTE=0`, the finish stage's threshold swaps, the final stage,
+the GDS, the hand-off views and the whole sign-off run. Of that run's
+checks, slack and lvs failed (lvs on a pending row of run 28 that had
+nothing under it, since removed), electrical was open and 23 passed; its
+routing check had not ended at this commit. Setup misses by 22.4 ps on seven port paths at SS, 587 pins are
+over the slew limit at SS, the router's markers stay, and core_clk
+insertion, utilization and the scan chain length miss their targets, all
+listed in `tb/pending`. Hold, the netlists against the RTL, the gate-level
+bench, DRC and LVS pass. The ECO stage with its route, which repairs setup
+and slew on the extraction and routes the markers' nets again, has not run
+on this RTL. The last layout of the old RTL, run 28 of 28e8814, lacks
+every mend in the table under Function.
 
-Figures in this file come from runs 36 to 39 (RTL of 7cf2200, flow of
-e177765 through global routing) and from the test command at 488072a,
-unless a row names another run or commit. Runs are described in `runs/`,
+Figures in this file come from run 39 (RTL of 7cf2200, flow of e177765
+through global routing and of 809b436 after the route) and from the test
+command at 488072a, unless a row names another run or commit. Runs are described in `runs/`,
 and `tb/pending` lists every open item with its figure.
 
 ## Function
@@ -65,39 +72,36 @@ mutants and 15 of 20 in control), and `make model` passes at d78891f.
 
 ## Targets and results
 
-The column for the RTL of 7cf2200 holds run 37's figures where the row
-says so, and run 36's on the same global-routed database otherwise. Run
-28's column is the last finished layout, whose RTL lacks the mends: the
-sign-off command's whole run at 1376c43 and the project's scripts on its
-final database.
+Run 39's column holds the whole sign-off run on its final database and GDS
+(at 809b436) and the project's scripts there, unless a row names another
+run. Its ECO stage ran with `ECO_ROUTE=0`, so no repair or route followed
+the detailed route apart from the finish stage's threshold swaps.
 
-| Target | Specification | RTL of 7cf2200 | Run 28 (RTL of 28e8814), final database | State |
-|---|---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.024 ns, slack >= 0 | -148.7 ps after the placement repair (-156.7 ps placed, TNS -38.1 ns), -61.7 ps after the tree stage, -2.1 ps (TNS -2.1 ps) after global routing's repair, global-route estimates; on the routed block's extraction -47.3 ps (TNS -1.55 ns), and -8.1 ps (TNS -41.9 ps) after 2,128 threshold swaps by the finish stage's own timing (run 37); not timed by the sign-off command | +7.8 ps (func; TT +98.6, FF +140.9 ps; shift +4.22 ns) | open |
-| hold at SS, TT and FF, both modes | slack >= 0 | +5.0 ps after global routing's repair; -5.4 ps in functional mode on the routed block's extraction, before the finish stage's hold steps (run 37) | worst +5.0 ps at FF in both modes | open |
-| port budgets | MAC 512 ps, egress 410 ps, park and replay 563 ps, ring 5 ns | in the SDC; timed in the setup figures above | every port path met at every corner in both modes | open with setup |
-| segments per two cycles, beats per cycle (replay drill) | at most 2.0 and 1.0 | 2.000 and 1.000 (workload run at e887e9a); the workload run passes at 488072a | | met in the bench |
-| rx_tready at line rate | never low while the MAC has a beat, also with 60-byte frames back to back | never low with 60-byte frames from one to four connections a port, at five phases of port B against port A, and at the closing hole at full load of design review S3, also with a second hole open; 6.56 core cycles a segment a port with three and four connections a port in turn. Low for 34 to 36 rx cycles only with one free handle on port A at a closing hole, which the integration notes allow (workload run at 488072a) | falls with 60-byte frames (the faults of the Function table) | met in the bench |
-| no data lost on legal input | every accepted byte delivered | every sign-off bench run passes at 488072a, with the tests of every fault in the Function table | loses data in the cases of the Function table | met in the bench |
-| in-order latency | at most 20 core cycles | 20 counted from the MAC beat plus 2 cycles, an upper bound (bench at 5d4ae9a); 17 from the ingress FIFO read (`make bench_extra` at 85f82d7) | | met, with no margin on the bound |
-| skew per domain at SS | 80 ps | core_clk 60.8, rx_a 62.5, rx_b 59.7, ring 3.4 ps on the global-routed database (placement estimates, project's clock tree check) | core_clk 73.8, rx_a 41.7, rx_b 36.9, ring 5.0 ps (extracted) | met |
-| insertion delay at SS | 350 ps | core_clk 397.3, rx_a 361.5, rx_b 364.3, ring 366.2 ps on the global-routed database (same check) | core_clk 366.3, rx_a 319.4, rx_b 320.2, ring 315.4 ps | open in every domain (`tb/pending`, clock_tree) |
-| hold buffers | under 10% of cell area | 4.13% (15,749 buffers) on the global-routed database | 3.94% | met |
-| idle power with the links quiet | at most 15% of full load | not measured | 3.20% (49.50 mW under load, 1.59 mW quiet, TT) | open until a finished layout |
-| SLVT share | at most 32% of cells | 7.12% on the global-routed database | 6.91% | met |
-| utilization, aspect | 52%, 1.2:1 | 55.92% placed (runs 35 to 37); aspect 1.1963, core 276.48 x 231.12 um in the frozen die of 280.80 x 235.44 um | 52.02% placed | open (`tb/pending`, utilization) |
-| static IR drop | 3% per rail | not measured | VDD 0.38%, VSS 0.31% at 42.8 mW | open until a finished layout |
-| layout checks | no open or short, no rule marker, DRC deck clean, LVS | placement, grid and macros pass on the global-routed database (sign-off command at fe06ca8); the detailed route left 67 router markers (63 spacing on M2, 4 on M3) and no antenna violation before any ECO route (run 39) | DRC deck passes; routing 3 M2 shorts and 2 M3 spacing markers; LVS 3 shorts | open |
-| slew at SS, TT and FF | Liberty's 320 ps | 184 nets with a pin within 20 ps of the limit on the routed block's extraction (run 37, finish stage); pins over it not counted | 27 pins over at SS (worst 342.4 ps) | open |
-| clock-pin slew at TT | 60 ps | not measured on a routed database | met | open until a finished layout |
-| macro area | 9,799 um2 | 9,799 um2 (six macros) | the same | met |
-| size | synthesized cells at most 1.5 times the limits' 312,000 | 173,886 cells and 23,125.3 um2 at synthesis; the sign-off command's size check passes on the global-routed database (147,081 cells, buffers and ties aside) | | met |
-| scan | 24 chains of at most 1,400 flops, one domain each | 24 chains, one domain each, 33,817 scan flops: 19 core_clk chains of 1,489 or 1,490 flops, 2 chains of 1,348 in each rx domain, the ring chain of 124; 14.90 us a load at 100 MHz | 124 to 1,348 flops a chain (run 16 at d48a3ec, the same rules) | open (`tb/pending`, floorplan.scan_length) |
-| scan shift and four-state reset simulation | every chain shifts; no control output unknown after reset | not run on a layout of this RTL | met on the final netlist | open until a finished layout |
-| netlists against the synthesized netlist and the RTL | equiv and rtl pass | pass on the global-routed database: rtl proves 688 of 688 outputs, 33,769 of 33,769 registers and 962 of 962 macro inputs (sign-off command at 448690f); structure and crossings pass there too | rtl failed (13,926 of 30,707 registers unpaired, before synthesis kept every flop) | met on the global-routed database |
-| bench on the netlists (gatesim) | every run passes on the synthesized and final netlists | not run on a netlist of this RTL | 24 of 24 with the bench of 1b70942 | open until a finished layout |
-| coverage | 90% of lines and branches | 98.54% and 97.67% (test command at 488072a) | | met |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 15 of 20 in control (test command at 488072a); survivors 3, 16 and control 90, 92, 96, 99 and 109, with their reasons in `tb/pending` | | met |
+| Target | Specification | Run 39 (RTL of 7cf2200), final database | State |
+|---|---|---|---|
+| core clock, setup at SS with 5% OCV | 1.024 ns, slack >= 0 | -22.4 ps in func (7 of 70,204 endpoints, 60.5 ps in all, on the input paths from park_tready and replay_tvalid); TT +62.1, FF +104.6 ps; shift +4.25 ns | open (`tb/pending`, cartagena_rsm:slack) |
+| hold at SS, TT and FF, both modes | slack >= 0 | worst +1.5 ps (shift, FF); func +13.6, +12.8 and +5.1 ps at SS, TT and FF | met |
+| port budgets | MAC 512 ps, egress 410 ps, park and replay 563 ps, ring 5 ns | in the SDC; the setup misses above are port paths | open with setup |
+| segments per two cycles, beats per cycle (replay drill) | at most 2.0 and 1.0 | 2.000 and 1.000 (workload run at e887e9a); the workload run passes at 488072a | met in the bench |
+| rx_tready at line rate | never low while the MAC has a beat, also with 60-byte frames back to back | never low with 60-byte frames from one to four connections a port, at five phases of port B against port A, and at the closing hole at full load of design review S3, also with a second hole open; 6.56 core cycles a segment a port with three and four connections a port in turn. Low for 34 to 36 rx cycles only with one free handle on port A at a closing hole, which the integration notes allow (workload run at 488072a) | met in the bench |
+| no data lost on legal input | every accepted byte delivered | every sign-off bench run passes, with the tests of every fault in the Function table, on the RTL and on the synthesized and final netlists (gatesim 24 of 24) | met |
+| in-order latency | at most 20 core cycles | 20 counted from the MAC beat plus 2 cycles, an upper bound (bench at 5d4ae9a); 17 from the ingress FIFO read (`make bench_extra` at 85f82d7) | met, with no margin on the bound |
+| skew per domain at SS | 80 ps | core_clk 68.6, rx_a 62.3, rx_b 59.7, ring 5.8 ps (extracted, project's clock tree check) | met |
+| insertion delay at SS | 350 ps | core_clk 382.7, rx_a 346.7, rx_b 349.3, ring 347.8 ps (same check) | open for core_clk (`tb/pending`, clock_tree) |
+| hold buffers | under 10% of cell area | 4.13% | met |
+| idle power with the links quiet | at most 15% of full load | 3.27% (50.91 mW under load, 1.67 mW quiet, TT) | met |
+| SLVT share | at most 32% of cells | 8.08% | met |
+| utilization, aspect | 52%, 1.2:1 | 55.99% placed, 59.19% routed; aspect 1.1963, core 276.48 x 231.12 um in the frozen die of 280.80 x 235.44 um | open (`tb/pending`, utilization) |
+| static IR drop | 3% per rail | VDD 0.60%, VSS 0.53% at 57.7 mW (static, the sign-off command) | met |
+| layout checks | no open or short, no rule marker, DRC deck clean, LVS | placement, grid, DRC deck and LVS pass; the detailed route left 67 router markers (63 spacing on M2, 4 on M3) and no short, and the sign-off command's routing check of run 39 has no result | open (`tb/pending`, cartagena_rsm:routing) |
+| slew and capacitance at SS, TT and FF | Liberty's 320 ps and pin limits | 587 pins over the slew limit at SS (31 at TT, 48 at FF, worst 423.8 ps), 1 pin over its capacitance limit | open (`tb/pending`, cartagena_rsm:electrical) |
+| macro area | 9,799 um2 | 9,799 um2 (six macros) | met |
+| size | synthesized cells at most 1.5 times the limits' 312,000 | 173,886 cells and 23,125.3 um2 at synthesis; the sign-off command's size check passes | met |
+| scan | 24 chains of at most 1,400 flops, one domain each | 24 chains, one domain each, 33,817 scan flops: 19 core_clk chains of 1,489 or 1,490 flops, 2 chains of 1,348 in each rx domain, the ring chain of 124; 14.90 us a load at 100 MHz | open (`tb/pending`, floorplan.scan_length) |
+| scan shift and four-state reset simulation | every chain shifts; no control output unknown after reset | 24 of 24 chains shift; 0 of 8 control outputs unknown after reset | met |
+| netlists against the synthesized netlist and the RTL | equiv and rtl pass | both pass on the final netlist | met |
+| coverage | 90% of lines and branches | 98.54% and 97.67% (test command at 488072a); coverage passes in run 39's whole run | met |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 15 of 20 in control (test command at 488072a), the same survivors in run 39's whole run; survivors 3, 16 and control 90, 92, 96, 99 and 109, with their reasons in `tb/pending` | met |
 
 The block is about three times the planned size of about 50,000 placed
 cells. The plan's own storage sets most of the flops: two 8-entry FIFOs of
@@ -108,42 +112,44 @@ synthesis scatter (run 01), so it is left at 8. Nothing was padded or cut.
 
 ## Open items
 
-- Layout of the mended RTL: a pass from an empty build folder to a
-  sign-off run takes about ten hours on this host: 98 minutes to global
+- Setup, slew and router markers of run 39: its ECO stage ran with
+  `ECO_ROUTE=0`, so the finish stage's threshold swaps were the only repair
+  after the route, and they left 102 paths under their 20 ps margin with no
+  cell to swap (`tb/pending`, cartagena_rsm:slack, cartagena_rsm:electrical
+  and cartagena_rsm:routing). The ECO stage with its route (`ECO_ROUTE=1`,
+  the default) repairs slew, setup and hold on the extraction and routes
+  the changed nets and the markers' nets again. It has not run on this RTL,
+  so neither its result nor its memory on tiles of 14 cells is known; on
+  the old RTL its route took 3 hours 6 minutes (run 27), and the finish
+  stage's own route stopped on a pin without an access point (DRT-1231) in
+  every start of run 28.
+- Time: a pass from an empty build folder to a sign-off run with the ECO
+  stage's route takes about ten hours on this host: 98 minutes to global
   routing on 8 threads (run 38), 4 hours 18 minutes of detailed route at
-  14 threads (run 39), about 3 hours for the ECO stage's route (run 27:
-  3 hours 6 minutes), then the finish and final stages, the views and the
-  sign-off command (run 28: 70 minutes). The route stage keeps a finished
-  route beside a hash of its input, so a stage that stops after the
-  router does not route again, but the router writes nothing between its
-  iterations, so a route that is stopped starts again. `ECO_ROUTE=0` lets
-  the ECO stage pass the routed database on, so that the finish stage's
-  threshold swaps, which change no wire, repair setup and hold at once;
-  the route's markers and the slew misses then stay. A global route with
-  M2 at 0.5 and M3 at 0.4 moves a quarter of M2's demand up without
-  overflow and with the same timing after its repair; whether it shortens
-  the detailed route has not been measured (record 37).
-- Route memory: `ROUTE_MEMORY_GB` (36 GB) rests on the route stage's peak
-  over all its iterations (run 39). The ECO stage's stepped route on the
-  same tiles has not been measured.
+  14 threads (run 39), about 3 hours for the ECO stage's route (run 27),
+  the finish and final stages (run 39: 67 minutes) and the sign-off run
+  (run 39: more than 90 minutes at 10 cores, most of it the routing check). The route stage keeps a finished route beside a
+  hash of its input, so a stage that stops after the router does not route
+  again, but the router writes nothing between its iterations, so a route
+  that is stopped starts again. A global route with M2 at 0.5 and M3 at 0.4
+  moves a quarter of M2's demand up without overflow and with the same
+  timing after its repair; whether it shortens the detailed route has not
+  been measured (record 37).
 - Utilization: the die is frozen at 280.80 x 235.44 um, and the mends
-  since 3da74d3 added 1,536 um2 at synthesis, so the placed utilization is 55.92%
-  against 52 +- 1. About 1,870 um2 less placed area would reach 53%.
-  Cheaper implementations of the same function measured at synthesis give
-  about 0.3 point; the rest would have to come from the placement
-  repair's buffers on wide select nets (`tb/pending`, utilization).
-- Clock insertion: every domain is over 350 ps at SS on the global-routed
-  database (core_clk 397.3 ps). The latest core_clk sink passes ten
-  stages, and one BUFx12f drives the four root gates spread across the
+  since 3da74d3 added 1,536 um2 at synthesis, so the placed utilization is
+  55.99% against 52 +- 1 (run 39). About 1,870 um2 less placed area would
+  reach 53%. Cheaper implementations of the same function measured at
+  synthesis give about 0.3 point; the rest would have to come from the
+  placement repair's buffers on wide select nets (`tb/pending`,
+  utilization).
+- Clock insertion: core_clk's is 382.7 ps at SS against 350 (run 39; the
+  other domains are at 346.7 to 349.3 ps). The latest core_clk sink passes
+  ten stages, and one BUFx12f drives the four root gates spread across the
   die; a trunk with one driver for each root gate is the next step
   (`tb/pending`, clock_tree).
 - Scan chains: 24 chains cannot hold the 33,817 flops at 1,400 or fewer,
   so the 19 core_clk chains hold 1,489 or 1,490 (`tb/pending`,
   floorplan.scan_length).
-- Slew and routing markers: the ECO route that would add repeaters for
-  slew and clear the route's markers costs about as long as the detailed
-  route (run 27: 3 hours 6 minutes), and the finish stage's router stopped
-  on a pin without an access point (DRT-1231) in every start of run 28.
 - Seven mutants survive at 488072a (3 and 16; control 90, 92, 96, 99 and
   109). Each changes no output, or only a cycle that no rule fixes, by the
   reasoning and scratch runs in `tb/pending`; none is proved.
