@@ -166,7 +166,7 @@ scripts``, ``make check`` and ``make bench_extra`` on four other cores::
 
     PASS  lock, size, placement, structure, design, equiv, crossings, bench, rtl,
           coverage, grid, parasitics, corners, power, drc, gatesim, mutants,
-          macros, ir, constrained, clocks, exceptions, sdc
+          macros, ir, constrained, clocks, exceptions, sdc, goals
     FAIL  lvs          7 of 8 items passed, 1316 s
             fail pending/*: nothing fails under the pending row cartagena_rsm:lvs: remove the row
     OPEN  electrical   1 of 13 items passed, 2040 s
@@ -176,9 +176,16 @@ scripts``, ``make check`` and ``make bench_extra`` on four other cores::
     FAIL  slack        35 of 36 items passed, 2053 s
             fail setup/func/SS: -0.022449 ns (at least 0), park_tready to park_out/park_tlast$_DFFE_PP_/D;
                  7 of 70204 endpoints miss, by 0.06047 ns in all
+    OPEN  routing      4 of 7 items passed, 5811 s
+            fail rules/Lef58EolKeepOut/M3: 1 ...: VSS and net11182 at 115.815 167.964 um
+            fail rules/Lef58SpacingEndOfLine/M3: 1 ...: VSS and net11182 at 115.822 167.964 um
+            fail rules/Metal_Spacing/M3: 1 ...: VSS and net11182 at 115.822 167.964 um
+    SIGNOFF FAIL cartagena_rsm (not signed off): 24 passed; failed: lvs, slack; open: routing, electrical;
+          not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The routing check had not ended at 19:20 UTC, 88 minutes into the run,
-when this record was committed.
+The run took 97 minutes (to 19:29 UTC), 5,811 s of it the routing check,
+which finds one place on M3 where the router counts 67 markers.
+``runs/signoff.csv`` holds this run's figures (``--record``).
 
 The LVS trace of the GDS passed: the route left no short, so the pending
 row of run 28's three M2 shorts had nothing under it and is removed. The

@@ -369,7 +369,7 @@ stage reports, with the macros where it says so.
      - -0.67 before the swaps, -0.023 after; -0.060 by the sign-off command
      - +1.5 ps at worst by the sign-off command (shift FF)
      - 0
-     - 74,040 markers after iteration 0, 1,343 after 3, 67 after 8 (63 M2 spacing, 4 on M3); no antenna violation; DRC deck and LVS pass
+     - 74,040 markers after iteration 0, 1,343 after 3, 67 after 8 (63 M2 spacing, 4 on M3); no antenna violation; DRC deck and LVS pass; the sign-off routing check finds one M3 place; SIGNOFF FAIL (slack, lvs row), routing and electrical open
      - 37,821 with macros (59%, global route); synthesis 23,125.3
 
 Records:

@@ -27,11 +27,11 @@ a finished layout, run 39, made on a host of 47.2 GB without swap: the
 route stage of cf67cf0 (4 hours 18 minutes at 14 threads, a peak of 30.9
 GB, 67 router markers and no antenna violation left), then the ECO stage
 with `ECO_ROUTE=0`, the finish stage's threshold swaps, the final stage,
-the GDS, the hand-off views and the whole sign-off run. Of that run's
-checks, slack and lvs failed (lvs on a pending row of run 28 that had
-nothing under it, since removed), electrical was open and 23 passed; its
-routing check had not ended at this commit. Setup misses by 22.4 ps on seven port paths at SS, 587 pins are
-over the slew limit at SS, the router's markers stay, and core_clk
+the GDS, the hand-off views and the whole sign-off run. That run ends
+SIGNOFF FAIL: 24 checks pass, slack and lvs fail (lvs on a pending row of
+run 28 that had nothing under it, since removed), and routing and
+electrical are open. Setup misses by 22.4 ps on seven port paths at SS, 587 pins are
+over the slew limit at SS, one M3 spacing place between VSS and a signal net stays in the routing check (the router's own count is 67 markers), and core_clk
 insertion, utilization and the scan chain length miss their targets, all
 listed in `tb/pending`. Hold, the netlists against the RTL, the gate-level
 bench, DRC and LVS pass. The ECO stage with its route, which repairs setup
@@ -93,7 +93,7 @@ the detailed route apart from the finish stage's threshold swaps.
 | SLVT share | at most 32% of cells | 8.08% | met |
 | utilization, aspect | 52%, 1.2:1 | 55.99% placed, 59.19% routed; aspect 1.1963, core 276.48 x 231.12 um in the frozen die of 280.80 x 235.44 um | open (`tb/pending`, utilization) |
 | static IR drop | 3% per rail | VDD 0.60%, VSS 0.53% at 57.7 mW (static, the sign-off command) | met |
-| layout checks | no open or short, no rule marker, DRC deck clean, LVS | placement, grid, DRC deck and LVS pass; the detailed route left 67 router markers (63 spacing on M2, 4 on M3) and no short, and the sign-off command's routing check of run 39 has no result | open (`tb/pending`, cartagena_rsm:routing) |
+| layout checks | no open or short, no rule marker, DRC deck clean, LVS | placement, grid, DRC deck and LVS pass; the routing check finds one place, VSS and a signal net on M3 (spacing, end-of-line); the detailed route left 67 router markers (63 spacing on M2, 4 on M3) and no short | open (`tb/pending`, cartagena_rsm:routing) |
 | slew and capacitance at SS, TT and FF | Liberty's 320 ps and pin limits | 587 pins over the slew limit at SS (31 at TT, 48 at FF, worst 423.8 ps), 1 pin over its capacitance limit | open (`tb/pending`, cartagena_rsm:electrical) |
 | macro area | 9,799 um2 | 9,799 um2 (six macros) | met |
 | size | synthesized cells at most 1.5 times the limits' 312,000 | 173,886 cells and 23,125.3 um2 at synthesis; the sign-off command's size check passes | met |
@@ -128,7 +128,7 @@ synthesis scatter (run 01), so it is left at 8. Nothing was padded or cut.
   routing on 8 threads (run 38), 4 hours 18 minutes of detailed route at
   14 threads (run 39), about 3 hours for the ECO stage's route (run 27),
   the finish and final stages (run 39: 67 minutes) and the sign-off run
-  (run 39: more than 90 minutes at 10 cores, most of it the routing check). The route stage keeps a finished route beside a
+  (run 39: 97 minutes at 10 cores, most of it the routing check). The route stage keeps a finished route beside a
   hash of its input, so a stage that stops after the router does not route
   again, but the router writes nothing between its iterations, so a route
   that is stopped starts again. A global route with M2 at 0.5 and M3 at 0.4
