@@ -95,6 +95,7 @@ the detailed route apart from the finish stage's threshold swaps.
 | static IR drop | 3% per rail | VDD 0.60%, VSS 0.53% at 57.7 mW (static, the sign-off command) | met |
 | layout checks | no open or short, no rule marker, DRC deck clean, LVS | placement, grid, DRC deck and LVS pass; the routing check finds one place, VSS and a signal net on M3 (spacing, end-of-line); the detailed route left 67 router markers (63 spacing on M2, 4 on M3) and no short | open (`tb/pending`, cartagena_rsm:routing) |
 | slew and capacitance at SS, TT and FF | Liberty's 320 ps and pin limits | 587 pins over the slew limit at SS (31 at TT, 48 at FF, worst 423.8 ps), 1 pin over its capacitance limit | open (`tb/pending`, cartagena_rsm:electrical) |
+| clock-pin slew at TT | 60 ps | 50.0 ps at worst, 0 of 33,817 clock pins over (both modes) | met |
 | macro area | 9,799 um2 | 9,799 um2 (six macros) | met |
 | size | synthesized cells at most 1.5 times the limits' 312,000 | 173,886 cells and 23,125.3 um2 at synthesis; the sign-off command's size check passes | met |
 | scan | 24 chains of at most 1,400 flops, one domain each | 24 chains, one domain each, 33,817 scan flops: 19 core_clk chains of 1,489 or 1,490 flops, 2 chains of 1,348 in each rx domain, the ring chain of 124; 14.90 us a load at 100 MHz | open (`tb/pending`, floorplan.scan_length) |
